@@ -1,0 +1,16 @@
+#!/usr/bin/env python3
+import json
+import sys
+
+# A placed netlist keeps the settings of the run that wrote it, and nextpnr takes them over the
+# command line. The route step runs router2 without timing weights, because on this design
+# critical arcs then ignore congestion and router2 does not converge.
+source, target = sys.argv[1], sys.argv[2]
+netlist = json.load(open(source))
+for module in netlist["modules"].values():
+    settings = module.get("settings")
+    if settings is None or "place" not in settings:
+        sys.exit(f"route_settings: {source} holds no placed design")
+    settings["router"] = "router2"
+    settings["timing_driven"] = format(0, "032b")
+json.dump(netlist, open(target, "w"))
