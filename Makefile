@@ -26,7 +26,7 @@ lint:
 	verilator --lint-only -Wall --timescale 1ps/1ps --top-module $(TOP) -Irtl flow/lint_waivers.vlt $(RTL) $(SIM_MODELS)
 
 model-test:
-	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) -m pytest -q tests/model tests/flow
 
 unit-test:
 	bash tests/unit/run.sh
@@ -48,6 +48,7 @@ build/synth/$(TOP).json: $(RTL) flow/synth.tcl
 	$(STAGE) synth --inputs $(RTL) flow/synth.tcl --outputs $@ -- \
 	  "yosys -l build/synth/synth.log -c flow/synth.tcl > /dev/null"
 	$(PYTHON) flow/report_synth.py build/synth/synth.log
+	$(PYTHON) flow/check_copies.py $@
 
 pack: build/synth/$(TOP).json
 	$(STAGE) pack --inputs build/synth/$(TOP).json $(LPF) --outputs build/synth/pack.log -- \

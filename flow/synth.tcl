@@ -12,8 +12,20 @@ foreach path [lsort [glob rtl/*.sv rtl/*/*.sv]] {
 set primitives [file normalize [file dirname [exec which yosys]]/../share/yosys/lattice/cells_bb_ecp5.v]
 read_slang -D SYNTHESIS --top korat_top {*}$sources $primitives
 
+# KEEP COPIES
+# Registers declared with keep are copies that split a fanout. The attribute stays on the wire,
+# so it is put on the flip-flops that drive those wires, or opt_merge folds the copies into one.
+hierarchy -top korat_top
+yosys proc
+setattr -set keep 1 w:* a:keep %i {%ci1:+[Q]} c:* %i
+
 # SYNTHESIZE
-synth_ecp5 -nowidelut -top korat_top -json build/synth/korat_top.json
+# memory_dff takes the address register of every distributed RAM into its read port, and the
+# RAM mapping builds a fresh one that opt_merge would share between every RAM with the same
+# address. Each RAM keeps its own, as the RTL has it.
+synth_ecp5 -nowidelut -top korat_top -run :map_ffram
+setattr -set keep 1 t:TRELLIS_DPR16X4 {%ci1:+[RAD]} {%ci1:+[Q]} t:\$dff t:\$adff %u %i
+synth_ecp5 -nowidelut -top korat_top -run map_ffram: -json build/synth/korat_top.json
 
 # REPORT
 tee -o build/synth/stat.txt stat

@@ -26,11 +26,11 @@ module tap_history (
 
     logic        issue_bank;
     logic [2:0]  issue_slot;
-    logic [10:0] issue_index;
+    (* keep *) logic [10:0] issue_index;
     logic [10:0] delay;
 
     // one copy per port, to split the fanout of the issue address
-    (* keep *) always_ff @(posedge clk) begin
+    always_ff @(posedge clk) begin
       issue_bank  <= early_bank;
       issue_slot  <= early_slot;
       issue_index <= early_index;

@@ -35,26 +35,26 @@ module tap_mult #(
 );
 
   // TABLE READ
-  logic         s0_bank;
-  logic [2:0]   s0_slot;
+  (* keep *) logic         s0_bank;
+  (* keep *) logic [2:0]   s0_slot;
   logic [116:0] entry;
 
   // own copy of the issue address, to split its fanout
-  (* keep *) always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
     s0_bank <= early_bank;
     s0_slot <= early_slot;
   end
 
   // Own copy of the slot control, so no central register reaches into a stage with logic behind it.
-  logic        s1_valid, s1_load, s1_part;
-  logic [10:0] s1_count;
-  logic [18:0] s1_elapsed;
+  (* keep *) logic        s1_valid, s1_load, s1_part;
+  (* keep *) logic [10:0] s1_count;
+  (* keep *) logic [18:0] s1_elapsed;
   logic        control_valid [2:6];
   logic        control_part  [2:6];
   logic        s2_load;
   logic        s2_valid, s6_valid, s6_part;
 
-  (* keep *) always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
     s1_valid   <= s0_valid;
     s1_load    <= s0_load;
     s1_part    <= s0_part;
@@ -111,14 +111,14 @@ module tap_mult #(
   end
 
   // SELECT
-  logic [3:0][1:0] s2_pick;                  // beam within the group
-  logic [3:0]      s2_group;                 // group that holds the source beam
+  (* keep *) logic [3:0][1:0] s2_pick;       // beam within the group
+  (* keep *) logic [3:0]      s2_group;      // group that holds the source beam
   logic [17:0]     s2_start_i, s2_start_q;
   logic [23:0]     s2_step_i, s2_step_q;
   logic            s2_ramp_on;
 
   // one select copy per group
-  (* keep *) always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
       s2_pick[g]  <= s1_source[1:0];
       s2_group[g] <= s1_valid && s1_tap && s1_delay < s1_count && s1_source[3:2] == 2'(g);
@@ -251,7 +251,7 @@ module tap_mult #(
   // The bin map is read a cycle ahead, so the copy read only waits for the last update.
   logic [8:0] bin_map;      // entry of tree 2, 1, 0
   logic [8:0] read_entry;
-  logic       read_part;
+  (* keep *) logic read_part;
 
   for (genvar tree = 0; tree < 3; tree++) begin : bin
     tap_dpram #(.WIDTH(3)) u_bins (
@@ -264,7 +264,7 @@ module tap_mult #(
     );
   end
 
-  (* keep *) always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
     read_entry <= bin_map;
     read_part  <= early_read_part;
   end
@@ -273,11 +273,11 @@ module tap_mult #(
   // within the multiplier and each copy can be placed by its tree.
   for (genvar tree = 0; tree < 3; tree++) begin : copy
     logic [67:0] value;
-    logic [67:0] write_data;
-    logic [3:0]  write_addr;
-    logic        write_en;
+    (* keep *) logic [67:0] write_data;
+    (* keep *) logic [3:0]  write_addr;
+    (* keep *) logic        write_en;
 
-    (* keep *) always_ff @(posedge clk) begin
+    always_ff @(posedge clk) begin
       write_en   <= sum_we;
       write_addr <= sum_waddr;
       write_data <= partial_new;

@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+import json
+import sys
+
+# Registers declared with keep are copies that split a fanout. A copy whose flip-flops drive
+# nothing has been bypassed in synthesis, and its loads sit on another copy.
+path = sys.argv[1]
+netlist = json.load(open(path))
+tops = [m for m in netlist["modules"].values() if m.get("attributes", {}).get("top")]
+if len(tops) != 1:
+    sys.exit(f"check_copies: {path} has no single top module")
+module = tops[0]
+
+drivers, loads = {}, {}
+for name, cell in module["cells"].items():
+    for port, bits in cell["connections"].items():
+        direction = cell.get("port_directions", {}).get(port)
+        if direction is None:
+            sys.exit(f"check_copies: cell {name} has no direction for port {port}")
+        for bit in bits:
+            if not isinstance(bit, int):
+                continue
+            if direction == "output":
+                drivers[bit] = cell["type"]
+            else:
+                loads[bit] = loads.get(bit, 0) + 1
+
+copies = 0
+unused = []
+for name, wire in module["netnames"].items():
+    if "keep" not in wire.get("attributes", {}):
+        continue
+    bits = [b for b in wire["bits"] if isinstance(b, int) and drivers.get(b) == "TRELLIS_FF"]
+    if not bits:
+        continue
+    copies += 1
+    idle = [i for i, b in enumerate(wire["bits"]) if b in bits and not loads.get(b)]
+    if idle:
+        unused.append(f"{name} bits {idle}")
+
+if copies == 0:
+    sys.exit(f"check_copies: {path} holds no kept register, so there is nothing to check")
+for line in unused:
+    print(f"check_copies: kept register without loads: {line}")
+if unused:
+    sys.exit(f"check_copies: {len(unused)} of {copies} kept registers drive nothing")
+print(f"check_copies: {copies} kept registers, every one drives its own loads")
