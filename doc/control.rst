@@ -249,6 +249,87 @@ re-register it on the next rising edge. Once the board figures are known the
 budget is recomputed with the routed pin-to-flop delay from the full-device
 report.
 
+USB FIFO bus budget
+~~~~~~~~~~~~~~~~~~~
+
+The chip drives ``usb_clk`` and launches RXF#, TXE# and read data on its rising
+edge, and it takes RD#, WR#, OE# and write data at the next rising edge. The
+bridge runs on the pin clock through PCLKT1_0 and the primary clock tree, with
+no PLL. The flow does not move flops into the I/O cells by itself, so every bus
+signal is taken and launched by a fabric flop, and ``usb_rxf_n`` and
+``usb_txe_n`` also pass through the state logic before their flops. Times are
+relative to the rising edge of CLKOUT at the chip's pin. The chip figures are
+from the FT232H datasheet (Single Channel Hi-Speed USB to Multipurpose
+UART/FIFO IC), section 4.4, FT245 Synchronous FIFO Interface Mode Description.
+The fabric figures are from nextpnr-ecp5 at speed grade 8 for the bridge placed
+and routed alone at its own pins, worst of three seeds. nextpnr counts the I/O
+buffers and the primary tree as zero, with 0.25 ns from the clock pin to the
+tree, so the buffer and flop figures come from the Trellis timing database for
+speed grade 8. nextpnr-ecp5 takes no input or output delay constraint (its SDC
+reader refuses ``set_input_delay``, and ``INPUT_SETUP`` and ``CLOCK_TO_OUT`` in
+the LPF are dropped without a warning), so this budget is checked by hand.
+
+==============================================================  ========  ========
+Term                                                            Min (ns)  Max (ns)
+==============================================================  ========  ========
+CLKOUT period (t1)                                              16.67     16.67
+CLKOUT period jitter (**assumed figure**)                                 0.3
+RXF#, TXE# and read data valid after CLKOUT (t4, t5, t11)       0         9.0
+RD#, OE#, WR# and write data setup at the chip                  7.5
+(t7, t9, t12, t14)
+RD#, OE#, WR# and write data hold at the chip                   0
+(t8, t10, t13, t15)
+board flight of ``usb_clk`` or a bus line (**assumed figure**)  0.2       0.6
+``usb_clk`` pin to the bridge flops                             2.0       3.5
+(input buffer, PCLK route, primary tree, **assumed figure**)
+LVCMOS33 input buffer (database)                                0.92      0.97
+input buffer to flop, ``usb_d`` (nextpnr)                       0.62      1.11
+input buffer to flop, ``usb_rxf_n`` and ``usb_txe_n``           1.05      2.43
+(nextpnr)
+flop hold (database, setup is 0)                                0.20      0.23
+flop clock to output buffer, ``usb_rd_n``, ``usb_wr_n``,        0.96      2.04
+``usb_oe_n`` and ``usb_d`` (nextpnr)
+LVCMOS33 output buffer (database, board load not included)      1.82      2.19
+clock at the bridge flops                                       2.2       4.1
+input arrival at the bridge flops                               1.74      13.00
+output arrival at the chip                                      5.18      8.93
+==============================================================  ========  ========
+
+At 60 MHz the flags and read data have 5.57 ns of setup at the bridge flops
+(16.67 + 2.2 - 0.3 - 13.00) but -2.59 ns of hold (1.74 - 4.1 - 0.23). The chip
+may change its outputs 0 ns after CLKOUT, and the clock reaches the bridge
+flops 2.2 to 4.1 ns later. The strobes and write data have 5.18 ns of hold at
+the chip but -0.06 ns of setup (16.67 - 0.3 - 7.5 - 8.93), which is in effect
+none. The 9.17 ns that the chip's setup leaves must cover the clock insertion,
+the fabric route, the output buffer and two board flights. The bridge as
+written therefore does not meet the bus at the datasheet limits.
+
+Both faults come from the clock insertion. The clock must reach the bridge
+flops between 2.98 ns before and 1.51 ns after CLKOUT at the chip (output hold
+and input hold), a window of 4.5 ns, but through the pin and the primary tree
+it arrives 2.2 to 4.1 ns after. One of two changes is needed before the board
+is released:
+
+* A PLL on ``usb_clk`` with its feedback from the bridge clock tree and a phase
+  that brings the edge at the flops about 3.9 ns earlier. With the same 1.9 ns
+  spread this leaves about 1.3 ns on every side and needs no RTL change. The
+  pin is not a dedicated PLL input, so the phase is set from the routed delay
+  into the PLL, and the bridge reset must also follow PLL lock.
+* I/O registers. RXF#, TXE# and D are taken in the input registers behind
+  DELAYG in SCLK_ZEROHOLD mode (zero hold at the pin, **assumed figure**), and
+  RD#, WR#, OE#, D and its enable are launched from the output and tristate
+  registers (1.02 ns clock to output in the database). Output setup then has
+  0.96 ns. Input hold rests on the board, which must route ``usb_clk`` no
+  longer than any bus line because the chip's 0 ns minimum leaves nothing
+  else. The RTL sees every flag one cycle late, so it must strobe WR# every
+  other cycle as it already does RD#, or keep a byte for replay. I/O registers
+  also make the budget independent of where the placer puts the bridge.
+
+The turn-around cycles leave at least 4.9 ns between one side releasing
+``usb_d`` and the other driving it, taking the chip's release after OE# as no
+longer than t6 (9 ns, **assumed figure**). Once the board figures are known the
+budget is recomputed with the routed delays from the full-device report.
+
 Cases to cover
 --------------
 

@@ -4,15 +4,27 @@ import sys
 
 # Registers declared with keep are copies that split a fanout. A copy whose flip-flops drive
 # nothing has been bypassed in synthesis, and its loads sit on another copy.
+def is_set(value):
+    return str(value).strip("0 ") != ""
+
+
 path = sys.argv[1]
-netlist = json.load(open(path))
-tops = [m for m in netlist["modules"].values() if m.get("attributes", {}).get("top")]
+try:
+    netlist = json.load(open(path))
+    tops = [m for m in netlist["modules"].values() if is_set(m.get("attributes", {}).get("top", "0"))]
+except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+    sys.exit(f"check_copies: cannot read {path}: {error}")
 if len(tops) != 1:
     sys.exit(f"check_copies: {path} has no single top module")
 module = tops[0]
 
+# a top-level output counts as a load
 drivers, loads = {}, {}
-for name, cell in module["cells"].items():
+for port in module.get("ports", {}).values():
+    if port.get("direction") in ("output", "inout"):
+        for bit in port.get("bits", []):
+            loads[bit] = loads.get(bit, 0) + 1
+for name, cell in module.get("cells", {}).items():
     for port, bits in cell["connections"].items():
         direction = cell.get("port_directions", {}).get(port)
         if direction is None:
@@ -27,8 +39,8 @@ for name, cell in module["cells"].items():
 
 copies = 0
 unused = []
-for name, wire in module["netnames"].items():
-    if "keep" not in wire.get("attributes", {}):
+for name, wire in module.get("netnames", {}).items():
+    if not is_set(wire.get("attributes", {}).get("keep", "0")):
         continue
     bits = [b for b in wire["bits"] if isinstance(b, int) and drivers.get(b) == "TRELLIS_FF"]
     if not bits:

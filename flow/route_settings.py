@@ -6,10 +6,16 @@ import sys
 # command line. The route step runs router2 without timing weights, because on this design
 # critical arcs then ignore congestion and router2 does not converge.
 source, target = sys.argv[1], sys.argv[2]
-netlist = json.load(open(source))
-for module in netlist["modules"].values():
-    settings = module.get("settings")
-    if settings is None or "place" not in settings:
+try:
+    netlist = json.load(open(source))
+    modules = list(netlist["modules"].values())
+except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+    sys.exit(f"route_settings: cannot read {source}: {error}")
+if not modules:
+    sys.exit(f"route_settings: {source} holds no module")
+for module in modules:
+    settings = module.get("settings") or {}
+    if settings.get("place", "0").strip("0 ") == "":
         sys.exit(f"route_settings: {source} holds no placed design")
     settings["router"] = "router2"
     settings["timing_driven"] = format(0, "032b")
