@@ -309,9 +309,11 @@ def test_copy_keeps_placement(tmp_path):
     module, original = written["modules"]["top"], content["modules"]["top"]
     for key in ("attributes", "ports", "cells", "netnames"):
         assert module[key] == original[key], key
-    kept = {k: v for k, v in module["settings"].items() if k not in ("router", "timing_driven")}
-    assert kept == {k: v for k, v in original["settings"].items()
-                    if k not in ("router", "timing_driven")}
+    route = ("router", "timing_driven", "router2/bbMargin/x", "router2/bbMargin/y")
+    kept = {k: v for k, v in module["settings"].items() if k not in route}
+    assert kept == {k: v for k, v in original["settings"].items() if k not in route}
+    assert module["settings"]["router2/bbMargin/x"] == "8"
+    assert module["settings"]["router2/bbMargin/y"] == "8"
 
 
 @pytest.mark.parametrize("settings", [placed_settings(place=False), {}, None],
