@@ -13,6 +13,7 @@ package korat_pkg;
   localparam int EBUF_OFFSET    = 8;
   localparam int LATENCY        = 18;
   localparam int FS_OFFSET      = 4;
+  localparam int RESET_COPIES   = 8;
 
   // WIDTHS
   localparam int PORT_W  = 24;   // {I[11:0], Q[11:0]}

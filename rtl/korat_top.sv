@@ -57,7 +57,8 @@ module korat_top
 
   logic edge_clk, phase_ref, core_pll_lock;
   logic sdram_clk, sdram_pll_lock;
-  logic clk, core_rst_n;
+  logic                        clk;
+  logic [RESET_COPIES-1:2]     core_rst_n;   // rx, dft, taps and control, idft, capture, bridge
 
   // CORE PLL
   // 30.72 MHz x 6 = 184.32 MHz edge clock, VCO 552.96 MHz. CLKOS gives the
@@ -135,7 +136,7 @@ module korat_top
   // TRANSMIT AND CORE CLOCK
   tx_side u_tx (
     .edge_clk, .phase_ref, .pll_lock(core_pll_lock), .board_rst_n(rst_n),
-    .clk, .rst_n(core_rst_n),
+    .clk, .core_rst_n,
     .tl_run, .tl_sample_start, .tl_index,
     .out_valid, .out_index, .out_data,
     .reg_req(tx_req), .reg_we(slice_we), .reg_addr(slice_addr), .reg_wdata(slice_wdata),
@@ -146,7 +147,7 @@ module korat_top
   // RECEIVE
   rx_side u_rx (
     .rx_a_clk, .rx_a_frame, .rx_a_data, .rx_b_clk, .rx_b_frame, .rx_b_data,
-    .clk, .rst_n(core_rst_n),
+    .clk, .rst_n(core_rst_n[2]),
     .tl_run, .tl_sample_start, .tl_index,
     .port_valid, .port_index, .port_data, .port_live,
     .reg_req(rx_req), .reg_we(slice_we), .reg_addr(slice_addr), .reg_wdata(slice_wdata),
@@ -155,7 +156,7 @@ module korat_top
 
   // BEAM PROCESSING
   korat_core u_core (
-    .clk, .rst_n(core_rst_n), .frame_sync,
+    .clk, .rst_n(core_rst_n[5:3]), .frame_sync,
     .tl_run, .tl_index, .tl_sample_start,
     .port_valid, .port_index, .port_data, .port_live,
     .out_valid, .out_index, .out_data,
@@ -176,7 +177,7 @@ module korat_top
   usb_bridge u_bridge (
     .usb_clk, .usb_d_in(usb_d), .usb_d_out, .usb_d_oe,
     .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
-    .core_clk(clk), .core_rst_n, .board_rst_n(rst_n), .sdram_rst_n, .usb_rst_n,
+    .core_clk(clk), .core_rst_n(core_rst_n[7]), .board_rst_n(rst_n), .sdram_rst_n, .usb_rst_n,
     .m_req, .m_we, .m_addr, .m_wdata, .m_ack, .m_rdata, .m_status,
     .off_go, .off_answer_valid, .off_answer,
     .off_word, .off_word_valid, .off_word_take, .off_end, .off_end_status
@@ -189,7 +190,7 @@ module korat_top
   logic        capture_running;
 
   capture u_capture (
-    .clk, .rst_n(core_rst_n),
+    .clk, .rst_n(core_rst_n[6]),
     .reg_req(cap_req), .reg_we(slice_we), .reg_addr(slice_addr), .reg_wdata(slice_wdata),
     .reg_ack(cap_ack), .reg_rdata(cap_rdata), .reg_status(cap_status),
     .port_valid, .port_index, .port_data, .out_valid, .out_index, .out_data,

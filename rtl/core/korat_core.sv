@@ -6,7 +6,7 @@ module korat_core
   parameter int TAP_LIMIT = korat_pkg::TAP_LIMIT
 ) (
   input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic [2:0]            rst_n,            // forward DFT, taps and control, inverse DFT
   input  logic                  frame_sync,
 
   // TIMELINE
@@ -74,7 +74,7 @@ module korat_core
 
   // TIMELINE
   timeline u_timeline (
-    .clk, .rst_n, .frame_sync,
+    .clk, .rst_n(rst_n[1]), .frame_sync,
     .tl_run, .tl_slot, .tl_index, .tl_sample_start, .tl_frame_start, .tl_frame_count,
     .fs_error, .fs_error_clear
   );
@@ -83,7 +83,7 @@ module korat_core
   core_regs #(
     .LANES(LANES), .TAP_LIMIT(TAP_LIMIT), .BEAM_TAP_LIMIT(BEAM_TAP_LIMIT)
   ) u_regs (
-    .clk, .rst_n,
+    .clk, .rst_n(rst_n[1]),
     .m_req, .m_we, .m_addr, .m_wdata, .m_ack, .m_rdata, .m_status,
     .tl_run, .tl_index, .tl_frame_count, .fs_error, .fs_error_clear,
     .taps_req, .rx_req, .tx_req, .cap_req,
@@ -96,14 +96,14 @@ module korat_core
 
   // PORT TO BEAM
   dft16 #(.INVERSE(0)) u_dft (
-    .clk, .rst_n,
+    .clk, .rst_n(rst_n[0]),
     .in_valid(port_valid), .in_index(port_index), .in_data(port_data),
     .out_valid(beam_valid), .out_index(beam_index), .out_data(beam_data)
   );
 
   // SPARSE TAPS
   tap_engine #(.LANES(LANES), .TAP_LIMIT(TAP_LIMIT)) u_taps (
-    .clk, .rst_n,
+    .clk, .rst_n(rst_n[1]),
     .tl_run, .tl_slot, .tl_index, .tl_sample_start, .tl_frame_start, .tl_frame_count,
     .beam_valid, .beam_index, .beam_data,
     .dsum_valid, .dsum_index, .dsum_data,
@@ -114,7 +114,7 @@ module korat_core
 
   // BEAM TO PORT
   dft16 #(.INVERSE(1)) u_idft (
-    .clk, .rst_n,
+    .clk, .rst_n(rst_n[2]),
     .in_valid(dsum_valid), .in_index(dsum_index), .in_data(dsum_data),
     .out_valid, .out_index, .out_data
   );

@@ -24,18 +24,17 @@ module timeline
   end
 
   // PIN SAMPLE AND EDGE
-  // Both flops reset high, so a pulse already under way when the reset ends is
-  // not taken as a sync. The first sync needs a low sample first.
+  // The two rising-edge flops reset high, so a pulse already under way when the
+  // reset ends is not taken as a sync. The first sync needs a low sample first.
+  // The falling-edge flop has no reset, because a reset release would otherwise
+  // have half a period to reach it.
   logic fs_fall, fs_sample, fs_last;
   logic sync;
 
   // The pin is taken on the falling edge, half a period after the rising edge,
   // because the arrival window straddles the rising edge. Half a period later the
   // window sits inside one falling-edge capture window, which the budget needs.
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) fs_fall <= 1'b1;
-    else        fs_fall <= frame_sync;
-  end
+  always_ff @(negedge clk) fs_fall <= frame_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,11 +1,13 @@
 // Core clock from the transmit edge clock, with the divider phase check and the core reset.
-module tx_clocking (
+module tx_clocking
+  import korat_pkg::*;
+(
   input  logic       edge_clk,      // 184.32 MHz, PLL CLKOP
   input  logic       phase_ref,     // 92.16 MHz, PLL CLKOS at 270 degrees
   input  logic       pll_lock,
   input  logic       board_rst_n,   // reset pin, asynchronous
   output logic       clk,           // core clock
-  output logic       rst_n,         // core reset
+  output logic [RESET_COPIES-1:0] rst_n,   // core reset, one copy per unit
   output logic       ddr_clk,       // edge clock for every ODDRX2F of both banks
   output logic       ddr_reset,     // ODDRX2F RST
   output logic       matched,       // phase_ref domain, static while rst_n is high
@@ -202,16 +204,21 @@ module tx_clocking (
 
   // CORE RESET
   // Asserted at once by the pin, by unlock or by a restart, and released
-  // on the core clock after the phase has matched.
+  // on the core clock after the phase has matched. Every unit gets its own
+  // copy of the last stage, so no reset net spans the die and every copy is
+  // released on the same edge.
   logic core_meta;
+  (* keep *) logic [RESET_COPIES-1:0] core_copy;
 
   always_ff @(posedge clk or negedge core_go)
     if (!core_go) begin
       core_meta <= 1'b0;
-      rst_n     <= 1'b0;
+      core_copy <= '0;
     end else begin
       core_meta <= 1'b1;
-      rst_n     <= core_meta;
+      core_copy <= {RESET_COPIES{core_meta}};
     end
+
+  assign rst_n = core_copy;
 
 endmodule

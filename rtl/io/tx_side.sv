@@ -7,7 +7,7 @@ module tx_side
   input  logic                    pll_lock,
   input  logic                    board_rst_n,      // reset pin, asynchronous
   output logic                    clk,              // core clock
-  output logic                    rst_n,            // core reset
+  output logic [RESET_COPIES-1:2] core_rst_n,       // core reset, one copy per unit
   input  logic                    tl_run,
   input  logic                    tl_sample_start,
   input  logic [31:0]             tl_index,
@@ -31,6 +31,14 @@ module tx_side
 
   localparam int GROUPS = 2;
 
+  // copies 0 and 1 stay here, for the send pipeline and the groups
+  logic [RESET_COPIES-1:0] reset_copy;
+  logic                    rst_n, group_rst_n;
+
+  assign rst_n       = reset_copy[0];
+  assign group_rst_n = reset_copy[1];
+  assign core_rst_n  = reset_copy[RESET_COPIES-1:2];
+
   // CLOCKING
   logic       ddr_clk, ddr_reset;
   logic       matched;
@@ -42,7 +50,7 @@ module tx_side
     .pll_lock    (pll_lock),
     .board_rst_n (board_rst_n),
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_copy),
     .ddr_clk     (ddr_clk),
     .ddr_reset   (ddr_reset),
     .matched     (matched),
@@ -156,7 +164,7 @@ module tx_side
 
     tx_group u_group (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (group_rst_n),
       .ddr_clk      (ddr_clk),
       .ddr_reset    (ddr_reset),
       .load         (load),
