@@ -37,8 +37,10 @@ for name, cell in module.get("cells", {}).items():
             else:
                 loads[bit] = loads.get(bit, 0) + 1
 
+# A bit that belongs to two kept registers, or twice to one, is a copy folded into another.
 copies = 0
 unused = []
+owner = {}
 for name, wire in module.get("netnames", {}).items():
     if not is_set(wire.get("attributes", {}).get("keep", "0")):
         continue
@@ -49,11 +51,18 @@ for name, wire in module.get("netnames", {}).items():
     idle = [i for i, b in enumerate(wire["bits"]) if b in bits and not loads.get(b)]
     if idle:
         unused.append(f"{name} bits {idle}")
+    for index, bit in enumerate(wire["bits"]):
+        if bit not in bits:
+            continue
+        if bit in owner:
+            unused.append(f"{name} bit {index} is the same flip-flop as {owner[bit]}")
+        else:
+            owner[bit] = f"{name} bit {index}"
 
 if copies == 0:
     sys.exit(f"check_copies: {path} holds no kept register, so there is nothing to check")
 for line in unused:
-    print(f"check_copies: kept register without loads: {line}")
+    print(f"check_copies: {line}")
 if unused:
-    sys.exit(f"check_copies: {len(unused)} of {copies} kept registers drive nothing")
+    sys.exit(f"check_copies: {len(unused)} faults in {copies} kept registers")
 print(f"check_copies: {copies} kept registers, every one drives its own loads")

@@ -206,19 +206,22 @@ module tx_clocking
   // Asserted at once by the pin, by unlock or by a restart, and released
   // on the core clock after the phase has matched. Every unit gets its own
   // copy of the last stage, so no reset net spans the die and every copy is
-  // released on the same edge.
+  // released on the same edge. Each copy is a register of its own, because
+  // yosys folds equal bits of one reset register into a single flop.
   logic core_meta;
-  (* keep *) logic [RESET_COPIES-1:0] core_copy;
 
   always_ff @(posedge clk or negedge core_go)
-    if (!core_go) begin
-      core_meta <= 1'b0;
-      core_copy <= '0;
-    end else begin
-      core_meta <= 1'b1;
-      core_copy <= {RESET_COPIES{core_meta}};
-    end
+    if (!core_go) core_meta <= 1'b0;
+    else          core_meta <= 1'b1;
 
-  assign rst_n = core_copy;
+  for (genvar copy = 0; copy < RESET_COPIES; copy++) begin : reset_copy
+    (* keep *) logic released;
+
+    always_ff @(posedge clk or negedge core_go)
+      if (!core_go) released <= 1'b0;
+      else          released <= core_meta;
+
+    assign rst_n[copy] = released;
+  end
 
 endmodule

@@ -50,3 +50,17 @@ def test_missing_port_direction_fails(tmp_path):
     cells = {"a_reg": flop(3, 4), "a_load": {"type": "LUT4", "port_directions": {}, "connections": {"A": [4]}}}
     result = run(tmp_path, cells, {"a": {"bits": [4], "attributes": KEEP}})
     assert result.returncode != 0
+
+
+def test_folded_copy_fails(tmp_path):
+    cells = {"a_reg": flop(3, 4), "a_load": lut(4, 6)}
+    result = run(tmp_path, cells, {"a": {"bits": [4, 4], "attributes": KEEP}})
+    assert result.returncode != 0
+    assert "a bit 1 is the same flip-flop as a bit 0" in result.stdout
+
+
+def test_copy_shared_by_two_registers_fails(tmp_path):
+    cells = {"a_reg": flop(3, 4), "a_load": lut(4, 6)}
+    result = run(tmp_path, cells, {"a": {"bits": [4], "attributes": KEEP}, "b": {"bits": [4], "attributes": KEEP}})
+    assert result.returncode != 0
+    assert "b bit 0 is the same flip-flop as a bit 0" in result.stdout
