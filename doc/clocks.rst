@@ -147,7 +147,11 @@ a register access to a domain in reset completes with ``IN_RESET``.
   clock, which runs on while the divider is held. It stops the edge clock,
   holds the divider in reset, releases the divider with the edge clock still
   stopped, restarts the edge clock and checks the phase. The core reset then
-  leaves through two flops on ``clk``.
+  leaves through two flops on ``clk``. The second flop is built eight times, one
+  copy each for the send pipeline, the transmit groups, the receive side, the
+  forward DFT, the tap engine with the timeline and registers, the inverse DFT,
+  the capture unit and the bridge, so every copy is released on the same edge
+  and no reset net spans the die.
 * A receive group follows the same order under the core-domain sequencer: the
   edge clock is stopped and the divider held while the clock is absent, the
   divider is released while the edge clock is still stopped, the edge clock

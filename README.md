@@ -51,7 +51,7 @@ Figures name the commit they come from. Runs outside CI are recorded in `runs/`.
 | Capture read back through the USB bridge against the model | exact | exact, including resets of each domain alone | 9f75ca3 |
 | Planted faults | every one caught | M1, M2, M3, M6 caught; M4, M5 listed as equivalent | 9f75ca3 |
 | Murphi models (`make model`) | pass | 16 variants as expected, 4 minutes | 0798a86 |
-| Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.28 us (18 samples plus 4 cycles), same in every scenario | bc935d3 |
+| Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.28 us (118 core cycles), same in every scenario | bc935d3 |
 | Lost-clock return | within 1 ms | 175 to 204 us | febb4a5 |
 | Synthesis, LUT4 + 2 x CCU2C | about 51,300 | 19,485 + 2 x 6,713 = 32,911, plus 1,994 DPR16X4 | 9f75ca3 |
 | Packed logic cells (TRELLIS_COMB) | | 47,433 of 83,640 (56%) | 9f75ca3 |
@@ -64,59 +64,63 @@ Figures name the commit they come from. Runs outside CI are recorded in `runs/`.
 | Out of context: timeline, register decoder | 123 MHz | 272.0, 182.2 MHz | 793b399 |
 | Out of context: tap engine | 123 MHz | 104.7 MHz routed; the lighter engine places at an 86.3 MHz estimate and does not finish routing | 793b399, 9f75ca3 |
 | Out of context: capture, SDRAM domain | 177 MHz | 151 to 155 MHz, not met | 08dc750 |
-| Full place and route | every clock met, hold too | no route finished; core clock placement estimates 43.6 to 68.1 MHz (`runs/001` to `runs/003`) | 998edea, bc935d3, 793b399 |
+| Full place and route, seed 33 (`runs/004`) | every clock met, hold too | routed, bitstream written; core clock 57.1 MHz, SDRAM clock 85.0 MHz, every other clock met; hold not analysed | netlist f186bb0, flow c07806d |
 
 ## Known issues
 
 Every missed target, unbuilt part and known weakness, with its reason.
 
-1. **Core clock not met in the full device.** Placement estimates put the core
-   clock at 44 to 68 MHz against 92.16 MHz over seven placements (`runs/`).
-   That is below the tap engine's own estimate (86 MHz), so a path outside
-   it may limit, but no critical path of the whole design is known until a
-   route finishes.
-2. **No full route has finished.** router2 stalls with 7,000 to 24,000
-   overused wires and router1 left 71,836 of 245,513 arcs after 79 minutes
-   (`runs/003`). The congestion map puts more than half of the overuse on the
-   tap engine's partial-sum RAMs and their copies. Commit 9f75ca3 cuts that
-   demand (out of context the overuse falls to about 1,900 wires instead of
-   8,300), but the whole engine still does not finish routing, and the
-   whole-design run on it stood at 7,716 overused wires after 11 passes, no
-   better than before.
-   With no route there is no routed Fmax, hold check, crossing report from
-   routed delays or bitstream.
+1. **Core clock not met.** The first complete route (seed 33, `runs/004`)
+   reaches 57.1 MHz against 92.16 MHz. Its critical path is the tap list's
+   conflict check, a host-write path whose nets cross the die four times
+   (15.2 ns of routing in 17.5 ns). The core reset, with 3,719 loads on one
+   net, was the worst path of the same placement routed before; it now has a
+   copy per unit (2744c3b and later), which has not been routed yet.
+2. **Routing rests on flow workarounds.** Routes converge only without
+   router2's timing weights, with HeAP at density 0.7 and a bounding-box margin
+   of 8 (`doc/flow.rst`). One seed has routed with this flow so far. Timing is
+   therefore left to the placement, and a timing-driven route of the same
+   placement does not converge.
 3. **Tap engine over its LUT budget.** 29,545 LUT4 equivalents out of context
    against 26,200 for history, lanes and interpolators, a third of it
    distributed RAM (`doc/taps.rst`).
-4. **SDRAM clock.** The SDRAM domain reaches 151 to 155 MHz out of context
-   against 177 MHz (a third above 133.12 MHz), and whole-design placement
-   estimates were 61 to 124 MHz against 133.12 MHz.
+4. **SDRAM clock not met.** 85.0 MHz against 133.12 MHz in the routed seed 33.
+   The command logic spreads along the top edge from x 36 to x 108 after the
+   pins of the four devices, and the path is 10.65 ns of routing in 11.76 ns.
+   Out of context the SDRAM domain reached 151 to 155 MHz against 177 MHz.
 5. **SDRAM read timing budget is thin.** With the assumed 4.0 ns clock output
    delay the read capture has 0.37 ns of setup. A phase-shifted read clock is
    not built (`doc/capture.rst`).
-6. **`CAP_ARM` during an offload cannot be produced at the pins**, because the
+6. **USB FIFO bus misses its budget.** With the FT232H synchronous FIFO
+   figures, input hold at the bridge flops is -2.59 ns and output setup at the
+   chip -0.06 ns, because the clock reaches the bridge 2.2 to 4.1 ns after
+   CLKOUT and every bus signal goes through fabric flops. A PLL on `usb_clk` or
+   I/O registers are needed (`doc/control.rst`). Neither is built.
+7. **`CAP_ARM` during an offload cannot be produced at the pins**, because the
    bridge handles one command at a time. The scenario shows only that an arm
    queued behind an offload is served after its last byte.
-7. **Release checks not yet run.** Four-seed runs, the crossing report from
-   routed delays, line coverage, the netlist smoke test, the four-state
-   top-level run in Icarus and the bitstream are release steps that have not
-   been run. Unit-level four-state runs of the control path, the transforms and
-   the receive side were clean.
-8. **Interface budgets with assumed figures.** The frame-sync budget
-   (`doc/control.rst`) and the SDRAM budget (`doc/capture.rst`) use assumed
-   board figures. No USB FIFO bus budget has been written.
-9. **Primitive behaviour from reading only.** The DELAYF DIRECTION polarity and
-   the IDDRX2F ALIGNWD step in `sim/ecp5/` follow our reading of the vendor
-   documentation and were not checked against hardware. The LVDS input
-   termination setting is accepted by nextpnr but not confirmed for the part.
-10. **Clock sweep is not phase-sensitive in simulation.** The flop models have
+8. **Release checks not yet run.** Four-seed runs, the crossing report from
+   routed delays, line coverage, the netlist smoke test and the four-state
+   top-level run in Icarus have not been run. nextpnr 0.11 gives no hold
+   analysis. The seed 33 bitstream was written but never loaded on hardware.
+   Unit-level four-state runs of the control path, the transforms and the
+   receive side were clean.
+9. **Interface budgets with assumed figures.** The frame-sync budget
+   (`doc/control.rst`), the USB FIFO budget and the SDRAM budget
+   (`doc/capture.rst`) use assumed board figures, and nextpnr takes no input
+   or output delay constraints, so they are checked by hand.
+10. **Primitive behaviour from reading only.** The DELAYF DIRECTION polarity and
+    the IDDRX2F ALIGNWD step in `sim/ecp5/` follow our reading of the vendor
+    documentation and were not checked against hardware. The LVDS input
+    termination setting is accepted by nextpnr but not confirmed for the part.
+11. **Clock sweep is not phase-sensitive in simulation.** The flop models have
     no setup or hold window, so `clock_sweep` shows that no phase breaks the
     logic, not that synchronisers settle.
-11. **Crossing FIFO RTL changed after its Murphi model.** The FIFO model was
+12. **Crossing FIFO RTL changed after its Murphi model.** The FIFO model was
     checked against an earlier version of `cap_xfifo.sv` and
     `cap_unit_reset.sv` (`doc/protocols.rst`).
-12. **104 taps on nine lanes** pass the tap engine unit test but have not been
+13. **104 taps on nine lanes** pass the tap engine unit test but have not been
     synthesised or placed at the top level.
-13. **Bridge reset loses a partial command.** After a USB clock loss the host
+14. **Bridge reset loses a partial command.** After a USB clock loss the host
     must purge the chip's FIFOs before its next command, and the bridge has no
     time-out on an offload answer.
