@@ -61,7 +61,7 @@ module korat_core
   logic                     fs_error_clear;
 
   logic                     beam_valid;
-  logic [31:0]              beam_index;
+  logic [31:0]              beam_index, beam_index_copy;
   logic [PORTS*BEAM_W-1:0]  beam_data;
 
   logic                     dsum_valid;
@@ -95,17 +95,18 @@ module korat_core
   );
 
   // PORT TO BEAM
-  dft16 #(.INVERSE(0)) u_dft (
+  dft16 #(.INVERSE(0), .INDEX_COPY(1)) u_dft (
     .clk, .rst_n(rst_n[0]),
     .in_valid(port_valid), .in_index(port_index), .in_data(port_data),
-    .out_valid(beam_valid), .out_index(beam_index), .out_data(beam_data)
+    .out_valid(beam_valid), .out_index(beam_index), .out_index_copy(beam_index_copy),
+    .out_data(beam_data)
   );
 
   // SPARSE TAPS
   tap_engine #(.LANES(LANES), .TAP_LIMIT(TAP_LIMIT)) u_taps (
     .clk, .rst_n(rst_n[1]),
     .tl_run, .tl_slot, .tl_index, .tl_sample_start, .tl_frame_start, .tl_frame_count,
-    .beam_valid, .beam_index, .beam_data,
+    .beam_valid, .beam_index, .beam_index_copy, .beam_data,
     .dsum_valid, .dsum_index, .dsum_data,
     .reg_req(taps_req), .reg_we(slice_we), .reg_addr(slice_addr), .reg_wdata(slice_wdata),
     .reg_ack(taps_ack), .reg_rdata(taps_rdata), .reg_status(taps_status),
@@ -116,7 +117,7 @@ module korat_core
   dft16 #(.INVERSE(1)) u_idft (
     .clk, .rst_n(rst_n[2]),
     .in_valid(dsum_valid), .in_index(dsum_index), .in_data(dsum_data),
-    .out_valid, .out_index, .out_data
+    .out_valid, .out_index, .out_index_copy(), .out_data
   );
 
 endmodule

@@ -2,7 +2,8 @@
 module dft16
   import korat_pkg::*;
 #(
-  parameter  bit INVERSE = 1'b0,
+  parameter  bit INVERSE    = 1'b0,
+  parameter  bit INDEX_COPY = 1'b0,   // build out_index_copy as a register of its own
   localparam int IN_W    = INVERSE ? DSUM_W : PORT_W,
   localparam int OUT_W   = INVERSE ? PORT_W : BEAM_W
 ) (
@@ -15,6 +16,7 @@ module dft16
 
   output logic                  out_valid,
   output logic [31:0]           out_index,
+  output logic [31:0]           out_index_copy,   // same value, for one far consumer
   output logic [16*OUT_W-1:0]   out_data
 );
 
@@ -308,5 +310,18 @@ module dft16
           out_data[OUT_W*e +: OUT_W] <= {saturate(y_re[e]), saturate(y_im[e])};
       end
     end
+
+  // A second index register lets a consumer far from the other index loads have a source of its
+  // own. It has no reset, so synthesis cannot merge it with out_index.
+  if (INDEX_COPY) begin : copy
+    (* keep *) logic [31:0] index_copy;
+
+    always_ff @(posedge clk)
+      if (stage[10+LAG]) index_copy <= index_mid;
+
+    assign out_index_copy = index_copy;
+  end else begin : no_copy
+    assign out_index_copy = out_index;
+  end
 
 endmodule

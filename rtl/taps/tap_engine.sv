@@ -15,6 +15,7 @@ module tap_engine #(
 
   input  logic              beam_valid,
   input  logic [31:0]       beam_index,
+  input  logic [31:0]       beam_index_copy,   // same value, from a register of its own
   input  logic [16*26-1:0]  beam_data,
 
   output logic              dsum_valid,
@@ -105,8 +106,10 @@ module tap_engine #(
   logic [31:0] since_swap, since_prev, since;
   logic        old_list;
 
-  assign since_swap = beam_index - swap_index;
-  assign since_prev = beam_index - swap_index_prev;
+  // The bank decision and the issue address take the index copy, because the index register
+  // sits by the history write ports and is too far away for a subtraction in the same cycle.
+  assign since_swap = beam_index_copy - swap_index;
+  assign since_prev = beam_index_copy - swap_index_prev;
   assign old_list   = since_swap[31];
   assign since      = old_list ? since_prev : since_swap;
 
@@ -190,7 +193,7 @@ module tap_engine #(
     early_slot = tl_slot == 3'd5 ? 3'd0 : tl_slot + 3'd1;
     if (tl_slot == 3'd5) begin
       early_bank  = beam_valid ? active ^ old_list : next_bank;
-      early_index = beam_valid ? beam_index[10:0] : next_index[10:0];
+      early_index = beam_valid ? beam_index_copy[10:0] : next_index[10:0];
     end else if (slot_zero) begin
       early_bank  = next_bank;
       early_index = next_index[10:0];

@@ -96,17 +96,58 @@ module tap_list #(
   logic             req_fire, req_control, req_entry_ok;
   logic             do_stage, do_commit, do_read, do_start, do_arm, do_swap;
 
-  assign req_position = reg_addr[POS_W+2:3];
-  assign req_word     = reg_addr[2:0];
-  assign req_fire     = state == IDLE && reg_req;
-  assign req_control  = reg_addr[15:4] == 12'h001;
-  assign req_entry_ok = reg_addr[15:12] == 4'h1 && reg_addr[11:3] < 9'(POSITIONS) && req_word < 3'd6;
+  function automatic logic [4:0] stream_of(input logic [POS_W-1:0] pos);
+    logic [4:0] stream;
+    stream = '0;
+    for (int k = 1; k < STREAMS; k++) if (pos >= POS_W'(k * 6)) stream = 5'(k);
+    return stream;
+  endfunction
 
-  assign do_read   = req_fire && req_entry_ok && !reg_we;
-  assign do_stage  = req_fire && req_entry_ok && reg_we && !locked && req_word != 3'd5;
-  assign do_commit = req_fire && req_entry_ok && reg_we && !locked && req_word == 3'd5;
-  assign do_start  = req_fire && req_control && reg_addr[3:0] == 4'h0 && reg_we && !locked;
-  assign do_arm    = req_fire && req_control && reg_addr[3:0] == 4'h1 && reg_we && !conflict && !locked;
+  function automatic logic [2:0] slot_of(input logic [POS_W-1:0] pos);
+    return 3'(pos - (POS_W'(stream_of(pos)) << 2) - (POS_W'(stream_of(pos)) << 1));
+  endfunction
+
+  // The request is taken into flops next to the sequencer, with its address already decoded, so
+  // the decode does not start at the register bus, which comes from across the die. This costs
+  // one cycle of the sixteen that a unit has to answer.
+  logic             request, request_we, request_control, request_entry_ok;
+  logic [3:0]       request_select;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]      request_wdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [POS_W-1:0] request_position;
+  logic [2:0]       request_word;
+  logic [4:0]       request_stream;
+  logic [2:0]       request_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) request <= 1'b0;
+    else        request <= reg_req;
+  end
+
+  always_ff @(posedge clk) begin
+    request_we       <= reg_we;
+    request_wdata    <= reg_wdata;
+    request_select   <= reg_addr[3:0];
+    request_position <= reg_addr[POS_W+2:3];
+    request_word     <= reg_addr[2:0];
+    request_control  <= reg_addr[15:4] == 12'h001;
+    request_entry_ok <= reg_addr[15:12] == 4'h1 && reg_addr[11:3] < 9'(POSITIONS) && reg_addr[2:0] < 3'd6;
+    request_stream   <= stream_of(reg_addr[POS_W+2:3]);
+    request_slot     <= slot_of(reg_addr[POS_W+2:3]);
+  end
+
+  assign req_position = request_position;
+  assign req_word     = request_word;
+  assign req_fire     = state == IDLE && request;
+  assign req_control  = request_control;
+  assign req_entry_ok = request_entry_ok;
+
+  assign do_read   = req_fire && req_entry_ok && !request_we;
+  assign do_stage  = req_fire && req_entry_ok && request_we && !locked && req_word != 3'd5;
+  assign do_commit = req_fire && req_entry_ok && request_we && !locked && req_word == 3'd5;
+  assign do_start  = req_fire && req_control && request_select == 4'h0 && request_we && !locked;
+  assign do_arm    = req_fire && req_control && request_select == 4'h1 && request_we && !conflict && !locked;
   assign do_swap   = pending && !mapping && tl_run && tl_frame_start && arm_timer == 7'(ARM_GUARD);
 
   logic [2:0] req_status;
@@ -114,16 +155,16 @@ module tap_list #(
   always_comb begin
     req_status = ST_OK;
     if (req_control) begin
-      case (reg_addr[3:0])
-        4'h0:    req_status = !reg_we ? ST_BAD_ADDRESS : locked ? ST_REFUSED : ST_OK;
-        4'h1:    req_status = !reg_we ? ST_BAD_ADDRESS : (conflict || locked) ? ST_REFUSED : ST_OK;
+      case (request_select)
+        4'h0:    req_status = !request_we ? ST_BAD_ADDRESS : locked ? ST_REFUSED : ST_OK;
+        4'h1:    req_status = !request_we ? ST_BAD_ADDRESS : (conflict || locked) ? ST_REFUSED : ST_OK;
         4'h2, 4'h3, 4'h4:
-                 req_status = reg_we ? ST_BAD_ADDRESS : ST_OK;
+                 req_status = request_we ? ST_BAD_ADDRESS : ST_OK;
         default: req_status = ST_BAD_ADDRESS;
       endcase
     end else if (!req_entry_ok) begin
       req_status = ST_BAD_ADDRESS;
-    end else if (reg_we && locked) begin
+    end else if (request_we && locked) begin
       req_status = ST_REFUSED;
     end
   end
@@ -138,15 +179,15 @@ module tap_list #(
 
   always_ff @(posedge clk) begin
     if (req_fire) begin
-      held_write <= reg_we;
+      held_write <= request_we;
       position <= req_position;
       word     <= do_commit ? 3'd0 : req_word;
     end
-    if (do_stage) staged[req_word] <= req_word == 3'd0 ? {reg_wdata[31], 4'd0, reg_wdata[18:0]} : reg_wdata[23:0];
-    if (do_commit) staged[5] <= reg_wdata[23:0];
+    if (do_stage) staged[req_word] <= req_word == 3'd0 ? {request_wdata[31], 4'd0, request_wdata[18:0]} : request_wdata[23:0];
+    if (do_commit) staged[5] <= request_wdata[23:0];
     if (state == COMMIT_WORDS) word <= word + 3'd1;
 
-    case (reg_addr[3:0])
+    case (request_select)
       4'h2:    control_data <= {16'd0, valid_count[shadow], 5'd0, active, conflict, pending || drain};
       4'h3:    control_data <= swap_frame;
       4'h4:    control_data <= swap_count;
@@ -170,12 +211,6 @@ module tap_list #(
   end
 
   // ENTRY FIELDS
-  function automatic logic [4:0] stream_of(input logic [POS_W-1:0] pos);
-    logic [4:0] stream;
-    stream = '0;
-    for (int k = 1; k < STREAMS; k++) if (pos >= POS_W'(k * 6)) stream = 5'(k);
-    return stream;
-  endfunction
 
   logic [4:0]       stream;
   logic [2:0]       slot;
@@ -186,8 +221,8 @@ module tap_list #(
 
   always_ff @(posedge clk) begin
     if (req_fire) begin
-      stream <= stream_of(req_position);
-      slot   <= 3'(req_position - (POS_W'(stream_of(req_position)) << 2) - (POS_W'(stream_of(req_position)) << 1));
+      stream <= request_stream;
+      slot   <= request_slot;
     end
   end
 
@@ -238,7 +273,7 @@ module tap_list #(
       end
 
       case (state)
-        IDLE: if (reg_req) begin
+        IDLE: if (request) begin
           status <= req_status;
           state  <= do_read ? READ_WAIT : do_commit ? COMMIT_CHECK : RESPOND;
         end

@@ -64,7 +64,7 @@ module dft16_bench
   dft16 #(.INVERSE(INVERSE)) u_dut (
     .clk, .rst_n,
     .in_valid, .in_index, .in_data,
-    .out_valid, .out_index, .out_data
+    .out_valid, .out_index, .out_index_copy(), .out_data
   );
 
   // DRIVER

@@ -106,8 +106,11 @@ transforms orange, receive and transmit blue, capture purple, control green.
 
 ## What was not checked
 
-* Only seed 33 was routed with this flow. Seeds 41 and 42 were started on the
-  next netlist.
+* Seed 41 (same netlist and flow) also routed, in 41 passes, at 51.2 MHz for
+  the core clock and 72.6 MHz for the SDRAM clock. Its core path runs from the
+  forward DFT's index register 8.9 ns across the die to the tap engine's list
+  bank decision (19.5 ns in all). Seed 42 had not finished when this was
+  written.
 * nextpnr 0.11 prints no hold analysis, so hold is not checked.
 * Routing without timing weights leaves timing to the placement. A
   timing-driven route of the same placement did not converge (cause 1).
