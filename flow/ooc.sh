@@ -15,7 +15,7 @@ run_unit() {
   local out=build/ooc/$name
   mkdir -p "$out"
   yosys -l "$out/synth.log" -p "read_slang -D SYNTHESIS --top $top $parameter $sources; hierarchy -top $top; proc; setattr -set keep 1 w:* a:keep %i %ci1:+[Q] c:* %i; synth_ecp5 -nowidelut -top $top -run :map_ffram; setattr -set keep 1 t:TRELLIS_DPR16X4 %ci1:+[RAD] %ci1:+[Q] t:\$dff t:\$adff %u %i; synth_ecp5 -nowidelut -top $top -run map_ffram: -json $out/$top.json" > /dev/null
-  nextpnr-ecp5 $device --json "$out/$top.json" --freq "$freq" --placer heap --seed 1 --no-route \
+  nextpnr-ecp5 $device --json "$out/$top.json" --freq "$freq" --placer heap --placer-heap-beta 0.7 --seed 1 --no-route \
     --write "$out/placed.json" -l "$out/place.log" > /dev/null 2>&1
   python3 flow/route_settings.py "$out/placed.json" "$out/placed_route.json"
   nextpnr-ecp5 $device --json "$out/placed_route.json" --freq "$freq" --no-pack --no-place \
