@@ -270,7 +270,11 @@ is the multiplier block itself::
   logic    3.07  s4_beam_i_MULT18X18D_B9 A5 -> P27
   routing  1.39  P9[27] (58,58) -> s5_ii (58,63)
 
-The whole engine of this RTL has not been routed yet. Static placement
-estimates 86.3 MHz. After that placement the default router still had 72,000
-arcs to route after 54 minutes, and router2 still had 6,676 overused wires at
-pass 13, so both runs were stopped and 123 MHz out of context is unconfirmed.
+The whole engine of 9f75ca3 did not route with timing weights. Static
+placement estimates 86.3 MHz. After that placement the default router still had
+72,000 arcs to route after 54 minutes, and router2 still had 6,676 overused
+wires at pass 13. Routed later with the flow of ``doc/flow.rst`` (HeAP at 0.9,
+router2 without timing weights), it reached 58.4 MHz. The critical path started
+at one multiplier's ``s0_slot`` and ran 10.9 ns across the die to the read-port
+delay RAMs of the history, because synthesis had folded the per-port issue
+registers into one. Since 669dd58 every copy is kept (``doc/flow.rst``).
