@@ -59,34 +59,39 @@ Figures name the commit they come from. Runs outside CI are recorded in `runs/`.
 | Block RAM | 128 | 111 DP16KD | 9f75ca3 |
 | Multipliers | 88 | 88 MULT18X18D | 9f75ca3 |
 | I/O | every port with a pin and standard | 150 ports, `make pins-check` passes | 9f75ca3 |
-| Out of context: forward DFT (`make ooc`, router2) | 123 MHz | 126.8 MHz | 793b399 |
-| Out of context: inverse DFT | 123 MHz | 128.9 MHz | 793b399 |
-| Out of context: timeline, register decoder | 123 MHz | 272.0, 182.2 MHz | 793b399 |
-| Out of context: tap engine | 123 MHz | 104.7 MHz routed; the lighter engine places at an 86.3 MHz estimate and does not finish routing | 793b399, 9f75ca3 |
+| Out of context: forward DFT (`make ooc`) | 123 MHz | 122.4 MHz routed without timing weights, not met; 126.8 MHz with them | 212cd80, 793b399 |
+| Out of context: inverse DFT | 123 MHz | 119.2 MHz routed without timing weights, not met; 128.9 MHz with them | 212cd80, 793b399 |
+| Out of context: timeline, register decoder | 123 MHz | 270.4, 186.1 MHz | 212cd80 |
+| Out of context: tap engine | 123 MHz | 58.4 MHz routed (folded issue registers, fixed in 669dd58); the fixed engine alone did not finish routing at density 0.9 or 0.7 | 9f75ca3, 212cd80 |
 | Out of context: capture, SDRAM domain | 177 MHz | 151 to 155 MHz, not met | 08dc750 |
 | Full place and route, seed 33 (`runs/004`) | every clock met, hold too | routed, bitstream written; core clock 57.1 MHz, SDRAM clock 85.0 MHz, every other clock met; hold not analysed | netlist f186bb0, flow c07806d |
+| Full place and route, seed 61 (`runs/005`) | every clock met, hold too | routed, bitstream written; core clock 66.0 MHz, SDRAM clock 86.5 MHz, every other clock met; hold not analysed | netlist 0912393, flow c07806d |
+| Routing convergence of the flow (`runs/005`) | every seed | 3 of 6 placements routed | f186bb0 to 0912393 |
 
 ## Known issues
 
 Every missed target, unbuilt part and known weakness, with its reason.
 
-1. **Core clock not met.** The first complete route (seed 33, `runs/004`)
-   reaches 57.1 MHz against 92.16 MHz. Its critical path is the tap list's
-   conflict check, a host-write path whose nets cross the die four times
-   (15.2 ns of routing in 17.5 ns). The core reset, with 3,719 loads on one
-   net, was the worst path of the same placement routed before; it now has a
-   copy per unit (2744c3b and later), which has not been routed yet.
-2. **Routing rests on flow workarounds.** Routes converge only without
-   router2's timing weights, with HeAP at density 0.7 and a bounding-box margin
-   of 8 (`doc/flow.rst`). One seed has routed with this flow so far. Timing is
-   therefore left to the placement, and a timing-driven route of the same
-   placement does not converge.
+1. **Core clock not met.** The best route (seed 61, `runs/005`) reaches
+   66.0 MHz against 92.16 MHz. Three worst paths have been fixed in turn (core
+   reset fanout, tap list request decode, DFT index to the list bank
+   decision). The present one is the last tree level of the tap engine with
+   its rounding and saturation (15.1 ns, 11.6 ns of it routing), which shares
+   one cycle by design. One more register there moves the engine's output
+   into a fifth period, while `doc/taps.rst` and the tap engine unit test hold
+   it to four, so it has not been added.
+2. **Routing rests on flow workarounds and routes half the seeds.** Routes
+   converge only without router2's timing weights, with HeAP at density 0.7
+   and a bounding-box margin of 8 (`doc/flow.rst`), and then only for three of
+   six placements; the others stall above 2,000 overused wires in the tap
+   engine (`runs/005`). Timing is left to the placement, and a timing-driven
+   route of the same placement does not converge.
 3. **Tap engine over its LUT budget.** 29,545 LUT4 equivalents out of context
    against 26,200 for history, lanes and interpolators, a third of it
    distributed RAM (`doc/taps.rst`).
-4. **SDRAM clock not met.** 85.0 MHz against 133.12 MHz in the routed seed 33.
-   The command logic spreads along the top edge from x 36 to x 108 after the
-   pins of the four devices, and the path is 10.65 ns of routing in 11.76 ns.
+4. **SDRAM clock not met.** 72.6 to 86.5 MHz against 133.12 MHz in the routed seeds.
+   In seed 33 the command logic spreads along the top edge from x 36 to x 108
+   after the pins of the four devices, and the path is 10.65 ns of routing in 11.76 ns.
    Out of context the SDRAM domain reached 151 to 155 MHz against 177 MHz.
 5. **SDRAM read timing budget is thin.** With the assumed 4.0 ns clock output
    delay the read capture has 0.37 ns of setup. A phase-shifted read clock is
