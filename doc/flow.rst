@@ -47,7 +47,9 @@ router2 lets an arc of high criticality ignore congestion, and because the core
 clock fails by a wide margin a large share of the arcs are critical. With
 timing weights every route stalled between 2,500 and 24,000 overused wires. The
 wider margin lets arcs detour around the congested tap engine. The figures for
-each setting are in ``runs/004``.
+each setting are in ``runs/004``. With these settings three of seven placements
+have routed (``runs/005``), so a release run must try more seeds than it
+needs.
 
 A placed netlist carries the settings of the run that wrote it, and nextpnr
 takes those over its command line, so ``flow/route_settings.py`` writes the

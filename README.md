@@ -42,22 +42,22 @@ Figures name the commit they come from. Runs outside CI are recorded in `runs/`.
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
-| Model tests | pass | 37 passed | 9f75ca3 |
-| DFT unit test, forward and inverse against the model | pass | 3,998 vectors, 0 failed | 9f75ca3 |
-| Tap engine unit test, 7 cases against the model, 8 and 9 lanes | pass | all pass | 9f75ca3 |
-| CI on a clean clone (`.ci/run`) | about 20 minutes | passes in 13 min 50 s | 9f75ca3 |
-| Top-level CI scenarios (11) | pass | all pass, latency 118 core cycles on all outputs | 9f75ca3 |
+| Model and flow tests | pass | 37 model tests and 35 flow tests passed | 3a34758 |
+| DFT unit test, forward and inverse against the model | pass | 3,998 vectors, 0 failed | 0912393 |
+| Tap engine unit test, 7 cases against the model, 8 and 9 lanes | pass | all pass | 0912393 |
+| CI on a clean clone (`.ci/run`) | about 20 minutes | passes in about 16 minutes with place-and-route runs sharing the machine | 3a34758 |
+| Top-level CI scenarios (11) | pass | all pass, latency 118 core cycles on all outputs | 3a34758 |
 | Top-level release scenarios (21) | pass | all pass | 9f75ca3 |
 | Capture read back through the USB bridge against the model | exact | exact, including resets of each domain alone | 9f75ca3 |
 | Planted faults | every one caught | M1, M2, M3, M6 caught; M4, M5 listed as equivalent | 9f75ca3 |
 | Murphi models (`make model`) | pass | 16 variants as expected, 4 minutes | 0798a86 |
 | Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.28 us (118 core cycles), same in every scenario | bc935d3 |
 | Lost-clock return | within 1 ms | 175 to 204 us | febb4a5 |
-| Synthesis, LUT4 + 2 x CCU2C | about 51,300 | 19,485 + 2 x 6,713 = 32,911, plus 1,994 DPR16X4 | 9f75ca3 |
-| Packed logic cells (TRELLIS_COMB) | | 47,433 of 83,640 (56%) | 9f75ca3 |
-| Flip-flops | | 45,774 (54%) | 9f75ca3 |
-| Block RAM | 128 | 111 DP16KD | 9f75ca3 |
-| Multipliers | 88 | 88 MULT18X18D | 9f75ca3 |
+| Synthesis, LUT4 + 2 x CCU2C | about 51,300 | 19,472 + 2 x 6,713 = 32,898, plus 1,994 DPR16X4 | 0912393 |
+| Packed logic cells (TRELLIS_COMB) | | 47,420 of 83,640 (57%), seed 61 | 0912393 |
+| Flip-flops | | 45,867 (55%) | 0912393 |
+| Block RAM | 128 | 111 DP16KD | 0912393 |
+| Multipliers | 88 | 88 MULT18X18D | 0912393 |
 | I/O | every port with a pin and standard | 150 ports, `make pins-check` passes | 9f75ca3 |
 | Out of context: forward DFT (`make ooc`) | 123 MHz | 122.4 MHz routed without timing weights, not met; 126.8 MHz with them | 212cd80, 793b399 |
 | Out of context: inverse DFT | 123 MHz | 119.2 MHz routed without timing weights, not met; 128.9 MHz with them | 212cd80, 793b399 |
@@ -66,7 +66,7 @@ Figures name the commit they come from. Runs outside CI are recorded in `runs/`.
 | Out of context: capture, SDRAM domain | 177 MHz | 151 to 155 MHz, not met | 08dc750 |
 | Full place and route, seed 33 (`runs/004`) | every clock met, hold too | routed, bitstream written; core clock 57.1 MHz, SDRAM clock 85.0 MHz, every other clock met; hold not analysed | netlist f186bb0, flow c07806d |
 | Full place and route, seed 61 (`runs/005`) | every clock met, hold too | routed, bitstream written; core clock 66.0 MHz, SDRAM clock 86.5 MHz, every other clock met; hold not analysed | netlist 0912393, flow c07806d |
-| Routing convergence of the flow (`runs/005`) | every seed | 3 of 6 placements routed | f186bb0 to 0912393 |
+| Routing convergence of the flow (`runs/005`) | every seed | 3 of 7 placements routed | f186bb0 to 0912393 |
 
 ## Known issues
 
@@ -83,8 +83,9 @@ Every missed target, unbuilt part and known weakness, with its reason.
 2. **Routing rests on flow workarounds and routes half the seeds.** Routes
    converge only without router2's timing weights, with HeAP at density 0.7
    and a bounding-box margin of 8 (`doc/flow.rst`), and then only for three of
-   six placements; the others stall above 2,000 overused wires in the tap
-   engine (`runs/005`). Timing is left to the placement, and a timing-driven
+   seven placements; the others stall above 2,000 overused wires in the tap
+   multipliers around the DSP rows, and a wider margin does not help
+   (`runs/005`). Timing is left to the placement, and a timing-driven
    route of the same placement does not converge.
 3. **Tap engine over its LUT budget.** 29,545 LUT4 equivalents out of context
    against 26,200 for history, lanes and interpolators, a third of it

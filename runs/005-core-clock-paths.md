@@ -63,9 +63,23 @@ test holds the engine to four periods, so that register has not been added.
 | 51 | 212cd80 | 3,112 at pass 18, 4,417 at pass 21, stopped |
 | 52 | 212cd80 | 2,128 at pass 15, 2,210 at pass 16, stopped |
 | 61 | 0912393 | routed in 38 passes |
+| 62 | 0912393 | 2,263 at pass 17, 4,512 at pass 23, stopped |
 
-Three of six placements routed. The others stall above 2,000 overused wires in
-the same tap engine region as in `runs/004`.
+Three of seven placements routed. The others stall above 2,000 overused wires
+in the tap multipliers around x 40 to 80, y 10 to 40, the region of the DSP
+rows, on the partial-sum update, gain and product nets:
+
+```
+seed 51, bounding-box margin 16, pass 19: 5,142 congested wire uses
+  3,352 u_core.u_taps.tap_lane[].mult[].u_mult   (partial_new 281, gains 422, copy writes 315)
+    291 u_core.u_taps.history_q[]
+    280 u_core.u_taps.reduce[].component[].u_tree
+```
+
+Routing the stalled placements again with a bounding-box margin of 16 did not
+help (seed 51: 2,451 at pass 18, then 3,306 at pass 22). The fix belongs in the
+placement of the tap multipliers or in their logic, not in the router
+settings.
 
 ## What was not checked
 
