@@ -47,7 +47,7 @@ Figures name the commit they come from. Runs outside CI are recorded in `runs/`.
 | Tap engine unit test, 7 cases against the model, 8 and 9 lanes | pass | all pass | 0912393 |
 | CI on a clean clone (`.ci/run`) | about 20 minutes | passes in about 16 minutes with place-and-route runs sharing the machine | 3a34758 |
 | Top-level CI scenarios (11) | pass | all pass, latency 118 core cycles on all outputs | 3a34758 |
-| Top-level release scenarios (21) | pass | all pass | 9f75ca3 |
+| Top-level release scenarios (21) | pass | all pass | 43d8edd |
 | Capture read back through the USB bridge against the model | exact | exact, including resets of each domain alone | 9f75ca3 |
 | Planted faults | every one caught | M1, M2, M3, M6 caught; M4, M5 listed as equivalent | 9f75ca3 |
 | Murphi models (`make model`) | pass | 16 variants as expected, 4 minutes | 0798a86 |

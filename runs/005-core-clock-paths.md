@@ -77,7 +77,9 @@ seed 51, bounding-box margin 16, pass 19: 5,142 congested wire uses
 ```
 
 Routing the stalled placements again with a bounding-box margin of 16 did not
-help (seed 51: 2,451 at pass 18, then 3,306 at pass 22). The fix belongs in the
+help: seed 51 reached 2,451 at pass 18 and rose to 3,306 at pass 22, seed 42
+stayed between 2,568 and 2,652 from pass 15 to 19, and seed 52 between 1,656
+and 1,674 from pass 16 to 19. The fix belongs in the
 placement of the tap multipliers or in their logic, not in the router
 settings.
 
