@@ -133,6 +133,10 @@ List control
 The host writes words 0 to 4 of an entry into one set of staging registers
 and word 5 commits all six to the position that word 5 addresses. Reads
 return the committed shadow entry, with the valid bit from the valid flags.
+Every request is first taken into flops next to the list sequencer, with its
+address, stream and slot already decoded, because the register bus arrives
+from across the die. This adds one cycle to every access, within the sixteen
+that a unit may take to answer.
 
 A commit compares the new read port with the entries of the other lanes in
 the same slot and replica. A rewritten position is therefore never compared

@@ -48,21 +48,21 @@ Figures name the commit they come from. Runs outside CI are recorded in `runs/`.
 | CI on a clean clone (`.ci/run`) | about 20 minutes | passes in about 16 minutes with place-and-route runs sharing the machine | 3a34758 |
 | Top-level CI scenarios (11) | pass | all pass, latency 118 core cycles on all outputs | 3a34758 |
 | Top-level release scenarios (21) | pass | all pass | 43d8edd |
-| Capture read back through the USB bridge against the model | exact | exact, including resets of each domain alone | 9f75ca3 |
-| Planted faults | every one caught | M1, M2, M3, M6 caught; M4, M5 listed as equivalent | 9f75ca3 |
+| Capture read back through the USB bridge against the model | exact | exact, including resets of each domain alone | 43d8edd |
+| Planted faults | every one caught | M1, M2, M3, M6 caught; M4, M5 listed as equivalent | 3a34758 |
 | Murphi models (`make model`) | pass | 16 variants as expected, 4 minutes | 0798a86 |
-| Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.28 us (118 core cycles), same in every scenario | bc935d3 |
+| Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.28 us (118 core cycles), same in every scenario | 43d8edd |
 | Lost-clock return | within 1 ms | 175 to 204 us | febb4a5 |
 | Synthesis, LUT4 + 2 x CCU2C | about 51,300 | 19,472 + 2 x 6,713 = 32,898, plus 1,994 DPR16X4 | 0912393 |
 | Packed logic cells (TRELLIS_COMB) | | 47,420 of 83,640 (57%), seed 61 | 0912393 |
 | Flip-flops | | 45,867 (55%) | 0912393 |
 | Block RAM | 128 | 111 DP16KD | 0912393 |
 | Multipliers | 88 | 88 MULT18X18D | 0912393 |
-| I/O | every port with a pin and standard | 150 ports, `make pins-check` passes | 9f75ca3 |
+| I/O | every port with a pin and standard | 150 ports, `make pins-check` passes | 3a34758 |
 | Out of context: forward DFT (`make ooc`) | 123 MHz | 122.4 MHz routed without timing weights, not met; 126.8 MHz with them | 212cd80, 793b399 |
 | Out of context: inverse DFT | 123 MHz | 119.2 MHz routed without timing weights, not met; 128.9 MHz with them | 212cd80, 793b399 |
 | Out of context: timeline, register decoder | 123 MHz | 270.4, 186.1 MHz | 212cd80 |
-| Out of context: tap engine | 123 MHz | 58.4 MHz routed (folded issue registers, fixed in 669dd58); the fixed engine alone did not finish routing at density 0.9 or 0.7 | 9f75ca3, 212cd80 |
+| Out of context: tap engine | 123 MHz | 58.4 MHz routed (folded issue registers, fixed in 669dd58); the fixed engine alone diverged at density 0.9 and was stopped at 8,947 overused wires after 9 passes at 0.7 | 9f75ca3, 212cd80 |
 | Out of context: capture, SDRAM domain | 177 MHz | 151 to 155 MHz, not met | 08dc750 |
 | Full place and route, seed 33 (`runs/004`) | every clock met, hold too | routed, bitstream written; core clock 57.1 MHz, SDRAM clock 85.0 MHz, every other clock met; hold not analysed | netlist f186bb0, flow c07806d |
 | Full place and route, seed 61 (`runs/005`) | every clock met, hold too | routed, bitstream written; core clock 66.0 MHz, SDRAM clock 86.5 MHz, every other clock met; hold not analysed | netlist 0912393, flow c07806d |
