@@ -45,7 +45,7 @@ Figures name the commit they come from. Runs outside CI are recorded in `runs/`.
 | Model and flow tests | pass | 37 model tests and 35 flow tests passed | 3a34758 |
 | DFT unit test, forward and inverse against the model | pass | 3,998 vectors, 0 failed | 0912393 |
 | Tap engine unit test, 7 cases against the model, 8 and 9 lanes | pass | all pass | 0912393 |
-| CI on a clean clone (`.ci/run`) | about 20 minutes | passes in about 16 minutes with place-and-route runs sharing the machine | 3a34758 |
+| CI on a clean clone (`.ci/run`) | about 20 minutes | passes in 11 min 26 s | 99f6ba7 |
 | Top-level CI scenarios (11) | pass | all pass, latency 118 core cycles on all outputs | 3a34758 |
 | Top-level release scenarios (21) | pass | all pass | 43d8edd |
 | Capture read back through the USB bridge against the model | exact | exact, including resets of each domain alone | 43d8edd |
