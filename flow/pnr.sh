@@ -97,11 +97,19 @@ if [ "$place_status" = 0 ]; then
   python3 flow/route_settings.py "$out/placed.json" "$out/placed_route.json" $setting_options
   start=$SECONDS
   route_status=0
+  rm -f "$out/route.log.diverged"
   timeout "${ROUTE_LIMIT:-3600}" nextpnr-ecp5 $device $constraints --json "$out/placed_route.json" \
     --no-pack --no-place $route_options $pre_route \
     --report "$out/report.json" --detailed-timing-report \
     --write "$out/routed.json" $outputs \
-    -l "$out/route.log" > /dev/null 2>&1 || route_status=$?
+    -l "$out/route.log" > /dev/null 2>&1 &
+  route_pid=$!
+  # flow/route_watch.py stops a route whose overuse has turned and grown again; see its rule.
+  python3 flow/route_watch.py "$out/route.log" "$route_pid" &
+  watch_pid=$!
+  wait "$route_pid" || route_status=$?
+  wait "$watch_pid" || true
+  if [ -f "$out/route.log.diverged" ]; then route_status=diverged; fi
   route_seconds=$((SECONDS - start))
   rm -f "$out/placed_route.json"
 fi

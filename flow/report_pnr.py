@@ -90,7 +90,7 @@ def read_info(run):
     for key in ("place_seconds", "route_seconds", "route_limit", "place_status"):
         if not run.info[key].isdigit():
             raise ReportError(f"{path}: {key} is not a number: {run.info[key]!r}")
-    if run.info["route_status"] != "skipped" and not run.info["route_status"].isdigit():
+    if run.info["route_status"] not in ("skipped", "diverged") and not run.info["route_status"].isdigit():
         raise ReportError(f"{path}: route_status is not understood: {run.info['route_status']!r}")
     if run.info["mode"] == "release" and re.search(r"allow-fail|no-tmdriv|no-timing-driven|unconstrained",
                                                    run.info["route_options"] + run.info["place_options"]):
@@ -177,6 +177,14 @@ def check_route(run):
             raise ReportError(f"{log}: no router pass and no completed route")
         if status == "124":
             run.failures.append(f"not routed, stopped after {run.info['route_limit']} s")
+        elif status == "diverged":
+            note = os.path.join(run.folder, "route.log.diverged")
+            if not os.path.isfile(note):
+                raise ReportError(f"{note}: missing, so the divergence is not recorded")
+            verdict = open(note).read().strip()
+            if not verdict.startswith("diverged at pass "):
+                raise ReportError(f"{note}: not understood: {verdict!r}")
+            run.failures.append(f"not routed, stopped: {verdict}")
         elif errors:
             run.failures.append(f"not routed: {errors[-1]}")
         else:
