@@ -105,6 +105,14 @@ module rx_side
   logic [8*24-1:0]   read_data [GROUPS];
   logic [7:0]        written_index [GROUPS];
   logic [GROUPS-1:0] live;
+  logic              live_clear;
+
+  // The live flags feed the status lights and the testbench probe only, and the placer takes them
+  // towards the lights, far from this unit's reset copy. They are cleared from a register of that
+  // reset, the cycle after it asserts, instead of by the reset itself.
+  always_ff @(posedge clk)
+    if (live_clear)        port_live <= '0;
+    else if (read_go_late) port_live <= read_live;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -116,8 +124,9 @@ module rx_side
       port_valid   <= 1'b0;
       port_index   <= '0;
       port_data    <= '0;
-      port_live    <= '0;
+      live_clear   <= 1'b1;
     end else begin
+      live_clear   <= 1'b0;
       read_go      <= tl_run && tl_sample_start;
       read_go_late <= read_go;
       port_valid   <= read_go_late;
@@ -130,7 +139,6 @@ module rx_side
           tag_hit[group] <= (read_tag[group] == read_index[7:0]);
       if (read_go_late) begin
         port_index <= read_index;
-        port_live  <= read_live;
         for (int group = 0; group < GROUPS; group++)
           port_data[group*8*PORT_W +: 8*PORT_W] <= (read_live[group] && tag_hit[group])
                                                    ? read_raw[group] : '0;
@@ -301,6 +309,7 @@ module rx_side
 
     // COUNTERS
     logic live_last;
+    logic slip_event;
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
@@ -317,9 +326,15 @@ module rx_side
           align_errors[group] <= align_errors[group] + 32'd1;
         if (live[group] && !live_last)
           relocks[group] <= relocks[group] + 32'd1;
-        if (read_go && read_live[group] && margin_warning[group])
+        if (slip_event)
           slips[group] <= slips[group] + 32'd1;
       end
+
+    // The margin check compares the central read index with this group's write index, so the
+    // slip it finds is registered before it reaches the counter, and counted a cycle later.
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) slip_event <= 1'b0;
+      else        slip_event <= read_go && read_live[group] && margin_warning[group];
   end
 
   // REGISTER ACCESS
@@ -350,14 +365,34 @@ module rx_side
       end
     end
 
+  // Each group decodes the read from a copy of the request of its own, taken from the register
+  // slice in the same cycle as the central request, because one offset register reached the
+  // answer words of both groups across the die.
   for (genvar group = 0; group < GROUPS; group++) begin : answer
+    (* keep *) logic       copy_read;
+    (* keep *) logic [5:0] copy_offset;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) copy_read <= 1'b0;
+      else        copy_read <= reg_req && !reg_we && reg_addr[15:7] == 9'h040;
+
+    always_ff @(posedge clk)
+      if (reg_req) copy_offset <= reg_addr[5:0];
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+      if (copy_read != (request && reg_in_range && !request_we)
+          || (copy_read && copy_offset != reg_offset))
+        $fatal(1, "rx_side: the request copy of group %0d differs from the request", group);
+`endif
+
     always_ff @(posedge clk) begin
       answer_word[group] <= '0;
-      if (request && reg_in_range && !request_we)
-        if (reg_offset[5:3] == 3'd0)
-          answer_word[group] <= {24'd0, trim_value[group][reg_offset[2:0]]};
+      if (copy_read)
+        if (copy_offset[5:3] == 3'd0)
+          answer_word[group] <= {24'd0, trim_value[group][copy_offset[2:0]]};
         else
-          case (reg_offset)
+          case (copy_offset)
             6'h10: answer_word[group] <= {9'd0, status_sync[group][11:9], 2'd0,
                                           status_sync[group][8:7], 1'b0, status_sync[group][6:0],
                                           5'd0, live[group], aligned_sync[group], present[group]};

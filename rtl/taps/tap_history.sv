@@ -28,6 +28,8 @@ module tap_history (
   // tables are not read before the swap, 64 cycles after the arm at least.
   localparam int GROUP_PORTS = 4;
 
+  logic                   group_write [32 / GROUP_PORTS];
+  logic [10:0]            group_waddr_history [32 / GROUP_PORTS];
   logic                   group_bank  [32 / GROUP_PORTS];
   logic [2:0]             group_slot  [32 / GROUP_PORTS];
   logic [10:0]            group_index [32 / GROUP_PORTS];
@@ -36,6 +38,8 @@ module tap_history (
   logic [10:0]            group_wdata [32 / GROUP_PORTS];
 
   for (genvar group = 0; group < 32 / GROUP_PORTS; group++) begin : port_group
+    (* keep *) logic        write;
+    (* keep *) logic [10:0] write_index;
     (* keep *) logic        bank;
     (* keep *) logic [2:0]  slot;
     (* keep *) logic [10:0] index;
@@ -44,6 +48,8 @@ module tap_history (
     logic [GROUP_PORTS-1:0] we;
 
     always_ff @(posedge clk) begin
+      write       <= write_en;
+      write_index <= write_addr;
       bank  <= early_bank;
       slot  <= early_slot;
       index <= early_index;
@@ -52,6 +58,8 @@ module tap_history (
       wdata <= port_wdata;
     end
 
+    assign group_write[group] = write;
+    assign group_waddr_history[group] = write_index;
     assign group_bank[group]  = bank;
     assign group_slot[group]  = slot;
     assign group_index[group] = index;
@@ -82,6 +90,13 @@ module tap_history (
     // before its first read and the deepest tap stays 511 entries away from the write.
     (* no_rw_check *) logic [25:0] replica [2048];
 
+    // The write passes the port group register and a data register of the port, so one register
+    // does not drive all 32 block RAMs. It lands a cycle after beam_valid, at the latest in slot 0
+    // of the next period, a cycle before slot 0 presents its first read address.
+    logic [25:0] write_data_q;
+
+    always_ff @(posedge clk) write_data_q <= write_data[BEAM*26 +: 26];
+
     // own copy of the table write
     logic                   table_we;
     (* keep *) logic [3:0]  table_waddr;
@@ -107,7 +122,7 @@ module tap_history (
 
     // DP16KD pair of ports: A writes, B reads every slot
     always_ff @(posedge clk) begin
-      if (write_en) replica[write_addr] <= write_data[BEAM*26 +: 26];
+      if (group_write[GROUP]) replica[group_waddr_history[GROUP]] <= write_data_q;
     end
 
     always_ff @(posedge clk) read_data <= replica[read_addr];

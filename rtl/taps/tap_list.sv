@@ -87,6 +87,7 @@ module tap_list #(
   logic       map_bank;
   logic       locked;
   logic       start_clear;   // LIST_START, one cycle after its decode
+  logic       arm_start;     // LIST_ARM, one cycle after its decode: starts the map build
   logic       clearing;      // map steps 0 to 5
 
   // Registered, so a request decode does not start at the swap state. The lock only rises on an
@@ -276,10 +277,12 @@ module tap_list #(
       map_step        <= '0;
       map_bank        <= 1'b0;
       start_clear     <= 1'b0;
+      arm_start       <= 1'b0;
       clearing        <= 1'b0;
     end else begin
       reg_ack     <= 1'b0;
       start_clear <= do_start;
+      arm_start   <= do_arm;
 
       if (pending && arm_timer != 7'(ARM_GUARD)) arm_timer <= arm_timer + 7'd1;
       if (do_swap) begin
@@ -298,6 +301,11 @@ module tap_list #(
       if (do_arm) begin
         pending   <= 1'b1;
         arm_timer <= '0;
+      end
+      // The map build starts a cycle after the arm, from a register, because the arm decode takes
+      // the conflict flag and the lock and its start reaches the map copies of every stream.
+      // The swap waits for the arm guard, far longer than the build.
+      if (arm_start) begin
         mapping   <= 1'b1;
         map_step  <= '0;
         map_bank  <= shadow;
@@ -441,6 +449,7 @@ module tap_list #(
     logic [15:0] seen;         // destinations with an entry in this list
     logic [2:0]  prior;        // entry of the destination, once seen
     logic        first;
+    logic [2:0]  bin_write, bin_addr, bin_entry;   // bin write of the map build, per channel
 
     // Own copy of the map step and the clear flag, kept in step with the central ones, so the
     // bin writes of a stream do not reach back across the die to the sequencer.
@@ -453,7 +462,7 @@ module tap_list #(
       if (!rst_n) begin
         step_copy  <= '0;
         clear_copy <= 1'b0;
-      end else if (do_arm) begin
+      end else if (arm_start) begin
         step_copy  <= '0;
         clear_copy <= 1'b1;
       end else if (mapping) begin
@@ -506,16 +515,25 @@ module tap_list #(
       local_wdata[k*4 +: 4] <= first ? {1'b1, lookup_slot + 3'd1} : {1'b0, prior};
 
       if (clear_copy) begin
-        bin_we[k*3 +: 3]    <= 3'b111;
-        bin_waddr[k*3 +: 3] <= step_copy[2:0];
-        bin_wdata[k*3 +: 3] <= '0;
+        bin_write <= 3'b111;
+        bin_addr  <= step_copy[2:0];
+        bin_entry <= '0;
       end else begin
         for (int channel = 0; channel < 3; channel++) begin
-          bin_we[k*3 + channel] <= first && {1'b0, own} >= 5'(channel * 6) && {1'b0, own} < 5'(channel * 6 + 6);
+          bin_write[channel] <= first && {1'b0, own} >= 5'(channel * 6) && {1'b0, own} < 5'(channel * 6 + 6);
         end
-        bin_waddr[k*3 +: 3] <= own >= 4'd12 ? 3'(own - 4'd12) : own >= 4'd6 ? 3'(own - 4'd6) : own[2:0];
-        bin_wdata[k*3 +: 3] <= lookup_slot + 3'd1;
+        bin_addr  <= own >= 4'd12 ? 3'(own - 4'd12) : own >= 4'd6 ? 3'(own - 4'd6) : own[2:0];
+        bin_entry <= lookup_slot + 3'd1;
       end
+    end
+
+    // The bin writes leave through one more register, because the map logic of a stream sits by
+    // its route table and the bins sit in its multiplier across the die. They land a cycle after
+    // the local entries, still in the bank of the build, which no arm changes before the swap.
+    always_ff @(posedge clk) begin
+      bin_we[k*3 +: 3]    <= bin_write;
+      bin_waddr[k*3 +: 3] <= bin_addr;
+      bin_wdata[k*3 +: 3] <= bin_entry;
     end
   end
 
