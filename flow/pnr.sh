@@ -108,7 +108,7 @@ if [ "$place_status" = 0 ]; then
   python3 flow/route_watch.py "$out/route.log" "$route_pid" &
   watch_pid=$!
   wait "$route_pid" || route_status=$?
-  wait "$watch_pid" || true
+  wait "$watch_pid" || route_status=watch-failed
   if [ -f "$out/route.log.diverged" ]; then route_status=diverged; fi
   route_seconds=$((SECONDS - start))
   rm -f "$out/placed_route.json"

@@ -38,6 +38,7 @@ HOLD_COUNT = re.compile(r"^Info: (\d+) Hold/min time violations \(showing 10 wor
 HOLD_PATH = re.compile(PREFIX + r"Hold/min time violation for (?:clock '([^']+)'|path '([^']+)' -> '([^']+)'):$")
 CLOCK_TO_CLOCK = re.compile(r"^Info: Clock to clock delay (.+?) -> (.+?): (-?[\d.]+) ns$")
 SUMMARY = re.compile(r"^(\d+) warnings, (\d+) errors$")
+DIVERGED = re.compile(r"^diverged at pass \d+: \d+ overused wires, lowest \d+ at pass \d+$")
 ROUTED = "Info: Routing complete."
 FINISHED = "Info: Program finished normally."
 
@@ -182,7 +183,7 @@ def check_route(run):
             if not os.path.isfile(note):
                 raise ReportError(f"{note}: missing, so the divergence is not recorded")
             verdict = open(note).read().strip()
-            if not verdict.startswith("diverged at pass "):
+            if not DIVERGED.match(verdict):
                 raise ReportError(f"{note}: not understood: {verdict!r}")
             run.failures.append(f"not routed, stopped: {verdict}")
         elif errors:

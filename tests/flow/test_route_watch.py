@@ -369,7 +369,6 @@ def test_garbled_note_is_refused(tmp_path, note):
     assert "1 report(s) could not be read" in result.stderr
 
 
-@pytest.mark.xfail(strict=True, reason="report_pnr.py checks only that the note begins with 'diverged at pass '")
 def test_cut_short_note_is_refused(tmp_path):
     result = report(diverged_run(tmp_path / "run", note="diverged at pass 59: 516 overu"))
     assert result.returncode != 0
