@@ -114,7 +114,16 @@ read in period ``n + E`` was written at least 2.6 samples earlier. Sample
 ``n + 16`` cannot overwrite it before period ``n + 17``, which leaves 9
 samples. ``RX_SLIP`` counts reads by a live group where the distance from the
 read index to the last written index is outside 2 to 14 samples (5 in the
-loopback bench).
+loopback bench). The check is registered before the counter, which therefore
+moves a cycle after the read.
+
+``port_live`` feeds only the status lights and the testbench probe. It has
+no reset of its own and is cleared by a register that follows the unit's
+reset, because the placer takes it towards the lights, 116 tiles from the
+reset copy on seed 62 of ``runs/018``. Each group also answers register reads
+from its own copy of the request, registered from the register slice in the
+same cycle as the central one, and a simulation check stops on any
+difference between the two.
 
 Loss and return bounds
 ----------------------

@@ -24,8 +24,14 @@ tap is ``6 k + s``.
 Slot pipeline
 -------------
 
-A beam is written to the history in the cycle of its ``beam_valid`` and
-processed in the next period, whatever its slot. The list bank, the gain ramp
+A beam is processed in the period after its ``beam_valid``, whatever its
+slot. Its history write passes a register per group of four ports and a data
+register per port, so it lands a cycle after ``beam_valid``. A beam in slot 5
+is therefore written in slot 0 of the next period, a cycle before that slot
+presents its first history read address. One register fed all 32 write
+enables before, and missed the core clock on seed 62 of ``runs/018``
+(10.70 ns). The unit test catches a write that lands two cycles later than
+this. The list bank, the gain ramp
 position and the history depth of the sample are fixed when it arrives, and
 travel with it down the pipeline. Slot ``s`` of the sample is in stage 0 in
 ``tl_slot = s``:
@@ -164,9 +170,14 @@ holds the exact sum of every product of a list with one bit to spare. The bus
 width is the same in every lane.
 
 The maps are built after ``LIST_ARM`` from the destinations and valid flags of
-the shadow bank, in 14 cycles, and the last write reaches the lane RAMs two
-register stages later. The swap cannot come earlier than 64 cycles after the
-arm, so the maps are always ready. Every stream of the list control works
+the shadow bank, in 14 cycles from the cycle after the arm, and the last write
+reaches the lane RAMs two register stages later (three for the bins). The swap
+cannot come earlier than 64 cycles after the arm, so the maps are always ready.
+The build starts from a register of the arm, because the arm decode takes the
+conflict flag and the lock, and the per-stream copies of the map step sit
+across the die (``runs/018``, 11.90 ns). The bins leave the list control
+through one more register for the same reason, since the map logic of a
+stream sits by its destination table and its bins in its multiplier. Every stream of the list control works
 as follows:
 
 * Steps 0 to 5 write zero into all bins of the shadow bank.
