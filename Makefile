@@ -50,8 +50,8 @@ synth: build/synth/$(TOP).json
 
 build/synth/$(TOP).json: $(RTL) flow/synth.tcl
 	@mkdir -p build/synth
-	$(STAGE) synth --inputs $(RTL) flow/synth.tcl --outputs $@ -- \
-	  "yosys -l build/synth/synth.log -c flow/synth.tcl > /dev/null"
+	$(STAGE) synth --inputs $(RTL) flow/synth.tcl flow/reset_inverters.py --outputs $@ -- \
+	  "yosys -l build/synth/synth.log -c flow/synth.tcl > /dev/null && $(PYTHON) flow/reset_inverters.py $@ > build/synth/reset_inverters.log"
 	$(PYTHON) flow/report_synth.py build/synth/synth.log
 	$(PYTHON) flow/check_copies.py $@
 
@@ -66,8 +66,8 @@ synth9: build/synth9/$(TOP).json
 
 build/synth9/$(TOP).json: $(RTL) flow/synth.tcl
 	@mkdir -p build/synth9
-	$(STAGE) synth9 --inputs $(RTL) flow/synth.tcl --outputs $@ -- \
-	  "KORAT_LANES=9 yosys -l build/synth9/synth.log -c flow/synth.tcl > /dev/null"
+	$(STAGE) synth9 --inputs $(RTL) flow/synth.tcl flow/reset_inverters.py --outputs $@ -- \
+	  "KORAT_LANES=9 yosys -l build/synth9/synth.log -c flow/synth.tcl > /dev/null && $(PYTHON) flow/reset_inverters.py $@ > build/synth9/reset_inverters.log"
 	$(PYTHON) flow/report_synth.py build/synth9/synth.log
 	$(PYTHON) flow/check_copies.py $@
 
