@@ -26,7 +26,10 @@ def lut_input_of_inverter(cell):
     """Return the input pin of a LUT4 that inverts one input and ignores the others, or None."""
     if cell["type"] != "LUT4":
         return None
-    init = int(str(cell["parameters"].get("INIT", "0")), 2)
+    try:
+        init = int(str(cell["parameters"].get("INIT", "0")), 2)
+    except ValueError:
+        sys.exit(f"reset_inverters: LUT4 INIT {cell['parameters'].get('INIT')!r} is not binary")
     pins = {"A": 0, "B": 1, "C": 2, "D": 3}
     for pin, bit in pins.items():
         table = [1 - ((index >> bit) & 1) for index in range(16)]
@@ -50,9 +53,10 @@ for name, cell in cells.items():
                 loads.setdefault(bit, []).append((name, pin))
 
 # FOLD
-folded = flipped = 0
-for name in list(cells):
-    cell = cells[name]
+# The inverters are chosen on the netlist as synthesised and folded afterwards, so the result does
+# not depend on the order of the cells.
+chosen = []
+for name, cell in cells.items():
     pin = lut_input_of_inverter(cell)
     if pin is None or cell.get("attributes", {}).get("keep"):
         continue
@@ -63,18 +67,21 @@ for name in list(cells):
         continue
     if any(cells[user]["type"] != "TRELLIS_FF" or user_pin != "LSR" for user, user_pin in users):
         continue
+    chosen.append((name, source, users))
+
+flipped = 0
+for name, source, users in chosen:
     for user, _ in users:
         ff = cells[user]
-        ff["connections"]["LSR"] = [source]
         mux = ff["parameters"].get("LSRMUX", "LSR")
         if mux not in ("LSR", "INV"):
             sys.exit(f"reset_inverters: {user} has LSRMUX {mux!r}")
+        ff["connections"]["LSR"] = [source]
         ff["parameters"]["LSRMUX"] = "INV" if mux == "LSR" else "LSR"
-        loads.setdefault(source, []).append((user, "LSR"))
         flipped += 1
-    loads[source] = [load for load in loads[source] if load[0] != name]
     del cells[name]
-    folded += 1
+folded = len(chosen)
 
-json.dump(netlist, open(args.netlist, "w"))
+with open(args.netlist, "w") as handle:
+    json.dump(netlist, handle)
 print(f"reset_inverters: {folded} inverters folded into the LSRMUX of {flipped} flip-flops")

@@ -242,12 +242,7 @@ def test_other_function_is_untouched(tmp_path, function):
 # CHAIN
 # Only the inverter next to the flip-flops drives LSR pins alone. The one in front of it drives
 # a LUT4 and stays, whatever the order of the cells in the netlist.
-@pytest.mark.parametrize("order", [
-    "inner_first",
-    pytest.param("outer_first", marks=pytest.mark.xfail(
-        strict=True, reason="the outer inverter is folded first, then the inner one is folded "
-                            "too and the one flip-flop is counted and flipped twice")),
-])
+@pytest.mark.parametrize("order", ["inner_first", "outer_first"])
 def test_chain_folds_only_the_inverter_at_the_flip_flops(tmp_path, order):
     netlist = module()
     add_lut(netlist, "inner", INVERTS["A"], {"A": RESET}, 10)
