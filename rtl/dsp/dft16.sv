@@ -101,6 +101,27 @@ module dft16
     if (stage[11]) index_late <= index_mid;
   end
 
+  // GROUP LOAD
+  // Each slot loads from a copy of stage 1 of its own, because the one stage register reached all
+  // 480 group flops from the far side of the unit (9.59 ns of route on seed 63 of runs/021).
+  logic [3:0] group_load;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : load_copy
+    (* keep *) logic load;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) load <= 1'b0;
+      else        load <= in_valid;
+
+    assign group_load[slot] = load;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (group_load != {4{stage[1]}})
+      $fatal(1, "dft16: a group load copy differs from stage 1");
+`endif
+
   // GROUP SHIFT REGISTER
   // Slot s takes group s + 1 and the last slot group 0, so the groups leave
   // slot 0 in the order 1, 2, 3, 0. Element i of group g is x[4 i + g]. Group 0
@@ -111,7 +132,7 @@ module dft16
   always_ff @(posedge clk)
     for (int s = 0; s < 4; s++)
       for (int i = 0; i < 4; i++)
-        if (stage[1]) begin
+        if (group_load[s]) begin
           if (s == 3 && i == 0 && !INVERSE) begin
             group_re[s][i] <= x_re[0] + elem_t'(4);
             group_im[s][i] <= x_im[0] + elem_t'(4);
