@@ -36,6 +36,19 @@ flip-flop would then drive RAMs all over the die.
 ``flow/check_copies.py`` fails the synthesis when a kept register drives
 nothing, which is what a bypassed copy looks like in the netlist.
 
+``synth_ecp5`` legalises every flip-flop to an active-high reset, so each
+active-low reset reaches its LSR pins through a LUT4 inverter, and nextpnr
+leaves that inverter in the route. On the netlist of 578b696 that is 90
+inverters in front of 6,644 flip-flops, and the three clocks missed on seeds 63
+and 66 of ``runs/021`` all failed on a reset that went from its register to the
+inverter and from there across the die. ``flow/reset_inverters.py`` runs after
+yosys in the synthesis step. It connects the LSR pins of every inverter that
+drives nothing else to the inverter's input, flips their LSRMUX and removes
+the inverter, and prints the counts to ``build/synth/reset_inverters.log``.
+nextpnr then writes ``LSRMUX INV`` for those slices
+(``tests/flow/test_reset_inverters.py``, which also simulates small folded
+netlists against the originals).
+
 The product is built with eight lanes and 96 taps. The option of nine lanes
 and 104 taps is selected by the ``NINE_LANES`` define, which sets ``LANES`` and
 ``TAP_LIMIT`` in ``korat_pkg``. ``make synth9`` runs the same script with
@@ -104,6 +117,11 @@ exploration runs.
 
 A route that has not converged after ``ROUTE_LIMIT`` seconds (3,600 by default)
 is stopped and reported as not routed, with the overused wires of its last pass.
+``flow/route_watch.py`` follows every route and stops it earlier once its
+overuse has turned and grown: at the first pass from 40 on whose count of
+overused wires is above twice its lowest and above the lowest plus 100, with
+the lowest at least 15 passes old (``runs/020``). The run is then reported as
+diverged, with the pass and the counts.
 With the settings of ``runs/005`` three of seven placements routed, so a release
 must try more seeds than it needs.
 

@@ -63,9 +63,20 @@ The pair sits at (49 to 53, 8 to 16), inside the congested corner of
   pins directly. nextpnr writes `LSRMUX INV` for them, and
   `tests/flow/test_reset_inverters.py` simulates small folded netlists
   against the originals.
-* `constraints/synchronisers.py` routes the connection from every first flop
-  to its second flops before the route, by the least pip delay within three
-  tiles of the two, and locks it.
+* For the synchroniser we routed the connection from every first flop to its
+  second flops in `constraints/synchronisers.py` before the route, by the
+  least pip delay within three tiles of the two, and locked it (111
+  connections, at most 0.708 ns of pips). Routed again with that script, the
+  seed 63 placement fell to 2 overused wires at pass 103, never reached zero,
+  and grew to 927 by pass 258, where we stopped it. The locked connections
+  took wires that some other net could not do without, so the script was not
+  committed and `offload_read_pointer` stays open.
+
+| Seed 63 placement | Release route | With locked synchroniser routes |
+|---|---|---|
+| Overused wires at pass 20 | 227 | 175 |
+| Lowest | 0 at pass 87 | 2 at pass 103 |
+| Pass 258 | | 927, stopped |
 
 The release run of the folded netlist is `runs/022`.
 
