@@ -67,7 +67,7 @@ The pair sits at (49 to 53, 8 to 16), inside the congested corner of
   second flops in `constraints/synchronisers.py` before the route, by the
   least pip delay within three tiles of the two, and locked it (111
   connections, at most 0.708 ns of pips). Routed again with that script, the
-  seed 63 placement fell to 2 overused wires at pass 103, never reached zero,
+  seed 63 placement fell to 2 overused wires at pass 108, never reached zero,
   and grew to 927 by pass 258, where we stopped it. The locked connections
   took wires that some other net could not do without, so the script was not
   committed and `offload_read_pointer` stays open.
@@ -75,7 +75,7 @@ The pair sits at (49 to 53, 8 to 16), inside the congested corner of
 | Seed 63 placement | Release route | With locked synchroniser routes |
 |---|---|---|
 | Overused wires at pass 20 | 227 | 175 |
-| Lowest | 0 at pass 87 | 2 at pass 103 |
+| Lowest | 0 at pass 87 | 2 at pass 108 |
 | Pass 258 | | 927, stopped |
 
 The release run of the folded netlist is `runs/022`.
