@@ -309,12 +309,16 @@ module korat_top
   assign capture_running = trig_out;
 
   // STATUS LIGHTS
-  // Two stages, so the sources are not pulled to the pins in the corner.
-  logic [3:0] led_stage;
+  // Four stages, so the sources are not pulled to the pins in the far corner. With two, the
+  // receive live flags sat by the lights, 13.48 ns of route from their load enable (seed 65 of
+  // runs/022).
+  logic [3:0] led_stage [3];
 
   always_ff @(posedge clk) begin
-    led_stage <= {capture_running, port_live[1], port_live[0], tl_run};
-    led       <= led_stage;
+    led_stage[0] <= {capture_running, port_live[1], port_live[0], tl_run};
+    led_stage[1] <= led_stage[0];
+    led_stage[2] <= led_stage[1];
+    led          <= led_stage[2];
   end
 
 endmodule
