@@ -209,11 +209,16 @@ TAP_BAND = (40, 2, 72, 20)
 
 def keep_taps_out_of_band():
     x0, y0, x1, y1 = TAP_BAND
-    ctx.createRectangularRegion("taps", 0, y1 + 1, 200, 200)
+    outside = []
+    width = height = 0
     for bel in ctx.getBels():
         where = ctx.getBelLocation(bel)
+        width, height = max(width, where.x), max(height, where.y)
         if where.y <= y1 and not (x0 <= where.x <= x1 and y0 <= where.y):
-            ctx.addBelToRegion("taps", bel)
+            outside.append(bel)
+    ctx.createRectangularRegion("taps", 0, y1 + 1, width, height)
+    for bel in outside:
+        ctx.addBelToRegion("taps", bel)
     count = 0
     for name, cell in ctx.cells:
         if name.startswith("u_core.u_taps."):
