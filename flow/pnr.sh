@@ -23,7 +23,19 @@ if [ "$explore" = 1 ]; then
 fi
 out=${OUT:-build/pnr/seed$seed$suffix}
 mkdir -p "$out"
-rm -f "$out"/{run.info,place.log,placed.json,route.log,report.json,routed.json,korat.config,korat.bit,placement.png}
+# REUSE_PLACEMENT=1 routes the placement of an earlier run of the same folder again, for a route
+# that was cut short by something other than the router. The placement time is taken over.
+reuse=${REUSE_PLACEMENT:-0}
+if [ "$reuse" = 1 ]; then
+  earlier=$(sed -n 's/^place_seconds=\([0-9]*\)$/\1/p' "$out/run.info" 2>/dev/null || true)
+  if [ ! -f "$out/placed.json" ] || [ -z "$earlier" ] || ! grep -q "^place_status=0$" "$out/run.info"; then
+    echo "pnr: no finished placement to reuse in $out" >&2
+    exit 2
+  fi
+  rm -f "$out"/{run.info,route.log,report.json,routed.json,korat.config,korat.bit,placement.png}
+else
+  rm -f "$out"/{run.info,place.log,placed.json,route.log,report.json,routed.json,korat.config,korat.bit,placement.png}
+fi
 
 # Out-of-context units are timed against one target and have no pins or bitstream.
 clocks=${CLOCKS:-}
@@ -77,9 +89,13 @@ place_options+="${TIMING_WEIGHT:+ --placer-heap-timingweight $TIMING_WEIGHT}"
 place_options+="${CRITICALITY_EXPONENT:+ --placer-heap-critexp $CRITICALITY_EXPONENT}"
 start=$SECONDS
 place_status=0
-nextpnr-ecp5 $device $constraints --json "$netlist" $place_options $pre_place --seed "$seed" \
-  --no-route --write "$out/placed.json" -l "$out/place.log" > /dev/null 2>&1 || place_status=$?
-place_seconds=$((SECONDS - start))
+if [ "$reuse" = 1 ]; then
+  place_seconds=$earlier
+else
+  nextpnr-ecp5 $device $constraints --json "$netlist" $place_options $pre_place --seed "$seed" \
+    --no-route --write "$out/placed.json" -l "$out/place.log" > /dev/null 2>&1 || place_status=$?
+  place_seconds=$((SECONDS - start))
+fi
 
 # ROUTE
 # router2 with timing weights, unless an exploration run turns them off. A route that has not
