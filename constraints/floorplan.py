@@ -1,6 +1,5 @@
 # Fixed sites of the multipliers and history block RAMs of korat_top, run by nextpnr-ecp5 with
 # --pre-place.
-import os
 import re
 
 # DEVICE GRID
@@ -199,34 +198,4 @@ def main():
     print(f"floorplan: {fixed} cells on fixed sites")
 
 
-# TOP BAND
-# The routes that stall do so in the corner below the command and USB pins, where the capture
-# unit, the bridge, the offload FIFO and the tap engine's history logic share the tiles
-# (runs/020). With TAPS_BAND=1 the tap engine is kept out of rows 2 to 20 between x 40 and 72.
-# Its block RAMs and multipliers all lie outside that band.
-TAP_BAND = (40, 2, 72, 20)
-
-
-def keep_taps_out_of_band():
-    x0, y0, x1, y1 = TAP_BAND
-    outside = []
-    width = height = 0
-    for bel in ctx.getBels():
-        where = ctx.getBelLocation(bel)
-        width, height = max(width, where.x), max(height, where.y)
-        if where.y <= y1 and not (x0 <= where.x <= x1 and y0 <= where.y):
-            outside.append(bel)
-    ctx.createRectangularRegion("taps", 0, y1 + 1, width, height)
-    for bel in outside:
-        ctx.addBelToRegion("taps", bel)
-    count = 0
-    for name, cell in ctx.cells:
-        if name.startswith("u_core.u_taps."):
-            ctx.constrainCellToRegion(name, "taps")
-            count += 1
-    print(f"floorplan: {count} tap engine cells kept out of x {x0} to {x1}, y {y0} to {y1}")
-
-
 main()
-if os.environ.get("TAPS_BAND") == "1":
-    keep_taps_out_of_band()
