@@ -51,9 +51,9 @@ outside CI:
 Release 1.0 is declared on the RTL of c1fbdca with two clocks not met and
 three synchronisers outside the crossing check's placement rule. The core
 clock and the SDRAM clock each missed their target after three different
-attempts, listed in known issues 1 and 2 with their best figures and causes.
+attempts, listed in known issue 1 with their best figures and causes.
 Only one of the four release seeds routed, and it is not the committed seed
-(known issue 3). Every other release check has run on that RTL, or on the
+(known issue 2). Every other release check has run on that RTL, or on the
 commit named in its row, which changed no RTL since.
 
 The RTL has changed since the release, to close the clocks. The status table
@@ -66,8 +66,8 @@ release checks that have not run again on it keep their release commit.
 | No allow-fail or allow-unconstrained option | none in the release flow | `flow/pnr.sh`, c1fbdca |
 | Bitstream packs | seed 63 packed by ecppack; the other seeds did not route | `runs/012` |
 | Every port has its pin and I/O standard | 150 ports, `make pins-check` passes | c1fbdca |
-| Every crossing listed, synchronised and bounded in routed delays | every crossing listed and no unlisted path on seed 63; three synchronisers fail the second-flop rule (known issue 4) | `runs/006`, `runs/012` |
-| Each external interface has a timing budget, assumed figures marked | frame sync, SDRAM and USB FIFO with positive margin; the LVDS lanes had no static budget at the release, and the budget added since misses one receive case on the release RTL and has positive margin on every case with the lone-edge reach of 0380ebe (known issue 8) | `doc/control.rst`, `doc/capture.rst`, `doc/io.rst` at 0380ebe |
+| Every crossing listed, synchronised and bounded in routed delays | every crossing listed and no unlisted path on seed 63; three synchronisers fail the second-flop rule (known issue 3) | `runs/006`, `runs/012` |
+| Each external interface has a timing budget, assumed figures marked | frame sync, SDRAM and USB FIFO with positive margin; the LVDS lanes had no static budget at the release, and the budget added since misses one receive case on the release RTL and has positive margin on every case with the lone-edge reach of 0380ebe (known issue 7) | `doc/control.rst`, `doc/capture.rst`, `doc/io.rst` at 0380ebe |
 | Line coverage at least 90% | 96.3% (2,250 of 2,337 lines) over 24 scenarios | 3749202 |
 | Netlist smoke test | `latency_min` passes on the synthesised netlist, 10,757 checks | 3749202 |
 | Four-state run, no unknown control output after reset | no unknown value in 159,462 pin changes, a planted X is caught | 9f386d3 |
@@ -81,25 +81,25 @@ Figures name the commit or run they come from. Runs outside CI are recorded in
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
-| Model, flow and crossing tests | pass | 155 model, flow and crossing tests passed | d3b9ac0 |
-| DFT unit test, forward and inverse against the model | pass | 3,996 vectors, 0 failed, latency 15 and 16 cycles | eda17c4 |
-| Tap engine unit test, 9 cases at 8 lanes and 8 at 9 lanes | pass | all pass, latency 6 periods; the list's register, map step and valid read checks each seen to fire on a planted fault | 8b846ef |
+| Model, flow and crossing tests | pass | 239 model, flow and crossing tests passed, with the route watch and reset inverter fold tests | 0b91882 |
+| DFT unit test, forward and inverse against the model | pass | 3,996 vectors, 0 failed, latency 15 and 16 cycles; the group load copy check seen to fire on a planted fault | 0c8b64d |
+| Tap engine unit test, 9 cases at 8 lanes and 8 at 9 lanes | pass | all pass, latency 6 periods; the list's register, map step and valid read checks each seen to fire on a planted fault, and a history write two cycles later than the RTL's caught | 578b696 |
 | MULT18X18D model unit test, registered and unregistered | pass | 2,071 checks, 0 failed | 11518c6 |
 | SDRAM controller unit test | write rate at least 70% | 98.35%, refresh every 2,000 cycles | dded9d1 |
 | Register bus unit test, decoder and four slices | pass | 25 checks, an answer after 16 cycles taken and after 17 timed out, a stub one cycle late caught | 2a6d4f0 |
 | CI on a clean clone (`.ci/run`) | about 20 minutes | passes in 18 min 48 s, with four place-and-route runs on the same machine | d3b9ac0 |
-| Top-level CI scenarios | pass | 14 pass, `ci_lists_9` at nine lanes with 104-tap lists | d3b9ac0 |
-| Top-level release scenarios (`make sim-release`) | pass | 26 pass (without the nine-lane scenario); the early transmit tag check seen to fire on a planted fault | f023ce1 |
+| Top-level CI scenarios | pass | 14 pass, `ci_lists_9` at nine lanes with 104-tap lists | 0349433 |
+| Top-level release scenarios (`make sim-release`) | pass | 27 pass; the receive request copy check seen to fire on a planted fault in `clock_sweep` | 578b696 |
 | Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.671 us (154 core cycles, `LATENCY` 24 samples), same in every scenario | c1fbdca |
 | Lost-clock return, ten stops of 6.5 us to 10 ms (`runs/011`) | within 1 ms | 168.0 to 186.5 us to sample-exact data | b139500 (RTL of c1fbdca) |
 | Capture of 12 streams filling the rank (`runs/009`) | 121 ms at 4.42 Gb/s, no overflow | 121.4 ms, 8,388,603 words accepted, overflow clear, capture FIFO peak 12 of 2,048 words, 81,920 words read back exact | 3a59ad0 (RTL of c1fbdca) |
 | Sixteen ports through 96-tap lists, 7 swaps, 5 relocks (`runs/010`) | sample-exact | 131,072 samples exact on every port | b139500 (RTL of c1fbdca) |
 | Planted faults | every one caught | M1, M2, M3, M6 caught; M4, M5 listed as equivalent | d3b9ac0 |
 | Murphi models (`make model`) | every variant as expected | 23 variants as expected, about 18 minutes, FIFO model of cap_xfifo at 6866bc4 | 6465bc5 |
-| Synthesis, LUT4 + 2 x CCU2C | about 51,300 | 20,253 + 2 x 6,803 = 33,859, plus 2,058 DPR16X4 | cdff72c |
-| Flip-flops | | 58,798 (synthesis) | cdff72c |
-| Block RAM | 128 | 111 DP16KD | cdff72c |
-| Multipliers | 88 | 88 MULT18X18D | cdff72c |
+| Synthesis, LUT4 + 2 x CCU2C | about 51,300 | 20,266 + 2 x 6,804 = 33,874, plus 2,058 DPR16X4, after 90 reset inverters are folded | 5d2eb69 |
+| Flip-flops | | 59,480 (synthesis) | 5d2eb69 |
+| Block RAM | 128 | 111 DP16KD | 5d2eb69 |
+| Multipliers | 88 | 88 MULT18X18D | 5d2eb69 |
 | PLLs | | 3 of 4 EHXPLLL (core, SDRAM, USB) | c1fbdca |
 | Out of context: forward, inverse DFT | 123 MHz | 147.5, 150.8 MHz | eda17c4 |
 | Out of context: tap engine, 8 lanes | 123 MHz | 109.8 MHz with the tap floorplan of the whole design; without it the route does not converge (98.4 to 106.3 MHz over three seeds at c1fbdca); not met | 4b7c336 |
@@ -109,69 +109,72 @@ Figures name the commit or run they come from. Runs outside CI are recorded in
 | SDRAM interface budget (`doc/capture.rst`) | positive margin | read capture 0.584 ns setup, 0.726 ns hold; command 0.578 / 1.878 ns; write data 0.439 / 2.417 ns | 8e57fe8 |
 | USB FIFO bus budget (`doc/control.rst`) | positive margin | input setup 2.40 ns, hold 1.07 ns; output setup 3.73 ns, hold 1.03 ns | 7bac961 |
 | LVDS link budget (`doc/io.rst`, `flow/lvds_budget.py`) | positive margin | transmit setup and hold 0.616 ns; receive on an untrimmed data lane 0.561 ns with both eye edges found and 0.320 ns with one edge found, `EDGE_REACH` 38 steps | 0380ebe |
-| Whole-design routes (`runs/016` to `runs/018`) | every clock met, hold too, on the committed seed and one of three others | not met. 8cb7b01: all four seeds routed, core 84.2 to 91.8 MHz, SDRAM 112.9 to 128.0 MHz, every other clock met, no hold violation. cdff72c: seed 62 routed with the SDRAM clock met (162.02 MHz) and the core at 84.00 MHz, every other clock met, no hold violation; seeds 61, 63 and 64 diverged and were stopped | 8cb7b01, cdff72c |
+| Whole-design routes (`runs/021` to `runs/023`) | every clock met, hold too, on the committed seed and one of three others | not met. Every clock, hold and the crossing check met on seed 63 of 00a1b87 (core 99.74 MHz, SDRAM 165.89 MHz) and on seed 65 of 5d2eb69 (core 94.91 MHz, SDRAM 169.72 MHz), each the only seed of its netlist to do so; two, two and one of eight routes converged on 578b696, 00a1b87 and 5d2eb69, and the committed seed 61 on none | 00a1b87, 5d2eb69 |
+| Netlist smoke test on the synthesised netlist with the reset inverters folded | pass | `latency_min`, 10,757 checks, 619 s | 00a1b87 |
+| Clock crossings on the routes that meet every clock (`make crossings`) | every crossing listed, synchronised and bounded | passes on seed 63 of 00a1b87 and seed 65 of 5d2eb69 | `runs/022`, `runs/023` |
 | Nine lanes, 104 taps, whole design (`runs/019`) | fits and routes | packs to 75% of the flip-flops, 62% of the LUTs and 96 MULT18X18D, seed 61 placed, its route stopped at 9,635 overused wires | a791653 |
 
 ## Known issues
 
 Every missed target, unbuilt part and known weakness, with its reason.
 
-1. **Core clock not met.** Best routed figure 91.77 MHz (seed 63 of 8cb7b01,
-   `runs/016`) against 92.16 MHz, 0.05 ns short. The committed RTL (cdff72c
-   and later, `runs/018`) routed at 84.00 MHz on seed 62. Attempts, each on a
-   different cause:
+1. **Every clock met on one seed of each netlist, not on the committed seed.**
+   Since the reset inverters are folded into the flip-flops (00a1b87), the
+   seeds that route meet every clock with no hold violation, apart from one
+   path each that has been fixed since. Seed 63 of 00a1b87 (`runs/022`) and
+   seed 65 of 5d2eb69 (`runs/023`) meet every clock, the hold check and the
+   crossing check: core 99.74 and 94.91 MHz, SDRAM 165.89 and 169.72 MHz.
+   The release condition, every clock on the committed seed and on one of
+   three others of one netlist, is not met, because most routes do not
+   converge (known issue 2), and the committed seed 61 has not converged since
+   cdff72c. The core clock got there in these steps, each on its own cause:
    * Path by path on the old engine (`runs/005`): 57.1 to 66.0 MHz.
    * A chain accumulation, pipelined DFTs and a floorplan (`runs/007`,
      `runs/008`): 69.1 MHz, limited by single registers that fan out to every
      history port.
    * Fan-out trees in the tap engine (`runs/012`): 69.0 MHz, limited by the
-     register bus, whose requests every unit decoded in the cycle they arrived.
+     register bus.
    * Register slices at every unit (`runs/013`) and the tap products in the
-     MULT18X18D registers (`doc/taps.rst`): 84.2 to 91.8 MHz over four seeds
-     (`runs/016`). The data path no longer fails. The seeds miss on different
-     small groups of control paths, each 0.1 to 1.3 ns over: the list's valid
-     read by position, its map step, the transmit buffer tag check, the receive
-     register read and the reset release into the receive live flags.
-   * Fixes for those groups (ace9c5e, 0bc93b3, 12e821e, 8b846ef, f023ce1):
-     79.0 and 84.0 MHz on the seeds that routed (`runs/017`, `runs/018`). The
-     map step copies moved the worst path to the arm decode that feeds them
-     (11.90 ns on seed 62 of cdff72c), and the receive live flags still sit
-     116 to 131 tiles from their reset copy.
-
-   The next steps are an arm decode from a register for the map step copies, a
-   reset copy of its own for the receive live flags, and more seeds per
-   netlist, since the spread between seeds of one netlist (84 to 92 MHz) is
-   larger than the effect of most single fixes.
-2. **SDRAM clock not met on most seeds.** Met on the one seed of each of the
-   last two netlists that routed: 155.28 MHz (seed 61 of cfa1f3f, `runs/017`)
-   and 162.02 MHz (seed 62 of cdff72c, `runs/018`), against 133.12 MHz. On
-   8cb7b01 it reached 112.9 to 128.0 MHz over four seeds (`runs/016`), limited
-   by the half-period paths from the rising-edge enable and data copies to the
-   falling-edge registers by the pins, which the placer put up to 44 tiles
-   apart. The floorplan now fixes the enable, reset and DQ reset flops of each
-   device under its pins (cdff72c). The write data copies are left to the
-   placer, and on seed 62 of cdff72c the worst SDRAM path is one of them
-   (3.09 ns of a 3.76 ns half period).
-3. **Routing converges on some seeds only.** 8cb7b01 routed on four of four
-   seeds (`runs/016`), cfa1f3f on one of four (`runs/017`) and cdff72c on one
-   of four (`runs/018`), the others falling to a few hundred overused wires
-   and then rising. With the gains and skew line in distributed RAM the design
-   packed into the upper rows of the die and no route converged (`runs/015`).
-   Each release run places one netlist on four seeds, which is too few to tell
-   a netlist's effect from the seed's. The flow turns off HeAP's per-cell
-   attempt limit, because nextpnr 0.11 computes it with a 32-bit overflow
-   above 46,341 cells (`runs/008`), and the HeAP density setting has no effect
-   on this design (`runs/015`).
-4. **One synchroniser placed apart on one seed.** `constraints/synchronisers.py`
+     MULT18X18D registers: 84.2 to 91.8 MHz over four seeds (`runs/016`),
+     then control-path fixes (`runs/017`, `runs/018`) and registered map,
+     bin and history writes (578b696): 97.29 MHz on seed 63 (`runs/021`).
+   * The reset inverters, which made the worst path of all three clocks that
+     missed in `runs/021`, folded into LSRMUX (00a1b87): 99.74 MHz
+     (`runs/022`).
+   On the other routed seeds the core clock missed on the receive live flags
+   placed by the status lights (seed 65 of 00a1b87, 72.06 MHz, fixed in
+   5d2eb69 by four light stages) and on reset releases through the inverters
+   (seed 66 of 578b696, 89.25 MHz).
+2. **Routing converges on one or two of eight seeds.** With the route watch of
+   `runs/020`, two of eight routes converged on 578b696 (`runs/021`), two on
+   00a1b87 (`runs/022`) and one of eight on 5d2eb69 (`runs/023`); the rest
+   fell to a few hundred to a few thousand overused wires and grew again. The
+   overuse sits in the corner below the command and USB pins (x 44 to 68,
+   y 8 to 36), where the capture unit, the bridge, the offload FIFO and the
+   history logic of the first lanes take about 94% of the LUTs in the densest
+   tiles, and the converged placements hold fewer LUTs there, with overlap
+   (`runs/022`). In router2 an arc near the longest path of its clock pair
+   pays 5% of the congestion cost, which fits routes that stall there
+   (`runs/020`). Attempts: router2's other congestion weights do not turn but
+   fall about 1% a pass (`runs/020`); keeping the tap engine out of the top of
+   the corner with a placement region (`TAPS_BAND=1`) left HeAP's refinement
+   at its first iteration after 35 minutes on four seeds (`runs/023`); locked
+   routes for the synchroniser connections kept a converging route from
+   finishing (`runs/021`). The HeAP density setting has no effect on this
+   design (`runs/015`), and the flow turns off HeAP's per-cell attempt limit,
+   because nextpnr 0.11 computes it with a 32-bit overflow above 46,341 cells
+   (`runs/008`).
+3. **One synchroniser routed long on one seed.** `constraints/synchronisers.py`
    moves the flops of every listed synchroniser together after placement. On
-   seed 63 of 8cb7b01 every crossing meets the crossing check, and on seed 64
-   `offload_read_pointer` takes 3.231 ns from first to second flop against its
-   bound of 1.878 ns, because the tiles around it were full (`runs/016`).
-5. **Tap engine over its LUT budget.** The engine takes about 29,600 LUT4
+   seed 63 of 578b696 the two flops of `offload_read_pointer` shared a tile,
+   and the router still took 3.114 ns between them against a bound of
+   1.878 ns, in the congested corner (`runs/021`). The crossing check passes on
+   the two seeds that meet every clock (`runs/022`, `runs/023`).
+4. **Tap engine over its LUT budget.** The engine takes about 29,600 LUT4
    equivalents out of context against 26,200 for history, lanes and
    interpolators (`doc/taps.rst`). The whole design uses 69% of the
    flip-flops after packing (`runs/016`).
-6. **Hold check seen to fire only on a reported, not a physical, violation.**
+5. **Hold check seen to fire only on a reported, not a physical, violation.**
    The hold parser of `flow/report_pnr.py` counts nextpnr's `Hold/min time
    violations` and fails the run on any. It was seen to fire on a probe design
    (`tests/cases/pnr_probe.sv`) whose violation nextpnr reports because it
@@ -179,7 +182,7 @@ Every missed target, unbuilt part and known weakness, with its reason.
    (`doc/flow.rst`). No probe with a physically real hold violation that
    nextpnr reports was found. `korat_top` derives no clock through logic, and
    the report fails any run whose log shows a derived-clock pair.
-7. **USB FIFO bus budget rests on assumed figures and halves the write rate.**
+6. **USB FIFO bus budget rests on assumed figures and halves the write rate.**
    Every bus signal meets an I/O-cell register on a PLL clock, and the budget
    has 1.03 to 3.73 ns on all four checks (`doc/control.rst`), but the PLL
    phase is set from assumed figures for the clock network and the PLL offset,
@@ -187,7 +190,7 @@ Every missed target, unbuilt part and known weakness, with its reason.
    against the data sheet. The write strobe carries at most one byte every
    other cycle (30 MB/s), because the registered TXE# shows a refusal one
    cycle late.
-8. **LVDS lone-edge reach rests on assumed figures.** At about half of the
+7. **LVDS lone-edge reach rests on assumed figures.** At about half of the
    clock phases the frame lane sweep finds only one edge of the eye, and
    `rx_align` then puts the centre `EDGE_REACH` = 38 steps in from it. The
    budget of both link directions (`doc/io.rst`, Link timing budget, printed
@@ -202,20 +205,20 @@ Every missed target, unbuilt part and known weakness, with its reason.
    High-Speed I/O technical note quotes the data sheet, not from the data
    sheet's own table. The testbench has no jitter and no setup or hold window,
    so its scenarios check the placement and not the margin.
-9. **Interface budgets with assumed board figures.** The frame-sync, USB FIFO,
+8. **Interface budgets with assumed board figures.** The frame-sync, USB FIFO,
    SDRAM and LVDS budgets use assumed board figures (marked in
    `doc/control.rst`, `doc/capture.rst` and `doc/io.rst`), and nextpnr takes no input or output delay
    constraints, so they are checked by hand. The SDRAM DQ clock phase must be
    set again once the board is known.
-10. **`CAP_ARM` during an offload cannot be produced at the pins**, because the
+9. **`CAP_ARM` during an offload cannot be produced at the pins**, because the
    bridge handles one command at a time. The scenario shows only that an arm
    queued behind an offload is served after its last byte.
-11. **Bridge recovery needs the host's part.** A bridge reset or the bridge
+10. **Bridge recovery needs the host's part.** A bridge reset or the bridge
     time-out (`BRIDGE_TIMEOUT`, 100 ms by default) leaves the bridge idle, but
     bytes of a cut command or answer can stay in the chip, so a host that lost
     track waits out the time-out and purges the chip (`doc/interface.rst`,
     Bridge recovery).
-12. **Primitive behaviour from reading only.** The DELAYF DIRECTION polarity
+11. **Primitive behaviour from reading only.** The DELAYF DIRECTION polarity
     and its 25 ps step, the IDDRX2F ALIGNWD step, the I/O-cell registers and
     DELAYG in `sim/ecp5/` follow our reading of the vendor documentation and
     were not checked against hardware, and so do the multiplier registers of
@@ -223,27 +226,27 @@ Every missed target, unbuilt part and known weakness, with its reason.
     (`tb/netlist_cells.v`). The LVDS input termination
     setting is accepted by nextpnr but not confirmed for the part. No
     bitstream has been loaded on hardware.
-13. **Clock sweep is not phase-sensitive in simulation.** The flop models have
+12. **Clock sweep is not phase-sensitive in simulation.** The flop models have
     no setup or hold window, so `clock_sweep` shows that no phase breaks the
     logic, not that synchronisers settle. Clock skew between domains is not in
     the crossing check, because nextpnr 0.11 takes the global clock network as
     zero delay.
-14. **Crossing FIFO dwell margin.** The registered Gray decode of the crossing
+13. **Crossing FIFO dwell margin.** The registered Gray decode of the crossing
     FIFOs costs a cycle of dwell after a reset: the capture FIFO needs a dwell
     of 6 edges of the 8 it has (`doc/protocols.rst`).
-15. **Long runs read back part of the rank.** The whole-rank capture reads back
+14. **Long runs read back part of the rank.** The whole-rank capture reads back
     81,920 words at the start, the bank boundaries and the end; a full offload
     would take about six hours of simulation (`runs/009`).
-16. **A word may be lost at an SDRAM clock loss.** When the SDRAM PLL loses
+15. **A word may be lost at an SDRAM clock loss.** When the SDRAM PLL loses
     lock during a capture, the write in flight reaches the devices with its
     data cut, so the word after the last one written may hold any value
     (`doc/interface.rst`). `reset_capture` names that word in its log.
-17. **The netlist smoke test adapts the netlist.** It turns the bidirectional
+16. **The netlist smoke test adapts the netlist.** It turns the bidirectional
     TRELLIS_IO cells back into BB, which yosys does not model and Verilator
     rejects as written, and gives the USB PLL its simulation phase, because
     the netlist has no pin or clock-network delays for the board phase to
     cancel (`tb/netlist_smoke.py`).
-18. **104 taps on nine lanes not routed.** The nine-lane option
+17. **104 taps on nine lanes not routed.** The nine-lane option
     (`make synth9 pack9`) packs the whole design to 63,478 flip-flops (75%)
     and 52,056 LUTs (62%), against 69% and 57% at eight lanes, with 96
     MULT18X18D and the same 111 block RAMs. The floorplan places the ninth
