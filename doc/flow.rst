@@ -121,7 +121,10 @@ is stopped and reported as not routed, with the overused wires of its last pass.
 overuse has turned and grown: at the first pass from 40 on whose count of
 overused wires is above twice its lowest and above the lowest plus 100, with
 the lowest at least 15 passes old (``runs/020``). The run is then reported as
-diverged, with the pass and the counts.
+diverged, with the pass and the counts. A route cut short by anything else can
+be run again on the same placement with ``REUSE_PLACEMENT=1``, which keeps
+``placed.json`` and the placement time of the earlier run. A release always
+places.
 With the settings of ``runs/005`` three of seven placements routed, so a release
 must try more seeds than it needs.
 
