@@ -22,9 +22,9 @@ if [ "$explore" = 1 ]; then
   suffix=-explore$suffix
 fi
 out=${OUT:-build/pnr/seed$seed$suffix}
-mkdir -p "$out"
 # REUSE_PLACEMENT=1 routes the placement of an earlier run of the same folder again, for a route
-# that was cut short by something other than the router. The placement time is taken over.
+# that was cut short by something other than the router. The placement must be of the same seed
+# and netlist, and its time is taken over.
 reuse=${REUSE_PLACEMENT:-0}
 if [ "$reuse" = 1 ]; then
   earlier=$(sed -n 's/^place_seconds=\([0-9]*\)$/\1/p' "$out/run.info" 2>/dev/null || true)
@@ -32,8 +32,14 @@ if [ "$reuse" = 1 ]; then
     echo "pnr: no finished placement to reuse in $out" >&2
     exit 2
   fi
+  if [ ! -f "$netlist" ] || ! grep -qx "seed=$seed" "$out/run.info" ||
+     ! grep -qx "netlist_sha256=$(sha256sum "$netlist" | cut -c1-16)" "$out/run.info"; then
+    echo "pnr: the placement in $out is not of seed $seed and $netlist" >&2
+    exit 2
+  fi
   rm -f "$out"/{run.info,route.log,report.json,routed.json,korat.config,korat.bit,placement.png}
 else
+  mkdir -p "$out"
   rm -f "$out"/{run.info,place.log,placed.json,route.log,report.json,routed.json,korat.config,korat.bit,placement.png}
 fi
 
@@ -157,5 +163,7 @@ route_seconds=$route_seconds
 route_limit=${ROUTE_LIMIT:-3600}
 bitstream=$bitstream
 EOF
+
+if [ "$reuse" = 1 ]; then echo "placement=reused" >> "$out/run.info"; fi
 
 python3 flow/report_pnr.py ${clocks:+--clocks "$clocks"} "$out"

@@ -25,7 +25,8 @@ TARGET_TOLERANCE = 0.02
 RUN_KEYS = ["name", "seed", "mode", "netlist", "netlist_sha256", "floorplan", "place_options", "route_options",
             "place_status", "place_seconds", "route_status", "route_seconds", "route_limit",
             "bitstream"]
-OPTIONAL_KEYS = ["synchronisers"]   # runs before the synchroniser script have no such line
+OPTIONAL_KEYS = ["synchronisers",   # runs before the synchroniser script have no such line
+                 "placement"]       # "reused" when the route took an earlier run's placement
 
 # LOG LINES
 PREFIX = r"^(Info|Warning|ERROR): "
@@ -83,6 +84,8 @@ def read_info(run):
         if not equals or key not in RUN_KEYS + OPTIONAL_KEYS:
             raise ReportError(f"{path}:{number}: not understood: {line!r}")
         run.info[key] = value
+    if run.info.get("placement", "reused") != "reused":
+        raise ReportError(f"{path}: placement is not understood: {run.info['placement']!r}")
     missing = [key for key in RUN_KEYS if key not in run.info]
     if missing:
         raise ReportError(f"{path}: no {', '.join(missing)}")
@@ -298,6 +301,8 @@ def check_run(folder, clocks):
         return run
     if run.info["mode"] == "explore":
         run.notes.append("exploration run, not a release result")
+    if run.info.get("placement") == "reused":
+        run.notes.append("routed again on the placement of an earlier run")
     return run
 
 

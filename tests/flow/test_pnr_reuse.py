@@ -131,7 +131,6 @@ def test_reuse_refused(probe, tmp_path, change):
     assert snapshot(folder) == before
 
 
-@pytest.mark.xfail(strict=True, reason="flow/pnr.sh creates the run folder before it checks for a placement")
 def test_reuse_of_missing_folder_leaves_nothing(probe, tmp_path):
     result = reuse(probe, tmp_path / "run")
     assert result.returncode == 2
