@@ -220,13 +220,14 @@ times at the unit ports below were measured at 2a6d4f0 in ``register_readback``,
 ``ci_lists`` and ``trigger_offload``, which gave round trips of up to 17
 cycles for a commit and 10 for a read. Since ace9c5e ``rx_side`` reads each
 group's word into a register of its own before it answers, one cycle later
-than before (from the RTL, not measured).
+than before, and the capture unit takes its read word in two halves and
+answers a cycle later too (both from the RTL, not measured).
 
 ==================================  ========
 Access                              ``L``
 ==================================  ========
-``tx_side``, capture                2
-``rx_side``                         3
+``tx_side``                         2
+``rx_side``, capture                3
 tap list control, entry words 0-4   3
 tap entry read                      4
 tap entry commit (word 5)           11

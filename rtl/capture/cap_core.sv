@@ -188,31 +188,51 @@ module cap_core
   assign trigger         = state == ARMED && (pin_edge || trigger_write);
 
   // REGISTER ACCESS
+  // The read word is taken in two halves, each from its own group of sources, and the answer
+  // leaves a cycle later with their sum, because one mux over every source missed the core
+  // clock on the routes of runs/023 (10.54 and 13.7 ns to reg_rdata).
+  logic        answer_valid;
+  logic [2:0]  answer_status;
+  logic [31:0] answer_first, answer_second;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      reg_ack    <= 1'b0;
-      reg_rdata  <= '0;
-      reg_status <= ST_OK;
+      answer_valid  <= 1'b0;
+      answer_status <= ST_OK;
+      reg_ack       <= 1'b0;
+      reg_rdata     <= '0;
+      reg_status    <= ST_OK;
     end else begin
-      reg_ack    <= request;
-      reg_rdata  <= '0;
-      reg_status <= ST_BAD_ADDRESS;
-      if (read) begin
-        reg_status <= read_known ? ST_OK : ST_BAD_ADDRESS;
-        if (at_status)
-          reg_rdata <= {25'd0, ready_sync, offload_running, aborted, overflow, done,
-                        state == RUNNING, state == ARMED};
-        else if (at_count)       reg_rdata <= {28'd0, count};
-        else if (at_length)      reg_rdata <= length;
-        else if (at_start_index) reg_rdata <= start_index;
-        else if (at_words)       reg_rdata <= words;
-        else if (at_ignored)     reg_rdata <= ignored;
-        else if (at_select)      reg_rdata <= {27'd0, select[request_slot]};
-        else if (at_off_start)   reg_rdata <= {9'd0, off_start};
-        else if (at_off_length)  reg_rdata <= {8'd0, off_length};
-      end else if (write)
-        reg_status <= !write_known ? ST_BAD_ADDRESS : write_refused ? ST_REFUSED : ST_OK;
+      answer_valid  <= request;
+      answer_status <= ST_BAD_ADDRESS;
+      if (read)
+        answer_status <= read_known ? ST_OK : ST_BAD_ADDRESS;
+      else if (write)
+        answer_status <= !write_known ? ST_BAD_ADDRESS : write_refused ? ST_REFUSED : ST_OK;
+
+      reg_ack    <= answer_valid;
+      reg_rdata  <= answer_valid ? answer_first | answer_second : '0;
+      reg_status <= answer_valid ? answer_status : ST_OK;
     end
+
+  always_ff @(posedge clk) begin
+    answer_first  <= '0;
+    answer_second <= '0;
+    if (read) begin
+      if (at_status)
+        answer_first <= {25'd0, ready_sync, offload_running, aborted, overflow, done,
+                         state == RUNNING, state == ARMED};
+      else if (at_count)       answer_first <= {28'd0, count};
+      else if (at_length)      answer_first <= length;
+      else if (at_start_index) answer_first <= start_index;
+
+      if (at_words)            answer_second <= words;
+      else if (at_ignored)     answer_second <= ignored;
+      else if (at_select)      answer_second <= {27'd0, select[request_slot]};
+      else if (at_off_start)   answer_second <= {9'd0, off_start};
+      else if (at_off_length)  answer_second <= {8'd0, off_length};
+    end
+  end
 
   // SETTINGS WRITE
   // A write is checked in the cycle after its decode, where the answer needs
