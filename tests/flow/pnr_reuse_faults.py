@@ -12,7 +12,8 @@ TESTS = "tests/flow/test_pnr_reuse.py"
 PYTEST = [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider"]
 
 # FAULTS
-# Each fault replaces whole lines of flow/pnr.sh or the Makefile in a copy of the tree
+# Each fault replaces whole lines of flow/pnr.sh, flow/report_pnr.py or the Makefile in a copy of
+# the tree
 CHECK = '  if [ ! -f "$out/placed.json" ] || [ -z "$earlier" ] || ! grep -q "^place_status=0$" "$out/run.info"; then'
 READ = "  earlier=$(sed -n 's/^place_seconds=\\([0-9]*\\)$/\\1/p' \"$out/run.info\" 2>/dev/null || true)"
 REFUSE = '    echo "pnr: no finished placement to reuse in $out" >&2'
@@ -21,6 +22,16 @@ RECORD = 'cat > "$out/run.info" <<EOF'
 RELEASE = ("RELEASE_ENV   := EXPLORE=0 ROUTE_TIMING=1 ALLOW_FAIL=0 RUN_TAG= OUT= NETLIST= LPF= OOC_FREQ= CLOCKS= "
            "REUSE_PLACEMENT= \\")
 PNR = "flow/pnr.sh"
+REPORT = "flow/report_pnr.py"
+MATCH = '  if [ ! -f "$netlist" ] || ! grep -qx "seed=$seed" "$out/run.info" ||'
+DIGEST = '     ! grep -qx "netlist_sha256=$(sha256sum "$netlist" | cut -c1-16)" "$out/run.info"; then'
+MISMATCH = '    echo "pnr: the placement in $out is not of seed $seed and $netlist" >&2'
+DEFAULT = "netlist=${NETLIST:-build/synth/korat_top.json}"
+APPEND = 'if [ "$reuse" = 1 ]; then echo "placement=reused" >> "$out/run.info"; fi'
+PLACEMENT_KEY = '                 "placement"]       # "reused" when the route took an earlier run\'s placement'
+PLACEMENT_CHECK = '    if run.info.get("placement", "reused") != "reused":'
+NOTE_CHECK = '    if run.info.get("placement") == "reused":'
+NOTE = '        run.notes.append("routed again on the placement of an earlier run")'
 
 FAULTS = {
     "no_status_check": [(PNR, CHECK, CHECK.replace(' || ! grep -q "^place_status=0$" "$out/run.info"', ""))],
@@ -38,6 +49,27 @@ FAULTS = {
     "skip_route": [(PNR, 'if [ "$place_status" = 0 ]; then',
                     'if [ "$place_status" = 0 ] && [ "$reuse" != 1 ]; then')],
     "release_keeps_reuse": [("Makefile", RELEASE, RELEASE.replace(" REUSE_PLACEMENT=", ""))],
+    "no_seed_check": [(PNR, MATCH, '  if [ ! -f "$netlist" ] ||')],
+    "seed_prefix": [(PNR, MATCH, MATCH.replace('grep -qx "seed=', 'grep -q "^seed='))],
+    "no_digest_check": [(PNR, DIGEST, "     false; then")],
+    "digest_prefix": [(PNR, DIGEST, DIGEST.replace('grep -qx "netlist_sha256=', 'grep -q "^netlist_sha256='))],
+    "digest_of_recorded_netlist": [(PNR, DIGEST, DIGEST.replace('sha256sum "$netlist"',
+                                                                'sha256sum "$(sed -n \'s/^netlist=//p\' "$out/run.info")"'))],
+    "digest_only_when_present": [(PNR, MATCH, '  if ! grep -qx "seed=$seed" "$out/run.info" || { [ -f "$netlist" ] &&'),
+                                 (PNR, DIGEST, DIGEST.replace("; then", "; }; then"))],
+    "mismatch_exit_1": [(PNR, MISMATCH, MISMATCH + "\n    exit 1")],
+    "clear_before_match": [(PNR, CLEAR, "  :"), (PNR, MATCH, CLEAR + "\n" + MATCH)],
+    "default_netlist": [(PNR, DEFAULT, DEFAULT.replace("build/synth/", "build/"))],
+    "no_placement_line": [(PNR, APPEND, ":")],
+    "placement_line_always": [(PNR, APPEND, 'echo "placement=reused" >> "$out/run.info"')],
+    "placement_value": [(PNR, APPEND, APPEND.replace("placement=reused", "placement=$reuse"))],
+    "placement_not_a_key": [(REPORT, PLACEMENT_KEY, "                 ]")],
+    "any_placement": [(REPORT, PLACEMENT_CHECK, "    if False:")],
+    "empty_placement": [(REPORT, PLACEMENT_CHECK, '    if run.info.get("placement") not in (None, "", "reused"):')],
+    "placement_stripped": [(REPORT, PLACEMENT_CHECK, PLACEMENT_CHECK.replace('")', '").strip()', 1))],
+    "placement_any_case": [(REPORT, PLACEMENT_CHECK, PLACEMENT_CHECK.replace('")', '").lower()', 1))],
+    "no_reuse_note": [(REPORT, NOTE, "        pass")],
+    "note_for_every_run": [(REPORT, NOTE_CHECK, "    if True:")],
 }
 
 
@@ -114,7 +146,10 @@ def main():
         sys.exit(f"pnr_reuse_faults: no test fails on {', '.join(missed)}")
     if never and not args.only:
         sys.exit(f"pnr_reuse_faults: {len(never)} tests fail on no fault")
-    print("pnr_reuse_faults: every fault is caught and every test fails on at least one fault")
+    if args.only:
+        print("pnr_reuse_faults: every listed fault is caught")
+    else:
+        print("pnr_reuse_faults: every fault is caught and every test fails on at least one fault")
 
 
 if __name__ == "__main__":
