@@ -123,8 +123,9 @@ overused wires is above twice its lowest and above the lowest plus 100, with
 the lowest at least 15 passes old (``runs/020``). The run is then reported as
 diverged, with the pass and the counts. A route cut short by anything else can
 be run again on the same placement with ``REUSE_PLACEMENT=1``, which keeps
-``placed.json`` and the placement time of the earlier run. A release always
-places.
+``placed.json`` and the placement time of the earlier run, refuses a placement
+of another seed or netlist, and marks the run as routed on a reused placement.
+A release always places.
 With the settings of ``runs/005`` three of seven placements routed, so a release
 must try more seeds than it needs.
 

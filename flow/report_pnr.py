@@ -83,6 +83,8 @@ def read_info(run):
         key, equals, value = line.partition("=")
         if not equals or key not in RUN_KEYS + OPTIONAL_KEYS:
             raise ReportError(f"{path}:{number}: not understood: {line!r}")
+        if key in run.info:
+            raise ReportError(f"{path}:{number}: {key} given twice")
         run.info[key] = value
     if run.info.get("placement", "reused") != "reused":
         raise ReportError(f"{path}: placement is not understood: {run.info['placement']!r}")

@@ -276,7 +276,6 @@ def test_report_refuses_other_placement(probe, tmp_path, lines):
     assert "placement is not understood" in result.stdout + result.stderr
 
 
-@pytest.mark.xfail(strict=True, reason="flow/report_pnr.py keeps the last of two placement lines")
 def test_report_refuses_second_placement_line(probe, tmp_path):
     folder = copy_run(probe, "clean", tmp_path / "run")
     with open(folder / "run.info", "a") as info:
@@ -284,7 +283,7 @@ def test_report_refuses_second_placement_line(probe, tmp_path):
 
     result = report(folder)
     assert result.returncode != 0
-    assert "placement is not understood" in result.stdout + result.stderr
+    assert "placement given twice" in result.stdout + result.stderr
 
 
 # RELEASE
