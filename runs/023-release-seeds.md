@@ -29,7 +29,7 @@ again on their own placements with the first version of `REUSE_PLACEMENT`
 | 73 | 1,244, 1,205 | diverged at pass 40: 7,822, lowest 1,201 at pass 19 | | | |
 | 74 | 927, 666 | diverged at pass 40: 3,703, lowest 837 at pass 22 | | | |
 | 75 | 1,233, 651 | diverged at pass 40: 3,241, lowest 823 at pass 19 | | | |
-| 76 | | see below | | | |
+| 76 | 1,109, 2,171 | diverged at pass 40: 11,710, lowest 1,591 at pass 20 | | | |
 
 Seed 65 meets every clock with no hold violation, and nextpnr exits 0:
 
@@ -48,8 +48,8 @@ report_pnr: the committed seed (seed 61) does not meet every clock and hold
 worst core path is the capture unit's register answer, from the request decode
 (`at_off_start`) through the answer mux, with 4.85 ns on its first net.
 
-One of the fifteen seeds that finished routed. The watch of `runs/020` ended
-the others after 6 to 49 minutes of route.
+One of sixteen seeds routed. The watch of `runs/020` ended the others after 6
+to 49 minutes of route.
 
 ## Tap engine held out of the corner
 
