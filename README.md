@@ -109,7 +109,7 @@ Figures name the commit or run they come from. Runs outside CI are recorded in
 | SDRAM interface budget (`doc/capture.rst`) | positive margin | read capture 0.584 ns setup, 0.726 ns hold; command 0.578 / 1.878 ns; write data 0.439 / 2.417 ns | 8e57fe8 |
 | USB FIFO bus budget (`doc/control.rst`) | positive margin | input setup 2.40 ns, hold 1.07 ns; output setup 3.73 ns, hold 1.03 ns | 7bac961 |
 | LVDS link budget (`doc/io.rst`, `flow/lvds_budget.py`) | positive margin | transmit setup and hold 0.616 ns; receive on an untrimmed data lane 0.561 ns with both eye edges found and 0.320 ns with one edge found, `EDGE_REACH` 38 steps | 0380ebe |
-| Whole-design routes (`runs/021` to `runs/023`) | every clock met, hold too, on the committed seed and one of three others | not met. Every clock, hold and the crossing check met on seed 63 of 00a1b87 (core 99.74 MHz, SDRAM 165.89 MHz) and on seed 65 of 5d2eb69 (core 94.91 MHz, SDRAM 169.72 MHz), each the only seed of its netlist to do so; two, two and one of eight routes converged on 578b696, 00a1b87 and 5d2eb69, and the committed seed 61 on none | 00a1b87, 5d2eb69 |
+| Whole-design routes (`runs/021` to `runs/023`) | every clock met, hold too, on the committed seed and one of three others | not met. Every clock, hold and the crossing check met on seed 63 of 00a1b87 (core 99.74 MHz, SDRAM 165.89 MHz) and on seed 65 of 5d2eb69 (core 94.91 MHz, SDRAM 169.72 MHz), each the only seed of its netlist to do so; two of eight routes converged on 578b696 and on 00a1b87 and one of sixteen on 5d2eb69, and the committed seed 61 on none | 00a1b87, 5d2eb69 |
 | Netlist smoke test on the synthesised netlist with the reset inverters folded | pass | `latency_min`, 10,757 checks, 619 s | 00a1b87 |
 | Clock crossings on the routes that meet every clock (`make crossings`) | every crossing listed, synchronised and bounded | passes on seed 63 of 00a1b87 and seed 65 of 5d2eb69 | `runs/022`, `runs/023` |
 | Nine lanes, 104 taps, whole design (`runs/019`) | fits and routes | packs to 75% of the flip-flops, 62% of the LUTs and 96 MULT18X18D, seed 61 placed, its route stopped at 9,635 overused wires | a791653 |
@@ -145,9 +145,9 @@ Every missed target, unbuilt part and known weakness, with its reason.
    placed by the status lights (seed 65 of 00a1b87, 72.06 MHz, fixed in
    5d2eb69 by four light stages) and on reset releases through the inverters
    (seed 66 of 578b696, 89.25 MHz).
-2. **Routing converges on one or two of eight seeds.** With the route watch of
+2. **Routing converges on few seeds.** With the route watch of
    `runs/020`, two of eight routes converged on 578b696 (`runs/021`), two on
-   00a1b87 (`runs/022`) and one of eight on 5d2eb69 (`runs/023`); the rest
+   00a1b87 (`runs/022`) and one of sixteen on 5d2eb69 (`runs/023`); the rest
    fell to a few hundred to a few thousand overused wires and grew again. The
    overuse sits in the corner below the command and USB pins (x 44 to 68,
    y 8 to 36), where the capture unit, the bridge, the offload FIFO and the
