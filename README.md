@@ -158,7 +158,10 @@ Every missed target, unbuilt part and known weakness, with its reason.
    (`runs/020`). Attempts: router2's other congestion weights do not turn but
    fall about 1% a pass (`runs/020`); keeping the tap engine out of the top of
    the corner with a placement region (`TAPS_BAND=1`) left HeAP's refinement
-   at its first iteration after 35 minutes on four seeds (`runs/023`); locked
+   at its first iteration after 35 minutes on four seeds (`runs/023`); a route
+   box of 16 tiles instead of 8 lowered the lowest overuse and routed one of
+   four placements that had failed, which then missed the core clock
+   (`runs/023`); locked
    routes for the synchroniser connections kept a converging route from
    finishing (`runs/021`). The HeAP density setting has no effect on this
    design (`runs/015`), and the flow turns off HeAP's per-cell attempt limit,
