@@ -81,14 +81,14 @@ Figures name the commit or run they come from. Runs outside CI are recorded in
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
-| Model, flow and crossing tests | pass | 239 model, flow and crossing tests passed, with the route watch and reset inverter fold tests | 0b91882 |
+| Model, flow and crossing tests | pass | 234 flow tests passed (route watch, reset inverter fold and placement reuse among them); the model tests passed at 0b91882 | see the runs of this row |
 | DFT unit test, forward and inverse against the model | pass | 3,996 vectors, 0 failed, latency 15 and 16 cycles; the group load copy check seen to fire on a planted fault | 0c8b64d |
 | Tap engine unit test, 9 cases at 8 lanes and 8 at 9 lanes | pass | all pass, latency 6 periods; the list's register, map step and valid read checks each seen to fire on a planted fault, and a history write two cycles later than the RTL's caught | 578b696 |
 | MULT18X18D model unit test, registered and unregistered | pass | 2,071 checks, 0 failed | 11518c6 |
 | SDRAM controller unit test | write rate at least 70% | 98.35%, refresh every 2,000 cycles | dded9d1 |
 | Register bus unit test, decoder and four slices | pass | 25 checks, an answer after 16 cycles taken and after 17 timed out, a stub one cycle late caught | 2a6d4f0 |
 | CI on a clean clone (`.ci/run`) | about 20 minutes | passes in 18 min 48 s, with four place-and-route runs on the same machine | d3b9ac0 |
-| Top-level CI scenarios | pass | 14 pass, `ci_lists_9` at nine lanes with 104-tap lists | 0349433 |
+| Top-level CI scenarios | pass | 14 pass, `ci_lists_9` at nine lanes with 104-tap lists, and `register_readback` passes with the two-step capture answer; `long_capture` was stopped by a 40-minute harness limit, not run to its end | 8280332 |
 | Top-level release scenarios (`make sim-release`) | pass | 27 pass; the receive request copy check seen to fire on a planted fault in `clock_sweep` | 578b696 |
 | Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.671 us (154 core cycles, `LATENCY` 24 samples), same in every scenario | c1fbdca |
 | Lost-clock return, ten stops of 6.5 us to 10 ms (`runs/011`) | within 1 ms | 168.0 to 186.5 us to sample-exact data | b139500 (RTL of c1fbdca) |
@@ -109,7 +109,7 @@ Figures name the commit or run they come from. Runs outside CI are recorded in
 | SDRAM interface budget (`doc/capture.rst`) | positive margin | read capture 0.584 ns setup, 0.726 ns hold; command 0.578 / 1.878 ns; write data 0.439 / 2.417 ns | 8e57fe8 |
 | USB FIFO bus budget (`doc/control.rst`) | positive margin | input setup 2.40 ns, hold 1.07 ns; output setup 3.73 ns, hold 1.03 ns | 7bac961 |
 | LVDS link budget (`doc/io.rst`, `flow/lvds_budget.py`) | positive margin | transmit setup and hold 0.616 ns; receive on an untrimmed data lane 0.561 ns with both eye edges found and 0.320 ns with one edge found, `EDGE_REACH` 38 steps | 0380ebe |
-| Whole-design routes (`runs/021` to `runs/023`) | every clock met, hold too, on the committed seed and one of three others | not met. Every clock, hold and the crossing check met on seed 63 of 00a1b87 (core 99.74 MHz, SDRAM 165.89 MHz) and on seed 65 of 5d2eb69 (core 94.91 MHz, SDRAM 169.72 MHz), each the only seed of its netlist to do so; two of eight routes converged on 578b696 and on 00a1b87 and one of sixteen on 5d2eb69, and the committed seed 61 on none | 00a1b87, 5d2eb69 |
+| Whole-design routes (`runs/021` to `runs/024`) | every clock met, hold too, on the committed seed and one of three others | not met. Every clock, hold and the crossing check met on seed 63 of 00a1b87 (core 99.74 MHz, SDRAM 165.89 MHz) and on seed 65 of 5d2eb69 (core 94.91 MHz, SDRAM 169.72 MHz), each the only seed of its netlist to do so; two of eight routes converged on 578b696 and on 00a1b87 and one of sixteen on 5d2eb69; on 8280332 one of seven that finished routed, seed 67, with the core at 81.10 MHz; the committed seed 61 on none | 00a1b87, 5d2eb69 |
 | Netlist smoke test on the synthesised netlist with the reset inverters folded | pass | `latency_min`, 10,757 checks, 619 s | 00a1b87 |
 | Clock crossings on the routes that meet every clock (`make crossings`) | every crossing listed, synchronised and bounded | passes on seed 63 of 00a1b87 and seed 65 of 5d2eb69 | `runs/022`, `runs/023` |
 | Nine lanes, 104 taps, whole design (`runs/019`) | fits and routes | packs to 75% of the flip-flops, 62% of the LUTs and 96 MULT18X18D, seed 61 placed, its route stopped at 9,635 overused wires | a791653 |
@@ -144,10 +144,15 @@ Every missed target, unbuilt part and known weakness, with its reason.
    On the other routed seeds the core clock missed on the receive live flags
    placed by the status lights (seed 65 of 00a1b87, 72.06 MHz, fixed in
    5d2eb69 by four light stages) and on reset releases through the inverters
-   (seed 66 of 578b696, 89.25 MHz).
+   (seed 66 of 578b696, 89.25 MHz). On 8280332 the one routed seed (seed
+   67, `runs/024`) meets every clock but the core clock (81.10 MHz), on the
+   release of the receive side's reset copy, placed on the right of the die
+   11.65 ns of route from a receive register. The next step is a reset copy
+   for each group of its loads.
 2. **Routing converges on few seeds.** With the route watch of
    `runs/020`, two of eight routes converged on 578b696 (`runs/021`), two on
-   00a1b87 (`runs/022`) and one of sixteen on 5d2eb69 (`runs/023`); the rest
+   00a1b87 (`runs/022`), one of sixteen on 5d2eb69 (`runs/023`) and one of
+   seven that finished on 8280332 (`runs/024`); the rest
    fell to a few hundred to a few thousand overused wires and grew again. The
    overuse sits in the corner below the command and USB pins (x 44 to 68,
    y 8 to 36), where the capture unit, the bridge, the offload FIFO and the
