@@ -81,7 +81,7 @@ Figures name the commit or run they come from. Runs outside CI are recorded in
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
-| Model, flow and crossing tests | pass | 234 flow tests passed (route watch, reset inverter fold and placement reuse among them); the model tests passed at 0b91882 | see the runs of this row |
+| Model, flow and crossing tests | pass | 271 model, flow and crossing tests passed, the route watch, reset inverter fold and placement reuse tests among them | f43345f |
 | DFT unit test, forward and inverse against the model | pass | 3,996 vectors, 0 failed, latency 15 and 16 cycles; the group load copy check seen to fire on a planted fault | 0c8b64d |
 | Tap engine unit test, 9 cases at 8 lanes and 8 at 9 lanes | pass | all pass, latency 6 periods; the list's register, map step and valid read checks each seen to fire on a planted fault, and a history write two cycles later than the RTL's caught | 578b696 |
 | MULT18X18D model unit test, registered and unregistered | pass | 2,071 checks, 0 failed | 11518c6 |
