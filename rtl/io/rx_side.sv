@@ -122,8 +122,6 @@ module rx_side
       read_live    <= '0;
       tag_hit      <= '0;
       port_valid   <= 1'b0;
-      port_index   <= '0;
-      port_data    <= '0;
       live_clear   <= 1'b1;
     end else begin
       live_clear   <= 1'b0;
@@ -137,12 +135,17 @@ module rx_side
       if (read_go)
         for (int group = 0; group < GROUPS; group++)
           tag_hit[group] <= (read_tag[group] == read_index[7:0]);
-      if (read_go_late) begin
-        port_index <= read_index;
-        for (int group = 0; group < GROUPS; group++)
-          port_data[group*8*PORT_W +: 8*PORT_W] <= (read_live[group] && tag_hit[group])
-                                                   ? read_raw[group] : '0;
-      end
+    end
+
+  // The port word and index are taken only with port_valid, so they need no reset. Their 400
+  // flops lie along the path to the DFT, and a reset release to them reached across the die
+  // from the unit's reset copy.
+  always_ff @(posedge clk)
+    if (read_go_late) begin
+      port_index <= read_index;
+      for (int group = 0; group < GROUPS; group++)
+        port_data[group*8*PORT_W +: 8*PORT_W] <= (read_live[group] && tag_hit[group])
+                                                 ? read_raw[group] : '0;
     end
 
   always_ff @(posedge clk)

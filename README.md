@@ -147,8 +147,10 @@ Every missed target, unbuilt part and known weakness, with its reason.
    (seed 66 of 578b696, 89.25 MHz). On 8280332 the one routed seed (seed
    67, `runs/024`) meets every clock but the core clock (81.10 MHz), on the
    release of the receive side's reset copy, placed on the right of the die
-   11.65 ns of route from a receive register. The next step is a reset copy
-   for each group of its loads.
+   11.65 ns of route from a receive register. Since then the receive port
+   word and index, which are taken only with their valid flag, have no reset,
+   which removes 400 of that copy's loads along the path to the DFT (14 CI
+   scenarios pass on it); no full route of that netlist has finished yet.
 2. **Routing converges on few seeds.** With the route watch of
    `runs/020`, two of eight routes converged on 578b696 (`runs/021`), two on
    00a1b87 (`runs/022`), one of sixteen on 5d2eb69 (`runs/023`) and one of
