@@ -363,7 +363,7 @@ module rx_side
           answer_status <= ST_OK;
         else if (reg_offset == 6'h14)
           answer_status <= request_we ? ST_OK : ST_BAD_ADDRESS;
-        else if (request_we || !(reg_offset inside {6'h10, 6'h11, 6'h12, 6'h13, 6'h15}))
+        else if (request_we || !(reg_offset[5:2] == 4'h4 || reg_offset == 6'h15))
           answer_status <= ST_BAD_ADDRESS;
       end
     end

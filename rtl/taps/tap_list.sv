@@ -97,11 +97,6 @@ module tap_list #(
     if (!rst_n) locked <= 1'b0;
     else        locked <= pending || drain || mapping;
 
-`ifndef SYNTHESIS
-  always @(posedge clk)
-    if (request && state == IDLE && !locked && (pending || drain || mapping))
-      $fatal(1, "tap_list: a request met the lock before its register");
-`endif
   assign shadow_busy = pending || drain;
 
   // REQUEST DECODE
@@ -133,6 +128,13 @@ module tap_list #(
   logic [2:0]       request_word;
   logic [4:0]       request_stream;
   logic [2:0]       request_slot;
+
+  // Checked here, after the request flops are declared.
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (request && state == IDLE && !locked && (pending || drain || mapping))
+      $fatal(1, "tap_list: a request met the lock before its register");
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) request <= 1'b0;
