@@ -33,8 +33,14 @@ TAP_ROWS = (34, 58)
 # HISTORY
 # Replica r of every beam feeds multiplier r of every lane, so its 48 block RAMs go in the
 # EBR rows beside DSP row TAP_ROWS[r], spread over the width of the lanes in beam order. Row 46
-# lies between the two DSP rows and takes the overflow of both sides.
+# lies between the two DSP rows and takes the overflow of both sides, and row 82 what is left
+# of side 1. Row 22 keeps no history below the command, address and USB pins (x 42 to 71),
+# because there the history pulled the tap logic up into the capture unit and the bridge: that
+# corner held 40% of the estimated wire demand there from the tap engine and most of the
+# overuse of the routes that did not converge (runs/020, runs/025).
 HISTORY_ROWS = ((22, 46), (70, 46))
+HISTORY_SPILL_ROW = 82
+TOP_CLEAR = (42, 71)
 TAP_SPAN = (28, 104)
 
 # TRANSFORMS
@@ -163,14 +169,19 @@ def main():
             raise RuntimeError(f"floorplan: tap lane {lane} has no MULT group")
         fixed += place(sorted(names), mult_sites(group, TAP_ROWS[side]), f"lane {lane} side {side}")
 
+    taken = set()
     for side in range(2):
         first, shared = HISTORY_ROWS[side]
+        sites = [site for site in ebr_sites(first, *TAP_SPAN) if site not in OFFLOAD_FIFO_SITES
+                 and not (side == 0 and TOP_CLEAR[0] <= int(site[1:site.index("/")]) <= TOP_CLEAR[1])]
         overflow = ebr_sites(shared, *TAP_SPAN)
-        sites = [site for site in ebr_sites(first, *TAP_SPAN) if site not in OFFLOAD_FIFO_SITES]
-        sites += overflow if side == 0 else overflow[::-1]
+        sites += [site for site in (overflow if side == 0 else overflow[::-1]) if site not in taken]
+        if side == 1:
+            sites += ebr_sites(HISTORY_SPILL_ROW, *TAP_SPAN)
         ports = [port for port in sorted(history) if port // 16 == side]
         names = [name for port in ports for name in sorted(history[port])]
         fixed += place(names, sites, f"history side {side}")
+        taken.update(sites[:len(names)])
 
     fixed += place(sorted(dft), DFT_SITES, "the forward DFT")
     fixed += place(sorted(idft), IDFT_SITES, "the inverse DFT")

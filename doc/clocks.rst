@@ -442,7 +442,7 @@ pin that reaches a register of another clock is a crossing of its own.
    * - ``offload_fields``
      - ``core``
      - ``usb``
-     - ``u_capture.off_start_core``, ``u_capture.off_length_core``, ``cap_core.sv:*``
+     - ``u_capture.off_start_core``, ``u_capture.off_length_core``, ``u_capture.u_core.off_start_q``, ``u_capture.u_core.off_length_q``, ``cap_core.sv:*``
      - ``cap_offload.sv:*``, ``u_capture.off_req``
      - handshake fields, start, length and refusal held while acknowledged, under ``offload_acknowledge``
      - one offload in flight

@@ -37,10 +37,11 @@ Tap lane ``l``,        MULT group ``l + 3``, row 34         lanes left to right 
 multiplier 0
 Tap lane ``l``,        MULT group ``l + 3``, row 58         side 1 one DSP row below side 0
 multiplier 1
-History, replica 0     EBR row 22, then row 46 from the     beside the DSP row of multiplier 0
-                       left, x 28 to 104, not x 64 and 69
-History, replica 1     EBR row 70, then row 46 from the     beside the DSP row of multiplier 1
-                       right, x 28 to 104
+History, replica 0     EBR row 22 outside x 42 to 71, then  beside the DSP row of multiplier 0,
+                       row 46 from the left, x 28 to 104    clear of the capture unit and bridge
+History, replica 1     EBR row 70, then the rest of row 46  beside the DSP row of multiplier 1
+                       from the right, then row 82, x 28
+                       to 104
 Inverse DFT            MULT group 12, rows 34, 58 and 10    next to the transmit side and the
                                                             end of the lane chain
 Transmit               right edge, by the pins              pins in banks 2 and 3
@@ -66,6 +67,16 @@ Each multiplier's four products sit in one group, so its complex combine stays
 within six columns. Each replica feeds one side of every lane, so a side's 48
 block RAMs are spread along the EBR row next to its DSP row, in beam order,
 and row 46 between the two DSP rows takes what does not fit.
+
+Row 22 holds no history below the command, address and USB pins, x 42 to 71.
+There the history RAMs pulled the tap lane logic up among the capture unit and
+the bridge, which their pins hold at the top edge, and the routes that did not
+converge had most of their overuse in that corner (``runs/020``). Row 22
+keeps 20 RAMs of replica 0 at its ends, row 46 takes 28 of replica 0 and 5 of
+replica 1, and row 82 the last 10 of replica 1, 24 rows from its DSP row. On
+one netlist, eight of eight routes converged with this layout against none of
+four with the old one, and the capture core moved from rows 16 to 23 to rows
+6 to 8 (``runs/026``).
 
 Phase sample
 ------------
@@ -97,9 +108,8 @@ devices 0 and 1 to the left side of the die.
 The offload FIFO takes read words from all four devices, so its two RAMs take
 the middle of row 22 (x 64 and 69), between the command and USB pins. With
 only the capture FIFO fixed, the placer put one of them at x 26, 92 tiles from
-the registers that write it. The history gives these two sites up and puts two
-more RAMs of replica 0 in row 46, which then holds 32 of its 33 sites in the
-span.
+the registers that write it. The history keeps out of the middle of row 22 in any case
+(see above).
 
 On the whole device the worst capture FIFO read fell from 8.91 ns to 6.36 ns
 (seed 64) and 6.57 ns (seed 65), with at most 21 tiles between a RAM and its

@@ -167,21 +167,27 @@ module cap_rows
   // SELECTION
   // Output samples are taken in their phase, because the output stream may
   // change in the cycle after phase 5. Port samples come from the delay RAM
-  // a cycle later and are registered once more with their tag check.
-  logic [1:0]       lane_valid, lane_port, held_valid, held_port;
-  logic [1:0][23:0] lane_sample, held_sample;
-  logic [TAG_W-1:0] tag_expected;
+  // a cycle later, are registered once as they leave the RAM, since the RAM
+  // may sit far from this logic (4.26 ns from clock to data and 5.49 ns of
+  // route on seed 61 of a404dd5), and once more with their tag check. The
+  // output samples wait in a stage of their own meanwhile.
+  logic [1:0]       lane_valid, lane_port, wait_valid, wait_port, held_valid, held_port;
+  logic [1:0][23:0] lane_sample, wait_sample, held_sample;
+  logic [TAG_W-1:0] tag_expected, tag_expected_q;
+  logic [TAG_W+47:0] delay_read_q;
   logic [47:0]      delay_sample;
   logic             tag_ok;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       lane_valid <= '0;
+      wait_valid <= '0;
       held_valid <= '0;
     end else begin
       lane_valid[0] <= |out_phase && take_now && !stop && used_low;
       lane_valid[1] <= |out_phase && take_now && !stop && used_high;
-      held_valid    <= stop ? '0 : lane_valid;
+      wait_valid    <= stop ? '0 : lane_valid;
+      held_valid    <= stop ? '0 : wait_valid;
     end
 
   always_ff @(posedge clk) begin
@@ -190,10 +196,15 @@ module cap_rows
     lane_sample[1] <= sample(out_data_q, out_select_high[3:0]);
     tag_expected   <= out_index_q[4 +: TAG_W];
 
-    held_port      <= lane_port;
-    held_sample    <= lane_sample;
-    delay_sample   <= delay_read_data[47:0];
-    tag_ok         <= delay_read_data[TAG_W+47 -: TAG_W] == tag_expected;
+    wait_port      <= lane_port;
+    wait_sample    <= lane_sample;
+    delay_read_q   <= delay_read_data;
+    tag_expected_q <= tag_expected;
+
+    held_port      <= wait_port;
+    held_sample    <= wait_sample;
+    delay_sample   <= delay_read_q[47:0];
+    tag_ok         <= delay_read_q[TAG_W+47 -: TAG_W] == tag_expected_q;
   end
 
   // FEED
@@ -205,7 +216,7 @@ module cap_rows
   logic [2:0]  group_place;   // samples fed, mod 8
 
   assign rows_done = !pending && rows_left == '0 && !(|out_phase && take_now) &&
-                     !lane_valid[0] && !held_valid[0];
+                     !lane_valid[0] && !wait_valid[0] && !held_valid[0];
   assign padding   = rows_done && group_place != '0;
 
   always_comb begin
