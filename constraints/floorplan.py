@@ -90,6 +90,10 @@ FRAME_SYNC_SITES = ["X121/Y86/SLICEC.FF0"]
 # The write data registers are left to the placer: fixed in the same way, they held SDRAM timing
 # but three of four routes diverged (runs/017).
 SDRAM_RESET_SITES = ["X64/Y3/SLICEA.FF0", "X64/Y3/SLICEA.FF1"]
+# The controller's own reset copy releases every controller flop, which runs along the whole top
+# edge, so it takes the tile beside the SDRAM reset. Left to the placer, it landed at the right
+# end, 7.09 ns of route from a controller flop at the left end (seed 62 of run 026).
+SDRAM_LOCAL_RESET_SITES = ["X65/Y3/SLICEA.FF0"]
 SDRAM_CONTROL_ROW = 3
 
 
@@ -121,7 +125,7 @@ def main():
     device_pattern = re.compile(r"u_sdram_pins\.g_device\[(\d)\]\.(device_rst_n|enable_copy|tristate_fall|dq_reset)")
     pins = {device: {} for device in range(4)}
     device_flops = {device: {} for device in range(4)}
-    sdram_reset = []
+    sdram_reset, sdram_local = [], []
     mults, history, dft, idft, sample, frame = {}, {}, [], [], [], []
     fifos = {"capture": {}, "offload": {}}
     for name, cell in ctx.cells:
@@ -131,6 +135,8 @@ def main():
             frame.append(name)
         if cell.type == "TRELLIS_FF" and name.startswith("sdram_reset_sync"):
             sdram_reset.append(name)
+        if cell.type == "TRELLIS_FF" and name.startswith("u_capture.u_sdram.local_rst_n"):
+            sdram_local.append(name)
         if cell.type == "TRELLIS_IO":
             match = pad_pattern.match(name)
             if match:
@@ -200,6 +206,9 @@ def main():
     if len(sdram_reset) != 2:
         raise RuntimeError(f"floorplan: {len(sdram_reset)} SDRAM reset flops, not 2")
     fixed += place(sorted(sdram_reset), SDRAM_RESET_SITES, "the SDRAM reset")
+    if len(sdram_local) != 1:
+        raise RuntimeError(f"floorplan: {len(sdram_local)} SDRAM controller reset flops, not 1")
+    fixed += place(sdram_local, SDRAM_LOCAL_RESET_SITES, "the SDRAM controller reset")
     if not sample:
         raise RuntimeError("floorplan: no phase sample flop")
     fixed += place(sorted(sample), PHASE_SAMPLE_SITES, "the phase sample")

@@ -136,7 +136,8 @@ if errors:
 # MOVES
 # A first flop joins its single second flop, in its slice where the clock, reset and enable allow
 # or else within REACH tiles. Where the second flop's neighbourhood is full, both move to the
-# nearest tile that takes the two, and failing that the first flop takes the nearest free site.
+# nearest tile that takes the two, failing that the first flop takes the nearest free site, and
+# failing that the second flop takes the nearest free site by the first.
 # A first flop with several second flops goes to their median, and every second flop more than
 # REACH tiles away follows it. A first flop that cannot move, because its input comes through the
 # LUT of its slice, stays and its second flops come to it.
@@ -174,6 +175,11 @@ for crossing in rows:
                     report(crossing["name"], first, pair[0][0], pair[1][0], second)
                     continue
                 old, new = move(first, there[0], ctx.cells[second].bel)
+                if new is None and movable(ctx.cells[second]):
+                    # the second flop's neighbourhood is full: it comes to the first instead
+                    old, new = move(second, here, ctx.cells[first].bel)
+                    report(crossing["name"], second, old, new, first)
+                    continue
             report(crossing["name"], first, old, new, second)
             continue
         xs, ys = sorted(x for x, _ in there), sorted(y for _, y in there)

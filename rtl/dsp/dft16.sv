@@ -66,7 +66,9 @@ module dft16
   endfunction
 
   // CONTROL
-  logic [DONE:1] stage;   // in_valid delayed by 1 to DONE cycles
+  // in_valid delayed by 1 to DONE cycles, kept so that synthesis merges none of its bits into the
+  // enable copies below
+  (* keep *) logic [DONE:1] stage;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) stage <= '0;
@@ -95,8 +97,17 @@ module dft16
   // INDEX
   logic [31:0] index_q, index_mid, index_late;
 
+  // The index takes its enable from a kept flop of its own. When synthesis merged stage 1 into a
+  // group load copy, the index registers, which sit by the index's far consumers, pulled that
+  // copy 60 columns from its group flops (10.53 ns of route on seed 61 of run 026).
+  (* keep *) logic index_take;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) index_take <= 1'b0;
+    else        index_take <= in_valid;
+
   always_ff @(posedge clk) begin
-    if (stage[1])  index_q    <= arrive_index;
+    if (index_take) index_q   <= arrive_index;
     if (stage[6])  index_mid  <= index_q;
     if (stage[11]) index_late <= index_mid;
   end
@@ -320,8 +331,29 @@ module dft16
       if (stage[DONE]) out_index <= index_late;
     end
 
-  always_ff @(posedge clk)
-    if (stage[DONE]) out_data <= result;
+  // Each quarter of out_data loads on a kept copy of stage DONE of its own, apart from stage DONE,
+  // which also reaches the index copy by the far consumers. With one enable, the 384 data flops
+  // were 10.91 ns of route from it (seed 65 of run 026).
+  logic [3:0] data_take;
+
+  for (genvar q = 0; q < 4; q++) begin : take_copy
+    (* keep *) logic take;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) take <= 1'b0;
+      else        take <= stage[DONE-1];
+
+    always_ff @(posedge clk)
+      if (take) out_data[4*OUT_W*q +: 4*OUT_W] <= result[4*OUT_W*q +: 4*OUT_W];
+
+    assign data_take[q] = take;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (data_take != {4{stage[DONE]}} || index_take != stage[1])
+      $fatal(1, "dft16: an enable copy differs from its stage");
+`endif
 
   // A second index register lets a consumer far from the other index loads have a source of its
   // own. It has no reset, so synthesis cannot merge it with out_index.

@@ -205,9 +205,13 @@ module tx_clocking
   // CORE RESET
   // Asserted at once by the pin, by unlock or by a restart, and released
   // on the core clock after the phase has matched. Every unit gets its own
-  // copy of the last stage, so no reset net spans the die and every copy is
-  // released on the same edge. Each copy is a register of its own, because
-  // yosys folds equal bits of one reset register into a single flop.
+  // copy of the last two stages, so no reset net spans the die and every copy
+  // is released on the same edge. Each copy is a register of its own, because
+  // yosys folds equal bits of one reset register into a single flop. The
+  // second flop of a copy stays by the first, and the third goes to the
+  // copy's loads: with one flop per copy, the placer left the receive side's
+  // copy by the transmit side, 11.59 and 12.25 ns of route from receive
+  // flops (seeds 64 and 68 of run 026).
   logic core_meta;
 
   always_ff @(posedge clk or negedge core_go)
@@ -215,11 +219,15 @@ module tx_clocking
     else          core_meta <= 1'b1;
 
   for (genvar copy = 0; copy < RESET_COPIES; copy++) begin : reset_copy
-    (* keep *) logic released;
+    (* keep *) logic early, released;
+
+    always_ff @(posedge clk or negedge core_go)
+      if (!core_go) early <= 1'b0;
+      else          early <= core_meta;
 
     always_ff @(posedge clk or negedge core_go)
       if (!core_go) released <= 1'b0;
-      else          released <= core_meta;
+      else          released <= early;
 
     assign rst_n[copy] = released;
   end
