@@ -87,13 +87,25 @@ module cap_rows
   assign port_phase[0] = port_valid_q;
   assign out_phase[0]  = out_valid_q;
 
+  // The selects change only while the capture is idle. Each side takes them into registers of
+  // its own, so that its select registers can sit by its data: from the one set of settings by
+  // the capture core, port_select_low took 8.60 ns of route to the port sample mux (seed 63 of
+  // run 027).
+  (* keep *) logic [3:0] port_settings [12];   // the port number only
+  (* keep *) logic [4:0] out_settings [12];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 12; k++) port_settings[k] <= select[k][3:0];
+    out_settings  <= select;
+  end
+
   always_ff @(posedge clk) begin
     port_step        <= next_step(port_phase);
     out_step         <= next_step(out_phase);
-    port_select_low  <= select[2 * next_step(port_phase)][3:0];
-    port_select_high <= select[2 * next_step(port_phase) + 1][3:0];
-    out_select_low   <= select[2 * next_step(out_phase)];
-    out_select_high  <= select[2 * next_step(out_phase) + 1];
+    port_select_low  <= port_settings[2 * next_step(port_phase)];
+    port_select_high <= port_settings[2 * next_step(port_phase) + 1];
+    out_select_low   <= out_settings[2 * next_step(out_phase)];
+    out_select_high  <= out_settings[2 * next_step(out_phase) + 1];
     used_low         <= {next_step(out_phase), 1'b0} < count;
     used_high        <= {next_step(out_phase), 1'b1} < count;
   end

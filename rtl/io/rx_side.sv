@@ -104,6 +104,7 @@ module rx_side
   logic [7:0]        read_tag [GROUPS];
   logic [8*24-1:0]   read_data [GROUPS];
   logic [7:0]        written_index [GROUPS];
+  logic [7:0]        read_low [GROUPS];
   logic [GROUPS-1:0] live;
   logic              live_clear;
 
@@ -134,8 +135,22 @@ module rx_side
       end
       if (read_go)
         for (int group = 0; group < GROUPS; group++)
-          tag_hit[group] <= (read_tag[group] == read_index[7:0]);
+          tag_hit[group] <= (read_tag[group] == read_low[group]);
     end
+
+  // Each group takes the low byte of the read index from a register of its own, loaded with
+  // read_index from the timeline, so the buffer address, tag check and margin check start by the
+  // group. From the one read index, placed by the timeline, the margin check took 7.12 ns of
+  // route to group 1 (seed 67 of run 027).
+  for (genvar group = 0; group < GROUPS; group++) begin : read_copy
+    (* keep *) logic [7:0] low;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n)                        low <= '0;
+      else if (tl_run && tl_sample_start) low <= tl_index[7:0] - 8'(EBUF_OFFSET);
+
+    assign read_low[group] = low;
+  end
 
   // The port word and index are taken only with port_valid, so they need no reset. Their 400
   // flops lie along the path to the DFT, and a reset release to them reached across the die
@@ -162,7 +177,7 @@ module rx_side
 
   always_comb
     for (int group = 0; group < GROUPS; group++)
-      margin_warning[group] = outside_margin(written_index[group], read_index[7:0]);
+      margin_warning[group] = outside_margin(written_index[group], read_low[group]);
 
   // GROUPS
   logic [GROUPS-1:0] present;
@@ -250,7 +265,7 @@ module rx_side
       .write_data    (write_data),
       .clk           (clk),
       .rst_n         (rst_n),
-      .read_address  (read_index[3:0]),
+      .read_address  (read_low[group][3:0]),
       .read_tag      (read_tag[group]),
       .read_data     (read_data[group]),
       .written_index (written_index[group])
