@@ -19,12 +19,16 @@ BENCH = ROOT / "tb" / "four_state_tb.sv"
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 JUDGED = re.compile(r"^four-state: (\d+) pin changes judged from ([\d.]+) us to ([\d.]+) us, (\d+) with an unknown value$")
 
-# Icarus refuses a nested conditional of enum constants without a cast, so the
-# copy for Icarus gets the cast. The expression and its value are unchanged.
+# Icarus refuses a nested conditional of enum constants without a cast, and the
+# assignment of a whole unpacked array, so the copy for Icarus gets the cast and
+# an element loop. The expressions and their values are unchanged.
 ICARUS_EDITS = [
     ("rtl/taps/tap_list.sv",
      "state  <= do_read ? READ_WAIT : do_commit ? COMMIT_CHECK : RESPOND;",
      "state  <= state_t'(do_read ? READ_WAIT : do_commit ? COMMIT_CHECK : RESPOND);", 1),
+    ("rtl/capture/cap_rows.sv",
+     "    out_settings  <= select;\n",
+     "    for (int k = 0; k < 12; k++) out_settings[k] <= select[k];\n", 1),
 ]
 
 # Planted fault: the SDRAM clock enable register loses its reset and holds its value.

@@ -95,10 +95,8 @@ module cap_rows
   (* keep *) logic [4:0] out_settings [12];
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 12; k++) begin
-      port_settings[k] <= select[k][3:0];
-      out_settings[k]  <= select[k];
-    end
+    for (int k = 0; k < 12; k++) port_settings[k] <= select[k][3:0];
+    out_settings  <= select;
   end
 
   always_ff @(posedge clk) begin
