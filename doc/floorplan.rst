@@ -132,8 +132,11 @@ The floorplan therefore fixes, for each device, the reset copy, the enable
 copy and its falling-edge register in row 3 above the middle of the device's
 data pins, and the two DQ reset flops in row 4. The two SDRAM reset flops go
 in the middle of the edge (X64/Y3), so no copy is more than 60 tiles from
-them. Each group takes a tile of its own, because nextpnr takes one clock and
-one reset for every flop of a tile. The pin columns come from the I/O cells,
+them. The controller's own reset copy, which releases every controller flop
+along the whole top edge, takes the tile beside them (X65/Y3): left to the
+placer, it landed at the right end of the edge, 7.09 ns of route from a
+controller flop at the left end (``runs/026``). Each group takes a tile of its
+own, because nextpnr takes one clock and one reset for every flop of a tile. The pin columns come from the I/O cells,
 which the LPF has already placed when the script runs.
 
 The write data registers (16 falling-edge registers and their rising-edge
@@ -184,8 +187,9 @@ The frame-sync budget (control document) needs the ``frame_sync`` pin to
 reach its falling-edge flop ``u_core.u_timeline.fs_fall`` in 0.5 to 2.0 ns.
 On seed 65 of ``runs/014`` the placer put the flop beside the pin (X124/Y91,
 pin at X126/Y89), and the route took 0.404 ns. The flop is therefore fixed at
-X121/Y86, eight tiles in, where seed 64 routed it in 0.841 ns. No route with
-the fixed site has converged yet.
+X121/Y86, eight tiles in, where seed 64 routed it in 0.841 ns. With the
+fixed site the crossing check found 0.841 to 1.018 ns on seed 63 of
+``runs/026`` and seed 62 of ``runs/027``.
 
 Soft logic
 ----------
@@ -201,3 +205,15 @@ Because the names cannot be trusted for soft logic, the floorplan fixes only
 the hard blocks, whose names come from RTL instances. The synchroniser script
 moves only flops that the crossing check's path search identifies by their
 connections as well as their names.
+
+Placement picture
+-----------------
+
+.. image:: ../runs/028-placement-seed61.png
+
+The committed seed 61 of 735c602, which meets every clock (``runs/028``),
+drawn by ``flow/placement_png.py`` at four pixels per tile: tap engine red,
+forward and inverse DFT orange, receive and transmit blue, capture unit purple,
+bridge and control green, other logic grey. The capture unit and the bridge
+keep to the top edge, the tap lanes fill the middle rows between the DSP rows,
+and the receive and transmit logic stay by the left and right banks.

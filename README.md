@@ -56,21 +56,24 @@ Only one of the four release seeds routed, and it is not the committed seed
 (known issue 2). Every other release check has run on that RTL, or on the
 commit named in its row, which changed no RTL since.
 
-The RTL has changed since the release, to close the clocks. The status table
-below gives the figures of the present RTL and the runs that made them, and
-release checks that have not run again on it keep their release commit.
+The RTL has changed since the release, to close the clocks. On the present
+RTL (dc685ab, whose netlist is the one of 735c602) every clock is met with no
+hold violation on the committed seed 61 and on seed 62, and the crossing check
+passes on both (`runs/028`). The table below gives each release check with
+the commit or run of its latest result; checks that have not run again on the
+present RTL keep their earlier commit.
 
 | Release condition | Result | Commit or run |
 |---|---|---|
-| Every clock met, hold too, on the committed seed and one of three others | not met: core and SDRAM clocks, every other clock met with no hold violation on seed 63, which is not the committed seed; seeds 61, 62 and 64 did not route within the limit | `runs/012`, c1fbdca |
+| Every clock met, hold too, on the committed seed and one of three others | met: seeds 61 (committed) and 62 meet every clock with no hold violation, core 94.42 and 95.42 MHz, SDRAM 163.5 and 153.4 MHz; seeds 63 and 64 miss the core clock by 0.05 and 0.42 ns (known issue 1). At the release (c1fbdca) it was not met | `runs/028`, 735c602 |
 | No allow-fail or allow-unconstrained option | none in the release flow | `flow/pnr.sh`, c1fbdca |
-| Bitstream packs | seed 63 packed by ecppack; the other seeds did not route | `runs/012` |
+| Bitstream packs | all eight seeds of `runs/028` packed by ecppack | `runs/028`, 735c602 |
 | Every port has its pin and I/O standard | 150 ports, `make pins-check` passes | c1fbdca |
-| Every crossing listed, synchronised and bounded in routed delays | every crossing listed and no unlisted path on seed 63; three synchronisers fail the second-flop rule (known issue 3) | `runs/006`, `runs/012` |
+| Every crossing listed, synchronised and bounded in routed delays | passes on seeds 61, 62 and 68; fails on seed 67 on one SDRAM write data bit, 4.377 ns against 4.100 ns (known issue 3) | `runs/028`, 735c602 |
 | Each external interface has a timing budget, assumed figures marked | frame sync, SDRAM and USB FIFO with positive margin; the LVDS lanes had no static budget at the release, and the budget added since misses one receive case on the release RTL and has positive margin on every case with the lone-edge reach of 0380ebe (known issue 7) | `doc/control.rst`, `doc/capture.rst`, `doc/io.rst` at 0380ebe |
 | Line coverage at least 90% | 96.3% (2,250 of 2,337 lines) over 24 scenarios | 3749202 |
 | Netlist smoke test | `latency_min` passes on the synthesised netlist, 10,757 checks | 3749202 |
-| Four-state run, no unknown control output after reset | no unknown value in 159,462 pin changes, a planted X is caught | 9f386d3 |
+| Four-state run, no unknown control output after reset | no unknown value in 159,295 pin changes, a planted X is caught | dc685ab |
 | Full-length runs at the stated rates | capture of 121.4 ms filling the rank, 96-tap lists with swaps and relocks, relock 168.0 to 186.5 us | `runs/009` to `runs/011`, RTL of c1fbdca |
 | Self-checking top-level testbench against the model | 13 CI scenarios and 24 release scenarios pass | c1fbdca |
 
@@ -81,14 +84,14 @@ Figures name the commit or run they come from. Runs outside CI are recorded in
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
-| Model, flow and crossing tests | pass | 271 model, flow and crossing tests passed, the route watch, reset inverter fold and placement reuse tests among them | f43345f |
-| DFT unit test, forward and inverse against the model | pass | 3,996 vectors, 0 failed, latency 15 and 16 cycles; the group load copy check seen to fire on a planted fault | 0c8b64d |
+| Model, flow and crossing tests | pass | 274 model, flow and crossing tests passed, the route watch, route demand, reset inverter fold and placement reuse tests among them | ab7a2db |
+| DFT unit test, forward and inverse against the model | pass | 3,996 vectors, 0 failed, latency 15 and 16 cycles; the group load copy check and the index and output enable copy check each seen to fire on a planted fault | ab7a2db |
 | Tap engine unit test, 9 cases at 8 lanes and 8 at 9 lanes | pass | all pass, latency 6 periods; the list's register, map step and valid read checks each seen to fire on a planted fault, and a history write two cycles later than the RTL's caught | 578b696 |
 | MULT18X18D model unit test, registered and unregistered | pass | 2,071 checks, 0 failed | 11518c6 |
 | SDRAM controller unit test | write rate at least 70% | 98.35%, refresh every 2,000 cycles | dded9d1 |
 | Register bus unit test, decoder and four slices | pass | 25 checks, an answer after 16 cycles taken and after 17 timed out, a stub one cycle late caught | 2a6d4f0 |
-| CI on a clean clone (`.ci/run`) | about 20 minutes | passes in 18 min 48 s, with four place-and-route runs on the same machine | d3b9ac0 |
-| Top-level CI scenarios | pass | 14 pass, `ci_lists_9` at nine lanes with 104-tap lists, and `register_readback` passes with the two-step capture answer; `long_capture` was stopped by a 40-minute harness limit, not run to its end | 8280332 |
+| CI on a clean clone (`.ci/run`) | about 20 minutes | passes in 32 min 54 s on a new machine with no package cache, over the target (known issue 18); 18 min 48 s at d3b9ac0 | a404dd5 |
+| Top-level CI scenarios | pass | 14 pass, `ci_lists_9` at nine lanes with 104-tap lists among them; `long_capture` was stopped by a 40-minute harness limit at 8280332, not run to its end | 735c602 |
 | Top-level release scenarios (`make sim-release`) | pass | 27 pass; the receive request copy check seen to fire on a planted fault in `clock_sweep` | 578b696 |
 | Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.671 us (154 core cycles, `LATENCY` 24 samples), same in every scenario | c1fbdca |
 | Lost-clock return, ten stops of 6.5 us to 10 ms (`runs/011`) | within 1 ms | 168.0 to 186.5 us to sample-exact data | b139500 (RTL of c1fbdca) |
@@ -109,77 +112,73 @@ Figures name the commit or run they come from. Runs outside CI are recorded in
 | SDRAM interface budget (`doc/capture.rst`) | positive margin | read capture 0.584 ns setup, 0.726 ns hold; command 0.578 / 1.878 ns; write data 0.439 / 2.417 ns | 8e57fe8 |
 | USB FIFO bus budget (`doc/control.rst`) | positive margin | input setup 2.40 ns, hold 1.07 ns; output setup 3.73 ns, hold 1.03 ns | 7bac961 |
 | LVDS link budget (`doc/io.rst`, `flow/lvds_budget.py`) | positive margin | transmit setup and hold 0.616 ns; receive on an untrimmed data lane 0.561 ns with both eye edges found and 0.320 ns with one edge found, `EDGE_REACH` 38 steps | 0380ebe |
-| Whole-design routes (`runs/021` to `runs/024`) | every clock met, hold too, on the committed seed and one of three others | not met. Every clock, hold and the crossing check met on seed 63 of 00a1b87 (core 99.74 MHz, SDRAM 165.89 MHz) and on seed 65 of 5d2eb69 (core 94.91 MHz, SDRAM 169.72 MHz), each the only seed of its netlist to do so; two of eight routes converged on 578b696 and on 00a1b87 and one of sixteen on 5d2eb69; on 8280332 one of seven that finished routed, seed 67, with the core at 81.10 MHz; the committed seed 61 on none | 00a1b87, 5d2eb69 |
+| Whole-design routes (`runs/021` to `runs/028`) | every clock met, hold too, on the committed seed and one of three others | met on 735c602: all eight routes converged and seeds 61 (committed), 62, 67 and 68 meet every clock with no hold violation (core 94.42 to 104.70 MHz); 63 to 66 miss the core clock by 0.05 to 0.97 ns. Before it: seeds 63 and 67 of the history floorplan netlist (`runs/026`, eight of eight converged) and seed 62 of ab7a2db (`runs/027`) met every clock, the committed seed did not | `runs/028`, 735c602 |
 | Netlist smoke test on the synthesised netlist with the reset inverters folded | pass | `latency_min`, 10,757 checks, 619 s | 00a1b87 |
-| Clock crossings on the routes that meet every clock (`make crossings`) | every crossing listed, synchronised and bounded | passes on seed 63 of 00a1b87 and seed 65 of 5d2eb69 | `runs/022`, `runs/023` |
+| Clock crossings on the routes that meet every clock (`make crossings`) | every crossing listed, synchronised and bounded | passes on seeds 61, 62 and 68 of 735c602, fails on seed 67 on one SDRAM write data bit (known issue 3); passed on seed 63 of `runs/026` and seed 62 of `runs/027` | `runs/026` to `runs/028` |
 | Nine lanes, 104 taps, whole design (`runs/019`) | fits and routes | packs to 75% of the flip-flops, 62% of the LUTs and 96 MULT18X18D, seed 61 placed, its route stopped at 9,635 overused wires | a791653 |
 
 ## Known issues
 
 Every missed target, unbuilt part and known weakness, with its reason.
 
-1. **Every clock met on one seed of each netlist, not on the committed seed.**
-   Since the reset inverters are folded into the flip-flops (00a1b87), the
-   seeds that route meet every clock with no hold violation, apart from one
-   path each that has been fixed since. Seed 63 of 00a1b87 (`runs/022`) and
-   seed 65 of 5d2eb69 (`runs/023`) meet every clock, the hold check and the
-   crossing check: core 99.74 and 94.91 MHz, SDRAM 165.89 and 169.72 MHz.
-   The release condition, every clock on the committed seed and on one of
-   three others of one netlist, is not met, because most routes do not
-   converge (known issue 2), and the committed seed 61 has not converged since
-   cdff72c. The core clock got there in these steps, each on its own cause:
+1. **Core clock margin is thin: half of the seeds miss it.** On 735c602
+   (`runs/028`) the committed seed 61 and seed 62 meet every clock with no
+   hold violation, which is the release condition, and so do seeds 67 and 68;
+   seeds 63 to 66 miss the core clock by 0.05 to 0.97 ns (84.58 to
+   91.72 MHz), each on one net across a large part of the die: a reset copy
+   whose loads run from the transmit side to the register decoder, two tap
+   list control nets, and a history read address whose three block RAMs the
+   floorplan splits between EBR rows 46 and 82. The met seeds have 0.26 to
+   1.30 ns of slack. The core clock got there in these steps, each on its own
+   cause:
    * Path by path on the old engine (`runs/005`): 57.1 to 66.0 MHz.
    * A chain accumulation, pipelined DFTs and a floorplan (`runs/007`,
      `runs/008`): 69.1 MHz, limited by single registers that fan out to every
      history port.
    * Fan-out trees in the tap engine (`runs/012`): 69.0 MHz, limited by the
      register bus.
-   * Register slices at every unit (`runs/013`) and the tap products in the
-     MULT18X18D registers: 84.2 to 91.8 MHz over four seeds (`runs/016`),
-     then control-path fixes (`runs/017`, `runs/018`) and registered map,
-     bin and history writes (578b696): 97.29 MHz on seed 63 (`runs/021`).
-   * The reset inverters, which made the worst path of all three clocks that
-     missed in `runs/021`, folded into LSRMUX (00a1b87): 99.74 MHz
-     (`runs/022`).
-   On the other routed seeds the core clock missed on the receive live flags
-   placed by the status lights (seed 65 of 00a1b87, 72.06 MHz, fixed in
-   5d2eb69 by four light stages) and on reset releases through the inverters
-   (seed 66 of 578b696, 89.25 MHz). On 8280332 the one routed seed (seed
-   67, `runs/024`) meets every clock but the core clock (81.10 MHz), on the
-   release of the receive side's reset copy, placed on the right of the die
-   11.65 ns of route from a receive register. Since then the receive port
-   word and index, which are taken only with their valid flag, have no reset,
-   which removes 400 of that copy's loads along the path to the DFT (14 CI
-   scenarios pass on it); no full route of that netlist has finished yet.
-2. **Routing converges on few seeds.** With the route watch of
-   `runs/020`, two of eight routes converged on 578b696 (`runs/021`), two on
-   00a1b87 (`runs/022`), one of sixteen on 5d2eb69 (`runs/023`) and one of
-   seven that finished on 8280332 (`runs/024`); the rest
-   fell to a few hundred to a few thousand overused wires and grew again. The
-   overuse sits in the corner below the command and USB pins (x 44 to 68,
-   y 8 to 36), where the capture unit, the bridge, the offload FIFO and the
-   history logic of the first lanes take about 94% of the LUTs in the densest
-   tiles, and the converged placements hold fewer LUTs there, with overlap
-   (`runs/022`). In router2 an arc near the longest path of its clock pair
-   pays 5% of the congestion cost, which fits routes that stall there
-   (`runs/020`). Attempts: router2's other congestion weights do not turn but
-   fall about 1% a pass (`runs/020`); keeping the tap engine out of the top of
-   the corner with a placement region (`TAPS_BAND=1`) left HeAP's refinement
-   at its first iteration after 35 minutes on four seeds (`runs/023`); a route
-   box of 16 tiles instead of 8 lowered the lowest overuse and routed one of
-   four placements that had failed, which then missed the core clock
-   (`runs/023`); locked
-   routes for the synchroniser connections kept a converging route from
-   finishing (`runs/021`). The HeAP density setting has no effect on this
-   design (`runs/015`), and the flow turns off HeAP's per-cell attempt limit,
-   because nextpnr 0.11 computes it with a 32-bit overflow above 46,341 cells
-   (`runs/008`).
-3. **One synchroniser routed long on one seed.** `constraints/synchronisers.py`
-   moves the flops of every listed synchroniser together after placement. On
-   seed 63 of 578b696 the two flops of `offload_read_pointer` shared a tile,
-   and the router still took 3.114 ns between them against a bound of
-   1.878 ns, in the congested corner (`runs/021`). The crossing check passes on
-   the two seeds that meet every clock (`runs/022`, `runs/023`).
+   * Register slices at every unit (`runs/013`), the tap products in the
+     MULT18X18D registers, control-path fixes and registered map, bin and
+     history writes: 97.29 MHz on one seed (`runs/021`).
+   * The reset inverters folded into LSRMUX (00a1b87): 99.74 MHz on one
+     seed (`runs/022`).
+   * The history out of the top corner of the die (`runs/026`), which made
+     every route converge, and then one net at a time: the capture delay RAM
+     registered, kept enable copies in the DFT, core reset copies two flops
+     deep, the SDRAM controller's reset copy fixed in the middle of the top
+     edge (`runs/027`), and a read index byte per receive group and select
+     registers per side of the capture rows (`runs/028`).
+2. **Route convergence varies with the netlist.** With the history kept out
+   of EBR row 22 below the command and USB pins, eight of eight routes
+   converged on the netlist of `runs/026` against none of four with the old
+   floorplan on the same netlist, four of eight on ab7a2db (`runs/027`, the
+   route watch stopped three of the others at 14 to 100 overused wires) and
+   eight of eight on 735c602 (`runs/028`). Before the change, one or two of
+   eight converged per netlist (`runs/021` to `runs/025`), with the overuse in
+   the corner below the command and USB pins (x 44 to 68, y 8 to 36), where
+   the capture unit and the bridge mixed with the tap lane logic. In router2 an
+   arc near the longest path of its clock pair pays 5% of the congestion cost
+   (`runs/020`), which fits routes that stall where the slow and crossing
+   paths of the capture unit and bridge sit. Earlier attempts: router2's other
+   congestion weights (`runs/020`), a tap engine placement region that left
+   HeAP's refinement at its first iteration (`runs/023`), a 16-tile route box
+   (`runs/023`) and locked synchroniser routes (`runs/021`). The HeAP density
+   setting has no effect on this design (`runs/015`), and the flow turns off
+   HeAP's per-cell attempt limit, because nextpnr 0.11 computes it with a
+   32-bit overflow above 46,341 cells (`runs/008`). The route watch may stop
+   routes that would still converge; its rule was drawn from routes that grew
+   to thousands of overused wires.
+3. **Crossing check fails on one of four seeds that meet every clock.** On
+   seed 67 of 735c602 the falling-edge SDRAM write data register of device 1
+   reaches the DQ output cell of bit 14 in 4.377 ns, against 4.100 ns of its
+   4.695 ns window, because the write data registers are left to the placer
+   (doc/floorplan.rst, SDRAM pin registers). Seeds 61, 62 and 68 pass
+   (`runs/028`). `constraints/synchronisers.py` moves the flops of every
+   listed synchroniser together after placement, and since ab7a2db brings a
+   second flop to its first when no site by the second is free; before that,
+   `offload_read_pointer` on seed 67 of `runs/026` (2.209 ns against
+   1.878 ns) and `reg_request` on seed 63 of a404dd5 (3.237 ns against
+   2.713 ns, `runs/025`) failed the second-flop bound.
 4. **Tap engine over its LUT budget.** The engine takes about 29,600 LUT4
    equivalents out of context against 26,200 for history, lanes and
    interpolators (`doc/taps.rst`). The whole design uses 69% of the
@@ -267,4 +266,12 @@ Every missed target, unbuilt part and known weakness, with its reason.
     at pass 79 on the same seed and floorplan. A router2 heatmap puts two
     thirds of the overuse in the upper middle of the die, the region of
     `runs/015`, and only 3% of the congested wire uses on nets of the ninth
-    lane. There is no routed clock figure at nine lanes (`runs/019`).
+    lane (`runs/019`). With the history floorplan of `runs/026`, the
+    nine-lane netlist of ab7a2db packs to 64,714 flip-flops (77%) and 51,960
+    LUTs (62%); its route on seed 61 in release mode fell to 5,961 overused
+    wires at pass 13 and rose to 19,533 at pass 26, where it was stopped
+    (`runs/028`). There is no routed clock figure at nine lanes.
+18. **CI took 33 minutes on a new machine.** The last CI run (a404dd5) passed
+    in 32 min 54 s against the target of about 20 minutes, on a machine with
+    no package or build cache; it took 18 min 48 s at d3b9ac0. The time has
+    not been split by step since.
