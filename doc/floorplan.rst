@@ -168,9 +168,16 @@ flops that the check will measure. Then:
   route of the first script, ``reg_request`` had its flops 9 tiles apart and
   took 3.345 ns, because the router detours a path that has a whole core
   period of slack.
+* Where neither fits, the first flop takes the nearest free site towards the
+  second, and if no site is closer, the second flop takes the nearest free
+  site by the first. Without that last step, ``offload_read_pointer`` kept
+  its flops 23 tiles apart on seed 67 of ``runs/026`` (2.209 ns against
+  1.878 ns); run again on that placement, the script brings the second flop
+  into the first flop's tile.
 * A first flop with several second flops (the core reset and its eight
-  copies) moves to their median, and every copy more than one tile away
-  follows it.
+  copies of the second stage) moves to their median, and every copy more than
+  one tile away follows it. The third stage of each reset copy is left to the
+  placer, which takes it to the copy's loads.
 * A flop moves only to a site closer than where it is. Flops fed through
   their LUT (``DI``) and fixed flops never move.
 
