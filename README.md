@@ -72,10 +72,10 @@ present RTL keep their earlier commit.
 | Every crossing listed, synchronised and bounded in routed delays | passes on seeds 61, 62 and 68; fails on seed 67 on one SDRAM write data bit, 4.377 ns against 4.100 ns (known issue 3) | `runs/028`, 735c602 |
 | Each external interface has a timing budget, assumed figures marked | frame sync, SDRAM and USB FIFO with positive margin; the LVDS lanes had no static budget at the release, and the budget added since misses one receive case on the release RTL and has positive margin on every case with the lone-edge reach of 0380ebe (known issue 7) | `doc/control.rst`, `doc/capture.rst`, `doc/io.rst` at 0380ebe |
 | Line coverage at least 90% | 96.3% (2,250 of 2,337 lines) over 24 scenarios | 3749202 |
-| Netlist smoke test | `latency_min` passes on the synthesised netlist, 10,757 checks | 3749202 |
+| Netlist smoke test | `latency_min` passes on the synthesised netlist, 10,757 checks | dc685ab |
 | Four-state run, no unknown control output after reset | no unknown value in 159,295 pin changes, a planted X is caught | dc685ab |
 | Full-length runs at the stated rates | capture of 121.4 ms filling the rank, 96-tap lists with swaps and relocks, relock 168.0 to 186.5 us | `runs/009` to `runs/011`, RTL of c1fbdca |
-| Self-checking top-level testbench against the model | 13 CI scenarios and 24 release scenarios pass | c1fbdca |
+| Self-checking top-level testbench against the model | 14 CI scenarios and 27 release scenarios pass | dc685ab |
 
 ## Status
 
@@ -92,7 +92,7 @@ Figures name the commit or run they come from. Runs outside CI are recorded in
 | Register bus unit test, decoder and four slices | pass | 25 checks, an answer after 16 cycles taken and after 17 timed out, a stub one cycle late caught | 2a6d4f0 |
 | CI on a clean clone (`.ci/run`) | about 20 minutes | passes in 32 min 54 s on a new machine with no package cache, over the target (known issue 18); 18 min 48 s at d3b9ac0 | a404dd5 |
 | Top-level CI scenarios | pass | 14 pass, `ci_lists_9` at nine lanes with 104-tap lists among them; `long_capture` was stopped by a 40-minute harness limit at 8280332, not run to its end | 735c602 |
-| Top-level release scenarios (`make sim-release`) | pass | 27 pass; the receive request copy check seen to fire on a planted fault in `clock_sweep` | 578b696 |
+| Top-level release scenarios (`make sim-release`) | pass | 27 pass; the receive request copy check was seen to fire on a planted fault in `clock_sweep` at 578b696 | dc685ab |
 | Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.671 us (154 core cycles, `LATENCY` 24 samples), same in every scenario | c1fbdca |
 | Lost-clock return, ten stops of 6.5 us to 10 ms (`runs/011`) | within 1 ms | 168.0 to 186.5 us to sample-exact data | b139500 (RTL of c1fbdca) |
 | Capture of 12 streams filling the rank (`runs/009`) | 121 ms at 4.42 Gb/s, no overflow | 121.4 ms, 8,388,603 words accepted, overflow clear, capture FIFO peak 12 of 2,048 words, 81,920 words read back exact | 3a59ad0 (RTL of c1fbdca) |
@@ -113,7 +113,7 @@ Figures name the commit or run they come from. Runs outside CI are recorded in
 | USB FIFO bus budget (`doc/control.rst`) | positive margin | input setup 2.40 ns, hold 1.07 ns; output setup 3.73 ns, hold 1.03 ns | 7bac961 |
 | LVDS link budget (`doc/io.rst`, `flow/lvds_budget.py`) | positive margin | transmit setup and hold 0.616 ns; receive on an untrimmed data lane 0.561 ns with both eye edges found and 0.320 ns with one edge found, `EDGE_REACH` 38 steps | 0380ebe |
 | Whole-design routes (`runs/021` to `runs/028`) | every clock met, hold too, on the committed seed and one of three others | met on 735c602: all eight routes converged and seeds 61 (committed), 62, 67 and 68 meet every clock with no hold violation (core 94.42 to 104.70 MHz); 63 to 66 miss the core clock by 0.05 to 0.97 ns. Before it: seeds 63 and 67 of the history floorplan netlist (`runs/026`, eight of eight converged) and seed 62 of ab7a2db (`runs/027`) met every clock, the committed seed did not | `runs/028`, 735c602 |
-| Netlist smoke test on the synthesised netlist with the reset inverters folded | pass | `latency_min`, 10,757 checks, 619 s | 00a1b87 |
+| Netlist smoke test on the synthesised netlist with the reset inverters folded | pass | `latency_min`, 10,757 checks, 448 s | dc685ab |
 | Clock crossings on the routes that meet every clock (`make crossings`) | every crossing listed, synchronised and bounded | passes on seeds 61, 62 and 68 of 735c602, fails on seed 67 on one SDRAM write data bit (known issue 3); passed on seed 63 of `runs/026` and seed 62 of `runs/027` | `runs/026` to `runs/028` |
 | Nine lanes, 104 taps, whole design (`runs/019`) | fits and routes | packs to 75% of the flip-flops, 62% of the LUTs and 96 MULT18X18D, seed 61 placed, its route stopped at 9,635 overused wires | a791653 |
 
