@@ -90,7 +90,7 @@ Figures name the commit or run they come from. Runs outside CI are recorded in
 | MULT18X18D model unit test, registered and unregistered | pass | 2,071 checks, 0 failed | 11518c6 |
 | SDRAM controller unit test | write rate at least 70% | 98.35%, refresh every 2,000 cycles | dded9d1 |
 | Register bus unit test, decoder and four slices | pass | 25 checks, an answer after 16 cycles taken and after 17 timed out, a stub one cycle late caught | 2a6d4f0 |
-| CI on a clean clone (`.ci/run`) | about 20 minutes | passes in 32 min 54 s on a new machine with no package cache, over the target (known issue 18); 18 min 48 s at d3b9ac0 | a404dd5 |
+| CI on a clean clone (`.ci/run`) | about 20 minutes | `bash .ci/run` on a clean clone with an empty HOME passes in 18 min 17 s with the packages already installed; the CI run of a404dd5 took 32 min 54 s on a new machine (known issue 18) | 27243da |
 | Top-level CI scenarios | pass | 14 pass, `ci_lists_9` at nine lanes with 104-tap lists among them; `long_capture` was stopped by a 40-minute harness limit at 8280332, not run to its end | 735c602 |
 | Top-level release scenarios (`make sim-release`) | pass | 27 pass; the receive request copy check was seen to fire on a planted fault in `clock_sweep` at 578b696 | dc685ab |
 | Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.671 us (154 core cycles, `LATENCY` 24 samples), same in every scenario | c1fbdca |
@@ -271,7 +271,8 @@ Every missed target, unbuilt part and known weakness, with its reason.
     LUTs (62%); its route on seed 61 in release mode fell to 5,961 overused
     wires at pass 13 and rose to 19,533 at pass 26, where it was stopped
     (`runs/028`). There is no routed clock figure at nine lanes.
-18. **CI took 33 minutes on a new machine.** The last CI run (a404dd5) passed
-    in 32 min 54 s against the target of about 20 minutes, on a machine with
-    no package or build cache; it took 18 min 48 s at d3b9ac0. The time has
-    not been split by step since.
+18. **CI took 33 minutes on a new machine.** The CI run of a404dd5 passed in
+    32 min 54 s against the target of about 20 minutes, on a machine with no
+    package or build cache. A run of `.ci/run` on a clean clone of 27243da on
+    this machine, with the apt packages already installed, passed in
+    18 min 17 s. The time has not been split by step.
