@@ -1,5 +1,6 @@
 # Fixed sites of the multipliers and history block RAMs of korat_top, run by nextpnr-ecp5 with
 # --pre-place.
+import os
 import re
 
 # DEVICE GRID
@@ -175,19 +176,36 @@ def main():
             raise RuntimeError(f"floorplan: tap lane {lane} has no MULT group")
         fixed += place(sorted(names), mult_sites(group, TAP_ROWS[side]), f"lane {lane} side {side}")
 
+    # With HISTORY_WHOLE_PORTS=1 (an exploration setting, runs/029) a read port's block RAMs stay
+    # in one row; by default the sites are filled in name order across the row boundaries.
+    whole_ports = os.environ.get("HISTORY_WHOLE_PORTS", "0") == "1"
     taken = set()
     for side in range(2):
         first, shared = HISTORY_ROWS[side]
-        sites = [site for site in ebr_sites(first, *TAP_SPAN) if site not in OFFLOAD_FIFO_SITES
-                 and not (side == 0 and TOP_CLEAR[0] <= int(site[1:site.index("/")]) <= TOP_CLEAR[1])]
+        rows = [[site for site in ebr_sites(first, *TAP_SPAN) if site not in OFFLOAD_FIFO_SITES
+                 and not (side == 0 and TOP_CLEAR[0] <= int(site[1:site.index("/")]) <= TOP_CLEAR[1])]]
         overflow = ebr_sites(shared, *TAP_SPAN)
-        sites += [site for site in (overflow if side == 0 else overflow[::-1]) if site not in taken]
+        rows.append([site for site in (overflow if side == 0 else overflow[::-1]) if site not in taken])
         if side == 1:
-            sites += ebr_sites(HISTORY_SPILL_ROW, *TAP_SPAN)
+            rows.append(ebr_sites(HISTORY_SPILL_ROW, *TAP_SPAN))
         ports = [port for port in sorted(history) if port // 16 == side]
-        names = [name for port in ports for name in sorted(history[port])]
+        if whole_ports:
+            names, sites = [], []
+            row, used = 0, 0
+            for port in ports:
+                group = sorted(history[port])
+                while row < len(rows) and used + len(group) > len(rows[row]):
+                    row, used = row + 1, 0
+                if row == len(rows):
+                    raise RuntimeError(f"floorplan: no row takes the block RAMs of history port {port}")
+                names += group
+                sites += rows[row][used:used + len(group)]
+                used += len(group)
+        else:
+            names = [name for port in ports for name in sorted(history[port])]
+            sites = [site for row in rows for site in row][:len(names)]
         fixed += place(names, sites, f"history side {side}")
-        taken.update(sites[:len(names)])
+        taken.update(sites)
 
     fixed += place(sorted(dft), DFT_SITES, "the forward DFT")
     fixed += place(sorted(idft), IDFT_SITES, "the inverse DFT")
