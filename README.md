@@ -129,7 +129,11 @@ Every missed target, unbuilt part and known weakness, with its reason.
    whose loads run from the transmit side to the register decoder, two tap
    list control nets, and a history read address whose three block RAMs the
    floorplan splits between EBR rows 46 and 82. The met seeds have 0.26 to
-   1.30 ns of slack. The core clock got there in these steps, each on its own
+   1.30 ns of slack. Keeping each history read port in one row
+   (`HISTORY_WHOLE_PORTS=1`, `runs/029`) met every clock on five of eight
+   seeds but missed on the committed seed, on the receive side's reset copy,
+   whose last stage still serves loads from the left edge to the middle, so
+   it stays off; a reset copy for each receive group is the next step. The core clock got there in these steps, each on its own
    cause:
    * Path by path on the old engine (`runs/005`): 57.1 to 66.0 MHz.
    * A chain accumulation, pipelined DFTs and a floorplan (`runs/007`,
