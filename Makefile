@@ -20,7 +20,18 @@ export PYTHONPATH := $(CURDIR)/model
 all: ci
 
 # CI
-ci: lint model-test pins-check unit-test synth pack sim-ci mutants
+# Each step runs in turn and its wall time is printed, with a table of all of them at the end.
+CI_STEPS := lint model-test pins-check unit-test synth pack sim-ci mutants
+
+ci:
+	@rm -f build/ci_times.txt; mkdir -p build
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: step $$step failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	  took=$$(( $$(date +%s) - start )); \
+	  echo "ci-time: $$step $$took s"; echo "$$step $$took" >> build/ci_times.txt; \
+	done
+	@echo "ci: step wall times (s)"; awk '{ total += $$2; printf "  %-12s %5d\n", $$1, $$2 } END { printf "  %-12s %5d\n", "total", total }' build/ci_times.txt
 	@echo "ci: every step passed"
 
 lint:
