@@ -176,9 +176,10 @@ def main():
             raise RuntimeError(f"floorplan: tap lane {lane} has no MULT group")
         fixed += place(sorted(names), mult_sites(group, TAP_ROWS[side]), f"lane {lane} side {side}")
 
-    # With HISTORY_WHOLE_PORTS=1 (an exploration setting, runs/029) a read port's block RAMs stay
-    # in one row; by default the sites are filled in name order across the row boundaries.
-    whole_ports = os.environ.get("HISTORY_WHOLE_PORTS", "0") == "1"
+    # A read port's three block RAMs stay in one row, because split between rows 46 and 82 by name
+    # order its read address missed the core clock (seed 66 of runs/028). HISTORY_WHOLE_PORTS=0
+    # fills the sites in name order across the row boundaries, as in runs/028.
+    whole_ports = os.environ.get("HISTORY_WHOLE_PORTS", "1") == "1"
     taken = set()
     for side in range(2):
         first, shared = HISTORY_ROWS[side]

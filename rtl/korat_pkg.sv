@@ -4,12 +4,12 @@ package korat_pkg;
   // SIZES
   localparam int PORTS          = 16;
   localparam int SLOTS          = 6;
-`ifdef NINE_LANES
-  localparam int LANES          = 9;      // 104-tap option, make synth9
-  localparam int TAP_LIMIT      = 104;
-`else
-  localparam int LANES          = 8;
+`ifdef EIGHT_LANES
+  localparam int LANES          = 8;      // 96-tap option, make synth8
   localparam int TAP_LIMIT      = 96;
+`else
+  localparam int LANES          = 9;
+  localparam int TAP_LIMIT      = 104;
 `endif
   localparam int BEAM_TAP_LIMIT = 12;
   localparam int DELAY_MAX      = 1536;
@@ -18,7 +18,7 @@ package korat_pkg;
   localparam int EBUF_OFFSET    = 8;
   localparam int LATENCY        = 24;
   localparam int FS_OFFSET      = 4;
-  localparam int RESET_COPIES   = 8;
+  localparam int RESET_COPIES   = 11;
 
   // REGISTER BUS
   localparam int REG_REQUEST_STAGES = 1;    // slice stages from the decoder to a unit

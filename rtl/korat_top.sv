@@ -58,7 +58,7 @@ module korat_top
   logic edge_clk, phase_ref, core_pll_lock;
   logic sdram_clk, sdram_dq_clk, sdram_pll_lock;
   logic                        clk;
-  logic [RESET_COPIES-1:2]     core_rst_n;   // rx, dft, taps and control, idft, capture, bridge
+  logic [RESET_COPIES-1:2]     core_rst_n;   // rx, dft, control, idft, capture, bridge, rx groups, taps
 
   // CORE PLL
   // 30.72 MHz x 6 = 184.32 MHz edge clock, VCO 552.96 MHz. CLKOS gives the
@@ -191,7 +191,7 @@ module korat_top
   // RECEIVE
   rx_side u_rx (
     .rx_a_clk, .rx_a_frame, .rx_a_data, .rx_b_clk, .rx_b_frame, .rx_b_data,
-    .clk, .rst_n(core_rst_n[2]),
+    .clk, .rst_n(core_rst_n[2]), .group_rst_n(core_rst_n[9:8]),
     .tl_run, .tl_sample_start, .tl_index,
     .port_valid, .port_index, .port_data, .port_live,
     .reg_req(rx_unit_req), .reg_we(rx_unit_we), .reg_addr(rx_unit_addr), .reg_wdata(rx_unit_wdata),
@@ -200,7 +200,7 @@ module korat_top
 
   // BEAM PROCESSING
   korat_core u_core (
-    .clk, .rst_n(core_rst_n[5:3]), .frame_sync,
+    .clk, .rst_n({core_rst_n[10], core_rst_n[5:3]}), .frame_sync,
     .tl_run, .tl_index, .tl_sample_start,
     .port_valid, .port_index, .port_data, .port_live,
     .out_valid, .out_index, .out_data,

@@ -303,13 +303,13 @@ def latency_agrees(results):
 
 
 # LANE COUNT
-# A scenario with lanes 9 runs on the 104-tap option, which the NINE_LANES define selects.
-LANE_DEFINES = {8: (), 9: ("NINE_LANES",)}
+# A scenario with lanes 8 runs on the 96-tap option, which the EIGHT_LANES define selects.
+LANE_DEFINES = {9: (), 8: ("EIGHT_LANES",)}
 
 
 def case_lanes(path):
     case = load_case(path)
-    lanes = case.get("lanes", 8)
+    lanes = case.get("lanes", 9)
     if lanes not in LANE_DEFINES:
         raise RunError(f"{Path(path).stem}: lanes {lanes}, the design builds with 8 or 9")
     return lanes
@@ -319,7 +319,7 @@ def lane_simulators(cases, sources, label):
     """One binary for each lane count among the cases."""
     binaries = {}
     for lanes in sorted({case_lanes(case) for case in cases}):
-        suffix = "" if lanes == 8 else f"_{lanes}"
+        suffix = "" if lanes == 9 else f"_{lanes}"
         binaries[lanes] = build_simulator(sources, label + suffix, LANE_DEFINES[lanes])
     return binaries
 

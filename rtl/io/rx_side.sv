@@ -10,6 +10,7 @@ module rx_side
   input  logic [7:0]            rx_b_data,
   input  logic                  clk,              // core clock
   input  logic                  rst_n,            // core reset
+  input  logic [1:0]            group_rst_n,      // core reset copies of the groups
   input  logic                  tl_run,
   input  logic                  tl_sample_start,
   input  logic [31:0]           tl_index,
@@ -143,10 +144,14 @@ module rx_side
   // group. From the one read index, placed by the timeline, the margin check took 7.12 ns of
   // route to group 1 (seed 67 of run 027).
   for (genvar group = 0; group < GROUPS; group++) begin : read_copy
+    logic reset_n;
+
+    assign reset_n = group_rst_n[group];
+
     (* keep *) logic [7:0] low;
 
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n)                        low <= '0;
+    always_ff @(posedge clk or negedge reset_n)
+      if (!reset_n)                       low <= '0;
       else if (tl_run && tl_sample_start) low <= tl_index[7:0] - 8'(EBUF_OFFSET);
 
     assign read_low[group] = low;
@@ -193,6 +198,10 @@ module rx_side
   logic [31:0]       slips [GROUPS];
 
   for (genvar group = 0; group < GROUPS; group++) begin : groups
+    logic reset_n;
+
+    assign reset_n = group_rst_n[group];
+
     logic             eclk_stop, divider_reset, group_release;
     logic             group_clk;
     logic             write_enable;
@@ -210,13 +219,13 @@ module rx_side
     clock_monitor u_monitor (
       .mon_clk (pin_clk[group]),
       .clk     (clk),
-      .rst_n   (rst_n),
+      .rst_n   (reset_n),
       .present (present[group])
     );
 
     rx_restart u_restart (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (reset_n),
       .present       (present[group]),
       .failed        (failed_sync[group]),
       .realign       (realign[group]),
@@ -264,7 +273,7 @@ module rx_side
       .write_index   (write_index),
       .write_data    (write_data),
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (reset_n),
       .read_address  (read_low[group][3:0]),
       .read_tag      (read_tag[group]),
       .read_data     (read_data[group]),
@@ -276,8 +285,8 @@ module rx_side
     (* async_reg = "true" *) logic [13:0] status_meta;
     (* async_reg = "true" *) logic [13:0] status_hold;
 
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge reset_n)
+      if (!reset_n) begin
         status_meta <= '0;
         status_hold <= '0;
       end else begin
@@ -294,18 +303,19 @@ module rx_side
     logic [3:0] quiet_periods;
     logic [3:0] advances;
     logic       advance, stalled, healthy;
+    logic       live_flag;
 
     assign advance = (written_index[group] != index_last);
     assign stalled = (quiet_periods >= 4'(LIVE_PERIODS));
     assign healthy = present[group] && aligned_sync[group] && !failed_sync[group]
                      && group_run[group] && !stalled;
 
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge reset_n)
+      if (!reset_n) begin
         index_last    <= '0;
         quiet_periods <= '0;
         advances      <= '0;
-        live[group]   <= 1'b0;
+        live_flag     <= 1'b0;
       end else begin
         index_last <= written_index[group];
 
@@ -320,39 +330,47 @@ module rx_side
           advances <= advances + 4'd1;
 
         if (!healthy)
-          live[group] <= 1'b0;
+          live_flag <= 1'b0;
         else if (period_edge && advances == 4'(LIVE_PERIODS))
-          live[group] <= 1'b1;
+          live_flag <= 1'b1;
       end
 
-    // COUNTERS
-    logic live_last;
-    logic slip_event;
+    assign live[group] = live_flag;
 
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
+    // COUNTERS
+    logic        live_last;
+    logic        slip_event;
+    logic [31:0] tag_miss_count, align_error_count, relock_count, slip_count;
+
+    always_ff @(posedge clk or negedge reset_n)
+      if (!reset_n) begin
         live_last           <= 1'b0;
-        tag_misses[group]   <= '0;
-        align_errors[group] <= '0;
-        relocks[group]      <= '0;
-        slips[group]        <= '0;
+        tag_miss_count    <= '0;
+        align_error_count <= '0;
+        relock_count      <= '0;
+        slip_count        <= '0;
       end else begin
         live_last <= live[group];
         if (read_go_late && read_live[group] && !tag_hit[group])
-          tag_misses[group] <= tag_misses[group] + 32'd1;
+          tag_miss_count <= tag_miss_count + 32'd1;
         if (error_event[group])
-          align_errors[group] <= align_errors[group] + 32'd1;
+          align_error_count <= align_error_count + 32'd1;
         if (live[group] && !live_last)
-          relocks[group] <= relocks[group] + 32'd1;
+          relock_count <= relock_count + 32'd1;
         if (slip_event)
-          slips[group] <= slips[group] + 32'd1;
+          slip_count <= slip_count + 32'd1;
       end
 
     // The margin check compares the central read index with this group's write index, so the
     // slip it finds is registered before it reaches the counter, and counted a cycle later.
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) slip_event <= 1'b0;
-      else        slip_event <= read_go && read_live[group] && margin_warning[group];
+    always_ff @(posedge clk or negedge reset_n)
+      if (!reset_n) slip_event <= 1'b0;
+      else          slip_event <= read_go && read_live[group] && margin_warning[group];
+
+    assign tag_misses[group]   = tag_miss_count;
+    assign align_errors[group] = align_error_count;
+    assign relocks[group]      = relock_count;
+    assign slips[group]        = slip_count;
   end
 
   // REGISTER ACCESS
@@ -387,11 +405,15 @@ module rx_side
   // slice in the same cycle as the central request, because one offset register reached the
   // answer words of both groups across the die.
   for (genvar group = 0; group < GROUPS; group++) begin : answer
+    logic reset_n;
+
+    assign reset_n = group_rst_n[group];
+
     (* keep *) logic       copy_read;
     (* keep *) logic [5:0] copy_offset;
 
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) copy_read <= 1'b0;
+    always_ff @(posedge clk or negedge reset_n)
+      if (!reset_n) copy_read <= 1'b0;
       else        copy_read <= reg_req && !reg_we && reg_addr[15:7] == 9'h040;
 
     always_ff @(posedge clk)

@@ -73,7 +73,13 @@ module tap_list #(
     active         = 1'b0;
   end
 
-  assign valid_flags = {valid_bank[1], valid_bank[0]};
+  // LANE FLAGS
+  // The lanes take the flags from a register a cycle behind the banks, so the bank flops stay by
+  // the clash check instead of being pulled to the lanes (8.00 ns of route on one flag, seed 64 of
+  // run 028). Only the shadow bank is ever written, and it is not read before the swap.
+  initial valid_flags = '0;
+
+  always_ff @(posedge clk) valid_flags <= {valid_bank[1], valid_bank[0]};
 
   logic shadow;
   assign shadow = ~active;
@@ -481,6 +487,18 @@ module tap_list #(
     assign step_slot = 3'(step_copy - 4'd6);
     assign step_read = mapping && step_copy >= 4'd6 && step_copy < 4'd12;
 
+    // Own copy of the lookup slot, because the central one reached the entry RAM of a stream
+    // across the die (10.60 ns of route, seed 65 of run 028).
+    (* keep *) logic [2:0] lookup_copy;
+
+    always_ff @(posedge clk) lookup_copy <= step_slot;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+      if (lookup_on && lookup_copy != lookup_slot)
+        $fatal(1, "tap_list: the lookup slot copy of stream %0d left the sequencer", k);
+`endif
+
     // read at the held slot while a commit runs, and slot by slot during the map build
     tap_dpram #(.WIDTH(8)) u_route (
       .clk   (clk),
@@ -503,7 +521,7 @@ module tap_list #(
       .clk   (clk),
       .we    (first),
       .waddr (own),
-      .wdata (lookup_slot + 3'd1),
+      .wdata (lookup_copy + 3'd1),
       .raddr (own),
       .rdata (prior)
     );
@@ -514,7 +532,7 @@ module tap_list #(
       if (clear_copy) seen <= '0;
       else if (first) seen[own] <= 1'b1;
 
-      local_wdata[k*4 +: 4] <= first ? {1'b1, lookup_slot + 3'd1} : {1'b0, prior};
+      local_wdata[k*4 +: 4] <= first ? {1'b1, lookup_copy + 3'd1} : {1'b0, prior};
 
       if (clear_copy) begin
         bin_write <= 3'b111;
@@ -525,7 +543,7 @@ module tap_list #(
           bin_write[channel] <= first && {1'b0, own} >= 5'(channel * 6) && {1'b0, own} < 5'(channel * 6 + 6);
         end
         bin_addr  <= own >= 4'd12 ? 3'(own - 4'd12) : own >= 4'd6 ? 3'(own - 4'd6) : own[2:0];
-        bin_entry <= lookup_slot + 3'd1;
+        bin_entry <= lookup_copy + 3'd1;
       end
     end
 
