@@ -29,7 +29,7 @@ build() {
     "$root/rtl/korat_pkg.sv" "${engine[@]}" "$root/sim/ecp5/MULT18X18D.v" "$here/tap_engine_tb.sv" > "$out/$name.log" 2>&1
 }
 
-build obj_default || { echo "taps: build failed, see $out/obj_default.log" >&2; exit 1; }
+build obj_eight -GLANES=8 -GTAP_LIMIT=96 || { echo "taps: build failed, see $out/obj_eight.log" >&2; exit 1; }
 build obj_wide -GLANES=9 -GTAP_LIMIT=104 || { echo "taps: build failed, see $out/obj_wide.log" >&2; exit 1; }
 
 # CASES
@@ -42,9 +42,12 @@ for name in $cases; do
     continue
   fi
 
-  binary=$out/obj_default/tap_engine_tb
   read -r lanes limit < "$out/vectors/$name/params.txt"
-  [ "$lanes $limit" = "9 104" ] && binary=$out/obj_wide/tap_engine_tb
+  case "$lanes $limit" in
+    "8 96")  binary=$out/obj_eight/tap_engine_tb ;;
+    "9 104") binary=$out/obj_wide/tap_engine_tb ;;
+    *) echo "taps $name: no build for $lanes lanes and $limit taps"; failures=$((failures + 1)); continue ;;
+  esac
 
   timeout "$case_timeout" "$binary" +vectors="$out/vectors/$name" > "$out/$name.log" 2>&1
   code=$?
@@ -61,7 +64,7 @@ done
 # CHECK OF THE CHECKER
 # One flipped bit in the expected sums must fail exactly one word.
 python3 "$here/make_vectors.py" ramp --out "$out/flipped" --flip 1500 > "$out/flipped.vectors.log" 2>&1
-timeout "$case_timeout" "$out/obj_default/tap_engine_tb" +vectors="$out/flipped/ramp" > "$out/flipped.log" 2>&1
+timeout "$case_timeout" "$out/obj_eight/tap_engine_tb" +vectors="$out/flipped/ramp" > "$out/flipped.log" 2>&1
 code=$?
 if [ $code -eq 0 ] || ! tail -n 1 "$out/flipped.log" | grep -qE '^[0-9]+ passed, 1 failed$'; then
   echo "taps: a flipped expected bit was not caught, see $out/flipped.log"
