@@ -584,7 +584,7 @@ pin that reaches a register of another clock is a crossing of its own.
      - ``core``
      - ``tx_clocking.sv:*``
      - ``u_tx.u_clocking.core_meta``, ``u_tx.u_clocking.reset_copy[*].early``, ``u_tx.u_clocking.reset_copy[*].released``, ``core_rst_n``, ``u_tx.reset_copy``, ``u_tx.group_rst_n``
-     - reset synchroniser, one first flop and eight copies of the second and third flops
+     - reset synchroniser, one first flop and eleven copies of the second and third flops
      - 3 core cycles
    * - ``phase_check_reset``
      - ``phase_ref``

@@ -55,18 +55,23 @@ Capture, SDRAM         top edge, I/O registers in the pins  pins in banks 0 and 
 Bridge                 top edge, I/O registers in the pins  pins in bank 1
 =====================  ===================================  =====================================
 
-The lanes take groups 3 to 10, so the lane chain runs from x 31 to x 101, and a
-ninth lane (``TAP_LIMIT = 104``) takes group 11, x 105 to 110, next to the
-inverse DFT in group 12. The nine-lane netlist of ``runs/019`` was placed that
-way with no change to the script. The history keeps its RAMs between x 28 and
-102, so the ninth lane is the only one outside that span, and its farthest
-history RAM is 77 columns from its first multiplier, against at most 71 for the
-other lanes.
+The nine lanes take groups 3 to 11, so the lane chain runs from x 31 to x 110,
+and the last lane sits next to the inverse DFT in group 12. The eight-lane
+option stops at group 10. The history keeps its RAMs between x 28 and 102, so
+the ninth lane is the only one outside that span, and its farthest history RAM
+is 77 columns from its first multiplier, against at most 71 for the other
+lanes.
 
 Each multiplier's four products sit in one group, so its complex combine stays
 within six columns. Each replica feeds one side of every lane, so a side's 48
 block RAMs are spread along the EBR row next to its DSP row, in beam order,
 and row 46 between the two DSP rows takes what does not fit.
+
+The three block RAMs of one read port go into one row, taking the sites of
+the row in order and moving to the next row when a port no longer fits.
+Filled in name order across the row ends, one port once had its RAMs in rows
+46 and 82, and its read address missed the core clock (seed 66 of
+``runs/028``). ``HISTORY_WHOLE_PORTS=0`` restores the name order.
 
 Row 22 holds no history below the command, address and USB pins, x 42 to 71.
 There the history RAMs pulled the tap lane logic up among the capture unit and
@@ -174,7 +179,7 @@ flops that the check will measure. Then:
   its flops 23 tiles apart on seed 67 of ``runs/026`` (2.209 ns against
   1.878 ns); run again on that placement, the script brings the second flop
   into the first flop's tile.
-* A first flop with several second flops (the core reset and its eight
+* A first flop with several second flops (the core reset and its eleven
   copies of the second stage) moves to their median, and every copy more than
   one tile away follows it. The third stage of each reset copy is left to the
   placer, which takes it to the copy's loads.

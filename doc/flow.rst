@@ -14,8 +14,8 @@ Step                      Content
 ``make release``          four seeds side by side and the release report
 ``make ooc``              each core unit alone, out of context, at 123 MHz
 ``make crossings``        clock-crossing check of a routed run (``RUN_DIR``)
-``make synth9``           synthesis of the nine-lane option into ``build/synth9``
-``make pack9``            packing of the nine-lane option
+``make synth8``           synthesis of the eight-lane option into ``build/synth8``
+``make pack8``            packing of the eight-lane option
 ========================  =========================================================
 
 Synthesis
@@ -49,14 +49,15 @@ nextpnr then writes ``LSRMUX INV`` for those slices
 (``tests/flow/test_reset_inverters.py``, which also simulates small folded
 netlists against the originals).
 
-The product is built with eight lanes and 96 taps. The option of nine lanes
-and 104 taps is selected by the ``NINE_LANES`` define, which sets ``LANES`` and
-``TAP_LIMIT`` in ``korat_pkg``. ``make synth9`` runs the same script with
-``KORAT_LANES=9``, which adds the define and writes to ``build/synth9``, so the
-eight-lane netlist is not touched. It is not part of CI. To place and route it,
-``flow/pnr.sh`` is given the netlist and a folder of its own::
+The product is built with nine lanes and 104 taps. The option of eight lanes
+and 96 taps, the build of release 1.1, is selected by the ``EIGHT_LANES``
+define, which sets ``LANES`` and ``TAP_LIMIT`` in ``korat_pkg``. ``make synth8``
+runs the same script with ``KORAT_LANES=8``, which adds the define and writes to
+``build/synth8``, so the product netlist is not touched. It is not part of CI. To
+place and route it, ``flow/pnr.sh`` is given the netlist and a folder of its
+own::
 
-    NETLIST=build/synth9/korat_top.json OUT=build/pnr9/seed61 bash flow/pnr.sh 61
+    NETLIST=build/synth8/korat_top.json OUT=build/pnr8/seed61 bash flow/pnr.sh 61
 
 Place and route
 ---------------

@@ -120,7 +120,12 @@ moves a cycle after the read.
 ``port_live`` feeds only the status lights and the testbench probe. It has
 no reset of its own and is cleared by a register that follows the unit's
 reset, because the placer takes it towards the lights, 116 tiles from the
-reset copy on seed 62 of ``runs/018``. Each group also answers register reads
+reset copy on seed 62 of ``runs/018``. The core-side logic of each group (clock
+monitor, restart sequencer, elastic buffer read, status crossing, live flag,
+counters and its register answer) is released by a core reset copy of its
+own, because the unit's one copy served loads from the left edge to the middle
+of the die and missed the core clock on seed 61 of ``runs/029`` (10.33 ns of
+route). Each group also answers register reads
 from its own copy of the request, registered from the register slice in the
 same cycle as the central one, and a simulation check stops on any
 difference between the two.
