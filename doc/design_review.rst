@@ -169,8 +169,9 @@ row names a scenario.
      - The latency of the chain was estimated, not counted from its
        registers, and the unit test still held the engine to 4 periods.
      - Latency counted register by register in the engine notes: ``dsum_valid``
-       in slot 0 (eight lanes) or slot 1 (nine lanes) of period ``P + 6``. The
-       unit testbench checks 6 periods exactly against the budget of 8.
+       in slot 3 (eight lanes) or slot 4 (nine lanes) of period ``P + 6``
+       since the readout starts at stage 9 (d979163, see N4). The unit
+       testbench checks 6 periods exactly against the budget of 8.
      - every tap engine unit case, at eight and nine lanes
    * - T5
      - low
@@ -182,6 +183,168 @@ row names a scenario.
      - out-of-context synthesis of ``tap_engine`` at eight and nine lanes,
        place and route at eight lanes (tap engine notes, Resources and
        timing)
+
+Nine lanes
+----------
+
+The switch of the default build to nine lanes (``LANES`` 9, ``TAP_LIMIT``
+104) was reviewed in the same way, on the RTL of 5d2d660 with ``NINE_LANES``,
+together with the changes planned around it: a floorplan that puts each lane
+near the history RAMs it reads, one reset copy per receive group and list
+control register copies beside their loads. We worked six cases through the
+specification, the list compiler and the RTL: 104 taps into one destination,
+12 taps on one beam in a 104-tap list, swaps from a 104-tap list to another
+and to a 96-tap list, the timing of the ninth lane, its distance from the
+history, and the flip-flop fill. On 5d2d660 every tap engine unit case passed
+at eight and nine lanes (``tests/unit/taps/run.sh``, a flipped expected bit
+caught) and the 37 model tests passed. Flop counts below are read from the
+RTL, ``L`` is the lane count and ``c0`` is slot 0 of the period after the
+beam's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - N1
+     - high
+     - The nine-lane whole design has not routed. It packs to 63,478
+       flip-flops (75%, a791653, ``runs/019``) and 64,714 (77%, ab7a2db,
+       ``runs/028``), and both of its routes diverged (995 overused wires at
+       pass 20, then 9,635 at pass 38; 5,961 at pass 13, then 19,533 at pass
+       26). Eight-lane routes diverged on three of four seeds at 72%
+       (``runs/012``). A ``tap_mult`` holds 1,549 flops plus 72 per cycle of
+       skew: readout copies 462, gain ring 408, stages 1 to 3 379, update and
+       copy stage 153, slot control and entry pipe 83, products 64. A lane
+       adds 446 (read control 6, configuration copies 230, pair sums 210) and
+       ``6 * SUM_W`` for its bus. The ninth lane therefore costs
+       ``2 * (1,549 + 7 * 72) + 446 + 240`` and 163 for its own group
+       register, 4,955 flops, and with the wider bus of lanes 1 to 7 (42),
+       the list control (122) and the index hand-on (38) 5,157, against the
+       5,134 measured in ``runs/019``. Every term grows with ``L``, and the
+       update delay line with its square (``72 (L - 1)(L - 2)`` flops, 3,024
+       at eight lanes, 4,032 at nine). The planned reset and list control
+       copies add flops and remove none. LUTs (62%) and multipliers (96 of
+       156) are not the limit.
+     - Eight lanes stay the default until a nine-lane netlist meets every
+       clock on the committed seed and one other. The ninth lane's 5,150
+       flops must first be found in the lanes, whose largest groups are the
+       readout copy registers (8,316 at nine lanes), the gain rings (7,344)
+       and the delay line (4,032). A chain run from both ends into a join by
+       lane 4 (lanes 0 to 4 and 8 to 5, skew at most 3) would take 1,296
+       flops of delay line and two 240-flop bus registers, about 2,250 fewer,
+       and end the readout three cycles earlier. It is not yet designed.
+     - release route of the nine-lane netlist on the committed seed and
+       three others, by a ``release9`` make target (not yet written)
+   * - N2
+     - medium
+     - Seed 63 of ``runs/028`` misses the core clock on core reset copy 4
+       (``reset_copy[4].released`` at (120,65) to a status flop of the
+       register decoder at (67,13), 10.22 ns of route). That one flop releases
+       the timeline, the register decoder and the whole tap engine, including
+       the read-control valid bit of every lane and the map step copy of every
+       stream, so at nine lanes its loads run from the register decoder by
+       the top edge to lane 8 at x 105 to 110. The planned reset change gives
+       copies to the receive groups only, the path of ``runs/029``.
+     - Split copy 4 as well: one copy for the timeline and the register
+       decoder, one for the list control and one per lane pair for the lane
+       valid bits, all from the same early flop, so every valid bit of T2
+       still clears and releases on one edge. List control copies that carry
+       a reset take their copy from the lane pair they sit by.
+     - unit cases ``reset_9`` and ``reset_sweep_9`` and scenario
+       ``reset_history`` for the function; ``release9`` of N1 for timing
+       (not yet written)
+   * - N3
+     - medium
+     - The planned floorplan cannot put each lane near the RAMs it reads.
+       Multiplier ``m`` of every lane selects among all 16 beams of replica
+       ``m``, so every lane reads all 48 block RAMs of its side, and a legal
+       104-tap list can take beam 5 of replica 0 into lane 0 and lane 8 in one
+       sample. At nine lanes DSP row 34 is full (forward DFT in groups 0 to
+       2, lanes in 3 to 11, inverse DFT in 12), so side 0 spans x 31 to 105.
+       With row 22 kept clear from x 42 to 71 (``runs/026``) and its capture
+       FIFO sites from x 105, the narrowest window for the 48 RAMs of side 0
+       in rows 22 and 46 is x 33 to 102, which leaves lane 8 72 columns from
+       its farthest RAM (77 now) and sends nearly all of side 1 to rows 70 and
+       82.
+       To the nearest of its MULT18X18D, lane 8 is 89 tiles from its farthest
+       RAM on side 0 and 101 on side 1, against at most 80 and 92 at eight
+       lanes. Each of the 832 history output bits drives nine crossbar group
+       registers across the lane span (7,488 loads, 6,656 at eight lanes).
+     - The floorplan item is dropped from the plan, since it gains at most
+       five columns, and the present layout is kept. A history bit already
+       passes two register hops to the multiplier (crossbar group register,
+       MULT18X18D input), so the placer can split the distance. If the
+       nine-lane route fails on history paths, the cure is a history register
+       copy per lane pair (832 flops each), which N1 must pay for first.
+     - ``release9`` of N1 (not yet written); a flow test
+       ``tests/flow/test_floorplan_reach.py`` that gives the farthest history
+       RAM of every lane from the floorplan sites at eight and nine lanes
+       (not yet written)
+   * - N4
+     - low
+     - T4 gave ``dsum_valid`` in slot 0 or 1 of period ``P + 6``. From the
+       RTL, the read start comes at ``c0 + 14`` (stage 9 holding slot 5,
+       since d979163), lane ``l > 0`` holds step ``j`` of its read control at
+       ``c0 + 14 + l + j``, the last bus follows four cycles later and
+       ``collect_last`` is at ``c0 + 24 + L``. ``dsum_valid`` therefore comes
+       at ``c0 + 33`` (slot 3) with eight lanes and ``c0 + 34`` (slot 4) with
+       nine, as the engine notes say, one cycle before it would move into
+       ``P + 7``.
+     - T4 corrected. The latency stays 6 periods against the budget of 8.
+     - the 6-period check of every unit case at both lane counts. The slot
+       is not checked, and needs no check, because the transmit buffer
+       aligns by index.
+   * - N5
+     - none
+     - Checks that hold at nine lanes:
+
+       * 104 taps into one destination. Each multiplier serves it from one
+         local entry, at most ``6 * (2^30 - 2^12) + 2^13 < 2^33`` in a
+         34-bit entry, the pair sum stays below ``2^34`` in 35 bits and the
+         chain sum below ``104 * 2^30 < 2^37``. 38 bits would do against
+         ``SUM_W`` = 40 (the specification's 39 bits overstate the need by
+         one). The bias ``2^13`` comes once, from entry 0 of stream 0, and
+         rounding and saturation act on bits 14 up of the last bus.
+       * 12 taps on one beam. Each replica port serves six slots, so at most
+         6 taps per replica and 52 per side against 54 places. For any ``k``
+         slots the demand that cannot go elsewhere, the sum of
+         ``max(0, r - 6 + k)`` over the beams, is at most ``9 k`` (nine beams
+         give at most ``9 k``, ten or more at most ``52 - 10 (6 - k)``), so
+         the slot matching always succeeds. The port delay tables are per
+         port and slot and do not depend on ``L``.
+       * Swaps. 2 x 108 valid flags, a count to 108 in 8 bits, positions 0
+         to 107 in 7 bits and an 11-bit image address. ``LIST_START``
+         invalidates the lane 8 positions that a 96-tap list leaves empty.
+         A vanished tap loads a stale start gain into its ring, but its
+         tap flag clears its crossbar groups and its update, so it adds
+         nothing. The bank travels with the sample and with every lane's
+         read control, and the old bank is read for about 17 periods against
+         the 32 of the drain.
+       * Lane 8. Skew 7, seven delay stages of 72 bits per multiplier. Step
+         5 of sample ``n`` is read in ``c0 + 28`` and the first copy write of
+         sample ``n + 2`` into that half lands at the end of ``c0 + 29``, the
+         one-cycle margin of every lane. ``HOPS`` = 3 puts ``collect_last``
+         (``c0 + 33``) in the first cycle in which the third hand-on register
+         holds the index.
+       * The RTL decodes positions up to 107 and its chain holds 108
+         products, so the tap limit of 104 rests on the compiler, as the
+         specification puts it.
+     - No change.
+     - unit cases ``full_9`` to ``reset_sweep_9`` and ``wide``; model test
+       ``test_schedule_104_taps``, and 3,000 random 104-tap beam counts
+       compiled at nine lanes (run once on 5d2d660); scenario
+       ``ci_lists_9``. A full-scale run on 5d2d660, outside the unit test,
+       sent every tap into destination 7 at gain (-2^17, -2^17), then with
+       alternating signs, then into destination 15, on the ``full_scale``
+       stream: 122,631 checks at nine lanes and 122,487 at eight, none
+       failed, 4,395 sums saturated, a flipped expected bit caught. As unit
+       case ``extreme_9`` and scenario ``one_destination_104`` it is not yet
+       written.
 
 Points settled in the specification
 -----------------------------------
