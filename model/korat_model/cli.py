@@ -50,8 +50,7 @@ class Scenario:
         self.samples = _integer(data["samples"], "samples")
         self.frame = _integer(data["frame"], "frame")
         self.stream = data.get("stream", "noise")
-        self.params = Params(lanes=_integer(data.get("lanes", 8), "lanes"),
-                             tap_limit=_integer(data.get("tap_limit", 96), "tap_limit"))
+        self.params = self._params(data)
         if self.samples < 1:
             raise ScenarioError("samples must be positive")
         if self.frame < 1 or self.frame % MARKER_PERIOD:
@@ -86,6 +85,18 @@ class Scenario:
             if not 0 <= at_index < self.samples or samples < 0:
                 raise ScenarioError(f"{where}: index {at_index} or length {samples} out of range")
             self.events.append((at_index, event["group"], kind, samples))
+
+    @staticmethod
+    def _params(data):
+        # Without tap_limit the lane count picks its build: 9 lanes 104 taps, 8 lanes 96.
+        lanes = _integer(data.get("lanes", 9), "lanes")
+        tap_limit = data.get("tap_limit")
+        if tap_limit is not None:
+            tap_limit = _integer(tap_limit, "tap_limit")
+        try:
+            return Params(lanes=lanes, tap_limit=tap_limit)
+        except ValueError as error:
+            raise ScenarioError(f"lanes {lanes}: {error}") from None
 
     def _lists(self, entries):
         if not isinstance(entries, list) or not entries:

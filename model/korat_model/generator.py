@@ -145,10 +145,11 @@ def tap_list(rng, kind="typical", params=None, **options):
         return _typical(rng, options.get("clusters", 3), level)
 
     if kind == "full":
-        sources = _sources(rng, limit)
-        destinations = [int(dst) for dst in rng.integers(0, PORTS, limit)]
-        delays = _random_delays(rng, limit)
-        return _build(rng, sources, destinations, delays, rng.uniform(0.2, 1.0, limit), level)
+        count = options.get("count", limit)
+        sources = _sources(rng, count)
+        destinations = [int(dst) for dst in rng.integers(0, PORTS, count)]
+        delays = _random_delays(rng, count)
+        return _build(rng, sources, destinations, delays, rng.uniform(0.2, 1.0, count), level)
 
     if kind == "beams_12":
         busy = sorted(int(beam) for beam in rng.choice(PORTS, 8, replace=False))

@@ -35,11 +35,14 @@ REG_TAP_BASE = 0x1000
 TAP_WORDS = 6
 TAP_STRIDE = 8
 
+# BUILDS
+BUILD_TAP_LIMITS = {9: 104, 8: 96}      # nine lanes is the product, eight the EIGHT_LANES option
+
 
 @dataclass(frozen=True)
 class Params:
-    lanes: int = 8
-    tap_limit: int = 96
+    lanes: int = 9
+    tap_limit: int = None
 
     ports = PORTS
     slots = SLOTS
@@ -50,6 +53,10 @@ class Params:
     def __post_init__(self):
         if not 1 <= self.lanes <= 16:
             raise ValueError(f"lanes must be 1 to 16, got {self.lanes}")
+        if self.tap_limit is None:
+            if self.lanes not in BUILD_TAP_LIMITS:
+                raise ValueError(f"no build has {self.lanes} lanes, so the tap limit must be given")
+            object.__setattr__(self, "tap_limit", BUILD_TAP_LIMITS[self.lanes])
         if not 1 <= self.tap_limit <= self.positions:
             raise ValueError(
                 f"tap limit {self.tap_limit} does not fit {self.positions} positions of {self.lanes} lanes")
