@@ -15,9 +15,11 @@ stream has shape ``(T, 16, 2)``.
 ==================================================  =================================================
 Call                                                Result
 ==================================================  =================================================
-``params.Params(lanes=8, tap_limit=96)``            sizes; ``Params(lanes=9, tap_limit=104)`` at nine lanes
+``params.Params(lanes=9, tap_limit=104)``           sizes of the product, the default; ``Params(lanes=8)``
+                                                    gives the eight-lane build and its tap limit of 96
 ``taps.Tap(src, dst, delay, gain, step, ramp)``     one tap; ``gain`` and ``step`` are ``(I, Q)`` ints
-``compiler.compile_list(taps, params)``             ``CompiledList``, or raises ``compiler.ListError``
+``compiler.compile_list(taps, params=None)``        ``CompiledList`` for ``params`` (nine lanes by default),
+                                                    or raises ``compiler.ListError``
 ``CompiledList.positions``                          dict ``(lane, mult, slot) -> Tap``
 ``CompiledList.register_writes()``                  list of ``(address, data)``, ``LIST_START`` first,
                                                     ``LIST_ARM`` not included
@@ -35,7 +37,8 @@ Call                                                Result
                                                     ``full_scale``
 ``generator.tap_list(rng, kind, params)``           a list of ``Tap``; kinds ``typical``, ``full``,
                                                     ``beams_12``, ``one_destination``,
-                                                    ``delay_edges``, ``delay_zero``
+                                                    ``delay_edges``, ``delay_zero``, ``ramp``,
+                                                    ``overload``
 ==================================================  =================================================
 
 ``python -m korat_model.cli build SCENARIO OUTDIR`` writes the files below.
@@ -46,16 +49,27 @@ Scenario
 .. code-block:: yaml
 
    seed: 3
+   lanes: 9               # 9 (tap limit 104) when absent, 8 for the eight-lane build (96)
    samples: 6144          # input indices 0 .. T-1 from the converter boards
    frame: 1024            # F, samples per chassis frame
    stream: noise
    lists:                 # each list is swapped in at the frame sync of 'frame'
      - {kind: full, frame: 3}
-     - {kind: full, frame: 4, late: false}
+     - {kind: full, frame: 4, count: 96}
    converter:             # per group: delay in ps and wander
      a: {delay_ps: 0, wander_ps: 0}
      b: {delay_ps: 0, wander_ps: 0}
    events: []             # e.g. {at_index: 3000, group: a, kind: clock_stop, samples: 600}
+
+A scenario may also give ``tap_limit``, which must fit the lanes. Without it
+the lane count picks its build. The list kinds fill the tap limit of that
+build where they are sized by it: ``full`` and ``one_destination`` put in
+``TAP_LIMIT`` taps, ``beams_12`` gives eight beams twelve taps each and
+spreads the rest over the other beams, and ``delay_zero`` takes ``TAP_LIMIT``
+taps unless ``count`` is given. ``full`` takes ``count`` too, so a 96-tap list
+can run at nine lanes. ``delay_edges`` (32 taps) and ``ramp`` (24) take
+``count`` as well, and ``typical`` (three clusters of 4 to 8 taps) and
+``overload`` (12) do not depend on the build.
 
 Files written
 -------------

@@ -4,7 +4,9 @@ Tap engine
 The tap engine keeps 2048 samples of every beam, forms up to ``TAP_LIMIT``
 products per sample period from the list in force, sums them exactly by
 destination and hands sixteen rounded destination sums to the inverse DFT once
-per period. It sits in ``rtl/taps``:
+per period. The product has nine lanes, which give 108 positions for lists of
+up to 104 taps. The eight-lane option has 96 positions and a limit of 96. The
+engine sits in ``rtl/taps``:
 
 =====================  ==========================================================
 File                   Content
@@ -54,7 +56,7 @@ Stage       Work
 ==========  ===================================================================
 
 ``D`` is the skew of the lane, 0 for lanes 0 and 1 and ``l - 1`` for lane
-``l`` above them, so the last lane has ``LANES - 2``.
+``l`` above them, so the last lane has ``LANES - 2`` (7 at nine lanes).
 
 The six gain accumulators of a multiplier sit in a ring of registers that
 turns once per cycle, 408 flops per multiplier. The head of the ring is the
@@ -135,7 +137,7 @@ the lanes, in which every hop is between neighbouring lanes.
 * The lanes form a chain in lane order. Each lane registers the sum of its two
   multipliers' copies (the pair sum, 35 bits), adds it to the bus from the
   lane before and registers the result as its own bus. The bus carries three
-  channels of I and Q, ``SUM_W`` bits each (39 at eight lanes, 40 at nine),
+  channels of I and Q, ``SUM_W`` bits each (40 at nine lanes, 39 at eight),
   and leaves the last lane with the exact destination sums of one step. Lane 0
   hands its pair sum to lane 1 without a bus register of its own.
 * Lane ``l`` reads its copies ``D`` cycles after lanes 0 and 1 so that its
@@ -213,12 +215,12 @@ collect                              ``c0 + 19 + LANES + j``
 ``dsum_valid``                       ``c0 + 25 + LANES``
 ===================================  ======================
 
-``dsum_valid`` therefore comes in slot 3 of period ``P + 6`` with eight
-lanes (``c0 + 33``) and in slot 4 with nine (``c0 + 34``). The latency is 6
-periods for every arrival slot, against the budget of 8 periods from history
-write to ``dsum`` in the specification's latency table. It leaves two
-cycles (one with nine lanes) before the output would move into period
-``P + 7``. Against the engine of e09bba1 the issue registers, the update
+``dsum_valid`` therefore comes in slot 4 of period ``P + 6`` with nine
+lanes (``c0 + 34``) and in slot 3 with eight (``c0 + 33``). The latency is 6
+periods for every arrival slot in both builds, against the budget of 8
+periods from history write to ``dsum`` in the specification's latency table.
+It leaves one cycle at nine lanes (two at eight) before the output would move
+into period ``P + 7``. Against the engine of e09bba1 the issue registers, the update
 registers and the copy stage add one cycle each, and the readout starts three
 cycles later (stage 9 instead of 6).
 
@@ -228,8 +230,8 @@ sample ``n + 2`` into the same half lands at the end of cycle ``c0 + 22 + D``.
 
 The sample index is taken from the pipeline at the read start and handed on
 every six cycles, as long as each register holds it, until ``dsum_index``
-takes it with the last bin (``(LANES + 9) / 6`` hand-ons, two with eight
-lanes and three with nine).
+takes it with the last bin (``(LANES + 9) / 6`` hand-ons, three with nine
+lanes and two with eight).
 
 Every valid bit from the readout sequencer to ``dsum_valid`` is cleared by the
 core reset, the per-lane read control included. A reset in the middle of a
@@ -792,8 +794,9 @@ that is still to be made.
 Whole design at nine lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make synth9`` and ``make pack9`` build the whole design at nine lanes
-(``runs/019``, a791653, RTL of d96ec34):
+``make synth9`` and ``make pack9`` built the whole design at nine lanes
+(``runs/019``, a791653, RTL of d96ec34), when nine lanes was the option and
+eight the default build:
 
 ================  ===============  ===============
 Cell              8 lanes          9 lanes

@@ -3,7 +3,9 @@ Units and internal interfaces
 
 The design is split into units that meet at a few stream and register
 interfaces. All of them are in the core domain unless a port says otherwise.
-Sizes come from ``rtl/korat_pkg.sv``.
+Sizes come from ``rtl/korat_pkg.sv``, which gives nine tap lanes and a tap
+limit of 104, or eight lanes and 96 when ``EIGHT_LANES`` is defined. Of the
+units only the tap engine and the ``PARAMS`` register depend on the choice.
 
 Hierarchy
 ---------
@@ -165,7 +167,7 @@ Range              Unit
 =================  ======================================
 0x0000 to 0x000F   ``core_regs`` itself (ID, timeline)
 0x0010 to 0x001F   ``tap_engine`` (list control)
-0x1000 to 0x1FFF   ``tap_engine`` (tap entries)
+0x1000 to 0x1FFF   ``tap_engine`` (tap entries, ``LANES * 12`` of them)
 0x2000 to 0x207F   ``rx_side``
 0x2080 to 0x20FF   ``tx_side``
 0x3000 to 0x3FFF   ``capture``
