@@ -4,8 +4,8 @@ from collections import Counter
 import numpy as np
 import pytest
 
-from conftest import (PORTS, SpecTap, first_mismatch, random_counts, schedule_errors, spec_run,
-                      taps_from_counts, to_model)
+from conftest import (PORTS, SpecTap, first_mismatch, random_counts, register_write_errors,
+                      schedule_errors, spec_run, taps_from_counts, to_model)
 from korat_model import cli, compiler, engine, generator, params, taps
 
 # BUILDS
@@ -118,6 +118,19 @@ def test_104_taps_into_one_destination():
     assert (dsums[10:, 11] != 0).any(axis=-1).all(), "destination 11 is zero after the swap"
     unsaturated = spec_run(ports, schedule, saturate_sums=False)["dsums"]
     assert np.abs(unsaturated).max() < 1 << 17, "sums saturate, so a lost tap could go unseen"
+
+
+def test_register_writes_at_104():
+    rng = np.random.default_rng(46)
+    compiled = compiler.compile_list(model_taps(taps_from_counts(rng, random_counts(rng, 104))))
+    writes = compiled.register_writes()
+    errors = register_write_errors(writes, compiled.positions)
+    assert not errors, "104-tap register writes\n" + "\n".join(errors[:20])
+
+    entries = [address for address, _ in writes[1:]]
+    assert max(entries) <= 0x135D, f"write to 0x{max(entries):04X}, past the last of 108 positions"
+    assert max(entries) >= 0x1300, "no write to a position of the ninth lane"
+    assert len(entries) == 6 * 104, f"{len(entries)} entry writes for 104 taps"
 
 
 def test_twelve_taps_on_one_beam():
