@@ -235,3 +235,21 @@ def test_swap_104_104_96_at_frame_sync():
         changed = np.flatnonzero((np.asarray(without["dsums"]) != dsums).any(axis=(1, 2)))
         assert changed.size and changed[0] == t0, \
             f"swap {number} first changes the sums at {changed[:1]}, not at frame sync index {t0}"
+
+
+def test_swap_with_ramps_at_104():
+    rng = np.random.default_rng(47)
+    frame = 64
+    lists = [quiet(taps_from_counts(rng, random_counts(rng, count), delay_max=90)) for count in (104, 104, 96)]
+    lists = [[t._replace(ramp=int(t.ramp) % 100 + 20) for t in tap_list] for tap_list in lists]
+    schedule = [(frame, lists[0]), (3 * frame, lists[1]), (5 * frame, lists[2])]
+    ports = port_noise(rng, 7 * frame)
+
+    detail, _ = assert_runs_exact(ports, schedule, name="ramped lists of 104, 104 and 96 taps")
+    dsums = np.asarray(detail["dsums"])
+    for number, (t0, _) in enumerate(schedule[1:], start=1):
+        earlier = [(t, compiler.compile_list(model_taps(tap_list))) for t, tap_list in schedule[:number]]
+        without = np.asarray(engine.run_detail(ports, earlier, params=params.Params())["dsums"])
+        changed = np.flatnonzero((without != dsums).any(axis=(1, 2)))
+        assert changed.size and changed[0] == t0, \
+            f"swap {number} first changes the sums at {changed[:1]}, not at index {t0}"
