@@ -470,20 +470,21 @@ def case_reset_sweep(params):
 
 
 WIDE = Params(lanes=9, tap_limit=104)
+EIGHT = Params(lanes=8, tap_limit=96)
 
 CASES = {
-    "full": (case_full, Params()),
-    "beams": (case_beams, Params()),
-    "delay_edges": (case_delay_edges, Params()),
-    "ramp": (case_ramp, Params()),
-    "registers": (case_registers, Params()),
-    "reset": (case_reset, Params()),
+    "full": (case_full, EIGHT),
+    "beams": (case_beams, EIGHT),
+    "delay_edges": (case_delay_edges, EIGHT),
+    "ramp": (case_ramp, EIGHT),
+    "registers": (case_registers, EIGHT),
+    "reset": (case_reset, EIGHT),
     "wide": (case_wide, WIDE),
-    "destinations": (case_destinations, Params()),
-    "reset_sweep": (case_reset_sweep, Params()),
+    "destinations": (case_destinations, EIGHT),
+    "reset_sweep": (case_reset_sweep, EIGHT),
 }
 
-# every case but wide again at nine lanes
+# every eight-lane case again at nine lanes
 CASES.update({f"{name}_9": (build, WIDE) for name, (build, params) in list(CASES.items()) if name != "wide"})
 
 
