@@ -183,6 +183,100 @@ row names a scenario.
      - out-of-context synthesis of ``tap_engine`` at eight and nine lanes,
        place and route at eight lanes (tap engine notes, Resources and
        timing)
+   * - M1
+     - blocking
+     - Since c4e45cd the package builds nine lanes and 104 taps by default,
+       but ``tests/unit/taps/run.sh`` still builds its default binary from
+       the package and runs the eight-lane cases (8 lanes, 96 taps in the
+       model) on it. Case ``registers`` writes and reads position 96
+       (``0x1300``, ``0x1305``), expects ``BAD_ADDRESS`` and gets OK, so it
+       fails 4 checks and the unit test and CI fail. The other eight-lane
+       cases pass only because they run on the nine-lane engine, and no
+       unit case or scenario builds the 96-tap option any more. Scenarios
+       without a ``lanes`` key run the nine-lane RTL against the model's
+       default of eight lanes.
+     - Build the default unit binary with ``EIGHT_LANES`` (the wide binary
+       already sets nine lanes), and give the model command line the same
+       default lane count as ``tb/run.py``.
+     - tap engine unit case ``registers``, which fails on c4e45cd and passes
+       with ``EIGHT_LANES`` (151,910 checks)
+   * - M2
+     - must-fix
+     - The proposed gain RAM is read asynchronously in stage 1 and the
+       saturated sum ``sat(word + step)`` is formed behind the read. 11518c6
+       had this path, and it was the largest failing group of the
+       multipliers (26 endpoints up to 8.89 ns with the floorplan, 138 up
+       to 9.20 ns without), so 4b7c336 moved the saturation into stage 2.
+     - Register the 35-bit sum in stage 1 and saturate in stage 2, as in
+       4b7c336. Write the RAM only on a load or an active ramp and keep only
+       the upper 18 bits of the read word for a held gain. This saves 361
+       flops per multiplier (6,498 at nine lanes) instead of 331 (5,958).
+     - unit cases ``ramp`` and ``ramp_9`` for the function. The timing needs
+       an out-of-context route of ``tap_engine``, not yet run.
+   * - M3
+     - minor
+     - A 34-bit component takes nine DPR16X4, so the proposed gain RAM takes
+       18 cells per multiplier, as in 4b7c336 (288 for 16 multipliers), and
+       324 at nine lanes rather than 306. The change adds 504 DPR16X4, not
+       486.
+     - Correct the estimate.
+     - synthesis report of the built change, not yet run
+   * - M4
+     - must-fix
+     - The proposed line RAM drives the update registers straight from its
+       asynchronous read, so the hop into them becomes a RAM read and a
+       route across the lane instead of a register transfer (4b7c336 kept
+       a last register after its buffer). The unit cases also check only
+       one side of the delay. With the line one cycle short in lanes 2 to 8
+       every nine-lane case passes, because the first copy write of sample
+       ``n + 2`` then lands on the edge at which step 5 of sample ``n``
+       takes its read, which still returns the old word. With the line one
+       cycle long ``full_9`` fails 3,552 words.
+     - Keep the last register, so that the RAM delays by ``D - 1``, and load
+       every read-address copy from the write counter plus ``2 - D`` (``wp -
+       1`` for ``D = 3`` to ``wp - 5`` for ``D = 7``), so that no second
+       counter depends on a start value. This costs 72 flops per multiplier
+       and saves 2,760 at nine lanes instead of 3,480. Add a simulation
+       check in ``tap_mult`` that compares the line output with a register
+       model of ``D`` stages.
+     - ``full_9``, ``beams_9``, ``registers_9``, ``destinations_9`` and
+       ``wide`` fail on a line one cycle long. The line check is not yet
+       written.
+   * - M5
+     - must-fix
+     - The proposed single write data register for the three readout copies
+       is the arrangement of 70f2658, whose route had its most congested
+       nets on that register (1,056 of 8,662 overused wire uses at pass 10).
+       That is why every copy half has its own register, and the proposal
+       brings no new evidence.
+     - Leave this part out, or build it as a separate option and route it.
+     - whole-design route, not yet run
+   * - M6
+     - must-fix
+     - With all three parts the nine-lane design falls from about 64,700 to
+       about 52,800 flip-flops (63%), close to the 59% of 4b7c336, whose
+       whole-design routes all diverged with the lower 16 rows of the die
+       left empty (``runs/015``). The proposal relies on the floorplan
+       changes made since then, and no route supports this.
+     - Build the change behind a parameter with the flop version as the
+       default, and adopt it only after a whole-design route at nine lanes
+       converges on the release seeds.
+     - whole-design place and route at nine lanes, not yet run
+   * - M7
+     - minor
+     - After c4e45cd the README and the flow notes still name ``make
+       synth9``, ``make pack9`` and the ``NINE_LANES`` define, and the
+       testbench notes name the ``obj_rtl_9`` build, none of which exists.
+       The tap engine's arrival registers in ``korat_core`` (``taps_run``,
+       ``taps_sample_start``, ``taps_frame_start``, ``taps_beam_valid``)
+       still take the control copy of the core reset, so that copy still
+       has to reach the engine. The new check of the lookup slot copy is
+       not recorded as seen to fire. With the copy planted one slot ahead,
+       it stops the ``full`` case at the first map build.
+     - Update the three documents, put the four arrival registers on the
+       engine's copy, and record the planted fault in the tap engine notes.
+     - ``reset_history`` and ``reset_sweep`` for the arrival registers. The
+       planted lookup fault is not part of a test.
 
 Nine lanes
 ----------
