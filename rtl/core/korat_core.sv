@@ -127,8 +127,8 @@ module korat_core
   (* keep *) logic [31:0]             taps_index, taps_frame_count, taps_beam_index, taps_beam_index_copy;
   (* keep *) logic [PORTS*BEAM_W-1:0] taps_beam_data;
 
-  always_ff @(posedge clk or negedge rst_n[1]) begin
-    if (!rst_n[1]) begin
+  always_ff @(posedge clk or negedge rst_n[3]) begin
+    if (!rst_n[3]) begin
       taps_run          <= 1'b0;
       taps_sample_start <= 1'b0;
       taps_frame_start  <= 1'b0;
