@@ -87,10 +87,18 @@ def unit_of(path):
     return ".".join(path.split(".")[:args.depth]) if path else "(top level)"
 
 
+# FLOP DRIVERS
+flop_outputs = set()
+if args.registers:
+    for cell in cells.values():
+        if cell["type"] == "TRELLIS_FF":
+            flop_outputs.update(bit for bit in cell.get("connections", {}).get("Q", []) if isinstance(bit, int))
+
 # COUNT
 table = defaultdict(Counter)
 nameless = []
 registers = Counter()
+from_flop = Counter()
 instances = defaultdict(set)
 for name, cell in cells.items():
     kind = cell["type"]
@@ -109,6 +117,8 @@ for name, cell in cells.items():
         register = fold(leaf.split("_TRELLIS_FF_Q")[0])
         register = f"{below}.{register}" if below else register
         registers[register] += 1
+        if any(bit in flop_outputs for bit in cell.get("connections", {}).get("DI", [])):
+            from_flop[register] += 1
         depth = args.registers.count(".") + 1
         instances[register].add(".".join(hierarchy[:depth]))
 
@@ -138,6 +148,6 @@ if args.registers:
     if not registers:
         sys.exit(f"fill_by_unit: no flip-flop in unit {args.registers}")
     print(f"flip-flops of {args.registers} by register ({sum(registers.values())} in all)")
-    print(f"{'flops':>7} {'copies':>7}  register")
+    print(f"{'flops':>7} {'from FF':>8} {'copies':>7}  register")
     for register, count in sorted(registers.items(), key=lambda item: (-item[1], item[0])):
-        print(f"{count:7d} {len(instances[register]):7d}  {register}")
+        print(f"{count:7d} {from_flop[register]:8d} {len(instances[register]):7d}  {register}")

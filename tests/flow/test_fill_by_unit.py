@@ -48,8 +48,9 @@ def test_registers_of_one_unit():
     result = run(CASES / "fill_netlist.json", "--registers", "u_core.u_taps.tap_lane[*].mult[*].u_mult")
     assert result.returncode == 0, result.stderr
     registers = result.stdout.split("by register")[1].splitlines()
-    assert any(line.split() == ["4", "3", "gain_ring[*]"] for line in registers)
-    assert any(line.split() == ["1", "1", "many.line"] for line in registers)
+    # flops, of them fed straight from a flop, unit copies, register
+    assert any(line.split() == ["4", "1", "3", "gain_ring[*]"] for line in registers)
+    assert any(line.split() == ["1", "1", "1", "many.line"] for line in registers)
 
 
 def test_fails_on_missing_file():
