@@ -49,6 +49,10 @@ nextpnr then writes ``LSRMUX INV`` for those slices
 (``tests/flow/test_reset_inverters.py``, which also simulates small folded
 netlists against the originals).
 
+``flow/fill_by_unit.py`` counts the cells of a synthesised netlist by unit and
+the flip-flops of one unit by register. ``doc/fill.rst`` gives its tables for
+both lane counts.
+
 The product is built with nine lanes and 104 taps. The option of eight lanes
 and 96 taps, the build of release 1.1, is selected by the ``EIGHT_LANES``
 define, which sets ``LANES`` and ``TAP_LIMIT`` in ``korat_pkg``. ``make synth8``
