@@ -60,6 +60,7 @@ def split_name(name):
     return parts[:-1], parts[-1]
 
 
+# UNIT MAP
 units = []
 if args.units:
     try:

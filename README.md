@@ -275,6 +275,9 @@ Every missed target, unbuilt part and known weakness, with its reason.
     LUTs (62%); its route on seed 61 in release mode fell to 5,961 overused
     wires at pass 13 and rose to 19,533 at pass 26, where it was stopped
     (`runs/028`). There is no routed clock figure at nine lanes.
+    `doc/fill.rst` counts the fill by unit at both lane counts on 5d2d660:
+    the tap engine holds 66% of the nine-lane flip-flops, and the note ranks
+    fourteen candidate cuts, none of them in the RTL.
 18. **CI took 33 minutes on a new machine.** The CI run of a404dd5 passed in
     32 min 54 s against the target of about 20 minutes, on a machine with no
     package or build cache. A run of `.ci/run` on a clean clone of 27243da on
