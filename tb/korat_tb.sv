@@ -391,7 +391,9 @@ module korat_tb;
 
   // CAPTURE FIFO FILL
   // Words held in the capture FIFO RAM, sampled on the write clock, for the run records. The
-  // flat netlist of the smoke test has no such pointers, so it reports no fill.
+  // flat netlist of the smoke test has no such pointers, so it reports no fill. The two sides
+  // clear their pointers on different edges of a flush or reset, so the difference is taken
+  // only while neither side is busy.
   longint capture_fifo_peak;
 
 `ifndef KORAT_NETLIST
@@ -399,7 +401,9 @@ module korat_tb;
 
   always @(posedge dut.u_capture.u_capture_fifo.w_clk) begin
     capture_fifo_held = dut.u_capture.u_capture_fifo.w_pointer - dut.u_capture.u_capture_fifo.r_pointer;
-    if (longint'(capture_fifo_held) > capture_fifo_peak) capture_fifo_peak = longint'(capture_fifo_held);
+    if (!dut.u_capture.u_capture_fifo.w_busy && !dut.u_capture.u_capture_fifo.r_busy &&
+        longint'(capture_fifo_held) > capture_fifo_peak)
+      capture_fifo_peak = longint'(capture_fifo_held);
   end
 `endif
 
