@@ -418,7 +418,9 @@ board events with delayed taps, which the model refuses, so its top-level key
 first pass and check a second pass against the model run on the port streams
 masked by those flags and the event windows. The second pass must apply the
 same flags. Every run prints the refreshes and the longest refresh interval of
-each device, the peak fill of the capture FIFO and, for each clock stop, the
+each device, the peak fill of the capture FIFO (taken while neither side of the
+FIFO flushes or resets, because the two sides clear their pointers on
+different edges) and, for each clock stop, the
 time from the return of the clock to the first live index and to its output
 word.
 
@@ -438,6 +440,112 @@ The sweep is the wander triangle with a long period. Each ramp is a frequency
 offset from the chassis of about 9 ppm (group A) or 13 ppm (group B), and it
 crosses every phase of the group clocks against the core, including the edges
 that coincide with a core edge in simulation.
+
+Nine-lane release set
+~~~~~~~~~~~~~~~~~~~~~
+
+The scenarios below run the 104-tap option. Each sets ``lanes: 9`` and
+``tap_limit: 104``, and its host reads ``PARAMS`` first and expects
+``0x000C6809`` (nine lanes, 104 taps, 12 per beam), so a run on the
+eight-lane build fails on its first host line. A 104-tap list takes about
+6,200 samples to load over the bridge, so the first swap is at frame 7 in
+every case. The host finished each load 929 to 1,407 samples ahead of its
+swap at 3b05bc6. ``--release`` runs the first ten with the others, and
+``ci_lists_9`` stays the CI case at nine lanes.
+
+=======================  =================================================================
+Scenario                 Covers
+=======================  =================================================================
+``one_destination_104``  all 104 taps into one destination beam, full-scale stream
+``beams_12_104``         eight source beams feeding 12 taps each, eight taps on the other
+                         beams, 104 in all
+``delay_edges_104``      104 taps with delays 0, 1, 1,535 and 1,536, then a swap to 104
+                         taps at delay 0
+``list_swap_104``        104 taps, then 96, then 104 again, each swapped at a frame sync
+                         and checked by ``SWAP_FRAME``, then ``SWAP_COUNT`` of 3
+``late_ramp_104``        104 ramping taps, 512-sample ramps and one tap driven to
+                         saturation, next list (104 taps) seven frames later, wander on
+                         both groups (R7)
+``reset_core_104``       core PLL unlock alone with 104 taps of delays up to 1,536, reads
+                         before, during and right after the reset, SDRAM domain not reset,
+                         list, bank and ``PARAMS`` kept, restart at the next sync
+``reset_pin_104``        board reset pin (core and bridge) held 1 us with 104 ramping taps
+                         of 8,192 samples, restart at the next sync with the ramps
+``reset_sdram_104``      SDRAM PLL unlock alone in mid-capture and with 20 words of an
+                         offload to go, offloads in and right after each reset, an arm in
+                         a reset, exact captures of 104-tap outputs around them (R6)
+``reset_bridge_104``     USB clock held in mid-write and in mid-offload, a command taken in
+                         the first bridge cycle after each reset, the core running on
+``lost_clock_104``       104 taps of delay 0, group A stopped for 600 samples, group B for
+                         2,000, then a swallowed edge on A, each group live again within
+                         1 ms (R3, R5, R2)
+``long_lists_104``       ``long_lists`` with every list at 104 taps
+``long_relock_104``      ``long_relock`` with 104 taps of delay 0
+``long_capture_104``     ``long_capture`` with a full 104-tap list
+=======================  =================================================================
+
+The specification's resets are taken one per scenario, because a scenario holds
+one core reset. The core domain alone is reset by its PLL. The board reset pin
+resets the core and the bridge together, and the PLL unlock of ``reset_history``
+resets the core and the SDRAM domain together, so neither is a reset alone and
+the second is left to the eight-lane set. A receive group's reset is its clock
+loss or alignment failure in ``lost_clock_104``. No register lives in that
+domain, so its return is judged by the live flags rather than by an access.
+
+=======================  =======  =======  ======  =====
+Run at 3b05bc6           Result   Checks   Passes  Wall
+=======================  =======  =======  ======  =====
+``one_destination_104``  passes   26,635   1       11 s
+``beams_12_104``         passes   26,635   1       14 s
+``delay_edges_104``      passes   142,198  1       19 s
+``list_swap_104``        passes   257,715  1       30 s
+``late_ramp_104``        passes   142,198  1       22 s
+``reset_core_104``       passes   128,322  2       38 s
+``reset_pin_104``        passes   133,101  2       46 s
+``reset_sdram_104``      passes   713,445  1       57 s
+``reset_bridge_104``     passes   91,616   1       15 s
+``lost_clock_104``       passes   198,021  1       29 s
+``ci_lists_9``           passes   257,055  1       25 s
+=======================  =======  =======  ======  =====
+
+Every run gives the pin latency of 154 core cycles on both groups, as at eight
+lanes. ``tb/run.py --release`` at 3b05bc6 runs 37 scenarios, these ten and the
+27 earlier ones, and passes every one with that latency in 13 min. The checks are those of the last pass, and the wall time is that of
+``tb/run.py`` for the one scenario, model build and both passes included, with
+the simulator already built. The checks were seen to fail on bad inputs, each
+made in a copy under ``build/`` and run with ``--files`` or as a copied case:
+
+=======================  ======================================  ======================================
+Scenario                 Bad input at 3b05bc6                    Result
+=======================  ======================================  ======================================
+``one_destination_104``  one bit flipped in ``expected.hex``     fails, 1 of 26,635 checks, port 0
+                         at index 8,000                          at index 8,000 with both groups live
+``lost_clock_104``       one bit flipped in ``expected_a0.hex``  fails, 1 of 198,021 checks, port 0
+                         at index 9,000, group A down            at index 9,000 against ``expected_a0``
+``beams_12_104``         ``PARAMS`` expected at 96 taps          fails on host line 1, ``0x000C6809``
+                         (``0x000C6009``)                        read
+=======================  ======================================  ======================================
+
+The generator and the format cannot express three parts of the set directly:
+
+* The ``full`` kind has no tap count. The 96-tap list of ``list_swap_104`` is
+  therefore a ``delay_edges`` list of 96 taps, whose delays are random apart from
+  the six edge taps.
+* No kind puts many taps at 1,536 samples. ``delay_edges_104`` has two taps at
+  1,536 and one at 1,535, and all its other delays are random.
+* The ``late`` key of a list is accepted by the model and changes nothing. A
+  late update is the distance from the end of the ramps to the next swap, as in
+  ``ci_late_ramp``.
+
+The full-length cases run with
+``python3 tb/long_runs.py long_lists_104 long_relock_104 long_capture_104``,
+which builds the nine-lane simulator for them. ``make long-runs`` still runs
+the three eight-lane cases. The 104-tap cases have not been run in full. Each
+builds in the model (4 s, 9 s and 105 s). A copy of ``long_lists_104`` cut to
+its first 30,720 samples (two lists and one divider slip) was run through
+``tb/long_runs.py`` at 3b05bc6. Its first pass fails as designed on the
+unmasked reference (40,751 words), and the second pass passes with 379,256
+checks and the same flags.
 
 Release checks
 --------------
