@@ -49,7 +49,7 @@ sim-ci:
 sim-release:
 	$(PYTHON) tb/run.py --release
 
-# Full-length scenarios (tests/cases/long_*), three side by side, about an hour.
+# Full-length scenarios at 104 taps (tests/cases/long_*_104), three side by side, about an hour.
 long-runs:
 	$(PYTHON) tb/long_runs.py
 

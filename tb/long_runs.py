@@ -20,7 +20,7 @@ os.environ.setdefault("KORAT_TB_JOBS", "3")
 import run as runner  # noqa: E402
 from korat_model import cli as model_cli, engine, hexio  # noqa: E402
 
-CASES = ["long_capture", "long_lists", "long_relock"]
+CASES = ["long_capture_104", "long_lists_104", "long_relock_104"]
 OWN_KEYS = ("expected_from",)
 
 
