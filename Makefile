@@ -21,7 +21,7 @@ all: ci
 
 # CI
 # Each step runs in turn and its wall time is printed, with a table of all of them at the end.
-CI_STEPS := lint model-test pins-check unit-test synth pack sim-ci mutants
+CI_STEPS := lint model-test unit-test synth pins-check pack sim-ci mutants
 
 ci:
 	@rm -f build/ci_times.txt; mkdir -p build
