@@ -295,6 +295,19 @@ caught) and the 37 model tests passed. Flop counts below are read from the
 RTL, ``L`` is the lane count and ``c0`` is slot 0 of the period after the
 beam's.
 
+Rows P1 to P6 review a later change on 8cbb70c, made for the nine-lane route.
+Part A replaces the pair sum and the single bus of every lane with one chain
+per multiplier side (``bus[l][m] = bus[l-1][m] + copy[l][m]``, lane 1 adding
+the copies of lanes 0 and 1 directly) and one combine register after the last
+lane. Part B splits the tap table of every multiplier into six RAMs of 15, 18,
+18, 24, 24 and 18 bits, written one part per cycle of ``COMMIT_WORDS`` over a
+24-bit bus with a 3-bit part index, with one register copy per multiplier. Both
+parts were built on trial from 8cbb70c outside the repository, each on its own,
+and run through ``tests/unit/taps/run.sh`` and the directed cases named below.
+A commit decoded in cycle ``t`` is in ``COMMIT_CLAIM`` at ``t + 2``, in
+``COMMIT_WORDS`` from ``t + 3`` to ``t + 8`` and answers with ``reg_ack`` at
+``t + 10``.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 37 30 20
@@ -439,6 +452,122 @@ beam's.
        failed, 4,395 sums saturated, a flipped expected bit caught. As unit
        case ``extreme_9`` and scenario ``one_destination_104`` it is not yet
        written.
+   * - P1
+     - none
+     - Part A, cycles, widths and reset. A lane of skew ``D`` (0, 0, 1 to 7)
+       has its copy output at ``c0 + 17 + D + j`` for step ``j``. Lane 1 adds
+       the copies of lanes 0 and 1, both at ``c0 + 17 + j``, and its side bus
+       is valid at ``c0 + 18 + j``. Lane ``l >= 2`` adds its copy
+       (``c0 + 16 + l + j``) to the bus of lane ``l - 1`` (``c0 + 18 + (l - 2)
+       + j``, the same cycle), so the bus meets every copy at today's offset
+       and the skew and update delay stay as they are. The lane 8 bus is valid
+       at ``c0 + 25 + j`` and the combine at ``c0 + 26 + j``, the cycle of
+       today's last bus. The chain end is still four registers behind the
+       last read control (copy read address, copy output, side bus, combine),
+       so rounding at ``c0 + 27 + j``, ``collect_last`` at ``c0 + 33``,
+       ``dsum_valid`` at ``c0 + 34`` (slot 4, ``c0 + 33`` and slot 3 at eight
+       lanes) and ``HOPS`` of 3 (2) are unchanged. A side serves at most 54
+       positions, ``54 * 2^30 + 2^13 < 2^36``, which fits 37 bits against
+       ``SIDE_W`` = 39 (38 at eight lanes). The combine holds ``104 * 2^30 +
+       2^13 < 2^37`` in ``SUM_W`` = 40. The bias ``2^13`` enters side 0 once,
+       from stream 0. No valid bit is added, and ``end_valid`` still clears on
+       the core reset.
+     - No change to the cycle plan. The routing gain is not shown. Each chain
+       hop now carries 468 bits instead of 240, and the read control (5 bits),
+       the map write enable and address (5) and the table address (4) of a
+       lane still load both multipliers. Adopt A only after the whole-design
+       route of N1.
+     - every tap engine unit case at eight and nine lanes passes on the trial
+       build of A, a flipped expected bit caught. A full-scale run on the
+       same build, three lists of 104 (96) taps into destinations 7, 0 and 15
+       at full-scale gains on the ``full_scale`` stream, passes
+       107,847 checks at nine lanes and 107,703 at eight, with 4,281 and
+       4,221 fields saturated. The whole-design route at nine lanes is not yet
+       run.
+   * - P2
+     - must-fix
+     - Part A, width coverage. No case reaches the side bus width. On the
+       trial build with ``SIDE_W`` set to 36, and again to 34 (no growth at
+       all), ``full_9``, ``beams_9`` and the full-scale run of P1 all pass.
+       Their beams come from the forward DFT of the port streams, and a side
+       sum there either stays within the short bus or wraps to a value that
+       saturates like the exact one. A directed case that drives every beam at ``(-2^12,
+       -2^12)``, with the sign flipped every 37 samples, and sends 104 taps of
+       gain ``(-2^17, -2^17)`` and delay 0 into destination 7 reaches
+       ``|S| = 2^36.7``. It passes on ``SIDE_W`` = 39 (47,447 checks) and
+       fails 876 checks on 36, but it passes on 34, where the wrapped side
+       sums keep their sign and saturate like the exact ones.
+     - Build A with a simulation check on every side adder and on the
+       combine that stops the run when the sum of the sign-extended operands
+       does not fit the register. Add the directed case as a unit case, so
+       that with the check any ``SIDE_W`` below 37 fails.
+     - unit case ``chain_width_9`` and the overflow checks, not yet written.
+       The directed case ran on the trial builds only.
+   * - P3
+     - minor
+     - Part A, flip-flop count. The proposal nets +222 at nine lanes. The
+       first side bus of lanes 1 to 8 is also one bit narrower than today's
+       bus (39 against 40 bits, 6 flops a lane). From the RTL: pair sums
+       -1,890, buses 1,920 to 3,744, combine +240, a net +174. At eight
+       lanes: -1,680, 1,638 to 3,192 and +234, a net +108.
+     - Correct the estimate. A adds flops to a design that is short of them.
+     - synthesis of the built change, not yet run
+   * - P4
+     - none
+     - Part B, banks and order. The shadow bank and the slot hold through all
+       six parts, because a commit needs the lock down and no arm is decoded
+       before the commit answers. A second commit decoded at ``t + 11`` sends
+       its part 0 from the list control at ``t + 15``, after part 5 of the
+       first at ``t + 9``. A read of the same entry comes from the host image,
+       written word by word from ``t + 3`` to ``t + 8`` and addressed at
+       ``t + 11`` at the earliest, as today. ``LIST_START`` clears only the valid flags,
+       at ``t + 12`` at the earliest. The map build reads the destination
+       table and the valid flags of the list control, both written in
+       ``COMMIT_CLAIM``, and no tap table. A core reset in cycle ``t + 3 + k``
+       stops word ``k`` going to the image and part ``k`` going to the
+       tables alike, while the parts already issued land, since the write
+       registers have no reset. Table and image then hold the same mix of new
+       and old words. Today the table takes all six at ``t + 5`` and only the
+       image is cut short. Part 0 must be packed as ``{delay, source}`` (bits
+       18 to 8 and 3 to 0 of word 0), not as bits 14 to 0 of the image word.
+     - No change.
+     - every tap engine unit case at eight and nine lanes passes on the trial
+       build of B, a flipped expected bit caught. Part 0 packed from bits 14
+       to 0 passes ``full_9`` (the table delay only gates the history depth)
+       and fails ``delay_edges_9`` (9,188 checks) and ``registers_9`` (1,024).
+       The reset in mid-commit is not part of a test.
+   * - P5
+     - minor
+     - Part B, stated reason. The proposal says that a commit answers only
+       after ``COMMIT_WORDS``, so the entry is complete before any later
+       request. Part ``w`` leaves the list control at ``t + 4 + w``, passes
+       the lane pair register at ``t + 5 + w`` and the multiplier register at
+       ``t + 6 + w``, and is written at the end of that cycle. Part 5 lands at
+       the end of ``t + 11``, after the answer at ``t + 10`` and in the first
+       cycle in which a following request can be decoded. Nothing breaks,
+       because only the stage 1 read of a swapped-in bank reads a tap table,
+       and the swap comes at least ``64 + FS_OFFSET`` cycles after an arm
+       decoded at ``t + 11`` or later.
+     - Keep the existing rule in the RTL comment and the engine notes: the
+       shadow bank is not read before the swap, 64 cycles after the arm at
+       least. Drop the claim about the answer.
+     - ``registers_9`` (commit, read-back, arm close to a sync) on the trial
+       build of B
+   * - P6
+     - minor
+     - Part B, resource count. The proposal gives about -1,350 flops at nine
+       lanes, which counts 117 to 27 bits in 15 registers (list control, five
+       lane pairs, nine lanes). B has 18 lane registers, one per multiplier,
+       243 bits more. From the RTL: list control -90, lane pairs -450, lanes
+       1,053 to 486 (-567), a net -1,107, or -1,071 with the 4-bit table
+       address also copied per multiplier (-954 and -922 at eight lanes). The
+       six RAMs take 4, 5, 5, 6, 6 and 5 DPR16X4, 31 per multiplier against 30
+       for one 117-bit RAM (``synth_ecp5`` of ``tap_dpram`` on 8cbb70c), 18
+       more at nine lanes, and six write-enable decodes.
+     - Correct the estimate. A and B together save about 900 flops at nine
+       lanes, 1.4% of the 64,714 of ``runs/028`` and far from the 5,150 that
+       N1 asks for, so the change must be judged by the route.
+     - synthesis of the built change, not yet run
 
 Points settled in the specification
 -----------------------------------
