@@ -300,10 +300,12 @@ build error and a wall-time limit of 30 minutes per scenario.
    python3 tb/run.py --release                          # every scenario (make sim-release)
    python3 tb/run.py --build build/mine --ci            # outputs under another folder
 
-A scenario with the top-level key ``lanes: 9`` (and ``tap_limit: 104``, which
-the model also reads) runs on the nine-lane option. The runner builds a second
-simulator for it with the ``NINE_LANES`` define, in ``build/tb/obj_rtl_9``, and
-refuses any other lane count.
+A scenario runs on the nine-lane build with 104 taps unless it has the
+top-level key ``lanes: 8`` (and ``tap_limit: 96``, which the model also
+reads), which selects the eight-lane option. The runner builds a second
+simulator for it with the ``EIGHT_LANES`` define, in ``build/tb/obj_rtl_8``,
+and refuses any other lane count. ``ci_lists`` and the full-length cases
+without the ``_104`` suffix run on the eight-lane option.
 
 Outputs go to ``build/tb/<scenario>/``: the model files, ``bench.txt``,
 ``host.txt`` and ``sim.log``, and for a core reset ``sim_first.log``,
