@@ -18,6 +18,13 @@ if {$lanes == 8} {
   error "synth: KORAT_LANES must be 8 or 9, not $lanes"
 }
 
+# EXPLORATION DEFINES
+# KORAT_DEFINES adds package defines (such as TAP_FLOP_GAINS) and writes to build/synth-explore.
+if {[info exists ::env(KORAT_DEFINES)] && $::env(KORAT_DEFINES) ne ""} {
+  set out build/synth-explore
+  foreach define $::env(KORAT_DEFINES) { lappend defines -D $define }
+}
+
 # READ
 # The primitive black boxes go through read_slang too, because read_slang rejects
 # parameters on modules that another frontend declared.

@@ -12,6 +12,19 @@ package korat_pkg;
   localparam int TAP_LIMIT      = 104;
 `endif
   localparam int BEAM_TAP_LIMIT = 12;
+
+  // Gain accumulators and update lines of three or more stages in distributed RAM, or with
+  // TAP_FLOP_GAINS and TAP_FLOP_LINES in flip-flops.
+`ifdef TAP_FLOP_GAINS
+  localparam bit TAP_RAM_GAINS  = 1'b0;
+`else
+  localparam bit TAP_RAM_GAINS  = 1'b1;
+`endif
+`ifdef TAP_FLOP_LINES
+  localparam bit TAP_RAM_LINES  = 1'b0;
+`else
+  localparam bit TAP_RAM_LINES  = 1'b1;
+`endif
   localparam int DELAY_MAX      = 1536;
   localparam int HISTORY_DEPTH  = 2048;
   localparam int MARKER_PERIOD  = 256;

@@ -1,7 +1,9 @@
 // Sparse tap engine: beam history, tap lanes, partial sums and the destination chain.
 module tap_engine #(
   parameter int LANES     = korat_pkg::LANES,
-  parameter int TAP_LIMIT = korat_pkg::TAP_LIMIT
+  parameter int TAP_LIMIT = korat_pkg::TAP_LIMIT,
+  parameter bit RAM_GAINS = korat_pkg::TAP_RAM_GAINS,
+  parameter bit RAM_LINES = korat_pkg::TAP_RAM_LINES
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -433,7 +435,8 @@ module tap_engine #(
       localparam int K = lane * 2 + side;
 
       // Stream 0 carries the rounding bias of every destination in its never-written entries.
-      tap_mult #(.BASE(K == 0 ? 34'(ROUND_BIAS) : '0), .DELAY(SKEW + 1)) u_mult (
+      tap_mult #(.BASE(K == 0 ? 34'(ROUND_BIAS) : '0), .DELAY(SKEW + 1),
+                .RAM_GAINS(RAM_GAINS), .RAM_LINES(RAM_LINES)) u_mult (
         .clk             (clk),
         .table_we        (config_table_we[side]),
         .table_waddr     (config_table_waddr),

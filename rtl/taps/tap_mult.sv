@@ -1,7 +1,9 @@
 // One complex tap multiplier: its tap table, gain interpolator, read select and partial sums.
 module tap_mult #(
   parameter logic [33:0]    BASE  = '0,  // value of the never-written entries, per component
-  parameter int             DELAY = 1     // cycles from the product to the partial-sum update
+  parameter int             DELAY = 1,    // cycles from the product to the partial-sum update
+  parameter bit             RAM_GAINS = 1'b0,  // gain accumulators in distributed RAM
+  parameter bit             RAM_LINES = 1'b0   // update line of three or more stages in distributed RAM
 ) (
   input  logic              clk,
 
@@ -111,30 +113,10 @@ module tap_mult #(
     s1_local <= local_map;
   end
 
-  // GAIN RING
-  // The six gain accumulators are visited in slot order, so they sit in a ring of registers that
-  // turns once per cycle. The head is the accumulator of the slot in stage 2 and the updated value
-  // goes to the tail. After a core reset the ring may be out of step with the slots, which does
-  // not matter because every tap reloads its start gain at index 0. The ramp step is added in
-  // stage 1 to the next entry of the ring, which already holds the same accumulator, so stage 2
-  // only selects the new value.
-  function automatic logic [33:0] ramp_gain(input logic [33:0] gain, input logic [23:0] step);
-    logic [34:0] total;
-    total = {gain[33], gain} + {{11{step[23]}}, step};
-    if (total[34] != total[33]) return total[34] ? {1'b1, 33'd0} : {1'b0, {33{1'b1}}};
-    return total[33:0];
-  endfunction
-
-  logic [67:0] gain_ring [6];   // {Q, I}, 34 bits each
-  logic [33:0] next_i, next_q;
-
-  initial for (int k = 0; k < 6; k++) gain_ring[k] = '0;
-
   // SELECT
   (* keep *) logic [3:0][1:0] s2_pick;       // beam within the group
   (* keep *) logic [3:0]      s2_group;      // group that holds the source beam
   logic [17:0]     s2_start_i, s2_start_q;
-  logic [33:0]     s2_ramped_i, s2_ramped_q;
   logic            s2_ramp_on;
 
   // one select copy per group
@@ -148,27 +130,105 @@ module tap_mult #(
   always_ff @(posedge clk) begin
     s2_start_i  <= s1_start_i;
     s2_start_q  <= s1_start_q;
-    s2_ramped_i <= ramp_gain(gain_ring[1][33:0], s1_step_i);
-    s2_ramped_q <= ramp_gain(gain_ring[1][67:34], s1_step_q);
     s2_ramp_on  <= s1_elapsed != '0 && s1_elapsed <= {1'b0, s1_ramp};
   end
 
-  // GAIN UPDATE
-  always_comb begin
-    next_i = gain_ring[0][33:0];
-    next_q = gain_ring[0][67:34];
-    if (s2_valid && s2_load) begin
-      next_i = {s2_start_i, 16'd0};
-      next_q = {s2_start_q, 16'd0};
-    end else if (s2_valid && s2_ramp_on) begin
-      next_i = s2_ramped_i;
-      next_q = s2_ramped_q;
-    end
-  end
+  // GAIN ACCUMULATORS
+  logic [17:0] gain_top_i, gain_top_q;   // gain of the slot in stage 2, after its update
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 5; k++) gain_ring[k] <= gain_ring[k+1];
-    gain_ring[5] <= {next_q, next_i};
+  if (RAM_GAINS) begin : gain_ram
+    // The six accumulators sit in a distributed RAM per component, addressed by slot. Stage 1
+    // reads the word of its slot and adds the ramp step, stage 2 saturates the sum and writes the
+    // word back on a load or a ramp. The slot of stage 1 is always the one after the slot of stage
+    // 2, so a read never meets the write of its own word. After a core reset the words are stale,
+    // which does not matter because every tap reloads its start gain at index 0.
+    logic [33:0] word [2];
+    logic [34:0] sum [2];
+    logic [17:0] held [2];
+    logic [33:0] value [2];
+    logic        write;
+
+    assign write = s2_valid && (s2_load || s2_ramp_on);
+
+    for (genvar component = 0; component < 2; component++) begin : part
+      (* keep *) logic [2:0] read_slot;    // slot of stage 1
+      (* keep *) logic [2:0] write_slot;   // slot of stage 2
+      logic [23:0] step;
+      logic [17:0] start;
+
+      assign step  = component == 0 ? s1_step_i : s1_step_q;
+      assign start = component == 0 ? s2_start_i : s2_start_q;
+
+      always_ff @(posedge clk) begin
+        read_slot       <= s0_slot;
+        write_slot      <= read_slot;
+        sum[component]  <= {word[component][33], word[component]} + {{11{step[23]}}, step};
+        held[component] <= word[component][33:16];
+      end
+
+      always_comb begin
+        if (s2_load)                                       value[component] = {start, 16'd0};
+        else if (sum[component][34] != sum[component][33]) value[component] = sum[component][34] ? {1'b1, 33'd0} : {1'b0, {33{1'b1}}};
+        else                                               value[component] = sum[component][33:0];
+      end
+
+      tap_dpram #(.WIDTH(34)) u_gain (
+        .clk   (clk),
+        .we    (write),
+        .waddr ({1'b0, write_slot}),
+        .wdata (value[component]),
+        .raddr ({1'b0, read_slot}),
+        .rdata (word[component])
+      );
+    end
+
+    assign gain_top_i = write ? value[0][33:16] : held[0];
+    assign gain_top_q = write ? value[1][33:16] : held[1];
+  end else begin : gain_ring
+    // The six accumulators are visited in slot order, so they sit in a ring of registers that turns
+    // once per cycle. The head is the accumulator of the slot in stage 2 and the updated value goes
+    // to the tail. After a core reset the ring may be out of step with the slots, which does not
+    // matter because every tap reloads its start gain at index 0. The ramp step is added in stage 1
+    // to the next entry of the ring, which already holds the same accumulator, so stage 2 only
+    // selects the new value.
+    function automatic logic [33:0] ramp_gain(input logic [33:0] gain, input logic [23:0] step);
+      logic [34:0] total;
+      total = {gain[33], gain} + {{11{step[23]}}, step};
+      if (total[34] != total[33]) return total[34] ? {1'b1, 33'd0} : {1'b0, {33{1'b1}}};
+      return total[33:0];
+    endfunction
+
+    logic [67:0] ring [6];   // {Q, I}, 34 bits each
+    logic [33:0] next_i, next_q;
+
+    initial for (int k = 0; k < 6; k++) ring[k] = '0;
+
+    logic [33:0] ramped_i, ramped_q;
+
+    always_ff @(posedge clk) begin
+      ramped_i <= ramp_gain(ring[1][33:0], s1_step_i);
+      ramped_q <= ramp_gain(ring[1][67:34], s1_step_q);
+    end
+
+    always_comb begin
+      next_i = ring[0][33:0];
+      next_q = ring[0][67:34];
+      if (s2_valid && s2_load) begin
+        next_i = {s2_start_i, 16'd0};
+        next_q = {s2_start_q, 16'd0};
+      end else if (s2_valid && s2_ramp_on) begin
+        next_i = ramped_i;
+        next_q = ramped_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < 5; k++) ring[k] <= ring[k+1];
+      ring[5] <= {next_q, next_i};
+    end
+
+    assign gain_top_i = next_i[33:16];
+    assign gain_top_q = next_q[33:16];
   end
 
   // READ CROSSBAR
@@ -184,8 +244,8 @@ module tap_mult #(
       if (s2_group[g]) s3_group[g] <= history_side[(g * 4 + int'(s2_pick[g])) * 26 +: 26];
       else             s3_group[g] <= '0;
     end
-    s3_gain_i <= next_i[33:16];
-    s3_gain_q <= next_q[33:16];
+    s3_gain_i <= gain_top_i;
+    s3_gain_q <= gain_top_q;
   end
 
   logic [25:0] beam;
@@ -246,10 +306,66 @@ module tap_mult #(
     logic [LINE_W-1:0] line;
     always_ff @(posedge clk) line <= line_in;
     assign line_out = line;
-  end else begin : many
+  end else if (!RAM_LINES || DELAY <= 3) begin : many
     logic [(DELAY-1)*LINE_W-1:0] line;
     always_ff @(posedge clk) line <= {line[(DELAY-2)*LINE_W-1:0], line_in};
     assign line_out = line[(DELAY-1)*LINE_W-1 -: LINE_W];
+  end else begin : ram
+    // A longer line is a distributed RAM written every cycle at a running pointer and read
+    // DELAY - 2 words behind it, then a register, so the hop into the update registers stays a
+    // register transfer. The pointers are never reset and keep the distance of their initial
+    // values. Each third of the line has its own pointers, to split their fanout.
+    localparam int SPAN  = DELAY - 2;
+    localparam int PARTS = 3;
+
+    initial begin
+      assert (SPAN >= 1 && SPAN < 16) else $fatal(1, "the line RAM holds 16 words");
+    end
+
+    logic [LINE_W-1:0] line_read, line_last;
+
+    for (genvar part = 0; part < PARTS; part++) begin : third
+      (* keep *) logic [3:0] write_pointer;
+      (* keep *) logic [3:0] read_pointer;
+
+      initial begin
+        write_pointer = '0;
+        read_pointer  = 4'(16 - SPAN);
+      end
+
+      always_ff @(posedge clk) begin
+        write_pointer <= write_pointer + 4'd1;
+        read_pointer  <= read_pointer + 4'd1;
+      end
+
+      tap_dpram #(.WIDTH(LINE_W / PARTS)) u_line (
+        .clk   (clk),
+        .we    (1'b1),
+        .waddr (write_pointer),
+        .wdata (line_in[part*LINE_W/PARTS +: LINE_W/PARTS]),
+        .raddr (read_pointer),
+        .rdata (line_read[part*LINE_W/PARTS +: LINE_W/PARTS])
+      );
+    end
+
+    always_ff @(posedge clk) line_last <= line_read;
+
+    assign line_out = line_last;
+
+`ifndef SYNTHESIS
+    // The RAM line must give what DELAY - 1 register stages would, once every word is written.
+    logic [(DELAY-1)*LINE_W-1:0] shadow;
+    int unsigned                 filled;
+
+    initial filled = 0;
+
+    always @(posedge clk) begin
+      shadow <= {shadow[(DELAY-2)*LINE_W-1:0], line_in};
+      if (filled < 32) filled <= filled + 1;
+      else if (line_out != shadow[(DELAY-1)*LINE_W-1 -: LINE_W])
+        $fatal(1, "tap_mult: the RAM update line differs from a register line");
+    end
+`endif
   end
 
   // PARTIAL SUM UPDATE

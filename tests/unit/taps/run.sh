@@ -31,6 +31,7 @@ build() {
 
 build obj_eight -GLANES=8 -GTAP_LIMIT=96 || { echo "taps: build failed, see $out/obj_eight.log" >&2; exit 1; }
 build obj_wide -GLANES=9 -GTAP_LIMIT=104 || { echo "taps: build failed, see $out/obj_wide.log" >&2; exit 1; }
+build obj_flops -GLANES=9 -GTAP_LIMIT=104 -DTAP_FLOP_GAINS -DTAP_FLOP_LINES || { echo "taps: build failed, see $out/obj_flops.log" >&2; exit 1; }
 
 # CASES
 cases=$(python3 "$here/make_vectors.py" --list) || exit 1
@@ -49,16 +50,22 @@ for name in $cases; do
     *) echo "taps $name: no build for $lanes lanes and $limit taps"; failures=$((failures + 1)); continue ;;
   esac
 
-  timeout "$case_timeout" "$binary" +vectors="$out/vectors/$name" > "$out/$name.log" 2>&1
-  code=$?
-  summary=$(tail -n 1 "$out/$name.log")
-  if [ $code -eq 0 ] && [[ $summary =~ ^[1-9][0-9]*\ passed,\ 0\ failed$ ]]; then
-    echo "taps $name: $summary"
-  else
-    [ $code -eq 124 ] && summary="time-out after $case_timeout s"
-    echo "taps $name: FAILED (exit $code): $summary, see $out/$name.log"
-    failures=$((failures + 1))
-  fi
+  # The nine-lane cases run again with the gains and update lines in flip-flops.
+  runs="$name:$binary"
+  [ "$lanes" = 9 ] && runs="$runs ${name}_flops:$out/obj_flops/tap_engine_tb"
+  for run in $runs; do
+    label=${run%%:*}
+    timeout "$case_timeout" "${run#*:}" +vectors="$out/vectors/$name" > "$out/$label.log" 2>&1
+    code=$?
+    summary=$(tail -n 1 "$out/$label.log")
+    if [ $code -eq 0 ] && [[ $summary =~ ^[1-9][0-9]*\ passed,\ 0\ failed$ ]]; then
+      echo "taps $label: $summary"
+    else
+      [ $code -eq 124 ] && summary="time-out after $case_timeout s"
+      echo "taps $label: FAILED (exit $code): $summary, see $out/$label.log"
+      failures=$((failures + 1))
+    fi
+  done
 done
 
 # CHECK OF THE CHECKER
