@@ -38,8 +38,8 @@ module tap_engine #(
   localparam int STREAMS    = 2 * LANES;
   localparam int ROUND_BIAS = 1 << 13;
   localparam int POSITIONS  = LANES * 12;
-  localparam int SUM_W      = 34 + $clog2(STREAMS) + 1;   // chain width, 39 or 40 bits
-  localparam int PAIR_W     = 35;                         // sum of the two multipliers of a lane
+  localparam int SUM_W      = 34 + $clog2(STREAMS) + 1;   // sum of both chains, 39 or 40 bits
+  localparam int SIDE_W     = 34 + $clog2(LANES) + 1;     // chain of one side, 38 or 39 bits
 
   initial begin
     assert (TAP_LIMIT <= POSITIONS) else $fatal(1, "TAP_LIMIT exceeds the tap positions");
@@ -51,7 +51,8 @@ module tap_engine #(
   logic [2*POSITIONS-1:0] valid_flags;
   logic [STREAMS-1:0]     table_we;
   logic [3:0]             table_waddr_central;
-  logic [116:0]           table_wdata_central;
+  logic [23:0]            table_wdata_central;
+  logic [2:0]             table_part_central;
   logic [31:0]            port_we;
   logic [3:0]             port_waddr;
   logic [10:0]            port_wdata;
@@ -84,6 +85,7 @@ module tap_engine #(
     .table_we        (table_we),
     .table_waddr     (table_waddr_central),
     .table_wdata     (table_wdata_central),
+    .table_part      (table_part_central),
     .port_we         (port_we),
     .port_waddr      (port_waddr),
     .port_wdata      (port_wdata),
@@ -296,12 +298,13 @@ module tap_engine #(
   );
 
   // TAP LANES
-  // Each lane adds the copies of its two multipliers and then the bus from the lane before, so
-  // the destination sums build up along the chain and leave the last lane complete. Lane 0 hands
-  // its pair sum to lane 1 directly, so lanes 0 and 1 run in step and lane l (l > 0) runs its
-  // readout, and with it its partial-sum update, l - 1 cycles after them.
-  logic [5:0]         lane_control [LANES];   // {valid, bank, part, step} of the bin-map read
-  logic [6*SUM_W-1:0] lane_bus     [LANES];   // channel * 2 + component (0 = I, 1 = Q)
+  // Each side has a chain of its own: multiplier m of a lane adds its copy output to the bus of
+  // multiplier m of the lane before, so a multiplier's sums stay along its own DSP row and the
+  // two chains meet once, after the last lane. Lane 0 hands its copy outputs to lane 1 directly,
+  // so lanes 0 and 1 run in step and lane l (l > 0) runs its readout, and with it its
+  // partial-sum update, l - 1 cycles after them.
+  logic [5:0]          lane_control [LANES];      // {valid, bank, part, step} of the bin-map read
+  logic [6*SIDE_W-1:0] lane_bus     [LANES][2];   // per side, channel * 2 + component (0 = I, 1 = Q)
 
   initial begin
     assert (LANES >= 2) else $fatal(1, "the chain needs two lanes");
@@ -322,7 +325,8 @@ module tap_engine #(
   logic [10:0]  group_count       [GROUPS];
   logic [18:0]  group_elapsed     [GROUPS];
   logic [3:0]   group_table_waddr [GROUPS];
-  logic [116:0] group_table_wdata [GROUPS];
+  logic [23:0]  group_table_wdata [GROUPS];
+  logic [2:0]   group_table_part  [GROUPS];
   logic         group_map_we      [GROUPS];
   logic [3:0]   group_map_waddr   [GROUPS];
 
@@ -332,7 +336,8 @@ module tap_engine #(
     (* keep *) logic [10:0]  issue_count;
     (* keep *) logic [18:0]  issue_elapsed;
     (* keep *) logic [3:0]   table_waddr;
-    (* keep *) logic [116:0] table_wdata;
+    (* keep *) logic [23:0]  table_wdata;
+    (* keep *) logic [2:0]   table_part;
     (* keep *) logic         map_we;
     (* keep *) logic [3:0]   map_waddr;
 
@@ -346,6 +351,7 @@ module tap_engine #(
       issue_elapsed <= s0_elapsed;
       table_waddr <= table_waddr_central;
       table_wdata <= table_wdata_central;
+      table_part  <= table_part_central;
       map_we      <= map_we_central;
       map_waddr   <= map_waddr_central;
     end
@@ -359,6 +365,7 @@ module tap_engine #(
     assign group_elapsed[group]     = issue_elapsed;
     assign group_table_waddr[group] = table_waddr;
     assign group_table_wdata[group] = table_wdata;
+    assign group_table_part[group]  = table_part;
     assign group_map_we[group]      = map_we;
     assign group_map_waddr[group]   = map_waddr;
   end
@@ -388,7 +395,8 @@ module tap_engine #(
 
     // CONFIGURATION WRITES
     // Two register stages from the list control, the shared writes through the lane group and
-    // the lane's own through a register of their own. The shadow bank that they write is not
+    // the lane's own through a register of their own. The table writes take a register per
+    // multiplier, so each table is written from beside it. The shadow bank that they write is not
     // read before the swap, 64 cycles after the arm at least.
     localparam int GROUP = lane / GROUP_LANES;
 
@@ -406,8 +414,6 @@ module tap_engine #(
       early_valid       <= {valid_flags[POSITIONS + lane*12 +: 12], valid_flags[lane*12 +: 12]};
     end
 
-    (* keep *) logic [3:0]   config_table_waddr;
-    (* keep *) logic [116:0] config_table_wdata;
     (* keep *) logic         config_map_we;
     (* keep *) logic [3:0]   config_map_waddr;
     logic [1:0]   config_table_we;
@@ -417,8 +423,6 @@ module tap_engine #(
 
     always_ff @(posedge clk) begin
       config_table_we    <= early_table_we;
-      config_table_waddr <= group_table_waddr[GROUP];
-      config_table_wdata <= group_table_wdata[GROUP];
       config_map_we      <= group_map_we[GROUP];
       config_map_waddr   <= group_map_waddr[GROUP];
       config_local_wdata <= early_local_wdata;
@@ -434,6 +438,16 @@ module tap_engine #(
     for (genvar side = 0; side < 2; side++) begin : mult
       localparam int K = lane * 2 + side;
 
+      (* keep *) logic [3:0]  config_table_waddr;
+      (* keep *) logic [23:0] config_table_wdata;
+      (* keep *) logic [2:0]  config_table_part;
+
+      always_ff @(posedge clk) begin
+        config_table_waddr <= group_table_waddr[GROUP];
+        config_table_wdata <= group_table_wdata[GROUP];
+        config_table_part  <= group_table_part[GROUP];
+      end
+
       // Stream 0 carries the rounding bias of every destination in its never-written entries.
       tap_mult #(.BASE(K == 0 ? 34'(ROUND_BIAS) : '0), .DELAY(SKEW + 1),
                 .RAM_GAINS(RAM_GAINS), .RAM_LINES(RAM_LINES)) u_mult (
@@ -441,6 +455,7 @@ module tap_engine #(
         .table_we        (config_table_we[side]),
         .table_waddr     (config_table_waddr),
         .table_wdata     (config_table_wdata),
+        .table_part      (config_table_part),
         .map_we          (config_map_we),
         .map_waddr       (config_map_waddr),
         .local_wdata     (config_local_wdata[side*4 +: 4]),
@@ -463,38 +478,54 @@ module tap_engine #(
       );
     end
 
-    // LANE SUM
-    logic [PAIR_W-1:0] pair [6];
-
-    always_ff @(posedge clk) begin
-      for (int term = 0; term < 6; term++) begin
-        pair[term] <= PAIR_W'($signed(copies[0][term*34 +: 34])) + PAIR_W'($signed(copies[1][term*34 +: 34]));
-      end
-    end
-
-    if (lane == 0) begin : first
-      for (genvar term = 0; term < 6; term++) begin : pack
-        assign lane_bus[lane][term*SUM_W +: SUM_W] = SUM_W'($signed(pair[term]));
-      end
-    end else begin : chain
-      logic [SUM_W-1:0] bus [6];
-
-      always_ff @(posedge clk) begin
-        for (int term = 0; term < 6; term++) begin
-          bus[term] <= lane_bus[lane - 1][term*SUM_W +: SUM_W] + SUM_W'($signed(pair[term]));
+    // LANE SUMS
+    for (genvar side = 0; side < 2; side++) begin : sum
+      if (lane == 0) begin : first
+        for (genvar term = 0; term < 6; term++) begin : pack
+          assign lane_bus[lane][side][term*SIDE_W +: SIDE_W] = SIDE_W'($signed(copies[side][term*34 +: 34]));
         end
-      end
+      end else begin : chain
+        logic [SIDE_W-1:0] bus [6];
 
-      for (genvar term = 0; term < 6; term++) begin : pack
-        assign lane_bus[lane][term*SUM_W +: SUM_W] = bus[term];
+        always_ff @(posedge clk) begin
+          for (int term = 0; term < 6; term++) begin
+            bus[term] <= lane_bus[lane - 1][side][term*SIDE_W +: SIDE_W] + SIDE_W'($signed(copies[side][term*34 +: 34]));
+          end
+        end
+
+        for (genvar term = 0; term < 6; term++) begin : pack
+          assign lane_bus[lane][side][term*SIDE_W +: SIDE_W] = bus[term];
+        end
+
+`ifndef SYNTHESIS
+        // A side bus one bit too narrow still passes most lists, because a wrapped sum often
+        // saturates like the true one, so every hop is checked for overflow.
+        always @(posedge clk)
+          for (int term = 0; term < 6; term++) begin
+            logic signed [SIDE_W:0] wide;
+            wide = (SIDE_W+1)'($signed(lane_bus[lane - 1][side][term*SIDE_W +: SIDE_W]))
+                 + (SIDE_W+1)'($signed(copies[side][term*34 +: 34]));
+            if (wide[SIDE_W] != wide[SIDE_W-1])
+              $fatal(1, "tap_engine: the chain of side %0d overflows in lane %0d", side, lane);
+          end
+`endif
       end
     end
   end
 
   // CHAIN END
-  // The bins of a step leave the last lane four cycles after its bin-map read: the copy read
-  // address, the copy output, the pair sum and the lane sum.
+  // The bins of a step are complete four cycles after the last lane's bin-map read: the copy
+  // read address, the copy output, the lane sum of each side and the sum of both sides.
   localparam int LAST = LANES - 1;
+
+  logic [SUM_W-1:0] chain_sum [6];
+
+  always_ff @(posedge clk) begin
+    for (int term = 0; term < 6; term++) begin
+      chain_sum[term] <= SUM_W'($signed(lane_bus[LAST][0][term*SIDE_W +: SIDE_W]))
+                       + SUM_W'($signed(lane_bus[LAST][1][term*SIDE_W +: SIDE_W]));
+    end
+  end
 
   logic       end_valid [4];
   logic [2:0] end_step  [4];
@@ -533,8 +564,8 @@ module tap_engine #(
   always_ff @(posedge clk) begin
     round_step <= end_step[3];
     for (int channel = 0; channel < 3; channel++) begin
-      rounded[channel] <= {round_sum(lane_bus[LAST][(channel*2)*SUM_W + 14 +: SUM_W - 14]),
-                           round_sum(lane_bus[LAST][(channel*2 + 1)*SUM_W + 14 +: SUM_W - 14])};
+      rounded[channel] <= {round_sum(chain_sum[channel*2][SUM_W-1:14]),
+                           round_sum(chain_sum[channel*2 + 1][SUM_W-1:14])};
     end
   end
 

@@ -29,7 +29,8 @@ module tap_list #(
 
   output logic [2*LANES-1:0]       table_we,
   output logic [3:0]               table_waddr,
-  output logic [116:0]             table_wdata,
+  output logic [23:0]              table_wdata,   // one part of the entry
+  output logic [2:0]               table_part,    // commit word of the part
   output logic [31:0]              port_we,
   output logic [3:0]               port_waddr,
   output logic [10:0]              port_wdata,
@@ -413,18 +414,23 @@ module tap_list #(
   end
 
   // TABLE WRITES
-  // registered here, because they fan out to every multiplier and history port
+  // Registered here, because they fan out to every multiplier and history port. The tap entry
+  // goes out in six parts, one in each commit word, so the bus to the lanes is 24 bits wide.
   always_ff @(posedge clk) begin
     table_we    <= '0;
     port_we     <= '0;
     table_waddr <= {shadow, slot};
     port_waddr  <= {shadow, slot};
-    table_wdata <= {staged[5][17:0], staged[4], staged[3], staged[2][17:0], staged[1][17:0], new_delay, new_source};
+    table_part  <= word;
     port_wdata  <= new_delay;
-    if (state == COMMIT_CLAIM) begin
-      table_we[$clog2(STREAMS)'(stream)] <= 1'b1;
-      if (new_valid) port_we[{replica, new_source}] <= 1'b1;
-    end
+    case (word)
+      3'd0:    table_wdata <= {9'd0, new_delay, new_source};
+      3'd3:    table_wdata <= staged[3];
+      3'd4:    table_wdata <= staged[4];
+      default: table_wdata <= {6'd0, staged[word][17:0]};
+    endcase
+    if (state == COMMIT_CLAIM && new_valid) port_we[{replica, new_source}] <= 1'b1;
+    if (state == COMMIT_WORDS) table_we[$clog2(STREAMS)'(stream)] <= 1'b1;
   end
 
   // MAP BUILD

@@ -10,7 +10,8 @@ module tap_mult #(
   // table writes from the list control
   input  logic              table_we,
   input  logic [3:0]        table_waddr,
-  input  logic [116:0]      table_wdata,
+  input  logic [23:0]       table_wdata,   // one part of the entry
+  input  logic [2:0]        table_part,
   input  logic              map_we,
   input  logic [3:0]        map_waddr,
   input  logic [3:0]        local_wdata,   // {first, entry}
@@ -81,14 +82,20 @@ module tap_mult #(
 
   logic [3:0]   local_map;
 
-  tap_dpram #(.WIDTH(117)) u_table (
-    .clk   (clk),
-    .we    (table_we),
-    .waddr (table_waddr),
-    .wdata (table_wdata),
-    .raddr ({s0_bank, s0_slot}),
-    .rdata (entry)
-  );
+  // The entry is written in six parts: {delay, source}, start I, start Q, step I, step Q, ramp.
+  localparam int PART_W   [6] = '{15, 18, 18, 24, 24, 18};
+  localparam int PART_LOW [6] = '{0, 15, 33, 51, 75, 99};
+
+  for (genvar part = 0; part < 6; part++) begin : table_part_ram
+    tap_dpram #(.WIDTH(PART_W[part])) u_table (
+      .clk   (clk),
+      .we    (table_we && table_part == 3'(part)),
+      .waddr (table_waddr),
+      .wdata (table_wdata[PART_W[part]-1:0]),
+      .raddr ({s0_bank, s0_slot}),
+      .rdata (entry[PART_LOW[part] +: PART_W[part]])
+    );
+  end
 
   tap_dpram #(.WIDTH(4)) u_local (
     .clk   (clk),
