@@ -346,7 +346,8 @@ script, writes and reads the tap registers, and compares every ``dsum`` word
 with the model. It checks that ``dsum_valid`` comes exactly 6 periods after
 the beam's period for every sample of a case, and stops at build time if that
 figure exceeds the 8-period budget. Every case runs at eight lanes and again
-at nine (``_9``), except ``wide``, which is a nine-lane case of its own.
+at nine (``_9``), except ``wide`` and ``chain_width_9``, which are nine-lane
+cases of their own.
 
 =================  ====  =========================================================
 Case               Slot  Content
@@ -360,6 +361,7 @@ Case               Slot  Content
 ``wide``           4     full lists at nine lanes, position past the limit
 ``destinations``   1     every tap into 5, then 11, then 15, then two random lists
 ``reset_sweep``    3     one-cycle core reset at every offset of a readout
+``chain_width_9``  3     beams at peak, 104 full-scale gains into one destination
 =================  ====  =========================================================
 
 ``destinations`` runs on a noise stream, so a bin read from the half of the

@@ -5,10 +5,10 @@ from pathlib import Path
 import numpy as np
 
 from korat_model import engine, generator
-from korat_model.compiler import compile_list, tap_words
-from korat_model.params import (Params, PORTS, SLOTS, BEAM_BITS, DSUM_BITS, FS_OFFSET, REG_LIST_START,
-                                REG_LIST_ARM, REG_LIST_STATUS, REG_SWAP_FRAME, REG_TAP_BASE, TAP_STRIDE,
-                                flat_index)
+from korat_model.compiler import CompiledList, compile_list, split_replicas, tap_words
+from korat_model.params import (Params, PORTS, SLOTS, BEAM_BITS, DSUM_BITS, FS_OFFSET, PORT_BITS, GAIN_BITS,
+                                REG_LIST_START, REG_LIST_ARM, REG_LIST_STATUS, REG_SWAP_FRAME, REG_TAP_BASE,
+                                TAP_STRIDE, flat_index, signed_range)
 from korat_model.taps import Tap
 
 OK, BAD_ADDRESS, REFUSED = 0, 1, 3
@@ -50,6 +50,7 @@ class Script:
         self.shadow_entries = 0
         self.active_entries = 0
         self.pending = None
+        self.side_floor = None
 
     def add(self, line):
         self.lines.append(line)
@@ -469,6 +470,73 @@ def case_reset_sweep(params):
     return script
 
 
+def steered_ports(beam, sign):
+    """Ports that steer one beam along sign (1 + j).
+
+    Beams 0, 4, 8 and 12 reach full scale in I and Q. The others reach the largest one-sign value that
+    the DFT can give them, 3639 at odd beams and 3495 at the rest."""
+    low, high = signed_range(PORT_BITS)
+    ports = np.zeros((PORTS, 2), dtype=np.int64)
+    for port in range(PORTS):
+        term = sign * (1 + 1j) * np.exp(2j * np.pi * port * beam / PORTS)
+        for part, value in enumerate((term.real, term.imag)):
+            ports[port, part] = 0 if abs(value) < 1e-9 else high if value > 0 else low
+    return ports
+
+
+CHAIN_BLOCK = 32                # samples that one beam stays at full scale
+CHAIN_PERIOD = PORTS * CHAIN_BLOCK
+
+
+def chain_stream(length):
+    # Beam k is driven in block k of each period, negative in even periods and positive in odd ones.
+    ports = np.zeros((length, PORTS, 2), dtype=np.int64)
+    for start in range(0, length, CHAIN_BLOCK):
+        period, beam = divmod(start // CHAIN_BLOCK, PORTS)
+        ports[start : start + CHAIN_BLOCK] = steered_ports(beam, -1 if period % 2 == 0 else 1)
+    return ports
+
+
+def chain_list(destination, gains, params):
+    """104 taps into one destination, gains[m] on replica m, every beam read in the last block of a period."""
+    counts = [12 if beam % 4 == 0 else 5 if beam % 2 else 4 for beam in range(PORTS)]
+    taps = [Tap(beam, destination, (PORTS - 1 - beam) * CHAIN_BLOCK, gains[0])
+            for beam in range(PORTS) for _ in range(counts[beam])]
+
+    # The replica split depends on the source order alone, so the gains can follow it.
+    for side, numbers in enumerate(split_replicas(taps)):
+        for beam_numbers in numbers:
+            for number in beam_numbers:
+                taps[number] = Tap(taps[number].src, destination, taps[number].delay, gains[side])
+    return compile_list(taps, params)
+
+
+def case_chain_width(params):
+    script = Script(params, frame=CHAIN_PERIOD, slot=3)
+    script.side_floor = 35
+    script.segment(chain_stream, 0)
+    script.start()
+    low, high = signed_range(GAIN_BITS)
+    lists = (
+        ("gains of -2^17, the sum saturates", 3, ((low, low), (low, low))),
+        ("gains of 2^17 - 1, the sum saturates", 10, ((high, high), (high, high))),
+        ("-2^17 on replica 0 and 2^17 - 1 on replica 1, the sides cancel", 15, ((low, low), (high, high))),
+        ("gains of (-2^17, 2^17 - 1), I saturates and Q does not", 6, ((low, high), (low, high))),
+    )
+    script.comment("every beam at full scale into one destination, once negative and once positive")
+    swap_index = None
+    for text, destination, gains in lists:
+        script.comment(f"destination {destination}, {text}")
+        compiled = chain_list(destination, gains, params)
+        script.load(compiled)
+        if swap_index is not None and script.period() < swap_index + 2 * CHAIN_PERIOD:
+            script.wait_index(swap_index + 2 * CHAIN_PERIOD)
+        swap_index = script.swap(compiled)
+    script.wait_index(swap_index + 2 * CHAIN_PERIOD + DRAIN)
+    script.end_segment()
+    return script
+
+
 WIDE = Params(lanes=9, tap_limit=104)
 EIGHT = Params(lanes=8, tap_limit=96)
 
@@ -486,6 +554,7 @@ CASES = {
 
 # every eight-lane case again at nine lanes
 CASES.update({f"{name}_9": (build, WIDE) for name, (build, params) in list(CASES.items()) if name != "wide"})
+CASES["chain_width_9"] = (case_chain_width, WIDE)
 
 
 # FILES
@@ -503,6 +572,21 @@ def hex_lines(samples, bits):
     return lines
 
 
+def side_peak(beams, schedule, params):
+    """Largest magnitude of a destination sum on one multiplier side, with the rounding bias on side 0."""
+    peak = 0
+    for side in range(2):
+        side_schedule = []
+        for index, compiled in schedule:
+            numbers = [number for beam_numbers in split_replicas(compiled.taps)[side] for number in beam_numbers]
+            side_schedule.append((index, CompiledList([compiled.taps[number] for number in numbers], None, params)))
+        sums = engine.destination_sums(beams, side_schedule, params)
+        if side == 0:
+            sums = sums + (1 << 13)
+        peak = max(peak, int(np.abs(sums).max()))
+    return peak
+
+
 def write_case(name, out, flip=None):
     build, params = CASES[name]
     script = build(params)
@@ -511,9 +595,19 @@ def write_case(name, out, flip=None):
 
     beam_lines, dsum_lines = [], []
     for segment in script.segments:
-        rng = np.random.default_rng(segment["seed"])
-        ports = generator.port_stream(rng, segment["length"], segment["stream"])
+        if callable(segment["stream"]):
+            ports = segment["stream"](segment["length"])
+        else:
+            ports = generator.port_stream(np.random.default_rng(segment["seed"]), segment["length"], segment["stream"])
         detail = engine.run_detail(ports, segment["schedule"], params=params)
+
+        # A case that names a floor must drive a side chain past it, or it no longer tests the width.
+        if script.side_floor is not None:
+            peak = side_peak(detail["beams"], segment["schedule"], params)
+            print(f"{name}: widest side sum {peak} (2^{np.log2(peak):.3f})")
+            if peak < 1 << script.side_floor:
+                raise RuntimeError(f"{name}: widest side sum {peak} is under 2^{script.side_floor}")
+
         base = len(beam_lines)
         beam_lines += hex_lines(detail["beams"], BEAM_BITS)
         dsum_lines += hex_lines(detail["dsums"], DSUM_BITS)
