@@ -48,7 +48,8 @@ Stage       Work
 4           second crossbar level, in the MULT18X18D input registers
 5           four 13 x 18 products, in the MULT18X18D output registers
 6           complex combine, 32-bit I and Q
-7 to 6 + D  update delay line of the lane (``D`` stages, none in lanes 0 and 1)
+7 to 6 + D  update delay line of the lane (``D`` stages, none in lanes 0 and 1,
+            distributed RAM for ``D >= 3``)
 7 + D       update registers
 8 + D       partial-sum update (read, add, write in one cycle)
 9 + D       copy stage register
@@ -62,11 +63,15 @@ The six gain accumulators of a multiplier sit in a ring of registers that
 turns once per cycle, 408 flops per multiplier. The head of the ring is the
 accumulator of the slot in stage 2. The ramp step is added in stage 1 to the
 next entry of the ring, which already holds the same accumulator, so stage 2
-only selects between the held gain, the start gain and the ramped one. From
-11518c6 to 4b7c336 the accumulators sat in a 16 x 34 distributed RAM per
-component. That saved 6,528 flops, but the whole design then packed into the
-upper part of the die and its routes diverged (``runs/015``), so 8cb7b01 put
-the ring back.
+only selects between the held gain, the start gain and the ramped one. The
+tail of the ring holds the updated gain of the slot in stage 3, so it drives
+the multiplier inputs directly. From 11518c6 to 4b7c336 the accumulators sat
+in a 16 x 34 distributed RAM per component. That saved 6,528 flops, but the
+whole design then packed into the upper part of the die and its routes
+diverged (``runs/015``), so 8cb7b01 put the ring back. ``TAP_RAM_GAINS``
+builds the RAM version again, with the saturation moved to stage 2. At nine
+lanes it raised the route overuse against the ring (``runs/032``), so it is
+not the default.
 
 The four products of stage 5 are formed in the MULT18X18D blocks themselves.
 The crossbar OR and the gain registers of stage 3 drive the block's input
@@ -94,8 +99,13 @@ formed centrally one cycle ahead of stage 0, registered in every lane pair and
 group of four history ports, and registered again in every multiplier and
 port. Each multiplier also keeps its own copy of the slot control from stage
 2 on, and every configuration write passes three
-registers (list control, lane pair or group of four ports, lane or port), so
-no central register drives logic inside a lane.
+registers (list control, lane pair or group of four ports, lane, multiplier
+or port), so no central register drives logic inside a lane. The tap table
+of a multiplier is written in six parts ({delay, source}, start I, start Q,
+step I, step Q, ramp), one in each cycle of the commit's word sequence,
+through a 24-bit bus with a part index. Each multiplier takes the bus into a
+register of its own, so the two multipliers of a lane, which sit in DSP rows
+24 rows apart, are not written from one register between them.
 
 Accumulation
 ------------
@@ -134,29 +144,40 @@ the lanes, in which every hop is between neighbouring lanes.
   from copy ``c``. A bin map per multiplier and channel gives the local entry
   of that destination, or entry 0 if the multiplier serves none, so a sum
   never needs masking.
-* The lanes form a chain in lane order. Each lane registers the sum of its two
-  multipliers' copies (the pair sum, 35 bits), adds it to the bus from the
-  lane before and registers the result as its own bus. The bus carries three
-  channels of I and Q, ``SUM_W`` bits each (40 at nine lanes, 39 at eight),
-  and leaves the last lane with the exact destination sums of one step. Lane 0
-  hands its pair sum to lane 1 without a bus register of its own.
+* The lanes form two chains in lane order, one per multiplier side. Multiplier
+  ``m`` of each lane adds its copy output to the bus of multiplier ``m`` of
+  the lane before and registers the result as its own bus, so the sums of a
+  side stay along its DSP row. A side bus carries three channels of I and Q,
+  ``SIDE_W`` bits each (39 at nine lanes, 38 at eight). Lane 0 hands its copy
+  outputs to lane 1 without a bus register of its own. After the last lane one
+  register adds the two side buses into the exact destination sums of one
+  step, ``SUM_W`` bits each (40 at nine lanes, 39 at eight). Up to 12ef389 each
+  lane first added its two multipliers' copies into a pair sum, which tied the
+  two multipliers of a lane together across the 24 rows between their DSP
+  rows (``runs/032``).
 * Lane ``l`` reads its copies ``D`` cycles after lanes 0 and 1 so that its
-  pair sum meets the bus. Its partial-sum update is delayed by the same ``D``
-  cycles, so update and readout keep the same relative timing in every lane.
-  The delay line carries the two 32-bit products, the tap valid (with the
-  sample valid folded in), the local entry, the read entry (entry 0 for a
-  first use) and the part, 72 bits per stage, all in flops. A circular
-  buffer in distributed RAM for ``D >= 3`` (11518c6 to 4b7c336) was taken
-  out again with the RAM gains (``runs/015``). The history reads, tables, crossbar, gains and products
-  keep the slot timing of the table above, so the list format, the compiler,
-  the read-port rule and the model are unchanged.
+  copy output meets the bus. Its partial-sum update is delayed by the same
+  ``D`` cycles, so update and readout keep the same relative timing in every
+  lane. The delay line carries the two 32-bit products, the tap valid (with
+  the sample valid folded in), the local entry, the read entry (entry 0 for a
+  first use) and the part, 72 bits per stage. In lanes with ``D >= 3`` the
+  first ``D - 1`` stages are a distributed RAM of 16 words, written every
+  cycle at a free-running pointer and read ``D - 1`` words behind it, and the
+  last stage stays a register, so the hop into the update registers is a
+  register transfer. The two pointers of each third of the line are never
+  reset and keep the distance of their initial values, and a simulation check
+  compares the line with a register line. The history reads, tables,
+  crossbar, gains and products keep the slot timing of the table above, so
+  the list format, the compiler, the read-port rule and the model are
+  unchanged.
 * The readout control enters lanes 0 and 1 from the readout sequencer and
   passes from lane to lane through one register per lane. It carries the
   valid, the step, the list bank of the bin map and the part of the copies,
   because the sequencer has moved on to the next sample by the time the last
   lanes read. Each lane drives its bin-map and copy reads from its own
-  register, four cycles ahead of the bus that leaves it (copy read address,
-  copy output, pair sum, bus).
+  register, three cycles ahead of the bus that leaves it (copy read address,
+  copy output, bus), and the sum of both sides follows the last lane's buses
+  by one more.
 * After the last lane one stage rounds and saturates, and a collect stage
   gathers the sixteen bins of a sample. ``dsum_data`` takes all sixteen in the
   cycle after the collect stage holds step 5. Nothing in these stages shares a
@@ -167,9 +188,12 @@ the lanes, in which every hop is between neighbouring lanes.
   rounding is a shift.
 
 Widths follow from ``|p| <= 2^30`` for one complex product. Six products and
-the bias fit the 34-bit entries, the pair sum takes 35 bits, and the bus
-holds the exact sum of every product of a list with one bit to spare. The bus
-width is the same in every lane.
+the bias fit the 34-bit entries, a side bus holds the sum of ``LANES``
+entries with one bit to spare, and the sum of both sides takes one bit more.
+The bus width is the same in every lane. A side bus one bit too narrow still
+passes most lists, because a wrapped sum often saturates like the true one,
+so a simulation check stops on any side adder overflow, and the unit case
+``chain_width_9`` drives each side to 2^35.6.
 
 The maps are built after ``LIST_ARM`` from the destinations and valid flags of
 the shadow bank, in 14 cycles from the cycle after the arm, and the last write
@@ -207,9 +231,9 @@ copy write of slot 5                 ``c0 + 15 + D``
 read control (bin-map read)          ``c0 + 15 + D + j``
 copy read address (part, entry)      ``c0 + 16 + D + j``
 copy output                          ``c0 + 17 + D + j``
-pair sum                             ``c0 + 18 + D + j``
-bus of lane ``l > 0``                ``c0 + 19 + D + j``
-bus of the last lane                 ``c0 + 17 + LANES + j``
+side buses of lane ``l > 0``         ``c0 + 18 + D + j``
+side buses of the last lane          ``c0 + 16 + LANES + j``
+sum of both sides                    ``c0 + 17 + LANES + j``
 rounded bins                         ``c0 + 18 + LANES + j``
 collect                              ``c0 + 19 + LANES + j``
 ``dsum_valid``                       ``c0 + 25 + LANES``
@@ -243,16 +267,16 @@ update delay line have no reset.
 Design choices
 --------------
 
-* Lanes 0 and 1 run in step, and lane 0 feeds its pair sum straight into the
-  adder of lane 1. This saves one bus register stage and one cycle of skew in
-  every later lane (1,008 flops of delay line at eight lanes).
+* Lanes 0 and 1 run in step, and lane 0 feeds its copy outputs straight into
+  the adders of lane 1. This saves one bus register stage and one cycle of
+  skew in every later lane (1,008 flops of delay line at eight lanes).
 * Every readout copy has its own write register and its own read-address
   register ({part, entry}), although all three are now read by the same lane.
   With one shared write register the first chain route (70f2658) had its most
   congested nets on that register (1,056 of 8,662 overused wire uses at pass
   10) and the shared read address next (698). Separate registers cost 2,368
   flops at eight lanes.
-* The copy output register is kept, so the copy read and the pair adder never
+* The copy output register is kept, so the copy read and the chain adder never
   share a cycle.
 * Step 5 goes through the collect stage like the other steps. Taking it
   straight to ``dsum_data`` would save one cycle, which does not change the
@@ -260,7 +284,7 @@ Design choices
 * The configuration writes (tap tables, local maps, bins) and the valid flags
   leave the list control from one register stage, pass one register per pair
   of lanes or per group of four history read ports, and are registered again
-  in every lane and every port (see Timing). The writes that differ by lane
+  in every lane, multiplier or port (see Timing). The writes that differ by lane
   (table enables, local maps, bins, valid flags) take their middle register in
   the lane itself, because it has a single load anyway. Every write of a lane
   then takes the same three cycles. A pair of lanes and a group of four ports
