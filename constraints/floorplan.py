@@ -181,14 +181,21 @@ def main():
     # fills the sites in name order across the row boundaries, as in runs/028.
     whole_ports = os.environ.get("HISTORY_WHOLE_PORTS", "1") == "1"
     taken = set()
+    # With HISTORY_MIDDLE=1 replica 0 fills row 46 before the ends of row 22, and replica 1 fills
+    # row 70 and then row 82, so both replicas sit between or below their DSP rows.
+    middle = os.environ.get("HISTORY_MIDDLE", "0") == "1"
     for side in range(2):
         first, shared = HISTORY_ROWS[side]
-        rows = [[site for site in ebr_sites(first, *TAP_SPAN) if site not in OFFLOAD_FIFO_SITES
-                 and not (side == 0 and TOP_CLEAR[0] <= int(site[1:site.index("/")]) <= TOP_CLEAR[1])]]
-        overflow = ebr_sites(shared, *TAP_SPAN)
-        rows.append([site for site in (overflow if side == 0 else overflow[::-1]) if site not in taken])
-        if side == 1:
-            rows.append(ebr_sites(HISTORY_SPILL_ROW, *TAP_SPAN))
+        top = [site for site in ebr_sites(first, *TAP_SPAN) if site not in OFFLOAD_FIFO_SITES
+               and not (side == 0 and TOP_CLEAR[0] <= int(site[1:site.index("/")]) <= TOP_CLEAR[1])]
+        overflow = [site for site in (ebr_sites(shared, *TAP_SPAN) if side == 0 else ebr_sites(shared, *TAP_SPAN)[::-1])
+                    if site not in taken]
+        if middle and side == 0:
+            rows = [overflow, top]
+        elif middle:
+            rows = [top, ebr_sites(HISTORY_SPILL_ROW, *TAP_SPAN)]
+        else:
+            rows = [top, overflow] + ([ebr_sites(HISTORY_SPILL_ROW, *TAP_SPAN)] if side == 1 else [])
         ports = [port for port in sorted(history) if port // 16 == side]
         if whole_ports:
             names, sites = [], []
