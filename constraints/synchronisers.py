@@ -192,6 +192,51 @@ for crossing in rows:
                 old, new = move(name, here, ctx.cells[first].bel)
                 report(crossing["name"], name, old, new, first)
 
+# SDRAM WRITE DATA
+# The falling-edge write data flops feed the DQ output cells on the DQ clock, a path that the
+# placer does not time, and one landed 33 rows from its pin (4.377 ns against the bound of 4.100
+# ns, seed 67 of runs/028). A flop more than WRITE_REACH tiles from its output cell moves to the
+# nearest free site closer to it, and its rising-edge copy, which has half a period to reach it,
+# follows to the nearest free site by it.
+WRITE_REACH = 3
+
+
+def driver(cell, port):
+    net = cell.ports[port].net if port in cell.ports else None
+    if net is None or net.driver.cell is None:
+        return None
+    return net.driver.cell
+
+
+write_flops, write_moved, write_worst = 0, 0, 0
+for name, cell in ctx.cells:
+    if not (name.startswith("u_sdram_pins.g_device[") and name.endswith(".u_pad$IOL")):
+        continue
+    fall = driver(cell, "TXDATA0")
+    if fall is None or fall.type != "TRELLIS_FF":
+        continue
+    write_flops += 1
+    pin = location(cell.bel)
+    if distance(location(fall.bel), pin) > WRITE_REACH:
+        old, new = move(fall.name, pin)
+        if new is None:
+            lines.append(f"sdram_dq_write: {fall.name} stays at {old}, no free site is closer to {name}")
+        else:
+            lines.append(f"sdram_dq_write: {fall.name} {old} -> {new}, {distance(location(new), pin)} tiles from {name}")
+            write_moved += 1
+    copy = driver(fall, "M")
+    if copy is not None and copy.type == "TRELLIS_FF" and distance(location(copy.bel), location(fall.bel)) > WRITE_REACH:
+        old, new = move(copy.name, location(fall.bel), fall.bel)
+        if new is not None:
+            lines.append(f"sdram_dq_write: {copy.name} {old} -> {new}, beside {fall.name}")
+            write_moved += 1
+    write_worst = max(write_worst, distance(location(fall.bel), pin))
+if write_flops == 0:
+    report_path.write_text("synchronisers: FAIL: no SDRAM write data flop drives a DQ output cell\n")
+    raise SystemExit("synchronisers: no SDRAM write data flop drives a DQ output cell")
+lines.append(f"sdram_dq_write: {write_flops} write data flops, {write_moved} flops moved, "
+             f"at most {write_worst} tiles from their output cell")
+
 count = sum(len(found) for found in pairs.values())
 worst = max(distance(location(ctx.cells[first].bel), location(ctx.cells[sink].bel))
             for found in pairs.values() for first, seconds in found.items() for sink, _ in seconds)

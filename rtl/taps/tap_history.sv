@@ -92,9 +92,10 @@ module tap_history (
 
     // The write passes the port group register and a data register of the port, so one register
     // does not drive all 32 block RAMs. It lands a cycle after beam_valid, at the latest in slot 0
-    // of the next period, a cycle before slot 0 presents its first read address. The data register
-    // is kept per port, because merged with the other replica's it spanned both history rows.
-    (* keep *) logic [25:0] write_data_q;
+    // of the next period, a cycle before slot 0 presents its first read address. Synthesis merges
+    // the data registers of the two replicas of a beam. Kept per port (c4e45cd), they took 416
+    // more flip-flops for no less wire (runs/032).
+    logic [25:0] write_data_q;
 
     always_ff @(posedge clk) write_data_q <= write_data[BEAM*26 +: 26];
 

@@ -141,7 +141,7 @@ module tap_mult #(
   end
 
   // GAIN ACCUMULATORS
-  logic [17:0] gain_top_i, gain_top_q;   // gain of the slot in stage 2, after its update
+  logic [17:0] s3_gain_i, s3_gain_q;   // gain of the slot in stage 3, after its update
 
   if (RAM_GAINS) begin : gain_ram
     // The six accumulators sit in a distributed RAM per component, addressed by slot. Stage 1
@@ -189,8 +189,10 @@ module tap_mult #(
       );
     end
 
-    assign gain_top_i = write ? value[0][33:16] : held[0];
-    assign gain_top_q = write ? value[1][33:16] : held[1];
+    always_ff @(posedge clk) begin
+      s3_gain_i <= write ? value[0][33:16] : held[0];
+      s3_gain_q <= write ? value[1][33:16] : held[1];
+    end
   end else begin : gain_ring
     // The six accumulators are visited in slot order, so they sit in a ring of registers that turns
     // once per cycle. The head is the accumulator of the slot in stage 2 and the updated value goes
@@ -234,8 +236,9 @@ module tap_mult #(
       ring[5] <= {next_q, next_i};
     end
 
-    assign gain_top_i = next_i[33:16];
-    assign gain_top_q = next_q[33:16];
+    // The tail of the ring holds the updated gain in stage 3, so it feeds the multipliers.
+    assign s3_gain_i = ring[5][33:16];
+    assign s3_gain_q = ring[5][67:50];
   end
 
   // READ CROSSBAR
@@ -244,15 +247,12 @@ module tap_mult #(
   // a binary beam select and clears its register when it does not hold the source, which halves
   // the select wiring of a one-hot select.
   logic [25:0] s3_group [4];
-  logic [17:0] s3_gain_i, s3_gain_q;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
       if (s2_group[g]) s3_group[g] <= history_side[(g * 4 + int'(s2_pick[g])) * 26 +: 26];
       else             s3_group[g] <= '0;
     end
-    s3_gain_i <= gain_top_i;
-    s3_gain_q <= gain_top_q;
   end
 
   logic [25:0] beam;

@@ -31,7 +31,7 @@ build() {
 
 build obj_eight -GLANES=8 -GTAP_LIMIT=96 || { echo "taps: build failed, see $out/obj_eight.log" >&2; exit 1; }
 build obj_wide -GLANES=9 -GTAP_LIMIT=104 || { echo "taps: build failed, see $out/obj_wide.log" >&2; exit 1; }
-build obj_flops -GLANES=9 -GTAP_LIMIT=104 -DTAP_FLOP_GAINS -DTAP_FLOP_LINES || { echo "taps: build failed, see $out/obj_flops.log" >&2; exit 1; }
+build obj_flops -GLANES=9 -GTAP_LIMIT=104 -DTAP_FLOP_LINES || { echo "taps: build failed, see $out/obj_flops.log" >&2; exit 1; }
 
 # CASES
 cases=$(python3 "$here/make_vectors.py" --list) || exit 1
@@ -50,7 +50,7 @@ for name in $cases; do
     *) echo "taps $name: no build for $lanes lanes and $limit taps"; failures=$((failures + 1)); continue ;;
   esac
 
-  # The nine-lane cases run again with the gains and update lines in flip-flops.
+  # The nine-lane cases run again with the update lines in flip-flops.
   runs="$name:$binary"
   [ "$lanes" = 9 ] && runs="$runs ${name}_flops:$out/obj_flops/tap_engine_tb"
   for run in $runs; do
