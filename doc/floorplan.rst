@@ -69,6 +69,10 @@ and row 46 between the two DSP rows takes what does not fit.
 
 The three block RAMs of one read port go into one row, taking the sites of
 the row in order and moving to the next row when a port no longer fits.
+``HISTORY_MIDDLE=1`` puts replica 0 in row 46 before the ends of row 22, and
+replica 1 in row 70 and then row 82, so that both replicas lie between or
+below their DSP rows. It did not lower the nine-lane overuse
+(``runs/033``) and is not the default.
 Filled in name order across the row ends, one port once had its RAMs in rows
 46 and 82, and its read address missed the core clock (seed 66 of
 ``runs/028``). ``HISTORY_WHOLE_PORTS=0`` restores the name order.
@@ -149,6 +153,17 @@ copies per device) were fixed in the same way in ``runs/017``. The SDRAM
 clock then met its target on the one seed that routed (155.28 MHz), but three
 of four routes diverged, likely because the 64 tiles of those registers along
 the top edge take no other flops. They are left to the placer since cdff72c.
+On seed 67 of ``runs/028`` the placer then put the falling-edge register of
+device 1, bit 14, 33 rows down the die, and its route to the DQ cell took
+4.377 ns against the crossing bound of 4.100 ns. Since b49ad31 the
+synchroniser script (below) moves every falling-edge write register more than
+three tiles from its DQ output cell to the nearest free site closer to the
+cell, and its rising-edge copy, which has half a period to reach it, to the
+nearest free site beside it. On the nine-lane placements of ``runs/033`` the
+script moved 34 to 55 of these 128 flops and left every falling-edge register
+within 9 to 11 tiles of its cell. It stops the route when it finds no write
+register driving a DQ cell, which was seen on a netlist copy whose pad names
+do not match.
 
 Synchroniser pairs
 ------------------
