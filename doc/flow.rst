@@ -49,6 +49,9 @@ nextpnr then writes ``LSRMUX INV`` for those slices
 (``tests/flow/test_reset_inverters.py``, which also simulates small folded
 netlists against the originals).
 
+``KORAT_DEFINES`` adds package defines to a synthesis for exploration (for
+example ``TAP_FLOP_LINES``) and writes the netlist to ``build/synth-explore``.
+
 ``flow/fill_by_unit.py`` counts the cells of a synthesised netlist by unit and
 the flip-flops of one unit by register. ``doc/fill.rst`` gives its tables for
 both lane counts.

@@ -68,10 +68,10 @@ tail of the ring holds the updated gain of the slot in stage 3, so it drives
 the multiplier inputs directly. From 11518c6 to 4b7c336 the accumulators sat
 in a 16 x 34 distributed RAM per component. That saved 6,528 flops, but the
 whole design then packed into the upper part of the die and its routes
-diverged (``runs/015``), so 8cb7b01 put the ring back. ``TAP_RAM_GAINS``
-builds the RAM version again, with the saturation moved to stage 2. At nine
-lanes it raised the route overuse against the ring (``runs/032``), so it is
-not the default.
+diverged (``runs/015``), so 8cb7b01 put the ring back. ce551e2 built the RAM
+version again as an option, with the saturation moved to stage 2. At nine
+lanes it raised the route overuse against the ring (``runs/032``), so the
+option was taken out again.
 
 The four products of stage 5 are formed in the MULT18X18D blocks themselves.
 The crossbar OR and the gain registers of stage 3 drive the block's input

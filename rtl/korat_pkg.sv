@@ -14,12 +14,7 @@ package korat_pkg;
   localparam int BEAM_TAP_LIMIT = 12;
 
   // Update lines of three or more stages in distributed RAM, or with TAP_FLOP_LINES in
-  // flip-flops. TAP_RAM_GAINS puts the gain accumulators in distributed RAM too (runs/032).
-`ifdef TAP_RAM_GAINS
-  localparam bit TAP_RAM_GAINS  = 1'b1;
-`else
-  localparam bit TAP_RAM_GAINS  = 1'b0;
-`endif
+  // flip-flops.
 `ifdef TAP_FLOP_LINES
   localparam bit TAP_RAM_LINES  = 1'b0;
 `else

@@ -2,7 +2,6 @@
 module tap_engine #(
   parameter int LANES     = korat_pkg::LANES,
   parameter int TAP_LIMIT = korat_pkg::TAP_LIMIT,
-  parameter bit RAM_GAINS = korat_pkg::TAP_RAM_GAINS,
   parameter bit RAM_LINES = korat_pkg::TAP_RAM_LINES
 ) (
   input  logic              clk,
@@ -450,7 +449,7 @@ module tap_engine #(
 
       // Stream 0 carries the rounding bias of every destination in its never-written entries.
       tap_mult #(.BASE(K == 0 ? 34'(ROUND_BIAS) : '0), .DELAY(SKEW + 1),
-                .RAM_GAINS(RAM_GAINS), .RAM_LINES(RAM_LINES)) u_mult (
+                .RAM_LINES(RAM_LINES)) u_mult (
         .clk             (clk),
         .table_we        (config_table_we[side]),
         .table_waddr     (config_table_waddr),

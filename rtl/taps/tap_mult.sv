@@ -2,7 +2,6 @@
 module tap_mult #(
   parameter logic [33:0]    BASE  = '0,  // value of the never-written entries, per component
   parameter int             DELAY = 1,    // cycles from the product to the partial-sum update
-  parameter bit             RAM_GAINS = 1'b0,  // gain accumulators in distributed RAM
   parameter bit             RAM_LINES = 1'b0   // update line of three or more stages in distributed RAM
 ) (
   input  logic              clk,
@@ -140,106 +139,53 @@ module tap_mult #(
     s2_ramp_on  <= s1_elapsed != '0 && s1_elapsed <= {1'b0, s1_ramp};
   end
 
-  // GAIN ACCUMULATORS
-  logic [17:0] s3_gain_i, s3_gain_q;   // gain of the slot in stage 3, after its update
+  // GAIN RING
+  // The six accumulators are visited in slot order, so they sit in a ring of registers that turns
+  // once per cycle. The head is the accumulator of the slot in stage 2 and the updated value goes
+  // to the tail. After a core reset the ring may be out of step with the slots, which does not
+  // matter because every tap reloads its start gain at index 0. The ramp step is added in stage 1
+  // to the next entry of the ring, which already holds the same accumulator, so stage 2 only
+  // selects the new value.
+  function automatic logic [33:0] ramp_gain(input logic [33:0] gain, input logic [23:0] step);
+    logic [34:0] total;
+    total = {gain[33], gain} + {{11{step[23]}}, step};
+    if (total[34] != total[33]) return total[34] ? {1'b1, 33'd0} : {1'b0, {33{1'b1}}};
+    return total[33:0];
+  endfunction
 
-  if (RAM_GAINS) begin : gain_ram
-    // The six accumulators sit in a distributed RAM per component, addressed by slot. Stage 1
-    // reads the word of its slot and adds the ramp step, stage 2 saturates the sum and writes the
-    // word back on a load or a ramp. The slot of stage 1 is always the one after the slot of stage
-    // 2, so a read never meets the write of its own word. After a core reset the words are stale,
-    // which does not matter because every tap reloads its start gain at index 0.
-    logic [33:0] word [2];
-    logic [34:0] sum [2];
-    logic [17:0] held [2];
-    logic [33:0] value [2];
-    logic        write;
+  logic [67:0] ring [6];   // {Q, I}, 34 bits each
+  logic [33:0] next_i, next_q;
+  logic [17:0] s3_gain_i, s3_gain_q;
 
-    assign write = s2_valid && (s2_load || s2_ramp_on);
+  initial for (int k = 0; k < 6; k++) ring[k] = '0;
 
-    for (genvar component = 0; component < 2; component++) begin : part
-      (* keep *) logic [2:0] read_slot;    // slot of stage 1
-      (* keep *) logic [2:0] write_slot;   // slot of stage 2
-      logic [23:0] step;
-      logic [17:0] start;
+  logic [33:0] ramped_i, ramped_q;
 
-      assign step  = component == 0 ? s1_step_i : s1_step_q;
-      assign start = component == 0 ? s2_start_i : s2_start_q;
-
-      always_ff @(posedge clk) begin
-        read_slot       <= s0_slot;
-        write_slot      <= read_slot;
-        sum[component]  <= {word[component][33], word[component]} + {{11{step[23]}}, step};
-        held[component] <= word[component][33:16];
-      end
-
-      always_comb begin
-        if (s2_load)                                       value[component] = {start, 16'd0};
-        else if (sum[component][34] != sum[component][33]) value[component] = sum[component][34] ? {1'b1, 33'd0} : {1'b0, {33{1'b1}}};
-        else                                               value[component] = sum[component][33:0];
-      end
-
-      tap_dpram #(.WIDTH(34)) u_gain (
-        .clk   (clk),
-        .we    (write),
-        .waddr ({1'b0, write_slot}),
-        .wdata (value[component]),
-        .raddr ({1'b0, read_slot}),
-        .rdata (word[component])
-      );
-    end
-
-    always_ff @(posedge clk) begin
-      s3_gain_i <= write ? value[0][33:16] : held[0];
-      s3_gain_q <= write ? value[1][33:16] : held[1];
-    end
-  end else begin : gain_ring
-    // The six accumulators are visited in slot order, so they sit in a ring of registers that turns
-    // once per cycle. The head is the accumulator of the slot in stage 2 and the updated value goes
-    // to the tail. After a core reset the ring may be out of step with the slots, which does not
-    // matter because every tap reloads its start gain at index 0. The ramp step is added in stage 1
-    // to the next entry of the ring, which already holds the same accumulator, so stage 2 only
-    // selects the new value.
-    function automatic logic [33:0] ramp_gain(input logic [33:0] gain, input logic [23:0] step);
-      logic [34:0] total;
-      total = {gain[33], gain} + {{11{step[23]}}, step};
-      if (total[34] != total[33]) return total[34] ? {1'b1, 33'd0} : {1'b0, {33{1'b1}}};
-      return total[33:0];
-    endfunction
-
-    logic [67:0] ring [6];   // {Q, I}, 34 bits each
-    logic [33:0] next_i, next_q;
-
-    initial for (int k = 0; k < 6; k++) ring[k] = '0;
-
-    logic [33:0] ramped_i, ramped_q;
-
-    always_ff @(posedge clk) begin
-      ramped_i <= ramp_gain(ring[1][33:0], s1_step_i);
-      ramped_q <= ramp_gain(ring[1][67:34], s1_step_q);
-    end
-
-    always_comb begin
-      next_i = ring[0][33:0];
-      next_q = ring[0][67:34];
-      if (s2_valid && s2_load) begin
-        next_i = {s2_start_i, 16'd0};
-        next_q = {s2_start_q, 16'd0};
-      end else if (s2_valid && s2_ramp_on) begin
-        next_i = ramped_i;
-        next_q = ramped_q;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      for (int k = 0; k < 5; k++) ring[k] <= ring[k+1];
-      ring[5] <= {next_q, next_i};
-    end
-
-    // The tail of the ring holds the updated gain in stage 3, so it feeds the multipliers.
-    assign s3_gain_i = ring[5][33:16];
-    assign s3_gain_q = ring[5][67:50];
+  always_ff @(posedge clk) begin
+    ramped_i <= ramp_gain(ring[1][33:0], s1_step_i);
+    ramped_q <= ramp_gain(ring[1][67:34], s1_step_q);
   end
+
+  always_comb begin
+    next_i = ring[0][33:0];
+    next_q = ring[0][67:34];
+    if (s2_valid && s2_load) begin
+      next_i = {s2_start_i, 16'd0};
+      next_q = {s2_start_q, 16'd0};
+    end else if (s2_valid && s2_ramp_on) begin
+      next_i = ramped_i;
+      next_q = ramped_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 5; k++) ring[k] <= ring[k+1];
+    ring[5] <= {next_q, next_i};
+  end
+
+  // The tail of the ring holds the updated gain in stage 3, so it feeds the multipliers.
+  assign s3_gain_i = ring[5][33:16];
+  assign s3_gain_q = ring[5][67:50];
 
   // READ CROSSBAR
   // The 16 to 1 select is split into four registered groups of four beams, so the wide history
