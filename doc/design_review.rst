@@ -211,8 +211,10 @@ row names a scenario.
        4b7c336. Write the RAM only on a load or an active ramp and keep only
        the upper 18 bits of the read word for a held gain. This saves 361
        flops per multiplier (6,498 at nine lanes) instead of 331 (5,958).
-     - unit cases ``ramp`` and ``ramp_9`` for the function. The timing needs
-       an out-of-context route of ``tap_engine``, not yet run.
+     - unit cases ``ramp`` and ``ramp_9`` for the function. Built with the
+       saturation in stage 2 (ce551e2) and routed at nine lanes: the overuse
+       rose against the ring (``runs/032``), so the RAM gains were taken out
+       (b78f7d9).
    * - M3
      - minor
      - A 34-bit component takes nine DPR16X4, so the proposed gain RAM takes
@@ -240,8 +242,9 @@ row names a scenario.
        check in ``tap_mult`` that compares the line output with a register
        model of ``D`` stages.
      - ``full_9``, ``beams_9``, ``registers_9``, ``destinations_9`` and
-       ``wide`` fail on a line one cycle long. The line check is not yet
-       written.
+       ``wide`` fail on a line one cycle long. Built with the last register
+       kept and a simulation check against a register line of ``D`` stages
+       (ce551e2), which stopped every case on a RAM line one word too long.
    * - M5
      - must-fix
      - The proposed single write data register for the three readout copies
@@ -250,7 +253,7 @@ row names a scenario.
        That is why every copy half has its own register, and the proposal
        brings no new evidence.
      - Leave this part out, or build it as a separate option and route it.
-     - whole-design route, not yet run
+     - left out; the copies keep their write registers
    * - M6
      - must-fix
      - With all three parts the nine-lane design falls from about 64,700 to
@@ -261,7 +264,9 @@ row names a scenario.
      - Build the change behind a parameter with the flop version as the
        default, and adopt it only after a whole-design route at nine lanes
        converges on the release seeds.
-     - whole-design place and route at nine lanes, not yet run
+     - nine-lane release routes of ``runs/032`` and ``runs/033``: the RAM
+       lines lowered the overuse and stay, the RAM gains raised it and were
+       taken out, and no nine-lane netlist converged
    * - M7
      - minor
      - After c4e45cd the README and the flow notes still name ``make
@@ -345,8 +350,9 @@ A commit decoded in cycle ``t`` is in ``COMMIT_CLAIM`` at ``t + 2``, in
        lane 4 (lanes 0 to 4 and 8 to 5, skew at most 3) would take 1,296
        flops of delay line and two 240-flop bus registers, about 2,250 fewer,
        and end the readout three cycles earlier. It is not yet designed.
-     - release route of the nine-lane netlist on the committed seed and
-       three others, by a ``release9`` make target (not yet written)
+     - ``make release`` builds the nine-lane default; its routes in
+       ``runs/032`` and ``runs/033`` (18 routes of five netlists) did not
+       converge, with 60,827 flip-flops at b49ad31 against 65,631 before
    * - N2
      - medium
      - Seed 63 of ``runs/028`` misses the core clock on core reset copy 4
@@ -363,8 +369,9 @@ A commit decoded in cycle ``t`` is in ``COMMIT_CLAIM`` at ``t + 2``, in
        still clears and releases on one edge. List control copies that carry
        a reset take their copy from the lane pair they sit by.
      - unit cases ``reset_9`` and ``reset_sweep_9`` and scenario
-       ``reset_history`` for the function; ``release9`` of N1 for timing
-       (not yet written)
+       ``reset_core_104`` for the function, with the tap engine and its
+       arrival registers on a reset copy of their own (4dcf5cc); timing
+       not shown, since no nine-lane route finished
    * - N3
      - medium
      - The planned floorplan cannot put each lane near the RAMs it reads.
@@ -388,10 +395,9 @@ A commit decoded in cycle ``t`` is in ``COMMIT_CLAIM`` at ``t + 2``, in
        MULT18X18D input), so the placer can split the distance. If the
        nine-lane route fails on history paths, the cure is a history register
        copy per lane pair (832 flops each), which N1 must pay for first.
-     - ``release9`` of N1 (not yet written); a flow test
-       ``tests/flow/test_floorplan_reach.py`` that gives the farthest history
-       RAM of every lane from the floorplan sites at eight and nine lanes
-       (not yet written)
+     - ``HISTORY_MIDDLE`` (replica 0 in row 46 first) did not lower the
+       nine-lane overuse (``runs/033``); the reach test
+       ``tests/flow/test_floorplan_reach.py`` is not written
    * - N4
      - low
      - T4 gave ``dsum_valid`` in slot 0 or 1 of period ``P + 6``. From the
@@ -501,8 +507,10 @@ A commit decoded in cycle ``t`` is in ``COMMIT_CLAIM`` at ``t + 2``, in
        combine that stops the run when the sum of the sign-extended operands
        does not fit the register. Add the directed case as a unit case, so
        that with the check any ``SIDE_W`` below 37 fails.
-     - unit case ``chain_width_9`` and the overflow checks, not yet written.
-       The directed case ran on the trial builds only.
+     - unit case ``chain_width_9`` and the side chain overflow check
+       (b49ad31): the case fails through the check with ``SIDE_W`` at 36 and
+       at 34 bits. The combine needs no check, since its width is one bit
+       above the side buses.
    * - P3
      - minor
      - Part A, flip-flop count. The proposal nets +222 at nine lanes. The
