@@ -348,13 +348,40 @@ towards the top pins and EBR row 22. Three things differ now:
 The distributed RAM itself has room. At nine lanes 2,276 of the 10,455 RAM
 write sites are used, and cut 3 adds 180.
 
+After the nine-lane changes
+---------------------------
+
+Three cuts were then built and routed at nine lanes (``runs/032``,
+``runs/033``): cut 3 (the update lines of lanes 4 to 8 in distributed RAM),
+cut 11 (the multipliers fed from the ring's tail) and cut 1 (the gain ring in
+distributed RAM), together with one destination chain per multiplier side and
+table writes through a 24-bit bus. Cut 1 raised the route overuse and was
+taken out again. The netlist of b49ad31 (``0ca71485a99a56e5``) and that of
+b78f7d9 (``b1c4aa21e78fc069``, the same cells) count, against 5d2d660:
+
+======================  ======  ======  =======  ======  ======  ======
+Unit                    LUT4    CCU2C   DPR16X4  FF      was FF  change
+======================  ======  ======  =======  ======  ======  ======
+Tap multipliers         10,248  2,088   2,106    29,321  32,049  -2,728
+Lane sums and chain     3       1,872   0        4,752   5,847   -1,095
+Engine control          326     223     0        3,083   3,362   -279
+Tap list                2,443   66      80       1,756   1,761   -5
+Whole design            21,431  7,351   2,498    60,827  64,936  -4,109
+======================  ======  ======  =======  ======  ======  ======
+
+The flip-flops fell to 73% of the device, close to the 71% of the eight-lane
+netlist that routes, yet no nine-lane route converged. The fill is therefore
+not the only limit: with the side chains the multipliers' logic left the
+rows between the DSP rows and crowded the bands next to them, around lanes 0
+to 3 and their history read ports (``runs/033``).
+
 Not checked
 -----------
 
-* No cut was written or synthesised. The counts are taken from the registers
-  of the present netlists, and the route effects are judgements from earlier
-  runs, not measurements.
-* No place and route was run for this note.
+* Cuts other than 1, 3 and 11 were not written. Their counts are taken from
+  the registers of the netlists of 5d2d660, and their route effects are
+  judgements from earlier runs, not measurements.
+* No place and route was run for the tables of 5d2d660.
 * Whether nextpnr 0.11 times the ALU54B and the DP16KD output register was
   not checked.
 * The LUT counts by unit rest on cell names, which are approximate at unit
