@@ -82,17 +82,29 @@ module tap_mult #(
   logic [3:0]   local_map;
 
   // The entry is written in six parts: {delay, source}, start I, start Q, step I, step Q, ramp.
-  localparam int PART_W   [6] = '{15, 18, 18, 24, 24, 18};
-  localparam int PART_LOW [6] = '{0, 15, 33, 51, 75, 99};
+  // Widths from a function, because Icarus takes no array parameters.
+  function automatic int part_width(input int part);
+    return part == 0 ? 15 : (part == 3 || part == 4) ? 24 : 18;
+  endfunction
+
+  function automatic int part_low(input int part);
+    int low;
+    low = 0;
+    for (int k = 0; k < part; k++) low += part_width(k);
+    return low;
+  endfunction
 
   for (genvar part = 0; part < 6; part++) begin : table_part_ram
-    tap_dpram #(.WIDTH(PART_W[part])) u_table (
+    localparam int WIDTH = part_width(part);
+    localparam int LOW   = part_low(part);
+
+    tap_dpram #(.WIDTH(WIDTH)) u_table (
       .clk   (clk),
       .we    (table_we && table_part == 3'(part)),
       .waddr (table_waddr),
-      .wdata (table_wdata[PART_W[part]-1:0]),
+      .wdata (table_wdata[WIDTH-1:0]),
       .raddr ({s0_bank, s0_slot}),
-      .rdata (entry[PART_LOW[part] +: PART_W[part]])
+      .rdata (entry[LOW +: WIDTH])
     );
   end
 
