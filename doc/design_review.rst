@@ -351,7 +351,7 @@ A commit decoded in cycle ``t`` is in ``COMMIT_CLAIM`` at ``t + 2``, in
        flops of delay line and two 240-flop bus registers, about 2,250 fewer,
        and end the readout three cycles earlier. It is not yet designed.
      - ``make release`` builds the nine-lane default; its routes in
-       ``runs/032`` and ``runs/033`` (18 routes of five netlists) did not
+       ``runs/032`` and ``runs/033`` (22 routes of six netlists) did not
        converge, with 60,827 flip-flops at b49ad31 against 65,631 before
    * - N2
      - medium

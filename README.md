@@ -2,9 +2,11 @@
 
 korat-mce is the FPGA image of a 16-port beam-domain MIMO channel emulator on one
 Lattice ECP5 LFE5U-85F (speed grade 8, CABGA756). Sixteen LVDS input ports are
-turned into sixteen beams by a 16-point DFT, up to 96 delayed taps with linearly
-interpolated complex gains connect source beams to destination beams, and an
-inverse DFT returns the destination beams to sixteen LVDS output ports. The core
+turned into sixteen beams by a 16-point DFT, up to 104 delayed taps on nine
+tap lanes, with linearly interpolated complex gains, connect source beams to
+destination beams, and an inverse DFT returns the destination beams to sixteen
+LVDS output ports. An eight-lane build with 96 taps remains as an option
+(`EIGHT_LANES`, `make synth8`). The core
 runs at 92.16 MHz, six cycles per sample at 15.36 MS/s. A USB FIFO bridge gives
 the host its registers, and four SDR SDRAMs hold trace captures.
 
@@ -31,98 +33,112 @@ The test command, which CI runs through `.ci/run`, is
 
 It lints the RTL, runs the model, flow and unit tests, checks the pin plan,
 synthesises and packs the whole design, runs the short top-level scenarios and
-checks that planted faults are caught. Full-size runs and release checks are
-outside CI:
+checks that planted faults are caught, printing the wall time of every step.
+Full-size runs and release checks are outside CI:
 
     make release          # synthesis, place and route on four seeds, bitstreams, one report
     make pnr SEED=61      # one seed
     make crossings        # clock crossings of a routed run against doc/clocks.rst
     make ooc              # each core unit alone at 123 MHz
     make sim-release      # every top-level scenario but the long ones
-    make long-runs        # full-length top-level runs, about 45 minutes on three cores
+    make long-runs        # full-length top-level runs at 104 taps, about an hour on three cores
     make coverage         # RTL line coverage over every scenario, at least 90%
     make netlist-smoke    # one scenario on the synthesised netlist
     make four-state       # no X or Z on an output pin after reset, in Icarus
     make model            # Murphi models, about 18 minutes
-    make synth9 pack9     # the nine-lane option (104 taps) into build/synth9
+    make synth8 pack8     # the eight-lane option (96 taps) into build/synth8
+
+## Release 1.1
+
+Release 1.1 is declared on **5d2d660**: the eight-lane image with 96 taps,
+RTL of dc685ab, netlist digest `270e228095b031d6`. Every release check below
+ran on that commit from clean clones (`runs/030`, `runs/031`). To rebuild it,
+check out 5d2d660 and run `make release`; the present default build is the
+nine-lane image of release 2.0, which is not yet closed.
+
+| Release condition | Result on 5d2d660 | Run |
+|---|---|---|
+| Every clock met, hold too, on the committed seed and on at least one of three others, all four reported | met: seeds 61 (committed) and 62 meet every clock with no hold violation, core 94.4 and 95.4 MHz, SDRAM 163.5 and 153.4 MHz; seeds 63 and 64 miss the core clock by 0.05 and 0.42 ns (known issue 1) | `runs/030` |
+| No allow-fail or allow-unconstrained option | none: `make release` runs `flow/pnr.sh` in release mode | `runs/030` |
+| Bitstream packs | all four seeds packed by ecppack | `runs/030` |
+| Every port has its pin and I/O standard | 150 ports, `make pins-check` passes | `runs/030` |
+| Every clock crossing listed, synchronised and bounded in the routed delays | `make crossings` passes on seeds 61 and 62 | `runs/030` |
+| Each external interface has a timing budget, assumed figures marked | frame sync, USB FIFO and SDRAM in `doc/control.rst` and `doc/capture.rst`; LVDS by `flow/lvds_budget.py`, 14 margins, none negative; board figures assumed (known issue 8) | `runs/030` |
+| Testbench covers 90% of the RTL's lines | 96.18% (2,445 of 2,542 lines) | `runs/030` |
+| Smoke test on the synthesised netlist | `latency_min` passes, 10,757 checks | `runs/030` |
+| Short four-state run, no unknown control output after reset | 159,295 pin changes, none unknown; a planted unknown is caught | `runs/030` |
+| Self-checking top-level testbench against the model | 27 release scenarios and 14 CI scenarios pass, latency 154 core cycles in every one | `runs/030` |
+| Full-length runs at the stated rates | capture of 121.4 ms filling the rank, no overflow; sixteen ports through 96-tap lists with swaps and relocks; relock 168.0 to 185.4 us against 1 ms | `runs/031` |
+| Murphi models of the protocols | 23 variants as expected | `runs/030` |
+| CI on a clean clone | `bash .ci/run` with an empty HOME passes in 24 min 39 s on a loaded machine, step times printed | `runs/030` |
+
+## Release 2.0: 104 taps, not yet declared
+
+The default build is the 104-tap image on nine lanes. Its RTL, model,
+compiler and testbench run 104-tap lists, and every functional test passes on
+it (table below), but no nine-lane netlist has routed, so release 2.0 is not
+declared and release 1.1 stays the released image. Four structures of the nine
+lanes were measured and changed (`doc/fill.rst`, `runs/032`, `runs/033`): the
+update delay lines of lanes 4 to 8 now sit in distributed RAM, the gain ring's
+tail feeds the multipliers, each multiplier side has a destination chain of
+its own, and the tap tables are written through a 24-bit bus with a register
+per multiplier. Each change was reviewed first (`doc/design_review.rst`, rows
+N1 to N5, M1 to M7 and P1 to P6). They lowered the flip-flops from 65,631 to
+60,827 and the placed wire length by 7%, but every release-mode route still
+turns and grows again after 13 to 18 passes (known issue 17).
 
 ## Release 1.0
 
-Release 1.0 is declared on the RTL of c1fbdca with two clocks not met and
-three synchronisers outside the crossing check's placement rule. The core
-clock and the SDRAM clock each missed their target after three different
-attempts, listed in known issue 1 with their best figures and causes.
-Only one of the four release seeds routed, and it is not the committed seed
-(known issue 2). Every other release check has run on that RTL, or on the
-commit named in its row, which changed no RTL since.
-
-The RTL has changed since the release, to close the clocks. On the present
-RTL (dc685ab, whose netlist is the one of 735c602) every clock is met with no
-hold violation on the committed seed 61 and on seed 62, and the crossing check
-passes on both (`runs/028`). The table below gives each release check with
-the commit or run of its latest result; checks that have not run again on the
-present RTL keep their earlier commit.
-
-| Release condition | Result | Commit or run |
-|---|---|---|
-| Every clock met, hold too, on the committed seed and one of three others | met: seeds 61 (committed) and 62 meet every clock with no hold violation, core 94.42 and 95.42 MHz, SDRAM 163.5 and 153.4 MHz; seeds 63 and 64 miss the core clock by 0.05 and 0.42 ns (known issue 1). At the release (c1fbdca) it was not met | `runs/028`, 735c602 |
-| No allow-fail or allow-unconstrained option | none in the release flow | `flow/pnr.sh`, c1fbdca |
-| Bitstream packs | all eight seeds of `runs/028` packed by ecppack | `runs/028`, 735c602 |
-| Every port has its pin and I/O standard | 150 ports, `make pins-check` passes | c1fbdca |
-| Every crossing listed, synchronised and bounded in routed delays | passes on seeds 61, 62 and 68; fails on seed 67 on one SDRAM write data bit, 4.377 ns against 4.100 ns (known issue 3) | `runs/028`, 735c602 |
-| Each external interface has a timing budget, assumed figures marked | frame sync, SDRAM and USB FIFO with positive margin; the LVDS lanes had no static budget at the release, and the budget added since misses one receive case on the release RTL and has positive margin on every case with the lone-edge reach of 0380ebe (known issue 7) | `doc/control.rst`, `doc/capture.rst`, `doc/io.rst` at 0380ebe |
-| Line coverage at least 90% | 96.3% (2,250 of 2,337 lines) over 24 scenarios | 3749202 |
-| Netlist smoke test | `latency_min` passes on the synthesised netlist, 10,757 checks | dc685ab |
-| Four-state run, no unknown control output after reset | no unknown value in 159,295 pin changes, a planted X is caught | dc685ab |
-| Full-length runs at the stated rates | capture of 121.4 ms filling the rank, 96-tap lists with swaps and relocks, relock 168.0 to 186.5 us | `runs/009` to `runs/011`, RTL of c1fbdca |
-| Self-checking top-level testbench against the model | 14 CI scenarios and 27 release scenarios pass | dc685ab |
+Release 1.0 was declared on the RTL of c1fbdca with the core and SDRAM clocks
+missed after three attempts each, only one of four release seeds routed, and
+three synchronisers outside the crossing rule. Release 1.1 replaces it.
 
 ## Status
 
 Figures name the commit or run they come from. Runs outside CI are recorded in
-`runs/`.
+`runs/`. Rows at b49ad31 are of the nine-lane default build; the eight-lane
+release rows are in the release 1.1 table above.
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
-| Model, flow and crossing tests | pass | 274 model, flow and crossing tests passed, the route watch, route demand, reset inverter fold and placement reuse tests among them | ab7a2db |
-| DFT unit test, forward and inverse against the model | pass | 3,996 vectors, 0 failed, latency 15 and 16 cycles; the group load copy check and the index and output enable copy check each seen to fire on a planted fault | ab7a2db |
-| Tap engine unit test, 9 cases at 8 lanes and 8 at 9 lanes | pass | all pass, latency 6 periods; the list's register, map step and valid read checks each seen to fire on a planted fault, and a history write two cycles later than the RTL's caught | 578b696 |
-| MULT18X18D model unit test, registered and unregistered | pass | 2,071 checks, 0 failed | 11518c6 |
-| SDRAM controller unit test | write rate at least 70% | 98.35%, refresh every 2,000 cycles | dded9d1 |
-| Register bus unit test, decoder and four slices | pass | 25 checks, an answer after 16 cycles taken and after 17 timed out, a stub one cycle late caught | 2a6d4f0 |
-| CI on a clean clone (`.ci/run`) | about 20 minutes | `bash .ci/run` on a clean clone with an empty HOME passes in 18 min 17 s with the packages already installed; the CI run of a404dd5 took 32 min 54 s on a new machine (known issue 18) | 27243da |
-| Top-level CI scenarios | pass | 14 pass, `ci_lists_9` at nine lanes with 104-tap lists among them; `long_capture` was stopped by a 40-minute harness limit at 8280332, not run to its end | 735c602 |
-| Top-level release scenarios (`make sim-release`) | pass | 27 pass; the receive request copy check was seen to fire on a planted fault in `clock_sweep` at 578b696 | dc685ab |
-| Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.671 us (154 core cycles, `LATENCY` 24 samples), same in every scenario | c1fbdca |
-| Lost-clock return, ten stops of 6.5 us to 10 ms (`runs/011`) | within 1 ms | 168.0 to 186.5 us to sample-exact data | b139500 (RTL of c1fbdca) |
-| Capture of 12 streams filling the rank (`runs/009`) | 121 ms at 4.42 Gb/s, no overflow | 121.4 ms, 8,388,603 words accepted, overflow clear, capture FIFO peak 12 of 2,048 words, 81,920 words read back exact | 3a59ad0 (RTL of c1fbdca) |
-| Sixteen ports through 96-tap lists, 7 swaps, 5 relocks (`runs/010`) | sample-exact | 131,072 samples exact on every port | b139500 (RTL of c1fbdca) |
+| Model, flow and crossing tests | pass | 292 passed, the nine-lane model tests and the fill-by-unit script tests among them | b49ad31 |
+| Unit tests (`tests/unit`: DFT, MULT18X18D model, register bus, SDRAM controller, tap engine) | pass | all five pass; DFT 3,996 vectors, MULT18X18D model 2,071 checks, each with its planted fault caught | b49ad31 |
+| Tap engine unit test, 9 cases at 8 lanes, 10 at 9 lanes, each nine-lane case again with the update lines in flip-flops | pass | 28 runs pass, latency 6 periods; `chain_width_9` drives each side chain to 2^35.6 and fails through the overflow check with the side bus cut to 36 bits | b49ad31 |
+| Top-level CI scenarios | pass | 14 pass at nine lanes, `ci_lists` on the eight-lane option, latency 154 core cycles in every one | b49ad31 |
+| Top-level release scenarios (`make sim-release`) | pass | 37 pass, the ten nine-lane release scenarios at 104 taps (`_104`) among them, latency 154 core cycles in every one | b78f7d9 |
+| Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.671 us (154 core cycles, `LATENCY` 24 samples) in every scenario at both lane counts | b49ad31 |
+| Line coverage | at least 90% | 96.23% (2,476 of 2,573 lines) over every scenario but the full-length ones | b78f7d9 |
+| Netlist smoke test on the nine-lane netlist | pass | `latency_min` passes on the synthesised nine-lane netlist, 10,757 checks | b78f7d9 |
+| Four-state run | no unknown output after reset | 159,295 pin changes, none unknown; a planted unknown is caught | 7daaaea |
+| Full-length runs at 104 taps (`make long-runs`) | the stated rates | not run on the nine-lane RTL (known issue 17) | |
 | Planted faults | every one caught | M1, M2, M3, M6 caught; M4, M5 listed as equivalent | d3b9ac0 |
-| Murphi models (`make model`) | every variant as expected | 23 variants as expected, about 18 minutes, FIFO model of cap_xfifo at 6866bc4 | 6465bc5 |
-| Synthesis, LUT4 + 2 x CCU2C | about 51,300 | 20,266 + 2 x 6,804 = 33,874, plus 2,058 DPR16X4, after 90 reset inverters are folded | 5d2eb69 |
-| Flip-flops | | 59,480 (synthesis) | 5d2eb69 |
-| Block RAM | 128 | 111 DP16KD | 5d2eb69 |
-| Multipliers | 88 | 88 MULT18X18D | 5d2eb69 |
+| Murphi models (`make model`) | every variant as expected | 23 variants as expected, 17 min 19 s | `runs/030` |
+| Synthesis, nine lanes: LUT4 + 2 x CCU2C, DPR16X4 | about 51,300 LUTs | 21,431 + 2 x 7,351 = 36,133, plus 2,498 DPR16X4, after the reset inverters are folded | b49ad31 |
+| Flip-flops, nine lanes | | 60,827 (synthesis); 65,631 before the changes of `runs/032` | b49ad31 |
+| Block RAM, multipliers | 128, 88 | 111 DP16KD, 96 MULT18X18D (the requirements' table counts 64 for eight tap lanes) | b49ad31 |
+| Fill by unit (`doc/fill.rst`) | | the tap engine holds 66% of the nine-lane flip-flops of 5d2d660, its multipliers 49% | 5d2d660 |
 | PLLs | | 3 of 4 EHXPLLL (core, SDRAM, USB) | c1fbdca |
 | Out of context: forward, inverse DFT | 123 MHz | 147.5, 150.8 MHz | eda17c4 |
-| Out of context: tap engine, 8 lanes | 123 MHz | 109.8 MHz with the tap floorplan of the whole design; without it the route does not converge (98.4 to 106.3 MHz over three seeds at c1fbdca); not met | 4b7c336 |
+| Out of context: tap engine, 9 lanes | 123 MHz | 85.43 MHz without a floorplan, worst path in the list control's commit count; not met (`runs/033`) | b49ad31 |
+| Out of context: tap engine, 8 lanes | 123 MHz | 109.8 MHz with the tap floorplan of the whole design; not met | 4b7c336 |
 | Out of context: capture unit, SDRAM, core and bridge clocks | 177, 123, 80 MHz | 188.7 to 188.9, 130.0 to 135.6, 130.7 to 147.7 MHz over three routes | daec827 |
 | Out of context: host bridge | 80 MHz | 115.6, 133.7, 123.8 MHz on seeds 1 to 3 | 7bac961 |
 | Out of context: timeline, register decoder | 123 MHz | 291.3, 201.9 MHz | ac56264 |
 | SDRAM interface budget (`doc/capture.rst`) | positive margin | read capture 0.584 ns setup, 0.726 ns hold; command 0.578 / 1.878 ns; write data 0.439 / 2.417 ns | 8e57fe8 |
 | USB FIFO bus budget (`doc/control.rst`) | positive margin | input setup 2.40 ns, hold 1.07 ns; output setup 3.73 ns, hold 1.03 ns | 7bac961 |
-| LVDS link budget (`doc/io.rst`, `flow/lvds_budget.py`) | positive margin | transmit setup and hold 0.616 ns; receive on an untrimmed data lane 0.561 ns with both eye edges found and 0.320 ns with one edge found, `EDGE_REACH` 38 steps | 0380ebe |
-| Whole-design routes (`runs/021` to `runs/028`) | every clock met, hold too, on the committed seed and one of three others | met on 735c602: all eight routes converged and seeds 61 (committed), 62, 67 and 68 meet every clock with no hold violation (core 94.42 to 104.70 MHz); 63 to 66 miss the core clock by 0.05 to 0.97 ns. Before it: seeds 63 and 67 of the history floorplan netlist (`runs/026`, eight of eight converged) and seed 62 of ab7a2db (`runs/027`) met every clock, the committed seed did not | `runs/028`, 735c602 |
-| Netlist smoke test on the synthesised netlist with the reset inverters folded | pass | `latency_min`, 10,757 checks, 448 s | dc685ab |
-| Clock crossings on the routes that meet every clock (`make crossings`) | every crossing listed, synchronised and bounded | passes on seeds 61, 62 and 68 of 735c602, fails on seed 67 on one SDRAM write data bit (known issue 3); passed on seed 63 of `runs/026` and seed 62 of `runs/027` | `runs/026` to `runs/028` |
-| Nine lanes, 104 taps, whole design (`runs/019`) | fits and routes | packs to 75% of the flip-flops, 62% of the LUTs and 96 MULT18X18D, seed 61 placed, its route stopped at 9,635 overused wires | a791653 |
+| LVDS link budget (`flow/lvds_budget.py`) | positive margin | 14 margins, none negative, smallest 0.209 ns | `runs/030` |
+| Whole-design routes, eight lanes | every clock met, hold too, on the committed seed and one of three others | met on 5d2d660: seeds 61 and 62 (`runs/030`, repeating `runs/028`) | 5d2d660 |
+| Whole-design routes, nine lanes | the same | not met: none of 22 routes of six nine-lane netlists converged (`runs/032`, `runs/033`) | b49ad31 |
+| Clock crossings (`make crossings`) | every crossing listed, synchronised and bounded | passes on seeds 61 and 62 of 5d2d660 (`runs/030`); not run at nine lanes, since no route finished | 5d2d660 |
+| CI on a clean clone (`.ci/run`) | about 20 minutes | RESULT_CI | RESULT_CI_COMMIT |
 
 ## Known issues
 
 Every missed target, unbuilt part and known weakness, with its reason.
 
-1. **Core clock margin is thin: half of the seeds miss it.** On 735c602
-   (`runs/028`) the committed seed 61 and seed 62 meet every clock with no
+1. **Core clock margin of release 1.1 is thin: half of the seeds miss it.**
+   On 735c602 (`runs/028`, repeated on 5d2d660 in `runs/030`) the committed
+   seed 61 and seed 62 meet every clock with no
    hold violation, which is the release condition, and so do seeds 67 and 68;
    seeds 63 to 66 miss the core clock by 0.05 to 0.97 ns (84.58 to
    91.72 MHz), each on one net across a large part of the die: a reset copy
@@ -133,8 +149,12 @@ Every missed target, unbuilt part and known weakness, with its reason.
    (`HISTORY_WHOLE_PORTS=1`, `runs/029`) met every clock on five of eight
    seeds but missed on the committed seed, on the receive side's reset copy,
    whose last stage still serves loads from the left edge to the middle, so
-   it stays off; a reset copy for each receive group is the next step. The core clock got there in these steps, each on its own
-   cause:
+   it stayed off then. Since c4e45cd, in the nine-lane RTL only, each receive
+   group and the tap engine have a core reset copy of their own, the list
+   control hands its valid flags and lookup slot from copies, and each read
+   port's RAMs stay in one row by default; none of this has a finished route
+   yet (known issue 17). The core clock got there in these steps, each on its
+   own cause:
    * Path by path on the old engine (`runs/005`): 57.1 to 66.0 MHz.
    * A chain accumulation, pipelined DFTs and a floorplan (`runs/007`,
      `runs/008`): 69.1 MHz, limited by single registers that fan out to every
@@ -172,21 +192,27 @@ Every missed target, unbuilt part and known weakness, with its reason.
    32-bit overflow above 46,341 cells (`runs/008`). The route watch may stop
    routes that would still converge; its rule was drawn from routes that grew
    to thousands of overused wires.
-3. **Crossing check fails on one of four seeds that meet every clock.** On
-   seed 67 of 735c602 the falling-edge SDRAM write data register of device 1
-   reaches the DQ output cell of bit 14 in 4.377 ns, against 4.100 ns of its
-   4.695 ns window, because the write data registers are left to the placer
-   (doc/floorplan.rst, SDRAM pin registers). Seeds 61, 62 and 68 pass
-   (`runs/028`). `constraints/synchronisers.py` moves the flops of every
+3. **Crossing check fails on one of four eight-lane seeds that meet every
+   clock.** On seed 67 of 735c602 the falling-edge SDRAM write data register
+   of device 1 reaches the DQ output cell of bit 14 in 4.377 ns, against
+   4.100 ns of its 4.695 ns window, because the write data registers are left
+   to the placer (doc/floorplan.rst, SDRAM pin registers). Seeds 61, 62 and 68
+   pass (`runs/028`, and 61 and 62 again in `runs/030`). Since b49ad31 the
+   pre-route script moves every write register more than three tiles from its
+   DQ cell next to it; on the nine-lane placements it left each within 9 to
+   11 tiles (`runs/033`), but no route with the move has finished, so the
+   crossing check has not run on it. `constraints/synchronisers.py` moves the flops of every
    listed synchroniser together after placement, and since ab7a2db brings a
    second flop to its first when no site by the second is free; before that,
    `offload_read_pointer` on seed 67 of `runs/026` (2.209 ns against
    1.878 ns) and `reg_request` on seed 63 of a404dd5 (3.237 ns against
    2.713 ns, `runs/025`) failed the second-flop bound.
-4. **Tap engine over its LUT budget.** The engine takes about 29,600 LUT4
-   equivalents out of context against 26,200 for history, lanes and
-   interpolators (`doc/taps.rst`). The whole design uses 69% of the
-   flip-flops after packing (`runs/016`).
+4. **Tap engine over its LUT budget.** At nine lanes the tap engine takes
+   29,239 LUT sites (LUT4, two per CCU2C and six per DPR16X4) against 23,200
+   in the specification's estimates for its units, 26% over, while every other
+   unit is under its estimate and the whole design takes 45,759 against
+   51,300 (`doc/fill.rst`, 5d2d660). At eight lanes the engine took about
+   29,600 LUT4 equivalents out of context against 26,200 (`doc/taps.rst`).
 5. **Hold check seen to fire only on a reported, not a physical, violation.**
    The hold parser of `flow/report_pnr.py` counts nextpnr's `Hold/min time
    violations` and fails the run on any. It was seen to fire on a probe design
@@ -259,27 +285,66 @@ Every missed target, unbuilt part and known weakness, with its reason.
     rejects as written, and gives the USB PLL its simulation phase, because
     the netlist has no pin or clock-network delays for the board phase to
     cancel (`tb/netlist_smoke.py`).
-17. **104 taps on nine lanes not routed.** The nine-lane option
-    (`make synth9 pack9`) packs the whole design to 63,478 flip-flops (75%)
-    and 52,056 LUTs (62%), against 69% and 57% at eight lanes, with 96
-    MULT18X18D and the same 111 block RAMs. The floorplan places the ninth
-    lane in MULT group 11 unchanged, and `ci_lists_9` passes two full 104-tap
-    lists at the top level. Its one route, on seed 61 in exploration mode,
-    fell to 995 overused wires at pass 20 and rose to 9,635 by pass 38, where
-    it was stopped, while the eight-lane netlist of the same commit converged
-    at pass 79 on the same seed and floorplan. A router2 heatmap puts two
-    thirds of the overuse in the upper middle of the die, the region of
-    `runs/015`, and only 3% of the congested wire uses on nets of the ninth
-    lane (`runs/019`). With the history floorplan of `runs/026`, the
-    nine-lane netlist of ab7a2db packs to 64,714 flip-flops (77%) and 51,960
-    LUTs (62%); its route on seed 61 in release mode fell to 5,961 overused
-    wires at pass 13 and rose to 19,533 at pass 26, where it was stopped
-    (`runs/028`). There is no routed clock figure at nine lanes.
-    `doc/fill.rst` counts the fill by unit at both lane counts on 5d2d660:
-    the tap engine holds 66% of the nine-lane flip-flops, and the note ranks
-    fourteen candidate cuts, none of them in the RTL.
-18. **CI took 33 minutes on a new machine.** The CI run of a404dd5 passed in
-    32 min 54 s against the target of about 20 minutes, on a machine with no
-    package or build cache. A run of `.ci/run` on a clean clone of 27243da on
-    this machine, with the apt packages already installed, passed in
-    18 min 17 s. The time has not been split by step.
+17. **104 taps on nine lanes not routed, so release 2.0 is not declared.**
+    No route of a nine-lane netlist has converged: 22 release-mode
+    routes of six netlists turned between passes 12 and 18 and grew
+    again (`runs/032`, `runs/033`). The best reached 2,436 overused wires at
+    pass 17 (seed 61 of the side-chain netlist), where the eight-lane routes
+    of `runs/028` held about 3,300 at pass 8 and converged at passes 44 to
+    119. Three different attempts, each on a measured cause:
+    * Fill (`doc/fill.rst`): the update lines of lanes 4 to 8 moved into
+      distributed RAM, lowering the overuse at every pass (lowest 2,537 on
+      seed 62); the gain ring in RAM raised it (lowest 11,535) and was taken
+      out again. With the ring's tail feeding the multipliers, the nine-lane
+      netlist holds 60,827 flip-flops (73%), against 65,631 before and 59,607
+      packed at eight lanes.
+    * Structure: the lane's pair adder and its shared table write register
+      pulled each lane's two multipliers together across the 24 rows between
+      their DSP rows. One destination chain per side and a 24-bit table bus
+      with a register per multiplier decoupled them and cut the placed wire
+      length by 7%, but the logic then crowded the bands beside the DSP rows,
+      around lanes 0 to 3 and their history read ports, where a router2
+      heatmap puts the overuse.
+    * Floorplan: the history rows moved to the middle of the die
+      (`HISTORY_MIDDLE=1`) did not lower the overuse.
+      Leaving the tap multipliers to the placer made it three times worse,
+      and a history data register per port did not help.
+    A route of one placement without timing weights also turned (lowest
+    2,179), so the congestion is not only that of the near-critical arcs that
+    router2 lets through at a twentieth of the cost. Out of context the
+    nine-lane tap engine routes but reaches 85.43 MHz against 123 MHz, its
+    worst path in the list control's commit count, placed across the unit
+    without a floorplan. Next steps, in order of the measured demand: the
+    history read buses (every lane reads all 48 block RAMs of its side, 15 to
+    30% of the demand in the hot bands) and the density around lanes 0 to 3,
+    then the remaining candidate cuts of `doc/fill.rst`. Every functional test
+    of the 104-tap build passes (status table), but the full-length runs at
+    104 taps wait for a routed netlist (known issue 21).
+18. **CI time on a loaded or new machine.** `.ci/run` prints the wall time
+    of every step since 5d2d660. On a clean clone of 5d2d660 with an empty
+    HOME it passed in 24 min 39 s while place-and-route runs loaded the
+    machine (load average about 20): packages 3 s, lint 4, model tests 159,
+    pin check with synthesis 263, unit tests 185, pack 14, CI scenarios 513
+    and planted faults 338 s (`runs/030`). The CI scenarios, the planted
+    faults and synthesis take three quarters of the time, and the CI
+    scenarios build two simulators (nine and eight lanes). The CI run of
+    7380d16 took 17 min 3 s and that of a404dd5, on a new machine with no
+    package or build cache, 32 min 54 s; where that run lost its time was not
+    recorded, because CI keeps no output of a passing run. RESULT_CI_LINE
+19. **The list control does not enforce the 104-tap limit.** At nine lanes
+    `tap_list` accepts up to 108 valid entries, one per position, and refuses
+    an arm only on a read-port conflict, so the limit of 104 is enforced by
+    the list compiler alone (`doc/spec.rst`). A host that writes its own
+    lists can run 105 to 108 taps, which the model refuses.
+20. **`VERSION` was not raised for the 104-tap build.** It still reads
+    0x00010000; `PARAMS` (0x000C6809 at nine lanes, 0x000C6008 at eight)
+    tells the builds apart.
+21. **Full-length runs at 104 taps not run.** `long_lists_104`,
+    `long_relock_104` and `long_capture_104` build in the model, and a cut
+    copy of `long_lists_104` passed through `tb/long_runs.py`, but the three
+    have not run in full on the nine-lane RTL; they wait for a routed
+    nine-lane netlist, since they take about an hour.
+22. **The eight-lane option at the present RTL has not been routed.** The
+    RTL changed after release 1.1 (reset copies, list copies, side chains,
+    table writes, RAM update lines), so `make synth8` no longer gives the
+    netlist of release 1.1; to rebuild release 1.1, check out 5d2d660.
