@@ -9,8 +9,8 @@ flip-flops, and at nine lanes there are 12,846 more flip-flops than LUTs, so
 at least that many flip-flops sit beside an empty LUT site.
 
 Every figure below comes from the synthesised netlists of 5d2d660
-(``make synth synth9``, after the reset inverter fold) and their packing
-(``make pack pack9``):
+(``make synth synth9`` of that commit, when eight lanes were the default,
+after the reset inverter fold) and their packing (``make pack pack9``):
 
 ===========  ======================  ==============================================
 Lanes        Netlist sha256          Packed (``flow/report_pack.py``)
@@ -27,11 +27,12 @@ Counting
 --------
 
 ``flow/fill_by_unit.py`` reads the flattened netlist and counts LUT4, CCU2C,
-TRELLIS_DPR16X4, TRELLIS_FF, DP16KD and MULT18X18D by unit::
+TRELLIS_DPR16X4, TRELLIS_FF, DP16KD and MULT18X18D by unit, here for the
+nine-lane default netlist of ``make synth``::
 
-    python3 flow/fill_by_unit.py build/synth9/korat_top.json --units flow/fill_units.txt
-    python3 flow/fill_by_unit.py build/synth9/korat_top.json --depth 4
-    python3 flow/fill_by_unit.py build/synth9/korat_top.json \
+    python3 flow/fill_by_unit.py build/synth/korat_top.json --units flow/fill_units.txt
+    python3 flow/fill_by_unit.py build/synth/korat_top.json --depth 4
+    python3 flow/fill_by_unit.py build/synth/korat_top.json \
         --registers 'u_core.u_taps.tap_lane[*].mult[*].u_mult'
 
 The mapped cells carry no usable source location (their ``src`` points at the

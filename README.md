@@ -130,7 +130,7 @@ release rows are in the release 1.1 table above.
 | Whole-design routes, eight lanes | every clock met, hold too, on the committed seed and one of three others | met on 5d2d660: seeds 61 and 62 (`runs/030`, repeating `runs/028`) | 5d2d660 |
 | Whole-design routes, nine lanes | the same | not met: none of 22 routes of six nine-lane netlists converged (`runs/032`, `runs/033`) | b49ad31 |
 | Clock crossings (`make crossings`) | every crossing listed, synchronised and bounded | passes on seeds 61 and 62 of 5d2d660 (`runs/030`); not run at nine lanes, since no route finished | 5d2d660 |
-| CI on a clean clone (`.ci/run`) | about 20 minutes | RESULT_CI | RESULT_CI_COMMIT |
+| CI on a clean clone (`.ci/run`) | about 20 minutes | `bash .ci/run` on a clean clone with an empty HOME passes in 23 min 1 s on an idle machine: lint 5 s, model tests 141, unit tests 121, synthesis 276, pin check 2, pack 18, CI scenarios 403, planted faults 412, packages 3; above the target (known issue 18) | 6d22310 |
 
 ## Known issues
 
@@ -330,7 +330,11 @@ Every missed target, unbuilt part and known weakness, with its reason.
     scenarios build two simulators (nine and eight lanes). The CI run of
     7380d16 took 17 min 3 s and that of a404dd5, on a new machine with no
     package or build cache, 32 min 54 s; where that run lost its time was not
-    recorded, because CI keeps no output of a passing run. RESULT_CI_LINE
+    recorded, because CI keeps no output of a passing run. On an idle machine a
+    clean clone of 6d22310 passed in 23 min 1 s, 3 minutes over the target,
+    with the planted faults (412 s), the CI scenarios (403 s) and the
+    nine-lane synthesis (276 s) the three longest steps; each planted fault
+    rebuilds and runs a simulator of its own.
 19. **The list control does not enforce the 104-tap limit.** At nine lanes
     `tap_list` accepts up to 108 valid entries, one per position, and refuses
     an arm only on a read-port conflict, so the limit of 104 is enforced by
