@@ -185,6 +185,8 @@ Shadow write or ``LIST_START`` while       ``REFUSED``, nothing written
 a swap is pending
 ``LIST_ARM`` while pending                 ``REFUSED``, the pending arm stands
 ``LIST_ARM`` with ``CONFLICT`` set         ``REFUSED``
+``LIST_ARM`` with more than ``TAP_LIMIT``  ``REFUSED``, the shadow bank stays open
+valid shadow entries
 Arm reaches the core less than 64 cycles   the swap goes to the following frame sync
 before a frame sync
 ``CAP_ARM`` during an offload, or while    ``REFUSED``

@@ -36,9 +36,10 @@ build accepts also loads and runs on the nine-lane build.
 A tap position is named by its lane ``l``, multiplier ``m`` (0 or 1) and slot
 ``s``. Its flat index is ``(l * 2 + m) * 6 + s``, so positions run from 0 to
 ``LANES * 12 - 1`` (107 at nine lanes, 95 at eight). Nine lanes therefore
-have four positions more than the tap limit. The load logic checks read ports
-and does not count valid entries, so the tap limit is enforced by the list
-compiler.
+have four positions more than the tap limit. The load logic counts the valid
+shadow entries and refuses to arm a bank that holds more than ``TAP_LIMIT``
+of them, so a host that writes its own lists cannot run more taps than the
+build takes.
 
 Sample words
 ------------
@@ -288,8 +289,9 @@ it.
   ``s``) against the other valid shadow entries. A clash sets the sticky
   ``CONFLICT`` flag until the next ``LIST_START``. Rewriting a position first
   releases the port it held.
-* ``LIST_ARM`` is refused with status ``REFUSED`` while ``CONFLICT`` is set
-  or a swap is already pending. Otherwise the list is pending and the shadow
+* ``LIST_ARM`` is refused with status ``REFUSED`` while ``CONFLICT`` is set,
+  while the shadow bank holds more than ``TAP_LIMIT`` valid entries, or while a
+  swap is already pending. Otherwise the list is pending and the shadow
   bank is locked: writes to it and ``LIST_START`` complete with ``REFUSED``.
 * The swap happens at the first frame sync at least 64 core cycles after the
   arm reaches the core. The swap index ``t0`` is the index of the period that
