@@ -344,7 +344,14 @@ the same slot and replica. A rewritten position is therefore never compared
 with its own old contents, which releases the port it held. A clash sets the
 sticky ``CONFLICT`` flag.
 
-``LIST_ARM`` starts a guard counter. The swap takes the first
+``LIST_ARM`` is refused while ``CONFLICT`` is set or while the shadow count
+of valid entries, the one that ``LIST_STATUS`` shows, is above ``TAP_LIMIT``.
+At nine lanes the bank has 108 positions, so this check is what holds a host
+that writes its own lists to 104 taps. The comparison is registered, which is
+safe because the count only changes at a commit, a ``LIST_START`` or a swap
+and the next request is decoded at least a cycle later.
+
+An accepted ``LIST_ARM`` starts a guard counter. The swap takes the first
 ``tl_frame_start`` at least ``64 + FS_OFFSET`` cycles after the arm request,
 which puts the sync cycle at least 64 cycles after it. At the swap the engine
 records ``tl_index`` as ``t0``, keeps the previous ``t0`` for samples still in

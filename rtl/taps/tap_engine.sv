@@ -62,7 +62,7 @@ module tap_engine #(
   logic [STREAMS*3-1:0]   bin_waddr;
   logic [STREAMS*3-1:0]   bin_wdata;
 
-  tap_list #(.LANES(LANES)) u_list (
+  tap_list #(.LANES(LANES), .TAP_LIMIT(TAP_LIMIT)) u_list (
     .clk             (clk),
     .rst_n           (rst_n),
     .tl_run          (tl_run),

@@ -1,6 +1,7 @@
 // Tap list registers: shadow entries, read-port conflict check, arm, swap and the local-entry maps.
 module tap_list #(
-  parameter int LANES = 8
+  parameter int LANES     = 8,
+  parameter int TAP_LIMIT = 96
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -106,6 +107,14 @@ module tap_list #(
 
   assign shadow_busy = pending || drain;
 
+  // Registered like the lock. The count changes at a commit, a LIST_START or a swap, and the
+  // next request decode is at least a cycle behind each of them.
+  logic over_limit;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) over_limit <= 1'b0;
+    else        over_limit <= valid_count[shadow] > 8'(TAP_LIMIT);
+
   // REQUEST DECODE
   logic [POS_W-1:0] req_position;
   logic [2:0]       req_word;
@@ -170,7 +179,7 @@ module tap_list #(
   assign do_stage  = req_fire && req_entry_ok && request_we && !locked && req_word != 3'd5;
   assign do_commit = req_fire && req_entry_ok && request_we && !locked && req_word == 3'd5;
   assign do_start  = req_fire && req_control && request_select == 4'h0 && request_we && !locked;
-  assign do_arm    = req_fire && req_control && request_select == 4'h1 && request_we && !conflict && !locked;
+  assign do_arm    = req_fire && req_control && request_select == 4'h1 && request_we && !conflict && !over_limit && !locked;
   assign do_swap   = pending && !mapping && tl_run && tl_frame_start && arm_timer == 7'(ARM_GUARD);
 
   logic [2:0] req_status;
@@ -180,7 +189,7 @@ module tap_list #(
     if (req_control) begin
       case (request_select)
         4'h0:    req_status = !request_we ? ST_BAD_ADDRESS : locked ? ST_REFUSED : ST_OK;
-        4'h1:    req_status = !request_we ? ST_BAD_ADDRESS : (conflict || locked) ? ST_REFUSED : ST_OK;
+        4'h1:    req_status = !request_we ? ST_BAD_ADDRESS : (conflict || over_limit || locked) ? ST_REFUSED : ST_OK;
         4'h2, 4'h3, 4'h4:
                  req_status = request_we ? ST_BAD_ADDRESS : ST_OK;
         default: req_status = ST_BAD_ADDRESS;
