@@ -34,6 +34,11 @@ def list_status(pending=0, conflict=0, entries=0):
     return pending | (conflict << 1) | (entries << 8)
 
 
+def invalid_writes(position, tap):
+    """Word 0 without the valid bit, then word 5 to commit it."""
+    return [(tap_address(position), tap_words(tap)[0] & 0x7FFFFFFF), (tap_address(position, 5), tap_words(tap)[5])]
+
+
 # SCRIPT
 
 class Script:
@@ -147,18 +152,22 @@ class Script:
 
     # Arm and swap
 
-    def arm(self, compiled, lead=None):
+    def arm(self, compiled, lead=None, writes=()):
         """Arm the loaded list and return the frame it swaps in at.
 
-        Without lead the arm goes out in the frame before the first frame that leaves ARM_MARGIN.
-        With lead the request reaches the engine exactly lead cycles before a frame start."""
+        Without lead the arm goes out in the frame before the first frame that leaves ARM_MARGIN, straight
+        after writes. With lead the request reaches the engine exactly lead cycles before a frame start."""
         if lead is None:
             period = self.period() + 2
             frame = period // self.frame + 1
-            if (frame * self.frame - period) * SLOTS < ARM_MARGIN:
+            if (frame * self.frame - period) * SLOTS < ARM_MARGIN + len(writes) * ACCESS_CYCLES:
                 frame += 1
             self.wait_index(max(period, (frame - 1) * self.frame))
+            for address, data in writes:
+                self.write(address, data)
         else:
+            if writes:
+                raise ValueError("writes before an arm at a set lead would move the arm")
             frame = self.period() // self.frame + 2
             self.at_frame(frame, lead)
             if lead - FS_OFFSET < ARM_LEAD:
@@ -373,6 +382,65 @@ def case_registers(params):
     return script
 
 
+def case_tap_limit(params):
+    script = Script(params, frame=256)
+    script.segment("noise", 101)
+    script.start()
+    script.comment(f"{params.tap_limit} valid entries arm")
+    first = tap_list(200, "full", params)
+    script.load(first)
+    script.status()
+    script.arm(first)
+    script.status(pending=1)
+    first_swap = script.await_swap()
+    if params.positions == params.tap_limit:
+        if len(first) != params.positions:
+            raise RuntimeError(f"the list holds {len(first)} taps, not every one of {params.positions} positions")
+        script.wait_index(first_swap + 300)
+        script.end_segment()
+        return script
+
+    script.comment(f"all {params.positions} positions valid and no read port shared, the arm is refused")
+    crowded = tap_list(201, "full", Params(lanes=params.lanes, tap_limit=params.positions))
+    entries = crowded.entries()
+    if len(entries) != params.positions:
+        raise RuntimeError(f"the crowded list holds {len(entries)} of {params.positions} positions")
+    script.load(crowded)
+    script.status()
+    script.write(REG_LIST_ARM, 0, REFUSED)
+    script.status()
+
+    script.comment("the bank stays open, invalidated to the limit and one entry written back")
+    dropped = [entries[number] for number in (0, 40, 77, len(entries) - 1)]
+    for position, _lane, _mult, _slot, tap in dropped:
+        for address, data in invalid_writes(position, tap):
+            script.write(address, data)
+    script.shadow_entries = params.tap_limit
+    script.status()
+    last_position, _, _, _, last_tap = dropped[-1]
+    script.entry(last_position, last_tap)
+    script.shadow_entries += 1
+    script.write(REG_LIST_ARM, 0, REFUSED)
+    script.status()
+
+    script.comment("no swap at the next two syncs, the old list runs on")
+    script.wait_index((script.period() // script.frame + 2) * script.frame + 8)
+    script.status()
+    script.bank()
+    script.swap_registers(first_swap // script.frame)
+
+    script.comment(f"the arm straight after the commit back to {params.tap_limit} entries is taken")
+    rows = [row for row in entries if row not in dropped]
+    kept = CompiledList([row[4] for row in rows], {row[1:4]: row[4] for row in rows}, params)
+    script.arm(kept, writes=invalid_writes(last_position, last_tap))
+    script.shadow_entries = len(kept)
+    script.status(pending=1)
+    second_swap = script.await_swap()
+    script.wait_index(second_swap + 300)
+    script.end_segment()
+    return script
+
+
 def case_reset(params):
     script = Script(params, frame=256)
     script.segment("noise", 61)
@@ -546,6 +614,7 @@ CASES = {
     "delay_edges": (case_delay_edges, EIGHT),
     "ramp": (case_ramp, EIGHT),
     "registers": (case_registers, EIGHT),
+    "tap_limit": (case_tap_limit, EIGHT),
     "reset": (case_reset, EIGHT),
     "wide": (case_wide, WIDE),
     "destinations": (case_destinations, EIGHT),
