@@ -388,6 +388,7 @@ Case               Slot  Content
 ``delay_edges``    2     history from an earlier timeline, delays 0, 1, 1535, 1536
 ``ramp``           0     gain ramps to saturation, then a late list
 ``registers``      2     register map, conflicts, locking, arm close to a sync
+``tap_limit``      2     104 entries arm, 105 and 108 refused, old list runs on
 ``reset``          2     core reset with ramps and a pending arm
 ``wide``           4     full lists at nine lanes, position past the limit
 ``destinations``   1     every tap into 5, then 11, then 15, then two random lists
@@ -402,6 +403,16 @@ successive cycle offsets, and after each reset the timeline starts again with
 the same list. The testbench fails a ``dsum_valid`` during reset and any
 ``dsum`` whose index was not presented after the reset, and it compares every
 ``dsum`` that does come out before a reset.
+
+``tap_limit`` fills all 108 positions at nine lanes with no shared read port,
+invalidates entries down to 104, writes one back and then invalidates it
+again. The refused arm at 105 and the accepted arm at 104 each come straight
+after the commit that crossed the limit. At eight lanes the case arms a bank
+with all 96 positions valid. With the cases of 6c7499f the nine-lane runs fail
+on the tap list of 553999b, which takes the arm of 108 entries
+(``write 0011 at index 2692: status 0, expected 3``) and swaps them in, so
+37,596 checks fail. The eight-lane run passes on it. On 5541ff2 every run of
+the case passes (83,981 checks at nine lanes, 34,091 at eight).
 
 On e378957 every case passes at eight and nine lanes, and the release
 scenarios ``ci_lists``, ``one_destination``, ``list_reload`` and
