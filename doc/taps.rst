@@ -408,7 +408,7 @@ the same list. The testbench fails a ``dsum_valid`` during reset and any
 invalidates entries down to 104, writes one back and then invalidates it
 again. The refused arm at 105 and the accepted arm at 104 each come straight
 after the commit that crossed the limit. At eight lanes the case arms a bank
-with all 96 positions valid. With the cases of 6c7499f the nine-lane runs fail
+with all 96 positions valid. With the cases of 11663a2 the nine-lane runs fail
 on the tap list of 553999b, which takes the arm of 108 entries
 (``write 0011 at index 2692: status 0, expected 3``) and swaps them in, so
 37,596 checks fail. The eight-lane run passes on it. On 5541ff2 every run of
