@@ -44,7 +44,7 @@ Stage       Work
 0           issue address and slot control in the lane pair and port group registers
 1           tap table and read-port table read, history address ``t - delay``
 2           history data registered, read select built, gain ramp step added
-3           gain update select, first crossbar level (four groups of four beams)
+3           gain update select, first crossbar level (two groups of eight beams)
 4           second crossbar level, in the MULT18X18D input registers
 5           four 13 x 18 products, in the MULT18X18D output registers
 6           complex combine, 32-bit I and Q
@@ -89,10 +89,22 @@ at 6.38 ns), and the paths to the stage 6 adders start at the block outputs
 
 The crossbar is split in two levels so that the wide history buses only run to
 the group registers, which can sit near their block RAMs, and each multiplier
-collects four 26-bit groups. Every group register has its own copy of a 2-bit
-beam select and is cleared when the source beam lies in another group, so the
-second level is a plain OR. A one-hot select needs four select wires per group
-instead of two, and these were the most congested nets of the earlier engine.
+collects two 26-bit groups. Every group register has its own copy of a 3-bit
+beam select and is cleared when the source beam lies in the other group, so the
+second level is a plain OR. A one-hot select needs eight select wires per group
+instead of three, and such wires were the most congested nets of the earlier
+engine.
+
+Each bit of a group is one ``tap_select8``, an eight-to-one select of four
+LUT4, two PFUMX and one L6MUX21 that nextpnr packs into one slice pair, with
+the group register's flop in the same pair. The synthesis runs with
+``-nowidelut``, so without the instances the select would be three LUT4 in a
+row per four beams. Before ``runs/034`` the crossbar had four
+groups of four beams, 312 LUT4 and 104 flops per multiplier, whose inner nets
+took general routing. The placer gathers the crossbars of every multiplier of a
+side near the middle of its history RAMs, and at nine lanes those two piles
+were where the routes overflowed. The slice-pair select takes 208 LUT4 and 52
+flops per multiplier. In simulation ``tap_select8`` is a plain index.
 
 The stage 1 table address reaches about two thousand RAM read pins. It is
 formed centrally one cycle ahead of stage 0, registered in every lane pair and

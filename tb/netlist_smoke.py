@@ -19,11 +19,11 @@ OUT = ROOT / "build" / "netlist"
 SYNTH_JSON = ROOT / "build" / "synth" / "korat_top.json"
 CASE = ROOT / "tests" / "cases" / "latency_min.yaml"
 
-# Cells that the simulation has a model for. The yosys library models LUT4,
+# Cells that the simulation has a model for. The yosys library models LUT4, PFUMX, L6MUX21,
 # TRELLIS_FF, CCU2C and TRELLIS_DPR16X4 (common_sim.vh, ccu2c_sim.vh) and $_TBUF_
 # (simcells.v). Its DP16KD is an empty black box, so tb/netlist_cells.v models it.
 # The multiplier, clock and I/O primitives come from sim/ecp5.
-YOSYS_CELLS = {"LUT4", "TRELLIS_FF", "CCU2C", "TRELLIS_DPR16X4", "$_TBUF_"}
+YOSYS_CELLS = {"LUT4", "PFUMX", "L6MUX21", "TRELLIS_FF", "CCU2C", "TRELLIS_DPR16X4", "$_TBUF_"}
 OWN_CELLS = {"DP16KD"}
 PRIMITIVES = {path.stem for path in (ROOT / "sim" / "ecp5").glob("*.v")}
 

@@ -132,16 +132,16 @@ module tap_mult #(
   end
 
   // SELECT
-  (* keep *) logic [3:0][1:0] s2_pick;       // beam within the group
-  (* keep *) logic [3:0]      s2_group;      // group that holds the source beam
+  (* keep *) logic [1:0][2:0] s2_pick;       // beam within the group
+  (* keep *) logic [1:0]      s2_group;      // group that holds the source beam
   logic [17:0]     s2_start_i, s2_start_q;
   logic            s2_ramp_on;
 
   // one select copy per group
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++) begin
-      s2_pick[g]  <= s1_source[1:0];
-      s2_group[g] <= s1_valid && s1_tap && s1_delay < s1_count && s1_source[3:2] == 2'(g);
+    for (int g = 0; g < 2; g++) begin
+      s2_pick[g]  <= s1_source[2:0];
+      s2_group[g] <= s1_valid && s1_tap && s1_delay < s1_count && s1_source[3] == 1'(g);
     end
   end
 
@@ -200,22 +200,35 @@ module tap_mult #(
   assign s3_gain_q = ring[5][67:50];
 
   // READ CROSSBAR
-  // The 16 to 1 select is split into four registered groups of four beams, so the wide history
-  // buses only run to the group registers and each multiplier takes four groups. Each group gets
-  // a binary beam select and clears its register when it does not hold the source, which halves
-  // the select wiring of a one-hot select.
-  logic [25:0] s3_group [4];
+  // The 16 to 1 select is split into two registered groups of eight beams. Each bit of a group is
+  // an eight-to-one select in one slice pair, so the crossbars of all multipliers, which the placer
+  // gathers by the history RAMs, take a third fewer LUTs and no routing inside the select. Each
+  // group gets a binary beam select and clears its register when it does not hold the source.
+  logic [25:0] s3_group [2];
+  logic [25:0] picked   [2];
+
+  for (genvar g = 0; g < 2; g++) begin : group
+    for (genvar bit_index = 0; bit_index < 26; bit_index++) begin : select
+      logic [7:0] column;
+
+      for (genvar k = 0; k < 8; k++) begin : beam_bit
+        assign column[k] = history_side[(g * 8 + k) * 26 + bit_index];
+      end
+
+      tap_select8 u_select (.data(column), .select(s2_pick[g]), .out(picked[g][bit_index]));
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++) begin
-      if (s2_group[g]) s3_group[g] <= history_side[(g * 4 + int'(s2_pick[g])) * 26 +: 26];
+    for (int g = 0; g < 2; g++) begin
+      if (s2_group[g]) s3_group[g] <= picked[g];
       else             s3_group[g] <= '0;
     end
   end
 
   logic [25:0] beam;
 
-  assign beam = s3_group[0] | s3_group[1] | s3_group[2] | s3_group[3];
+  assign beam = s3_group[0] | s3_group[1];
 
   // PRODUCTS
   // Stages 4 and 5 are the input and output registers of the MULT18X18D, so the operands go
