@@ -258,6 +258,11 @@ class Netlist:
                 for port in ("F", "FCO"):
                     if self.bit(cell, port) is not None:
                         self.arcs[self.bit(cell, port)] = reads
+                # OFX is the PFUMX or L6MUX21 of the slice, selected by M from the F of the pair
+                # (F1) or from the OFX of two slices (FXA, FXB).
+                if self.bit(cell, "OFX") is not None:
+                    wide = [self.bit(cell, port) for port in ("M", "F1", "FXA", "FXB")]
+                    self.arcs[self.bit(cell, "OFX")] = reads + [bit for bit in wide if bit is not None]
             elif mode != "RAMW_BLOCK":
                 raise CheckError(f"cell {name}: TRELLIS_COMB mode {mode} not modelled")
         elif kind == "TRELLIS_RAMW":

@@ -51,6 +51,12 @@ class Design:
         ports.update({port: ("input", net) for port, net in zip("ABCD", inputs)})
         self.cell(name, "TRELLIS_COMB", ports, x, y)
 
+    def wide_lut(self, name, output, wide, x, y, inputs, **slice_inputs):
+        ports = {"F": ("output", output), "OFX": ("output", wide)}
+        ports.update({port: ("input", net) for port, net in zip("ABCD", inputs)})
+        ports.update({port: ("input", net) for port, net in slice_inputs.items()})
+        self.cell(name, "TRELLIS_COMB", ports, x, y)
+
     def time(self, cell, port, low, high):
         self.timings[(cell, port)] = (low, high)
 
@@ -86,6 +92,16 @@ def build(plant=None):
     design.time("gray_TRELLIS_FF_Q", "DI", 0.9, 1.1)
     design.time("gray_TRELLIS_FF_Q_1", "DI", 0.8, 1.0)
     design.time("flag_TRELLIS_FF_Q", "M", 0.6, 0.6)
+
+    # WIDE SELECT
+    # a PFUMX and an L6MUX21 of the launch domain, whose outputs leave through OFX
+    design.lut("pick_LUT4_Z", "pick_low", 6, 5, "gray[0]", "gray[1]")
+    design.wide_lut("pick_LUT4_Z_1", "pick_high", "pick_five", 6, 5, ["gray[1]", "gray[0]"], M="gray[0]",
+                    F1="pick_low")
+    design.wide_lut("pick_LUT4_Z_2", "pick_other", "pick_six", 6, 5, ["gray[0]"], M="gray[1]",
+                    FXA="pick_five", FXB="pick_five")
+    design.flop("pick_TRELLIS_FF_Q", "clk_a", "pick", 6, 5, DI="pick_six")
+    design.time("pick_TRELLIS_FF_Q", "DI", 0.5, 0.6)
 
     # RECEIVING DOMAIN
     for bit in (0, 1):
@@ -125,6 +141,10 @@ def build(plant=None):
         design.lut("status_LUT4_Z", "status_next", 9, 7, "flag", "flag_sync")
         design.flop("status_TRELLIS_FF_Q", "clk_b", "status", 9, 7, DI="status_next")
         design.time("status_TRELLIS_FF_Q", "DI", 1.5, 1.6)
+    elif plant == "wide_select":
+        # the wide select output taken by the receiving domain without a synchroniser
+        design.flop("picked_TRELLIS_FF_Q", "clk_b", "picked", 9, 7, DI="pick_six")
+        design.time("picked_TRELLIS_FF_Q", "DI", 1.0, 1.1)
     elif plant == "undriven":
         design.flop("stray_TRELLIS_FF_Q", "clk_b", "stray", 9, 8, M="floating")
     elif plant == "gated_clock":

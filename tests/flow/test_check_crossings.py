@@ -39,6 +39,12 @@ def test_unlisted_crossing_fails(tmp_path):
     assert "unlisted crossing a -> b: flag (flag_TRELLIS_FF_Q) -> status (status_TRELLIS_FF_Q.DI)" in result.stdout
 
 
+def test_wide_select_output_is_traced(tmp_path):
+    result = planted(tmp_path, "wide_select")
+    assert result.returncode != 0
+    assert "unlisted crossing a -> b: gray (gray_TRELLIS_FF_Q) -> picked (picked_TRELLIS_FF_Q.DI)" in result.stdout
+
+
 def test_logic_in_front_of_a_synchroniser_fails(tmp_path):
     result = planted(tmp_path, "logic_before_synchroniser")
     assert result.returncode != 0
