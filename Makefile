@@ -59,9 +59,9 @@ pins-check: build/synth/$(TOP).json
 # SYNTHESIS
 synth: build/synth/$(TOP).json
 
-build/synth/$(TOP).json: $(RTL) flow/synth.tcl flow/slice_cells.v
+build/synth/$(TOP).json: $(RTL) flow/synth.tcl flow/instantiated_cells.v
 	@mkdir -p build/synth
-	$(STAGE) synth --inputs $(RTL) flow/synth.tcl flow/slice_cells.v flow/reset_inverters.py --outputs $@ -- \
+	$(STAGE) synth --inputs $(RTL) flow/synth.tcl flow/instantiated_cells.v flow/reset_inverters.py --outputs $@ -- \
 	  "yosys -l build/synth/synth.log -c flow/synth.tcl > /dev/null && $(PYTHON) flow/reset_inverters.py $@ > build/synth/reset_inverters.log"
 	$(PYTHON) flow/report_synth.py build/synth/synth.log
 	$(PYTHON) flow/check_copies.py $@
@@ -75,9 +75,9 @@ pack: build/synth/$(TOP).json
 # The 96-tap option (LANES 8) is built outside CI into build/synth8.
 synth8: build/synth8/$(TOP).json
 
-build/synth8/$(TOP).json: $(RTL) flow/synth.tcl flow/slice_cells.v
+build/synth8/$(TOP).json: $(RTL) flow/synth.tcl flow/instantiated_cells.v
 	@mkdir -p build/synth8
-	$(STAGE) synth8 --inputs $(RTL) flow/synth.tcl flow/slice_cells.v flow/reset_inverters.py --outputs $@ -- \
+	$(STAGE) synth8 --inputs $(RTL) flow/synth.tcl flow/instantiated_cells.v flow/reset_inverters.py --outputs $@ -- \
 	  "KORAT_LANES=8 yosys -l build/synth8/synth.log -c flow/synth.tcl > /dev/null && $(PYTHON) flow/reset_inverters.py $@ > build/synth8/reset_inverters.log"
 	$(PYTHON) flow/report_synth.py build/synth8/synth.log
 	$(PYTHON) flow/check_copies.py $@

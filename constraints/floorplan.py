@@ -41,6 +41,8 @@ TAP_ROWS = (34, 58)
 # overuse of the routes that did not converge (runs/020, runs/025).
 HISTORY_ROWS = ((22, 46), (70, 46))
 HISTORY_SPILL_ROW = 82
+FULL_ROWS = (46, int(os.environ.get("HISTORY_SIDE1_ROW", "70")))
+FULL_SPAN = (8, 116)
 TOP_CLEAR = (42, 71)
 TAP_SPAN = (28, 104)
 
@@ -184,13 +186,16 @@ def main():
     # With HISTORY_MIDDLE=1 replica 0 fills row 46 before the ends of row 22, and replica 1 fills
     # row 70 and then row 82, so both replicas sit between or below their DSP rows.
     middle = os.environ.get("HISTORY_MIDDLE", "0") == "1"
+    full_rows = os.environ.get("HISTORY_FULL_ROWS", "1") == "1"
     for side in range(2):
         first, shared = HISTORY_ROWS[side]
         top = [site for site in ebr_sites(first, *TAP_SPAN) if site not in OFFLOAD_FIFO_SITES
                and not (side == 0 and TOP_CLEAR[0] <= int(site[1:site.index("/")]) <= TOP_CLEAR[1])]
         overflow = [site for site in (ebr_sites(shared, *TAP_SPAN) if side == 0 else ebr_sites(shared, *TAP_SPAN)[::-1])
                     if site not in taken]
-        if middle and side == 0:
+        if full_rows:
+            rows = [ebr_sites(FULL_ROWS[side], *FULL_SPAN)]
+        elif middle and side == 0:
             rows = [overflow, top]
         elif middle:
             rows = [top, ebr_sites(HISTORY_SPILL_ROW, *TAP_SPAN)]

@@ -37,11 +37,9 @@ Tap lane ``l``,        MULT group ``l + 3``, row 34         lanes left to right 
 multiplier 0
 Tap lane ``l``,        MULT group ``l + 3``, row 58         side 1 one DSP row below side 0
 multiplier 1
-History, replica 0     EBR row 22 outside x 42 to 71, then  beside the DSP row of multiplier 0,
-                       row 46 from the left, x 28 to 104    clear of the capture unit and bridge
-History, replica 1     EBR row 70, then the rest of row 46  beside the DSP row of multiplier 1
-                       from the right, then row 82, x 28
-                       to 104
+History, replica 0     EBR row 46, x 8 to 116               below the DSP row of multiplier 0,
+                                                            clear of the capture unit and bridge
+History, replica 1     EBR row 70, x 8 to 116               below the DSP row of multiplier 1
 Inverse DFT            MULT group 12, rows 34, 58 and 10    next to the transmit side and the
                                                             end of the lane chain
 Transmit               right edge, by the pins              pins in banks 2 and 3
@@ -57,35 +55,43 @@ Bridge                 top edge, I/O registers in the pins  pins in bank 1
 
 The nine lanes take groups 3 to 11, so the lane chain runs from x 31 to x 110,
 and the last lane sits next to the inverse DFT in group 12. The eight-lane
-option stops at group 10. The history keeps its RAMs between x 28 and 102, so
-the ninth lane is the only one outside that span, and its farthest history RAM
-is 77 columns from its first multiplier, against at most 71 for the other
-lanes.
+option stops at group 10.
 
 Each multiplier's four products sit in one group, so its complex combine stays
-within six columns. Each replica feeds one side of every lane, so a side's 48
-block RAMs are spread along the EBR row next to its DSP row, in beam order,
-and row 46 between the two DSP rows takes what does not fit.
+within six columns. Each replica feeds one side of every lane, and a side's 48
+block RAMs fill one EBR row in beam order, x 8 to 116, which leaves two free
+sites at each end. The three block RAMs of a read port are neighbours in the
+row. Row 46 lies 12 rows below the DSP row of side 0 and row 70 12 rows below
+that of side 1. The ninth lane's farthest RAM is 97 columns from its group (x 8
+against x 105), and lane 0's 80 columns (x 116 against x 36), where the old
+layout kept every RAM between x 28 and 104, at most 77 columns from a lane.
 
-The three block RAMs of one read port go into one row, taking the sites of
-the row in order and moving to the next row when a port no longer fits.
-``HISTORY_MIDDLE=1`` puts replica 0 in row 46 before the ends of row 22, and
-replica 1 in row 70 and then row 82, so that both replicas lie between or
-below their DSP rows. It did not lower the nine-lane overuse
-(``runs/033``) and is not the default.
+The placer gathers the read crossbars of all nine multipliers of a side near
+the middle of that side's RAMs, because each takes every history output of
+its side. With the history in rows 22, 46, 70 and 82, replica 1 ended in row
+82 at x 28 to 60 and pulled the side 1 crossbars into the lower left of the
+die, among the logic of lanes 0 to 3, and the nine-lane routes overflowed
+there (``runs/034``). With one row per replica, each side's crossbars sit
+between its DSP row and its RAM row near the middle of the die, rows 22 and 82
+hold no history, and the history write data runs between rows 46 and 70
+only. On the netlist ``1daab9800d9e87ab``, the lowest
+route overuse of four seeds fell from 2,610 to 3,462 wires to 499 to 1,872
+(``runs/034``). ``HISTORY_FULL_ROWS=0`` restores the layout below.
+
+In that layout replica 0 took EBR row 22 outside x 42 to 71, then row 46 from
+the left, and replica 1 row 70, then the rest of row 46 from the right, then
+row 82, all between x 28 and 104. ``HISTORY_MIDDLE=1`` put replica 0 in row 46
+before the ends of row 22, and replica 1 in row 70 and then row 82. It did not
+lower the nine-lane overuse (``runs/033``). Row 22 held no history below the
+command, address and USB pins, x 42 to 71, because there the history had pulled
+the tap lane logic up among the capture unit and the bridge, and the routes that
+did not converge had most of their overuse in that corner (``runs/020``). On
+one netlist, eight of eight routes converged with that layout against none of
+four with the earlier one (``runs/026``).
 Filled in name order across the row ends, one port once had its RAMs in rows
 46 and 82, and its read address missed the core clock (seed 66 of
-``runs/028``). ``HISTORY_WHOLE_PORTS=0`` restores the name order.
-
-Row 22 holds no history below the command, address and USB pins, x 42 to 71.
-There the history RAMs pulled the tap lane logic up among the capture unit and
-the bridge, which their pins hold at the top edge, and the routes that did not
-converge had most of their overuse in that corner (``runs/020``). Row 22
-keeps 20 RAMs of replica 0 at its ends, row 46 takes 28 of replica 0 and 5 of
-replica 1, and row 82 the last 10 of replica 1, 24 rows from its DSP row. On
-one netlist, eight of eight routes converged with this layout against none of
-four with the old one, and the capture core moved from rows 16 to 23 to rows
-6 to 8 (``runs/026``).
+``runs/028``). Each port's RAMs therefore take neighbouring sites of one row
+(``HISTORY_WHOLE_PORTS=0`` restores the name order).
 
 Phase sample
 ------------

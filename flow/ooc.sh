@@ -6,7 +6,7 @@ set -euo pipefail
 # takes its clocks from it instead, a third above each of its clocks.
 freq=${OOC_FREQ:-123}
 units=${OOC_UNITS:-"tap_engine dft16:INVERSE=0 dft16:INVERSE=1 core_regs timeline capture"}
-sources="rtl/korat_pkg.sv $(ls rtl/*/*.sv | grep -v korat_pkg | tr '\n' ' ') $(dirname "$(which yosys)")/../share/yosys/lattice/cells_bb_ecp5.v flow/slice_cells.v"
+sources="rtl/korat_pkg.sv $(ls rtl/*/*.sv | grep -v korat_pkg | tr '\n' ' ') $(dirname "$(which yosys)")/../share/yosys/lattice/cells_bb_ecp5.v flow/instantiated_cells.v"
 
 run_unit() {
   local spec=$1 top=${1%%:*} name parameter=""
