@@ -29,7 +29,7 @@ Slot pipeline
 Each history read port is three ``tap_history_ram`` slices of 2048 x 9, one
 DP16KD each. The block registers the read address and, with port B's output
 register (``REGMODE_B`` ``OUTREG``), the read data, so the history outputs
-leave the RAM itself and the 832 fabric flops that held them until 89ad87b7
+leave the RAM itself and the 832 fabric flops that held them before b964584
 are gone. yosys maps inferred block RAMs without the output register, so the
 slice is instantiated for synthesis and is a plain RAM with two read
 registers in simulation.
