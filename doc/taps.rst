@@ -26,13 +26,11 @@ tap is ``6 k + s``.
 Slot pipeline
 -------------
 
-Each history read port is three ``tap_history_ram`` slices of 2048 x 9, one
-DP16KD each. The block registers the read address and, with port B's output
-register (``REGMODE_B`` ``OUTREG``), the read data, so the history outputs
-leave the RAM itself and the 832 fabric flops that held them before b964584
-are gone. yosys maps inferred block RAMs without the output register, so the
-slice is instantiated for synthesis and is a plain RAM with two read
-registers in simulation.
+The history outputs are fabric flops after the block RAMs. b964584 moved them
+into the output registers of the DP16KD (``REGMODE_B`` ``OUTREG``), 832 flops
+fewer, but the crossbars then read straight from the RAM rows, and on four
+seeds the lowest route overuse rose from 499 to 854 wires to 819 to 3,050
+(``runs/034``), so the registers went back to the fabric.
 
 A beam is processed in the period after its ``beam_valid``, whatever its
 slot. Its history write passes a register per group of four ports and a data
@@ -51,8 +49,7 @@ Stage       Work
 ==========  ===================================================================
 0           issue address and slot control in the lane pair and port group registers
 1           tap table and read-port table read, history address ``t - delay``
-2           history data in the block RAM output registers, read select built,
-            gain ramp step added
+2           history data registered, read select built, gain ramp step added
 3           gain update select, first crossbar level (two groups of eight beams)
 4           second crossbar level, in the MULT18X18D input registers
 5           four 13 x 18 products, in the MULT18X18D output registers

@@ -28,8 +28,7 @@ if {[info exists ::env(KORAT_DEFINES)] && $::env(KORAT_DEFINES) ne ""} {
 # READ
 # The primitive black boxes go through read_slang too, because read_slang rejects
 # parameters on modules that another frontend declared.
-# The primitives that the RTL instantiates and cells_bb_ecp5.v lacks are declared in
-# flow/instantiated_cells.v.
+# The slice primitives that the RTL instantiates are declared in flow/instantiated_cells.v.
 set primitives [list [file normalize [file dirname [exec which yosys]]/../share/yosys/lattice/cells_bb_ecp5.v] flow/instantiated_cells.v]
 read_slang {*}$defines --top korat_top {*}$sources {*}$primitives
 

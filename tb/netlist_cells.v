@@ -4,8 +4,7 @@
 // BLOCK RAM
 // DATA_WIDTH 9 on both ports is true dual port with address bits 13 to 3, and 36 is
 // pseudo dual port with writes on A (byte enables on ADA3 to ADA0), reads on B and
-// the word split over DIA/DIB and DOA/DOB. Outputs are not registered (NOREG), except
-// port B in the 9-bit mode, which may have its output register (OUTREG, loaded when OCEB is high).
+// the word split over DIA/DIB and DOA/DOB. Outputs are not registered (NOREG).
 module DP16KD #(
   parameter DATA_WIDTH_A = 18,
   parameter DATA_WIDTH_B = 18,
@@ -43,8 +42,7 @@ module DP16KD #(
   reg  [17:0] dob = 18'd0;
   reg  [35:0] wide_out = 36'd0;
   wire [17:0] doa_pins = wide ? wide_out[17:0] : doa;
-  reg  [17:0] dob_out = 18'd0;
-  wire [17:0] dob_pins = wide ? wide_out[35:18] : REGMODE_B == "OUTREG" ? dob_out : dob;
+  wire [17:0] dob_pins = wide ? wide_out[35:18] : dob;
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = doa_pins;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = dob_pins;
 
@@ -58,8 +56,7 @@ module DP16KD #(
 
   initial begin
     if (!((DATA_WIDTH_A == 9 && DATA_WIDTH_B == 9) || (DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36)) ||
-        REGMODE_A != "NOREG" || !(REGMODE_B == "NOREG" || (REGMODE_B == "OUTREG" && DATA_WIDTH_B == 9)) ||
-        CSDECODE_A != "0b000" || CSDECODE_B != "0b000" ||
+        REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CSDECODE_A != "0b000" || CSDECODE_B != "0b000" ||
         CLKAMUX != "CLKA" || CLKBMUX != "CLKB")
       $fatal(1, "DP16KD model: mode not covered (width %0d/%0d)", DATA_WIDTH_A, DATA_WIDTH_B);
   end
@@ -92,11 +89,6 @@ module DP16KD #(
         dob <= {9'd0, memory[adb[13:3]]};
       end
     end
-  end
-
-  always @(posedge CLKB) begin
-    if (RSTB) dob_out <= 18'd0;
-    else if (OCEB) dob_out <= dob;
   end
 
 endmodule

@@ -85,6 +85,10 @@ module tap_history (
     end
 
     logic [10:0] read_addr;
+    logic [25:0] read_data;
+    // A read never meets the write of the same address, because the newest sample is written
+    // before its first read and the deepest tap stays 511 entries away from the write.
+    (* no_rw_check *) logic [25:0] replica [2048];
 
     // The write passes the port group register and a data register of the port, so one register
     // does not drive all 32 block RAMs. It lands a cycle after beam_valid, at the latest in slot 0
@@ -118,27 +122,14 @@ module tap_history (
     // The address goes straight to the block RAM, which registers it.
     assign read_addr = issue_index - delay;
 
-    // Three block RAMs of 2048 x 9 per port, whose output registers hold the history outputs,
-    // so the crossbars read straight from the RAMs.
-    logic [26:0] write_word;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [26:0] read_word;   // the top bit is padding
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    assign write_word = {1'b0, write_data_q};
-
-    for (genvar part = 0; part < 3; part++) begin : ram
-      tap_history_ram u_ram (
-        .clk        (clk),
-        .write_en   (group_write[GROUP]),
-        .write_addr (group_waddr_history[GROUP]),
-        .write_data (write_word[part*9 +: 9]),
-        .read_addr  (read_addr),
-        .read_data  (read_word[part*9 +: 9])
-      );
+    // DP16KD pair of ports: A writes, B reads every slot
+    always_ff @(posedge clk) begin
+      if (group_write[GROUP]) replica[group_waddr_history[GROUP]] <= write_data_q;
     end
 
-    assign history_q[port*26 +: 26] = read_word[25:0];
+    always_ff @(posedge clk) read_data <= replica[read_addr];
+
+    always_ff @(posedge clk) history_q[port*26 +: 26] <= read_data;
   end
 
 endmodule
