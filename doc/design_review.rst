@@ -577,6 +577,242 @@ A commit decoded in cycle ``t`` is in ``COMMIT_CLAIM`` at ``t + 2``, in
        N1 asks for, so the change must be judged by the route.
      - synthesis of the built change, not yet run
 
+History block RAMs and one-row floorplan
+----------------------------------------
+
+Three later changes to the nine-lane engine were reviewed in the same way.
+This review was made after the changes had been built, not before as the
+plan requires. The changes are:
+
+* b51309a, the read crossbar in two groups of eight beams, each bit a
+  ``tap_select8`` of four LUT4, two PFUMX and one L6MUX21 under
+  ``SYNTHESIS`` and a plain index in simulation.
+* A change on top of e6a07e2 that builds each history read port from three
+  ``tap_history_ram``, a DP16KD of 2048 x 9 whose port B output register
+  (``REGMODE_B`` ``"OUTREG"``) takes the place of ``history_q``, with the
+  primitives declared in ``flow/instantiated_cells.v`` and the output register
+  in the netlist model.
+* In the same change, the floorplan option ``HISTORY_FULL_ROWS`` (default 1),
+  which puts the 48 RAMs of replica 0 in EBR row 46 and those of replica 1 in
+  row 70, each over x 8 to 116 in beam order.
+
+The second change as given does not contain ``rtl/taps/tap_history_ram.sv``
+(X1), so its instance could not be read. We wrote a stand-in to its
+description and kept it out of the repository. It instantiates the DP16KD
+under ``SYNTHESIS`` with every parameter and pin set (``GSR`` ``"DISABLED"``,
+``RESETMODE`` ``"SYNC"``, chip selects, resets and ``WEB`` low, clock enables
+high), and otherwise holds a behavioural RAM with the same two read
+registers. The rows on parameters and pins therefore say what the real file
+must set, and every figure of the change is that of the stand-in. On the
+change with the stand-in we ran ``make lint``, ``tests/unit/taps/run.sh``,
+``make synth``, ``make pack``, ``make netlist-smoke`` and ``make
+four-state``, and ``make synth`` and ``make pack`` on e6a07e2 for the
+figures before. ``c`` is the cycle in which the engine's stage 0 holds a
+slot, and ``c0`` is slot 0 of the period after the beam's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - X1
+     - blocking
+     - ``tap_history.sv`` instantiates ``tap_history_ram``, but the change does
+       not add the file. Applied to e6a07e2 as given, ``make lint`` stops
+       with ``MODMISSING`` at line 131 of ``tap_history.sv``, and synthesis,
+       the unit test, the top-level runs and CI cannot build.
+     - Add ``rtl/taps/tap_history_ram.sv`` to the change, and check its
+       instance against X3 and X4 before it lands.
+     - ``make lint`` on the change as given (fails) and with the stand-in
+       (passes)
+   * - X2
+     - none
+     - Checks that hold, on the RTL and the stand-in:
+
+       * Read timing. The port group registers hold the issue address in
+         ``c``, the port issue registers in ``c + 1``, the RAM takes
+         ``issue_index - delay`` at the end of ``c + 1`` and its output
+         register loads at the end of ``c + 2``. ``s2_pick`` and ``s2_group``
+         of every multiplier hold the same slot in ``c + 3``, so ``s3_group``
+         takes the data of its own slot, as it took ``history_q`` before. All
+         32 ports are built alike, and no lane is skewed before stage 7, so
+         every replica, port and lane sees the same cycle.
+       * Read during write. The write of sample ``n`` lands at the end of
+         ``c0`` at the latest, and its first read is addressed at the end of
+         ``c0 + 1``. The writes of ``n + 1`` (ends of ``c0 + 1`` to ``c0 +
+         6``) meet the reads of ``n`` at ``n - d``, the same address only for
+         ``d = 2047``. The deepest tap of 1,536 stays 511 entries away, and
+         the lane skew does not reach the history, so no edge reads and
+         writes one address.
+       * Group edges. ``source[3]`` picks the group and ``source[2:0]`` the
+         column, so beam 7 is column 7 of group 0 and beams 8 and 15 are
+         columns 0 and 7 of group 1. A tap whose delay is not below the
+         history count clears both group registers and adds zero, whatever
+         the RAM holds.
+       * Select cells. ``INIT`` ``16'hCACA`` gives ``Z = C ? B : A``, and with
+         the yosys models of PFUMX (``C0 ? ALUT : BLUT``) and L6MUX21 (``SD ?
+         D1 : D0``) the select equals ``data[select]``.
+       * Padding. Bit 26 of the write word is ``DIA8`` of the third RAM, tied
+         low (the mapping of e6a07e2 left it undefined), and ``read_word[26]``
+         is never read.
+       * The DP16KD declaration leaves the 15 inferred block RAMs alone.
+         Their parameters are the same in both netlists.
+     - No change.
+     - every tap engine unit case at eight and nine lanes passes on the
+       stand-in (31 runs, a flipped expected bit caught). With the
+       behavioural RAM one register short, and again one register long, all
+       31 runs fail (``full``: 69,375 and 69,376 of 103,343 words).
+       ``netlist-smoke`` passes on the stand-in's netlist (``latency_min``,
+       10,757 checks, 154 core cycles), and ``make four-state`` passes
+       (159,295 pin changes, none unknown, the planted unknown caught)
+   * - X3
+     - medium
+     - The history RAM now has two descriptions. The unit test, the top-level
+       CI runs, coverage and the four-state run build the behavioural branch,
+       and only ``netlist-smoke``, a release check, builds the DP16KD
+       instance. An instance with ``REGMODE_B`` ``"NOREG"``, with its address
+       on ADB12 to ADB2 or with a wrong ``INIT`` in ``tap_select8`` therefore
+       passes CI. Before the change yosys inferred the RAM from one
+       description. ``tap_select8`` has had the same gap since b51309a.
+     - Add a CI check of both instances. Synthesize ``tap_history_ram`` and
+       ``tap_select8`` alone with ``SYNTHESIS``, simulate each netlist with
+       ``tb/netlist_cells.v`` and the yosys cell models against its
+       behavioural branch on random writes, reads and selects, and see it
+       fail once on ``REGMODE_B`` ``"NOREG"``.
+     - not written. ``netlist-smoke`` catches the planted mode: with
+       ``REGMODE_B`` ``"NOREG"`` on the 96 history RAMs of the stand-in's
+       netlist, 10,432 of 10,757 checks fail
+   * - X4
+     - low
+     - ``flow/instantiated_cells.v`` declares ``GSR`` with the default
+       ``"ENABLED"``, and read_slang writes declared defaults into the
+       netlist (a probe DP16KD without the parameter came out with ``GSR``
+       ``"ENABLED"``). The mapping of e6a07e2 sets ``"AUTO"``, which resolves
+       to ``"DISABLED"`` because the design has no GSR cell, as on every
+       flip-flop. The IDDRX2F and ODDRX2F, instantiated without the
+       parameter, already carry ``"ENABLED"``. With no GSR cell that only
+       clears the output registers at wake-up, so nothing changes in
+       operation. The mapping also sets ``RESETMODE`` and
+       ``ASYNC_RESET_RELEASE`` ``"ASYNC"`` and ``WRITEMODE``
+       ``"READBEFOREWRITE"``, ties CS, RST and WEB low and CE and OCE high,
+       with ``CSDECODE`` ``"0b000"``. With RST low the reset
+       mode does nothing, and the write mode matters only for a read and a
+       write on one port, which never happens (A writes, B reads). nextpnr
+       ties an open CE or OCE high and an open CS, RST or WE low, while the
+       netlist model takes an open pin as undriven, so for an instance with
+       open pins the smoke test and the part can disagree.
+     - Set ``GSR`` ``"DISABLED"`` in the instance and connect every control
+       pin, as the stand-in does. Give the declaration nextpnr's own default,
+       ``"DISABLED"``.
+     - a parameter check of every DP16KD in ``check_cells`` of
+       ``tb/netlist_smoke.py``, not written
+   * - X5
+     - low
+     - ``tb/netlist_cells.v`` now accepts ``REGMODE_B`` ``"OUTREG"`` with both
+       widths at 9, loads the output register on OCEB and clears it on RSTB.
+       It still refuses ``REGMODE_A`` ``"OUTREG"``, the output register at
+       width 36, widths other than 9 and 36, a ``CSDECODE`` other than
+       ``"0b000"`` and inverted clocks. It ignores ``RESETMODE``,
+       ``ASYNC_RESET_RELEASE``, ``WRITEMODE`` and ``GSR``, treats RSTB as
+       synchronous in every mode and returns the old word when one edge reads
+       and writes one address, which the part leaves undefined. Every RSTA
+       and RSTB of the 111 RAMs is tied low and X2 rules out the collision,
+       so nothing in use reaches these gaps.
+     - Refuse ``RESETMODE`` ``"ASYNC"`` with a connected reset, and return X
+       for a read of the address that the other port writes on the same
+       edge.
+     - one RAM of the model in Icarus, run once: data two edges after the
+       address edge with ``"OUTREG"`` and one with ``"NOREG"``, ``REGMODE_A``
+       ``"OUTREG"`` and width 18 refused, ``RESETMODE`` ``"ASYNC"`` accepted
+   * - X6
+     - none
+     - nextpnr 0.11.1 times the output register. The speed 8 database holds
+       a DP16KD variant per pair of REGMODE values, and nextpnr picks it from
+       the parameters when it packs. With ``REGMODE_B`` ``"OUTREG"`` CLKB to
+       DOB takes 0.68 to 0.72 ns, against 4.25 to 4.26 ns without. A design
+       of one stand-in RAM between two registers, placed and routed at 200
+       MHz, reports 0.72 ns from CLKB to DOB5, and 4.26 ns with ``"NOREG"``.
+       The path from the array into the output register lies inside the
+       block and is not timed. It is not confirmed on a part.
+     - No change. Cut 10 of the fill notes is no longer unchecked.
+     - the one-RAM place and route above (seed 1), run once
+   * - X7
+     - medium
+     - Each replica's 48 RAMs now span x 8 to 116 against the lanes' x 31 to
+       110, so every lane's farthest RAM moves away. In tiles from the
+       nearest MULT18X18D site of lanes 0 to 8, side 0 was 74, 65, 56, 47,
+       53, 62, 71, 80 and 89, side 1 78, 69, 60, 54, 65, 74, 83, 92 and 101,
+       and both sides are now 92, 83, 74, 65, 73, 82, 91, 100 and 109. Lane 8
+       is 97 columns and 12 rows from beam 0 at x 8. With ``history_q`` gone a
+       history bit takes two register hops over that distance (crossbar group
+       register, MULT18X18D input), where N3 counted on three, although the
+       first hop gains about 3.5 ns (X6). In return every RAM is 12 rows from
+       its DSP row (row 82 was 24), the 24 RAMs of one crossbar group lie in
+       one row over 52 or 54 columns (up to 74 columns over three rows
+       before), and the six RAMs behind each beam's shared write data
+       register share their columns 24 rows apart (31 tiles of span at most,
+       84 before).
+     - Keep the old layout as the default (``HISTORY_FULL_ROWS=0``) until a
+       nine-lane whole-design route with both changes converges on the
+       committed seed and one other, with both layouts placed on the same
+       netlist. If history paths then fail, a history register copy per lane
+       pair (N3) is the next step.
+     - not run. No place and route was made for this review, and the reach
+       test ``tests/flow/test_floorplan_reach.py`` of N3 is not written
+   * - X8
+     - none
+     - ``constraints/floorplan.py`` was run in a mock context with the
+       netlist's cell names. Both settings fix 228 cells and take no site
+       twice. The capture FIFO (row 22, x 105 to 120) and the offload FIFO
+       (X64 and X69 of row 22) keep their sites, and row 22 holds no history.
+       Rows 46 and 70 keep four free sites each (x 4, 6, 118 and 120), row 22
+       has 42 and row 82 all 52, for the five block RAMs left to the placer
+       (list image and capture row delay). Each row has exactly 48 sites from
+       x 8 to 116, so a fourth RAM per port stops the floorplan with its
+       error rather than spilling. The instance names
+       (``read_port[p].ram[k]``) match the floorplan's pattern, three per
+       port.
+     - No change.
+     - the mock run, outside the repository. A unit test of the floorplan on
+       a cell list would keep it
+   * - X9
+     - low
+     - The change edits no document. ``doc/floorplan.rst`` still gives the
+       old rows in its placement table, 77 columns for the ninth lane, and
+       ``HISTORY_MIDDLE`` as the option, which the default
+       ``HISTORY_FULL_ROWS=1`` now overrides without a message. The comment
+       above ``HISTORY_ROWS`` in ``constraints/floorplan.py`` and cut 10 of
+       ``doc/fill.rst`` describe the old state, the file table of
+       ``doc/taps.rst`` lists neither ``tap_select8.sv`` (b51309a) nor
+       ``tap_history_ram.sv``, and the read-during-write comment of
+       ``tap_history.sv`` goes with the array.
+       ``flow/ooc/tap_engine_floorplan.py`` still places the history in rows
+       22 and 46 and rows 70 and 46, so an out-of-context route of the engine
+       does not try the new layout. The crossbar notes of
+       b51309a cite ``runs/034``, which ``runs/`` does not hold.
+     - Update the documents and the out-of-context floorplan with the change,
+       and add the record of ``runs/034`` or drop the citation.
+     - none, documents are not checked in CI
+   * - X10
+     - none
+     - ``make synth`` gives 59,820 flip-flops, 19,585 LUT4, 7,349 CCU2C and
+       2,498 DPR16X4 on e6a07e2, and 58,988, 19,558, 7,353 and 2,498 on the
+       change with the stand-in, with 111 DP16KD in both. The change takes
+       out exactly the 832 flops of ``history_q`` (32 ports of 26 bits, as
+       cut 10 of the fill notes estimates), and the write data registers of
+       the two replicas stay merged (416 flops in both). Packed, the
+       flip-flops fall from 59,671 to 58,839 (70%) and ``TRELLIS_COMB`` from
+       51,840 to 51,825. Against the 60,827 flip-flops and 21,431 LUT4 of the
+       fill notes (b49ad31), b51309a and this change together take out 1,839
+       flops and 1,873 LUT4, from 72.7% to 70.5% of the 83,640 flip-flops.
+     - No change. The fill notes take the figures of the change as
+       committed.
+     - ``build/synth/stat.txt`` and ``make pack`` of both netlists
+
 Points settled in the specification
 -----------------------------------
 
