@@ -813,6 +813,173 @@ slot, and ``c0`` is slot 0 of the period after the beam's.
        committed.
      - ``build/synth/stat.txt`` and ``make pack`` of both netlists
 
+Copy outputs without a register
+-------------------------------
+
+A change proposed for the nine-lane route removes ``partial_q``, the 204-bit
+register behind the six copy halves of every ``tap_mult``, so that the side
+chain adder of each lane adds the copy RAM read data in the cycle of the read,
+lane 1 adding the copies of lanes 0 and 1. The chain end, rounding, collect
+and output then come one cycle earlier, the end pipeline (``end_valid``,
+``end_step``) takes three stages and the index hand-on becomes ``HOPS = (LANES
++ 3 + 5) / 6`` with ``SPAN >= LANES + 3 && SPAN <= LANES + 8``. It was reviewed
+before it was built, on the RTL of 23ca312 and ``doc/taps.rst``. We worked
+every row of the latency table, lanes 0 and 1 in step, the last lane at eight
+and nine lanes, the index hand-on, the end pipeline, collect and
+``dsum_valid`` at both lane counts, the readout and update margin, a core
+reset in a readout, the overflow check, the chain hop timing and the flop
+count. ``c0`` is slot 0 of the period after the beam's and ``D`` the skew of
+a lane.
+
+To check it, the change was applied on trial to 23ca312 in a scratch branch
+and not committed. On it every tap engine unit case passes at eight and nine
+lanes (``tests/unit/taps/run.sh``, 31 runs, a flipped expected bit caught) and
+``make lint`` passes. On 23ca312 the same 31 runs pass. The timing figures
+come from a probe of one chain hop (a 16 x 34 copy with its write and read
+address registers, a 39-bit adder and the bus register), synthesized with
+``synth_ecp5 -nowidelut`` and routed out of context by nextpnr 0.11.1
+(``--85k --package CABGA756 --speed 8 --freq 123``, seed 1), with the copy
+RAM and its registers held 9 or 20 columns from the adder by a pre-place
+region where stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - low
+     - The proposal says that ``HOPS`` stays 3 at nine lanes, but its own
+       formula gives ``17 / 6 = 2`` (``SPAN`` 12). ``collect_last`` is now
+       high in ``c0 + 23 + LANES``, and ``index_pipe[h]`` holds a sample from
+       ``c0 + 15 + 6 h`` to ``c0 + 20 + 6 h``, so the hand-on needs ``LANES +
+       3 <= 6 HOPS <= LANES + 8``, which is 12 to 17 at nine lanes. Three hops
+       (``SPAN`` 18) stop at elaboration on the new assertion. If the old
+       formula and assertion are kept (18 is within ``LANES + 9``), every
+       eight-lane run passes, because ``HOPS`` is 2 there either way, and
+       every nine-lane run fails (``full_9``: 75,784 failed, first ``dsum
+       latency 4 periods, expected 6``).
+     - Build the formula and assertion as given, with two hand-ons at both
+       lane counts (6 ``start_pipe`` and 32 index flops fewer at nine lanes).
+       Correct the text, and the hand-on sentence of Latency to ``(LANES + 8)
+       / 6``, two at both lane counts.
+     - trial run with the old hand-on kept: the 9 eight-lane runs pass, all 22
+       nine-lane runs fail. Trial run as proposed: all 31 pass
+   * - C2
+     - medium
+     - The change is made for congestion, and the 6.3% of RUDY demand of
+       ``partial_q`` in the hot band is given as its reason. Every
+       ``partial_q`` bit has one driver, a DPR16X4 output, and one load, the
+       side adder of its lane (lane 1's for lane 0). Without the register the
+       RAM output runs to the same adder, so the wire can shrink only by the
+       RAM-to-register part of each bit. The register-to-adder part (16,148
+       tiles of half-perimeter on seed 61 of V3, ``runs/033``) moves to the
+       copy RAM outputs, unless the placer also moves the RAMs or the adders,
+       and the proposal gives no figure for either. The certain gain is the
+       flip-flops (C5).
+     - Expect fewer flip-flops, not the 6.3%. Before the change is routed,
+       place it once on a seed of ``runs/033`` and compare the
+       half-perimeter and RUDY of the copy RAM outputs and ``partial_q``
+       together against 23ca312 (``flow/route_demand.py``), and record the
+       figure in the run.
+     - not run. A whole-design placement is outside this review
+   * - C3
+     - low
+     - The copy read is no longer a path of its own. The address register,
+       its fanout to the 17 RAM slices of a half, the asynchronous read, the route to the
+       adder, the 39-bit carry chain and the bus register now share one
+       cycle, and the placer can no longer put a register halfway between a
+       copy and its adder. At e09bba1 the copy read alone was a failing kind
+       (542 endpoints, 13.0 ns) with address registers up to 50 columns from
+       their copies. Speed grade 8 figures of nextpnr 0.11.1: clock to output
+       0.40 ns, address route 0.86 to 0.97 ns, DPR16X4 read 0.18 ns, carry
+       entry 0.35 ns, 0.06 ns per further CCU2C, setup 0. The hop of today
+       (``partial_q`` to bus) takes 3.08 ns. The proposed hop takes 4.03 ns
+       with the RAM beside the adder, 4.38 ns with the RAM 9 columns away
+       (RAM to adder 1.10 ns), 4.47 ns for lane 1 with two copies and one of
+       them 9 columns away, and 4.76 and 4.78 ns at 20 columns (1.76 ns),
+       against 8.13 ns at 123 MHz and 10.85 ns at 92.16 MHz. Lanes 0 and 1
+       are 9 columns apart on the floorplan (MULT groups 3 and 4).
+     - No change to the proposal. Route the tap engine out of context with
+       the floorplan after the change (``flow/ooc.sh``,
+       ``flow/ooc/tap_engine_floorplan.py``) and report the copy read to side
+       bus kind from ``flow/path_groups.py`` beside the kinds of Failing
+       paths.
+     - probe routes above. The tap engine and whole-design routes were not
+       run
+   * - C4
+     - low
+     - The proposal changes only the latency table, but the RTL and the
+       notes then describe the register that is gone. ``tap_mult`` keeps the
+       port name ``partial_q`` for a combinational RAM read. The CHAIN END
+       comment counts four cycles with the copy output, and the TAP LANES
+       comment and Accumulation speak of copy outputs handed on and of a
+       read control three cycles ahead of the bus. Latency still puts
+       ``dsum_valid`` in slot 4 at nine lanes and slot 3 at eight (now slots
+       3 and 2, ``c0 + 33`` and ``c0 + 32``), one and two cycles from period
+       ``P + 7`` (now two and three) and the hand-on at three. Design choices
+       keeps "the copy output register is kept, so the copy read and the
+       chain adder never share a cycle". ``doc/fill.rst`` lists
+       ``partial_q`` among the registers and as cut 4, with the cost of a
+       pair adder that no longer exists.
+     - Rename the port (for example ``copy_data``), and update the two
+       comments, Accumulation, Latency, Design choices (with the reason for
+       the new choice and C3) and the fill notes in the same change.
+     - reading of the change before it lands
+   * - C5
+     - none
+     - Checks that hold, on the RTL and the trial:
+
+       * Latency table. The bin-map read is in ``c0 + 15 + D + j`` and the
+         copy read address in ``c0 + 16 + D + j``, unchanged, and the read
+         data is valid in that cycle. The bus of lane ``l > 0`` is valid in
+         ``c0 + 17 + D + j``, the last lane's in ``c0 + 15 + LANES + j``,
+         the sum of both sides in ``c0 + 16 + LANES + j``, the rounded bins
+         in ``c0 + 17 + LANES + j``, the collect in ``c0 + 18 + LANES + j``
+         and ``dsum_valid`` in ``c0 + 24 + LANES``, as the proposal states.
+       * Lanes. Lanes 0 and 1 take their read control from the sequencer in
+         the same cycle, so both copies are read in ``c0 + 16 + j`` and lane
+         1's bus is valid in ``c0 + 17 + j``. In lane ``l >= 2`` the bus of
+         lane ``l - 1`` and the own copy read are both valid in ``c0 + 15 +
+         l + j``. The last lane is lane 7 (``D`` 6, bus ``c0 + 23 + j``) or
+         lane 8 (``D`` 7, ``c0 + 24 + j``), and ``chain_sum`` still reads a
+         register.
+       * End pipeline. ``lane_control[LAST]`` is valid in ``c0 + 13 + LANES +
+         j``, so ``end_valid[2]`` meets ``chain_sum`` in ``c0 + 16 + LANES +
+         j`` with three stages, and ``round_valid`` meets the rounded bins.
+       * Output. ``dsum_valid`` is in ``c0 + 33`` (slot 3 of period ``P +
+         6``) at nine lanes and ``c0 + 32`` (slot 2) at eight, so the
+         latency stays 6 periods. The inverse DFT runs from ``in_valid``, and
+         ``tx_side`` fetches sample ``p - LATENCY`` by index in slot 0 of
+         period ``p``, so an arrival one cycle earlier leaves the pin
+         latency at 154 core cycles. The capture takes its output phases from
+         ``out_valid`` and reads its port delay RAM by the output index.
+       * Margin. Step 5 of sample ``n`` is read in ``c0 + 21 + D`` and the
+         result is taken by the bus register at the end of that cycle, as
+         ``partial_q`` took it before. The first copy write of sample ``n +
+         2`` into the same half lands at the end of ``c0 + 22 + D``.
+       * Reset. Every valid bit from the sequencer to ``dsum_valid`` keeps
+         its reset, the shorter end pipeline and ``start_pipe`` included, and
+         ``partial_q`` carried no valid bit. ``reset_sweep`` sweeps ``LANES +
+         12`` offsets, more than the ``LANES + 10`` cycles from read start to
+         ``dsum_valid``.
+       * Overflow check. It adds the same ``lane_bus[lane - 1]`` and
+         ``copies[side]`` that the bus register adds, now the read data of
+         the same cycle.
+       * Flip-flops. 204 per multiplier, 3,672 at nine lanes and 3,264 at
+         eight, plus 4 of the end pipeline at both counts and 38 of the
+         hand-on at nine, so 3,714 and 3,268 in all. No planted fault of
+         ``flow/mutants.tsv`` lies in the tap engine.
+     - No change.
+     - trial run as proposed: all 31 unit runs pass (``reset_sweep`` 28,057
+       and ``reset_sweep_9`` 28,921 checks, against 28,009 and 28,873 on
+       23ca312), ``make lint`` passes. The top-level scenarios, the netlist
+       smoke test and synthesis were not run on the trial
+
 Points settled in the specification
 -----------------------------------
 
