@@ -804,6 +804,35 @@ never judged ``tx_a_clk``, ``tx_a_frame`` and five lanes of ``tx_a_data``. The
 planted run showed it by naming the wrong pin. The testbench now checks at the
 start that its list of pin names fills the vector exactly.
 
+Unit tests
+----------
+
+``make unit-test`` runs every ``tests/unit/*/run.sh`` and fails when one of
+them fails. Each suite also runs once with a planted error, in the expected
+values or in the unit's behaviour, and fails when it is not caught.
+
+==========  ======================================================================
+Suite       What it checks
+==========  ======================================================================
+``dft``     forward and inverse ``dft16`` against the bit-exact model, with gaps and
+            a reset in mid-traffic
+``mult``    ``tap_product`` and an unregistered ``MULT18X18D`` model against the
+            product (taps document)
+``regs``    ``core_regs`` and the unit slices against stub units with a set answer
+            delay (control document)
+``sdram``   write rate, word order and refresh interval of ``cap_sdram`` (capture
+            document)
+``select``  ``tap_select8`` synthesised alone with ``SYNTHESIS`` must hold exactly 4
+            LUT4, 2 PFUMX and 1 L6MUX21 and give ``data[select]`` on all 2,048
+            inputs in Icarus with the yosys cell models
+``taps``    the tap engine at eight and nine lanes against the model (taps document)
+==========  ======================================================================
+
+The ``select`` suite reads another source through ``SELECT_RTL``. At 23a9df7
+it failed as it must on three planted copies: a LUT4 ``INIT`` of ``16'hCACB``
+(256 of 2,048 inputs wrong), swapped PFUMX inputs (1,024 wrong) and the
+L6MUX21 written as an ``assign``, which synthesis maps into a fifth LUT4.
+
 Not modelled
 ------------
 
