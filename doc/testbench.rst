@@ -828,7 +828,7 @@ Suite       What it checks
 ``taps``    the tap engine at eight and nine lanes against the model (taps document)
 ==========  ======================================================================
 
-The ``select`` suite reads another source through ``SELECT_RTL``. At 23a9df7
+The ``select`` suite reads another source through ``SELECT_RTL``. At 24a5cb2
 it failed as it must on three planted copies: a LUT4 ``INIT`` of ``16'hCACB``
 (256 of 2,048 inputs wrong), swapped PFUMX inputs (1,024 wrong) and the
 L6MUX21 written as an ``assign``, which synthesis maps into a fifth LUT4.

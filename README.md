@@ -102,7 +102,7 @@ release rows are in the release 1.1 table above.
 | Item | Target | Result | Commit |
 |---|---|---|---|
 | Model, flow and crossing tests | pass | 292 passed, the nine-lane model tests and the fill-by-unit script tests among them | b49ad31 |
-| Unit tests (`tests/unit`: DFT, MULT18X18D model, register bus, SDRAM controller, slice-primitive select, tap engine) | pass | all six pass; DFT 3,996 vectors, MULT18X18D model 2,071 checks, synthesised `tap_select8` 2,048 inputs, each with its planted fault caught | 23a9df7 |
+| Unit tests (`tests/unit`: DFT, MULT18X18D model, register bus, SDRAM controller, slice-primitive select, tap engine) | pass | all six pass; DFT 3,996 vectors, MULT18X18D model 2,071 checks, synthesised `tap_select8` 2,048 inputs, each with its planted fault caught | 24a5cb2 |
 | Tap engine unit test, 9 cases at 8 lanes, 10 at 9 lanes, each nine-lane case again with the update lines in flip-flops | pass | 28 runs pass, latency 6 periods; `chain_width_9` drives each side chain to 2^35.6 and fails through the overflow check with the side bus cut to 36 bits | b49ad31 |
 | Top-level CI scenarios | pass | 14 pass at nine lanes, `ci_lists` on the eight-lane option, latency 154 core cycles in every one | b49ad31 |
 | Top-level release scenarios (`make sim-release`) | pass | 37 pass, the ten nine-lane release scenarios at 104 taps (`_104`) among them, latency 154 core cycles in every one | b78f7d9 |
