@@ -813,6 +813,14 @@ slot, and ``c0`` is slot 0 of the period after the beam's.
        committed.
      - ``build/synth/stat.txt`` and ``make pack`` of both netlists
 
+The RAM change was committed in b964584 with its ``tap_history_ram.sv``,
+which sets ``GSR`` ``"DISABLED"`` and every control pin, and taken out again in
+c78dfe8, because the crossbars then read straight from the RAM rows and the
+route overuse rose (``runs/034``). Rows X1, X3 (for the RAM), X4 to X6 and X10
+therefore describe no present RTL. The one-row floorplan stays (X7 to X9).
+For ``tap_select8`` X3 is covered since 24a5cb2 by the ``select`` unit suite,
+which synthesises it alone and checks all 2,048 inputs in CI.
+
 Copy outputs without a register
 -------------------------------
 
@@ -823,7 +831,7 @@ lane 1 adding the copies of lanes 0 and 1. The chain end, rounding, collect
 and output then come one cycle earlier, the end pipeline (``end_valid``,
 ``end_step``) takes three stages and the index hand-on becomes ``HOPS = (LANES
 + 3 + 5) / 6`` with ``SPAN >= LANES + 3 && SPAN <= LANES + 8``. It was reviewed
-before it was built, on the RTL of 23ca312 and ``doc/taps.rst``. We worked
+before it was built, on the RTL of b964584 and ``doc/taps.rst``. We worked
 every row of the latency table, lanes 0 and 1 in step, the last lane at eight
 and nine lanes, the index hand-on, the end pipeline, collect and
 ``dsum_valid`` at both lane counts, the readout and update margin, a core
