@@ -294,14 +294,14 @@ Design choices
   read by the same lane. The read address ({part, entry}) is registered in the
   RAM itself (``READ_REGISTER`` of ``tap_dpram``), because synthesis takes a
   register that only feeds a distributed RAM into the RAM and would leave a
-  kept copy outside driving nothing. Since c78dfe8 the two components of a
+  kept copy outside driving nothing. Since 1d0e8b5 the two components of a
   channel therefore share one read address register, where each had its own.
   With one shared write register the first chain route (70f2658) had its most
   congested nets on that register (1,056 of 8,662 overused wire uses at pass
   10) and the shared read address next (698). Separate registers cost 2,368
   flops at eight lanes.
 * The copy read data goes to the chain adder without a register, since
-  c78dfe8. The address register, the distributed RAM read, the route to the
+  1d0e8b5. The address register, the distributed RAM read, the route to the
   adder, the 39-bit carry and the bus register then share a cycle, 4.0 to
   4.8 ns in an out-of-context probe with the RAM beside the adder or up to
   20 columns away, against 3.1 ns from a register. The register cost 3,672
