@@ -988,6 +988,12 @@ region where stated.
        23ca312), ``make lint`` passes. The top-level scenarios, the netlist
        smoke test and synthesis were not run on the trial
 
+The change was built in 1d0e8b5 as reviewed, with C1 and C4 applied, and
+passed every tap engine unit case and the CI scenarios. On four seeds its
+route overuse at passes 8 to 11 was 1.3 to 3 times that of the same seeds
+without it, which is the risk that C2 names, so c78dfe8's register went back
+(``runs/034``).
+
 Points settled in the specification
 -----------------------------------
 

@@ -376,34 +376,32 @@ not the only limit: with the side chains the multipliers' logic left the
 rows between the DSP rows and crowded the bands next to them, around lanes 0
 to 3 and their history read ports (``runs/033``).
 
-Crossbar and copy changes
--------------------------
+Crossbar change
+---------------
 
-Two more changes cut the tap multipliers (``runs/034``). b51309a builds each
-crossbar bit from an eight-to-one select in one slice pair, two groups of
-eight beams instead of four of four, which takes 1,846 LUT4 and 1,007
-flip-flops out of the nine-lane netlist. 1d0e8b5 feeds the copy read data to
-the side chain adders without the copy output register (``partial_q``, cut 4
-above), 3,672 flip-flops, and the copy read address now sits in the RAM,
-shared by the two components of a channel. The netlist of 1d0e8b5
-(``2f816d5ca2d8ba82``, ``flow/fill_by_unit.py --units``):
+b51309a builds each crossbar bit from an eight-to-one select in one slice
+pair, two groups of eight beams instead of four of four, which takes 1,846
+LUT4 and 1,007 flip-flops out of the nine-lane netlist (``runs/034``). The
+netlist of c78dfe8 (``170983d2e1ad007b``, which also carries the tap limit
+and the new ``VERSION``), by ``flow/fill_by_unit.py --units``:
 
 ======================  ======  ======  =======  ======
 Unit                    LUT4    CCU2C   DPR16X4  FF
 ======================  ======  ======  =======  ======
-Tap multipliers         8,330   3,960   2,106    24,384
-Lane sums and chain     3       0       0        4,653
-Engine control          406     194     0        3,040
-Tap list                2,438   97      80       1,761
+Tap multipliers         8,328   2,088   2,106    28,309
+Lane sums and chain     3       1,872   0        4,756
+Engine control          366     194     0        3,096
+Tap list                2,429   97      80       1,761
 History                 23      192     96       2,608
-Whole design            19,513  7,352   2,498    55,750
+Whole design            19,512  7,349   2,498    59,820
 ======================  ======  ======  =======  ======
 
-The whole design holds 55,750 flip-flops (67%), 5,077 fewer than at b49ad31.
-The chain adders' carry cells are named after the copy read data that they
-add, so their CCU2C now count under the tap multipliers. b964584 also took
-the 832 history output registers into the block RAMs (cut 10), which raised
-the route overuse, and c78dfe8 put them back.
+The whole design holds 59,820 flip-flops (72%), 1,007 fewer than at b49ad31.
+Two more cuts were built and taken out again after their routes: b964584 put
+the 832 history output registers into the block RAMs (cut 10), and 1d0e8b5
+dropped the copy output registers (cut 4, 3,672 flip-flops, 55,750 in all).
+Both raised the route overuse (``runs/034``), so the flip-flop count alone
+does not decide a route here.
 
 Not checked
 -----------

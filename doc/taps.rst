@@ -163,18 +163,18 @@ the lanes, in which every hop is between neighbouring lanes.
   of that destination, or entry 0 if the multiplier serves none, so a sum
   never needs masking.
 * The lanes form two chains in lane order, one per multiplier side. Multiplier
-  ``m`` of each lane adds the read data of its copy to the bus of multiplier
-  ``m`` of the lane before and registers the result as its own bus, so the sums of a
+  ``m`` of each lane adds its copy output to the bus of multiplier ``m`` of
+  the lane before and registers the result as its own bus, so the sums of a
   side stay along its DSP row. A side bus carries three channels of I and Q,
   ``SIDE_W`` bits each (39 at nine lanes, 38 at eight). Lane 0 hands its copy
-  read data to lane 1 without a bus register of its own. After the last lane one
+  outputs to lane 1 without a bus register of its own. After the last lane one
   register adds the two side buses into the exact destination sums of one
   step, ``SUM_W`` bits each (40 at nine lanes, 39 at eight). Up to 12ef389 each
   lane first added its two multipliers' copies into a pair sum, which tied the
   two multipliers of a lane together across the 24 rows between their DSP
   rows (``runs/032``).
 * Lane ``l`` reads its copies ``D`` cycles after lanes 0 and 1 so that its
-  copy read meets the bus. Its partial-sum update is delayed by the same
+  copy output meets the bus. Its partial-sum update is delayed by the same
   ``D`` cycles, so update and readout keep the same relative timing in every
   lane. The delay line carries the two 32-bit products, the tap valid (with
   the sample valid folded in), the local entry, the read entry (entry 0 for a
@@ -193,8 +193,9 @@ the lanes, in which every hop is between neighbouring lanes.
   valid, the step, the list bank of the bin map and the part of the copies,
   because the sequencer has moved on to the next sample by the time the last
   lanes read. Each lane drives its bin-map and copy reads from its own
-  register, two cycles ahead of the bus that leaves it (copy read address,
-  bus), and the sum of both sides follows the last lane's buses by one more.
+  register, three cycles ahead of the bus that leaves it (copy read address,
+  copy output, bus), and the sum of both sides follows the last lane's buses
+  by one more.
 * After the last lane one stage rounds and saturates, and a collect stage
   gathers the sixteen bins of a sample. ``dsum_data`` takes all sixteen in the
   cycle after the collect stage holds step 5. Nothing in these stages shares a
@@ -247,26 +248,23 @@ Register                             Cycle
 copy write of slot 5                 ``c0 + 15 + D``
 read control (bin-map read)          ``c0 + 15 + D + j``
 copy read address (part, entry)      ``c0 + 16 + D + j``
-side buses of lane ``l > 0``         ``c0 + 17 + D + j``
-side buses of the last lane          ``c0 + 15 + LANES + j``
-sum of both sides                    ``c0 + 16 + LANES + j``
-rounded bins                         ``c0 + 17 + LANES + j``
-collect                              ``c0 + 18 + LANES + j``
-``dsum_valid``                       ``c0 + 24 + LANES``
+copy output                          ``c0 + 17 + D + j``
+side buses of lane ``l > 0``         ``c0 + 18 + D + j``
+side buses of the last lane          ``c0 + 16 + LANES + j``
+sum of both sides                    ``c0 + 17 + LANES + j``
+rounded bins                         ``c0 + 18 + LANES + j``
+collect                              ``c0 + 19 + LANES + j``
+``dsum_valid``                       ``c0 + 25 + LANES``
 ===================================  ======================
 
-The copy read data is not registered. Each side chain adder takes it in the
-cycle of the read, together with the bus of the lane before, and lane 1 adds
-the read data of lane 0 and its own. ``dsum_valid`` therefore comes in slot 3
-of period ``P + 6`` with nine lanes (``c0 + 33``) and in slot 2 with eight
-(``c0 + 32``). The latency is 6 periods for every arrival slot in both builds,
-against the budget of 8 periods from history write to ``dsum`` in the
-specification's latency table. It leaves two cycles at nine lanes (three at
-eight) before the output would move into period ``P + 7``. Against the engine
-of e09bba1 the issue registers, the update registers and the copy stage add
-one cycle each, and the readout starts three cycles later (stage 9 instead of
-6). Up to c78dfe8 a copy output register followed every copy, 204 flops per
-multiplier, and the outputs came a cycle later.
+``dsum_valid`` therefore comes in slot 4 of period ``P + 6`` with nine
+lanes (``c0 + 34``) and in slot 3 with eight (``c0 + 33``). The latency is 6
+periods for every arrival slot in both builds, against the budget of 8
+periods from history write to ``dsum`` in the specification's latency table.
+It leaves one cycle at nine lanes (two at eight) before the output would move
+into period ``P + 7``. Against the engine of e09bba1 the issue registers, the update
+registers and the copy stage add one cycle each, and the readout starts three
+cycles later (stage 9 instead of 6).
 
 Update and readout keep the margin of the earlier engine. Step 5 of sample
 ``n`` reads the copies in cycle ``c0 + 21 + D``, and the first copy write of
@@ -274,8 +272,8 @@ sample ``n + 2`` into the same half lands at the end of cycle ``c0 + 22 + D``.
 
 The sample index is taken from the pipeline at the read start and handed on
 every six cycles, as long as each register holds it, until ``dsum_index``
-takes it with the last bin (``(LANES + 8) / 6`` hand-ons, two at both lane
-counts).
+takes it with the last bin (``(LANES + 9) / 6`` hand-ons, three with nine
+lanes and two with eight).
 
 Every valid bit from the readout sequencer to ``dsum_valid`` is cleared by the
 core reset, the per-lane read control included. A reset in the middle of a
@@ -290,22 +288,17 @@ Design choices
 * Lanes 0 and 1 run in step, and lane 0 feeds its copy outputs straight into
   the adders of lane 1. This saves one bus register stage and one cycle of
   skew in every later lane (1,008 flops of delay line at eight lanes).
-* Every readout copy has its own write register, although all three are now
-  read by the same lane. The read address ({part, entry}) is registered in the
-  RAM itself (``READ_REGISTER`` of ``tap_dpram``), because synthesis takes a
-  register that only feeds a distributed RAM into the RAM and would leave a
-  kept copy outside driving nothing. Since 1d0e8b5 the two components of a
-  channel therefore share one read address register, where each had its own.
+* Every readout copy has its own write register and its own read-address
+  register ({part, entry}), although all three are now read by the same lane.
   With one shared write register the first chain route (70f2658) had its most
   congested nets on that register (1,056 of 8,662 overused wire uses at pass
   10) and the shared read address next (698). Separate registers cost 2,368
   flops at eight lanes.
-* The copy read data goes to the chain adder without a register, since
-  1d0e8b5. The address register, the distributed RAM read, the route to the
-  adder, the 39-bit carry and the bus register then share a cycle, 4.0 to
-  4.8 ns in an out-of-context probe with the RAM beside the adder or up to
-  20 columns away, against 3.1 ns from a register. The register cost 3,672
-  flops at nine lanes (``doc/design_review.rst``, rows C1 to C5).
+* The copy output register is kept, so the copy read and the chain adder never
+  share a cycle. 1d0e8b5 took it out (3,672 flops at nine lanes, reviewed
+  first in rows C1 to C5 of ``doc/design_review.rst``), and on four seeds the
+  route overuse at pass 8 to 11 rose to 1.3 to 3 times that of the same seeds
+  with the register (``runs/034``), so the register went back.
 * Step 5 goes through the collect stage like the other steps. Taking it
   straight to ``dsum_data`` would save one cycle, which does not change the
   latency in periods, and would put a mux in front of the output.

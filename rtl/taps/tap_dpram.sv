@@ -2,8 +2,7 @@
 module tap_dpram #(
   parameter int               WIDTH = 4,
   parameter int               DEPTH = 16,
-  parameter logic [WIDTH-1:0] INIT  = '0,
-  parameter bit               READ_REGISTER = 1'b0   // read address registered inside
+  parameter logic [WIDTH-1:0] INIT  = '0
 ) (
   input  logic                     clk,
   input  logic                     we,
@@ -25,16 +24,6 @@ module tap_dpram #(
     if (we) mem[waddr] <= wdata;
   end
 
-  // A read address register that only feeds the RAM is taken into the RAM by synthesis, which
-  // leaves a register of the same name outside driving nothing, so such a register lives here.
-  if (READ_REGISTER) begin : registered
-    logic [$clog2(DEPTH)-1:0] raddr_q;
-
-    always_ff @(posedge clk) raddr_q <= raddr;
-
-    assign rdata = mem[raddr_q];
-  end else begin : direct
-    assign rdata = mem[raddr];
-  end
+  assign rdata = mem[raddr];
 
 endmodule

@@ -473,7 +473,7 @@ module tap_engine #(
         .early_read_step (control_step),
         .early_read_part (control_part),
         .history_side    (history_q[side*16*26 +: 16*26]),
-        .copy_data       (copies[side])
+        .partial_q       (copies[side])
       );
     end
 
@@ -513,9 +513,8 @@ module tap_engine #(
   end
 
   // CHAIN END
-  // The bins of a step are complete three cycles after the last lane's bin-map read: the copy
-  // read address, the lane sum of each side, which adds the copy read data, and the sum of both
-  // sides.
+  // The bins of a step are complete four cycles after the last lane's bin-map read: the copy
+  // read address, the copy output, the lane sum of each side and the sum of both sides.
   localparam int LAST = LANES - 1;
 
   logic [SUM_W-1:0] chain_sum [6];
@@ -527,21 +526,21 @@ module tap_engine #(
     end
   end
 
-  logic       end_valid [3];
-  logic [2:0] end_step  [3];
+  logic       end_valid [4];
+  logic [2:0] end_step  [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 3; k++) end_valid[k] <= 1'b0;
+      for (int k = 0; k < 4; k++) end_valid[k] <= 1'b0;
     end else begin
       end_valid[0] <= lane_control[LAST][5];
-      for (int k = 1; k < 3; k++) end_valid[k] <= end_valid[k-1];
+      for (int k = 1; k < 4; k++) end_valid[k] <= end_valid[k-1];
     end
   end
 
   always_ff @(posedge clk) begin
     end_step[0] <= lane_control[LAST][2:0];
-    for (int k = 1; k < 3; k++) end_step[k] <= end_step[k-1];
+    for (int k = 1; k < 4; k++) end_step[k] <= end_step[k-1];
   end
 
   // ROUND AND SATURATE
@@ -558,11 +557,11 @@ module tap_engine #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) round_valid <= 1'b0;
-    else        round_valid <= end_valid[2];
+    else        round_valid <= end_valid[3];
   end
 
   always_ff @(posedge clk) begin
-    round_step <= end_step[2];
+    round_step <= end_step[3];
     for (int channel = 0; channel < 3; channel++) begin
       rounded[channel] <= {round_sum(chain_sum[channel*2][SUM_W-1:14]),
                            round_sum(chain_sum[channel*2 + 1][SUM_W-1:14])};
@@ -591,11 +590,11 @@ module tap_engine #(
   // SAMPLE INDEX
   // The index is taken at the read start and handed on every six cycles, which is as long as
   // each register holds it, until the output takes it with the last bin.
-  localparam int HOPS = (LANES + 3 + 5) / 6;   // hand-ons until the collect holds step 5
+  localparam int HOPS = (LANES + 4 + 5) / 6;   // hand-ons until the collect holds step 5
   localparam int SPAN = 6 * HOPS;
 
   initial begin
-    assert (SPAN >= LANES + 3 && SPAN <= LANES + 8) else $fatal(1, "index hand-on misses the output");
+    assert (SPAN >= LANES + 4 && SPAN <= LANES + 9) else $fatal(1, "index hand-on misses the output");
   end
 
   logic [SPAN:1]  start_pipe;

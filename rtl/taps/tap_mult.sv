@@ -34,7 +34,7 @@ module tap_mult #(
   input  logic              early_read_part,
 
   input  logic [16*26-1:0]  history_side,
-  output logic [3*68-1:0]   copy_data     // read data of the copies, not registered
+  output logic [3*68-1:0]   partial_q
 );
 
   // TABLE READ
@@ -407,33 +407,34 @@ module tap_mult #(
     );
   end
 
-  // Every copy takes the update two cycles late from write registers of its own, one set per
-  // component. The read address register, {part, entry}, sits in the RAM, and synthesis shares
-  // it between the two components of a channel.
+  // Every copy takes the update two cycles late, and its read address, from registers of its
+  // own, one set per component. Each half of a copy then has 17 RAM cells behind its address
+  // register rather than 34.
   for (genvar channel = 0; channel < 3; channel++) begin : copy
     for (genvar half = 0; half < 2; half++) begin : part
       logic [33:0] value;
       (* keep *) logic [33:0] write_data;
       (* keep *) logic [3:0]  write_addr;
       (* keep *) logic        write_en;
+      (* keep *) logic [3:0]  read_addr;   // {part, entry}
 
       always_ff @(posedge clk) begin
         write_en   <= stage_en;
         write_addr <= stage_addr;
         write_data <= stage_data[half*34 +: 34];
+        read_addr  <= {early_read_part, bin_map[channel*3 +: 3]};
       end
 
-      tap_dpram #(.WIDTH(34), .INIT(BASE), .READ_REGISTER(1'b1)) u_copy (
+      tap_dpram #(.WIDTH(34), .INIT(BASE)) u_copy (
         .clk   (clk),
         .we    (write_en),
         .waddr (write_addr),
         .wdata (write_data),
-        .raddr ({early_read_part, bin_map[channel*3 +: 3]}),
+        .raddr (read_addr),
         .rdata (value)
       );
 
-      // The read data goes straight to the side chain adder, which registers it with the bus.
-      assign copy_data[channel*68 + half*34 +: 34] = value;
+      always_ff @(posedge clk) partial_q[channel*68 + half*34 +: 34] <= value;
     end
   end
 
