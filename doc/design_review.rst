@@ -990,8 +990,8 @@ region where stated.
 
 The change was built in 1d0e8b5 as reviewed, with C1 and C4 applied, and
 passed every tap engine unit case and the CI scenarios. On four seeds its
-route overuse at passes 8 to 11 was 1.3 to 3 times that of the same seeds
-without it, which is the risk that C2 names, so c78dfe8's register went back
+route overuse at passes 8 to 11 was 1.1 to 3.1 times that of the same seeds
+with it, which is the risk that C2 names, so the register went back in 3d8ef39
 (``runs/034``).
 
 Points settled in the specification

@@ -297,7 +297,7 @@ Design choices
 * The copy output register is kept, so the copy read and the chain adder never
   share a cycle. 1d0e8b5 took it out (3,672 flops at nine lanes, reviewed
   first in rows C1 to C5 of ``doc/design_review.rst``), and on four seeds the
-  route overuse at pass 8 to 11 rose to 1.3 to 3 times that of the same seeds
+  route overuse at pass 8 to 11 rose to 1.1 to 3.1 times that of the same seeds
   with the register (``runs/034``), so the register went back.
 * Step 5 goes through the collect stage like the other steps. Taking it
   straight to ``dsum_data`` would save one cycle, which does not change the

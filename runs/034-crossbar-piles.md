@@ -106,6 +106,26 @@ pass 29: 521   pass 41: 593   pass 46: 712   pass 60: 1,718   pass 62: 2,203
 
 It grew on, so the watch's rule stands.
 
+## Copy outputs without a register (1d0e8b5, taken out in 3d8ef39)
+
+Reviewed first (`doc/design_review.rst`, rows C1 to C5), 1d0e8b5 fed the copy
+read data straight to the side chain adders, one cycle earlier at the same
+latency in periods, 55,750 flip-flops (netlist `2f816d5ca2d8ba82`). Every tap
+engine unit case and the 14 CI scenarios passed. Routed on the same four
+seeds as the netlist of b51309a with rows 46 and 70, it was worse at every
+early pass:
+
+| Seed | Pass 8 | Pass 11 | Same seed with the register, pass 8 / 11 |
+|---|---|---|---|
+| 61 | 6,369 | 4,463 | 6,068 / 3,969 |
+| 62 | 8,502 | 7,892 (pass 9) | 4,648 / 2,663 |
+| 63 | 5,240 | 3,084 | 4,574 / 2,318 |
+| 64 | 7,830 | 5,880 | 3,893 / 1,883 |
+
+As row C2 warned, the register's wire does not go away: the copy RAM output
+now runs to the adder, and the copies were pulled in among the chain adders.
+The routes were stopped at pass 9 to 20 and the register went back.
+
 ## Where the demand is now
 
 On seed 64 with rows 46 and 70 the side 1 band (x 32 to 96, y 56 to 80) holds
