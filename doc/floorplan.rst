@@ -93,6 +93,22 @@ Filled in name order across the row ends, one port once had its RAMs in rows
 ``runs/028``). Each port's RAMs therefore take neighbouring sites of one row
 (``HISTORY_WHOLE_PORTS=0`` restores the name order).
 
+Crossbar group registers
+------------------------
+
+Each bit of a crossbar group leaves its eight-to-one select at the OFX output
+of the slice pair, and nextpnr 0.11 does not pack the group register with it,
+so the register takes the bit through its M input from wherever the placer
+put it. On the first two nine-lane routes that converged (seeds 66 and 71 of
+c78dfe8) the worst core path was a history output, its select and this hop,
+which took 1.60 and 3.34 ns, and the core clock missed at 91.11 and 87.47 MHz
+(``runs/035``). After placement ``constraints/synchronisers.py`` therefore
+moves every group register into the slice of its select or the nearest free
+site within 6 tiles of it that is closer than its own. On the same placements
+it moved 211 and 177 of the 936 registers, and the routes met the core clock
+at 94.45 and 97.91 MHz. The step stops with an error when it finds no group
+register fed by a select, as on a netlist of the crossbar before b51309a.
+
 Phase sample
 ------------
 
