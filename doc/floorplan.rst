@@ -75,8 +75,11 @@ there (``runs/034``). With one row per replica, each side's crossbars sit
 between its DSP row and its RAM row near the middle of the die, rows 22 and 82
 hold no history, and the history write data runs between rows 46 and 70
 only. On the netlist ``1daab9800d9e87ab``, the lowest
-route overuse of four seeds fell from 2,610 to 3,462 wires to 499 to 1,872
-(``runs/034``). ``HISTORY_FULL_ROWS=0`` restores the layout below.
+route overuse of four seeds fell from 2,610 to 3,462 wires to 499, 677 and
+854 on three of them, the fourth stopped early (``runs/034``), and seeds 66
+and 71 of release 2.0 converged with it (``runs/036``). ``HISTORY_SIDE1_ROW=82``
+puts replica 1 in row 82 instead, which gave lowest counts of 702 to 1,155 on
+the same four seeds. ``HISTORY_FULL_ROWS=0`` restores the layout below.
 
 In that layout replica 0 took EBR row 22 outside x 42 to 71, then row 46 from
 the left, and replica 1 row 70, then the rest of row 46 from the right, then
