@@ -839,10 +839,10 @@ reset in a readout, the overflow check, the chain hop timing and the flop
 count. ``c0`` is slot 0 of the period after the beam's and ``D`` the skew of
 a lane.
 
-To check it, the change was applied on trial to 23ca312 in a scratch branch
+To check it, the change was applied on trial to b964584 in a scratch branch
 and not committed. On it every tap engine unit case passes at eight and nine
 lanes (``tests/unit/taps/run.sh``, 31 runs, a flipped expected bit caught) and
-``make lint`` passes. On 23ca312 the same 31 runs pass. The timing figures
+``make lint`` passes. On b964584 the same 31 runs pass. The timing figures
 come from a probe of one chain hop (a 16 x 34 copy with its write and read
 address registers, a 39-bit adder and the bus register), synthesized with
 ``synth_ecp5 -nowidelut`` and routed out of context by nextpnr 0.11.1
@@ -892,7 +892,7 @@ region where stated.
      - Expect fewer flip-flops, not the 6.3%. Before the change is routed,
        place it once on a seed of ``runs/033`` and compare the
        half-perimeter and RUDY of the copy RAM outputs and ``partial_q``
-       together against 23ca312 (``flow/route_demand.py``), and record the
+       together against b964584 (``flow/route_demand.py``), and record the
        figure in the run.
      - not run. A whole-design placement is outside this review
    * - C3
@@ -985,7 +985,7 @@ region where stated.
      - No change.
      - trial run as proposed: all 31 unit runs pass (``reset_sweep`` 28,057
        and ``reset_sweep_9`` 28,921 checks, against 28,009 and 28,873 on
-       23ca312), ``make lint`` passes. The top-level scenarios, the netlist
+       b964584), ``make lint`` passes. The top-level scenarios, the netlist
        smoke test and synthesis were not run on the trial
 
 The change was built in 1d0e8b5 as reviewed, with C1 and C4 applied, and
