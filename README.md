@@ -338,9 +338,11 @@ Every missed target, unbuilt part and known weakness, with its reason.
     tiles away (`runs/035`). Seed 66 passes, so it is the committed seed
     since 78b95d1, after the release run had listed seed 71 first. The
     release condition that every seed meeting every clock passes the crossing
-    check is therefore not met. A single second flop with the copies behind
-    it, or a first flop placed between the farthest copies, would remove the
-    cause; neither is built.
+    check is therefore not met. A retry of the copies' move within 24 tiles
+    brought copies 8 and 9 to 15 tiles on the same placement, but its route
+    converged only at pass 190 with the core clock at 72.00 MHz, so the retry
+    was not kept. A single second flop with the copies behind it would remove
+    the cause; it is not built.
 20. **The eight-lane option at the present RTL has not been routed.** The
     RTL changed after release 1.1 (reset copies, list copies, side chains,
     table writes, RAM update lines, the slice-pair crossbar, the tap limit and

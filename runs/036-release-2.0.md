@@ -46,7 +46,10 @@ seed 71: crossings: FAIL: core_reset: first to second flop u_tx.u_clocking.core_
 ```
 
 On seed 71 the pre-route script left two of the eleven reset copies 40 tiles
-from the synchroniser's first flop (`runs/035`). Every other crossing of seed
+from the synchroniser's first flop (`runs/035`). A trial of the script that
+retries such a copy within 24 tiles moved both to 15 tiles on the release
+placement, but the route then converged only at pass 190, with the core clock
+at 72.00 MHz, so the trial was dropped (exploration folder `xc-seed71`). Every other crossing of seed
 71 passes, the SDRAM write data among them (latest arrival 1.964 ns against
 4.100 ns, 1.926 ns on seed 66).
 
