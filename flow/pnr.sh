@@ -37,10 +37,10 @@ if [ "$reuse" = 1 ]; then
     echo "pnr: the placement in $out is not of seed $seed and $netlist" >&2
     exit 2
   fi
-  rm -f "$out"/{run.info,route.log,report.json,routed.json,korat.config,korat.bit,placement.png}
+  rm -f "$out"/{run.info,route.log,report.json,routed.json,korat.config,korat.bit,placement.png} "$out"/heatmap_*.csv
 else
   mkdir -p "$out"
-  rm -f "$out"/{run.info,place.log,placed.json,route.log,report.json,routed.json,korat.config,korat.bit,placement.png}
+  rm -f "$out"/{run.info,place.log,placed.json,route.log,report.json,routed.json,korat.config,korat.bit,placement.png} "$out"/heatmap_*.csv
 fi
 
 # Out-of-context units are timed against one target and have no pins or bitstream.
@@ -113,6 +113,8 @@ if [ "$route_timing" != 1 ]; then
   setting_options+=" --no-timing-driven"
 fi
 if [ "$allow_fail" = 1 ]; then setting_options+=" --allow-fail"; fi
+# HEATMAP=1 writes router2's congestion map of every pass, which flow/route_heatmap.py reads.
+if [ "${HEATMAP:-0}" = 1 ]; then route_options+=" --router2-heatmap $out/heatmap"; fi
 route_status=skipped
 route_seconds=0
 if [ "$place_status" = 0 ]; then
