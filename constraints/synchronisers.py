@@ -238,34 +238,28 @@ lines.append(f"sdram_dq_write: {write_flops} write data flops, {write_moved} flo
              f"at most {write_worst} tiles from their output cell")
 
 # CROSSBAR GROUP REGISTERS
-# Each bit of a crossbar group comes from an L6MUX21, which leaves its slice pair at OFX, and the
-# group register takes it through M from wherever the placer put the register. On the two nine-lane
-# routes that converged first (seeds 66 and 71 of runs/035) that hop took 1.60 and 3.34 ns of the
-# worst core path, so each register moves into the slice of its select or the nearest free site
-# within CROSSBAR_REACH tiles of it. The register then drives the crossbar OR from there, a path
-# with a LUT and a multiplier input register behind it.
-CROSSBAR_REACH = 6
-
-crossbar_flops, crossbar_moved, crossbar_worst = 0, 0, 0
+# Each group register takes its bit from the last LUT of its select, and the packer places the two
+# in one slice. A register outside that slice would add a route to the core clock's worst path
+# class, so the step fails on any, and on a netlist in which no register is fed that way.
+crossbar_flops, crossbar_apart = 0, []
 for name, cell in ctx.cells:
     if cell.type != "TRELLIS_FF" or ".u_mult.s3_group[" not in name:
         continue
-    net = cell.ports["M"].net if "M" in cell.ports else None
+    net = cell.ports["DI"].net if "DI" in cell.ports else None
     select = net.driver.cell if net is not None else None
-    if select is None or select.type != "TRELLIS_COMB" or net.driver.port != "OFX":
+    if select is None or select.type != "TRELLIS_COMB" or net.driver.port != "F":
+        crossbar_apart.append(f"{name} is not fed by the F output of a LUT")
         continue
     crossbar_flops += 1
-    anchor = location(select.bel)
-    if distance(location(cell.bel), anchor) > 0:
-        old, new = move(name, anchor, select.bel, CROSSBAR_REACH)
-        if new is not None:
-            crossbar_moved += 1
-    crossbar_worst = max(crossbar_worst, distance(location(cell.bel), anchor))
-if crossbar_flops == 0:
-    report_path.write_text("synchronisers: FAIL: no crossbar group register takes a select output\n")
-    raise SystemExit("synchronisers: no crossbar group register takes a select output")
-lines.append(f"crossbar: {crossbar_flops} group registers, {crossbar_moved} moved, "
-             f"at most {crossbar_worst} tiles from their select")
+    flop_slice = cell.bel.rsplit(".", 1)[0]
+    lut_slice = select.bel.rsplit(".", 1)[0]
+    if flop_slice != lut_slice:
+        crossbar_apart.append(f"{name} at {cell.bel} is not in the slice of its select at {select.bel}")
+if crossbar_flops == 0 or crossbar_apart:
+    detail = crossbar_apart[0] if crossbar_apart else "no crossbar group register takes a select output"
+    report_path.write_text(f"synchronisers: FAIL: {detail}\n")
+    raise SystemExit(f"synchronisers: {len(crossbar_apart)} crossbar group registers apart, first: {detail}")
+lines.append(f"crossbar: {crossbar_flops} group registers, each in the slice of its select")
 
 count = sum(len(found) for found in pairs.values())
 worst = max(distance(location(ctx.cells[first].bel), location(ctx.cells[sink].bel))
