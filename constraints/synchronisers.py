@@ -6,6 +6,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path("flow").resolve()))
 from check_crossings import SYNCHRONISERS, CheckError, Netlist, find_paths, read_list, synchroniser_pairs
+from crossbar_pairs import check_pairs
 
 CROSSING_LIST = Path(os.environ.get("CROSSING_LIST", "doc/clocks.rst"))
 REACH = 1       # tiles between the two flops that need no move
@@ -240,25 +241,12 @@ lines.append(f"sdram_dq_write: {write_flops} write data flops, {write_moved} flo
 # CROSSBAR GROUP REGISTERS
 # Each group register takes its bit from the last LUT of its select, and the packer places the two
 # in one slice. A register outside that slice would add a route to the core clock's worst path
-# class, so the step fails on any, and on a netlist in which no register is fed that way.
-crossbar_flops, crossbar_apart = 0, []
-for name, cell in ctx.cells:
-    if cell.type != "TRELLIS_FF" or ".u_mult.s3_group[" not in name:
-        continue
-    net = cell.ports["DI"].net if "DI" in cell.ports else None
-    select = net.driver.cell if net is not None else None
-    if select is None or select.type != "TRELLIS_COMB" or net.driver.port != "F":
-        crossbar_apart.append(f"{name} is not fed by the F output of a LUT")
-        continue
-    crossbar_flops += 1
-    flop_slice = cell.bel.rsplit(".", 1)[0]
-    lut_slice = select.bel.rsplit(".", 1)[0]
-    if flop_slice != lut_slice:
-        crossbar_apart.append(f"{name} at {cell.bel} is not in the slice of its select at {select.bel}")
-if crossbar_flops == 0 or crossbar_apart:
-    detail = crossbar_apart[0] if crossbar_apart else "no crossbar group register takes a select output"
-    report_path.write_text(f"synchronisers: FAIL: {detail}\n")
-    raise SystemExit(f"synchronisers: {len(crossbar_apart)} crossbar group registers apart, first: {detail}")
+# class, so the step fails on any, and on a netlist in which a register or a select is unpaired.
+crossbar_flops, crossbar_problems = check_pairs(ctx.cells)
+if crossbar_problems:
+    detail = crossbar_problems[0]
+    report_path.write_text("".join(f"synchronisers: FAIL: {problem}\n" for problem in crossbar_problems))
+    raise SystemExit(f"synchronisers: {len(crossbar_problems)} crossbar pairing failures, first: {detail}")
 lines.append(f"crossbar: {crossbar_flops} group registers, each in the slice of its select")
 
 count = sum(len(found) for found in pairs.values())
