@@ -994,6 +994,159 @@ route overuse at passes 8 to 11 was 1.1 to 3.1 times that of the same seeds
 with it, which is the risk that C2 names, so the register went back in 3d8ef39
 (``runs/034``).
 
+Crossbar select with the group enable
+-------------------------------------
+
+4696c6f ends each crossbar select in a LUT4 (``INIT`` ``16'hCA00``) that
+chooses between the two four-to-one halves and takes the group enable
+``s2_group[g]`` on its D input. The group register becomes a plain flip-flop
+on that LUT's F output, which nextpnr 0.11 packs into the LUT's slice, and the
+pre-route step only checks that pairing instead of moving 177 to 211
+registers. It was reviewed before the change was synthesised, placed or
+routed, on the RTL of 4696c6f against ad37685, ``doc/taps.rst``, the floorplan
+notes and ``runs/034`` to ``runs/036``.
+
+We worked these cases through the changed RTL and found no fault in them:
+
+* All 104 taps into one destination, and 12 taps on one source beam in a
+  104-tap list. The select of a multiplier reads only the 16 ports of its own
+  replica and the read-port rule is checked by the list control, so neither
+  case reaches the change.
+* A source beam in group 0 and one in group 1 in consecutive slots.
+  ``s2_group`` is ``01`` and then ``10``, and both group registers reload in
+  every cycle, so ``s3_group[1]`` is zero in the first cycle and
+  ``s3_group[0]`` in the second. The OR never sees both groups, because
+  ``s1_source[3]`` enables exactly one, and it gives zero when neither is
+  enabled.
+* A slot with no valid tap, and a tap whose delay is not yet filled
+  (``s1_delay >= s1_count``). ``s2_group`` is ``00``, the last LUT gives zero
+  for D low, and the product adds zero or is masked by the tap valid, as R12
+  requires.
+* A 104-tap list swapped for another and for a 96-tap list at frame sync. The
+  select and its register hold no state from one cycle to the next, and the
+  list bank only changes the table entry that drives ``s2_pick`` and
+  ``s2_group``.
+* A core reset in mid-traffic and the first sample after it. Neither
+  ``s2_group`` nor ``s3_group`` has a reset, before or after the change. The
+  old register loaded zero whenever ``s2_group`` was low and the new LUT gives
+  zero whenever it is low, so the register loads the same value in every
+  cycle and no stale bit reaches the multiplier. ``s2_group`` follows
+  ``s1_valid`` and falls two cycles after the issue valid. In Icarus the new
+  bit is unknown while ``s2_group`` is unknown, where the old ``if`` took the
+  clear, but every consumer is gated by a valid that is unknown in the same
+  cycles.
+* The simulation model against the synthesised form. ``16'hCA00`` gives
+  ``C ? B : A`` for D high and zero for D low, and the 4,096-input run below
+  confirms it on the netlist.
+* ``tb/netlist_smoke.py`` (``YOSYS_CELLS`` still has a model for every cell
+  of the new select) and ``flow/check_crossings.py`` (the last LUT is traced
+  through F, and the halves still leave through OFX as its fixture plants
+  them).
+
+The timing and pairing figures come from a probe of one multiplier's worth of
+the crossbar (four selects, their group registers and the OR register),
+synthesised with ``synth_ecp5 -nowidelut`` and placed and routed by nextpnr
+0.11.1 (``--85k --package CABGA756 --speed 8``, seed 1, I/O left to the tool)
+with the select of 4696c6f and with that of ad37685. The probe is outside the
+repository. Neither the whole design nor the nine-lane netlist was
+synthesised, placed or routed for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - blocking
+     - The ``select`` unit suite still asserts 4 LUT4 and 1 L6MUX21 and
+       leaves the new ``enable`` input of its testbench unconnected. On
+       4696c6f its synthesis stops (``selection contains 5 elements instead
+       of the asserted 4: t:LUT4``), so ``make unit-test`` and CI fail.
+     - The suite asserts 5 LUT4, 2 PFUMX and no other cell, and checks
+       ``enable && data[select]`` on all 4,096 inputs, with the inverted
+       expected bit of input 3,234 still caught (7c545e8).
+     - ``select`` suite: 4,096 passed. With ``SELECT_RTL`` it fails on the
+       select of ad37685 (4 LUT4), on a last LUT of ``16'hCACA`` that
+       ignores the enable and on ``16'hAC00`` (1,024 of 4,096 wrong each)
+   * - K2
+     - low
+     - The pre-route check accepts any LUT on DI and counts only the
+       registers that its name match finds. On stand-in cells of two selects
+       it passes a netlist in which both registers are fed by another LUT in
+       their slice (``pass (2)``), and one in which a register carries
+       another name (``pass (1)``), so a renamed or rebuilt register goes
+       unchecked. It does fail on a register in another slice and on the
+       slice-pair crossbar.
+     - ``flow/crossbar_pairs.py`` requires every group register to be fed
+       at F by a LUT named ``*.u_select.u_last`` in its own slice, and every
+       such LUT to feed exactly one group register (96bc1be).
+     - ``tests/flow/test_crossbar_pairs.py``, 8 cases, each seen to fail on
+       a fault planted in the function. On the probe the function passes the
+       select of 4696c6f (4 registers, each in the slice of its LUT) and fails
+       that of ad37685 (``is not fed by the F output of a LUT``, 4 times)
+   * - K3
+     - medium
+     - From the first LUT of a select to the group register the probe takes
+       0.88 ns with the change (PFUMX output to the last LUT in the next
+       tile 0.58 ns, LUT 0.18 ns, F to DI 0.12 ns) against 0.65 ns with the
+       L6MUX21 (0.18 ns, then 0.47 ns to M in the next tile). The LUT costs
+       what the L6MUX21 did, but the half output now takes general routing
+       and the register input a local hop, so a crossbar path whose register
+       the pre-route step had put beside its select gains about 0.23 ns.
+       Seed 66 met the core clock by 0.26 ns (``runs/036``), and its worst
+       path after the move is not recorded. The halves are also free to
+       separate (in the probe the halves and last LUT of one bit sit in three
+       tiles), which the slice pair did not allow.
+     - None before the route. Route seeds 66 and 71 and the six others of
+       ``runs/036``, and give the worst crossbar path of each beside its
+       figure on 2b9a8d3.
+     - not run
+   * - K4
+     - medium
+     - Each bit now has two half outputs in general routing, where FXA and
+       FXB were dedicated wires, and its register input moves into the slice.
+       That is 1,872 routed half nets in place of 936 routed ``picked`` nets,
+       936 more in the two crossbar piles, which carried the highest RUDY
+       demand of ``runs/034``. The selects take 5 LUT4 and 2.5 slices a bit
+       instead of 4 LUT4 and 2 slices, 2,340 slices instead of 1,872 for
+       the 936 bits, while the flip-flops stay at 936. Only 2 of 8 seeds of
+       2b9a8d3 converged, so the change can move the route either way.
+     - None before the route. Compare the overuse at pass 8 and the lowest
+       overuse of the same eight seeds with ``runs/036``, and the RUDY of the
+       pile windows with ``flow/route_demand.py``.
+     - not run
+   * - K5
+     - low
+     - The change edits no document. ``doc/taps.rst`` and the floorplan notes
+       still describe the slice-pair select, the register cleared on
+       ``!s2_group`` and the register move, and ``doc/testbench.rst`` the
+       old ``select`` suite.
+     - The three documents updated (51d6e7b).
+     - none, documents are not checked in CI
+
+The fill follows from the probe counts and was not synthesised. Per
+multiplier the crossbar goes from 208 to 260 LUT4 with 104 PFUMX, no L6MUX21
+(52 before) and 52 flip-flops, and over 18 multipliers from 3,744 to 4,680
+LUT4 with 936 L6MUX21 fewer. The inverters of the old synchronous clear (two
+per multiplier) were already folded into LSRMUX, so the 19,512 LUT4 of
+c78dfe8 in ``doc/fill.rst`` would become about 20,448 and its LUT sites
+(LUT4, two per CCU2C, six per DPR16X4) about 50,134 of 83,640. The group
+registers lose their LSR, so they no longer restrict which flip-flops share
+their slice. In the probe synthesis names the ``s2_group`` flip-flops after
+the ``enable`` net of a select (``group[1].select[0].u_select.enable``),
+which moves them in a ``--registers`` listing but not between units.
+
+On 4696c6f with the fixes, every tap engine unit case passes
+(``tests/unit/taps/run.sh``, 31 runs, a flipped expected bit caught), the
+``select`` suite passes, ``make lint`` passes, ``python3 -m pytest
+tests/flow`` passes (255 tests) and ``make four-state`` judges 159,295 pin changes with none
+unknown and catches its planted fault. The top-level scenarios, the netlist
+smoke test, synthesis and every place and route of the design were not run.
+
 Points settled in the specification
 -----------------------------------
 
