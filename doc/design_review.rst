@@ -997,13 +997,13 @@ with it, which is the risk that C2 names, so the register went back in 3d8ef39
 Crossbar select with the group enable
 -------------------------------------
 
-4696c6f ends each crossbar select in a LUT4 (``INIT`` ``16'hCA00``) that
+ad6cd79 ends each crossbar select in a LUT4 (``INIT`` ``16'hCA00``) that
 chooses between the two four-to-one halves and takes the group enable
 ``s2_group[g]`` on its D input. The group register becomes a plain flip-flop
 on that LUT's F output, which nextpnr 0.11 packs into the LUT's slice, and the
 pre-route step only checks that pairing instead of moving 177 to 211
 registers. It was reviewed before the change was synthesised, placed or
-routed, on the RTL of 4696c6f against ad37685, ``doc/taps.rst``, the floorplan
+routed, on the RTL of ad6cd79 against ad37685, ``doc/taps.rst``, the floorplan
 notes and ``runs/034`` to ``runs/036``.
 
 We worked these cases through the changed RTL and found no fault in them:
@@ -1047,7 +1047,7 @@ The timing and pairing figures come from a probe of one multiplier's worth of
 the crossbar (four selects, their group registers and the OR register),
 synthesised with ``synth_ecp5 -nowidelut`` and placed and routed by nextpnr
 0.11.1 (``--85k --package CABGA756 --speed 8``, seed 1, I/O left to the tool)
-with the select of 4696c6f and with that of ad37685. The probe is outside the
+with the select of ad6cd79 and with that of ad37685. The probe is outside the
 repository. Neither the whole design nor the nine-lane netlist was
 synthesised, placed or routed for this review.
 
@@ -1064,11 +1064,11 @@ synthesised, placed or routed for this review.
      - blocking
      - The ``select`` unit suite still asserts 4 LUT4 and 1 L6MUX21 and
        leaves the new ``enable`` input of its testbench unconnected. On
-       4696c6f its synthesis stops (``selection contains 5 elements instead
+       ad6cd79 its synthesis stops (``selection contains 5 elements instead
        of the asserted 4: t:LUT4``), so ``make unit-test`` and CI fail.
      - The suite asserts 5 LUT4, 2 PFUMX and no other cell, and checks
        ``enable && data[select]`` on all 4,096 inputs, with the inverted
-       expected bit of input 3,234 still caught (7c545e8).
+       expected bit of input 3,234 still caught (02369e2).
      - ``select`` suite: 4,096 passed. With ``SELECT_RTL`` it fails on the
        select of ad37685 (4 LUT4), on a last LUT of ``16'hCACA`` that
        ignores the enable and on ``16'hAC00`` (1,024 of 4,096 wrong each)
@@ -1083,10 +1083,10 @@ synthesised, placed or routed for this review.
        slice-pair crossbar.
      - ``flow/crossbar_pairs.py`` requires every group register to be fed
        at F by a LUT named ``*.u_select.u_last`` in its own slice, and every
-       such LUT to feed exactly one group register (96bc1be).
+       such LUT to feed exactly one group register (c8356db).
      - ``tests/flow/test_crossbar_pairs.py``, 8 cases, each seen to fail on
        a fault planted in the function. On the probe the function passes the
-       select of 4696c6f (4 registers, each in the slice of its LUT) and fails
+       select of ad6cd79 (4 registers, each in the slice of its LUT) and fails
        that of ad37685 (``is not fed by the F output of a LUT``, 4 times)
    * - K3
      - medium
@@ -1125,7 +1125,7 @@ synthesised, placed or routed for this review.
        still describe the slice-pair select, the register cleared on
        ``!s2_group`` and the register move, and ``doc/testbench.rst`` the
        old ``select`` suite.
-     - The three documents updated (51d6e7b).
+     - The three documents updated (60ad912).
      - none, documents are not checked in CI
 
 The fill follows from the probe counts and was not synthesised. Per
@@ -1140,7 +1140,7 @@ their slice. In the probe synthesis names the ``s2_group`` flip-flops after
 the ``enable`` net of a select (``group[1].select[0].u_select.enable``),
 which moves them in a ``--registers`` listing but not between units.
 
-On 4696c6f with the fixes, every tap engine unit case passes
+On ad6cd79 with the fixes, every tap engine unit case passes
 (``tests/unit/taps/run.sh``, 31 runs, a flipped expected bit caught), the
 ``select`` suite passes, ``make lint`` passes, ``python3 -m pytest
 tests/flow`` passes (255 tests) and ``make four-state`` judges 159,295 pin changes with none

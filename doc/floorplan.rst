@@ -109,7 +109,7 @@ last LUT feeds no group register or more than one, and when the netlist holds
 no group register. A netlist of the slice-pair crossbar fails on every
 register.
 
-Before 4696c6f the select ended in an L6MUX21, and the register took the bit
+Before ad6cd79 the select ended in an L6MUX21, and the register took the bit
 through its M input from wherever the placer put it. On the first two
 nine-lane routes that converged (seeds 66 and 71 of c78dfe8) the worst core
 path was a history output, its select and this hop, which took 1.60 and 3.34

@@ -106,7 +106,7 @@ selects of two LUT4 and a PFUMX, each in one slice, and its last step is a
 LUT4 (``INIT`` ``16'hCA00``) that chooses between the halves and takes the
 group enable on its D input. The group register is then a plain flip-flop fed
 from that LUT's F output, which nextpnr 0.11 packs into the LUT's slice. Before
-4696c6f the last step was an L6MUX21, which kept the select in one slice pair,
+ad6cd79 the last step was an L6MUX21, which kept the select in one slice pair,
 but nextpnr 0.11 does not pack a flip-flop with an OFX output. The register
 took the bit through M from wherever the placer put it, and a pre-route move
 had to bring it back (floorplan notes, Crossbar group registers). The

@@ -829,7 +829,7 @@ Suite       What it checks
 ==========  ======================================================================
 
 The ``select`` suite reads another source through ``SELECT_RTL``. On the
-select with the enable (7c545e8) it fails as it must on three planted copies:
+select with the enable (02369e2) it fails as it must on three planted copies:
 the slice-pair select of ad37685 (4 LUT4 where 5 are asserted), a last LUT
 with ``INIT`` ``16'hCACA``, which ignores the enable (1,024 of 4,096 inputs
 wrong), and one with ``16'hAC00``, which swaps the halves (1,024 wrong). Its
