@@ -204,26 +204,34 @@ module tx_clocking
 
   // CORE RESET
   // Asserted at once by the pin, by unlock or by a restart, and released
-  // on the core clock after the phase has matched. Every unit gets its own
-  // copy of the last two stages, so no reset net spans the die and every copy
-  // is released on the same edge. Each copy is a register of its own, because
-  // yosys folds equal bits of one reset register into a single flop. The
-  // second flop of a copy stays by the first, and the third goes to the
-  // copy's loads: with one flop per copy, the placer left the receive side's
-  // copy by the transmit side, 11.59 and 12.25 ns of route from receive
-  // flops (seeds 64 and 68 of run 026).
-  logic core_meta;
+  // on the core clock after the phase has matched. The synchroniser is
+  // core_meta and core_ready alone, so its first flop has one load that the
+  // pre-route step can keep beside it. Every unit then gets its own copy of
+  // two plain register stages behind core_ready, so no reset net spans the
+  // die and every copy is released on the same edge. Each copy is a
+  // register of its own, because yosys folds equal bits of one reset
+  // register into a single flop. The first stage of a copy is free to sit
+  // between core_ready and the loads, and the second goes to the loads:
+  // with one flop per copy, the placer left the receive side's copy by the
+  // transmit side, 11.59 and 12.25 ns of route from receive flops (seeds 64
+  // and 68 of run 026).
+  logic core_meta, core_ready;
 
   always_ff @(posedge clk or negedge core_go)
-    if (!core_go) core_meta <= 1'b0;
-    else          core_meta <= 1'b1;
+    if (!core_go) begin
+      core_meta  <= 1'b0;
+      core_ready <= 1'b0;
+    end else begin
+      core_meta  <= 1'b1;
+      core_ready <= core_meta;
+    end
 
   for (genvar copy = 0; copy < RESET_COPIES; copy++) begin : reset_copy
     (* keep *) logic early, released;
 
     always_ff @(posedge clk or negedge core_go)
       if (!core_go) early <= 1'b0;
-      else          early <= core_meta;
+      else          early <= core_ready;
 
     always_ff @(posedge clk or negedge core_go)
       if (!core_go) released <= 1'b0;
