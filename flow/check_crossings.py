@@ -506,6 +506,43 @@ def find_paths(netlist, crossings, errors):
                     "direct": depth == 0, "low": None, "high": None, "key": key})
 
 
+def match_memories(netlist, crossings, errors):
+    for cell, write_domain, read_domain in netlist.memories:
+        name = netlist.register(cell)
+        listed = [c for c in crossings if c["method"] == "memory" and write_domain in c["from"]
+                  and read_domain in c["to"] and any(p.fullmatch(name) for p in c["launch"])]
+        if len(listed) != 1:
+            errors.append(f"unlisted memory crossing {write_domain} -> {read_domain}: {name} ({cell})")
+        else:
+            listed[0]["memories"].append(cell)
+
+
+# STRUCTURE BEFORE PLACEMENT
+# The list and the synchroniser structure rules on a packed netlist (nextpnr --pack-only
+# --write), without routed delays.
+def check_structure(netlist_path, list_path):
+    domains, pins, crossings = read_list(list_path)
+    netlist = Netlist(netlist_path, domains, pins)
+    errors, lines = [], []
+    find_paths(netlist, crossings, errors)
+    match_memories(netlist, crossings, errors)
+    for crossing in crossings:
+        name, method = crossing["name"], crossing["method"]
+        found = crossing["memories"] if method == "memory" else crossing["paths"]
+        if not found:
+            errors.append(f"{name}: listed crossing not found in the netlist")
+            continue
+        if method not in SYNCHRONISERS:
+            continue
+        pairs = synchroniser_pairs(crossing, netlist, errors)
+        if not pairs:
+            errors.append(f"{name}: no synchroniser pair found in {netlist_path.name}")
+            continue
+        most = max(len({sink for sink, _ in seconds}) for seconds in pairs.values())
+        lines.append(f"{name:28} {method:13} {len(pairs)} first flops, at most {most} second flops each")
+    return lines, errors
+
+
 # CHECK
 def check(run, list_path, arcs_path):
     domains, pins, crossings = read_list(list_path)
@@ -552,14 +589,7 @@ def check(run, list_path, arcs_path):
             timed.append(path)
         crossing["paths"] = timed
 
-    for cell, write_domain, read_domain in netlist.memories:
-        name = netlist.register(cell)
-        listed = [c for c in crossings if c["method"] == "memory" and write_domain in c["from"]
-                  and read_domain in c["to"] and any(p.fullmatch(name) for p in c["launch"])]
-        if len(listed) != 1:
-            errors.append(f"unlisted memory crossing {write_domain} -> {read_domain}: {name} ({cell})")
-        else:
-            listed[0]["memories"].append(cell)
+    match_memories(netlist, crossings, errors)
 
     # per crossing
     lines = []
@@ -707,6 +737,13 @@ def synchroniser_pairs(crossing, netlist, errors):
         if not seconds:
             errors.append(f"{name}: first flop {netlist.register(cell_name)} ({cell_name}) has no second flop")
             continue
+        # A first flop with several second flops cannot sit beside all of them, and each is a
+        # separate settling path, so the list allows exactly one.
+        sinks = sorted({sink for sink, _ in seconds})
+        if len(sinks) > 1:
+            shown = ", ".join(netlist.register(sink) for sink in sinks[:3]) + (", ..." if len(sinks) > 3 else "")
+            errors.append(f"{name}: first flop {netlist.register(cell_name)} ({cell_name}) feeds {len(sinks)} "
+                          f"flops of its clock ({shown}), not one second flop")
         pairs[cell_name] = seconds
     return pairs
 
@@ -728,14 +765,19 @@ def settle_check(crossing, netlist, endpoint_delay, errors):
 
 def main():
     parser = argparse.ArgumentParser(description="Clock-crossing check of a routed run against the crossing list.")
-    parser.add_argument("run", type=Path, help="routed run folder with routed.json and report.json")
+    parser.add_argument("run", type=Path, help="routed run folder with routed.json and report.json, or a packed netlist")
     parser.add_argument("--list", type=Path, default=Path("doc/clocks.rst"), help="document with the crossing tables")
     parser.add_argument("--arcs", type=Path, help="routed delays of clocks used as data (default RUN/clock_arcs.json)")
+    parser.add_argument("--packed", action="store_true",
+                        help="RUN is a packed netlist: check the list and the synchroniser structure only")
     parser.add_argument("--out", type=Path, help="copy of the report")
     arguments = parser.parse_args()
     arcs = arguments.arcs or arguments.run / "clock_arcs.json"
     try:
-        lines, errors = check(arguments.run, arguments.list, arcs)
+        if arguments.packed:
+            lines, errors = check_structure(arguments.run, arguments.list)
+        else:
+            lines, errors = check(arguments.run, arguments.list, arcs)
     except CheckError as error:
         lines, errors = [], [str(error)]
     except (KeyError, IndexError, TypeError, ValueError) as error:
@@ -743,6 +785,8 @@ def main():
     lines += [f"crossings: FAIL: {error}" for error in errors]
     if errors:
         lines.append(f"crossings: {len(errors)} failures")
+    elif arguments.packed:
+        lines.append("crossings: every crossing is listed and every synchroniser has one second flop")
     else:
         lines.append("crossings: every crossing is listed, synchronised and bounded")
     print("\n".join(lines))

@@ -115,6 +115,21 @@ def build(plant=None):
     design.time("flag_meta_TRELLIS_FF_Q", "M", 1.2, 1.3)
     design.time("flag_sync_TRELLIS_FF_Q", "M", 0.6, 0.7)
 
+    # RESET SYNCHRONISER
+    # one second flop, with two plain copies behind it that the launch also clears
+    design.flop("run_TRELLIS_FF_Q", "clk_a", "run", 5, 7, M="din$TRELLIS_IO_IN")
+    design.flop("run_meta_TRELLIS_FF_Q", "clk_b", "run_meta", 9, 10, M="$PACKER_VCC_NET", LSR="run")
+    design.flop("run_sync_TRELLIS_FF_Q", "clk_b", "run_sync", 9, 10, M="run_meta", LSR="run")
+    for copy in (0, 1):
+        suffix = "" if copy == 0 else "_1"
+        design.flop(f"run_copy_TRELLIS_FF_Q{suffix}", "clk_b", f"run_copy[{copy}]", 20 + 20 * copy, 10,
+                    M="run_sync", LSR="run")
+        design.time(f"run_copy_TRELLIS_FF_Q{suffix}", "LSR", 1.4, 1.5)
+    design.time("run_TRELLIS_FF_Q", "M", 0.5, 0.5)
+    design.time("run_meta_TRELLIS_FF_Q", "LSR", 1.0, 1.1)
+    design.time("run_sync_TRELLIS_FF_Q", "LSR", 1.0, 1.1)
+    design.time("run_sync_TRELLIS_FF_Q", "M", 0.5, 0.6)
+
     # MULTIPLIER
     # registered at its inputs and output, so both sides are registers of its own clock
     registers = {"REG_INPUTA_CLK": "CLK0", "REG_INPUTB_CLK": "CLK0", "REG_OUTPUT_CLK": "CLK0 "}
@@ -164,6 +179,15 @@ def build(plant=None):
         design.cells["u_dsp"]["connections"]["CLK0"] = [design.net("$glbnet$clk_b")]
     elif plant == "multiplier_pipeline":
         design.cells["u_dsp"]["parameters"] = {"REG_PIPELINE_CLK": "CLK0"}
+    elif plant == "two_second_flops":
+        # a second flop built twice, both copies fed from the one first flop
+        design.flop("flag_copy_TRELLIS_FF_Q", "clk_b", "flag_copy", 30, 6, M="flag_meta")
+        design.time("flag_copy_TRELLIS_FF_Q", "M", 0.6, 0.7)
+    elif plant == "reset_copies_on_first_flop":
+        # the reset copies taken from the first flop, as each copy had its own second flop
+        for suffix in ("", "_1"):
+            design.cells[f"run_copy_TRELLIS_FF_Q{suffix}"]["connections"]["M"] = [design.net("run_meta")]
+            design.time(f"run_copy_TRELLIS_FF_Q{suffix}", "M", 1.0, 1.2)
     elif plant == "no_second_flop":
         design.cells["flag_sync_TRELLIS_FF_Q"]["connections"]["M"] = [design.net("gray_sync[0]")]
     elif plant is not None:

@@ -63,6 +63,53 @@ def test_first_flop_without_second_fails(tmp_path):
     assert "first flop flag_meta (flag_meta_TRELLIS_FF_Q) has no second flop" in result.stdout
 
 
+def test_second_flop_built_twice_fails(tmp_path):
+    result = planted(tmp_path, "two_second_flops")
+    assert result.returncode != 0
+    assert ("flag: first flop flag_meta (flag_meta_TRELLIS_FF_Q) feeds 2 flops of its clock "
+            "(flag_copy, flag_sync), not one second flop") in result.stdout
+
+
+def test_reset_copies_on_the_first_flop_fail(tmp_path):
+    result = planted(tmp_path, "reset_copies_on_first_flop")
+    assert result.returncode != 0
+    assert ("release: first flop run_meta (run_meta_TRELLIS_FF_Q) feeds 3 flops of its clock "
+            "(run_copy, run_copy, run_sync), not one second flop") in result.stdout
+
+
+# STRUCTURE OF A PACKED NETLIST
+def packed(tmp_path, fault=None):
+    fixture.build(fault).write(tmp_path)
+    return subprocess.run([sys.executable, str(SCRIPT), str(tmp_path / "routed.json"), "--packed",
+                           "--list", str(LIST)], capture_output=True, text=True)
+
+
+def test_packed_netlist_structure_passes(tmp_path):
+    result = packed(tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert "release                      reset         1 first flops, at most 1 second flops each" in result.stdout
+    assert "every synchroniser has one second flop" in result.stdout
+
+
+@pytest.mark.parametrize("fault, message", [
+    ("two_second_flops", "flag: first flop flag_meta (flag_meta_TRELLIS_FF_Q) feeds 2 flops"),
+    ("reset_copies_on_first_flop", "release: first flop run_meta (run_meta_TRELLIS_FF_Q) feeds 3 flops"),
+    ("no_second_flop", "flag: first flop flag_meta (flag_meta_TRELLIS_FF_Q) has no second flop"),
+    ("unlisted", "unlisted crossing a -> b: flag"),
+])
+def test_packed_netlist_structure_fails(tmp_path, fault, message):
+    result = packed(tmp_path, fault)
+    assert result.returncode != 0
+    assert message in result.stdout
+
+
+def test_packed_netlist_missing_fails(tmp_path):
+    result = subprocess.run([sys.executable, str(SCRIPT), str(tmp_path / "packed.json"), "--packed",
+                             "--list", str(LIST)], capture_output=True, text=True)
+    assert result.returncode != 0
+    assert "packed.json: file missing" in result.stdout
+
+
 # SYNCHRONISER PAIRS, AS THE FLOORPLAN FINDS THEM
 def pairs(tmp_path, fault=None):
     checker = importlib.util.module_from_spec(importlib.util.spec_from_file_location("check_crossings", SCRIPT))
@@ -86,6 +133,7 @@ def test_synchroniser_pairs_found_by_name(tmp_path):
         "count": {"gray_meta_TRELLIS_FF_Q": ["gray_sync_TRELLIS_FF_Q"],
                   "gray_meta_TRELLIS_FF_Q_1": ["gray_sync_TRELLIS_FF_Q_1"]},
         "flag": {"flag_meta_TRELLIS_FF_Q": ["flag_sync_TRELLIS_FF_Q"]},
+        "release": {"run_meta_TRELLIS_FF_Q": ["run_sync_TRELLIS_FF_Q"]},
     }
 
 
@@ -93,6 +141,14 @@ def test_synchroniser_pair_without_second_flop_is_reported(tmp_path):
     found, errors = pairs(tmp_path, "no_second_flop")
     assert found["flag"] == {}
     assert errors == ["flag: first flop flag_meta (flag_meta_TRELLIS_FF_Q) has no second flop"]
+
+
+def test_synchroniser_pair_with_two_second_flops_is_reported(tmp_path):
+    found, errors = pairs(tmp_path, "two_second_flops")
+    assert sorted(sink for sink, _ in found["flag"]["flag_meta_TRELLIS_FF_Q"]) == [
+        "flag_copy_TRELLIS_FF_Q", "flag_sync_TRELLIS_FF_Q"]
+    assert errors == ["flag: first flop flag_meta (flag_meta_TRELLIS_FF_Q) feeds 2 flops of its clock "
+                      "(flag_copy, flag_sync), not one second flop"]
 
 
 def test_gray_skew_fails(tmp_path):
