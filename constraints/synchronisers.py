@@ -135,13 +135,12 @@ if errors:
     raise SystemExit(f"synchronisers: {len(errors)} failures, first: {errors[0]}")
 
 # MOVES
-# A first flop joins its single second flop, in its slice where the clock, reset and enable allow
-# or else within REACH tiles. Where the second flop's neighbourhood is full, both move to the
-# nearest tile that takes the two, failing that the first flop takes the nearest free site, and
-# failing that the second flop takes the nearest free site by the first.
-# A first flop with several second flops goes to their median, and every second flop more than
-# REACH tiles away follows it. A first flop that cannot move, because its input comes through the
-# LUT of its slice, stays and its second flops come to it.
+# A first flop joins its second flop, in its slice where the clock, reset and enable allow or else
+# within REACH tiles. Where the second flop's neighbourhood is full, both move to the nearest tile
+# that takes the two, failing that the first flop takes the nearest free site, and failing that
+# the second flop takes the nearest free site by the first. A first flop that cannot move, because
+# its input comes through the LUT of its slice, stays and its second flop comes to it. The pair
+# search has already stopped the route on a first flop with more than one second flop.
 def report(crossing, name, old, new, beside):
     global moved
     if new is None:
@@ -156,42 +155,28 @@ def report(crossing, name, old, new, beside):
 moved = 0
 for crossing in rows:
     for first, seconds in sorted(pairs[crossing["name"]].items()):
-        second_names = sorted({sink for sink, _ in seconds})
-        here = location(ctx.cells[first].bel)
-        there = [location(ctx.cells[name].bel) for name in second_names]
-        if max(distance(here, place) for place in there) <= REACH:
+        second = seconds[0][0]
+        here, there = location(ctx.cells[first].bel), location(ctx.cells[second].bel)
+        if distance(here, there) <= REACH:
             continue
-        if len(there) == 1 and not movable(ctx.cells[first]):
-            second = second_names[0]
+        if not movable(ctx.cells[first]):
             old, new = move(second, here, ctx.cells[first].bel)
             report(crossing["name"], second, old, new, first)
             continue
-        if len(there) == 1:
-            second = second_names[0]
-            old, new = move(first, there[0], ctx.cells[second].bel, REACH)
-            if new is None:
-                pair = move_pair(first, second, there[0])
-                if pair:
-                    report(crossing["name"], second, pair[0][1], pair[1][1], first)
-                    report(crossing["name"], first, pair[0][0], pair[1][0], second)
-                    continue
-                old, new = move(first, there[0], ctx.cells[second].bel)
-                if new is None and movable(ctx.cells[second]):
-                    # the second flop's neighbourhood is full: it comes to the first instead
-                    old, new = move(second, here, ctx.cells[first].bel)
-                    report(crossing["name"], second, old, new, first)
-                    continue
-            report(crossing["name"], first, old, new, second)
-            continue
-        xs, ys = sorted(x for x, _ in there), sorted(y for _, y in there)
-        if movable(ctx.cells[first]):
-            old, new = move(first, (xs[len(xs) // 2], ys[len(ys) // 2]))
-            report(crossing["name"], first, old, new, second_names[len(second_names) // 2])
-        here = location(ctx.cells[first].bel)
-        for name in second_names:
-            if distance(here, location(ctx.cells[name].bel)) > REACH:
-                old, new = move(name, here, ctx.cells[first].bel)
-                report(crossing["name"], name, old, new, first)
+        old, new = move(first, there, ctx.cells[second].bel, REACH)
+        if new is None:
+            pair = move_pair(first, second, there)
+            if pair:
+                report(crossing["name"], second, pair[0][1], pair[1][1], first)
+                report(crossing["name"], first, pair[0][0], pair[1][0], second)
+                continue
+            old, new = move(first, there, ctx.cells[second].bel)
+            if new is None and movable(ctx.cells[second]):
+                # the second flop's neighbourhood is full: it comes to the first instead
+                old, new = move(second, here, ctx.cells[first].bel)
+                report(crossing["name"], second, old, new, first)
+                continue
+        report(crossing["name"], first, old, new, second)
 
 # SDRAM WRITE DATA
 # The falling-edge write data flops feed the DQ output cells on the DQ clock, a path that the
