@@ -205,7 +205,7 @@ a register access to a domain in reset completes with ``IN_RESET``.
    * - core
      - reset pin, core PLL unlock, divider restart
      - asynchronous
-     - two flops on ``clk`` after the divider phase matched
+     - two flops on ``clk`` after the divider phase matched, then two stages in each unit's copy
      - timeline, live flags, pending arm, history count, running capture. Outputs go idle.
      - tap tables, active bank, trims, capture selection
    * - rx A, B
@@ -231,11 +231,18 @@ a register access to a domain in reset completes with ``IN_RESET``.
   clock, which runs on while the divider is held. It stops the edge clock,
   holds the divider in reset, releases the divider with the edge clock still
   stopped, restarts the edge clock and checks the phase. The core reset then
-  leaves through two flops on ``clk``. The second flop is built eight times, one
-  copy each for the send pipeline, the transmit groups, the receive side, the
-  forward DFT, the tap engine with the timeline and registers, the inverse DFT,
-  the capture unit and the bridge, so every copy is released on the same edge
-  and no reset net spans the die.
+  leaves through a two-flop synchroniser on ``clk`` (``core_meta``,
+  ``core_ready``). Behind the second flop every unit has its own copy of two
+  plain register stages (``reset_copy[*].early``, ``reset_copy[*].released``),
+  eleven in all: the send pipeline, the transmit groups, the receive side, the
+  forward DFT, the timeline and registers, the inverse DFT, the capture unit,
+  the bridge, each receive group and the tap engine. Every copy is released
+  on the same edge, four core cycles after the phase has matched, and no
+  reset net spans the die. The copies are asserted at once with the
+  synchroniser.
+* The timeline restarts on the first frame sync after the core reset ends,
+  so the cycle on which the reset ends moves neither the timeline nor the
+  latency.
 * A receive group follows the same order under the core-domain sequencer: the
   edge clock is stopped and the divider held while the clock is absent, the
   divider is released while the edge clock is still stopped, the edge clock
@@ -583,9 +590,9 @@ pin that reaches a register of another clock is a crossing of its own.
      - ``phase_ref``
      - ``core``
      - ``tx_clocking.sv:*``
-     - ``u_tx.u_clocking.core_meta``, ``u_tx.u_clocking.reset_copy[*].early``, ``u_tx.u_clocking.reset_copy[*].released``, ``core_rst_n``, ``u_tx.reset_copy``, ``u_tx.group_rst_n``
-     - reset synchroniser, one first flop and eleven copies of the second and third flops
-     - 3 core cycles
+     - ``u_tx.u_clocking.core_meta``, ``u_tx.u_clocking.core_ready``, ``u_tx.u_clocking.reset_copy[*].early``, ``u_tx.u_clocking.reset_copy[*].released``, ``core_rst_n``, ``u_tx.reset_copy``, ``u_tx.group_rst_n``
+     - reset synchroniser, one first and one second flop, then eleven copies of two register stages
+     - 4 core cycles
    * - ``phase_check_reset``
      - ``phase_ref``
      - ``core``
@@ -663,11 +670,14 @@ or a skew. nextpnr does not time a clock used as data, so
   clocks, or below the figure that its Bound column states.
 * Two-flop, Gray, two-flop bus and reset rows must end in a flop fed straight
   from the launch register (through its asynchronous reset for a reset
-  synchroniser), and that flop must feed a second flop of the same clock. The
-  arrival at the second flop may take a quarter of the receiving period. That
-  keeps three quarters of every period for the first flop to resolve, and a
-  second flop that the placer has moved away from the first fails the check.
-  The placement distance is reported, not bounded. Before the route,
+  synchroniser), and that flop must feed exactly one flop of the same clock,
+  the second flop. Any fan-out hangs behind the second flop. In a reset row,
+  a flop whose data comes from another flop of the row is a later stage and
+  is not a first flop, although the launch also clears it. The arrival at the
+  second flop may take a quarter of the receiving period. That keeps three
+  quarters of every period for the first flop to resolve, and a second flop
+  that the placer has moved away from the first fails the check. The
+  placement distance is reported, not bounded. Before the route,
   ``constraints/synchronisers.py`` finds the same pairs with the check's path
   search and moves each first flop beside its second flop (floorplan notes).
 * Gray, two-flop bus and handshake field rows must show a skew between the bits
@@ -689,6 +699,33 @@ or a skew. nextpnr does not time a clock used as data, so
   budget. ``phase_sample`` must route ``phase_ref`` to the sampling flop below
   the quarter period that separates its edges from both divider phases. The
   clock insertion of both clocks stays outside the check.
+
+Structure before placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The list and the synchroniser structure rules can be checked without a
+route. ``flow/check_crossings.py --packed`` reads a netlist that nextpnr has
+packed and written, and fails on an unlisted crossing, on a row that the
+netlist does not contain and on a synchroniser that breaks the structure
+rule above. It reads no routed delay:
+
+.. code-block:: sh
+
+   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json build/synth/korat_top.json \
+     --lpf constraints/korat.lpf --pack-only --write build/synth/packed.json
+   python3 flow/check_crossings.py build/synth/packed.json --packed
+
+We ran it on the release netlist ``170983d2e1ad007b`` (RTL of ad37685) and on
+``86a46af16caa4e9d`` (RTL of 8248443). Of the 30 synchroniser rows, only the
+core reset had a first flop that fed more than one flop, and the RTL shows
+the same. Every other synchroniser is a pair of flops in one block with
+nothing between them.
+
+==============  ============================  =====================
+Synchroniser    Second flops, ad37685         Second flops, 8248443
+==============  ============================  =====================
+``core_reset``  11 (``reset_copy[*].early``)  1 (``core_ready``)
+==============  ============================  =====================
 
 Routed check of seed 62
 ~~~~~~~~~~~~~~~~~~~~~~~

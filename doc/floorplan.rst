@@ -226,16 +226,17 @@ flops that the check will measure. Then:
   its flops 23 tiles apart on seed 67 of ``runs/026`` (2.209 ns against
   1.878 ns); run again on that placement, the script brings the second flop
   into the first flop's tile.
-* A first flop with several second flops (the core reset and its eleven
-  copies of the second stage) moves to their median, and every copy more than
-  one tile away follows it. The third stage of each reset copy is left to the
-  placer, which takes it to the copy's loads.
+* Every synchroniser has exactly one second flop, and the pair search stops
+  the route on a first flop with more than one. The core reset used to fan
+  out from its first flop to the eleven reset copies, and on seed 71 of
+  ``runs/035`` two copies stayed 40 tiles from it. Its copies now hang behind
+  the second flop and are left to the placer.
 * A flop moves only to a site closer than where it is. Flops fed through
   their LUT (``DI``) and fixed flops never move.
 
 The script stops the route when a synchroniser row of the list has no pair in
-the netlist, or when a first flop has no second flop, and writes its moves to
-``synchronisers.txt`` in the run folder. ``flow/pnr.sh`` runs it with the
+the netlist, or when a first flop has no second flop or several, and writes
+its moves to ``synchronisers.txt`` in the run folder. ``flow/pnr.sh`` runs it with the
 default floorplan only, not for out-of-context units or with ``FLOORPLAN``
 set.
 

@@ -236,7 +236,8 @@ A sequencer on ``phase_ref``, which keeps running while the divider is held,
 is reset by the board reset pin or by PLL unlock. It holds STOP and RST
 high, releases RST, releases STOP and then lets the core clock sample
 ``phase_ref`` 32 times. If every sample is high the core reset is released
-through two flops on the core clock. Otherwise it counts a restart and runs
+through two flops on the core clock and two more in the copy of each unit
+(clock notes). Otherwise it counts a restart and runs
 again, releasing STOP from the other edge of ``phase_ref``. Half a
 ``phase_ref`` cycle is one edge clock cycle, so the next attempt starts the
 divider in the other phase. The check itself decides, so the exact moment at
@@ -473,7 +474,7 @@ board pin and PLL lock   sequencer reset    asserted at once, two flops on ``pha
 ``phase_ref``, core      ``phase_ref``      sampled mid-level on purpose, two flops
 core, ``phase_ref``      check verdict      two flops, match read one cycle after valid
 ``phase_ref``, core      check start        reset, two flops to release
-``phase_ref``, core      core go            core reset, two flops to release
+``phase_ref``, core      core go            core reset, two flops, then a copy per unit
 ``phase_ref``, core      matched, restarts  static while the core runs
 =======================  =================  ==============================================
 
