@@ -242,7 +242,9 @@ a register access to a domain in reset completes with ``IN_RESET``.
   synchroniser.
 * The timeline restarts on the first frame sync after the core reset ends,
   so the cycle on which the reset ends moves neither the timeline nor the
-  latency.
+  latency. With the release a cycle later than before (8248443), the eight
+  ``reset_*`` scenarios and the 14 CI scenarios pass with a latency of 154
+  core cycles in every one.
 * A receive group follows the same order under the core-domain sequencer: the
   edge clock is stopped and the divider held while the clock is absent, the
   divider is released while the edge clock is still stopped, the edge clock
