@@ -242,7 +242,7 @@ a register access to a domain in reset completes with ``IN_RESET``.
   synchroniser.
 * The timeline restarts on the first frame sync after the core reset ends,
   so the cycle on which the reset ends moves neither the timeline nor the
-  latency. With the release a cycle later than before (8248443), the eight
+  latency. With the release a cycle later than before (a77cf46), the eight
   ``reset_*`` scenarios and the 14 CI scenarios pass with a latency of 154
   core cycles in every one.
 * A receive group follows the same order under the core-domain sequencer: the
@@ -718,13 +718,13 @@ rule above. It reads no routed delay:
    python3 flow/check_crossings.py build/synth/packed.json --packed
 
 We ran it on the release netlist ``170983d2e1ad007b`` (RTL of ad37685) and on
-``86a46af16caa4e9d`` (RTL of 8248443). Of the 30 synchroniser rows, only the
+``86a46af16caa4e9d`` (RTL of a77cf46). Of the 30 synchroniser rows, only the
 core reset had a first flop that fed more than one flop, and the RTL shows
 the same. Every other synchroniser is a pair of flops in one block with
 nothing between them.
 
 ==============  ============================  =====================
-Synchroniser    Second flops, ad37685         Second flops, 8248443
+Synchroniser    Second flops, ad37685         Second flops, a77cf46
 ==============  ============================  =====================
 ``core_reset``  11 (``reset_copy[*].early``)  1 (``core_ready``)
 ==============  ============================  =====================
