@@ -8,4 +8,4 @@ timing-driven router2, no allow-fail, the route watch), with `HEATMAP=1`.
 
 | Attempt | Commit | Netlist |
 |---|---|---|
-| 1: crossbar select ending in a LUT4, one second flop in the core reset synchroniser | 4a0d9e1 | `0c8a11995e6fa1fe` |
+| 1: crossbar select ending in a LUT4, one second flop in the core reset synchroniser | 57dfc6e | `0c8a11995e6fa1fe` |
