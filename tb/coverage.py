@@ -47,7 +47,7 @@ def run_scenarios(cases, jobs):
     run.VERILATOR_FLAGS = run.VERILATOR_FLAGS + ["--coverage-line"]
     run.simulate = keep_coverage(run.simulate)
     sources = [ROOT / source for source in run.TB_SOURCES] + run.design_sources()
-    binaries = run.lane_simulators(cases, sources, "coverage")
+    binary = run.case_simulator(cases, sources, "coverage")
 
     for case in cases:
         for stale in (run.BUILD / case.stem).glob("*.dat"):
@@ -55,7 +55,7 @@ def run_scenarios(cases, jobs):
 
     def one(case):
         try:
-            ok, _ = run.run_case(case, binaries[run.case_lanes(case)])
+            ok, _ = run.run_case(case, binary)
         except run.RunError as error:
             print(f"  {case.stem}: FAIL\n{error}", flush=True)
             ok = False

@@ -123,10 +123,9 @@ def run_applied_flags(path, binary):
 
 
 # ONE CASE
-def run_one(name, binaries):
+def run_one(name, binary):
     path = runner.CASES / f"{name}.yaml"
     case = runner.load_case(path)
-    binary = binaries[runner.case_lanes(path)]
     if case.get("expected_from") == "applied_flags":
         return run_applied_flags(path, binary)
     if "expected_from" in case:
@@ -150,10 +149,10 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
-    # The parent builds every lane count in use, so the cases run side by side reuse the binaries.
+    # The parent builds the simulator, so the cases run side by side reuse the binary.
     try:
         sources = [ROOT / source for source in runner.TB_SOURCES] + runner.design_sources()
-        binaries = runner.lane_simulators([runner.CASES / f"{name}.yaml" for name in args.cases], sources, "rtl")
+        binary = runner.case_simulator([runner.CASES / f"{name}.yaml" for name in args.cases], sources, "rtl")
     except runner.RunError as error:
         print(f"FAIL {error}")
         print("0 passed, 1 failed")
@@ -161,7 +160,7 @@ def main():
 
     if args.one:
         try:
-            ok, latency = run_one(args.cases[0], binaries)
+            ok, latency = run_one(args.cases[0], binary)
         except runner.RunError as error:
             print(f"  {args.cases[0]}: FAIL\n{error}", flush=True)
             ok = False

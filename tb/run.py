@@ -193,9 +193,9 @@ def restart_file(case, name, anchor, flags_path, out_path):
 
 
 # VERILATOR BUILD
-def build_simulator(sources, label, defines=()):
+def build_simulator(sources, label):
     """Build once per set of sources and flags; an unchanged set reuses the binary."""
-    flags = VERILATOR_FLAGS + [f"-D{name}" for name in defines]
+    flags = list(VERILATOR_FLAGS)
     digest = hashlib.sha256(" ".join(flags).encode())
     for path in sources:
         digest.update(str(path).encode())
@@ -303,25 +303,23 @@ def latency_agrees(results):
 
 
 # LANE COUNT
-# A scenario with lanes 8 runs on the 96-tap option, which the EIGHT_LANES define selects.
-LANE_DEFINES = {9: (), 8: ("EIGHT_LANES",)}
+# Every scenario runs on the nine-lane build with 104 taps. A case with another lane count or tap
+# limit would load a model that differs from the RTL, so it is refused.
+BUILD_LANES, BUILD_TAP_LIMIT = 9, 104
 
 
-def case_lanes(path):
+def check_build(path):
     case = load_case(path)
-    lanes = case.get("lanes", 9)
-    if lanes not in LANE_DEFINES:
-        raise RunError(f"{Path(path).stem}: lanes {lanes}, the design builds with 8 or 9")
-    return lanes
+    lanes, tap_limit = case.get("lanes", BUILD_LANES), case.get("tap_limit", BUILD_TAP_LIMIT)
+    if (lanes, tap_limit) != (BUILD_LANES, BUILD_TAP_LIMIT):
+        raise RunError(f"{Path(path).stem}: lanes {lanes} and tap_limit {tap_limit}, "
+                       f"the design builds with {BUILD_LANES} and {BUILD_TAP_LIMIT}")
 
 
-def lane_simulators(cases, sources, label):
-    """One binary for each lane count among the cases."""
-    binaries = {}
-    for lanes in sorted({case_lanes(case) for case in cases}):
-        suffix = "" if lanes == 9 else f"_{lanes}"
-        binaries[lanes] = build_simulator(sources, label + suffix, LANE_DEFINES[lanes])
-    return binaries
+def case_simulator(cases, sources, label):
+    for case in cases:
+        check_build(case)
+    return build_simulator(sources, label)
 
 
 def selected_cases(args):
@@ -358,10 +356,10 @@ def main():
         else:
             design = design_sources()
         label = "alt" if args.design else "rtl"
-        binaries = lane_simulators(cases, [ROOT / source for source in TB_SOURCES] + design, label)
+        binary = case_simulator(cases, [ROOT / source for source in TB_SOURCES] + design, label)
         for case in cases:
             try:
-                results.append((case.stem, *run_case(case, binaries[case_lanes(case)], args.files)))
+                results.append((case.stem, *run_case(case, binary, args.files)))
             except RunError as error:
                 print(f"  {case.stem}: FAIL\n{error}", flush=True)
                 results.append((case.stem, False, None))

@@ -1,8 +1,10 @@
 import re
 from collections import Counter
+from pathlib import Path
 
 import numpy as np
 import pytest
+import yaml
 
 from conftest import (PORTS, SpecTap, first_mismatch, random_counts, register_write_errors,
                       schedule_errors, spec_run, taps_from_counts, to_model)
@@ -11,6 +13,7 @@ from korat_model import cli, compiler, engine, generator, params, taps
 # BUILDS
 PRODUCT = {"lanes": 9, "tap_limit": 104, "positions": 108, "register": 0x000C6809}
 OPTION = {"lanes": 8, "tap_limit": 96, "positions": 96, "register": 0x000C6008}
+CI_LISTS = Path(__file__).resolve().parents[2] / "tests" / "cases" / "ci_lists.yaml"
 
 SCENARIO = """\
 seed: 21
@@ -212,6 +215,19 @@ def test_96_taps_on_nine_lanes():
     outputs = np.asarray(engine.run(ports, [(12, eight)], params=params.Params()))
     assert np.array_equal(outputs, reference["outputs"]), \
         "eight-lane list on the nine-lane build: " + first_mismatch(outputs, reference["outputs"])
+
+
+def test_ci_lists_swaps_96_taps_on_nine_lanes():
+    case = yaml.safe_load(CI_LISTS.read_text())
+    case.pop("bench")
+    scenario = cli.Scenario(yaml.safe_dump(case)).build()
+    assert build_figures(scenario.params) == PRODUCT, f"ci_lists builds {build_figures(scenario.params)}"
+    counts = [len(compiled) for _, compiled in scenario.schedule]
+    assert counts[1:] == [96, 96] and counts[0] < 96, f"ci_lists swaps lists of {counts} taps"
+    for _, compiled in scenario.schedule[1:]:
+        errors = schedule_errors(spec_taps(compiled), compiled.positions, 9)
+        assert not errors, "ci_lists: illegal schedule\n" + "\n".join(errors[:20])
+        assert len(lanes_used(compiled)) == 9, f"96-tap list of ci_lists uses lanes {lanes_used(compiled)}"
 
 
 # SWAP AT FRAME SYNC
