@@ -88,7 +88,7 @@ class Scenario:
 
     @staticmethod
     def _params(data):
-        # Without tap_limit the lane count picks its build: 9 lanes 104 taps, 8 lanes 96.
+        # Without tap_limit the lane count picks its build, which only nine lanes have.
         lanes = _integer(data.get("lanes", 9), "lanes")
         tap_limit = data.get("tap_limit")
         if tap_limit is not None:

@@ -36,7 +36,7 @@ TAP_WORDS = 6
 TAP_STRIDE = 8
 
 # BUILDS
-BUILD_TAP_LIMITS = {9: 104, 8: 96}      # nine lanes is the product, eight the EIGHT_LANES option
+BUILD_TAP_LIMITS = {9: 104}
 
 
 @dataclass(frozen=True)

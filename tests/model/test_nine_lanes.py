@@ -12,7 +12,7 @@ from korat_model import cli, compiler, engine, generator, params, taps
 
 # BUILDS
 PRODUCT = {"lanes": 9, "tap_limit": 104, "positions": 108, "register": 0x000C6809}
-OPTION = {"lanes": 8, "tap_limit": 96, "positions": 96, "register": 0x000C6008}
+EIGHT = {"lanes": 8, "tap_limit": 96, "positions": 96, "register": 0x000C6008}
 CI_LISTS = Path(__file__).resolve().parents[2] / "tests" / "cases" / "ci_lists.yaml"
 
 SCENARIO = """\
@@ -76,11 +76,10 @@ def refusal(tap_list, config=None):
 # DEFAULTS
 def test_product_defaults():
     for config, want in ((params.Params(), PRODUCT), (params.Params(lanes=9), PRODUCT),
-                         (params.Params(lanes=8), OPTION)):
+                         (params.Params(lanes=8, tap_limit=96), EIGHT)):
         assert build_figures(config) == want, f"{config}: {build_figures(config)}, expected {want}"
 
-    for extra, want in (("", PRODUCT), ("lanes: 9\n", PRODUCT), ("lanes: 8\n", OPTION),
-                        ("lanes: 8\ntap_limit: 96\n", OPTION)):
+    for extra, want in (("", PRODUCT), ("lanes: 9\n", PRODUCT), ("lanes: 8\ntap_limit: 96\n", EIGHT)):
         scenario = cli.Scenario(SCENARIO + extra).build()
         where = f"scenario with {extra.strip() or 'no lanes'}"
         assert build_figures(scenario.params) == want, f"{where}: {build_figures(scenario.params)}"
@@ -89,9 +88,12 @@ def test_product_defaults():
         assert lanes_used(scenario.schedule[0][1]) == list(range(want["lanes"])), \
             f"{where}: full list uses lanes {lanes_used(scenario.schedule[0][1])}"
 
-    for extra in ("lanes: 8\ntap_limit: 104\n", "lanes: 10\n"):
+    # Only the nine-lane build has a default tap limit.
+    for extra in ("lanes: 8\n", "lanes: 8\ntap_limit: 104\n", "lanes: 10\n"):
         with pytest.raises(cli.ScenarioError, match="lanes"):
             cli.Scenario(SCENARIO + extra)
+    with pytest.raises(ValueError, match="no build has 8 lanes"):
+        params.Params(lanes=8)
 
     rng = np.random.default_rng(40)
     full = generator.tap_list(rng, "full")
@@ -209,8 +211,8 @@ def test_96_taps_on_nine_lanes():
     ports = port_noise(rng, 200)
     detail, reference = assert_runs_exact(ports, [(12, tap_list)], name="96 taps on nine lanes")
 
-    # A list compiled for the eight-lane build fits the nine-lane one unchanged.
-    eight = compiler.compile_list(model_taps(tap_list), params.Params(lanes=8))
+    # A list compiled for eight lanes (release 1.1) fits the nine-lane build unchanged.
+    eight = compiler.compile_list(model_taps(tap_list), params.Params(lanes=8, tap_limit=96))
     assert max(lanes_used(eight)) <= 7, f"eight-lane list uses lanes {lanes_used(eight)}"
     outputs = np.asarray(engine.run(ports, [(12, eight)], params=params.Params()))
     assert np.array_equal(outputs, reference["outputs"]), \
