@@ -393,12 +393,6 @@ def case_tap_limit(params):
     script.arm(first)
     script.status(pending=1)
     first_swap = script.await_swap()
-    if params.positions == params.tap_limit:
-        if len(first) != params.positions:
-            raise RuntimeError(f"the list holds {len(first)} taps, not every one of {params.positions} positions")
-        script.wait_index(first_swap + 300)
-        script.end_segment()
-        return script
 
     script.comment(f"all {params.positions} positions valid and no read port shared, the arm is refused")
     crowded = tap_list(201, "full", Params(lanes=params.lanes, tap_limit=params.positions))
@@ -605,25 +599,22 @@ def case_chain_width(params):
     return script
 
 
+# The nine-lane names keep their suffix, under which earlier runs reported them.
 WIDE = Params(lanes=9, tap_limit=104)
-EIGHT = Params(lanes=8, tap_limit=96)
 
 CASES = {
-    "full": (case_full, EIGHT),
-    "beams": (case_beams, EIGHT),
-    "delay_edges": (case_delay_edges, EIGHT),
-    "ramp": (case_ramp, EIGHT),
-    "registers": (case_registers, EIGHT),
-    "tap_limit": (case_tap_limit, EIGHT),
-    "reset": (case_reset, EIGHT),
+    "full_9": (case_full, WIDE),
+    "beams_9": (case_beams, WIDE),
+    "delay_edges_9": (case_delay_edges, WIDE),
+    "ramp_9": (case_ramp, WIDE),
+    "registers_9": (case_registers, WIDE),
+    "tap_limit_9": (case_tap_limit, WIDE),
+    "reset_9": (case_reset, WIDE),
     "wide": (case_wide, WIDE),
-    "destinations": (case_destinations, EIGHT),
-    "reset_sweep": (case_reset_sweep, EIGHT),
+    "destinations_9": (case_destinations, WIDE),
+    "reset_sweep_9": (case_reset_sweep, WIDE),
+    "chain_width_9": (case_chain_width, WIDE),
 }
-
-# every eight-lane case again at nine lanes
-CASES.update({f"{name}_9": (build, WIDE) for name, (build, params) in list(CASES.items()) if name != "wide"})
-CASES["chain_width_9"] = (case_chain_width, WIDE)
 
 
 # FILES

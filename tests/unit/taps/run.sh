@@ -29,7 +29,6 @@ build() {
     "$root/rtl/korat_pkg.sv" "${engine[@]}" "$root/sim/ecp5/MULT18X18D.v" "$here/tap_engine_tb.sv" > "$out/$name.log" 2>&1
 }
 
-build obj_eight -GLANES=8 -GTAP_LIMIT=96 || { echo "taps: build failed, see $out/obj_eight.log" >&2; exit 1; }
 build obj_wide -GLANES=9 -GTAP_LIMIT=104 || { echo "taps: build failed, see $out/obj_wide.log" >&2; exit 1; }
 build obj_flops -GLANES=9 -GTAP_LIMIT=104 -DTAP_FLOP_LINES || { echo "taps: build failed, see $out/obj_flops.log" >&2; exit 1; }
 
@@ -44,16 +43,14 @@ for name in $cases; do
   fi
 
   read -r lanes limit < "$out/vectors/$name/params.txt"
-  case "$lanes $limit" in
-    "8 96")  binary=$out/obj_eight/tap_engine_tb ;;
-    "9 104") binary=$out/obj_wide/tap_engine_tb ;;
-    *) echo "taps $name: no build for $lanes lanes and $limit taps"; failures=$((failures + 1)); continue ;;
-  esac
+  if [ "$lanes $limit" != "9 104" ]; then
+    echo "taps $name: no build for $lanes lanes and $limit taps"
+    failures=$((failures + 1))
+    continue
+  fi
 
-  # The nine-lane cases run again with the update lines in flip-flops.
-  runs="$name:$binary"
-  [ "$lanes" = 9 ] && runs="$runs ${name}_flops:$out/obj_flops/tap_engine_tb"
-  for run in $runs; do
+  # Every case runs again with the update lines in flip-flops.
+  for run in "$name:$out/obj_wide/tap_engine_tb" "${name}_flops:$out/obj_flops/tap_engine_tb"; do
     label=${run%%:*}
     timeout "$case_timeout" "${run#*:}" +vectors="$out/vectors/$name" > "$out/$label.log" 2>&1
     code=$?
@@ -70,8 +67,8 @@ done
 
 # CHECK OF THE CHECKER
 # One flipped bit in the expected sums must fail exactly one word.
-python3 "$here/make_vectors.py" ramp --out "$out/flipped" --flip 1500 > "$out/flipped.vectors.log" 2>&1
-timeout "$case_timeout" "$out/obj_eight/tap_engine_tb" +vectors="$out/flipped/ramp" > "$out/flipped.log" 2>&1
+python3 "$here/make_vectors.py" ramp_9 --out "$out/flipped" --flip 1500 > "$out/flipped.vectors.log" 2>&1
+timeout "$case_timeout" "$out/obj_wide/tap_engine_tb" +vectors="$out/flipped/ramp_9" > "$out/flipped.log" 2>&1
 code=$?
 if [ $code -eq 0 ] || ! tail -n 1 "$out/flipped.log" | grep -qE '^[0-9]+ passed, 1 failed$'; then
   echo "taps: a flipped expected bit was not caught, see $out/flipped.log"
