@@ -14,8 +14,7 @@ SIM_MODELS  := $(sort $(wildcard sim/ecp5/*.v))
 export PYTHONPATH := $(CURDIR)/model
 
 .PHONY: all ci lint model-test unit-test sim-ci sim-release pins-check synth pack mutants \
-        pnr release ooc crossings model long-runs clean coverage netlist-smoke four-state \
-        synth8 pack8
+        pnr release ooc crossings model long-runs clean coverage netlist-smoke four-state
 
 all: ci
 
@@ -70,22 +69,6 @@ pack: build/synth/$(TOP).json
 	$(STAGE) pack --inputs build/synth/$(TOP).json $(LPF) --outputs build/synth/pack.log -- \
 	  "nextpnr-ecp5 $(DEVICE) --json build/synth/$(TOP).json --lpf $(LPF) --pack-only -l build/synth/pack.log > /dev/null 2>&1"
 	$(PYTHON) flow/report_pack.py build/synth/pack.log
-
-# EIGHT LANES
-# The 96-tap option (LANES 8) is built outside CI into build/synth8.
-synth8: build/synth8/$(TOP).json
-
-build/synth8/$(TOP).json: $(RTL) flow/synth.tcl flow/instantiated_cells.v
-	@mkdir -p build/synth8
-	$(STAGE) synth8 --inputs $(RTL) flow/synth.tcl flow/instantiated_cells.v flow/reset_inverters.py --outputs $@ -- \
-	  "KORAT_LANES=8 yosys -l build/synth8/synth.log -c flow/synth.tcl > /dev/null && $(PYTHON) flow/reset_inverters.py $@ > build/synth8/reset_inverters.log"
-	$(PYTHON) flow/report_synth.py build/synth8/synth.log
-	$(PYTHON) flow/check_copies.py $@
-
-pack8: build/synth8/$(TOP).json
-	$(STAGE) pack8 --inputs build/synth8/$(TOP).json $(LPF) --outputs build/synth8/pack.log -- \
-	  "nextpnr-ecp5 $(DEVICE) --json build/synth8/$(TOP).json --lpf $(LPF) --pack-only -l build/synth8/pack.log > /dev/null 2>&1"
-	$(PYTHON) flow/report_pack.py build/synth8/pack.log
 
 # PLACE AND ROUTE
 # The first of SEEDS is the committed seed. A release places and routes it and the three others

@@ -6,17 +6,8 @@ foreach path [lsort [glob rtl/*.sv rtl/*/*.sv]] {
   if {$path ne $package} { lappend sources $path }
 }
 
-# LANE COUNT
-# KORAT_LANES=8 builds the 96-tap option into a folder of its own.
-set lanes [expr {[info exists ::env(KORAT_LANES)] ? $::env(KORAT_LANES) : 9}]
 set out build/synth
 set defines [list -D SYNTHESIS]
-if {$lanes == 8} {
-  set out build/synth8
-  lappend defines -D EIGHT_LANES
-} elseif {$lanes != 9} {
-  error "synth: KORAT_LANES must be 8 or 9, not $lanes"
-}
 
 # EXPLORATION DEFINES
 # KORAT_DEFINES adds package defines (such as TAP_FLOP_GAINS) and writes to build/synth-explore.

@@ -4,13 +4,8 @@ package korat_pkg;
   // SIZES
   localparam int PORTS          = 16;
   localparam int SLOTS          = 6;
-`ifdef EIGHT_LANES
-  localparam int LANES          = 8;      // 96-tap option, make synth8
-  localparam int TAP_LIMIT      = 96;
-`else
   localparam int LANES          = 9;
   localparam int TAP_LIMIT      = 104;
-`endif
   localparam int BEAM_TAP_LIMIT = 12;
 
   // Update lines of three or more stages in distributed RAM, or with TAP_FLOP_LINES in
