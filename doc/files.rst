@@ -15,8 +15,8 @@ stream has shape ``(T, 16, 2)``.
 ==================================================  =================================================
 Call                                                Result
 ==================================================  =================================================
-``params.Params(lanes=9, tap_limit=104)``           sizes of the product, the default; ``Params(lanes=8)``
-                                                    gives the eight-lane build and its tap limit of 96
+``params.Params(lanes=9, tap_limit=104)``           sizes of the product, the default; another lane
+                                                    count needs its ``tap_limit``
 ``taps.Tap(src, dst, delay, gain, step, ramp)``     one tap; ``gain`` and ``step`` are ``(I, Q)`` ints
 ``compiler.compile_list(taps, params=None)``        ``CompiledList`` for ``params`` (nine lanes by default),
                                                     or raises ``compiler.ListError``
@@ -49,7 +49,7 @@ Scenario
 .. code-block:: yaml
 
    seed: 3
-   lanes: 9               # 9 (tap limit 104) when absent, 8 for the eight-lane build (96)
+   lanes: 9               # 9 (tap limit 104) when absent, the only lane count the RTL builds
    samples: 6144          # input indices 0 .. T-1 from the converter boards
    frame: 1024            # F, samples per chassis frame
    stream: noise

@@ -54,8 +54,7 @@ Bridge                 top edge, I/O registers in the pins  pins in bank 1
 =====================  ===================================  =====================================
 
 The nine lanes take groups 3 to 11, so the lane chain runs from x 31 to x 110,
-and the last lane sits next to the inverse DFT in group 12. The eight-lane
-option stops at group 10.
+and the last lane sits next to the inverse DFT in group 12.
 
 Each multiplier's four products sit in one group, so its complex combine stays
 within six columns. Each replica feeds one side of every lane, and a side's 48

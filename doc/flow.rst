@@ -14,8 +14,6 @@ Step                      Content
 ``make release``          four seeds side by side and the release report
 ``make ooc``              each core unit alone, out of context, at 123 MHz
 ``make crossings``        clock-crossing check of a routed run (``RUN_DIR``)
-``make synth8``           synthesis of the eight-lane option into ``build/synth8``
-``make pack8``            packing of the eight-lane option
 ========================  =========================================================
 
 Synthesis
@@ -56,15 +54,9 @@ example ``TAP_FLOP_LINES``) and writes the netlist to ``build/synth-explore``.
 the flip-flops of one unit by register. ``doc/fill.rst`` gives its tables for
 both lane counts.
 
-The product is built with nine lanes and 104 taps. The option of eight lanes
-and 96 taps, the build of release 1.1, is selected by the ``EIGHT_LANES``
-define, which sets ``LANES`` and ``TAP_LIMIT`` in ``korat_pkg``. ``make synth8``
-runs the same script with ``KORAT_LANES=8``, which adds the define and writes to
-``build/synth8``, so the product netlist is not touched. It is not part of CI. To
-place and route it, ``flow/pnr.sh`` is given the netlist and a folder of its
-own::
-
-    NETLIST=build/synth8/korat_top.json OUT=build/pnr8/seed61 bash flow/pnr.sh 61
+The design is built with nine lanes and 104 taps only. The eight-lane build
+of release 1.1 (96 taps) is no longer an option of this flow, and it is
+rebuilt by checking out 5d2d660 and running ``make release`` there.
 
 Place and route
 ---------------

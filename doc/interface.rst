@@ -112,11 +112,10 @@ All registers are in the core domain except those from ``0xF000`` to
 ``0xF003``, which the bridge answers itself. WO registers
 act on any written value. RO registers refuse writes with ``BAD_ADDRESS``.
 
-The tap entries cover the ``LANES * 12`` positions of the build, 0x1000 to
-0x135D at nine lanes and 0x1000 to 0x12FD at eight. Words 6 and 7 of an entry
-and every address from the end of the last entry up to 0x1FFF answer
-``BAD_ADDRESS``, so a list for nine lanes that uses a position above 95 is
-refused word by word on the eight-lane build.
+The tap entries cover the ``LANES * 12`` positions, 0x1000 to 0x135D. Words 6
+and 7 of an entry and every address from the end of the last entry up to
+0x1FFF answer ``BAD_ADDRESS``. On release 1.1 the entries end at 0x12FD, so a
+list that uses a position above 95 is refused word by word there.
 
 =============  ===================  ====  =======================================================
 Address        Name                 Acc   Fields
@@ -124,7 +123,7 @@ Address        Name                 Acc   Fields
 0x0000         ``ID``               RO    0x4B4D4345
 0x0001         ``VERSION``          RO    0x00020000 (0x00010000 up to release 1.1)
 0x0002         ``PARAMS``           RO    [7:0] lanes, [15:8] tap limit, [23:16] beam tap limit,
-                                          0x000C6809 (0x000C6008 at eight lanes)
+                                          0x000C6809 (0x000C6008 up to release 1.1)
 0x0004         ``TIMELINE_STATUS``  RW    [0] running, [1] ``FS_ERROR`` (write 1 to clear)
 0x0005         ``FRAME_COUNT``      RO    frame syncs since the timeline started
 0x0006         ``SAMPLE_INDEX``     RO    low 32 bits of the current index ``n``
@@ -135,7 +134,7 @@ Address        Name                 Acc   Fields
                                           [15:8] valid shadow entries
 0x0013         ``SWAP_FRAME``       RO    frame count of the last swap
 0x0014         ``SWAP_COUNT``       RO    swaps since configuration
-0x1000 + 8i    ``TAP_W0`` of i      RW    position ``i``, 0 to 107 (95 at eight lanes): [3:0] source,
+0x1000 + 8i    ``TAP_W0`` of i      RW    position ``i``, 0 to 107: [3:0] source,
                                           [7:4] destination, [18:8] delay, [31] valid
 0x1001 + 8i    ``TAP_W1``           RW    [17:0] start gain I
 0x1002 + 8i    ``TAP_W2``           RW    [17:0] start gain Q

@@ -17,8 +17,8 @@ Name                 Value     Meaning
 ===================  ========  =====================================================
 ``PORTS``            16        input ports, output ports, beams
 ``SLOTS``            6         core cycles per sample (92.16 MHz / 15.36 MS/s)
-``LANES``            9         tap lanes, two complex multipliers each (8 in the eight-lane option)
-``TAP_LIMIT``        104       taps in one list (96 in the eight-lane option)
+``LANES``            9         tap lanes, two complex multipliers each (8 in release 1.1)
+``TAP_LIMIT``        104       taps in one list (96 in release 1.1)
 ``BEAM_TAP_LIMIT``   12        taps that may read one source beam
 ``DELAY_MAX``        1536      largest tap delay in samples (100 us)
 ``HISTORY_DEPTH``    2048      beam history depth in samples
@@ -27,19 +27,15 @@ Name                 Value     Meaning
 ``LATENCY``          24        port-to-port latency in samples, excluding tap delay
 ===================  ========  =====================================================
 
-The product has nine lanes and takes lists of up to 104 taps. An eight-lane
-build with a tap limit of 96 is kept as an option (the ``EIGHT_LANES`` define
-in the RTL, ``lanes: 8`` in a scenario). Every rule below holds for both
-builds with their own ``LANES`` and ``TAP_LIMIT``. A list that the eight-lane
-build accepts also loads and runs on the nine-lane build.
+The product has nine lanes and takes lists of up to 104 taps. A list of up to
+96 taps, such as one written for release 1.1, loads and runs unchanged.
 
 A tap position is named by its lane ``l``, multiplier ``m`` (0 or 1) and slot
 ``s``. Its flat index is ``(l * 2 + m) * 6 + s``, so positions run from 0 to
-``LANES * 12 - 1`` (107 at nine lanes, 95 at eight). Nine lanes therefore
-have four positions more than the tap limit. The load logic counts the valid
-shadow entries and refuses to arm a bank that holds more than ``TAP_LIMIT``
-of them, so a host that writes its own lists cannot run more taps than the
-build takes.
+``LANES * 12 - 1`` (107). Nine lanes therefore have four positions more than
+the tap limit. The load logic counts the valid shadow entries and refuses to
+arm a bank that holds more than ``TAP_LIMIT`` of them, so a host that writes
+its own lists cannot run more taps than the build takes.
 
 Sample words
 ------------
@@ -217,8 +213,8 @@ from before a core reset never reaches the outputs.
 Tap list
 --------
 
-A list holds up to ``TAP_LIMIT`` taps (104, or 96 in the eight-lane build),
-from any source beam to any destination beam. Each tap has:
+A list holds up to ``TAP_LIMIT`` taps (104), from any source beam to any
+destination beam. Each tap has:
 
 ============  ======  ==========================================================
 Field         Bits    Meaning
@@ -242,10 +238,9 @@ each beam's taps between its replicas as evenly as possible, alternating the
 odd tap between replicas from one beam to the next, so each replica carries at
 most six and each side at most ``TAP_LIMIT / 2``. Each side is then a
 bipartite assignment of beams to slots (row sums at most six, column sums at
-most ``LANES``) found by matching. At nine lanes a side carries at most 52
-taps in its 54 places, and at eight lanes 48 in 48. The lane within a slot is
-the next free one. The result does not depend on the placement, because
-products are summed exactly.
+most ``LANES``) found by matching. A side carries at most 52 taps in its 54
+places. The lane within a slot is the next free one. The result does not
+depend on the placement, because products are summed exactly.
 
 Gain interpolation
 ------------------

@@ -5,8 +5,7 @@ The tap engine keeps 2048 samples of every beam, forms up to ``TAP_LIMIT``
 products per sample period from the list in force, sums them exactly by
 destination and hands sixteen rounded destination sums to the inverse DFT once
 per period. The product has nine lanes, which give 108 positions for lists of
-up to 104 taps. The eight-lane option has 96 positions and a limit of 96. The
-engine sits in ``rtl/taps``:
+up to 104 taps. The engine sits in ``rtl/taps``:
 
 =====================  ==========================================================
 File                   Content
@@ -405,42 +404,47 @@ The unit testbench (``tests/unit/taps``) drives the engine from a command
 script, writes and reads the tap registers, and compares every ``dsum`` word
 with the model. It checks that ``dsum_valid`` comes exactly 6 periods after
 the beam's period for every sample of a case, and stops at build time if that
-figure exceeds the 8-period budget. Every case runs at eight lanes and again
-at nine (``_9``), except ``wide`` and ``chain_width_9``, which are nine-lane
-cases of their own.
+figure exceeds the 8-period budget.
 
-=================  ====  =========================================================
-Case               Slot  Content
-=================  ====  =========================================================
-``full``           2     full list swapped for a second full list
-``beams``          5     12 taps on one beam, one destination, overload
-``delay_edges``    2     history from an earlier timeline, delays 0, 1, 1535, 1536
-``ramp``           0     gain ramps to saturation, then a late list
-``registers``      2     register map, conflicts, locking, arm close to a sync
-``tap_limit``      2     104 entries arm, 105 and 108 refused, old list runs on
-``reset``          2     core reset with ramps and a pending arm
-``wide``           4     full lists at nine lanes, position past the limit
-``destinations``   1     every tap into 5, then 11, then 15, then two random lists
-``reset_sweep``    3     one-cycle core reset at every offset of a readout
-``chain_width_9``  3     beams at peak, 104 full-scale gains into one destination
-=================  ====  =========================================================
+The engine keeps its ``LANES`` and ``TAP_LIMIT`` parameters, but only nine
+lanes with 104 taps are built and tested, here and in the whole design. Every
+case runs twice, with the update lines in distributed RAM and again in
+flip-flops (``TAP_FLOP_LINES``, logged as ``<case>_flops``). The case names
+keep the suffix ``_9`` under which earlier runs reported them. On c463c33 all
+22 runs pass, and the flipped expected bit of ``ramp_9`` is caught (38,222
+passed, 1 failed).
 
-``destinations`` runs on a noise stream, so a bin read from the half of the
+==================  ====  =========================================================
+Case                Slot  Content
+==================  ====  =========================================================
+``full_9``          2     full list swapped for a second full list
+``beams_9``         5     12 taps on one beam, one destination, overload
+``delay_edges_9``   2     history from an earlier timeline, delays 0, 1, 1535, 1536
+``ramp_9``          0     gain ramps to saturation, then a late list
+``registers_9``     2     register map, conflicts, locking, arm close to a sync
+``tap_limit_9``     2     104 entries arm, 105 and 108 refused, old list runs on
+``reset_9``         2     core reset with ramps and a pending arm
+``wide``            4     full lists, position past the limit
+``destinations_9``  1     every tap into 5, then 11, then 15, then two random lists
+``reset_sweep_9``   3     one-cycle core reset at every offset of a readout
+``chain_width_9``   3     beams at peak, 104 full-scale gains into one destination
+==================  ====  =========================================================
+
+``destinations_9`` runs on a noise stream, so a bin read from the half of the
 next sample or from the bin map of the other list gives a different value.
-``reset_sweep`` resets the core for one cycle at each of ``LANES + 12``
+``reset_sweep_9`` resets the core for one cycle at each of ``LANES + 12``
 successive cycle offsets, and after each reset the timeline starts again with
 the same list. The testbench fails a ``dsum_valid`` during reset and any
 ``dsum`` whose index was not presented after the reset, and it compares every
 ``dsum`` that does come out before a reset.
 
-``tap_limit`` fills all 108 positions at nine lanes with no shared read port,
+``tap_limit_9`` fills all 108 positions with no shared read port,
 invalidates entries down to 104, writes one back and then invalidates it
 again. The refused arm at 105 and the accepted arm at 104 each come straight
-after the commit that crossed the limit. At eight lanes the case arms a bank
-with all 96 positions valid. With the cases of 11663a2 the nine-lane runs fail
-on the tap list of 553999b, which takes the arm of 108 entries
-(``write 0011 at index 2692: status 0, expected 3``) and swaps them in, so
-37,596 checks fail. The eight-lane run passes on it. On 5541ff2 every run of
+after the commit that crossed the limit. With the cases of 11663a2 the
+nine-lane runs fail on the tap list of 553999b, which takes the arm of 108
+entries (``write 0011 at index 2692: status 0, expected 3``) and swaps them
+in, so 37,596 checks fail. The eight-lane run passes on it. On 5541ff2 every run of
 the case passes (83,981 checks at nine lanes, 34,091 at eight).
 
 On e378957 every case passes at eight and nine lanes, and the release
@@ -454,11 +458,14 @@ on its synthesised netlist, with the registered multipliers simulated by the
 model in ``sim/ecp5`` (10,757 checks). The release scenarios and the planted
 faults were not run on it.
 
-At the top level the scenario ``ci_lists_9`` runs ``ci_lists`` at nine lanes,
-with two full lists of 104 taps, so the ninth lane carries taps. On 1b520d3 it
-passes (257,055 checks) with the pin latency of 154 core cycles. On the
-eight-lane RTL the same scenario fails, because the tap writes past position
-95 answer ``BAD_ADDRESS`` and 140,400 checks fail.
+At the top level ``ci_lists`` swaps in two lists of 96 taps and
+``ci_lists_9`` two full lists of 104 taps, so the ninth lane carries taps in
+both. On 1b520d3 ``ci_lists_9`` passes (257,055 checks) with the pin latency
+of 154 core cycles. On the eight-lane RTL of that commit the same scenario
+fails, because the tap writes past position 95 answer ``BAD_ADDRESS`` and
+140,400 checks fail. On c463c33 ``ci_lists`` passes on the nine-lane build
+(256,965 checks, latency 154 core cycles), and with ``PARAMS`` expected as
+0x000C6008 it fails on that read.
 
 The unit test ``tests/unit/mult`` drives ``tap_product`` and an unregistered
 ``MULT18X18D`` of the model with the corners of the 18-bit range and 1,000

@@ -300,12 +300,9 @@ build error and a wall-time limit of 30 minutes per scenario.
    python3 tb/run.py --release                          # every scenario (make sim-release)
    python3 tb/run.py --build build/mine --ci            # outputs under another folder
 
-A scenario runs on the nine-lane build with 104 taps unless it has the
-top-level key ``lanes: 8`` (and ``tap_limit: 96``, which the model also
-reads), which selects the eight-lane option. The runner builds a second
-simulator for it with the ``EIGHT_LANES`` define, in ``build/tb/obj_rtl_8``,
-and refuses any other lane count. ``ci_lists`` and the full-length cases
-without the ``_104`` suffix run on the eight-lane option.
+Every scenario runs on the nine-lane build with 104 taps, and the runner
+refuses a scenario whose ``lanes`` or ``tap_limit`` key gives anything else,
+because the model would then check a build that the RTL does not have.
 
 Outputs go to ``build/tb/<scenario>/``: the model files, ``bench.txt``,
 ``host.txt`` and ``sim.log``, and for a core reset ``sim_first.log``,
@@ -347,10 +344,10 @@ A core reset is not a board event, so the reset scenarios use delays up to 1,536
 =====================  =======  =================================================================
 Scenario               Set      Covers
 =====================  =======  =================================================================
-``ci_lists``           CI       typical list, then two full 96-tap lists (R1), delays up to
-                                1,536 with 1,600 samples after the last swap, delay 0 (R8)
-``ci_lists_9``         CI       ``ci_lists`` at nine lanes, with two full 104-tap lists, so the
-                                ninth lane carries taps
+``ci_lists``           CI       typical list, then two 96-tap lists (R1), delays up to 1,536
+                                with 1,600 samples after the last swap, delay 0 (R8), with
+                                ``VERSION``, ``PARAMS`` and a ``SWAP_COUNT`` of 3 read back
+``ci_lists_9``         CI       ``ci_lists`` with two full 104-tap lists
 ``ci_lost_clock``      CI       clock stop of group A for 600 samples (R3, R5), swallowed edge on
                                 B and divider slip on A (R2), A at the largest delay and wander
                                 (R8)
@@ -403,22 +400,15 @@ Scenario               Set      Covers
 ``register_readback``  release  capture settings, one tap entry of the shadow bank and the
                                 transmit trims read back after writing, writes that must answer
                                 ``BAD_ADDRESS`` in every unit, written for line coverage
-``long_capture``       long     12 streams for 1,864,134 samples (121.4 ms), the whole rank,
-                                with drifting boards, then five offloads of 16,384 words at the
-                                start, the three bank boundaries and the end
-``long_lists``         long     seven 96-tap lists with delays, three relocks of group A and
-                                two of B by slips and swallowed edges, two of them across a
-                                swap, checked in two passes
-``long_relock``        long     ten clock stops of 100 to 153,600 samples on both groups with
-                                96 taps of delay 0, with the time from each return to live data
 =====================  =======  =================================================================
 
-The long scenarios run only through ``make long-runs`` (``tb/long_runs.py``),
-three side by side, and ``--release`` leaves them out. ``long_lists`` has
-board events with delayed taps, which the model refuses, so its top-level key
-``expected_from: applied_flags`` makes the runner record the live flags in a
-first pass and check a second pass against the model run on the port streams
-masked by those flags and the event windows. The second pass must apply the
+The long scenarios (``long_*_104``, below) run only through ``make
+long-runs`` (``tb/long_runs.py``), three side by side, and ``--release``
+leaves them out. ``long_lists_104`` has board events with delayed taps, which
+the model refuses, so its top-level key ``expected_from: applied_flags`` makes
+the runner record the live flags in a first pass and check a second pass
+against the model run on the port streams masked by those flags and the event
+windows. The second pass must apply the
 same flags. Every run prints the refreshes and the longest refresh interval of
 each device, the peak fill of the capture FIFO (taken while neither side of the
 FIFO flushes or resets, because the two sides clear their pointers on
@@ -446,14 +436,14 @@ that coincide with a core edge in simulation.
 Nine-lane release set
 ~~~~~~~~~~~~~~~~~~~~~
 
-The scenarios below run the 104-tap option. Each sets ``lanes: 9`` and
+The scenarios below were written for 104 taps. Each sets ``lanes: 9`` and
 ``tap_limit: 104``, and its host reads ``PARAMS`` first and expects
-``0x000C6809`` (nine lanes, 104 taps, 12 per beam), so a run on the
-eight-lane build fails on its first host line. A 104-tap list takes about
+``0x000C6809`` (nine lanes, 104 taps, 12 per beam), so a run on any other
+build fails on its first host line. A 104-tap list takes about
 6,200 samples to load over the bridge, so the first swap is at frame 7 in
 every case. The host finished each load 929 to 1,407 samples ahead of its
 swap at 3b05bc6. ``--release`` runs the first ten with the others, and
-``ci_lists_9`` stays the CI case at nine lanes.
+``ci_lists_9`` is in the CI set.
 
 =======================  =================================================================
 Scenario                 Covers
@@ -481,17 +471,22 @@ Scenario                 Covers
 ``lost_clock_104``       104 taps of delay 0, group A stopped for 600 samples, group B for
                          2,000, then a swallowed edge on A, each group live again within
                          1 ms (R3, R5, R2)
-``long_lists_104``       ``long_lists`` with every list at 104 taps
-``long_relock_104``      ``long_relock`` with 104 taps of delay 0
-``long_capture_104``     ``long_capture`` with a full 104-tap list
+``long_lists_104``       seven 104-tap lists with delays, three relocks of group A and two
+                         of B by slips and swallowed edges, two of them across a swap,
+                         checked in two passes
+``long_relock_104``      ten clock stops of 100 to 153,600 samples on both groups with 104
+                         taps of delay 0, with the time from each return to live data
+``long_capture_104``     12 streams for 1,864,134 samples (121.4 ms), the whole rank, with
+                         drifting boards and a full 104-tap list, then five offloads of
+                         16,384 words at the start, the three bank boundaries and the end
 =======================  =================================================================
 
 The specification's resets are taken one per scenario, because a scenario holds
 one core reset. The core domain alone is reset by its PLL. The board reset pin
 resets the core and the bridge together, and the PLL unlock of ``reset_history``
 resets the core and the SDRAM domain together, so neither is a reset alone and
-the second is left to the eight-lane set. A receive group's reset is its clock
-loss or alignment failure in ``lost_clock_104``. No register lives in that
+the second is left to the earlier scenarios. A receive group's reset is its
+clock loss or alignment failure in ``lost_clock_104``. No register lives in that
 domain, so its return is judged by the live flags rather than by an access.
 
 =======================  =======  =======  ======  =====
@@ -510,9 +505,9 @@ Run at 3b05bc6           Result   Checks   Passes  Wall
 ``ci_lists_9``           passes   257,055  1       25 s
 =======================  =======  =======  ======  =====
 
-Every run gives the pin latency of 154 core cycles on both groups, as at eight
-lanes. ``tb/run.py --release`` at 3b05bc6 runs 37 scenarios, these ten and the
-27 earlier ones, and passes every one with that latency in 13 min. The checks are those of the last pass, and the wall time is that of
+Every run gives the pin latency of 154 core cycles on both groups, as on
+release 1.1. ``tb/run.py --release`` at 3b05bc6 runs 37 scenarios, these ten
+and the 27 earlier ones, and passes every one with that latency in 13 min. The checks are those of the last pass, and the wall time is that of
 ``tb/run.py`` for the one scenario, model build and both passes included, with
 the simulator already built. The checks were seen to fail on bad inputs, each
 made in a copy under ``build/`` and run with ``--files`` or as a copied case:
@@ -539,11 +534,9 @@ The generator and the format cannot express three parts of the set directly:
   late update is the distance from the end of the ramps to the next swap, as in
   ``ci_late_ramp``.
 
-The full-length cases run with
-``python3 tb/long_runs.py long_lists_104 long_relock_104 long_capture_104``,
-which builds the nine-lane simulator for them. ``make long-runs`` still runs
-the three eight-lane cases. The 104-tap cases have not been run in full. Each
-builds in the model (4 s, 9 s and 105 s). A copy of ``long_lists_104`` cut to
+The full-length cases run with ``make long-runs`` (``tb/long_runs.py`` with
+no case names). The 104-tap cases have not been run in full. Each builds in
+the model (4 s, 9 s and 105 s). A copy of ``long_lists_104`` cut to
 its first 30,720 samples (two lists and one divider slip) was run through
 ``tb/long_runs.py`` at 3b05bc6. Its first pass fails as designed on the
 unmasked reference (40,751 words), and the second pass passes with 379,256
@@ -825,7 +818,7 @@ Suite       What it checks
 ``select``  ``tap_select8`` synthesised alone with ``SYNTHESIS`` must hold exactly 5
             LUT4 and 2 PFUMX and give ``enable && data[select]`` on all 4,096
             inputs in Icarus with the yosys cell models
-``taps``    the tap engine at eight and nine lanes against the model (taps document)
+``taps``    the tap engine against the model (taps document)
 ==========  ======================================================================
 
 The ``select`` suite reads another source through ``SELECT_RTL``. On the

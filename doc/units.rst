@@ -4,8 +4,8 @@ Units and internal interfaces
 The design is split into units that meet at a few stream and register
 interfaces. All of them are in the core domain unless a port says otherwise.
 Sizes come from ``rtl/korat_pkg.sv``, which gives nine tap lanes and a tap
-limit of 104, or eight lanes and 96 when ``EIGHT_LANES`` is defined. Of the
-units only the tap engine and the ``PARAMS`` register depend on the choice.
+limit of 104. Of the units only the tap engine and the ``PARAMS`` register
+depend on them.
 
 Hierarchy
 ---------
