@@ -199,7 +199,7 @@ row names a scenario.
        already sets nine lanes), and give the model command line the same
        default lane count as ``tb/run.py``.
      - tap engine unit case ``registers``, which fails on c4e45cd and passes
-       with ``EIGHT_LANES`` (151,910 checks). Since c463c33 the eight-lane
+       with ``EIGHT_LANES`` (151,910 checks). Since 501aa75 the eight-lane
        build and its unit cases are gone, and ``registers_9`` covers the map.
    * - M2
      - must-fix

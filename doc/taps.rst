@@ -410,7 +410,7 @@ The engine keeps its ``LANES`` and ``TAP_LIMIT`` parameters, but only nine
 lanes with 104 taps are built and tested, here and in the whole design. Every
 case runs twice, with the update lines in distributed RAM and again in
 flip-flops (``TAP_FLOP_LINES``, logged as ``<case>_flops``). The case names
-keep the suffix ``_9`` under which earlier runs reported them. On c463c33 all
+keep the suffix ``_9`` under which earlier runs reported them. On 501aa75 all
 22 runs pass, and the flipped expected bit of ``ramp_9`` is caught (38,222
 passed, 1 failed).
 
@@ -463,7 +463,7 @@ At the top level ``ci_lists`` swaps in two lists of 96 taps and
 both. On 1b520d3 ``ci_lists_9`` passes (257,055 checks) with the pin latency
 of 154 core cycles. On the eight-lane RTL of that commit the same scenario
 fails, because the tap writes past position 95 answer ``BAD_ADDRESS`` and
-140,400 checks fail. On c463c33 ``ci_lists`` passes on the nine-lane build
+140,400 checks fail. On 501aa75 ``ci_lists`` passes on the nine-lane build
 (256,965 checks, latency 154 core cycles), and with ``PARAMS`` expected as
 0x000C6008 it fails on that read.
 
