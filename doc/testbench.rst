@@ -264,6 +264,15 @@ any failure.
   within a quarter cycle of a whole number of core cycles, must be the same on
   both groups and at most 8 us. The runner checks that every scenario gives the
   same number of cycles.
+* **Core reset copies.** Every copy of the core reset is watched where the copy
+  tree hands it out and at the port of the unit that takes it (the list in
+  ``tb/korat_tb.sv``, section CORE RESET COPIES). Each must be released on
+  exactly the core clock edge of ``u_tx.rst_n``, and asserted in the time step
+  in which the reset pin or the core PLL lock falls, because the core reset is
+  asserted asynchronously. Each must be released once at the end of the board
+  reset and once more after the scenario's core reset, and asserted once in
+  between. A name that the RTL no longer has stops the Verilator build. The
+  netlist smoke test has no such names and leaves this check out.
 * **Eye.** No data or frame lane may change within 500 ps of a sample point.
 * **Trace capture.** The expected image is built in the testbench once
   ``CAP_START_INDEX`` is known, from the same files as the output checks. Stream

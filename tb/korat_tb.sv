@@ -40,6 +40,62 @@ module korat_tb;
 
   usb_fifo_host u_usb (.*);
 
+  // CORE RESET COPIES
+  // Every copy of the core reset that a unit takes, by the name at the copy tree's
+  // output and at the unit's port. This list is the only place that names them.
+`ifndef KORAT_NETLIST
+  localparam int RESET_TAPS = 34;
+
+  logic [RESET_TAPS-1:0] reset_taps;
+
+  `define RESET_TAP(index, path) \
+    assign reset_taps[index] = path; \
+    initial u_reset_check.names[index] = `"path`";
+
+  `RESET_TAP(0,  dut.u_tx.rst_n)
+  `RESET_TAP(1,  dut.u_tx.group_rst_n)
+  `RESET_TAP(2,  dut.u_tx.reset_copy[0])
+  `RESET_TAP(3,  dut.u_tx.reset_copy[1])
+  `RESET_TAP(4,  dut.u_tx.reset_copy[2])
+  `RESET_TAP(5,  dut.u_tx.reset_copy[3])
+  `RESET_TAP(6,  dut.u_tx.reset_copy[4])
+  `RESET_TAP(7,  dut.u_tx.reset_copy[5])
+  `RESET_TAP(8,  dut.u_tx.reset_copy[6])
+  `RESET_TAP(9,  dut.u_tx.reset_copy[7])
+  `RESET_TAP(10, dut.u_tx.reset_copy[8])
+  `RESET_TAP(11, dut.u_tx.reset_copy[9])
+  `RESET_TAP(12, dut.u_tx.reset_copy[10])
+  `RESET_TAP(13, dut.core_rst_n[2])
+  `RESET_TAP(14, dut.core_rst_n[3])
+  `RESET_TAP(15, dut.core_rst_n[4])
+  `RESET_TAP(16, dut.core_rst_n[5])
+  `RESET_TAP(17, dut.core_rst_n[6])
+  `RESET_TAP(18, dut.core_rst_n[7])
+  `RESET_TAP(19, dut.core_rst_n[8])
+  `RESET_TAP(20, dut.core_rst_n[9])
+  `RESET_TAP(21, dut.core_rst_n[10])
+  `RESET_TAP(22, dut.u_rx.rst_n)
+  `RESET_TAP(23, dut.u_rx.group_rst_n[0])
+  `RESET_TAP(24, dut.u_rx.group_rst_n[1])
+  `RESET_TAP(25, dut.u_core.rst_n[0])
+  `RESET_TAP(26, dut.u_core.rst_n[1])
+  `RESET_TAP(27, dut.u_core.rst_n[2])
+  `RESET_TAP(28, dut.u_core.rst_n[3])
+  `RESET_TAP(29, dut.u_capture.rst_n)
+  `RESET_TAP(30, dut.u_bridge.core_rst_n)
+  `RESET_TAP(31, dut.u_rx_slice.rst_n)
+  `RESET_TAP(32, dut.u_tx_slice.rst_n)
+  `RESET_TAP(33, dut.u_cap_slice.rst_n)
+
+  `undef RESET_TAP
+
+  reset_check #(.COPIES(RESET_TAPS)) u_reset_check (
+    .clk      (dut.clk),
+    .source_n (dut.rst_n && dut.core_pll_lock),
+    .copies   (reset_taps)
+  );
+`endif
+
   // SDRAM BOARD
   // The devices see every FPGA output 3.7 ns after its I/O cell clock edge, and
   // the FPGA input registers see read data 1.4 ns after the device pins, near the
@@ -458,6 +514,9 @@ module korat_tb;
     end
     check_live();
     check_latency();
+`ifndef KORAT_NETLIST
+    u_reset_check.final_check(core_reset == NO_RESET ? 1 : 2);
+`endif
     if (live_out.len() > 0) write_live();
     if (restart_flags.len() > 0) compare_restart_flags();
     if (core_reset != NO_RESET && restart_file.len() == 0)

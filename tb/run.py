@@ -21,7 +21,7 @@ BUILD = ROOT / "build" / "tb"
 CASES = ROOT / "tests" / "cases"
 
 TB_SOURCES = ["tb/korat_tb_pkg.sv", "tb/converter_board.sv", "tb/output_receiver.sv",
-              "tb/usb_fifo_host.sv", "tb/sdram_device.sv", "tb/korat_tb.sv"]
+              "tb/usb_fifo_host.sv", "tb/sdram_device.sv", "tb/reset_check.sv", "tb/korat_tb.sv"]
 
 # VERILATOR SETTINGS
 VERILATOR_FLAGS = [
@@ -240,7 +240,7 @@ def simulate(binary, bench, rundir, log, wall, name):
 
     for line in lines:
         if line.startswith(("FAIL", "latency:", "live:", "stale:", "probe:", "scenario:", "host:", "restart:",
-                            "capture:", "sdram:")) \
+                            "capture:", "sdram:", "reset:")) \
                 or SUMMARY.match(line):
             print(f"  {line}")
     elapsed = time.time() - start
