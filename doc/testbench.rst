@@ -264,6 +264,14 @@ any failure.
   within a quarter cycle of a whole number of core cycles, must be the same on
   both groups and at most 8 us. The runner checks that every scenario gives the
   same number of cycles.
+* **Latency after each reset.** The testbench marks the board reset at the
+  start, the core reset, every SDRAM PLL unlock, every USB clock hold and every
+  board event, and each receiver keeps the latency of the words that it checks
+  after each mark apart. After every mark both groups must deliver labelled
+  words, all of them exactly 154 core cycles (1.671 us) after their samples, as
+  the Latency section of the specification derives. The eight ports of a group
+  share its word boundary and the data check places every port's word on its
+  index, so the group figure holds for each of its outputs.
 * **Core reset copies.** Every copy of the core reset is watched where the copy
   tree hands it out and at the port of the unit that takes it (the list in
   ``tb/korat_tb.sv``, section CORE RESET COPIES). Each must be released on

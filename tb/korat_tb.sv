@@ -207,6 +207,7 @@ module korat_tb;
     real unlock_end;
     if (!sdram_forced) force dut.u_sdram_pll.CLKI = sdram_ref;
     sdram_forced = 1;
+    note_reset("the SDRAM PLL unlock");
     unlock_end = $realtime + SDRAM_UNLOCK_PS;
     $display("sdram: reference edges to the SDRAM PLL late from %0.3f us (chassis index %0.1f) for %0.0f us",
              $realtime / 1.0e6, ($realtime - chassis_zero_ps) / SAMPLE_PS, SDRAM_UNLOCK_PS / 1.0e6);
@@ -239,6 +240,31 @@ module korat_tb;
       #(RESET_PULSE_PS);
       core_reset_end_ps = $realtime;
       rst_n = 1;
+    end
+  end
+
+  // RESET AND RELOCK MARKS
+  always @(posedge core_reset_applied)
+    case (core_reset)
+      RESET_PIN:      note_reset("the core reset by the reset pin");
+      RESET_PLL:      note_reset("the core reset by PLL unlock");
+      RESET_CORE_PLL: note_reset("the core reset by core PLL unlock");
+      default:        note_reset("the core reset");
+    endcase
+
+  always @(posedge u_usb.clock_held) note_reset("the USB clock hold");
+
+  initial begin
+    wait (settings_loaded);
+    foreach (events[k]) begin
+      automatic int event_number = k;
+      fork
+        begin
+          #(chassis_time(events[event_number].index) - $realtime);
+          note_reset($sformatf("the group %s event at index %0d", events[event_number].group ? "B" : "A",
+                               events[event_number].index));
+        end
+      join_none
     end
   end
 
@@ -441,6 +467,33 @@ module korat_tb;
     end
     check(cycles[0] == cycles[1], "latency",
           $sformatf("groups differ, A %0d and B %0d core cycles", cycles[0], cycles[1]));
+
+    // Each reset or relock applied must be followed by labelled words on both groups,
+    // exactly LATENCY_CYCLES after their samples.
+    foreach (resets_applied[mark]) begin
+      for (int group = 0; group < 2; group++) begin
+        string  side = group ? "B" : "A";
+        longint words = group ? (u_receiver_b.epoch_words.exists(mark) ? u_receiver_b.epoch_words[mark] : 0)
+                              : (u_receiver_a.epoch_words.exists(mark) ? u_receiver_a.epoch_words[mark] : 0);
+        real    low, high;
+        longint count;
+        if (words == 0) begin
+          fail("latency", $sformatf("group %s sent no labelled word after %s at %0.3f us", side,
+                                    resets_applied[mark].name, resets_applied[mark].at_ps / 1.0e6));
+          continue;
+        end
+        low = group ? u_receiver_b.epoch_min[mark] : u_receiver_a.epoch_min[mark];
+        high = group ? u_receiver_b.epoch_max[mark] : u_receiver_a.epoch_max[mark];
+        count = longint'($floor(low / CORE_PS + 0.5));
+        check(count == LATENCY_CYCLES && high - low < 100.0 && low - real'(count) * CORE_PS < CORE_PS / 4.0 &&
+              real'(count) * CORE_PS - low < CORE_PS / 4.0, "latency",
+              $sformatf("group %s after %s at %0.3f us: %0.1f to %0.1f ps (%0d core cycles), expected %0d core cycles",
+                        side, resets_applied[mark].name, resets_applied[mark].at_ps / 1.0e6, low, high, count,
+                        LATENCY_CYCLES));
+        $display("latency: group %s after %s at %0.3f us, %0d words at %0d core cycles", side,
+                 resets_applied[mark].name, resets_applied[mark].at_ps / 1.0e6, words, count);
+      end
+    end
     $display("latency: %0d core cycles (%0d samples + %0d cycles, %0.3f ns, spread %0.1f ps)",
              cycles[0], cycles[0] / 6, cycles[0] % 6, u_receiver_a.latency_min / 1000.0, spread);
   endtask
@@ -499,6 +552,7 @@ module korat_tb;
     if (core_reset == RESET_CORE_PLL)
       $display("scenario: core reset by core PLL unlock alone at index %0d, restart expected at index %0d",
                core_reset_index, restart_anchor);
+    note_reset("the board reset at the start");
     settings_loaded = 1;
 
     #(end_time());

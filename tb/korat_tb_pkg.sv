@@ -12,6 +12,7 @@ package korat_tb_pkg;
   localparam int PORTS         = 16;
   localparam int MARKER_PERIOD = 256;
   localparam int LATENCY_LIMIT = 122;    // samples in 8 us
+  localparam int LATENCY_CYCLES = 154;   // pin latency, 6 x LATENCY + TX_OFFSET + FS_OFFSET + 1
   localparam real LOSS_BOUND_PS   = 2.0e6;
   localparam real RETURN_BOUND_PS = 1.0e9;
   localparam int  STALE_SAMPLES   = 2;    // the receive path holds at most 2 samples
@@ -61,6 +62,15 @@ package korat_tb_pkg;
   string       live_out;               // applied live flags are written here
   bit          core_reset_applied;
 
+  // RESETS AND RELOCKS APPLIED
+  // The receivers measure the latency separately after each of them.
+  typedef struct {
+    string name;
+    real   at_ps;
+  } reset_mark_t;
+
+  reset_mark_t resets_applied[$];
+
   // STIMULUS AND EXPECTED WORDS
   logic [383:0] input_words[];
   logic [383:0] expected_live[];
@@ -85,6 +95,10 @@ package korat_tb_pkg;
 
   function automatic real chassis_time(longint index);
     return chassis_zero_ps + real'(index) * SAMPLE_PS;
+  endfunction
+
+  function automatic void note_reset(string name);
+    resets_applied.push_back('{name, $realtime});
   endfunction
 
   function automatic real end_time();

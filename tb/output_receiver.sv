@@ -31,6 +31,11 @@ module output_receiver
   real    latency_min = 1.0e18;
   real    latency_max = -1.0e18;
   longint latency_words;
+
+  // The same by entry of resets_applied, the last mark before the word.
+  real    epoch_min [int];
+  real    epoch_max [int];
+  longint epoch_words [int];
   bit     seen [];
 
   initial begin
@@ -137,12 +142,23 @@ module output_receiver
   task automatic check_word(real start);
     real latency;
     int  choice, alternative;
+    int  epoch;
     if (index < first_check || index >= samples) return;
 
     latency = start - chassis_time(index);
     if (latency < latency_min) latency_min = latency;
     if (latency > latency_max) latency_max = latency;
     latency_words++;
+
+    epoch = resets_applied.size() - 1;
+    if (!epoch_words.exists(epoch)) begin
+      epoch_min[epoch] = latency;
+      epoch_max[epoch] = latency;
+      epoch_words[epoch] = 0;
+    end
+    if (latency < epoch_min[epoch]) epoch_min[epoch] = latency;
+    if (latency > epoch_max[epoch]) epoch_max[epoch] = latency;
+    epoch_words[epoch]++;
     if (seen[index])
       fail("order", $sformatf("group %s index %0d received twice", GROUP ? "B" : "A", index));
     seen[index] = 1;
