@@ -274,12 +274,12 @@ any failure.
   index, so the group figure holds for each of its outputs.
 * **Core reset copies.** Every copy of the core reset is watched where the copy
   tree hands it out and at the port of the unit that takes it (the list in
-  ``tb/korat_tb.sv``, section CORE RESET COPIES). Each must be released on
-  exactly the core clock edge of ``u_tx.rst_n``, and asserted in the time step
-  in which the reset pin or the core PLL lock falls, because the core reset is
-  asserted asynchronously. Each must be released once at the end of the board
-  reset and once more after the scenario's core reset, and asserted once in
-  between. A name that the RTL no longer has stops the Verilator build. The
+  ``tb/korat_tb.sv``, section CORE RESET COPIES). They are sampled on every
+  core clock edge, and each must change on exactly the edge of ``u_tx.rst_n``.
+  Each must also be low 1 ps after the reset pin or the core PLL lock falls,
+  because the core reset is asserted asynchronously. Each must be released
+  once at the end of the board reset and once more after the scenario's core
+  reset, and asserted once in between. A name that the RTL no longer has stops the Verilator build. The
   netlist smoke test has no such names and leaves this check out.
 * **Eye.** No data or frame lane may change within 500 ps of a sample point.
 * **Trace capture.** The expected image is built in the testbench once
