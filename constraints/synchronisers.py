@@ -6,7 +6,6 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path("flow").resolve()))
 from check_crossings import SYNCHRONISERS, CheckError, Netlist, find_paths, read_list, synchroniser_pairs
-from crossbar_pairs import check_pairs
 
 CROSSING_LIST = Path(os.environ.get("CROSSING_LIST", "doc/clocks.rst"))
 REACH = 1       # tiles between the two flops that need no move
@@ -224,15 +223,34 @@ lines.append(f"sdram_dq_write: {write_flops} write data flops, {write_moved} flo
              f"at most {write_worst} tiles from their output cell")
 
 # CROSSBAR GROUP REGISTERS
-# Each group register takes its bit from the last LUT of its select, and the packer places the two
-# in one slice. A register outside that slice would add a route to the core clock's worst path
-# class, so the step fails on any, and on a netlist in which a register or a select is unpaired.
-crossbar_flops, crossbar_problems = check_pairs(ctx.cells)
-if crossbar_problems:
-    detail = crossbar_problems[0]
-    report_path.write_text("".join(f"synchronisers: FAIL: {problem}\n" for problem in crossbar_problems))
-    raise SystemExit(f"synchronisers: {len(crossbar_problems)} crossbar pairing failures, first: {detail}")
-lines.append(f"crossbar: {crossbar_flops} group registers, each in the slice of its select")
+# Each bit of a crossbar group comes from an L6MUX21, which leaves its slice pair at OFX, and the
+# group register takes it through M from wherever the placer put the register. On the two nine-lane
+# routes that converged first (seeds 66 and 71 of runs/035) that hop took 1.60 and 3.34 ns of the
+# worst core path, so each register moves into the slice of its select or the nearest free site
+# within CROSSBAR_REACH tiles of it. The register then drives the crossbar OR from there, a path
+# with a LUT and a multiplier input register behind it.
+CROSSBAR_REACH = 6
+
+crossbar_flops, crossbar_moved, crossbar_worst = 0, 0, 0
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF" or ".u_mult.s3_group[" not in name:
+        continue
+    net = cell.ports["M"].net if "M" in cell.ports else None
+    select = net.driver.cell if net is not None else None
+    if select is None or select.type != "TRELLIS_COMB" or net.driver.port != "OFX":
+        continue
+    crossbar_flops += 1
+    anchor = location(select.bel)
+    if distance(location(cell.bel), anchor) > 0:
+        old, new = move(name, anchor, select.bel, CROSSBAR_REACH)
+        if new is not None:
+            crossbar_moved += 1
+    crossbar_worst = max(crossbar_worst, distance(location(cell.bel), anchor))
+if crossbar_flops == 0:
+    report_path.write_text("synchronisers: FAIL: no crossbar group register takes a select output\n")
+    raise SystemExit("synchronisers: no crossbar group register takes a select output")
+lines.append(f"crossbar: {crossbar_flops} group registers, {crossbar_moved} moved, "
+             f"at most {crossbar_worst} tiles from their select")
 
 count = sum(len(found) for found in pairs.values())
 worst = max(distance(location(ctx.cells[first].bel), location(ctx.cells[sink].bel))

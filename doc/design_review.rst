@@ -1007,6 +1007,12 @@ registers. It was reviewed before the change was synthesised, placed or
 routed, on the RTL of ad6cd79 against ad37685, ``doc/taps.rst``, the floorplan
 notes and ``runs/034`` to ``runs/036``.
 
+Rows K3 and K4 were then decided by the route. On eight fresh seeds of the
+netlist ``0c8a11995e6fa1fe`` no route converged (lowest counts 96 to 1,021),
+the overuse in the side 0 crossbar pile as before (``runs/038``), so the
+select went back to the slice-pair form, and the pairing check and the
+select suite of the enabled form left with it.
+
 We worked these cases through the changed RTL and found no fault in them:
 
 * All 104 taps into one destination, and 12 taps on one source beam in a

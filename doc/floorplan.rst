@@ -98,25 +98,25 @@ Filled in name order across the row ends, one port once had its RAMs in rows
 Crossbar group registers
 ------------------------
 
-Each bit of a crossbar group ends in a LUT4 that also takes the group enable,
-and the group register is a plain flip-flop on its F output, so nextpnr 0.11
-packs the two into one slice and the placer moves them together. The
-pre-route step (``constraints/synchronisers.py``, ``flow/crossbar_pairs.py``)
-only checks the pairing. It fails when a group register is not fed by the F
-output of a select's last LUT, when it lies outside that LUT's slice, when a
-last LUT feeds no group register or more than one, and when the netlist holds
-no group register. A netlist of the slice-pair crossbar fails on every
-register.
+Each bit of a crossbar group leaves its eight-to-one select at the OFX output
+of the slice pair, and nextpnr 0.11 does not pack the group register with it,
+so the register takes the bit through its M input from wherever the placer
+put it. On the first two nine-lane routes that converged (seeds 66 and 71 of
+c78dfe8) the worst core path was a history output, its select and this hop,
+which took 1.60 and 3.34 ns, and the core clock missed at 91.11 and 87.47 MHz
+(``runs/035``). After placement ``constraints/synchronisers.py`` therefore
+moves every group register into the slice of its select or the nearest free
+site within 6 tiles of it that is closer than its own. On the same placements
+it moved 211 and 177 of the 936 registers, and the routes met the core clock
+at 94.45 and 97.91 MHz. The step stops with an error when it finds no group
+register fed by a select, as on a netlist of the crossbar before b51309a.
 
-Before ad6cd79 the select ended in an L6MUX21, and the register took the bit
-through its M input from wherever the placer put it. On the first two
-nine-lane routes that converged (seeds 66 and 71 of c78dfe8) the worst core
-path was a history output, its select and this hop, which took 1.60 and 3.34
-ns, and the core clock missed at 91.11 and 87.47 MHz (``runs/035``). The
-pre-route step then moved every group register into the slice of its select
-or the nearest free site within 6 tiles, 211 and 177 of the 936 registers on
-those placements, and the routes met the core clock at 94.45 and 97.91 MHz.
-No placement or route of the packed select exists yet.
+A select that ends in a LUT4 with the group enable (ad6cd79) lets nextpnr
+pack the register with that LUT, so the placer sees it where it ends. On eight
+fresh seeds its routes were worse than those of the slice-pair select, with
+lowest counts of 96 to over 1,000 overused wires in the same side 0 crossbar
+pile, because the two half outputs of every bit then take general routing
+there (``runs/038``). It was taken out again, and the move stays.
 
 Phase sample
 ------------

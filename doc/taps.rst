@@ -94,30 +94,22 @@ at 6.38 ns), and the paths to the stage 6 adders start at the block outputs
 
 The crossbar is split in two levels so that the wide history buses only run to
 the group registers, which can sit near their block RAMs, and each multiplier
-collects two 26-bit groups. Every group has its own copy of a 3-bit beam
-select and of a group enable (``s2_group``), and a group whose enable is low
-gives zeros, so the second level is a plain OR. A one-hot select needs eight select wires per group
+collects two 26-bit groups. Every group register has its own copy of a 3-bit
+beam select and is cleared when the source beam lies in the other group, so the
+second level is a plain OR. A one-hot select needs eight select wires per group
 instead of three, and such wires were the most congested nets of the earlier
 engine.
 
-Each bit of a group is one ``tap_select8``. Its two halves are four-to-one
-selects of two LUT4 and a PFUMX, each in one slice, and its last step is a
-LUT4 (``INIT`` ``16'hCA00``) that chooses between the halves and takes the
-group enable on its D input. The group register is then a plain flip-flop fed
-from that LUT's F output, which nextpnr 0.11 packs into the LUT's slice. Before
-ad6cd79 the last step was an L6MUX21, which kept the select in one slice pair,
-but nextpnr 0.11 does not pack a flip-flop with an OFX output. The register
-took the bit through M from wherever the placer put it, and a pre-route move
-had to bring it back (floorplan notes, Crossbar group registers). The
-synthesis runs with ``-nowidelut``, so without the instances the select would
-be three LUT4 in a row per four beams. Before ``runs/034`` the crossbar had
-four groups of four beams, 312 LUT4 and 104 flops per multiplier, whose inner
-nets took general routing. The placer gathers the crossbars of every
-multiplier of a side near the middle of its history RAMs, and at nine lanes
-those two piles were where the routes overflowed. The select now takes 260
-LUT4, 104 PFUMX and 52 flops per multiplier (208 LUT4 and 52 L6MUX21 with the
-slice pair), and the two half outputs of each bit take general routing. In
-simulation ``tap_select8`` is ``enable && data[select]``.
+Each bit of a group is one ``tap_select8``, an eight-to-one select of four
+LUT4, two PFUMX and one L6MUX21 that nextpnr packs into one slice pair, with
+the group register's flop in the same pair. The synthesis runs with
+``-nowidelut``, so without the instances the select would be three LUT4 in a
+row per four beams. Before ``runs/034`` the crossbar had four
+groups of four beams, 312 LUT4 and 104 flops per multiplier, whose inner nets
+took general routing. The placer gathers the crossbars of every multiplier of a
+side near the middle of its history RAMs, and at nine lanes those two piles
+were where the routes overflowed. The slice-pair select takes 208 LUT4 and 52
+flops per multiplier. In simulation ``tap_select8`` is a plain index.
 
 The stage 1 table address reaches about two thousand RAM read pins. It is
 formed centrally one cycle ahead of stage 0, registered in every lane pair and

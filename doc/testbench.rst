@@ -832,19 +832,16 @@ Suite       What it checks
             delay (control document)
 ``sdram``   write rate, word order and refresh interval of ``cap_sdram`` (capture
             document)
-``select``  ``tap_select8`` synthesised alone with ``SYNTHESIS`` must hold exactly 5
-            LUT4 and 2 PFUMX and give ``enable && data[select]`` on all 4,096
+``select``  ``tap_select8`` synthesised alone with ``SYNTHESIS`` must hold exactly 4
+            LUT4, 2 PFUMX and 1 L6MUX21 and give ``data[select]`` on all 2,048
             inputs in Icarus with the yosys cell models
 ``taps``    the tap engine against the model (taps document)
 ==========  ======================================================================
 
-The ``select`` suite reads another source through ``SELECT_RTL``. On the
-select with the enable (02369e2) it fails as it must on three planted copies:
-the slice-pair select of ad37685 (4 LUT4 where 5 are asserted), a last LUT
-with ``INIT`` ``16'hCACA``, which ignores the enable (1,024 of 4,096 inputs
-wrong), and one with ``16'hAC00``, which swaps the halves (1,024 wrong). Its
-own check of the checker inverts the expected bit of input 3,234 and must see
-exactly one failure.
+The ``select`` suite reads another source through ``SELECT_RTL``. At 24a5cb2
+it failed as it must on three planted copies: a LUT4 ``INIT`` of ``16'hCACB``
+(256 of 2,048 inputs wrong), swapped PFUMX inputs (1,024 wrong) and the
+L6MUX21 written as an ``assign``, which synthesis maps into a fifth LUT4.
 
 Not modelled
 ------------

@@ -201,8 +201,9 @@ module tap_mult #(
 
   // READ CROSSBAR
   // The 16 to 1 select is split into two registered groups of eight beams. Each bit of a group is
-  // an eight-to-one select of two slices and a last LUT, which also clears the bit when the group
-  // does not hold the source, so the group register is a plain flop packed with that LUT.
+  // an eight-to-one select in one slice pair, so the crossbars of all multipliers, which the placer
+  // gathers by the history RAMs, take a third fewer LUTs and no routing inside the select. Each
+  // group gets a binary beam select and clears its register when it does not hold the source.
   logic [25:0] s3_group [2];
   logic [25:0] picked   [2];
 
@@ -214,14 +215,15 @@ module tap_mult #(
         assign column[k] = history_side[(g * 8 + k) * 26 + bit_index];
       end
 
-      tap_select8 u_select (
-        .data(column), .select(s2_pick[g]), .enable(s2_group[g]), .out(picked[g][bit_index])
-      );
+      tap_select8 u_select (.data(column), .select(s2_pick[g]), .out(picked[g][bit_index]));
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 2; g++) s3_group[g] <= picked[g];
+    for (int g = 0; g < 2; g++) begin
+      if (s2_group[g]) s3_group[g] <= picked[g];
+      else             s3_group[g] <= '0;
+    end
   end
 
   logic [25:0] beam;

@@ -1,15 +1,13 @@
-// Eight-to-one select of one bit with an enable, built for the packer of nextpnr-ecp5.
+// Eight-to-one select of one bit, built for one ECP5 slice pair.
 module tap_select8 (
   input  logic [7:0] data,
   input  logic [2:0] select,
-  input  logic       enable,
   output logic       out
 );
 
 `ifdef SYNTHESIS
-  // Each half is a four-to-one select of two LUT4 and a PFUMX in one slice. The last step is a
-  // LUT4 rather than an L6MUX21, because nextpnr 0.11 packs a flop only with the F output of a
-  // LUT, so the register that takes this bit then shares the LUT's slice and is placed with it.
+  // Four LUTs select within pairs, two PFUMX and one L6MUX21 finish the select. The packer keeps
+  // the seven in one slice pair, so only the data, the select and the output take general routing.
   logic [3:0] pair;
   logic [1:0] half;
 
@@ -24,12 +22,9 @@ module tap_select8 (
     PFUMX u_mux (.ALUT(pair[2*k + 1]), .BLUT(pair[2*k]), .C0(select[1]), .Z(half[k]));
   end
 
-  // Z = D ? (C ? B : A) : 0
-  LUT4 #(.INIT(16'hCA00)) u_last (
-    .A(half[0]), .B(half[1]), .C(select[2]), .D(enable), .Z(out)
-  );
+  L6MUX21 u_six (.D0(half[0]), .D1(half[1]), .SD(select[2]), .Z(out));
 `else
-  assign out = enable && data[select];
+  assign out = data[select];
 `endif
 
 endmodule

@@ -23,9 +23,10 @@ yosys -q -l "$BUILD/synth.log" -p "
   hierarchy -top tap_select8
   synth_ecp5 -nowidelut -top tap_select8
   tee -o $BUILD/stat.txt stat
-  select -assert-count 5 t:LUT4
+  select -assert-count 4 t:LUT4
   select -assert-count 2 t:PFUMX
-  select -assert-none t:* t:LUT4 t:PFUMX %u %d
+  select -assert-count 1 t:L6MUX21
+  select -assert-none t:* t:LUT4 t:PFUMX t:L6MUX21 %u %u %d
   write_verilog -noattr $BUILD/netlist.v
 " > /dev/null 2>&1 || {
   grep -m 1 "ERROR" "$BUILD/synth.log" >&2 || tail -20 "$BUILD/synth.log" >&2
@@ -50,17 +51,17 @@ run() {
     echo "select: no result in $log (exit $status)" >&2
     return 2
   fi
-  [ "$result" = "4096 passed, 0 failed" ]
+  [ "$result" = "2048 passed, 0 failed" ]
 }
 
 run "$BUILD/run.log" || { echo "select: FAILED, $result" >&2; exit 1; }
-echo "select: $result, netlist of 5 LUT4 and 2 PFUMX"
+echo "select: $result, netlist of 4 LUT4, 2 PFUMX and 1 L6MUX21"
 
 # CHECK OF THE CHECKER
 # One inverted expected bit must fail exactly one combination.
 status=0
-run "$BUILD/run_flip.log" +flip=3234 > /dev/null || status=$?
-if [ "$status" -ne 1 ] || [ "$result" != "4095 passed, 1 failed" ]; then
+run "$BUILD/run_flip.log" +flip=1234 > /dev/null || status=$?
+if [ "$status" -ne 1 ] || [ "$result" != "2047 passed, 1 failed" ]; then
   echo "select: an inverted expected bit was not caught" >&2
   exit 1
 fi
