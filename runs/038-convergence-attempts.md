@@ -9,3 +9,72 @@ timing-driven router2, no allow-fail, the route watch), with `HEATMAP=1`.
 | Attempt | Commit | Netlist |
 |---|---|---|
 | 1: crossbar select ending in a LUT4, one second flop in the core reset synchroniser | 57dfc6e | `0c8a11995e6fa1fe` |
+
+## Where the routes of release 2.0 turn
+
+The six placements of `runs/036` that did not converge were routed again in a clone of 2b9a8d3,
+with the same settings and `--router2-heatmap`, and `flow/route_heatmap.py` read the map of each
+route's lowest pass. Known issue 17 had put the densest band below DSP row 58 by the RUDY estimate
+of `flow/route_demand.py`. The router disagrees: most of the overused wires lie above row 52, in
+side 0's crossbar pile between DSP row 34 and EBR row 46 and the lanes just above it.
+
+| Seed | Lowest (pass) | Map total | Above row 52 | Window x 36-60, y 26-50 |
+|---|---|---|---|---|
+| 62 | 228 (33) | 457 | 66% | 65% |
+| 63 | 285 (33) | 571 | 83% | 73% |
+| 68 | 331 (24) | 664 | 68% | 62% |
+| 70 | 649 (26) | 1,300 | 78% | 73% |
+
+```
+seed 70, pass 26
+rows           x 0-32    x 32-64    x 64-96   x 96-128      all
+y 22-34            4        244          0          4      252   19%
+y 34-46            0        640          0          0      640   49%
+y 46-58            0        152          2          0      154   12%
+y 70-82            0        134          0          0      134   10%
+```
+
+Side 1 holds 17% to 34% of the overuse at the lowest pass, side 0 the rest. In the window RUDY
+gives 80 to 93 tiles of wire per tile against 108 to 116 in side 1's band (x 32 to 96, y 64 to
+80), but the window holds 6.6 to 7.0 LUTs of 8 per tile, the selects of all nine side 0
+crossbars (1,556 LUTs) with the 416 history output registers of replica 0 beside them. By
+driving unit the window's demand is the multipliers' own nets 33%, the crossbar select outputs
+20% and the history outputs 18% (seed 70). The pile is short of tile inputs rather than of
+wire. The history output registers are free flops, so the placer pulls them to the middle of
+the crossbars, and the selects of all nine multipliers come with them.
+
+Two of the six reroutes did better than in `runs/036`: seed 67 converged at pass 93 (core clock
+88.46 MHz, the worst path a copy read address detouring 10.61 ns across side 1's band) and seed
+64 fell to 3 overused wires at pass 117 before it grew again. Their first passes already differ
+from the release run's (seed 62: 81,556 against 81,327 overused wires at pass 1), with the same
+placement, netlist and pre-route moves, so router2 with two threads does not repeat a route.
+A seed's result is therefore partly the route's chance, not only its placement's.
+
+## Attempt 1: group register packed with its select
+
+The pre-route step of 2b9a8d3 moves 177 to 211 of the 936 crossbar group registers by up to 32
+tiles after placement, where the placer never sees them. nextpnr 0.11 packs a flip-flop only
+with the F output of a LUT and rewires one fed from OFX to M, and its Python API has no handle on
+the packer's clusters, so the register cannot follow an L6MUX21 during placement. ad6cd79 ended
+each select in a LUT4 that also takes the group enable, so the register is a plain flop packed
+with that LUT (reviewed first, `doc/design_review.rst` rows K1 to K5). The core reset
+synchroniser got its one second flop in the same netlist (a77cf46).
+
+| Seed | Pass 8 | Lowest (pass) | Verdict | Window share at lowest |
+|---|---|---|---|---|
+| 81 | 3,925 | 96 (43) | diverged at pass 62 | 89% |
+| 82 | 4,757 | 941 (25) | diverged at pass 40 | 67% |
+| 83 | 4,566 | 638 (31) | diverged at pass 46 | 53% |
+| 84 | 4,312 | 371 (34) | diverged at pass 49 | 81% |
+| 85 | 5,128 | 1,953 (22) | diverged at pass 40 | 34% |
+| 86 | 5,038 | 2,008 (19) | diverged at pass 40 | 50% |
+| 87 | 4,833 | 1,021 (22) | diverged at pass 40 | 55% |
+| 88 | 5,210 | 968 (26) | diverged at pass 41 | 69% |
+
+No route converged, against two of eight for release 2.0 on chosen seeds and two of sixteen on
+the seeds of `runs/035`. Every check passed in the pre-route step (936 registers, each in the
+slice of its select). The placement kept the pile: on seed 81 the selects of side 0 lie at
+x 43 to 51, y 33 to 40, both halves of every bit together, and those of side 1 at x 35 to 44,
+y 80 to 84. The two half outputs of every bit now take general routing, 1,872 nets in place of
+936, inside the pile that was already short of inputs (review row K4). The select went back to
+the slice-pair form with the register move (b071954).
