@@ -5,9 +5,7 @@ Lattice ECP5 LFE5U-85F (speed grade 8, CABGA756). Sixteen LVDS input ports are
 turned into sixteen beams by a 16-point DFT, up to 104 delayed taps on nine
 tap lanes, with linearly interpolated complex gains, connect source beams to
 destination beams, and an inverse DFT returns the destination beams to sixteen
-LVDS output ports. An eight-lane build with 96 taps remains as an option
-(`EIGHT_LANES`, `make synth8`). The core
-runs at 92.16 MHz, six cycles per sample at 15.36 MS/s. A USB FIFO bridge gives
+LVDS output ports. The core runs at 92.16 MHz, six cycles per sample at 15.36 MS/s. A USB FIFO bridge gives
 the host its registers, and four SDR SDRAMs hold trace captures.
 
 ## Layout
@@ -46,7 +44,6 @@ Full-size runs and release checks are outside CI:
     make netlist-smoke    # one scenario on the synthesised netlist
     make four-state       # no X or Z on an output pin after reset, in Icarus
     make model            # Murphi models, about 18 minutes
-    make synth8 pack8     # the eight-lane option (96 taps) into build/synth8
 
 ## Release 2.0: 104 taps on nine lanes
 
@@ -257,9 +254,9 @@ Every missed target, unbuilt part and known weakness, with its reason.
    by `flow/lvds_budget.py` at 0380ebe) derives this reach as the one that
    gives both sides the same margin. An untrimmed data lane keeps 0.343 ns on
    the unseen edge and 0.320 ns on the found edge, and every other receive and
-   transmit margin is positive. The release RTL (c1fbdca) still reaches half a
-   UI (54 steps), which leaves -0.137 ns on the unseen edge with the DELAYF
-   step 20% long. The reach follows the converter, board and receiver figures,
+   transmit margin is positive. The RTL has used this reach since 0380ebe;
+   release 1.0 reached half a UI (54 steps), which would leave -0.137 ns on
+   the unseen edge with the DELAYF step 20% long. The reach follows the converter, board and receiver figures,
    which are assumed because the requirements give none, so it must be set
    again with the board's. The ECP5 input and output windows were read as the
    High-Speed I/O technical note quotes the data sheet, not from the data
