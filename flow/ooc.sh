@@ -21,8 +21,12 @@ run_unit() {
     sdc=flow/ooc/$top.sdc
     clocks=$(awk '/create_clock/ { printf "%s=%.2f ", $5, 1000 / $3 }' "$sdc")
   fi
-  NETLIST=$out/$top.json OUT=$out OOC_FREQ=$freq OOC_SDC=$sdc CLOCKS="$clocks" FLOORPLAN=none \
-    RUN_NAME=$name bash flow/pnr.sh "${OOC_SEED:-1}" > "$out/pnr.out" 2>&1 || true
+  # A unit with flow/ooc/TOP_floorplan.py or TOP_pre_route.py is placed or moved as in the whole design.
+  local floorplan=none pre_route=""
+  if [[ -f flow/ooc/${top}_floorplan.py ]]; then floorplan=flow/ooc/${top}_floorplan.py; fi
+  if [[ -f flow/ooc/${top}_pre_route.py ]]; then pre_route=flow/ooc/${top}_pre_route.py; fi
+  NETLIST=$out/$top.json OUT=$out OOC_FREQ=$freq OOC_SDC=$sdc CLOCKS="$clocks" FLOORPLAN=$floorplan \
+    OOC_PRE_ROUTE=$pre_route RUN_NAME=$name bash flow/pnr.sh "${OOC_SEED:-1}" > "$out/pnr.out" 2>&1 || true
   echo "ooc: $name done"
 }
 

@@ -48,6 +48,13 @@ clocks=${CLOCKS:-}
 if [ -n "${OOC_FREQ:-}" ]; then
   constraints="--out-of-context ${OOC_SDC:+--sdc $OOC_SDC} --freq $OOC_FREQ"
   pre_route=""
+  if [ -n "${OOC_PRE_ROUTE:-}" ]; then
+    if [ ! -f "$OOC_PRE_ROUTE" ]; then
+      echo "pnr: pre-route script $OOC_PRE_ROUTE not found" >&2
+      exit 2
+    fi
+    pre_route="--pre-route $OOC_PRE_ROUTE"
+  fi
   outputs=""
   clocks=${CLOCKS:-clk=$OOC_FREQ}
 else

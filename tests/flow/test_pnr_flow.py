@@ -20,7 +20,8 @@ LATE_CLOCK = "$glbnet$chain[16]"
 CLOCKS = f"{CLOCK}=50"
 LATE_CLOCKS = f"{CLOCK}=50 {LATE_CLOCK}=50"
 RELEASE_ENV = ["EXPLORE", "ROUTE_TIMING", "ALLOW_FAIL", "RUN_TAG", "FLOORPLAN", "DENSITY",
-               "TIMING_WEIGHT", "CRITICALITY_EXPONENT", "BOX_MARGIN", "OOC_FREQ", "CLOCKS", "REUSE_PLACEMENT"]
+               "TIMING_WEIGHT", "CRITICALITY_EXPONENT", "BOX_MARGIN", "OOC_FREQ", "CLOCKS", "REUSE_PLACEMENT",
+               "OOC_PRE_ROUTE"]
 
 
 def report(*folders, clocks=CLOCKS, release=False, out=None):
@@ -161,6 +162,14 @@ def test_missing_floorplan_refused(probe, tmp_path):
     result = pnr(probe["netlists"]["clean"], probe["lpfs"]["slow"], tmp_path / "run",
                  FLOORPLAN=str(tmp_path / "floorplan.py"))
     assert result.returncode == 2
+    assert not (tmp_path / "run" / "placed.json").exists()
+
+
+def test_missing_pre_route_refused(probe, tmp_path):
+    result = pnr(probe["netlists"]["clean"], probe["lpfs"]["slow"], tmp_path / "run", clocks="",
+                 OOC_FREQ="50", OOC_PRE_ROUTE=str(tmp_path / "pre_route.py"))
+    assert result.returncode == 2
+    assert "pre-route script" in result.stderr
     assert not (tmp_path / "run" / "placed.json").exists()
 
 
