@@ -68,7 +68,10 @@ def read_region(path):
 
 
 def unit_main():
-    cells = {name: cell.type for name, cell in ctx.cells}
+    # The cell map iterates once only, so it is copied in a plain loop.
+    cells = {}
+    for name, cell in ctx.cells:
+        cells[str(name)] = str(cell.type)
     sites = engine_sites(cells)
     rams, rectangles = read_region(REGION_TABLE)
 
