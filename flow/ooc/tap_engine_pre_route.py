@@ -9,6 +9,14 @@ if any(mark not in text for mark in marks):
     raise SystemExit("tap_engine_pre_route: constraints/synchronisers.py no longer has its helper and crossbar sections")
 exec(text[text.index(marks[0]):text.index(marks[1])])
 
+# nextpnr-ecp5 --out-of-context writes every placed cell as locked, and movable() leaves locked
+# cells alone, so the group registers are bound again at the placer's own strength first.
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_FF" and ".u_mult.s3_group[" in name and cell.belStrength == STRENGTH_LOCKED:
+        site = cell.bel
+        ctx.unbindBel(site)
+        ctx.bindBel(site, cell, STRENGTH_WEAK)
+
 report_path = placed_netlist().parent / "crossbar.txt"
 lines = []
 exec(text[text.index(marks[2]):text.index(marks[3])])
