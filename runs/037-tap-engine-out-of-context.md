@@ -23,7 +23,7 @@ move of `constraints/synchronisers.py`, as the whole design does.
 
 ## What was run
 
-`OOC_UNITS=tap_engine bash flow/ooc.sh` on 11dccc2 (RTL of 2b9a8d3), netlist
+`OOC_UNITS=tap_engine bash flow/ooc.sh` on 202c05d (RTL of 2b9a8d3), netlist
 `d32d8d0a3b719a5f`, seed 1, 123 MHz, with the route settings of `flow/pnr.sh`
 (router2 with timing weights, two threads, bounding-box margin 8). The run was
 made twice with the same placement and overuse at every pass, 527 s of
@@ -74,7 +74,7 @@ overuse follows the same course.
 |---|---|---|---|
 | `runs/033` | b49ad31 | none | converged at pass 30, 85.43 MHz, worst path in the list control's commit count |
 | `runs/036` | 2b9a8d3 | none | 9,670 overused wires at pass 11, not finished |
-| this run | 11dccc2 | whole-design sites and region | diverged at pass 40, lowest 3,293 at pass 15 |
+| this run | 202c05d | whole-design sites and region | diverged at pass 40, lowest 3,293 at pass 15 |
 
 ## Not checked
 
