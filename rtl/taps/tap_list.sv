@@ -59,7 +59,9 @@ module tap_list #(
 
   // LIST STATE, KEPT THROUGH CORE RESET
   logic [POSITIONS-1:0] valid_bank [2];
-  logic [7:0]           valid_count [2];
+  // Packed, so the two counts stay in flip-flops. As an unpacked array they became a distributed
+  // RAM whose read, step and write spanned the list control (the worst path of run 033).
+  logic [1:0][7:0]      valid_count;
   logic                 conflict;
   logic [31:0]          swap_frame;
   logic [31:0]          swap_count;
@@ -207,7 +209,7 @@ module tap_list #(
   logic [23:0]      staged [6];
   logic [31:0]      control_data;
   logic             held_write;
-  logic             old_valid;
+  logic             count_up, count_down;   // count step of the commit, from COMMIT_CHECK
   logic             read_valid;
 
   // The valid flag of the held position is read in two steps, eight flags of each bank with the
@@ -391,6 +393,11 @@ module tap_list #(
   always @(posedge clk)
     if ((state == READ_WAIT || state == COMMIT_CHECK) && old_valid_now != valid_bank[shadow][position])
       $fatal(1, "tap_list: the two-step valid read differs from the flags");
+
+  always @(posedge clk)
+    if (state == COMMIT_CLAIM && {count_up, count_down} != {new_valid && !valid_bank[shadow][position],
+                                                           !new_valid && valid_bank[shadow][position]})
+      $fatal(1, "tap_list: the count step differs from the entry and its old flag");
 `endif
 
   // LIST STATE UPDATES
@@ -403,16 +410,19 @@ module tap_list #(
       conflict            <= 1'b0;
     end
 
+    // The count step is decided a cycle ahead, from the flag read that COMMIT_CHECK already has, so
+    // the count takes a registered step. The staged entry does not change during a commit.
     if (state == COMMIT_CHECK) begin
-      old_valid <= old_valid_now;
-      clash_q   <= clash;
+      count_up   <= new_valid && !old_valid_now;
+      count_down <= !new_valid && old_valid_now;
+      clash_q    <= clash;
     end
 
     if (state == COMMIT_CLAIM) begin
       if (new_valid && clash_q != '0) conflict <= 1'b1;
       valid_bank[shadow][position] <= new_valid;
-      if (new_valid && !old_valid) valid_count[shadow] <= valid_count[shadow] + 8'd1;
-      if (!new_valid && old_valid) valid_count[shadow] <= valid_count[shadow] - 8'd1;
+      if (count_up)   valid_count[shadow] <= valid_count[shadow] + 8'd1;
+      if (count_down) valid_count[shadow] <= valid_count[shadow] - 8'd1;
     end
 
     if (do_swap) begin
