@@ -342,8 +342,8 @@ arm, and an entry read takes its valid bit while the image RAM is read.
 Nothing reads those flags in the cycle in between, so the answers are
 unchanged.
 
-Three more registers keep the decode away from the list state (0bc93b3,
-8b846ef):
+Four more registers keep the decode away from the list state (0bc93b3,
+8b846ef, f199a71):
 
 * The lock (``pending``, ``drain`` or ``mapping``) is a register of its own.
   It rises only on an arm, which is itself a request, and the next request
@@ -354,6 +354,11 @@ Three more registers keep the decode away from the list state (0bc93b3,
   ``COMMIT_CHECK``. Nothing writes the flags in between.
 * Every stream map has its own copy of the map step and the clear flag,
   updated with the central ones, so its bin writes stay by the lanes.
+* The count step of a commit (``count_up``, ``count_down``) is registered in
+  ``COMMIT_CHECK`` from the new valid bit and the old flag, and the count
+  takes it in ``COMMIT_CLAIM`` as before. The staged words and the flags do
+  not change between the two cycles. The two counts are a packed array, so
+  they are kept in flip-flops and not in a distributed RAM.
 
 Each of these has a simulation check in ``tap_list`` that stops the run when
 the register differs from what it stands for, and each check was seen to
