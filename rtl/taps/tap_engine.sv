@@ -280,7 +280,9 @@ module tap_engine #(
   end
 
   // HISTORY
-  logic [32*26-1:0] history_q;
+  localparam int HISTORY_SPLIT = 4;   // first lane that reads the far copy
+
+  logic [2*32*26-1:0] history_q;
 
   tap_history u_history (
     .clk         (clk),
@@ -472,7 +474,7 @@ module tap_engine #(
         .early_read_bank (control_bank),
         .early_read_step (control_step),
         .early_read_part (control_part),
-        .history_side    (history_q[side*16*26 +: 16*26]),
+        .history_side    (history_q[((lane >= HISTORY_SPLIT ? 32 : 0) + side*16)*26 +: 16*26]),
         .partial_q       (copies[side])
       );
     end

@@ -17,8 +17,8 @@ module tap_history (
   input  logic [3:0]          port_waddr,
   input  logic [10:0]         port_wdata,
 
-  // replica outputs, port = replica * 16 + beam, registered
-  output logic [32*26-1:0]    history_q
+  // replica outputs, port = replica * 16 + beam, registered twice (copy * 32 + port)
+  output logic [2*32*26-1:0]  history_q
 );
 
   // PORT GROUPS
@@ -129,7 +129,20 @@ module tap_history (
 
     always_ff @(posedge clk) read_data <= replica[read_addr];
 
-    always_ff @(posedge clk) history_q[port*26 +: 26] <= read_data;
+    // Each replica feeds the crossbars of nine multipliers, and with one output register all nine
+    // selected from one pile of logic per side, whose tile inputs overflowed first (runs/038). The
+    // lanes below and above HISTORY_SPLIT read separate copies, so each side forms two piles, each
+    // beside its own lanes.
+    (* keep *) logic [25:0] near_q;
+    (* keep *) logic [25:0] far_q;
+
+    always_ff @(posedge clk) begin
+      near_q <= read_data;
+      far_q  <= read_data;
+    end
+
+    assign history_q[port*26 +: 26]        = near_q;
+    assign history_q[(32 + port)*26 +: 26] = far_q;
   end
 
 endmodule
