@@ -129,10 +129,9 @@ module tap_history (
 
     always_ff @(posedge clk) read_data <= replica[read_addr];
 
-    // Each replica feeds the crossbars of nine multipliers, and with one output register all nine
-    // selected from one pile of logic per side, whose tile inputs overflowed first (runs/038). The
-    // lanes below and above HISTORY_SPLIT read separate copies, so each side forms two piles, each
-    // beside its own lanes.
+    // Two output copies of one register stage. The near copy feeds lanes 0 to 3 and the far copy
+    // lanes 4 to 8, so the crossbars of a side can form two piles instead of one. Both are kept,
+    // because opt_merge would otherwise fold them into one.
     (* keep *) logic [25:0] near_q;
     (* keep *) logic [25:0] far_q;
 
