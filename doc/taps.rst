@@ -25,11 +25,20 @@ tap is ``6 k + s``.
 Slot pipeline
 -------------
 
-The history outputs are fabric flops after the block RAMs. b964584 moved them
-into the output registers of the DP16KD (``REGMODE_B`` ``OUTREG``), 832 flops
-fewer, but the crossbars then read straight from the RAM rows, and on four
-seeds the lowest route overuse rose from 499 to 854 wires to 819 to 3,050
-(``runs/034``), so the registers went back to the fabric.
+The history outputs are fabric flops after the block RAMs, in two copies
+since 46f4de3. Read port ``p`` (``p = replica * 16 + beam``) loads the same
+read data into ``near_q`` and ``far_q`` in the same cycle, and ``history_q``
+carries them as ``(copy * 32 + p) * 26``. Lanes below ``HISTORY_SPLIT`` (4)
+read the near copy and lanes 4 to 8 the far copy, so every multiplier sees the
+replica, beam and latency it saw with one register. The copies take 1,664
+flops against 832, and both carry ``keep`` so that synthesis does not merge
+them. The split is meant to let each side's crossbars form two piles beside
+their own lanes, and whether it routes better than one pile is not yet
+measured. b964584 moved the single register into the output registers of the
+DP16KD (``REGMODE_B`` ``OUTREG``), 832 flops fewer, but the crossbars then
+read straight from the RAM rows, and on four seeds the lowest route overuse
+rose from 499 to 854 wires to 819 to 3,050 (``runs/034``), so the registers
+went back to the fabric.
 
 A beam is processed in the period after its ``beam_valid``, whatever its
 slot. Its history write passes a register per group of four ports and a data
