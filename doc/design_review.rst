@@ -1240,6 +1240,110 @@ the scenarios ``ci_lists``, ``ci_lists_9``, ``list_swap_104`` and
 ``tb/run.py`` refuses them (``unknown keys expected_from``). Synthesis, the
 four-state run and the routes were not run.
 
+History output in two copies
+----------------------------
+
+46f4de3 registers every history read port twice, ``near_q`` for lanes 0 to 3
+and ``far_q`` for lanes 4 to 8 (``HISTORY_SPLIT`` 4), both with ``keep``, so
+that the crossbars of a side can form two piles, each nearer its own lanes,
+instead of the one pile between DSP row 34 and EBR row 46. It was reviewed
+before the change was synthesised for the whole design, placed or routed, on
+the RTL of 46f4de3 against b071954, ``doc/taps.rst``, the floorplan and fill
+notes and ``runs/034`` to ``runs/036``.
+
+We worked these cases through the changed RTL and found no fault in them:
+
+* All 104 taps into one destination, and 12 taps on one source beam in a
+  104-tap list. Tap position ``6 k + s`` lies in lane ``k / 2``, so a list
+  that fills positions 0 to 103 puts 48 positions in lanes 0 to 3 (near copy)
+  and 56 in lanes 4 to 8 (far copy). Both copies load the same read data on
+  the same edge, so the 12 reads of one beam see the same values whichever
+  lanes hold them, and the read-port rule (one delay per replica, beam and
+  slot) is untouched.
+* The index arithmetic. Lanes 0 to 3 take ``side * 16 * 26``, as before.
+  Lanes 4 to 8 take ``(32 + side * 16) * 26``, which is ``(copy * 32 + port) *
+  26`` for copy 1 and port ``side * 16``, the first beam of the replica of
+  that side. Each copy is one register after ``read_data``, as ``history_q``
+  was. Two faults planted in copies of the RTL, the far copy one cycle late
+  and lanes 4 to 8 reading the other replica, each fail every case of the tap
+  engine unit test (``full_9``: 67,599 and 67,600 of 103,439 checks).
+* A 104-tap list swapped for another and for a 96-tap list at frame sync. The
+  copies hold no list state, and the bank only changes the delay table entry.
+* A core reset in mid-traffic and the first sample after it. Neither
+  ``history_q`` nor the copies has a reset, before or after the change. The
+  copies reload in every cycle, and a stale value is never selected, because
+  ``s2_group`` follows the issue valid and the history count, as before.
+* The fill. A probe synthesis of ``tap_history`` alone with the keep step of
+  ``flow/synth.tcl`` gives 3,440 flip-flops and 96 DP16KD against 2,608 and
+  96 on b071954, so the design goes from 59,820 to about 60,652 flip-flops,
+  71.5% to 72.5% of 83,640. ``flow/check_copies.py`` passes the probe
+  netlist (216 kept registers). Without the keep step synthesis merges the
+  copies (1,508 flip-flops), and the check fails with every one of the 832
+  ``near_q`` bits named as the same flip-flop as ``far_q``.
+* Names. The new flip-flops are named ``u_history.read_port[p].near_q`` and
+  ``far_q``, so ``flow/fill_units.txt`` still counts them as History.
+  ``tests/cases/fill_*`` are hand-written netlists for the fill script and
+  stay valid. ``constraints/floorplan.py`` fixes only the DP16KD of a read
+  port, and neither ``tb/`` nor ``flow/mutants.tsv`` names the history
+  outputs. A build with four lanes or fewer would leave ``far_q`` without
+  loads and fail the copy check, but every build has nine.
+* The RAM-to-copy path. Lane 8 (x 105 to 110) is 97 columns from the RAMs of
+  beam 0 (x 8), and its pile can be no farther. The one routed DP16KD read in
+  our records took 5.49 ns over 103 tiles, (105,70) to (63,9), and arrived at
+  9.75 ns against the 10.85 ns period (``runs/025``). A far copy placed at its
+  pile therefore meets the core clock on an uncongested route, and the path
+  class is the one the single register had.
+
+The figures come from ``make lint``, ``tests/unit/taps/run.sh`` and a probe
+synthesis of ``tap_history`` alone (yosys 0.69, ``read_slang``,
+``synth_ecp5 -nowidelut``), which is outside the repository. Neither the whole
+design nor the nine-lane netlist was synthesised, packed, placed or routed,
+and the top-level scenarios were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - medium
+     - The change rests on the router heatmaps of the failing seeds of
+       release 2.0, but no run record holds them. Its comment and commit
+       message cite ``runs/038``, which holds only the seed list and the
+       commit of its first attempt.
+     - The comment no longer cites a run (56938ad). The heatmap figures of
+       seeds 62, 63, 64, 68 and 70 of ``170983d2e1ad007b`` must go into a run
+       record, with lines from ``flow/route_heatmap.py``, before the change
+       is routed.
+     - none
+   * - H2
+     - medium
+     - Lanes 0 to 3 lie at x 31 to 64, so the near pile stays in the window
+       that the heatmaps name (x 36 to 60, y 26 to 50), with four of nine
+       crossbars, and every one of
+       the 416 side 0 history bits still enters it through its near copy.
+       The far copies of beams 0 to 7 (RAMs at x 8 to 61 on row 46, inside
+       that window) now run east to lanes 4 to 8, 208 nets that start in
+       the window or cross it. The window loses about five ninths of its
+       select LUTs and gains these wires, so the overuse can move either way.
+     - None before the route. Route seeds 62, 63, 64, 68 and 70 and the two
+       that converged (66, 71) with ``HEATMAP=1``, and compare the lowest
+       overuse, its share in the window and the worst RAM-to-copy path with
+       ``runs/036``.
+     - not run
+   * - H3
+     - low
+     - The change edits no document. ``doc/taps.rst`` describes one history
+       register, ``doc/fill.rst`` counts 832 history output flops and offers
+       cut 10 without noting that it undoes the split, and the floorplan
+       notes describe one pile per side.
+     - The three documents updated (1500ae8).
+     - none, documents are not checked in CI
+
 Points settled in the specification
 -----------------------------------
 
