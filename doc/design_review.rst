@@ -1060,12 +1060,12 @@ synthesised, placed or routed for this review.
 List control count in flip-flops
 --------------------------------
 
-f199a71 keeps the two shadow valid counts of ``tap_list`` in a packed array of
+fe66d26 keeps the two shadow valid counts of ``tap_list`` in a packed array of
 flip-flops instead of the distributed RAM with three write ports that
 synthesis made of the unpacked array, and registers the count step
 (``count_up``, ``count_down``) in ``COMMIT_CHECK`` so that ``COMMIT_CLAIM``
 only adds a registered step. It was reviewed before it was built, on the RTL
-of f199a71 and ``doc/interface.rst``. A commit decoded in cycle ``t`` is in
+of fe66d26 and ``doc/interface.rst``. A commit decoded in cycle ``t`` is in
 ``COMMIT_CHECK`` at ``t + 1`` and in ``COMMIT_CLAIM`` at ``t + 2``, the flag
 and the count change at the end of ``t + 2`` and ``reg_ack`` rises at
 ``t + 10``. We worked these cases through the RTL cycle by cycle and found no
@@ -1207,13 +1207,13 @@ smoke test, synthesis and every place and route of the design were not run.
    * - L1
      - low
      - No unit case commits an invalid entry over an invalid position. With
-       ``count_down <= !new_valid`` planted in f199a71, such a commit would
+       ``count_down <= !new_valid`` planted in fe66d26, such a commit would
        step the count down (from 0 to 255, which refuses every later arm),
        and still ``tap_limit_9``, ``registers_9``, ``reset_9`` and
        ``full_9`` all pass.
-     - e969e95. ``registers`` commits an invalid entry over a freed and over
+     - 855d8a2. ``registers`` commits an invalid entry over a freed and over
        a never written position and reads ``LIST_STATUS``.
-     - ``registers`` and ``registers_9`` pass on f199a71 (151,924 and
+     - ``registers`` and ``registers_9`` pass on fe66d26 (151,924 and
        164,376 checks). With the plant ``registers_9`` stops on the new check
    * - L2
      - low
@@ -1228,11 +1228,11 @@ smoke test, synthesis and every place and route of the design were not run.
    * - L3
      - low
      - List control in ``doc/taps.rst`` names three decode registers, each
-       with a check seen to fire, and not the count step that f199a71 adds.
-     - de2dee7 adds the count step and the packed counts to that list.
+       with a check seen to fire, and not the count step that fe66d26 adds.
+     - 04d3144 adds the count step and the packed counts to that list.
      - reading
 
-On de2dee7, whose RTL is that of f199a71, all 31 tap engine unit runs pass
+On 04d3144, whose RTL is that of fe66d26, all 31 tap engine unit runs pass
 and a flipped expected bit is caught. On the same RTL ``make lint`` passes and
 the scenarios ``ci_lists``, ``ci_lists_9``, ``list_swap_104`` and
 ``list_reload`` pass (256,959, 257,055, 257,717 and 99,768 checks). ``long_lists`` and
@@ -1243,12 +1243,12 @@ four-state run and the routes were not run.
 History output in two copies
 ----------------------------
 
-46f4de3 registers every history read port twice, ``near_q`` for lanes 0 to 3
+c33e3f8 registers every history read port twice, ``near_q`` for lanes 0 to 3
 and ``far_q`` for lanes 4 to 8 (``HISTORY_SPLIT`` 4), both with ``keep``, so
 that the crossbars of a side can form two piles, each nearer its own lanes,
 instead of the one pile between DSP row 34 and EBR row 46. It was reviewed
 before the change was synthesised for the whole design, placed or routed, on
-the RTL of 46f4de3 against b071954, ``doc/taps.rst``, the floorplan and fill
+the RTL of c33e3f8 against b071954, ``doc/taps.rst``, the floorplan and fill
 notes and ``runs/034`` to ``runs/036``.
 
 We worked these cases through the changed RTL and found no fault in them:
@@ -1315,7 +1315,7 @@ and the top-level scenarios were not run.
        release 2.0, but no run record holds them. Its comment and commit
        message cite ``runs/038``, which holds only the seed list and the
        commit of its first attempt.
-     - The comment no longer cites a run (56938ad). The heatmap figures of
+     - The comment no longer cites a run (ce7c1d4). The heatmap figures of
        seeds 62, 63, 64, 68 and 70 of ``170983d2e1ad007b`` must go into a run
        record, with lines from ``flow/route_heatmap.py``, before the change
        is routed.
@@ -1341,7 +1341,7 @@ and the top-level scenarios were not run.
        register, ``doc/fill.rst`` counts 832 history output flops and offers
        cut 10 without noting that it undoes the split, and the floorplan
        notes describe one pile per side.
-     - The three documents updated (1500ae8).
+     - The three documents updated (e18076d).
      - none, documents are not checked in CI
 
 Points settled in the specification

@@ -202,7 +202,7 @@ Outside the multipliers, the largest registers are the pair sums (210 per
 lane), the chain bus (six terms of ``SUM_W`` bits per lane from lane 1), the
 117-bit table write data at three levels (list control, lane group, lane,
 1,510 at eight lanes), the 832 history output registers (two copies of 832
-since 46f4de3), and three 576-bit
+since c33e3f8), and three 576-bit
 registers in a row at the end of the engine (``collect``, ``dsum_data`` and
 the arrival register of the inverse DFT). The beam bus from the forward DFT to
 the history also passes four 416-bit registers (``result``, ``out_data``,
@@ -294,7 +294,7 @@ estimated for cuts 1, 3, 8 and 13. Cuts 6 and 11 overlap in ``s3_gain``.
 14   Chain bus of 38 bits, or tapered by lane                 42       96  at most 72 and 126 when tapered
 ===  ==================================================  =======  =======  ========================================
 
-Since 46f4de3 the history outputs are two copies (``near_q`` and ``far_q``),
+Since c33e3f8 the history outputs are two copies (``near_q`` and ``far_q``),
 so cut 10 would save 1,664 flip-flops. It would also undo the split, because
 the one output register of a RAM cannot sit beside two crossbar piles.
 

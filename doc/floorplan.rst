@@ -67,7 +67,7 @@ layout kept every RAM between x 28 and 104, at most 77 columns from a lane.
 
 The placer gathers the read crossbars of all nine multipliers of a side near
 the middle of that side's RAMs, because each takes every history output of
-its side. Since 46f4de3 lanes 0 to 3 and lanes 4 to 8 read separate copies of
+its side. Since c33e3f8 lanes 0 to 3 and lanes 4 to 8 read separate copies of
 the history outputs, which lets each side form two piles, and no placement of
 that netlist has been made yet. With the history in rows 22, 46, 70 and 82, replica 1 ended in row
 82 at x 28 to 60 and pulled the side 1 crossbars into the lower left of the

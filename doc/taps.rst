@@ -26,7 +26,7 @@ Slot pipeline
 -------------
 
 The history outputs are fabric flops after the block RAMs, in two copies
-since 46f4de3. Read port ``p`` (``p = replica * 16 + beam``) loads the same
+since c33e3f8. Read port ``p`` (``p = replica * 16 + beam``) loads the same
 read data into ``near_q`` and ``far_q`` in the same cycle, and ``history_q``
 carries them as ``(copy * 32 + p) * 26``. Lanes below ``HISTORY_SPLIT`` (4)
 read the near copy and lanes 4 to 8 the far copy, so every multiplier sees the
@@ -352,7 +352,7 @@ Nothing reads those flags in the cycle in between, so the answers are
 unchanged.
 
 Four more registers keep the decode away from the list state (0bc93b3,
-8b846ef, f199a71):
+8b846ef, fe66d26):
 
 * The lock (``pending``, ``drain`` or ``mapping``) is a register of its own.
   It rises only on an arm, which is itself a request, and the next request
