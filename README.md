@@ -80,6 +80,32 @@ output register and the copy reads without their output register.
 | Murphi models of the protocols | not run again: no modelled protocol changed since release 1.1 (23 variants, `runs/030`) | `runs/030` |
 | CI on a clean clone | `bash .ci/run` with an empty HOME passes on a clean clone of 90c7a49 (RTL and flow of 2b9a8d3) in 19 min 44 s, beside an out-of-context route: packages 2 s, lint 4, model tests 123, unit tests 94, synthesis 227, pin check 1, pack 12, CI scenarios 368, planted faults 353 | `runs/036` |
 
+## Since release 2.0
+
+Main carries changes towards release 2.1 that no release run has routed yet.
+Its netlist is `baa4a582430d81c5` (46dd5fb, 19,585 LUT4 and 60,670
+flip-flops):
+
+* The core reset synchroniser has one second flop, `core_ready`, with the
+  eleven reset copies behind it as plain register stages (a77cf46), and the
+  crossing check refuses a first flop that feeds more than one flop.
+* The testbench checks in every scenario that every core reset copy is
+  released on one core edge, and the latency of 154 core cycles after every
+  reset and relock (429e6c2, bf2dc76).
+* The list control keeps its two valid counts in flip-flops with a
+  registered step (fe66d26), the worst out-of-context path of `runs/033`.
+* Each history read port has two output registers, one for lanes 0 to 3 and
+  one for lanes 4 to 8 (c33e3f8), to split the side 0 crossbar pile where the
+  failing routes turn (`runs/038`).
+* The eight-lane option is out of the build, CI and documents (501aa75).
+  Release 1.1 is rebuilt from 5d2d660.
+
+Each change of the tap engine and history was reviewed before it was built
+(`doc/design_review.rst`, rows K1 to K5, L1 to L3 and H1 to H3). A select
+that packed the crossbar group register with its last LUT (ad6cd79) was
+routed on eight fresh seeds, converged on none and was taken out again
+(`runs/038`).
+
 ## Release 1.1
 
 Release 1.1 is declared on **5d2d660**: the eight-lane image with 96 taps,
@@ -113,15 +139,17 @@ three synchronisers outside the crossing rule. Release 1.1 replaces it.
 ## Status
 
 Figures name the commit or run they come from. Runs outside CI are recorded in
-`runs/`. Rows of the nine-lane default build name its commit; the eight-lane
-release rows are in the release 1.1 table above.
+`runs/`. Rows of the nine-lane build name their commit, and the eight-lane
+figures of release 1.1 name 5d2d660 or are in its table above.
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
-| Model, flow and crossing tests | pass | 293 passed, the crossing model with a wide-select fixture among them | 1a8eeb6 |
+| Model, flow and crossing tests | pass | 309 passed, with the one-second-flop fixture of the crossing check and the router heatmap reader | 8b438f1 |
 | Unit tests (`tests/unit`: DFT, MULT18X18D model, register bus, SDRAM controller, slice-primitive select, tap engine) | pass | all six pass; DFT 3,996 vectors, MULT18X18D model 2,071 checks, synthesised `tap_select8` 2,048 inputs, each with its planted fault caught | 24a5cb2 |
-| Tap engine unit test, 10 cases at 8 lanes, 11 at 9 lanes, each nine-lane case again with the update lines in flip-flops | pass | 31 runs pass, latency 6 periods; `tap_limit` refuses arms of 105 and 108 entries and fails on the tap list of 553999b; `chain_width_9` fails through the overflow check with the side bus cut to 36 bits | c78dfe8 |
-| Top-level CI scenarios | pass | 14 pass at nine lanes, `ci_lists` on the eight-lane option, latency 154 core cycles in every one | 90c7a49 |
+| Tap engine unit test, 11 cases at 9 lanes, each again with the update lines in flip-flops | pass | 22 runs pass, latency 6 periods; the flipped expected bit of `ramp_9` is caught; `registers_9` commits an invalid entry over a free position and stops on a planted count step; on c78dfe8 `tap_limit_9` refused arms of 105 and 108 entries and failed on the tap list of 553999b | 855d8a2 |
+| Top-level CI scenarios | pass | 14 pass on the nine-lane build, `ci_lists` with two 96-tap lists (256,965 checks), latency 154 core cycles in every one | 501aa75 |
+| Core reset copies and latency after every reset (testbench) | every copy released on one core edge, 154 core cycles after every reset | 34 copy names checked in every scenario; 14 CI and 8 reset scenarios pass on the one-second-flop RTL, 154 core cycles after every reset and relock; six planted faults caught | 98baa1e |
+| Synchroniser structure before placement (`check_crossings.py --packed`) | one second flop per synchroniser | passes on `86a46af16caa4e9d`, 30 synchroniser rows; `core_reset` went from 11 second flops to 1, and the release 2.0 netlist fails the rule | 1fde879 |
 | Top-level release scenarios (`make sim-release`) | pass | 37 pass, the thirteen 104-tap scenarios among them, each reading `VERSION` 0x00020000; on c78dfe8 `reset_sdram_104` ran out of samples, and with 4,096 more (2b9a8d3) it passes; latency 154 core cycles in every one | c78dfe8, 2b9a8d3 |
 | Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.671 us (154 core cycles, `LATENCY` 24 samples) in every scenario and full-length run at nine lanes | c78dfe8 |
 | Line coverage | at least 90% | 95.97% (2,479 of 2,583 lines) over every scenario but the full-length ones | 6b679d1 |
@@ -131,13 +159,12 @@ release rows are in the release 1.1 table above.
 | Planted faults | every one caught | M1, M2, M3, M6 caught; M4, M5 listed as equivalent | 90c7a49 |
 | Murphi models (`make model`) | every variant as expected | 23 variants as expected, 17 min 19 s | `runs/030` |
 | Synthesis, nine lanes: LUT4 + 2 x CCU2C, DPR16X4 | about 51,300 LUTs | 19,512 + 2 x 7,349 = 34,210, plus 2,498 DPR16X4, 1,872 PFUMX and 936 L6MUX21, after the reset inverters are folded | c78dfe8 |
-| Flip-flops, nine lanes | | 59,820 (synthesis, 72%); 65,631 before the changes of `runs/032` | c78dfe8 |
+| Flip-flops, nine lanes | | 59,820 (synthesis, 72%) on the release netlist; 60,670 (73%) on main with the two history copies; 65,631 before the changes of `runs/032` | c78dfe8, 46dd5fb |
 | Block RAM, multipliers | 128, 88 | 111 DP16KD, 96 MULT18X18D (the requirements' table counts 64 for eight tap lanes) | c78dfe8 |
 | Fill by unit (`doc/fill.rst`) | | tables at 8 and 9 lanes of 5d2d660, and the nine-lane netlist of c78dfe8 by unit | c78dfe8 |
 | PLLs | | 3 of 4 EHXPLLL (core, SDRAM, USB) | c1fbdca |
 | Out of context: forward, inverse DFT | 123 MHz | 147.5, 150.8 MHz | eda17c4 |
-| Out of context: tap engine, 9 lanes | 123 MHz | 85.43 MHz without a floorplan, worst path in the list control's commit count; not met (`runs/033`); the route of 2b9a8d3 did not finish (known issue 21) | b49ad31 |
-| Out of context: tap engine, 8 lanes | 123 MHz | 109.8 MHz with the tap floorplan of the whole design; not met | 4b7c336 |
+| Out of context: tap engine, 9 lanes | 123 MHz | not routed: placed on the whole design's multiplier and block RAM sites and region (`flow/ooc/tap_engine_floorplan.py`), the route diverged at pass 40 (lowest 3,293 overused wires at pass 15), its overuse in the side 0 crossbar pile (`runs/037`); last figure 85.43 MHz without a floorplan on b49ad31 (`runs/033`); not met (known issue 21) | 202c05d |
 | Out of context: capture unit, SDRAM, core and bridge clocks | 177, 123, 80 MHz | 188.7 to 188.9, 130.0 to 135.6, 130.7 to 147.7 MHz over three routes | daec827 |
 | Out of context: host bridge | 80 MHz | 115.6, 133.7, 123.8 MHz on seeds 1 to 3 | 7bac961 |
 | Out of context: timeline, register decoder | 123 MHz | 291.3, 201.9 MHz | ac56264 |
@@ -218,8 +245,8 @@ Every missed target, unbuilt part and known weakness, with its reason.
    pre-route script moves every write register more than three tiles from its
    DQ cell next to it; on the nine-lane placements it left each within 7 to
    11 tiles, and on both routed seeds of release 2.0 the write data crossing
-   passes (latest arrival 1.964 ns on seed 71, `runs/036`); the eight-lane
-   option has not been routed with the move. `constraints/synchronisers.py` moves the flops of every
+   passes (latest arrival 1.964 ns on seed 71, `runs/036`); release 1.1 (5d2d660)
+   predates the move. `constraints/synchronisers.py` moves the flops of every
    listed synchroniser together after placement, and since ab7a2db brings a
    second flop to its first when no site by the second is free; before that,
    `offload_read_pointer` on seed 67 of `runs/026` (2.209 ns against
@@ -325,32 +352,33 @@ Every missed target, unbuilt part and known weakness, with its reason.
     simulators (nine and eight lanes). On a machine loaded with place-and-route
     runs the same steps took 24 min 39 s at 5d2d660, and a new machine with
     no package or build cache took 32 min 54 s at a404dd5.
-19. **Crossing check fails on seed 71 of release 2.0.** Seed 71 meets every
-    clock, but `make crossings` fails on the core reset synchroniser of the
-    transmit clocking: its first flop `core_meta` reaches
-    `reset_copy[8].early` in 3.460 ns against 2.713 ns. The synchroniser has
-    eleven second flops, one per reset copy, spread from x 75 to x 111. The
-    pre-route script put the first flop at their median and moved the copies
-    to it, but found no free site closer for copies 8 and 9, which stayed 40
-    tiles away (`runs/035`). Seed 66 passes, so it is the committed seed
-    since 78b95d1, after the release run had listed seed 71 first. The
-    release condition that every seed meeting every clock passes the crossing
-    check is therefore not met. A retry of the copies' move within 24 tiles
-    brought copies 8 and 9 to 15 tiles on the same placement, but its route
-    converged only at pass 190 with the core clock at 72.00 MHz, so the retry
-    was not kept. A single second flop with the copies behind it would remove
-    the cause; it is not built.
-20. **The eight-lane option at the present RTL has not been routed.** The
-    RTL changed after release 1.1 (reset copies, list copies, side chains,
-    table writes, RAM update lines, the slice-pair crossbar, the tap limit and
-    `VERSION`), so `make synth8` no longer gives the netlist of release 1.1;
-    to rebuild release 1.1, check out 5d2d660.
-21. **The nine-lane tap engine is not timed out of context at release 2.0.**
-    Alone and without a floorplan, the tap engine of b49ad31 reached 85.43
-    MHz against the 123 MHz that leaves room for the whole device, its worst
-    path in the list control's commit count across the unit (`runs/033`).
-    The out-of-context route of 2b9a8d3 (`OOC_UNITS=tap_engine make ooc`)
-    had 9,670 overused wires at pass 11 after 35 minutes on a loaded machine
-    and was not finished. In the whole design with its floorplan the core
-    clock meets 92.16 MHz with 0.26 and 0.64 ns to spare (`runs/036`), which
-    is well short of the third that the out-of-context rule asks for.
+19. **Crossing check failed on seed 71 of release 2.0 (core reset
+    synchroniser).** On 2b9a8d3 the core reset synchroniser of the transmit
+    clocking had one first flop `core_meta` and eleven second flops, one per
+    reset copy, spread from x 75 to x 111, and on seed 71 `core_meta` reached
+    `reset_copy[8].early` in 3.460 ns against 2.713 ns (`runs/036`). Since
+    a77cf46 the synchroniser has a single second flop, `core_ready`, and the
+    eleven copies follow it as two plain register stages. Every copy is
+    released on the same edge, one core cycle later than before, and the
+    latency stays 154 core cycles in every reset and CI scenario. The crossing
+    check and the pre-route step refuse a first flop with more than one second
+    flop (c171a53), and the netlist passes `flow/check_crossings.py --packed`.
+    No whole-design route of main has converged yet, so the release condition
+    stays not met until one passes `make crossings`.
+20. **Release 1.1 is rebuilt only from its own commit.** The eight-lane build
+    with 96 taps had not been routed at the RTL after release 1.1, and since
+    501aa75 it is out of the build, CI and documents. To rebuild release 1.1,
+    check out 5d2d660 and run `make release`.
+21. **The nine-lane tap engine is not timed out of context.** Alone and
+    without a floorplan, the tap engine of b49ad31 reached 85.43 MHz against
+    123 MHz, its worst path in the list control's commit count (`runs/033`).
+    Placed as in the whole design (the floorplan's multiplier and history
+    sites, the list image RAMs and eleven rectangles measured on seed 66 of
+    release 2.0), the route of 202c05d diverged at pass 40 after a lowest of
+    3,293 overused wires at pass 15, with its congestion between DSP row 34
+    and EBR row 46 around lanes 0 to 2, 27.5% of it on `history_q` and 17.7%
+    on the crossbar selects (`runs/037`). The commit count is now kept in
+    flip-flops with a registered step (fe66d26), but no out-of-context route
+    of it has been made. In the whole design the core clock met 92.16 MHz
+    with 0.26 and 0.64 ns to spare (`runs/036`), well short of the third that
+    the out-of-context rule asks for.
