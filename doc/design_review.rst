@@ -1319,7 +1319,8 @@ and the top-level scenarios were not run.
        seeds 62, 63, 64, 68 and 70 of ``170983d2e1ad007b`` must go into a run
        record, with lines from ``flow/route_heatmap.py``, before the change
        is routed.
-     - none
+     - ``runs/038`` (Where the routes of release 2.0 turn, e7382b7), written
+       before the route of the change
    * - H2
      - medium
      - Lanes 0 to 3 lie at x 31 to 64, so the near pile stays in the window
