@@ -79,3 +79,69 @@ x 43 to 51, y 33 to 40, both halves of every bit together, and those of side 1 a
 y 80 to 84. The two half outputs of every bit now take general routing, 1,872 nets in place of
 936, inside the pile that was already short of inputs (review row K4). The select went back to
 the slice-pair form with the register move (b071954).
+
+## Attempt 2: two history output copies
+
+The near and far copies of every history read port (c33e3f8, reviewed first, rows H1 to H3)
+give each side two crossbar piles, one for lanes 0 to 3 and one for lanes 4 to 8. The list
+control's counts were moved into flip-flops in the same netlist (fe66d26, rows L1 to L3), and
+the select is the slice-pair form of release 2.0 with its register move. Netlist
+`baa4a582430d81c5`, 60,670 flip-flops (832 more). Same seeds, same settings.
+
+| Seed | Passes | Core clock | Slack (ns) | SDRAM clock | Hold violations | Result |
+|---|---|---|---|---|---|---|
+| 81 | 40 | 85.98 MHz | -0.78 | 158.3 MHz | 0 | core missed |
+| 82 | 38 | 96.35 MHz | +0.47 | 169.8 MHz | 0 | every clock met |
+| 83 | 56 | 84.22 MHz | -1.02 | 165.3 MHz | 0 | core missed |
+| 84 | 43 | 88.69 MHz | -0.42 | 151.4 MHz | 0 | core missed |
+| 85 | 62 | 94.72 MHz | +0.29 | 158.4 MHz | 0 | every clock met |
+| 86 | 56 | 89.01 MHz | -0.38 | 168.9 MHz | 0 | core missed |
+| 87 | 121 | 88.90 MHz | -0.40 | 176.4 MHz | 0 | core missed |
+| 88 | 35 | 82.25 MHz | -1.31 | 161.9 MHz | 0 | core missed |
+
+Every route converged, after 35 to 121 passes, against none of eight in attempt 1 and two of
+eight in `runs/036`. Every clock other than the core clock met its target on all eight, with
+no hold violation, and all eight bitstreams packed. `make crossings` passes on seeds 82 and 85,
+the two that meet every clock; the core reset synchroniser now has one hop:
+
+```
+core_reset   reset   phase_ref -> core, 24 paths, 1 launch and 24 capture cells, routed 1.128 to 2.030 ns
+    1 synchronisers, worst first to second flop 0.711 ns (bound 2.713 ns), 0 tiles apart:
+    u_tx.u_clocking.core_meta -> u_tx.u_clocking.core_ready
+crossings: every crossing is listed, synchronised and bounded
+```
+
+The convergence target (four of eight fresh seeds meeting every clock) is not met: two of eight
+do. The cause has moved from congestion to the core clock's worst paths, which are now long
+control nets, not crossbar paths:
+
+```
+seed 83
+  clk-to-q  0.40  0.40 Source u_core.u_taps.u_list.active_TRELLIS_FF_Q.Q
+   routing  3.46  3.86 Net u_core.u_taps.active (60,72) -> (36,75)
+     logic  0.18  4.04 Source u_core.u_taps.u_list.stream_map[0].u_route.raddr_LUT4_Z_3.F
+   routing  6.01 10.05 Net u_core.u_taps.u_list.stream_map[0].u_route.raddr[3] (36,75) -> (67,86)
+                         Sink u_core.u_taps.u_list.stream_map[12].u_route.mem.0.0$DPRAM_COMB3.A
+```
+
+* Seeds 81, 83 and 86: the stream map read address of the list control, formed by one LUT from
+  central registers and spread to the map RAMs of every stream (6.01 ns from (36,75) to (67,86)
+  on seed 83).
+* Seed 84: the frame-start and swap decode of the list control (`taps_frame_start`,
+  `do_swap`), 5.75 ns from (29,56) to (68,72) on its first net.
+* Seed 87: the inverse DFT's output index to the write address of the transmit entry RAMs,
+  10.79 ns from (116,52) to (101,24).
+* Seed 88: reset copy 10 (`core_rst_n[10]`) to the list control's step copies, 11.48 ns from
+  (107,53) to (53,47).
+
+Each of these is one net that crosses a large part of the die from one register, the pattern
+of known issue 1. A registered copy of the stream map read address beside each map RAM, and
+the list decode and reset copies of the list control nearer their loads, are the next step.
+
+`runs/038-placement-seed82.png` shows seed 82.
+
+## Not run
+
+No `make release` of the committed seed and three others on this netlist; the release checks
+(`make sim-release`, long runs, coverage, netlist smoke, four-state) on it; an out-of-context
+route of the tap engine with the two history copies and the list counts in flip-flops.
