@@ -104,7 +104,10 @@ Each change of the tap engine and history was reviewed before it was built
 (`doc/design_review.rst`, rows K1 to K5, L1 to L3 and H1 to H3). A select
 that packed the crossbar group register with its last LUT (ad6cd79) was
 routed on eight fresh seeds, converged on none and was taken out again
-(`runs/038`).
+(`runs/038`). With the two history copies all eight fresh seeds converge, and
+seeds 82 and 85 meet every clock with no hold violation (core +0.47 and
++0.29 ns) and pass `make crossings`; the other six miss the core clock by
+0.38 to 1.31 ns on single long control nets (`runs/038`, known issue 17).
 
 ## Release 1.1
 
@@ -173,69 +176,33 @@ figures of release 1.1 name 5d2d660 or are in its table above.
 | LVDS link budget (`flow/lvds_budget.py`) | positive margin | 14 margins, none negative, smallest 0.209 ns | `runs/030` |
 | Whole-design routes, eight lanes | every clock met, hold too, on the committed seed and one of three others | met on 5d2d660: seeds 61 and 62 (`runs/030`, repeating `runs/028`) | 5d2d660 |
 | Whole-design routes, nine lanes | every clock met, hold too, on the committed seed and one of three others | met on 2b9a8d3: seeds 66 (committed) and 71, core 94.45 and 97.91 MHz; 2 of 8 seeds converge (`runs/036`), and 2 of 16 of c78dfe8 without the crossbar register move (`runs/035`) | 2b9a8d3 |
-| Clock crossings (`make crossings`) | every crossing listed, synchronised and bounded | passes on seed 66 of 2b9a8d3; fails on seed 71 on the core reset synchroniser (known issue 19); passes on seeds 61 and 62 of 5d2d660 (`runs/030`) | 2b9a8d3 |
-| CI on a clean clone (`.ci/run`) | about 20 minutes | `bash .ci/run` on a clean clone with an empty HOME passes in 19 min 44 s beside an out-of-context route: lint 4 s, model tests 123, unit tests 94, synthesis 227, pin check 1, pack 12, CI scenarios 368, planted faults 353, packages 2 | 90c7a49 |
+| Fresh-seed convergence, nine lanes | at least 4 of 8 fresh seeds meet every clock | not met: on main's netlist `baa4a582430d81c5` all 8 fresh seeds (81 to 88) converge, 2 meet every clock (core 96.35 and 94.72 MHz, +0.47 and +0.29 ns), 6 miss the core clock by 0.38 to 1.31 ns (`runs/038`) | 46dd5fb |
+| Clock crossings (`make crossings`) | every crossing listed, synchronised and bounded | passes on seed 66 of 2b9a8d3 and fails on seed 71 on the core reset synchroniser (known issue 19); passes on seeds 82 and 85 of 46dd5fb, the core reset synchroniser 0.711 and 0.779 ns from first to second flop against 2.713 ns (`runs/038`); passes on seeds 61 and 62 of 5d2d660 (`runs/030`) | 2b9a8d3, 46dd5fb |
+| CI on a clean clone (`.ci/run`) | about 20 minutes | `bash .ci/run` on a clean clone with an empty HOME passes in 20 min 55 s beside eight place-and-route runs: packages 4 s, lint 6, model tests 159, unit tests 89, synthesis 294, pin check 2, pack 12, CI scenarios 405, planted faults 284; 17 min 44 s on 29d815a (1,064 s of steps: lint 4, model tests 124, unit tests 83, synthesis 262, pack 11, CI scenarios 314, planted faults 266) | a7ab64e, 29d815a |
 
 ## Known issues
 
 Every missed target, unbuilt part and known weakness, with its reason.
 
-1. **Core clock margin of release 1.1 is thin: half of the seeds miss it.**
-   On 735c602 (`runs/028`, repeated on 5d2d660 in `runs/030`) the committed
-   seed 61 and seed 62 meet every clock with no
-   hold violation, which is the release condition, and so do seeds 67 and 68;
-   seeds 63 to 66 miss the core clock by 0.05 to 0.97 ns (84.58 to
-   91.72 MHz), each on one net across a large part of the die: a reset copy
-   whose loads run from the transmit side to the register decoder, two tap
-   list control nets, and a history read address whose three block RAMs the
-   floorplan splits between EBR rows 46 and 82. The met seeds have 0.26 to
-   1.30 ns of slack. Keeping each history read port in one row
-   (`HISTORY_WHOLE_PORTS=1`, `runs/029`) met every clock on five of eight
-   seeds but missed on the committed seed, on the receive side's reset copy,
-   whose last stage still serves loads from the left edge to the middle, so
-   it stayed off then. Since c4e45cd, in the nine-lane RTL only, each receive
-   group and the tap engine have a core reset copy of their own, the list
-   control hands its valid flags and lookup slot from copies, and each read
-   port's RAMs stay in one row by default; the nine-lane routes of release
-   2.0 have all of it (`runs/036`). The core clock got there in these steps, each on its
-   own cause:
-   * Path by path on the old engine (`runs/005`): 57.1 to 66.0 MHz.
-   * A chain accumulation, pipelined DFTs and a floorplan (`runs/007`,
-     `runs/008`): 69.1 MHz, limited by single registers that fan out to every
-     history port.
-   * Fan-out trees in the tap engine (`runs/012`): 69.0 MHz, limited by the
-     register bus.
-   * Register slices at every unit (`runs/013`), the tap products in the
-     MULT18X18D registers, control-path fixes and registered map, bin and
-     history writes: 97.29 MHz on one seed (`runs/021`).
-   * The reset inverters folded into LSRMUX (00a1b87): 99.74 MHz on one
-     seed (`runs/022`).
-   * The history out of the top corner of the die (`runs/026`), which made
-     every route converge, and then one net at a time: the capture delay RAM
-     registered, kept enable copies in the DFT, core reset copies two flops
-     deep, the SDRAM controller's reset copy fixed in the middle of the top
-     edge (`runs/027`), and a read index byte per receive group and select
-     registers per side of the capture rows (`runs/028`).
-2. **Route convergence varies with the netlist.** With the history kept out
-   of EBR row 22 below the command and USB pins, eight of eight routes
-   converged on the netlist of `runs/026` against none of four with the old
-   floorplan on the same netlist, four of eight on ab7a2db (`runs/027`, the
-   route watch stopped three of the others at 14 to 100 overused wires) and
-   eight of eight on 735c602 (`runs/028`). Before the change, one or two of
-   eight converged per netlist (`runs/021` to `runs/025`), with the overuse in
-   the corner below the command and USB pins (x 44 to 68, y 8 to 36), where
-   the capture unit and the bridge mixed with the tap lane logic. In router2 an
-   arc near the longest path of its clock pair pays 5% of the congestion cost
-   (`runs/020`), which fits routes that stall where the slow and crossing
-   paths of the capture unit and bridge sit. Earlier attempts: router2's other
-   congestion weights (`runs/020`), a tap engine placement region that left
-   HeAP's refinement at its first iteration (`runs/023`), a 16-tile route box
-   (`runs/023`) and locked synchroniser routes (`runs/021`). The HeAP density
-   setting has no effect on this design (`runs/015`), and the flow turns off
-   HeAP's per-cell attempt limit, because nextpnr 0.11 computes it with a
-   32-bit overflow above 46,341 cells (`runs/008`). The route watch may stop
-   routes that would still converge; its rule was drawn from routes that grew
-   to thousands of overused wires.
+1. **Core clock margin is thin.** The seeds that meet every clock have
+   0.26 and 0.64 ns of core slack on release 2.0 (`runs/036`) and 0.29 and
+   0.47 ns on main (`runs/038`), against an aim of 0.5 ns; release 1.1 had
+   0.26 to 1.30 ns on its met seeds and missed by 0.05 to 0.97 ns on the
+   others (`runs/028`, `runs/030`). Every miss since has been one register's
+   net across a large part of the die (reset copies, list control, history
+   read addresses), fixed one at a time by copies and registers near the
+   loads (`runs/005` to `runs/028`, `runs/035`). On main the misses are the
+   list control's stream map read address and swap decode, the inverse DFT's
+   output index and a reset copy (known issue 17).
+2. **Route convergence varies with the netlist.** On main all eight fresh
+   seeds converge (`runs/038`), and on the release 2.0 netlist two of eight
+   did (`runs/036`). History: the eight-lane netlists went from one or two of
+   eight to eight of eight once the history left EBR row 22 below the command
+   and USB pins (`runs/021` to `runs/028`). The route watch may stop routes
+   that would still converge; its rule was drawn from routes that grew to
+   thousands of overused wires, and a route run without it grew on
+   (`runs/034`). nextpnr 0.11 computes HeAP's per-cell attempt limit with a
+   32-bit overflow above 46,341 cells, so the flow turns it off (`runs/008`).
 3. **Crossing check fails on one of four eight-lane seeds that meet every
    clock.** On seed 67 of 735c602 the falling-edge SDRAM write data register
    of device 1 reaches the DQ output cell of bit 14 in 4.377 ns, against
@@ -330,28 +297,32 @@ Every missed target, unbuilt part and known weakness, with its reason.
     rejects as written, and gives the USB PLL its simulation phase, because
     the netlist has no pin or clock-network delays for the board phase to
     cancel (`tb/netlist_smoke.py`).
-17. **Nine-lane routes converge on few seeds.** Of the sixteen release-mode
-    seeds of c78dfe8, 66 and 71 converged (`runs/035`), and with the crossbar
-    register move of 2b9a8d3 the same two of eight converged again and met
-    every clock (`runs/036`). The others turned after 18 to 37 passes, with
-    lowest counts from 1 (seed 67, stopped at pass 373) to 2,250 overused
-    wires, and grew until the route watch stopped them. Before the changes of
-    `runs/034` no nine-lane route converged in 38 tries (`runs/032` to
-    `runs/034`). The densest band now lies below DSP row 58, where side 1's
-    lane logic, crossbar pile and RAM row all sit, with the side chain buses
-    (16% of its demand), the copy output registers and the crossbar outputs
-    the largest net classes. Two cuts that lowered the flip-flops raised the
-    overuse instead and were taken out again (`runs/034`). The core clock
-    margin on the met seeds is 0.26 and 0.64 ns.
+17. **Nine-lane routes meet the core clock on two of eight fresh seeds.**
+    On the release netlist of 2.0 two of eight chosen seeds converged
+    (`runs/036`) and two of sixteen before them (`runs/035`). Router heatmaps
+    of the failing routes put 62 to 73% of the overuse at the lowest pass into
+    side 0's crossbar pile (x 36 to 60, y 26 to 50), where the selects of all
+    nine side 0 multipliers gathered round the history output registers at 6.6
+    to 7.0 LUTs of 8 per tile (`runs/038`). Two history output copies per read
+    port (c33e3f8) split each side's pile in two, and on main all eight fresh
+    seeds converge. Seeds 82 and 85 meet every clock (core +0.47 and +0.29 ns)
+    and the other six miss the core clock by 0.38 to 1.31 ns, each on one long
+    control net: the list control's stream map read address (three seeds), its
+    swap decode, the inverse DFT's output index to the transmit entry RAMs and
+    a core reset copy. The target of four met seeds in eight is therefore not
+    met. Two attempts so far: the group register packed with its select
+    (ad6cd79, no route converged, taken out) and the history copies. A
+    registered copy of each of those nets beside its loads is the next one.
+    router2 with two threads does not repeat a route on the same placement
+    (`runs/038`), so a seed's result is partly the route's chance.
 18. **CI time is close to its aim.** `.ci/run` prints the wall time of every
-    step. A clean clone of 90c7a49 with an empty HOME passed in 19 min 44 s
-    beside an out-of-context route: packages 2 s, lint 4, model tests 123,
-    unit tests 94, synthesis 227, pin check 1, pack 12, CI scenarios 368 and
-    planted faults 353 s (`runs/036`). The CI scenarios, the planted faults
-    and synthesis take three quarters of it, and the CI scenarios build two
-    simulators (nine and eight lanes). On a machine loaded with place-and-route
-    runs the same steps took 24 min 39 s at 5d2d660, and a new machine with
-    no package or build cache took 32 min 54 s at a404dd5.
+    step. A clean clone of a7ab64e with an empty HOME passed in 20 min 55 s
+    beside eight place-and-route runs, and one of 29d815a in 17 min 44 s
+    (lint 4 s, model tests 124, unit tests 83, synthesis 262, pack 11, CI
+    scenarios 314, planted faults 266). Since 501aa75 the CI scenarios and
+    planted faults build one simulator instead of two. Synthesis, the CI
+    scenarios and the planted faults take four fifths of it. A new machine
+    with no package or build cache took 32 min 54 s at a404dd5.
 19. **Crossing check failed on seed 71 of release 2.0 (core reset
     synchroniser).** On 2b9a8d3 the core reset synchroniser of the transmit
     clocking had one first flop `core_meta` and eleven second flops, one per
