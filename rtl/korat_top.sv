@@ -58,7 +58,7 @@ module korat_top
   logic edge_clk, phase_ref, core_pll_lock;
   logic sdram_clk, sdram_dq_clk, sdram_pll_lock;
   logic                        clk;
-  logic [RESET_COPIES-1:2]     core_rst_n;   // rx, dft, control, idft, capture, bridge, rx groups, taps
+  logic [RESET_COPIES-1:2]     core_rst_n;   // rx, dft, control, idft, capture, bridge, rx groups, taps, stream maps, lanes
 
   // CORE PLL
   // 30.72 MHz x 6 = 184.32 MHz edge clock, VCO 552.96 MHz. CLKOS gives the
@@ -123,6 +123,7 @@ module korat_top
   logic [31:0]              tl_index;
   logic                     port_valid, out_valid;
   logic [31:0]              port_index, out_index;
+  logic [3:0]               out_address;
   logic [PORTS*PORT_W-1:0]  port_data, out_data;
   logic [1:0]               port_live;
 
@@ -182,7 +183,7 @@ module korat_top
     .edge_clk, .phase_ref, .pll_lock(core_pll_lock), .board_rst_n(rst_n),
     .clk, .core_rst_n,
     .tl_run, .tl_sample_start, .tl_index,
-    .out_valid, .out_index, .out_data,
+    .out_valid, .out_index, .out_address, .out_data,
     .reg_req(tx_unit_req), .reg_we(tx_unit_we), .reg_addr(tx_unit_addr), .reg_wdata(tx_unit_wdata),
     .reg_ack(tx_unit_ack), .reg_rdata(tx_unit_rdata), .reg_status(tx_unit_status),
     .tx_a_clk, .tx_a_frame, .tx_a_data, .tx_b_clk, .tx_b_frame, .tx_b_data
@@ -200,10 +201,10 @@ module korat_top
 
   // BEAM PROCESSING
   korat_core u_core (
-    .clk, .rst_n({core_rst_n[10], core_rst_n[5:3]}), .frame_sync,
+    .clk, .rst_n({core_rst_n[12:10], core_rst_n[5:3]}), .frame_sync,
     .tl_run, .tl_index, .tl_sample_start,
     .port_valid, .port_index, .port_data, .port_live,
-    .out_valid, .out_index, .out_data,
+    .out_valid, .out_index, .out_address, .out_data,
     .m_req, .m_we, .m_addr, .m_wdata, .m_ack, .m_rdata, .m_status,
     .rx_req, .tx_req, .cap_req, .slice_we, .slice_addr, .slice_wdata,
     .rx_ack, .rx_rdata, .rx_status, .tx_ack, .tx_rdata, .tx_status,

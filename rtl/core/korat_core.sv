@@ -6,7 +6,7 @@ module korat_core
   parameter int TAP_LIMIT = korat_pkg::TAP_LIMIT
 ) (
   input  logic                  clk,
-  input  logic [3:0]            rst_n,            // forward DFT, control, inverse DFT, taps
+  input  logic [5:0]            rst_n,            // forward DFT, control, inverse DFT, taps, stream maps, lanes
   input  logic                  frame_sync,
 
   // TIMELINE
@@ -25,6 +25,7 @@ module korat_core
   // OUTPUT STREAM TO TRANSMIT
   output logic                  out_valid,
   output logic [31:0]           out_index,
+  output logic [3:0]            out_address,      // copy of the low index bits, for the output buffer
   output logic [PORTS*PORT_W-1:0] out_data,
 
   // REGISTER MASTER FROM THE BRIDGE CROSSING
@@ -152,7 +153,7 @@ module korat_core
 
   // SPARSE TAPS
   tap_engine #(.LANES(LANES), .TAP_LIMIT(TAP_LIMIT)) u_taps (
-    .clk, .rst_n(rst_n[3]),
+    .clk, .rst_n(rst_n[3]), .map_rst_n(rst_n[4]), .lane_rst_n(rst_n[5]),
     .tl_run(taps_run), .tl_slot(taps_slot), .tl_index(taps_index), .tl_sample_start(taps_sample_start),
     .tl_frame_start(taps_frame_start), .tl_frame_count(taps_frame_count),
     .beam_valid(taps_beam_valid), .beam_index(taps_beam_index), .beam_index_copy(taps_beam_index_copy),
@@ -164,10 +165,17 @@ module korat_core
   );
 
   // BEAM TO PORT
-  dft16 #(.INVERSE(1)) u_idft (
+  // The copy holds the four address bits only.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] out_index_copy;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  dft16 #(.INVERSE(1), .INDEX_COPY(1), .COPY_W(4)) u_idft (
     .clk, .rst_n(rst_n[2]),
     .in_valid(dsum_valid), .in_index(dsum_index), .in_data(dsum_data),
-    .out_valid, .out_index, .out_index_copy(), .out_data
+    .out_valid, .out_index, .out_index_copy, .out_data
   );
+
+  assign out_address = out_index_copy[3:0];
 
 endmodule

@@ -4,6 +4,7 @@ module dft16
 #(
   parameter  bit INVERSE    = 1'b0,
   parameter  bit INDEX_COPY = 1'b0,   // build out_index_copy as a register of its own
+  parameter  int COPY_W     = 32,     // low index bits held by the copy
   localparam int IN_W    = INVERSE ? DSUM_W : PORT_W,
   localparam int OUT_W   = INVERSE ? PORT_W : BEAM_W
 ) (
@@ -358,12 +359,12 @@ module dft16
   // A second index register lets a consumer far from the other index loads have a source of its
   // own. It has no reset, so synthesis cannot merge it with out_index.
   if (INDEX_COPY) begin : copy
-    (* keep *) logic [31:0] index_copy;
+    (* keep *) logic [COPY_W-1:0] index_copy;
 
     always_ff @(posedge clk)
-      if (stage[DONE]) index_copy <= index_late;
+      if (stage[DONE]) index_copy <= index_late[COPY_W-1:0];
 
-    assign out_index_copy = index_copy;
+    assign out_index_copy = 32'(index_copy);
   end else begin : no_copy
     assign out_index_copy = out_index;
   end

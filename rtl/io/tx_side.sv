@@ -13,6 +13,7 @@ module tx_side
   input  logic [31:0]             tl_index,
   input  logic                    out_valid,
   input  logic [31:0]             out_index,
+  input  logic [3:0]              out_address,      // same as out_index[3:0], a register of its own
   input  logic [PORTS*PORT_W-1:0] out_data,
   input  logic                    reg_req,
   input  logic                    reg_we,
@@ -64,9 +65,18 @@ module tx_side
   logic [8+PORTS*PORT_W-1:0] entries [16];
   logic [15:0]               entry_valid;
 
+  // The buffer spans some forty rows, so its write address comes from a register of its own that
+  // can sit in the middle of it. From the inverse DFT's index register it took 10.79 ns of route
+  // (seed 87 of runs/038).
   always_ff @(posedge clk)
     if (out_valid)
-      entries[out_index[3:0]] <= {out_index[7:0], out_data};
+      entries[out_address] <= {out_index[7:0], out_data};
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (out_valid && out_address != out_index[3:0])
+      $fatal(1, "tx_side: the write address copy differs from the index");
+`endif
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)

@@ -6,6 +6,8 @@ module tap_engine #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              map_rst_n,   // core reset copy of the list's stream maps
+  input  logic              lane_rst_n,  // core reset copy of the lane read control
 
   input  logic              tl_run,
   input  logic [2:0]        tl_slot,
@@ -65,6 +67,7 @@ module tap_engine #(
   tap_list #(.LANES(LANES), .TAP_LIMIT(TAP_LIMIT)) u_list (
     .clk             (clk),
     .rst_n           (rst_n),
+    .map_rst_n       (map_rst_n),
     .tl_run          (tl_run),
     .tl_frame_start  (tl_frame_start),
     .tl_index        (tl_index),
@@ -385,9 +388,10 @@ module tap_engine #(
       assign control_in = lane_control[lane - 1];
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) control_valid <= 1'b0;
-      else        control_valid <= control_in[5];
+    // The lanes span both sides of the die, so their flags take a reset copy of their own.
+    always_ff @(posedge clk or negedge lane_rst_n) begin
+      if (!lane_rst_n) control_valid <= 1'b0;
+      else             control_valid <= control_in[5];
     end
 
     always_ff @(posedge clk) {control_bank, control_part, control_step} <= control_in[4:0];

@@ -5,6 +5,7 @@ module tap_list #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     map_rst_n,       // core reset copy of the stream maps
 
   input  logic                     tl_run,
   input  logic                     tl_frame_start,
@@ -485,32 +486,37 @@ module tap_list #(
     logic [2:0]  bin_write, bin_addr, bin_entry;   // bin write of the map build, per channel
 
     // Own copy of the map step and the clear flag, kept in step with the central ones, so the
-    // bin writes of a stream do not reach back across the die to the sequencer.
+    // bin writes of a stream do not reach back across the die to the sequencer. They take a core
+    // reset copy of their own, released on the same edge as the sequencer's.
     (* keep *) logic [3:0] step_copy;
     (* keep *) logic       clear_copy;
+    (* keep *) logic       map_copy;
     logic [2:0]            step_slot;
     logic                  step_read;
 
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge map_rst_n)
+      if (!map_rst_n) begin
         step_copy  <= '0;
         clear_copy <= 1'b0;
+        map_copy   <= 1'b0;
       end else if (arm_start) begin
         step_copy  <= '0;
         clear_copy <= 1'b1;
-      end else if (mapping) begin
+        map_copy   <= 1'b1;
+      end else if (map_copy) begin
         step_copy <= step_copy + 4'd1;
-        if (step_copy == 4'd5) clear_copy <= 1'b0;
+        if (step_copy == 4'd5)  clear_copy <= 1'b0;
+        if (step_copy == 4'd13) map_copy <= 1'b0;
       end
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-      if (step_copy != map_step || clear_copy != clearing)
+      if (step_copy != map_step || clear_copy != clearing || map_copy != mapping)
         $fatal(1, "tap_list: the map step copy of stream %0d left the sequencer", k);
 `endif
 
     assign step_slot = 3'(step_copy - 4'd6);
-    assign step_read = mapping && step_copy >= 4'd6 && step_copy < 4'd12;
+    assign step_read = map_copy && step_copy >= 4'd6 && step_copy < 4'd12;
 
     // Own copy of the lookup slot, because the central one reached the entry RAM of a stream
     // across the die (10.60 ns of route, seed 65 of run 028).
@@ -524,18 +530,39 @@ module tap_list #(
         $fatal(1, "tap_list: the lookup slot copy of stream %0d left the sequencer", k);
 `endif
 
+    // The route table address is made from registers beside the table. One LUT of the central
+    // map flag, bank and slot fed all the tables, 6.01 ns of route to the farthest (seed 83 of
+    // runs/038). The bank copy follows the shadow bank a cycle late. That never shows, because
+    // the table is read only in a commit or a map build, and neither starts within 32 periods
+    // of a swap. In a build the map bank equals the shadow bank, since a swap waits for the
+    // build to end.
+    (* keep *) logic       bank_copy;
+    (* keep *) logic [2:0] slot_copy;
+
+    always_ff @(posedge clk) begin
+      bank_copy <= shadow;
+      if (req_fire) slot_copy <= request_slot;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+      if ((state == COMMIT_CHECK && (bank_copy != shadow || slot_copy != slot))
+          || (step_read && bank_copy != map_bank))
+        $fatal(1, "tap_list: the route table address copy of stream %0d left the sequencer", k);
+`endif
+
     // read at the held slot while a commit runs, and slot by slot during the map build
     tap_dpram #(.WIDTH(8)) u_route (
       .clk   (clk),
       .we    (state == COMMIT_CLAIM && stream == 5'(k)),
       .waddr ({shadow, slot}),
       .wdata ({new_destination, new_source}),
-      .raddr (mapping ? {map_bank, step_slot} : {shadow, slot}),
+      .raddr ({bank_copy, map_copy ? step_slot : slot_copy}),
       .rdata (route_read)
     );
 
     assign route[k]  = route_read;
-    assign valid_map = valid_bank[map_bank][k*6 +: 6];
+    assign valid_map = valid_bank[bank_copy][k*6 +: 6];
 
     always_ff @(posedge clk) begin
       own       <= route_read[7:4];
