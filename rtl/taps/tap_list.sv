@@ -94,6 +94,7 @@ module tap_list #(
   logic [2:0] status;
   logic       pending, drain, mapping;
   logic [6:0] arm_timer;
+  logic       guard_met;     // arm_timer at the guard, the swap waits for the frame start
   logic [3:0] map_step;
   logic       map_bank;
   logic       locked;
@@ -183,7 +184,16 @@ module tap_list #(
   assign do_commit = req_fire && req_entry_ok && request_we && !locked && req_word == 3'd5;
   assign do_start  = req_fire && req_control && request_select == 4'h0 && request_we && !locked;
   assign do_arm    = req_fire && req_control && request_select == 4'h1 && request_we && !conflict && !over_limit && !locked;
-  assign do_swap   = pending && !mapping && tl_run && tl_frame_start && arm_timer == 7'(ARM_GUARD);
+  // The guard comes from a flag of its own, so the swap is one LUT from registers. It reaches
+  // some 170 enables across the list and the engine, and with the timer compare and the map flag
+  // in front it missed by 0.42 ns (seeds 84 and 86 of runs/038).
+  assign do_swap   = guard_met && tl_run && tl_frame_start;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (guard_met != (pending && !mapping && arm_timer == 7'(ARM_GUARD)))
+      $fatal(1, "tap_list: the guard flag differs from the timer");
+`endif
 
   logic [2:0] req_status;
 
@@ -292,6 +302,7 @@ module tap_list #(
       pending         <= 1'b0;
       drain           <= 1'b0;
       arm_timer       <= '0;
+      guard_met       <= 1'b0;
       swap_index      <= '0;
       swap_index_prev <= '0;
       mapping         <= 1'b0;
@@ -305,8 +316,12 @@ module tap_list #(
       start_clear <= do_start;
       arm_start   <= do_arm;
 
-      if (pending && arm_timer != 7'(ARM_GUARD)) arm_timer <= arm_timer + 7'd1;
+      if (pending && arm_timer != 7'(ARM_GUARD)) begin
+        arm_timer <= arm_timer + 7'd1;
+        guard_met <= arm_timer == 7'(ARM_GUARD - 1);
+      end
       if (do_swap) begin
+        guard_met       <= 1'b0;
         swap_index_prev <= swap_index;
         swap_index      <= tl_index;
         pending         <= 1'b0;
@@ -322,6 +337,7 @@ module tap_list #(
       if (do_arm) begin
         pending   <= 1'b1;
         arm_timer <= '0;
+        guard_met <= 1'b0;
       end
       // The map build starts a cycle after the arm, from a register, because the arm decode takes
       // the conflict flag and the lock and its start reaches the map copies of every stream.
