@@ -16,6 +16,7 @@ REG_SWAP_COUNT = 0x0014
 
 ACCESS_CYCLES = 18              # request, at most 16 cycles to the ack, one idle cycle
 ARM_LEAD = 64                   # cycles from the arm to the sync that can take it
+GUARD_LEAD = ARM_LEAD + FS_OFFSET  # shortest lead from the arm request that takes the frame start
 ARM_MARGIN = 200                # cycles from an ordinary arm to its sync
 SETTLE = 64                     # periods after a swap before the next list is loaded
 EARLY_WRITE = 16                # periods after a swap at which the old bank is still draining
@@ -52,6 +53,7 @@ class Script:
         self.cycle = None
         self.swaps = 0
         self.flips = 0
+        self.swap_frame = 0
         self.shadow_entries = 0
         self.active_entries = 0
         self.pending = None
@@ -170,7 +172,7 @@ class Script:
                 raise ValueError("writes before an arm at a set lead would move the arm")
             frame = self.period() // self.frame + 2
             self.at_frame(frame, lead)
-            if lead - FS_OFFSET < ARM_LEAD:
+            if lead < GUARD_LEAD:
                 frame += 1
         self.write(REG_LIST_ARM, 0)
         self.pending = (frame * self.frame, compiled)
@@ -183,15 +185,21 @@ class Script:
         self.pending = None
         self.swaps += 1
         self.flips += 1
+        self.swap_frame = swap_index // self.frame
         self.shadow_entries, self.active_entries = self.active_entries, len(compiled)
         self.status(pending=int(draining))
         self.bank()
-        self.swap_registers(swap_index // self.frame)
+        self.swap_registers(self.swap_frame)
         return swap_index
 
     def swap(self, compiled, lead=None):
         self.arm(compiled, lead)
         return self.await_swap()
+
+    def arm_stopped(self, compiled):
+        """Arm with the timeline stopped. The swap comes at index 0 if the guard runs out before the start."""
+        self.write(REG_LIST_ARM, 0)
+        self.pending = (0, compiled)
 
     def reset(self, cycles):
         self.add(f"RESET {cycles}")
@@ -603,6 +611,117 @@ def case_chain_width(params):
     return script
 
 
+def case_arm_guard(params):
+    script = Script(params, frame=256)
+    script.segment("noise", 201)
+    script.cycle = 0   # writes before the first start
+    script.comment("104 taps armed before the first sync, the guard runs out with the timeline stopped")
+    first = tap_list(210, "full", params)
+    script.load(first)
+    script.arm_stopped(first)
+    script.status(pending=1)
+    script.start(GUARD_LEAD + 20)
+    script.await_swap()
+
+    script.comment("104 taps armed with the guard running out in the cycle of the frame start")
+    second = tap_list(211, "full", params)
+    script.load(second)
+    script.swap(second, lead=GUARD_LEAD)
+
+    script.comment("96 taps armed one cycle too late for the frame start, so the next one takes it")
+    third = tap_list(212, "full", params, count=96)
+    script.load(third)
+    script.swap(third, lead=GUARD_LEAD - 1)
+    script.end_segment()
+    script.reset(3)
+    active = third
+
+    script.comment("armed just before the first sync, the guard runs out in frame 0")
+    script.segment("noise", 202)
+    script.segments[-1]["schedule"].append((0, active))
+    fourth = tap_list(213, "typical", params)
+    script.load(fourth)
+    script.write(REG_LIST_ARM, 0)
+    script.start(3)
+    script.pending = (script.frame, fourth)
+    script.status(pending=1)
+    script.read(REG_SWAP_COUNT, script.swaps)
+    script.await_swap()
+    active = fourth
+
+    script.comment("core reset while the guard flag waits for a frame start")
+    fifth = tap_list(214, "typical", params)
+    script.load(fifth)
+    frame = script.period() // script.frame + 2
+    script.at_frame(frame, 600)
+    script.write(REG_LIST_ARM, 0)
+    script.wait_cycles(GUARD_LEAD + 20)
+    script.end_segment(script.period() - DRAIN)
+    script.reset(2)
+    script.status(pending=0)
+    script.bank()
+    script.read(REG_SWAP_COUNT, script.swaps)
+
+    script.comment("no swap at the next sync")
+    script.segment("noise", 203)
+    script.segments[-1]["schedule"].append((0, active))
+    script.start()
+    script.wait_index(script.frame + 40)
+    script.status(pending=0)
+    script.bank()
+    script.read(REG_SWAP_COUNT, script.swaps)
+
+    # The bench lowers the reset 2 ns after an edge, so these two resets fall in the cycle in which
+    # tl_frame_start is high and in the cycle after the edge that takes the swap.
+    script.comment("core reset in the cycle of the swap: the arm is dropped")
+    frame = script.arm(fifth)
+    script.wait_index(frame * script.frame - 1)
+    script.wait_cycles(SLOTS - 1)
+    script.end_segment(frame * script.frame - DRAIN)
+    script.reset(2)
+    script.status(pending=0)
+    script.bank()
+    script.swap_registers(script.swap_frame)
+
+    script.comment("core reset in the cycle after the swap: the swap stands")
+    script.segment("noise", 204)
+    script.segments[-1]["schedule"].append((0, active))
+    script.start()
+    frame = script.arm(fifth)
+    script.wait_index(frame * script.frame)
+    script.end_segment(frame * script.frame - DRAIN)
+    script.reset(2)
+    script.swaps += 1
+    script.flips += 1
+    script.swap_frame = frame
+    script.shadow_entries, script.active_entries = script.active_entries, len(fifth)
+    active = fifth
+    script.status(pending=0)
+    script.bank()
+    script.swap_registers(script.swap_frame)
+
+    script.comment("core reset during the guard and the map build")
+    script.segment("noise", 205)
+    script.segments[-1]["schedule"].append((0, active))
+    script.start()
+    script.wait_index(100)
+    script.write(REG_LIST_ARM, 0)
+    script.end_segment(script.period() - DRAIN)
+    script.reset(2)
+    script.status(pending=0)
+    script.bank()
+    script.swap_registers(script.swap_frame)
+
+    script.comment("the list before last still swaps in")
+    script.segment("noise", 206)
+    script.segments[-1]["schedule"].append((0, active))
+    script.start()
+    script.swap(fourth)
+    script.wait_index(script.period() + 200)
+    script.end_segment()
+    return script
+
+
 # The nine-lane names keep their suffix, under which earlier runs reported them.
 WIDE = Params(lanes=9, tap_limit=104)
 
@@ -618,6 +737,7 @@ CASES = {
     "destinations_9": (case_destinations, WIDE),
     "reset_sweep_9": (case_reset_sweep, WIDE),
     "chain_width_9": (case_chain_width, WIDE),
+    "arm_guard": (case_arm_guard, WIDE),
 }
 
 
