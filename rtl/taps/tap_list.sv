@@ -184,9 +184,9 @@ module tap_list #(
   assign do_commit = req_fire && req_entry_ok && request_we && !locked && req_word == 3'd5;
   assign do_start  = req_fire && req_control && request_select == 4'h0 && request_we && !locked;
   assign do_arm    = req_fire && req_control && request_select == 4'h1 && request_we && !conflict && !over_limit && !locked;
-  // The guard comes from a flag of its own, so the swap is one LUT from registers. It reaches
-  // some 170 enables across the list and the engine, and with the timer compare and the map flag
-  // in front it missed by 0.42 ns (seeds 84 and 86 of runs/038).
+  // The guard comes from a flag of its own, so the swap is one LUT from registers. It enables
+  // some 130 list registers, and with the timer compare and the map flag in front it was the
+  // worst path of seed 84 of runs/038, 0.42 ns short.
   assign do_swap   = guard_met && tl_run && tl_frame_start;
 
 `ifndef SYNTHESIS
