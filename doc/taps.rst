@@ -351,8 +351,8 @@ arm, and an entry read takes its valid bit while the image RAM is read.
 Nothing reads those flags in the cycle in between, so the answers are
 unchanged.
 
-Four more registers keep the decode away from the list state (0bc93b3,
-8b846ef, fe66d26):
+Five more registers keep the decode away from the list state (0bc93b3,
+8b846ef, fe66d26, 1cf5697):
 
 * The lock (``pending``, ``drain`` or ``mapping``) is a register of its own.
   It rises only on an arm, which is itself a request, and the next request
@@ -368,6 +368,12 @@ Four more registers keep the decode away from the list state (0bc93b3,
   takes it in ``COMMIT_CLAIM`` as before. The staged words and the flags do
   not change between the two cycles. The two counts are a packed array, so
   they are kept in flip-flops and not in a distributed RAM.
+* The swap decode takes a guard flag (``guard_met``) in place of the guard
+  counter compare, ``pending`` and the map flag. The flag is set as the
+  counter steps to ``ARM_GUARD`` and cleared by the swap, an arm and a core
+  reset, so it equals ``pending`` with the counter at the guard and no map
+  build running. The swap is then one LUT of the flag, ``tl_run`` and
+  ``tl_frame_start``, and it falls in the same cycle as before.
 
 Each of these has a simulation check in ``tap_list`` that stops the run when
 the register differs from what it stands for, and each check was seen to
@@ -390,6 +396,19 @@ An accepted ``LIST_ARM`` starts a guard counter. The swap takes the first
 which puts the sync cycle at least 64 cycles after it. At the swap the engine
 records ``tl_index`` as ``t0``, keeps the previous ``t0`` for samples still in
 flight and flips the active bank.
+
+The request is decoded a cycle after it reaches the list, the counter starts
+at 0 a cycle later and the guard flag rises when it reaches ``ARM_GUARD``
+(``64 + FS_OFFSET - 1``), 69 cycles after the request. The engine takes the
+frame start a cycle after the timeline, so the earliest frame start of the
+timeline that the swap takes is ``64 + FS_OFFSET`` cycles after the request.
+An arm with the timeline stopped therefore swaps at index 0 if the guard runs
+out before the first sync, and at the next frame start otherwise.
+
+The map build runs from the second to the fifteenth cycle after the arm
+decode, and its last bin write lands a cycle later, so it ends more than 50
+cycles before the guard runs out. The flag would meet a build only with a
+guard below 15.
 
 The old bank is still read for samples before ``t0`` after the sync. In the
 whole design a beam arrives up to 11 periods after its index, and the bin maps
@@ -434,6 +453,7 @@ Case                Slot  Content
 ``destinations_9``  1     every tap into 5, then 11, then 15, then two random lists
 ``reset_sweep_9``   3     one-cycle core reset at every offset of a readout
 ``chain_width_9``   3     beams at peak, 104 full-scale gains into one destination
+``arm_guard``       2     arms at start and guard edge, core resets at a swap
 ==================  ====  =========================================================
 
 ``destinations_9`` runs on a noise stream, so a bin read from the half of the
@@ -443,6 +463,17 @@ successive cycle offsets, and after each reset the timeline starts again with
 the same list. The testbench fails a ``dsum_valid`` during reset and any
 ``dsum`` whose index was not presented after the reset, and it compares every
 ``dsum`` that does come out before a reset.
+
+``arm_guard`` arms a 104-tap list with the timeline stopped, so that it
+swaps in at index 0. It arms a second 104-tap list at the shortest lead that
+takes a frame start, where the guard flag rises in the cycle of the frame
+start, and a 96-tap list one cycle later, which waits for the following
+frame. After core resets it arms just before the first sync (the swap comes
+at frame 1), and it resets the core while the guard flag waits for a frame
+start, in the cycle of a swap, in the cycle after it and during a map build.
+A reset before the swap edge drops the arm and one after it keeps the swap. A
+guard one cycle longer or shorter fails the case, and so does a flag that
+the core reset leaves set.
 
 ``tap_limit_9`` fills all 108 positions with no shared read port,
 invalidates entries down to 104, writes one back and then invalidates it
