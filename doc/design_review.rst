@@ -1057,57 +1057,6 @@ synthesised with ``synth_ecp5 -nowidelut`` and placed and routed by nextpnr
 with the select of ad6cd79 and with that of ad37685. The probe is outside the
 repository. Neither the whole design nor the nine-lane netlist was
 synthesised, placed or routed for this review.
-List control count in flip-flops
---------------------------------
-
-fe66d26 keeps the two shadow valid counts of ``tap_list`` in a packed array of
-flip-flops instead of the distributed RAM with three write ports that
-synthesis made of the unpacked array, and registers the count step
-(``count_up``, ``count_down``) in ``COMMIT_CHECK`` so that ``COMMIT_CLAIM``
-only adds a registered step. It was reviewed before it was built, on the RTL
-of fe66d26 and ``doc/interface.rst``. A commit decoded in cycle ``t`` is in
-``COMMIT_CHECK`` at ``t + 1`` and in ``COMMIT_CLAIM`` at ``t + 2``, the flag
-and the count change at the end of ``t + 2`` and ``reg_ack`` rises at
-``t + 10``. We worked these cases through the RTL cycle by cycle and found no
-fault in the change itself:
-
-* The four kinds of commit. The new valid bit (``staged[0][23]``) is written
-  only by a staged word 0, which needs the sequencer in ``IDLE``, and the old
-  flag is the two-step read of ``t``. Invalid to valid steps up, valid to
-  invalid steps down, valid to valid and invalid to invalid leave the count,
-  all at the end of ``t + 2`` as before.
-* Two commits back to back. The second is decoded at ``t + 11`` at the
-  earliest and takes its flags from the banks written at the end of
-  ``t + 2``. Its own step is registered at ``t + 12``.
-* Both shadow banks. ``shadow`` changes only at a swap, which needs
-  ``pending``, and no commit is decoded under the lock, so the bank is the
-  same from ``t`` to ``t + 2``.
-* ``LIST_START`` decoded at ``s`` clears the count at the end of ``s + 1``, so
-  a commit decoded at ``s + 2`` or later starts from zero. A ``LIST_START``
-  cannot meet a commit in ``COMMIT_CHECK`` or ``COMMIT_CLAIM``, because the
-  decoder sends one access at a time and the sequencer decodes only in
-  ``IDLE``.
-* ``LIST_ARM`` straight after the last commit. ``over_limit`` follows the new
-  count at the end of ``t + 3``, eight cycles before the arm can be decoded.
-  The arm is refused at 105 and 108 valid entries and taken at 104, and a
-  104-tap list is swapped for another and for a 96-tap list.
-* ``LIST_STATUS`` right after a commit reads the count of ``t + 3`` or later.
-* Core reset in a commit. The reset takes the sequencer to ``IDLE`` at once,
-  so the flag and the count change together or not at all. The step
-  registers have no reset, like the ``old_valid`` they replace, and are
-  harmless because ``COMMIT_CLAIM`` is entered only from ``COMMIT_CHECK``,
-  which writes them. The mix of image and table words left by a reset in
-  ``COMMIT_WORDS`` is that of P4.
-* Width. The count moves only with a flag change, so it equals the number of
-  set flags, 0 to 108 at nine lanes, and never wraps in 8 bits.
-* The new simulation check compares the step with ``valid_bank`` before the
-  ``COMMIT_CLAIM`` write. Nothing writes the flags, the staged words or the
-  held position between the two cycles, so it cannot fire on a correct
-  design. Icarus compiles the packed array (``tap_list`` alone, with the
-  enum cast of the four-state copy).
-
-Whether the change removes the worst path of ``runs/033`` needs an out of
-context route, which was not run.
 
 .. list-table::
    :header-rows: 1
@@ -1204,6 +1153,68 @@ On ad6cd79 with the fixes, every tap engine unit case passes
 tests/flow`` passes (255 tests) and ``make four-state`` judges 159,295 pin changes with none
 unknown and catches its planted fault. The top-level scenarios, the netlist
 smoke test, synthesis and every place and route of the design were not run.
+
+List control count in flip-flops
+--------------------------------
+
+fe66d26 keeps the two shadow valid counts of ``tap_list`` in a packed array of
+flip-flops instead of the distributed RAM with three write ports that
+synthesis made of the unpacked array, and registers the count step
+(``count_up``, ``count_down``) in ``COMMIT_CHECK`` so that ``COMMIT_CLAIM``
+only adds a registered step. It was reviewed before it was built, on the RTL
+of fe66d26 and ``doc/interface.rst``. A commit decoded in cycle ``t`` is in
+``COMMIT_CHECK`` at ``t + 1`` and in ``COMMIT_CLAIM`` at ``t + 2``, the flag
+and the count change at the end of ``t + 2`` and ``reg_ack`` rises at
+``t + 10``. We worked these cases through the RTL cycle by cycle and found no
+fault in the change itself:
+
+* The four kinds of commit. The new valid bit (``staged[0][23]``) is written
+  only by a staged word 0, which needs the sequencer in ``IDLE``, and the old
+  flag is the two-step read of ``t``. Invalid to valid steps up, valid to
+  invalid steps down, valid to valid and invalid to invalid leave the count,
+  all at the end of ``t + 2`` as before.
+* Two commits back to back. The second is decoded at ``t + 11`` at the
+  earliest and takes its flags from the banks written at the end of
+  ``t + 2``. Its own step is registered at ``t + 12``.
+* Both shadow banks. ``shadow`` changes only at a swap, which needs
+  ``pending``, and no commit is decoded under the lock, so the bank is the
+  same from ``t`` to ``t + 2``.
+* ``LIST_START`` decoded at ``s`` clears the count at the end of ``s + 1``, so
+  a commit decoded at ``s + 2`` or later starts from zero. A ``LIST_START``
+  cannot meet a commit in ``COMMIT_CHECK`` or ``COMMIT_CLAIM``, because the
+  decoder sends one access at a time and the sequencer decodes only in
+  ``IDLE``.
+* ``LIST_ARM`` straight after the last commit. ``over_limit`` follows the new
+  count at the end of ``t + 3``, eight cycles before the arm can be decoded.
+  The arm is refused at 105 and 108 valid entries and taken at 104, and a
+  104-tap list is swapped for another and for a 96-tap list.
+* ``LIST_STATUS`` right after a commit reads the count of ``t + 3`` or later.
+* Core reset in a commit. The reset takes the sequencer to ``IDLE`` at once,
+  so the flag and the count change together or not at all. The step
+  registers have no reset, like the ``old_valid`` they replace, and are
+  harmless because ``COMMIT_CLAIM`` is entered only from ``COMMIT_CHECK``,
+  which writes them. The mix of image and table words left by a reset in
+  ``COMMIT_WORDS`` is that of P4.
+* Width. The count moves only with a flag change, so it equals the number of
+  set flags, 0 to 108 at nine lanes, and never wraps in 8 bits.
+* The new simulation check compares the step with ``valid_bank`` before the
+  ``COMMIT_CLAIM`` write. Nothing writes the flags, the staged words or the
+  held position between the two cycles, so it cannot fire on a correct
+  design. Icarus compiles the packed array (``tap_list`` alone, with the
+  enum cast of the four-state copy).
+
+Whether the change removes the worst path of ``runs/033`` needs an out of
+context route, which was not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
    * - L1
      - low
      - No unit case commits an invalid entry over an invalid position. With
