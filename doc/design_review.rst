@@ -1382,3 +1382,192 @@ Points settled in the specification
      - Specification, "Resets", and the reset table of Clocks and resets.
      - ``reset_history`` (list, swap count and timeline registers after a
        core reset), ``reset_pin``
+
+Swap decode from a guard flag
+-----------------------------
+
+1cf5697 sets a flag (``guard_met``) on the step of the arm counter to
+``ARM_GUARD``, clears it on a swap, an arm and a core reset, and decodes the
+swap as ``guard_met && tl_run && tl_frame_start`` in place of ``pending &&
+!mapping && tl_run && tl_frame_start && arm_timer == ARM_GUARD``. A
+simulation check stops the run whenever the flag differs from ``pending &&
+!mapping && arm_timer == ARM_GUARD``. It was reviewed before it was built, on
+the RTL of 1cf5697 against 79e8a1b, ``doc/taps.rst`` and ``runs/038``, at
+nine lanes (``LANES`` 9, ``TAP_LIMIT`` 104). ``d`` is the cycle in which the
+arm is decoded, one cycle after the request reaches the list.
+
+We worked these cases through the RTL cycle by cycle. The change holds in
+all of them, and the swap falls in the same cycle as with the old decode:
+
+* A 104-tap list armed and swapped at the next frame sync, then another
+  104-tap list and a 96-tap list. The counter is 0 at ``d + 1`` and 67
+  (``ARM_GUARD``) from ``d + 68``. The step from 66 to 67 sets the flag,
+  which then holds because the counter stops. The swap edge clears the flag
+  and ``pending`` together and sets ``drain``. The counter stays at 67, so
+  the check compares 0 with 0 until the next arm. The number of taps does not
+  reach the decode.
+* An arm whose guard runs out with the timeline stopped. The flag holds from
+  ``d + 68``. The timeline raises ``tl_run`` and ``tl_frame_start`` on the
+  same edge and the engine's arrival registers keep them together, so the
+  swap takes the first frame start, at index 0, as before. An arm decoded
+  less than 68 cycles before the first frame start swaps at frame 1.
+  ``tl_frame_start`` is never high without ``tl_run``, so the ``tl_run`` term
+  costs only a LUT input.
+* A frame start in the cycle in which the guard runs out. The flag and the
+  old counter compare both become true at ``d + 68``, so both decodes swap in
+  that cycle, and both wait for the following frame when the frame start
+  comes a cycle earlier.
+* A second arm while pending or draining. An arm needs ``locked`` low,
+  ``locked`` follows ``pending``, ``drain`` and ``mapping`` a cycle late, and
+  ``drain`` rises on the edge on which ``pending`` falls. In ``d + 1``, before
+  ``locked`` rises, the sequencer is in ``RESPOND`` and decodes nothing. The
+  flag is therefore never high at an arm (G3).
+* A core reset during the guard, during the map build, while the flag waits
+  for a frame start, in the cycle of the swap and in the cycle after it. The
+  flag has the asynchronous reset of ``pending`` and the counter. A reset
+  before the swap edge drops the arm and unlocks the shadow list. A reset
+  after it keeps the new active bank, ``SWAP_FRAME`` and ``SWAP_COUNT``,
+  which have no reset, and clears ``drain`` and the swap indices, so the new
+  list restarts at index 0. A reset asserted within the setup time of the
+  swap edge can load some of the registers without reset and not others,
+  because their enable falls with the flag. The old decode fell with
+  ``pending`` in the same way, so this is unchanged.
+* ``ARM_GUARD`` against the map build. ``mapping`` is high from ``d + 2`` to
+  ``d + 15`` and the counter equals ``map_step + 1`` throughout, so the build
+  ends with the counter at 14 and its last bin write lands at the end of
+  ``d + 16``, 52 cycles before the flag can rise. ``!mapping`` is therefore
+  implied for any guard of 15 or more, and the lock keeps a second build from
+  starting under a pending arm. The induction probe below holds at a guard of
+  15 and gives a trace at 14.
+* The check runs on every edge, also in reset, where the flag, ``pending``
+  and the counter are all 0. In Icarus an unknown flag before the first reset
+  makes the condition unknown, which does not stop the run.
+* Names. ``flow/mutants.tsv`` has no row in ``tap_list``, and nothing in
+  ``tb/``, ``flow/`` or ``constraints/`` names ``do_swap``, ``arm_timer`` or
+  the flag. The flag sits in ``u_list``, so ``flow/fill_units.txt`` counts it
+  as tap list. ``runs/038`` names ``do_swap`` for seed 84, which stays a true
+  record of that run.
+
+Each fault below was planted in a copy of the ``tap_list`` of 1cf5697 and
+run through the 22 unit runs of that commit and through ``arm_guard``
+(24fdd91). The last two move the guard itself, which the check cannot see
+because it uses the same ``ARM_GUARD``.
+
+========================================  ==========================================
+Fault                                     Result
+========================================  ==========================================
+flag set at ``ARM_GUARD - 2``             every run stops on "tap_list: the guard
+                                          flag differs from the timer" a cycle
+                                          before the guard of its first arm
+flag not cleared by the swap              every run stops on the check in the cycle
+                                          after its first swap
+flag not cleared by an arm                every run passes, ``arm_guard`` with
+                                          118,082 checks (equivalent, G3)
+flag not cleared by the core reset        the 22 runs pass, ``arm_guard`` stops on
+                                          the check at the first edge of its reset
+                                          with the flag high (G1)
+guard one cycle longer                    the 22 runs pass, ``arm_guard`` fails
+                                          7,310 checks, the first at index 2368
+                                          (``LIST_STATUS`` still pending) (G2)
+guard one cycle shorter                   the 22 runs pass, ``arm_guard`` fails
+                                          4,097 checks, the first ``SWAP_FRAME``
+                                          read 0x12 where 0x13 is due (G2)
+========================================  ==========================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - low
+     - No unit case or scenario resets the core while the flag is high. With
+       the reset clear of the flag taken out, all 22 unit runs pass, and the
+       flag left high would swap in the shadow bank at the first frame start
+       after the restart, with no arm and the bank unlocked.
+     - 24fdd91. ``arm_guard`` resets the core while the flag waits for a
+       frame start some 500 cycles away.
+     - ``arm_guard`` stops on the check with the plant
+   * - G2
+     - low
+     - No case arms within a cycle of the guard or with the timeline stopped.
+       ``registers_9`` arms 8 cycles short of the guard and 4 beyond it, so
+       a guard one cycle longer or shorter passes all 22 runs, and the claim
+       that the swap cycle is unchanged had no test.
+     - 24fdd91. ``arm_guard`` arms a 104-tap list with the timeline
+       stopped, a 104-tap list at the shortest lead that takes a frame start
+       (the flag rises in the cycle of the frame start) and a 96-tap list one
+       cycle short of it.
+     - ``arm_guard`` passes on 1cf5697 and with the ``tap_list`` of 79e8a1b,
+       118,082 checks each, and fails with the guard a cycle longer or
+       shorter
+   * - G3
+     - low
+     - The clear of the flag on an arm never acts, because an arm needs the
+       lock low and the flag implies ``pending`` a cycle earlier. Its
+       removal passes every unit run.
+     - None to the RTL. The clear is kept so that the flag restarts with
+       the counter should an arm ever be taken while pending. The plant
+       stays listed as equivalent.
+     - induction probe: the properties hold without the clear, and the flag
+       is low at every arm
+   * - G4
+     - low
+     - The comment of 1cf5697 says that the swap reaches some 170 enables
+       across the list and the engine and cites seeds 84 and 86. The swap
+       enables 133 flip-flops, all in ``tap_list`` (131 on 79e8a1b), and
+       ``runs/038`` names the swap decode for seed 84 alone. Seed 86 missed
+       by 0.38 ns on the stream map read address, which 79e8a1b addresses.
+     - 6160096 gives some 130 list registers and seed 84.
+     - probe synthesis, reading of ``runs/038``
+   * - G5
+     - medium
+     - The timing gain is not shown. The path of seed 84 begins with 5.75 ns
+       of route from ``taps_frame_start`` at (29,56) to (68,72), which the
+       change does not shorten. It removes one LUT level between
+       ``tl_frame_start`` and 129 of the enables (0.18 ns of logic in the
+       figures of ``runs/038``, and the net after it) against a miss of
+       0.42 ns.
+     - None before the route. Route seed 84 and the other seven seeds of
+       ``runs/038`` on a netlist with 1cf5697, and give the worst path
+       through ``do_swap`` of each against its figure there.
+     - not run
+   * - G6
+     - low
+     - 1cf5697 edits no document. ``doc/taps.rst`` lists four decode
+       registers and describes the swap from the guard counter alone.
+       ``doc/interface.rst``, ``doc/control.rst`` and ``doc/units.rst`` give
+       only the arm lead and the frame start, which do not change.
+     - 5dfd3e4 adds the flag to the decode registers, derives the guard from
+       the request to the earliest frame start and its margin over the map
+       build, and lists ``arm_guard``.
+     - reading
+
+The formal figures come from a probe outside the repository: ``tap_list``
+alone at nine lanes, read with ``read_slang``, ``async2sync`` and
+SymbiYosys with ``smtbmc yices``, the reset assumed in the first cycle.
+Three properties (the flag equals its definition, the flag is low at every
+arm, and the new swap decode equals the old one in every cycle out of reset)
+were proved by k-induction at depth 4, with five auxiliary invariants on the
+counter, the map step, the build start and the lock. A bounded run of 90
+cycles also passes. The proof fails with the flag set at ``ARM_GUARD - 2``
+(a trace at step 69 in the bounded run), with the swap not clearing the flag,
+with the reset not clearing it and with a guard of 14 (a trace at step 17).
+The enable counts come from a probe synthesis of ``tap_list`` alone (yosys
+0.69, ``read_slang``, ``synth_ecp5 -nowidelut``) on both commits: 1,838
+flip-flops and 2,544 LUT4 against 1,837 and 2,551, and 129 of the 133
+enables one LUT behind ``tl_frame_start`` where they were two LUTs behind.
+
+On 1cf5697 ``make lint`` passes and all 22 tap engine unit runs pass with the
+flipped expected bit caught. With ``arm_guard`` (24fdd91) all 24 pass. The
+scenarios ``list_swap_104``, ``ci_lists_9`` and ``list_reload`` pass
+(257,838, 257,176 and 99,889 checks, pin latency 154 core cycles), as do
+``reset_core_104`` and ``reset_history`` (128,525 and 128,205 checks), and
+``make four-state`` judges 159,288 pin changes with none unknown and catches
+its planted fault. The plants were not run at the top level. Synthesis of the
+whole design, the netlist smoke test, the long runs and every place and route
+were not run.
