@@ -1450,7 +1450,7 @@ all of them, and the swap falls in the same cycle as with the old decode:
 
 Each fault below was planted in a copy of the ``tap_list`` of 1cf5697 and
 run through the 22 unit runs of that commit and through ``arm_guard``
-(24fdd91). The last two move the guard itself, which the check cannot see
+(4f50677). The last two move the guard itself, which the check cannot see
 because it uses the same ``ARM_GUARD``.
 
 ========================================  ==========================================
@@ -1489,7 +1489,7 @@ guard one cycle shorter                   the 22 runs pass, ``arm_guard`` fails
        the reset clear of the flag taken out, all 22 unit runs pass, and the
        flag left high would swap in the shadow bank at the first frame start
        after the restart, with no arm and the bank unlocked.
-     - 24fdd91. ``arm_guard`` resets the core while the flag waits for a
+     - 4f50677. ``arm_guard`` resets the core while the flag waits for a
        frame start some 500 cycles away.
      - ``arm_guard`` stops on the check with the plant
    * - G2
@@ -1498,7 +1498,7 @@ guard one cycle shorter                   the 22 runs pass, ``arm_guard`` fails
        ``registers_9`` arms 8 cycles short of the guard and 4 beyond it, so
        a guard one cycle longer or shorter passes all 22 runs, and the claim
        that the swap cycle is unchanged had no test.
-     - 24fdd91. ``arm_guard`` arms a 104-tap list with the timeline
+     - 4f50677. ``arm_guard`` arms a 104-tap list with the timeline
        stopped, a 104-tap list at the shortest lead that takes a frame start
        (the flag rises in the cycle of the frame start) and a 96-tap list one
        cycle short of it.
@@ -1522,7 +1522,7 @@ guard one cycle shorter                   the 22 runs pass, ``arm_guard`` fails
        enables 133 flip-flops, all in ``tap_list`` (131 on 79e8a1b), and
        ``runs/038`` names the swap decode for seed 84 alone. Seed 86 missed
        by 0.38 ns on the stream map read address, which 79e8a1b addresses.
-     - 6160096 gives some 130 list registers and seed 84.
+     - 3e1f08a gives some 130 list registers and seed 84.
      - probe synthesis, reading of ``runs/038``
    * - G5
      - medium
@@ -1542,7 +1542,7 @@ guard one cycle shorter                   the 22 runs pass, ``arm_guard`` fails
        registers and describes the swap from the guard counter alone.
        ``doc/interface.rst``, ``doc/control.rst`` and ``doc/units.rst`` give
        only the arm lead and the frame start, which do not change.
-     - 5dfd3e4 adds the flag to the decode registers, derives the guard from
+     - 483a54b adds the flag to the decode registers, derives the guard from
        the request to the earliest frame start and its margin over the map
        build, and lists ``arm_guard``.
      - reading
@@ -1563,7 +1563,7 @@ flip-flops and 2,544 LUT4 against 1,837 and 2,551, and 129 of the 133
 enables one LUT behind ``tl_frame_start`` where they were two LUTs behind.
 
 On 1cf5697 ``make lint`` passes and all 22 tap engine unit runs pass with the
-flipped expected bit caught. With ``arm_guard`` (24fdd91) all 24 pass. The
+flipped expected bit caught. With ``arm_guard`` (4f50677) all 24 pass. The
 scenarios ``list_swap_104``, ``ci_lists_9`` and ``list_reload`` pass
 (257,838, 257,176 and 99,889 checks, pin latency 154 core cycles), as do
 ``reset_core_104`` and ``reset_history`` (128,525 and 128,205 checks), and

@@ -149,7 +149,7 @@ figures of release 1.1 name 5d2d660 or are in its table above.
 |---|---|---|---|
 | Model, flow and crossing tests | pass | 309 passed, with the one-second-flop fixture of the crossing check and the router heatmap reader | 8b438f1 |
 | Unit tests (`tests/unit`: DFT, MULT18X18D model, register bus, SDRAM controller, slice-primitive select, tap engine) | pass | all six pass; DFT 3,996 vectors, MULT18X18D model 2,071 checks, synthesised `tap_select8` 2,048 inputs, each with its planted fault caught | 24a5cb2 |
-| Tap engine unit test, 12 cases at 9 lanes, each again with the update lines in flip-flops | pass | 24 runs pass, latency 6 periods; the flipped expected bit of `ramp_9` is caught; `registers_9` commits an invalid entry over a free position and stops on a planted count step; `arm_guard` fails on a swap guard one cycle longer or shorter and on a guard flag that the core reset leaves set; on c78dfe8 `tap_limit_9` refused arms of 105 and 108 entries and failed on the tap list of 553999b | 1e9d5fd |
+| Tap engine unit test, 12 cases at 9 lanes, each again with the update lines in flip-flops | pass | 24 runs pass, latency 6 periods; the flipped expected bit of `ramp_9` is caught; `registers_9` commits an invalid entry over a free position and stops on a planted count step; `arm_guard` fails on a swap guard one cycle longer or shorter and on a guard flag that the core reset leaves set; on c78dfe8 `tap_limit_9` refused arms of 105 and 108 entries and failed on the tap list of 553999b | 76a7e96 |
 | Top-level CI scenarios | pass | 14 pass on the nine-lane build, `ci_lists` with two 96-tap lists (256,965 checks), latency 154 core cycles in every one | 501aa75 |
 | Core reset copies and latency after every reset (testbench) | every copy released on one core edge, 154 core cycles after every reset | 34 copy names checked in every scenario; 14 CI and 8 reset scenarios pass on the one-second-flop RTL, 154 core cycles after every reset and relock; six planted faults caught | 98baa1e |
 | Synchroniser structure before placement (`check_crossings.py --packed`) | one second flop per synchroniser | passes on `86a46af16caa4e9d`, 30 synchroniser rows; `core_reset` went from 11 second flops to 1, and the release 2.0 netlist fails the rule | 1fde879 |
