@@ -552,13 +552,21 @@ module tap_list #(
     // the table is read only in a commit or a map build, and neither starts within 32 periods
     // of a swap. In a build the map bank equals the shadow bank, since a swap waits for the
     // build to end.
+    // The copies take the map reset copy, because the central slot and the bank bit of the table
+    // and port write addresses have the same inputs and no reset, and synthesis folded them into
+    // the copies of one stream, which then carried their loads across the engine. The bank copy
+    // holds 0 in reset and takes the shadow bank on the first edge after it, before any request.
     (* keep *) logic       bank_copy;
     (* keep *) logic [2:0] slot_copy;
 
-    always_ff @(posedge clk) begin
-      bank_copy <= shadow;
-      if (req_fire) slot_copy <= request_slot;
-    end
+    always_ff @(posedge clk or negedge map_rst_n)
+      if (!map_rst_n) begin
+        bank_copy <= 1'b0;
+        slot_copy <= '0;
+      end else begin
+        bank_copy <= shadow;
+        if (req_fire) slot_copy <= request_slot;
+      end
 
 `ifndef SYNTHESIS
     always @(posedge clk)
