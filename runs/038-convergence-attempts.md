@@ -10,6 +10,7 @@ timing-driven router2, no allow-fail, the route watch), with `HEATMAP=1`.
 |---|---|---|
 | 1: crossbar select ending in a LUT4, one second flop in the core reset synchroniser | 57dfc6e | `0c8a11995e6fa1fe` |
 | 2: two history output copies per read port (lanes 0 to 3 and 4 to 8), list counts in flip-flops, slice-pair select | 46dd5fb | `baa4a582430d81c5` |
+| 3: registers beside their loads for the stream map route table address, the swap decode, the output buffer write address and two more core reset copies (stream maps, lane read control) | 7888480 | `b22778445253d7b1` |
 
 ## Where the routes of release 2.0 turn
 
