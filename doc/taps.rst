@@ -454,6 +454,7 @@ Case                Slot  Content
 ``reset_sweep_9``   3     one-cycle core reset at every offset of a readout
 ``chain_width_9``   3     beams at peak, 104 full-scale gains into one destination
 ``arm_guard``       2     arms at start and guard edge, core resets at a swap
+``reset_build_9``   1     core reset at every cycle of a map build and of a commit
 ==================  ====  =========================================================
 
 ``destinations_9`` runs on a noise stream, so a bin read from the half of the
@@ -474,6 +475,17 @@ start, in the cycle of a swap, in the cycle after it and during a map build.
 A reset before the swap edge drops the arm and one after it keeps the swap. A
 guard one cycle longer or shorter fails the case, and so does a flag that
 the core reset leaves set.
+``reset_build_9`` arms a full shadow list and resets the core 0 to 16 cycles
+after the arm request, which puts a reset on the arm decode, the build start,
+each of the 14 build steps and the cycle after the build. It then resets the
+core 0 to 10 cycles after a commit request, from the decode to the cycle after
+the answer (``W_RESET`` in the script, which takes an answer that comes before
+the reset like any other). Each commit rewrites an entry with its own words,
+and the first commit after each reset goes to another slot, with a read of a
+third slot between its staged words and its commit. The shadow list is read
+back and swapped in at the end. Every other case commits straight after the
+staged words of the same position, so the slot copy of the route table
+address is only seen to differ from a late copy here.
 
 ``tap_limit_9`` fills all 108 positions with no shared read port,
 invalidates entries down to 104, writes one back and then invalidates it

@@ -206,6 +206,12 @@ class Script:
         self.pending = None
         self.cycle = 0
 
+    def write_reset(self, address, data, delay, cycles, status=OK):
+        """A write with a core reset delay cycles after its request, in the commit or build it starts."""
+        self.add(f"W_RESET {address:04x} {data & 0xFFFFFFFF:08x} {status} {delay} {cycles}")
+        self.pending = None
+        self.cycle = 0
+
     def finish(self):
         self.add("END")
 
@@ -544,6 +550,72 @@ def case_reset_sweep(params):
     return script
 
 
+def case_reset_build(params):
+    script = Script(params, frame=256, slot=1)
+    script.segment("noise", 221)
+    script.start()
+    script.comment("a typical list active, a full list in the shadow")
+    active = tap_list(220, "typical", params)
+    script.load(active)
+    script.swap(active)
+    later = tap_list(221, "full", params)
+    script.load(later)
+    rows = later.entries()
+
+    def restart(seed):
+        script.segment("noise", seed)
+        script.segments[-1]["schedule"].append((0, active))
+        script.start(3)
+        script.comment("first access after the reset")
+        script.status(pending=0)
+
+    # The arm is decoded in the request cycle r, the build runs from r + 2 (step 0) to r + 15
+    # (step 13), so delays 0 to 16 put the reset on the decode, the build start, every step and
+    # the cycle after the build.
+    script.comment("core reset in the map build, one delay after the arm request at a time")
+    reset_index = script.period() + 20
+    seed = 230
+    for delay in range(17):
+        script.wait_index(reset_index)
+        script.end_segment(reset_index + 6, reset_index - DRAIN)
+        script.write_reset(REG_LIST_ARM, 0, delay, 2)
+        restart(seed)
+        seed += 1
+        reset_index = 40
+
+    # A commit decoded in cycle r is in COMMIT_CHECK at r + 1, COMMIT_CLAIM at r + 2 and
+    # COMMIT_WORDS from r + 3 to r + 8, and answers at r + 10. Each rewrites an entry of the
+    # shadow list with its own words. The first commit after the reset takes another slot, with a
+    # read of a third slot between its staged words and its commit, so that the slot of the held
+    # request is not the slot of the request before it.
+    script.comment("core reset in a commit, then a commit in another slot after a read of a third")
+    for delay in range(11):
+        position, _lane, _mult, slot, tap = rows[(7 * delay) % len(rows)]
+        words = tap_words(tap)
+        script.wait_index(reset_index)
+        for word in range(5):
+            script.write(tap_address(position, word), words[word])
+        script.end_segment(script.period() + 6, reset_index - DRAIN)
+        script.write_reset(tap_address(position, 5), words[5], delay, 2)
+        restart(seed)
+        seed += 1
+        other = next(row for row in rows[(7 * delay + 1) % len(rows):] + rows if row[3] != slot)
+        elsewhere = next(row for row in rows if row[3] not in (slot, other[3]))
+        other_words = tap_words(other[4])
+        for word in range(5):
+            script.write(tap_address(other[0], word), other_words[word])
+        script.read(tap_address(elsewhere[0]), tap_words(elsewhere[4])[0], WORD_MASKS[0])
+        script.write(tap_address(other[0], 5), other_words[5])
+        reset_index = script.period() + 20
+
+    script.comment("the shadow list after every interrupted build and commit")
+    script.read_back(later)
+    script.swap(later)
+    script.wait_index(script.period() + 300)
+    script.end_segment()
+    return script
+
+
 def steered_ports(beam, sign):
     """Ports that steer one beam along sign (1 + j).
 
@@ -738,6 +810,7 @@ CASES = {
     "reset_sweep_9": (case_reset_sweep, WIDE),
     "chain_width_9": (case_chain_width, WIDE),
     "arm_guard": (case_arm_guard, WIDE),
+    "reset_build_9": (case_reset_build, WIDE),
 }
 
 

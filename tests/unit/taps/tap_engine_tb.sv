@@ -334,6 +334,29 @@ module tap_engine_tb #(
     end
   endtask
 
+  // A write whose core reset falls delay cycles after the request cycle, in the middle of the
+  // commit or map build that it starts. An ack before the reset is checked like any other.
+  task automatic write_reset(input logic [15:0] address, input logic [31:0] data, input logic [2:0] status,
+                             input int delay, input int cycles);
+    reg_req   <= 1'b1;
+    reg_we    <= 1'b1;
+    reg_addr  <= address;
+    reg_wdata <= data;
+    @(posedge clk);
+    reg_req <= 1'b0;
+    repeat (delay) begin
+      @(posedge clk);
+      if (reg_ack) begin
+        acks_taken++;
+        if (reg_status != status)
+          fail($sformatf("write %04h before its reset: status %0d, expected %0d", address, reg_status, status));
+        else
+          passed++;
+      end
+    end
+    core_reset(cycles);
+  endtask
+
   // SCRIPT
   task automatic wait_index(input int index);
     if (!tl_run) abort($sformatf("WAIT_INDEX %0d with the timeline stopped", index));
@@ -446,6 +469,12 @@ module tap_engine_tb #(
                  $sformatf("R %04h %08h %08h %0d", address[15:0], data, mask, first));
           access(1'b0, address[15:0], data, mask, 3'(first), value, answered);
           @(posedge clk);
+        end
+        "W_RESET": begin
+          fields = $sscanf(line, "%s %h %h %d %d %d", word, address, data, first, second, third);
+          parsed(line_number, line, fields == 6 && address < 32'h10000 && second >= 0 && third > 0,
+                 $sformatf("W_RESET %04h %08h %0d %0d %0d", address[15:0], data, first, second, third));
+          write_reset(address[15:0], data, 3'(first), second, third);
         end
         "BANK": begin
           fields = $sscanf(line, "%s %d", word, first);
