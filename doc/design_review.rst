@@ -1571,3 +1571,224 @@ scenarios ``list_swap_104``, ``ci_lists_9`` and ``list_reload`` pass
 its planted fault. The plants were not run at the top level. Synthesis of the
 whole design, the netlist smoke test, the long runs and every place and route
 were not run.
+
+Route table address from copies
+-------------------------------
+
+79e8a1b reads the route table (``u_route``) of every stream map at an address
+made from registers of that stream (``map_copy``, ``bank_copy``,
+``slot_copy``), in place of one LUT of ``mapping``, ``map_bank``, ``shadow``
+and ``slot`` that fed all 18 tables. It also gives the stream map copies and
+the lane read control (``control_valid``) core reset copies of their own (11
+and 12, so 13 copies in all) and writes the transmit output buffer at a 4-bit
+copy of the inverse DFT index (``out_address``). We reviewed it against
+8ddf394 before it was built, on the RTL, ``runs/038`` and the tap and clock
+notes. In the list control a request decoded in cycle ``r`` is held from
+``r + 1``. An arm answers at ``r + 2`` and its build runs steps 0 to 13 in
+``r + 2`` to ``r + 15``, reading slot ``s`` of the tables in step ``s + 6``. A
+commit is in ``COMMIT_CHECK`` at ``r + 1`` and in ``COMMIT_CLAIM`` at
+``r + 2`` and answers at ``r + 10``. A swap decoded in cycle ``S`` changes
+``shadow`` at ``S + 1`` and ``bank_copy`` at ``S + 2``.
+
+We worked these cases through the changed RTL at nine lanes (``LANES`` 9,
+``TAP_LIMIT`` 104) and found no fault in its logic:
+
+* All 104 taps into one destination, and 12 taps on one source beam in a
+  104-tap list. The copies change where the table address comes from and not
+  what is read, so the local entries and bins follow from the same route
+  words as before.
+* Read ports per replica and slot. A commit compares the other eight streams
+  of its replica, each reading its own table at its own ``slot_copy``. Every
+  stream loads that copy from ``request_slot`` on the same ``req_fire`` as the
+  central ``slot``, so all eight read the held slot in ``COMMIT_CHECK``.
+* A 104-tap list swapped for another and for a 96-tap list. ``bank_copy``
+  differs from ``shadow`` in ``S + 1`` only. The lock has been high since the
+  arm and stays high until ``tl_index`` is 32 past the swap index, more than
+  180 cycles later, so no commit or arm is decoded near the swap. A build
+  never meets a swap, because the swap waits for the arm guard (67 cycles)
+  and for ``mapping`` to fall, and the build takes 16.
+* ``LIST_START``, a commit and ``LIST_ARM`` back to back. The clear of a
+  ``LIST_START`` decoded at ``s`` lands at the end of ``s + 1``. The commit
+  reads the tables at ``r + 1`` with ``slot_copy`` loaded at the end of ``r``.
+  An arm decoded at ``r + 11`` reads slot 0 at ``r + 19``, 16 cycles after the
+  entry was written, and ``map_copy`` rises with ``mapping``.
+* A core reset in a build, in a commit, and the first request after it. All
+  13 copies fall with ``core_go`` and are released on one edge. A reset in a
+  build clears ``mapping`` and ``map_copy`` together and clears ``pending``,
+  so the half-built bins of the shadow bank are never swapped in, and the
+  next arm builds them again from step 0. A reset in a commit takes the
+  sequencer to ``IDLE``, and the first request loads ``slot_copy`` on its own
+  ``req_fire``. No case made either reset before A3.
+* The farthest lane. Lane 8 (x 105 to 110) gets no new path from the list
+  control, and its map writes still pass the two configuration registers of
+  the lane. Copy 12 drives the nine ``control_valid`` flops from x 31 to
+  x 110, about 40 columns each way from a copy placed between them. At the
+  rate of the seed 88 net of copy 10 (11.48 ns over 60 tiles, ``runs/038``)
+  that is about 7.7 ns of the 10.85 ns period.
+* The output buffer. ``index_copy`` loads on ``stage[DONE]`` together with
+  ``out_index`` and has no reset, so it equals ``out_index[3:0]`` whenever
+  ``out_valid`` is high. It drives only the write address of the entry RAMs.
+  The tag bits, ``entry_valid`` and the write bypass still take
+  ``out_index``, but their loads are the two tag RAM cells and the send
+  logic, not the data RAMs.
+* Unknown values. ``bank_copy`` is defined from the first clock edge in
+  reset, and with the fix of A1 ``slot_copy`` is reset, so the route read is
+  no longer unknown between a reset and the first request, as it was with
+  ``slot`` before.
+* Names. The new flops lie under ``u_core.u_taps.u_list``, ``u_core.u_idft``
+  and ``u_tx``, so ``flow/fill_units.txt`` counts them in the tap list, the
+  inverse DFT and the transmit side. ``constraints/floorplan.py`` names no
+  changed cell, and ``flow/mutants.tsv`` anchors no changed line.
+  ``tb/korat_tb.sv`` names copies 11 and 12 at the tree output and at
+  ``u_core.rst_n[4]`` and ``u_core.rst_n[5]``, 40 names in all.
+* The fill. A probe synthesis of ``tap_list`` alone gives 1,819 flip-flops
+  on 8ddf394, 1,905 on 79e8a1b and 1,909 on 76c5599, which is 90 more (18
+  streams with one map, one bank and three slot bits). The two reset copies
+  add 4 flops and the index copy 4, so the design goes from the 60,670
+  flip-flops of attempt 2 in ``runs/038`` to about 60,768, 72.7% of 83,640.
+  ``tap_list`` goes from 2,495 to 2,554 LUT4.
+
+Each simulation check of the change, and each check of the new unit case,
+was seen to stop a run on a fault planted in a scratch copy of 76c5599 and
+43cd6b3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 23 23
+
+   * - Plant
+     - Check
+     - Stopped
+     - Passed
+   * - ``bank_copy`` takes ``active`` (inverted)
+     - route table address copy
+     - ``registers_9``, ``reset_build_9``
+     -
+   * - ``slot_copy`` loaded a cycle after ``req_fire``
+     - route table address copy
+     - ``reset_build_9``
+     - ``registers_9``, ``full_9``, ``tap_limit_9``, ``reset_9``
+   * - ``map_copy`` never cleared
+     - map step copy
+     - ``registers_9``, ``reset_build_9``
+     -
+   * - ``map_copy`` left out of the map reset
+     - map step copy
+     - ``reset_build_9``
+     - ``reset_9``, ``reset_sweep_9``, ``registers_9``, ``full_9``,
+       ``tap_limit_9``
+   * - ``out_address`` one above the index
+     - output buffer address copy
+     - ``ci_lists_9``
+     -
+   * - ``u_core.rst_n[4]`` released one edge late
+     - reset copy list
+     - ``ci_lists_9`` (``released at core edge 52``, ``u_tx.rst_n`` at 51)
+     -
+   * - ``W_RESET`` expecting ``REFUSED`` of an accepted arm
+     - answer before the reset
+     - ``reset_build_9`` (``status 0, expected 3``)
+     -
+   * - ``W_RESET`` with a reset of 0 cycles
+     - script line
+     - ``reset_build_9`` (``cannot be parsed``)
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - medium
+     - In a probe synthesis of ``tap_list`` alone with the keep steps of
+       ``flow/synth.tcl``, the central ``slot`` is the flip-flop of
+       ``stream_map[15].slot_copy`` and the bank bit of ``table_waddr`` and
+       ``port_waddr`` is that of ``stream_map[10].bank_copy``. Each has the
+       same inputs and no reset, and synthesis keeps the kept one. Those two
+       copies then drive the write addresses of every route table and lane
+       group, so they cannot sit beside their own tables.
+     - The bank and slot copies take the map reset copy (76c5599), so no
+       register without ``keep`` shares a copy's flip-flop.
+     - Probe: five such names on 79e8a1b, none on 76c5599. Unit suite and
+       seven scenarios pass on 76c5599
+   * - A2
+     - low
+     - ``flow/check_copies.py`` compares kept registers only with each
+       other, so it passes the netlist of A1 (``108 kept registers, every
+       one drives its own loads``), and the whole-design check would too.
+     - None here. The synthesis script could mark every register output
+       before synthesis, so that the check can name a plain register on a
+       kept flip-flop.
+     - not covered
+   * - A3
+     - medium
+     - No case resets the core in a map build or in a commit. With
+       ``map_copy`` left out of the map reset, a reset in a build leaves it
+       high while ``mapping`` is low, and ``reset_9``, ``reset_sweep_9``,
+       ``registers_9``, ``full_9`` and ``tap_limit_9`` pass.
+     - ``reset_build_9`` (43cd6b3) resets the core in each cycle from the
+       arm decode to the cycle after the build (steps 0 to 13 each once) and
+       from a commit decode to the cycle after its answer, with the new
+       testbench command ``W_RESET``.
+     - ``reset_build_9`` passes on 43cd6b3 (96,515 checks) and stops on the
+       plant
+   * - A4
+     - low
+     - Every commit of every case follows the five staged writes of its own
+       position, whose requests carry the same slot, so a slot copy loaded a
+       cycle late still holds the right slot in ``COMMIT_CHECK``. A host that
+       reads another slot between the staged words and word 5 would get the
+       clash check of the wrong slot.
+     - ``reset_build_9`` reads a third slot before each commit that follows
+       a reset (43cd6b3).
+     - ``reset_build_9`` stops on the plant, four earlier cases pass it
+   * - A5
+     - medium
+     - Copy 10 keeps the list sequencer and the chain end. On seed 83 the
+       list control sat at x 60 (``active``), and ``end_valid`` to
+       ``dsum_valid`` follow lane 8 at x 105 and beyond, about 50 columns,
+       against the 54 columns of the seed 88 net that missed by 1.31 ns.
+     - None before the route. Give the worst release path of copies 10 to
+       12 on the routes of the change.
+     - not run
+   * - A6
+     - low
+     - Nothing checks which copy a unit takes. Every copy is released on
+       one edge, so the reset copy list passes whichever copy drives a load,
+       and the unit testbench ties ``map_rst_n`` and ``lane_rst_n`` to
+       ``rst_n``. A ``map_rst_n`` wired to copy 10 would pass every check and
+       keep the seed 88 net.
+     - None here. A netlist check of the LSR driver of the stream map and
+       ``control_valid`` flops would cover it.
+     - not covered
+   * - A7
+     - low
+     - The change edits no document. ``doc/clocks.rst`` still gives eleven
+       copies in the core reset notes (with their list of units) and in the
+       ``core_reset`` crossing row. The README gives 34 reset copy names in
+       the status row for core reset copies and describes eleven copies
+       behind the synchroniser. ``doc/taps.rst`` lists no address copy.
+     - ``doc/taps.rst`` updated with this section. ``doc/clocks.rst`` and the
+       README must say 13 copies (the stream maps and the lane read control
+       added to the units) and 40 names.
+     - none, documents are not checked in CI
+
+On 79e8a1b ``make lint`` passed, all 22 tap engine unit runs passed with the
+flipped expected bit caught, and ``ci_lists_9``, ``list_swap_104``,
+``reset_core_104`` and ``reset_history`` passed (257,176, 257,838, 128,525 and
+128,205 checks, both reset passes with 40 copies compared). On 76c5599
+``make lint`` passed and seven scenarios passed: the same four with the same
+counts, ``reset_pin_104`` (133,304), ``one_destination_104`` and
+``beams_12_104`` (26,758 each). On 43cd6b3 ``make unit-test`` passed all six
+suites, with 24 tap engine runs. The probes are ``tap_list`` alone on
+8ddf394, 79e8a1b and 76c5599 and the inverse DFT alone on 79e8a1b (yosys
+0.69, ``read_slang``, ``synth_ecp5 -nowidelut``), outside the repository.
+Synthesis and packing of the whole design, ``make ci``, the other CI and
+release scenarios, the four-state run, the netlist smoke test, coverage, the
+planted faults of ``make mutants``, ``make crossings`` and every place and
+route were not run.

@@ -351,8 +351,8 @@ arm, and an entry read takes its valid bit while the image RAM is read.
 Nothing reads those flags in the cycle in between, so the answers are
 unchanged.
 
-Five more registers keep the decode away from the list state (0bc93b3,
-8b846ef, fe66d26, 1cf5697):
+Six more registers keep the decode away from the list state (0bc93b3,
+8b846ef, fe66d26, 79e8a1b, 1cf5697):
 
 * The lock (``pending``, ``drain`` or ``mapping``) is a register of its own.
   It rises only on an arm, which is itself a request, and the next request
@@ -363,6 +363,14 @@ Five more registers keep the decode away from the list state (0bc93b3,
   ``COMMIT_CHECK``. Nothing writes the flags in between.
 * Every stream map has its own copy of the map step and the clear flag,
   updated with the central ones, so its bin writes stay by the lanes.
+* Every route table is read at an address made from the stream's own copies
+  of the map flag (``map_copy``), the shadow bank (``bank_copy``, a cycle
+  behind ``shadow``) and the request slot (``slot_copy``). The tables are
+  read only in ``COMMIT_CHECK`` and in the map build, and neither starts
+  within 32 periods of a swap, so the late bank is never read. The copies
+  take core reset copy 11 with the map step copies, which also keeps
+  synthesis from folding the central slot and write address into them
+  (76c5599).
 * The count step of a commit (``count_up``, ``count_down``) is registered in
   ``COMMIT_CHECK`` from the new valid bit and the old flag, and the count
   takes it in ``COMMIT_CLAIM`` as before. The staged words and the flags do
