@@ -1642,15 +1642,15 @@ We worked these cases through the changed RTL at nine lanes (``LANES`` 9,
   ``tb/korat_tb.sv`` names copies 11 and 12 at the tree output and at
   ``u_core.rst_n[4]`` and ``u_core.rst_n[5]``, 40 names in all.
 * The fill. A probe synthesis of ``tap_list`` alone gives 1,819 flip-flops
-  on 8ddf394, 1,905 on 79e8a1b and 1,909 on 76c5599, which is 90 more (18
+  on 8ddf394, 1,905 on 79e8a1b and 1,909 on 7888480, which is 90 more (18
   streams with one map, one bank and three slot bits). The two reset copies
   add 4 flops and the index copy 4, so the design goes from the 60,670
   flip-flops of attempt 2 in ``runs/038`` to about 60,768, 72.7% of 83,640.
   ``tap_list`` goes from 2,495 to 2,554 LUT4.
 
 Each simulation check of the change, and each check of the new unit case,
-was seen to stop a run on a fault planted in a scratch copy of 76c5599 and
-43cd6b3:
+was seen to stop a run on a fault planted in a scratch copy of 7888480 and
+4eff833:
 
 .. list-table::
    :header-rows: 1
@@ -1712,10 +1712,10 @@ was seen to stop a run on a fault planted in a scratch copy of 76c5599 and
        same inputs and no reset, and synthesis keeps the kept one. Those two
        copies then drive the write addresses of every route table and lane
        group, so they cannot sit beside their own tables.
-     - The bank and slot copies take the map reset copy (76c5599), so no
+     - The bank and slot copies take the map reset copy (7888480), so no
        register without ``keep`` shares a copy's flip-flop.
-     - Probe: five such names on 79e8a1b, none on 76c5599. Unit suite and
-       seven scenarios pass on 76c5599
+     - Probe: five such names on 79e8a1b, none on 7888480. Unit suite and
+       seven scenarios pass on 7888480
    * - A2
      - low
      - ``flow/check_copies.py`` compares kept registers only with each
@@ -1731,11 +1731,11 @@ was seen to stop a run on a fault planted in a scratch copy of 76c5599 and
        ``map_copy`` left out of the map reset, a reset in a build leaves it
        high while ``mapping`` is low, and ``reset_9``, ``reset_sweep_9``,
        ``registers_9``, ``full_9`` and ``tap_limit_9`` pass.
-     - ``reset_build_9`` (43cd6b3) resets the core in each cycle from the
+     - ``reset_build_9`` (4eff833) resets the core in each cycle from the
        arm decode to the cycle after the build (steps 0 to 13 each once) and
        from a commit decode to the cycle after its answer, with the new
        testbench command ``W_RESET``.
-     - ``reset_build_9`` passes on 43cd6b3 (96,515 checks) and stops on the
+     - ``reset_build_9`` passes on 4eff833 (96,515 checks) and stops on the
        plant
    * - A4
      - low
@@ -1745,7 +1745,7 @@ was seen to stop a run on a fault planted in a scratch copy of 76c5599 and
        reads another slot between the staged words and word 5 would get the
        clash check of the wrong slot.
      - ``reset_build_9`` reads a third slot before each commit that follows
-       a reset (43cd6b3).
+       a reset (4eff833).
      - ``reset_build_9`` stops on the plant, four earlier cases pass it
    * - A5
      - medium
@@ -1781,12 +1781,12 @@ was seen to stop a run on a fault planted in a scratch copy of 76c5599 and
 On 79e8a1b ``make lint`` passed, all 22 tap engine unit runs passed with the
 flipped expected bit caught, and ``ci_lists_9``, ``list_swap_104``,
 ``reset_core_104`` and ``reset_history`` passed (257,176, 257,838, 128,525 and
-128,205 checks, both reset passes with 40 copies compared). On 76c5599
+128,205 checks, both reset passes with 40 copies compared). On 7888480
 ``make lint`` passed and seven scenarios passed: the same four with the same
 counts, ``reset_pin_104`` (133,304), ``one_destination_104`` and
-``beams_12_104`` (26,758 each). On 43cd6b3 ``make unit-test`` passed all six
+``beams_12_104`` (26,758 each). On 4eff833 ``make unit-test`` passed all six
 suites, with 24 tap engine runs. The probes are ``tap_list`` alone on
-8ddf394, 79e8a1b and 76c5599 and the inverse DFT alone on 79e8a1b (yosys
+8ddf394, 79e8a1b and 7888480 and the inverse DFT alone on 79e8a1b (yosys
 0.69, ``read_slang``, ``synth_ecp5 -nowidelut``), outside the repository.
 Synthesis and packing of the whole design, ``make ci``, the other CI and
 release scenarios, the four-state run, the netlist smoke test, coverage, the

@@ -370,7 +370,7 @@ Six more registers keep the decode away from the list state (0bc93b3,
   within 32 periods of a swap, so the late bank is never read. The copies
   take core reset copy 11 with the map step copies, which also keeps
   synthesis from folding the central slot and write address into them
-  (76c5599).
+  (7888480).
 * The count step of a commit (``count_up``, ``count_down``) is registered in
   ``COMMIT_CHECK`` from the new valid bit and the old flag, and the count
   takes it in ``COMMIT_CLAIM`` as before. The staged words and the flags do
