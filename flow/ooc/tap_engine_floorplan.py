@@ -12,8 +12,6 @@ REGION = "tap_engine"
 
 MULT_PATTERN = re.compile(r"tap_lane\[(\d+)\]\.mult\[(\d)\]\.u_mult\.")
 HISTORY_PATTERN = re.compile(r"u_history\.read_port\[(\d+)\]\.")
-LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
-SLICES = "ABCD"
 
 
 def engine_sites(cells):
@@ -53,24 +51,20 @@ def engine_sites(cells):
 
 
 def read_region(path):
-    rams, closed, rows = {}, set(), set()
+    rams, rectangles = {}, []
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
         if not fields or fields[0].startswith("#"):
             continue
         if fields[0] == "ram" and len(fields) == 3:
             rams[fields[1]] = fields[2]
-        elif (fields[0] == "closed" and len(fields) == 3 and fields[1].isdigit() and int(fields[1]) not in rows
-              and all(digit in "0123456789abcdef" for digit in fields[2])):
-            y = int(fields[1])
-            rows.add(y)
-            closed.update((x, y, SLICES[bit]) for x, digit in enumerate(fields[2]) for bit in range(4)
-                          if int(digit, 16) >> bit & 1)
+        elif fields[0] == "region" and len(fields) == 5 and all(field.isdigit() for field in fields[1:]):
+            rectangles.append(tuple(int(field) for field in fields[1:]))
         else:
-            raise RuntimeError(f"floorplan: {path}:{number} is not a ram or closed line: {line}")
-    if not closed:
-        raise RuntimeError(f"floorplan: {path} closes no slice")
-    return rams, closed
+            raise RuntimeError(f"floorplan: {path}:{number} is not a ram or region line: {line}")
+    if not rectangles:
+        raise RuntimeError(f"floorplan: {path} has no region")
+    return rams, rectangles
 
 
 def unit_main():
@@ -79,7 +73,7 @@ def unit_main():
     for name, cell in ctx.cells:
         cells[str(name)] = str(cell.type)
     sites = engine_sites(cells)
-    rams, closed = read_region(REGION_TABLE)
+    rams, rectangles = read_region(REGION_TABLE)
 
     # HARD BLOCKS
     for name, site in rams.items():
@@ -93,24 +87,19 @@ def unit_main():
         ctx.cells[name].setAttr("BEL", site)
 
     # LOGIC REGION
-    # The engine may take every slice that the whole design does not give to other units alone.
-    # createRectangularRegion is the only region constructor in Python, so it starts empty.
-    ctx.createRectangularRegion(REGION, 1, 1, 0, 0)
-    open_sites = 0
+    # createRectangularRegion takes one rectangle, so the others join it bel by bel.
+    ctx.createRectangularRegion(REGION, *rectangles[0])
     for bel in ctx.getBels():
-        if ctx.getBelType(bel) not in LOGIC:
-            continue
         where = ctx.getBelLocation(bel)
-        if (where.x, where.y, str(bel).split("/")[2][5]) not in closed:
+        if any(x0 <= where.x <= x1 and y0 <= where.y <= y1 for x0, y0, x1, y1 in rectangles[1:]):
             ctx.addBelToRegion(REGION, bel)
-            open_sites += 1
     constrained = 0
     for name in cells:
         if name not in sites:
             ctx.constrainCellToRegion(name, REGION)
             constrained += 1
-    print(f"floorplan: {len(sites)} cells of tap_engine on fixed sites, {constrained} on "
-          f"{open_sites} open logic sites")
+    print(f"floorplan: {len(sites)} cells of tap_engine on fixed sites, {constrained} in "
+          f"{len(rectangles)} rectangles")
 
 
 if "ctx" in globals():

@@ -17,19 +17,8 @@ for name, cell in ctx.cells:
         ctx.unbindBel(site)
         ctx.bindBel(site, cell, STRENGTH_WEAK)
 
-# Free flop sites in slices that other units hold in the whole design are left out, so the move
-# takes only sites that the whole design would have free.
-scope = {}
-exec(Path("flow/ooc/tap_engine_floorplan.py").read_text(), scope)
-_, closed = scope["read_region"](scope["REGION_TABLE"])
-closed_sites = 0
-for place, tile in flop_sites.items():
-    kept = [bel for bel in tile if (*place, str(bel).split("/")[2][5]) not in closed]
-    closed_sites += len(tile) - len(kept)
-    flop_sites[place] = kept
-
 report_path = placed_netlist().parent / "crossbar.txt"
-lines = [f"closed: {closed_sites} flop sites of other units left out"]
+lines = []
 exec(text[text.index(marks[2]):text.index(marks[3])])
 report_path.write_text("\n".join(lines) + "\n")
 print(lines[-1])
