@@ -35,8 +35,8 @@ weights, two threads, bounding-box margin 8, the route watch) in release mode.
 | C: seed 2 | seed 66 rectangles | 2 | 896 | 300 | converged at pass 102 |
 | D | seed 82 rectangles | 1 | 557 | 250 | diverged at pass 59, lowest 211 at pass 40 |
 | E: D's placement routed again | seed 82 rectangles | 1 | (557) | 281 | diverged at pass 67, lowest 190 at pass 37 |
-| F | seed 82 slice map (1ce04fd) | 1 | 661 | 1,330 | diverged at pass 40, lowest 2,210 at pass 19 |
-| G | seed 82 slice map (1ce04fd) | 2 | 597 | 915 | diverged at pass 40, lowest 2,078 at pass 20 |
+| F | seed 82 slice map (4324832) | 1 | 661 | 1,330 | diverged at pass 40, lowest 2,210 at pass 19 |
+| G | seed 82 slice map (4324832) | 2 | 597 | 915 | diverged at pass 40, lowest 2,078 at pass 20 |
 
 B repeats the route of A on its own placement (`REUSE_PLACEMENT=1`), because router2 with two
 threads does not repeat a route (`runs/038`), and C gives a second placement. B, C and E were
@@ -51,7 +51,7 @@ NETLIST=build/ooc/tap_engine/tap_engine.json OUT=build/ooc/tap_engine_seed2 OOC_
 
 D and E ran on 1cf5697 with the region file written by
 `python3 flow/ooc/tap_engine_region.py build/a2/seed82`, which was not committed. F and G ran on
-the tree of 1ce04fd, which 18ffe10 takes back.
+the tree of 4324832, which a0608cd takes back.
 
 ## Routed figures
 
@@ -168,12 +168,12 @@ whole design shares with the forward DFT (the engine holds 17% to 47% of those b
 Alone, the placer put 983 of the list control's 5,056 cells into x 16 to 31 of that band, and
 the 8 x 8 blocks from x 8 to 31 filled to 79% to 92%.
 
-The slice map of 1ce04fd (F, G) closed each slice that only other units hold on seed 82
+The slice map of 4324832 (F, G) closed each slice that only other units hold on seed 82
 (11,760 slices), so the engine could take only its own slices, the 2,093 it shares and the
 empty ones. The routes were worse. HeAP spreads the unit against every site and the
 legaliser then scatters it onto the open ones, so both placements ended 23% longer than in
 the rectangles (wirelength 488,747 and 489,635 against 397,729 for A), and both routes stalled
-above 2,000 overused wires. 18ffe10 takes the slice map back.
+above 2,000 overused wires. a0608cd takes the slice map back.
 
 ## Before and after
 
