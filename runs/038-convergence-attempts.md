@@ -141,8 +141,78 @@ the list decode and reset copies of the list control nearer their loads, are the
 
 `runs/038-placement-seed82.png` shows seed 82.
 
+## Attempt 3: registers beside the loads of the long control nets
+
+Each miss of attempt 2 was one register's net across the die, so attempt 3 moves the start of
+each to a register near its loads (79e8a1b, 1cf5697, 7888480, all reviewed before the build,
+rows A1 to A7 and G1 to G6 of `doc/design_review.rst`):
+
+* Every stream map addresses its route table from its own copies of the map flag, the shadow
+  bank (a cycle late, which no commit or build can see) and the request slot.
+* The swap decode is one LUT of a guard flag, `tl_run` and `tl_frame_start`.
+* The inverse DFT keeps a four-bit copy of its output index for the write address of the
+  transmit output buffer.
+* The stream maps and the lanes' read control take core reset copies of their own (13 copies
+  in all, released on one edge).
+
+The review found that synthesis folded the central slot and the write address bank bit into
+the copies of one stream, because they had the same inputs and no reset, and the copies take
+the map reset copy since 7888480. Netlist `b22778445253d7b1`, 19,701 LUT4 and 60,770
+flip-flops (100 more than attempt 2). Same seeds and settings.
+
+| Seed | Passes | Core clock | Slack (ns) | SDRAM clock | Hold violations | Crossings | Result |
+|---|---|---|---|---|---|---|---|
+| 81 | 58 | 91.79 MHz | -0.04 | 172.7 MHz | 0 | | core missed |
+| 82 | 42 | 93.24 MHz | +0.13 | 171.7 MHz | 0 | pass | every clock met |
+| 83 | 96 | 102.70 MHz | +1.11 | 173.8 MHz | 0 | pass | every clock met |
+| 84 | 52 | 93.91 MHz | +0.20 | 174.6 MHz | 0 | pass | every clock met |
+| 85 | 43 | 103.08 MHz | +1.15 | 167.8 MHz | 0 | pass | every clock met |
+| 86 | 39 | 87.31 MHz | -0.60 | 162.8 MHz | 0 | | core missed |
+| 87 | 66 | 89.57 MHz | -0.31 | 156.7 MHz | 0 | | core missed |
+| 88 | 35 | 99.56 MHz | +0.81 | 181.8 MHz | 0 | pass | every clock met |
+
+| Core slack (ns) | 81 | 82 | 83 | 84 | 85 | 86 | 87 | 88 | Met |
+|---|---|---|---|---|---|---|---|---|---|
+| Attempt 2 | -0.78 | +0.47 | -1.02 | -0.42 | +0.29 | -0.38 | -0.40 | -1.31 | 2 of 8 |
+| Attempt 3 | -0.04 | +0.13 | +1.11 | +0.20 | +1.15 | -0.60 | -0.31 | +0.81 | 5 of 8 |
+
+All eight routes converged in 35 to 96 passes, every clock other than the core clock met its
+target on all eight with no hold violation, and all eight bitstreams packed. Five of eight
+fresh seeds meet every clock, so the target of four is met, and `make crossings` passes on all
+five. The core reset synchroniser has 0.705 to 0.780 ns from first to second flop against
+2.713 ns:
+
+```
+    1 synchronisers, worst first to second flop 0.705 ns (bound 2.713 ns), 0 tiles apart:
+    u_tx.u_clocking.core_meta -> u_tx.u_clocking.core_ready
+crossings: every crossing is listed, synchronised and bounded
+```
+
+Three of the five met seeds have the 0.5 ns of core slack that we aim at (83, 85 and 88), and
+82 and 84 have 0.13 and 0.20 ns. None of the nets that attempt 3 moved is on a worst path any
+more. The endpoint arrival times of `report.json` (`detailed_net_timings`, whose delay is the
+arrival at each endpoint, clock-to-out included) give the endpoints left under 0.3 ns of slack:
+
+| Endpoints | Seeds | Worst slack (ns) | Net |
+|---|---|---|---|
+| route table write address (`u_route` WAD) | 86, 87 | -0.60 | `active` at (40,49) to a stream map at (82,72), 8.41 ns |
+| stream map bank copies (`bank_copy`) | 86, 87 | -0.30 | `shadow` |
+| receive read index enable (`u_rx.read_index`) | 81, 86 | -0.46 | `tl_sample_start`, 6.70 ns from (48,42) to (101,61) |
+| transmit slot-zero decode (`u_tx.slot_zero`) | 86, 88 | -0.25 | `tl_run`, 6.14 ns from (31,48) to (98,51) |
+| receive read copies (`u_rx.read_copy`) | 82 | +0.13 | `tl_run` |
+| capture offload start (`off_start_q`) | 84 | +0.20 | `core_rst_n[6]`, 9.97 ns |
+
+The route tables are still written at the central `{shadow, slot}`, and `active` is pulled
+west by its loads in the stream maps, so the write address is the next net of the list
+control to take from the stream's copies. The timeline's run and sample-start flags reach the
+receive and transmit sides from x 31 to 48, where the forward DFT and the timeline sit.
+
+`runs/038-placement-a3-seed85.png` shows seed 85.
+
 ## Not run
 
-No `make release` of the committed seed and three others on this netlist; the release checks
-(`make sim-release`, long runs, coverage, netlist smoke, four-state) on it; an out-of-context
-route of the tap engine with the two history copies and the list counts in flip-flops.
+On the netlists of attempts 1 and 2, no `make release` and no release checks; those of the
+netlist of attempt 3 are in `runs/039`. The heatmaps of attempt 3 were written but not read,
+because every route converged. The heatmap files of seed 82 of attempt 2 for passes 1 to 8
+were overwritten by a reroute of its routed netlist made to read its timing again, after the
+figures above were taken from them.
