@@ -475,7 +475,9 @@ module korat_tb;
           $sformatf("groups differ, A %0d and B %0d core cycles", cycles[0], cycles[1]));
 
     // Each reset or relock applied must be followed by labelled words on both groups,
-    // exactly LATENCY_CYCLES after their samples.
+    // exactly LATENCY_CYCLES after their samples. Words are checked from first_check on, so
+    // an epoch that the next reset or relock ends before the first checked sample is sent
+    // holds none, and it is reported as not measured (clock_stop_long stops group A before).
     foreach (resets_applied[mark]) begin
       for (int group = 0; group < 2; group++) begin
         string  side = group ? "B" : "A";
@@ -483,6 +485,13 @@ module korat_tb;
                               : (u_receiver_a.epoch_words.exists(mark) ? u_receiver_a.epoch_words[mark] : 0);
         real    low, high;
         longint count;
+        if (words == 0 && mark + 1 < resets_applied.size()
+            && resets_applied[mark + 1].at_ps < chassis_time(first_check)) begin
+          $display("latency: group %s after %s at %0.3f us not measured, %s at %0.3f us comes before the first checked sample",
+                   side, resets_applied[mark].name, resets_applied[mark].at_ps / 1.0e6,
+                   resets_applied[mark + 1].name, resets_applied[mark + 1].at_ps / 1.0e6);
+          continue;
+        end
         if (words == 0) begin
           fail("latency", $sformatf("group %s sent no labelled word after %s at %0.3f us", side,
                                     resets_applied[mark].name, resets_applied[mark].at_ps / 1.0e6));
