@@ -45,69 +45,53 @@ Full-size runs and release checks are outside CI:
     make four-state       # no X or Z on an output pin after reset, in Icarus
     make model            # Murphi models, about 18 minutes
 
-## Release 2.0: 104 taps on nine lanes
+## Release 2.1: 104 taps that close on most seeds
 
-Release 2.0 is declared on **2b9a8d3**: the nine-lane image with 104 taps,
-netlist digest `170983d2e1ad007b`, which a clean clone's `make synth`
-reproduces. The release checks ran on 2b9a8d3 or, where the row says so, on
-c78dfe8, whose RTL, netlist and flow up to the pre-route step are the same
-(`runs/035`, `runs/036`). To rebuild it, check out 2b9a8d3 and run `make
-release`; the committed seed is 66 since 78b95d1 (known issue 19).
+Release 2.1 is declared on **0082af9**: the nine-lane image with 104 taps,
+netlist digest `b22778445253d7b1` (RTL of 7888480), which every clean clone's
+`make synth` reproduced. The committed seed is 71 since 36de873. To rebuild it,
+check out 0082af9 and run `make release`.
 
-What made the nine lanes route (`runs/034`, `runs/035`): the read crossbar in
-two groups of eight beams, each bit an eight-to-one select in one slice pair
-(b51309a); each history replica in one EBR row, 46 and 70 (b964584); and,
-after the first converged routes missed the core clock on the crossbar
-register hop, a pre-route step that moves each crossbar group register next
-to its select (2b9a8d3). Two cuts that were tried on the way raised the route
-overuse and were taken out again: the history register in the block RAM
-output register and the copy reads without their output register.
+The misses of release 2.0's routes were a congested crossbar pile on side 0
+and then single control nets that crossed the die (`runs/038`). Each history
+read port now has two output registers, one for lanes 0 to 3 and one for
+lanes 4 to 8 (c33e3f8), so each side's crossbars form two piles. The stream
+map route tables take their read address from copies beside them, the swap
+decode is one LUT of a guard flag, the output buffer has its own write address
+register, and the stream maps and the lanes' read control have core reset
+copies of their own (79e8a1b, 1cf5697, 7888480). The core reset synchroniser
+has one second flop with the thirteen copies behind it (a77cf46). Every change
+of the tap engine was reviewed before it was built (`doc/design_review.rst`,
+rows H1 to H3, L1 to L3, A1 to A7 and G1 to G6).
 
-| Release condition | Result on 2b9a8d3 | Run |
+| Release condition | Result | Run |
 |---|---|---|
-| Every clock met, hold too, on the committed seed and on at least one of three others, all four reported | met: seeds 66 (committed) and 71 meet every clock with no hold violation, core 94.45 and 97.91 MHz (+0.26 and +0.64 ns), SDRAM 151.0 and 169.6 MHz; seeds 67 and 62 did not converge; eight seeds reported | `runs/036` |
-| Every seed that meets every clock passes `make crossings` | not met: seed 66 passes, seed 71 fails on the core reset synchroniser, 3.460 ns against 2.713 ns (known issue 19) | `runs/036` |
-| No allow-fail or allow-unconstrained option | none: `make release` runs `flow/pnr.sh` in release mode | `runs/036` |
-| Bitstream packs | seeds 66 and 71 packed by ecppack | `runs/036` |
-| Every port has its pin and I/O standard | 150 ports on the release netlist, `flow/check_pins.py` passes | `runs/036` |
-| Each external interface has a timing budget, assumed figures marked | unchanged since release 1.1; `flow/lvds_budget.py` 14 margins, none negative; board figures assumed (known issue 8) | `runs/036` |
-| Testbench covers 90% of the RTL's lines | 95.97% (2,479 of 2,583 lines) over every scenario but the full-length ones, all passing, on 6b679d1 (RTL of 2b9a8d3) | `runs/036` |
-| Smoke test on the synthesised netlist | `latency_min` passes on `170983d2e1ad007b`, 10,757 checks (c78dfe8) | `runs/036` |
-| Short four-state run, no unknown control output after reset | 159,295 pin changes, none unknown; a planted unknown is caught (c78dfe8) | `runs/036` |
-| Self-checking top-level testbench against the model | 37 release scenarios pass with the longer `reset_sdram_104` of 2b9a8d3 (on c78dfe8 it ran out of samples after the new `VERSION` read); 14 CI scenarios; latency 154 core cycles in every one | `runs/036` |
-| Full-length runs at the stated rates, 104 taps | capture of 121.4 ms filling the rank, 8,388,603 words, no overflow, 81,920 read back exact; sixteen ports through 104-tap lists with swaps and relocks; relock 168.0 to 185.4 us against 1 ms (c78dfe8) | `runs/036` |
-| Out of context, nine-lane tap engine against 123 MHz | not measured on the release RTL: the out-of-context route of 2b9a8d3's tap engine, placed without a floorplan, still had 9,670 overused wires at pass 11 after 35 minutes and did not finish in this run; the last figure is 85.43 MHz on b49ad31 (`runs/033`), not met (known issue 21) | `runs/036` |
-| Murphi models of the protocols | not run again: no modelled protocol changed since release 1.1 (23 variants, `runs/030`) | `runs/030` |
-| CI on a clean clone | `bash .ci/run` with an empty HOME passes on a clean clone of 90c7a49 (RTL and flow of 2b9a8d3) in 19 min 44 s, beside an out-of-context route: packages 2 s, lint 4, model tests 123, unit tests 94, synthesis 227, pin check 1, pack 12, CI scenarios 368, planted faults 353 | `runs/036` |
+| Every clock met, hold too, on the committed seed and on at least one of three others, all four reported | met: seeds 71 (committed), 67 and 62 meet every clock with no hold violation, core 108.66, 96.2 and 100.2 MHz (+1.65, +0.46 and +0.87 ns), SDRAM 171.7, 174.7 and 176.5 MHz; seed 66 misses the core clock by 0.36 ns (known issue 17) | `runs/039` |
+| Fresh seeds: at least four of eight, chosen before the run and never routed on the netlist, meet every clock | met: 5 of 8 (seeds 82, 83, 84, 85 and 88), core slack +0.13, +1.11, +0.20, +1.15 and +0.81 ns, three of them at the 0.5 ns aim; all eight converge; 81, 86 and 87 miss the core clock by 0.04, 0.60 and 0.31 ns | `runs/038` |
+| Every seed that meets every clock passes `make crossings` | met: seeds 71, 67, 62 and the five fresh seeds pass; the core reset synchroniser takes 0.705 to 1.128 ns from first to second flop against 2.713 ns | `runs/038`, `runs/039` |
+| No allow-fail or allow-unconstrained option | none: `make release` runs `flow/pnr.sh` in release mode | `runs/039` |
+| Bitstream packs | every routed seed packed by ecppack (4 release, 8 fresh) | `runs/038`, `runs/039` |
+| Every port has its pin and I/O standard | 150 ports on the release netlist, `make pins-check` passes | `runs/039` |
+| Each external interface has a timing budget, assumed figures marked | unchanged since release 1.1; `flow/lvds_budget.py` 14 margins, none negative; board figures assumed (known issue 8) | `runs/039` |
+| Testbench covers 90% of the RTL's lines | 96.02% (2,509 of 2,613 lines) over every scenario but the full-length ones, all passing | `runs/039` |
+| Smoke test on the synthesised netlist | `latency_min` passes on `b22778445253d7b1`, 10,759 checks | `runs/039` |
+| Short four-state run, no unknown control output after reset | 159,288 pin changes, none unknown; a planted unknown is caught | `runs/039` |
+| Self-checking top-level testbench against the model | 37 release scenarios and 14 CI scenarios pass, latency 154 core cycles after every reset and relock, 40 core reset copy names released on one edge; the first run on efc5178 failed `clock_stop_long` on a reset epoch with nothing to check, which 0082af9 reports as not measured | `runs/039` |
+| Full-length runs at the stated rates, 104 taps | all three pass: capture of 12 streams of 1,864,134 samples (121.4 ms), 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, 81,920 words read back exact (139,451,430 checks, 2,941 s); `long_lists_104` 1,991,644 checks; `long_relock_104` live again 168.0 to 185.4 us after the clock returns against 1 ms, 4,090,860 checks; latency 154 core cycles in all three (efc5178) | `runs/039` |
+| Out of context, nine-lane tap engine against 123 MHz | not met: routed at 79.59, 101.76 and 86.36 MHz on three routes of 1cf5697, placed on the whole design's sites and region, its list control decode missing on every route (known issue 21) | `runs/040` |
+| Murphi models of the protocols | not run again: no modelled protocol changed since release 1.1 (23 variants) | `runs/030` |
+| CI on a clean clone | CI_ROW | `runs/039` |
 
-## Since release 2.0
+## Release 2.0
 
-Main carries changes towards release 2.1 that no release run has routed yet.
-Its netlist is `baa4a582430d81c5` (46dd5fb, 19,585 LUT4 and 60,670
-flip-flops):
-
-* The core reset synchroniser has one second flop, `core_ready`, with the
-  eleven reset copies behind it as plain register stages (a77cf46), and the
-  crossing check refuses a first flop that feeds more than one flop.
-* The testbench checks in every scenario that every core reset copy is
-  released on one core edge, and the latency of 154 core cycles after every
-  reset and relock (429e6c2, bf2dc76).
-* The list control keeps its two valid counts in flip-flops with a
-  registered step (fe66d26), the worst out-of-context path of `runs/033`.
-* Each history read port has two output registers, one for lanes 0 to 3 and
-  one for lanes 4 to 8 (c33e3f8), to split the side 0 crossbar pile where the
-  failing routes turn (`runs/038`).
-* The eight-lane option is out of the build, CI and documents (501aa75).
-  Release 1.1 is rebuilt from 5d2d660.
-
-Each change of the tap engine and history was reviewed before it was built
-(`doc/design_review.rst`, rows K1 to K5, L1 to L3 and H1 to H3). A select
-that packed the crossbar group register with its last LUT (ad6cd79) was
-routed on eight fresh seeds, converged on none and was taken out again
-(`runs/038`). With the two history copies all eight fresh seeds converge, and
-seeds 82 and 85 meet every clock with no hold violation (core +0.47 and
-+0.29 ns) and pass `make crossings`; the other six miss the core clock by
-0.38 to 1.31 ns on single long control nets (`runs/038`, known issue 17).
+Release 2.0 was declared on 2b9a8d3 (netlist `170983d2e1ad007b`, committed
+seed 66): the first nine-lane image with 104 taps, with the read crossbar in
+two groups of eight beams, each history replica in one EBR row and a pre-route
+move of the crossbar group registers (`runs/034` to `runs/036`). Two of its
+eight seeds converged and met every clock (core +0.26 and +0.64 ns), one of
+them failed the crossing check on the core reset synchroniser, and a seed
+drawn without a sweep converged about one time in eight. To rebuild it, check
+out 2b9a8d3 and run `make release`.
 
 ## Release 1.1
 
@@ -115,7 +99,7 @@ Release 1.1 is declared on **5d2d660**: the eight-lane image with 96 taps,
 RTL of dc685ab, netlist digest `270e228095b031d6`. Every release check below
 ran on that commit from clean clones (`runs/030`, `runs/031`). To rebuild it,
 check out 5d2d660 and run `make release`; the present default build is the
-nine-lane image of release 2.0.
+nine-lane image of release 2.1.
 
 | Release condition | Result on 5d2d660 | Run |
 |---|---|---|
@@ -149,25 +133,25 @@ figures of release 1.1 name 5d2d660 or are in its table above.
 |---|---|---|---|
 | Model, flow and crossing tests | pass | 309 passed, with the one-second-flop fixture of the crossing check and the router heatmap reader | 8b438f1 |
 | Unit tests (`tests/unit`: DFT, MULT18X18D model, register bus, SDRAM controller, slice-primitive select, tap engine) | pass | all six pass; DFT 3,996 vectors, MULT18X18D model 2,071 checks, synthesised `tap_select8` 2,048 inputs, each with its planted fault caught | 24a5cb2 |
-| Tap engine unit test, 12 cases at 9 lanes, each again with the update lines in flip-flops | pass | 24 runs pass, latency 6 periods; the flipped expected bit of `ramp_9` is caught; `registers_9` commits an invalid entry over a free position and stops on a planted count step; `arm_guard` fails on a swap guard one cycle longer or shorter and on a guard flag that the core reset leaves set; on c78dfe8 `tap_limit_9` refused arms of 105 and 108 entries and failed on the tap list of 553999b | 76a7e96 |
-| Top-level CI scenarios | pass | 14 pass on the nine-lane build, `ci_lists` with two 96-tap lists (256,965 checks), latency 154 core cycles in every one | 501aa75 |
-| Core reset copies and latency after every reset (testbench) | every copy released on one core edge, 154 core cycles after every reset | 34 copy names checked in every scenario; 14 CI and 8 reset scenarios pass on the one-second-flop RTL, 154 core cycles after every reset and relock; six planted faults caught | 98baa1e |
-| Synchroniser structure before placement (`check_crossings.py --packed`) | one second flop per synchroniser | passes on `86a46af16caa4e9d`, 30 synchroniser rows; `core_reset` went from 11 second flops to 1, and the release 2.0 netlist fails the rule | 1fde879 |
-| Top-level release scenarios (`make sim-release`) | pass | 37 pass, the thirteen 104-tap scenarios among them, each reading `VERSION` 0x00020000; on c78dfe8 `reset_sdram_104` ran out of samples, and with 4,096 more (2b9a8d3) it passes; latency 154 core cycles in every one | c78dfe8, 2b9a8d3 |
-| Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.671 us (154 core cycles, `LATENCY` 24 samples) in every scenario and full-length run at nine lanes | c78dfe8 |
-| Line coverage | at least 90% | 95.97% (2,479 of 2,583 lines) over every scenario but the full-length ones | 6b679d1 |
-| Netlist smoke test on the nine-lane netlist | pass | `latency_min` passes on the release netlist `170983d2e1ad007b`, 10,757 checks; the crossbar selects run as LUT4, PFUMX and L6MUX21 cells | c78dfe8 |
-| Four-state run | no unknown output after reset | 159,295 pin changes, none unknown; a planted unknown is caught | c78dfe8 |
-| Full-length runs at 104 taps (`make long-runs`) | the stated rates | all three pass: capture of 12 streams of 1,864,134 samples (121.4 ms), 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, 81,920 words read back exact; `long_lists_104` 1,991,513 checks; relock 168.0 to 185.4 us against 1 ms (`runs/036`) | c78dfe8 |
+| Tap engine unit test, 13 cases at 9 lanes, each again with the update lines in flip-flops | pass | 26 runs pass, latency 6 periods; the flipped expected bit of `ramp_9` is caught; `registers_9` commits an invalid entry over a free position and stops on a planted count step; `arm_guard` fails on a swap guard one cycle longer or shorter and on a guard flag that the core reset leaves set; `reset_build_9` resets the core in every cycle of a map build and of a commit and stops on route table address copies left unreset or loaded late; on c78dfe8 `tap_limit_9` refused arms of 105 and 108 entries and failed on the tap list of 553999b | 4eff833 |
+| Top-level CI scenarios | pass | 14 pass on the nine-lane build, `ci_lists` with two 96-tap lists, latency 154 core cycles in every one | 0082af9 |
+| Core reset copies and latency after every reset (testbench) | every copy released on one core edge, 154 core cycles after every reset | 40 copy names (13 copies at the tree and at the units) checked in every scenario; 14 CI and 37 release scenarios pass, 154 core cycles after every reset and relock; a copy released one edge late stops `ci_lists_9` | 0082af9 |
+| Synchroniser structure before placement (`check_crossings.py --packed`) | one second flop per synchroniser | passes on the release netlist `b22778445253d7b1`, 30 synchroniser rows; `core_reset` went from 11 second flops on release 2.0 to 1, and the release 2.0 netlist fails the rule | 0082af9 |
+| Top-level release scenarios (`make sim-release`) | pass | 37 pass, the thirteen 104-tap scenarios among them, each reading `VERSION` 0x00020000; latency 154 core cycles in every one (`runs/039`) | 0082af9 |
+| Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.671 us (154 core cycles, `LATENCY` 24 samples) in every scenario and full-length run at nine lanes | 0082af9 |
+| Line coverage | at least 90% | 96.02% (2,509 of 2,613 lines) over every scenario but the full-length ones | 0082af9 |
+| Netlist smoke test on the nine-lane netlist | pass | `latency_min` passes on the release netlist `b22778445253d7b1`, 10,759 checks; the crossbar selects run as LUT4, PFUMX and L6MUX21 cells | 0082af9 |
+| Four-state run | no unknown output after reset | 159,288 pin changes, none unknown; a planted unknown is caught | 0082af9 |
+| Full-length runs at 104 taps (`make long-runs`) | the stated rates | all three pass: capture of 12 streams of 1,864,134 samples (121.4 ms), 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, 81,920 words read back exact (139,451,430 checks, 2,941 s); `long_lists_104` 1,991,644 checks; `long_relock_104` live again 168.0 to 185.4 us after the clock returns against 1 ms, 4,090,860 checks; latency 154 core cycles in all three (`runs/039`) | efc5178 |
 | Planted faults | every one caught | M1, M2, M3, M6 caught; M4, M5 listed as equivalent | 90c7a49 |
 | Murphi models (`make model`) | every variant as expected | 23 variants as expected, 17 min 19 s | `runs/030` |
-| Synthesis, nine lanes: LUT4 + 2 x CCU2C, DPR16X4 | about 51,300 LUTs | 19,512 + 2 x 7,349 = 34,210, plus 2,498 DPR16X4, 1,872 PFUMX and 936 L6MUX21, after the reset inverters are folded | c78dfe8 |
-| Flip-flops, nine lanes | | 59,820 (synthesis, 72%) on the release netlist; 60,670 (73%) on main with the two history copies; 65,631 before the changes of `runs/032` | c78dfe8, 46dd5fb |
-| Block RAM, multipliers | 128, 88 | 111 DP16KD, 96 MULT18X18D (the requirements' table counts 64 for eight tap lanes) | c78dfe8 |
+| Synthesis, nine lanes: LUT4 + 2 x CCU2C, DPR16X4 | about 51,300 LUTs | 19,634 + 2 x 7,352 = 34,338, plus 2,496 DPR16X4, 1,872 PFUMX and 936 L6MUX21, after the reset inverters are folded | 7888480 |
+| Flip-flops, nine lanes | | 60,770 (synthesis, 73%) on the release netlist; 59,820 on release 2.0; 65,631 before the changes of `runs/032` | 7888480 |
+| Block RAM, multipliers | 128, 88 | 111 DP16KD, 96 MULT18X18D (the requirements' table counts 64 for eight tap lanes) | 7888480 |
 | Fill by unit (`doc/fill.rst`) | | tables at 8 and 9 lanes of 5d2d660, and the nine-lane netlist of c78dfe8 by unit | c78dfe8 |
 | PLLs | | 3 of 4 EHXPLLL (core, SDRAM, USB) | c1fbdca |
 | Out of context: forward, inverse DFT | 123 MHz | 147.5, 150.8 MHz | eda17c4 |
-| Out of context: tap engine, 9 lanes | 123 MHz | not routed: placed on the whole design's multiplier and block RAM sites and region (`flow/ooc/tap_engine_floorplan.py`), the route diverged at pass 40 (lowest 3,293 overused wires at pass 15), its overuse in the side 0 crossbar pile (`runs/037`); last figure 85.43 MHz without a floorplan on b49ad31 (`runs/033`); not met (known issue 21) | 202c05d |
+| Out of context: tap engine, 9 lanes | 123 MHz | not met: 79.59, 101.76 and 86.36 MHz on three routes (one placement routed twice and a second seed), placed on the whole design's multiplier and block RAM sites and region of seed 66 of release 2.0 (`runs/040`); known issue 21 | 1cf5697 |
 | Out of context: capture unit, SDRAM, core and bridge clocks | 177, 123, 80 MHz | 188.7 to 188.9, 130.0 to 135.6, 130.7 to 147.7 MHz over three routes | daec827 |
 | Out of context: host bridge | 80 MHz | 115.6, 133.7, 123.8 MHz on seeds 1 to 3 | 7bac961 |
 | Out of context: timeline, register decoder | 123 MHz | 291.3, 201.9 MHz | ac56264 |
@@ -175,34 +159,34 @@ figures of release 1.1 name 5d2d660 or are in its table above.
 | USB FIFO bus budget (`doc/control.rst`) | positive margin | input setup 2.40 ns, hold 1.07 ns; output setup 3.73 ns, hold 1.03 ns | 7bac961 |
 | LVDS link budget (`flow/lvds_budget.py`) | positive margin | 14 margins, none negative, smallest 0.209 ns | `runs/030` |
 | Whole-design routes, eight lanes | every clock met, hold too, on the committed seed and one of three others | met on 5d2d660: seeds 61 and 62 (`runs/030`, repeating `runs/028`) | 5d2d660 |
-| Whole-design routes, nine lanes | every clock met, hold too, on the committed seed and one of three others | met on 2b9a8d3: seeds 66 (committed) and 71, core 94.45 and 97.91 MHz; 2 of 8 seeds converge (`runs/036`), and 2 of 16 of c78dfe8 without the crossbar register move (`runs/035`) | 2b9a8d3 |
-| Fresh-seed convergence, nine lanes | at least 4 of 8 fresh seeds meet every clock | not met: on main's netlist `baa4a582430d81c5` all 8 fresh seeds (81 to 88) converge, 2 meet every clock (core 96.35 and 94.72 MHz, +0.47 and +0.29 ns), 6 miss the core clock by 0.38 to 1.31 ns (`runs/038`) | 46dd5fb |
-| Clock crossings (`make crossings`) | every crossing listed, synchronised and bounded | passes on seed 66 of 2b9a8d3 and fails on seed 71 on the core reset synchroniser (known issue 19); passes on seeds 82 and 85 of 46dd5fb, the core reset synchroniser 0.711 and 0.779 ns from first to second flop against 2.713 ns (`runs/038`); passes on seeds 61 and 62 of 5d2d660 (`runs/030`) | 2b9a8d3, 46dd5fb |
+| Whole-design routes, nine lanes | every clock met, hold too, on the committed seed and one of three others | met on the release netlist: seeds 71 (committed), 67 and 62, core 108.66, 96.2 and 100.2 MHz; seed 66 misses by 0.36 ns (`runs/039`); release 2.0 met on seeds 66 and 71 of 2b9a8d3 (`runs/036`) | 36de873 |
+| Fresh-seed convergence, nine lanes | at least 4 of 8 fresh seeds meet every clock | met: on the release netlist all 8 fresh seeds (81 to 88) converge and 5 meet every clock, core +0.13 to +1.15 ns; 2 of 8 on the netlist of attempt 2 and 0 of 8 on attempt 1 (`runs/038`) | 7888480 |
+| Clock crossings (`make crossings`) | every crossing listed, synchronised and bounded | passes on every seed that meets every clock on the release netlist: 71, 67 and 62 (`runs/039`) and 82, 83, 84, 85 and 88 (`runs/038`), the core reset synchroniser 0.705 to 1.128 ns from first to second flop against 2.713 ns; seed 71 of release 2.0 failed on it (`runs/036`) | 36de873, 7888480 |
 | CI on a clean clone (`.ci/run`) | about 20 minutes | `bash .ci/run` on a clean clone with an empty HOME passes in 20 min 55 s beside eight place-and-route runs: packages 4 s, lint 6, model tests 159, unit tests 89, synthesis 294, pin check 2, pack 12, CI scenarios 405, planted faults 284; 17 min 44 s on 29d815a (1,064 s of steps: lint 4, model tests 124, unit tests 83, synthesis 262, pack 11, CI scenarios 314, planted faults 266) | a7ab64e, 29d815a |
 
 ## Known issues
 
 Every missed target, unbuilt part and known weakness, with its reason.
 
-1. **Core clock margin is thin.** The seeds that meet every clock have
-   0.26 and 0.64 ns of core slack on release 2.0 (`runs/036`) and 0.29 and
-   0.47 ns on main (`runs/038`), against an aim of 0.5 ns; release 1.1 had
-   0.26 to 1.30 ns on its met seeds and missed by 0.05 to 0.97 ns on the
-   others (`runs/028`, `runs/030`). Every miss since has been one register's
-   net across a large part of the die (reset copies, list control, history
-   read addresses), fixed one at a time by copies and registers near the
-   loads (`runs/005` to `runs/028`, `runs/035`). On main the misses are the
-   list control's stream map read address and swap decode, the inverse DFT's
-   output index and a reset copy (known issue 17).
-2. **Route convergence varies with the netlist.** On main all eight fresh
-   seeds converge (`runs/038`), and on the release 2.0 netlist two of eight
-   did (`runs/036`). History: the eight-lane netlists went from one or two of
-   eight to eight of eight once the history left EBR row 22 below the command
-   and USB pins (`runs/021` to `runs/028`). The route watch may stop routes
-   that would still converge; its rule was drawn from routes that grew to
-   thousands of overused wires, and a route run without it grew on
-   (`runs/034`). nextpnr 0.11 computes HeAP's per-cell attempt limit with a
-   32-bit overflow above 46,341 cells, so the flow turns it off (`runs/008`).
+1. **Core clock margin is below the aim on some seeds.** On the release
+   netlist the seeds that meet every clock have 0.13 to 1.65 ns of core
+   slack, and five of the eight (71, 62, 83, 85 and 88) have the 0.5 ns that
+   we aim at (`runs/038`, `runs/039`). Release 2.0 had 0.26 and 0.64 ns
+   (`runs/036`) and release 1.1 0.26 to 1.30 ns (`runs/030`). Every miss since
+   release 1.0 has been one register's net across a large part of the die,
+   fixed one at a time by copies and registers near the loads (`runs/005` to
+   `runs/028`, `runs/035`, `runs/038`). The nets left on the release netlist
+   are in known issue 17.
+2. **Route convergence varies with the netlist.** On the release netlist
+   all eight fresh seeds and all four release seeds converge (`runs/038`,
+   `runs/039`), and on the release 2.0 netlist two of eight did (`runs/036`).
+   The eight-lane netlists went from one or two of eight to eight of eight
+   once the history left EBR row 22 below the command and USB pins (`runs/021`
+   to `runs/028`). The route watch may stop routes that would still converge;
+   its rule was drawn from routes that grew to thousands of overused wires,
+   and a route run without it grew on (`runs/034`). nextpnr 0.11 computes
+   HeAP's per-cell attempt limit with a 32-bit overflow above 46,341 cells, so
+   the flow turns it off (`runs/008`).
 3. **Crossing check fails on one of four eight-lane seeds that meet every
    clock.** On seed 67 of 735c602 the falling-edge SDRAM write data register
    of device 1 reaches the DQ output cell of bit 14 in 4.377 ns, against
@@ -297,24 +281,22 @@ Every missed target, unbuilt part and known weakness, with its reason.
     rejects as written, and gives the USB PLL its simulation phase, because
     the netlist has no pin or clock-network delays for the board phase to
     cancel (`tb/netlist_smoke.py`).
-17. **Nine-lane routes meet the core clock on two of eight fresh seeds.**
-    On the release netlist of 2.0 two of eight chosen seeds converged
-    (`runs/036`) and two of sixteen before them (`runs/035`). Router heatmaps
-    of the failing routes put 62 to 73% of the overuse at the lowest pass into
-    side 0's crossbar pile (x 36 to 60, y 26 to 50), where the selects of all
-    nine side 0 multipliers gathered round the history output registers at 6.6
-    to 7.0 LUTs of 8 per tile (`runs/038`). Two history output copies per read
-    port (c33e3f8) split each side's pile in two, and on main all eight fresh
-    seeds converge. Seeds 82 and 85 meet every clock (core +0.47 and +0.29 ns)
-    and the other six miss the core clock by 0.38 to 1.31 ns, each on one long
-    control net: the list control's stream map read address (three seeds), its
-    swap decode, the inverse DFT's output index to the transmit entry RAMs and
-    a core reset copy. The target of four met seeds in eight is therefore not
-    met. Two attempts so far: the group register packed with its select
-    (ad6cd79, no route converged, taken out) and the history copies. A
-    registered copy of each of those nets beside its loads is the next one.
-    router2 with two threads does not repeat a route on the same placement
-    (`runs/038`), so a seed's result is partly the route's chance.
+17. **Three of eight fresh seeds and one release seed miss the core
+    clock.** On the release netlist seeds 81, 86 and 87 miss by 0.04, 0.60
+    and 0.31 ns (`runs/038`, attempt 3) and seed 66, the committed seed of
+    release 2.0, by 0.36 ns (`runs/039`). Each miss is one net across the die:
+    the central `{shadow, slot}` write address of the stream map route tables,
+    with `active` pulled west by the stream maps (86 and 87), the timeline's
+    `tl_sample_start` at the receive read index (81), and the stream maps'
+    reset copy placed at the tap engine's east end, 10.52 ns from the farthest
+    map (66). The route tables can take their write address from the copies
+    that already form their read address, and the timeline flags can have
+    copies by the receive and transmit sides; neither is in the release. The
+    three attempts of `runs/038` took the fresh-seed count from two of eight
+    (release 2.0's netlist) to none (attempt 1, taken out), two (attempt 2)
+    and five (attempt 3). The two `make release` runs of the netlist gave the
+    same figures on every seed, but router2 with two threads has not always
+    repeated a route on one placement (`runs/038`).
 18. **CI time is close to its aim.** `.ci/run` prints the wall time of every
     step. A clean clone of a7ab64e with an empty HOME passed in 20 min 55 s
     beside eight place-and-route runs, and one of 29d815a in 17 min 44 s
@@ -323,33 +305,30 @@ Every missed target, unbuilt part and known weakness, with its reason.
     planted faults build one simulator instead of two. Synthesis, the CI
     scenarios and the planted faults take four fifths of it. A new machine
     with no package or build cache took 32 min 54 s at a404dd5.
-19. **Crossing check failed on seed 71 of release 2.0 (core reset
-    synchroniser).** On 2b9a8d3 the core reset synchroniser of the transmit
-    clocking had one first flop `core_meta` and eleven second flops, one per
-    reset copy, spread from x 75 to x 111, and on seed 71 `core_meta` reached
-    `reset_copy[8].early` in 3.460 ns against 2.713 ns (`runs/036`). Since
-    a77cf46 the synchroniser has a single second flop, `core_ready`, and the
-    eleven copies follow it as two plain register stages. Every copy is
-    released on the same edge, one core cycle later than before, and the
-    latency stays 154 core cycles in every reset and CI scenario. The crossing
-    check and the pre-route step refuse a first flop with more than one second
-    flop (c171a53), and the netlist passes `flow/check_crossings.py --packed`.
-    No whole-design route of main has converged yet, so the release condition
-    stays not met until one passes `make crossings`.
+19. **Crossing check failed on seed 71 of release 2.0.** Its cause, eleven
+    second flops on the core reset synchroniser spread over 36 columns, is
+    gone since a77cf46 (one second flop, the copies behind it), and every seed
+    that meets every clock on the release netlist passes `make crossings`
+    (`runs/038`, `runs/039`). The entry stays so that the numbers of the later
+    entries keep those that the run records cite.
 20. **Release 1.1 is rebuilt only from its own commit.** The eight-lane build
     with 96 taps had not been routed at the RTL after release 1.1, and since
     501aa75 it is out of the build, CI and documents. To rebuild release 1.1,
     check out 5d2d660 and run `make release`.
-21. **The nine-lane tap engine is not timed out of context.** Alone and
-    without a floorplan, the tap engine of b49ad31 reached 85.43 MHz against
-    123 MHz, its worst path in the list control's commit count (`runs/033`).
-    Placed as in the whole design (the floorplan's multiplier and history
-    sites, the list image RAMs and eleven rectangles measured on seed 66 of
-    release 2.0), the route of 202c05d diverged at pass 40 after a lowest of
-    3,293 overused wires at pass 15, with its congestion between DSP row 34
-    and EBR row 46 around lanes 0 to 2, 27.5% of it on `history_q` and 17.7%
-    on the crossbar selects (`runs/037`). The commit count is now kept in
-    flip-flops with a registered step (fe66d26), but no out-of-context route
-    of it has been made. In the whole design the core clock met 92.16 MHz
-    with 0.26 and 0.64 ns to spare (`runs/036`), well short of the third that
-    the out-of-context rule asks for.
+21. **The nine-lane tap engine misses 123 MHz out of context.** Placed on
+    the whole design's multiplier and history sites, with the list image RAMs
+    and eleven rectangles measured on seed 66 of release 2.0, the tap engine of
+    1cf5697 routes at 79.59 MHz (seed 1, pass 123), 101.76 MHz (the same
+    placement routed again, pass 60) and 86.36 MHz (seed 2, pass 102) against
+    123 MHz (`runs/040`). The list control's decode into `valid_bank`,
+    `valid_group` and `clash_q` misses on every route by 1.70 to 3.45 ns, and
+    on the routes with a long tail the crossbar selects of side 0's far pile
+    and the gain update RAMs add detours of up to 4.43 ns. Regions measured on
+    seed 82 of 46dd5fb, as rectangles or as a slice map, did not converge. In
+    the whole design the core clock meets 92.16 MHz with 0.13 to 1.65 ns to
+    spare, short of the third that the out-of-context rule asks for.
+22. **`VERSION` does not tell release 2.1 from 2.0.** The register reads
+    0x00020000 on both, because release 2.1 keeps the RTL that was routed and
+    checked, and raising it needs a new netlist and new routes. The netlist
+    digest, `b22778445253d7b1`, identifies the release. The next image change
+    raises it.

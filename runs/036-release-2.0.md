@@ -95,3 +95,9 @@ out-of-context route of the nine-lane tap engine of 2b9a8d3, without a
 floorplan, had 9,670 overused wires at pass 11 after 35 minutes and was not
 finished, so the tap engine has no out-of-context figure at this release
 (85.43 MHz on b49ad31, `runs/033`).
+
+## Later note
+
+The crossing miss of seed 71 (known issue 19) has lost its cause: since a77cf46 the core reset
+synchroniser has one second flop, and every seed that meets every clock on the netlist of release
+2.1 passes `make crossings` (`runs/038`, `runs/039`).
