@@ -80,7 +80,7 @@ rows H1 to H3, L1 to L3, A1 to A7 and G1 to G6).
 | Full-length runs at the stated rates, 104 taps | all three pass: capture of 12 streams of 1,864,134 samples (121.4 ms), 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, 81,920 words read back exact (139,451,430 checks, 2,941 s); `long_lists_104` 1,991,644 checks; `long_relock_104` live again 168.0 to 185.4 us after the clock returns against 1 ms, 4,090,860 checks; latency 154 core cycles in all three (efc5178) | `runs/039` |
 | Out of context, nine-lane tap engine against 123 MHz | not met: routed at 79.59, 101.76 and 86.36 MHz on three routes of 1cf5697, placed on the whole design's sites and region, its list control decode missing on every route (known issue 21) | `runs/040` |
 | Murphi models of the protocols | not run again: no modelled protocol changed since release 1.1 (23 variants) | `runs/030` |
-| CI on a clean clone | CI_ROW | `runs/039` |
+| CI on a clean clone | `bash .ci/run` with an empty HOME passes on a clean clone of 0082af9 in about 23 minutes beside the release checks: packages 3 s, lint 8, model tests 143, unit tests 112, synthesis 355, pin check 2, pack 14, CI scenarios 383, planted faults 359 (1,379 s of steps) | `runs/039` |
 
 ## Release 2.0
 
@@ -131,7 +131,7 @@ figures of release 1.1 name 5d2d660 or are in its table above.
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
-| Model, flow and crossing tests | pass | 309 passed, with the one-second-flop fixture of the crossing check and the router heatmap reader | 8b438f1 |
+| Model, flow and crossing tests | pass | 310 passed in CI | 0082af9 |
 | Unit tests (`tests/unit`: DFT, MULT18X18D model, register bus, SDRAM controller, slice-primitive select, tap engine) | pass | all six pass; DFT 3,996 vectors, MULT18X18D model 2,071 checks, synthesised `tap_select8` 2,048 inputs, each with its planted fault caught | 24a5cb2 |
 | Tap engine unit test, 13 cases at 9 lanes, each again with the update lines in flip-flops | pass | 26 runs pass, latency 6 periods; the flipped expected bit of `ramp_9` is caught; `registers_9` commits an invalid entry over a free position and stops on a planted count step; `arm_guard` fails on a swap guard one cycle longer or shorter and on a guard flag that the core reset leaves set; `reset_build_9` resets the core in every cycle of a map build and of a commit and stops on route table address copies left unreset or loaded late; on c78dfe8 `tap_limit_9` refused arms of 105 and 108 entries and failed on the tap list of 553999b | 4eff833 |
 | Top-level CI scenarios | pass | 14 pass on the nine-lane build, `ci_lists` with two 96-tap lists, latency 154 core cycles in every one | 0082af9 |
@@ -143,7 +143,7 @@ figures of release 1.1 name 5d2d660 or are in its table above.
 | Netlist smoke test on the nine-lane netlist | pass | `latency_min` passes on the release netlist `b22778445253d7b1`, 10,759 checks; the crossbar selects run as LUT4, PFUMX and L6MUX21 cells | 0082af9 |
 | Four-state run | no unknown output after reset | 159,288 pin changes, none unknown; a planted unknown is caught | 0082af9 |
 | Full-length runs at 104 taps (`make long-runs`) | the stated rates | all three pass: capture of 12 streams of 1,864,134 samples (121.4 ms), 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, 81,920 words read back exact (139,451,430 checks, 2,941 s); `long_lists_104` 1,991,644 checks; `long_relock_104` live again 168.0 to 185.4 us after the clock returns against 1 ms, 4,090,860 checks; latency 154 core cycles in all three (`runs/039`) | efc5178 |
-| Planted faults | every one caught | M1, M2, M3, M6 caught; M4, M5 listed as equivalent | 90c7a49 |
+| Planted faults | every one caught | M1, M2, M3, M6 caught; M4, M5 listed as equivalent (`make mutants` in CI) | 0082af9 |
 | Murphi models (`make model`) | every variant as expected | 23 variants as expected, 17 min 19 s | `runs/030` |
 | Synthesis, nine lanes: LUT4 + 2 x CCU2C, DPR16X4 | about 51,300 LUTs | 19,634 + 2 x 7,352 = 34,338, plus 2,496 DPR16X4, 1,872 PFUMX and 936 L6MUX21, after the reset inverters are folded | 7888480 |
 | Flip-flops, nine lanes | | 60,770 (synthesis, 73%) on the release netlist; 59,820 on release 2.0; 65,631 before the changes of `runs/032` | 7888480 |
@@ -162,7 +162,7 @@ figures of release 1.1 name 5d2d660 or are in its table above.
 | Whole-design routes, nine lanes | every clock met, hold too, on the committed seed and one of three others | met on the release netlist: seeds 71 (committed), 67 and 62, core 108.66, 96.2 and 100.2 MHz; seed 66 misses by 0.36 ns (`runs/039`); release 2.0 met on seeds 66 and 71 of 2b9a8d3 (`runs/036`) | 36de873 |
 | Fresh-seed convergence, nine lanes | at least 4 of 8 fresh seeds meet every clock | met: on the release netlist all 8 fresh seeds (81 to 88) converge and 5 meet every clock, core +0.13 to +1.15 ns; 2 of 8 on the netlist of attempt 2 and 0 of 8 on attempt 1 (`runs/038`) | 7888480 |
 | Clock crossings (`make crossings`) | every crossing listed, synchronised and bounded | passes on every seed that meets every clock on the release netlist: 71, 67 and 62 (`runs/039`) and 82, 83, 84, 85 and 88 (`runs/038`), the core reset synchroniser 0.705 to 1.128 ns from first to second flop against 2.713 ns; seed 71 of release 2.0 failed on it (`runs/036`) | 36de873, 7888480 |
-| CI on a clean clone (`.ci/run`) | about 20 minutes | `bash .ci/run` on a clean clone with an empty HOME passes in 20 min 55 s beside eight place-and-route runs: packages 4 s, lint 6, model tests 159, unit tests 89, synthesis 294, pin check 2, pack 12, CI scenarios 405, planted faults 284; 17 min 44 s on 29d815a (1,064 s of steps: lint 4, model tests 124, unit tests 83, synthesis 262, pack 11, CI scenarios 314, planted faults 266) | a7ab64e, 29d815a |
+| CI on a clean clone (`.ci/run`) | about 20 minutes | `bash .ci/run` on a clean clone with an empty HOME passes in about 23 minutes (1,379 s of steps) beside the release checks: packages 3 s, lint 8, model tests 143, unit tests 112, synthesis 355, pin check 2, pack 14, CI scenarios 383, planted faults 359; 17 min 44 s on 29d815a on a quiet machine | 0082af9, 29d815a |
 
 ## Known issues
 
@@ -298,13 +298,11 @@ Every missed target, unbuilt part and known weakness, with its reason.
     same figures on every seed, but router2 with two threads has not always
     repeated a route on one placement (`runs/038`).
 18. **CI time is close to its aim.** `.ci/run` prints the wall time of every
-    step. A clean clone of a7ab64e with an empty HOME passed in 20 min 55 s
-    beside eight place-and-route runs, and one of 29d815a in 17 min 44 s
-    (lint 4 s, model tests 124, unit tests 83, synthesis 262, pack 11, CI
-    scenarios 314, planted faults 266). Since 501aa75 the CI scenarios and
-    planted faults build one simulator instead of two. Synthesis, the CI
-    scenarios and the planted faults take four fifths of it. A new machine
-    with no package or build cache took 32 min 54 s at a404dd5.
+    step. A clean clone of 0082af9 with an empty HOME passed with 1,379 s of
+    steps, about 23 minutes, beside the release checks, and one of 29d815a in
+    17 min 44 s on a quieter machine. Synthesis, the CI scenarios and the
+    planted faults take four fifths of it. A new machine with no package or
+    build cache took 32 min 54 s at a404dd5.
 19. **Crossing check failed on seed 71 of release 2.0.** Its cause, eleven
     second flops on the core reset synchroniser spread over 36 columns, is
     gone since a77cf46 (one second flop, the copies behind it), and every seed
