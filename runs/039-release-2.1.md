@@ -59,6 +59,7 @@ core slack +0.13, +0.20, +0.81, +1.11 and +1.15 ns, each passes `make crossings`
 | `make pins-check` | 150 ports, every one with its pin and I/O standard | 0082af9 |
 | `make long-runs` | all three pass, see below | efc5178 |
 | `flow/lvds_budget.py` | 14 margins, none negative | 0082af9 |
+| `bash .ci/run`, clean clone, empty HOME | passes in 22 min 58 s beside the release checks: packages 3 s, lint 8, model tests 143 (310 tests), unit tests 112, synthesis 355, pin check 2, pack 14, CI scenarios 383, planted faults 359 | 0082af9 |
 
 The first `make sim-release`, on efc5178, failed one scenario. `clock_stop_long` stops the clock
 of group A at index 1500 and checks the outputs from index 2048 on, so the epoch of the board
