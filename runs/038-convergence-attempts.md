@@ -157,7 +157,8 @@ rows A1 to A7 and G1 to G6 of `doc/design_review.rst`):
 
 The review found that synthesis folded the central slot and the write address bank bit into
 the copies of one stream, because they had the same inputs and no reset, and the copies take
-the map reset copy since 7888480. Netlist `b22778445253d7b1`, 19,701 LUT4 and 60,770
+the map reset copy since 7888480. The routes started after that fix and before the review's
+write-up was committed (aeb3d01), which added no further change to the RTL. Netlist `b22778445253d7b1`, 19,701 LUT4 and 60,770
 flip-flops (100 more than attempt 2). Same seeds and settings.
 
 | Seed | Passes | Core clock | Slack (ns) | SDRAM clock | Hold violations | Crossings | Result |
