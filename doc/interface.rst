@@ -82,16 +82,16 @@ Commands are byte strings, handled strictly one at a time and in order.
 Multi-byte fields are little-endian. Register addresses are 16-bit and
 registers are 32-bit.
 
-=========  ========================  ====================================================
-Command    Host sends                Bridge returns
-=========  ========================  ====================================================
-write      ``0x01 a0 a1 d0 d1 d2 d3``  ``0x81 status``
-read       ``0x02 a0 a1``            ``0x82 status d0 d1 d2 d3`` (data zero on error)
-offload    ``0x03``                  ``0x83 status``, then if status is OK
-                                     ``8 * OFF_LENGTH`` data bytes and ``0x84 status``.
-                                     ``0x83 0x05`` if the answer timed out
-other      any other byte            ``0xFF 0x04``, and the byte is dropped
-=========  ========================  ====================================================
+=========  ============================  ====================================================
+Command    Host sends                    Bridge returns
+=========  ============================  ====================================================
+write      ``0x01 a0 a1 d0 d1 d2 d3``    ``0x81 status``
+read       ``0x02 a0 a1``                ``0x82 status d0 d1 d2 d3`` (data zero on error)
+offload    ``0x03``                      ``0x83 status``, then if status is OK
+                                         ``8 * OFF_LENGTH`` data bytes and ``0x84 status``.
+                                         ``0x83 0x05`` if the answer timed out
+other      any other byte                ``0xFF 0x04``, and the byte is dropped
+=========  ============================  ====================================================
 
 ======  ===============  ===============================================================
 Code    Status           Meaning
@@ -117,62 +117,63 @@ and 7 of an entry and every address from the end of the last entry up to
 0x1FFF answer ``BAD_ADDRESS``. On release 1.1 the entries end at 0x12FD, so a
 list that uses a position above 95 is refused word by word there.
 
-=============  ===================  ====  =======================================================
-Address        Name                 Acc   Fields
-=============  ===================  ====  =======================================================
-0x0000         ``ID``               RO    0x4B4D4345
-0x0001         ``VERSION``          RO    0x00020000 (0x00010000 up to release 1.1)
-0x0002         ``PARAMS``           RO    [7:0] lanes, [15:8] tap limit, [23:16] beam tap limit,
-                                          0x000C6809 (0x000C6008 up to release 1.1)
-0x0004         ``TIMELINE_STATUS``  RW    [0] running, [1] ``FS_ERROR`` (write 1 to clear)
-0x0005         ``FRAME_COUNT``      RO    frame syncs since the timeline started
-0x0006         ``SAMPLE_INDEX``     RO    low 32 bits of the current index ``n``
-0x0010         ``LIST_START``       WO    invalidate the shadow bank, clear ``CONFLICT``
-0x0011         ``LIST_ARM``         WO    arm the shadow bank for the next frame sync
-0x0012         ``LIST_STATUS``      RO    [0] pending (armed, or draining after a swap),
-                                          [1] ``CONFLICT``, [2] active bank,
-                                          [15:8] valid shadow entries
-0x0013         ``SWAP_FRAME``       RO    frame count of the last swap
-0x0014         ``SWAP_COUNT``       RO    swaps since configuration
-0x1000 + 8i    ``TAP_W0`` of i      RW    position ``i``, 0 to 107: [3:0] source,
-                                          [7:4] destination, [18:8] delay, [31] valid
-0x1001 + 8i    ``TAP_W1``           RW    [17:0] start gain I
-0x1002 + 8i    ``TAP_W2``           RW    [17:0] start gain Q
-0x1003 + 8i    ``TAP_W3``           RW    [23:0] step I
-0x1004 + 8i    ``TAP_W4``           RW    [23:0] step Q
-0x1005 + 8i    ``TAP_W5``           RW    [17:0] ramp, commits words 0 to 5
-0x2000 + 64g   ``RX_TRIM0..7``      RW    [7:0] signed delay offset of data lane from frame lane
+=============  ====================  ====  =======================================================
+Address        Name                  Acc   Fields
+=============  ====================  ====  =======================================================
+0x0000         ``ID``                RO    0x4B4D4345
+0x0001         ``VERSION``           RO    0x00020000 (0x00010000 up to release 1.1,
+                                           0x00020200 on the next image)
+0x0002         ``PARAMS``            RO    [7:0] lanes, [15:8] tap limit, [23:16] beam tap limit,
+                                           0x000C6809 (0x000C6008 up to release 1.1)
+0x0004         ``TIMELINE_STATUS``   RW    [0] running, [1] ``FS_ERROR`` (write 1 to clear)
+0x0005         ``FRAME_COUNT``       RO    frame syncs since the timeline started
+0x0006         ``SAMPLE_INDEX``      RO    low 32 bits of the current index ``n``
+0x0010         ``LIST_START``        WO    invalidate the shadow bank, clear ``CONFLICT``
+0x0011         ``LIST_ARM``          WO    arm the shadow bank for the next frame sync
+0x0012         ``LIST_STATUS``       RO    [0] pending (armed, or draining after a swap),
+                                           [1] ``CONFLICT``, [2] active bank,
+                                           [15:8] valid shadow entries
+0x0013         ``SWAP_FRAME``        RO    frame count of the last swap
+0x0014         ``SWAP_COUNT``        RO    swaps since configuration
+0x1000 + 8i    ``TAP_W0`` of i       RW    position ``i``, 0 to 107: [3:0] source,
+                                           [7:4] destination, [18:8] delay, [31] valid
+0x1001 + 8i    ``TAP_W1``            RW    [17:0] start gain I
+0x1002 + 8i    ``TAP_W2``            RW    [17:0] start gain Q
+0x1003 + 8i    ``TAP_W3``            RW    [23:0] step I
+0x1004 + 8i    ``TAP_W4``            RW    [23:0] step Q
+0x1005 + 8i    ``TAP_W5``            RW    [17:0] ramp, commits words 0 to 5
+0x2000 + 64g   ``RX_TRIM0..7``       RW    [7:0] signed delay offset of data lane from frame lane
 + lane
-0x2010 + 64g   ``RX_STATUS``        RO    [0] clock present, [1] aligned, [2] live,
-                                          [14:8] frame lane delay, [17:16] bit slip, [22:20] word select
-0x2011 + 64g   ``RX_TAG_MISS``      RO    entries read with a wrong tag
-0x2012 + 64g   ``RX_ALIGN_ERRORS``  RO    frame word or marker errors after alignment
-0x2013 + 64g   ``RX_RELOCKS``       RO    times the group went live
-0x2014 + 64g   ``RX_REALIGN``       WO    drop the group and align again
-0x2015 + 64g   ``RX_SLIP``          RO    buffer margin warnings
-0x2080 + 16g   ``TX_TRIM0..9``      RW    [6:0] DELAYF value, lanes 0 to 7, 8 frame, 9 clock
+0x2010 + 64g   ``RX_STATUS``         RO    [0] clock present, [1] aligned, [2] live,
+                                           [14:8] frame lane delay, [17:16] bit slip, [22:20] word select
+0x2011 + 64g   ``RX_TAG_MISS``       RO    entries read with a wrong tag
+0x2012 + 64g   ``RX_ALIGN_ERRORS``   RO    frame word or marker errors after alignment
+0x2013 + 64g   ``RX_RELOCKS``        RO    times the group went live
+0x2014 + 64g   ``RX_REALIGN``        WO    drop the group and align again
+0x2015 + 64g   ``RX_SLIP``           RO    buffer margin warnings
+0x2080 + 16g   ``TX_TRIM0..9``       RW    [6:0] DELAYF value, lanes 0 to 7, 8 frame, 9 clock
 + lane
-0x20A0         ``TX_STATUS``        RO    [0] divider phase matched, [15:8] divider restarts
-0x3000         ``CAP_ARM``          WO    flush the capture FIFO and arm
-0x3001         ``CAP_TRIGGER``      WO    software trigger
-0x3002         ``CAP_STATUS``       RO    [0] armed, [1] running, [2] done, [3] overflow,
-                                          [4] aborted, [5] offload running, [6] SDRAM ready
-0x3003         ``CAP_COUNT``        RW    [3:0] streams, 1 to 12
-0x3004         ``CAP_LENGTH``       RW    samples per stream
-0x3005         ``CAP_START_INDEX``  RO    ``t0`` of the last capture
-0x3006         ``CAP_WORDS``        RO    words accepted for the last capture (after an
-                                          abort the last few may not reach the rank)
-0x3007         ``CAP_TRIG_IGNORED`` RO    trigger edges ignored
-0x3010 + i     ``CAP_SEL0..11``     RW    [4:0] stream number
-0x3020         ``OFF_START``        RW    first word address
-0x3021         ``OFF_LENGTH``       RW    words to send
-0xF000         ``BRIDGE_STATUS``    RO    [0] core in reset, [1] SDRAM in reset
-0xF001         ``BRIDGE_ERRORS``    RO    unknown command bytes
-0xF002         ``BRIDGE_TIMEOUTS``  RO    commands abandoned by the time-out
-0xF003         ``BRIDGE_TIMEOUT``   RW    time-out in bus cycles, 1024 up (lower
-                                          values ``REFUSED``), 6,000,000 after a
-                                          bridge reset
-=============  ===================  ====  =======================================================
+0x20A0         ``TX_STATUS``         RO    [0] divider phase matched, [15:8] divider restarts
+0x3000         ``CAP_ARM``           WO    flush the capture FIFO and arm
+0x3001         ``CAP_TRIGGER``       WO    software trigger
+0x3002         ``CAP_STATUS``        RO    [0] armed, [1] running, [2] done, [3] overflow,
+                                           [4] aborted, [5] offload running, [6] SDRAM ready
+0x3003         ``CAP_COUNT``         RW    [3:0] streams, 1 to 12
+0x3004         ``CAP_LENGTH``        RW    samples per stream
+0x3005         ``CAP_START_INDEX``   RO    ``t0`` of the last capture
+0x3006         ``CAP_WORDS``         RO    words accepted for the last capture (after an
+                                           abort the last few may not reach the rank)
+0x3007         ``CAP_TRIG_IGNORED``  RO    trigger edges ignored
+0x3010 + i     ``CAP_SEL0..11``      RW    [4:0] stream number
+0x3020         ``OFF_START``         RW    first word address
+0x3021         ``OFF_LENGTH``        RW    words to send
+0xF000         ``BRIDGE_STATUS``     RO    [0] core in reset, [1] SDRAM in reset
+0xF001         ``BRIDGE_ERRORS``     RO    unknown command bytes
+0xF002         ``BRIDGE_TIMEOUTS``   RO    commands abandoned by the time-out
+0xF003         ``BRIDGE_TIMEOUT``    RW    time-out in bus cycles, 1024 up (lower
+                                           values ``REFUSED``), 6,000,000 after a
+                                           bridge reset
+=============  ====================  ====  =======================================================
 
 Where requests meet
 -------------------
@@ -232,6 +233,422 @@ First access after a core reset ends       served normally, the bridge waits for
                                            core's ready flag before sending a request
 Two writes to one register                 applied in command order, because commands
                                            are handled one at a time
+=========================================  =================================================
+
+Bring-up registers of the next image
+------------------------------------
+
+The next image adds registers with which the board team measures each LVDS
+link and the SDRAM read window on the bench, with the released bitstream, and
+sets the trims, the reach and the DQ clock phase from what it finds. Every
+board figure of the interface budgets is assumed (``io.rst``, Link timing
+budget, and ``capture.rst``, Budget), so these settings must come from the
+board. Release 2.1 does not have these registers, and every address of this
+section answers ``BAD_ADDRESS`` there. The next image reads ``VERSION`` =
+0x00020200.
+
+``VERSION`` holds the major release in bits 31 to 16 and the minor release in
+bits 15 to 8, with bits 7 to 0 zero. Releases 2.0 and 2.1 both read
+0x00020000, so no bitstream has read 0x00020100, and the next image takes
+0x00020200 to keep one value for each routed netlist.
+
+All registers of this section are in the core domain. The bench procedure is
+in ``bringup.rst``.
+
+Receive eye readback
+~~~~~~~~~~~~~~~~~~~~
+
+Each receive group reports the last sweep of its frame lane and the delay that
+each data lane was then given (``io.rst``, Receive group, steps 2 and 3). The
+core keeps a copy of these fields and loads it once per sweep, after the lanes
+are loaded, so every read returns the fields of one sweep.
+
+====================  ======================  ====  =====  ================================================
+Address               Name                    Acc   Reset  Fields
+====================  ======================  ====  =====  ================================================
+0x2008 + 64g + lane   ``RX_LANE_DELAY0..7``   RO    0      [6:0] DELAYF setting of data lane ``lane``,
+                                                           the centre plus ``RX_TRIM`` clamped to 0 and
+                                                           127, [8] clamped, [31] current
+0x2016 + 64g          ``RX_EDGE_REACH``       RW    38     [6:0] steps from a lone edge to the centre
+0x2017 + 64g          ``RX_EYE``              RO    0      [6:0] first open step, [14:8] last open step,
+                                                           [22:16] centre, [25:24] edges seen,
+                                                           [29:26] sweeps since the group reset,
+                                                           [31] current
+====================  ======================  ====  =====  ================================================
+
+* The open steps are the first and last settings of the longest stable run of
+  the sweep. Two edges are seen when the run touches neither end of the
+  sweep, and the centre is the floor of their mid-point. One edge is seen when
+  the run touches setting 0 or 127, and the centre is ``RX_EDGE_REACH`` steps
+  in from the other end of the run, clamped to 0 and 127. No edge is seen when
+  all 128 settings are stable, and the centre is 64.
+* Current is 1 when the fields come from a sweep after the latest group reset.
+  It clears at every group reset (clock loss, frame error, ``RX_REALIGN``,
+  core reset), and the fields keep the last sweep until the next one replaces
+  them, so the eye of a group that has just failed can still be read.
+* The sweep count rises by one at each sweep that reaches the lane loading and
+  saturates at 15. It clears at every group reset. A count above 1 on an
+  aligned group means that a word or marker search gave up and the group swept
+  again without a reset.
+* ``RX_EDGE_REACH`` takes 0 to 127, and a larger value is ``REFUSED``. It has
+  no reset, like ``RX_TRIM``. It holds 38 after configuration and keeps its
+  value through every reset. It reaches the group through the trim snapshot,
+  so a write takes effect at the next alignment that follows a group reset.
+  ``RX_REALIGN`` then aligns the group again with the value written.
+
+===========================================  ==================================================
+Group state                                  ``RX_EYE`` and ``RX_LANE_DELAY``
+===========================================  ==================================================
+held (clock absent, restart sequence) or     current 0, sweep count 0, fields of the last sweep
+aligning before its first sweep is done
+aligning after a sweep                       current 1, fields of the latest sweep
+aligned and live                             current 1, fields of the sweep it runs on
+core reset                                   ``IN_RESET`` from the bridge
+after a core reset, before the first sweep   every field 0
+===========================================  ==================================================
+
+Link test pattern
+~~~~~~~~~~~~~~~~~
+
+``TX_PATTERN`` makes a transmit group send a pseudo-random pattern on all
+eight data lanes in place of the inverse DFT output. The clock and frame lanes
+are unchanged, with normal words and markers on the timeline, so a receive
+group at the far end of a cable aligns and goes live as it does on data. Every
+receive lane has a checker in the core domain, behind the elastic buffer, with
+a lock flag and a bit error counter. A cable from a transmit group to a
+receive group therefore tests all eight data pairs with their own receive and
+transmit settings.
+
+The pattern is PRBS-15, x^15 + x^14 + 1, not inverted:
+
+* The bits of data lane ``k`` in one marker period are ``s[0]`` to
+  ``s[6143]``. ``s[0]`` to ``s[14]`` are the seed of lane ``k``, and
+  ``s[n] = s[n-14] xor s[n-15]`` for ``n`` of 15 and above.
+* The word with marker-relative index ``j`` (0 to 255) holds ``s[24j]`` to
+  ``s[24j+23]``, with ``s[24j]`` in bit 23. Words are sent MSB first, so the
+  pin carries ``s[0]``, ``s[1]`` and so on from the first bit of the word
+  that the frame lane marks with ``FRAME_MARKER``.
+* The seed of lane ``k`` is the 15 bits at bit ``4096k`` of the sequence that
+  starts with 15 ones. Lane ``k`` of both groups has the same seed, so a cable
+  from either transmit group to either receive group matches lane by lane.
+
+The table gives each seed with ``s[0]`` in bit 14 and the first two words. It
+is printed by ``python -m korat_model.patterns link``, and
+``tests/model/test_patterns.py`` fails if it differs from this one.
+
+====  ======  ==========  ============  ============
+Lane  Phase   Seed        Word 0        Word 1
+====  ======  ==========  ============  ============
+0     0       ``0x7FFF``  ``0xFFFE00``  ``0x040018``
+1     4096    ``0x00F2``  ``0x01E404``  ``0x5819D0``
+2     8192    ``0x7F0E``  ``0xFE1C04``  ``0x4819B0``
+3     12288   ``0x7CC6``  ``0xF98C15``  ``0x287EF1``
+4     16384   ``0x00FE``  ``0x01FC04``  ``0x081830``
+5     20480   ``0x73E6``  ``0xE7CC50``  ``0xA9E3F4``
+6     24576   ``0x701E``  ``0xE03C40``  ``0x898335``
+7     28672   ``0x3F86``  ``0x7F0D02``  ``0x2E0CE4``
+====  ======  ==========  ============  ============
+
+We chose PRBS-15 for these reasons:
+
+* Its period of 32,767 bits is longer than the 6,144 bits of a marker period,
+  so a lane never repeats within one, and seeds 4,096 bits apart give the
+  eight lanes different words at every index.
+* The checker takes its reference from the marker and not from the received
+  bits. A self-synchronising checker would lock onto a swapped pair or onto a
+  data lane one bit off the frame lane, because every lane carries a phase of
+  the same sequence. Against the marker, another lane's bits or a lane up to
+  three bits late differ from the reference in at least 2,969 of the 6,144
+  bits of a period (model at c65b963), far above the lock loss threshold.
+* PRBS-7 repeats 48 times in a marker period and has no run longer than 7
+  bits, while port data has long runs (a port of zeros). PRBS-23 and PRBS-31
+  cost wider generators and checkers, and a restart every 6,144 bits uses only
+  a small part of their sequences.
+
+The checker of each receive lane works as follows:
+
+* It compares every word that the group delivers to the port stream (group
+  live, tag matched) with the pattern word of its marker-relative index, and
+  counts the bits that differ. Words of a group that is not live, tag misses
+  and periods with the timeline stopped are not checked.
+* It counts every bit error of every checked word, locked or not, because the
+  reference does not depend on the received bits. A lane that carries port
+  data counts about 12 errors per word.
+* A lane locks at the end of a marker period of the timeline in which all 256
+  words were checked without an error. It loses lock at the end of a period
+  with more than 768 errors (one bit in eight), and at once when the group
+  stops being live. Between 1 and 768 errors the lock flag keeps its state.
+* The head register holds the word received at index 0 in the last period
+  that was checked. Compared with the Word 0 column it names the transmit lane
+  at the far end of the pair, and a head that is one of those words shifted by
+  a bit shows a lane off by that bit.
+* ``RX_PRBS_CLEAR`` zeroes the error counts, the word count, the heads and the
+  lost-lock flags of the group. Counting restarts with the next word of index
+  0. With ``RX_PRBS_PERIODS`` = N above 0 the checker counts N marker periods
+  of the timeline and then stops and sets done, so that the counts of all
+  eight lanes cover the same words. With N = 0 it counts until the next clear.
+
+=====================  =======================  ====  =====  ==============================================
+Address                Name                     Acc   Reset  Fields
+=====================  =======================  ====  =====  ==============================================
+0x20A1                 ``TX_PATTERN``           RW    0      [0] group A sends the pattern, [1] group B,
+                                                             [9:8] pattern in force (read only)
+0x20A2                 ``TX_PATTERN_ERROR``     WO           [7:0] group A lanes, [15:8] group B lanes,
+                                                             invert bit 0 of the next pattern word with an
+                                                             index other than 0 on each lane that is set
+0x2018 + 64g           ``RX_PRBS_CLEAR``        WO           clear the group's checkers
+0x2019 + 64g           ``RX_PRBS_STATUS``       RO    0      [7:0] locked, [15:8] lost lock since the
+                                                             clear, [16] counting, [17] done
+0x201A + 64g           ``RX_PRBS_WORDS``        RO    0      words checked on each lane since the clear
+0x201B + 64g           ``RX_PRBS_PERIODS``      RW    0      [15:0] marker periods to count, 0 for no limit
+0x2020 + 64g + lane    ``RX_PRBS_ERRORS0..7``   RO    0      bit errors of data lane ``lane`` since the
+                                                             clear
+0x2028 + 64g + lane    ``RX_PRBS_HEAD0..7``     RO    0      [23:0] word at index 0 of the last checked
+                                                             period, [31] valid
+=====================  =======================  ====  =====  ==============================================
+
+* A ``TX_PATTERN`` write takes effect at the next word of index 0 of the
+  transmit timeline (``(p - LATENCY) mod M = 0``), both on and off, so a
+  marker period is never split between data and pattern. While the timeline
+  is stopped the data lanes send zeros whatever ``TX_PATTERN`` holds, because
+  there is no marker.
+* The pattern replaces the words at the transmit buffer read only. The output
+  stream and captures of streams 16 to 31 are unchanged.
+* A core reset clears ``TX_PATTERN``, so that the outputs always return to
+  data after a PLL unlock or a board reset. ``RX_PRBS_PERIODS`` has no reset
+  and keeps its value.
+* The error and word counters are 32 bits and saturate at 0xFFFFFFFF. At one
+  error in two bits a lane saturates after about 23 s, and the word count
+  after about 280 s.
+
+================================  ============================  ======================  ==================
+Event                             Error and word counts         Lock                    Lost-lock flag
+================================  ============================  ======================  ==================
+group clock lost in mid-test      kept, no more words checked   clear when the live     set on every lane
+                                                                flag clears             that was locked
+clock back, group live again      counting goes on from the     set after the first     kept
+                                  first live word               whole period without
+                                                                an error
+frame error or ``RX_REALIGN``     as for a lost clock           as for a lost clock     as for a lost clock
+``RX_PRBS_CLEAR``                 0, counting from the next     kept                    0
+                                  word of index 0
+core reset                        0                             0                       0
+================================  ============================  ======================  ==================
+
+Entries of a stopped group read with stale tags until the loss is declared
+(``io.rst``, Loss and return bounds), so no word from before the loss is
+checked after it.
+
+SDRAM read window
+~~~~~~~~~~~~~~~~~
+
+The DQ clock (CLKOS of the SDRAM PLL) clocks both the DQ input registers and
+the write data registers, at a fixed 45 degrees in release 2.1 (``capture.rst``,
+Budget). In the next image its phase is set from ``SDRAM_DQ_PHASE`` through
+the dynamic phase adjustment of the EHXPLLL, and the DQ inputs get no delay of
+their own. We chose the phase over a DELAYF on each DQ input because:
+
+* A DELAYF only adds delay to the read data, which moves the sample towards
+  the setup edge of the window. At the phase of release 2.1 a delay sweep
+  would find the setup edge alone, about 27 steps in (0.584 ns of margin plus
+  0.1 ns of jitter), and never the hold edge. Seeing the hold edge would need a
+  later DQ clock, which takes 0.235 ns off the write setup (0.439 ns) at each
+  step.
+* The input, output and tristate registers of one pin share their clock
+  (``control.rst``, USB FIFO bus budget), so read capture cannot have a clock
+  of its own inside the I/O cell.
+* The phase covers the whole SDRAM period in 32 steps of 0.235 ns, so a sweep
+  always holds both edges of the read window, whatever the board delays are.
+  The window of the budget is about 1.8 ns wide (2.385 ns of valid data less
+  0.575 ns of register setup and hold), seven or eight steps, and the centre is
+  found to within half a step (0.117 ns).
+* A read-only sweep over words written at a fixed phase keeps the write timing
+  out of the read window, and a write sweep read back at a good phase gives the
+  write window in the same steps. Each step moves the two windows in opposite
+  directions, so the phase is chosen from both.
+* The 64 DQ pins keep their I/O cells, with no DELAYF on top-bank LVCMOS33
+  inputs, which this flow has not yet placed (only the fixed DELAYG of the USB
+  inputs).
+
+The step is one eighth of a VCO cycle (1.878 ns at 532.48 MHz), the FPHASE
+step. The ports follow the dynamic phase adjustment of the ECP5 sysCLOCK
+PLL/DCS/DCC usage guide (dynamic phase adjustment, with ``DPHASE_SOURCE``
+enabled): PHASESEL selects CLKOS, each PHASESTEP pulse moves it by one step in
+the direction of PHASEDIR, and PHASELOADREG returns it to its static CPHASE
+and FPHASE. The loop is closed on CLKOP (``INT_OP``), so stepping CLKOS does
+not move the loop. This is our reading only. The pulse widths, the step
+direction and whether CLKOS glitches during a step have not been checked, and
+the EHXPLLL model in ``sim/ecp5`` ignores these ports, so the core steps the
+phase only while the DQ bus is idle. The DELAYF behaviour is that of the ECP5
+and ECP5-5G High-Speed I/O Interface technical note, as in the primitive models
+(``io.rst``).
+
+==========  ====================  ====  =====  ====================================================
+Address     Name                  Acc   Reset  Fields
+==========  ====================  ====  =====  ====================================================
+0x3030      ``SDRAM_DQ_PHASE``    RW    4      [4:0] DQ clock step after the zero phase of CLKOP,
+                                               0 to 31, 0.235 ns each, [12:8] step in force (read
+                                               only), [16] moving (read only)
+==========  ====================  ====  =====  ====================================================
+
+* Step 4 (0.939 ns) is the fixed phase of release 2.1. A write of 32 or more
+  is ``REFUSED``. The register has no reset and keeps its value through every
+  reset.
+* A write moves CLKOS the shorter way round, one step every 16 core cycles,
+  so a move of at most 16 steps takes 2.8 us. Moving reads 1 until the step in
+  force equals the setting.
+* After an SDRAM reset the core returns CLKOS to step 4 with PHASELOADREG and
+  steps it to the setting, and ``CAP_STATUS`` bit 6 (SDRAM ready) rises only
+  after that. A core reset or a bridge reset leaves the phase in force.
+* For every step, read data reaches the SDRAM domain with the same latency and
+  write data leaves with its WRITE, so a sweep shows the board's window and not
+  a transfer inside ``cap_pins``.
+
+The memory test writes a pattern over a range of the rank and reads it back in
+the SDRAM domain, and counts errors per device and per DQ bit. The pattern is
+PRBS-31, x^31 + x^28 + 1, not inverted:
+
+* ``s[0]`` to ``s[30]`` are bits 0 to 30 of ``MEM_SEED``, and
+  ``s[n] = s[n-28] xor s[n-31]`` for ``n`` of 31 and above.
+* Word ``MEM_BASE + i`` holds ``s[64i]`` to ``s[64i+63]``, with ``s[64i]`` in
+  bit 0. Device ``d`` holds bits ``16d`` to ``16d+15`` (``sd_dq``).
+
+The first words for the reset seed, printed by ``python -m korat_model.patterns
+memory`` and checked by the same test:
+
+=======  ==============================
+Address  Word (``MEM_SEED`` 0x7FFFFFFF)
+=======  ==============================
+0        ``0x380000007FFFFFFF``
+1        ``0x0E3800001F800000``
+2        ``0x0380380007FF8000``
+3        ``0x80E38E3801F81F80``
+=======  ==============================
+
+The pattern shows these faults:
+
+* Address faults. The rank holds 2^23 words of 64 bits, 2^29 bits, less than
+  the period of 2^31 - 1, so every word of a range differs from every other.
+  A stuck, open or shorted address or bank line makes two addresses share a
+  word, and the read of one returns the word of the other. This is what
+  address-in-data gives, without its constant high address bits over a short
+  range. The pair shows only if both addresses lie in the range, so the first
+  test on a board covers the whole rank. The failing line is found by
+  comparing the first failing word with the pattern words of that address with
+  one address bit flipped.
+* DQ faults. Every DQ bit is 0 in about half the words and 1 in the rest, and
+  any two bits differ in about half, so a stuck or open bit and a short
+  between two bits show on the bits concerned.
+* Swaps of two DQ lines or two address lines on the board cannot be seen by a
+  test that writes and reads over the same pins, and they do no harm, because
+  every word comes back over the same wires. A swap that touches A10 or a mode
+  register bit (A0 to A6, A9) changes the precharge, burst or latency and
+  shows as errors on every bit.
+* Stale words. A write path that fails leaves the words of an earlier test in
+  place, which a read with the same seed passes, so every write pass uses a new
+  ``MEM_SEED``.
+
+``MEM_PASSES`` chooses a write pass and then a read pass over the range, a
+write pass alone or a read pass alone. A read pass alone checks against the
+sequence from ``MEM_SEED`` at ``MEM_BASE``, so it checks the words of an
+earlier write pass with the same base and seed. Writes go one per cycle and
+reads one every other cycle, so the whole rank takes about 63 ms to write and
+126 ms to read, 0.2 s in all (2^23 words at 133.12 MHz, less row changes and
+refresh). Refresh runs as usual. The test overwrites its range, so a capture
+image there is lost.
+
+==============  ==========================  ====  ==========  ==============================================
+Address         Name                        Acc   Reset       Fields
+==============  ==========================  ====  ==========  ==============================================
+0x3040          ``MEM_START``               WO                start the memory test
+0x3041          ``MEM_STATUS``              RO    0           [0] running, [1] done, [2] aborted
+0x3042          ``MEM_PASSES``              RW    0           [1:0] 0 write and read, 1 write only,
+                                                              2 read only
+0x3043          ``MEM_BASE``                RW    0           [22:0] first word address
+0x3044          ``MEM_LENGTH``              RW    0x00800000  words, 1 to 2^23
+0x3045          ``MEM_SEED``                RW    0x7FFFFFFF  [30:0] first 31 bits of the pattern, not 0
+0x3046          ``MEM_WORDS``               RO    0           words checked
+0x3047          ``MEM_FIRST_ADDRESS``       RO    0           [22:0] address of the first failing word,
+                                                              [31] valid
+0x3048          ``MEM_FIRST_LOW``           RO    0           bits 31 to 0 of that word as read
+0x3049          ``MEM_FIRST_HIGH``          RO    0           bits 63 to 32 of that word as read
+0x3050 + d      ``MEM_DEVICE_ERRORS0..3``   RO    0           words in which device ``d`` had a wrong bit
+0x3060 + k      ``MEM_BIT_ERRORS0..31``     RO    0           [15:0] errors on DQ bit ``2k``, [31:16] on DQ
+                                                              bit ``2k+1``
+==============  ==========================  ====  ==========  ==============================================
+
+* ``MEM_START`` clears the results and the status and sets running. Running
+  clears and done sets when the last pass ends, and aborted sets instead if an
+  SDRAM reset stops the test.
+* Every result register reads 0 while the test runs, and from the end of a
+  test until the next ``MEM_START`` it reads that test's result. The counts
+  live in the SDRAM domain, and the core reads them only while they are
+  static.
+* ``MEM_WORDS`` and ``MEM_DEVICE_ERRORS`` are 32 bits and the per-bit counts
+  16 bits, all saturating. A write pass alone leaves every count at 0.
+* ``MEM_PASSES``, ``MEM_BASE``, ``MEM_LENGTH`` and ``MEM_SEED`` have no reset
+  and keep their values through every reset. A write while the test runs, a
+  ``MEM_PASSES`` of 3, a ``MEM_BASE`` of 2^23 or more, a ``MEM_LENGTH`` of 0
+  or above 2^23 and a ``MEM_SEED`` of 0 or of 2^31 or more are ``REFUSED``,
+  and so is ``MEM_START`` when ``MEM_BASE + MEM_LENGTH`` is above 2^23.
+* ``MEM_STATUS`` and the results clear with a core reset, and the results
+  with an SDRAM reset.
+
+Where bring-up requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  =================================================
+Case                                       Outcome
+=========================================  =================================================
+``CAP_ARM`` while a memory test runs       ``REFUSED``, nothing changed
+Offload while a memory test runs           ``0x83 REFUSED``, no data bytes
+``MEM_START`` while a capture is           ``REFUSED``
+flushing, armed or running, or an
+offload runs
+``MEM_START`` while a memory test runs     ``REFUSED``, the running test goes on
+``MEM_START`` and an offload request       the memory test starts and the offload is
+reach the core in the same cycle           answered ``REFUSED``
+``CAP_ARM``, offload or ``MEM_START``      ``REFUSED`` (``0x83 REFUSED`` for the offload)
+while ``SDRAM_DQ_PHASE`` reads moving
+``SDRAM_DQ_PHASE`` written while a         ``REFUSED``, the phase stays
+capture is flushing, armed or running,
+an offload runs or a memory test runs
+``SDRAM_DQ_PHASE`` written while moving    accepted, the move goes on to the new setting
+``MEM_START`` during an SDRAM reset        accepted, running at once. The test begins once
+                                           the SDRAM domain has left reset, the phase is in
+                                           force and the initialisation is done
+SDRAM reset during a memory test           the test stops and ends ``aborted``, the results
+                                           read 0. The range holds the words written so
+                                           far and the earlier contents after them, except
+                                           the one word in flight
+Core reset during a memory test            the test stops at the next word. After the
+                                           reset ``MEM_STATUS`` and the results read 0, and
+                                           the range is written in part
+``TX_PATTERN`` written while a list swap   accepted. The swap takes place at its frame sync
+is pending                                 as usual and ``SWAP_FRAME`` gives it. The pins
+                                           carry the pattern from the next word of index 0,
+                                           and the output stream and its captures carry the
+                                           swap
+``LIST_ARM`` while a group sends the       accepted as usual
+pattern
+``TX_PATTERN_ERROR`` for a lane whose      ``OK``, no effect
+group sends data, or with the timeline
+stopped
+``RX_REALIGN`` while the group's clock is  ``OK``. The sequencer goes back to ``HOLD`` and
+lost                                       waits for the clock as it did, so the return
+                                           bound still holds from the clock's return.
+                                           ``RX_EYE`` stays not current and
+                                           ``RX_RELOCKS`` does not count
+``RX_REALIGN`` while the group aligns      the alignment starts again from ``HOLD`` with
+                                           ``RX_EDGE_REACH`` and ``RX_TRIM`` as they are
+``RX_EDGE_REACH`` or ``RX_TRIM`` written   kept, and used from the next group reset
+while the group is aligned or aligning
+``RX_PRBS_CLEAR`` while counting           counts zeroed, counting starts again at the next
+                                           word of index 0
+Any register of this section on release    ``BAD_ADDRESS``
+2.1
+Any register of this section during a      ``IN_RESET``
+core reset
 =========================================  =================================================
 
 Bridge recovery

@@ -61,8 +61,9 @@ def test_swapped_or_skewed_lane_loses_lock():
 
 
 def test_memory_words_by_hand():
-    # Seed 1: s[0] = 1, s[1..30] = 0, so s[31] = s[3] ^ s[0] = 1 and s[59] = s[31] = 1
-    assert patterns.memory_words(1, 1) == [1 | 1 << 31 | 1 << 59]
+    # Seed 1: s[0] = 1 and s[1..30] = 0, so s[31] = s[3] ^ s[0], s[59] = s[31] ^ s[28]
+    # and s[62] = s[34] ^ s[31] are 1, and every other bit up to s[63] is 0
+    assert patterns.memory_words(1, 1) == [1 | 1 << 31 | 1 << 59 | 1 << 62]
 
 
 def test_memory_words_are_distinct_over_a_range():
