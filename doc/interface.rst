@@ -117,6 +117,12 @@ and 7 of an entry and every address from the end of the last entry up to
 0x1FFF answer ``BAD_ADDRESS``. On release 1.1 the entries end at 0x12FD, so a
 list that uses a position above 95 is refused word by word there.
 
+The map is a table of address formulas, not a machine-readable file.
+``flow/check_register_map.py`` expands every row of the register tables of
+this document, those of the next image included, and fails on an address that
+two rows share or that lies outside the unit ranges of ``units.rst``.
+``tests/flow/test_register_map.py`` runs it.
+
 =============  ====================  ====  =======================================================
 Address        Name                  Acc   Fields
 =============  ====================  ====  =======================================================
@@ -314,10 +320,17 @@ Link test pattern
 eight data lanes in place of the inverse DFT output. The clock and frame lanes
 are unchanged, with normal words and markers on the timeline, so a receive
 group at the far end of a cable aligns and goes live as it does on data. Every
-receive lane has a checker in the core domain, behind the elastic buffer, with
-a lock flag and a bit error counter. A cable from a transmit group to a
-receive group therefore tests all eight data pairs with their own receive and
-transmit settings.
+receive lane has a checker in the core domain with a lock flag and a bit error
+counter. A cable from a transmit group to a receive group therefore tests all
+eight data pairs with their own receive and transmit settings.
+
+The checkers do not take the port stream. Our own outputs carry the marker
+``LATENCY`` samples after the chassis sample, so over a cable the entries
+reach the elastic buffer about 24 samples after the core reads them, every
+read misses its tag and the port stream reads zeros (counted in
+``RX_TAG_MISS`` and ``RX_SLIP``). The checkers read the buffer in a slot of
+their own, at the entry behind the last index written, so they see every word
+the group writes whatever the delay from the chassis to the far end.
 
 The pattern is PRBS-15, x^15 + x^14 + 1, not inverted:
 
@@ -367,25 +380,27 @@ We chose PRBS-15 for these reasons:
 
 The checker of each receive lane works as follows:
 
-* It compares every word that the group delivers to the port stream (group
-  live, tag matched) with the pattern word of its marker-relative index, and
-  counts the bits that differ. Words of a group that is not live, tag misses
-  and periods with the timeline stopped are not checked.
+* It compares every word that a live group writes into its buffer with the
+  pattern word of the entry's tag (the marker-relative index) and counts the
+  bits that differ. Each entry is checked once, and none after the group's
+  write index stops.
 * It counts every bit error of every checked word, locked or not, because the
   reference does not depend on the received bits. A lane that carries port
   data counts about 12 errors per word.
-* A lane locks at the end of a marker period of the timeline in which all 256
-  words were checked without an error. It loses lock at the end of a period
-  with more than 768 errors (one bit in eight), and at once when the group
-  stops being live. Between 1 and 768 errors the lock flag keeps its state.
+* A lane locks at the end of a received marker period (indices 0 to 255) in
+  which all 256 words were checked without an error. It loses lock at the end
+  of a period with more than 768 errors (one bit in eight), and at once when
+  the group stops being live. Between 1 and 768 errors the lock flag keeps its
+  state.
 * The head register holds the word received at index 0 in the last period
   that was checked. Compared with the Word 0 column it names the transmit lane
   at the far end of the pair, and a head that is one of those words shifted by
   a bit shows a lane off by that bit.
 * ``RX_PRBS_CLEAR`` zeroes the error counts, the word count, the heads and the
   lost-lock flags of the group. Counting restarts with the next word of index
-  0. With ``RX_PRBS_PERIODS`` = N above 0 the checker counts N marker periods
-  of the timeline and then stops and sets done, so that the counts of all
+  0. With ``RX_PRBS_PERIODS`` = N above 0 the checker counts for N periods of
+  256 samples of the core (of the timeline, or of the local six-cycle count
+  while it is stopped) and then stops and sets done, so that the counts of all
   eight lanes cover the same words. With N = 0 it counts until the next clear.
 
 =====================  =======================  ====  =====  ==============================================
@@ -435,9 +450,9 @@ frame error or ``RX_REALIGN``     as for a lost clock           as for a lost cl
 core reset                        0                             0                       0
 ================================  ============================  ======================  ==================
 
-Entries of a stopped group read with stale tags until the loss is declared
-(``io.rst``, Loss and return bounds), so no word from before the loss is
-checked after it.
+A stopped group's write index stops with its clock, so no entry from before
+the loss is checked after it, even before the loss is declared (``io.rst``,
+Loss and return bounds).
 
 SDRAM read window
 ~~~~~~~~~~~~~~~~~
