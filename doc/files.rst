@@ -39,6 +39,11 @@ Call                                                Result
                                                     ``beams_12``, ``one_destination``,
                                                     ``delay_edges``, ``delay_zero``, ``ramp``,
                                                     ``overload``
+``patterns.link_words(lane)``                       the 256 link pattern words of a marker period,
+                                                    index 0 first
+``patterns.memory_words(seed, count)``              the first ``count`` memory test words of a range
+``patterns.memory_errors(words, seed)``             per-bit and per-device counts and the first
+                                                    failing word, as the result registers give them
 ==================================================  =================================================
 
 ``python -m korat_model.cli build SCENARIO OUTDIR`` writes the files below.
