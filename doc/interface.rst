@@ -372,7 +372,7 @@ We chose PRBS-15 for these reasons:
   data lane one bit off the frame lane, because every lane carries a phase of
   the same sequence. Against the marker, another lane's bits or a lane up to
   three bits late differ from the reference in at least 2,969 of the 6,144
-  bits of a period (model at c65b963), far above the lock loss threshold.
+  bits of a period (model at 8630857), far above the lock loss threshold.
 * PRBS-7 repeats 48 times in a marker period and has no run longer than 7
   bits, while port data has long runs (a port of zeros). PRBS-23 and PRBS-31
   cost wider generators and checkers, and a restart every 6,144 bits uses only
