@@ -40,7 +40,39 @@ variants=(
   "fifo_plant5         fifo_reset.m  fail  PLANT=5"
   "fifo_plant6         fifo_reset.m  fail  DWELL=5"
   "fifo_plant7         fifo_reset.m  fail  PLANT=7"
+  "usb_replay          usb_replay.m  pass"
+  "usb_replay_lag2     usb_replay.m  pass  LAG=2 MIN_HIGH=3"
+  "usb_replay_present  usb_replay.m  pass  SPACING=2 GATE=0 MIN_HIGH=1"
+  "usb_replay_pulse    usb_replay.m  fail  MIN_HIGH=1"
+  "usb_replay_pulse2   usb_replay.m  fail  LAG=2 MIN_HIGH=2"
+  "usb_replay_ungated  usb_replay.m  fail  GATE=0"
+  "usb_replay_plant1   usb_replay.m  fail  PLANT=1"
+  "usb_replay_plant2   usb_replay.m  fail  PLANT=2"
+  "usb_replay_plant3   usb_replay.m  fail  PLANT=3"
+  "usb_replay_plant4   usb_replay.m  fail  PLANT=4"
+  "usb_replay_plant5   usb_replay.m  fail  PLANT=5"
 )
+
+# SELECTION
+# Arguments name variants to run, and a name that matches none is an error.
+if [ "$#" -gt 0 ]; then
+  selected=()
+  for wanted in "$@"; do
+    found=0
+    for line in "${variants[@]}"; do
+      read -r name _ <<< "$line"
+      if [ "$name" = "$wanted" ]; then
+        selected+=("$line")
+        found=1
+      fi
+    done
+    if [ "$found" -eq 0 ]; then
+      echo "run.sh: no variant $wanted" >&2
+      exit 2
+    fi
+  done
+  variants=("${selected[@]}")
+fi
 
 failures=0
 printf '%-20s %-6s %-6s %12s %8s  %s\n' variant expect result states seconds message
