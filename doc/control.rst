@@ -37,7 +37,8 @@ so the logic sees each flag and byte one cycle after the edge that carried it.
   A byte the chip refused is offered again. The outcome of a strobe is known
   only one cycle after it, so at most every other cycle carries a byte, 30 MB/s.
   A strobe on every cycle would have to be taken back after a refusal, and the
-  chip could take the next byte in between.
+  chip could take the next byte in between. The next bridge writes at full
+  rate under the rule below.
 * When the queue is empty, ``usb_d_oe`` drops, and ``usb_oe_n`` can go low
   again no earlier than the cycle after.
 * ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` are copies of internal registers
@@ -89,6 +90,66 @@ the command is abandoned:
 ``off_rst_n`` low for three cycles, the same reset the capture unit sees from a
 bridge reset, so its offload FIFO is flushed as a unit and the SDRAM side stops
 reading the rank. The rule the host follows is in the interface document.
+
+Full-rate write rule
+~~~~~~~~~~~~~~~~~~~~
+
+The next bridge RTL must implement this rule, and the present bridge does not
+(it writes every other cycle, as above). The rule was model-checked ahead of
+the RTL in ``model/protocols/usb_replay.m`` (protocol models document, USB
+write replay).
+
+We read the FT232H datasheet (section 4.4.2, FT245 Synchronous FIFO Write
+Operation) as follows. The chip samples WR# and ``usb_d`` at every rising
+edge of CLKOUT and stores the byte exactly when WR# is low at an edge at which
+its own TXE# is low. A strobe at an edge with TXE# high is ignored, and the
+byte is not stored. TXE# is launched on the rising edge like the chip's other
+outputs, so the value that judges a strobe is the one the chip drove in the
+same cycle as the strobe.
+
+Cycle ``c`` is the bus cycle that begins with edge ``c``. TXE# reaches the
+logic through ``L`` registers (``L`` = 1 for the I/O-cell register alone, 2
+with a retiming flop), so the registered TXE# in cycle ``c + L`` shows TXE# of
+cycle ``c``. The rule is:
+
+* At every edge, ``usb_wr_n`` goes low for the next cycle, with the byte at the
+  send pointer, when the queue holds an unsent byte and the registered TXE# is
+  low. Otherwise ``usb_wr_n`` is high. The bridge does not wait for the outcome
+  of earlier strobes.
+* The strobe of cycle ``c`` was taken if the registered TXE# in cycle ``c + L``
+  is low and refused if it is high. A chain of ``L`` strobe flags beside the
+  TXE# registers (``write_wait`` today) pairs each strobe with its outcome.
+* A taken byte frees its queue entry. The source's room is counted from the
+  oldest unconfirmed byte, never from the send pointer.
+* A refusal sets the send pointer back to the oldest unconfirmed byte, which is
+  the refused one. That byte and every byte strobed after it are sent again in
+  order, from the first edge at which the registered TXE# shows low again. The
+  later strobes are refused as well, and their refusals, which arrive during
+  the hold, set the pointer to the same byte again and change nothing. A
+  refusal of a replayed byte restarts the replay from that byte in the same
+  way.
+* ``S_DRAIN`` releases ``usb_d`` only once every byte is confirmed and no strobe
+  is in flight. The time-out abandon and the bridge reset empty the queue as
+  they do now, and bytes in flight are then lost with the rest of the cut
+  answer. The model covers neither.
+
+At most ``L + 1`` bytes are unconfirmed at any edge, so the four-entry queue
+holds them with room for the source at ``L`` = 1 and at ``L`` = 2. While TXE#
+is low the bus carries one byte per cycle, 60 MB/s. Each time TXE# falls,
+``L + 1`` low cycles pass before the first strobe, because the bridge waits
+until the registered TXE# shows low.
+
+The rule needs one figure from the chip. Once TXE# rises it must stay high for
+at least ``L + 1`` cycles, two cycles (33.3 ns) at ``L`` = 1
+(**assumed figure**). The budget's figures from Table 4.1 include no minimum
+high time for TXE#. Without it no rule can strobe on two consecutive cycles,
+because both strobes are unresolved when the second is launched, and the chip
+may refuse the first and take the second. Until the figure is confirmed for
+the chip on the board, the bridge keeps the every-other-cycle write, which
+needs no such figure. The testbench's chip model must then keep every
+``usb_txe_n`` stall at least two cycles long. The cases of
+``tests/cases/usb_replay_cases.yaml`` are the bus sequences a bridge
+testbench must run against the new RTL.
 
 Offload interface
 -----------------
@@ -471,6 +532,7 @@ only by chance. A testbench of the control path should include:
   which the register bus unit test (``tests/unit/regs``) runs for every slice
 * offloads of zero and several words with ``usb_txe_n`` stalls, with OK and
   ``ABORTED`` ends, and a ``REFUSED`` answer
+* for the full-rate bridge, the cases of ``tests/cases/usb_replay_cases.yaml``
 * frame-sync pulses one cycle late, one sample early and half a marker period
   off, an error and a clear in one cycle, and a pulse already high when the
   core reset ends

@@ -68,7 +68,9 @@ the rising edge of ``usb_clk``.
   ``usb_wr_n`` low for one cycle per byte. A rising edge with ``usb_txe_n`` and
   ``usb_wr_n`` low transfers the byte. A byte the chip did not take is offered
   again two cycles later, so the bus carries at most one byte every other
-  cycle (30 MB/s).
+  cycle (30 MB/s). The next bridge is to write on every cycle under the
+  full-rate write rule of the control document, which needs ``usb_txe_n`` to
+  stay high for at least two cycles once it rises.
 * The bridge never drives ``usb_d`` while ``usb_oe_n`` is low, and leaves one
   idle cycle between read and write.
 * While the bridge drives ``usb_d`` and ``usb_wr_n`` is high, the value on

@@ -1,11 +1,12 @@
 Protocol models
 ===============
 
-Two crossings carry ordering and replay rules that the rest of the design
+Three places carry ordering and replay rules that the rest of the design
 relies on: the register access crossing between the bridge clock and the
-core clock, and the unit reset and flush of the capture and offload FIFOs. We
-check both with small Murphi models in ``model/protocols``, run by the Rumur
-verifier. ``model/protocols/run.sh`` builds and runs every model and every
+core clock, the unit reset and flush of the capture and offload FIFOs, and
+the full-rate write of the bridge to the USB FIFO chip, which is checked
+ahead of its RTL. We check them with small Murphi models in
+``model/protocols``, run by the Rumur verifier. ``model/protocols/run.sh`` builds and runs every model and every
 variant, and ``make model`` calls it outside CI.
 
 Each model is explored exhaustively at the smallest size at which requests
@@ -26,6 +27,8 @@ cover unhit, a run exceeds its time limit (300 s, ``PROTOCOL_TIMEOUT``) or
 any variant gives other than its expected result. Every model has a
 ``PLANT`` constant that plants a known bug, and the planted variants must
 fail. Verifiers are generated for three threads (``PROTOCOL_THREADS``).
+Variant names given as arguments run only those variants, and a name that
+matches no variant is an error.
 
 =================== ====== ========= ======= ===================================================
 Variant             Expect States    Seconds Result
@@ -53,6 +56,17 @@ fifo_plant4         fail   varies    0.5     a write overwrote a word that was n
 fifo_plant5         fail   varies    0.6     read a word that was never written, or twice
 fifo_plant6         fail   varies    2.5     the write side saw the read pointer ahead of its own
 fifo_plant7         fail   varies    0.7     the consumer took a word that no read checked
+usb_replay          pass   1,704     0.0     no error, with the progress proof
+usb_replay_lag2     pass   4,104     0.1     no error, with the progress proof
+usb_replay_present  pass   1,168     0.0     no error, with the progress proof
+usb_replay_pulse    fail   varies    0.0     host read a byte out of sequence
+usb_replay_pulse2   fail   varies    0.0     host read a byte out of sequence
+usb_replay_ungated  fail   varies    0.0     host read a byte out of sequence
+usb_replay_plant1   fail   varies    0.0     host read a byte out of sequence
+usb_replay_plant2   fail   varies    0.0     host read a byte out of sequence
+usb_replay_plant3   fail   varies    0.0     host read a byte out of sequence
+usb_replay_plant4   fail   varies    0.0     the source overwrote a byte that was not confirmed
+usb_replay_plant5   fail   varies    0.0     the host can always read another byte (liveness)
 =================== ====== ========= ======= ===================================================
 
 The figures are from ``run.sh``, as ``make model`` calls it, on the model
@@ -61,6 +75,11 @@ whole set ran in about 18 minutes, compiles included. A failing variant stops
 at its first error, and with several threads the number of states searched
 before it, and for ``fifo_plant1`` the assertion that fires first, vary from
 run to run.
+The ``usb_replay`` rows are from ``run.sh`` on the model of d31df90, with
+the eleven variants named on its command line (``run.sh usb_replay
+usb_replay_lag2 ...``), which took 14 s with compiles. ``make model`` on
+4402c25 then ran all 34 variants in 16 min 49 s, every one with its expected
+result and every passing variant with the state count in the table.
 ``fifo_offload_wrap`` is the closest to the time limit, so a slower or busier
 machine may need ``PROTOCOL_TIMEOUT`` raised, and the time-out then shows as a
 failure.
@@ -441,6 +460,167 @@ Variant           Bug                                                           
                   no busy term
 ================  ============================================================  =================================================
 
+USB write replay
+----------------
+
+The present bridge strobes ``usb_wr_n`` at most every other cycle, because
+the registered ``usb_txe_n`` shows a refusal only after the next edge. The
+next bridge is to strobe on every cycle and send again each byte that the
+chip refused. ``usb_replay.m`` checks that write rule before its RTL is
+written. The rule itself is stated in the control document (Bridge,
+Full-rate write rule), and the reading of the chip's write cycle behind it is
+given there too.
+
+Model
+~~~~~
+
+Each rule is one rising edge of ``usb_clk``. At the edge the chip takes the
+byte on ``usb_d`` when ``usb_wr_n`` and its own TXE# are both low, the bridge
+loads every register from the values before the edge, and the chip then
+drives TXE# for the next cycle. TXE# is free at every edge with two limits:
+it is high whenever the chip's buffer is full, and once it rises it stays high
+for ``MIN_HIGH`` cycles. It may stay high for any longer time. The bridge
+logic sees TXE# only at the end of ``LAG`` register stages, the I/O-cell
+input register (``LAG`` 1, as in ``usb_bridge.sv``) and an optional retiming
+flop (``LAG`` 2).
+
+=====================================  ====================  ==========================================
+RTL (present bridge, or rule)          Model                 Note
+=====================================  ====================  ==========================================
+``txe_in``                             ``txe_seen[1]``       a second stage for ``LAG`` 2
+``write_wait``                         ``sent[1]``           strobes of the last ``LAG`` cycles
+``usb_wr_n``, ``wr_n``                 ``wr``                one value, since both load alike
+``bus_out``                            ``data``              undefined without a strobe
+``queue``, ``queue_tail``              ``queue``, ``tail``   four entries, never cleared
+``queue_head``                         ``head``              oldest byte not yet confirmed
+not in the present bridge              ``send``              next byte to strobe, rewound on a refusal
+offload word and reply bytes           source                offers a byte at any edge, or none
+chip buffer and host                   ``chip_buffer``,      two bytes, read at any edge in order
+                                       ``expected``
+=====================================  ====================  ==========================================
+
+The model is at the smallest size at which a refusal meets bytes in flight.
+With ``LAG`` 1 two strobes are unresolved at every edge, the one the chip is
+judging and the one being launched, and the queue of four holds them with
+room for the source. Sequence numbers count mod 8, so any skip or repeat
+within the queue depth shows at the host. The queue starts as if the four
+bytes before byte 0 had been sent and confirmed, so a replay from too far
+back shows as a repeated byte and not as a read of an empty entry.
+
+Properties
+~~~~~~~~~~
+
+* Every byte the host reads is the next sequence number, so no byte is lost,
+  repeated or moved.
+* The source never writes over a byte that is not yet confirmed.
+* From every reachable state the host can read another byte (liveness), which
+  holds when TXE# stays low long enough and the source has bytes.
+* Covers show a refused byte, a refusal with later bytes in flight and a
+  strobe in every cycle of the window (full rate) in the full-rate variants,
+  and the chip buffer full.
+
+Results
+~~~~~~~
+
+The figures are those of the variant table above (d31df90, three threads).
+
+===================  =====================================  ======  ========  ========
+Variant              Setting                                Expect  Observed  States
+===================  =====================================  ======  ========  ========
+usb_replay           rule, ``LAG`` 1, ``MIN_HIGH`` 2        pass    pass      1,704
+usb_replay_lag2      rule, ``LAG`` 2, ``MIN_HIGH`` 3        pass    pass      4,104
+usb_replay_present   present bridge, ``MIN_HIGH`` 1         pass    pass      1,168
+usb_replay_pulse     rule, ``LAG`` 1, ``MIN_HIGH`` 1        fail    fail      varies
+usb_replay_pulse2    rule, ``LAG`` 2, ``MIN_HIGH`` 2        fail    fail      varies
+usb_replay_ungated   strobe whatever the registered TXE#    fail    fail      varies
+usb_replay_plant1    replay one byte too few                fail    fail      varies
+usb_replay_plant2    replay one byte too many               fail    fail      varies
+usb_replay_plant3    no replay when the last byte before a  fail    fail      varies
+                     gap is refused
+usb_replay_plant4    queue room counted from ``send``       fail    fail      varies
+usb_replay_plant5    hold ``usb_wr_n`` high after a         fail    fail      varies
+                     refusal until a byte is confirmed
+===================  =====================================  ======  ========  ========
+
+The present bridge (``SPACING`` 2, no gate) passes with TXE# free at every
+edge. The rule passes only when TXE# stays high for ``LAG + 1`` cycles once it
+rises, and fails with one cycle less at both lags. No rule can do better.
+Two strobes on consecutive cycles are both unresolved when the second one is
+launched, and the chip may refuse the first and take the second, which puts
+the second byte ahead of the first at the host whatever bytes the bridge
+chose. Full rate therefore needs a figure from the chip that the datasheet
+does not give (control document, Full-rate write rule), and without it the
+bridge must stay at every other cycle.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Every failing variant's trace is written as a bus case in
+``tests/cases/usb_replay_cases.yaml``. A case gives TXE# per cycle from
+cycle 0 (``H`` or ``L``, low after the string), the edges at which a byte
+arrives at the source (``1``, none after the string), the host stream that
+any correct bridge delivers and the stream of each fault. Byte -1 is the last
+byte confirmed before the case starts. The traces below are those of single
+threaded runs, which give the shortest ones.
+
+===========================  ===============  ========  ========  ======  ===================
+Case                         Found by         TXE#      Arrive    Host    Fault gives
+===========================  ===============  ========  ========  ======  ===================
+refused_at_run_end           ungated          HHH       011       0 1     1 0 1 (ungated)
+last_byte_refused            plant1, plant3   HLHHL     001001    0 1     1 (both)
+refused_with_byte_in_flight  written by hand  HLLLHH    0111111   0 to 5  0 2 3 4 5 (plant 1)
+first_byte_refused           plant2           HLHH      001       0       -1 0
+queue_full_during_refusal    plant4           HLLHHH    011111    0 to 4  4 1 2 3 4
+refusal_after_two_taken      plant5           HLLLLHHL  00111011  0 to 4  0 1, then nothing
+one_cycle_pulse              pulse            HLLH      0011      0 1     rule gives 1 0 1
+two_cycle_pulse_two_stages   pulse2           HLLHH     00011     0 1     rule gives 1 0 1
+===========================  ===============  ========  ========  ======  ===================
+
+In ``refused_at_run_end`` the chip refuses byte 0 in the last cycle of a
+high run and takes byte 1 in the next, which an ungated bridge had already
+launched. ``last_byte_refused`` has byte 0 refused with nothing behind it,
+and both a replay from one byte later and no replay send byte 1 next. The
+hand-written case ``refused_with_byte_in_flight`` tells the two faults apart,
+because there a later byte is in flight. The two pulse cases break the chip
+rule and show the limit of the bridge rule, so a testbench uses them only to
+check that its own chip model never produces them.
+
+``make model-test`` checks the case file against an edge-by-edge Python copy
+of the rule (``tests/model/test_usb_replay_cases.py``). For every case the
+rule gives the host stream, each fault gives its own recorded stream, and the
+present bridge gives the host stream at ``LAG`` 1. It also runs the rule on
+800 random TXE# patterns that keep the chip rule, 40 cycles long. No
+testbench runs the cases against RTL yet, since the bridge RTL of the rule
+does not exist.
+
+What the writer had to decide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The strobe is gated by the registered TXE#. A bridge that strobes whenever
+  a byte waits fails at the end of every high run (``usb_replay_ungated``).
+  During a hold not even a single probe strobe is sent, because a probe that
+  is refused and a replay byte taken after it would again cross over.
+* A replay starts at the first edge at which the registered TXE# shows low
+  again, not at the edge that sees the refusal, where it still shows high.
+  It resends from the oldest unconfirmed byte every byte strobed after it.
+* The strobes launched after the first refused one are refused too under the
+  chip rule, and their refusals arrive during the hold. Each rewinds to the
+  same byte and changes nothing, so no strobe needs to be cancelled. TXE#
+  rising again during a replay is an ordinary refusal of a replayed byte and
+  restarts the replay from that byte.
+* An entry is freed when its byte is confirmed, not when it is strobed, and
+  the source's room is counted from ``head`` (``usb_replay_plant4``). The
+  replayed bytes are still in the queue, so a replay needs no refill and
+  ``usb_wr_n`` behaves during a replay as in normal streaming. A byte written
+  into the queue at an edge can be strobed from the next edge.
+* A refused byte with no later byte in flight, as at the end of an answer or
+  when the offload FIFO runs dry, is replayed like any other
+  (``usb_replay_plant3``).
+* Queue entries are never cleared, as in the RTL, which is why the model
+  starts with the four earlier bytes in place.
+* The chip's TXE# is high whenever its buffer is full, and otherwise free
+  within ``MIN_HIGH``.
+
 What the models leave out
 -------------------------
 
@@ -460,6 +640,13 @@ What the models leave out
   stalls (``runs/009-long-capture.md``).
 * FIFO model: no SDRAM controller or capture logic around the FIFO, and only
   ghost tags for the data.
+* USB write model: one byte source stands for both the reply bytes and the
+  offload words, and the command parser, the read direction, the bus
+  turn-around and ``usb_d_oe`` are left out. So are the time-out abandon and
+  the bridge reset, which empty the queue with strobes in flight and need
+  their own rule in the RTL. The chip buffer holds two bytes, and TXE# is
+  free apart from the full buffer and ``MIN_HIGH``, so the 1 KB buffer of
+  the real chip and its USB side are covered only through that freedom.
 * Neither model checks metastability beyond one late edge, nor routed delays
   on the crossing paths, which the release run bounds.
 
@@ -488,6 +675,13 @@ Dwell against the offload clock ratio      SDRAM domain reset with words in the 
                                            plant if the dwell is ever shortened.
 Flush during a peer reset                  ``CAP_ARM`` issued during an SDRAM reset. Armed is
                                            reported after the SDRAM domain leaves reset.
+Full-rate write with replay                The cases of ``usb_replay_cases.yaml`` in a bridge
+                                           testbench that drives TXE# per cycle and the
+                                           offload source per edge. Not written yet.
+TXE# high runs in the top-level testbench  The chip model raises ``usb_txe_n`` for single
+                                           cycles at random, which the full-rate rule does
+                                           not allow. With the rule's bridge every stall
+                                           must last at least two cycles.
 =========================================  ===================================================
 
 Additions proposed for the specification
