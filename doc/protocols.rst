@@ -589,7 +589,7 @@ check that its own chip model never produces them.
 of the rule (``tests/model/test_usb_replay_cases.py``). For every case the
 rule gives the host stream, each fault gives its own recorded stream, and the
 present bridge gives the host stream at ``LAG`` 1. It also runs the rule on
-800 random TXE# patterns that keep the chip rule, 40 cycles long. No
+800 random TXE# patterns of 40 to 47 cycles that keep the chip rule. No
 testbench runs the cases against RTL yet, since the bridge RTL of the rule
 does not exist.
 
