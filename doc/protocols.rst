@@ -75,10 +75,10 @@ whole set ran in about 18 minutes, compiles included. A failing variant stops
 at its first error, and with several threads the number of states searched
 before it, and for ``fifo_plant1`` the assertion that fires first, vary from
 run to run.
-The ``usb_replay`` rows are from ``run.sh`` on the model of d31df90, with
+The ``usb_replay`` rows are from ``run.sh`` on the model of 8a1e179, with
 the eleven variants named on its command line (``run.sh usb_replay
 usb_replay_lag2 ...``), which took 14 s with compiles. ``make model`` on
-4402c25 then ran all 34 variants in 16 min 49 s, every one with its expected
+96fb0e5 then ran all 34 variants in 16 min 49 s, every one with its expected
 result and every passing variant with the state count in the table.
 ``fifo_offload_wrap`` is the closest to the time limit, so a slower or busier
 machine may need ``PROTOCOL_TIMEOUT`` raised, and the time-out then shows as a
@@ -522,7 +522,7 @@ Properties
 Results
 ~~~~~~~
 
-The figures are those of the variant table above (d31df90, three threads).
+The figures are those of the variant table above (8a1e179, three threads).
 
 ===================  =====================================  ======  ========  ========
 Variant              Setting                                Expect  Observed  States
