@@ -15,7 +15,7 @@ the host its registers, and four SDR SDRAMs hold trace captures.
 | `rtl/` | SystemVerilog of the design, `korat_top` at the top |
 | `sim/ecp5/` | behavioural models of the ECP5 primitives, simulation only |
 | `model/korat_model/` | bit-exact Python model, list compiler and scenario builder |
-| `model/protocols/` | Murphi models of the register crossing and the crossing FIFO reset |
+| `model/protocols/` | Murphi models of the register crossing, the crossing FIFO reset and the full-rate USB write |
 | `tb/` | top-level testbench with converter, chassis, receiver, USB FIFO and SDRAM models |
 | `tests/` | model, flow and unit tests, and scenarios (`tests/cases/`) |
 | `constraints/` | pin and clock constraints, and the floorplan script |
@@ -82,6 +82,29 @@ rows H1 to H3, L1 to L3, A1 to A7 and G1 to G6).
 | Murphi models of the protocols | not run again: no modelled protocol changed since release 1.1 (23 variants) | `runs/030` |
 | CI on a clean clone | `bash .ci/run` with an empty HOME passes on a clean clone of 0082af9 in about 23 minutes beside the release checks: packages 3 s, lint 8, model tests 143, unit tests 112, synthesis 355, pin check 2, pack 14, CI scenarios 383, planted faults 359 (1,379 s of steps) | `runs/039` |
 
+## Since release 2.1
+
+Main carries the specification and models of the next image's bring-up
+features, with no RTL change, so its netlist is still that of release 2.1:
+
+* `doc/interface.rst` (Bring-up registers of the next image) specifies the
+  receive eye readback with `RX_EDGE_REACH` and `RX_REALIGN`, a PRBS-15 link
+  test pattern per transmit group with a checker per receive lane, and the
+  SDRAM DQ clock phase from a register through the PLL's dynamic phase with a
+  host-started memory test, each with its outcomes where requests meet, and
+  `VERSION` 0x00020200 (2915ae0). `flow/check_register_map.py` expands the
+  register map and finds 843 addresses, none shared (f6f133e), and
+  `doc/bringup.rst` gives the bench steps. `model/korat_model/patterns.py`
+  holds both patterns (8630857).
+* `model/protocols/usb_replay.m` model-checks a USB write on every bus cycle
+  with a replay of refused bytes (8a1e179). The rule passes at one and two
+  TXE# register stages only if the chip holds TXE# high for at least two
+  cycles, a figure the chip's documents do not give, so the bridge keeps its
+  every-other-cycle write until it is confirmed (`doc/control.rst`,
+  Full-rate write rule; known issue 6). Its counterexamples are bus cases in
+  `tests/cases/usb_replay_cases.yaml` (96fb0e5), which no testbench runs
+  against RTL yet.
+
 ## Release 2.0
 
 Release 2.0 was declared on 2b9a8d3 (netlist `170983d2e1ad007b`, committed
@@ -144,7 +167,7 @@ figures of release 1.1 name 5d2d660 or are in its table above.
 | Four-state run | no unknown output after reset | 159,288 pin changes, none unknown; a planted unknown is caught | 0082af9 |
 | Full-length runs at 104 taps (`make long-runs`) | the stated rates | all three pass: capture of 12 streams of 1,864,134 samples (121.4 ms), 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, 81,920 words read back exact (139,451,430 checks, 2,941 s); `long_lists_104` 1,991,644 checks; `long_relock_104` live again 168.0 to 185.4 us after the clock returns against 1 ms, 4,090,860 checks; latency 154 core cycles in all three (`runs/039`) | efc5178 |
 | Planted faults | every one caught | M1, M2, M3, M6 caught; M4, M5 listed as equivalent (`make mutants` in CI) | 0082af9 |
-| Murphi models (`make model`) | every variant as expected | 23 variants as expected, 17 min 19 s | `runs/030` |
+| Murphi models (`make model`) | every variant as expected | 34 variants as expected, the eleven of the USB write replay among them, 16 min 49 s | 96fb0e5 |
 | Synthesis, nine lanes: LUT4 + 2 x CCU2C, DPR16X4 | about 51,300 LUTs | 19,634 + 2 x 7,352 = 34,338, plus 2,496 DPR16X4, 1,872 PFUMX and 936 L6MUX21, after the reset inverters are folded | 7888480 |
 | Flip-flops, nine lanes | | 60,770 (synthesis, 73%) on the release netlist; 59,820 on release 2.0; 65,631 before the changes of `runs/032` | 7888480 |
 | Block RAM, multipliers | 128, 88 | 111 DP16KD, 96 MULT18X18D (the requirements' table counts 64 for eight tap lanes) | 7888480 |
@@ -224,7 +247,11 @@ Every missed target, unbuilt part and known weakness, with its reason.
    and the zero-hold input delay that nextpnr writes has not been checked
    against the data sheet. The write strobe carries at most one byte every
    other cycle (30 MB/s), because the registered TXE# shows a refusal one
-   cycle late.
+   cycle late. A write on every cycle with a replay of refused bytes is
+   model-checked (`model/protocols/usb_replay.m`, 96fb0e5), but it keeps the
+   bytes in order only if the chip holds TXE# high for at least two cycles
+   once it rises, which the chip's documents do not give, so the bridge RTL
+   is unchanged.
 7. **LVDS lone-edge reach rests on assumed figures.** At about half of the
    clock phases the frame lane sweep finds only one edge of the eye, and
    `rx_align` then puts the centre `EDGE_REACH` = 38 steps in from it. The
