@@ -290,9 +290,12 @@ lines.append(f"sdram_dq: {dq_pads} DQ cells, {dq_moved} flops moved, "
 # The router gives no weight to a path between two clocks, so on a crowded top edge it took
 # 3.85 ns to carry a launch register three tiles to its DQ clock register (seed 66 of runs/046,
 # 2.800 ns allowed). Every net into a DQ clock register is therefore routed here on the fastest
-# free wires and locked, which router2 leaves as it is. A net that cannot be routed within
-# ROUTE_MARGIN tiles of its pins is left to the router and listed.
+# free wires and locked, which router2 leaves as it is. A net whose pins span more than
+# ROUTE_SPAN tiles, or that cannot be routed within ROUTE_MARGIN tiles of its pins, is left to
+# the router and listed. The span bound keeps the search short. Without it the script ran for
+# more than 14 minutes on seed 81 of runs/047, whose DQ registers lay up to 73 tiles apart.
 ROUTE_MARGIN = 4
+ROUTE_SPAN = 24
 ROUTE_LIMIT_NS = 5.0
 
 
@@ -308,8 +311,12 @@ def route_locked(name):
     for user in net.users:
         sinks.append((user, ctx.getBelPinWire(user.cell.bel, user.port)))
     tiles = [location(net.driver.cell.bel)] + [location(user.cell.bel) for user, _ in sinks]
-    low = (min(x for x, _ in tiles) - ROUTE_MARGIN, min(y for _, y in tiles) - ROUTE_MARGIN)
-    high = (max(x for x, _ in tiles) + ROUTE_MARGIN, max(y for _, y in tiles) + ROUTE_MARGIN)
+    low = (min(x for x, _ in tiles), min(y for _, y in tiles))
+    high = (max(x for x, _ in tiles), max(y for _, y in tiles))
+    if high[0] - low[0] + high[1] - low[1] > ROUTE_SPAN:
+        return None
+    low = (low[0] - ROUTE_MARGIN, low[1] - ROUTE_MARGIN)
+    high = (high[0] + ROUTE_MARGIN, high[1] + ROUTE_MARGIN)
     ctx.ripupNet(name)
     ctx.bindWire(source, net, STRENGTH_STRONG)
     tree = {source: 0.0}
@@ -370,7 +377,7 @@ for name in sorted(write_nets):
     else:
         routed_worst = max(routed_worst, worst_delay)
 for name in left:
-    lines.append(f"sdram_dq_write: {name} left to the router, no free route within {ROUTE_MARGIN} tiles and {ROUTE_LIMIT_NS} ns")
+    lines.append(f"sdram_dq_write: {name} left to the router, pins over {ROUTE_SPAN} tiles apart or no free route within {ROUTE_MARGIN} tiles and {ROUTE_LIMIT_NS} ns")
 lines.append(f"sdram_dq_write: {len(write_nets) - len(left)} of {len(write_nets)} launch nets routed and locked, "
              f"slowest sink {routed_worst:.3f} ns")
 
@@ -424,7 +431,7 @@ for name in sorted(pair_nets):
     else:
         pair_worst = max(pair_worst, worst_delay)
 for name in pair_left:
-    lines.append(f"synchronisers: {name} left to the router, no free route within {ROUTE_MARGIN} tiles and {ROUTE_LIMIT_NS} ns")
+    lines.append(f"synchronisers: {name} left to the router, pins over {ROUTE_SPAN} tiles apart or no free route within {ROUTE_MARGIN} tiles and {ROUTE_LIMIT_NS} ns")
 lines.append(f"synchronisers: {len(pair_nets) - len(pair_left)} of {len(pair_nets)} first flop nets routed "
              f"and locked, slowest sink {pair_worst:.3f} ns")
 

@@ -282,9 +282,10 @@ seed 66 of ``runs/046`` the router had taken 3.85 ns to carry ``data_copy``
 three tiles to ``taken_early`` (2.800 ns allowed), and on seed 84 a
 synchroniser hop between adjacent tiles took 2.716 ns (2.713 ns allowed). The
 same placement of seed 66 routed with the locked nets reached its DQ clock
-registers in at most 1.939 ns (``runs/047``). A net with no free route within
-the four tiles and 5 ns is left to the router and listed in
-``synchronisers.txt``, and the crossing check judges every net in the same way.
+registers in at most 1.939 ns (``runs/047``). A net whose pins span more than 24 tiles (half the perimeter of their box),
+or with no free route within the four tiles and 5 ns, is left to the router
+and listed in ``synchronisers.txt``. The crossing check judges every net in
+the same way.
 
 The script stops the route when a synchroniser row of the list has no pair in
 the netlist, or when a first flop has no second flop or several, and writes
