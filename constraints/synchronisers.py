@@ -1,6 +1,5 @@
 # Moves the first flop of every synchroniser in the crossing list next to its second flop, run by
 # nextpnr-ecp5 with --pre-route on the placed netlist.
-import heapq
 import os
 import sys
 from pathlib import Path
@@ -286,101 +285,6 @@ if dq_pads != DQ_PADS:
 lines.append(f"sdram_dq: {dq_pads} DQ cells, {dq_moved} flops moved, "
              f"every register at most {dq_worst} tiles from its cell or DQ clock register")
 
-# SDRAM DQ WRITE ROUTES
-# The router gives no weight to a path between two clocks, so on a crowded top edge it took
-# 3.85 ns to carry a launch register three tiles to its DQ clock register (seed 66 of runs/046,
-# 2.800 ns allowed). Every net into a DQ clock register is therefore routed here on the fastest
-# free wires and locked, which router2 leaves as it is. A net whose pins span more than
-# ROUTE_SPAN tiles, or that cannot be routed within ROUTE_MARGIN tiles of its pins, is left to
-# the router and listed. The span bound keeps the search short. Without it the script ran for
-# more than 14 minutes on seed 81 of runs/047, whose DQ registers lay up to 73 tiles apart.
-ROUTE_MARGIN = 4
-ROUTE_SPAN = 24
-ROUTE_LIMIT_NS = 5.0
-
-
-def pip_tile(pip):
-    where = ctx.getPipLocation(pip)
-    return where.x, where.y
-
-
-def route_locked(name):
-    net = ctx.nets[name]
-    source = ctx.getBelPinWire(net.driver.cell.bel, net.driver.port)
-    sinks = []
-    for user in net.users:
-        sinks.append((user, ctx.getBelPinWire(user.cell.bel, user.port)))
-    tiles = [location(net.driver.cell.bel)] + [location(user.cell.bel) for user, _ in sinks]
-    low = (min(x for x, _ in tiles), min(y for _, y in tiles))
-    high = (max(x for x, _ in tiles), max(y for _, y in tiles))
-    if high[0] - low[0] + high[1] - low[1] > ROUTE_SPAN:
-        return None
-    low = (low[0] - ROUTE_MARGIN, low[1] - ROUTE_MARGIN)
-    high = (high[0] + ROUTE_MARGIN, high[1] + ROUTE_MARGIN)
-    ctx.ripupNet(name)
-    ctx.bindWire(source, net, STRENGTH_STRONG)
-    tree = {source: 0.0}
-    delays = []
-    for user, target in sinks:
-        best = dict(tree)
-        back = {}
-        queue = [(delay, str(wire), wire) for wire, delay in tree.items()]
-        heapq.heapify(queue)
-        found = False
-        while queue:
-            delay, _, wire = heapq.heappop(queue)
-            if wire == target:
-                found = True
-                break
-            if delay > best.get(wire, ROUTE_LIMIT_NS):
-                continue
-            for pip in ctx.getPipsDownhill(wire):
-                x, y = pip_tile(pip)
-                if not (low[0] <= x <= high[0] and low[1] <= y <= high[1]):
-                    continue
-                following = ctx.getPipDstWire(pip)
-                if not ctx.checkPipAvail(pip) or not ctx.checkWireAvail(following):
-                    continue
-                reached = delay + ctx.getDelayNS(ctx.getPipDelay(pip).maxDelay())
-                if reached < best.get(following, ROUTE_LIMIT_NS):
-                    best[following] = reached
-                    back[following] = pip
-                    heapq.heappush(queue, (reached, str(following), following))
-        if not found:
-            ctx.ripupNet(name)
-            return None
-        wire = target
-        path = []
-        while wire not in tree:
-            path.append(back[wire])
-            wire = ctx.getPipSrcWire(back[wire])
-        for pip in reversed(path):
-            ctx.bindPip(pip, net, STRENGTH_STRONG)
-            tree[ctx.getPipDstWire(pip)] = best[ctx.getPipDstWire(pip)]
-        delays.append(ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user)))
-    ctx.lockNetRouting(name)
-    return max(delays)
-
-
-write_nets = set()
-for name, cell in ctx.cells:
-    if name.startswith("u_sdram_pins.g_device[") and ".taken_" in name and cell.type == "TRELLIS_FF":
-        net = cell.ports["M"].net if "M" in cell.ports else None
-        if net is None or net.driver.cell is None or net.driver.cell.type != "TRELLIS_FF":
-            fail(f"{name}: no launch register on its M input")
-        write_nets.add(net.name)
-routed_worst, left = 0.0, []
-for name in sorted(write_nets):
-    worst_delay = route_locked(name)
-    if worst_delay is None:
-        left.append(name)
-    else:
-        routed_worst = max(routed_worst, worst_delay)
-for name in left:
-    lines.append(f"sdram_dq_write: {name} left to the router, pins over {ROUTE_SPAN} tiles apart or no free route within {ROUTE_MARGIN} tiles and {ROUTE_LIMIT_NS} ns")
-lines.append(f"sdram_dq_write: {len(write_nets) - len(left)} of {len(write_nets)} launch nets routed and locked, "
-             f"slowest sink {routed_worst:.3f} ns")
-
 # CROSSBAR GROUP REGISTERS
 # Each bit of a crossbar group comes from an L6MUX21, which leaves its slice pair at OFX, and the
 # group register takes it through M from wherever the placer put the register. On the two nine-lane
@@ -410,30 +314,6 @@ if crossbar_flops == 0:
     raise SystemExit("synchronisers: no crossbar group register takes a select output")
 lines.append(f"crossbar: {crossbar_flops} group registers, {crossbar_moved} moved, "
              f"at most {crossbar_worst} tiles from their select")
-
-# SYNCHRONISER ROUTES
-# The hop from a first flop to its second lies inside one clock and has the whole period in the
-# timing report, so the router detours it freely, up to 2.716 ns on an adjacent pair (seed 84 of
-# runs/046). The bound in the crossing list is far tighter, so these nets are routed and locked
-# here too.
-pair_nets = set()
-for found in pairs.values():
-    for first in found:
-        net = ctx.cells[first].ports["Q"].net if "Q" in ctx.cells[first].ports else None
-        if net is None:
-            fail(f"{first}: no output net")
-        pair_nets.add(net.name)
-pair_worst, pair_left = 0.0, []
-for name in sorted(pair_nets):
-    worst_delay = route_locked(name)
-    if worst_delay is None:
-        pair_left.append(name)
-    else:
-        pair_worst = max(pair_worst, worst_delay)
-for name in pair_left:
-    lines.append(f"synchronisers: {name} left to the router, pins over {ROUTE_SPAN} tiles apart or no free route within {ROUTE_MARGIN} tiles and {ROUTE_LIMIT_NS} ns")
-lines.append(f"synchronisers: {len(pair_nets) - len(pair_left)} of {len(pair_nets)} first flop nets routed "
-             f"and locked, slowest sink {pair_worst:.3f} ns")
 
 count = sum(len(found) for found in pairs.values())
 worst = max(distance(location(ctx.cells[first].bel), location(ctx.cells[sink].bel))

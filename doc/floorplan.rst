@@ -268,25 +268,6 @@ flops that the check will measure. Then:
 * A flop moves only to a site closer than where it is. Flops fed through
   their LUT (``DI``) and fixed flops never move.
 
-After the moves the script routes two groups of nets itself and locks them,
-because the router gives a path between two clocks no weight and gives a
-synchroniser hop the whole period of its clock:
-
-* every net into a DQ clock register (``taken_early``, ``taken_middle`` and
-  ``taken_late`` of each SDRAM device), 204 nets, and
-* the output net of every synchroniser first flop, 112 nets.
-
-Each net takes the fastest free wires within four tiles of its pins, sink by
-sink, before the router starts, and router2 leaves a locked net as it is. On
-seed 66 of ``runs/046`` the router had taken 3.85 ns to carry ``data_copy``
-three tiles to ``taken_early`` (2.800 ns allowed), and on seed 84 a
-synchroniser hop between adjacent tiles took 2.716 ns (2.713 ns allowed). The
-same placement of seed 66 routed with the locked nets reached its DQ clock
-registers in at most 1.939 ns (``runs/047``). A net whose pins span more than 24 tiles (half the perimeter of their box),
-or with no free route within the four tiles and 5 ns, is left to the router
-and listed in ``synchronisers.txt``. The crossing check judges every net in
-the same way.
-
 The script stops the route when a synchroniser row of the list has no pair in
 the netlist, or when a first flop has no second flop or several, and writes
 its moves to ``synchronisers.txt`` in the run folder. ``flow/pnr.sh`` runs it with the
