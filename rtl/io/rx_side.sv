@@ -587,20 +587,27 @@ module rx_side
 
     assign reset_n = group_rst_n[group];
 
+    // The lane registers and the group registers have an offset copy each, because the lane
+    // counts of the link checkers lie far from the group's other registers, and one copy placed
+    // between them took 5.54 ns of route to the lane select (seed 65 of runs/045).
     (* keep *) logic       copy_read;
-    (* keep *) logic [5:0] copy_offset;
+    (* keep *) logic [5:0] copy_offset;      // group registers
+    (* keep *) logic [5:0] lane_offset;      // lane registers
 
     always_ff @(posedge clk or negedge reset_n)
       if (!reset_n) copy_read <= 1'b0;
       else        copy_read <= reg_req && !reg_we && reg_addr[15:7] == 9'h040;
 
     always_ff @(posedge clk)
-      if (reg_req) copy_offset <= reg_addr[5:0];
+      if (reg_req) begin
+        copy_offset <= reg_addr[5:0];
+        lane_offset <= reg_addr[5:0];
+      end
 
 `ifndef SYNTHESIS
     always @(posedge clk)
       if (copy_read != (request && reg_in_range && !request_we)
-          || (copy_read && copy_offset != reg_offset))
+          || (copy_read && (copy_offset != reg_offset || lane_offset != reg_offset)))
         $fatal(1, "rx_side: the request copy of group %0d differs from the request", group);
 `endif
 
@@ -612,12 +619,12 @@ module rx_side
     always_comb begin
       lane_part  = '0;
       other_part = '0;
-      case (copy_offset[5:3])
-        3'd0: lane_part = {24'd0, trim_value[group][copy_offset[2:0]]};
-        3'd1: lane_part = lane_words[group][copy_offset[2:0]];
-        3'd4: lane_part = prbs_errors[group][copy_offset[2:0]];
-        3'd5: lane_part = {prbs_heads[group][copy_offset[2:0]][24], 7'd0,
-                           prbs_heads[group][copy_offset[2:0]][23:0]};
+      case (lane_offset[5:3])
+        3'd0: lane_part = {24'd0, trim_value[group][lane_offset[2:0]]};
+        3'd1: lane_part = lane_words[group][lane_offset[2:0]];
+        3'd4: lane_part = prbs_errors[group][lane_offset[2:0]];
+        3'd5: lane_part = {prbs_heads[group][lane_offset[2:0]][24], 7'd0,
+                           prbs_heads[group][lane_offset[2:0]][23:0]};
         default: ;
       endcase
       case (copy_offset)
