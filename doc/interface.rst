@@ -185,7 +185,7 @@ Address        Name                  Acc   Fields
                                            bridge reset
 0xF004         ``BRIDGE_WRITE``      RW    [0] full-rate write, 0 after a bridge reset.
                                            A value with any other bit set is
-                                           ``REFUSED``. Next image only
+                                           ``REFUSED``. Release 2.2 and later
                                            (``BAD_ADDRESS`` on release 2.1)
 =============  ====================  ====  =======================================================
 
@@ -474,7 +474,7 @@ SDRAM read window
 
 The DQ clock (CLKOS of the SDRAM PLL) clocks both the DQ input registers and
 the write data registers, at a fixed 45 degrees in release 2.1 (``capture.rst``,
-Budget). In the next image its phase is set from ``SDRAM_DQ_PHASE`` through
+Budget). In release 2.2 its phase is set from ``SDRAM_DQ_PHASE`` through
 the dynamic phase adjustment of the EHXPLLL, and the DQ inputs get no delay of
 their own. We chose the phase over a DELAYF on each DQ input because:
 

@@ -798,7 +798,7 @@ SDRAM read window set
 ~~~~~~~~~~~~~~~~~~~~~
 
 The five ``dq_`` and ``mem_`` scenarios test ``SDRAM_DQ_PHASE`` and the memory
-test of the next image (interface notes, SDRAM read window and Where bring-up
+test of release 2.2 (interface notes, SDRAM read window and Where bring-up
 requests meet). Every device but those of ``mem_requests`` reads correctly only
 at steps 6 to 12, so a read at the reset step 4 or at a phase that an SDRAM
 reset left behind gives wrong words. Each scenario was first run on the RTL of
@@ -807,7 +807,7 @@ every scenario failed as it must: ``dq_window`` with 110 failures,
 ``mem_stuck_bit`` 206, ``mem_requests`` 105, ``mem_core_reset`` 133 and
 ``mem_sdram_reset`` 266.
 
-On the RTL of the next image every result register, refusal, reset outcome
+On the RTL of release 2.2 every result register, refusal, reset outcome
 and read window agreed with the specification. The sweep of ``dq_window`` found
 the steps ``......+++++++...................`` (6 to 12), as derived above. The
 DQ clock steps came 184.5 ns apart (17 core cycles) on every move, against one
@@ -863,7 +863,7 @@ from 1 to 2
 
 The step count and phase of ``DQ_CLOCK``, the status of ``AFTER_SDRAM_RESET``
 and every written or read expectation failed on the RTL of release 2.1, and the
-step spacing fails on the next image. A ``MEM_EXPECT`` whose words read back
+step spacing check fails with the bad PLL models above. A ``MEM_EXPECT`` whose words read back
 without error gives the same zeros for any seed, so its seed matters only where
 words fail, as in ``mem_stuck_bit``.
 

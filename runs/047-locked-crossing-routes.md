@@ -48,7 +48,7 @@ routing   7.02  7.42 Net u_capture.u_memtest.ack_..._TRELLIS_FF_CE_Q[2] (39,5) -
 
 The committed seed of the release netlist, the one route that matters most, went from +0.38 ns
 to -0.70 ns, so 71a4a3e withdraws the locks and the flow is again that of `runs/045`. The
-crossing weakness stays open (known issue 23). The locks took the fastest wires with no regard
+crossing weakness stays open (known issue 24). The locks took the fastest wires with no regard
 for what the router needed later, and a next attempt should lock only the one sink across the
 clocks on local wires, or repair a failing hop after the route.
 
@@ -57,4 +57,5 @@ without locks, while it met every clock on the netlist of 20dc865. 9776a41 there
 `rx_side` to the single answer offset copy of 20dc865, and the release is built on
 `0616496a9c5c10fd`.
 
+Every route here reused an earlier placement, whose picture is in `runs/045` and `runs/046`.
 Not run: the fresh seeds on the locked flow to the end, and any route of 0d3ed12.
