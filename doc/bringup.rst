@@ -5,8 +5,10 @@ Every board figure of the LVDS and SDRAM budgets is assumed (``io.rst``, Link
 timing budget, and ``capture.rst``, Budget), so on a new board we measure each
 link and the SDRAM read window with the released bitstream and set the trims,
 the lone-edge reach and the DQ clock phase from what we find. The registers
-used here are those of the image with ``VERSION`` = 0x00020200, given in
-``interface.rst``, Bring-up registers. Release 2.1 has none of them.
+used here are those of the image with ``VERSION`` = 0x00020300, given in
+``interface.rst``, Bring-up registers. Release 2.1 has none of them, and
+release 2.2 (0x00020200) has a checker on every lane and 8-bit error counts
+per DQ bit in place of ``RX_PRBS_LANE`` and ``MEM_FAIL_BITS``.
 
 The settings found on a board are kept by the host software, which writes
 them after every configuration:
@@ -24,7 +26,7 @@ Register                   Set from
 Before we start
 ---------------
 
-* ``VERSION`` reads 0x00020200 and ``BRIDGE_STATUS`` reads 0.
+* ``VERSION`` reads 0x00020300 and ``BRIDGE_STATUS`` reads 0.
 * The chassis reference and frame sync are connected and
   ``TIMELINE_STATUS`` bit 0 reads 1. The link checkers count only while the
   timeline runs.
@@ -47,26 +49,31 @@ Link centring
 -------------
 
 A cable from a transmit group to a receive group carries the link pattern
-on all eight data pairs, with the clock and frame pairs as usual.
+on all eight data pairs, with the clock and frame pairs as usual. Each
+receive group checks one data lane at a time, the one that ``RX_PRBS_LANE``
+selects, so every count below is taken for lanes 0 to 7 in turn. A write of
+``RX_PRBS_LANE`` clears the checker, so each lane starts from zero.
 
 #. Connect transmit group A to receive group A and B to B. Write
    ``TX_PATTERN`` = 3 and poll ``RX_STATUS`` until both groups are live. The
    markers arrive about ``LATENCY`` samples late over a cable, so the port
    streams read zeros and ``RX_TAG_MISS`` and ``RX_SLIP`` count. The checkers
    read the buffers on their own and are not affected.
-#. Write ``RX_PRBS_PERIODS`` = 60 (1 ms, 368,640 bits per lane) and
-   ``RX_PRBS_CLEAR``, and poll ``RX_PRBS_STATUS`` until done. Every lane
-   should be locked, and each ``RX_PRBS_HEAD`` should hold Word 0 of its own
-   lane (``interface.rst``, Link test pattern). A head that holds Word 0 of
-   another lane names a swapped pair.
-#. Write ``RX_PRBS_PERIODS`` = 0 and ``RX_PRBS_CLEAR``, wait 1 ms, write
-   ``TX_PATTERN_ERROR`` = 0xFFFF, wait 1 ms and check that every lane reports
-   exactly one error. This shows that the checkers count.
+#. Write ``RX_PRBS_PERIODS`` = 60 (1 ms, 368,640 bits). For each lane, write
+   its number to ``RX_PRBS_LANE`` and poll ``RX_PRBS_STATUS`` until done. The
+   lane should be locked with no error, and ``RX_PRBS_HEAD`` should hold Word
+   0 of that lane (``interface.rst``, Link test pattern). A head that holds
+   Word 0 of another lane names a swapped pair. A lane that does not lock, or
+   counts errors, is a bad lane, and ``RX_PRBS_ERRORS`` gives its bit errors.
+#. Write ``RX_PRBS_PERIODS`` = 0. For each lane, write ``RX_PRBS_LANE``, wait
+   1 ms, write ``TX_PATTERN_ERROR`` = 0xFFFF, wait 1 ms and check that the
+   lane reports exactly one error. This shows that the checkers count.
 #. Sweep the receive trims. For each trim ``t`` from -64 to 64 in steps of 2,
-   write ``t`` to ``RX_TRIM0..7`` of the group, write ``RX_REALIGN``, wait for
-   live, count 60 periods and record each lane's errors together with
-   ``RX_LANE_DELAY`` less the ``RX_EYE`` centre of that alignment (the trim in
-   force, after any clamp).
+   write ``t`` to ``RX_TRIM0..7`` of the group, write ``RX_REALIGN`` and wait
+   for live. Then count 60 periods on each lane in turn and record its errors
+   together with ``RX_LANE_DELAY`` less the ``RX_EYE`` centre of that
+   alignment (the trim in force, after any clamp). A step takes about 9 ms, and
+   the sweep of a group about 0.6 s.
 #. For each lane, the error-free run of trims is its eye against the frame
    lane. Set ``RX_TRIM`` to the middle of the run.
 #. Set ``RX_EDGE_REACH`` to half the narrowest run, in steps, rounded down,
@@ -89,7 +96,7 @@ stale words from passing.
    ``MEM_SEED``, then ``MEM_START``, and poll ``MEM_STATUS`` until done (about
    0.2 s). Every count should be 0.
 
-   * Counts on a few ``MEM_BIT_ERRORS`` fields point at those DQ lines.
+   * Bits set in ``MEM_FAIL_BITS0..3`` point at those DQ lines.
    * Counts on one device alone point at that device or its clock.
    * Errors on about half the bits of many words point at an address or bank
      line. Compare ``MEM_FIRST_LOW`` and ``MEM_FIRST_HIGH`` with the pattern
@@ -100,7 +107,7 @@ stale words from passing.
    = 1) at step 4. For each step ``p`` in the order 20 to 31 and then 0 to
    19, write ``SDRAM_DQ_PHASE`` = ``p``, poll until bit 16 (moving) reads 0,
    run a read pass (``MEM_PASSES`` = 2) and record the sum of
-   ``MEM_DEVICE_ERRORS0..3``. Steps 20 to 31 take their words a cycle earlier
+   ``MEM_DEVICE_ERRORS0..3`` and the failing lines of ``MEM_FAIL_BITS0..3``. Steps 20 to 31 take their words a cycle earlier
    and act as -12 to -1 (``interface.rst``, SDRAM read window), so the
    error-free steps form one run in this order, the read window.
 #. Write window: for each step ``p`` in the same order, write
@@ -120,7 +127,9 @@ run of each data lane in both cablings, the trims and the reach, the read and
 write windows in steps and the chosen step. We also keep the counts of the
 final checks.
 
-None of this has been run. The RTL of these registers does not exist yet. The
+None of this has been run on a board. The top-level scenarios run the steps
+against the testbench's converter boards, cables and SDRAM devices
+(``testbench.rst``). The
 patterns are defined in ``korat_model.patterns`` and checked by
 ``tests/model/test_patterns.py``, and ``flow/check_register_map.py`` (run by
 ``tests/flow/test_register_map.py``) shows that the new addresses collide with

@@ -131,8 +131,9 @@ two rows share or that lies outside the unit ranges of ``units.rst``.
 Address        Name                  Acc   Fields
 =============  ====================  ====  =======================================================
 0x0000         ``ID``                RO    0x4B4D4345
-0x0001         ``VERSION``           RO    0x00020200 (0x00010000 up to release 1.1,
-                                           0x00020000 in releases 2.0 and 2.1)
+0x0001         ``VERSION``           RO    0x00020300 (0x00010000 up to release 1.1,
+                                           0x00020000 in releases 2.0 and 2.1, 0x00020200
+                                           in release 2.2)
 0x0002         ``PARAMS``            RO    [7:0] lanes, [15:8] tap limit, [23:16] beam tap limit,
                                            0x000C6809 (0x000C6008 up to release 1.1)
 0x0004         ``TIMELINE_STATUS``   RW    [0] running, [1] ``FS_ERROR`` (write 1 to clear)
@@ -259,14 +260,14 @@ SDRAM read window on the bench, with the released bitstream, and set the
 trims, the reach and the DQ clock phase from what it finds. Every board figure
 of the interface budgets is assumed (``io.rst``, Link timing budget, and
 ``capture.rst``, Budget), so these settings must come from the board. The
-image that has them reads ``VERSION`` = 0x00020200. Releases 2.0 and 2.1 do
+image that has them reads ``VERSION`` = 0x00020200 or above. Releases 2.0 and 2.1 do
 not have them, and every address of this section answers ``BAD_ADDRESS``
 there.
 
 ``VERSION`` holds the major release in bits 31 to 16 and the minor release in
 bits 15 to 8, with bits 7 to 0 zero. Releases 2.0 and 2.1 both read
-0x00020000, so no bitstream has read 0x00020100, and this image takes
-0x00020200 to keep one value for each routed netlist.
+0x00020000, so no bitstream has read 0x00020100. Release 2.2 reads
+0x00020200 and this image 0x00020300, one value for each routed netlist.
 
 All registers of this section are in the core domain. The bench procedure is
 in ``bringup.rst``.
@@ -331,10 +332,11 @@ Link test pattern
 ``TX_PATTERN`` makes a transmit group send a pseudo-random pattern on all
 eight data lanes in place of the inverse DFT output. The clock and frame lanes
 are unchanged, with normal words and markers on the timeline, so a receive
-group at the far end of a cable aligns and goes live as it does on data. Every
-receive lane has a checker in the core domain with a lock flag and a bit error
-counter. A cable from a transmit group to a receive group therefore tests all
-eight data pairs with their own receive and transmit settings.
+group at the far end of a cable aligns and goes live as it does on data. Each
+receive group has one checker in the core domain, with a lock flag and a bit
+error counter, on the data lane that ``RX_PRBS_LANE`` selects. A cable from a
+transmit group to a receive group therefore tests the eight data pairs one
+after the other, each with its own receive and transmit settings.
 
 The checkers do not take the port stream. Our own outputs carry the marker
 ``LATENCY`` samples after the chassis sample, so over a cable the entries
@@ -390,11 +392,11 @@ We chose PRBS-15 for these reasons:
   cost wider generators and checkers, and a restart every 6,144 bits uses only
   a small part of their sequences.
 
-The checker of each receive lane works as follows:
+The checker of each receive group works as follows:
 
-* It compares every word that a live group writes into its buffer with the
-  pattern word of the entry's tag (the marker-relative index) and counts the
-  bits that differ. Each entry is checked once, and none after the group's
+* It compares the selected lane's word of every entry that a live group
+  writes into its buffer with that lane's pattern word of the entry's tag
+  (the marker-relative index) and counts the bits that differ. Each entry is checked once, and none after the group's
   write index stops.
 * It counts every bit error of every checked word, locked or not, because the
   reference does not depend on the received bits. A lane that carries port
@@ -408,15 +410,19 @@ The checker of each receive lane works as follows:
   that was checked. Compared with the Word 0 column it names the transmit lane
   at the far end of the pair, and a head that is one of those words shifted by
   a bit shows a lane off by that bit.
-* ``RX_PRBS_CLEAR`` zeroes the error counts, the word count, the heads and the
-  lost-lock flags of the group. Counting restarts with the next word of index
+* ``RX_PRBS_CLEAR`` zeroes the error count, the word count, the head and the
+  lost-lock flag of the group. Counting restarts with the next word of index
   0, and after a core reset the checker waits for that word in the same way.
   Counting reads 1 from that word on. With ``RX_PRBS_PERIODS`` = N above 0
   the checker counts for N periods of 256 samples of the core from that word
   (of the timeline, or of the local six-cycle count while it is stopped) and
-  then stops and sets done, so that the counts of all eight lanes cover the
-  same words. With N = 0 it counts until the next clear. The counts and the
-  heads stop with the window, while the lock and lost-lock flags go on.
+  then stops and sets done, so that the counts of each lane in turn cover the
+  same length. With N = 0 it counts until the next clear. The counts and the
+  head stop with the window, while the lock and lost-lock flags go on.
+* A write of ``RX_PRBS_LANE`` selects the lane and acts as ``RX_PRBS_CLEAR``,
+  and it also clears the lock flag, so that no figure of the lane before
+  carries over. The new lane locks after its first whole period without an
+  error, as after a core reset.
 
 =====================  =======================  ====  =====  ==============================================
 Address                Name                     Acc   Reset  Fields
@@ -426,15 +432,17 @@ Address                Name                     Acc   Reset  Fields
 0x20A2                 ``TX_PATTERN_ERROR``     WO           [7:0] group A lanes, [15:8] group B lanes,
                                                              invert bit 0 of the next pattern word with an
                                                              index other than 0 on each lane that is set
-0x2018 + 64g           ``RX_PRBS_CLEAR``        WO           clear the group's checkers
-0x2019 + 64g           ``RX_PRBS_STATUS``       RO    0      [7:0] locked, [15:8] lost lock since the
-                                                             clear, [16] counting, [17] done
-0x201A + 64g           ``RX_PRBS_WORDS``        RO    0      words checked on each lane since the clear
+0x2018 + 64g           ``RX_PRBS_CLEAR``        WO           clear the group's checker
+0x2019 + 64g           ``RX_PRBS_STATUS``       RO    0      [0] locked, [8] lost lock since the clear,
+                                                             [16] counting, [17] done
+0x201A + 64g           ``RX_PRBS_WORDS``        RO    0      words checked since the clear
 0x201B + 64g           ``RX_PRBS_PERIODS``      RW    0      [15:0] marker periods to count, 0 for no limit
-0x2020 + 64g + lane    ``RX_PRBS_ERRORS0..7``   RO    0      bit errors of data lane ``lane`` since the
+0x201C + 64g           ``RX_PRBS_LANE``         RW    0      [2:0] data lane checked, a write clears the
+                                                             checker and its lock
+0x2020 + 64g           ``RX_PRBS_ERRORS``       RO    0      bit errors of the selected lane since the
                                                              clear
-0x2028 + 64g + lane    ``RX_PRBS_HEAD0..7``     RO    0      [23:0] word at index 0 of the last checked
-                                                             period, [31] valid
+0x2028 + 64g           ``RX_PRBS_HEAD``         RO    0      [23:0] word of the selected lane at index 0 of
+                                                             the last checked period, [31] valid
 =====================  =======================  ====  =====  ==============================================
 
 * A ``TX_PATTERN`` write takes effect at the next word of index 0 of the
@@ -446,7 +454,12 @@ Address                Name                     Acc   Reset  Fields
   stream and captures of streams 16 to 31 are unchanged.
 * A core reset clears ``TX_PATTERN``, so that the outputs always return to
   data after a PLL unlock or a board reset. ``RX_PRBS_PERIODS`` has no reset
-  and keeps its value.
+  and keeps its value, and a core reset sets ``RX_PRBS_LANE`` to 0.
+* ``RX_PRBS_STATUS`` bits other than 0, 8, 16 and 17 read 0, and so do bits
+  31 to 3 of ``RX_PRBS_LANE``. A write of ``RX_PRBS_LANE`` with any of bits
+  31 to 3 set is ``REFUSED`` and changes nothing. Addresses 0x2021 to 0x2027
+  and 0x2029 to 0x202F of a group, which held the other lanes' counts and
+  heads in release 2.2, are no longer registers (``BAD_ADDRESS``).
 * The error and word counters are 32 bits and saturate at 0xFFFFFFFF. At one
   error in two bits a lane saturates after about 23 s, and the word count
   after about 280 s.
@@ -454,15 +467,19 @@ Address                Name                     Acc   Reset  Fields
 ================================  ============================  ======================  ==================
 Event                             Error and word counts         Lock                    Lost-lock flag
 ================================  ============================  ======================  ==================
-group clock lost in mid-test      kept, no more words checked   clear when the live     set on every lane
-                                                                flag clears             that was locked
+group clock lost in mid-test      kept, no more words checked   clear when the live     set if the lane
+                                                                flag clears             was locked
 clock back, group live again      counting goes on from index   set after the first     kept
                                   0 of the new alignment        whole period without
                                                                 an error
 frame error or ``RX_REALIGN``     as for a lost clock           as for a lost clock     as for a lost clock
 ``RX_PRBS_CLEAR``                 0, counting from the next     kept                    0
                                   word of index 0
-core reset                        0                             0                       0
+``RX_PRBS_LANE`` written          0, counting from the next     0, set after the first  0
+                                  word of index 0 of the new    whole period of the
+                                  lane                          new lane without an
+                                                                error
+core reset                        0, lane 0                     0                       0
 ================================  ============================  ======================  ==================
 
 A stopped group's write index stops with its clock, so no entry from before
@@ -552,7 +569,8 @@ Address     Name                  Acc   Reset  Fields
   ``cap_pins``.
 
 The memory test writes a pattern over a range of the rank and reads it back in
-the SDRAM domain, and counts errors per device and per DQ bit. The pattern is
+the SDRAM domain. It counts the failing words of each device and marks each
+DQ bit that failed at least once. The pattern is
 PRBS-31, x^31 + x^28 + 1, not inverted:
 
 * ``s[0]`` to ``s[30]`` are bits 0 to 30 of ``MEM_SEED``, and
@@ -620,8 +638,9 @@ Address         Name                        Acc   Reset       Fields
 0x3048          ``MEM_FIRST_LOW``           RO    0           bits 31 to 0 of that word as read
 0x3049          ``MEM_FIRST_HIGH``          RO    0           bits 63 to 32 of that word as read
 0x3050 + d      ``MEM_DEVICE_ERRORS0..3``   RO    0           words in which device ``d`` had a wrong bit
-0x3060 + k      ``MEM_BIT_ERRORS0..31``     RO    0           [7:0] errors on DQ bit ``2k``, [23:16] on DQ
-                                                              bit ``2k+1``
+0x3060 + d      ``MEM_FAIL_BITS0..3``       RO    0           [15:0] DQ bits of device ``d`` (bit ``i`` is
+                                                              ``sd_dq[16d+i]``) that were wrong in at least
+                                                              one word checked
 ==============  ==========================  ====  ==========  ==============================================
 
 * ``MEM_START`` clears the results and the status and sets running. Running
@@ -632,10 +651,12 @@ Address         Name                        Acc   Reset       Fields
   live in the SDRAM domain, and the core reads them only while they are
   static.
 * ``MEM_WORDS`` and ``MEM_DEVICE_ERRORS`` count at most the 2^23 words of
-  one pass, so they never saturate. The per-bit counts are 8 bits and
-  saturate at 0xFF, which is enough to tell a clean bit from a failing one
-  at each step of a sweep, and bits 15 to 8 and 31 to 24 read 0. A write pass
-  alone leaves every count at 0.
+  one pass, so they never saturate. A bit of ``MEM_FAIL_BITS`` sets at the
+  first wrong value on its DQ line and stays set until the next ``MEM_START``,
+  which is all a sweep needs to tell a clean line from a failing one at each
+  step. Bits 31 to 16 read 0. Addresses 0x3064 to 0x307F, which held the
+  per-bit counts of release 2.2, are no longer registers (``BAD_ADDRESS``).
+  A write pass alone leaves every result at 0.
 * ``MEM_PASSES``, ``MEM_BASE``, ``MEM_LENGTH`` and ``MEM_SEED`` have no reset
   and keep their values through every reset. A write while the test runs, a
   ``MEM_PASSES`` of 3, a ``MEM_BASE`` of 2^23 or more, a ``MEM_LENGTH`` of 0

@@ -16,8 +16,9 @@ def run(*arguments):
 def test_interface_map_has_no_shared_address():
     result = run(INTERFACE)
     assert result.returncode == 0, result.stdout + result.stderr
-    # 734 addresses of release 2.1, 60 receive, 2 transmit, 47 capture and 1 bridge register added
-    assert "check_register_map: 844 addresses, none shared, each in one unit range\n" in result.stdout
+    # 844 addresses of release 2.2, 14 counts and heads per receive group and 28 memory test
+    # registers taken out, one lane select per group added
+    assert "check_register_map: 790 addresses, none shared, each in one unit range\n" in result.stdout
 
 
 def test_moved_register_collides(tmp_path):
