@@ -12,6 +12,8 @@ parser = argparse.ArgumentParser(description="placed cells, extent, window share
 parser.add_argument("placements", nargs="+", metavar="LABEL=PLACED_JSON", help="placed netlists of nextpnr-ecp5")
 parser.add_argument("--units", required=True, help="file of 'prefix  unit name' lines, longest prefix wins")
 parser.add_argument("--window", default="43,53,70,80", help="x0,y0,x1,y1 of the block to count, inclusive")
+parser.add_argument("--bands", action="append", default=[], metavar="UNIT",
+                    help="also count the cells of this unit in bands of ten rows")
 args = parser.parse_args()
 
 try:
@@ -61,7 +63,7 @@ def measure(path):
     cells = module.get("cells", {})
 
     where, owner = {}, {}
-    counts, inside = Counter(), Counter()
+    counts, inside, bands = Counter(), Counter(), defaultdict(Counter)
     spans = defaultdict(lambda: [10**6, 10**6, -1, -1])
     unplaced = 0
     for name, cell in cells.items():
@@ -76,6 +78,7 @@ def measure(path):
         if cell["type"] not in LOGIC:
             continue
         counts[unit] += 1
+        bands[unit][y // 10] += 1
         if x0 <= x <= x1 and y0 <= y <= y1:
             inside[unit] += 1
         span = spans[unit]
@@ -106,7 +109,7 @@ def measure(path):
         points = [where[driver]] + [where[sink] for sink in sinks[bit]]
         xs, ys = [p[0] for p in points], [p[1] for p in points]
         wire[owner[driver]] += (max(xs) - min(xs)) + (max(ys) - min(ys))
-    return counts, inside, spans, wire
+    return counts, inside, spans, wire, bands
 
 
 results = []
@@ -125,7 +128,7 @@ print("| Unit | " + " | ".join(f"{label} cells | {label} box | {label} in window
 print("|---|" + "---|---|---|---|" * len(results))
 for unit in rows + ["total"]:
     fields = []
-    for _, (counts, inside, spans, wire) in results:
+    for _, (counts, inside, spans, wire, _) in results:
         if unit == "total":
             fields += [f"{sum(counts.values()):,}", "", f"{sum(inside.values()):,}", f"{sum(wire.values()):,}"]
             continue
@@ -133,3 +136,15 @@ for unit in rows + ["total"]:
         box = f"x {span[0]}-{span[2]}, y {span[1]}-{span[3]}" if span and span[2] >= 0 else ""
         fields += [f"{counts[unit]:,}", box, f"{inside[unit]:,}", f"{wire[unit]:,}"]
     print(f"| {unit} | " + " | ".join(fields) + " |")
+
+# ROW BANDS
+missing = [unit for unit in args.bands if unit not in rows]
+if missing:
+    sys.exit(f"placement_by_unit: no cell belongs to {', '.join(missing)}")
+if args.bands:
+    print()
+    print("| Unit | Placement | " + " | ".join(f"y {10 * band}-{10 * band + 9}" for band in range(10)) + " |")
+    print("|---|---|" + "---|" * 10)
+    for unit in args.bands:
+        for label, result in results:
+            print(f"| {unit} | {label} | " + " | ".join(f"{result[4][unit][band]:,}" for band in range(10)) + " |")
