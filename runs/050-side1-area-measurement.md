@@ -73,7 +73,7 @@ Whole units, all cells and half-perimeter wire:
 | SDRAM pins | 235 | 1,002 | x 5-124, y 2-9 | x 3-123, y 2-40 | 3,028 | 6,120 |
 | timeline | 256 | 1,397 | x 29-122, y 37-89 | x 54-124, y 11-86 | 2,555 | 4,621 |
 | link pattern, DQ phase | 0 | 694 | | | 0 | 3,668 |
-| tap engine (six rows above) | 76,730 | 76,785 | | | 369,141 | 363,498 |
+| tap engine (history, list, multipliers, lane sums, control) | 76,730 | 76,785 | | | 369,141 | 363,498 |
 | total | 115,069 | 126,716 | | | 524,206 | 592,147 |
 
 So the tap engine kept its cell count and its wire, and lost the top-left block to the memory
