@@ -126,44 +126,12 @@ def data_driver(cell):
     return None
 
 
-FIXED = set()
-
-
 def place(cells, sites, what):
     if len(cells) > len(sites):
         raise RuntimeError(f"floorplan: {len(cells)} cells of {what} for {len(sites)} sites")
     for name, site in zip(cells, sites):
         ctx.cells[name].setAttr("BEL", site)
-        FIXED.add(name)
     return len(cells)
-
-
-# BRING-UP REGIONS
-# With BRINGUP_REGIONS=1 the flip-flops of the capture unit and the SDRAM pin logic keep to the
-# top rows and those of the receive side to the left columns, beside their pins, so that the
-# tap engine keeps the area between them. Only flip-flops are held, because they carry the
-# register names of the RTL, while a look-up table may be named after a net of another unit and
-# could then be held where its cluster cannot be placed (runs/006).
-REGION_UNITS = {
-    "capture_band": (("u_capture.", "u_sdram_pins."), "CAPTURE_BAND", "2,2,124,13"),
-    "receive_band": (("u_rx.",), "RECEIVE_BAND", "2,2,20,93"),
-}
-
-
-def hold_regions():
-    held = {}
-    for region, (prefixes, variable, default) in REGION_UNITS.items():
-        x0, y0, x1, y1 = (int(value) for value in os.environ.get(variable, default).split(","))
-        ctx.createRectangularRegion(region, x0, y0, x1, y1)
-        held[region] = 0
-        for name, cell in ctx.cells:
-            if cell.type != "TRELLIS_FF" or not name.startswith(prefixes):
-                continue
-            if name in FIXED:
-                continue
-            ctx.constrainCellToRegion(name, region)
-            held[region] += 1
-    print("floorplan: " + ", ".join(f"{count} flip-flops held in {region}" for region, count in held.items()))
 
 
 def main():
@@ -304,8 +272,6 @@ def main():
         raise RuntimeError("floorplan: no frame sync flop")
     fixed += place(sorted(frame), FRAME_SYNC_SITES, "the frame sync sample")
     print(f"floorplan: {fixed} cells on fixed sites")
-    if os.environ.get("BRINGUP_REGIONS", "0") == "1":
-        hold_regions()
 
 
 main()
