@@ -1,4 +1,4 @@
-// PRBS-15 link checkers of the eight data lanes of one receive group, reading its elastic buffer.
+// PRBS-15 link checker of one receive group, on the data lane selected from its elastic buffer.
 module rx_link_check (
   input  logic             clk,              // core clock
   input  logic             rst_n,            // core reset copy of the group
@@ -12,14 +12,16 @@ module rx_link_check (
   input  logic [8*24-1:0]  entry_data,
   input  logic             period_edge,      // core sample period, timeline or local count
   input  logic             clear,
+  input  logic [2:0]       lane,             // changes only with lane_change
+  input  logic             lane_change,      // with clear, in the cycle the new lane is in force
   input  logic [15:0]      periods,          // 0 for no limit
-  output logic [7:0]       locked,
-  output logic [7:0]       lost,
+  output logic             locked,
+  output logic             lost,
   output logic             counting,
   output logic             done,
   output logic [31:0]      words,
-  output logic [31:0]      errors [8],
-  output logic [24:0]      heads [8]         // [24] valid
+  output logic [31:0]      errors,
+  output logic [24:0]      head              // [24] valid
 );
 
   localparam int BACKLOG     = 11;           // entries the checker may trail the last write
@@ -29,6 +31,10 @@ module rx_link_check (
   // Lane seeds, s[0] in bit 14, lane 0 in the low bits
   localparam logic [8*15-1:0] SEEDS = {15'h3F86, 15'h701E, 15'h73E6, 15'h00FE,
                                        15'h7CC6, 15'h7F0E, 15'h00F2, 15'h7FFF};
+
+  logic [14:0] seed;
+
+  assign seed = SEEDS[lane*15 +: 15];
 
   // PATTERN STEP
   // bits[n] is s[24j + n] for the state of word j, whose first 15 bits are the state itself.
@@ -123,18 +129,33 @@ module rx_link_check (
         next_tag <= (written_index <= 8'(BACKLOG)) ? 8'd0 : written_index + 8'd1;
       else if (behind && !moved)
         next_tag <= written_index + 8'd1;
+      if (lane_change)
+        read_chain <= 1'b0;
     end
 
   // ENTRY CAPTURE
   // The entry was written at least one group cycle and four core cycles before this capture,
-  // and is overwritten no sooner than 16 - BACKLOG samples later.
-  logic [8*24-1:0] check_word;
-  logic            check_tag_good;     // the entry holds the index addressed
-  logic            entry_valid, entry_chain, entry_first, entry_last;
+  // and is overwritten no sooner than 16 - BACKLOG samples later. Only the selected lane's word
+  // is taken, so everything after this stage exists once. Each bit is selected in one slice
+  // pair by tap_select8, where a LUT tree took about six LUTs.
+  logic [23:0] lane_word;
+  logic [23:0] check_word;
+  logic        check_tag_good;     // the entry holds the index addressed
+  logic        entry_valid, entry_chain, entry_first, entry_last;
+
+  for (genvar bit_index = 0; bit_index < 24; bit_index++) begin : lane_select
+    logic [7:0] column;
+
+    for (genvar source = 0; source < 8; source++) begin : column_bits
+      assign column[source] = entry_data[source*24 + bit_index];
+    end
+
+    tap_select8 u_select (.data(column), .select(lane), .out(lane_word[bit_index]));
+  end
 
   always_ff @(posedge clk)
     if (read_valid) begin
-      check_word     <= entry_data;
+      check_word     <= lane_word;
       check_tag_good <= entry_tag == read_tag;
     end
 
@@ -146,7 +167,7 @@ module rx_link_check (
       entry_last  <= 1'b0;
     end else begin
       entry_valid <= read_valid;
-      entry_chain <= read_chain;
+      entry_chain <= read_chain && !lane_change;
       entry_first <= read_first;
       entry_last  <= read_last;
     end
@@ -161,33 +182,29 @@ module rx_link_check (
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       chain <= 1'b0;
-    else if (!live || (behind && !moved))
+    else if (!live || (behind && !moved) || lane_change)
       chain <= 1'b0;
     else if (entry_valid)
       chain <= checked;
 
-  // Each lane counts its wrong bits in eight groups of three, then adds the groups.
-  logic [14:0] state [8];
-  logic [15:0] triples [8];        // eight 2-bit counts per lane, twos in the upper byte
-  logic [4:0]  word_errors [8];
+  // The wrong bits are counted in eight groups of three, then the groups are added.
+  logic [14:0] state;
+  logic [15:0] triples;            // eight 2-bit counts, twos in the upper byte
+  logic [4:0]  word_errors;
   logic        stage_checked, stage_counted, stage_first, stage_last;
   logic        add_checked, add_counted, add_last;
   logic        decide;
 
   // The state has no reset. It is used only along a chain, which starts with the seed load.
   always_ff @(posedge clk)
-    for (int lane = 0; lane < 8; lane++)
-      if (read_valid && read_first)
-        state[lane] <= SEEDS[lane*15 +: 15];
-      else if (checked)
-        state[lane] <= next_state(state[lane]);
+    if (read_valid && read_first)
+      state <= seed;
+    else if (checked)
+      state <= next_state(state);
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 8; lane++)
-      triples[lane] <= triple_counts(check_word[lane*24 +: 24] ^ pattern_word(state[lane]));
-
-    for (int lane = 0; lane < 8; lane++)
-      word_errors[lane] <= 5'($countones(triples[lane][7:0])) + {4'($countones(triples[lane][15:8])), 1'b0};
+    triples     <= triple_counts(check_word ^ pattern_word(state));
+    word_errors <= 5'($countones(triples[7:0])) + {4'($countones(triples[15:8])), 1'b0};
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -209,11 +226,19 @@ module rx_link_check (
       add_counted   <= stage_counted && live && !clear;
       add_last      <= stage_last;
       decide        <= add_checked && add_last && live;
+
+      // A lane change drops every word that the checker has already addressed, because each was
+      // taken on the old lane or checked against its state.
+      if (lane_change) begin
+        stage_checked <= 1'b0;
+        add_checked   <= 1'b0;
+        decide        <= 1'b0;
+      end
     end
 
   // COUNTING WINDOW
   // The window opens at the first word of index 0 after a clear and closes after the given
-  // number of 256-sample periods of the core, so all eight lanes count the same words.
+  // number of 256-sample periods of the core.
   logic [23:0] elapsed;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -239,8 +264,8 @@ module rx_link_check (
       end
     end
 
-  // COUNTS AND HEADS
-  // The counts, the heads and the elapsed periods have no reset. They clear through the
+  // COUNTS AND HEAD
+  // The counts, the head and the elapsed periods have no reset. They clear through the
   // flip-flops' own set/reset input (LSR) from zero, a register that takes the clear a cycle
   // late and that the core reset sets. It is still high at the clock edge that releases the
   // reset, so every one of them reads 0 from the first cycle after a core reset. The clear
@@ -257,9 +282,8 @@ module rx_link_check (
     else        head_load <= counted && entry_first;
 
   always_ff @(posedge clk)
-    for (int lane = 0; lane < 8; lane++)
-      if (zero)           heads[lane] <= '0;
-      else if (head_load) heads[lane] <= {1'b1, check_word[lane*24 +: 24]};
+    if (zero)           head <= '0;
+    else if (head_load) head <= {1'b1, check_word};
 
   // A count holds when its sum carries out, which saturates it without a compare.
   logic [24:0] elapsed_sum;
@@ -276,67 +300,65 @@ module rx_link_check (
     if (zero)                               words <= '0;
     else if (add_counted && !words_sum[32]) words <= words_sum[31:0];
 
-  // An error count carries out only from 0xFFFFFFE1 or above, where bits 31 to 5 are already
+  // The error count carries out only from 0xFFFFFFE1 or above, where bits 31 to 5 are already
   // ones. Those bits hold on the carry, and only bits 4 to 0 are forced to ones.
-  for (genvar lane = 0; lane < 8; lane++) begin : lane_count
-    logic [32:0] sum;
-    logic [26:0] high;
-    logic [4:0]  low;
+  logic [32:0] errors_sum;
+  logic [26:0] errors_high;
+  logic [4:0]  errors_low;
 
-    assign sum          = {1'b0, high, low} + 33'(word_errors[lane]);
-    assign errors[lane] = {high, low};
+  assign errors_sum = {1'b0, errors_high, errors_low} + 33'(word_errors);
+  assign errors     = {errors_high, errors_low};
 
-    always_ff @(posedge clk)
-      if (zero)                         high <= '0;
-      else if (add_counted && !sum[32]) high <= sum[31:5];
+  always_ff @(posedge clk)
+    if (zero)                                errors_high <= '0;
+    else if (add_counted && !errors_sum[32]) errors_high <= errors_sum[31:5];
 
-    always_ff @(posedge clk)
-      if (zero)             low <= '0;
-      else if (add_counted) low <= sum[4:0] | {5{sum[32]}};
-  end
+  always_ff @(posedge clk)
+    if (zero)             errors_low <= '0;
+    else if (add_counted) errors_low <= errors_sum[4:0] | {5{errors_sum[32]}};
 
   // PERIOD ERRORS
-  // Each lane counts the errors of the period from 255. A period without an error leaves the
-  // count below 256, and more than 768 errors set bit 10, after which the count holds. It
-  // therefore never exceeds 1023 + 24 and fits in 11 bits, where the 6,144 errors of a whole
-  // period would need 13. The start value is loaded while the word of index 0 is one stage
-  // before the add, which no other word can share, because the pointer never moves in two
-  // cycles in a row.
-  logic [10:0] period_errors [8];
+  // The errors of the period are counted from 255. A period without an error leaves the count
+  // below 256, and more than 768 errors set bit 10, after which the count holds. It therefore
+  // never exceeds 1023 + 24 and fits in 11 bits, where the 6,144 errors of a whole period
+  // would need 13. The start value is loaded while the word of index 0 is one stage before the
+  // add, which no other word can share, because the pointer never moves in two cycles in a row.
+  logic [10:0] period_errors;
   logic        period_start;
 
   assign period_start = stage_checked && live && stage_first;
 
   always_ff @(posedge clk)
-    for (int lane = 0; lane < 8; lane++)
-      if (period_start)
-        period_errors[lane] <= 11'(PERIOD_BASE);
-      else if (add_checked && !period_errors[lane][10])
-        period_errors[lane] <= period_errors[lane] + 11'(word_errors[lane]);
+    if (period_start)
+      period_errors <= 11'(PERIOD_BASE);
+    else if (add_checked && !period_errors[10])
+      period_errors <= period_errors + 11'(word_errors);
 
   // LOCK
-  // A whole period from index 0 to 255 without an error locks a lane, and more than 768
-  // errors in one unlocks it. Leaving live unlocks every lane at once.
-  logic [7:0] clean, heavy, unlocking;
+  // A whole period from index 0 to 255 without an error locks the lane, and more than 768
+  // errors in one unlocks it. Leaving live unlocks it at once. A lane change unlocks it too,
+  // but is no loss of lock.
+  logic clean, heavy, unlocking;
 
-  always_comb
-    for (int lane = 0; lane < 8; lane++) begin
-      clean[lane] = period_errors[lane][10:8] == 3'd0;
-      heavy[lane] = period_errors[lane][10];
-    end
-
-  assign unlocking = !live ? locked : decide ? (locked & heavy) : 8'd0;
+  assign clean     = period_errors[10:8] == 3'd0;
+  assign heavy     = period_errors[10];
+  assign unlocking = !live ? locked : (decide && locked && heavy);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      locked <= '0;
-      lost   <= '0;
+      locked <= 1'b0;
+      lost   <= 1'b0;
     end else begin
       if (!live)
         locked <= '0;
       else if (decide)
-        locked <= (locked | clean) & ~heavy;
-      lost <= (clear ? 8'd0 : lost) | unlocking;
+        locked <= (locked | clean) && !heavy;
+      lost <= (clear ? 1'b0 : lost) | unlocking;
+
+      if (lane_change) begin
+        locked <= 1'b0;
+        lost   <= 1'b0;
+      end
     end
 
 endmodule

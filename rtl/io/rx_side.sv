@@ -79,6 +79,7 @@ module rx_side
   logic        request, request_we;
   logic [15:0] request_wdata;
   logic        request_wide;        // a bit above 6 is set
+  logic        lane_refused;        // a bit above 2 is set
   logic        reg_in_range;
   logic        reg_group;
   logic [5:0]  reg_offset;
@@ -96,6 +97,8 @@ module rx_side
       reg_group     <= reg_addr[6];
       reg_offset    <= reg_addr[5:0];
     end
+
+  assign lane_refused = request_wide || request_wdata[6:3] != '0;
 
   // TRIM REGISTERS
   // Trims have no reset, so they survive every reset of every domain.
@@ -115,6 +118,8 @@ module rx_side
   logic [6:0]        edge_reach [GROUPS];
   logic [15:0]       prbs_periods [GROUPS];
   logic [GROUPS-1:0] prbs_clear;
+  logic [GROUPS-1:0] lane_write;
+  logic [2:0]        prbs_lane [GROUPS];
 
   initial
     for (int group = 0; group < GROUPS; group++) begin
@@ -130,14 +135,21 @@ module rx_side
   end
 
   // The clear leaves its decode through a register, because the decode and the checker's
-  // clear of its counts did not fit one cycle.
+  // clear of its counts did not fit one cycle. A lane write is a clear as well, and the lane
+  // register takes the new value at the same edge, so the checker reads the new lane from the
+  // cycle of its clear.
+  always_comb
+    for (int group = 0; group < GROUPS; group++)
+      lane_write[group] = request && request_we && reg_in_range && reg_group == 1'(group)
+                          && reg_offset == 6'h1C && !lane_refused;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       prbs_clear <= '0;
     else
       for (int group = 0; group < GROUPS; group++)
-        prbs_clear[group] <= request && request_we && reg_in_range && reg_group == 1'(group)
-                             && reg_offset == 6'h18;
+        prbs_clear[group] <= (request && request_we && reg_in_range && reg_group == 1'(group)
+                              && reg_offset == 6'h18) || lane_write[group];
 
   // READ STAGE
   logic [31:0]       read_index;
@@ -259,8 +271,8 @@ module rx_side
   logic [31:0]       lane_words [GROUPS][8];
   logic [31:0]       prbs_status [GROUPS];
   logic [31:0]       prbs_words [GROUPS];
-  logic [31:0]       prbs_errors [GROUPS][8];
-  logic [24:0]       prbs_heads [GROUPS][8];
+  logic [31:0]       prbs_errors [GROUPS];
+  logic [24:0]       prbs_head [GROUPS];
 
   for (genvar group = 0; group < GROUPS; group++) begin : groups
     logic reset_n;
@@ -505,11 +517,25 @@ module rx_side
                                         delay_copy[lane*7 +: 7]};
     end
 
-    // LINK CHECKERS
-    logic [7:0]  prbs_locked, prbs_lost;
-    logic        prbs_counting, prbs_done;
-    logic [31:0] lane_errors [8];
-    logic [24:0] lane_heads [8];
+    // LINK CHECKER
+    // The lane register sits with the checker, whose entry capture it selects.
+    logic [2:0] lane;
+    logic       changing;
+
+    always_ff @(posedge clk or negedge reset_n)
+      if (!reset_n) begin
+        lane     <= '0;
+        changing <= 1'b0;
+      end else begin
+        changing <= lane_write[group];
+        if (lane_write[group])
+          lane <= request_wdata[2:0];
+      end
+
+    assign prbs_lane[group] = lane;
+
+    logic prbs_locked, prbs_lost;
+    logic prbs_counting, prbs_done;
 
     rx_link_check u_check (
       .clk           (clk),
@@ -524,23 +550,19 @@ module rx_side
       .entry_data    (read_data[group]),
       .period_edge   (window_edge),
       .clear         (prbs_clear[group]),
+      .lane          (lane),
+      .lane_change   (changing),
       .periods       (prbs_periods[group]),
       .locked        (prbs_locked),
       .lost          (prbs_lost),
       .counting      (prbs_counting),
       .done          (prbs_done),
       .words         (prbs_words[group]),
-      .errors        (lane_errors),
-      .heads         (lane_heads)
+      .errors        (prbs_errors[group]),
+      .head          (prbs_head[group])
     );
 
-    // Icarus connects no slice of an unpacked array to a port, so each lane is assigned alone.
-    for (genvar lane = 0; lane < 8; lane++) begin : lane_counts
-      assign prbs_errors[group][lane] = lane_errors[lane];
-      assign prbs_heads[group][lane]  = lane_heads[lane];
-    end
-
-    assign prbs_status[group] = {14'd0, prbs_done, prbs_counting, prbs_lost, prbs_locked};
+    assign prbs_status[group] = {14'd0, prbs_done, prbs_counting, 7'd0, prbs_lost, 7'd0, prbs_locked};
   end
 
   // REGISTER ACCESS
@@ -551,16 +573,18 @@ module rx_side
   logic [31:0] answer_word [GROUPS];
 
   function automatic logic [2:0] access_status(input logic [5:0] offset, input logic write,
-                                               input logic wide);
+                                               input logic wide, input logic lane_wide);
     if (offset[5:3] == 3'd0 || offset == 6'h1B)
       return ST_OK;
     if (offset == 6'h16)
       return (write && wide) ? ST_REFUSED : ST_OK;
+    if (offset == 6'h1C)
+      return (write && lane_wide) ? ST_REFUSED : ST_OK;
     if (offset == 6'h14 || offset == 6'h18)
       return write ? ST_OK : ST_BAD_ADDRESS;
-    if (offset[5:3] == 3'd1 || offset[5:4] == 2'd2 || offset == 6'h10 || offset == 6'h11
-        || offset == 6'h12 || offset == 6'h13 || offset == 6'h15 || offset == 6'h17
-        || offset == 6'h19 || offset == 6'h1A)
+    if (offset[5:3] == 3'd1 || offset == 6'h10 || offset == 6'h11 || offset == 6'h12
+        || offset == 6'h13 || offset == 6'h15 || offset == 6'h17 || offset == 6'h19
+        || offset == 6'h1A || offset == 6'h20 || offset == 6'h28)
       return write ? ST_BAD_ADDRESS : ST_OK;
     return ST_BAD_ADDRESS;
   endfunction
@@ -575,7 +599,8 @@ module rx_side
       answer_group  <= reg_group;
       answer_status <= ST_OK;
       if (request)
-        answer_status <= reg_in_range ? access_status(reg_offset, request_we, request_wide)
+        answer_status <= reg_in_range ? access_status(reg_offset, request_we, request_wide,
+                                                      lane_refused)
                                       : ST_BAD_ADDRESS;
     end
 
@@ -587,9 +612,9 @@ module rx_side
 
     assign reset_n = group_rst_n[group];
 
-    // The lane registers and the group registers have an offset copy each, because the lane
-    // counts of the link checkers lie far from the group's other registers, and one copy placed
-    // between them took 5.54 ns of route to the lane select (seed 65 of runs/045).
+    // The lane registers and the group registers have an offset copy each. In release 2.2 the
+    // lane counts of the link checkers lay far from the group's other registers, and one copy
+    // placed between them took 5.54 ns of route to the lane select (seed 65 of runs/045).
     (* keep *) logic       copy_read;
     (* keep *) logic [5:0] copy_offset;      // group registers
     (* keep *) logic [5:0] lane_offset;      // lane registers
@@ -622,9 +647,6 @@ module rx_side
       case (lane_offset[5:3])
         3'd0: lane_part = {24'd0, trim_value[group][lane_offset[2:0]]};
         3'd1: lane_part = lane_words[group][lane_offset[2:0]];
-        3'd4: lane_part = prbs_errors[group][lane_offset[2:0]];
-        3'd5: lane_part = {prbs_heads[group][lane_offset[2:0]][24], 7'd0,
-                           prbs_heads[group][lane_offset[2:0]][23:0]};
         default: ;
       endcase
       case (copy_offset)
@@ -640,6 +662,9 @@ module rx_side
         6'h19: other_part = prbs_status[group];
         6'h1A: other_part = prbs_words[group];
         6'h1B: other_part = {16'd0, prbs_periods[group]};
+        6'h1C: other_part = {29'd0, prbs_lane[group]};
+        6'h20: other_part = prbs_errors[group];
+        6'h28: other_part = {prbs_head[group][24], 7'd0, prbs_head[group][23:0]};
         default: ;
       endcase
     end
