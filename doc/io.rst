@@ -87,10 +87,14 @@ synchroniser of its own.
 Link checkers
 -------------
 
-Each group has one checker (``rx_link_check``) for its eight data lanes, in
-the core domain, beside the elastic buffer. It reads every entry that the
-group writes, once, by following the last written index, and compares the
-eight words with the PRBS-15 words of the entry's tag.
+Each group has one checker (``rx_link_check``) in the core domain, beside the
+elastic buffer. It reads every entry that the group writes, once, by following
+the last written index, takes the word of the data lane that ``RX_PRBS_LANE``
+selects and compares it with that lane's PRBS-15 word of the entry's tag.
+Release 2.2 had a checker on every lane, and in the whole netlist of d875af1
+the two groups' checkers took 1,472 LUT4, 526 CCU2C and 2,226 flip-flops
+(``flow/fill_by_unit.py``). The bench sweep can take the lanes one after the
+other, so that area goes back to the tap engine.
 
 * The buffer read address is a register of its own. The port stream read
   loads it in slot 0 with the low bits of the read index and reads in slot 1,
@@ -98,6 +102,11 @@ eight words with the PRBS-15 words of the entry's tag.
   the cycle after. No select sits between the address register and the RAM,
   and the port stream read path is the same register to RAM to ``read_raw``
   path as in release 2.1.
+* The lane is selected at the entry capture, so the capture, the reference
+  state, the compare, the sums, the counts and the head exist once per group.
+  Each of the 24 bits is an eight-to-one select of ``tap_select8`` (four LUT4,
+  two PFUMX and an L6MUX21 in one slice pair) between the RAM outputs and the
+  capture flip-flop. A LUT tree took about six LUT4 per bit.
 * The checker keeps the next tag to check. An entry is pending when the last
   written index is at most 11 ahead of it, and the checker takes one pending
   entry in each of its two slots, so a backlog after wander drains at one
@@ -109,83 +118,117 @@ eight words with the PRBS-15 words of the entry's tag.
   goes live the pointer starts at index 0 of the new alignment if the last
   written index is at most 11, which it is after every alignment because the
   flag rises about eight writes after the marker. The first whole period of
-  the alignment can therefore lock every lane.
-* The reference is a 15-bit state per lane, reloaded with the lane seed when
-  the checker addresses index 0 and stepped by 24 bits (a fixed XOR network)
-  at each checked word. It is valid only along a chain of consecutive tags
-  from index 0, so it needs no reset, and the seed is loaded through the
-  flip-flops' set/reset input (LSR). An entry whose tag is not the one
-  addressed, or any entry after a pointer jump, breaks the chain, and nothing
-  is checked until the next index 0. A ROM of the 2,048 pattern words would check any tag but
-  needs three DP16KD per read and places them away from the left edge.
-* The compare is pipelined: entry capture, the wrong bits of each lane
-  counted in eight groups of three (ones and twos), the 5-bit sum, the
-  32-bit saturating counts with the period error count, and the lock
-  decision a cycle after the word of index 255. The two slots are three
-  cycles apart, longer than the step of the state.
+  the alignment can therefore lock the lane.
+* The reference is a 15-bit state, loaded with the seed of the selected lane
+  when the checker addresses index 0 and stepped by 24 bits (a fixed XOR
+  network) at each checked word. The seed comes from a table of the eight
+  seeds indexed by the lane register. The state is valid only along a chain
+  of consecutive tags from index 0, so it needs no reset. An entry whose tag
+  is not the one addressed, or any entry after a pointer jump, breaks the
+  chain, and nothing is checked until the next index 0. A ROM of the 2,048
+  pattern words would check any tag but needs three DP16KD per read and
+  places them away from the left edge.
+* The compare is pipelined: entry capture, the wrong bits counted in eight
+  groups of three (ones and twos), the 5-bit sum, the 32-bit saturating count
+  with the period error count, and the lock decision a cycle after the word of
+  index 255. The two slots are three cycles apart, longer than the step of
+  the state.
 * A checked word is counted when the window is open. The window opens at the
   first checked word of index 0 after a clear or a core reset and closes after
   ``RX_PRBS_PERIODS`` x 256 period edges, counted on a registered copy of the
   unit's period edge (the timeline's sample start, or the local six-cycle
   count). Changing ``RX_PRBS_PERIODS`` while counting moves the end at once.
   The window closes on a core period and not on a received one, so a group
-  whose clock wanders can count one word more or less than 256 N.
+  whose clock wanders can count one word more or less than 256 N. A window
+  that opens while the pointer still drains the backlog of a new alignment,
+  as after a core reset, counts that backlog as well, so it can hold up to
+  about a dozen words more than 256 N.
 * A clear drops the words in the pipeline, so no word from before the clear
-  reaches the zeroed counts. Leaving live unlocks every lane in the next
-  cycle and stops the pipeline, and a lock is never set on a group that is
-  not live.
+  reaches the zeroed counts. Leaving live unlocks the lane in the next cycle
+  and stops the pipeline, and a lock is never set on a group that is not
+  live.
+
+Lane change
+~~~~~~~~~~~
+
+A write of ``RX_PRBS_LANE`` is decoded in ``rx_side`` like ``RX_PRBS_CLEAR``
+and registered. The lane register, the clear and ``lane_change`` all change at
+the same clock edge, so from that cycle (call it L) the checker captures the
+new lane and loads the new lane's seed. Every word that the checker addressed
+up to and including cycle L was read on the old lane or is checked against the
+old lane's state, so L drops all of them:
+
+=====================  ============================================================
+Word in cycle L        Dropped by
+=====================  ============================================================
+addressed              ``read_chain`` cleared
+read                   ``entry_chain`` cleared
+entry                  ``stage_checked`` cleared, and ``counted`` by the clear
+sum                    ``add_checked`` cleared, and ``add_counted`` by the clear
+add                    ``decide`` cleared, and its count by ``zero``
+lock decision          ``locked`` and ``lost`` cleared, with priority
+=====================  ============================================================
+
+``chain`` is cleared in L as well, so the first word checked on the new lane
+is the next index 0 that the checker addresses after L. That word loads the
+new seed, opens the window and starts the period whose end can lock the lane.
+Without the ``decide`` term, a clean period of the old lane that ends at L
+would lock the new lane. Without the ``read_chain`` term, a word addressed in
+L would go on with the old lane's state. A change is not a loss of lock, so
+``lost`` stays 0 even when the lane was locked or the group leaves live in
+cycle L.
 
 Checker counts and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The counts, the heads and the elapsed period edges have no asynchronous
-reset. They are cleared through LSR by ``zero``, a flop that takes the clear
-a cycle late and that the core reset sets, so it is still high at the first
-clock edge after the release. The clear itself leaves the register decode of
-``rx_side`` through a register, because the decode, the OR with the reset
-term and the LSR fan-out missed the core clock by 0.33 ns in one cycle
-(seed 62 of ``runs/044``). The clear stops the adds and the head load at
-once, and the earliest word counted after it reaches the adders two cycles
-after ``zero`` has acted, so no count is lost or kept. With an asynchronous
-reset and the synchronous
-clear together, every bit took a LUT in front of its flip-flop. The pointer
-and the pipeline, window, lock and lost-lock flags keep their asynchronous
-reset, because they steer the checker from the first cycle after the
-release.
+The counts, the head and the elapsed period edges have no asynchronous reset.
+They are cleared through LSR by ``zero``, a flop that takes the clear a cycle
+late and that the core reset sets, so it is still high at the first clock
+edge after the release. The clear itself, of ``RX_PRBS_CLEAR`` or of a lane
+write, leaves the register decode of ``rx_side`` through a register, because
+the decode, the OR with the reset term and the LSR fan-out missed the core
+clock by 0.33 ns in one cycle (seed 62 of ``runs/044``). The clear stops the
+adds and the head load at once, and the earliest word counted after it
+reaches the adders two cycles after ``zero`` has acted, so no count is lost
+or kept. With an asynchronous reset and the synchronous clear together, every
+bit took a LUT in front of its flip-flop. The pointer and the pipeline,
+window, lock and lost-lock flags keep their asynchronous reset, because they
+steer the checker from the first cycle after the release.
 
-=======================  ========  ===================  =========================
-Register                 Bits      Core reset           ``RX_PRBS_CLEAR``
-=======================  ========  ===================  =========================
-error counts             8 x 32    0 through LSR        0 through LSR
+=======================  ========  ===================  ====================================
+Register                 Bits      Core reset           Clear (``RX_PRBS_CLEAR``, lane)
+=======================  ========  ===================  ====================================
+lane (``rx_side``)       3         0, asynchronous      loaded by a lane write
+error count              32        0 through LSR        0 through LSR
 word count               32        0 through LSR        0 through LSR
-heads                    8 x 25    0 through LSR        0 through LSR
+head                     25        0 through LSR        0 through LSR
 elapsed period edges     24        0 through LSR        0 through LSR
-period error counts      8 x 11    none                 none
-reference states         8 x 15    none                 none
-pointer, pipeline flags  38        asynchronous         not cleared
+period error count       11        none                 none
+reference state          15        none                 none
+pointer, pipeline flags  38        asynchronous         pipeline dropped by a lane write
 window flags             4         asynchronous         ``armed`` set, others 0
-lock and lost-lock       16        asynchronous         lost-lock flags 0
-=======================  ========  ===================  =========================
+lock and lost-lock       2         asynchronous         lost-lock 0, lock 0 on a lane write
+=======================  ========  ===================  ====================================
 
-The group's core reset copy (``core_rst_n[9:8]``) reaches the checker
-unchanged through ``rx_side``. ``tx_clocking`` asserts it at once and
-releases it from a flop on the core clock, so ``zero`` is still high at
-the release edge and the cleared registers read 0 from the first cycle after
-the release. The clock also runs for many cycles while the reset is held,
-because the divider phase check samples 32 words on the core clock before it
-lets the reset go, and four flops follow it.
+The group's core reset copy (``core_rst_n[9:8]``) reaches the checker and
+the lane register unchanged through ``rx_side``. ``tx_clocking`` asserts it
+at once and releases it from a flop on the core clock, so ``zero`` is still
+high at the release edge and the cleared registers read 0 from the first
+cycle after the release. The clock also runs for many cycles while the reset
+is held, because the divider phase check samples 32 words on the core clock
+before it lets the reset go, and four flops follow it.
 
 * The word count and the elapsed period edges add 1 and hold when the sum
   carries out, which stops them at all ones with no compare.
-* An error count adds at most 24 and carries out only from 0xFFFFFFE1 up,
+* The error count adds at most 24 and carries out only from 0xFFFFFFE1 up,
   where bits 31 to 5 are already ones. Those bits hold on the carry and bits
   4 to 0 are forced to ones, so the count stops exactly at 0xFFFFFFFF.
-* The period error count of each lane starts at 255 and adds the errors of
-  every checked word of the period. A clean period leaves it below 256 (bits
-  10 to 8 are 0), and more than 768 errors set bit 10, after which it holds.
-  Before it holds it is at most 1,023 and a word adds at most 24, so it never
-  exceeds 1,047 and 11 bits are enough, where the 6,144 errors of a whole
-  period would need 13.
+* The period error count starts at 255 and adds the errors of every checked
+  word of the period. A clean period leaves it below 256 (bits 10 to 8 are
+  0), and more than 768 errors set bit 10, after which it holds. Before it
+  holds it is at most 1,023 and a word adds at most 24, so it never exceeds
+  1,047 and 11 bits are enough, where the 6,144 errors of a whole period
+  would need 13.
 * The start value is loaded a cycle before the add of the word of index 0,
   while that word is in the sum stage. No other word can be in the add stage
   then, because the pointer never moves in two cycles in a row, so the words
@@ -688,6 +731,7 @@ Register               Behaviour
 ``RX_LANE_DELAY``      the setting and clamp flag of the same sweep as ``RX_EYE``
 ``RX_PRBS_STATUS``     counting is 0 while the checker waits for index 0
 ``RX_PRBS_PERIODS``    no reset, compared with the periods counted at every cycle
+``RX_PRBS_LANE``       loaded with the clear of its write, in force from that cycle
 ``TX_TRIM``            no reset, applied to the lane at once
 ``TX_STATUS``          restart count since the last core reset
 =====================  =============================================================
@@ -821,20 +865,29 @@ Result                                                Value                     
                                                       faults and 3 faulty copies
                                                       caught, 3 min 35 s on 15
                                                       cores
-Checker alone at 123 MHz, seeds 1, 2 and 3            159.9, 161.2 and 170.6 MHz      9278c32
+Checker alone at 123 MHz, seeds 1, 2 and 3            201.0, 205.0 and 198.1 MHz      8ecc6bb
+                                                      (187.9, 176.9 and 176.7 with
+                                                      eight lanes on d875af1)
 Checker alone, first version, seed 1                  94.2 MHz, pointer compare into  b271680
                                                       the seed reload enables
-Checker alone, cells                                  1,355 LUT4, 288 CCU2C,          9278c32
-                                                      1,149 flip-flops
+Checker alone, cells                                  253 LUT4, 81 CCU2C, 230         8ecc6bb
+                                                      flip-flops, 48 PFUMX, 24
+                                                      L6MUX21 (734, 263, 1,133 with
+                                                      eight lanes on d875af1)
 Whole design, LUT4, CCU2C, flip-flops                 23,515, 7,916, 63,410 (19,701,  a855735
                                                       7,352, 60,770 on release 2.1)
 Whole design, DP16KD, MULT18X18D, DPR16X4             111, 96, 2,496 (unchanged)      a855735
+Whole design, one checker per group                   22,292 LUT4, 7,985 CCU2C,       8ecc6bb
+                                                      63,800 flip-flops (23,910,
+                                                      8,352, 65,598 on d875af1)
 ====================================================  ==============================  ========
 
-The checker's worst path on seed 1 is the sum of the eight 2-bit counts of a
-lane into its 5-bit error count. The register select of ``rx_side`` and the
-eye copy were not timed alone, because nextpnr cannot place the receive
-primitives out of context, and are left to the routed design.
+The checker's worst path on seed 1 is the sum of the eight 2-bit counts into
+the 5-bit word error count. The buffer read through the lane select was timed
+only on a wrapper of the buffer and the checker (``runs/050``). The register
+select of ``rx_side`` and the eye copy were not timed alone, because nextpnr
+cannot place the receive primitives out of context, and are left to the
+routed design.
 
 nextpnr cannot place the I/O primitives out of context, so we timed both
 sides at 123 MHz with fabric stand-ins for them. The receive side reaches
