@@ -3,7 +3,14 @@ set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
 BUILD=${BUILD:-build/unit/rx_link}
+JOBS=${RX_LINK_JOBS:-4}
 mkdir -p "$BUILD"
+
+throttle() {
+  while [ "$(jobs -rp | wc -l)" -ge "$JOBS" ]; do
+    sleep 1
+  done
+}
 
 # FAULTY COPIES OF THE CHECKER
 # Each copy holds one fault of rx_link_check.sv that a group of checks must catch: the tag of an
@@ -48,7 +55,7 @@ open(path, "w").write(text)
 done
 
 # BUILD
-# The real RTL and the faulty copies are built at the same time.
+# The real RTL and the faulty copies are built side by side, at most JOBS at a time.
 sources=(rtl/korat_pkg.sv rtl/io/clock_monitor.sv rtl/io/elastic_buffer.sv rtl/io/rx_align.sv
          rtl/io/rx_group.sv rtl/io/rx_link_check.sv rtl/io/rx_restart.sv rtl/io/rx_side.sv
          sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v sim/ecp5/ECLKSYNCB.v sim/ecp5/ECLKBRIDGECS.v
@@ -56,7 +63,7 @@ sources=(rtl/korat_pkg.sv rtl/io/clock_monitor.sv rtl/io/elastic_buffer.sv rtl/i
 
 build() {
   local root=$1 rtl=$2
-  verilator --binary --timing -j 2 --timescale 1ps/1ps --top-module rx_side_tb -Wno-fatal -Wno-lint \
+  verilator --binary --timing -j 1 --timescale 1ps/1ps --top-module rx_side_tb -Wno-fatal -Wno-lint \
     -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN --sched-zero-delay -O3 -CFLAGS -O2 \
     -Mdir "$root/obj" -o rx_side_tb "${sources[@]/#rtl\//$rtl/}" > "$root/build.log" 2>&1 \
     || { tail -40 "$root/build.log"; echo "rx_link: testbench of $root does not build" >&2; return 1; }
@@ -65,6 +72,7 @@ build() {
 build "$BUILD" rtl &
 pids=($!)
 for fault in "${faults[@]}"; do
+  throttle
   build "$BUILD/fault_$fault" "$BUILD/fault_$fault/rtl" &
   pids+=($!)
 done
@@ -86,14 +94,18 @@ run() {
   [ "${result#* passed, }" = "0 failed" ] && [ "${result%% *}" -gt 0 ]
 }
 
-run "$BUILD/obj/rx_side_tb" "$BUILD/run.log" \
-  || { grep -E "^FAIL" "$BUILD/run.log" | head -20; echo "rx_link: FAILED, ${result:-no result}" >&2; exit 1; }
+run "$BUILD/obj/rx_side_tb" "$BUILD/run.log" || {
+  grep -E "^FAIL" "$BUILD/run.log" | head -20
+  grep -E "^failures in" "$BUILD/run.log"
+  echo "rx_link: FAILED, ${result:-no result}" >&2
+  exit 1
+}
 echo "rx_link: $result"
 
 # CHECK OF THE CHECKER
 # Each group of checks is run once more with a wrong expectation planted in it, and must fail
-# there. The link plant sends a wrong bit that the error counts must show. Each faulty copy of
-# the checker must fail in its own group. The runs go in parallel.
+# there. The link plant sends a wrong bit on the selected lane that the error count must show.
+# Each faulty copy of the checker must fail in its own group. At most JOBS runs go side by side.
 caught() {
   local binary=$1 log=$2 group=$3; shift 3
   local status=0
@@ -104,13 +116,15 @@ caught() {
 names=()
 pids=()
 for pair in eye:eye reach:reach lane:lane errors:errors heads:heads words:words lock:lock lost:lost \
-            status:status access:access tags:tags clear:clear live:live link:errors; do
+            status:status access:access select:select tags:tags clear:clear live:live link:errors; do
   plant=${pair%%:*}
+  throttle
   caught "$BUILD/obj/rx_side_tb" "$BUILD/plant_$plant.log" "${pair#*:}" "+plant=$plant" &
   names+=("planted $plant fault")
   pids+=($!)
 done
 for fault in "${faults[@]}"; do
+  throttle
   caught "$BUILD/fault_$fault/obj/rx_side_tb" "$BUILD/fault_$fault/run.log" "$fault" &
   names+=("faulty checker copy $fault")
   pids+=($!)
@@ -123,5 +137,5 @@ for k in "${!pids[@]}"; do
   fi
 done
 [ "$missed" -eq 0 ] || exit 1
-echo "rx_link: a planted fault was caught in each of the thirteen groups of checks, a wrong bit on the link," \
+echo "rx_link: a planted fault was caught in each of the fourteen groups of checks, a wrong bit on the link," \
      "and a tag not compared, a clear that lets a word through and a lock set after live falls"

@@ -10,19 +10,22 @@ module rx_side_tb;
 
   // CHECK OF THE CHECKER
   // A planted fault makes the bench expect the wrong thing in one group of checks, which must
-  // then fail: eye, reach, lane, errors, heads, words, lock, lost, status, access. The plant
-  // link instead sends one wrong bit in the clean window that the expectation does not know.
+  // then fail: eye, reach, lane, errors, heads, words, lock, lost, status, access, select. The
+  // plant link instead sends one wrong bit on the selected lane in a clean window that the
+  // expectation does not know.
   // The groups tags, clear and live have plants of their own, and are also shown to fail by
   // faulty copies of the checker.
   string plant = "";
 
   int passed = 0;
   int failed = 0;
+  int failed_in [string];
 
   task automatic check(input string kind, input string what, input longint got, input longint want);
     if (got == want) passed++;
     else begin
       failed++;
+      failed_in[kind] = failed_in.exists(kind) ? failed_in[kind] + 1 : 1;
       if (failed <= 40)
         $display("FAIL %s: %s: got 0x%0h, expected 0x%0h at %0t ps", kind, what, got, want, $realtime);
     end
@@ -278,8 +281,8 @@ module rx_side_tb;
   endtask
 
   // LINK EXPECTATION
-  // A window of N periods starts at index 0, so each lane counts N times the errors of one
-  // received period against its own pattern.
+  // A window of N periods starts at index 0, so the selected lane counts N times the errors of
+  // one received period against its own pattern.
   function automatic logic [23:0] sent_word(input int g, input int lane, input int index);
     logic [23:0] word;
     longint slot;
@@ -297,6 +300,10 @@ module rx_side_tb;
     return total;
   endfunction
 
+  function automatic logic clean(input int g, input int lane);
+    return period_errors(g, lane) == 0;
+  endfunction
+
   task automatic wait_done(input int g, input int limit_cycles);
     logic [31:0] value;
     for (int k = 0; k < limit_cycles / 500; k++) begin
@@ -307,34 +314,65 @@ module rx_side_tb;
     check("status", $sformatf("group %0d done within %0d cycles", g, limit_cycles), 0, 1);
   endtask
 
-  task automatic check_window(input int g, input int periods, input int extra [8]);
+  task automatic check_window(input int g, input int lane, input int periods, input int extra);
     logic [31:0] value;
+    read(g, 'h1C, value);
+    check("select", $sformatf("group %0d RX_PRBS_LANE", g), value, lane);
     read(g, 'h1A, value);
-    check("words", $sformatf("group %0d words", g), value, planted("words", periods * PERIOD_WORDS));
-    for (int lane = 0; lane < 8; lane++) begin
-      read(g, 'h20 + lane, value);
-      check("errors", $sformatf("group %0d lane %0d errors", g, lane), value,
-            planted("errors", periods * period_errors(g, lane) + extra[lane]));
-      read(g, 'h28 + lane, value);
-      check("heads", $sformatf("group %0d lane %0d head", g, lane), value,
-            planted("heads", {1'b1, 7'd0, sent_word(g, lane, 0)}));
-    end
+    check("words", $sformatf("group %0d lane %0d words", g, lane), value,
+          planted("words", periods * PERIOD_WORDS));
+    read(g, 'h20, value);
+    check("errors", $sformatf("group %0d lane %0d errors", g, lane), value,
+          planted("errors", periods * period_errors(g, lane) + extra));
+    read(g, 'h28, value);
+    check("heads", $sformatf("group %0d lane %0d head", g, lane), value,
+          planted("heads", {1'b1, 7'd0, sent_word(g, lane, 0)}));
   endtask
 
-  function automatic logic [7:0] clean_lanes(input int g);
-    logic [7:0] lanes;
-    for (int lane = 0; lane < 8; lane++) lanes[lane] = period_errors(g, lane) == 0;
-    return lanes;
-  endfunction
-
-  task automatic check_status(input int g, input logic [7:0] locked, input logic [7:0] lost,
-                              input logic counting, input logic done);
+  task automatic check_status(input int g, input logic locked, input logic lost, input logic counting,
+                              input logic done);
     logic [31:0] value;
     read(g, 'h19, value);
-    check("lock", $sformatf("group %0d locked lanes", g), value[7:0], planted("lock", locked));
-    check("lost", $sformatf("group %0d lost-lock flags", g), value[15:8], planted("lost", lost));
+    check("lock", $sformatf("group %0d locked", g), value[0], planted("lock", locked));
+    check("lost", $sformatf("group %0d lost lock", g), value[8], planted("lost", lost));
     check("status", $sformatf("group %0d counting", g), value[16], planted("status", counting));
     check("status", $sformatf("group %0d done", g), value[17], done);
+    check("status", $sformatf("group %0d RX_PRBS_STATUS bits other than 0, 8, 16 and 17", g),
+          value & ~32'h0003_0101, 0);
+  endtask
+
+  task automatic check_cleared(input int g, input string after);
+    logic [31:0] value;
+    read(g, 'h1A, value);
+    check("words", $sformatf("group %0d words after %s", g, after), value, 0);
+    read(g, 'h20, value);
+    check("errors", $sformatf("group %0d errors after %s", g, after), value, 0);
+    read(g, 'h28, value);
+    check("heads", $sformatf("group %0d head after %s", g, after), value, 0);
+  endtask
+
+  // LANE SELECT
+  // The lane is written near index 100 of the boards, so no word of index 0 reaches a checker
+  // before the reads that follow the write.
+  task automatic wait_sent(input int index);
+    do @(posedge clk);
+    while (sent_index[0] % PERIOD_WORDS != index);
+  endtask
+
+  // Index 0 of the next period of the boards, where a window opened by a write now starts
+  function automatic longint window_start();
+    return (sent_index[0] / PERIOD_WORDS + 1) * PERIOD_WORDS;
+  endfunction
+
+  task automatic select_lane(input int g, input int lane);
+    logic [31:0] value;
+    write(g, 'h1C, lane);
+    read(g, 'h1C, value);
+    check("select", $sformatf("group %0d RX_PRBS_LANE after a write of %0d", g, lane), value,
+          planted("select", lane));
+    read(g, 'h19, value);
+    check("select", $sformatf("group %0d RX_PRBS_STATUS after a write of lane %0d", g, lane), value, 0);
+    check_cleared(g, $sformatf("a write of lane %0d", lane));
   endtask
 
   // BUFFER ENTRIES OF GROUP A
@@ -368,11 +406,11 @@ module rx_side_tb;
 
   // CASES
   logic [7:0] trims [2][8];
-  int         no_extra [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
 
   initial begin
     logic [31:0] value, words_before;
-    int          extra [8];
+    int          next_lane [3] = '{5, 6, 2};
+    int          lane;
     void'($value$plusargs("plant=%s", plant));
 
     // Every lane stays inside the frame lane's stable run, and lane 3 of group A is clamped.
@@ -387,14 +425,34 @@ module rx_side_tb;
     for (int g = 0; g < 2; g++) begin
       read(g, 'h16, value);
       check("reach", $sformatf("group %0d RX_EDGE_REACH after configuration", g), value, planted("reach", 38));
-      for (int lane = 0; lane < 8; lane++) write(g, lane, {24'd0, trims[g][lane]});
+      for (int k = 0; k < 8; k++) write(g, k, {24'd0, trims[g][k]});
       write(g, 'h17, 0, ST_BAD_ADDRESS);
       write(g, 'h08, 0, ST_BAD_ADDRESS);
       write(g, 'h19, 0, ST_BAD_ADDRESS);
-      write(g, 'h25, 0, ST_BAD_ADDRESS);
-      write(g, 'h1C, 0, ST_BAD_ADDRESS);
+      write(g, 'h20, 0, ST_BAD_ADDRESS);
+      write(g, 'h28, 0, ST_BAD_ADDRESS);
       read(g, 'h18, value, ST_BAD_ADDRESS);
       read(g, 'h30, value, ST_BAD_ADDRESS);
+      for (int offset = 'h1D; offset <= 'h1F; offset++) begin
+        read(g, offset, value, ST_BAD_ADDRESS);
+        write(g, offset, 0, ST_BAD_ADDRESS);
+      end
+
+      // Counts and heads of the other lanes in release 2.2
+      for (int k = 1; k < 8; k++) begin
+        read(g, 'h20 + k, value, ST_BAD_ADDRESS);
+        read(g, 'h28 + k, value, ST_BAD_ADDRESS);
+        write(g, 'h20 + k, 0, ST_BAD_ADDRESS);
+        write(g, 'h28 + k, 0, ST_BAD_ADDRESS);
+      end
+
+      read(g, 'h1C, value);
+      check("select", $sformatf("group %0d RX_PRBS_LANE after a core reset", g), value, 0);
+      write(g, 'h1C, 8, ST_REFUSED);
+      write(g, 'h1C, 32'h8000_0005, ST_REFUSED);
+      write(g, 'h1C, 32'hFFFF_FFFF, ST_REFUSED);
+      read(g, 'h1C, value);
+      check("select", $sformatf("group %0d RX_PRBS_LANE after refused writes", g), value, 0);
       write(g, 'h16, 128, ST_REFUSED);
       write(g, 'h16, 32'h8000_0010, ST_REFUSED);
       read(g, 'h16, value);
@@ -412,14 +470,17 @@ module rx_side_tb;
     check_eye(0, 38, 1, trims[0]);
     check_eye(1, 38, 1, trims[1]);
 
-    // Clean link over a window of two periods
-    for (int g = 0; g < 2; g++) write(g, 'h18, 0);
-    if (plant == "link") flip_index[0][0] = sent_index[0] + 300;
-    wait_done(0, 12000);
-    wait_done(1, 12000);
-    for (int g = 0; g < 2; g++) begin
-      check_window(g, 2, no_extra);
-      check_status(g, 8'hFF, 8'h00, 1'b0, 1'b1);
+    // Clean link, each lane in turn over a window of two periods
+    for (lane = 0; lane < 8; lane++) begin
+      wait_sent(100);
+      for (int g = 0; g < 2; g++) select_lane(g, lane);
+      if (plant == "link" && lane == 3) flip_index[0][3] = window_start() + 150;
+      wait_done(0, 12000);
+      wait_done(1, 12000);
+      for (int g = 0; g < 2; g++) begin
+        check_window(g, lane, 2, 0);
+        check_status(g, 1'b1, 1'b0, 1'b0, 1'b1);
+      end
     end
     read(0, 'h1B, value);
     check("status", "RX_PRBS_PERIODS reads back", value, 2);
@@ -427,27 +488,28 @@ module rx_side_tb;
     // Chain broken on a clean link
     // Entry 100 of the first period holds the tag and words of index 101, and entry 200 of the
     // second those of index 184. Neither is compared, and nothing more until the next index 0.
+    // No period is checked whole, so lane 4 does not lock until the one after the window.
     wait_write(128);
-    write(0, 'h18, 0);
+    write(0, 'h1C, 4);
     replace_entry(100, 101);
     wait_write(0);
     replace_entry(200, 184);
     wait_done(0, 12000);
     read(0, 'h1A, value);
     check("tags", "group A words with the chain broken at indices 100 and 200", value, 100 + 200);
-    for (int lane = 0; lane < 8; lane++) begin
-      read(0, 'h20 + lane, value);
-      check("tags", $sformatf("group A lane %0d errors with the chain broken", lane), value, 0);
-      read(0, 'h28 + lane, value);
-      check("tags", $sformatf("group A lane %0d head with the chain broken", lane), value,
-            planted("tags", {1'b1, 7'd0, sent_word(0, lane, 0)}));
-    end
-    check_status(0, 8'hFF, 8'h00, 1'b0, 1'b1);
+    read(0, 'h20, value);
+    check("tags", "group A lane 4 errors with the chain broken", value, 0);
+    read(0, 'h28, value);
+    check("tags", "group A lane 4 head with the chain broken", value,
+          planted("tags", {1'b1, 7'd0, sent_word(0, 4, 0)}));
+    check_status(0, 1'b0, 1'b0, 1'b0, 1'b1);
+    wait_cycles(6 * 600);
+    check_status(0, 1'b1, 1'b0, 1'b0, 1'b1);
 
     // Loss of live at each cycle around the check of index 255
     // RX_REALIGN drops live with the last word of a clean period in the compare, which must
-    // neither lock a lane nor leave one locked. Offsets 3 to 8 meet that word in the read, entry,
-    // sum, add and decision stages.
+    // neither lock the lane nor leave it locked. Offsets 3 to 8 meet that word in the read,
+    // entry, sum, add and decision stages of release 2.2.
     for (int offset = 0; offset < LIVE_OFFSETS; offset++) begin
       write(0, 'h18, 0);
       wait_write(255);
@@ -455,50 +517,78 @@ module rx_side_tb;
       write(0, 'h14, 0);
       wait_cycles(20);
       read(0, 'h19, value);
-      check("live", $sformatf("group A locked lanes after a realign %0d cycles after index 255", offset),
-            value[7:0], 0);
-      check("live", $sformatf("group A lost-lock flags after a realign %0d cycles after index 255", offset),
-            value[15:8], planted("live", 8'hFF));
+      check("live", $sformatf("group A locked after a realign %0d cycles after index 255", offset),
+            value[0], 0);
+      check("live", $sformatf("group A lost lock after a realign %0d cycles after index 255", offset),
+            value[8], planted("live", 1));
       wait_cycles(600);
       read(0, 'h19, value);
-      check("live", $sformatf("group A locked lanes before live returns, offset %0d", offset), value[7:0], 0);
+      check("live", $sformatf("group A locked before live returns, offset %0d", offset), value[0], 0);
       wait_live(0);
       wait_cycles(6 * 600);
       read(0, 'h19, value);
-      check("live", $sformatf("group A locked lanes a period after the realign of offset %0d", offset),
-            value[7:0], planted("live", 8'hFF));
+      check("live", $sformatf("group A locked a period after the realign of offset %0d", offset),
+            value[0], planted("live", 1));
     end
 
-    // One flipped bit on lane 3 of group A, and group B with lanes 2 and 5 crossed and lane 6
-    // one bit late, over three periods
-    write(0, 'h1B, 3);
-    write(1, 'h1B, 3);
+    // Group B locked on lane 2 loses the lock when lanes 2 and 5 cross and lane 6 falls a bit late
+    write(1, 'h1B, 0);
+    wait_sent(100);
+    select_lane(1, 2);
+    wait_cycles(6 * 600);
+    check_status(1, 1'b1, 1'b0, 1'b1, 1'b0);
     source_lane[1][2] = 5;
     source_lane[1][5] = 2;
     late_bits[1][6] = 1;
     wait_cycles(6 * 600);
-    check_status(1, clean_lanes(1), ~clean_lanes(1), 1'b0, 1'b1);
-    for (int g = 0; g < 2; g++) write(g, 'h18, 0);
-    flip_index[0][3] = sent_index[0] + 400;
-    wait_done(0, 20000);
+    check_status(1, 1'b0, 1'b1, 1'b1, 1'b0);
+
+    // Each lane in turn over three periods
+    // Group A gets one flipped bit on every lane, and only the one on the selected lane counts.
+    // Group B counts its crossed and late lanes, and the others are clean.
+    write(0, 'h1B, 3);
+    write(1, 'h1B, 3);
+    for (lane = 0; lane < 8; lane++) begin
+      wait_sent(100);
+      for (int g = 0; g < 2; g++) select_lane(g, lane);
+      for (int other = 0; other < 8; other++)
+        flip_index[0][other] = window_start() + PERIOD_WORDS + (other == lane ? 40 : 60 + 8 * other);
+      wait_done(0, 20000);
+      wait_done(1, 20000);
+      check_window(0, lane, 3, 1);
+      check_window(1, lane, 3, 0);
+      check_status(0, 1'b1, 1'b0, 1'b0, 1'b1);
+      check_status(1, clean(1, lane), 1'b0, 1'b0, 1'b1);
+    end
+    for (int other = 0; other < 8; other++) flip_index[0][other] = -1;
+
+    // Refused lane writes change nothing
+    wait_sent(100);
+    select_lane(1, 5);
     wait_done(1, 20000);
-    extra = no_extra;
-    extra[3] = 1;
-    check_window(0, 3, extra);
-    check_window(1, 3, no_extra);
-    check_status(0, 8'hFF, 8'h00, 1'b0, 1'b1);
-    check_status(1, clean_lanes(1), 8'h00, 1'b0, 1'b1);
-    flip_index[0][3] = -1;
+    for (int g = 0; g < 2; g++) begin
+      write(g, 'h1C, 32'h0000_000D, ST_REFUSED);
+      write(g, 'h1C, 32'h8000_0002, ST_REFUSED);
+    end
+    check_window(0, 7, 3, 1);
+    check_window(1, 5, 3, 0);
+    check_status(0, 1'b1, 1'b0, 1'b0, 1'b1);
+    check_status(1, 1'b0, 1'b0, 1'b0, 1'b1);
 
     // A clear keeps the lock and leaves the checker waiting for index 0
-    write(1, 'h18, 0);
-    check_status(1, clean_lanes(1), 8'h00, 1'b0, 1'b0);
+    wait_sent(100);
+    write(0, 'h18, 0);
+    check_status(0, 1'b1, 1'b0, 1'b0, 1'b0);
+    check_cleared(0, "a clear");
 
-    // Clear at each cycle of the sample in an open window
-    // Every word of lanes 2, 5 and 6 has errors, so a word from before the clear that reaches
-    // the zeroed counts shows in the word count and in those lanes. The six cycles put the clear
-    // on the read, entry, sum and add stages of a word and on two empty cycles.
+    // Clear and lane write at each cycle of the sample in an open window
+    // Every word of lanes 2, 5 and 6 of group B has errors, so a word from before the clear or
+    // the lane write that reaches the zeroed counts shows in the word count, and one checked
+    // against the wrong lane shows in the errors. The six cycles put the clear on every stage
+    // of a word and on the empty cycles between.
     write(1, 'h1B, 1);
+    wait_sent(100);
+    select_lane(1, 2);
     for (int offset = 0; offset < 6; offset++) begin
       write(1, 'h18, 0);
       wait_counting(1);
@@ -509,11 +599,27 @@ module rx_side_tb;
       read(1, 'h1A, value);
       check("clear", $sformatf("group B words after a clear in cycle %0d of the sample", offset),
             value, planted("clear", PERIOD_WORDS));
-      for (int lane = 0; lane < 8; lane++) begin
-        read(1, 'h20 + lane, value);
-        check("clear", $sformatf("group B lane %0d errors after a clear in cycle %0d", lane, offset),
-              value, period_errors(1, lane));
-      end
+      read(1, 'h20, value);
+      check("clear", $sformatf("group B lane 2 errors after a clear in cycle %0d", offset),
+            value, period_errors(1, 2));
+    end
+    for (int offset = 0; offset < 6; offset++) begin
+      lane = next_lane[offset % 3];
+      write(1, 'h18, 0);
+      wait_counting(1);
+      wait_cycles(300);
+      do @(posedge clk); while (tl_slot != 3'(offset));
+      write(1, 'h1C, lane);
+      wait_done(1, 8000);
+      read(1, 'h1A, value);
+      check("clear", $sformatf("group B words after a write of lane %0d in cycle %0d of the sample", lane,
+                               offset), value, PERIOD_WORDS);
+      read(1, 'h20, value);
+      check("clear", $sformatf("group B lane %0d errors after its write in cycle %0d", lane, offset),
+            value, period_errors(1, lane));
+      read(1, 'h28, value);
+      check("clear", $sformatf("group B lane %0d head after its write in cycle %0d", lane, offset),
+            value, {1'b1, 7'd0, sent_word(1, lane, 0)});
     end
 
     // Lanes of group B back in order
@@ -523,14 +629,15 @@ module rx_side_tb;
 
     // Group A clock lost in mid-test: counts kept, lock cleared, lost set; back and live again
     write(0, 'h1B, 0);
-    write(0, 'h18, 0);
+    wait_sent(100);
+    select_lane(0, 6);
     wait_cycles(6 * 700);
-    check_status(0, 8'hFF, 8'h00, 1'b1, 1'b0);
+    check_status(0, 1'b1, 1'b0, 1'b1, 1'b0);
     stop_from[0] = sent_index[0] + 10;
     stop_until[0] = sent_index[0] + 3000;
     wait_cycles(6 * 200);
     read(0, 'h1A, words_before);
-    check_status(0, 8'h00, 8'hFF, 1'b1, 1'b0);
+    check_status(0, 1'b0, 1'b1, 1'b1, 1'b0);
     read(0, 'h17, value);
     check("eye", "RX_EYE not current while the clock is lost", value[31:26], 6'd0);
     check("eye", "RX_EYE keeps the last sweep while the clock is lost", value[22:16],
@@ -541,11 +648,11 @@ module rx_side_tb;
     wait_live(0);
     check_eye(0, 38, 1, trims[0]);
     wait_cycles(6 * 600);
-    check_status(0, 8'hFF, 8'hFF, 1'b1, 1'b0);
-    for (int lane = 0; lane < 8; lane++) begin
-      read(0, 'h20 + lane, value);
-      check("errors", $sformatf("group A lane %0d errors across the clock stop", lane), value, planted("errors", 0));
-    end
+    check_status(0, 1'b1, 1'b1, 1'b1, 1'b0);
+    read(0, 'h20, value);
+    check("errors", "group A lane 6 errors across the clock stop", value, planted("errors", 0));
+    read(0, 'h1C, value);
+    check("select", "group A RX_PRBS_LANE across the clock stop", value, 6);
 
     // A new reach reaches the group at the next alignment
     write(0, 'h16, 20);
@@ -555,32 +662,41 @@ module rx_side_tb;
     wait_cycles(40);
     read(0, 'h17, value);
     check("eye", "RX_EYE not current right after RX_REALIGN", value[31:26], 6'd0);
-    check_status(0, 8'h00, 8'hFF, 1'b1, 1'b0);
+    check_status(0, 1'b0, 1'b1, 1'b1, 1'b0);
     wait_live(0);
     check_eye(0, 20, 1, trims[0]);
     read(0, 'h16, value);
     check("reach", "RX_EDGE_REACH reads back", value, planted("reach", 20));
 
+    // A lane not yet locked sets no lost-lock flag when live falls, and locks a period after it returns
+    wait_sent(100);
+    select_lane(0, 1);
+    write(0, 'h14, 0);
+    wait_cycles(40);
+    check_status(0, 1'b0, 1'b0, 1'b0, 1'b0);
+    wait_live(0);
+    wait_cycles(6 * 600);
+    check_status(0, 1'b1, 1'b0, 1'b1, 1'b0);
+
     // Window counted on the local six-cycle count with the timeline stopped
     tl_run = 1'b0;
     write(1, 'h1B, 1);
-    write(1, 'h18, 0);
+    wait_sent(100);
+    select_lane(1, 4);
     wait_done(1, 8000);
-    check_window(1, 1, no_extra);
+    check_window(1, 4, 1, 0);
     tl_run = 1'b1;
 
-    // Core reset: every checker field and the eye readback return to 0, the settings stay
+    // Core reset: every checker field and the eye readback return to 0 and the lane to 0, the
+    // settings stay
     rst_n = 1'b0;
     wait_cycles(4);
     rst_n = 1'b1;
     for (int g = 0; g < 2; g++) begin
-      check_status(g, 8'h00, 8'h00, 1'b0, 1'b0);
-      read(g, 'h1A, value);
-      check("words", $sformatf("group %0d words after a core reset", g), value, 0);
-      read(g, 'h21, value);
-      check("errors", $sformatf("group %0d lane 1 errors after a core reset", g), value, 0);
-      read(g, 'h28, value);
-      check("heads", $sformatf("group %0d lane 0 head after a core reset", g), value, 0);
+      check_status(g, 1'b0, 1'b0, 1'b0, 1'b0);
+      check_cleared(g, "a core reset");
+      read(g, 'h1C, value);
+      check("select", $sformatf("group %0d RX_PRBS_LANE after a core reset", g), value, planted("select", 0));
       read(g, 'h17, value);
       check("eye", $sformatf("group %0d RX_EYE after a core reset", g), value, 0);
       read(g, 'h1B, value);
@@ -594,6 +710,19 @@ module rx_side_tb;
     check_eye(0, 20, 1, trims[0]);
     check_eye(1, 38, 1, trims[1]);
 
+    // Both checkers are on lane 0 after the reset
+    for (int g = 0; g < 2; g++) begin
+      write(g, 'h1B, 2);
+      write(g, 'h18, 0);
+    end
+    wait_done(0, 12000);
+    wait_done(1, 12000);
+    for (int g = 0; g < 2; g++) begin
+      check_window(g, 0, 2, 0);
+      check_status(g, 1'b1, 1'b0, 1'b0, 1'b1);
+    end
+
+    foreach (failed_in[kind]) $display("failures in %s: %0d", kind, failed_in[kind]);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
