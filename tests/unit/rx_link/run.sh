@@ -40,7 +40,9 @@ for fault in "${faults[@]}"; do
   copy=$BUILD/fault_$fault
   rm -rf "$copy"
   mkdir -p "$copy/rtl"
+  mkdir -p "$copy/rtl/taps"
   cp -r rtl/korat_pkg.sv rtl/io "$copy/rtl/"
+  cp rtl/taps/tap_select8.sv "$copy/rtl/taps/"
   fault_edits "$fault" | /usr/bin/python3 -c '
 import sys
 path = sys.argv[1]
@@ -58,6 +60,7 @@ done
 # The real RTL and the faulty copies are built side by side, at most JOBS at a time.
 sources=(rtl/korat_pkg.sv rtl/io/clock_monitor.sv rtl/io/elastic_buffer.sv rtl/io/rx_align.sv
          rtl/io/rx_group.sv rtl/io/rx_link_check.sv rtl/io/rx_restart.sv rtl/io/rx_side.sv
+         rtl/taps/tap_select8.sv
          sim/ecp5/DELAYF.v sim/ecp5/IDDRX2F.v sim/ecp5/ECLKSYNCB.v sim/ecp5/ECLKBRIDGECS.v
          sim/ecp5/CLKDIVF.v tests/unit/rx_link/rx_side_tb.sv)
 
