@@ -774,31 +774,43 @@ port.
 * Eye fields, lane settings and clamp flags against the skew, a reach of 20
   after ``RX_REALIGN``, current and sweep count through a clock stop, a
   realign and a core reset.
-* Error, word and head counts over windows of two and three periods, exact
-  for a clean link, one planted bit error, two crossed lanes and a lane one
-  bit late, and a window counted with the timeline stopped.
-* Lock and lost-lock flags after a clear, a clock stop and its return, and a
-  realign, and the status of every access, ``REFUSED`` and ``BAD_ADDRESS``
-  included.
+* Error, word and head counts of each lane in turn, selected by
+  ``RX_PRBS_LANE``, over windows of two and three periods. They are exact for
+  a clean link, two crossed lanes and a lane one bit late, and with one bit
+  error planted on every lane of group A, of which only the selected lane's
+  may count. A window is also counted with the timeline stopped.
+* ``RX_PRBS_LANE`` itself: 0 after a core reset, read back, a write that
+  zeroes the counts, the head, the lock and the lost-lock flag, ``REFUSED``
+  with any of bits 31 to 3 set and nothing changed, and the checker on lane 0
+  again after a core reset.
+* Lock and lost-lock flags of the selected lane after a clear, a clock stop
+  and its return, a realign, and errors from crossed lanes. A lane written
+  just before a realign was not locked and must set no lost-lock flag.
+* The status of every access, ``REFUSED`` and ``BAD_ADDRESS`` included, and
+  ``BAD_ADDRESS`` at 0x21 to 0x27 and 0x29 to 0x2F of each group, which held
+  the other lanes' counts and heads in release 2.2.
 * A broken chain on a clean link. The bench writes the buffer entries of
   indices 100 and 200 of group A again a picosecond after the group clock
   edge that wrote them, with the tag and words of indices 101 and 184. The
-  window of two periods must count no error and exactly 100 + 200 words.
-* A clear in each of the six cycles of the sample while group B counts with
-  lanes 2 and 5 crossed and lane 6 a bit late. The window of one period that
-  follows must hold exactly 256 words and one period of errors per lane.
-* ``RX_REALIGN`` of group A, clean and locked, 0 to 11 core cycles after the
-  group writes index 255. The lock flags must read 0 and the lost-lock flags
-  0xFF while the group is not live, and every lane must lock again a period
-  after it is live. Offsets 3 to 8 meet the word of index 255 in each stage
-  from the buffer read to the lock decision.
+  window of two periods, opened by a write of lane 4, must count no error and
+  exactly 100 + 200 words, and must not lock the lane, because no period is
+  checked whole.
+* A clear, and then a lane write, in each of the six cycles of the sample
+  while group B counts lane 2, 5 or 6 with lanes 2 and 5 crossed and lane 6 a
+  bit late. The window of one period that follows must hold exactly 256 words
+  and one period of errors of the lane selected last.
+* ``RX_REALIGN`` of group A, clean and locked on lane 4, 0 to 11 core cycles
+  after the group writes index 255. The lock flag must read 0 and the
+  lost-lock flag 1 while the group is not live, and the lane must lock again a
+  period after it is live. In release 2.2 offsets 3 to 8 meet the word of index
+  255 in each stage from the buffer read to the lock decision.
 
-The stages were found with a probe of the checker pipeline added to the bench
-for one run, not committed. Cycles 1 to 4 of the sample put the clear on the
-read, entry, sum and add stages of a word, and the fall of live meets the
-word of index 255 as above.
+The stages of release 2.2 were found with a probe of the checker pipeline added
+to the bench for one run, not committed. Cycles 1 to 4 of the sample put the
+clear on the read, entry, sum and add stages of a word, and the fall of live
+meets the word of index 255 as above.
 
-Each of the thirteen groups of checks is run once more with a wrong
+Each of the fourteen groups of checks is run once more with a wrong
 expectation, and once with a wrong bit on the link, and each run must fail in
 that group. Three faulty copies of ``rx_link_check.sv`` are built beside the
 real one and must fail in their own group:
@@ -813,6 +825,9 @@ Copy       Fault                                               First failure
 ``live``   lock decided without live, lanes unlocked only in   lanes locked after a realign 6 cycles
            the cycle that live falls                           after index 255
 =========  ==================================================  ==========================================
+
+The copies of the one-lane checker fail in the same checks, and the results
+of that version of the bench are in the testbench notes (Unit tests).
 
 ====================================================  ==============================  ========
 Result                                                Value                           Commit

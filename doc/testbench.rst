@@ -1022,9 +1022,12 @@ Bring-up scenarios
 ~~~~~~~~~~~~~~~~~~
 
 These scenarios test the receive eye readback and the link test pattern of
-the image with ``VERSION`` 0x00020200 (Interface, Bring-up registers). The link
+the image with ``VERSION`` 0x00020300 (Interface, Bring-up registers). The link
 scenarios run a cable from a transmit group to a receive group, with the
-cable's clock pair 510 ps longer than its other pairs.
+cable's clock pair 510 ps longer than its other pairs. Each group has one
+checker on the lane that ``RX_PRBS_LANE`` selects, so the scenarios take the
+counts and heads of each lane in turn, as the bring-up notes do (Link
+centring), and plant errors on lanes that are not selected.
 
 ====================  =======  ==================================================================
 Scenario              Set      Covers
@@ -1039,26 +1042,35 @@ Scenario              Set      Covers
                                current right after ``RX_REALIGN``, sweep count 1, ``RX_RELOCKS``
 ``link_pattern``      CI       A to A. ``TX_PATTERN`` and ``TX_PATTERN_ERROR`` written with the
                                timeline stopped, the cable group live over the cable, its eye,
-                               four counted periods to done with 1,024 words, no error, every
-                               lane locked and each head on Word 0 of its lane, seven bits
-                               inverted on lane 5 counted there alone, ``RX_PRBS_CLEAR``, tag
-                               misses counting, and the outputs back to data
+                               lane 0 counted for four periods to done with 1,024 words, then
+                               lanes 1 to 7 in turn for one period each, every lane locked with
+                               no error and its head on Word 0 of its lane. Lane numbers above
+                               7 ``REFUSED``, the per-lane addresses of release 2.2
+                               ``BAD_ADDRESS``. Seven bits inverted on lane 5 counted with lane 5
+                               selected and not with lane 4, a lane write clearing the lock,
+                               ``RX_PRBS_CLEAR``, tag misses counting, the outputs back to data
 ``link_errors``       release  B to A, crossed. ``TX_PATTERN`` written while a swap is pending
                                and ``LIST_ARM`` while the pattern is sent, both swaps exact.
-                               ``TX_PATTERN_ERROR`` on the data group without effect and on lanes
-                               0, 2, 5 and 7 of the pattern group with exactly one error each.
-                               Data on the cable loses every lock
-``link_lost_clock``   release  A to B. Five bits inverted on lane 2, then the cable clock held
-                               for 60 us: counts kept and no word checked, locks cleared,
-                               lost-lock flags on every lane, ``RX_REALIGN`` during the loss
-                               with the eye not current, then live again within 1 ms, one more
-                               relock, the eye current, locks back, flags kept, counting on.
-                               ``RX_PRBS_CLEAR`` clears the flags and keeps the locks
-``link_reset``        release  core PLL unlock alone while the checkers count and group A sends
-                               the pattern: ``RESET_ACCESS`` on ``RX_PRBS_PERIODS`` (kept),
-                               counters, heads, ``TX_PATTERN`` and both eyes at 0, the reach
-                               kept and used at the next alignment, centre 61 after a
-                               ``RX_REALIGN``, the outputs back to data from the restart
+                               ``TX_PATTERN_ERROR`` on the data group without effect, and on
+                               lanes 0, 2, 5 and 7 of the pattern group once with each lane
+                               selected: exactly one error on those four, none on the others,
+                               each head on Word 0 of its lane. Data on the cable unlocks lane 7
+                               with its lost-lock flag, and lane 3 never locks on data
+``link_lost_clock``   release  A to B. Five bits inverted on lane 2, the selected lane, and three
+                               on lane 3, then the cable clock held for 60 us: count kept and no
+                               word checked, lock cleared, lost-lock flag set, ``RX_REALIGN``
+                               during the loss with the eye not current, then live again within
+                               1 ms, one more relock, the eye current, lock back, flag kept,
+                               counting on. ``RX_PRBS_CLEAR`` clears the flag and keeps the
+                               lock. Lane 5, written just before a second ``RX_REALIGN``, sets no
+                               flag and locks once the group is live
+``link_reset``        release  core PLL unlock alone while group A counts the pattern on lane 6
+                               and group B data on lane 3: ``RESET_ACCESS`` on
+                               ``RX_PRBS_PERIODS`` (kept), counters, head, ``TX_PATTERN``, both
+                               eyes and both ``RX_PRBS_LANE`` at 0, the reach kept and used at
+                               the next alignment, centre 61 after a ``RX_REALIGN``, the outputs
+                               back to data from the restart, then the pattern again with the
+                               head of the checker on Word 0 of lane 0
 ====================  =======  ==================================================================
 
 The runner refuses a ``REALIGN`` line for a group off the cable in a scenario
@@ -1070,6 +1082,10 @@ timeline is still stopped, and the timeline start that brings back the
 markers moves the frame lane in mid-sweep. The first run on 0efb5c2 read the eye
 from 31 to 127 there, not 21 to 127, so the scenario reads only the top of
 that eye and its one edge, and checks the centre after a ``RX_REALIGN``.
+
+The first table holds the runs of the scenarios as they were written for
+release 2.2, with a checker on every lane. The link scenarios were changed
+for the one-lane checker at dd18fda, and the second table holds their runs.
 
 ===================  ======================================  ==========  =============  =====
 Scenario             Release 2.1 RTL (d760e3e)               Checks at   Result at      Wall
@@ -1093,6 +1109,43 @@ failure is ``usb_replay_cases.yaml``, a file of bus cases and not a scenario,
 which the runner takes up because it lies in ``tests/cases`` and the model
 refuses. On release 2.1 every data, live and latency check of the five
 scenarios passed, and the cable group went live 152.6 us after index 0.
+
+The link scenarios of dd18fda were run with ``tb/run.py`` and four jobs, on
+the release 2.2 RTL of d875af1, which still has a checker on every lane, and
+on a scratch checkout of dd18fda merged with the receive checker of 8ecc6bb.
+A failed ``POLL`` stops the host script, so some failure counts are short.
+
+===================  ===============================================  ==========  ==========  =========
+Scenario             Release 2.2 RTL (d875af1)                        Checks      Result      Wall
+                                                                      with        with
+                                                                      8ecc6bb     8ecc6bb
+===================  ===============================================  ==========  ==========  =========
+``link_pattern``     fails, 2 failures: ``RX_PRBS_LANE`` answers      215,839     passes      25 s
+                     ``BAD_ADDRESS``, and the window of lane 0 reads
+                     0x000200FF (eight locks in the old layout)
+                     until the poll gives up after 200 us
+``link_errors``      fails, 24 failures: status 0x000100FF, every     196,787     passes      27 s
+                     lane write ``BAD_ADDRESS``, the count at 0x2020
+                     growing by one at each error write (2 to 7
+                     where 0 or 1 is expected) and every head on
+                     Word 0 of lane 0
+``link_lost_clock``  fails, 6 failures: the lane write                248,186     passes      28 s
+                     ``BAD_ADDRESS``, status 0x000100FF, the five
+                     errors of lane 2 missing at 0x2060, lost-lock
+                     flags on all eight lanes (0x0001FF00), and the
+                     poll for 0x00010101 gives up after 100 us
+``link_reset``       fails, 11 failures in each pass: both lane       219,985     passes,     25 s and
+                     writes and reads ``BAD_ADDRESS``, the head of                two passes  27 s
+                     lane 0 where lane 6 is expected, and the window
+                     after the reset reads 0x000200FF
+===================  ===============================================  ==========  ==========  =========
+
+The runs take longer than before because every lane is counted in turn. The
+samples grew from 11,000 to 17,000 in ``link_pattern`` (20 s at d875af1 with
+the old script), 13,000 to 19,000 in ``link_errors``, 16,000 to 19,000 in
+``link_lost_clock`` and 17,000 to 18,000 in ``link_reset``. Every
+data, live and latency check passed on 8ecc6bb, with a latency of 154 core
+cycles in each scenario.
 
 The checks of this section were seen to fail on bad inputs, each run on the
 files of ``link_pattern`` at 2e1822a:
@@ -1395,10 +1448,12 @@ Suite           What it checks
                 product (taps document)
 ``regs``        ``core_regs`` and the unit slices against stub units with a set answer
                 delay (control document)
-``rx_link``     eye readback and link checkers of both receive groups from the pins
-                (receive document), with the chain broken by replaced buffer
-                entries, a clear in each cycle of the sample and ``RX_REALIGN``
-                around the check of index 255 (review rows B3 and B5)
+``rx_link``     eye readback and the link checker of both receive groups from the
+                pins (receive document), each lane in turn through
+                ``RX_PRBS_LANE`` with bit errors planted on the lanes not selected,
+                the chain broken by replaced buffer entries, a clear and a lane
+                write in each cycle of the sample and ``RX_REALIGN`` around the
+                check of index 255 (review rows B3 and B5)
 ``sdram``       write rate, word order and refresh interval of ``cap_sdram`` (capture
                 document)
 ``select``      ``tap_select8`` synthesised alone with ``SYNTHESIS`` must hold exactly 4
@@ -1413,6 +1468,46 @@ The ``select`` suite reads another source through ``SELECT_RTL``. At 24a5cb2
 it failed as it must on three planted copies: a LUT4 ``INIT`` of ``16'hCACB``
 (256 of 2,048 inputs wrong), swapped PFUMX inputs (1,024 wrong) and the
 L6MUX21 written as an ``assign``, which synthesis maps into a fifth LUT4.
+
+Link checker
+~~~~~~~~~~~~
+
+``rx_link`` follows the one-lane checker from 0df6c75. Each lane is written to
+``RX_PRBS_LANE`` near index 100 of the boards, so that the reads which follow
+the write see the zeroed counts, head and flags before any word of index 0
+arrives. The bench expects no lock from a period in which the lane was
+written, because that period was not checked whole on the new lane. The
+checks fall into fourteen groups, ``select`` being new, and each group is run
+once more with a wrong expectation of its own. ``run.sh`` builds and runs at
+most four at a time (``RX_LINK_JOBS``). We ran ``bash tests/unit/rx_link/run.sh``
+on 6e015ac:
+
+============================================  ==================================================
+Run                                           Result
+============================================  ==================================================
+release 2.2 RTL (checker on every lane)       fails, 1,895 passed and 515 failed: access 165,
+                                              select 104, heads 69, words 64, status 62, clear
+                                              18, errors 13, lost 12, lock 6, tags 2.
+                                              ``RX_PRBS_LANE`` answers ``BAD_ADDRESS``, the old
+                                              per-lane addresses answer ``OK``, and every count
+                                              and head stays on lane 0
+merged with the receive checker of 8ecc6bb,   passes, 2,598 checks. Every planted wrong
+in a scratch checkout                         expectation and the wrong bit on the link caught
+                                              in its group (1 to 177 failures each). The three
+                                              faulty copies caught: ``tags`` with 512 words for
+                                              300 and 27 errors on lane 4, ``clear`` with 257
+                                              words after a clear and after a lane write in
+                                              cycle 2 and 12 errors more on lane 2, ``live``
+                                              with the lane locked after a realign 6 cycles
+                                              after index 255. 8 min 12 s with the builds, four
+                                              jobs on the shared machine
+============================================  ==================================================
+
+The faulty copies edit lines of ``rx_link_check.sv`` by their text, and
+``run.sh`` stops when a line is not found exactly once. Every line of the three
+was found in 8ecc6bb. Neither version of the bench
+drives a count to its saturation at 0xFFFFFFFF (about 23 s of errors on a
+lane), so saturation is not tested.
 
 USB write replay
 ~~~~~~~~~~~~~~~~
