@@ -60,8 +60,8 @@ module cap_core
   output logic [22:0] mem_base,
   output logic [23:0] mem_length,
   output logic [30:0] mem_seed,
-  output logic [3:0]  mem_index,
-  input  logic [31:0] mem_value [4]  // SDRAM domain, static while the core reads it
+  output logic [1:0]  mem_index,
+  input  logic [31:0] mem_value [3]  // SDRAM domain, static while the core reads it
 );
 
   // LENGTH LIMIT
@@ -187,8 +187,8 @@ module cap_core
       at_mem_seed    <= reg_addr == 16'h3045;
       at_mem_result  <= reg_addr[15:6] == 10'h0C1 &&
                         ((reg_addr[5:0] >= 6'h06 && reg_addr[5:0] <= 6'h09) || reg_addr[5:2] == 4'h4
-                         || reg_addr[5]);
-      mem_index      <= reg_addr[3:0];
+                         || reg_addr[5:2] == 4'h8);
+      mem_index      <= reg_addr[1:0];
       mem_group      <= reg_addr[5:4];
       phase_ok       <= reg_wdata[31:5] == '0;
       passes_ok      <= reg_wdata < 32'd3;
@@ -249,7 +249,7 @@ module cap_core
   logic        answer_valid, answer_late;
   logic [2:0]  answer_status, answer_status_late;
   logic [31:0] answer_first, answer_second, answer_sum;
-  logic [31:0] memory_part [4];
+  logic [31:0] memory_part [3];
   logic        memory_read;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -276,8 +276,8 @@ module cap_core
       reg_status <= answer_late ? answer_status_late : ST_OK;
     end
 
-  // The memory test results are read in two register stages, four groups of
-  // 16 and then one of the groups, because one mux from mem_index missed
+  // The memory test results are read in two register stages, three groups of
+  // four and then one of the groups, because one mux from mem_index missed
   // 123 MHz out of context (94.8 MHz). Every answer of the unit waits for them.
   // A group register clears on its own set/reset input unless the read is for
   // that group, so the second stage is an OR with the two halves and not a
@@ -285,9 +285,9 @@ module cap_core
   assign memory_read = read && at_mem_result && mem_shown;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 4; g++)
+    for (int g = 0; g < 3; g++)
       memory_part[g] <= memory_read && mem_group == 2'(g) ? mem_value[g] : '0;
-    answer_sum <= answer_first | answer_second | memory_part[0] | memory_part[1] | memory_part[2] | memory_part[3];
+    answer_sum <= answer_first | answer_second | memory_part[0] | memory_part[1] | memory_part[2];
   end
 
   // The address flags are exclusive, so each half is an OR of gated words,

@@ -1,4 +1,4 @@
-// Memory test of the SDRAM rank: PRBS-31 words written over a range, read back and counted.
+// Memory test of the SDRAM rank: PRBS-31 words written over a range, read back and checked.
 module cap_memtest (
   input  logic        clk,             // sdram_clk
   input  logic        rst_n,           // SDRAM domain reset
@@ -22,8 +22,8 @@ module cap_memtest (
   input  logic [63:0] check_data,
 
   // RESULTS, read by the core while they are static
-  input  logic [3:0]  result_index,    // word address less 0x3040, bits 3 to 0, core domain
-  output logic [31:0] result_group [4]
+  input  logic [1:0]  result_index,    // word address bits 1 and 0, core domain
+  output logic [31:0] result_group [3]
 );
 
   // PATTERN
@@ -148,12 +148,12 @@ module cap_memtest (
     end
 
   // CHECK
-  // Returned words are registered first, then compared with the pattern into
-  // the error flags, and the counts add the flags in a third stage. The
-  // device flags are taken from the words themselves, so that the first
-  // failing word is still in the word register when its flags are.
+  // Returned words are registered first, then compared with the pattern. The
+  // failing lines take the compare straight into their flip-flops. The device
+  // flags are registered, so that the first failing word is still in the word
+  // register when its flags are, and the counts add them in a third stage.
   logic        read_valid, word_valid;
-  logic [63:0] read_data, word_data, bit_wrong;
+  logic [63:0] read_data, word_data;
   logic [22:0] word_address;
   logic [3:0]  device_wrong;
 
@@ -172,7 +172,6 @@ module cap_memtest (
     if (clear)           check_address <= base;
     else if (read_valid) check_address <= check_address + 1'b1;
 
-    bit_wrong <= read_valid ? read_data ^ test_word : '0;
     for (int d = 0; d < 4; d++)
       device_wrong[d] <= read_valid && read_data[16 * d +: 16] != test_word[16 * d +: 16];
     word_data    <= read_data;
@@ -187,16 +186,16 @@ module cap_memtest (
     if (clear || state == READ_LOAD)  test_word <= first_word(seed);
     else if (test_take || read_valid) test_word <= next_word(test_word);
 
-  // COUNTS
-  // The counts have no reset. They clear through the flip-flops' own
+  // RESULTS
+  // The results have no reset. They clear through the flip-flops' own
   // set/reset input at the start of a test, and the core hides them after an
   // SDRAM reset, so they never change while the core may read them.
 
   // Each clear copy is a register of its own, because yosys merges the bits
   // of one register that have the same input, keep or not.
-  logic [9:0] clear_copy;   // eight bit groups, the word counts, the first failing word
+  logic [2:0] clear_copy;   // failing lines, the word counts, the first failing word
 
-  for (genvar c = 0; c < 10; c++) begin : clear_group
+  for (genvar c = 0; c < 3; c++) begin : clear_group
     (* keep *) logic copy;
 
     assign clear_copy[c] = copy;
@@ -208,25 +207,17 @@ module cap_memtest (
 
   logic [23:0] words;
   logic [31:0] device_errors [4];
-  logic [7:0]  bit_errors [64];
+  logic [63:0] fail_bits;
   logic        first_valid;
   logic [22:0] first_address;
   logic [63:0] first_data;
 
-  // A bit count holds when its sum carries out, which saturates it without a
-  // compare. The count is a register of the generate block, because yosys
-  // puts the carry on the inverted clock enable only in that form.
-  for (genvar k = 0; k < 64; k++) begin : bit_count
-    logic [8:0] sum;
-    logic [7:0] count;
-
-    assign sum           = {1'b0, count} + 9'(bit_wrong[k]);
-    assign bit_errors[k] = count;
-
-    always_ff @(posedge clk)
-      if (clear_copy[k / 8]) count <= '0;
-      else if (!sum[8])      count <= sum[7:0];
-  end
+  // A failing line is one LUT of its own bit, the pattern bit, the read
+  // flag and itself into D. A set on the clock enable would give each
+  // flip-flop a CE of its own, and the slice's two flip-flops share one.
+  always_ff @(posedge clk)
+    if (clear_copy[0]) fail_bits <= '0;
+    else               fail_bits <= fail_bits | {64{read_valid}} & (read_data ^ test_word);
 
   // A test checks at most 2^23 words, so the word and device counts fit in
   // 24 bits and never reach the saturation of their 32-bit registers.
@@ -236,16 +227,16 @@ module cap_memtest (
     assign device_errors[d] = {8'd0, count};
 
     always_ff @(posedge clk)
-      if (clear_copy[8]) count <= '0;
+      if (clear_copy[1]) count <= '0;
       else               count <= count + 24'(device_wrong[d]);
   end
 
   always_ff @(posedge clk)
-    if (clear_copy[8]) words <= '0;
+    if (clear_copy[1]) words <= '0;
     else               words <= words + 24'(word_valid);
 
   always_ff @(posedge clk)
-    if (clear_copy[9]) begin
+    if (clear_copy[2]) begin
       first_valid   <= 1'b0;
       first_address <= '0;
       first_data    <= '0;
@@ -256,50 +247,17 @@ module cap_memtest (
     end
 
   // RESULT READ
-  // Four groups of 16 words by index bits 3 to 0. The core registers each
-  // group and chooses between them a cycle later. It reads only the words of
-  // the register map, so the first two groups decode the index bits that
-  // tell those words apart and nothing else.
+  // One word of each group by index bits 1 and 0. The core registers each
+  // group and chooses between them a cycle later.
   always_comb begin
-    case (result_index[1:0])
+    case (result_index)
       2'd2:    result_group[0] = {8'd0, words};
       2'd3:    result_group[0] = {first_valid, 8'd0, first_address};
       2'd0:    result_group[0] = first_data[31:0];
       default: result_group[0] = first_data[63:32];
     endcase
-    result_group[1] = device_errors[result_index[1:0]];
+    result_group[1] = device_errors[result_index];
+    result_group[2] = {16'd0, fail_bits[16 * result_index +: 16]};
   end
-
-  // Each count bit of a bit count word is two eight-to-one slice selects
-  // joined by an L6MUX21 at the third mux level of the PFU, so the 16-to-1
-  // select takes no LUT of its own. Only bits 7 to 0 and 23 to 16 carry a
-  // count, and the other bits are tied to 0.
-  logic [7:0] bit_word [2][2];
-
-  for (genvar g = 0; g < 2; g++) begin : bit_group
-    for (genvar h = 0; h < 2; h++) begin : half
-      for (genvar b = 0; b < 8; b++) begin : bit_select
-        logic [7:0] low, high;
-        logic       low_out, high_out;
-
-        for (genvar i = 0; i < 8; i++) begin : source
-          assign low[i]  = bit_errors[2 * (16 * g + i) + h][b];
-          assign high[i] = bit_errors[2 * (16 * g + 8 + i) + h][b];
-        end
-
-        tap_select8 u_low (.data(low), .select(result_index[2:0]), .out(low_out));
-        tap_select8 u_high (.data(high), .select(result_index[2:0]), .out(high_out));
-
-`ifdef SYNTHESIS
-        L6MUX21 u_join (.D0(low_out), .D1(high_out), .SD(result_index[3]), .Z(bit_word[g][h][b]));
-`else
-        assign bit_word[g][h][b] = result_index[3] ? high_out : low_out;
-`endif
-      end
-    end
-  end
-
-  assign result_group[2] = {8'd0, bit_word[0][1], 8'd0, bit_word[0][0]};
-  assign result_group[3] = {8'd0, bit_word[1][1], 8'd0, bit_word[1][0]};
 
 endmodule

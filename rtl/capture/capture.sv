@@ -88,8 +88,8 @@ module capture
   logic [22:0] mem_base;
   logic [23:0] mem_length;
   logic [30:0] mem_seed;
-  logic [3:0]  mem_index;
-  logic [31:0] mem_value [4];
+  logic [1:0]  mem_index;
+  logic [31:0] mem_value [3];
 
   cap_rows u_rows (
     .clk, .rst_n,
