@@ -487,21 +487,25 @@ cycle and reads one every other cycle.
   and the controller takes each word at its WRITE, so one register serves
   both.
 * The checker is three register stages. The returned word is registered
-  first. The second stage holds the error flag of each of the 64 bits, the
-  error flag of each device (taken from the word and the pattern directly, so
-  that the word register still holds the word) and the word with its
-  address. The third stage adds the flags to the counts and keeps the first
-  failing word. A read pass ends when the last word has returned and three
-  more cycles have passed.
-* The counts have no reset. They clear at the start of a test through the
-  flip-flops' own set/reset input (LSR), from ten copies of the clear, one for
-  each group of eight bit counts, one for the word and device counts and one
-  for the first failing word. A bit count is 8 bits wide. It adds its flag
-  and holds when the 9-bit sum carries out, so the carry drives the inverted
-  clock enable and no compare is needed for the saturation. Since the flag
-  adds at most 1, the count stops at exactly 0xFF. A test checks at most 2^23
-  words, so the word and device counts are 24-bit counters that cannot reach
-  the saturation of their 32-bit registers, and bits 31 to 24 read 0.
+  first. The second stage holds the failing-line mask, the error flag of each
+  device (taken from the word and the pattern directly, so that the word
+  register still holds the word) and the word with its address. The third
+  stage adds the flags to the counts and keeps the first failing word. A read
+  pass ends when the last word has returned and three more cycles have
+  passed.
+* Each of the 64 lines of the mask is one LUT4 of the registered DQ bit, its
+  pattern bit, the read flag and the line's own output, into the D input of
+  its flip-flop. A line sets on its first wrong value and holds until the
+  clear. We do not set it through the clock enable, because the two
+  flip-flops of a slice share one CE, and 64 enables of their own would take
+  a slice for each line. There is no error register between the compare and
+  the mask, so a wrong bit takes a single LUT from the word register.
+* The results have no reset. They clear at the start of a test through the
+  flip-flops' own set/reset input (LSR), from three copies of the clear, one
+  for the mask, one for the word and device counts and one for the first
+  failing word. A test checks at most 2^23 words, so the word and device
+  counts are 24-bit counters that cannot reach the saturation of their 32-bit
+  registers, and bits 31 to 24 read 0.
 * The pass length is counted down in one register for both passes, with a
   registered last-word flag, so the WRITE take and the read return meet no
   24-bit compare.
@@ -517,24 +521,21 @@ cycle and reads one every other cycle.
   core ends the test ``aborted`` when the controller's ready flag falls.
 * The core shows the results from the end of a test (``mem_ack`` seen) until
   the next ``MEM_START``, a core reset or the fall of the controller's ready
-  flag, whichever comes first, and they read 0 otherwise. Since the counts
+  flag, whichever comes first, and they read 0 otherwise. Since the results
   change only after a clear, which follows a ``MEM_START``, they are static
   whenever the core shows them, also in the cycles between an SDRAM reset and
   the core seeing the ready flag fall. With the asynchronous reset of the
   earlier counts, a read in those cycles could return a mix of the old count
   and 0.
-* The result registers are read by the core in two register stages, four
-  groups of 16 words on a registered index and then one group. A single mux
-  held the core clock to 94.8 MHz out of context, so every answer of the
-  capture unit leaves one cycle later, four cycles after its request. A
-  group register is cleared through its LSR input unless the read is for
-  that group, so the second stage (``answer_sum``) is an OR of the four
-  groups and the two halves of the other answers. Each count bit
-  of a bit count word is two eight-to-one slice selects (``tap_select8``)
-  joined by an ``L6MUX21`` at the third mux level of the PFU, a 16-to-1
-  select in one PFU with no LUT of its own. Only bits 7 to 0 and 23 to 16 have a select, and the other bits are
-  tied to 0. The first two groups decode only the index bits that tell the
-  mapped words apart, because the core reads no other index there.
+* The result registers are read by the core in two register stages, three
+  groups of four words (0x3046 to 0x3049, 0x3050 to 0x3053 and 0x3060 to
+  0x3063) on address bits 1 and 0, registered, and then one group. A single
+  mux held the core clock to 94.8 MHz out of context, so every answer of the
+  capture unit leaves one cycle later, four cycles after its request. A group
+  register is cleared through its LSR input unless the read is for that
+  group, so the second stage (``answer_sum``) is an OR of the three groups
+  and the two halves of the other answers. The mask group is a four-to-one
+  select of 16 bits, and its bits 31 to 16 are tied to 0.
 * A read pass ignores ``off_busy``, so a bridge that loses its clock does not
   stall a test.
 * The controller closes its open write row at every test load. Without this,
@@ -552,7 +553,7 @@ core reset in the middle of a PHASESTEP pulse      no reset in ``cap_phase``, th
 the step wraps past 31 or 0                        windows chosen from the step in force, the
                                                    transfer windows stay 14 to 29 steps
 test request still up across an SDRAM reset        taken only after it has been seen low
-result read as an SDRAM reset starts               counts have no reset, the core hides them
+result read as an SDRAM reset starts               results have no reset, the core hides them
                                                    once the ready flag falls
 write pass after a write pass alone                write row closed at every test load
 reads in flight when a test is cancelled           ``test_read`` held until they have returned
@@ -801,11 +802,13 @@ Module and commit  LUT4      CCU2C     FF        PFUMX     L6MUX21   Step
 6237803            1,032     660       1,582     256       128
 e751fae            741       404       1,070     128       64        8-bit counts
 fdb4f6b            706       404       1,070     128       96        L6MUX21 join
+9cc3454            518       84        558                           failing-line mask
 ``cap_core``
 6237803            746       101       836
 2f3a134            688       101       833                           group OR
 c20d899            649       101       833                           gated halves
 fd94b6e            642       101       801                           ``answer_sum``
+9cc3454            653       101       769                           three groups
 =================  ========  ========  ========  ========  ========  ========
 
 The memory test alone after fdb4f6b packs into 1,800 TRELLIS_COMB and places
@@ -842,6 +845,90 @@ cuts. The 17 CI scenarios pass on fd94b6e (``make sim-ci``), ``dq_window``
 among them. The release scenarios were not run. ``mem_stuck_bit`` reads bit
 counts above 255, so its expected values must saturate at 0xFF before it can
 pass.
+
+Failing-line mask
+~~~~~~~~~~~~~~~~~
+
+Release 2.2 misses its condition on the committed seed, with the side-1 block
+of the tap engine congested, and the bring-up logic took that area (README,
+known issue 23). Of the memory test's part, the per-bit counts and their read
+select were the most, 1,664 of 2,122 LUT4 equivalents and 1,024 of 1,592
+flip-flops in ``runs/042``. The interface (d875af1) replaced the 64 counts
+with a sticky mask of failing lines per device, ``MEM_FAIL_BITS0..3``, and
+9cc3454 builds it:
+
+* 64 mask flip-flops, each fed by one LUT4 from the word register, in place of
+  the 64 error flags, the 64 counts of 8 bits and their ``tap_select8`` and
+  ``L6MUX21`` selects.
+* Three clear copies instead of ten.
+* The core reads three groups of four words on a 2-bit index, and its fourth
+  group register is gone.
+
+The cut table above has the rows of 9cc3454, synthesized alone in the same
+way. ``cap_memtest`` of d875af1 gives the figures of fdb4f6b again, and
+``cap_core`` of d875af1 gives 643 LUT4 and 801 flip-flops. ``cap_core`` of
+9cc3454 has 10 LUT4 more, spread over the answer logic by the mapping, and 32
+flip-flops fewer (the fourth group register). With the clear copies kept as
+``flow/synth.tcl`` keeps them, the memory test alone has 521 LUT4 and 560
+flip-flops against 708 and 1,079. We ran ``OOC_UNITS=capture OOC_SEED=1,2,3 bash
+flow/ooc.sh`` on both commits:
+
+=====================  =======================  =======================  ==========
+Item                   d875af1, seeds 1, 2, 3   9cc3454, seeds 1, 2, 3   Target
+=====================  =======================  =======================  ==========
+LUT4                   4,196                    4,014
+CCU2C                  710                      395
+Flip-flops             4,605                    4,070
+PFUMX, L6MUX21         128, 96                  0, 0
+TRELLIS_COMB           6,146                    5,086
+Core clock             146.9, 140.4, 149.0 MHz  143.6, 134.2, 138.4 MHz  123 MHz
+SDRAM clock            163.3, 169.7, 173.7 MHz  168.4, 165.9, 165.9 MHz  177 MHz
+Bridge clock           158.5, 137.9, 150.9 MHz  160.7, 141.3, 149.9 MHz  80 MHz
+=====================  =======================  =======================  ==========
+
+The SDRAM clock still misses 177 MHz on every seed, and the spread between
+seeds is again larger than the difference between the commits. The new logic
+is not on the limiting paths. We took the latest arrival at the flip-flop
+inputs of each group from the detailed net timings in each run's
+``report.json`` (the SDRAM period at 177 MHz is 5.65 ns):
+
+==============================  =======================  =======================
+Flip-flops                      d875af1, seeds 1, 2, 3   9cc3454, seeds 1, 2, 3
+==============================  =======================  =======================
+bit error flags                 2.45, 2.87, 2.30 ns
+bit counts                      3.87, 3.82, 3.33 ns
+failing-line mask                                        3.56, 3.45, 3.77 ns
+device counts                   4.56, 4.00, 4.26 ns      3.86, 3.88, 4.37 ns
+pattern word (``test_word``)    6.12, 5.89, 5.76 ns      4.61, 5.17, 4.87 ns
+controller (``u_sdram``)        5.84, 5.70, 5.63 ns      5.94, 5.52, 6.02 ns
+command and address registers   5.11, 5.30, 5.20 ns      4.77, 4.59, 6.03 ns
+==============================  =======================  =======================
+
+On d875af1 the worst SDRAM path of every seed ran from a flop of the test
+sequence through the load select of the pattern word, two to five LUTs with
+4.60 to 5.00 ns of routing. On 9cc3454 that path has at least 0.48 ns of slack. The
+worst paths are now in the controller. On seeds 1 and 3 a sequence flop
+reaches a controller register (5.94 ns) or the clock enable of ``sd_ba``
+(6.03 ns) through two or three LUTs, and on seed 2 the controller's reset
+copy ``local_rst_n`` crosses the block through one LUT (6.03 ns). Routing is
+5.00 to 5.27 ns of each. Paths of these kinds limited the earlier runs too,
+and the change did not touch them.
+
+Whole-design synthesis (``make synth``) of 9cc3454 gives 23,787 LUT4, 65,063
+flip-flops and 8,034 CCU2C, against 23,910, 65,598 and 8,352 for d875af1,
+759 LUT4 equivalents (a CCU2C counted as two) and 535 flip-flops fewer.
+``check_copies`` passes with 1,461 kept registers. Packed (``make pack``),
+9cc3454 takes 57,732 TRELLIS_COMB (69%) and 64,914 flip-flops, against 58,746
+(70%) and 65,449 for d875af1. The whole design was not placed or routed.
+
+The unit tests ``mem_test`` and ``mem_regs`` still drive four result groups
+on a 4-bit index and read the per-bit counts, so they do not build on
+9cc3454, and ``dq_window`` fails on its reads of 0x3064 to 0x307F, which now
+answer ``BAD_ADDRESS`` as the interface requires. They and the scenario
+runner's expected results are brought to the interface in a change of their
+own, and the notes under Verification below still describe the per-bit
+counts. The other 16 CI scenarios pass on 9cc3454 (``make sim-ci``), and so
+does ``make model-test``.
 
 Verification
 ------------

@@ -64,7 +64,7 @@ every clock and passes `make crossings`, and its bitstream
   `rtl/io/tx_pattern.sv`.
 * The SDRAM DQ clock phase from `SDRAM_DQ_PHASE` through the SDRAM PLL's
   dynamic phase ports, `cap_pins` transfers chosen by the step, and the
-  PRBS-31 memory test with counts per device and DQ bit
+  PRBS-31 memory test with counts per device and a mask of failing DQ lines
   (`rtl/capture/cap_phase.sv`, `cap_memtest.sv`). The phase moves the DQ
   clock rather than a DELAYF on each DQ input, because a DELAYF only delays
   the read data and would find the setup edge of the read window alone,
@@ -102,14 +102,14 @@ the link checkers took area that the tap engine had on release 2.1 and its
 side-1 crossbar block congested (`runs/042`). The link checkers now clear
 their counts through the flip-flops' LSR and saturate on the carry (1,351 to
 730 LUT4 each out of context, `runs/043`), and the memory test's per-bit
-counts are 8 bits. 20dc865 answered four single paths with a register each
-(review rows C1 to C4), and on its netlist seeds 71 and 66 met every clock in
-`runs/045`, but `make release` from a clean checkout placed them identically
-and routed them differently, and neither met (`runs/048`). d1d4cb3 gives the
-receive side's lane registers an answer select copy of their own. Routes of
-the DQ launch nets and synchroniser hops locked before the router passed the
-crossing check but cost timing on three of four routes, and were withdrawn
-(`runs/047`).
+counts became 8 bits (a mask of failing lines since 9cc3454). 20dc865
+answered four single paths with a register each (review rows C1 to C4), and
+on its netlist seeds 71 and 66 met every clock in `runs/045`, but `make
+release` from a clean checkout placed them identically and routed them
+differently, and neither met (`runs/048`). d1d4cb3 gives the receive side's
+lane registers an answer select copy of their own. Routes of the DQ launch
+nets and synchroniser hops locked before the router passed the crossing check
+but cost timing on three of four routes, and were withdrawn (`runs/047`).
 
 * Tests. Unit tests `rx_link`, `tx_pattern`, `mem_phase`, `mem_test`,
   `mem_regs`, `usb` and `usb_replay` (the bus cases of
@@ -461,13 +461,16 @@ Every missed target, unbuilt part and known weakness, with its reason.
     with an early device clock and late data can still have its write hold
     edge below step -12, which a sweep shows as a pass at its first step
     (`doc/capture.rst`, Latency wrap).
-26. **Capture unit misses its out-of-context SDRAM aim.** On fd94b6e the
-    capture unit routes at 172.2, 163.5 and 153.4 MHz on its SDRAM clock
-    against 177 MHz, and at 129.4, 123.0 and 128.8 MHz on the core clock
-    against 123 MHz (37f9672 gave 175.7, 164.7 and 147.4 MHz, and 113.7,
-    146.1 and 135.4 MHz). The SDRAM misses end on the capture FIFO's block RAM
-    output (4.26 ns clock to output) or run from a memory test flop through
-    the controller's read decode (`doc/capture.rst`). In the whole design the
+26. **Capture unit misses its out-of-context SDRAM aim.** On 9cc3454, with
+    the failing-line mask in place of the per-bit counts, the capture unit
+    routes at 168.4, 165.9 and 165.9 MHz on its SDRAM clock against 177 MHz,
+    and at 143.6, 134.2 and 138.4 MHz on the core clock against 123 MHz
+    (d875af1 gave 163.3, 169.7 and 173.7 MHz, and 146.9, 140.4 and
+    149.0 MHz, limited by the memory test's pattern word load). The SDRAM
+    misses now run from a memory test sequence flop through the controller's
+    decode, or from the controller's reset copy, with 5.00 to 5.27 ns of
+    routing. On fd94b6e some ended on the capture FIFO's block RAM output,
+    4.26 ns from the clock (`doc/capture.rst`). In the whole design the
     SDRAM clock met on every routed seed of `runs/045`.
 27. **Dynamic phase ports from a secondary reading.** The text of the ECP5
     sysCLOCK PLL/DCS/DCC usage guide was not found. The DQ phase stepping and
