@@ -921,14 +921,15 @@ flip-flops and 8,034 CCU2C, against 23,910, 65,598 and 8,352 for d875af1,
 9cc3454 takes 57,732 TRELLIS_COMB (69%) and 64,914 flip-flops, against 58,746
 (70%) and 65,449 for d875af1. The whole design was not placed or routed.
 
-The unit tests ``mem_test`` and ``mem_regs`` still drive four result groups
-on a 4-bit index and read the per-bit counts, so they do not build on
-9cc3454, and ``dq_window`` fails on its reads of 0x3064 to 0x307F, which now
-answer ``BAD_ADDRESS`` as the interface requires. They and the scenario
-runner's expected results are brought to the interface in a change of their
-own, and the notes under Verification below still describe the per-bit
-counts. The other 16 CI scenarios pass on 9cc3454 (``make sim-ci``), and so
-does ``make model-test``.
+The unit tests ``mem_test`` and ``mem_regs`` of d875af1 drive four result
+groups on a 4-bit index and read the per-bit counts, so they do not build on
+9cc3454, and its ``dq_window`` fails on reads of 0x3064 to 0x307F, which
+answer ``BAD_ADDRESS`` as the interface requires. The other 16 CI scenarios
+pass on 9cc3454 (``make sim-ci``), and so does ``make model-test``. Merged
+with the tests and model of 833d38a, which read ``MEM_FAIL_BITS0..3``,
+``mem_test``, ``mem_regs``, ``make model-test``, all 17 CI scenarios and the
+scenarios ``mem_core_reset``, ``mem_requests``, ``mem_sdram_reset`` and
+``mem_stuck_bit`` pass.
 
 Verification
 ------------
