@@ -42,8 +42,9 @@ Call                                                Result
 ``patterns.link_words(lane)``                       the 256 link pattern words of a marker period,
                                                     index 0 first
 ``patterns.memory_words(seed, count)``              the first ``count`` memory test words of a range
-``patterns.memory_errors(words, seed)``             per-bit and per-device counts and the first
-                                                    failing word, as the result registers give them
+``patterns.memory_errors(words, seed)``             the failing-line mask and failing-word count of
+                                                    each device and the first failing word, as the
+                                                    result registers give them
 ==================================================  =================================================
 
 ``python -m korat_model.cli build SCENARIO OUTDIR`` writes the files below.

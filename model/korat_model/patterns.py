@@ -22,6 +22,7 @@ MEMORY_WORD_BITS = 64
 RANK_WORDS = 1 << 23
 DEVICES = 4
 DEVICE_BITS = 16
+DEVICE_MASK = (1 << DEVICE_BITS) - 1
 
 
 def sequence(head, taps, count):
@@ -100,19 +101,20 @@ def memory_words(seed, count):
 
 
 def memory_errors(received, seed):
-    """Per-bit and per-device error counts as the result registers give them."""
-    bit_errors = [0] * MEMORY_WORD_BITS
+    """Failing-line masks and failing-word counts per device and the first failing word,
+    as the result registers give them. Bit i of a device's mask is its DQ line i."""
+    lines = [0] * DEVICES
     device_errors = [0] * DEVICES
     first = None
     for address, (got, want) in enumerate(zip(received, memory_words(seed, len(received)))):
         wrong = got ^ want
         if wrong and first is None:
             first = (address, got)
-        for b in range(MEMORY_WORD_BITS):
-            bit_errors[b] += wrong >> b & 1
         for d in range(DEVICES):
-            device_errors[d] += wrong >> (DEVICE_BITS * d) & 0xFFFF != 0
-    return {"bits": bit_errors, "devices": device_errors, "first": first}
+            device_wrong = wrong >> (DEVICE_BITS * d) & DEVICE_MASK
+            lines[d] |= device_wrong
+            device_errors[d] += device_wrong != 0
+    return {"lines": lines, "devices": device_errors, "first": first}
 
 
 # TABLES

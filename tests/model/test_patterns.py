@@ -72,15 +72,53 @@ def test_memory_words_are_distinct_over_a_range():
     assert patterns.MEMORY_WORD_BITS * patterns.RANK_WORDS < patterns.MEMORY_PERIOD
 
 
-def test_memory_errors_name_bit_device_and_first_word():
+def test_memory_errors_of_a_stuck_line():
     words = patterns.memory_words(0x7FFFFFFF, 64)
     stuck = [word | 1 << 37 for word in words]
     result = patterns.memory_errors(stuck, 0x7FFFFFFF)
     wrong = sum(1 for word in words if not word >> 37 & 1)
-    assert result["bits"][37] == wrong and sum(result["bits"]) == wrong
+    assert 0 < wrong < len(words)
+    assert result["lines"] == [0, 0, 1 << 5, 0]
     assert result["devices"] == [0, 0, wrong, 0]
     first = next(address for address, word in enumerate(words) if not word >> 37 & 1)
     assert result["first"] == (first, stuck[first])
+
+
+def test_memory_errors_keep_a_line_that_failed_once():
+    # DQ 63 wrong in word 10 alone, DQ 3 in word 20 and DQ 9 in word 40, then clean words
+    words = patterns.memory_words(0x0ACE1357, 64)
+    received = list(words)
+    received[10] ^= 1 << 63
+    received[20] ^= 1 << 3
+    received[40] ^= 1 << 9
+    result = patterns.memory_errors(received, 0x0ACE1357)
+    assert result["lines"] == [1 << 9 | 1 << 3, 0, 0, 1 << 15]
+    assert result["devices"] == [2, 0, 0, 1]
+    assert result["first"] == (10, received[10])
+
+
+def test_memory_errors_of_clean_and_inverted_words():
+    words = patterns.memory_words(0x00000777, 200)
+    clean = patterns.memory_errors(words, 0x00000777)
+    assert clean == {"lines": [0] * 4, "devices": [0] * 4, "first": None}
+    inverted = [word ^ (1 << 64) - 1 for word in words]
+    result = patterns.memory_errors(inverted, 0x00000777)
+    assert result["lines"] == [0xFFFF] * 4
+    assert result["devices"] == [200] * 4
+    assert result["first"] == (0, inverted[0])
+
+
+def test_memory_errors_of_another_seed_name_lines_per_device():
+    # Two words read against another seed leave some lines of each device clean, so
+    # a line given to the wrong device or bit shows
+    received = patterns.memory_words(0x0ACE1357, 2)
+    result = patterns.memory_errors(received, 0x00000777)
+    for d, mask in enumerate(result["lines"]):
+        wrong = 0
+        for got, want in zip(received, patterns.memory_words(0x00000777, 2)):
+            wrong |= (got ^ want) >> 16 * d & 0xFFFF
+        assert mask == wrong
+        assert 0 < mask < 0xFFFF
 
 
 @pytest.mark.parametrize("call", [lambda: patterns.memory_words(0, 4),
