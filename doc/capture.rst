@@ -870,34 +870,50 @@ Three unit tests cover the new logic (``make unit-test``):
   early write register fed from ``data_late`` must each fail.
 * ``tests/unit/mem_test`` runs ``cap_memtest`` and ``cap_sdram`` against a
   functional rank whose read return matches ``READ_DELAY``. It writes and
-  reads 3,000 words across a row boundary with refresh, reads them again, reads
-  with another seed (every word fails on device 2, and the first failing word
-  is the base), and runs a write pass alone. Passes of one to four words
-  follow, the first while the write pass alone has left its row open, and a
-  read of 140,000 words with another seed takes every bit count to 0xFF,
-  with bits 15 to 8 and 31 to 24 of each bit count word at 0, while the word
-  count reads exactly 140,000. The first four words written must equal those
-  that ``python -m korat_model.patterns memory`` prints. A DQ
-  bit stuck at 0 (bit 37) must fail on that bit and device 2 only, a column
-  line that aliases two words must fail, and a copy of ``cap_memtest`` whose
-  bit counts wrap must fail on the bit counts alone. The rank model drives a
-  fixed word between reads, so a read return one cycle early or late fails
-  every word. The one-word pass failed on the controller of 0ec3afa, which
-  left the row of the write pass alone open.
+  reads 3,000 words across a row boundary with refresh, reads them again, and
+  then reads them with line faults in the rank model: DQ 37 stuck high, which
+  must set line 5 of ``MEM_FAIL_BITS2`` alone, and single flips of DQ 9 and
+  DQ 3 (device 0), DQ 16 (device 1) and DQ 63 (device 3) in four words of
+  3,000, the last among them. Every line must stay set to the end of the
+  test, device 2 must be clear of the stuck line of the test before, and the
+  failing-word counts and the first failing word must follow the words that
+  the faults changed. A write and read pass with DQ 0 stuck low and two flips
+  follows, then a clean test that clears every mask, a read with another seed
+  that sets all 16 lines of every device with bits 31 to 16 at 0, and a write
+  pass alone after it. Passes of one to four words follow, the first while the
+  write pass alone has left its row open. Three ranges written with one seed
+  and read with another are checked against the masks, counts and first word
+  that ``korat_model.patterns.memory_errors`` gives. Two of them are two words
+  long, so every device has clean lines and a line given to the wrong bit or
+  device shows. A read of 140,000 words with another seed must count exactly
+  140,000 words and set every line. The first four words written must equal
+  those that ``python -m korat_model.patterns memory`` prints. A DQ line that
+  fails unannounced (DQ 37, in one read of every thousand) must fail on the
+  mask or count of device 2 alone, and a column line that aliases two words
+  must fail. The rank model drives a fixed word between reads, so a read
+  return one cycle early or late fails every word. The one-word pass failed
+  on the controller of 0ec3afa, which left the row of the write pass alone
+  open.
 * ``tests/unit/mem_regs`` runs the whole capture unit with the rank model and
-  reads the registers. It checks that the results read 0 while a test runs,
-  the counts of a write and read pass and of a read with another seed, and
-  then six SDRAM resets at different phases in the middle of back-to-back
-  reads of ``MEM_WORDS``. Every read must return the whole count or 0, with 0
-  from the first 0 on, ``MEM_STATUS`` must still read done and every result 0
-  after the reset, and the next ``MEM_START`` must show its own count. A core
-  reset must clear status and results. A monitor checks on every SDRAM edge
-  that no count moves while the core shows the results. Two faulty copies
-  must fail: one that shows the results while ``MEM_STATUS`` reads done
-  (results after the SDRAM reset), and one whose word count has its
+  reads the registers. ``MEM_FAIL_BITS0..3`` must read ``OK`` and refuse
+  writes with ``BAD_ADDRESS``, and every address from 0x3064 to 0x307F must
+  answer ``BAD_ADDRESS`` to a read and a write. It checks that the results
+  read 0 while a test runs, the counts and masks of a write and read pass, of
+  2,000 words with DQ 37 stuck high (``MEM_FAIL_BITS2`` reads 0 in every read
+  while the test runs, then 0x00000020, with the other masks 0) and of the
+  same test with the line mended, which clears the mask, and of a read with
+  another seed (0x0000FFFF on every device). Six SDRAM resets at different
+  phases follow in the middle of back-to-back reads of ``MEM_WORDS``. Every
+  read must return the whole count or 0, with 0 from the first 0 on,
+  ``MEM_STATUS`` must still read done and every result and mask 0 after the
+  reset, and the next ``MEM_START`` must show its own count and masks. A core
+  reset must clear status, results and masks. A monitor checks on every SDRAM
+  edge that no count moves while the core shows the results. Two faulty
+  copies must fail: one that shows the results while ``MEM_STATUS`` reads
+  done (results after the SDRAM reset), and one whose word count has its
   asynchronous reset back (the monitor). A real mix of old and new bits needs
   routed delays, which the RTL simulation does not have, so the monitor is
-  what covers the read race.
+  what covers the read race. The monitor does not watch the masks.
 * The 32-bit saturation of ``MEM_WORDS`` and ``MEM_DEVICE_ERRORS`` is not
   simulated. Those counts are 24 bits wide and cannot reach it.
 

@@ -41,10 +41,12 @@ module mem_regs_tb;
 
   // RANK MODEL
   // Read data reaches sd_dq_in so that the controller's input register holds
-  // it READ_DELAY cycles after the strobe.
+  // it READ_DELAY cycles after the strobe. A stuck line holds its level on
+  // every word read.
   logic [63:0] memory [DEPTH];
   logic [11:0] open_row [4];
   logic [63:0] read_pipe [9];
+  int          stuck_line = -1;
 
   always @(posedge sdram_clk) begin
     logic [63:0] data;
@@ -52,8 +54,10 @@ module mem_regs_tb;
     if (!sd_cs_n && !sd_ras_n && sd_cas_n && sd_we_n) open_row[sd_ba] <= sd_a;
     if (!sd_cs_n && sd_ras_n && !sd_cas_n && !sd_we_n)
       memory[int'({sd_ba, open_row[sd_ba], sd_a[8:0]}) % DEPTH] <= sd_dq_out;
-    if (!sd_cs_n && sd_ras_n && !sd_cas_n && sd_we_n)
+    if (!sd_cs_n && sd_ras_n && !sd_cas_n && sd_we_n) begin
       data = memory[int'({sd_ba, open_row[sd_ba], sd_a[8:0]}) % DEPTH];
+      if (stuck_line >= 0) data[stuck_line] = 1'b1;
+    end
     read_pipe[0] <= data;
     for (int k = 1; k < 9; k++) read_pipe[k] <= read_pipe[k - 1];
   end
@@ -64,21 +68,18 @@ module mem_regs_tb;
   // Whenever the core shows the results, the counts behind them must hold.
   int failed, passed;
   logic [31:0] words_seen, device_seen;
-  logic [7:0]  bit_seen;
   logic        shown_seen;
 
   always @(posedge sdram_clk) begin
     if (shown_seen && dut.u_core.mem_shown &&
-        (dut.u_memtest.words !== words_seen || dut.u_memtest.device_errors[2] !== device_seen ||
-         dut.u_memtest.bit_errors[37] !== bit_seen)) begin
+        (dut.u_memtest.words !== words_seen || dut.u_memtest.device_errors[2] !== device_seen)) begin
       failed++;
-      $display("FAIL counts moved while shown at %0t: words 0x%08X, was 0x%08X, bit 37 0x%0X, was 0x%0X",
-               $time, dut.u_memtest.words, words_seen, dut.u_memtest.bit_errors[37], bit_seen);
+      $display("FAIL counts moved while shown at %0t: words 0x%08X, was 0x%08X, device 2 0x%08X, was 0x%08X",
+               $time, dut.u_memtest.words, words_seen, dut.u_memtest.device_errors[2], device_seen);
     end
     shown_seen  <= dut.u_core.mem_shown;
     words_seen  <= dut.u_memtest.words;
     device_seen <= dut.u_memtest.device_errors[2];
-    bit_seen    <= dut.u_memtest.bit_errors[37];
   end
 
   // HELPERS
@@ -119,6 +120,20 @@ module mem_regs_tb;
     check({name, " status"}, 32'(status), 32'd0);
   endtask
 
+  task automatic expect_status(string name, logic we, logic [15:0] address, logic [31:0] want,
+                               logic [2:0] want_status);
+    logic [31:0] value;
+    logic [2:0]  status;
+    access(we, address, 32'hFFFF_FFFF, value, status);
+    check({name, " status"}, 32'(status), 32'(want_status));
+    if (!we) check(name, value, want);
+  endtask
+
+  task automatic expect_lines(string name, logic [31:0] want [4]);
+    for (int d = 0; d < 4; d++)
+      expect_read($sformatf("%s, MEM_FAIL_BITS%0d", name, d), 16'h3060 + 16'(d), want[d]);
+  endtask
+
   task automatic wait_done(string name);
     logic [31:0] value;
     logic [2:0]  status;
@@ -132,9 +147,14 @@ module mem_regs_tb;
   endtask
 
   // SEQUENCE
+  localparam logic [2:0] BAD_ADDRESS = 3'd1;
+
   logic [31:0] value;
   logic [2:0]  status;
-  int          zeros, whole, broken;
+  int          zeros, whole, broken, running_reads;
+  logic [31:0] none [4] = '{default: '0};
+  logic [31:0] full [4] = '{default: 32'h0000_FFFF};
+  logic [31:0] line_37 [4] = '{32'd0, 32'd0, 32'h0000_0020, 32'd0};
 
   initial begin
     repeat (4) @(posedge clk);
@@ -143,12 +163,60 @@ module mem_regs_tb;
     usb_rst_n <= 1'b1;
     repeat (4) @(posedge clk);
 
-    // Write and read 300 words, then read 120 with another seed.
+    // The masks are read only, and the addresses of the per-bit counts of
+    // release 2.2 after them are no registers.
+    for (int d = 0; d < 4; d++) begin
+      expect_status($sformatf("MEM_FAIL_BITS%0d read", d), 1'b0, 16'h3060 + 16'(d), 32'd0, 3'd0);
+      expect_status($sformatf("MEM_FAIL_BITS%0d write", d), 1'b1, 16'h3060 + 16'(d), 32'd0, BAD_ADDRESS);
+    end
+    for (int address = 'h3064; address <= 'h307F; address++) begin
+      expect_status($sformatf("%04X read", address), 1'b0, 16'(address), 32'd0, BAD_ADDRESS);
+      expect_status($sformatf("%04X write", address), 1'b1, 16'(address), 32'd0, BAD_ADDRESS);
+    end
+
+    // Write and read 300 words.
     write("length", 16'h3044, 32'd300);
     write("start", 16'h3040, 32'd1);
     wait_done("write and read");
     expect_read("words", 16'h3046, 32'd300);
     expect_read("device 2", 16'h3052, 32'd0);
+    expect_lines("write and read", none);
+
+    // DQ 37 stuck high over 2,000 words. Every mask reads 0 while the test
+    // runs, and after it only line 5 of device 2 is set. The next test, with
+    // the line mended, clears it.
+    write("length", 16'h3044, 32'd2000);
+    write("seed", 16'h3045, 32'h0BAD_CAFE);
+    stuck_line = 37;
+    write("start", 16'h3040, 32'd1);
+    // A mask read counts as one while running only when the status read after
+    // it still shows running.
+    running_reads = 0;
+    for (int tries = 0; tries < 20000; tries++) begin
+      logic [31:0] mask;
+      access(1'b0, 16'h3062, '0, mask, status);
+      access(1'b0, 16'h3041, '0, value, status);
+      if (!value[0]) break;
+      check("MEM_FAIL_BITS2 while running", mask, 32'd0);
+      running_reads++;
+    end
+    $display("stuck line: %0d mask reads while running", running_reads);
+    expect_read("stuck line, status", 16'h3041, 32'd2);
+    if (running_reads < 100) begin
+      failed++;
+      $display("FAIL stuck line: %0d mask reads while running, expected 100 or more", running_reads);
+    end else passed++;
+    stuck_line = -1;
+    expect_read("stuck line, words", 16'h3046, 32'd2000);
+    expect_read("stuck line, device 1", 16'h3051, 32'd0);
+    expect_lines("stuck line", line_37);
+    write("start", 16'h3040, 32'd1);
+    wait_done("mended line");
+    expect_read("mended line, words", 16'h3046, 32'd2000);
+    expect_read("mended line, device 2", 16'h3052, 32'd0);
+    expect_lines("mended line", none);
+
+    // Read 120 words with another seed, which fails every line.
     write("passes", 16'h3042, 32'd2);
     write("length", 16'h3044, 32'd120);
     write("seed", 16'h3045, 32'h0123_4567);
@@ -157,6 +225,7 @@ module mem_regs_tb;
     expect_read("other seed, words", 16'h3046, 32'd120);
     expect_read("other seed, device 2", 16'h3052, 32'd120);
     expect_read("other seed, first address", 16'h3047, 32'h8000_0000);
+    expect_lines("other seed", full);
 
     // SDRAM reset in the middle of back-to-back reads of MEM_WORDS, at a new
     // phase each time. Every read returns the whole count or 0, and 0 from
@@ -186,12 +255,13 @@ module mem_regs_tb;
       expect_read("status after the SDRAM reset", 16'h3041, 32'd2);
       expect_read("device 2 after the SDRAM reset", 16'h3052, 32'd0);
       expect_read("first address after the SDRAM reset", 16'h3047, 32'd0);
-      expect_read("bits 36, 37 after the SDRAM reset", 16'h3072, 32'd0);
+      expect_lines("after the SDRAM reset", none);
 
       // The next test shows its own results.
       write("start", 16'h3040, 32'd1);
       wait_done("after the SDRAM reset");
       expect_read("words after the next start", 16'h3046, 32'd120);
+      expect_lines("after the next start", full);
     end
 
     // A core reset clears the status and the results.
@@ -201,16 +271,15 @@ module mem_regs_tb;
     repeat (8) @(posedge clk);
     expect_read("status after a core reset", 16'h3041, 32'd0);
     expect_read("words after a core reset", 16'h3046, 32'd0);
+    expect_lines("after a core reset", none);
 
     // A read of 1,000 words with the other seed, which the settings keep
-    // through the reset, takes every bit count past 255. The registers read
-    // 0xFF with bits 15 to 8 and 31 to 24 at 0.
+    // through the reset, sets every line again.
     write("length", 16'h3044, 32'd1000);
     write("start", 16'h3040, 32'd1);
-    wait_done("saturation");
-    expect_read("saturation, words", 16'h3046, 32'd1000);
-    for (int k = 0; k < 32; k++)
-      expect_read($sformatf("saturation, bits %0d and %0d", 2 * k, 2 * k + 1), 16'h3060 + 16'(k), 32'h00FF_00FF);
+    wait_done("after the core reset");
+    expect_read("after the core reset, words", 16'h3046, 32'd1000);
+    expect_lines("after the core reset", full);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

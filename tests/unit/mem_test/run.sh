@@ -13,27 +13,34 @@ verilator --binary -j 2 -Wno-INITIALDLY --timescale 1ns/1ps --top-module mem_tes
   tests/unit/mem_test/mem_test_tb.sv > "$BUILD/build.log" 2>&1 \
   || { tail -40 "$BUILD/build.log"; echo "mem_test: testbench does not build" >&2; exit 1; }
 
-# EXPECTED BIT COUNTS
-# Words written with one seed and read with another, counted by the model.
-COUNTS=$BUILD/bit_counts.txt
-/usr/bin/python3 - "$COUNTS" <<'MODEL'
+# MODEL CASES
+# Words written with one seed and read with another, with the results that the
+# model gives. The short ranges leave clean lines on every device, so a line
+# given to the wrong bit or device shows.
+CASES=$BUILD/model_cases.txt
+/usr/bin/python3 - "$CASES" <<'MODEL'
 import sys
 from korat_model import patterns
 
-base, length, write_seed, read_seed = 12000, 512, 0x0ACE1357, 0x00000777
-counts = patterns.memory_errors(patterns.memory_words(write_seed, length), read_seed)["bits"]
-if not (min(counts) < 255 < max(counts) and 255 in counts):
-    sys.exit("mem_test: the model's bit counts do not straddle 255")
+cases = [(12000, 2, 0x0ACE1357, 0x00000777), (12100, 2, 0x2468ACE1, 0x13579BDF), (12200, 512, 0x0BADCAFE, 0x0000F00D)]
 with open(sys.argv[1], "w") as out:
-    out.write(f"{base:x} {length:x} {write_seed:x} {read_seed:x}\n")
-    out.writelines(f"{count}\n" for count in counts)
+    for base, length, write_seed, read_seed in cases:
+        errors = patterns.memory_errors(patterns.memory_words(write_seed, length), read_seed)
+        lines = errors["lines"]
+        short = length < 10
+        if short and (not all(0 < mask < 0xFFFF for mask in lines) or len(set(lines)) != 4):
+            sys.exit(f"mem_test: the model's masks {lines} for {length} words do not tell the lines apart")
+        address, word = errors["first"]
+        fields = [base, length, write_seed, read_seed, *lines, *errors["devices"],
+                  1 << 31 | base + address, word & 0xFFFFFFFF, word >> 32]
+        out.write(" ".join(f"{field:x}" for field in fields) + "\n")
 MODEL
 
 # RUN
 run() {
   local log=$1; shift
   local status=0
-  timeout 300 "$BUILD/obj/mem_test_tb" +bit_counts="$COUNTS" "$@" > "$log" 2>&1 || status=$?
+  timeout 300 "$BUILD/obj/mem_test_tb" +model_cases="$CASES" "$@" > "$log" 2>&1 || status=$?
   local result
   result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" || true)
   if [ "$status" -ne 0 ] || [ -z "$result" ]; then
@@ -57,13 +64,13 @@ if [ "$(wc -l < "$BUILD/model_words.txt")" -ne 4 ] || ! diff -q "$BUILD/words.tx
 fi
 
 # CHECK OF THE CHECKER
-# A DQ bit stuck at 0 must fail and be named with its device, and a column
-# line that aliases two words must fail.
+# A line that fails unannounced in some words (DQ 37) must fail on the mask or
+# count of its own device alone, and a column line that aliases two words must fail.
 status=0
-run "$BUILD/run_stuck.log" +stuck_bit=37 > /dev/null || status=$?
-if [ "$status" -ne 1 ] || ! grep -q '^FAIL device 2' "$BUILD/run_stuck.log" ||
-   ! grep -qE '^bit errors .* 37: [1-9]' "$BUILD/run_stuck.log" || grep -q '^FAIL device [013]' "$BUILD/run_stuck.log"; then
-  echo "mem_test: a stuck DQ bit was not caught on its own bit and device" >&2
+run "$BUILD/run_extra.log" +extra_line=37 > /dev/null || status=$?
+if [ "$status" -ne 1 ] || ! grep -q '^FAIL .*device 2 mask' "$BUILD/run_extra.log" ||
+   grep -q '^FAIL .*device [013] ' "$BUILD/run_extra.log"; then
+  echo "mem_test: a DQ line failing unannounced was not caught on its own device" >&2
   exit 1
 fi
 status=0
@@ -72,29 +79,4 @@ if [ "$status" -ne 1 ] || ! grep -q '^FAIL first failing word' "$BUILD/run_alias
   echo "mem_test: an address alias was not caught" >&2
   exit 1
 fi
-
-# A bit count that wraps instead of saturating must fail.
-WRAP=$BUILD/wrap
-rm -rf "$WRAP"
-mkdir -p "$WRAP/capture"
-cp "$RTL"/capture/{cap_sync,cap_sdram,cap_memtest}.sv "$WRAP/capture/"
-/usr/bin/python3 - "$WRAP/capture/cap_memtest.sv" <<'PLANT'
-import re, sys
-path = sys.argv[1]
-text = open(path).read()
-hold = re.compile(r"else if \(!sum\[\d+\]\)\s+count <= sum\[(\d+):0\];")
-if len(hold.findall(text)) != 1:
-    sys.exit("mem_test: the line of the planted wrap is not found once")
-open(path, "w").write(hold.sub(lambda match: f"else count <= sum[{match.group(1)}:0];", text))
-PLANT
-verilator --binary -j 2 -Wno-INITIALDLY --timescale 1ns/1ps --top-module mem_test_tb -Mdir "$WRAP/obj" -o mem_test_tb \
-  "$WRAP/capture/cap_sync.sv" "$WRAP/capture/cap_sdram.sv" "$RTL/taps/tap_select8.sv" "$WRAP/capture/cap_memtest.sv" \
-  tests/unit/mem_test/mem_test_tb.sv > "$WRAP/build.log" 2>&1 \
-  || { tail -40 "$WRAP/build.log"; echo "mem_test: testbench with the wrapping count does not build" >&2; exit 1; }
-status=0
-BUILD=$WRAP run "$WRAP/run.log" > /dev/null || status=$?
-if [ "$status" -ne 1 ] || ! grep -q '^FAIL saturation, bits' "$WRAP/run.log" || grep -q '^FAIL saturation, words' "$WRAP/run.log"; then
-  echo "mem_test: a wrapping bit count was not caught" >&2
-  exit 1
-fi
-echo "mem_test: passed, words match the pattern model, and a stuck DQ bit, an address alias and a wrapping count were caught"
+echo "mem_test: passed, words match the pattern model, and a DQ line failing unannounced and an address alias were caught"
