@@ -219,13 +219,14 @@ def sdram_options(bench, name):
 
 
 # MEMORY TEST RESULTS
-MEM_RESULTS = {"words": 0x3046, "first": 0x3047, "low": 0x3048, "high": 0x3049, "devices": 0x3050, "bits": 0x3060}
-SATURATE_32, SATURATE_8 = 0xFFFFFFFF, 0xFF
+MEM_RESULTS = {"words": 0x3046, "first": 0x3047, "low": 0x3048, "high": 0x3049, "devices": 0x3050, "lines": 0x3060}
+SATURATE_32 = 0xFFFFFFFF
 
 
 def memory_expect(line, bench, name):
-    """MEM_EXPECT base length seed [WRITE | INVERTED] becomes reads of every result register
-    with the values that the memory test must give against the pattern of patterns.py.
+    """MEM_EXPECT base length seed [WRITE | INVERTED] becomes reads of every result register,
+    the failing-line masks among them, with the values that the memory test must give
+    against the pattern of patterns.py.
     The words read are the pattern with a stuck line applied, or their inverse with
     INVERTED (a read at a step outside the window), and a write pass alone gives zeros."""
     fields = line.split()
@@ -242,8 +243,7 @@ def memory_expect(line, bench, name):
 
     if mode == "WRITE":
         words = first = low = high = 0
-        devices = [0] * patterns.DEVICES
-        bits = [0] * patterns.MEMORY_WORD_BITS
+        devices = lines = [0] * patterns.DEVICES
     else:
         stuck = bench.get("sdram_stuck")
         expected = patterns.memory_words(seed, length)
@@ -258,7 +258,7 @@ def memory_expect(line, bench, name):
         errors = patterns.memory_errors(received, seed)
         words = min(length, SATURATE_32)
         devices = [min(count, SATURATE_32) for count in errors["devices"]]
-        bits = [min(count, SATURATE_8) for count in errors["bits"]]
+        lines = errors["lines"]
         if errors["first"] is None:
             first = low = high = 0
         else:
@@ -269,8 +269,7 @@ def memory_expect(line, bench, name):
     reads = [(MEM_RESULTS["words"], words), (MEM_RESULTS["first"], first), (MEM_RESULTS["low"], low),
              (MEM_RESULTS["high"], high)]
     reads += [(MEM_RESULTS["devices"] + device, count) for device, count in enumerate(devices)]
-    reads += [(MEM_RESULTS["bits"] + pair, bits[2 * pair + 1] << 16 | bits[2 * pair])
-              for pair in range(patterns.MEMORY_WORD_BITS // 2)]
+    reads += [(MEM_RESULTS["lines"] + device, mask) for device, mask in enumerate(lines)]
     return [f"# {line}"] + [f"R {address:04x} {value:08x} ffffffff" for address, value in reads]
 
 

@@ -1106,6 +1106,7 @@ module usb_fifo_host
   localparam logic [15:0] MEM_SEED       = 16'h3045;
   localparam logic [15:0] MEM_WORDS      = 16'h3046;
   localparam logic [15:0] MEM_DEVICE0    = 16'h3050;
+  localparam logic [15:0] MEM_FAIL_BITS0 = 16'h3060;
   localparam real         MOVE_WAIT_PS   = 10.0e6;
   localparam real         STEP_GAP_PS    = 16.0 * CORE_PS;   // one step every 16 core cycles
 
@@ -1238,7 +1239,9 @@ module usb_fifo_host
   // the window opens 0.5 T (the device clock is the inverted SDRAM clock) plus the board
   // delays plus the valid-from time after a rising edge of CLKOP, and step p samples
   // p T / 32 after one. Every word must be checked at every step, and a failing step
-  // must show errors on all four devices.
+  // must show errors on all four devices. The devices drive the inverse of every word
+  // outside the window, so a failing step must also show every DQ line failed, and a
+  // clean step none.
   task automatic dq_sweep(logic [31:0] base, logic [31:0] length, logic [31:0] seed, int line);
     real         opens, width, nearest = SDRAM_PS;
     bit          expected [32];
@@ -1275,6 +1278,7 @@ module usb_fifo_host
     issue(register_request(0, 1, MEM_SEED, seed, '1, 8'h00, line), seed);
     for (int step = 0; step < 32; step++) begin
       logic [31:0] errors [4];
+      logic [31:0] lines [4];
       real         limit;
       issue(register_request(0, 1, SDRAM_DQ_PHASE, 32'(step), '1, 8'h00, line), 32'(step));
       drain();
@@ -1315,14 +1319,20 @@ module usb_fifo_host
       for (int device = 0; device < 4; device++) begin
         read_now(MEM_DEVICE0 + 16'(device), line, errors[device], ok);
         if (aborted || !ok) return;
+        read_now(MEM_FAIL_BITS0 + 16'(device), line, lines[device], ok);
+        if (aborted || !ok) return;
         if (errors[device] != 0) clean[step] = 0;
       end
       if (!clean[step])
         check(errors[0] != 0 && errors[1] != 0 && errors[2] != 0 && errors[3] != 0, "sdram",
               $sformatf("host line %0d: step %0d has device errors %0d, %0d, %0d and %0d, expected all or none",
                         line, step, errors[0], errors[1], errors[2], errors[3]));
-      $display("sdram: host line %0d step %0d, device errors %0d %0d %0d %0d", line, step,
-               errors[0], errors[1], errors[2], errors[3]);
+      for (int device = 0; device < 4; device++)
+        check(lines[device] == (clean[step] ? 32'h0 : 32'h0000_FFFF), "sdram",
+              $sformatf("host line %0d: step %0d has MEM_FAIL_BITS%0d %08h with device errors %0d, expected %s",
+                        line, step, device, lines[device], errors[device], clean[step] ? "0" : "0000ffff"));
+      $display("sdram: host line %0d step %0d, device errors %0d %0d %0d %0d, failed lines %04h %04h %04h %04h",
+               line, step, errors[0], errors[1], errors[2], errors[3], lines[0], lines[1], lines[2], lines[3]);
     end
 
     for (int step = 0; step < 32; step++) begin
