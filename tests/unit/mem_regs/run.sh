@@ -37,6 +37,7 @@ run "$BUILD/obj/mem_regs_tb" "$BUILD/run.log" || { grep FAIL "$BUILD/run.log" | 
 # Two faulty copies of the RTL must fail: results shown while MEM_STATUS
 # reads done, whatever the SDRAM reset did, and a word count with its
 # asynchronous reset back, which moves while the core shows it.
+# The old text is a Python regular expression and the new text its replacement.
 fault() {
   local name=$1 file=$2 old=$3 new=$4 expect=$5
   local copy=$BUILD/$name
@@ -44,12 +45,13 @@ fault() {
   mkdir -p "$copy"
   cp -r "$RTL"/capture "$copy/"
   OLD=$old NEW=$new /usr/bin/python3 -c '
-import os, sys
+import os, re, sys
 path = sys.argv[1]
 text = open(path).read()
-if text.count(os.environ["OLD"]) != 1:
+old = re.compile(os.environ["OLD"])
+if len(old.findall(text)) != 1:
     sys.exit("mem_regs: the line of the planted fault is not found once in " + path)
-open(path, "w").write(text.replace(os.environ["OLD"], os.environ["NEW"]))
+open(path, "w").write(old.sub(os.environ["NEW"], text))
 ' "$copy/capture/$file"
   build "$copy" "$copy/obj"
   local status=0
@@ -62,8 +64,7 @@ open(path, "w").write(text.replace(os.environ["OLD"], os.environ["NEW"]))
 
 fault shown_on_done cap_core.sv "&& at_mem_result && mem_shown;" "&& at_mem_result && mem_done;" \
   "words after the next start\|device 2 after the SDRAM reset"
-fault words_reset cap_memtest.sv "  always_ff @(posedge clk)
-    if (clear_copy[8]) words <= '0;" "  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)             words <= '0;
-    else if (clear_copy[8]) words <= '0;" "counts moved while shown"
+fault words_reset cap_memtest.sv "always_ff @\(posedge clk\)\n( *)if \(([^()]*)\) +words <= '0;" \
+  "always_ff @(posedge clk or negedge rst_n)\n\\1if (!rst_n) words <= '0;\n\\1else if (\\2) words <= '0;" \
+  "counts moved while shown"
 echo "mem_regs: passed, and results shown after an SDRAM reset and a count that moves while shown were caught"

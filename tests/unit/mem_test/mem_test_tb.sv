@@ -21,8 +21,8 @@ module mem_test_tb;
   logic [22:0] base;
   logic [23:0] length;
   logic [30:0] seed;
-  logic [3:0]  result_index = '0;
-  logic [31:0] result_group [4];
+  logic [1:0]  result_index = '0;
+  logic [31:0] result_group [3];
   logic [31:0] result_value;
 
   always #(PERIOD / 2) clk = !clk;
@@ -45,7 +45,8 @@ module mem_test_tb;
   );
 
   // RESULT WORDS
-  // Index of each result word, its address less 0x3040.
+  // Index of each result word, its address less 0x3040. Bits 5 and 4 choose
+  // the group and bits 1 and 0 the word in it.
   localparam logic [5:0] WORDS_INDEX  = 6'h06;
   localparam logic [5:0] FIRST_INDEX  = 6'h07;
   localparam logic [5:0] LOW_INDEX    = 6'h08;
@@ -147,7 +148,7 @@ module mem_test_tb;
   endtask
 
   task automatic read_result(logic [5:0] index, output logic [31:0] value);
-    result_index = index[3:0];
+    result_index = index[1:0];
     #1;
     value = result_group[index[5:4]];
   endtask
