@@ -300,10 +300,13 @@ Line                   Action of the host
 ``DQ_SWEEP``           ``DQ_SWEEP bbbbbbbb llllllll ssssssss`` sets a read pass alone over
                        the range, then for each step 0 to 31 writes ``SDRAM_DQ_PHASE``,
                        reads it until the step is in force (10 us at most), runs the test
-                       and reads ``MEM_WORDS`` and ``MEM_DEVICE_ERRORS0..3``. The steps
-                       without an error must be those of the devices' read window, as
-                       derived above. Every step must check every word, and a failing
-                       step must show errors on all four devices
+                       and reads ``MEM_WORDS``, ``MEM_DEVICE_ERRORS0..3`` and
+                       ``MEM_FAIL_BITS0..3``. The steps without an error must be those of
+                       the devices' read window, as derived above. Every step must check
+                       every word. A failing step must show errors on all four devices
+                       and every mask at 0x0000FFFF, because the devices drive the
+                       inverse of every word outside the window, and a clean step every
+                       mask at 0
 ``DQ_CLOCK``           ``DQ_CLOCK p [n]`` waits for every answer, measures CLKOS after CLKOP
                        at the SDRAM PLL and expects step ``p``, and ``n`` steps since the
                        previous ``DQ_CLOCK``. Steps of one move must be 16 core cycles
@@ -320,11 +323,11 @@ Line                   Action of the host
 ``MEM_EXPECT``         ``MEM_EXPECT bbbbbbbb llllllll ssssssss [WRITE|INVERTED]`` is
                        replaced by the runner with reads of ``MEM_WORDS``,
                        ``MEM_FIRST_ADDRESS``, ``MEM_FIRST_LOW``, ``MEM_FIRST_HIGH``,
-                       ``MEM_DEVICE_ERRORS0..3`` and ``MEM_BIT_ERRORS0..31``, with the
-                       values that ``korat_model.patterns`` gives for the range and seed,
-                       the stuck line applied and the counts saturated as in the
-                       registers. ``WRITE`` expects the zeros of a write pass alone and
-                       ``INVERTED`` the results of words read as their inverse
+                       ``MEM_DEVICE_ERRORS0..3`` and ``MEM_FAIL_BITS0..3``, all 32 bits,
+                       with the values that ``korat_model.patterns`` gives for the range
+                       and seed with the stuck line applied. ``WRITE`` expects the zeros
+                       of a write pass alone and ``INVERTED`` the results of words read
+                       as their inverse
 =====================  ==================================================================
 
 ``RESET_ACCESS`` reads the register back to back, expecting ``OK`` and
@@ -682,19 +685,23 @@ Scenario               Set      Covers
                                 it
 ``dq_window``          CI       read pass of 512 words at every step of ``SDRAM_DQ_PHASE``
                                 against devices that read correctly at steps 6 to 12 only,
-                                the error-free steps equal to those, the clock measured at the
-                                PLL after each move and the moves the shorter way round
+                                the error-free steps equal to those, every line failed at the
+                                other steps, the clock measured at the PLL after each move and
+                                the moves the shorter way round
 ``mem_stuck_bit``      release  DQ 37 stuck high: every result register exact against the
-                                pattern over 1,000 words across two rows, the first words of
-                                the reset seed as the interface gives them, and 400 words read
-                                at step 2, where 63 per-bit counts saturate at 0xFF and bit 37
-                                reads 206
+                                pattern over 1,000 words across two rows, with line 5 of
+                                ``MEM_FAIL_BITS2`` the only line set, the first words of the
+                                reset seed as the interface gives them, 400 words read at step
+                                2, where every line fails, and the 1,000 words read again at
+                                step 8, where the next ``MEM_START`` has cleared all but line 5
 ``mem_requests``       release  refusals of bad settings and of a range past the rank, every
                                 request against a running test (``MEM_START``, ``CAP_ARM``,
-                                offload, phase and setting writes), a test and a phase write
-                                against an armed, a running and a flushing capture, ``CAP_ARM``,
-                                offload and ``MEM_START`` while the phase moves, a phase write
-                                while it moves
+                                offload, phase and setting writes), results and masks 0 while
+                                it runs, a test and a phase write against an armed, a running
+                                and a flushing capture, ``CAP_ARM``, offload and ``MEM_START``
+                                while the phase moves, a phase write while it moves, a write of
+                                ``MEM_FAIL_BITS3`` and reads of seven addresses from 0x3064 to
+                                0x307F answered ``BAD_ADDRESS``
 ``mem_core_reset``     release  core PLL unlock in the write pass of a test: reads of
                                 ``MEM_SEED`` before, during and right after the reset, status and
                                 results 0, settings and phase kept, the range written in part
@@ -906,8 +913,74 @@ The specification leaves these open, and the scenarios keep away from them:
 * ``MEM_FIRST_LOW`` and ``MEM_FIRST_HIGH`` with no failing word. The scenarios
   expect 0.
 * Saturation of ``MEM_WORDS`` and ``MEM_DEVICE_ERRORS``, which a range of at
-  most 2^23 words cannot reach. The per-bit counts saturate in
-  ``mem_stuck_bit``.
+  most 2^23 words cannot reach.
+
+Failing-line masks
+~~~~~~~~~~~~~~~~~~
+
+The image with ``VERSION`` 0x00020300 replaces the 64 per-bit counts of
+release 2.2 with one sticky mask per device, ``MEM_FAIL_BITS0..3`` at 0x3060 +
+``d``, and 0x3064 to 0x307F answer ``BAD_ADDRESS`` (interface notes, SDRAM
+read window). The model's
+``memory_errors`` gives the four masks beside the failing-word counts, and
+``MEM_EXPECT``, ``DQ_SWEEP``, ``mem_stuck_bit``, ``mem_requests`` and the unit
+tests ``mem_test`` and ``mem_regs`` read the masks in place of the counts. A
+mask must hold a line that failed in one word of thousands to the end of the
+test, lose it at the next ``MEM_START``, read 0 while a test runs and after
+an SDRAM or a core reset, and keep bits 31 to 16 at 0 with all 16 lines set.
+
+We ran each changed test on the RTL of d875af1, which still has the per-bit
+counts, and on that RTL merged with the mask engine of 9cc3454:
+
+=================  ====================================  ==============================
+Test               RTL of d875af1                        Merged with 9cc3454
+=================  ====================================  ==============================
+model tests        4 of 18 fail on the per-bit model     18 pass
+``mem_test``       28 of 179 fail, every one a mask      179 pass
+                   read (``stuck DQ 37, device 2 mask:
+                   0x00000000, expected 0x00000020``)
+``mem_regs``       61 of 785 fail, 28 ``BAD_ADDRESS``    785 pass
+                   statuses and 33 mask reads
+``dq_window``      100 fail (step 0 has                  381,515 pass, 38 s
+                   ``MEM_FAIL_BITS0 00ff00ff``)
+``mem_stuck_bit``  10 fail, among them ``read 3062       539,375 pass, 74 s
+                   gave 00000000, expected 00000020``
+``mem_requests``   7 fail, the seven ``READ_STATUS``     715,755 pass, 57 s
+                   lines from 0x3064 to 0x307F
+=================  ====================================  ==============================
+
+``mem_core_reset`` and ``mem_sdram_reset`` pass on both (385,601 and 954,033
+checks), because their ``MEM_EXPECT`` lines read clean ranges, where the masks
+and the old counts both read 0. The unit tests of d875af1 ran with the
+harness of ecc30ee, which read the results as four groups on a 4-bit index.
+The engine of 9cc3454 answers three groups on a 2-bit index, and
+``mem_test`` now connects that port, so it no longer builds with the 2.2
+engine.
+
+Before the mask engine existed we tried the tests on a copy of the RTL of
+d875af1 under ``build/`` whose ``cap_memtest`` ORs each device's wrong bits
+into a register cleared at the start, with 0x3064 to 0x307F decoded as no
+register. The tests pass on it, and each fault below, planted in a further
+copy, made them fail:
+
+=========================================  ============  =========================
+Fault in the copy                          Test          Result
+=========================================  ============  =========================
+mask holds the last failing word only      ``mem_test``  23 of 179 fail
+mask not cleared at the start              ``mem_test``  38 of 179 fail
+devices read in reverse order              ``mem_test``  21 of 179 fail
+mask copied into bits 31 to 16             ``mem_test``  28 of 179 fail
+0x3064 to 0x307F decoded as in 2.2         ``mem_regs``  28 of 786 fail
+results shown while the test runs          ``mem_regs``  331 of 791 fail
+=========================================  ============  =========================
+
+The model tests fail in the same way on a model whose mask keeps the last
+failing word (2 of 18) or the current word (3) and on one that reverses the
+devices (3).
+
+The static-result monitor of ``mem_regs`` watches the word and device counts
+only, not the masks. The unit suite as a whole, the other CI scenarios and the
+release set were not run with these changes.
 
 Nine-lane release set
 ~~~~~~~~~~~~~~~~~~~~~
