@@ -55,11 +55,11 @@ module tap_list #(
   localparam int ARM_GUARD = 64 + FS_OFFSET - 1;
 
   typedef enum logic [3:0] {
-    IDLE, RESPOND, READ_WAIT, READ_DONE, COMMIT_CHECK, COMMIT_CLAIM, COMMIT_WORDS
+    IDLE, RESPOND, READ_WAIT, READ_DONE, COMMIT_CHECK, COMMIT_CLAIM, COMMIT_WORDS, READ_FLAG
   } state_t;
 
   // LIST STATE, KEPT THROUGH CORE RESET
-  logic [POSITIONS-1:0] valid_bank [2];
+  // The valid flags sit in the stream maps, the six positions of a stream in both banks.
   // Packed, so the two counts stay in flip-flops. As an unpacked array they became a distributed
   // RAM whose read, step and write spanned the list control (the worst path of run 033).
   logic [1:0][7:0]      valid_count;
@@ -67,27 +67,32 @@ module tap_list #(
   logic [31:0]          swap_frame;
   logic [31:0]          swap_count;
 
+  // The shadow bank is a register that flips with active, so no LUT of active fans out. The
+  // stream maps take their bank copies from a second register, because one LUT of active reached
+  // them in 8.07 to 11.01 ns (seed 65 of runs/044, seed 88 of runs/048). Both are kept, or
+  // synthesis folds the two into one.
+  (* keep *) logic      shadow;
+  (* keep *) logic      shadow_copy;
+
   initial begin
-    valid_bank[0]  = '0;
-    valid_bank[1]  = '0;
     valid_count[0] = '0;
     valid_count[1] = '0;
     conflict       = 1'b0;
     swap_frame     = '0;
     swap_count     = '0;
     active         = 1'b0;
+    shadow         = 1'b1;
+    shadow_copy    = 1'b1;
   end
 
   // LANE FLAGS
-  // The lanes take the flags from a register a cycle behind the banks, so the bank flops stay by
-  // the clash check instead of being pulled to the lanes (8.00 ns of route on one flag, seed 64 of
-  // run 028). Only the shadow bank is ever written, and it is not read before the swap.
+  // The lanes take the flags from a register a cycle behind the stream maps. Only the shadow bank
+  // is ever written, and it is not read before the swap.
+  wire [2*POSITIONS-1:0] valid_now;   // bank * positions + position
+
   initial valid_flags = '0;
 
-  always_ff @(posedge clk) valid_flags <= {valid_bank[1], valid_bank[0]};
-
-  logic shadow;
-  assign shadow = ~active;
+  always_ff @(posedge clk) valid_flags <= valid_now;
 
   // CONTROL STATE
   state_t     state;
@@ -99,8 +104,11 @@ module tap_list #(
   logic       map_bank;
   logic       locked;
   logic       start_clear;   // LIST_START, one cycle after its decode
+  logic       start_late;    // LIST_START, two cycles after its decode: clears count and flags
   logic       arm_start;     // LIST_ARM, one cycle after its decode: starts the map build
   logic       clearing;      // map steps 0 to 5
+  logic       claim_next;    // COMMIT_CLAIM, for the claim copies of the stream maps
+  logic       claim_now;     // first commit word: flag, count and conflict flag change
 
   // Registered, so a request decode does not start at the swap state. The lock only rises on an
   // arm, which is itself a request, and the next request is several cycles behind it, so the
@@ -111,8 +119,8 @@ module tap_list #(
 
   assign shadow_busy = pending || drain;
 
-  // Registered like the lock. The count changes at a commit, a LIST_START or a swap, and the
-  // next request decode is at least a cycle behind each of them.
+  // Registered like the lock. The count changes at a commit or a LIST_START, the shadow bank at
+  // a swap, and the next request decode is at least a cycle behind each of them.
   logic over_limit;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -217,34 +225,25 @@ module tap_list #(
   // HELD REQUEST AND STAGED WORDS
   logic [POS_W-1:0] position;
   logic [2:0]       word;
+  logic             held_bank;   // shadow bank at the request, the bank of the image read
   logic [23:0]      staged [6];
   logic [31:0]      control_data;
   logic             held_write;
-  logic             count_up, count_down;   // count step of the commit, from COMMIT_CHECK
-  logic             read_valid;
 
-  // The valid flag of the held position is read in two steps, eight flags of each bank with the
-  // request and one of them a cycle later, because one read of all the flags by the position
-  // reached across the engine. Nothing writes the flags between the two steps.
-  logic [7:0] valid_group [2];
-
-  always_ff @(posedge clk)
-    if (req_fire)
-      for (int bank = 0; bank < 2; bank++)
-        for (int index = 0; index < 8; index++)
-          valid_group[bank][index] <= 32'({req_position[POS_W-1:3], 3'(index)}) < POSITIONS
-                                      && valid_bank[bank][{req_position[POS_W-1:3], 3'(index)}];
+  // The held bank has a reset only so that synthesis does not fold it into the image address.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)        held_bank <= 1'b0;
+    else if (req_fire) held_bank <= shadow;
 
   always_ff @(posedge clk) begin
     if (req_fire) begin
       held_write <= request_we;
-      position <= req_position;
-      word     <= do_commit ? 3'd0 : req_word;
+      position   <= req_position;
+      word       <= do_commit ? 3'd0 : req_word;
     end
     if (do_stage) staged[req_word] <= req_word == 3'd0 ? {request_wdata[31], 4'd0, request_wdata[18:0]} : request_wdata[23:0];
     if (do_commit) staged[5] <= request_wdata[23:0];
     if (state == COMMIT_WORDS) word <= word + 3'd1;
-    if (state == READ_WAIT) read_valid <= valid_group[shadow][position[2:0]];
 
     case (request_select)
       4'h2:    control_data <= {16'd0, valid_count[shadow], 5'd0, active, conflict, pending || drain};
@@ -253,6 +252,26 @@ module tap_list #(
       default: control_data <= '0;
     endcase
   end
+
+  // HELD POSITION FLAG AND CLASH
+  // Every stream map registers the flags of the held slot, of its own position in both banks
+  // (own_flag) and, for the clash check, of a peer position that reads the new source beam
+  // (peer_clash). Both are gathered here a cycle later, so the read of a flag by position and the
+  // clash check start from registers beside the flags, and the gather is an OR of registers.
+  // The flag of the held position then takes three cycles from the request instead of two, so
+  // an entry read answers a cycle later (READ_FLAG).
+  logic [1:0][STREAMS-1:0] own_flag;   // bank, stream
+  logic [STREAMS-1:0]      peer_clash;
+  logic [1:0]              held_flags;
+  logic                    held_valid;
+  logic                    clash_seen;
+
+  always_ff @(posedge clk) begin
+    held_flags <= {|own_flag[1], |own_flag[0]};
+    clash_seen <= |peer_clash;
+  end
+
+  assign held_valid = held_flags[held_bank];
 
   // HOST IMAGE OF BOTH BANKS
   // Reads and commits are never in flight together, so the write-read collision logic is left out.
@@ -321,12 +340,18 @@ module tap_list #(
       map_step        <= '0;
       map_bank        <= 1'b0;
       start_clear     <= 1'b0;
+      start_late      <= 1'b0;
       arm_start       <= 1'b0;
       clearing        <= 1'b0;
+      claim_next      <= 1'b0;
+      claim_now       <= 1'b0;
     end else begin
       reg_ack     <= 1'b0;
       start_clear <= do_start;
+      start_late  <= start_clear;
       arm_start   <= do_arm;
+      claim_next  <= state == COMMIT_CHECK;
+      claim_now   <= claim_next;
 
       if (pending && arm_timer != 7'(ARM_GUARD)) begin
         arm_timer <= arm_timer + 7'd1;
@@ -374,13 +399,14 @@ module tap_list #(
           state      <= IDLE;
         end
 
-        READ_WAIT: state <= READ_DONE;
+        READ_WAIT: state <= READ_FLAG;
+        READ_FLAG: state <= READ_DONE;
 
         READ_DONE: begin
           reg_ack    <= 1'b1;
           reg_status <= ST_OK;
           case (word)
-            3'd0:       reg_rdata <= {read_valid, 12'd0, image_rdata[18:0]};
+            3'd0:       reg_rdata <= {held_valid, 12'd0, image_rdata[18:0]};
             3'd3, 3'd4: reg_rdata <= {8'd0, image_rdata};
             default:    reg_rdata <= {14'd0, image_rdata[17:0]};
           endcase
@@ -400,70 +426,37 @@ module tap_list #(
     end
   end
 
-  // CONFLICT CHECK
-  // A read port is the source beam on one replica in one slot. The new entry clashes with any other
-  // valid shadow entry of the same slot and replica that reads the same beam, so a rewritten
-  // position never clashes with its own old contents.
-  logic [7:0]         route [STREAMS];   // {destination, source} of the held slot
-  logic [STREAMS-1:0] clash;
-  logic [STREAMS-1:0] clash_q;
-  logic               old_valid_now;
-
-  always_comb begin
-    for (int k = 0; k < STREAMS; k++) begin
-      clash[k] = k % 2 == int'(replica) && 5'(k) != stream && valid_bank[shadow][k*6 + int'(slot)]
-                 && route[k][3:0] == new_source;
-    end
-  end
-
-  assign old_valid_now = valid_group[shadow][position[2:0]];
-
-`ifndef SYNTHESIS
-  always @(posedge clk)
-    if ((state == READ_WAIT || state == COMMIT_CHECK) && old_valid_now != valid_bank[shadow][position])
-      $fatal(1, "tap_list: the two-step valid read differs from the flags");
-
-  always @(posedge clk)
-    if (state == COMMIT_CLAIM && {count_up, count_down} != {new_valid && !valid_bank[shadow][position],
-                                                           !new_valid && valid_bank[shadow][position]})
-      $fatal(1, "tap_list: the count step differs from the entry and its old flag");
-`endif
-
   // LIST STATE UPDATES
-  // LIST_START clears the shadow bank a cycle after its decode, from a register, because the clear
-  // reaches every valid flag. Nothing reads the flags before the answer.
+  // A commit changes the count, the conflict flag, the valid flag, the route table and the port
+  // delay write on one edge, and LIST_START clears count, conflict flag and valid flags on one
+  // edge. The stream maps act from copies of claim_next and start_clear, a cycle after these
+  // registers, so a core reset leaves all of them or none. Nothing reads the count or the flags
+  // in between, since the commit answers at claim_now + 7 and LIST_START at start_late.
   always_ff @(posedge clk) begin
-    if (start_clear) begin
-      valid_bank[shadow]  <= '0;
+    if (start_late) begin
       valid_count[shadow] <= '0;
       conflict            <= 1'b0;
     end
 
-    // The count step is decided a cycle ahead, from the flag read that COMMIT_CHECK already has, so
-    // the count takes a registered step. The staged entry does not change during a commit.
-    if (state == COMMIT_CHECK) begin
-      count_up   <= new_valid && !old_valid_now;
-      count_down <= !new_valid && old_valid_now;
-      clash_q    <= clash;
-    end
-
-    if (state == COMMIT_CLAIM) begin
-      if (new_valid && clash_q != '0) conflict <= 1'b1;
-      valid_bank[shadow][position] <= new_valid;
-      if (count_up)   valid_count[shadow] <= valid_count[shadow] + 8'd1;
-      if (count_down) valid_count[shadow] <= valid_count[shadow] - 8'd1;
+    if (claim_now) begin
+      if (new_valid && clash_seen)  conflict <= 1'b1;
+      if (new_valid && !held_valid) valid_count[shadow] <= valid_count[shadow] + 8'd1;
+      if (!new_valid && held_valid) valid_count[shadow] <= valid_count[shadow] - 8'd1;
     end
 
     if (do_swap) begin
-      active     <= ~active;
-      swap_frame <= tl_frame_count;
-      swap_count <= swap_count + 32'd1;
+      active      <= ~active;
+      shadow      <= active;
+      shadow_copy <= active;
+      swap_frame  <= tl_frame_count;
+      swap_count  <= swap_count + 32'd1;
     end
   end
 
   // TABLE WRITES
   // Registered here, because they fan out to every multiplier and history port. The tap entry
-  // goes out in six parts, one in each commit word, so the bus to the lanes is 24 bits wide.
+  // goes out in six parts, one in each commit word, so the bus to the lanes is 24 bits wide. The
+  // port delay write goes with the valid flag in claim_now.
   always_ff @(posedge clk) begin
     table_we    <= '0;
     port_we     <= '0;
@@ -477,9 +470,46 @@ module tap_list #(
       3'd4:    table_wdata <= staged[4];
       default: table_wdata <= {6'd0, staged[word][17:0]};
     endcase
-    if (state == COMMIT_CLAIM && new_valid) port_we[{replica, new_source}] <= 1'b1;
+    if (claim_now && new_valid) port_we[{replica, new_source}] <= 1'b1;
     if (state == COMMIT_WORDS) table_we[$clog2(STREAMS)'(stream)] <= 1'b1;
   end
+
+  // CONFLICT CHECK
+  // A read port is the source beam on one replica in one slot. The new entry clashes with any other
+  // valid shadow entry of the same slot and replica that reads the same beam, so a rewritten
+  // position never clashes with its own old contents. Each stream map compares its own entry
+  // (peer_clash), and the simulation check below repeats the compare in central form.
+  logic [7:0] route [STREAMS];   // {destination, source} of the held slot
+
+`ifndef SYNTHESIS
+  logic [STREAMS-1:0] clash_expected;
+
+  always_comb begin
+    for (int k = 0; k < STREAMS; k++) begin
+      clash_expected[k] = k % 2 == int'(replica) && 5'(k) != stream
+                          && valid_now[int'(shadow) * POSITIONS + k * 6 + int'(slot)]
+                          && route[k][3:0] == new_source;
+    end
+  end
+
+  // The held flags and the clash are compared in claim_now, before the flag write, and the
+  // count with the flags whenever the sequencer is idle.
+  always @(posedge clk) begin
+    if (shadow == active || shadow_copy != shadow)
+      $fatal(1, "tap_list: the shadow register differs from the active bank");
+    if (claim_next != (state == COMMIT_CLAIM) || claim_now != (state == COMMIT_WORDS && word == 3'd0))
+      $fatal(1, "tap_list: the claim registers left the sequencer");
+    if (state == READ_DONE || claim_now) begin
+      if (held_valid != valid_now[int'(held_bank) * POSITIONS + int'(position)])
+        $fatal(1, "tap_list: the flag read of the held position differs from its flag");
+    end
+    if (claim_now && (held_bank != shadow || peer_clash != clash_expected || clash_seen != (clash_expected != '0)))
+      $fatal(1, "tap_list: the clash of the stream maps differs from the central check");
+    if (state == IDLE && (valid_count[0] != 8'($countones(valid_now[POSITIONS-1:0]))
+                          || valid_count[1] != 8'($countones(valid_now[2*POSITIONS-1:POSITIONS]))))
+      $fatal(1, "tap_list: a shadow count differs from its valid flags");
+  end
+`endif
 
   // MAP BUILD
   // After an arm, steps 0 to 5 clear the bins of every stream. Slot s is then read in step s + 6,
@@ -558,53 +588,123 @@ module tap_list #(
         $fatal(1, "tap_list: the lookup slot copy of stream %0d left the sequencer", k);
 `endif
 
-    // The route table address is made from registers beside the table. One LUT of the central
-    // map flag, bank and slot fed all the tables, 6.01 ns of route to the farthest (seed 83 of
-    // runs/038). The bank copy follows the shadow bank a cycle late. That never shows, because
-    // the table is read only in a commit or a map build, and neither starts within 32 periods
-    // of a swap. In a build the map bank equals the shadow bank, since a swap waits for the
-    // build to end.
+    // REQUEST COPIES
+    // The route table, the valid flags and the clash compare of a stream are addressed from
+    // registers of the stream. One LUT of the central map flag, bank and slot fed all the tables
+    // before, 6.01 ns of route to the farthest (seed 83 of runs/038). The slot copy and the hit
+    // and peer flags of the request load on the request cycle, as the central slot does.
+    // The bank copy follows shadow_copy two cycles late. That never shows, because the bank copy
+    // is used only in a commit, a LIST_START and a map build, and none of them comes within 32
+    // periods of a swap. In a build the map bank equals the shadow bank, since a swap waits for
+    // the build to end. An entry read, which may come at a swap, takes the flags of both banks.
     // The copies take the map reset copy, because the central slot and the bank bit of the table
     // and port write addresses have the same inputs and no reset, and synthesis folded them into
     // the copies of one stream, which then carried their loads across the engine. The bank copy
     // holds 0 in reset and takes the shadow bank on the second edge after it, before any request.
     // The bank bit passes a second register of each stream on its way, because the one LUT of
-    // the central active flag reached the farthest copy in 11.01 ns (seed 65 of runs/044). The
-    // copy then follows the shadow bank two cycles late, which hides in the same 32 periods.
+    // the central active flag reached the farthest copy in 11.01 ns (seed 65 of runs/044).
     (* keep *) logic       bank_early;
     (* keep *) logic       bank_copy;
     (* keep *) logic [2:0] slot_copy;
+    (* keep *) logic       hit_copy;    // the request addresses a position of this stream
+    (* keep *) logic       peer_copy;   // this stream reads the replica of that position
 
     always_ff @(posedge clk or negedge map_rst_n)
       if (!map_rst_n) begin
         bank_early <= 1'b0;
         bank_copy  <= 1'b0;
         slot_copy  <= '0;
+        hit_copy   <= 1'b0;
+        peer_copy  <= 1'b0;
       end else begin
-        bank_early <= shadow;
+        bank_early <= shadow_copy;
         bank_copy  <= bank_early;
-        if (req_fire) slot_copy <= request_slot;
+        if (req_fire) begin
+          slot_copy <= request_slot;
+          hit_copy  <= request_stream == 5'(k);
+          peer_copy <= request_stream[0] == 1'(k % 2) && request_stream != 5'(k);
+        end
+      end
+
+    // Copies of the staged valid bit and source beam for the flag write and the clash compare. Word
+    // 0 is staged by a request of its own, so a copy a cycle late has long settled at a commit.
+    (* keep *) logic       valid_copy;
+    (* keep *) logic [3:0] source_copy;
+
+    always_ff @(posedge clk) begin
+      valid_copy  <= new_valid;
+      source_copy <= new_source;
+    end
+
+    // Claim and clear copies, in the cycle of claim_now and start_late, with the map reset copy so
+    // that a core reset stops them with the sequencer.
+    (* keep *) logic claim_copy;
+    (* keep *) logic start_copy;
+
+    always_ff @(posedge clk or negedge map_rst_n)
+      if (!map_rst_n) begin
+        claim_copy <= 1'b0;
+        start_copy <= 1'b0;
+      end else begin
+        claim_copy <= claim_next && hit_copy;
+        start_copy <= start_clear;
       end
 
 `ifndef SYNTHESIS
-    always @(posedge clk)
-      if ((state == COMMIT_CHECK && (bank_copy != shadow || slot_copy != slot))
-          || (step_read && bank_copy != map_bank))
-        $fatal(1, "tap_list: the route table address copy of stream %0d left the sequencer", k);
+    always @(posedge clk) begin
+      if ((state == COMMIT_CHECK || claim_copy || start_copy) && bank_copy != shadow)
+        $fatal(1, "tap_list: the bank copy of stream %0d differs from the shadow bank", k);
+      if (step_read && bank_copy != map_bank)
+        $fatal(1, "tap_list: the bank copy of stream %0d differs from the map bank", k);
+      if ((state == COMMIT_CHECK || state == READ_WAIT)
+          && (slot_copy != slot || hit_copy != (stream == 5'(k))
+              || peer_copy != (replica == 1'(k % 2) && stream != 5'(k))))
+        $fatal(1, "tap_list: the request copies of stream %0d left the sequencer", k);
+      if (state == COMMIT_CHECK && (valid_copy != new_valid || source_copy != new_source))
+        $fatal(1, "tap_list: the entry copies of stream %0d differ from the staged word", k);
+      if (claim_copy != (claim_now && stream == 5'(k)) || start_copy != start_late)
+        $fatal(1, "tap_list: the claim or clear copy of stream %0d left the sequencer", k);
+    end
 `endif
+
+    // VALID FLAGS
+    logic [11:0] flags;        // bank * 6 + slot
+    logic [3:0]  held_index;   // the held slot in the bank copy
+    logic        held_flag;
+
+    initial flags = '0;
+
+    assign held_index = bank_copy ? 4'(slot_copy) + 4'd6 : 4'(slot_copy);
+    assign held_flag  = flags[held_index];
+
+    always_ff @(posedge clk) begin
+      if (start_copy) flags[(bank_copy ? 6 : 0) +: 6] <= '0;
+      if (claim_copy) flags[held_index] <= valid_copy;
+    end
+
+    assign valid_now[k*6 +: 6]             = flags[5:0];
+    assign valid_now[POSITIONS + k*6 +: 6] = flags[11:6];
 
     // read at the held slot while a commit runs, and slot by slot during the map build
     tap_dpram #(.WIDTH(8)) u_route (
       .clk   (clk),
-      .we    (state == COMMIT_CLAIM && stream == 5'(k)),
-      .waddr ({shadow, slot}),
+      .we    (claim_copy),
+      .waddr ({bank_copy, slot_copy}),
       .wdata ({new_destination, new_source}),
       .raddr ({bank_copy, map_copy ? step_slot : slot_copy}),
       .rdata (route_read)
     );
 
-    assign route[k]  = route_read;
-    assign valid_map = valid_bank[bank_copy][k*6 +: 6];
+    assign route[k] = route_read;
+
+    // Out-of-range slots come only with requests that are neither reads nor commits.
+    always_ff @(posedge clk) begin
+      own_flag[0][k] <= hit_copy && flags[4'(slot_copy)];
+      own_flag[1][k] <= hit_copy && flags[4'(slot_copy) + 4'd6];
+      peer_clash[k]  <= peer_copy && held_flag && route_read[3:0] == source_copy;
+    end
+
+    assign valid_map = bank_copy ? flags[11:6] : flags[5:0];
 
     always_ff @(posedge clk) begin
       own       <= route_read[7:4];
