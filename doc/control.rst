@@ -322,7 +322,9 @@ times at the unit ports below were measured at 2a6d4f0 in ``register_readback``,
 cycles for a commit and 10 for a read. Since ace9c5e ``rx_side`` reads each
 group's word into a register of its own before it answers, one cycle later
 than before, and the capture unit takes its read word in two halves and
-answers a cycle later too (both from the RTL, not measured).
+answers a cycle later too (both from the RTL, not measured). Since 845b7e9 a
+tap entry read answers a cycle later, because the valid flag of the entry is
+gathered from the stream maps (``taps.rst``, Valid flags in the stream maps).
 
 ==================================  ========
 Access                              ``L``
@@ -330,7 +332,7 @@ Access                              ``L``
 ``tx_side``                         2
 ``rx_side``, capture                3
 tap list control, entry words 0-4   3
-tap entry read                      4
+tap entry read                      5
 tap entry commit (word 5)           11
 ==================================  ========
 

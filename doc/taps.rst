@@ -345,37 +345,31 @@ Every request is first taken into flops next to the list sequencer, with its
 address, stream and slot already decoded, because the register bus arrives
 from across the die. This adds one cycle to every access, within the sixteen
 that a unit may take to answer. Decodes that reach many flops act from a
-register of their own: ``LIST_START`` clears the shadow valid flags in the
-cycle after its decode, the map build clears its bins from a flag set by the
-arm, and an entry read takes its valid bit while the image RAM is read.
-Nothing reads those flags in the cycle in between, so the answers are
-unchanged.
+register of their own: ``LIST_START`` clears the shadow valid flags two
+cycles after its decode, and the map build clears its bins from a flag set by
+the arm. Nothing reads those flags in the cycles in between.
 
-Six more registers keep the decode away from the list state (0bc93b3,
-8b846ef, fe66d26, 79e8a1b, 1cf5697):
+More registers keep the decode away from the list state (0bc93b3, 8b846ef,
+fe66d26, 79e8a1b, 1cf5697, 845b7e9):
 
 * The lock (``pending``, ``drain`` or ``mapping``) is a register of its own.
   It rises only on an arm, which is itself a request, and the next request
   comes several cycles later, so the decode never sees the lag. It falls a
   cycle after the state it follows.
-* The valid flag of the held position is read in two steps: eight flags of
-  each bank in the cycle of the request, and one of them in ``READ_WAIT`` or
-  ``COMMIT_CHECK``. Nothing writes the flags in between.
+* The valid flags sit in the stream maps and are read and written from
+  registers of the stream (see Valid flags in the stream maps below).
 * Every stream map has its own copy of the map step and the clear flag,
   updated with the central ones, so its bin writes stay by the lanes.
-* Every route table is read at an address made from the stream's own copies
-  of the map flag (``map_copy``), the shadow bank (``bank_copy``, a cycle
-  behind ``shadow``) and the request slot (``slot_copy``). The tables are
-  read only in ``COMMIT_CHECK`` and in the map build, and neither starts
-  within 32 periods of a swap, so the late bank is never read. The copies
-  take core reset copy 11 with the map step copies, which also keeps
-  synthesis from folding the central slot and write address into them
-  (7888480).
-* The count step of a commit (``count_up``, ``count_down``) is registered in
-  ``COMMIT_CHECK`` from the new valid bit and the old flag, and the count
-  takes it in ``COMMIT_CLAIM`` as before. The staged words and the flags do
-  not change between the two cycles. The two counts are a packed array, so
-  they are kept in flip-flops and not in a distributed RAM.
+* Every route table is read and written at an address made from the
+  stream's own copies of the map flag (``map_copy``), the shadow bank
+  (``bank_copy``) and the request slot (``slot_copy``). The bank copy is two
+  registers behind ``shadow_copy``. It is used only in a commit, a
+  ``LIST_START`` and the map build, and none of them comes within 32 periods
+  of a swap, so the late bank is never used. The copies take core reset copy
+  11 with the map step copies, which also keeps synthesis from folding the
+  central slot and write address into them (7888480).
+* The two counts are a packed array, so they are kept in flip-flops and not
+  in a distributed RAM.
 * The swap decode takes a guard flag (``guard_met``) in place of the guard
   counter compare, ``pending`` and the map flag. The flag is set as the
   counter steps to ``ARM_GUARD`` and cleared by the swap, an arm and a core
@@ -396,8 +390,9 @@ sticky ``CONFLICT`` flag.
 of valid entries, the one that ``LIST_STATUS`` shows, is above ``TAP_LIMIT``.
 At nine lanes the bank has 108 positions, so this check is what holds a host
 that writes its own lists to 104 taps. The comparison is registered, which is
-safe because the count only changes at a commit, a ``LIST_START`` or a swap
-and the next request is decoded at least a cycle later.
+safe because the count only changes at a commit or a ``LIST_START``, the
+shadow bank at a swap, and the next request is decoded at least a cycle
+later.
 
 An accepted ``LIST_ARM`` starts a guard counter. The swap takes the first
 ``tl_frame_start`` at least ``64 + FS_OFFSET`` cycles after the arm request,
@@ -429,6 +424,141 @@ A core reset clears a pending arm, the history count and the swap indices,
 so every tap of the active list restarts its ramp at index 0. Tables, maps,
 valid flags, the active bank, ``CONFLICT``, ``SWAP_FRAME`` and ``SWAP_COUNT``
 are held in registers and RAM without reset.
+
+Valid flags in the stream maps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to 617c17a the 216 valid flags were one central array with three kinds of
+load: the 18 stream maps (clash check and map build), the lanes (through
+``valid_flags``) and the sequencer (read and write by position). Wherever the
+placer put a flag, a request decode ran from a central register out to the
+flags and back in one cycle. These decodes missed on every out-of-context
+route of the engine (``runs/040``, known issue 21) and set the core clock of
+seeds 67, 82 and 88 in the whole design:
+
+================  ================================================  ==============================
+Run and seed      Path                                              Longest net
+================  ================================================  ==============================
+``runs/040`` B    ``position`` to the write of ``valid_bank``       4.56 ns, endpoint at 9.83 ns
+``runs/040`` C    ``request_position`` to ``valid_group``           4.53 ns, endpoint at 11.58 ns
+``runs/045`` 67   ``slot`` through the clash mux to ``clash_q``     6.75 ns, endpoint at 13.44 ns
+``runs/048`` 82   decode of ``valid_bank[0]``                       5.87 ns, reached at 12.26 ns
+``runs/048`` 88   ``shadow`` (one LUT of ``active``) to a stream    8.07 ns, reached at 12.09 ns
+================  ================================================  ==============================
+
+Since 845b7e9 each stream map keeps the flags of its own six positions in
+both banks (``flags``, bank times 6 plus slot), and every flag access is
+decoded from registers of the stream:
+
+* On the request cycle every stream loads the slot (``slot_copy``), whether
+  the request addresses one of its positions (``hit_copy``) and whether the
+  stream reads the replica of that position (``peer_copy``). Each stream also
+  copies the staged valid bit and source beam a cycle behind the staging
+  register. Word 0 is staged by a request of its own, so the copies have
+  settled long before its commit.
+* In the next cycle every stream registers the flag of the held slot in both
+  banks, if it holds the position (``own_flag``), and whether a valid entry of
+  the held slot reads the new source beam, if it is a peer (``peer_clash``).
+* The sequencer registers the OR of each vector a cycle later (``held_flags``,
+  ``clash_seen``). A read takes the flag of the bank of its image read
+  (``held_bank``), so a read decoded in the cycle of a swap answers from one
+  bank. The two-step read before could take the words of one bank and the
+  flag of the other in that cycle.
+* A commit changes the count, the conflict flag, the flag, the route table
+  and the port delay write on one edge, in its first word (``claim_now``).
+  ``LIST_START`` clears count, conflict flag and flags on one edge
+  (``start_late``). The streams act from a claim copy and a clear copy of
+  their own, a cycle behind ``claim_next`` and ``start_clear``, under the map
+  reset copy, so a core reset leaves all of these changes or none.
+* ``shadow`` is a register that flips with ``active``, and the bank copies of
+  the stream maps take a second one (``shadow_copy``). Both are kept, or
+  synthesis folds them into one.
+
+Every hop between the sequencer and a stream now runs from a register to a
+register, with at most the request compare or the claim gate before it at
+the stream, or an 18-input OR after it at the sequencer. The flag of the held
+position takes a cycle more than the two-step read, and the count and
+conflict flag change a cycle later. For a request decoded in cycle ``r`` (a
+``LIST_START`` in cycle ``s``):
+
+=============================================  =============  =============
+Event                                          617c17a        845b7e9
+=============================================  =============  =============
+entry read, ``ack`` after ``req`` at the unit  4              5
+commit, ``ack`` after ``req`` at the unit      11             11
+control register, ``ack`` after ``req``        3              3
+flag, count, conflict flag and route table     end of r + 2   end of r + 3
+port delay write leaves the list control       r + 3          r + 4
+``LIST_START`` clears flags, count, conflict   end of s + 1   end of s + 2
+=============================================  =============  =============
+
+Only the entry read answers later at the register port. The interface
+document gives no answer time, and the decoder allows a unit 16 cycles
+(``REG_UNIT_LIMIT``), so the commit at 11 stays the slowest access. A
+commit answers seven cycles after its ``claim_now`` cycle and a
+``LIST_START`` in the cycle of its clear, and the next request reaches the
+list only after the answer, so no decode reads the count, the flags or the
+conflict flag in the cycles that moved. The arm, the guard and the swap are
+not touched, and the port delay tables belong to the shadow bank, which is
+not read before the swap. A core reset in the first commit word now drops the commit where it
+used to keep its flag, count and port write, which the interface document
+allows for an access that meets a reset.
+
+The cost is 188 flip-flops and 173 LUT4. A probe synthesis of ``tap_list``
+alone (yosys 0.69, ``read_slang``, ``synth_ecp5 -nowidelut`` and the keep
+steps of ``flow/synth.tcl``, nine lanes, 104 taps) gives 2,148 flip-flops and
+2,705 LUT4 on 845b7e9 against 1,960 and 2,532 on 617c17a, and
+``flow/check_copies.py`` finds all 236 kept registers distinct and loaded.
+
+Each copy has a simulation check in ``tap_list`` that stops the run when it
+differs from the central register it stands for, and the count is compared
+with the number of set flags of its bank whenever the sequencer is idle. Each
+check was seen to stop the unit cases on a fault planted in a copy of
+845b7e9:
+
+==========================================  ==========================  ============================
+Plant                                       Check                       Stopped (of the five run)
+==========================================  ==========================  ============================
+``shadow_copy`` never flips                 shadow register             all five
+``claim_next`` a cycle late                 claim registers             all five
+bank 1 flag read from bank 0                flag of the held position   ``registers_9``, ``arm_guard``
+clash compare on the destination            clash                       all five
+count steps up on valid over valid          count and flags             ``registers_9``, ``reset_build_9``
+bank copy from ``active``                   bank copy                   all five
+peer flag of the wrong replica              request copies              all five
+source copy from word 1                     entry copies                all five
+clear copy a cycle late                     claim or clear copy         all five
+==========================================  ==========================  ============================
+
+The five cases are ``registers_9``, ``reset_build_9``, ``arm_guard``,
+``tap_limit_9`` and ``full_9``.
+
+A probe outside the repository ran the ``tap_list`` of 617c17a beside that of
+845b7e9 in every unit case, on the same inputs. Every answer had the same
+status and data, each entry read one cycle after the reference and every
+other answer in the same cycle. The table writes, the port delay address
+and data, the map and bin writes where enabled, the swap state and
+``list_pending`` agreed in every cycle, ``valid_flags`` one cycle after the
+reference, and the port delay write one cycle after it except within a cycle
+of a core reset. It compared 18,548 answers in the 13 cases, in the build with
+the update lines in RAM and again in the one with flip-flops, and it stopped
+``registers_9`` on a conflict flag that a clash left clear.
+
+On 845b7e9 ``make lint`` passes, the 26 tap engine unit runs pass with the
+check counts of 617c17a and a flipped expected bit is caught, and the 17 CI
+scenarios and ``list_swap_104``, ``register_readback``, ``reset_core_104``,
+``reset_pin_104``, ``one_destination_104``, ``beams_12_104``,
+``late_ramp_104`` and ``delay_edges_104`` pass with the check counts that the
+same runs give on 617c17a and the pin latency of 154 core cycles. ``make
+four-state`` judges 159,288 pin changes with none unknown and catches its
+planted fault. Synthesis
+and packing of the whole design, ``make ci``, the planted faults of ``make
+mutants``, coverage, the netlist smoke test, the long runs and every place and
+route were not run. Whether the change removes the misses above needs the
+out-of-context route of the engine.
+
+The decode of ``early_bank`` in ``tap_engine`` (``runs/044``, seed 67) and
+the central decodes of ``port_we`` and ``table_we`` are not changed.
 
 Verification
 ------------
