@@ -19,19 +19,10 @@ export PYTHONPATH := $(CURDIR)/model
 all: ci
 
 # CI
-# Each step runs in turn and its wall time is printed, with a table of all of them at the end.
-CI_STEPS := lint model-test unit-test synth pins-check pack sim-ci mutants
-
+# flow/ci.sh runs synthesis in the background beside lint and the tests, prints each step's wall
+# time and result with a table at the end, and fails naming every step that failed.
 ci:
-	@rm -f build/ci_times.txt; mkdir -p build
-	@for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: step $$step failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
-	  took=$$(( $$(date +%s) - start )); \
-	  echo "ci-time: $$step $$took s"; echo "$$step $$took" >> build/ci_times.txt; \
-	done
-	@echo "ci: step wall times (s)"; awk '{ total += $$2; printf "  %-12s %5d\n", $$1, $$2 } END { printf "  %-12s %5d\n", "total", total }' build/ci_times.txt
-	@echo "ci: every step passed"
+	@MAKE="$(MAKE)" bash flow/ci.sh
 
 lint:
 	verilator --lint-only -Wall --timescale 1ps/1ps --top-module $(TOP) -Irtl flow/lint_waivers.vlt $(RTL) $(SIM_MODELS)
