@@ -108,6 +108,10 @@ the command is abandoned:
 bridge reset, so its offload FIFO is flushed as a unit and the SDRAM side stops
 reading the rank. The rule the host follows is in the interface document.
 
+The unit test ``tests/unit/usb_timeout`` brings the count to zero in a strobe
+cycle in both write modes, with the byte taken and refused (testbench
+document, USB time-out in a strobe cycle).
+
 Full-rate write rule
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -2020,8 +2020,12 @@ checkers or the transmit pattern. All four are fixed, B7 in the notes alone. The
        16-cycle drain under ``test_read``, ``off_push`` gated by
        ``test_read``, read pass without ``off_busy``, offload refused against
        ``mem_accept`` (``cap_memtest.sv``, ``cap_sdram.sv``, ``cap_core.sv``).
-     - not covered. ``mem_test`` runs whole tests only, and no top-level
-       scenario uses the new registers
+     - ``mem_meet`` (``MEM_START`` and the offload request in one core cycle
+       and up to eight apart in either order, SDRAM resets that end with the
+       request up, core resets in read and write passes, a bridge reset in a
+       read pass). It fails on c264c66: a READ decided in the cycle of
+       ``test_cancel`` issues in the next and sets ``read_more`` again, so in
+       7 of 12 core resets in a read pass the reads go on (known issue 29)
    * - B14
      - medium
      - The word of a READ is captured at edge 8 plus ``s T/32``, so going
@@ -2092,8 +2096,10 @@ checkers or the transmit pattern. All four are fixed, B7 in the notes alone. The
        strobe decides (``usb_bridge.sv``). A taken byte is progress and
        restarts the count, and a refused one lets the expiry fall in the
        next cycle, in which no strobe is on the bus.
-     - not covered. ``usb``, ``usb_replay`` and ``usb_replay_resets`` pass
-       with the change, but none of them times out in a strobe cycle
+     - ``usb_timeout`` (the expiry due in a strobe of the third and of the
+       last byte, in mode 0 and at full rate, with the byte taken and
+       refused). The bridge of release 2.1 fails it in mode 0 with a whole
+       answer counted in ``BRIDGE_TIMEOUTS``
    * - B19
      - medium
      - Mode 0 of the new bridge differs from release 2.1 on some edge.
@@ -2144,6 +2150,33 @@ because the pre-route script stops on a synchroniser row without a pair.
   2% in rows 0 to 22 where the SDRAM registers are.
 * ``make crossings`` could not run without a routed netlist and fails, so no
   routed delay of ``sdram_dq_write`` or ``sdram_dq_read`` is known.
+
+B13 and B18 got unit tests of their own after the section was written. We
+ran both on c264c66, whose RTL is that of release 2.2 (92abcc7).
+
+* ``usb_timeout`` runs ``usb_bridge`` alone in Icarus. Its chip model sets
+  TXE# from the bridge's count, so that the count reaches zero in a cycle with
+  ``usb_wr_n`` low: in mode 0 on a byte offered again after 512 refusals, at
+  full rate on the first strobe after a two-cycle fall of TXE#. A taken byte
+  must keep the answer whole with ``BRIDGE_TIMEOUTS`` unchanged, and a refused
+  one must cut it, count one and release ``usb_d`` one or two cycles later
+  with no strobe in the cycle of the expiry. It passes with 4,814 checks and
+  every case met. The expiry without the wait for ``wr_n``, the taken byte
+  not counted as progress and the bridge of release 2.1 each fail it.
+* ``mem_meet`` runs the capture unit in Verilator with the bridge side of
+  the offload driven by the bench. Every case of B13 behaves as the
+  interface document gives it but one. In 7 of 12 core resets in a read
+  pass the controller goes on reading after ``test_cancel`` (up to 34 READs
+  before the next ``MEM_START``), and a read-only test started after the
+  reset counts all 600 words wrong on a clean rank. The cancel clears
+  ``read_more``, but a READ decided in the cancel cycle issues in the next
+  and loads ``read_more`` again from ``read_left_one``, so the cancel holds
+  only when the reads fall in the other phase. A copy of ``cap_sdram`` in
+  which that READ also leaves ``read_more`` low passes all 32,587 checks of
+  the bench, which confirms the cause. The RTL is left as it is, and the
+  case stands in known issue 29. The offload that wins a same-cycle meeting, the request
+  synchroniser of ``cap_memtest`` reset to 0 and a read pass stopped by the
+  offload FIFO reset each fail it with their own checks.
 
 Closure changes on the bring-up netlist
 ---------------------------------------

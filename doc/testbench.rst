@@ -1386,33 +1386,103 @@ and fails when it is not caught. ``bash tests/unit/run.sh dft`` runs the named
 suites alone, which is how the planted faults of ``make mutants`` in
 ``dft16`` are checked.
 
-==============  ======================================================================
-Suite           What it checks
-==============  ======================================================================
-``dft``         forward and inverse ``dft16`` against the bit-exact model, with gaps and
-                a reset in mid-traffic
-``mult``        ``tap_product`` and an unregistered ``MULT18X18D`` model against the
-                product (taps document)
-``regs``        ``core_regs`` and the unit slices against stub units with a set answer
-                delay (control document)
-``rx_link``     eye readback and link checkers of both receive groups from the pins
-                (receive document), with the chain broken by replaced buffer
-                entries, a clear in each cycle of the sample and ``RX_REALIGN``
-                around the check of index 255 (review rows B3 and B5)
-``sdram``       write rate, word order and refresh interval of ``cap_sdram`` (capture
-                document)
-``select``      ``tap_select8`` synthesised alone with ``SYNTHESIS`` must hold exactly 4
-                LUT4, 2 PFUMX and 1 L6MUX21 and give ``data[select]`` on all 2,048
-                inputs in Icarus with the yosys cell models
-``taps``        the tap engine against the model (taps document)
-``usb_replay``  ``usb_bridge`` in both write modes against the replay cases of
-                ``tests/cases/usb_replay_cases.yaml`` and random TXE# runs (below)
-==============  ======================================================================
+================  ======================================================================
+Suite             What it checks
+================  ======================================================================
+``dft``           forward and inverse ``dft16`` against the bit-exact model, with gaps and
+                  a reset in mid-traffic
+``mem_meet``      the capture unit with ``MEM_START`` and the offload request in one core
+                  cycle and a few apart, SDRAM, core and bridge resets in a memory test
+                  (review row B13, below)
+``mult``          ``tap_product`` and an unregistered ``MULT18X18D`` model against the
+                  product (taps document)
+``regs``          ``core_regs`` and the unit slices against stub units with a set answer
+                  delay (control document)
+``rx_link``       eye readback and link checkers of both receive groups from the pins
+                  (receive document), with the chain broken by replaced buffer
+                  entries, a clear in each cycle of the sample and ``RX_REALIGN``
+                  around the check of index 255 (review rows B3 and B5)
+``sdram``         write rate, word order and refresh interval of ``cap_sdram`` (capture
+                  document)
+``select``        ``tap_select8`` synthesised alone with ``SYNTHESIS`` must hold exactly 4
+                  LUT4, 2 PFUMX and 1 L6MUX21 and give ``data[select]`` on all 2,048
+                  inputs in Icarus with the yosys cell models
+``taps``          the tap engine against the model (taps document)
+``usb_replay``    ``usb_bridge`` in both write modes against the replay cases of
+                  ``tests/cases/usb_replay_cases.yaml`` and random TXE# runs (below)
+``usb_timeout``   ``usb_bridge`` with the time-out due in a write strobe cycle, in both
+                  write modes, with the byte taken and refused (review row B18, control
+                  document)
+================  ======================================================================
 
 The ``select`` suite reads another source through ``SELECT_RTL``. At 24a5cb2
 it failed as it must on three planted copies: a LUT4 ``INIT`` of ``16'hCACB``
 (256 of 2,048 inputs wrong), swapped PFUMX inputs (1,024 wrong) and the
 L6MUX21 written as an ``assign``, which synthesis maps into a fifth LUT4.
+
+Memory test requests where they meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/unit/mem_meet`` runs the capture unit (``capture.sv``) in Verilator
+with a rank model that starts every word at its own address, and plays the
+bridge side of the offload itself. The bridge handles one command at a time,
+so only this level can bring ``MEM_START`` and an offload request to
+``cap_core`` in one cycle. The bench sends the offload request and
+``MEM_START`` at ten delays from three phases of the bridge clock, and tells
+each trial's case from the cycles in which ``cap_core`` decodes ``MEM_START``
+and sees the request rise. The cases from two cycles before to two after
+must each occur. Each trial must end as the interface document gives it:
+whichever request arrives first wins and the other is ``REFUSED``, and in
+the same cycle the memory test starts.
+
+The resets are placed in the middle of a pass:
+
+* SDRAM resets of one to three SDRAM cycles in a write and a read pass, which
+  end before the core has seen them, with the test's request still up. The
+  test must end aborted with every result 0, issue no command after the
+  reset, leave the words it wrote as a run from the base, and start no pass
+  until the next ``MEM_START``. The engine's load and pass strobes are
+  watched for the last, because the controller is still initialising when
+  the core drops the request and a pass started on it would write nothing.
+  The next ``MEM_START`` comes during that initialisation and must run
+  clean.
+* ``MEM_START`` while the SDRAM domain is held in reset: running at once,
+  clean after the reset.
+* Core resets of one to five cycles in the read pass of a read-only test, in
+  the read pass of a write and read test and in a write pass, with the next
+  access in the first cycle after the reset ends. No READ or WRITE may come
+  more than seven SDRAM cycles after the reset starts (two synchroniser
+  flops, the cancel, the issue strobe and the command register, and the
+  phase of the reset), ``MEM_STATUS`` and the results must read 0, and the
+  next test must run clean.
+* A bridge reset in a read pass, after which the test must end clean and an
+  offload must return the rank's words.
+
+On c264c66 the bench fails on the core reset in a read pass (known issue
+29), and every other case passes. ``run.sh`` plants three faults in copies of
+the capture RTL, built and run beside the real one, and each must fail with
+its own check: the offload request winning a same-cycle meeting, the request
+synchroniser of ``cap_memtest`` reset to 0, and a read pass stopped by the
+reset of the offload FIFO.
+
+USB time-out in a strobe cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/unit/usb_timeout`` runs ``usb_bridge`` alone in Icarus. The answer
+under test is the six-byte read of ``BRIDGE_TIMEOUT``, with
+``BRIDGE_TIMEOUT`` at 1024 and 1025. The chip takes the first two or five
+bytes and then holds TXE# high. Its TXE# is set just after each edge from the
+bridge's count, so that the count reaches zero in a cycle with ``usb_wr_n``
+low: in mode 0 on a byte offered again (the limit of even parity), at full
+rate on the first strobe after a two-cycle fall of TXE#. TXE# in that cycle
+is low or high. A taken byte must leave the answer whole and
+``BRIDGE_TIMEOUTS`` unchanged. A refused byte must cut the answer after the
+bytes already taken, count one, and release ``usb_d`` one or two cycles later
+with no strobe in the cycle of the expiry and none after it. Every mode,
+byte and outcome must occur at least once. ``run.sh`` plants two faults, the
+expiry without the wait for ``wr_n`` and a taken byte not counted as progress,
+and runs the bridge of release 2.1, which expires in the strobe cycle in
+mode 0. Each must fail with its message.
 
 USB write replay
 ~~~~~~~~~~~~~~~~
@@ -1510,7 +1580,8 @@ Not modelled
   the refusal.
 * ``MEM_START`` or an ``SDRAM_DQ_PHASE`` write during an offload, and
   ``MEM_START`` meeting an offload request in the same core cycle, for the same
-  reason. ``mem_requests`` shows only the offload refused while a test runs.
+  reason. ``mem_requests`` shows only the offload refused while a test runs,
+  and the unit test ``mem_meet`` covers the meeting at the capture unit.
 * The phase window of the board. The devices' read window is a setting of the
   scenario, and the write window follows from the setup and hold checks, with
   no jitter or slow edges.

@@ -31,7 +31,10 @@ The test command, which CI runs through `.ci/run`, is
 
 It lints the RTL, runs the model, flow and unit tests, checks the pin plan,
 synthesises and packs the whole design, runs the short top-level scenarios and
-checks that planted faults are caught, printing the wall time of every step.
+checks that planted faults are caught. Synthesis runs in the background beside
+the other steps, and the pin check and the pack follow it (`flow/ci.sh`).
+Every step runs and prints its wall time and result, and CI fails naming each
+step that failed.
 Full-size runs and release checks are outside CI:
 
     make release          # synthesis, place and route on four seeds, bitstreams, one report
@@ -224,6 +227,8 @@ figures of release 1.1 name 5d2d660 or are in its table above.
 | Model, flow and crossing tests | pass | 310 passed in CI | 0082af9 |
 | Unit tests (`tests/unit`: DFT, MULT18X18D model, register bus, SDRAM controller, slice-primitive select, tap engine) | pass | all six pass; DFT 3,996 vectors, MULT18X18D model 2,071 checks, synthesised `tap_select8` 2,048 inputs, each with its planted fault caught | 24a5cb2 |
 | Tap engine unit test, 13 cases at 9 lanes, each again with the update lines in flip-flops | pass | 26 runs pass, latency 6 periods; the flipped expected bit of `ramp_9` is caught; `registers_9` commits an invalid entry over a free position and stops on a planted count step; `arm_guard` fails on a swap guard one cycle longer or shorter and on a guard flag that the core reset leaves set; `reset_build_9` resets the core in every cycle of a map build and of a commit and stops on route table address copies left unreset or loaded late; on c78dfe8 `tap_limit_9` refused arms of 105 and 108 entries and failed on the tap list of 553999b | 4eff833 |
+| Memory test where requests meet (unit `mem_meet`, review row B13) | pass | fails: in 7 of 12 core resets in a read pass the reads go on (known issue 29); `MEM_START` and the offload request in one core cycle and up to eight apart, the SDRAM resets, the core resets in a write pass and the bridge reset pass, 32,703 checks; three planted faults caught | c264c66 |
+| Bridge time-out in a write strobe cycle (unit `usb_timeout`, review row B18) | pass | passes, 4,814 checks, every mode, byte and outcome met; two planted faults and the release 2.1 bridge caught | 3b99af1 |
 | Top-level CI scenarios | pass | 14 pass on the nine-lane build, `ci_lists` with two 96-tap lists, latency 154 core cycles in every one | 0082af9 |
 | Core reset copies and latency after every reset (testbench) | every copy released on one core edge, 154 core cycles after every reset | 40 copy names (13 copies at the tree and at the units) checked in every scenario; 14 CI and 37 release scenarios pass, 154 core cycles after every reset and relock; a copy released one edge late stops `ci_lists_9` | 0082af9 |
 | Synchroniser structure before placement (`check_crossings.py --packed`) | one second flop per synchroniser | passes on the release netlist `b22778445253d7b1`, 30 synchroniser rows; `core_reset` went from 11 second flops on release 2.0 to 1, and the release 2.0 netlist fails the rule | 0082af9 |
@@ -477,7 +482,20 @@ Every missed target, unbuilt part and known weakness, with its reason.
     chain, and the stepper drives 8-cycle pulses to cover either reading
     (`doc/capture.rst`, `doc/testbench.rst`). Whether CLKOS glitches during a
     step is not known, so the core steps only while the DQ bus is idle.
-28. **Review rows without a test.** Rows B13 (memory test across a bridge
-    reset and an offload with `MEM_START` in one cycle, which the bridge
-    cannot produce at the pins) and B18 (a time-out in a strobe cycle) of
-    `doc/design_review.rst` are not covered by any test.
+28. **Review rows without a test, closed.** Rows B13 and B18 of
+    `doc/design_review.rst` have unit tests since c264c66: `mem_meet` runs
+    `MEM_START` and the offload request in one core cycle at the capture
+    unit, where the bridge cannot bring them together, and `usb_timeout`
+    puts the bridge time-out in a write strobe cycle in both write modes.
+    `usb_timeout` passes, and `mem_meet` fails on one case of B13 (known
+    issue 29).
+29. **A core reset does not always stop the memory test's reads.** In 7 of
+    12 core resets in a read pass, `cap_sdram` goes on reading after
+    `test_cancel` (up to 34 READs before the next `MEM_START`), and a
+    read-only test started after the reset counts all 600 words of a clean
+    rank wrong (`mem_meet` on c264c66). The interface document has the test
+    stop at the next word. A READ decided in the cancel cycle issues in the
+    next one and loads `read_more` again from `read_left_one`, which undoes
+    the cancel. A scratch copy in which that READ leaves `read_more` low
+    passes the whole bench. The RTL is not changed, so `make unit-test` and
+    with it CI fail on `mem_meet` until it is.
