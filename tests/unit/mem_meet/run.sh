@@ -11,7 +11,8 @@ mkdir -p "$BUILD"
 # about a second of run time.
 build() {
   local rtl=$1 obj=$2
-  verilator --binary -j 2 -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 -Wno-INITIALDLY -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-MULTIDRIVEN --no-sched-zero-delay --timescale 1ns/1ps \
+  verilator --binary -j 1 -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
+    -Wno-INITIALDLY -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-MULTIDRIVEN --no-sched-zero-delay --timescale 1ns/1ps \
     --top-module mem_meet_tb -Mdir "$obj" -o mem_meet_tb "$RTL"/korat_pkg.sv "$RTL"/taps/tap_select8.sv \
     "$rtl"/capture/{cap_sync,cap_unit_reset,cap_xfifo,cap_rows,cap_core,cap_sdram,cap_offload,cap_phase,cap_memtest,capture}.sv \
     tests/unit/mem_meet/mem_meet_tb.sv > "$obj.log" 2>&1 \
@@ -35,7 +36,8 @@ run() {
 
 # CHECK OF THE CHECKER
 # Each fault goes into a copy of the capture RTL, and its run must fail with
-# the check named. The copies build and run beside the real RTL.
+# the check named. The copies build and run beside the real RTL, one compile
+# job each.
 plants=(
   "offload_wins|cap_core.sv|!mem_accept \&\& !mem_running \&\& !phase_moving;|!mem_running \&\& !phase_moving;|FAIL offload request 0 core cycles after MEM_START.*offload answer"
   "request_sync_low|cap_memtest.sv|cap_sync #(.INIT(1'b1)) u_req|cap_sync #(.INIT(1'b0)) u_req|FAIL SDRAM reset .*passes started after the reset"
