@@ -340,6 +340,8 @@ module cap_sdram #(
   // ROWS AND ADDRESSES
   // read_left_one is the count of the cycle before. A read never follows a
   // read or a load in the next cycle, so it is exact whenever a read issues.
+  // A read decided in the cycle of a cancel still issues in the next one, and
+  // it must not set read_more again, so the issue keeps a cleared read_more.
   always_ff @(posedge clk or negedge local_rst_n)
     if (!local_rst_n) begin
       write_address     <= '0;
@@ -388,7 +390,7 @@ module cap_sdram #(
       end else if (issue_read) begin
         read_address <= read_address + 1'b1;
         read_left    <= read_left - 1'b1;
-        read_more    <= !read_left_one;
+        read_more    <= read_more && !read_left_one;
       end
       read_left_one <= read_left == 24'd1;
     end
