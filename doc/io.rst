@@ -899,7 +899,7 @@ Whole design, one checker per group                   22,292 LUT4, 7,985 CCU2C, 
 
 The checker's worst path on seed 1 is the sum of the eight 2-bit counts into
 the 5-bit word error count. The buffer read through the lane select was timed
-only on a wrapper of the buffer and the checker (``runs/050``). The register
+only on a wrapper of the buffer and the checker (``runs/054``). The register
 select of ``rx_side`` and the eye copy were not timed alone, because nextpnr
 cannot place the receive primitives out of context, and are left to the
 routed design.

@@ -1,4 +1,4 @@
-# Run 050: one link checker per receive group
+# Run 054: one link checker per receive group
 
 The interface of d875af1 gives each receive group one PRBS-15 checker on the data lane that
 `RX_PRBS_LANE` selects, because the bring-up logic took area from the tap engine and the whole
