@@ -84,20 +84,26 @@ one to watch in the next routes.
 ## Checks
 
 * `make lint` passes on 8ecc6bb.
-* `tests/unit/rx_link` was not run as a suite. Its bench reads the per-lane registers of
-  release 2.2 and its source list lacks `rtl/taps/tap_select8.sv`, so it does not build on
-  8ecc6bb. Built by hand with that file added, it gives 1,180 passed and 238 failed, every
-  failure on a register that the interface of d875af1 removed or changed (statuses of 0x201C,
-  0x2021 to 0x2027, 0x2029 to 0x202F, heads and errors of lanes 1 to 7, the status bit layout).
-  The bench has to follow the interface of d875af1 before it can pass.
+* `tests/unit/rx_link` of d875af1 reads the per-lane registers of release 2.2 and its source
+  list lacks `rtl/taps/tap_select8.sv`, so it does not build on 8ecc6bb. Built by hand with
+  that file added, it gives 1,180 passed and 238 failed, every failure on a register that the
+  interface of d875af1 removed or changed.
+* The tests of dd18fda, written from the interface, on a copy of 894a77d with
+  `rtl/taps/tap_select8.sv` added to the source list of `tests/unit/rx_link/run.sh`:
+  `RX_LINK_JOBS=3 bash tests/unit/rx_link/run.sh` gives 2,598 passed, 0 failed, with the
+  planted fault of each of the fourteen groups, the link plant and the three faulty copies
+  caught (12 min 37 s at three jobs). `tb/run.py` passes `link_pattern`, `link_errors`,
+  `link_lost_clock`, `link_reset` and `eye_readback` with 215,839, 196,787, 248,186,
+  116,943 and 219,985 (two passes) and 136,269 checks, and `tb/run.py --ci` passes all 17 CI
+  scenarios, `ci_lost_clock` among them, which compares the port stream with the model while
+  the checkers read the buffer.
 * A bench of our own, not committed, drove the receive side of 8ecc6bb from the pins as
-  `tests/unit/rx_link` does and passed 1,960 of 1,961 checks: the map and statuses of 0x201C to 0x203F,
-  every lane of both groups over two periods with crossed, late and flipped lanes, lane writes
+  `tests/unit/rx_link` does and passed 1,960 of 1,961 checks: the map and statuses of 0x201C
+  to 0x203F, every lane of both groups over two periods with crossed, late and flipped lanes, lane writes
   0 to 13 cycles after the write of index 255 and in each cycle of the sample, a lane write
   after a loss of lock, and a core reset. Three copies of the checker, each without one of the
   `decide`, `read_chain` and `entry_chain` terms of the lane change, failed it. The failed
   check, 265 words in a window of one period opened before the group was live after a core
   reset, is the backlog of the pointer, and d875af1 counts the same.
-* The top-level scenarios `link_pattern`, `link_errors`, `link_lost_clock`, `link_reset` and
-  `eye_readback`, the four-state run, the whole-design place and route and `make crossings`
-  were not run.
+* The other unit tests, the release scenarios, the four-state run, the whole-design place and
+  route and `make crossings` were not run. Icarus compiles `rx_side` with the new checker.
