@@ -121,7 +121,9 @@ is stopped and reported as not routed, with the overused wires of its last pass.
 overuse has turned and grown: at the first pass from 40 on whose count of
 overused wires is above twice its lowest and above the lowest plus 100, with
 the lowest at least 15 passes old (``runs/020``). The run is then reported as
-diverged, with the pass and the counts. A route cut short by anything else can
+diverged, with the pass and the counts. ``ROUTE_WATCH=0`` leaves the watch out, so
+the route runs on to router2's own end or to ``ROUTE_LIMIT``. The run record
+notes the setting as ``route_watch``, and a release always watches. A route cut short by anything else can
 be run again on the same placement with ``REUSE_PLACEMENT=1``, which keeps
 ``placed.json`` and the placement time of the earlier run, refuses a placement
 of another seed or netlist, and marks the run as routed on a reused placement.

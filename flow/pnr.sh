@@ -136,10 +136,15 @@ if [ "$place_status" = 0 ]; then
     -l "$out/route.log" > /dev/null 2>&1 &
   route_pid=$!
   # flow/route_watch.py stops a route whose overuse has turned and grown again; see its rule.
-  python3 flow/route_watch.py "$out/route.log" "$route_pid" &
-  watch_pid=$!
+  # ROUTE_WATCH=0 lets the route run on to router2's own end or the time limit.
+  route_watch=${ROUTE_WATCH:-1}
+  watch_pid=
+  if [ "$route_watch" = 1 ]; then
+    python3 flow/route_watch.py "$out/route.log" "$route_pid" &
+    watch_pid=$!
+  fi
   wait "$route_pid" || route_status=$?
-  wait "$watch_pid" || route_status=watch-failed
+  if [ -n "$watch_pid" ]; then wait "$watch_pid" || route_status=watch-failed; fi
   if [ -f "$out/route.log.diverged" ]; then route_status=diverged; fi
   route_seconds=$((SECONDS - start))
   rm -f "$out/placed_route.json"
@@ -170,6 +175,7 @@ place_seconds=$place_seconds
 route_status=$route_status
 route_seconds=$route_seconds
 route_limit=${ROUTE_LIMIT:-3600}
+route_watch=${route_watch:-1}
 bitstream=$bitstream
 EOF
 
