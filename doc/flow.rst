@@ -155,6 +155,37 @@ configuration, and ``run.info`` with the settings, exit codes and times of both
 steps. A routed run is packed with ``ecppack`` whether or not it meets timing,
 and ``flow/placement_png.py`` draws its placement with one colour per unit.
 
+Run records
+-----------
+
+Two routes of one placement have not always agreed (``runs/048``), so
+``run.info`` also records what a route depends on beyond its settings:
+
+=====================  =========================================================
+Field                  Content
+=====================  =========================================================
+``host_cpu``           the first ``model name`` of ``/proc/cpuinfo``
+``nextpnr``            the resolved path of ``nextpnr-ecp5``
+``nextpnr_sha256``     SHA-256 of that binary
+``nextpnr_version``    the first line of ``nextpnr-ecp5 --version``
+``route_pass1``        router2's first pass (``iter=1 ...``), or ``none``
+``sha256:PATH``        SHA-256 of each script and constraint file of the run
+=====================  =========================================================
+
+The hashed files are ``flow/pnr.sh`` and every file that the run handed to
+nextpnr or ran beside it: the LPF (or the SDC of an out-of-context run), the
+floorplan, the pre-route scripts, ``flow/route_settings.py``, the route watch
+and the crossing list with the scripts that read it. A path is given as the
+run saw it, so the same file under another name shows as two fields.
+
+``flow/compare_runs.py DIR_A DIR_B`` prints each field that differs between two
+run records, with both values, and exits with 1, or with 0 when all match. It
+also compares the seed, the netlist hash and the place and route options,
+without the heatmap folder. A record without one of the fields above, with an
+empty value or a malformed hash, or with no hash of ``pnr.sh``, is an error
+(exit 2), so records written before these fields existed cannot be taken for
+a match (``tests/flow/test_compare_runs.py``).
+
 Hold
 ----
 

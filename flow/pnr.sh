@@ -4,6 +4,7 @@ set -euo pipefail
 seed=${1:?seed}
 netlist=${NETLIST:-build/synth/korat_top.json}
 device="--85k --package CABGA756 --speed 8"
+used=("$(realpath --relative-to=. "${BASH_SOURCE[0]}")")   # scripts and constraint files, hashed into the run record
 
 # RUN MODE
 # Routing without timing weights and letting timing fail are for exploration only. Such runs
@@ -47,6 +48,7 @@ fi
 clocks=${CLOCKS:-}
 if [ -n "${OOC_FREQ:-}" ]; then
   constraints="--out-of-context ${OOC_SDC:+--sdc $OOC_SDC} --freq $OOC_FREQ"
+  if [ -n "${OOC_SDC:-}" ]; then used+=("$OOC_SDC"); fi
   pre_route=""
   if [ -n "${OOC_PRE_ROUTE:-}" ]; then
     if [ ! -f "$OOC_PRE_ROUTE" ]; then
@@ -54,6 +56,7 @@ if [ -n "${OOC_FREQ:-}" ]; then
       exit 2
     fi
     pre_route="--pre-route $OOC_PRE_ROUTE"
+    used+=("$OOC_PRE_ROUTE")
   fi
   outputs=""
   clocks=${CLOCKS:-clk=$OOC_FREQ}
@@ -61,6 +64,7 @@ else
   lpf=${LPF:-constraints/korat.lpf}
   constraints="--lpf $lpf"
   pre_route="--pre-route flow/route_clocks.py"
+  used+=("$lpf" flow/route_clocks.py)
   outputs="--textcfg $out/korat.config"
   export ROUTE_CLOCKS_LPF=$lpf
 fi
@@ -72,6 +76,7 @@ floorplan=${FLOORPLAN:-constraints/floorplan.py}
 pre_place=""
 if [ "$floorplan" != none ] && [ -f "$floorplan" ]; then
   pre_place="--pre-place $floorplan"
+  used+=("$floorplan")
 elif [ -n "${FLOORPLAN:-}" ] && [ "$floorplan" != none ]; then
   echo "pnr: floorplan $floorplan not found" >&2
   exit 2
@@ -90,6 +95,7 @@ if [ "$pairs" != none ]; then
     exit 2
   fi
   pre_route+=" --pre-route $pairs"
+  used+=("$pairs" flow/check_crossings.py "${CROSSING_LIST:-doc/clocks.rst}")
 fi
 
 # PLACE
@@ -126,6 +132,7 @@ route_status=skipped
 route_seconds=0
 if [ "$place_status" = 0 ]; then
   python3 flow/route_settings.py "$out/placed.json" "$out/placed_route.json" $setting_options
+  used+=(flow/route_settings.py)
   start=$SECONDS
   route_status=0
   rm -f "$out/route.log.diverged"
@@ -142,6 +149,7 @@ if [ "$place_status" = 0 ]; then
   if [ "$route_watch" = 1 ]; then
     python3 flow/route_watch.py "$out/route.log" "$route_pid" &
     watch_pid=$!
+    used+=(flow/route_watch.py)
   fi
   wait "$route_pid" || route_status=$?
   if [ -n "$watch_pid" ]; then wait "$watch_pid" || route_status=watch-failed; fi
@@ -160,6 +168,11 @@ if [ -z "${OOC_FREQ:-}" ] && [ -f "$out/korat.config" ] && grep -q "^Info: Routi
 fi
 
 # RUN RECORD
+# The host, the nextpnr binary, the first router pass and the content of every script and
+# constraint file that the run used make two runs comparable (flow/compare_runs.py).
+host_cpu=$(awk -F ': ' '/^model name/ { print $2; exit }' /proc/cpuinfo)
+nextpnr=$(readlink -f "$(command -v nextpnr-ecp5)")
+route_pass1=$(awk '/^Info:[[:space:]]+iter=1 / { sub(/^Info:[[:space:]]+/, ""); print; exit }' "$out/route.log" 2>/dev/null || true)
 cat > "$out/run.info" <<EOF
 name=${RUN_NAME:-seed $seed}
 seed=$seed
@@ -177,7 +190,15 @@ route_seconds=$route_seconds
 route_limit=${ROUTE_LIMIT:-3600}
 route_watch=${route_watch:-1}
 bitstream=$bitstream
+host_cpu=$host_cpu
+nextpnr=$nextpnr
+nextpnr_sha256=$(sha256sum "$nextpnr" | cut -d' ' -f1)
+nextpnr_version=$(nextpnr-ecp5 --version 2>&1 | awk 'NR == 1')
+route_pass1=${route_pass1:-none}
 EOF
+printf '%s\n' "${used[@]}" | awk '!seen[$0]++' | while read -r file; do
+  echo "sha256:$file=$(sha256sum "$file" | cut -d' ' -f1)" >> "$out/run.info"
+done
 
 if [ "$reuse" = 1 ]; then echo "placement=reused" >> "$out/run.info"; fi
 

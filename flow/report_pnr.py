@@ -26,7 +26,9 @@ RUN_KEYS = ["name", "seed", "mode", "netlist", "netlist_sha256", "floorplan", "p
             "place_status", "place_seconds", "route_status", "route_seconds", "route_limit",
             "bitstream"]
 OPTIONAL_KEYS = ["synchronisers",   # runs before the synchroniser script have no such line
-                 "placement"]       # "reused" when the route took an earlier run's placement
+                 "placement",       # "reused" when the route took an earlier run's placement
+                 "route_watch", "host_cpu", "nextpnr", "nextpnr_sha256", "nextpnr_version", "route_pass1"]
+HASH_KEY = "sha256:"                # one line per script or constraint file of the run
 
 # LOG LINES
 PREFIX = r"^(Info|Warning|ERROR): "
@@ -82,7 +84,7 @@ def read_info(run):
     for number, line in enumerate(open(path), 1):
         line = line.rstrip("\n")
         key, equals, value = line.partition("=")
-        if not equals or key not in RUN_KEYS + OPTIONAL_KEYS:
+        if not equals or (key not in RUN_KEYS + OPTIONAL_KEYS and not key.startswith(HASH_KEY)):
             raise ReportError(f"{path}:{number}: not understood: {line!r}")
         if key in run.info:
             raise ReportError(f"{path}:{number}: {key} given twice")

@@ -11,6 +11,7 @@ import pytest
 ROOT = Path(__file__).resolve().parents[2]
 PNR = ROOT / "flow" / "pnr.sh"
 REPORT = ROOT / "flow" / "report_pnr.py"
+COMPARE = ROOT / "flow" / "compare_runs.py"
 PROBE = ROOT / "tests" / "cases" / "pnr_probe.sv"
 PROBE_LPF = ROOT / "tests" / "cases" / "pnr_probe.lpf"
 PROBE_FLOORPLAN = ROOT / "tests" / "cases" / "pnr_probe_floorplan.py"
@@ -145,6 +146,27 @@ def test_floorplan_regions_steer_placement(probe):
     for bel in placed:
         x, y = map(int, re.match(r"X(\d+)/Y(\d+)/", bel).groups())
         assert 10 <= x <= 20 and 10 <= y <= 20, bel
+
+
+def test_run_record_identifies_the_run(probe):
+    info = dict(line.split("=", 1) for line in (probe["work"] / "clean" / "run.info").read_text().splitlines())
+    assert info["host_cpu"]
+    assert re.fullmatch(r"[0-9a-f]{64}", info["nextpnr_sha256"])
+    assert "nextpnr-ecp5" in info["nextpnr_version"]
+    assert re.fullmatch(r"iter=1 wires=\d+ overused=\d+ overuse=\d+ archfail=\S+", info["route_pass1"])
+    hashed = [key[len("sha256:"):] for key in info if key.startswith("sha256:")]
+    assert hashed == ["flow/pnr.sh", str(probe["lpfs"]["slow"]), "flow/route_clocks.py", "flow/route_settings.py",
+                      "flow/route_watch.py"]
+    floorplan = (probe["work"] / "floorplan" / "run.info").read_text()
+    assert f"sha256:{PROBE_FLOORPLAN}=" in floorplan
+
+
+def test_compared_runs_differ_in_the_constraint_file(probe):
+    result = subprocess.run([sys.executable, str(COMPARE), str(probe["work"] / "clean"), str(probe["work"] / "fast")],
+                            cwd=ROOT, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 1, result.stdout
+    changed = [line for line in result.stdout.splitlines() if not line.startswith((" ", "compare_runs"))]
+    assert sorted(changed) == sorted(f"sha256:{probe['lpfs'][name]}" for name in ("slow", "fast")), result.stdout
 
 
 def test_out_of_context_unit(probe):
