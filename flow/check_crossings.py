@@ -544,7 +544,7 @@ def check_structure(netlist_path, list_path):
 
 
 # CHECK
-def check(run, list_path, arcs_path):
+def check(run, list_path, arcs_path, violations=None):
     domains, pins, crossings = read_list(list_path)
     netlist = Netlist(run / "routed.json", domains, pins)
     arrival = read_report(run / "report.json")
@@ -594,12 +594,21 @@ def check(run, list_path, arcs_path):
     # per crossing
     lines = []
     for crossing in crossings:
-        lines.append(check_crossing(crossing, netlist, by_name, period, faster, endpoint_delay, errors))
+        lines.append(check_crossing(crossing, netlist, by_name, period, faster, endpoint_delay, errors,
+                                    violations))
     return lines, errors
 
 
-def check_crossing(crossing, netlist, by_name, period, faster, endpoint_delay, errors):
+def check_crossing(crossing, netlist, by_name, period, faster, endpoint_delay, errors, violations=None):
     name, method, paths = crossing["name"], crossing["method"], crossing["paths"]
+    if violations is None:
+        violations = []
+
+    def late(path, limit):
+        # a net into a flop or cell input that a post-route repair can take on
+        if path["kind"] != "clock":
+            violations.append({"crossing": name, "cell": path["cell"], "port": path["port"],
+                               "delay": round(path["high"], 3), "bound": limit})
     if method == "memory":
         if not crossing["memories"]:
             errors.append(f"{name}: listed memory crossing not found in the netlist")
@@ -629,6 +638,7 @@ def check_crossing(crossing, netlist, by_name, period, faster, endpoint_delay, e
             if path["high"] >= limit:
                 errors.append(f"{name}: routed delay {path['high']:.3f} ns from {path['launch']} to "
                               f"{path['capture']} ({path['cell']}.{path['port']}) is not below {limit:.3f} ns")
+                late(path, limit)
 
     # fixed phase between two outputs of one PLL
     if method == "fixed_phase":
@@ -643,16 +653,17 @@ def check_crossing(crossing, netlist, by_name, period, faster, endpoint_delay, e
                 errors.append(f"{name}: routed delay {path['high']:.3f} ns from {path['launch']} to "
                               f"{path['capture']} ({path['cell']}.{path['port']}) is not below {limit:.3f} ns "
                               f"of the {window:.3f} ns window")
+                late(path, limit)
         if timed:
             text.append(f"    latest arrival {worst['high']:.3f} ns, bound {limit:.3f} ns, window {window:.3f} ns, "
                         f"{window - worst['high']:.3f} ns left: {worst['launch']} -> {worst['capture']}")
 
     # synchroniser structure and settling
     if method in SYNCHRONISERS:
-        settle = settle_check(crossing, netlist, endpoint_delay, errors)
+        bound = SETTLE_FRACTION * receive
+        settle = settle_check(crossing, netlist, endpoint_delay, errors, bound, violations)
         if settle:
             first, second, delay, distance, count = settle
-            bound = SETTLE_FRACTION * receive
             text.append(f"    {count} synchronisers, worst first to second flop {delay:.3f} ns "
                         f"(bound {bound:.3f} ns), {distance} tiles apart: {first} -> {second}")
             if delay > bound:
@@ -748,12 +759,15 @@ def synchroniser_pairs(crossing, netlist, errors):
     return pairs
 
 
-def settle_check(crossing, netlist, endpoint_delay, errors):
+def settle_check(crossing, netlist, endpoint_delay, errors, bound=None, violations=None):
     pairs = synchroniser_pairs(crossing, netlist, errors)
     worst = None
     for cell_name, seconds in pairs.items():
         for sink, port in seconds:
             _, high = endpoint_delay(sink, port, "register")
+            if bound is not None and violations is not None and high > bound:
+                violations.append({"crossing": crossing["name"], "cell": sink, "port": port,
+                                   "delay": round(high, 3), "bound": round(bound, 3)})
             here, there = netlist.location(cell_name), netlist.location(sink)
             distance = abs(here[0] - there[0]) + abs(here[1] - there[1])
             if worst is None or high > worst[2]:
@@ -761,6 +775,19 @@ def settle_check(crossing, netlist, endpoint_delay, errors):
     if worst is None:
         return None
     return worst + (len(pairs),)
+
+
+def write_violations(path, violations, errors):
+    # one entry per cell input, under the tightest bound that it misses
+    tightest = {}
+    for entry in violations:
+        key = (entry["cell"], entry["port"])
+        if key not in tightest or entry["bound"] < tightest[key]["bound"]:
+            tightest[key] = entry
+    entries = [tightest[key] for key in sorted(tightest)]
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(json.dumps({"violations": entries, "failures": len(errors)},
+                               indent=1) + "\n")
 
 
 def main():
@@ -771,13 +798,21 @@ def main():
     parser.add_argument("--packed", action="store_true",
                         help="RUN is a packed netlist: check the list and the synchroniser structure only")
     parser.add_argument("--out", type=Path, help="copy of the report")
+    parser.add_argument("--violations", type=Path,
+                        help="JSON list of the cell inputs whose routed delay is over its bound, written only "
+                             "when the check ran to its end")
     arguments = parser.parse_args()
     arcs = arguments.arcs or arguments.run / "clock_arcs.json"
+    if arguments.violations:
+        arguments.violations.unlink(missing_ok=True)
+    violations = []
     try:
         if arguments.packed:
             lines, errors = check_structure(arguments.run, arguments.list)
         else:
-            lines, errors = check(arguments.run, arguments.list, arcs)
+            lines, errors = check(arguments.run, arguments.list, arcs, violations)
+            if arguments.violations:
+                write_violations(arguments.violations, violations, errors)
     except CheckError as error:
         lines, errors = [], [str(error)]
     except (KeyError, IndexError, TypeError, ValueError) as error:

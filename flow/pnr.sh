@@ -38,10 +38,12 @@ if [ "$reuse" = 1 ]; then
     echo "pnr: the placement in $out is not of seed $seed and $netlist" >&2
     exit 2
   fi
-  rm -f "$out"/{run.info,route.log,report.json,routed.json,korat.config,korat.bit,placement.png} "$out"/heatmap_*.csv
+  rm -f "$out"/{run.info,route.log,report.json,routed.json,korat.config,korat.bit,placement.png} "$out"/heatmap_*.csv \
+    "$out"/*_{router2,repaired}.* "$out"/{repair.log,crossing_repair.*,route_guard.txt,clock_arcs.*} "$out"/crossing*_routed.*
 else
   mkdir -p "$out"
-  rm -f "$out"/{run.info,place.log,placed.json,route.log,report.json,routed.json,korat.config,korat.bit,placement.png} "$out"/heatmap_*.csv
+  rm -f "$out"/{run.info,place.log,placed.json,route.log,report.json,routed.json,korat.config,korat.bit,placement.png} "$out"/heatmap_*.csv \
+    "$out"/*_{router2,repaired}.* "$out"/{repair.log,crossing_repair.*,route_guard.txt,clock_arcs.*} "$out"/crossing*_routed.*
 fi
 
 # Out-of-context units are timed against one target and have no pins or bitstream.
@@ -158,6 +160,23 @@ if [ "$place_status" = 0 ]; then
   rm -f "$out/placed_route.json"
 fi
 
+# CROSSING REPAIR
+# flow/crossing_repair.sh reroutes the hops that router2 left over their bound in the crossing
+# list, on free wires only, and times the design again. A repair that fails leaves router2's
+# routing in place and fails the run.
+repair_crossings=0
+if [ -z "${OOC_FREQ:-}" ] && [ -z "${FLOORPLAN:-}" ]; then repair_crossings=${CROSSING_REPAIR:-1}; fi
+crossing_repair=off
+repair_seconds=0
+if [ "$repair_crossings" = 1 ] && [ -f "$out/route.log" ] && grep -q "^Info: Routing complete" "$out/route.log"; then
+  used+=(flow/crossing_repair.sh flow/clock_arcs.py flow/check_crossings.py "${CROSSING_LIST:-doc/clocks.rst}"
+         flow/crossing_reroute.py flow/route_guard.py)
+  start=$SECONDS
+  LPF=$lpf bash flow/crossing_repair.sh "$out" $setting_options || true
+  crossing_repair=$(cat "$out/crossing_repair.status" 2>/dev/null || echo "failed: no verdict")
+  repair_seconds=$((SECONDS - start))
+fi
+
 # BITSTREAM
 bitstream=none
 if [ -z "${OOC_FREQ:-}" ] && [ -f "$out/korat.config" ] && grep -q "^Info: Routing complete" "$out/route.log"; then
@@ -189,6 +208,8 @@ route_status=$route_status
 route_seconds=$route_seconds
 route_limit=${ROUTE_LIMIT:-3600}
 route_watch=${route_watch:-1}
+crossing_repair=$crossing_repair
+repair_seconds=$repair_seconds
 bitstream=$bitstream
 host_cpu=$host_cpu
 nextpnr=$nextpnr

@@ -27,7 +27,9 @@ RUN_KEYS = ["name", "seed", "mode", "netlist", "netlist_sha256", "floorplan", "p
             "bitstream"]
 OPTIONAL_KEYS = ["synchronisers",   # runs before the synchroniser script have no such line
                  "placement",       # "reused" when the route took an earlier run's placement
-                 "route_watch", "host_cpu", "nextpnr", "nextpnr_sha256", "nextpnr_version", "route_pass1"]
+                 "route_watch", "host_cpu", "nextpnr", "nextpnr_sha256", "nextpnr_version", "route_pass1",
+                 "crossing_repair", "repair_seconds"]
+REPAIR = re.compile(r"^(off|none|not needed|rerouted (\d+) nets|failed: .+)$")
 HASH_KEY = "sha256:"                # one line per script or constraint file of the run
 
 # LOG LINES
@@ -101,6 +103,8 @@ def read_info(run):
             raise ReportError(f"{path}: {key} is not a number: {run.info[key]!r}")
     if run.info["route_status"] not in ("skipped", "diverged") and not run.info["route_status"].isdigit():
         raise ReportError(f"{path}: route_status is not understood: {run.info['route_status']!r}")
+    if "crossing_repair" in run.info and not REPAIR.match(run.info["crossing_repair"]):
+        raise ReportError(f"{path}: crossing_repair is not understood: {run.info['crossing_repair']!r}")
     if run.info["mode"] == "release" and re.search(r"allow-fail|no-tmdriv|no-timing-driven|unconstrained",
                                                    run.info["route_options"] + run.info["place_options"]):
         raise ReportError(f"{path}: a release run with exploration options: {run.info['route_options']}")
@@ -181,6 +185,12 @@ def check_route(run):
     if status == "skipped":
         raise ReportError(f"{run.folder}: placement passed but no route ran")
     errors, summary = read_log(run, log)
+    if run.routed and run.info.get("crossing_repair", "").startswith("rerouted"):
+        # The timing of record is that of the repaired routing, timed again in repair.log.
+        run.fmax, run.cross, run.hold, run.hold_paths, run.derived = {}, [], None, [], []
+        errors, summary = read_log(run, os.path.join(run.folder, "repair.log"))
+        if not run.routed:
+            raise ReportError(f"{run.folder}/repair.log: the repaired design was not timed")
     if not run.routed:
         if not run.passes:
             raise ReportError(f"{log}: no router pass and no completed route")
@@ -318,6 +328,11 @@ def check_run(folder, clocks):
         run.notes.append("exploration run, not a release result")
     if run.info.get("placement") == "reused":
         run.notes.append("routed again on the placement of an earlier run")
+    repair = run.info.get("crossing_repair", "")
+    if repair.startswith("failed"):
+        run.failures.append(f"crossing repair {repair}")
+    elif repair.startswith("rerouted"):
+        run.notes.append(f"crossing repair {repair} after router2, timed again in repair.log")
     return run
 
 

@@ -11,6 +11,7 @@ parser.add_argument("target")
 parser.add_argument("--no-timing-driven", action="store_true")
 parser.add_argument("--allow-fail", action="store_true")
 parser.add_argument("--box-margin", type=int, default=8)
+parser.add_argument("--router", choices=["router2", "router1"], default="router2")
 args = parser.parse_args()
 
 try:
@@ -34,7 +35,10 @@ for module in modules:
                      if "unconstrained" in key.lower() and value.strip("0 ") != ""]
     if unconstrained:
         sys.exit(f"route_settings: {args.source} was placed with {', '.join(unconstrained)}")
-    settings["router"] = "router2"
+    settings["router"] = args.router
+
+    # A routed netlist names the heatmap folder of its own route.
+    settings.pop("router2/heatmap", None)
     settings["timing_driven"] = flag(not args.no_timing_driven)
     settings["timing/allowFail"] = flag(args.allow_fail)
 

@@ -255,3 +255,53 @@ def test_missing_table_fails(tmp_path):
     result = run(tmp_path, tmp_path / "list.rst")
     assert result.returncode != 0
     assert "table 'Input pins' missing" in result.stdout
+
+
+# HOPS FOR THE POST-ROUTE REPAIR
+def violations(tmp_path, fault=None):
+    fixture.build(fault).write(tmp_path)
+    path = tmp_path / "violations.json"
+    result = subprocess.run([sys.executable, str(SCRIPT), str(tmp_path), "--list", str(LIST), "--violations", str(path)],
+                            capture_output=True, text=True)
+    return result, json.loads(path.read_text()) if path.exists() else None
+
+
+def test_passing_run_lists_no_hop(tmp_path):
+    result, listed = violations(tmp_path)
+    assert result.returncode == 0
+    assert listed == {"violations": [], "failures": 0}
+
+
+def test_late_second_flop_is_listed(tmp_path):
+    result, listed = violations(tmp_path, "far_second_flop")
+    assert result.returncode != 0
+    assert listed["violations"] == [{"crossing": "flag", "cell": "flag_sync_TRELLIS_FF_Q", "port": "M",
+                                     "delay": 4.0, "bound": 3.125}]
+
+
+def test_late_fixed_phase_path_is_listed(tmp_path):
+    result, listed = violations(tmp_path, "fixed_phase_late")
+    assert result.returncode != 0
+    assert [(entry["cell"], entry["port"], entry["delay"], entry["bound"]) for entry in listed["violations"]] == \
+        [("u_pad$IOL", "TXDATA0", 4.3, 4.0)]
+
+
+def test_skew_is_not_a_hop_to_reroute(tmp_path):
+    # the planted late bit fails twice, on its own bound and on the skew, and only the first is listed
+    result, listed = violations(tmp_path, "gray_skew")
+    assert result.returncode != 0
+    assert "count: skew 12.200 ns is not below 10.000 ns" in result.stdout
+    assert listed["failures"] == 2
+    assert [(entry["cell"], entry["delay"], entry["bound"]) for entry in listed["violations"]] == \
+        [("gray_meta_TRELLIS_FF_Q_1", 12.9, 10.0)]
+
+
+def test_no_list_when_the_check_cannot_run(tmp_path):
+    fixture.build(None).write(tmp_path)
+    (tmp_path / "report.json").unlink()
+    path = tmp_path / "violations.json"
+    path.write_text("{}")
+    result = subprocess.run([sys.executable, str(SCRIPT), str(tmp_path), "--list", str(LIST), "--violations", str(path)],
+                            capture_output=True, text=True)
+    assert result.returncode != 0
+    assert not path.exists()

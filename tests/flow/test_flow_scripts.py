@@ -294,6 +294,14 @@ def test_router2_with_timing_weights_by_default(tmp_path):
     assert not boolean(settings["timing/allowFail"])
 
 
+def test_router1_for_timing_a_routed_netlist_again(tmp_path):
+    placed = placed_settings()
+    placed["router2/heatmap"] = "build/pnr/seed84/heatmap"
+    settings = route_settings(tmp_path, placed, "--router", "router1")
+    assert settings["router"] == "router1"
+    assert "router2/heatmap" not in settings
+
+
 def test_timing_weights_off_on_request(tmp_path):
     settings = route_settings(tmp_path, placed_settings(), "--no-timing-driven")
     assert not boolean(settings["timing_driven"])

@@ -466,3 +466,42 @@ def test_release_of_different_netlists(probe, tmp_path):
     result = report(*folders, release=True)
     assert result.returncode != 0
     assert "different netlists" in result.stdout + result.stderr
+
+
+# CROSSING REPAIR IN THE RUN RECORD
+def test_probe_run_has_no_crossing_repair(probe):
+    assert "crossing_repair=off\n" in (probe["work"] / "clean" / "run.info").read_text()
+
+
+def test_repaired_run_is_timed_from_its_repair_log(probe, tmp_path):
+    folder = copy_run(probe, "clean", tmp_path / "run")
+    edit(folder / "run.info", "crossing_repair=off", "crossing_repair=rerouted 1 nets")
+    shutil.copy(folder / "route.log", folder / "repair.log")
+    result = report(folder)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "crossing repair rerouted 1 nets after router2, timed again in repair.log" in result.stdout
+    text = (folder / "repair.log").read_text()
+    achieved = re.search(r"Max frequency for clock .*?: ([\d.]+) MHz", text).group(1)
+    edit(folder / "repair.log", f": {achieved} MHz", f": {float(achieved) + 5:.2f} MHz")
+    result = report(folder)
+    assert result.returncode != 0
+    assert "in report.json but" in result.stdout
+
+
+def test_repaired_run_without_repair_log(probe, tmp_path):
+    text = bad_report(probe, tmp_path, lambda f: edit(f / "run.info", "crossing_repair=off",
+                                                      "crossing_repair=rerouted 1 nets"))
+    assert "repair.log: missing" in text
+
+
+def test_failed_crossing_repair_fails_the_run(probe, tmp_path):
+    folder = copy_run(probe, "clean", tmp_path / "run")
+    edit(folder / "run.info", "crossing_repair=off", "crossing_repair=failed: net hop: no free route")
+    result = report(folder)
+    assert result.returncode != 0
+    assert "crossing repair failed: net hop: no free route" in result.stdout
+
+
+def test_unknown_crossing_repair_verdict(probe, tmp_path):
+    text = bad_report(probe, tmp_path, lambda f: edit(f / "run.info", "crossing_repair=off", "crossing_repair=maybe"))
+    assert "crossing_repair is not understood" in text
