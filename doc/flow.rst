@@ -10,7 +10,7 @@ Step                      Content
 ========================  =========================================================
 ``make synth``            synthesis of ``korat_top``, cell counts, kept-copy check
 ``make pack``             packing for the LFE5U-85F, device utilisation
-``make pnr SEED=n``       placement, routing, reports, bitstream for one seed
+``make pnr SEED=n``       placement, routing, crossing repair, reports, bitstream
 ``make release``          four seeds side by side and the release report
 ``make ooc``              each core unit alone, out of context, at 123 MHz
 ``make crossings``        clock-crossing check of a routed run (``RUN_DIR``)
@@ -154,6 +154,72 @@ clock, the critical paths in ``route.log``, the routed netlist, the textual
 configuration, and ``run.info`` with the settings, exit codes and times of both
 steps. A routed run is packed with ``ecppack`` whether or not it meets timing,
 and ``flow/placement_png.py`` draws its placement with one colour per unit.
+
+Crossing repair
+---------------
+
+router2 times a path inside one clock against its period and gives no weight
+to a hop between two clocks. It therefore detours the nets into the SDRAM DQ
+clock registers and the hop from a synchroniser's first flop to its second,
+which have a whole period of slack in the timing report but a far tighter
+bound in the crossing list of ``doc/clocks.rst`` (``runs/047``). Routing
+those nets before router2 cost the core clock on three of four routes there,
+so ``flow/pnr.sh`` repairs them after the route instead, with
+``flow/crossing_repair.sh``. The steps are:
+
+* The crossing check runs on router2's result, as in ``make crossings``, and
+  ``flow/check_crossings.py --violations`` lists every cell input whose routed
+  delay is over its bound (``crossing_violations_routed.json``). When it lists
+  none, nothing changes (``crossing_repair=not needed`` in ``run.info``).
+* nextpnr loads router2's netlist with ``--no-pack --no-place``, and
+  ``flow/crossing_reroute.py`` runs before the route step. It rips up each net
+  that feeds a listed input and routes it again on the fastest path over free
+  wires, which includes the wires the net has just given up. Global clock
+  wires are left out, and the search is held to a box around the net's pins
+  of 4, then 8, then 16 tiles. The listed sinks are routed first, each to
+  arrive below its bound. The other sinks of the net follow and must not be
+  slower than before, so no timed path through the net loses slack.
+* router1 then finds nothing to route (``Info: Routing 0 arcs.``) and nextpnr
+  times the design, writing ``report.json``, ``routed.json``, the textual
+  configuration and ``repair.log``. router2's files are kept as
+  ``routed_router2.json``, ``report_router2.json`` and
+  ``korat_router2.config``.
+* ``flow/route_guard.py`` compares router2's netlist with the repaired one.
+  Every other net must keep exactly its wires and pips, and every cell its
+  site and connections. It also fails when the router of the repair run routed
+  any arc.
+* The crossing check runs again on the repaired design and must list no
+  input over its bound.
+
+A net that cannot be brought within its bound on free wires, a guard or a
+check that fails, or a step that does not run fails the repair loudly. The
+script then puts router2's files back, keeps the repaired ones as
+``*_repaired.*``, and ``run.info`` records ``crossing_repair=failed:`` with
+the reason, which ``flow/report_pnr.py`` counts as a miss of the run. After a
+repair, ``make crossings``, ``make release`` and ``flow/report_pnr.py`` see
+the repaired routing, and the report takes its timing lines from
+``repair.log``. The bitstream is packed from the repaired configuration. The
+repair runs in release mode and in ``make pnr``. ``CROSSING_REPAIR=0`` turns
+it off, and it is off for out-of-context units and for runs with a floorplan
+other than the default, which the crossing list does not cover.
+
+The crossing check reads the arrival time at the sink from the detailed net
+timing of the report, which is the route delay plus the clock-to-output
+delay of the launch flop (0.395 ns) or the arrival at the net's driver. The
+reroute takes that offset from the reported arrival and routes below the bound
+less the offset and 1 ps. Its search adds the pip delays that nextpnr gives
+before the pips are bound, and nextpnr adds a fanout term once they are, so
+each rerouted sink is checked again with the bound routing.
+
+Timing again does not change an unchanged design. On seed 84 of ``runs/049``
+the repair run without a rerouted net gave the same ``fmax``, critical paths
+and all 76,827 detailed net timings as router2's report, and the guard found
+all 167,061 nets and 127,235 cells unchanged. The report does follow the
+routing. ``tests/cases/detour_net.py`` reroutes named nets through a tile ten
+columns away, and with three such nets on seed 87 the bridge clock fell from
+87.16 to 82.90 MHz and the guard named exactly those three nets
+(``runs/052``). ``tests/flow/test_route_guard.py`` plants changed nets and
+cells in small netlists.
 
 Run records
 -----------

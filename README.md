@@ -252,6 +252,7 @@ figures of release 1.1 name 5d2d660 or are in its table above.
 | Whole-design routes, nine lanes | every clock met, hold too, on the committed seed and one of three others | not met on the release netlist: the committed seed 71 diverges, seed 66 meets every clock (core 102.9 MHz, +1.13 ns), 67 and 62 diverge (`runs/049`); release 2.1 met on seeds 71, 67 and 62 (`runs/039`) | 92abcc7 |
 | Fresh-seed convergence, nine lanes | reported against release 2.1 | 3 of 8 fresh seeds (84, 85, 87) meet every clock on the release netlist, 4 diverge (`runs/049`); 0 of 8 on the netlist of 20dc865 (`runs/048`); 5 of 8 on release 2.1 (`runs/038`) | 92abcc7 |
 | Clock crossings (`make crossings`) | every crossing listed, synchronised and bounded | passes on seeds 66, 85 and 87 of the release netlist; fails on seed 84 on the DQ write transfer and two synchroniser hops (`runs/049`, known issue 24) | 92abcc7 |
+| Crossing repair after the route (`flow/crossing_repair.sh`) | hops within bound, every other net unchanged | leaves seeds 66, 85 and 87 of `runs/049` unchanged; on seed 84 reroutes two of three nets and fails on `capture_write_pointer` (2.046 ns on free wires against 1.878 ns); brings a planted 5.461 ns hop on seed 87 back to 0.708 ns with the other 167,060 nets unchanged (`runs/052`) | db88014 |
 | CI on a clean clone (`.ci/run`) | about 20 minutes | `bash .ci/run` on a clean clone of 92abcc7 with an empty HOME passes in 21 min 44 s (1,300 s of steps): packages 4 s, lint 11, model tests 156, unit tests 235, synthesis 432, pin check 1, pack 19, CI scenarios 266, planted faults 180 (`runs/049`) | 92abcc7 |
 
 ## Known issues
@@ -453,7 +454,14 @@ Every missed target, unbuilt part and known weakness, with its reason.
     because the router detours paths between two clocks and hops with a whole
     period of slack (`runs/046`, `runs/049`). Seeds 66, 85 and 87 pass. Routes
     of these nets locked before the router passed the check but cost the core
-    clock on three of four routes (`runs/047`) and were withdrawn.
+    clock on three of four routes (`runs/047`) and were withdrawn. Since
+    db88014 the flow reroutes only the nets over their bound after router2,
+    on free wires, and every other net keeps its routing. On seed 84 that
+    brings the DQ write to 2.548 ns and `usb_monitor` to 2.709 ns, but the
+    `capture_write_pointer` pair is 17 tiles apart, because the pre-route
+    script found no free site by its second flop, and no free route arrives
+    below 2.046 ns. The repair therefore fails, and the run with it
+    (`runs/052`). A fix needs the two flops together in placement.
 25. **DQ phase write window not always whole in a sweep.** The latency wrap
     of the DQ phase sweep is between steps 19 and 20, where no read window of
     the budget's board ranges lies (review row B14, fixed in 556ab0a). The
