@@ -282,7 +282,15 @@ Every missed target, unbuilt part and known weakness, with its reason.
    71 and 66 of `runs/045` met every clock and the clean-checkout routes of
    their identical placements did not (`runs/048`), while routes repeated in
    one session agreed pass for pass with one or two router threads. The
-   input that differs was not found.
+   input that differs was not found. The placements of seeds 66, 82, 84, 85,
+   86 and 87 of `runs/049` routed again in a later session differed from
+   pass 1 as well, with a route input identical byte for byte, and seeds 84
+   and 85 then missed the core clock (`runs/051`, `runs/052`). `run.info` now
+   records the host CPU, the nextpnr binary, every script and constraint file
+   and the first router pass, and `flow/compare_runs.py` names what differs.
+   Without the watch, seeds 86 and 82 did not converge either: seed 86 held
+   18 to 77 overused wires for some 90 passes after its lowest and then grew
+   past 11,000, and the watch would have stopped it at pass 182 (`runs/051`).
 3. **Crossing check fails on one of four eight-lane seeds that meet every
    clock.** On seed 67 of 735c602 the falling-edge SDRAM write data register
    of device 1 reaches the DQ output cell of bit 14 in 4.377 ns, against
