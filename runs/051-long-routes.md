@@ -6,8 +6,7 @@ at pass 37) came closest, so we routed their placements again with the watch
 off (`ROUTE_WATCH=0`, cf1ff7b), to see whether either converges when it is
 given router2's own end or three hours (`ROUTE_LIMIT=10800`). Release mode,
 heatmaps on, `REUSE_PLACEMENT=1` on copies of the placements and of the
-netlist `7a88dba01799734e`. Both started at the same time on a host with two
-other routes beside them for most of the run.
+netlist `7a88dba01799734e`. Both started at the same time, with up to four other routes beside them.
 
 Neither route repeated `runs/049` from its first pass, although the route
 input was that of the flow of `runs/049` (`runs/052`):
