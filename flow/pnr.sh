@@ -4,6 +4,7 @@ set -euo pipefail
 seed=${1:?seed}
 netlist=${NETLIST:-build/synth/korat_top.json}
 device="--85k --package CABGA756 --speed 8"
+used=("$(realpath --relative-to=. "${BASH_SOURCE[0]}")")   # scripts and constraint files, hashed into the run record
 
 # RUN MODE
 # Routing without timing weights and letting timing fail are for exploration only. Such runs
@@ -37,16 +38,19 @@ if [ "$reuse" = 1 ]; then
     echo "pnr: the placement in $out is not of seed $seed and $netlist" >&2
     exit 2
   fi
-  rm -f "$out"/{run.info,route.log,report.json,routed.json,korat.config,korat.bit,placement.png} "$out"/heatmap_*.csv
+  rm -f "$out"/{run.info,route.log,report.json,routed.json,korat.config,korat.bit,placement.png} "$out"/heatmap_*.csv \
+    "$out"/*_{router2,repaired}.* "$out"/{repair.log,crossing_repair.*,route_guard.txt,clock_arcs.*} "$out"/crossing*_routed.*
 else
   mkdir -p "$out"
-  rm -f "$out"/{run.info,place.log,placed.json,route.log,report.json,routed.json,korat.config,korat.bit,placement.png} "$out"/heatmap_*.csv
+  rm -f "$out"/{run.info,place.log,placed.json,route.log,report.json,routed.json,korat.config,korat.bit,placement.png} "$out"/heatmap_*.csv \
+    "$out"/*_{router2,repaired}.* "$out"/{repair.log,crossing_repair.*,route_guard.txt,clock_arcs.*} "$out"/crossing*_routed.*
 fi
 
 # Out-of-context units are timed against one target and have no pins or bitstream.
 clocks=${CLOCKS:-}
 if [ -n "${OOC_FREQ:-}" ]; then
   constraints="--out-of-context ${OOC_SDC:+--sdc $OOC_SDC} --freq $OOC_FREQ"
+  if [ -n "${OOC_SDC:-}" ]; then used+=("$OOC_SDC"); fi
   pre_route=""
   if [ -n "${OOC_PRE_ROUTE:-}" ]; then
     if [ ! -f "$OOC_PRE_ROUTE" ]; then
@@ -54,6 +58,7 @@ if [ -n "${OOC_FREQ:-}" ]; then
       exit 2
     fi
     pre_route="--pre-route $OOC_PRE_ROUTE"
+    used+=("$OOC_PRE_ROUTE")
   fi
   outputs=""
   clocks=${CLOCKS:-clk=$OOC_FREQ}
@@ -61,6 +66,7 @@ else
   lpf=${LPF:-constraints/korat.lpf}
   constraints="--lpf $lpf"
   pre_route="--pre-route flow/route_clocks.py"
+  used+=("$lpf" flow/route_clocks.py)
   outputs="--textcfg $out/korat.config"
   export ROUTE_CLOCKS_LPF=$lpf
 fi
@@ -72,6 +78,7 @@ floorplan=${FLOORPLAN:-constraints/floorplan.py}
 pre_place=""
 if [ "$floorplan" != none ] && [ -f "$floorplan" ]; then
   pre_place="--pre-place $floorplan"
+  used+=("$floorplan")
 elif [ -n "${FLOORPLAN:-}" ] && [ "$floorplan" != none ]; then
   echo "pnr: floorplan $floorplan not found" >&2
   exit 2
@@ -90,6 +97,7 @@ if [ "$pairs" != none ]; then
     exit 2
   fi
   pre_route+=" --pre-route $pairs"
+  used+=("$pairs" flow/check_crossings.py "${CROSSING_LIST:-doc/clocks.rst}")
 fi
 
 # PLACE
@@ -126,6 +134,7 @@ route_status=skipped
 route_seconds=0
 if [ "$place_status" = 0 ]; then
   python3 flow/route_settings.py "$out/placed.json" "$out/placed_route.json" $setting_options
+  used+=(flow/route_settings.py)
   start=$SECONDS
   route_status=0
   rm -f "$out/route.log.diverged"
@@ -136,13 +145,36 @@ if [ "$place_status" = 0 ]; then
     -l "$out/route.log" > /dev/null 2>&1 &
   route_pid=$!
   # flow/route_watch.py stops a route whose overuse has turned and grown again; see its rule.
-  python3 flow/route_watch.py "$out/route.log" "$route_pid" &
-  watch_pid=$!
+  # ROUTE_WATCH=0 lets the route run on to router2's own end or the time limit.
+  route_watch=${ROUTE_WATCH:-1}
+  watch_pid=
+  if [ "$route_watch" = 1 ]; then
+    python3 flow/route_watch.py "$out/route.log" "$route_pid" &
+    watch_pid=$!
+    used+=(flow/route_watch.py)
+  fi
   wait "$route_pid" || route_status=$?
-  wait "$watch_pid" || route_status=watch-failed
+  if [ -n "$watch_pid" ]; then wait "$watch_pid" || route_status=watch-failed; fi
   if [ -f "$out/route.log.diverged" ]; then route_status=diverged; fi
   route_seconds=$((SECONDS - start))
   rm -f "$out/placed_route.json"
+fi
+
+# CROSSING REPAIR
+# flow/crossing_repair.sh reroutes the hops that router2 left over their bound in the crossing
+# list, on free wires only, and times the design again. A repair that fails leaves router2's
+# routing in place and fails the run.
+repair_crossings=0
+if [ -z "${OOC_FREQ:-}" ] && [ -z "${FLOORPLAN:-}" ]; then repair_crossings=${CROSSING_REPAIR:-1}; fi
+crossing_repair=off
+repair_seconds=0
+if [ "$repair_crossings" = 1 ] && [ -f "$out/route.log" ] && grep -q "^Info: Routing complete" "$out/route.log"; then
+  used+=(flow/crossing_repair.sh flow/clock_arcs.py flow/check_crossings.py "${CROSSING_LIST:-doc/clocks.rst}"
+         flow/crossing_reroute.py flow/route_guard.py)
+  start=$SECONDS
+  LPF=$lpf bash flow/crossing_repair.sh "$out" $setting_options || true
+  crossing_repair=$(cat "$out/crossing_repair.status" 2>/dev/null || echo "failed: no verdict")
+  repair_seconds=$((SECONDS - start))
 fi
 
 # BITSTREAM
@@ -155,6 +187,11 @@ if [ -z "${OOC_FREQ:-}" ] && [ -f "$out/korat.config" ] && grep -q "^Info: Routi
 fi
 
 # RUN RECORD
+# The host, the nextpnr binary, the first router pass and the content of every script and
+# constraint file that the run used make two runs comparable (flow/compare_runs.py).
+host_cpu=$(awk -F ': ' '/^model name/ { print $2; exit }' /proc/cpuinfo)
+nextpnr=$(readlink -f "$(command -v nextpnr-ecp5)")
+route_pass1=$(awk '/^Info:[[:space:]]+iter=1 / { sub(/^Info:[[:space:]]+/, ""); print; exit }' "$out/route.log" 2>/dev/null || true)
 cat > "$out/run.info" <<EOF
 name=${RUN_NAME:-seed $seed}
 seed=$seed
@@ -170,8 +207,19 @@ place_seconds=$place_seconds
 route_status=$route_status
 route_seconds=$route_seconds
 route_limit=${ROUTE_LIMIT:-3600}
+route_watch=${route_watch:-1}
+crossing_repair=$crossing_repair
+repair_seconds=$repair_seconds
 bitstream=$bitstream
+host_cpu=$host_cpu
+nextpnr=$nextpnr
+nextpnr_sha256=$(sha256sum "$nextpnr" | cut -d' ' -f1)
+nextpnr_version=$(nextpnr-ecp5 --version 2>&1 | awk 'NR == 1')
+route_pass1=${route_pass1:-none}
 EOF
+printf '%s\n' "${used[@]}" | awk '!seen[$0]++' | while read -r file; do
+  echo "sha256:$file=$(sha256sum "$file" | cut -d' ' -f1)" >> "$out/run.info"
+done
 
 if [ "$reuse" = 1 ]; then echo "placement=reused" >> "$out/run.info"; fi
 
