@@ -2204,3 +2204,230 @@ and all 50 top-level scenarios (``make sim-release``) on the result.
        select is the same function.
      - ``mem_phase`` (every step against the window), ``dq_window``,
        ``mem_stuck_bit``
+
+One-lane checker and failing-line mask
+--------------------------------------
+
+This section reviews two bring-up changes before the whole design is built
+with them. The first gives each receive group one PRBS-15 checker on the lane
+that ``RX_PRBS_LANE`` selects (``git diff d875af1 8ecc6bb -- rtl/``, in
+``rx_link_check`` and ``rx_side``). The second replaces the 64 per-bit counts
+of the memory test with the sticky failing-line mask ``MEM_FAIL_BITS0..3``
+(``git diff d875af1 9cc3454 -- rtl/``, in ``cap_memtest``, ``cap_core`` and
+``capture``). Their branches add notes only after these commits, up to 4c50c57
+and c16df71. We read both against the interface document as d875af1 left it
+(Link test pattern, the memory test registers, Where bring-up requests meet),
+the receive and capture notes of the two branches, rows B1 to B6, B13 and C1
+above, and the failing paths of ``runs/044`` to ``runs/049`` that end in these
+units.
+
+We worked the cases below through the RTL cycle by cycle. Then we ran the
+tests written from the interface on scratch merges: ``rx_link`` and the four
+link scenarios of 7ee2191 on 8ecc6bb, ``mem_test`` and ``mem_regs`` of 833d38a
+on 9cc3454, and ``mem_meet`` of eb2c76b on both. We ran ``rx_link`` again on
+copies of the checker that each leave out one term of the lane change, and we
+synthesized ``rx_side`` and ``capture`` alone with the commands of
+``flow/ooc.sh``, before and after each change, to count logic levels and
+fan-out. Below, ``L`` is the cycle in which ``lane_change`` is high, the first
+cycle with the new lane and the clear in force.
+
+The lane change holds in these cases:
+
+* Words in flight. A word addressed in ``L`` loses ``read_chain``, and one
+  read in ``L`` loses ``entry_chain``. One in the entry stage is not counted
+  because of the clear and loses ``stage_checked``, and one in the sum stage
+  loses ``add_checked`` and ``add_counted``. One in the add stage is counted
+  before ``zero`` clears the counts at the end of ``L + 1``, and its
+  ``decide`` is dropped. ``chain`` clears in ``L``, so the first word checked
+  on the new lane is the next index 0 addressed after ``L``. It is read in
+  ``L + 2`` at the earliest, so the lane register and the seed table have a
+  cycle in hand.
+* Lock and period count. ``locked`` and ``lost`` clear in ``L`` with priority
+  over a lock decision and over a fall of live in the same cycle. A fall of
+  live in ``L - 1`` sets ``lost``, and the write then clears it, as the event
+  table of the interface gives it for a write. ``period_errors`` has no clear,
+  and the word of index 0 of the next chain reloads it before any decision.
+* A write while the group is not live finds every pipeline flag low and
+  clears the lost-lock flag that the fall of live set. The new lane locks a
+  whole period after live returns.
+* Core reset. ``lane`` and ``changing`` take the group's core reset copy,
+  which is released on the edge that releases the checker, so the checker is
+  on lane 0 from the first cycle and ``zero`` is high at that edge as before.
+* Register access. ``lane_refused`` (``request_wide`` or data bits 6 to 3)
+  gates the lane load, the clear and the answer status alike, so a refused
+  write changes nothing. 0x201D to 0x201F, 0x2021 to 0x2027, 0x2029 to 0x202F
+  and writes of 0x2019, 0x201A, 0x2020 and 0x2028 answer ``BAD_ADDRESS``. The
+  error count is two registers (``errors_high`` and ``errors_low``) that load
+  at one edge, and ``answer_word`` takes the whole word at one edge, so a
+  read in the cycle in which a count changes returns the old or the new
+  value.
+
+The mask holds in these cases:
+
+* Set and clear against ``MEM_START``. A line sets only with ``read_valid``,
+  which is high only in ``READING``, so a write pass alone leaves the mask at
+  0. The clear copies are high in the load cycle after the request is taken,
+  so the mask is 0 before the first word of either pass. The core hides every
+  result from ``mem_accept`` until it sees ``mem_ack``, which follows the four
+  drain cycles after the last word and its mask update.
+* Resets. An SDRAM reset leaves the mask as it was, since the mask has no
+  reset and ``read_valid`` and the clear copies reset low, until the core sees
+  the ready flag fall and hides it. A core reset hides it at once.
+* Result read. ``at_mem_result`` decodes 0x3046 to 0x3049, 0x3050 to 0x3053
+  and 0x3060 to 0x3063, ``mem_group`` is address bits 5 and 4 and
+  ``mem_index`` bits 1 and 0. ``MEM_FAIL_BITSd`` is therefore ``fail_bits[16d
+  +: 16]``, and 0x3064 to 0x307F answer ``BAD_ADDRESS``. ``mem_index`` is a
+  core register, so its path through the select into ``memory_part`` is a
+  core path, and the path from the mask stays the ``memory_results`` crossing
+  of the clock notes.
+* ``mem_regs`` watches ``MEM_WORDS`` and ``MEM_DEVICE_ERRORS2`` for a change
+  while the core shows them, but not the mask. A copy of 9cc3454 with an
+  asynchronous SDRAM reset on the mask passes it (785 checks). The RTL has no
+  such reset, so this is a gap of the bench only, and the mask belongs in
+  that watch.
+
+Logic levels count LUT4, PFUMX, L6MUX21, the entry of a carry chain and a
+distributed RAM read. The figures are from yosys 0.69 on each unit alone, not
+from a placed design.
+
+=====================================  =========================  ==========================
+Path                                   d875af1                    8ecc6bb or 9cc3454
+=====================================  =========================  ==========================
+buffer address to ``check_word``       1 level, 192 flip-flops    4 levels, 24 flip-flops
+                                       a group                    a group
+reference state ``state``              2 levels                   4 levels (seed table)
+lane register, fan-out                                            106
+``prbs_clear``                         3 levels, fan-out 15       4 levels, fan-out 9
+``zero``, fan-out                      505                        113
+``answer_word`` D                      7 levels on 6 of 64 bits   7 levels on 12 of 64 bits
+``answer_word`` LSR                    ``copy_read``, 1 level     5 or 6 levels on 44 of 64
+                                                                  bits
+``answer_status``                      6 levels                   7 levels
+mask line (``bit_wrong`` before)       1 level on 64              1 level on 34, 2 on 30
+``read_valid`` of the memory test,     7                          70
+fan-out
+``memory_part``                        4 levels                   3 levels
+``mem_index``, fan-out                 381                        157
+=====================================  =========================  ==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - medium
+     - ``RX_PRBS_PERIODS`` = N above 0, the last window full (done, or
+       ``elapsed`` at 256 N or more), and the clear of ``RX_PRBS_CLEAR`` high
+       (``L``) in the cycle in which the word of index 0 is read, one cycle
+       after its check load. That word reaches the entry stage in ``L + 1``, the cycle of ``zero``,
+       and opens the new window, since ``armed`` is set and the clear is
+       gone. ``window_full`` is a register of ``elapsed``, which ``zero``
+       clears only at the end of ``L + 1``, so it still holds 1 in ``L + 2``
+       and closes the window there. ``done`` rises with ``RX_PRBS_WORDS`` = 1
+       and the errors and head of that one word, and a clean lane reads as a
+       clean window. One clear cycle in 1,536 does this. The checker of
+       d875af1 (release 2.2) does the same. C1 timed the counts against
+       ``zero`` but not ``window_full``. A lane write drops that word, so its
+       window opens a period later and is whole.
+     - Clear ``window_full`` with the clear and with ``zero``, for example
+       ``window_full <= !clear && !zero && periods != 0 && elapsed[23:8] >=
+       periods``. The RTL is not changed yet (known issue 30).
+     - ``rx_lane_change`` (new), the clear at offset 7 from the check load of
+       index 255: words 1, expected 256 on 8ecc6bb and on the checker of
+       d875af1. A copy of 8ecc6bb with the fix above passes all 1,410 checks,
+       and ``rx_link`` (2,598). ``rx_link`` clears only while a window is
+       open, where ``window_full`` is 0, and does not see the fault
+   * - D2
+     - low
+     - ``rx_link`` does not cover most of the lane change it was written
+       for. Copies of 8ecc6bb that leave out the ``decide`` term, all three
+       of ``stage_checked``, ``add_checked`` and ``decide``, the
+       ``read_chain`` term, the ``entry_chain`` term, the ``chain`` term or
+       the ``lost`` term each pass all 2,598 checks, because no lane write
+       falls near the end of a locked period, no lane is written again with
+       its own number, and live never falls in the cycle of a write. Without
+       those terms a clean period of the old lane that ends after the write,
+       or the old chain carried on, locks the new lane before a whole period
+       of it, and a lane locked when the write meets a fall of live keeps its
+       lost-lock flag. The ``locked`` term is caught (36 failures), and so is
+       a lane write that does not clear (252).
+     - ``tests/unit/rx_lane_change`` drives ``rx_link_check`` alone from a
+       model of the buffer, the slots and the lane register of ``rx_side``.
+       It writes the lane with ``lane_change`` at each of 24 offsets from -6
+       to 17 cycles around the check load of index 255, for lanes 0 to 0
+       (clean, written again), 0 to 3 (every bit wrong), 0 to 5 (16 errors a
+       period) and 3 to 0. From the write until a whole period of the new
+       lane has been checked the lock and lost-lock flags must read 0, and
+       the window that follows must hold exactly 256 words with the lane's
+       errors and head. It also clears at the same 24 offsets, drops live two
+       cycles before to two cycles after a write, and writes a lane while
+       the group is not live.
+     - ``rx_lane_change``, whose eight copies without one term of the lane
+       change each fail it. It fails on 8ecc6bb as long as D1 stands
+   * - D3
+     - medium
+     - The fault of row B13 is still in the new RTL, because ``cap_sdram`` is
+       not changed. After a core reset in a read pass the controller goes on
+       reading, and the next read-only test counts every word wrong on a
+       clean rank. With the mask, ``MEM_FAIL_BITS0..3`` then read 0xFFFF, so
+       a step of a DQ phase sweep that follows a core reset reads as a
+       failing step on every line.
+     - As known issue 29: the READ decided in the cycle of ``test_cancel``
+       must leave ``read_more`` low (``cap_sdram.sv``).
+     - ``mem_meet`` on 9cc3454 with the tests of 833d38a and eb2c76b: 32,703
+       passed and 35 failed, 7 of 12 core resets in a read pass, as on
+       c264c66. A copy of the bench that also reads the four masks in
+       ``expect_clean``, which moves the trials in time, fails 5 of the 12,
+       and in 4 of them the next test reads 0x0000FFFF from all four masks.
+       ``mem_meet`` itself does not read the masks
+   * - D4
+     - low
+     - The answer select of ``rx_side`` missed the core clock on seed 65 of
+       ``runs/045`` and seed 84 of ``runs/048``. With the checker's count and
+       head on the group registers' copy (``copy_offset``), yosys moves the
+       zero cases of 44 of the 64 answer bits into a synchronous reset
+       decoded from ``copy_offset`` in five or six LUT levels, where d875af1
+       has ``copy_read`` alone on LSR. Seven levels into D now end at 12
+       bits, against 6. The status decode of ``answer_status`` takes seven
+       levels against six with the refusal of ``RX_PRBS_LANE``. No route
+       shows a failure yet.
+     - None before a route shows one. If it does, the zero of the answer can
+       be kept in D with ``copy_read`` alone on LSR, as on d875af1.
+     - level counts above. The whole design was not synthesized, placed or
+       routed with 8ecc6bb
+   * - D5
+     - low
+     - The capture notes of c16df71 say that each mask line is one LUT4 from
+       the word register into its flip-flop. In the synthesis of ``capture``
+       alone, 30 of the 64 lines take two levels, because ABC shares each
+       XOR of the word and the pattern bit with the device compare. The
+       out-of-context runs of the notes still reach the mask in 3.45 to 3.77
+       ns against 5.65 ns at 177 MHz.
+     - Correct the notes. No change to the RTL is needed.
+     - level counts above, on the netlist of the commands of ``flow/ooc.sh``
+
+We ran these, outside CI, on the merges named above:
+
+* ``rx_link`` passes with 2,598 checks and every plant and faulty copy
+  caught (6 min 47 s, four jobs). ``link_pattern`` (215,839 checks),
+  ``link_errors`` (196,787), ``link_lost_clock`` (248,186) and ``link_reset``
+  (116,943 and 219,985) pass.
+* ``rx_lane_change`` on 34b7477 merged with 8ecc6bb gives 1,409 passed and 1
+  failed (D1), with all eight copies caught, in 44 s. A lane register loaded
+  a cycle after the clear passes ``rx_link`` (2,598 checks) and, on the
+  checker with the fix of D1, all 1,410 checks of ``rx_lane_change``, which
+  confirms the cycle in hand.
+* ``mem_test`` (179 checks) and ``mem_regs`` (785) pass with their planted
+  faults caught. ``mem_meet`` fails as D3 gives it, with its three planted
+  faults caught.
+* The level counts come from ``rx_side`` and ``capture`` synthesized alone
+  on d875af1, 8ecc6bb and 9cc3454.
+
+We did not synthesize, place or route the whole design with either change,
+and ran neither ``make crossings``, the four-state run, the memory scenarios
+nor the other release scenarios on them.

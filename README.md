@@ -481,3 +481,14 @@ Every missed target, unbuilt part and known weakness, with its reason.
     reset and an offload with `MEM_START` in one cycle, which the bridge
     cannot produce at the pins) and B18 (a time-out in a strobe cycle) of
     `doc/design_review.rst` are not covered by any test.
+30. **A clear can close a link window after one word.** With
+    `RX_PRBS_PERIODS` above 0 and the last window done, an `RX_PRBS_CLEAR`
+    in the cycle in which the checker reads the word of index 0 opens the new
+    window on that word while `window_full` still holds the end of the old
+    one, so the checker reports done with one word checked (review row D1).
+    One clear cycle in 1,536 does it, on the checker of release 2.2 and on
+    the one-lane checker of 8ecc6bb alike. The unit test `rx_lane_change`
+    fails on it, and a copy that clears `window_full` with the clear and
+    `zero` passes. The RTL is not changed yet, so `make unit-test` fails on
+    `rx_lane_change`. On a tree without the one-lane checker the test stops
+    at once, because `rx_link_check` has no `lane_change` input there.
