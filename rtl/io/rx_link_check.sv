@@ -248,7 +248,9 @@ module rx_link_check (
       done        <= 1'b0;
       window_full <= 1'b0;
     end else begin
-      window_full <= periods != 16'd0 && elapsed[23:8] >= periods;
+      // The elapsed count clears a cycle after zero, so the old window's end is held off for
+      // the clear and zero cycles, in which the word of index 0 can already open the new one.
+      window_full <= !clear && !zero && periods != 16'd0 && elapsed[23:8] >= periods;
       if (checked && armed && entry_first) begin
         armed    <= 1'b0;
         counting <= 1'b1;

@@ -506,15 +506,19 @@ Every missed target, unbuilt part and known weakness, with its reason.
     `MEM_START` and the offload request in one core cycle at the capture
     unit, where the bridge cannot bring them together, and `usb_timeout`
     puts the bridge time-out in a write strobe cycle in both write modes.
-    `usb_timeout` passes, and `mem_meet` fails on one case of B13 (known
-    issue 29).
-29. **A core reset does not always stop the memory test's reads.** In 7 of
-    12 core resets in a read pass, `cap_sdram` goes on reading after
-    `test_cancel` (up to 34 READs before the next `MEM_START`), and a
-    read-only test started after the reset counts all 600 words of a clean
-    rank wrong (`mem_meet` on c264c66). The interface document has the test
-    stop at the next word. A READ decided in the cancel cycle issues in the
-    next one and loads `read_more` again from `read_left_one`, which undoes
-    the cancel. A scratch copy in which that READ leaves `read_more` low
-    passes the whole bench. The RTL is not changed, so `make unit-test` and
-    with it CI fail on `mem_meet` until it is.
+    Both pass since the fix of known issue 29.
+29. **A core reset did not always stop the memory test's reads, fixed.** In
+    7 of 12 core resets in a read pass, `cap_sdram` went on reading after
+    `test_cancel` (up to 34 READs), and a read-only test started after the
+    reset counted all 600 words of a clean rank wrong (`mem_meet` on
+    c264c66, review rows B13 and D3). A READ decided in the cancel cycle
+    issued in the next one and loaded `read_more` again. Since 135894d that
+    READ leaves `read_more` low, and `mem_meet` passes (32,587 checks).
+30. **A clear could close a link window after one word, fixed.** With
+    `RX_PRBS_PERIODS` above 0 and the last window done, an `RX_PRBS_CLEAR`
+    in the cycle in which the checker read the word of index 0 opened the
+    new window on that word while `window_full` still held the end of the
+    old one, so the checker reported done with one word checked (review row
+    D1), on the checker of release 2.2 as on the one-lane checker. The unit
+    test `rx_lane_change` failed on it. `window_full` now clears with the
+    clear and with `zero`.
