@@ -1391,6 +1391,11 @@ Suite           What it checks
 ==============  ======================================================================
 ``dft``         forward and inverse ``dft16`` against the bit-exact model, with gaps and
                 a reset in mid-traffic
+``list``        ``tap_list`` alone, each request raised in the cycle after the previous
+                answer: back-to-back commits and clashes, arms straight after a commit
+                or ``LIST_START``, a word-0 read decoded at each offset from -4 to 4
+                cycles of a swap, and a core reset in each cycle of a commit (review
+                rows L4 to L6), against a model of counts, flags and entries
 ``mult``        ``tap_product`` and an unregistered ``MULT18X18D`` model against the
                 product (taps document)
 ``regs``        ``core_regs`` and the unit slices against stub units with a set answer
