@@ -2204,3 +2204,281 @@ and all 50 top-level scenarios (``make sim-release``) on the result.
        select is the same function.
      - ``mem_phase`` (every step against the window), ``dq_window``,
        ``mem_stuck_bit``
+
+List control decode
+-------------------
+
+845b7e9 moves the 216 valid flags of ``tap_list`` from the central
+``valid_bank`` into the 18 stream maps and decodes every flag read and write,
+the clash compare and the route table write from registers of each stream
+(``hit_copy``, ``peer_copy``, ``valid_copy``, ``source_copy``, ``claim_copy``,
+``start_copy``). The held flag and the clash come back one cycle later as ORs
+of per-stream registers (``held_flags``, ``clash_seen``), ``shadow`` becomes a
+register with a kept copy (``shadow_copy``) for the bank copies, and an entry
+read answers a cycle later. We reviewed ``git diff 617c17a 55d91fd`` (the RTL
+of 845b7e9 and the notes of 55d91fd) against the interface document, the taps
+notes, the control notes, the units document and the failing paths of
+``runs/040``, ``runs/044``, ``runs/045`` and ``runs/048``, at nine lanes
+(``LANES`` 9, ``TAP_LIMIT`` 104). The change was built already, so this
+review comes after the RTL but before any whole-design build of it.
+
+A commit is decoded in cycle ``r``, a ``LIST_START`` in ``s`` and the swap
+falls in ``S``. On 845b7e9 the flag, count, conflict flag, route table and
+port delay write of a commit change at the end of ``r + 3`` (``claim_now``,
+``claim_copy``), table part ``k`` leaves the list control in ``r + 4 + k``,
+the commit answers in ``r + 10`` and ``LIST_START`` clears at the end of
+``s + 2`` and answers in ``s + 2``. We worked the cases of the rows below
+through the RTL cycle by cycle and checked each with a new unit suite,
+``tests/unit/list`` (3f883f4). It runs ``tap_list`` alone and raises every
+request in the cycle after the previous answer, the earliest that one
+outstanding request allows, and compares counts, all 216 flags (through
+``valid_flags``) and entry words with a model of its own after every
+sequence. On 845b7e9 it passes 4,910 checks and catches an inverted check,
+and it measures ``L`` = 3 for a control register and a staged word, 5 for an
+entry read and 11 for a commit, as ``doc/control.rst`` gives them.
+
+Each check of the suite was seen to fail on its own, with the simulation
+checks of ``tap_list`` compiled out (``SYNTHESIS``), on a fault planted in a
+scratch copy of the ``tap_list`` of 845b7e9, and on the RTL of 617c17a:
+
+==============================================  =====================================================
+Plant                                           First failure of ``list``
+==============================================  =====================================================
+RTL of 617c17a                                  read at swap offset 0 (L4), the only failure
+``held_bank`` taken in ``READ_WAIT``            read at swap offset 0, the only failure
+``claim_copy`` without the map reset            reset 3 cycles into a commit, a flag of the active
+                                                bank set, 42 failures
+``start_late`` one cycle later                  ``LIST_ARM`` straight after ``LIST_START`` refused
+                                                (L6)
+``hit_copy`` one cycle after ``req_fire``       back-to-back commits, count 1 of 2
+count up on valid over valid                    count after valid over valid at one position
+route table fields swapped                      conflict flag of two commits on one read port
+==============================================  =====================================================
+
+The table below follows each failing path of the run records through
+845b7e9. The last two columns give the arrival at the endpoint group
+(``flow/path_groups.py``, against 8.130 ns) on one out-of-context route of
+the tap engine per commit, seed 1 with ``OOC_UNITS=tap_engine bash
+flow/ooc.sh``. 617c17a was routed on the tree of dbeecee, whose RTL differs
+from it only in ``VERSION``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 24 15 15
+
+   * - Run record
+     - Path
+     - On 845b7e9
+     - 617c17a, seed 1
+     - 845b7e9, seed 1
+   * - ``runs/040`` B, ``runs/048`` seed 82
+     - central position decode to a ``valid_bank`` write
+     - gone, each stream writes its own flags from ``claim_copy``,
+       ``bank_copy``, ``slot_copy`` and ``valid_copy``
+     - 10.86 ns (``image_raddr``), 10.46 ns (``position``)
+     - 8.29 ns (``bank_copy``), 5.97 ns (``claim_copy``)
+   * - ``runs/040`` C
+     - ``request_position`` to ``valid_group`` and back
+     - split into two hops: request copies out to the streams, ``own_flag``
+       back through an 18-input OR
+     - 8.17 ns
+     - 8.37 ns (``request_stream`` to ``peer_copy``), 7.36 ns (OR to
+       ``held_flags``)
+   * - ``runs/045`` seed 67
+     - central ``slot`` through the clash compare to ``clash_q``
+     - the compare moves into each stream (``peer_clash``), the OR to
+       ``clash_seen`` follows a cycle later
+     - 8.13 to 8.94 ns
+     - 8.86 to 9.47 ns inside a stream, 6.57 ns for the OR
+   * - ``runs/048`` seed 88, ``runs/044`` seed 65
+     - one LUT of ``active`` to the 18 ``bank_early``
+     - shortened, ``shadow_copy`` drives the 18 ``bank_early`` and nothing
+       else
+     - 6.45 ns
+     - 5.75 ns
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L4
+     - low
+     - On 617c17a a read of word 0 decoded in the swap cycle took its words
+       from the old shadow bank (``image_raddr`` loads ``shadow`` with the
+       request) and its flag from the new one (``READ_WAIT`` picks
+       ``valid_group[shadow]`` after the flip). Reads are not locked while a
+       swap is pending, so a host that polls entries then can get a word
+       that neither bank holds. With position 81 valid in bank 0
+       (0x8002BC65) and free in bank 1 (0x0004B0C9), the read at offset 0
+       returns 0x8004B0C9.
+     - 845b7e9, ``held_bank``: the read takes the flag of the bank of its
+       image read. Reads decoded up to the swap cycle answer from the old
+       shadow bank, later ones from the new.
+     - ``list``, reads at offsets -4 to 4 from the swap: passes on 845b7e9,
+       fails at offset 0 on 617c17a and with ``held_bank`` planted
+   * - L5
+     - low
+     - No case shows the reset cycle that moved. ``reset_build_9`` rewrites
+       each entry with its own words, so a dropped commit and a finished one
+       leave the same state. On 845b7e9 a core reset in ``r`` to ``r + 3``
+       drops the commit (on 617c17a a reset in ``r + 3`` kept flag, count,
+       route table and port write without table part 0). A reset in
+       ``r + 4 + k`` (``k`` 0 to 5) finishes flag, count, conflict flag,
+       route table and port write, and table part ``k`` lands while image
+       word ``k`` keeps the old word, because ``image_we`` has a reset and
+       ``table_we`` has none (since 20dc865). P4 says that table and image
+       hold the same mix, which no longer holds by one word. An image word
+       is never newer than its part, so the read-back that the interface
+       asks of the host after a reset sees the old word and rewrites the
+       entry.
+     - None needed for the host. Correct P4, or take the reset off
+       ``image_we`` (an initial 0 instead), so that the word in flight lands
+       in the image as its part does in the table.
+     - ``list``, reset in each cycle ``r`` to ``r + 11`` of three kinds of
+       commit (valid with a clash, freed, rewritten with another beam, with
+       a probe of the route table): all-or-none, no image word newer than its
+       part, only the last part out newer than its word, then the entry again
+       from a clean state. Passes on 845b7e9 and on 617c17a, fails with
+       ``claim_copy`` planted without its reset
+   * - L6
+     - low
+     - ``over_limit`` is a register of the count, and ``LIST_START`` now
+       clears the count at the end of ``s + 2``, the cycle of its answer. An
+       arm raised in the cycle after that answer is decoded in ``s + 4``, the
+       first cycle in which ``over_limit`` holds 0, so the unit port has no
+       cycle to spare (one on 617c17a). A master that raises the next
+       request in the answer cycle gets ``REFUSED`` for an arm after the
+       ``LIST_START`` of a list over the limit on 845b7e9, and not on
+       617c17a. ``core_regs`` and the slice add at least five cycles, so the
+       whole design never comes near it. The taps notes say the next request
+       is decoded at least a cycle later, which hides that the compare
+       needs two.
+     - None to the RTL. ``doc/units.rst`` should say that the next ``req``
+       comes no earlier than the cycle after ``ack``, and the taps notes that
+       the registered compare relies on it.
+     - ``list``: arm straight after ``LIST_START`` of a 105-entry list
+       passes on 845b7e9, fails with ``start_late`` planted a cycle late and
+       with a master one cycle faster (a probe run), which 617c17a passes
+   * - L7
+     - medium
+     - Every path of the run records is gone from the route, but the engine
+       is hardly faster. On seed 1 out of context the engine of 845b7e9 meets
+       92.65 MHz against 92.11 MHz for 617c17a, with 95 endpoints over
+       8.130 ns against 139 and 37 of them in the list control against 54.
+       The worst list path moved to the commit gate: ``claim_now`` and the
+       staged valid bit meet in one LUT at (57,57), which drives the LSR of
+       the 32 ``port_we`` flip-flops spread from x 12 to 116 (8.20 ns of
+       route, 10.79 ns with setup) and ``conflict`` (10.63 ns). 617c17a has
+       the same kind at 9.90 ns on this seed (``replica`` to ``port_we``).
+       New kinds over 8.130 ns: the clash compare inside a stream (route
+       table address, RAM read, compare and held flag, 7 LUT levels and the
+       read, 8.86 to 9.47 ns) and the request copies on ``req_fire``, now 111
+       enables against 90 (8.72 to 8.74 ns). One route per commit only
+       indicates, since two routes of one placement differed by 2.7 ns in
+       ``runs/040``.
+     - Register the gate a cycle earlier (``claim_next`` and the staged
+       valid bit, which does not change during a commit), so that
+       ``port_we`` and ``conflict`` take one register. Sending the port index
+       with one enable to the port groups, which decode it, would cut the
+       gate's 32 loads to a few. Route seed 2 and a second route of each
+       placement, then the whole design on seeds 67, 82 and 88, before the
+       change is counted as a closure fix.
+     - the two out-of-context routes above. Seed 2 and the whole design
+       were not routed
+   * - L8
+     - low
+     - The taps notes of 55d91fd say that every hop between the sequencer
+       and a stream has at most the request compare or the claim gate at
+       the stream. In a probe synthesis ``hit_copy`` is 2 and ``peer_copy``
+       3 LUT levels from ``request_stream``, ``valid_copy`` and
+       ``source_copy`` read the staging RAM, and the route table write data
+       still comes from the central staged word 0, 8 bits to 18 tables as
+       before. The control notes give round trips of up to 10 cycles for a
+       read, measured at 2a6d4f0, where an entry read now takes 11 (``L`` +
+       6). Row L2 names the check "the count step differs from the entry and
+       its old flag", which 845b7e9 removes.
+     - Correct the sentence and the round trip in the notes of the change.
+       L2 now rests on the count and flags check (L9).
+     - probe synthesis of ``tap_list`` alone on both commits, reading
+   * - L9
+     - low
+     - Two of the new simulation checks cannot see a write fault. The clash
+       check repeats the compare on the same route table read
+       (``route[k]``), and the held flag check reads the same flags that the
+       stream writes. With the route table fields planted swapped, no
+       ``tap_list`` check fires.
+     - None needed. The tests catch such faults: with that plant all 26 runs
+       of ``taps`` fail on sums and conflict flags, and ``list`` fails. The
+       count and flags check, compared whenever the sequencer is idle, stops
+       ``registers_9`` and ``reset_build_9`` on the plant of L2 (count up on
+       valid over valid).
+     - planted runs of ``taps`` and ``list`` on 845b7e9
+   * - L10
+     - none
+     - Checks that hold on 845b7e9:
+
+       * A commit and a swap in adjacent cycles cannot happen. A commit
+         needs the lock low, the swap needs ``guard_met``, which follows an
+         arm by 68 cycles, and the drain keeps the lock for 32 periods after
+         the swap. The bank copies, two registers behind ``shadow_copy``,
+         have settled by any commit, ``LIST_START`` or build.
+       * ``LIST_START`` cannot meet a commit in its flag-write cycle, because
+         the sequencer decodes only in ``IDLE`` and the bus keeps one request
+         outstanding. A commit raised after ``LIST_START`` answers is decoded
+         in ``s + 4`` and reads the flags in ``s + 5``, after the clear.
+       * Back-to-back commits, to one position or to two positions of one
+         slot and replica with one beam. The first writes its flag and route
+         at the end of ``r + 3``, the second is decoded in ``r + 12`` at the
+         earliest and reads them in ``r + 13``. Valid over valid, invalid over
+         valid, invalid over invalid, the clash and the other replica give
+         the model's count, flags and conflict flag.
+       * Counts against flags. Count and flags change on one edge for a
+         commit (``claim_now``, ``claim_copy``) and for ``LIST_START``
+         (``start_late``, ``start_copy``). A core reset in a cycle stops both
+         or neither, because every enable is a register cleared by a copy of
+         the core reset, the central ones by the engine's copy and the stream
+         ones by the stream maps' copy. Within a cycle these copies can be
+         asserted on either side of an edge, as one register's fan-out could
+         before.
+       * The entry read a cycle later. The interface gives no answer time,
+         the decoder allows 16 cycles at the unit and 19 in all, and the
+         commit at 11 stays the slowest access. ``register_readback`` passes
+         on 55d91fd (16,905 checks).
+       * The arm guard and the tap limit. The guard and swap logic are those
+         of 617c17a, ``arm_guard`` and ``tap_limit_9`` pass with the same
+         counts (118,082 and 83,981), and ``list`` arms 104 entries straight
+         after the commit that frees the 105th and refuses 105.
+       * The first access after a reset with the shadow in bank 1. The bank
+         copies hold 0 in reset and take ``shadow_copy`` on the second edge
+         after it. A commit raised in the cycle the reset ends is in
+         ``COMMIT_CHECK`` in the cycle after that edge, just in time, and a
+         ``LIST_START`` clears a cycle later still. ``list`` runs both.
+       * ``shadow`` and ``shadow_copy`` become flip-flops with ``REGSET``
+         ``SET`` and no LSR in synthesis, so both start at 1 against
+         ``active`` at 0. ``flow/check_copies.py`` finds the 236 kept
+         registers distinct and loaded (probe of 845b7e9).
+       * The simulation checks cannot fire on a correct design in these
+         cases. Each compares a register with what it stands for in the
+         cycles in which it is used, and the count check only in ``IDLE``,
+         after both have changed.
+     - No change.
+     - ``list``, ``taps``, ``arm_guard``, ``register_readback``
+
+On the tree of 55d91fd, with ``tests/unit/list`` added, the 26 runs of
+``taps`` pass with the check counts of 617c17a (``registers_9`` 164,376,
+``reset_build_9`` 96,515) and catch a flipped expected bit, ``list`` passes,
+and ``register_readback``, ``reset_core_104``, ``list_swap_104`` and
+``list_reload`` pass (16,905, 128,648, 258,021 and 99,996 checks, pin
+latency 154 core cycles). The probe synthesis of ``tap_list`` alone (yosys
+0.69, ``read_slang``, ``synth_ecp5 -nowidelut`` with the keep steps of
+``flow/synth.tcl``) gives 2,148 flip-flops and 2,705 LUT4 on 845b7e9 against
+1,960 and 2,532 on 617c17a, and the out-of-context netlists 41,053 and
+40,865 flip-flops. The plants and the faster master ran in scratch copies.
+Synthesis and packing of the whole design, ``make ci``, ``make mutants``,
+coverage, the netlist smoke test, the four-state run, the long runs and every
+whole-design route were not run on 845b7e9.
