@@ -1512,36 +1512,45 @@ and fails when it is not caught. ``bash tests/unit/run.sh dft`` runs the named
 suites alone, which is how the planted faults of ``make mutants`` in
 ``dft16`` are checked.
 
-================  ======================================================================
-Suite             What it checks
-================  ======================================================================
-``dft``           forward and inverse ``dft16`` against the bit-exact model, with gaps and
-                  a reset in mid-traffic
-``mem_meet``      the capture unit with ``MEM_START`` and the offload request in one core
-                  cycle and a few apart, SDRAM, core and bridge resets in a memory test
-                  (review row B13, below)
-``mult``          ``tap_product`` and an unregistered ``MULT18X18D`` model against the
-                  product (taps document)
-``regs``          ``core_regs`` and the unit slices against stub units with a set answer
-                  delay (control document)
-``rx_link``       eye readback and the link checker of both receive groups from the
-                  pins (receive document), each lane in turn through
-                  ``RX_PRBS_LANE`` with bit errors planted on the lanes not selected,
-                  the chain broken by replaced buffer entries, a clear and a lane
-                  write in each cycle of the sample and ``RX_REALIGN`` around the
-                  check of index 255 (review rows B3 and B5)
-``sdram``         write rate, word order and refresh interval of ``cap_sdram`` (capture
-                  document)
-``select``        ``tap_select8`` synthesised alone with ``SYNTHESIS`` must hold exactly 4
-                  LUT4, 2 PFUMX and 1 L6MUX21 and give ``data[select]`` on all 2,048
-                  inputs in Icarus with the yosys cell models
-``taps``          the tap engine against the model (taps document)
-``usb_replay``    ``usb_bridge`` in both write modes against the replay cases of
-                  ``tests/cases/usb_replay_cases.yaml`` and random TXE# runs (below)
-``usb_timeout``   ``usb_bridge`` with the time-out due in a write strobe cycle, in both
-                  write modes, with the byte taken and refused (review row B18, control
-                  document)
-================  ======================================================================
+====================  ======================================================================
+Suite                 What it checks
+====================  ======================================================================
+``dft``               forward and inverse ``dft16`` against the bit-exact model, with gaps and
+                      a reset in mid-traffic
+``list``              ``tap_list`` alone, each request raised in the cycle after the previous
+                      answer: back-to-back commits and clashes, arms straight after a commit
+                      or ``LIST_START``, a word-0 read decoded at each offset from -4 to 4
+                      cycles of a swap, and a core reset in each cycle of a commit (review
+                      rows L4 to L6), against a model of counts, flags and entries
+``mem_meet``          the capture unit with ``MEM_START`` and the offload request in one core
+                      cycle and a few apart, SDRAM, core and bridge resets in a memory test
+                      (review row B13, below)
+``mult``              ``tap_product`` and an unregistered ``MULT18X18D`` model against the
+                      product (taps document)
+``regs``              ``core_regs`` and the unit slices against stub units with a set answer
+                      delay (control document)
+``rx_link``           eye readback and the link checker of both receive groups from the
+                      pins (receive document), each lane in turn through
+                      ``RX_PRBS_LANE`` with bit errors planted on the lanes not selected,
+                      the chain broken by replaced buffer entries, a clear and a lane
+                      write in each cycle of the sample and ``RX_REALIGN`` around the
+                      check of index 255 (review rows B3 and B5)
+``rx_lane_change``    the one-lane checker alone: a lane write and a clear in every cycle
+                      around the words in flight, the window after a clear in the cycle
+                      of the index-0 read, and eight copies each without one lane-change
+                      term (review rows D1 and D2)
+``sdram``             write rate, word order and refresh interval of ``cap_sdram`` (capture
+                      document)
+``select``            ``tap_select8`` synthesised alone with ``SYNTHESIS`` must hold exactly 4
+                      LUT4, 2 PFUMX and 1 L6MUX21 and give ``data[select]`` on all 2,048
+                      inputs in Icarus with the yosys cell models
+``taps``              the tap engine against the model (taps document)
+``usb_replay``        ``usb_bridge`` in both write modes against the replay cases of
+                      ``tests/cases/usb_replay_cases.yaml`` and random TXE# runs (below)
+``usb_timeout``       ``usb_bridge`` with the time-out due in a write strobe cycle, in both
+                      write modes, with the byte taken and refused (review row B18, control
+                      document)
+====================  ======================================================================
 
 The ``select`` suite reads another source through ``SELECT_RTL``. At 24a5cb2
 it failed as it must on three planted copies: a LUT4 ``INIT`` of ``16'hCACB``
