@@ -175,6 +175,7 @@ module rx_link_check (
   // WORD CHECK
   logic checked, counted;
   logic armed, window_full;
+  logic zero;                      // the clear a cycle late, the counts' LSR
 
   assign checked = entry_valid && entry_chain && check_tag_good && live;
   assign counted = checked && !clear && ((counting && !window_full) || (armed && entry_first));
@@ -272,7 +273,6 @@ module rx_link_check (
   // late and that the core reset sets. It is still high at the clock edge that releases the
   // reset, so every one of them reads 0 from the first cycle after a core reset. The clear
   // stops the adds and the head load a cycle before zero acts, so none is lost or kept.
-  logic zero;
   logic head_load;                 // a cycle after the check, while the word is still held
 
   always_ff @(posedge clk or negedge rst_n)
