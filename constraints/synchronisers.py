@@ -256,6 +256,7 @@ def bring(name, anchor, what, beside=None):
 
 
 dq_pads, dq_moved, dq_worst = 0, 0, 0
+dq_flops = set()
 for name, cell in ctx.cells:
     if not (name.startswith("u_sdram_pins.g_device[") and name.endswith(".u_pad$IOL")):
         continue
@@ -272,10 +273,12 @@ for name, cell in ctx.cells:
         fail(f"{name}: {len(captures)} capture registers take the input register, not 2")
     for flop in taken + captures:
         bring(flop, pin, "sdram_dq_read" if flop in captures else "sdram_dq_write")
+    dq_flops.update(taken + captures)
     for flop in taken:
         launch = data_driver(flop)
         if launch is None or kind(launch) != "TRELLIS_FF":
             fail(f"{flop}: no launch register on sdram_clk")
+        dq_flops.add(launch)
         bring(launch, location(ctx.cells[flop].bel), "sdram_dq_write", ctx.cells[flop].bel)
         dq_worst = max(dq_worst, distance(location(ctx.cells[launch].bel), location(ctx.cells[flop].bel)))
     for flop in taken + captures:
@@ -295,6 +298,7 @@ lines.append(f"sdram_dq: {dq_pads} DQ cells, {dq_moved} flops moved, "
 CROSSBAR_REACH = 6
 
 crossbar_flops, crossbar_moved, crossbar_worst = 0, 0, 0
+crossbar_registers = set()
 for name, cell in ctx.cells:
     if cell.type != "TRELLIS_FF" or ".u_mult.s3_group[" not in name:
         continue
@@ -303,6 +307,7 @@ for name, cell in ctx.cells:
     if select is None or select.type != "TRELLIS_COMB" or net.driver.port != "OFX":
         continue
     crossbar_flops += 1
+    crossbar_registers.add(name)
     anchor = location(select.bel)
     if distance(location(cell.bel), anchor) > 0:
         old, new = move(name, anchor, select.bel, CROSSBAR_REACH)
@@ -314,6 +319,84 @@ if crossbar_flops == 0:
     raise SystemExit("synchronisers: no crossbar group register takes a select output")
 lines.append(f"crossbar: {crossbar_flops} group registers, {crossbar_moved} moved, "
              f"at most {crossbar_worst} tiles from their select")
+
+# EVICTIONS
+# A pair still more than REACH tiles apart has no free site near either flop that the slice
+# rules allow. An unrelated flop then leaves a slice within REACH of the anchor for the free site
+# nearest its own, and the synchroniser flop takes the site it left. Flops that this script
+# places, and flops fed through their slice's LUT, are never evicted. A pair that is still apart
+# stops the route, because the crossing repair after the route cannot move a cell.
+placed = set(dq_flops) | crossbar_registers
+for found in pairs.values():
+    for first, seconds in found.items():
+        placed.add(first)
+        placed.update(sink for sink, _ in seconds)
+
+
+def evict(name, anchor, beside, refused):
+    cell = ctx.cells[name]
+    if not movable(cell):
+        refused["the flop is fixed or fed through its LUT"] = 1
+        return None
+    old = cell.bel
+    ctx.unbindBel(old)
+    for site in candidates(anchor, beside, REACH + 1):
+        victim = ctx.getBoundBelCell(site)
+        why = ("free but refused by the slice" if victim is None else
+               "held by flops this script places" if victim.name in placed else
+               "held by fixed flops or flops fed through their LUT" if not movable(victim) else None)
+        if why:
+            refused[why] = refused.get(why, 0) + 1
+            continue
+        strength = victim.belStrength
+        ctx.unbindBel(site)
+        if not bind(cell, site):
+            refused["refused by the slice once evicted"] = refused.get("refused by the slice once evicted", 0) + 1
+        else:
+            home = location(site)
+            for radius in range(0, SEARCH + 1):
+                for place in ring(home, radius):
+                    for free in sorted(flop_sites.get(place, [])):
+                        if free != site and ctx.checkBelAvail(free) and bind(victim, free):
+                            return victim.name, site, free, old
+            refused["no free site for the evicted flop"] = refused.get("no free site for the evicted flop", 0) + 1
+            ctx.unbindBel(site)
+        ctx.bindBel(site, victim, strength)
+    ctx.bindBel(old, cell, STRENGTH_STRONG)
+    return None
+
+
+evictions, apart = 0, []
+for crossing in rows:
+    for first, seconds in sorted(pairs[crossing["name"]].items()):
+        second = seconds[0][0]
+        if distance(location(ctx.cells[first].bel), location(ctx.cells[second].bel)) <= REACH:
+            continue
+        done, notes = None, []
+        for flop, partner in ((first, second), (second, first)):
+            refused = {}
+            done = evict(flop, location(ctx.cells[partner].bel), ctx.cells[partner].bel, refused)
+            if done:
+                break
+            notes.append(f"to {partner}: " + ", ".join(f"{count} {why}" if why[0] != "t" else why
+                                                        for why, count in sorted(refused.items())))
+        if done is None:
+            span = distance(location(ctx.cells[first].bel), location(ctx.cells[second].bel))
+            apart.append(f"{crossing['name']}: {first} and {second} stay {span} tiles apart, no site within "
+                         f"{REACH} tiles of either can be freed ({'; '.join(notes)})")
+            continue
+        victim, site, free, old = done
+        lines.append(f"{crossing['name']}: evicted {victim} {site} -> {free}, {distance(location(site), location(free))} "
+                     f"tiles from its own site")
+        lines.append(f"{crossing['name']}: {flop} {old} -> {site}, {distance(location(old), location(site))} tiles "
+                     f"moved, {distance(location(site), location(ctx.cells[partner].bel))} tiles from {partner}")
+        evictions += 1
+if evictions:
+    lines.append(f"evictions: {evictions} flops evicted to bring synchroniser pairs within {REACH} tiles")
+if apart:
+    lines.extend(f"synchronisers: FAIL: {text}" for text in apart)
+    report_path.write_text("\n".join(lines) + "\n")
+    raise SystemExit(f"synchronisers: {len(apart)} pairs more than {REACH} tiles apart, first: {apart[0]}")
 
 count = sum(len(found) for found in pairs.values())
 worst = max(distance(location(ctx.cells[first].bel), location(ctx.cells[sink].bel))
