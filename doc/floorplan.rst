@@ -267,10 +267,21 @@ flops that the check will measure. Then:
   the second flop and are left to the placer.
 * A flop moves only to a site closer than where it is. Flops fed through
   their LUT (``DI``) and fixed flops never move.
+* A pair still more than one tile apart after the DQ and crossbar moves gets
+  room by eviction. One unrelated flop leaves a slice within one tile of the
+  anchor for the free site nearest its own, and the synchroniser flop takes
+  the site it left. Both binds are checked against the slice rules. Only
+  movable flops are evicted, never a synchroniser, DQ or crossbar group
+  register that the script places. The first flop is tried next to the
+  second, then the second next to the first. On seed 84 of ``runs/049``
+  ``capture_write_pointer`` kept one pair 17 tiles apart, which no reroute
+  on free wires could bring within bound (``runs/052``).
 
 The script stops the route when a synchroniser row of the list has no pair in
-the netlist, or when a first flop has no second flop or several, and writes
-its moves to ``synchronisers.txt`` in the run folder. ``flow/pnr.sh`` runs it with the
+the netlist, when a first flop has no second flop or several, or when a pair
+is still more than one tile apart after eviction. It writes its moves and
+evictions, with their distances, to ``synchronisers.txt`` in the run folder,
+and a failure there counts why each site near the pair was refused. ``flow/pnr.sh`` runs it with the
 default floorplan only, not for out-of-context units or with ``FLOORPLAN``
 set.
 

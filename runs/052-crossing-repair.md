@@ -141,3 +141,55 @@ repaired routing (DQ write latest arrival 2.060 ns instead of 2.150 ns).
 
 * A repair that passes on seed 84: none exists on free wires (above).
 * `make release` with the repair, and a repaired bitstream on a board.
+
+## Eviction before the route
+
+The `capture_write_pointer` failure on seed 84 comes from placement, so the
+fix went into `constraints/synchronisers.py` (commit 6f6b7fe). A pair still
+more than one tile apart after every present move evicts one unrelated,
+movable flop from a slice within one tile of the anchor to the free site
+nearest its own, and the synchroniser flop takes the freed site. A pair that
+stays apart stops the route (doc/floorplan.rst, synchroniser pairs).
+
+We ran the script before and after the change with `nextpnr-ecp5 --run` on
+the four placements of `runs/049`. The old script reproduced each run's
+`synchronisers.txt` byte for byte. With the new one every earlier line is
+unchanged, except that the summary's worst distance now reflects the
+evictions, and new lines follow the crossbar line. Seed 84, before:
+
+```
+capture_write_pointer: u_capture.u_capture_fifo.r_seen_gray[1]_TRELLIS_FF_Q_3 stays at X101/Y14/SLICEA.FF1, no free site is closer, u_capture.u_capture_fifo.r_seen_gray[0]_TRELLIS_FF_Q_3 is elsewhere
+```
+
+after:
+
+```
+capture_write_pointer: evicted u_capture.u_sdram.fill_data[0]_TRELLIS_FF_Q_49 X101/Y14/SLICEA.FF0 -> X101/Y18/SLICED.FF0, 4 tiles from its own site
+capture_write_pointer: u_capture.u_capture_fifo.r_seen_gray[0]_TRELLIS_FF_Q_3 X96/Y2/SLICEC.FF0 -> X101/Y14/SLICEA.FF0, 17 tiles moved, 0 tiles from u_capture.u_capture_fifo.r_seen_gray[1]_TRELLIS_FF_Q_3
+```
+
+Every `capture_write_pointer` pair of seed 84 ends 0 tiles apart (four
+evictions, the other three for `r_seen_gray[0]` bits 1, 6 and 11, which the
+old script left 5 to 12 tiles away).
+
+| Seed | Pairs over one tile, old script | Evictions | Pairs still apart | Result |
+|---|---|---|---|---|
+| 84 | 18, worst 26 tiles | 17 | `usb_monitor` (26 tiles) | script fails |
+| 66 | 6, worst 6 tiles | 6 | none | passes |
+| 85 | 7, worst 9 tiles | 7 | none | passes |
+| 87 | 8, worst 11 tiles | 6 | `reg_request` (2), `offload_request` (5) | script fails |
+
+The pairs over one tile on seeds 66, 85 and 87 were there before, and those
+routes met their crossing bounds. The new rule now moves them too, so these
+placements change. On seed 84 and 87 the failures read, for example:
+
+```
+synchronisers: FAIL: usb_monitor: u_bridge.u_usb_monitor.gray_meta_TRELLIS_FF_Q_2 and u_bridge.u_usb_monitor.gray_sync_TRELLIS_FF_Q stay 26 tiles apart, no site within 1 tiles of either can be freed (to u_bridge.u_usb_monitor.gray_sync_TRELLIS_FF_Q: 6 free but refused by the slice, 11 held by fixed flops or flops fed through their LUT, 1 held by flops this script places, 14 refused by the slice once evicted; ...)
+```
+
+Most sites are refused because the slice's other flop has a different
+clock, reset or enable, which one eviction cannot change.
+
+The script's logic was not given a unit test. It runs only inside nextpnr,
+and every decision goes through the device's slice rules
+(`isBelLocationValid`), which a stand-in outside nextpnr would not have.
