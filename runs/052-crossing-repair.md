@@ -169,8 +169,14 @@ capture_write_pointer: u_capture.u_capture_fifo.r_seen_gray[0]_TRELLIS_FF_Q_3 X9
 ```
 
 Every `capture_write_pointer` pair of seed 84 ends 0 tiles apart (four
-evictions, the other three for `r_seen_gray[0]` bits 1, 6 and 11, which the
-old script left 5 to 12 tiles away).
+evictions, the other three for the first flops `r_seen_gray[0]_TRELLIS_FF_Q_1`,
+`_Q_6` and `_Q_11`, which the old script left 5, 6 and 12 tiles away).
+
+To see the route, we ran `flow/pnr.sh` on seed 84's placement
+(`REUSE_PLACEMENT=1`, release settings) with a copy of the new script that
+reports the `usb_monitor` pair but does not stop. That copy is not part of
+the flow. The route had not finished when this record was written, so its
+crossing check and repair are not reported here.
 
 | Seed | Pairs over one tile, old script | Evictions | Pairs still apart | Result |
 |---|---|---|---|---|
