@@ -278,10 +278,13 @@ flops that the check will measure. Then:
   on free wires could bring within bound (``runs/052``).
 
 The script stops the route when a synchroniser row of the list has no pair in
-the netlist, when a first flop has no second flop or several, or when a pair
-is still more than one tile apart after eviction. It writes its moves and
-evictions, with their distances, to ``synchronisers.txt`` in the run folder,
-and a failure there counts why each site near the pair was refused. ``flow/pnr.sh`` runs it with the
+the netlist, or when a first flop has no second flop or several. It writes its
+moves and evictions, with their distances, to ``synchronisers.txt`` in the run
+folder. A pair still more than one tile apart after eviction is written there
+with the count of why each site near it was refused, and is routed as it is,
+because stopped there seeds 84 and 87 of ``runs/049`` would not have been
+routed at all. The crossing check after the route judges its hop, and the
+crossing repair reroutes it if it can. ``flow/pnr.sh`` runs it with the
 default floorplan only, not for out-of-context units or with ``FLOORPLAN``
 set.
 

@@ -149,7 +149,8 @@ fix went into `constraints/synchronisers.py` (commit 6f6b7fe). A pair still
 more than one tile apart after every present move evicts one unrelated,
 movable flop from a slice within one tile of the anchor to the free site
 nearest its own, and the synchroniser flop takes the freed site. A pair that
-stays apart stops the route (doc/floorplan.rst, synchroniser pairs).
+stays apart is written to `synchronisers.txt` and routed as it is (at first it
+stopped the route, which would have lost seeds 84 and 87, see below).
 
 We ran the script before and after the change with `nextpnr-ecp5 --run` on
 the four placements of `runs/049`. The old script reproduced each run's
