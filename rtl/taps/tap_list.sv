@@ -322,6 +322,22 @@ module tap_list #(
   assign new_destination = staged[0][7:4];
   assign new_delay       = staged[0][18:8];
 
+  // ENTRY DECODE
+  // The staged entry holds still from COMMIT_CHECK to the end of the commit, so its valid bit and
+  // port write select are registered a cycle ahead of claim_now, and the stream's table write
+  // select ahead of the commit words. Decoded in claim_now itself, the staging RAM read, the
+  // select and the port write flops' reset made one path across the list (10.79 ns out of
+  // context, runs/055), and so did the stream decode into the table write flops (12.81 ns).
+  logic [31:0]        port_hit;
+  logic [STREAMS-1:0] table_hit;
+  logic               claim_valid;
+
+  always_ff @(posedge clk) begin
+    port_hit    <= new_valid ? 32'(1) << {replica, new_source} : '0;
+    table_hit   <= STREAMS'(1) << stream;
+    claim_valid <= new_valid;
+  end
+
   // SEQUENCER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -439,9 +455,9 @@ module tap_list #(
     end
 
     if (claim_now) begin
-      if (new_valid && clash_seen)  conflict <= 1'b1;
-      if (new_valid && !held_valid) valid_count[shadow] <= valid_count[shadow] + 8'd1;
-      if (!new_valid && held_valid) valid_count[shadow] <= valid_count[shadow] - 8'd1;
+      if (claim_valid && clash_seen)  conflict <= 1'b1;
+      if (claim_valid && !held_valid) valid_count[shadow] <= valid_count[shadow] + 8'd1;
+      if (!claim_valid && held_valid) valid_count[shadow] <= valid_count[shadow] - 8'd1;
     end
 
     if (do_swap) begin
@@ -470,8 +486,8 @@ module tap_list #(
       3'd4:    table_wdata <= staged[4];
       default: table_wdata <= {6'd0, staged[word][17:0]};
     endcase
-    if (claim_now && new_valid) port_we[{replica, new_source}] <= 1'b1;
-    if (state == COMMIT_WORDS) table_we[$clog2(STREAMS)'(stream)] <= 1'b1;
+    if (claim_now) port_we <= port_hit;
+    if (state == COMMIT_WORDS) table_we <= table_hit;
   end
 
   // CONFLICT CHECK
@@ -505,6 +521,10 @@ module tap_list #(
     end
     if (claim_now && (held_bank != shadow || peer_clash != clash_expected || clash_seen != (clash_expected != '0)))
       $fatal(1, "tap_list: the clash of the stream maps differs from the central check");
+    if (claim_now && (claim_valid != new_valid || port_hit != (new_valid ? 32'(1) << {replica, new_source} : '0)))
+      $fatal(1, "tap_list: the staged entry changed after the decode a cycle ahead of claim_now");
+    if (state == COMMIT_WORDS && table_hit != STREAMS'(1) << stream)
+      $fatal(1, "tap_list: the stream changed after the table write decode");
     if (state == IDLE && (valid_count[0] != 8'($countones(valid_now[POSITIONS-1:0]))
                           || valid_count[1] != 8'($countones(valid_now[2*POSITIONS-1:POSITIONS]))))
       $fatal(1, "tap_list: a shadow count differs from its valid flags");
