@@ -557,8 +557,22 @@ mutants``, coverage, the netlist smoke test, the long runs and every place and
 route were not run. Whether the change removes the misses above needs the
 out-of-context route of the engine.
 
-The decode of ``early_bank`` in ``tap_engine`` (``runs/044``, seed 67) and
-the central decodes of ``port_we`` and ``table_we`` are not changed.
+The decode of ``early_bank`` in ``tap_engine`` (``runs/044``, seed 67) is not
+changed.
+
+Routed out of context (``runs/055``), 845b7e9 missed 123 MHz on the commit
+gate instead: the staged entry's valid bit read from the staging RAM, ANDed
+with ``claim_now`` and decoded with ``{replica, new_source}`` into the reset
+of the 32 ``port_we`` flops and into ``conflict`` (10.79 ns), and the stream
+decoded into ``table_we`` (12.81 ns). The staged entry holds still from
+``COMMIT_CHECK`` to the last commit word and ``stream`` from the request
+decode, so f7039da registers all three a cycle ahead (``claim_valid``,
+``port_hit``, ``table_hit``), and ``claim_now`` and ``COMMIT_WORDS`` meet only
+a register at the write flops. ``claim_valid`` is kept, because synthesis
+otherwise merges it with the valid copy of stream map 17 (review row E1).
+Simulation checks stop a run when the entry or the stream changes after its
+decode, and an inverted replica bit in ``port_hit`` stops every one of the 26
+unit runs on that check.
 
 Verification
 ------------

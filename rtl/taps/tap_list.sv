@@ -330,7 +330,7 @@ module tap_list #(
   // context, runs/055), and so did the stream decode into the table write flops (12.81 ns).
   logic [31:0]        port_hit;
   logic [STREAMS-1:0] table_hit;
-  logic               claim_valid;
+  (* keep *) logic    claim_valid;    // not merged with a stream map's valid copy (review row E1)
 
   always_ff @(posedge clk) begin
     port_hit    <= new_valid ? 32'(1) << {replica, new_source} : '0;
