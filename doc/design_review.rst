@@ -2204,3 +2204,140 @@ and all 50 top-level scenarios (``make sim-release``) on the result.
        select is the same function.
      - ``mem_phase`` (every step against the window), ``dq_window``,
        ``mem_stuck_bit``
+
+Entry decode a cycle ahead
+--------------------------
+
+f7039da registers three decodes of ``tap_list`` a cycle before they are used,
+from the staged entry (``staged[0]``, a distributed RAM) and the held
+``stream``. ``claim_valid`` is the valid bit for the count and the conflict
+flag in ``claim_now``, ``port_hit`` the one-hot port delay write select
+(``{replica, new_source}``) and ``table_hit`` the one-hot table write select.
+``port_we`` and ``table_we`` then load from a register instead of a decode of
+the staging RAM read. Two simulation checks compare each register with the
+decode of 55d91fd in every cycle where it is used. We reviewed
+``git diff 55d91fd f7039da -- rtl/`` before the build.
+
+The three registers load on every edge, with no enable and no reset. A commit
+decoded in cycle ``t`` is in ``COMMIT_CHECK`` at ``t + 1``, in
+``COMMIT_CLAIM`` at ``t + 2`` and in ``COMMIT_WORDS`` from ``t + 3``
+(``claim_now``) to ``t + 8``, and it answers at ``t + 10``. ``claim_valid``
+and ``port_hit`` therefore carry the entry of ``t + 2``, and ``table_hit`` in
+word ``w`` carries the stream of ``t + 2 + w``. We worked these cases through
+the RTL cycle by cycle and found no functional fault:
+
+* Writers. ``staged[0]`` is written only by a staging write and ``stream``
+  only at a request decode, and both need the sequencer in ``IDLE``. The
+  sequencer leaves ``IDLE`` at ``t + 1`` and is back at ``t + 10``, so
+  neither can change from ``COMMIT_CHECK`` to the last commit word. The
+  commit itself writes only ``staged[5]``.
+* First commit word. ``stream`` loads at the end of ``t``, so ``table_hit``
+  holds the stream of the commit at ``t + 3``. It holds the stream of the
+  previous request only in ``COMMIT_CHECK``, where it is not used.
+* Staging write, then a commit. Word 0 staged at ``s`` is in the RAM from
+  ``s + 1``. The commit is decoded at ``s + 2`` at the earliest and its
+  decode registers sample the entry at ``s + 4``.
+* Commits back to back. The second is decoded at ``t + 10`` at the earliest,
+  loads its stream at the end of that cycle and samples it at ``t + 12``.
+* Core reset in any cycle from ``t`` to ``t + 10``. ``rst_n`` takes the
+  sequencer to ``IDLE`` and clears ``claim_next`` and ``claim_now`` at once,
+  so ``port_we`` and ``table_we`` stay low from the next edge, as on 55d91fd.
+  The decode registers keep loading during and after the reset, so the next
+  commit again takes the values of its own ``COMMIT_CLAIM``. The words
+  written before the reset are those of P4. ``reset_build_9`` resets the core
+  in each of these cycles and then commits to another slot after a read of a
+  third.
+* Other uses of the valid bit in ``claim_now``. The flag write of the stream
+  maps takes ``valid_copy``, the same one-cycle register of ``new_valid`` as
+  ``claim_valid``, so the flag, the count, the conflict flag and the port
+  write all take the entry of ``t + 2``. The route table write,
+  ``port_wdata`` and ``table_wdata`` read the staged fields directly, and
+  these fields do not change. No other decode of ``new_valid`` is left in
+  ``claim_now``.
+* Width. ``STREAMS'(1) << stream`` is zero for a stream of ``STREAMS`` or
+  more, where 55d91fd wrapped the index. ``stream_of`` never returns more
+  than ``STREAMS - 1``, and a commit needs a position below ``POSITIONS``.
+* The checks. Each compares its register with a separate copy of the old
+  decode in exactly the cycles where the register is used (``claim_now`` and
+  every ``COMMIT_WORDS`` cycle), so a wrong decode stops the first commit it
+  affects. A fault in ``replica``, ``new_source`` or ``stream`` moves both
+  sides and is left to the unit compare, as on 55d91fd. The checked cycles
+  come at least three edges after a decode and the registers load on every
+  edge, so the checks cannot fire falsely after a reset. In a four-state
+  simulator a commit whose word 0 was never staged since power-up leaves
+  ``staged[0]`` unknown. The ``!=`` compare is then unknown and the check
+  stays silent, and ``port_we`` takes one unknown bit. On 55d91fd the valid
+  flag is already unknown in that case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - Synthesis folds ``claim_valid`` into the flip-flop of
+       ``stream_map[17].valid_copy``, which has the same input and no reset.
+       The count and the conflict flag then read a register that also feeds
+       the flags of stream 17 and can be placed beside them, the fold that
+       the slot and bank copies of ``tap_list`` already had to avoid. In a synthesis
+       of ``tap_list`` alone on f7039da, ``claim_valid`` has no flip-flop of
+       its own (2,198 flip-flops and 2,655 LUT4, against 2,148 and 2,705 on
+       55d91fd, so 50 new registers where 51 were written).
+     - ``(* keep *)`` on ``claim_valid``. With it the same synthesis gives
+       ``claim_valid`` a flip-flop of its own, 2,199 flip-flops and 2,678
+       LUT4. Not applied here.
+     - synthesis of ``tap_list`` with the yosys commands of
+       ``flow/ooc.sh``, ``LANES`` 9 and ``TAP_LIMIT`` 104. The route was not
+       run
+   * - E2
+     - low
+     - ``table_hit`` loaded at the request decode, so from the stream of the
+       previous request, passes 24 of the 26 unit runs. In every other case
+       the request before each commit addresses the same stream, so the
+       stale select happens to be right.
+     - None needed. ``reset_build_9`` reads an entry of a third slot between
+       the staged words and the commit, in another stream at least once, and
+       it stops on the new check in both builds. With that check removed it still fails the ``dsum``
+       compare (1,880 of 96,515 checks).
+     - planted runs of ``taps`` in both builds
+   * - E3
+     - low
+     - ``doc/taps.rst`` still says that the central decodes of ``port_we``
+       and ``table_we`` are not changed, and its list of registers with a
+       simulation check in List control does not name ``claim_valid``,
+       ``port_hit`` and ``table_hit``.
+     - The change adds the three registers and their checks to that list and
+       drops the sentence. Not applied here.
+     - reading
+   * - E4
+     - low
+     - The comment above the new registers cites ``runs/055`` for the
+       10.79 ns and 12.81 ns paths, but no such record is in the repository
+       on f7039da, whose last record is ``runs/049``.
+     - The run record goes in with the change, or the comment names a record
+       that exists.
+     - reading
+
+On f7039da ``make lint`` passes. ``bash tests/unit/run.sh taps`` passes all
+26 runs in 3 min 35 s (``registers_9`` 164,376 and ``reset_build_9`` 96,515
+checks in each build) and catches the flipped expected bit. ``tb/run.py``
+passes ``ci_lists``, ``list_swap_104``, ``register_readback`` and
+``reset_core_104`` with 257,229, 258,021, 16,905 and 38,534 plus 128,648
+checks, at a pin latency of 154 core cycles.
+
+Faults were planted in copies of ``rtl/taps`` given to the unit test through
+``TAPS_RTL``. With the replica bit of ``port_hit`` inverted, all 26 runs stop
+on "tap_list: the staged entry changed after the decode a cycle ahead of
+claim_now", and with that check also removed all 26 fail the ``dsum`` compare
+(``full_9`` fails 69,376 of 103,439 checks). The stale ``table_hit`` of E2
+stops ``reset_build_9`` on "tap_list: the stream changed after the table
+write decode".
+
+Synthesis of the whole design, the out-of-context route of ``tap_engine``,
+the four-state run, ``make mutants`` and the other scenarios were not run. So
+whether the two paths now meet 123 MHz is still open.
