@@ -1,12 +1,11 @@
 #!/usr/bin/env bash
 set -u
+self=$(cd "$(dirname "$0")" && pwd)/$(basename "$0")
 cd "$(dirname "$0")/.."
 
 make=${MAKE:-make}
 times=build/ci_times.txt
-mkdir -p build/ci
-rm -f "$times" build/ci/synth.log
-ci_start=$(date +%s)
+failures=build/ci/failed.txt
 
 # A step prints its wall time and result, and adds both to the table.
 step() {
@@ -20,51 +19,54 @@ step() {
     echo "$name $took passed" >> "$times"
   else
     echo "$name $took FAILED" >> "$times"
+    echo "$name" >> "$failures"
     echo "ci: step $name failed after $took s"
   fi
-  return "$status"
 }
 
-# SYNTHESIS IN THE BACKGROUND
-# Only the pin check and the pack read the netlist, so synthesis starts first
-# in a process group of its own, which is stopped if CI ends early. Its
-# output is printed once it has finished.
-synth_start=$(date +%s)
-setsid $make --no-print-directory synth > build/ci/synth.log 2>&1 &
-synth_pid=$!
-trap 'kill -- -"$synth_pid" 2> /dev/null' EXIT
-echo "ci: synth runs in the background (build/ci/synth.log)"
-
-# STEPS BESIDE IT
-# Every step runs, so that one failure does not hide another.
-failed=()
-for name in lint model-test unit-test sim-ci mutants; do
-  step "$name" || failed+=("$name")
-done
-
-# STEPS ON THE NETLIST
-synth_status=0
-wait "$synth_pid" || synth_status=$?
-took=$(( $(date +%s) - synth_start ))
-cat build/ci/synth.log
-echo "ci-time: synth $took s"
-if [ "$synth_status" -eq 0 ]; then
-  echo "synth $took passed" >> "$times"
-  for name in pins-check pack; do
-    step "$name" || failed+=("$name")
-  done
-else
-  echo "synth $took FAILED" >> "$times"
-  echo "ci: step synth failed after $took s, so pins-check and pack did not run"
-  failed+=(synth pins-check pack)
+# NETLIST LANE
+# Only the pin check and the pack read the netlist. The planted faults need
+# none, and follow them to even out the two lanes.
+if [ "${1:-}" = netlist ]; then
+  step synth
+  if grep -qx synth "$failures" 2> /dev/null; then
+    echo "ci: pins-check and pack need the netlist and did not run"
+    printf '%s\n' pins-check pack >> "$failures"
+  else
+    step pins-check
+    step pack
+  fi
+  step mutants
+  exit 0
 fi
 
+mkdir -p build/ci
+rm -f "$times" "$failures" build/ci/netlist.log
+ci_start=$(date +%s)
+
+# The netlist lane starts first, in a process group of its own, which is
+# stopped if CI ends early. Its output is printed once both lanes are done.
+setsid bash "$self" netlist > build/ci/netlist.log 2>&1 &
+lane_pid=$!
+trap 'kill -- -"$lane_pid" 2> /dev/null' EXIT
+echo "ci: synth, pins-check, pack and mutants run in the background (build/ci/netlist.log)"
+
+# TEST LANE
+# Every step runs, so that one failure does not hide another.
+for name in lint model-test unit-test sim-ci; do
+  step "$name"
+done
+
+wait "$lane_pid"
+echo "ci: output of synth, pins-check, pack and mutants"
+cat build/ci/netlist.log
+
 # TABLE
-echo "ci: step wall times (s), synth beside the first five"
+echo "ci: step wall times (s), two lanes side by side"
 awk '{ printf "  %-12s %5d  %s\n", $1, $2, $3 }' "$times"
 echo "ci: wall time $(( $(date +%s) - ci_start )) s"
-if [ ${#failed[@]} -ne 0 ]; then
-  echo "ci: failed ${failed[*]}"
+if [ -s "$failures" ]; then
+  echo "ci: failed $(paste -sd " " "$failures")"
   exit 1
 fi
 echo "ci: every step passed"
