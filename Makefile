@@ -19,9 +19,8 @@ export PYTHONPATH := $(CURDIR)/model
 all: ci
 
 # CI
-# flow/ci.sh runs synthesis, the pin check, the pack and the planted faults beside lint and the
-# tests, prints each step's wall time and result with a table at the end, and fails naming every
-# step that failed.
+# flow/ci.sh runs synthesis, the pin check and the pack beside lint and the tests, prints each
+# step's wall time and result with a table at the end, and fails naming every step that failed.
 ci:
 	@MAKE="$(MAKE)" bash flow/ci.sh
 

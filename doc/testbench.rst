@@ -1379,10 +1379,10 @@ Unit tests
 ----------
 
 ``make unit-test`` runs every ``tests/unit/*/run.sh``, four side by side
-(``UNIT_JOBS``), prints each suite's output and wall time in name order, and
-fails when one of them fails or leaves no exit status. Each suite also runs
-once with a planted error, in the expected values or in the unit's behaviour,
-and fails when it is not caught. ``bash tests/unit/run.sh dft`` runs the named
+(``UNIT_JOBS``) with the six longest first, prints each suite's output and
+wall time in name order, and fails when one of them fails or leaves no exit
+status. Each suite also runs once with a planted error, in the expected
+values or in the unit's behaviour, and fails when it is not caught. ``bash tests/unit/run.sh dft`` runs the named
 suites alone, which is how the planted faults of ``make mutants`` in
 ``dft16`` are checked.
 

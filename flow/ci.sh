@@ -24,9 +24,18 @@ step() {
   fi
 }
 
+# SHARED STEPS
+# The planted faults and the model tests need no netlist and go to whichever
+# lane is free first, which keeps the lanes even whatever the load.
+shared() {
+  local name
+  for name in mutants model-test; do
+    mkdir "build/ci/claim.$name" 2> /dev/null && step "$name"
+  done
+}
+
 # NETLIST LANE
-# Only the pin check and the pack read the netlist. The planted faults need
-# none, and follow them to even out the two lanes.
+# Only the pin check and the pack read the netlist.
 if [ "${1:-}" = netlist ]; then
   step synth
   if grep -qx synth "$failures" 2> /dev/null; then
@@ -36,12 +45,12 @@ if [ "${1:-}" = netlist ]; then
     step pins-check
     step pack
   fi
-  step mutants
+  shared
   exit 0
 fi
 
 mkdir -p build/ci
-rm -f "$times" "$failures" build/ci/netlist.log
+rm -rf "$times" "$failures" build/ci/netlist.log build/ci/claim.*
 ci_start=$(date +%s)
 
 # The netlist lane starts first, in a process group of its own, which is
@@ -49,16 +58,17 @@ ci_start=$(date +%s)
 setsid bash "$self" netlist > build/ci/netlist.log 2>&1 &
 lane_pid=$!
 trap 'kill -- -"$lane_pid" 2> /dev/null' EXIT
-echo "ci: synth, pins-check, pack and mutants run in the background (build/ci/netlist.log)"
+echo "ci: the netlist lane (synth, pins-check, pack) runs in the background (build/ci/netlist.log)"
 
 # TEST LANE
 # Every step runs, so that one failure does not hide another.
-for name in lint model-test unit-test sim-ci; do
+for name in lint unit-test sim-ci; do
   step "$name"
 done
+shared
 
 wait "$lane_pid"
-echo "ci: output of synth, pins-check, pack and mutants"
+echo "ci: output of the background lane"
 cat build/ci/netlist.log
 
 # TABLE

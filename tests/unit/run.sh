@@ -17,7 +17,17 @@ if [ $# -gt 0 ]; then
     scripts+=("$here/$unit/run.sh")
   done
 else
-  scripts=("$here"/*/run.sh)
+  # The longest suites start first, so that none of them waits for a free
+  # slot behind the short ones. The others follow in name order.
+  for unit in rx_link taps mem_meet tx_pattern usb_replay mem_phase; do
+    [ -f "$here/$unit/run.sh" ] && scripts+=("$here/$unit/run.sh")
+  done
+  for script in "$here"/*/run.sh; do
+    case " ${scripts[*]:-} " in
+      *" $script "*) ;;
+      *) scripts+=("$script") ;;
+    esac
+  done
 fi
 if [ ${#scripts[@]} -eq 0 ]; then
   echo "unit: no tests under $here" >&2
@@ -44,7 +54,8 @@ wait
 
 # REPORT
 failed=()
-for script in "${scripts[@]}"; do
+mapfile -t sorted < <(printf '%s\n' "${scripts[@]}" | sort)
+for script in "${sorted[@]}"; do
   unit=$(basename "$(dirname "$script")")
   echo "unit $unit ($(cat "$logs/$unit.time" 2>/dev/null || echo '?') s)"
   cat "$logs/$unit.log" 2>/dev/null

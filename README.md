@@ -32,9 +32,10 @@ The test command, which CI runs through `.ci/run`, is
 It lints the RTL, runs the model, flow and unit tests, checks the pin plan,
 synthesises and packs the whole design, runs the short top-level scenarios and
 checks that planted faults are caught. The steps run in two lanes side by
-side (`flow/ci.sh`): synthesis, the pin check, the pack and the planted faults
-in one, lint and the tests in the other. Every step runs and prints its wall
-time and result, and CI fails naming each step that failed.
+side (`flow/ci.sh`): synthesis, the pin check and the pack in one, lint, the
+unit tests and the scenarios in the other, and the planted faults and the
+model tests in whichever lane is free first. Every step runs and prints its
+wall time and result, and CI fails naming each step that failed.
 Full-size runs and release checks are outside CI:
 
     make release          # synthesis, place and route on four seeds, bitstreams, one report
