@@ -258,7 +258,7 @@ figures of release 1.1 name 5d2d660 or are in its table above.
 | Whole-design routes, nine lanes | every clock met, hold too, on the committed seed and one of three others | not met on the release netlist: the committed seed 71 diverges, seed 66 meets every clock (core 102.9 MHz, +1.13 ns), 67 and 62 diverge (`runs/049`); release 2.1 met on seeds 71, 67 and 62 (`runs/039`) | 92abcc7 |
 | Fresh-seed convergence, nine lanes | reported against release 2.1 | 3 of 8 fresh seeds (84, 85, 87) meet every clock on the release netlist, 4 diverge (`runs/049`); 0 of 8 on the netlist of 20dc865 (`runs/048`); 5 of 8 on release 2.1 (`runs/038`) | 92abcc7 |
 | Clock crossings (`make crossings`) | every crossing listed, synchronised and bounded | passes on seeds 66, 85 and 87 of the release netlist; fails on seed 84 on the DQ write transfer and two synchroniser hops (`runs/049`, known issue 24) | 92abcc7 |
-| CI on a clean clone (`.ci/run`) | about 20 minutes | `bash .ci/run` on a clean clone of 92abcc7 with an empty HOME passes in 21 min 44 s (1,300 s of steps): packages 4 s, lint 11, model tests 156, unit tests 235, synthesis 432, pin check 1, pack 19, CI scenarios 266, planted faults 180 (`runs/049`) | 92abcc7 |
+| CI on a clean clone (`.ci/run`) | about 20 minutes | 14 min 57 s for `bash .ci/run` on a clean clone of a2cb453 with an empty HOME, in two lanes beside other jobs (load average 7 to 30): synthesis 516 s, pin check 2, pack 22, planted faults 215 in one, lint 8, unit tests 438, CI scenarios 296, model tests 151 in the other; it fails on the unit test `mem_meet` (known issue 29), and every other step passes (`runs/050`). 92abcc7 passed in 21 min 44 s with the steps in turn (`runs/049`) | a2cb453 |
 
 ## Known issues
 
@@ -403,13 +403,15 @@ Every missed target, unbuilt part and known weakness, with its reason.
     and five (attempt 3). The two `make release` runs of the netlist gave the
     same figures on every seed, but router2 with two threads has not always
     repeated a route on one placement (`runs/038`).
-18. **CI time is just over its aim.** `.ci/run` prints the wall time of
-    every step. A clean clone of 92abcc7 with an empty HOME passed in 21 min
-    44 s (1,300 s of steps) beside one Murphi run: packages 4 s, lint 11,
-    model tests 156, unit tests 235, synthesis 432, pin check 1, pack 19, CI
-    scenarios 266, planted faults 180 (`runs/049`). Synthesis is a third of
-    it. Beside sixteen place-and-route jobs d1d4cb3 took 25 min 13 s, and a new
-    machine with no package or build cache took 32 min 54 s at a404dd5.
+18. **CI time follows the load of the machine.** `flow/ci.sh` runs synthesis,
+    the pin check and the pack beside lint, the unit tests and the scenarios,
+    and prints the wall time of every step. A clean clone of a2cb453 with an
+    empty HOME took 14 min 57 s beside other jobs at a load average of 7 to
+    30, with the unit tests as the longest step (438 s) and failing on
+    `mem_meet` (known issue 29). Under a load of up to 42 the two lanes of
+    1470ecc took 19 min 55 s, and release 2.2's CI with the steps in turn took
+    40 min 36 s at up to 54 (`runs/050`) against 21 min 44 s in `runs/049`. No
+    run had the machine to itself.
 19. **Crossing check failed on seed 71 of release 2.0.** Its cause, eleven
     second flops on the core reset synchroniser spread over 36 columns, is
     gone since a77cf46 (one second flop, the copies behind it), and every seed
