@@ -31,10 +31,11 @@ The test command, which CI runs through `.ci/run`, is
 
 It lints the RTL, runs the model, flow and unit tests, checks the pin plan,
 synthesises and packs the whole design, runs the short top-level scenarios and
-checks that planted faults are caught. Synthesis runs in the background beside
-the other steps, and the pin check and the pack follow it (`flow/ci.sh`).
-Every step runs and prints its wall time and result, and CI fails naming each
-step that failed.
+checks that planted faults are caught. The steps run in two lanes side by
+side (`flow/ci.sh`): synthesis, the pin check and the pack in one, lint, the
+unit tests and the scenarios in the other, and the planted faults and the
+model tests in whichever lane is free first. Every step runs and prints its
+wall time and result, and CI fails naming each step that failed.
 Full-size runs and release checks are outside CI:
 
     make release          # synthesis, place and route on four seeds, bitstreams, one report
@@ -258,7 +259,7 @@ figures of release 1.1 name 5d2d660 or are in its table above.
 | Fresh-seed convergence, nine lanes | reported against release 2.1 | 3 of 8 fresh seeds (84, 85, 87) meet every clock on the release netlist, 4 diverge (`runs/049`); 0 of 8 on the netlist of 20dc865 (`runs/048`); 5 of 8 on release 2.1 (`runs/038`) | 92abcc7 |
 | Clock crossings (`make crossings`) | every crossing listed, synchronised and bounded | passes on seeds 66, 85 and 87 of the release netlist; fails on seed 84 on the DQ write transfer and two synchroniser hops (`runs/049`, known issue 24) | 92abcc7 |
 | Crossing repair after the route (`flow/crossing_repair.sh`) | hops within bound, every other net unchanged | leaves seeds 66, 85 and 87 of `runs/049` unchanged; on seed 84 reroutes two of three nets and fails on `capture_write_pointer` (2.046 ns on free wires against 1.878 ns); brings a planted 5.461 ns hop on seed 87 back to 0.708 ns with the other 167,060 nets unchanged (`runs/052`) | db88014 |
-| CI on a clean clone (`.ci/run`) | about 20 minutes | `bash .ci/run` on a clean clone of 92abcc7 with an empty HOME passes in 21 min 44 s (1,300 s of steps): packages 4 s, lint 11, model tests 156, unit tests 235, synthesis 432, pin check 1, pack 19, CI scenarios 266, planted faults 180 (`runs/049`) | 92abcc7 |
+| CI on a clean clone (`.ci/run`) | about 20 minutes | 14 min 57 s for `bash .ci/run` on a clean clone of a2cb453 with an empty HOME, in two lanes beside other jobs (load average 7 to 30): synthesis 516 s, pin check 2, pack 22, planted faults 215 in one, lint 8, unit tests 438, CI scenarios 296, model tests 151 in the other; it fails on the unit test `mem_meet` (known issue 29), and every other step passes (`runs/056`). 92abcc7 passed in 21 min 44 s with the steps in turn (`runs/049`) | a2cb453 |
 
 ## Known issues
 
@@ -411,13 +412,15 @@ Every missed target, unbuilt part and known weakness, with its reason.
     and five (attempt 3). The two `make release` runs of the netlist gave the
     same figures on every seed, but router2 with two threads has not always
     repeated a route on one placement (`runs/038`).
-18. **CI time is just over its aim.** `.ci/run` prints the wall time of
-    every step. A clean clone of 92abcc7 with an empty HOME passed in 21 min
-    44 s (1,300 s of steps) beside one Murphi run: packages 4 s, lint 11,
-    model tests 156, unit tests 235, synthesis 432, pin check 1, pack 19, CI
-    scenarios 266, planted faults 180 (`runs/049`). Synthesis is a third of
-    it. Beside sixteen place-and-route jobs d1d4cb3 took 25 min 13 s, and a new
-    machine with no package or build cache took 32 min 54 s at a404dd5.
+18. **CI time follows the load of the machine.** `flow/ci.sh` runs synthesis,
+    the pin check and the pack beside lint, the unit tests and the scenarios,
+    and prints the wall time of every step. A clean clone of a2cb453 with an
+    empty HOME took 14 min 57 s beside other jobs at a load average of 7 to
+    30, with the unit tests as the longest step (438 s) and failing on
+    `mem_meet` (known issue 29). Under a load of up to 42 the two lanes of
+    1470ecc took 19 min 55 s, and release 2.2's CI with the steps in turn took
+    40 min 36 s at up to 54 (`runs/056`) against 21 min 44 s in `runs/049`. No
+    run had the machine to itself.
 19. **Crossing check failed on seed 71 of release 2.0.** Its cause, eleven
     second flops on the core reset synchroniser spread over 36 columns, is
     gone since a77cf46 (one second flop, the copies behind it), and every seed
