@@ -12,7 +12,8 @@ OOC_UNITS=tap_engine OOC_SEED=1,2 OOC_JOBS=2 bash flow/ooc.sh
 
 | RTL | Netlist | Seed | Place, route (s) | Passes | clk | Endpoints over 8.130 ns |
 |---|---|---|---|---|---|---|
-| 1cf5697 (`runs/040`) | `6f4eb4c3e20f8b55` | 1, 1 again, 2 | | 123, 60, 102 | 79.59, 101.76, 86.36 MHz | 139 (seed 1, R2's count) |
+| 1cf5697 (`runs/040`) | `6f4eb4c3e20f8b55` | 1, 1 again, 2 | | 123, 60, 102 | 79.59, 101.76, 86.36 MHz | |
+| 617c17a (review row L7) | | 1 | | | 92.11 MHz | 139 |
 | 845b7e9 | `43e720af6edb9864` | 1 | 1,135, 570 | 74 | 92.65 MHz (-2.66 ns) | 95 |
 | 845b7e9 | `43e720af6edb9864` | 2 | 1,342, 376 | 56 | 78.05 MHz (-4.68 ns) | 140 |
 | f7039da | `168426c2cdf246ca` | 1 | 863, 205 | 35 | 82.49 MHz (-3.99 ns) | 54 |
