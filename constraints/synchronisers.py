@@ -7,7 +7,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path("flow").resolve()))
 from check_crossings import SYNCHRONISERS, CheckError, Netlist, find_paths, read_list, synchroniser_pairs
 
-CROSSING_LIST = Path(os.environ.get("CROSSING_LIST", "doc/clocks.rst"))
+# make release clears CROSSING_LIST, so an empty value means the default list
+CROSSING_LIST = Path(os.environ.get("CROSSING_LIST") or "doc/clocks.rst")
 REACH = 1       # tiles between the two flops that need no move
 SEARCH = 12     # rings of tiles searched for a free flop site
 
