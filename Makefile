@@ -4,7 +4,7 @@ PYTHON      ?= python3
 TOP         := korat_top
 DEVICE      := --85k --package CABGA756 --speed 8
 LPF         := constraints/korat.lpf
-SEEDS       ?= 71 66 67 62
+SEEDS       ?= 67 66 71 62
 SEED        ?= $(firstword $(SEEDS))
 STAGE       := $(PYTHON) flow/stage.py
 

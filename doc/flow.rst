@@ -277,14 +277,17 @@ Release
 -------
 
 ``make release`` synthesises the design if needed and runs ``flow/pnr.sh`` on the
-four ``SEEDS`` of the Makefile (66, 71, 67 and 62) side by side, in release mode
+four ``SEEDS`` of the Makefile (67, 66, 71 and 62) side by side, in release mode
 whatever the environment holds. The first of them is the committed seed, and
 ``make pnr`` takes it unless ``SEED`` is given. Up to release 1.1 the seeds were
 61 to 64. For release 2.0 seeds 66 and 71 were chosen because they were the two
 of sixteen nine-lane placements whose routes converged, and 67 and 62 because
 they came closest after them (``runs/035``). The release run of 2b9a8d3 listed
 seed 71 first; 66 became the committed seed after it, because seed 71 fails
-the crossing check. The release passes
+the crossing check, and release 2.1 went back to 71 (``runs/039``). For release
+2.3 seed 67 is the committed seed: the first ``make release`` of eabc009 met
+every clock on 67, 66 and 62, 67 with the most core slack, and missed the core
+clock on 71 by 0.45 ns (``runs/057``). The release passes
 when the committed seed and at least one other are routed, meet every clock and
 have no hold violation. ``flow/report_pnr.py --release`` writes the table to
 ``build/release/report.md`` and to the standard output, with these columns for
