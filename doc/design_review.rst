@@ -535,10 +535,16 @@ A commit decoded in cycle ``t`` is in ``COMMIT_CLAIM`` at ``t + 2``, in
        ``COMMIT_CLAIM``, and no tap table. A core reset in cycle ``t + 3 + k``
        stops word ``k`` going to the image and part ``k`` going to the
        tables alike, while the parts already issued land, since the write
-       registers have no reset. Table and image then hold the same mix of new
-       and old words. Today the table takes all six at ``t + 5`` and only the
-       image is cut short. Part 0 must be packed as ``{delay, source}`` (bits
-       18 to 8 and 3 to 0 of word 0), not as bits 14 to 0 of the image word.
+       registers have no reset. On the trial build table and image then held
+       the same mix of new and old words, and on 8cbb70c the table took all
+       six at ``t + 5`` and only the image was cut short. This no longer
+       holds by one word. Since 20dc865 the image write passes
+       ``image_we``, which has a reset, and ``table_we`` has none. On
+       845b7e9 part ``k`` leaves the list control in ``t + 4 + k``, and a
+       core reset in that cycle lets table part ``k`` land while image word
+       ``k`` keeps its old word. An image word is never newer than its part
+       (L5). Part 0 must be packed as ``{delay, source}`` (bits 18 to 8
+       and 3 to 0 of word 0), not as bits 14 to 0 of the image word.
      - No change.
      - every tap engine unit case at eight and nine lanes passes on the trial
        build of B, a flipped expected bit caught. Part 0 packed from bits 14
