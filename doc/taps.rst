@@ -389,10 +389,18 @@ sticky ``CONFLICT`` flag.
 ``LIST_ARM`` is refused while ``CONFLICT`` is set or while the shadow count
 of valid entries, the one that ``LIST_STATUS`` shows, is above ``TAP_LIMIT``.
 At nine lanes the bank has 108 positions, so this check is what holds a host
-that writes its own lists to 104 taps. The comparison is registered, which is
-safe because the count only changes at a commit or a ``LIST_START``, the
-shadow bank at a swap, and the next request is decoded at least a cycle
-later.
+that writes its own lists to 104 taps. The comparison is registered
+(``over_limit``), so it follows the count a cycle late. The count only changes
+at a commit or a ``LIST_START`` and the shadow bank at a swap. A commit
+answers seven cycles after its count changes, but ``LIST_START`` clears the
+count at the end of the cycle in which it answers, and ``over_limit`` follows
+at the end of the next. The registered compare relies on the rule of the unit
+port that the next ``req`` comes no earlier than the cycle after ``ack``. An
+arm raised in that cycle is decoded in the next one, the first in which
+``over_limit`` holds the new count, so there is no cycle to spare. An arm
+raised in the answer cycle of a ``LIST_START`` after a list over the limit
+would be refused. The ``list`` unit suite raises the arm in the first allowed
+cycle after the ``LIST_START`` of a 105-entry list.
 
 An accepted ``LIST_ARM`` starts a guard counter. The swap takes the first
 ``tl_frame_start`` at least ``64 + FS_OFFSET`` cycles after the arm request,

@@ -147,8 +147,10 @@ Core register bus
 unit through that unit's own register slice (``reg_slice``), which registers
 the request on its way to the unit and the answer on its way back. The unit
 answers with one ``ack`` pulse within 16 cycles (``REG_UNIT_LIMIT``) of the
-``req`` at its own port. One request is outstanding at a time. The unit fields
-hold from a request to that unit until its next one.
+``req`` at its own port. One request is outstanding at a time, and the next
+``req`` at a unit port comes no earlier than the cycle after that port's
+``ack``. A unit may rely on that cycle. The unit fields hold from a request to
+that unit until its next one.
 
 =================  =====  =====  ====================================================
 Signal             Dir    Bits   Meaning
