@@ -329,6 +329,8 @@ than before, and the capture unit takes its read word in two halves and
 answers a cycle later too (both from the RTL, not measured). Since 845b7e9 a
 tap entry read answers a cycle later, because the valid flag of the entry is
 gathered from the stream maps (``taps.rst``, Valid flags in the stream maps).
+Its round trip is therefore 11 cycles (``L + 6``), not 10, as the ``list``
+unit suite measures ``L`` = 5 at the unit port.
 
 ==================================  ========
 Access                              ``L``

@@ -1240,6 +1240,9 @@ context route, which was not run.
        rewrites a valid entry as valid.
      - None to the RTL. The check stops ``registers_9`` on the plant with
        "tap_list: the count step differs from the entry and its old flag".
+       845b7e9 removes that check, and L2 now rests on the count and flags
+       check (L9), which stops ``registers_9`` and ``reset_build_9`` on the
+       plant with "tap_list: a shadow count differs from its valid flags".
      - planted runs of ``registers_9`` for L1 and L2, both stopped by the
        check
    * - L3

@@ -482,11 +482,15 @@ decoded from registers of the stream:
   the stream maps take a second one (``shadow_copy``). Both are kept, or
   synthesis folds them into one.
 
-Every hop between the sequencer and a stream now runs from a register to a
-register, with at most the request compare or the claim gate before it at
-the stream, or an 18-input OR after it at the sequencer. The flag of the held
-position takes a cycle more than the two-step read, and the count and
-conflict flag change a cycle later. For a request decoded in cycle ``r`` (a
+Every hop between the sequencer and a stream now ends in a register, but not
+every hop is a single gate. In a probe synthesis of ``tap_list`` alone on
+845b7e9, ``hit_copy`` is 2 and ``peer_copy`` 3 LUT levels from
+``request_stream``. ``valid_copy`` and ``source_copy`` load from the read of
+the staging RAM (``staged[0]``), and the write data of the route tables still
+comes from the central staged word 0, 8 bits to 18 tables as before. The way
+back to the sequencer is an 18-input OR into ``held_flags`` or
+``clash_seen``. The flag of the held position takes a cycle more than the
+two-step read, and the count and conflict flag change a cycle later. For a request decoded in cycle ``r`` (a
 ``LIST_START`` in cycle ``s``):
 
 =============================================  =============  =============
