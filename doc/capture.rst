@@ -493,13 +493,17 @@ cycle and reads one every other cycle.
   stage adds the flags to the counts and keeps the first failing word. A read
   pass ends when the last word has returned and three more cycles have
   passed.
-* Each of the 64 lines of the mask is one LUT4 of the registered DQ bit, its
-  pattern bit, the read flag and the line's own output, into the D input of
-  its flip-flop. A line sets on its first wrong value and holds until the
+* Each of the 64 lines of the mask is a function of the registered DQ bit,
+  its pattern bit, the read flag and the line's own output, into the D input
+  of its flip-flop. A line sets on its first wrong value and holds until the
   clear. We do not set it through the clock enable, because the two
   flip-flops of a slice share one CE, and 64 enables of their own would take
   a slice for each line. There is no error register between the compare and
-  the mask, so a wrong bit takes a single LUT from the word register.
+  the mask. In the synthesis of ``capture`` alone on 9cc3454 (the yosys
+  commands of ``flow/ooc.sh``), 34 lines are one LUT4 from the word register
+  and 30 take two levels, because ABC shares the exclusive-or of the word bit
+  and the pattern bit with the device compare. The out-of-context routes
+  below still reach the mask in 3.45 to 3.77 ns, against 5.65 ns at 177 MHz.
 * The results have no reset. They clear at the start of a test through the
   flip-flops' own set/reset input (LSR), from three copies of the clear, one
   for the mask, one for the word and device counts and one for the first
@@ -857,8 +861,8 @@ flip-flops in ``runs/042``. The interface (d875af1) replaced the 64 counts
 with a sticky mask of failing lines per device, ``MEM_FAIL_BITS0..3``, and
 9cc3454 builds it:
 
-* 64 mask flip-flops, each fed by one LUT4 from the word register, in place of
-  the 64 error flags, the 64 counts of 8 bits and their ``tap_select8`` and
+* 64 mask flip-flops, each fed through one or two LUT4 levels from the word
+  register, in place of the 64 error flags, the 64 counts of 8 bits and their ``tap_select8`` and
   ``L6MUX21`` selects.
 * Three clear copies instead of ten.
 * The core reads three groups of four words on a 2-bit index, and its fourth
