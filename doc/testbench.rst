@@ -978,9 +978,14 @@ The model tests fail in the same way on a model whose mask keeps the last
 failing word (2 of 18) or the current word (3) and on one that reverses the
 devices (3).
 
-The static-result monitor of ``mem_regs`` watches the word and device counts
-only, not the masks. The unit suite as a whole, the other CI scenarios and the
-release set were not run with these changes.
+The static-result monitor of ``mem_regs`` watched the word and device counts
+at first and not the masks, so a mask with an asynchronous SDRAM reset passed
+all 785 checks. It now compares the four masks as well, in every cycle in
+which the core shows the results, and ``tests/unit/mem_regs/run.sh`` plants
+that reset (``mask_reset``) in a copy of ``cap_memtest.sv`` beside its two
+other faults. The copy fails 6 checks (785 pass), each a mask of all ones
+cleared by the SDRAM reset while shown. The unit suite as a whole, the other
+CI scenarios and the release set were not run with these changes.
 
 Nine-lane release set
 ~~~~~~~~~~~~~~~~~~~~~

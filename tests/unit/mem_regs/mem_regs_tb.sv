@@ -65,21 +65,25 @@ module mem_regs_tb;
   assign sd_dq_in = read_pipe[8];
 
   // STATIC RESULTS
-  // Whenever the core shows the results, the counts behind them must hold.
+  // Whenever the core shows the results, the counts and masks behind them must hold.
   int failed, passed;
   logic [31:0] words_seen, device_seen;
+  logic [63:0] mask_seen;
   logic        shown_seen;
 
   always @(posedge sdram_clk) begin
     if (shown_seen && dut.u_core.mem_shown &&
-        (dut.u_memtest.words !== words_seen || dut.u_memtest.device_errors[2] !== device_seen)) begin
+        (dut.u_memtest.words !== words_seen || dut.u_memtest.device_errors[2] !== device_seen
+         || dut.u_memtest.fail_bits !== mask_seen)) begin
       failed++;
-      $display("FAIL counts moved while shown at %0t: words 0x%08X, was 0x%08X, device 2 0x%08X, was 0x%08X",
-               $time, dut.u_memtest.words, words_seen, dut.u_memtest.device_errors[2], device_seen);
+      $display("FAIL results moved while shown at %0t: words 0x%08X, was 0x%08X, device 2 0x%08X, was 0x%08X, masks 0x%016X, was 0x%016X",
+               $time, dut.u_memtest.words, words_seen, dut.u_memtest.device_errors[2], device_seen,
+               dut.u_memtest.fail_bits, mask_seen);
     end
     shown_seen  <= dut.u_core.mem_shown;
     words_seen  <= dut.u_memtest.words;
     device_seen <= dut.u_memtest.device_errors[2];
+    mask_seen   <= dut.u_memtest.fail_bits;
   end
 
   // HELPERS

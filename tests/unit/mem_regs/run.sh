@@ -34,9 +34,9 @@ build "$RTL" "$BUILD/obj"
 run "$BUILD/obj/mem_regs_tb" "$BUILD/run.log" || { grep FAIL "$BUILD/run.log" | head; echo "mem_regs: FAILED" >&2; exit 1; }
 
 # CHECK OF THE CHECKER
-# Two faulty copies of the RTL must fail: results shown while MEM_STATUS
-# reads done, whatever the SDRAM reset did, and a word count with its
-# asynchronous reset back, which moves while the core shows it.
+# Three faulty copies of the RTL must fail: results shown while MEM_STATUS
+# reads done, whatever the SDRAM reset did, and a word count or a failing-line
+# mask with an asynchronous reset, which moves while the core shows it.
 # The old text is a Python regular expression and the new text its replacement.
 fault() {
   local name=$1 file=$2 old=$3 new=$4 expect=$5
@@ -66,5 +66,8 @@ fault shown_on_done cap_core.sv "&& at_mem_result && mem_shown;" "&& at_mem_resu
   "words after the next start\|device 2 after the SDRAM reset"
 fault words_reset cap_memtest.sv "always_ff @\(posedge clk\)\n( *)if \(([^()]*)\) +words <= '0;" \
   "always_ff @(posedge clk or negedge rst_n)\n\\1if (!rst_n) words <= '0;\n\\1else if (\\2) words <= '0;" \
-  "counts moved while shown"
-echo "mem_regs: passed, and results shown after an SDRAM reset and a count that moves while shown were caught"
+  "results moved while shown"
+fault mask_reset cap_memtest.sv "always_ff @\(posedge clk\)\n( *)if \((clear_copy\[0\])\) fail_bits <= '0;" \
+  "always_ff @(posedge clk or negedge rst_n)\n\\1if (!rst_n) fail_bits <= '0;\n\\1else if (\\2) fail_bits <= '0;" \
+  "results moved while shown"
+echo "mem_regs: passed, and results shown after an SDRAM reset and a count and a mask that move while shown were caught"
