@@ -2326,7 +2326,8 @@ The mask holds in these cases:
   while the core shows them, but not the mask. A copy of 9cc3454 with an
   asynchronous SDRAM reset on the mask passes it (785 checks). The RTL has no
   such reset, so this is a gap of the bench only, and the mask belongs in
-  that watch.
+  that watch. Since c15847b the watch takes the four masks, and ``mem_regs``
+  plants that reset and fails 6 of 791 checks on it.
 
 Logic levels count LUT4, PFUMX, L6MUX21, the entry of a carry chain and a
 distributed RAM read. The figures are from yosys 0.69 on each unit alone, not
@@ -2450,7 +2451,7 @@ fan-out
        XOR of the word and the pattern bit with the device compare. The
        out-of-context runs of the notes still reach the mask in 3.45 to 3.77
        ns against 5.65 ns at 177 MHz.
-     - Correct the notes. No change to the RTL is needed.
+     - Correct the notes. No change to the RTL is needed. Done in a59241c.
      - level counts above, on the netlist of the commands of ``flow/ooc.sh``
 
 We ran these, outside CI, on the merges named above:
@@ -2607,7 +2608,8 @@ from it only in ``VERSION``.
        entry.
      - None needed for the host. Correct P4, or take the reset off
        ``image_we`` (an initial 0 instead), so that the word in flight lands
-       in the image as its part does in the table.
+       in the image as its part does in the table. P4 corrected in 7cafdee,
+       and the RTL is not changed.
      - ``list``, reset in each cycle ``r`` to ``r + 11`` of three kinds of
        commit (valid with a clash, freed, rewritten with another beam, with
        a probe of the route table): all-or-none, no image word newer than its
@@ -2629,7 +2631,7 @@ from it only in ``VERSION``.
        needs two.
      - None to the RTL. ``doc/units.rst`` should say that the next ``req``
        comes no earlier than the cycle after ``ack``, and the taps notes that
-       the registered compare relies on it.
+       the registered compare relies on it. Both done in 2a32103.
      - ``list``: arm straight after ``LIST_START`` of a 105-entry list
        passes on 845b7e9, fails with ``start_late`` planted a cycle late and
        with a master one cycle faster (a probe run), which 617c17a passes
@@ -2672,7 +2674,8 @@ from it only in ``VERSION``.
        6). Row L2 names the check "the count step differs from the entry and
        its old flag", which 845b7e9 removes.
      - Correct the sentence and the round trip in the notes of the change.
-       L2 now rests on the count and flags check (L9).
+       L2 now rests on the count and flags check (L9). Done in ad25db6, which
+       also names that check in L2.
      - probe synthesis of ``tap_list`` alone on both commits, reading
    * - L9
      - low

@@ -980,10 +980,10 @@ devices (3).
 
 The static-result monitor of ``mem_regs`` watched the word and device counts
 at first and not the masks, so a mask with an asynchronous SDRAM reset passed
-all 785 checks. It now compares the four masks as well, in every cycle in
-which the core shows the results, and ``tests/unit/mem_regs/run.sh`` plants
-that reset (``mask_reset``) in a copy of ``cap_memtest.sv`` beside its two
-other faults. The copy fails 6 checks (785 pass), each a mask of all ones
+all 785 checks. Since c15847b it compares the four masks as well, in every
+cycle in which the core shows the results, and ``tests/unit/mem_regs/run.sh``
+plants that reset (``mask_reset``) in a copy of ``cap_memtest.sv`` beside its
+two other faults. The copy fails 6 checks (785 pass), each a mask of all ones
 cleared by the SDRAM reset while shown. The unit suite as a whole, the other
 CI scenarios and the release set were not run with these changes.
 
