@@ -389,10 +389,18 @@ sticky ``CONFLICT`` flag.
 ``LIST_ARM`` is refused while ``CONFLICT`` is set or while the shadow count
 of valid entries, the one that ``LIST_STATUS`` shows, is above ``TAP_LIMIT``.
 At nine lanes the bank has 108 positions, so this check is what holds a host
-that writes its own lists to 104 taps. The comparison is registered, which is
-safe because the count only changes at a commit or a ``LIST_START``, the
-shadow bank at a swap, and the next request is decoded at least a cycle
-later.
+that writes its own lists to 104 taps. The comparison is registered
+(``over_limit``), so it follows the count a cycle late. The count only changes
+at a commit or a ``LIST_START`` and the shadow bank at a swap. A commit
+answers seven cycles after its count changes, but ``LIST_START`` clears the
+count at the end of the cycle in which it answers, and ``over_limit`` follows
+at the end of the next. The registered compare relies on the rule of the unit
+port that the next ``req`` comes no earlier than the cycle after ``ack``. An
+arm raised in that cycle is decoded in the next one, the first in which
+``over_limit`` holds the new count, so there is no cycle to spare. An arm
+raised in the answer cycle of a ``LIST_START`` after a list over the limit
+would be refused. The ``list`` unit suite raises the arm in the first allowed
+cycle after the ``LIST_START`` of a 105-entry list.
 
 An accepted ``LIST_ARM`` starts a guard counter. The swap takes the first
 ``tl_frame_start`` at least ``64 + FS_OFFSET`` cycles after the arm request,
@@ -474,11 +482,15 @@ decoded from registers of the stream:
   the stream maps take a second one (``shadow_copy``). Both are kept, or
   synthesis folds them into one.
 
-Every hop between the sequencer and a stream now runs from a register to a
-register, with at most the request compare or the claim gate before it at
-the stream, or an 18-input OR after it at the sequencer. The flag of the held
-position takes a cycle more than the two-step read, and the count and
-conflict flag change a cycle later. For a request decoded in cycle ``r`` (a
+Every hop between the sequencer and a stream now ends in a register, but not
+every hop is a single gate. In a probe synthesis of ``tap_list`` alone on
+845b7e9, ``hit_copy`` is 2 and ``peer_copy`` 3 LUT levels from
+``request_stream``. ``valid_copy`` and ``source_copy`` load from the read of
+the staging RAM (``staged[0]``), and the write data of the route tables still
+comes from the central staged word 0, 8 bits to 18 tables as before. The way
+back to the sequencer is an 18-input OR into ``held_flags`` or
+``clash_seen``. The flag of the held position takes a cycle more than the
+two-step read, and the count and conflict flag change a cycle later. For a request decoded in cycle ``r`` (a
 ``LIST_START`` in cycle ``s``):
 
 =============================================  =============  =============
