@@ -40,11 +40,9 @@ minutes; seed 82 took 33 minutes for passes 70 to 74.
 | 86 | 18 at pass 87 | pass 182 (134 wires) | no | pass 210, 11,853 overused wires, growing |
 | 82 | 324 at pass 42 | pass 57 (1,044 wires) | no | pass 74, 16,585 overused wires, growing |
 
-Neither route had converged when this record was written, and both were
-growing by a third or more at each pass. They were left to run to the
-three-hour limit. Their logs are `build/a/seed86/route.log` and
-`build/a/seed82/route.log` of the run's build folder, and `run.info` there
-gives the end once `flow/pnr.sh` has finished. No timing was reported,
+Neither route converged. Both ran to the three-hour limit (`route_status=124`
+in `run.info`): seed 86 ended at pass 216 with 32,111 overused wires and seed
+82 at pass 81 with 36,107, both still growing. No timing was reported,
 because neither route completed.
 
 ## The watch's rule at this fill
