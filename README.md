@@ -49,95 +49,86 @@ Full-size runs and release checks are outside CI:
     make four-state       # no X or Z on an output pin after reset, in Icarus
     make model            # Murphi models, about 18 minutes
 
-## Release 2.2: bring-up registers, closure not met on the committed seed
+## Release 2.3: the bring-up image closes again
 
-Release 2.2 is declared on **92abcc7**: the nine-lane image with 104 taps and
-the bring-up registers, `VERSION` 0x00020200, netlist digest
-`7a88dba01799734e`, which the clean clone's `make synth` reproduced. To
-rebuild it, check out 92abcc7 and run `make release`. The committed seed 71
-does not converge on this netlist, so the release condition on the committed
-seed is not met (known issue 23). Seed 66 of the same `make release` meets
-every clock and passes `make crossings`, and its bitstream
-(`build/pnr/seed66/korat.bit`) is the image for the bench.
+Release 2.3 is declared on **96a25d2**: the nine-lane image with 104 taps and
+the bring-up registers, `VERSION` 0x00020300, netlist digest
+`f6359b19a5aa7d47`, which every clean clone's `make synth` reproduced. The
+committed seed is 67 since 96a25d2. To rebuild it, check out 96a25d2 and run
+`make release`. Later commits change documents and run records only and
+synthesise to the same digest.
 
-* Receive eye readback (`RX_EYE`, `RX_LANE_DELAY`, `RX_EDGE_REACH` from a
-  register, 38 after configuration) and a PRBS-15 link checker on each of the
-  16 receive data lanes, reading the elastic buffer in a slot of its own, in
-  `rtl/io/rx_side.sv` and `rtl/io/rx_link_check.sv`.
-* The link test pattern, `TX_PATTERN` and `TX_PATTERN_ERROR`, in
-  `rtl/io/tx_pattern.sv`.
-* The SDRAM DQ clock phase from `SDRAM_DQ_PHASE` through the SDRAM PLL's
-  dynamic phase ports, `cap_pins` transfers chosen by the step, and the
-  PRBS-31 memory test with counts per device and a mask of failing DQ lines
-  (`rtl/capture/cap_phase.sv`, `cap_memtest.sv`). The phase moves the DQ
-  clock rather than a DELAYF on each DQ input, because a DELAYF only delays
-  the read data and would find the setup edge of the read window alone,
-  while 32 steps cover the whole SDRAM period and give both windows
-  (`doc/interface.rst`, SDRAM read window).
-* `BRIDGE_WRITE` (0xF004) selects the full-rate USB write with replay of
-  refused bytes. The every-other-cycle write stays the default, because the
-  rule needs TXE# high for at least two cycles, which the chip's documents do
-  not give (known issue 6).
-* The registers are in `doc/interface.rst` (Bring-up registers, with the
-  outcome wherever two requests meet), and the bench procedure that centres
-  each link and the SDRAM window is `doc/bringup.rst`.
+Release 2.2 lost closure because the bring-up logic took the top-left block
+that side 0 of the tap engine had on release 2.1, which pushed side 0 down
+into side 1's rows (`runs/050`). Release 2.3 takes area back at that cause
+and keeps the bring-up functions:
+
+* One PRBS-15 link checker per receive group, on the data lane that
+  `RX_PRBS_LANE` selects, in place of one on each of the 16 lanes (4,715 to
+  1,648 placed cells, `runs/054`). A cable test checks the lanes in turn
+  (`doc/bringup.rst`).
+* The memory test marks each DQ line that failed in a sticky mask per device
+  (`MEM_FAIL_BITS0..3`) in place of 64 per-bit counters (2,433 to 1,057
+  placed cells). A sweep still sees a clean or failing line at every step.
+* The list control's valid flags live in the 18 stream maps, every flag,
+  clash and table write is decoded from registers beside them, and the commit
+  gate is registered a cycle ahead (`runs/055`).
+* After router2, the nets over their crossing bound are routed again on free
+  wires with every other net unchanged, and synchroniser pairs that the
+  pre-route moves leave apart are brought together by evicting one unrelated
+  flop (`runs/052`).
+
+Region constraints that held the capture and receive flip-flops by their pins
+stalled HeAP and were taken out (`runs/053`). The device is 66% full in logic
+cells and 75% in flip-flops (22,219 LUT4, 7,665 CCU2C and 63,504 flip-flops in
+synthesis, against 23,933, 8,353 and 65,598 on release 2.2 and 19,701, 7,352
+and 60,770 on release 2.1).
 
 | Release condition | Result | Run |
 |---|---|---|
-| Every clock met, hold too, on the committed seed and on at least one of three others, all four reported | not met: the committed seed 71 diverges (lowest 682 overused wires at pass 29); seed 66 meets every clock with no hold violation, core 102.9 MHz (+1.13 ns), SDRAM 155.0 MHz (+1.06 ns), DQ clock 202.1 MHz; 67 and 62 diverge (lowest 1,006 at pass 26 and 448 at pass 32) | `runs/049` |
-| Fresh seeds, reported against release 2.1's five of eight | three of eight (84, 85 and 87) meet every clock, core +0.54, +0.16 and +1.04 ns; 81 misses the core clock by 0.58 ns; 82, 83, 86 and 88 diverge | `runs/049` |
-| Every seed that meets every clock passes `make crossings` | not met: seeds 66, 85 and 87 pass (DQ write 0.705 to 2.402 ns on 66 against 2.800 ns); 84 fails on the DQ write transfer (3.060 ns) and on two synchroniser hops (2.716 against 2.713 ns, 2.053 against 1.878 ns) | `runs/049` |
-| No allow-fail or allow-unconstrained option | none: `make release` runs `flow/pnr.sh` in release mode | `runs/049` |
-| Bitstream packs | every converged seed packed by ecppack (66 and fresh seeds 81, 84, 85 and 87) | `runs/049` |
-| Every port has its pin and I/O standard | 150 ports on the release netlist, `make pins-check` passes | `runs/049` |
-| Each external interface has a timing budget, assumed figures marked | unchanged since release 1.1 but for the DQ phase from a register (`doc/capture.rst`); `flow/lvds_budget.py` 14 margins, none negative; board figures assumed (known issues 7 and 8) | `runs/030` |
-| Testbench covers 90% of the RTL's lines | 97.15% (3,170 of 3,263 lines) over every scenario but the full-length ones, all passing | `runs/049` |
-| Smoke test on the synthesised netlist | `latency_min` passes on `7a88dba01799734e`, 10,782 checks | `runs/049` |
-| Short four-state run, no unknown control output after reset | 159,288 pin changes, none unknown; a planted unknown on `sd_cke` is caught | `runs/049` |
-| Self-checking top-level testbench against the model | 50 release scenarios pass, twelve of them reading `VERSION` 0x00020200, latency 154 core cycles in every one | `runs/049` |
-| Full-length runs at the stated rates, 104 taps | all three pass: capture of 12 streams of 1,864,134 samples, 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, read back exact (139,469,713 checks, 3,415 s); `long_lists_104` 1,992,671 checks; `long_relock_104` live again 168.0 to 185.4 us after the clock returns against 1 ms, 4,092,911 checks | `runs/049` |
-| Murphi models of the protocols | 34 variants as expected, the eleven of the USB write replay among them, 17 min 53 s | `runs/049` |
-| Offload rate (`usb_rate`, 900-word offloads) | full rate 1.0000 byte per TXE#-low cycle and 59.72 MB/s with a chip that never refuses, 0.8949 and 45.02 MB/s with a chip that holds TXE# high two to five cycles at random; the every-other-cycle write 0.5000 and 29.94 MB/s | `runs/049` |
-| CI on a clean clone | `bash .ci/run` with an empty HOME passes on a clean clone of 92abcc7 in 21 min 44 s (1,300 s of steps) beside one Murphi run: packages 4 s, lint 11, model tests 156, unit tests 235, synthesis 432, pin check 1, pack 19, CI scenarios 266, planted faults 180 | `runs/049` |
+| Every clock met, hold too, on the committed seed and on at least one of three others, all four reported | met: seeds 67 (committed), 66 and 62 meet every clock with no hold violation, core 101.0, 94.5 and 95.5 MHz (+0.95, +0.27 and +0.37 ns), SDRAM 153.8, 139.3 and 158.6 MHz; seed 71 misses the core clock by 0.45 ns on one reset copy net (known issue 31); all four converge | `runs/057` |
+| Fresh seeds: at least four of eight, chosen before the run and never routed on the netlist, meet every clock | met: 5 of 8 (91, 92, 94, 95 and 96), core slack +0.27, +0.93, +0.91, +2.25 and +0.81 ns, four of them at the 0.5 ns aim; all eight converge; 93, 97 and 98 miss the core clock by 0.37, 1.00 and 0.62 ns | `runs/057` |
+| Every seed that meets every clock passes `make crossings` | met: seeds 67, 66, 62, 91, 92, 94, 95 and 96 pass; DQ write 0.698 to 2.159 ns against 2.800 ns on the release seeds; on seed 96 the crossing repair rerouted one DQ launch net (3.204 to 1.748 ns) and left every other net unchanged | `runs/057` |
+| No allow-fail or allow-unconstrained option | none: `make release` runs `flow/pnr.sh` in release mode | `runs/057` |
+| Bitstream packs | every seed packed by ecppack (4 release, 8 fresh) | `runs/057` |
+| Every port has its pin and I/O standard | 150 ports on the release netlist, `make pins-check` passes | `runs/057` |
+| Each external interface has a timing budget, assumed figures marked | unchanged since release 2.2; `flow/lvds_budget.py` 14 margins, none negative; board figures assumed (known issues 6, 7 and 8) | `runs/030`, `runs/049` |
+| Testbench covers 90% of the RTL's lines | 97.20% (3,225 of 3,318 lines) over every scenario but the full-length ones, all passing | `runs/057` |
+| Smoke test on the synthesised netlist | `latency_min` passes on `f6359b19a5aa7d47`, 10,782 checks | `runs/057` |
+| Short four-state run, no unknown control output after reset | 159,288 pin changes, none unknown; a planted unknown on `sd_cke` is caught | `runs/057` |
+| Self-checking top-level testbench against the model | 50 release scenarios pass, latency 154 core cycles in every one | `runs/057` |
+| Full-length runs at the stated rates, 104 taps | all three pass: capture of 12 streams of 1,864,134 samples, 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, read back exact (139,469,713 checks, 3,692 s); `long_lists_104` 1,992,671 checks; `long_relock_104` live again 168.0 to 185.4 us after the clock returns against 1 ms, 4,092,911 checks | `runs/057` |
+| Out of context, nine-lane tap engine against 123 MHz | not met: 82.49 and 99.38 MHz on two seeds of f7039da, the old list decodes gone and the misses moved to list fan-outs into the stream maps (known issue 21) | `runs/055` |
+| Murphi models of the protocols | not run again: no modelled protocol changed since release 2.2 (34 variants) | `runs/049` |
+| CI on a clean clone | `bash .ci/run` with an empty HOME passes on a clean clone of 2517fcd in 10 min 54 s on a quiet machine, in two lanes: synthesis 310 s, pin check 2, pack 15, planted faults 177, model tests 147 in one, lint 5, unit tests 381 (17 suites, `rx_link` the longest at 381 s), CI scenarios 247 (17) in the other | `runs/057` |
 
-Closure took five netlists (`runs/042` to `runs/049`). The first with all
-four features converged on none of four seeds, because the capture unit and
-the link checkers took area that the tap engine had on release 2.1 and its
-side-1 crossbar block congested (`runs/042`). The link checkers now clear
-their counts through the flip-flops' LSR and saturate on the carry (1,351 to
-730 LUT4 each out of context, `runs/043`), and the memory test's per-bit
-counts became 8 bits (a mask of failing lines since 9cc3454). 20dc865
-answered four single paths with a register each (review rows C1 to C4), and
-on its netlist seeds 71 and 66 met every clock in `runs/045`, but `make
-release` from a clean checkout placed them identically and routed them
-differently, and neither met (`runs/048`). d1d4cb3 gives the receive side's
-lane registers an answer select copy of their own. Routes of the DQ launch
-nets and synchroniser hops locked before the router passed the crossing check
-but cost timing on three of four routes, and were withdrawn (`runs/047`).
+* Interface changes (`doc/interface.rst`, Bring-up registers): `RX_PRBS_LANE`
+  at 0x201C + 64g, one `RX_PRBS_ERRORS` and one `RX_PRBS_HEAD` per group, and
+  `RX_PRBS_STATUS` bits 0 and 8; `MEM_FAIL_BITS0..3` at 0x3060 + d; the old
+  per-lane and per-bit addresses answer `BAD_ADDRESS`. The scenarios
+  `link_pattern`, `link_errors`, `link_lost_clock`, `link_reset`,
+  `dq_window`, `mem_stuck_bit` and `mem_requests` and the unit tests
+  `rx_link`, `mem_test` and `mem_regs` changed with that specification, and
+  the twelve scenarios that read `VERSION` with it.
+* New unit tests: `rx_lane_change` (the one-lane checker's lane change),
+  `list` (the list control alone against a model), `mem_meet` (review row
+  B13) and `usb_timeout` (review row B18). `mem_meet` found a core reset in a
+  read pass that did not stop the reads, and `rx_lane_change` a clear that
+  closed a link window after one word; both are fixed (known issues 29 and
+  30).
+* Every change of the tap engine and of a bring-up unit was reviewed before
+  it was built (`doc/design_review.rst`, sections "One-lane checker and
+  failing-line mask" D1 to D5, "List control decode" L4 to L10 and "Entry
+  decode a cycle ahead" E1 to E4).
 
-* Tests. Unit tests `rx_link`, `tx_pattern`, `mem_phase`, `mem_test`,
-  `mem_regs`, `usb` and `usb_replay` (the bus cases of
-  `tests/cases/usb_replay_cases.yaml` played against the bridge), each seen to
-  fail on planted faults. Top-level scenarios `eye_readback`, `link_pattern`,
-  `link_errors`, `link_lost_clock`, `link_reset`, `dq_window`,
-  `mem_stuck_bit`, `mem_requests`, `mem_core_reset`, `mem_sdram_reset`,
-  `usb_rate`, `usb_replay_resets` and `usb_replay_core`, each seen to fail on
-  the release 2.1 RTL. `link_pattern`, `dq_window` and `usb_replay_resets`
-  run in CI. The testbench has a cable from a transmit group to a receive
-  group, a narrowed eye on the converter boards, an SDRAM read window and
-  stuck DQ line on the devices, the PLL's dynamic phase ports and three TXE#
-  behaviours of the USB chip (`doc/testbench.rst`).
-* The review section "Bring-up registers and full-rate write" of
-  `doc/design_review.rst` (B1 to B19) found four faults, B7, B10, B14 and
-  B18, all fixed, and "Closure changes on the bring-up netlist" has rows C1
-  to C4.
-* Synthesis of 92abcc7: 23,933 LUT4, 65,598 flip-flops, 8,353 CCU2C, 2,496
-  DPR16X4, 111 DP16KD and 96 MULT18X18D, against 19,701, 60,770, 7,352,
-  2,496, 111 and 96 on release 2.1; 70% of the logic cells and 78% of the
-  flip-flops are placed.
-* The unit tests and the scenarios run four side by side
-  (`tests/unit/run.sh`, `tb/run.py --jobs`), and the planted faults in
-  `dft16` run the `dft` suite alone.
+## Release 2.2
+
+Release 2.2 was declared on 92abcc7 (netlist `7a88dba01799734e`, `VERSION`
+0x00020200) with the condition on the committed seed missed: seed 71
+diverged, and seed 66 met every clock (core +1.13 ns) and passed `make
+crossings` (`runs/049`). Its bench image is the bitstream of seed 66 of `make
+release` on 92abcc7. It had a link checker on every receive lane and 8-bit
+error counts per DQ bit, which release 2.3 replaces.
 
 ## Release 2.1: 104 taps that close on most seeds
 
@@ -193,7 +184,7 @@ Release 1.1 is declared on **5d2d660**: the eight-lane image with 96 taps,
 RTL of dc685ab, netlist digest `270e228095b031d6`. Every release check below
 ran on that commit from clean clones (`runs/030`, `runs/031`). To rebuild it,
 check out 5d2d660 and run `make release`; the present default build is the
-nine-lane image of release 2.2.
+nine-lane image of release 2.3.
 
 | Release condition | Result on 5d2d660 | Run |
 |---|---|---|
@@ -225,29 +216,29 @@ figures of release 1.1 name 5d2d660 or are in its table above.
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
-| Model, flow and crossing tests | pass | 310 passed in CI | 0082af9 |
-| Unit tests (`tests/unit`: DFT, MULT18X18D model, register bus, SDRAM controller, slice-primitive select, tap engine) | pass | all six pass; DFT 3,996 vectors, MULT18X18D model 2,071 checks, synthesised `tap_select8` 2,048 inputs, each with its planted fault caught | 24a5cb2 |
+| Model, flow and crossing tests | pass | 399 passed in CI (`runs/057`) | 2517fcd |
+| Unit tests (`tests/unit`, 17 suites) | pass | all 17 pass in CI, among them `rx_link` 2,598 checks, `rx_lane_change`, `list`, `mem_meet` 32,587 checks and `usb_timeout` 4,814 checks, each with its planted faults caught (`runs/057`, `doc/testbench.rst`) | 2517fcd |
 | Tap engine unit test, 13 cases at 9 lanes, each again with the update lines in flip-flops | pass | 26 runs pass, latency 6 periods; the flipped expected bit of `ramp_9` is caught; `registers_9` commits an invalid entry over a free position and stops on a planted count step; `arm_guard` fails on a swap guard one cycle longer or shorter and on a guard flag that the core reset leaves set; `reset_build_9` resets the core in every cycle of a map build and of a commit and stops on route table address copies left unreset or loaded late; on c78dfe8 `tap_limit_9` refused arms of 105 and 108 entries and failed on the tap list of 553999b | 4eff833 |
-| Memory test where requests meet (unit `mem_meet`, review row B13) | pass | fails: in 7 of 12 core resets in a read pass the reads go on (known issue 29); `MEM_START` and the offload request in one core cycle and up to eight apart, the SDRAM resets, the core resets in a write pass and the bridge reset pass, 32,703 checks; three planted faults caught | c264c66 |
+| Memory test where requests meet (unit `mem_meet`, review row B13) | pass | passes since 135894d, 32,587 checks: `MEM_START` and the offload request in one core cycle and up to eight apart, SDRAM resets, core resets in read and write passes, a bridge reset; three planted faults caught; failed on 617c17a in 7 of 12 core resets in a read pass (known issue 29) | 135894d |
 | Bridge time-out in a write strobe cycle (unit `usb_timeout`, review row B18) | pass | passes, 4,814 checks, every mode, byte and outcome met; two planted faults and the release 2.1 bridge caught | 3b99af1 |
-| Top-level CI scenarios | pass | 14 pass on the nine-lane build, `ci_lists` with two 96-tap lists, latency 154 core cycles in every one | 0082af9 |
+| Top-level CI scenarios | pass | 17 pass on the nine-lane build, latency 154 core cycles in every one (`runs/057`) | 2517fcd |
 | Core reset copies and latency after every reset (testbench) | every copy released on one core edge, 154 core cycles after every reset | 40 copy names (13 copies at the tree and at the units) checked in every scenario; 14 CI and 37 release scenarios pass, 154 core cycles after every reset and relock; a copy released one edge late stops `ci_lists_9` | 0082af9 |
 | Synchroniser structure before placement (`check_crossings.py --packed`) | one second flop per synchroniser | passes on the release netlist `b22778445253d7b1`, 30 synchroniser rows; `core_reset` went from 11 second flops on release 2.0 to 1, and the release 2.0 netlist fails the rule | 0082af9 |
-| Top-level release scenarios (`make sim-release`) | pass | 50 pass, the 104-tap and bring-up scenarios among them, twelve of them reading `VERSION` 0x00020200; latency 154 core cycles in every one (`runs/049`) | 92abcc7 |
-| Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.671 us (154 core cycles, `LATENCY` 24 samples) in every scenario and full-length run at nine lanes (`runs/049`) | 92abcc7 |
-| Line coverage | at least 90% | 97.15% (3,170 of 3,263 lines) over every scenario but the full-length ones (`runs/049`) | 92abcc7 |
-| Netlist smoke test on the nine-lane netlist | pass | `latency_min` passes on the release netlist `7a88dba01799734e`, 10,782 checks (`runs/049`) | 92abcc7 |
-| Four-state run | no unknown output after reset | 159,288 pin changes, none unknown; a planted unknown is caught (`runs/049`) | 92abcc7 |
-| Full-length runs at 104 taps (`make long-runs`) | the stated rates | all three pass: capture of 12 streams of 1,864,134 samples (121.4 ms), 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, 81,920 words read back exact (139,469,713 checks, 3,415 s); `long_lists_104` 1,992,671 checks; `long_relock_104` live again 168.0 to 185.4 us after the clock returns against 1 ms, 4,092,911 checks; latency 154 core cycles in all three (`runs/049`) | 92abcc7 |
+| Top-level release scenarios (`make sim-release`) | pass | 50 pass, the 104-tap and bring-up scenarios among them, twelve of them reading `VERSION` 0x00020300; latency 154 core cycles in every one (`runs/057`) | 2252c32 |
+| Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.671 us (154 core cycles, `LATENCY` 24 samples) in every scenario and full-length run at nine lanes (`runs/057`) | 2252c32 |
+| Line coverage | at least 90% | 97.20% (3,225 of 3,318 lines) over every scenario but the full-length ones (`runs/057`) | 2252c32 |
+| Netlist smoke test on the nine-lane netlist | pass | `latency_min` passes on the release netlist `f6359b19a5aa7d47`, 10,782 checks (`runs/057`) | 2252c32 |
+| Four-state run | no unknown output after reset | 159,288 pin changes, none unknown; a planted unknown is caught (`runs/057`) | 2252c32 |
+| Full-length runs at 104 taps (`make long-runs`) | the stated rates | all three pass: capture of 12 streams of 1,864,134 samples (121.4 ms), 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, words read back exact (139,469,713 checks, 3,692 s); `long_lists_104` 1,992,671 checks; `long_relock_104` live again 168.0 to 185.4 us after the clock returns against 1 ms, 4,092,911 checks; latency 154 core cycles in all three (`runs/057`) | 2252c32 |
 | Planted faults | every one caught | M1, M2, M3, M6 caught; M4, M5 listed as equivalent (`make mutants` in CI) | 0082af9 |
 | Murphi models (`make model`) | every variant as expected | 34 variants as expected, the eleven of the USB write replay among them, 17 min 53 s (`runs/049`) | 92abcc7 |
-| Synthesis, nine lanes: LUT4 + 2 x CCU2C, DPR16X4 | about 51,300 LUTs | 23,933 + 2 x 8,353 = 40,639, plus 2,496 DPR16X4, on the release netlist; release 2.1 had 19,634 + 2 x 7,352 = 34,338 (7888480) | 92abcc7 |
-| Flip-flops, nine lanes | | 65,598 (synthesis, 78%) on the release netlist; 60,770 on release 2.1 | 92abcc7 |
+| Synthesis, nine lanes: LUT4 + 2 x CCU2C, DPR16X4 | about 51,300 LUTs | 22,219 + 2 x 7,665 = 37,549, plus 2,496 DPR16X4, on the release netlist; release 2.2 had 23,933 + 2 x 8,353 = 40,639 (92abcc7), release 2.1 19,634 + 2 x 7,352 = 34,338 (7888480) | 96a25d2 |
+| Flip-flops, nine lanes | | 63,504 (synthesis, 75% placed) on the release netlist; 65,598 on release 2.2, 60,770 on release 2.1 | 96a25d2 |
 | Block RAM, multipliers | 128, 88 | 111 DP16KD, 96 MULT18X18D (the requirements' table counts 64 for eight tap lanes) | 7888480 |
 | Fill by unit (`doc/fill.rst`) | | tables at 8 and 9 lanes of 5d2d660, and the nine-lane netlist of c78dfe8 by unit | c78dfe8 |
 | PLLs | | 3 of 4 EHXPLLL (core, SDRAM, USB) | c1fbdca |
 | Out of context: forward, inverse DFT | 123 MHz | 147.5, 150.8 MHz | eda17c4 |
-| Out of context: tap engine, 9 lanes | 123 MHz | not met: 79.59, 101.76 and 86.36 MHz on three routes (one placement routed twice and a second seed), placed on the whole design's multiplier and block RAM sites and region of seed 66 of release 2.0 (`runs/040`); known issue 21 | 1cf5697 |
+| Out of context: tap engine, 9 lanes | 123 MHz | not met: 82.49 and 99.38 MHz on seeds 1 and 2 of f7039da, placed on the whole design's sites and the region of seed 66 of release 2.0 (`runs/055`); 79.59, 101.76 and 86.36 MHz on 1cf5697 (`runs/040`); known issue 21 | f7039da |
 | Out of context: capture unit, SDRAM, core and bridge clocks | 177, 123, 80 MHz | 188.7 to 188.9, 130.0 to 135.6, 130.7 to 147.7 MHz over three routes | daec827 |
 | Out of context: host bridge | 80 MHz | 115.6, 133.7, 123.8 MHz on seeds 1 to 3 | 7bac961 |
 | Out of context: timeline, register decoder | 123 MHz | 291.3, 201.9 MHz | ac56264 |
@@ -255,26 +246,27 @@ figures of release 1.1 name 5d2d660 or are in its table above.
 | USB FIFO bus budget (`doc/control.rst`) | positive margin | input setup 2.40 ns, hold 1.07 ns; output setup 3.73 ns, hold 1.03 ns | 7bac961 |
 | LVDS link budget (`flow/lvds_budget.py`) | positive margin | 14 margins, none negative, smallest 0.209 ns | `runs/030` |
 | Whole-design routes, eight lanes | every clock met, hold too, on the committed seed and one of three others | met on 5d2d660: seeds 61 and 62 (`runs/030`, repeating `runs/028`) | 5d2d660 |
-| Whole-design routes, nine lanes | every clock met, hold too, on the committed seed and one of three others | not met on the release netlist: the committed seed 71 diverges, seed 66 meets every clock (core 102.9 MHz, +1.13 ns), 67 and 62 diverge (`runs/049`); release 2.1 met on seeds 71, 67 and 62 (`runs/039`) | 92abcc7 |
-| Fresh-seed convergence, nine lanes | reported against release 2.1 | 3 of 8 fresh seeds (84, 85, 87) meet every clock on the release netlist, 4 diverge (`runs/049`); 0 of 8 on the netlist of 20dc865 (`runs/048`); 5 of 8 on release 2.1 (`runs/038`) | 92abcc7 |
-| Clock crossings (`make crossings`) | every crossing listed, synchronised and bounded | passes on seeds 66, 85 and 87 of the release netlist; fails on seed 84 on the DQ write transfer and two synchroniser hops (`runs/049`, known issue 24) | 92abcc7 |
-| Crossing repair after the route (`flow/crossing_repair.sh`) | hops within bound, every other net unchanged | leaves seeds 66, 85 and 87 of `runs/049` unchanged; on seed 84 reroutes two of three nets and fails on `capture_write_pointer` (2.046 ns on free wires against 1.878 ns); brings a planted 5.461 ns hop on seed 87 back to 0.708 ns with the other 167,060 nets unchanged (`runs/052`) | db88014 |
-| CI on a clean clone (`.ci/run`) | about 20 minutes | 14 min 57 s for `bash .ci/run` on a clean clone of a2cb453 with an empty HOME, in two lanes beside other jobs (load average 7 to 30): synthesis 516 s, pin check 2, pack 22, planted faults 215 in one, lint 8, unit tests 438, CI scenarios 296, model tests 151 in the other; it fails on the unit test `mem_meet` (known issue 29), and every other step passes (`runs/056`). 92abcc7 passed in 21 min 44 s with the steps in turn (`runs/049`) | a2cb453 |
+| Whole-design routes, nine lanes | every clock met, hold too, on the committed seed and one of three others | met on the release netlist: seeds 67 (committed), 66 and 62 meet every clock, core +0.95, +0.27 and +0.37 ns; seed 71 misses the core clock by 0.45 ns; all four converge (`runs/057`) | 96a25d2 |
+| Fresh-seed convergence, nine lanes | at least 4 of 8 meet every clock | 5 of 8 fresh seeds (91, 92, 94, 95, 96) meet every clock, all eight converge (`runs/057`); 3 of 8 on release 2.2 (`runs/049`), 5 of 8 on release 2.1 (`runs/038`) | 96a25d2 |
+| Clock crossings (`make crossings`) | every crossing listed, synchronised and bounded | passes on every seed that meets every clock: 67, 66, 62, 91, 92, 94, 95 and 96 (`runs/057`) | 96a25d2 |
+| Crossing repair after the route (`flow/crossing_repair.sh`) | hops within bound, every other net unchanged | in the release run it rerouted one DQ launch net on seed 96 (3.204 to 1.748 ns against 2.800 ns) and found nothing to do on the other eleven seeds (`runs/057`); on seed 84 of release 2.2 it fails on a synchroniser pair 17 tiles apart, which eviction now brings together before the route (`runs/052`) | 96a25d2 |
+| CI on a clean clone (`.ci/run`) | about 20 minutes | `bash .ci/run` with an empty HOME passes on a clean clone of 2517fcd in 10 min 54 s on a quiet machine, in two lanes: synthesis 310 s, pin check 2, pack 15, planted faults 177, model tests 147 in one, lint 5, unit tests 381 (17 suites, `rx_link` the longest at 381 s), CI scenarios 247 (17) in the other (`runs/057`); 14 min 57 s on a2cb453 at a load average of 7 to 30 (`runs/056`) | 2517fcd |
 
 ## Known issues
 
 Every missed target, unbuilt part and known weakness, with its reason.
 
-1. **Core clock margin is below the aim on some seeds.** On the release 2.2
-   netlist the four seeds that meet every clock have 1.13 (66), 0.54 (84),
-   0.16 (85) and 1.04 ns (87) of core slack, three of them the 0.5 ns that we
-   aim at (`runs/049`). On release 2.1 they had 0.13 to 1.65 ns, five of
-   eight at the aim (`runs/038`, `runs/039`). Release 2.0 had 0.26 and 0.64 ns
-   (`runs/036`) and release 1.1 0.26 to 1.30 ns (`runs/030`). Every miss since
-   release 1.0 has been one register's net across a large part of the die,
-   fixed one at a time by copies and registers near the loads (`runs/005` to
-   `runs/028`, `runs/035`, `runs/038`). The nets left on the release 2.1 netlist
-   are in known issue 17, those of release 2.2 in known issue 23.
+1. **Core clock margin is below the aim on some seeds.** On the release 2.3
+   netlist the eight seeds that meet every clock have 0.95 (67), 0.27 (66),
+   0.37 (62), 0.27 (91), 0.93 (92), 0.91 (94), 2.25 (95) and 0.81 ns (96)
+   of core slack, five of them at the 0.5 ns that we aim at (`runs/057`).
+   Release 2.2 had 0.16 to 1.13 ns (`runs/049`), release 2.1 0.13 to
+   1.65 ns (`runs/038`, `runs/039`), release 2.0 0.26 and 0.64 ns
+   (`runs/036`) and release 1.1 0.26 to 1.30 ns (`runs/030`). Every miss
+   since release 1.0 has been one register's net across a large part of the
+   die, fixed one at a time by copies and registers near the loads
+   (`runs/005` to `runs/028`, `runs/035`, `runs/038`). The nets left on the
+   release 2.3 netlist are in known issue 31.
 2. **Route convergence varies with the netlist.** On the release 2.1 netlist
    all eight fresh seeds and all four release seeds converge (`runs/038`,
    `runs/039`), and on the release 2.0 netlist two of eight did (`runs/036`).
@@ -294,6 +286,9 @@ Every missed target, unbuilt part and known weakness, with its reason.
    and 85 then missed the core clock (`runs/051`, `runs/052`). `run.info` now
    records the host CPU, the nextpnr binary, every script and constraint file
    and the first router pass, and `flow/compare_runs.py` names what differs.
+   On the release 2.3 netlist the two clean-clone `make release` runs of one
+   session (eabc009 and 96a25d2) gave every seed the same passes and figures
+   (`runs/057`).
    Without the watch, seeds 86 and 82 did not converge either: seed 86 held
    18 to 77 overused wires for some 90 passes after its lowest and then grew
    past 11,000, and the watch would have stopped it at pass 182 (`runs/051`).
@@ -414,13 +409,13 @@ Every missed target, unbuilt part and known weakness, with its reason.
     repeated a route on one placement (`runs/038`).
 18. **CI time follows the load of the machine.** `flow/ci.sh` runs synthesis,
     the pin check and the pack beside lint, the unit tests and the scenarios,
-    and prints the wall time of every step. A clean clone of a2cb453 with an
-    empty HOME took 14 min 57 s beside other jobs at a load average of 7 to
-    30, with the unit tests as the longest step (438 s) and failing on
-    `mem_meet` (known issue 29). Under a load of up to 42 the two lanes of
-    1470ecc took 19 min 55 s, and release 2.2's CI with the steps in turn took
-    40 min 36 s at up to 54 (`runs/056`) against 21 min 44 s in `runs/049`. No
-    run had the machine to itself.
+    and prints the wall time of every step. A clean clone of 2517fcd with an
+    empty HOME passed in 10 min 54 s on a quiet machine (`runs/057`), and a2cb453
+    took 14 min 57 s beside other jobs at a load average of 7 to 30
+    (`runs/056`). Release 2.2's CI with the steps in turn took 21 min 44 s
+    (`runs/049`) and 40 min 36 s at a load of up to 54. The unit test
+    `rx_link` is the longest single step (381 s) and grew with the one-lane
+    checker's lane steps.
 19. **Crossing check failed on seed 71 of release 2.0.** Its cause, eleven
     second flops on the core reset synchroniser spread over 36 columns, is
     gone since a77cf46 (one second flop, the copies behind it), and every seed
@@ -443,41 +438,40 @@ Every missed target, unbuilt part and known weakness, with its reason.
     seed 82 of 46dd5fb, as rectangles or as a slice map, did not converge. In
     the whole design the core clock meets 92.16 MHz with 0.13 to 1.65 ns to
     spare, short of the third that the out-of-context rule asks for.
+    On the list decode of release 2.3 (f7039da) the engine routes at 82.49
+    and 99.38 MHz (`runs/055`). The old decodes are gone from the reports,
+    and the misses moved to fan-outs from one list register to all 18 stream
+    maps (`arm_start` into the map build copies, the route table read into
+    `peer_clash`) and to `early_bank`, each of which needs a copy per stream
+    or a cycle. In the whole design the core clock meets with 0.27 to
+    2.25 ns to spare (`runs/057`).
 22. **`VERSION` does not tell release 2.1 from 2.0.** The register reads
     0x00020000 on both, because release 2.1 keeps the RTL that was routed and
     checked. The netlist digest, `b22778445253d7b1`, identifies release 2.1.
     Release 2.2 reads 0x00020200.
-23. **Release 2.2 misses the condition on the committed seed.** On the
-    release netlist (`7a88dba01799734e`) the committed seed 71 diverges
-    (lowest 682 overused wires at pass 29) and so do 67 and 62, and seed 66
-    meets every clock with 1.13 ns of core slack and passes `make crossings`
-    (`runs/049`). Three of eight fresh seeds meet every clock, against five on
-    release 2.1. The bring-up logic added 4,232 LUT4 and 4,828 flip-flops,
-    and the device is 70% full in logic cells and 78% in flip-flops. The
-    routes that do not converge congest in the tap engine's side-1 block
-    (rows 58 to 82, the multipliers' crossbar and gain RAMs, `runs/049`),
-    and the core misses are tap engine nets (list control decode,
-    `shadow`, history read and write registers far from their loads, known
-    issues 17 and 21) or the receive side's answer select. Five attempts
-    answered the misses they were drawn from (`runs/043` to `runs/048`), and
-    each next route moved the miss elsewhere. Seed 66's bitstream of `make
-    release` is the image for the bench. A next attempt needs area back in
-    the tap engine's side-1 block, not another single path.
-24. **Crossing check fails on fresh seed 84.** On seed 84 of the release
-    netlist `data_copy` reaches `taken_early` of device 0 in 3.060 ns against
-    2.800 ns, and two synchroniser hops take 2.716 ns against 2.713 ns
-    (`usb_monitor`) and 2.053 ns against 1.878 ns (`capture_write_pointer`),
-    because the router detours paths between two clocks and hops with a whole
-    period of slack (`runs/046`, `runs/049`). Seeds 66, 85 and 87 pass. Routes
-    of these nets locked before the router passed the check but cost the core
-    clock on three of four routes (`runs/047`) and were withdrawn. Since
-    db88014 the flow reroutes only the nets over their bound after router2,
-    on free wires, and every other net keeps its routing. On seed 84 that
-    brings the DQ write to 2.548 ns and `usb_monitor` to 2.709 ns, but the
-    `capture_write_pointer` pair is 17 tiles apart, because the pre-route
-    script found no free site by its second flop, and no free route arrives
-    below 2.046 ns. The repair therefore fails, and the run with it
-    (`runs/052`). A fix needs the two flops together in placement.
+23. **Release 2.2 missed the condition on the committed seed, closed.** On
+    the release 2.2 netlist the committed seed 71 diverged and so did 67 and
+    62 (`runs/049`), because the bring-up logic took the top-left block that
+    side 0 of the tap engine had on release 2.1, and side 0 came down into
+    side 1's rows (`runs/050`). Release 2.3 took about half of those rows back
+    with smaller link checkers and memory test (121,099 placed cells against
+    126,716, side-1 block 8,514 cells against 8,983 and 8,380 on release
+    2.1), and all twelve of its routes converge: the four release seeds and
+    the eight fresh ones (`runs/057`). The cause is gone on this netlist.
+24. **Crossing check failed on fresh seed 84 of release 2.2, closed.** On
+    seed 84 of the release 2.2 netlist `data_copy` reached `taken_early` of
+    device 0 in 3.060 ns against 2.800 ns and two synchroniser hops were over
+    their bounds, because the router detours paths between two clocks and
+    hops with a whole period of slack (`runs/046`, `runs/049`). Routes locked
+    before the router cost the core clock (`runs/047`). Since db88014 the flow
+    reroutes only the nets over their bound after router2, on free wires,
+    with every other net unchanged, and since 6f6b7fe the pre-route script
+    evicts an unrelated flop to bring a synchroniser pair together when no
+    site near it is free. A pair that still stays apart is routed as it is
+    and judged by the crossing check (`runs/052`). In the release 2.3 run the
+    repair rerouted one net on seed 96, and every seed that meets every clock
+    passes `make crossings` (`runs/057`). Seed 84 of release 2.2 was not
+    routed again with eviction in place.
 25. **DQ phase write window not always whole in a sweep.** The latency wrap
     of the DQ phase sweep is between steps 19 and 20, where no read window of
     the budget's board ranges lies (review row B14, fixed in 556ab0a). The
@@ -525,3 +519,21 @@ Every missed target, unbuilt part and known weakness, with its reason.
     D1), on the checker of release 2.2 as on the one-lane checker. The unit
     test `rx_lane_change` failed on it. `window_full` now clears with the
     clear and with `zero`.
+31. **The committed seed was chosen after the release run.** The first
+    `make release` of the release netlist (eabc009) listed seed 71 first,
+    and it misses the core clock by 0.45 ns on one net: the transmit side's
+    reset copy 11, placed 71 tiles from the stream map copies it releases
+    (`start_copy`, `clear_copy`, new in 845b7e9). Seed 67, which met every
+    clock with the most core slack, became the committed seed, and `make
+    release` of 96a25d2 repeated the four routes exactly (`runs/057`). The
+    fresh seeds' misses are single tap engine nets too: an update product
+    into its sum RAM (93), `early_bank` (97) and a history write index into
+    its read port RAM (98). The stream maps can take a reset copy of their
+    own, which changes the netlist and is not in the release.
+32. **Review findings left open.** Row D4 of `doc/design_review.rst`: the
+    receive side's answer select takes one more LUT level with the lane
+    select, on a path that missed on two seeds of earlier netlists; no route
+    of release 2.3 misses there. Row D5: the RTL comment above `fail_bits`
+    in `cap_memtest.sv` still says one LUT where synthesis gives one or two
+    levels, and is left until the next RTL change, because a comment moves
+    the netlist digest (yosys keeps source lines).

@@ -125,3 +125,10 @@ place and route.
 
 Seed 71's miss was not answered: a reset copy for the stream map copies would change the
 netlist, and the release would have to be built and checked again.
+
+## CI
+
+`bash .ci/run` with an empty HOME on a clean clone of 2517fcd passed in 10 min 54 s (654 s) on
+a quiet machine (load average 0.0 at the start): packages 3 s; netlist lane synthesis 310 s,
+pin check 2, pack 15; other lane lint 5, unit tests 381 (17 suites), CI scenarios 247 (17),
+planted faults 177, model and flow tests 147 (399 passed).
