@@ -151,8 +151,10 @@ the lanes, in which every hop is between neighbouring lanes.
   first slot that uses it. A product adds into its entry with a
   read-modify-write in one cycle (asynchronous read, add, write), so slot
   ``s + 1`` sees the write of slot ``s`` without a bypass. A first use reads
-  entry 0, which is never written and keeps its initial value, so no clear or
-  valid bit is needed.
+  entry 0, which keeps its initial value, so no clear or valid bit is needed.
+  The write enables of the update RAM and of every readout copy are gated off
+  for local entry 0 at the RAM, so no map, list bank or power-up state of the
+  update registers can write it.
 * The RAM holds two halves, selected by the parity of the sample (the part),
   so the readout of one sample overlaps the updates of the next.
 * The update delay line ends in an update register per component (I and Q),

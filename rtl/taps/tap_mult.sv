@@ -364,12 +364,14 @@ module tap_mult #(
       {tap, local_entry, read_entry, part} <= line_out[7:0];
     end
 
-    // Entry 0 of each part is never written, so a first update starts from BASE without a mux.
+    // Entry 0 of each part is the base of every first update, so no write reaches it, whatever
+    // the maps or the power-up state of the update registers hold. The gate sits on the write
+    // enable, off the read, add and write loop.
     assign new_sum = old_sum + {{2{product[31]}}, product};
 
     tap_dpram #(.WIDTH(34), .INIT(BASE)) u_sum (
       .clk   (clk),
-      .we    (tap),
+      .we    (tap && local_entry != '0),
       .waddr ({part, local_entry}),
       .wdata (new_sum),
       .raddr ({part, read_entry}),
@@ -425,9 +427,10 @@ module tap_mult #(
         read_addr  <= {early_read_part, bin_map[channel*3 +: 3]};
       end
 
+      // entry 0 holds the base, as in the partial sums
       tap_dpram #(.WIDTH(34), .INIT(BASE)) u_copy (
         .clk   (clk),
-        .we    (write_en),
+        .we    (write_en && write_addr[2:0] != '0),
         .waddr (write_addr),
         .wdata (write_data),
         .raddr (read_addr),
