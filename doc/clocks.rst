@@ -208,7 +208,7 @@ a register access to a domain in reset completes with ``IN_RESET``.
      - reset pin, core PLL unlock, divider restart
      - asynchronous
      - two flops on ``clk`` after the divider phase matched, then two stages in each unit's copy
-     - timeline, live flags, pending arm, history count, running capture. Outputs go idle.
+     - timeline, live flags, pending arm, history count, running capture, status lights. Outputs go idle.
      - tap tables, active bank, trims, capture selection
    * - rx A, B
      - clock absent, alignment failed, core reset
@@ -237,9 +237,9 @@ a register access to a domain in reset completes with ``IN_RESET``.
   ``core_ready``). Behind the second flop every unit has its own copy of two
   plain register stages (``reset_copy[*].early``, ``reset_copy[*].released``),
   thirteen in all: the send pipeline, the transmit groups, the receive side,
-  the forward DFT, the timeline and registers, the inverse DFT, the capture
-  unit, the bridge, each receive group, the tap engine, the list's stream maps
-  and the lanes' read control. The last two have copies of their own since
+  the forward DFT, the timeline and registers, the inverse DFT with the
+  status lights, the capture unit, the bridge, each receive group, the tap
+  engine, the list's stream maps and the lanes' read control. The last two have copies of their own since
   79e8a1b, because the tap engine's copy reached them across the die (11.48 ns
   of route on seed 88 of ``runs/038``). Every copy is released
   on the same edge, four core cycles after the phase has matched, and no

@@ -58,7 +58,7 @@ module korat_top
   logic edge_clk, phase_ref, core_pll_lock;
   logic sdram_clk, sdram_dq_clk, sdram_pll_lock;
   logic                        clk;
-  logic [RESET_COPIES-1:2]     core_rst_n;   // rx, dft, control, idft, capture, bridge, rx groups, taps, stream maps, lanes
+  logic [RESET_COPIES-1:2]     core_rst_n;   // rx, dft, control, idft and lights, capture, bridge, rx groups, taps, stream maps, lanes
 
   // CORE PLL
   // 30.72 MHz x 6 = 184.32 MHz edge clock, VCO 552.96 MHz. CLKOS gives the
@@ -322,14 +322,22 @@ module korat_top
   // STATUS LIGHTS
   // Four stages, so the sources are not pulled to the pins in the far corner. With two, the
   // receive live flags sat by the lights, 13.48 ns of route from their load enable (seed 65 of
-  // runs/022).
+  // runs/022). The core clock is held through a core reset, so every stage is cleared at once,
+  // by the inverse DFT's copy, whose loads sit on the right towards the pins. Every source is
+  // still low for cycles after the release, so the edge on which a stage leaves reset is free.
   logic [3:0] led_stage [3];
 
-  always_ff @(posedge clk) begin
-    led_stage[0] <= {capture_running, port_live[1], port_live[0], tl_run};
-    led_stage[1] <= led_stage[0];
-    led_stage[2] <= led_stage[1];
-    led          <= led_stage[2];
-  end
+  always_ff @(posedge clk or negedge core_rst_n[5])
+    if (!core_rst_n[5]) begin
+      led_stage[0] <= '0;
+      led_stage[1] <= '0;
+      led_stage[2] <= '0;
+      led          <= '0;
+    end else begin
+      led_stage[0] <= {capture_running, port_live[1], port_live[0], tl_run};
+      led_stage[1] <= led_stage[0];
+      led_stage[2] <= led_stage[1];
+      led          <= led_stage[2];
+    end
 
 endmodule
