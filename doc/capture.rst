@@ -153,6 +153,14 @@ work in that row, so no burst has to be filled in advance.
   200 us), PRECHARGE ALL, eight AUTO REFRESH, LOAD MODE REGISTER. ``sd_dqm``
   is high until then. ``CAP_STATUS.sdram_ready`` follows the end of this
   sequence.
+* The devices keep their power, their contents and an open row while the
+  SDRAM clock stops, and that row must close within tRAS(max), 120 us after
+  its ACTIVE. Only the first initialisation after configuration therefore
+  waits the 200 us. Every initialisation after an SDRAM reset issues PRECHARGE
+  ALL after 16 cycles of COMMAND INHIBIT on the restarted clock, more than
+  the tXSR of a self refresh exit, and goes on with the same refreshes and
+  mode load. The controller tells the two apart by ``powered``, a flop with no
+  reset that configuration starts at 0 and the first PRECHARGE ALL sets.
 * Refresh: a request every ``SDRAM_REFRESH_CYCLES`` (2,000) cycles. An open
   row is closed first, which can delay a request by up to about 10 cycles, so
   the interval stays under the 2,078 cycles of the specification.

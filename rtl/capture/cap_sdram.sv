@@ -64,6 +64,7 @@ module cap_sdram #(
   localparam int T_RFC = 9;
   localparam int T_MRD = 2;
   localparam int INIT_REFRESHES = 8;
+  localparam int WAKE_CYCLES    = 16;   // restarted clock before PRECHARGE ALL, covers tXSR
 
   // MODE REGISTER
   // Burst length 1, sequential, CAS latency 3, programmed burst for writes.
@@ -73,6 +74,7 @@ module cap_sdram #(
   localparam logic [3:0] CMD_INHIBIT = 4'b1111;
 
   localparam int INIT_W    = $clog2(INIT_CYCLES + 1);
+  localparam int WAKE_W    = $clog2(WAKE_CYCLES + 1);
   localparam int REFRESH_W = $clog2(REFRESH_CYCLES);
 
   // Timers are thermometer codes, bit k high while more than k cycles remain.
@@ -98,6 +100,9 @@ module cap_sdram #(
   logic                 power_up, init_refresh, init_mode, idle, writing, reading;
   logic [INIT_W-1:0]    init_timer;
   logic                 init_done;
+  logic [WAKE_W-1:0]    wake_timer;
+  logic                 wake_done;
+  logic                 powered;            // the power-up wait has passed since configuration
   logic [TIMER_TOP:1]   timer;
   logic [RC_TOP:1]      rc_timer;
   logic [RAS_TOP:1]     ras_timer;
@@ -254,7 +259,7 @@ module cap_sdram #(
     refresh_next = refresh_tick || refresh_due;                 // no refresh issued now
     start_write  = words_idle && drained;
 
-    next_precharge_power = power_up && !issue_precharge_power && init_done;
+    next_precharge_power = power_up && !issue_precharge_power && (init_done || (powered && wake_done));
     next_refresh_init    = init_refresh && !issue_refresh_init && !timer[1];
     next_mode            = init_mode && !issue_mode && !timer[1];
 
@@ -298,6 +303,8 @@ module cap_sdram #(
       reading      <= 1'b0;
       init_timer   <= INIT_W'(INIT_CYCLES);
       init_done    <= 1'b0;
+      wake_timer   <= WAKE_W'(WAKE_CYCLES);
+      wake_done    <= 1'b0;
       timer        <= '0;
       rc_timer     <= '0;
       ras_timer    <= '0;
@@ -306,6 +313,8 @@ module cap_sdram #(
     end else begin
       if (init_timer != '0) init_timer <= init_timer - 1'b1;
       init_done <= init_timer == '0;
+      if (wake_timer != '0) wake_timer <= wake_timer - 1'b1;
+      wake_done <= wake_timer == '0;
 
       power_up     <= power_up && !issue_precharge_power;
       init_refresh <= (init_refresh && !(issue_refresh_init && refreshes == 3'(INIT_REFRESHES - 1))) || issue_precharge_power;
@@ -323,6 +332,17 @@ module cap_sdram #(
       rc_timer  <= (rc_timer >> 1) | ({RC_TOP{issue_refresh || issue_active}} & RC_SPAN[RC_TOP:1]);
       ras_timer <= (ras_timer >> 1) | ({RAS_TOP{issue_active}} & RAS_SPAN[RAS_TOP:1]);
     end
+
+  // WARM START
+  // The devices keep their power and their open row while the SDRAM clock stops, and that row
+  // must close within tRAS(max) of its ACTIVE. powered has no reset and is 0 from configuration,
+  // so only the first initialisation waits INIT_CYCLES. Every later one issues PRECHARGE ALL
+  // after WAKE_CYCLES. A reset that cuts the first PRECHARGE ALL may leave powered at either
+  // value, and both are safe, because no row has been opened yet.
+  initial powered = 1'b0;
+
+  always_ff @(posedge clk)
+    if (issue_precharge_power) powered <= 1'b1;
 
   // REFRESH TIMER
   always_ff @(posedge clk or negedge local_rst_n)
