@@ -470,7 +470,7 @@ pin that reaches a register of another clock is a crossing of its own.
      - ``usb``
      - ``core_rst_n``
      - ``u_bridge.u_xing.core_run_meta``, ``u_bridge.u_xing.ready_meta``, ``reg_xing.sv:*``
-     - reset synchroniser (core in reset, ready level cleared)
+     - reset synchroniser (core in reset, ready level cleared), each output taken into one register that only the bridge reset clears
      - 2 bridge cycles
    * - ``usb_reset``
      - ``core``, asynchronous

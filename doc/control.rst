@@ -86,14 +86,17 @@ Time-out
 
 A down-counter runs while the bridge reads a command or answers one (states
 ``S_READ``, ``S_OFFER``, ``S_REPLY``, ``S_STREAM`` and ``S_DRAIN``). It is
-reloaded from ``BRIDGE_TIMEOUT`` by every byte read, every byte the chip takes,
-every offload word taken and the offload answer, and whenever the bridge is
-idle, executing a command or waiting for the register crossing. A byte that
-moves in the last cycle restarts the count. A strobe on the bus is judged one
-cycle later, so the count does not expire while ``usb_wr_n`` is low, and an
-answer is therefore either sent whole or cut. The crossing is left out because it always ends, with ``IN_RESET`` at worst, within the 16-cycle
-unit limit of the decoder plus the synchronisers. When the counter reaches zero
-the command is abandoned:
+reloaded from ``BRIDGE_TIMEOUT`` by every byte read, every byte the chip
+takes, every offload word taken and the offload answer, and whenever the
+bridge is idle, executing a command or waiting for the register crossing. A
+byte that moves in the last cycle restarts the count. A strobe on the bus is
+judged one cycle later, so the count does not expire while ``usb_wr_n`` is
+low, and an answer is therefore either sent whole or cut. The register
+crossing (``S_XING``) is left out, because every access ends there with its
+answer or with ``IN_RESET``. ``core_regs`` answers every request, with
+``BAD_ADDRESS`` at worst once the unit limit has passed (core register decoder
+below), and a core reset ends the access through ``core_ready`` (register
+crossing below). When the counter reaches zero the command is abandoned:
 
 * in ``S_READ`` the partial command is dropped, ``usb_oe_n`` goes high and no
   reply is sent
@@ -261,8 +264,19 @@ read takes 4.
 An access while the bridge sees the core in reset completes at once with
 ``IN_RESET``. The core reset also clears the bridge's copy of the ready level
 directly, so the bridge never acts on a ready level from before a core reset.
-The bridge's view of a core reset ends two bridge cycles after the core's own,
-and an access that starts inside that window still reports ``IN_RESET``.
+
+The core reset clears the two synchronisers (``core_run_sync`` and
+``ready_sync``) at any point of a bridge cycle. Each of them therefore feeds
+exactly one register on ``bridge_clk`` that only the bridge reset clears
+(``core_running`` and ``core_ready``), and every decision of the bridge side
+reads those registers. All flops that one decision loads (``bridge_state``,
+``req_level``, ``done``, ``done_status`` and ``done_rdata``) then see the same
+view of the core reset on every edge, and no access can end in ``U_IDLE``
+without its ``done`` pulse or leave the request high. ``BRIDGE_STATUS`` bit 0
+comes from ``core_running`` too. The bridge sees a core reset within two
+bridge cycles of its assertion. Its view ends three bridge cycles after the
+core's own, and an access that starts inside that window still reports
+``IN_RESET``.
 
 Reset on either side
 ~~~~~~~~~~~~~~~~~~~~

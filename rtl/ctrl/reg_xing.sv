@@ -63,12 +63,25 @@ module reg_xing
     else             {core_run_sync, core_run_meta} <= {core_run_meta, 1'b1};
   end
 
-  assign core_in_reset = !core_run_sync;
-
   always_ff @(posedge usb_clk or negedge ready_rst_n) begin
     if (!ready_rst_n) {ready_sync, ready_meta} <= 2'b00;
     else              {ready_sync, ready_meta} <= {ready_meta, ready_level};
   end
+
+  // CORE VIEW
+  // The clear of both synchronisers lands at any point of a bridge cycle, so
+  // each is taken into one register that only the bridge reset clears, and
+  // every bridge decision reads that register. Otherwise the flops of one
+  // decision could see a core reset on different edges.
+  logic core_running;
+  logic core_ready;
+
+  always_ff @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) {core_ready, core_running} <= 2'b00;
+    else            {core_ready, core_running} <= {ready_sync, core_run_sync};
+  end
+
+  assign core_in_reset = !core_running;
 
   // The acknowledge synchroniser resets high, so after a bridge reset no new
   // request rises until the core has dropped the acknowledge of an old one.
@@ -107,7 +120,7 @@ module reg_xing
           done         <= 1'b1;
           done_status  <= ST_IN_RESET;
           done_rdata   <= '0;
-        end else if (ready_sync && !ack_sync) begin
+        end else if (core_ready && !ack_sync) begin
           bridge_state <= U_WAIT;
           req_level    <= 1'b1;
         end
@@ -119,7 +132,7 @@ module reg_xing
           done         <= 1'b1;
           done_status  <= answer_status;
           done_rdata   <= answer_rdata;
-        end else if (!ready_sync) begin
+        end else if (!core_ready) begin
           bridge_state <= U_IDLE;
           req_level    <= 1'b0;
           done         <= 1'b1;
