@@ -100,6 +100,15 @@ after a bridge reset
 The word on offer is a register loaded from the FIFO, so a reset of the FIFO
 never changes a word that the bridge has started to send.
 
+The start, length and refusal that the core hands over carry no reset. They
+change only when the core sees a new request edge, so a core reset never
+changes them while the bridge side takes them. The bridge side sees the core
+reset through a synchroniser that the core reset clears (``core_up``). That
+clear lands at any point of a bridge cycle, so ``core_up`` feeds one register
+on the bridge clock (``core_running``) that only the offload reset clears.
+The idle and ``ASK`` decisions read that register, and every flop that one of
+them loads sees the same view of the core reset.
+
 Crossing FIFOs
 --------------
 

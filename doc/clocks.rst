@@ -498,14 +498,14 @@ pin that reaches a register of another clock is a crossing of its own.
      - ``usb``
      - ``u_capture.off_start_core``, ``u_capture.off_length_core``, ``u_capture.u_core.off_start_q``, ``u_capture.u_core.off_length_q``, ``cap_core.sv:*``
      - ``cap_offload.sv:*``, ``u_capture.off_req``
-     - handshake fields, start, length and refusal held while acknowledged, under ``offload_acknowledge``
+     - handshake fields with no reset, start, length and refusal held while acknowledged, under ``offload_acknowledge``
      - one offload in flight
    * - ``offload_core_reset``
      - ``core``
      - ``usb``
      - ``core_rst_n``
      - ``u_capture.u_offload.u_core.stages``, ``cap_sync.sv:*``
-     - reset synchroniser (core up)
+     - reset synchroniser (core up), output taken into one register that only the offload reset clears
      - 2 bridge cycles
    * - ``capture_write_pointer``
      - ``core``

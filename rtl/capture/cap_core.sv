@@ -104,6 +104,9 @@ module cap_core
     length      = 32'd1;
     off_start   = '0;
     off_length  = '0;
+    off_refused = 1'b0;
+    off_start_q = '0;
+    off_length_q = '0;
     phase_setting = 5'd4;
     mem_passes  = '0;
     mem_base    = '0;
@@ -464,16 +467,19 @@ module cap_core
     if (!rst_n) begin
       offload_running <= 1'b0;
       off_ack         <= 1'b0;
-      off_refused     <= 1'b0;
-      off_start_q     <= '0;
-      off_length_q    <= '0;
     end else if (!req_sync) begin
       offload_running <= 1'b0;
       off_ack         <= 1'b0;
     end else if (req_sync && !req_last) begin
       off_ack         <= 1'b1;
-      off_refused     <= !offload_accept;
       offload_running <= offload_accept;
+    end
+
+  // The answer fields carry no reset, so a core reset never changes them
+  // while the bridge side takes them. They change only on a new request.
+  always_ff @(posedge clk)
+    if (req_sync && !req_last) begin
+      off_refused <= !offload_accept;
       if (offload_accept) begin
         off_start_q  <= off_start;
         off_length_q <= off_length;

@@ -40,11 +40,19 @@ module cap_offload (
   typedef enum logic [2:0] {IDLE, ASK, FLUSH, STREAM, CLOSE} state_t;
 
   state_t      state;
-  logic        core_up, ack_sync, go_pending, aborted, load;
+  logic        core_up, core_running, ack_sync, go_pending, aborted, load;
   logic [23:0] to_load, to_send;
 
   cap_sync u_core (.clk, .rst_n(core_rst_n), .d(1'b1), .q(core_up));
   cap_sync u_ack  (.clk, .rst_n, .d(core_ack), .q(ack_sync));
+
+  // CORE VIEW
+  // The core reset clears core_up at any point of a bridge cycle, so one
+  // register that only our own reset clears takes it, and the answer and
+  // state flops read that register. Otherwise one decision could split.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) core_running <= 1'b0;
+    else        core_running <= core_up;
 
   // WORD REGISTER
   // The word on offer is a register, so a reset of the FIFO never changes a
@@ -92,7 +100,7 @@ module cap_offload (
         // A command that meets the handshake after our own reset waits for it.
         IDLE:
           if (off_go || go_pending) begin
-            if (fifo_peer || !core_up) begin
+            if (fifo_peer || !core_running) begin
               go_pending       <= 1'b0;
               off_answer_valid <= 1'b1;
               off_answer       <= ANSWER_IN_RESET;
@@ -105,7 +113,7 @@ module cap_offload (
             end
           end
         ASK:
-          if (!core_up) begin
+          if (!core_running) begin
             off_answer_valid <= 1'b1;
             off_answer       <= ANSWER_IN_RESET;
             core_req         <= 1'b0;
