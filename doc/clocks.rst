@@ -469,7 +469,7 @@ pin that reaches a register of another clock is a crossing of its own.
      - ``core``
      - ``usb``
      - ``core_rst_n``
-     - ``u_bridge.u_xing.core_run_meta``, ``u_bridge.u_xing.ready_meta``, ``reg_xing.sv:*``
+     - ``u_bridge.u_xing.core_run_meta``, ``u_bridge.u_xing.core_run_sync``, ``u_bridge.u_xing.ready_meta``, ``u_bridge.u_xing.ready_sync``, ``reg_xing.sv:*``
      - reset synchroniser (core in reset, ready level cleared), each output taken into one register that only the bridge reset clears
      - 2 bridge cycles
    * - ``usb_reset``
@@ -496,7 +496,7 @@ pin that reaches a register of another clock is a crossing of its own.
    * - ``offload_fields``
      - ``core``
      - ``usb``
-     - ``u_capture.off_start_core``, ``u_capture.off_length_core``, ``u_capture.u_core.off_start_q``, ``u_capture.u_core.off_length_q``, ``cap_core.sv:*``
+     - ``u_capture.off_refused``, ``u_capture.off_start_core``, ``u_capture.off_length_core``, ``u_capture.u_core.off_start_q``, ``u_capture.u_core.off_length_q``, ``cap_core.sv:*``
      - ``cap_offload.sv:*``, ``u_capture.off_req``
      - handshake fields with no reset, start, length and refusal held while acknowledged, under ``offload_acknowledge``
      - one offload in flight
@@ -504,7 +504,7 @@ pin that reaches a register of another clock is a crossing of its own.
      - ``core``
      - ``usb``
      - ``core_rst_n``
-     - ``u_capture.u_offload.u_core.stages``, ``cap_sync.sv:*``
+     - ``u_capture.u_offload.u_core.stages``, ``u_capture.u_offload.core_up``, ``cap_sync.sv:*``
      - reset synchroniser (core up), output taken into one register that only the offload reset clears
      - 2 bridge cycles
    * - ``capture_write_pointer``
