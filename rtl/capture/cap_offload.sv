@@ -48,7 +48,7 @@ module cap_offload (
 
   // CORE VIEW
   // The core reset clears core_up at any point of a bridge cycle, so one
-  // register that only our own reset clears takes it, and the answer and
+  // register that only the offload reset clears takes it, and the answer and
   // state flops read that register. Otherwise one decision could split.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) core_running <= 1'b0;

@@ -68,6 +68,13 @@ module reg_xing
     else              {ready_sync, ready_meta} <= {ready_meta, ready_level};
   end
 
+  // The acknowledge synchroniser resets high, so after a bridge reset no new
+  // request rises until the core has dropped the acknowledge of an old one.
+  always_ff @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) {ack_sync, ack_meta} <= 2'b11;
+    else            {ack_sync, ack_meta} <= {ack_meta, ack_level};
+  end
+
   // CORE VIEW
   // The clear of both synchronisers lands at any point of a bridge cycle, so
   // each is taken into one register that only the bridge reset clears, and
@@ -82,13 +89,6 @@ module reg_xing
   end
 
   assign core_in_reset = !core_running;
-
-  // The acknowledge synchroniser resets high, so after a bridge reset no new
-  // request rises until the core has dropped the acknowledge of an old one.
-  always_ff @(posedge usb_clk or negedge usb_rst_n) begin
-    if (!usb_rst_n) {ack_sync, ack_meta} <= 2'b11;
-    else            {ack_sync, ack_meta} <= {ack_meta, ack_level};
-  end
 
   // BRIDGE STATE
   typedef enum logic [1:0] {U_IDLE, U_PEND, U_WAIT} bridge_state_t;
