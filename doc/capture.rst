@@ -61,10 +61,13 @@ running       idle          the SDRAM side resets the FIFO, which sets ``aborted
   ``OK`` and has no effect.
 * ``trig_out`` is high while the state is running.
 * ``CAP_COUNT``, ``CAP_LENGTH`` and ``CAP_SELn`` can be written only in idle.
-  ``CAP_COUNT`` outside 1 to 12 and a ``CAP_LENGTH`` of zero or beyond the
-  image limit for the current count are refused, and nothing changes. These
+  ``CAP_COUNT`` outside 1 to 12, a ``CAP_COUNT`` whose image limit is below
+  the present ``CAP_LENGTH``, and a ``CAP_LENGTH`` of zero or beyond the image
+  limit for the current count are refused, and nothing changes. These
   settings, ``OFF_START`` and ``OFF_LENGTH`` survive a core reset. The status
-  flags, ``CAP_START_INDEX``, ``CAP_WORDS`` and ``CAP_TRIG_IGNORED`` clear.
+  flags, ``aborted`` included, ``CAP_START_INDEX``, ``CAP_WORDS`` and
+  ``CAP_TRIG_IGNORED`` clear, also when the SDRAM domain was reset with the
+  core (a loss of the chassis reference resets both).
 * A word that meets a full capture FIFO is dropped and sets ``overflow``.
   ``CAP_WORDS`` counts the words the FIFO accepted.
 

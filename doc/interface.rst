@@ -54,6 +54,10 @@ Port                Dir    Standard   Bank  Use
 ``led[3:0]``        out    LVCMOS33   4     timeline running, group A live, group B live, capture running
 ==================  =====  =========  ====  =============================================
 
+``led[2:1]`` show the live flags of the port streams, which are set only while
+the timeline runs, so they are dark while the timeline is stopped even when
+``RX_STATUS`` reads live. Every light is dark while the core is in reset.
+
 USB FIFO bus
 ------------
 
@@ -120,6 +124,13 @@ The tap entries cover the ``LANES * 12`` positions, 0x1000 to 0x135D. Words 6
 and 7 of an entry and every address from the end of the last entry up to
 0x1FFF answer ``BAD_ADDRESS``. On release 1.1 the entries end at 0x12FD, so a
 list that uses a position above 95 is refused word by word there.
+
+A read of ``TAP_W0`` to ``TAP_W5`` returns the word of the shadow entry as it
+was last committed, with unused bits 0. ``LIST_START`` clears only bit 31 of
+word 0, so the other fields of an entry read back unchanged.
+
+``RX_TRIM`` and ``TX_TRIM`` have no reset and hold 0 after configuration, as
+``RX_EDGE_REACH`` holds 38.
 
 The map is a table of address formulas, not a machine-readable file.
 ``flow/check_register_map.py`` expands every row of the register tables of
@@ -530,9 +541,10 @@ enabled): PHASESEL selects CLKOS, each PHASESTEP pulse moves it by one step in
 the direction of PHASEDIR, and PHASELOADREG returns it to its static CPHASE
 and FPHASE. The loop is closed on CLKOP (``INT_OP``), so stepping CLKOS does
 not move the loop. This is our reading only. The pulse widths, the step
-direction and whether CLKOS glitches during a step have not been checked, and
-the EHXPLLL model in ``sim/ecp5`` ignores these ports, so the core steps the
-phase only while the DQ bus is idle. The DELAYF behaviour is that of the ECP5
+direction and whether CLKOS glitches during a step have not been checked, so
+the core steps the phase only while the DQ bus is idle. The EHXPLLL model in
+``sim/ecp5`` moves CLKOS by one FPHASE step per PHASESTEP pulse, which moves
+the DQ launch at the pins by 0.235 ns. The DELAYF behaviour is that of the ECP5
 and ECP5-5G High-Speed I/O Interface technical note, as in the primitive models
 (``io.rst``).
 
@@ -663,7 +675,9 @@ Address         Name                        Acc   Reset       Fields
   or above 2^23 and a ``MEM_SEED`` of 0 or of 2^31 or more are ``REFUSED``,
   and so is ``MEM_START`` when ``MEM_BASE + MEM_LENGTH`` is above 2^23.
 * ``MEM_STATUS`` and the results clear with a core reset, and the results
-  with an SDRAM reset.
+  with an SDRAM reset. After a core reset ``MEM_STATUS`` reads clear,
+  ``aborted`` included, also when the SDRAM domain was reset with the core (a
+  loss of the chassis reference resets both).
 
 Where bring-up requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -366,7 +366,8 @@ compares the early result with the entry as it is read.
   lanes.
 * While the timeline is stopped, the data lanes send zeros and the frame lane
   sends normal words at a local six-cycle rhythm. When the timeline starts,
-  the frame lane jumps once to the timeline's slots.
+  the frame lane jumps once to the timeline's slots, and the frame word at
+  that jump (index -24) can be cut short.
 
 ``TX_OFFSET`` is 5 core cycles (54.3 ns). The MSB of the word that carries
 sample ``n`` leaves the ODDRX2F at the core clock edge that starts slot 0 of
@@ -473,8 +474,8 @@ which CLKDIVF resolves its release does not matter.
 ``TX_STATUS.matched`` and the restart count (since the last core reset,
 saturating at 255) are set before the core reset is released and never
 change while it is released, so the core reads them without a synchroniser.
-In the models the first attempt always lands in the other phase and the
-count is 1.
+With the ECP5 models of ``sim/ecp5`` the first attempt matches, so
+``TX_STATUS`` reads 0x00000001 after every reset.
 
 Link timing budget
 ------------------

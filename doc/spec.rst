@@ -303,6 +303,9 @@ it.
 * A core reset keeps both banks and the active bank select, and clears a
   pending arm. When the timeline starts again every tap of the active list
   restarts its gain ramp as if swapped in at index 0.
+* The output words of indices -8 to -1 after a timeline start are free. They
+  are formed from the shadow bank, whose maps can be those of an earlier list,
+  and they never change a later word.
 
 Trace capture
 -------------
@@ -345,7 +348,7 @@ SDRAM rank
 Four 16-bit, 128-Mbit SDR SDRAMs form one 64-bit rank with shared address,
 command, clock enable and DQM, at 133.12 MHz (CAS latency 3). Rows are 4,096,
 columns 512, banks 4. Timing parameters for a -7.5 part: tRCD, tRP 15 ns (2
-cycles), tRAS 37.5 ns (5), tRC 60 ns (8), tRFC 66 ns (9), tMRD 2 cycles, tWR
+cycles), tRAS 37.5 ns (5) to 120 us, tRC 60 ns (8), tRFC 66 ns (9), tMRD 2 cycles, tWR
 15 ns (2), refresh 4,096 rows per 64 ms (one every 15.6 us, 2,078 cycles). The
 word address is ``{bank[1:0], row[11:0], column[8:0]}``.
 
@@ -375,3 +378,7 @@ A register access to a domain in reset completes with status ``IN_RESET``
 and never hangs. A flush or reset of a crossing FIFO completes with the clocks
 of that FIFO's two domains alone. No port accepts a transfer while the logic behind it is in
 reset.
+
+The design relies on the configuration state. Every flip-flop without a reset
+starts at 0 and every RAM at its initial contents, so a simulation must start
+from the same state.
