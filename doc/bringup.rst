@@ -5,7 +5,7 @@ Every board figure of the LVDS and SDRAM budgets is assumed (``io.rst``, Link
 timing budget, and ``capture.rst``, Budget), so on a new board we measure each
 link and the SDRAM read window with the released bitstream and set the trims,
 the lone-edge reach and the DQ clock phase from what we find. The registers
-used here are those of the image with ``VERSION`` = 0x00020300, given in
+used here are those of the images with ``VERSION`` = 0x00020300 and later, given in
 ``interface.rst``, Bring-up registers. Release 2.1 has none of them, and
 release 2.2 (0x00020200) has a checker on every lane and 8-bit error counts
 per DQ bit in place of ``RX_PRBS_LANE`` and ``MEM_FAIL_BITS``.
@@ -26,7 +26,7 @@ Register                   Set from
 Before we start
 ---------------
 
-* ``VERSION`` reads 0x00020300 and ``BRIDGE_STATUS`` reads 0.
+* ``VERSION`` reads 0x00020400 and ``BRIDGE_STATUS`` reads 0.
 * The chassis reference and frame sync are connected and
   ``TIMELINE_STATUS`` bit 0 reads 1. The link checkers count only while the
   timeline runs.
