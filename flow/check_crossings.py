@@ -517,6 +517,83 @@ def match_memories(netlist, crossings, errors):
             listed[0]["memories"].append(cell)
 
 
+# FOREIGN CLEARS USED AS DATA
+# A flop that another clock's reset clears asynchronously changes at any point of its own
+# clock's period. Two flops that take its output on one edge can then see different values, so
+# it may feed one register only, and the decisions hang behind that register.
+def foreign_clear_uses(netlist, errors):
+    readers = defaultdict(list)
+    for output, inputs in netlist.arcs.items():
+        for bit in inputs:
+            readers[bit].append(output)
+    takers = defaultdict(list)
+    for cell_name, port, bit, _ in netlist.captures:
+        takers[bit].append((cell_name, port))
+
+    clearing = {}
+
+    def clears(bit, domains):
+        key = (bit, tuple(domains))
+        if key not in clearing:
+            clearing[key] = {launch for domain in domains for launch, _, _ in netlist.launches(bit, domain)}
+        return clearing[key]
+
+    def asynchronous_clear(cell):
+        return cell["type"] in ("TRELLIS_FF", "IOLOGIC", "SIOLOGIC") and cell["parameters"].get("SRMODE") == "ASYNC" \
+            and not netlist.constant(netlist.bit(cell, "LSR"))
+
+    checked, most = 0, 0
+    for cell_name, cell in sorted(netlist.cells.items()):
+        if cell["type"] != "TRELLIS_FF" or not asynchronous_clear(cell):
+            continue
+        clear = netlist.bit(cell, "LSR")
+        domain = netlist.clock_domain(netlist.bit(cell, "CLK"))
+        foreign = sorted(source for source in netlist.sources(clear) if source != domain)
+        if not foreign:
+            continue
+        checked += 1
+        resets = clears(clear, foreign)
+
+        # through logic to the next register or RAM write port
+        users, seen, stack = set(), set(), [netlist.bit(cell, "Q")]
+        while stack:
+            bit = stack.pop()
+            if bit is None or bit in seen:
+                continue
+            seen.add(bit)
+            stack.extend(readers.get(bit, []))
+            for user, port in takers.get(bit, []):
+                other = netlist.cells[user]
+                if port == "LSR" and asynchronous_clear(other):
+                    continue
+                # the same reset clears it too and overrides what it took
+                if asynchronous_clear(other) and resets <= clears(netlist.bit(other, "LSR"), foreign):
+                    continue
+                users.add(user)
+        most = max(most, len(users))
+        if len(users) > 1:
+            shown = ", ".join(sorted({netlist.register(user) for user in users}))
+            errors.append(f"{second_stage(netlist, cell_name)} ({cell_name}) on {domain} is cleared asynchronously "
+                          f"from {'/'.join(foreign)} and is data to {len(users)} registers ({shown}), not one")
+    return f"{'foreign clears':28} {'':13} {checked} flops cleared from another clock, at most {most} registers each"
+
+
+def second_stage(netlist, cell_name):
+    # Synthesis drops the name of a second stage that shares its always_ff block with the
+    # first, so such a flop is named by its block and the named flop that feeds it.
+    name = netlist.register(cell_name)
+    if not re.search(r"\.s?v:\d+$", name):
+        return name
+    cell = netlist.cells[cell_name]
+    for port in ("M", "DI"):
+        driver = netlist.driver.get(netlist.bit(cell, port), (None, None))[0]
+        if driver and netlist.cells[driver]["type"] == "TRELLIS_FF":
+            before = netlist.register(driver)
+            if not re.search(r"\.s?v:\d+$", before):
+                return f"{name} after {before}"
+    return name
+
+
 # STRUCTURE BEFORE PLACEMENT
 # The list and the synchroniser structure rules on a packed netlist (nextpnr --pack-only
 # --write), without routed delays.
@@ -540,6 +617,7 @@ def check_structure(netlist_path, list_path):
             continue
         most = max(len({sink for sink, _ in seconds}) for seconds in pairs.values())
         lines.append(f"{name:28} {method:13} {len(pairs)} first flops, at most {most} second flops each")
+    lines.append(foreign_clear_uses(netlist, errors))
     return lines, errors
 
 
@@ -596,6 +674,7 @@ def check(run, list_path, arcs_path, violations=None):
     for crossing in crossings:
         lines.append(check_crossing(crossing, netlist, by_name, period, faster, endpoint_delay, errors,
                                     violations))
+    lines.append(foreign_clear_uses(netlist, errors))
     return lines, errors
 
 
@@ -821,9 +900,11 @@ def main():
     if errors:
         lines.append(f"crossings: {len(errors)} failures")
     elif arguments.packed:
-        lines.append("crossings: every crossing is listed and every synchroniser has one second flop")
+        lines.append("crossings: every crossing is listed, every synchroniser has one second flop and every "
+                     "flop cleared from another clock feeds at most one register")
     else:
-        lines.append("crossings: every crossing is listed, synchronised and bounded")
+        lines.append("crossings: every crossing is listed, synchronised and bounded, and every flop cleared "
+                     "from another clock feeds at most one register")
     print("\n".join(lines))
     if arguments.out:
         arguments.out.parent.mkdir(parents=True, exist_ok=True)

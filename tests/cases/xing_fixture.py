@@ -130,6 +130,14 @@ def build(plant=None):
     design.time("run_sync_TRELLIS_FF_Q", "LSR", 1.0, 1.1)
     design.time("run_sync_TRELLIS_FF_Q", "M", 0.5, 0.6)
 
+    # DECISIONS BEHIND THE RESET SYNCHRONISER
+    # one register takes the synchroniser output, and the decisions take that register
+    design.flop("decided_TRELLIS_FF_Q", "clk_b", "decided", 9, 11, M="run_sync")
+    design.lut("state_next_LUT4_Z", "state_next", 9, 11, "decided", "flag_sync")
+    for bit in (0, 1):
+        suffix = "" if bit == 0 else "_1"
+        design.flop(f"state_TRELLIS_FF_Q{suffix}", "clk_b", f"state[{bit}]", 9, 11, DI="state_next")
+
     # MULTIPLIER
     # registered at its inputs and output, so both sides are registers of its own clock
     registers = {"REG_INPUTA_CLK": "CLK0", "REG_INPUTB_CLK": "CLK0", "REG_OUTPUT_CLK": "CLK0 "}
@@ -188,6 +196,29 @@ def build(plant=None):
         for suffix in ("", "_1"):
             design.cells[f"run_copy_TRELLIS_FF_Q{suffix}"]["connections"]["M"] = [design.net("run_meta")]
             design.time(f"run_copy_TRELLIS_FF_Q{suffix}", "M", 1.0, 1.2)
+    elif plant == "second_decision_flop":
+        design.flop("pending_TRELLIS_FF_Q", "clk_b", "pending", 9, 12, M="run_sync")
+    elif plant == "decision_through_lut":
+        design.cells["state_next_LUT4_Z"]["connections"]["A"] = [design.net("run_sync")]
+    elif plant == "clock_enable":
+        design.flop("held_TRELLIS_FF_Q", "clk_b", "held", 9, 12, DI="flag_sync", CE="run_sync")
+    elif plant == "synchronous_clear":
+        design.flop("cleared_TRELLIS_FF_Q", "clk_b", "cleared", 9, 12, DI="flag_sync", LSR="run_sync")
+        design.cells["cleared_TRELLIS_FF_Q"]["parameters"]["SRMODE"] = "LSR_OVER_CE"
+    elif plant == "asynchronous_clear":
+        design.flop("cleared_TRELLIS_FF_Q", "clk_b", "cleared", 9, 12, DI="flag_sync", LSR="run_sync")
+    elif plant == "copies_not_cleared":
+        for copy, suffix in enumerate(("", "_1")):
+            design.flop(f"run_copy_TRELLIS_FF_Q{suffix}", "clk_b", f"run_copy[{copy}]", 20 + 20 * copy, 10,
+                        M="run_sync")
+            del design.timings[(f"run_copy_TRELLIS_FF_Q{suffix}", "LSR")]
+    elif plant in ("own_reset", "foreign_reset"):
+        # a synchroniser cleared by a reset of its own clock, or of the launch clock, with two users
+        source = "clk_b" if plant == "own_reset" else "clk_a"
+        design.flop("reset_b_TRELLIS_FF_Q", source, "reset_b", 9, 13, M="$PACKER_VCC_NET")
+        design.flop("flag_meta_TRELLIS_FF_Q", "clk_b", "flag_meta", 9, 6, M="flag", LSR="reset_b")
+        design.flop("flag_sync_TRELLIS_FF_Q", "clk_b", "flag_sync", 9, 6, M="flag_meta", LSR="reset_b")
+        design.flop("flag_use_TRELLIS_FF_Q", "clk_b", "flag_use", 9, 13, M="flag_sync")
     elif plant == "no_second_flop":
         design.cells["flag_sync_TRELLIS_FF_Q"]["connections"]["M"] = [design.net("gray_sync[0]")]
     elif plant is not None:

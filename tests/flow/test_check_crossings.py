@@ -110,6 +110,44 @@ def test_packed_netlist_missing_fails(tmp_path):
     assert "packed.json: file missing" in result.stdout
 
 
+# FOREIGN CLEARS USED AS DATA
+def test_one_register_behind_a_foreign_clear_passes(tmp_path):
+    result = packed(tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert "4 flops cleared from another clock, at most 1 registers each" in result.stdout
+
+
+@pytest.mark.parametrize("fault, users", [
+    ("second_decision_flop", "2 registers (decided, pending)"),
+    ("decision_through_lut", "3 registers (decided, state)"),
+    ("clock_enable", "2 registers (decided, held)"),
+    ("synchronous_clear", "2 registers (cleared, decided)"),
+    ("copies_not_cleared", "3 registers (decided, run_copy)"),
+])
+def test_foreign_clear_used_as_data_twice_fails(tmp_path, fault, users):
+    message = f"run_sync (run_sync_TRELLIS_FF_Q) on b is cleared asynchronously from a and is data to {users}, not one"
+    result = packed(tmp_path, fault)
+    assert result.returncode != 0
+    assert f"crossings: FAIL: {message}" in result.stdout
+    result = run(tmp_path)
+    assert result.returncode != 0
+    assert f"crossings: FAIL: {message}" in result.stdout
+
+
+def test_foreign_clear_used_as_a_reset_passes(tmp_path):
+    result = packed(tmp_path, "asynchronous_clear")
+    assert result.returncode == 0, result.stdout
+
+
+def test_synchroniser_cleared_by_its_own_reset_passes(tmp_path):
+    result = packed(tmp_path, "own_reset")
+    assert result.returncode == 0, result.stdout
+    result = packed(tmp_path, "foreign_reset")
+    assert result.returncode != 0
+    assert ("flag_sync (flag_sync_TRELLIS_FF_Q) on b is cleared asynchronously from a and is data to "
+            "3 registers (flag_use, state), not one") in result.stdout
+
+
 # SYNCHRONISER PAIRS, AS THE FLOORPLAN FINDS THEM
 def pairs(tmp_path, fault=None):
     checker = importlib.util.module_from_spec(importlib.util.spec_from_file_location("check_crossings", SCRIPT))
