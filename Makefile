@@ -13,14 +13,15 @@ RTL         := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv rtl
 SIM_MODELS  := $(sort $(wildcard sim/ecp5/*.v))
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all ci lint model-test unit-test sim-ci sim-release pins-check synth pack mutants \
+.PHONY: all ci lint model-test unit-test sim-ci sim-release pins-check synth pack crossings-packed mutants \
         pnr release ooc crossings model long-runs clean coverage netlist-smoke four-state
 
 all: ci
 
 # CI
-# flow/ci.sh runs synthesis, the pin check and the pack beside lint and the tests, prints each
-# step's wall time and result with a table at the end, and fails naming every step that failed.
+# flow/ci.sh runs synthesis, the pin check, the pack and the crossing structure beside lint and the
+# tests, prints each step's wall time and result with a table at the end, and fails naming every
+# step that failed.
 ci:
 	@MAKE="$(MAKE)" bash flow/ci.sh
 
@@ -57,9 +58,13 @@ build/synth/$(TOP).json: $(RTL) flow/synth.tcl flow/instantiated_cells.v
 	$(PYTHON) flow/check_copies.py $@
 
 pack: build/synth/$(TOP).json
-	$(STAGE) pack --inputs build/synth/$(TOP).json $(LPF) --outputs build/synth/pack.log -- \
-	  "nextpnr-ecp5 $(DEVICE) --json build/synth/$(TOP).json --lpf $(LPF) --pack-only -l build/synth/pack.log > /dev/null 2>&1"
+	$(STAGE) pack --inputs build/synth/$(TOP).json $(LPF) --outputs build/synth/pack.log build/synth/packed.json -- \
+	  "nextpnr-ecp5 $(DEVICE) --json build/synth/$(TOP).json --lpf $(LPF) --pack-only \
+	   --write build/synth/packed.json -l build/synth/pack.log > /dev/null 2>&1"
 	$(PYTHON) flow/report_pack.py build/synth/pack.log
+
+crossings-packed: pack
+	$(PYTHON) flow/check_crossings.py build/synth/packed.json --packed --out build/crossings/packed.txt
 
 # PLACE AND ROUTE
 # The first of SEEDS is the committed seed. A release places and routes it and the three others

@@ -785,6 +785,20 @@ or a skew. nextpnr does not time a clock used as data, so
   placement distance is reported, not bounded. Before the route,
   ``constraints/synchronisers.py`` finds the same pairs with the check's path
   search and moves each first flop beside its second flop (floorplan notes).
+* A flop that is cleared asynchronously from another clock may be data to one
+  register only. Its clear comes from another clock when any register, pin or
+  PLL lock behind it belongs to a clock other than the flop's own. When that
+  reset asserts, the flop changes at any point of its own clock's period, so
+  two registers that take it on one edge can take different values and split
+  one decision. The rule covers the stages of every reset synchroniser row and
+  any synchroniser that such a reset clears. D, clock enable and a synchronous
+  LSR count as data. The output is traced along the same arcs as a crossing
+  path, through LUTs, carry chains, wide multiplexers, unregistered multipliers
+  and distributed RAM reads, up to the next register, RAM write port, I/O
+  register or clock control input. An asynchronous clear is not data, and a
+  register that the same reset also clears asynchronously is not counted,
+  because the reset overrides what it took on that edge. The decisions then
+  hang behind the one register, which gives every one of them the same value.
 * Gray, two-flop bus and handshake field rows must show a skew between the bits
   of one bus, largest arrival at a first capture flop minus smallest, below the
   period of the faster clock. The bits are grouped by group index. Handshake
@@ -808,11 +822,13 @@ or a skew. nextpnr does not time a clock used as data, so
 Structure before placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The list and the synchroniser structure rules can be checked without a
-route. ``flow/check_crossings.py --packed`` reads a netlist that nextpnr has
-packed and written, and fails on an unlisted crossing, on a row that the
-netlist does not contain and on a synchroniser that breaks the structure
-rule above. It reads no routed delay:
+The list and the structure rules can be checked without a route.
+``flow/check_crossings.py --packed`` reads a netlist that nextpnr has packed
+and written, and fails on an unlisted crossing, on a row that the netlist does
+not contain, on a synchroniser that breaks the second flop rule and on a flop
+cleared from another clock that is data to more than one register. It reads no
+routed delay. ``make crossings-packed`` runs it on the netlist that ``make
+pack`` writes, and CI runs it after the pack:
 
 .. code-block:: sh
 

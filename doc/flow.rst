@@ -5,16 +5,17 @@ We build the bitstream with yosys (``read_slang``, ``synth_ecp5 -nowidelut``),
 nextpnr-ecp5 and ecppack. Every step keeps its results under ``build/`` and is
 redone when the content of its inputs changes (``flow/stage.py``).
 
-========================  =========================================================
-Step                      Content
-========================  =========================================================
-``make synth``            synthesis of ``korat_top``, cell counts, kept-copy check
-``make pack``             packing for the LFE5U-85F, device utilisation
-``make pnr SEED=n``       placement, routing, crossing repair, reports, bitstream
-``make release``          four seeds side by side and the release report
-``make ooc``              each core unit alone, out of context, at 123 MHz
-``make crossings``        clock-crossing check of a routed run (``RUN_DIR``)
-========================  =========================================================
+==========================  =========================================================
+Step                        Content
+==========================  =========================================================
+``make synth``              synthesis of ``korat_top``, cell counts, kept-copy check
+``make pack``               packing for the LFE5U-85F, device utilisation
+``make crossings-packed``   crossing list and structure rules on the packed netlist
+``make pnr SEED=n``         placement, routing, crossing repair, reports, bitstream
+``make release``            four seeds side by side and the release report
+``make ooc``                each core unit alone, out of context, at 123 MHz
+``make crossings``          clock-crossing check of a routed run (``RUN_DIR``)
+==========================  =========================================================
 
 Synthesis
 ---------

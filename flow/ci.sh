@@ -35,15 +35,16 @@ shared() {
 }
 
 # NETLIST LANE
-# Only the pin check and the pack read the netlist.
+# Only the pin check, the pack and the crossing structure read the netlist.
 if [ "${1:-}" = netlist ]; then
   step synth
   if grep -qx synth "$failures" 2> /dev/null; then
-    echo "ci: pins-check and pack need the netlist and did not run"
-    printf '%s\n' pins-check pack >> "$failures"
+    echo "ci: pins-check, pack and crossings-packed need the netlist and did not run"
+    printf '%s\n' pins-check pack crossings-packed >> "$failures"
   else
     step pins-check
     step pack
+    step crossings-packed
   fi
   shared
   exit 0
@@ -58,7 +59,7 @@ ci_start=$(date +%s)
 setsid bash "$self" netlist > build/ci/netlist.log 2>&1 &
 lane_pid=$!
 trap 'kill -- -"$lane_pid" 2> /dev/null' EXIT
-echo "ci: the netlist lane (synth, pins-check, pack) runs in the background (build/ci/netlist.log)"
+echo "ci: the netlist lane (synth, pins-check, pack, crossings-packed) runs in the background (build/ci/netlist.log)"
 
 # TEST LANE
 # Every step runs, so that one failure does not hide another.
@@ -73,7 +74,7 @@ cat build/ci/netlist.log
 
 # TABLE
 echo "ci: step wall times (s), two lanes side by side"
-awk '{ printf "  %-12s %5d  %s\n", $1, $2, $3 }' "$times"
+awk '{ printf "  %-16s %5d  %s\n", $1, $2, $3 }' "$times"
 echo "ci: wall time $(( $(date +%s) - ci_start )) s"
 if [ -s "$failures" ]; then
   echo "ci: failed $(paste -sd " " "$failures")"
