@@ -108,15 +108,18 @@ A scenario can reset the core once in mid-run, at chassis index ``R``. With
 models see a period error, drop ``LOCK`` and lock again 16 reference edges
 later. That resets the core and the SDRAM domain. With ``core_pll`` only the
 core PLL sees the late edge, so the core domain is reset alone. With ``pin`` the
-board reset is held low for 1 us from index ``R``, which also resets the bridge.
+board reset is held low from index ``R`` for ``hold_us`` (1 us unless given),
+which also resets the bridge. With ``ref_stop`` the chassis reference stays low
+from the rising edge of index ``R`` for ``hold_us`` (2 us unless given) and starts
+again on its grid. Both PLL clocks stop, and the PLL models keep ``LOCK`` until
+the first edge back, where they see a period error and reset the core and the
+SDRAM domain.
 
 A PLL sees a late edge through its own copy of the reference, which the
 testbench forces onto its ``CLKI``. The same mechanism resets the SDRAM domain
 alone. On the host's ``SDRAM_UNLOCK``, every other rising edge of the SDRAM PLL's
 reference comes 500 ps late for 10 us. The PLL stays out of lock for about
-11.6 us, and its output has short periods from the first edges on, so the
-devices lose their state at once and need a new initialisation, as a real part
-would.
+11.6 us, and its output has short periods from the first edges on.
 
 The timeline must restart at the first frame sync after the reset, at index
 ``A``. The runner refuses a reset that starts less than 256 samples before that
@@ -124,6 +127,8 @@ sync, so the reset always ends well before it. The model has no restart, so the
 words from ``A`` on are compared with a second model run whose index 0 is ``A``.
 It takes the ports from ``A`` on and the list in force at the reset swapped in
 at index 0 (the gain ramps restart there), with history zeros before index 0.
+A list swapped after ``A`` takes effect at its own swap in that run. The runner
+refuses a swap between the reset and ``A``.
 The groups align again after the reset, so that run needs the live flags that
 the core applied after the restart. The runner therefore runs the scenario
 twice. The first pass writes the applied flags and leaves the words from ``A``
@@ -351,6 +356,17 @@ Devices 0 and 1 take ``sd_clk[0]`` and devices 2 and 3 ``sd_clk[1]``. Every
 command is checked against the figures of the specification's SDRAM rank in
 cycles: tRCD, tRP, tRAS, tRC, tRFC, tMRD and tWR, a clock period of at least
 7.5 ns and a refresh at least every 15.625 us once the device is initialised.
+Every row must also be closed within tRAS(max) of its ACTIVE, 120 us for a
+-7.5 part, measured in time, because a row stays open while the clock stops.
+A row still open past that fails once, at the first clock edge after it, at its
+precharge or at the end of the run.
+
+The parts keep their power while the SDRAM clock stops or leaves its
+specification (a period under 7.5 ns or a gap over 100 ns), so the devices keep
+their data, mode register and open rows through it. The controller is reset
+and initialises again meanwhile, so the refresh interval is not judged from
+such a clock until the next AUTO REFRESH. The 64 ms retention of the parts
+covers that gap.
 The devices sit behind the interface delays that the timing budget of the
 trace capture notes (section Interface timing) assumes. Every FPGA output
 reaches them 3.7 ns late and their read data reach the FPGA pins 1.4 ns late
@@ -485,7 +501,9 @@ any failure.
   and divider slips keep the clock running, so they get no such allowance.
 * **Core reset.** Output indices from ``R - 30`` (``LATENCY`` plus six) to ``A - 1`` may be lost. Every
   word that a receiver frames before the first marker, after the reset or at
-  the start of the run, must carry zeros on every data lane. The first port
+  the start of the run, must carry zeros on every data lane, apart from the
+  words of output indices -8 to -1 before the timeline starts (at index 0 and
+  at ``A``), which carry what the taps make of the samples before the start. The first port
   stream index after the reset must count from ``A`` at the same distance from
   the chassis time as before it. Both groups must be live again within 1 ms of
   the reset, and the latency must not move.
@@ -508,6 +526,11 @@ any failure.
   the Latency section of the specification derives. The eight ports of a group
   share its word boundary and the data check places every port's word on its
   index, so the group figure holds for each of its outputs.
+* **Status lights.** ``led`` must read 0 from 100 ns after the reset pin or
+  the core PLL lock falls until the reset ends, and ``led[3]`` may differ from
+  ``trig_out`` for no longer than 100 ns at a time. Every run prints the core
+  resets seen, the ones in which a light stayed lit and the ``trig_out``
+  edges. The netlist smoke test has no lock net and judges the reset pin alone.
 * **Core reset copies.** Every copy of the core reset is watched where the copy
   tree hands it out and at the port of the unit that takes it (the list in
   ``tb/korat_tb.sv``, section CORE RESET COPIES). They are sampled on every
@@ -568,7 +591,9 @@ and each one's lines are printed together, in case order.
 
 Every scenario runs on the nine-lane build with 104 taps, and the runner
 refuses a scenario whose ``lanes`` or ``tap_limit`` key gives anything else,
-because the model would then check a build that the RTL does not have.
+because the model would then check a build that the RTL does not have. A
+scenario with the bench key ``defines`` runs on a second build with those
+defines added (``TAP_FLOP_LINES`` only), made when the scenario first runs.
 
 Outputs go to ``build/tb/<scenario>/``: the model files, ``bench.txt``,
 ``host.txt`` and ``sim.log``, and for a core reset ``sim_first.log``,
@@ -590,10 +615,14 @@ Key                  Meaning
                      transmit group to a receive group
 ``wander_period``    per group, period of the wander triangle in samples (default 4,096)
 ``host_before``      host lines run before the model's script
-``host_insert``      list of ``after`` (a line of the model's script) and ``lines`` to
-                     run after it
+``host_insert``      list of ``after`` or ``before`` (a line of the model's script) and
+                     ``lines`` to run after or before it
 ``host_after``       host lines run after the model's script
-``core_reset``       ``kind`` (``pll``, ``core_pll`` or ``pin``) and ``at_index``, one core reset
+``core_reset``       ``kind`` (``pll``, ``core_pll``, ``pin`` or ``ref_stop``) and ``at_index``,
+                     one core reset, and for ``pin`` and ``ref_stop`` ``hold_us``
+``taps``             per list number, rows of source, destination, delay, gain I and gain Q
+                     that replace the taps that the model draws for that list
+``defines``          RTL build options, ``[TAP_FLOP_LINES]``
 ``reset_us``         board reset length at the start (default 2 us)
 ``wall_s``           wall-time limit of the simulation (default 1,800 s)
 ``sdram_window_ps``  read window of the SDRAM devices' own (SDRAM devices)
@@ -608,109 +637,125 @@ USB bridge (the third list of ``ci_lists`` at 2a6d4f0). Each swap is placed at
 a frame that the load reaches with at least 300 samples of margin, the least
 being 303 samples in ``ci_lost_clock``. An arm that reaches the core later
 than 64 cycles before the frame sync takes the following one, and the swap
-check then fails. The frames are 1,024 samples long. Scenarios with events use
+check then fails. The frames are 1,024 samples long, and 8,192 in the
+``restart_unarmed_list`` scenarios, so that both groups are live again well
+before the sync that restarts the timeline. A frame must divide 2^32, because
+the live flag probe moves the core's index to the chassis count by whole frames. Scenarios with events use
 lists with delay 0 only, as the files document requires, and space events by
 about 3,500 samples, because a group needs about 2,700 samples to align again.
 A core reset is not a board event, so the reset scenarios use delays up to 1,536.
 
-=====================  =======  =================================================================
-Scenario               Set      Covers
-=====================  =======  =================================================================
-``ci_lists``           CI       typical list, then two 96-tap lists (R1), delays up to 1,536
-                                with 1,600 samples after the last swap, delay 0 (R8), with
-                                ``VERSION``, ``PARAMS`` and a ``SWAP_COUNT`` of 3 read back
-``ci_lists_9``         CI       ``ci_lists`` with two full 104-tap lists
-``ci_lost_clock``      CI       clock stop of group A for 600 samples (R3, R5), swallowed edge on
-                                B and divider slip on A (R2), A at the largest delay and wander
-                                (R8)
-``ci_late_ramp``       CI       ramp list with a saturating tap, next list three frames late
-                                (R7), wander on both groups
-``reset_history``      CI       PLL unlock in mid-traffic with a list of delays 0 to 1,536 (R12):
-                                restart at the next sync, both groups align again, the list and
-                                its bank survive, no signal from before the reset, reads during
-                                and right after the reset
-``usb_clock_stop``     CI       USB clock held 20 us after 4 bytes of a write, then the next
-                                command, a read-back of the cut write and ``BRIDGE_ERRORS``
-``list_reload``        CI       full list, typical list, then an 8-tap list into the bank that held
-                                the full list (R11), a conflicting list refused at arm and a
-                                correct one accepted after ``LIST_START``
-``edge_faults``        CI       swallowed edge and divider slip on group A at delay and wander,
-                                group B untouched (R2)
-``latency_min``        release  typical list at delay and wander 0 (R8)
-``latency_max``        release  typical list at 2 samples delay and 1 sample wander (R8)
-``beams_12``           release  eight beams with 12 taps each
-``one_destination``    release  all 96 taps into one destination, full-scale stream
-``delay_edges``        release  delays 0, 1, 1,535 and 1,536
-``clock_stop_long``    release  group A stopped for 2,000 samples (R5)
-``skew_trim``          release  lane 3 of group A 1,500 ps early with a trim of 60 steps, then a
-                                clock stop and return with no host action (R9)
-``reset_pin``          release  board reset pin held 1 us in mid-traffic, with a ramp list of random
-                                delays and 8,192-sample ramps, tones and wander on group A:
-                                restart at the next sync, the gain ramps restart there, the
-                                bridge restarts clean
-``clock_sweep``        release  61,440 samples with both receive clocks swept 12 ns, more than a
-                                core period, over 20,000 and 14,000 samples (R4): no loss, no
-                                alignment error, tag miss or slip, one relock per group
-``capture_offload``    CI       12 streams from both groups and both sides with a software
-                                trigger and a full offload, then 3 streams with a pin trigger
-                                and an offload from word 40 to the last word
-``trigger_offload``    CI       an ignored pin edge with nothing armed, an offload and an arm
-                                refused while armed and while running, two pin edges ignored
-                                during an offload, an arm queued behind the offload, then a pin
-                                start and an exact offload
-``capture_no_usb``     CI       USB clock held 100 us after ``CAP_ARM``, with the pin edge and
-                                the whole capture inside the hold, then an exact offload
-``reset_capture``      CI       core domain alone reset in mid-capture, first read right after
-                                it, then an offload that must hold the aborted capture's start
-                                and the earlier capture with no stale word (R6). SDRAM domain
-                                alone reset in mid-capture with offloads in and right after the
-                                reset. An exact capture after each reset
-``reset_offload``      release  core domain alone reset in mid-offload, SDRAM domain reset with
-                                20 words of an offload to go, ``CAP_ARM`` in an SDRAM reset,
-                                bridge reset by a USB clock hold in mid-offload and an offload
-                                right after it, each followed by an exact capture or offload
-``register_readback``  release  capture settings, one tap entry of the shadow bank and the
-                                transmit trims read back after writing, writes that must answer
-                                ``BAD_ADDRESS`` in every unit, written for line coverage
-``usb_rate``           release  offloads of 900 words every other cycle with a chip that never
-                                refuses, one with single-cycle stalls and one that holds each
-                                stall, and at full rate with a chip that never refuses and one
-                                that holds each stall, each offload exact and its rate bounded
-``usb_replay_resets``  CI       ``BRIDGE_WRITE`` after the board reset, refused writes and the
-                                page above it, a 15 us stall and a time-out in mid-offload at
-                                full rate, a bridge reset by a USB clock hold in mid-offload at
-                                full rate with a read of ``BRIDGE_WRITE`` taken in the first
-                                bridge cycle after it, a bounded rate in each mode
-``usb_replay_core``    release  core PLL unlock alone at full rate, ``BRIDGE_WRITE`` still 1 after
-                                it
-``dq_window``          CI       read pass of 512 words at every step of ``SDRAM_DQ_PHASE``
-                                against devices that read correctly at steps 6 to 12 only,
-                                the error-free steps equal to those, every line failed at the
-                                other steps, the clock measured at the PLL after each move and
-                                the moves the shorter way round
-``mem_stuck_bit``      release  DQ 37 stuck high: every result register exact against the
-                                pattern over 1,000 words across two rows, with line 5 of
-                                ``MEM_FAIL_BITS2`` the only line set, the first words of the
-                                reset seed as the interface gives them, 400 words read at step
-                                2, where every line fails, and the 1,000 words read again at
-                                step 8, where the next ``MEM_START`` has cleared all but line 5
-``mem_requests``       release  refusals of bad settings and of a range past the rank, every
-                                request against a running test (``MEM_START``, ``CAP_ARM``,
-                                offload, phase and setting writes), results and masks 0 while
-                                it runs, a test and a phase write against an armed, a running
-                                and a flushing capture, ``CAP_ARM``, offload and ``MEM_START``
-                                while the phase moves, a phase write while it moves, a write of
-                                ``MEM_FAIL_BITS3`` and reads of seven addresses from 0x3064 to
-                                0x307F answered ``BAD_ADDRESS``
-``mem_core_reset``     release  core PLL unlock in the write pass of a test: reads of
-                                ``MEM_SEED`` before, during and right after the reset, status and
-                                results 0, settings and phase kept, the range written in part
-``mem_sdram_reset``    release  SDRAM reset in the write pass of a test (aborted, results 0,
-                                the phase in force before the rank is ready, the range holding
-                                the new words up to the cut and the old ones after it),
-                                ``MEM_START`` in an SDRAM reset, a bridge reset in mid-test and
-                                ``MEM_START`` in the first access after an SDRAM reset
-=====================  =======  =================================================================
+================================  =======  =================================================================
+Scenario                          Set      Covers
+================================  =======  =================================================================
+``ci_lists``                      CI       typical list, then two 96-tap lists (R1), delays up to 1,536
+                                           with 1,600 samples after the last swap, delay 0 (R8), with
+                                           ``VERSION``, ``PARAMS`` and a ``SWAP_COUNT`` of 3 read back
+``ci_lists_9``                    CI       ``ci_lists`` with two full 104-tap lists
+``ci_lost_clock``                 CI       clock stop of group A for 600 samples (R3, R5), swallowed edge on
+                                           B and divider slip on A (R2), A at the largest delay and wander
+                                           (R8)
+``ci_late_ramp``                  CI       ramp list with a saturating tap, next list three frames late
+                                           (R7), wander on both groups
+``reset_history``                 CI       PLL unlock in mid-traffic with a list of delays 0 to 1,536 (R12):
+                                           restart at the next sync, both groups align again, the list and
+                                           its bank survive, no signal from before the reset, reads during
+                                           and right after the reset
+``usb_clock_stop``                CI       USB clock held 20 us after 4 bytes of a write, then the next
+                                           command, a read-back of the cut write and ``BRIDGE_ERRORS``
+``list_reload``                   CI       full list, typical list, then an 8-tap list into the bank that held
+                                           the full list (R11), a conflicting list refused at arm and a
+                                           correct one accepted after ``LIST_START``
+``edge_faults``                   CI       swallowed edge and divider slip on group A at delay and wander,
+                                           group B untouched (R2)
+``latency_min``                   release  typical list at delay and wander 0 (R8)
+``latency_max``                   release  typical list at 2 samples delay and 1 sample wander (R8)
+``beams_12``                      release  eight beams with 12 taps each
+``one_destination``               release  all 96 taps into one destination, full-scale stream
+``delay_edges``                   release  delays 0, 1, 1,535 and 1,536
+``clock_stop_long``               release  group A stopped for 2,000 samples (R5)
+``skew_trim``                     release  lane 3 of group A 1,500 ps early with a trim of 60 steps, then a
+                                           clock stop and return with no host action (R9)
+``reset_pin``                     release  board reset pin held 1 us in mid-traffic, with a ramp list of random
+                                           delays and 8,192-sample ramps, tones and wander on group A:
+                                           restart at the next sync, the gain ramps restart there, the
+                                           bridge restarts clean
+``clock_sweep``                   release  61,440 samples with both receive clocks swept 12 ns, more than a
+                                           core period, over 20,000 and 14,000 samples (R4): no loss, no
+                                           alignment error, tag miss or slip, one relock per group
+``capture_offload``               CI       12 streams from both groups and both sides with a software
+                                           trigger and a full offload, then 3 streams with a pin trigger
+                                           and an offload from word 40 to the last word
+``trigger_offload``               CI       an ignored pin edge with nothing armed, an offload and an arm
+                                           refused while armed and while running, two pin edges ignored
+                                           during an offload, an arm queued behind the offload, then a pin
+                                           start and an exact offload
+``capture_no_usb``                CI       USB clock held 100 us after ``CAP_ARM``, with the pin edge and
+                                           the whole capture inside the hold, then an exact offload
+``reset_capture``                 CI       core domain alone reset in mid-capture, first read right after
+                                           it, then an offload that must hold the aborted capture's start
+                                           and the earlier capture with no stale word (R6). SDRAM domain
+                                           alone reset in mid-capture with offloads in and right after the
+                                           reset. An exact capture after each reset
+``reset_offload``                 release  core domain alone reset in mid-offload, SDRAM domain reset with
+                                           20 words of an offload to go, ``CAP_ARM`` in an SDRAM reset,
+                                           bridge reset by a USB clock hold in mid-offload and an offload
+                                           right after it, each followed by an exact capture or offload
+``register_readback``             release  capture settings, one tap entry of the shadow bank and the
+                                           transmit trims read back after writing, writes that must answer
+                                           ``BAD_ADDRESS`` in every unit, written for line coverage
+``usb_rate``                      release  offloads of 900 words every other cycle with a chip that never
+                                           refuses, one with single-cycle stalls and one that holds each
+                                           stall, and at full rate with a chip that never refuses and one
+                                           that holds each stall, each offload exact and its rate bounded
+``usb_replay_resets``             CI       ``BRIDGE_WRITE`` after the board reset, refused writes and the
+                                           page above it, a 15 us stall and a time-out in mid-offload at
+                                           full rate, a bridge reset by a USB clock hold in mid-offload at
+                                           full rate with a read of ``BRIDGE_WRITE`` taken in the first
+                                           bridge cycle after it, a bounded rate in each mode
+``usb_replay_core``               release  core PLL unlock alone at full rate, ``BRIDGE_WRITE`` still 1 after
+                                           it
+``dq_window``                     CI       read pass of 512 words at every step of ``SDRAM_DQ_PHASE``
+                                           against devices that read correctly at steps 6 to 12 only,
+                                           the error-free steps equal to those, every line failed at the
+                                           other steps, the clock measured at the PLL after each move and
+                                           the moves the shorter way round
+``mem_stuck_bit``                 release  DQ 37 stuck high: every result register exact against the
+                                           pattern over 1,000 words across two rows, with line 5 of
+                                           ``MEM_FAIL_BITS2`` the only line set, the first words of the
+                                           reset seed as the interface gives them, 400 words read at step
+                                           2, where every line fails, and the 1,000 words read again at
+                                           step 8, where the next ``MEM_START`` has cleared all but line 5
+``mem_requests``                  release  refusals of bad settings and of a range past the rank, every
+                                           request against a running test (``MEM_START``, ``CAP_ARM``,
+                                           offload, phase and setting writes), results and masks 0 while
+                                           it runs, a test and a phase write against an armed, a running
+                                           and a flushing capture, ``CAP_ARM``, offload and ``MEM_START``
+                                           while the phase moves, a phase write while it moves, a write of
+                                           ``MEM_FAIL_BITS3`` and reads of seven addresses from 0x3064 to
+                                           0x307F answered ``BAD_ADDRESS``
+``mem_core_reset``                release  core PLL unlock in the write pass of a test: reads of
+                                           ``MEM_SEED`` before, during and right after the reset, status and
+                                           results 0, settings and phase kept, the range written in part
+``mem_sdram_reset``               release  SDRAM reset in the write pass of a test (aborted, results 0,
+                                           the phase in force before the rank is ready, the range holding
+                                           the new words up to the cut and the old ones after it),
+                                           ``MEM_START`` in an SDRAM reset, a bridge reset in mid-test and
+                                           ``MEM_START`` in the first access after an SDRAM reset
+``restart_unarmed_list``          CI       identity list of 16 taps swapped in, the same taps negated
+                                           written to the shadow bank with no ``LIST_ARM``, the reset pin
+                                           held 2 us and both groups live before the sync that restarts
+                                           the timeline: every port equal to the model from index 0 of the
+                                           restart, and after the negated list is armed and swapped
+``restart_unarmed_list_flops``    release  ``restart_unarmed_list`` on the ``TAP_FLOP_LINES`` build
+``led_reset_pin``                 CI       reset pin held 20 us with the timeline running, both groups
+                                           live and a 12-stream capture running: lights dark in the
+                                           reset, then a capture that ``led[3]`` follows and its offload
+``ref_stop_capture``              CI       chassis reference stopped 2 us while a 12-stream capture
+                                           writes: the open row closed within tRAS(max), lights dark
+                                           while the core PLL is out of lock, then an exact capture once
+                                           the rank is ready
+================================  =======  =================================================================
 
 The long scenarios (``long_*_104``, below) run only through ``make
 long-runs`` (``tb/long_runs.py``), three side by side, and ``--release``

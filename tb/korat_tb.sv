@@ -5,7 +5,6 @@ module korat_tb;
 
   localparam real FRAME_SYNC_TCO_PS = 2000.0;
   localparam real REF_GLITCH_PS     = 500.0;   // late reference edge, unlocks the PLLs
-  localparam real RESET_PULSE_PS    = 1.0e6;
   localparam real SDRAM_UNLOCK_PS   = 10.0e6;  // SDRAM PLL held out of lock
   localparam int  EARLY_DROP = 12;       // E plus the receive path, in samples
 
@@ -216,18 +215,24 @@ module korat_tb;
   // frame words before it so that both groups can align before the timeline starts.
   // A PLL unlock is made by one late rising edge of the reference, which both PLL
   // models see as a period error. They drop LOCK and lock again 16 edges later.
+  // A stopped reference stays low from the rising edge of the reset index and
+  // starts again with a rising edge on its grid. The PLL models keep LOCK while
+  // the reference is away and drop it at the first edge back.
   initial begin
-    longint glitch_half;
+    longint glitch_half, stop_first, stop_last;
     wait (settings_loaded);
     glitch_half = core_reset == RESET_PLL ? 4 * (preroll + core_reset_index) : -1;
+    stop_first = core_reset == RESET_REF_STOP ? 4 * (preroll + core_reset_index) : -1;
+    stop_last = stop_first + 2 * longint'($ceil(core_reset_hold_ps / REF_PS));
     for (longint half = 1; ; half++) begin
       #(real'(half) * REF_PS / 2.0 + (half == glitch_half ? REF_GLITCH_PS : 0.0) - $realtime);
-      if (half == glitch_half) begin
+      if (half == glitch_half || half == stop_first) begin
         core_reset_start_ps = $realtime;
         core_reset_end_ps = $realtime;
         core_reset_applied = 1;
       end
-      ref_clk = half % 2 == 0;
+      if (half == stop_last) core_reset_end_ps = $realtime;
+      ref_clk = half % 2 == 0 && !(stop_first >= 0 && half >= stop_first && half < stop_last);
     end
   end
 
@@ -236,8 +241,7 @@ module korat_tb;
   // late rising edges. That PLL alone drops LOCK, which resets its domain alone. The
   // SDRAM PLL gets every other edge late for 10 us, so it stays out of lock long
   // enough for the host to see the reset, and its output has short periods from the
-  // first few edges on. The devices then lose their state at once, as they would,
-  // rather than flag the refreshes missed while the controller is in reset.
+  // first few edges on. The devices keep their rows and data through it.
   logic core_ref = 0, sdram_ref = 0;
   bit   core_late, sdram_late, sdram_forced;
 
@@ -304,7 +308,7 @@ module korat_tb;
       core_reset_start_ps = $realtime;
       core_reset_applied = 1;
       rst_n = 0;
-      #(RESET_PULSE_PS);
+      #(core_reset_hold_ps);
       core_reset_end_ps = $realtime;
       rst_n = 1;
     end
@@ -316,6 +320,7 @@ module korat_tb;
       RESET_PIN:      note_reset("the core reset by the reset pin");
       RESET_PLL:      note_reset("the core reset by PLL unlock");
       RESET_CORE_PLL: note_reset("the core reset by core PLL unlock");
+      RESET_REF_STOP: note_reset("the core reset by the chassis reference stop");
       default:        note_reset("the core reset");
     endcase
 
@@ -334,6 +339,63 @@ module korat_tb;
       join_none
     end
   end
+
+  // STATUS LIGHTS
+  // The lights must be dark from LED_DARK_PS after the reset pin or the core PLL lock
+  // falls until the reset ends, and led[3] may differ from trig_out for no longer than
+  // LED_LAG_PS at a time. The netlist has no lock net, so there the pin alone counts.
+  localparam real LED_DARK_PS = 100.0e3;
+  localparam real LED_LAG_PS  = 100.0e3;
+
+`ifndef KORAT_NETLIST
+  wire led_reset_n = rst_n && dut.core_pll_lock;
+`else
+  wire led_reset_n = rst_n;
+`endif
+
+  real    led_reset_ps;
+  int     led_resets;
+  int     led_lit_resets;
+  int     led_lit_last;
+  int     led_follow;
+  int     capture_edges;
+
+  always @(negedge led_reset_n) begin
+    led_reset_ps = $realtime;
+    led_resets++;
+    fork
+      begin
+        automatic int reset = led_resets;
+        #(LED_DARK_PS);
+        if (!led_reset_n && reset == led_resets) lights_dark();
+      end
+    join_none
+  end
+
+  always @(led) if (!led_reset_n && led_resets > 0 && $realtime - led_reset_ps >= LED_DARK_PS) lights_dark();
+
+  function automatic void lights_dark();
+    if (led != 4'h0 && led_lit_last != led_resets) begin
+      led_lit_resets++;
+      led_lit_last = led_resets;
+    end
+    check(led == 4'h0, "led", $sformatf("led reads %h with the core held in reset since %0.3f us", led,
+                                        led_reset_ps / 1.0e6));
+  endfunction
+
+  always @(led[3], trig_out) begin
+    automatic int change = ++led_follow;
+    if (led[3] !== trig_out)
+      fork
+        begin
+          #(LED_LAG_PS);
+          if (change == led_follow && led[3] !== trig_out)
+            fail("led", $sformatf("led[3] %b and trig_out %b differ for %0.0f ns", led[3], trig_out, LED_LAG_PS / 1.0e3));
+        end
+      join_none
+  end
+
+  always @(trig_out) if ($realtime > reset_ps) capture_edges++;
 
   // LIVE FLAG PROBE
   // The only internal probe: the live flags that the core applied to each input index.
@@ -647,14 +709,17 @@ module korat_tb;
       $display("scenario: cable from transmit group %s to receive group %s, %0.0f ps", cable_from ? "B" : "A",
                cable_to ? "B" : "A", cable_delay_ps);
     if (core_reset == RESET_PIN)
-      $display("scenario: core reset by the reset pin at index %0d, restart expected at index %0d",
-               core_reset_index, restart_anchor);
+      $display("scenario: core reset by the reset pin held %0.1f us at index %0d, restart expected at index %0d",
+               core_reset_hold_ps / 1.0e6, core_reset_index, restart_anchor);
     if (core_reset == RESET_PLL)
       $display("scenario: core reset by PLL unlock at index %0d, restart expected at index %0d",
                core_reset_index, restart_anchor);
     if (core_reset == RESET_CORE_PLL)
       $display("scenario: core reset by core PLL unlock alone at index %0d, restart expected at index %0d",
                core_reset_index, restart_anchor);
+    if (core_reset == RESET_REF_STOP)
+      $display("scenario: chassis reference stopped for %0.1f us at index %0d, restart expected at index %0d",
+               core_reset_hold_ps / 1.0e6, core_reset_index, restart_anchor);
     note_reset("the board reset at the start");
     settings_loaded = 1;
 
@@ -679,6 +744,8 @@ module korat_tb;
     end
     check_live();
     check_latency();
+    $display("led: %0d core resets, lights lit in %0d of them, %0d trig_out edges",
+             led_resets, led_lit_resets, capture_edges);
 `ifndef KORAT_NETLIST
     u_reset_check.final_check(core_reset == NO_RESET ? 1 : 2);
 `endif

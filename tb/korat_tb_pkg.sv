@@ -23,7 +23,7 @@ package korat_tb_pkg;
 
   // HOST_REALIGN and CABLE_STOP come from host lines while the run goes on.
   typedef enum int {CLOCK_STOP, SWALLOWED_EDGE, DIVIDER_SLIP, HOST_REALIGN, CABLE_STOP} event_kind_t;
-  typedef enum int {NO_RESET, RESET_PIN, RESET_PLL, RESET_CORE_PLL} core_reset_t;
+  typedef enum int {NO_RESET, RESET_PIN, RESET_PLL, RESET_CORE_PLL, RESET_REF_STOP} core_reset_t;
 
   typedef struct {
     int          group;
@@ -56,6 +56,7 @@ package korat_tb_pkg;
   // CORE RESET IN MID-RUN
   core_reset_t core_reset = NO_RESET;
   longint      core_reset_index;
+  real         core_reset_hold_ps = 1.0e6;   // reset pin low or chassis reference stopped
   real         core_reset_start_ps;    // stimulus applied
   real         core_reset_end_ps;      // stimulus removed
   longint      restart_anchor;         // chassis index of the sync that restarts the timeline
@@ -491,8 +492,13 @@ package korat_tb_pkg;
         "core_reset": begin
           fields = $sscanf(line, "%s %s %d", key, kind_name, core_reset_index);
           core_reset = kind_name == "pin" ? RESET_PIN : kind_name == "pll" ? RESET_PLL :
-                       kind_name == "core_pll" ? RESET_CORE_PLL : NO_RESET;
+                       kind_name == "core_pll" ? RESET_CORE_PLL : kind_name == "ref_stop" ? RESET_REF_STOP :
+                       NO_RESET;
           if (core_reset == NO_RESET || fields != 3) fields = 0;
+        end
+        "core_reset_hold_ps": begin
+          fields = $sscanf(line, "%s %f", key, core_reset_hold_ps);
+          if (core_reset_hold_ps <= 0.0) fields = 0;
         end
         "restart":     fields = $sscanf(line, "%s %d", key, restart_anchor);
         "restart_file":  fields = $sscanf(line, "%s %s", key, restart_file);

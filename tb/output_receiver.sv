@@ -134,7 +134,7 @@ module output_receiver
       if (pattern_period) check_pattern(start);
       check_word(start);
       index++;
-    end else begin
+    end else if (!before_start(start)) begin
       for (int lane = 0; lane < 8; lane++)
         if (shift[lane] != '0) begin
           fail("idle", $sformatf("group %s port %0d sent %06h before the first marker", GROUP ? "B" : "A",
@@ -143,6 +143,13 @@ module output_receiver
         end
     end
   endtask
+
+  // Output indices -8 to -1 before the timeline starts, at index 0 or at the restart, carry
+  // whatever the taps make of the samples before the start, so they need not be zeros.
+  function automatic bit before_start(real start);
+    longint n = longint'($floor((start - chassis_zero_ps - real'(LATENCY_CYCLES) * CORE_PS) / SAMPLE_PS + 0.5));
+    return (n >= -8 && n < 0) || (core_reset != NO_RESET && n >= restart_anchor - 8 && n < restart_anchor);
+  endfunction
 
   task automatic check_word(real start);
     real latency;

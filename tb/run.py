@@ -20,6 +20,8 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from korat_model import cli as model_cli, engine, hexio, patterns  # noqa: E402
+from korat_model.compiler import ListError, compile_list  # noqa: E402
+from korat_model.taps import Tap  # noqa: E402
 
 BUILD = ROOT / "build" / "tb"
 CASES = ROOT / "tests" / "cases"
@@ -75,10 +77,42 @@ def load_case(path):
     return case
 
 
+def model_scenario(case, name):
+    """The model's scenario, built, with the taps of each list named under the bench
+    key taps replaced by the rows given there (source, destination, delay, gain I, gain Q)."""
+    model_case = {key: value for key, value in case.items() if key != "bench"}
+    try:
+        scenario = model_cli.Scenario(yaml.safe_dump(model_case)).build()
+    except (model_cli.ScenarioError, ListError, ValueError) as error:
+        raise RunError(f"{name}: {error}") from None
+    for number, rows in ((case.get("bench") or {}).get("taps") or {}).items():
+        if number not in range(len(scenario.schedule)) or not isinstance(rows, list) or not rows \
+                or any(not isinstance(row, list) or len(row) != 5 for row in rows):
+            raise RunError(f"{name}: taps of list {number} must be rows of source, destination, delay, "
+                           f"gain I and gain Q for a list of the scenario")
+        try:
+            taps = [Tap(source, destination, delay, (gain_i, gain_q))
+                    for source, destination, delay, gain_i, gain_q in rows]
+            compiled = compile_list(taps, scenario.params)
+        except (ListError, ValueError) as error:
+            raise RunError(f"{name}: taps of list {number}: {error}") from None
+        scenario.schedule[number] = (scenario.schedule[number][0], compiled)
+    return scenario
+
+
 def build_model_files(case, name, outdir):
     """Strip the testbench's own keys and let the model write the scenario files."""
     model_case = {key: value for key, value in case.items() if key != "bench"}
     outdir.mkdir(parents=True, exist_ok=True)
+    if (case.get("bench") or {}).get("taps"):
+        scenario = model_scenario(case, name)
+        hexio.write_hex(outdir / "ports.hex", scenario.ports)
+        hexio.write_hex(outdir / "expected.hex", scenario.outputs(scenario.live()))
+        hexio.write_hex(outdir / "expected_a0.hex", scenario.outputs(scenario.live("a")))
+        hexio.write_hex(outdir / "expected_b0.hex", scenario.outputs(scenario.live("b")))
+        (outdir / "host.txt").write_text(scenario.host_script(), encoding="ascii")
+        (outdir / "scenario.txt").write_text(scenario.settings(), encoding="ascii")
+        return
     stripped = outdir.parent / "scenario.yaml"
     stripped.write_text(yaml.safe_dump(model_case, sort_keys=False), encoding="utf-8")
     environment = dict(os.environ, PYTHONPATH=str(ROOT / "model"))
@@ -116,7 +150,7 @@ def write_bench(case, name, files, rundir):
     bench = case.get("bench") or {}
     known = {"ci", "preroll", "tail", "usb_stall", "window", "skew_ps", "wander_period", "host_before",
              "host_after", "host_insert", "wall_s", "reset_us", "core_reset", "narrow_ps", "cable",
-             "sdram_window_ps", "sdram_stuck"}
+             "sdram_window_ps", "sdram_stuck", "taps", "defines"}
     unknown = set(bench) - known
     if unknown:
         raise RunError(f"{name}: unknown bench keys {sorted(unknown)}")
@@ -167,6 +201,8 @@ def write_bench(case, name, files, rundir):
     if reset is not None:
         anchor = restart_anchor(reset, scenario, name)
         lines.append(f"core_reset {reset['kind']} {reset['at_index']}")
+        if reset["kind"] in HOLD_US:
+            lines.append(f"core_reset_hold_ps {reset_hold_us(reset) * 1e6:.0f}")
         lines.append(f"restart {anchor}")
 
     host = rundir / "host.txt"
@@ -186,10 +222,11 @@ def host_lines(bench, files, name):
     """The model's host script with the scenario's own lines before, inside and after it."""
     script = (files / "host.txt").read_text(encoding="ascii").splitlines()
     for insert in bench.get("host_insert") or []:
-        after = str(insert.get("after", ""))
-        if after not in script:
-            raise RunError(f"{name}: host_insert after '{after}', but the host script has no such line")
-        at = script.index(after) + 1
+        place = "before" if "before" in insert else "after"
+        anchor = str(insert.get(place, ""))
+        if anchor not in script:
+            raise RunError(f"{name}: host_insert {place} '{anchor}', but the host script has no such line")
+        at = script.index(anchor) + (place == "after")
         script[at:at] = [str(line) for line in insert.get("lines") or []]
     before = [str(line) for line in bench.get("host_before") or []]
     after = [str(line) for line in bench.get("host_after") or []]
@@ -276,8 +313,7 @@ def memory_expect(line, bench, name):
 def check_delay_zero(case, name):
     """A realigned group reads zeros for a while, and the expected files with a group at zero
     hold for those samples only when every tap has delay 0."""
-    model_case = {key: value for key, value in case.items() if key != "bench"}
-    scenario = model_cli.Scenario(yaml.safe_dump(model_case)).build()
+    scenario = model_scenario(case, name)
     if any(tap.delay for _, compiled in scenario.schedule for tap in compiled.taps):
         raise RunError(f"{name}: a REALIGN line needs lists whose taps all have delay 0")
 
@@ -285,26 +321,40 @@ def check_delay_zero(case, name):
 # CORE RESET
 def restart_anchor(reset, scenario, name):
     """The timeline restarts at the first frame sync after the reset. The reset must end
-    well before that sync, so it has to start at least 256 samples ahead of it."""
-    if set(reset) != {"kind", "at_index"} or reset["kind"] not in ("pin", "pll", "core_pll"):
-        raise RunError(f"{name}: core_reset needs kind (pin, pll or core_pll) and at_index")
+    well before that sync, so it has to start at least 256 samples ahead of it, and a
+    pin held low or a reference stopped (hold_us) must end 256 samples before it too."""
+    if not {"kind", "at_index"} <= set(reset) <= {"kind", "at_index", "hold_us"} \
+            or reset["kind"] not in ("pin", "pll", "core_pll", "ref_stop") \
+            or ("hold_us" in reset and (reset["kind"] not in ("pin", "ref_stop") or not 0 < float(reset["hold_us"]))):
+        raise RunError(f"{name}: core_reset needs kind (pin, pll, core_pll or ref_stop) and at_index, "
+                       f"and hold_us is for pin and ref_stop only")
     index, frame = int(reset["at_index"]), scenario["frame"]
-    anchor = (index // frame + 1) * frame
-    if anchor - index < 256 or anchor >= scenario["samples"]:
-        raise RunError(f"{name}: a core reset at index {index} leaves no clean restart at index {anchor}")
+    end = index + int(reset_hold_us(reset) * 15.36) + 1
+    anchor = (end // frame + 1) * frame
+    if anchor - end < 256 or anchor >= scenario["samples"]:
+        raise RunError(f"{name}: a core reset from index {index} to {end} leaves no clean restart at index {anchor}")
     return anchor
+
+
+def reset_hold_us(reset):
+    """Time for which the reset pin is held low or the chassis reference stopped."""
+    return float(reset.get("hold_us", HOLD_US.get(reset["kind"], 0.0)))
+
+
+HOLD_US = {"pin": 1.0, "ref_stop": 2.0}
 
 
 def restart_file(case, name, anchor, flags_path, out_path):
     """Expected words from the restart anchor on. The model has no restart, so it runs
     the ports from the anchor on as a new run whose index 0 is the anchor, with the list
-    in force at the reset swapped in at index 0 and the live flags of the first pass."""
-    model_case = {key: value for key, value in case.items() if key != "bench"}
-    scenario = model_cli.Scenario(yaml.safe_dump(model_case)).build()
+    in force at the reset swapped in at index 0, later lists at their own swaps and the
+    live flags of the first pass."""
+    scenario = model_scenario(case, name)
     at_index = case["bench"]["core_reset"]["at_index"]
     active = [compiled for t0, compiled in scenario.schedule if t0 <= at_index]
-    if not active or any(t0 > at_index for t0, _ in scenario.schedule):
-        raise RunError(f"{name}: a core reset needs a list in force at the reset and none after it")
+    later = [(t0 - anchor, compiled) for t0, compiled in scenario.schedule if t0 > at_index]
+    if not active or any(t0 <= 0 for t0, _ in later):
+        raise RunError(f"{name}: a core reset needs a list in force at the reset and no swap before the restart")
 
     live = np.zeros((scenario.samples, 2), dtype=bool)
     rows = 0
@@ -322,14 +372,14 @@ def restart_file(case, name, anchor, flags_path, out_path):
     if rows != scenario.samples:
         raise RunError(f"{name}: {flags_path} has {rows} lines, expected {scenario.samples}")
 
-    outputs = engine.run(scenario.ports[anchor:], [(0, active[-1])], live=live[anchor:], params=scenario.params)
+    outputs = engine.run(scenario.ports[anchor:], [(0, active[-1])] + later, live=live[anchor:], params=scenario.params)
     hexio.write_hex(out_path, outputs)
 
 
 # VERILATOR BUILD
-def build_simulator(sources, label):
+def build_simulator(sources, label, defines=()):
     """Build once per set of sources and flags; an unchanged set reuses the binary."""
-    flags = list(VERILATOR_FLAGS)
+    flags = list(VERILATOR_FLAGS) + [f"-D{name}" for name in defines]
     digest = hashlib.sha256(" ".join(flags).encode())
     for path in sources:
         digest.update(str(path).encode())
@@ -374,7 +424,7 @@ def simulate(binary, bench, rundir, log, wall, name):
 
     for line in lines:
         if line.startswith(("FAIL", "latency:", "live:", "stale:", "probe:", "scenario:", "host:", "restart:",
-                            "capture:", "sdram:", "reset:", "rate:", "pattern:", "cable:")) \
+                            "capture:", "sdram:", "reset:", "rate:", "pattern:", "cable:", "led:")) \
                 or SUMMARY.match(line):
             print(f"  {line}")
     elapsed = time.time() - start
@@ -394,6 +444,9 @@ def simulate(binary, bench, rundir, log, wall, name):
 def run_case(path, binary, files_override=None):
     case = load_case(path)
     name = Path(path).stem
+    defines = case_defines(case, name)
+    if defines:
+        binary = defined_simulator(defines)
     rundir = BUILD / name
     rundir.mkdir(parents=True, exist_ok=True)
     files = Path(files_override).resolve() if files_override else rundir / "files"
@@ -450,9 +503,34 @@ def check_build(path):
                        f"the design builds with {BUILD_LANES} and {BUILD_TAP_LIMIT}")
 
 
+# DEFINES
+# A scenario can name RTL build options (bench key defines). Its simulator is built from the
+# sources and flags of the scenario set's own, with the defines added, when the scenario runs.
+KNOWN_DEFINES = {"TAP_FLOP_LINES"}
+simulator_base = {}
+simulator_lock = threading.Lock()
+
+
+def case_defines(case, name):
+    defines = (case.get("bench") or {}).get("defines") or []
+    if not isinstance(defines, list) or not set(defines) <= KNOWN_DEFINES:
+        raise RunError(f"{name}: defines must be a list drawn from {sorted(KNOWN_DEFINES)}")
+    return tuple(sorted(defines))
+
+
+def defined_simulator(defines):
+    if not simulator_base:
+        raise RunError(f"a scenario with defines {list(defines)} needs the sources of a scenario set")
+    label = simulator_base["label"] + "_" + "_".join(name.lower() for name in defines)
+    with simulator_lock:
+        return build_simulator(simulator_base["sources"], label, defines)
+
+
 def case_simulator(cases, sources, label):
     for case in cases:
         check_build(case)
+        case_defines(load_case(case), Path(case).stem)
+    simulator_base.update(sources=sources, label=label)
     return build_simulator(sources, label)
 
 

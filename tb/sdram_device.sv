@@ -34,6 +34,8 @@ module sdram_device
   localparam real T_IS_PS       = 1500.0;
   localparam real T_IH_PS       = 800.0;
   localparam real T_REFI_PS     = 64.0e9 / 4096.0;
+  localparam real T_RAS_MAX_PS  = 120.0e6;
+  localparam real T_STOP_PS     = 100.0e3;    // a longer gap between edges is a clock stop
   localparam real POWER_UP_PS   = 100.0e6;
   localparam real DQ_GUARD_PS   = 7512.0;     // one period, covers the board delays
 
@@ -55,10 +57,13 @@ module sdram_device
   longint refreshes;
   real    longest_refresh_ps;            // between two refreshes of an initialised device
   bit     refresh_late;
+  bit     refresh_waived;                // from a clock stop or disturbance to the next refresh
 
   bit          bank_open [4];
   logic [11:0] bank_row [4];
   longint      act_cycle [4];
+  real         act_ps [4];
+  bit          ras_late [4];             // tRAS(max) reported for the open row
   longint      pre_cycle [4];
   longint      write_end [4];
   longint      auto_precharge [4];     // cycle at which an auto precharge starts, or -1
@@ -151,6 +156,7 @@ module sdram_device
 
   function automatic void close_bank(int b, longint start);
     if (!bank_open[b]) return;
+    row_age(b);
     if (start - act_cycle[b] < T_RAS) rule(0, $sformatf("precharge of bank %0d %0d cycles after activate (tRAS)", b, start - act_cycle[b]));
     if (start - write_end[b] < T_WR) rule(0, $sformatf("precharge of bank %0d %0d cycles after write data (tWR)", b, start - write_end[b]));
     bank_open[b] = 0;
@@ -172,23 +178,32 @@ module sdram_device
     return 1;
   endfunction
 
+  // ROWS OPEN PAST TRAS(MAX)
+  // Judged in time rather than cycles, because a row stays open while the clock stops.
+  function automatic void row_age(int b);
+    if (!bank_open[b] || ras_late[b] || $realtime - act_ps[b] <= T_RAS_MAX_PS) return;
+    rule(0, $sformatf("bank %0d row %0d open %0.3f us after its ACTIVE at cycle %0d (%0.3f us), over tRAS(max) of 120 us",
+                      b, bank_row[b], ($realtime - act_ps[b]) / 1.0e6, act_cycle[b], act_ps[b] / 1.0e6));
+    ras_late[b] = 1;
+  endfunction
+
   // COMMANDS
   always @(posedge clk) begin
     logic [2:0] command;
     int         b;
 
-    // A clock out of specification, as from a PLL losing lock, loses the device
-    // state. Any later access then fails unless the controller runs a new power-up
-    // and init sequence.
-    if (last_edge >= 0.0 && $realtime - last_edge < T_CK_MIN_PS) begin
-      if (init_state != 0)
-        $display("  sdram %0d: clock period %0.1f ps at %0.3f us, state lost", DEVICE, $realtime - last_edge, $realtime / 1.0e6);
-      init_state     = 0;
-      init_refreshes = 0;
-      init_mode      = 0;
-      first_cke_ps   = -1.0;
-      refresh_late   = 0;
-    end else if (last_edge >= 0.0) begin
+    // The parts keep their power, so a clock that stops or leaves its specification,
+    // as from a PLL losing lock, leaves the data, the mode and the open rows as they
+    // were. The controller is reset and initialises again meanwhile, so the refresh
+    // interval is not judged until the next refresh. The retention time of 64 ms
+    // covers that gap.
+    if (last_edge >= 0.0 && ($realtime - last_edge < T_CK_MIN_PS || $realtime - last_edge > T_STOP_PS)) begin
+      if (init_state == 2 && !refresh_waived)
+        $display("  sdram %0d: clock period %0.1f ps at %0.3f us, refresh interval not judged until the next refresh",
+                 DEVICE, $realtime - last_edge, $realtime / 1.0e6);
+      refresh_waived = 1;
+    end
+    if (last_edge >= 0.0 && $realtime - last_edge >= T_CK_MIN_PS) begin
       if ($realtime - control_change < T_IS_PS)
         rule(0, $sformatf("command, address or DQM changed %0.0f ps before the clock edge (tIS)", $realtime - control_change));
       control_edge = $realtime;
@@ -200,8 +215,10 @@ module sdram_device
     dqm_history[1] = dqm_history[0];
     dqm_history[0] = dqm;
 
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 4; k++) begin
       if (auto_precharge[k] >= 0 && cycle >= auto_precharge[k]) close_bank(k, auto_precharge[k]);
+      row_age(k);
+    end
 
     // WRITE BEATS
     if (writes.size() > 0 && writes[0].due == cycle) begin
@@ -213,7 +230,7 @@ module sdram_device
     end
 
     // REFRESH INTERVAL
-    if (init_state == 2 && !refresh_late && $realtime - last_refresh_ps > T_REFI_PS) begin
+    if (init_state == 2 && !refresh_late && !refresh_waived && $realtime - last_refresh_ps > T_REFI_PS) begin
       rule(0, $sformatf("no refresh for %0.2f us", ($realtime - last_refresh_ps) / 1.0e6));
       refresh_late = 1;
     end
@@ -236,6 +253,8 @@ module sdram_device
           bank_open[b] = 1;
           bank_row[b] = a;
           act_cycle[b] = cycle;
+          act_ps[b] = $realtime;
+          ras_late[b] = 0;
         end
 
         3'b101, 3'b100: begin            // read, write
@@ -293,11 +312,12 @@ module sdram_device
           void'(precharged("refresh"));
           rule(init_state != 0, "refresh before the init precharge");
           refresh_cycle = cycle;
-          if (init_state == 2 && $realtime - last_refresh_ps > longest_refresh_ps)
+          if (init_state == 2 && !refresh_waived && $realtime - last_refresh_ps > longest_refresh_ps)
             longest_refresh_ps = $realtime - last_refresh_ps;
           refreshes++;
           last_refresh_ps = $realtime;
           refresh_late = 0;
+          refresh_waived = 0;
           if (init_state == 1) begin
             init_refreshes++;
             if (init_refreshes >= 2 && init_mode) init_state = 2;
@@ -421,7 +441,8 @@ module sdram_device
 
   // END OF RUN
   function automatic void final_check();
-    if (init_state == 2 && !refresh_late && $realtime - last_refresh_ps > T_REFI_PS)
+    for (int b = 0; b < 4; b++) row_age(b);
+    if (init_state == 2 && !refresh_late && !refresh_waived && $realtime - last_refresh_ps > T_REFI_PS)
       rule(0, $sformatf("no refresh for %0.2f us at the end of the run", ($realtime - last_refresh_ps) / 1.0e6));
     $display("sdram: device %0d, %0d refreshes, longest interval %0.3f us", DEVICE, refreshes, longest_refresh_ps / 1.0e6);
     if (DEVICE == 0)
