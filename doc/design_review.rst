@@ -2891,3 +2891,76 @@ write decode".
 Synthesis of the whole design, the out-of-context route of ``tap_engine``,
 the four-state run, ``make mutants`` and the other scenarios were not run. So
 whether the two paths now meet 123 MHz is still open.
+
+Faults found on release 2.3
+---------------------------
+
+These five faults were found in the RTL of release 2.3 (96a25d2) after it was
+laid out. Each row names the test that fails on 96a25d2 and passes on the
+repaired RTL. Every repair is in one netlist, release 2.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - A core reset with a list written to the shadow bank and not armed.
+       After the restart, indices -8 to -1 take the shadow bank, whose maps
+       are those of its last build, so a valid entry with no map writes its
+       product to entry 0 of the partial sums and of the readout copies.
+       Entry 0 is the base of every first update, so every destination sum
+       then carries an offset, and port 0 stays wrong until reconfiguration.
+     - The write enables of ``u_sum`` and of the three readout copies are
+       gated off for entry 0 (``tap_mult.sv``), whatever the maps or the
+       power-up state of the update registers hold. The words of indices -8
+       to -1 after a timeline start are free (Specification, List load, arm
+       and swap).
+     - ``restart_unarmed_list`` (CI), ``restart_unarmed_list_flops``
+       (release)
+   * - F2
+     - low
+     - ``led`` keeps its last value while ``rst_n`` is low or the core PLL is
+       out of lock, because the core clock is held and the light stages have
+       no reset.
+     - The four stages clear asynchronously on a core reset copy
+       (``korat_top.sv``).
+     - ``led_reset_pin`` (CI) and the light check of every scenario with a
+       core reset
+   * - F3
+     - high
+     - An SDRAM PLL unlock during a capture write. The devices keep power and
+       the open row, and the new initialisation waited 200 us before
+       PRECHARGE ALL, past tRAS(max) of 120 us.
+     - An initialisation after the first one since configuration issues
+       PRECHARGE ALL 16 cycles after the SDRAM reset ends (``cap_sdram.sv``).
+     - ``ref_stop_capture`` (CI), and the device model's tRAS(max) check in
+       every scenario with an SDRAM reset
+   * - F4
+     - high
+     - A core reset alone while a register access is in flight.
+       ``core_run_sync`` and ``ready_sync`` are cleared from the core reset,
+       asynchronously to ``usb_clk``, and each steered several flops of one
+       decision, so ``bridge_state`` could return to ``U_IDLE`` with ``done``
+       low and ``req_level`` high, and the bridge waited in ``S_XING`` for
+       ever.
+     - Each synchroniser feeds one register on ``usb_clk`` that only the
+       bridge reset clears, and every decision reads that register
+       (``reg_xing.sv``).
+     - the foreign clear rule of ``flow/check_crossings.py`` (``make
+       crossings-packed`` in CI, ``make crossings``)
+   * - F5
+     - medium
+     - A core reset between the acknowledge reaching ``ack_sync`` and the
+       ``ASK`` decision. The offload answer fields were cleared by the core
+       reset, and ``ASK`` read ``core_up`` directly, so the bridge could
+       answer ``OK`` with a cleared start or length.
+     - ``off_refused``, ``off_start_q`` and ``off_length_q`` have no reset
+       (``cap_core.sv``), and ``ASK`` reads one registered view of
+       ``core_up`` (``cap_offload.sv``).
+     - the foreign clear rule, as F4
