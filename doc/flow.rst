@@ -129,6 +129,12 @@ be run again on the same placement with ``REUSE_PLACEMENT=1``, which keeps
 ``placed.json`` and the placement time of the earlier run, refuses a placement
 of another seed or netlist, and marks the run as routed on a reused placement.
 A release always places.
+
+router2 runs on one thread. With two threads, the release placements of
+7639f41 routed differently from pass 1 on in two runs on one machine in one
+session, and two of the four seeds went from met to missed. With one thread,
+two routes of one placement agreed pass for pass and took no longer
+(``runs/058``).
 With the settings of ``runs/005`` three of seven placements routed, so a release
 must try more seeds than it needs.
 
