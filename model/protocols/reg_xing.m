@@ -7,7 +7,9 @@ const
   ACCESSES: 3;                          -- host accesses in one run
   RESETS: 2;                            -- resets of each side in one run
   BRIDGE_RESET: 0;                      -- 0 clock loss, 1 stretched, 2 any length
+  CORE_RESET: 0;                        -- 0 seen by the core view, 1 any length
   PLANT: 0;                             -- planted bug, 0 for none
+  SPLITS: (PLANT = 3 ? 7 : 0);          -- decision flops that may disagree
 
 type
   access_t: 1..ACCESSES;
@@ -17,6 +19,7 @@ type
   outcome_t: enum {NONE, OK, IN_RESET, ABANDONED};
   bridge_state_t: enum {U_IDLE, U_PEND, U_WAIT};
   core_state_t: enum {C_IDLE, C_BUSY, C_DONE};
+  split_t: 0..SPLITS;                   -- 1 state, 2 request, 4 done
 
   sync_t: record
     meta: boolean;
@@ -34,6 +37,8 @@ var
   core_run: sync_t;
   ready_s: sync_t;
   ack_s: sync_t;
+  core_running: boolean;                -- bridge reset only
+  core_ready: boolean;                  -- bridge reset only
 
   -- CORE DOMAIN
   core_rst: boolean;
@@ -77,9 +82,15 @@ end;
 
 procedure finish(result: outcome_t);
 begin
+  if isundefined(b_access) then
+    error "answer with no access open";
+  endif;
   assert outcome[b_access] = NONE "access answered twice";
   if result = IN_RESET then
     assert overlap[b_access] "IN_RESET with no core reset during the access";
+  endif;
+  if result = OK then
+    assert answer = b_access "answer belongs to another access";
   endif;
   outcome[b_access] := result;
   undefine b_access;
@@ -113,22 +124,100 @@ begin
              | (core_state = C_IDLE & ready_level != req_s.sync)));
 end;
 
--- BRIDGE EDGE
+-- BRIDGE DECISION
 
-ruleset start: boolean; keep_run: boolean; keep_ready: boolean; keep_ack: boolean do
-rule "usb_clk edge"
-  !usb_rst
-  & (start -> (bridge_state = U_IDLE & isundefined(b_access) & issued < ACCESSES))
-==>
+procedure decide(start: boolean; in_reset: boolean; ready_seen: boolean; ack_seen: boolean;
+                 var next_state: bridge_state_t; var next_request: boolean;
+                 var result: outcome_t);
+begin
+  next_state := bridge_state;
+  next_request := req_level;
+  result := NONE;
+
+  switch bridge_state
+  case U_IDLE:
+    if start then
+      if in_reset then
+        result := IN_RESET;
+      else
+        next_state := U_PEND;
+      endif;
+    endif;
+  case U_PEND:
+    if in_reset then
+      next_state := U_IDLE;
+      result := IN_RESET;
+    elsif ready_seen & (!ack_seen | PLANT = 2) then
+      next_state := U_WAIT;
+      next_request := true;
+    endif;
+  case U_WAIT:
+    if ack_seen then
+      next_state := U_IDLE;
+      next_request := false;
+      result := OK;
+    elsif !ready_seen then
+      next_state := U_IDLE;
+      next_request := false;
+      result := IN_RESET;
+    endif;
+  endswitch;
+end;
+
+-- CORE RESET
+
+procedure assert_core_reset();
+begin
+  core_resets := core_resets + 1;
+  core_rst := true;
+  core_state := C_IDLE;
+  ready_level := false;
+  ack_level := false;
+  clear_sync(req_s, PLANT != 1);
+  clear_sync(core_run, false);
+  clear_sync(ready_s, false);
+  if !isundefined(b_access) then
+    overlap[b_access] := true;
+  endif;
+end;
+
+-- BRIDGE EDGE
+-- A core reset that lands on the edge clears the synchronisers inside the
+-- setup window of the flops that read them, so each of those flops takes
+-- either the value before the clear or the cleared one, independently of the
+-- others. With PLANT 3 the decision reads the synchronisers directly, so
+-- bridge_state, req_level and done with its status are the flops that may
+-- disagree.
+
+procedure bridge_edge(start: boolean; keep_run: boolean; keep_ready: boolean;
+                      keep_ack: boolean; lands: boolean;
+                      running_cleared: boolean; ready_cleared: boolean; split: split_t);
 var
   in_reset: boolean;
   ready_seen: boolean;
   ack_seen: boolean;
+  run_before: boolean;
+  ready_before: boolean;
+  next_state: bridge_state_t;
+  next_request: boolean;
+  result: outcome_t;
+  cleared_state: bridge_state_t;
+  cleared_request: boolean;
+  cleared_result: outcome_t;
 begin
-  in_reset := !core_run.sync;
-  ready_seen := ready_s.sync;
+  -- core view
+  if PLANT = 3 then
+    in_reset := !core_run.sync;
+    ready_seen := ready_s.sync;
+  else
+    in_reset := !core_running;
+    ready_seen := core_ready;
+  endif;
   ack_seen := ack_s.sync;
+  run_before := core_run.sync;
+  ready_before := ready_s.sync;
 
+  -- synchronisers
   if !core_rst then
     step_sync(core_run, true, keep_run);
   endif;
@@ -136,44 +225,64 @@ begin
     step_sync(ready_s, ready_level, keep_ready);
   endif;
   step_sync(ack_s, ack_level, keep_ack);
+  core_running := run_before & !running_cleared;
+  core_ready := ready_before & !ready_cleared;
 
+  -- host start
   if start then
     issued := issued + 1;
     b_access := issued;
-    overlap[b_access] := core_rst | in_reset;
+    overlap[b_access] := core_rst | in_reset | !run_before;
     hold := b_access;
     hold_fresh := true;
   endif;
 
-  switch bridge_state
-  case U_IDLE:
-    if start then
-      if in_reset then
-        finish(IN_RESET);
-      else
-        bridge_state := U_PEND;
-      endif;
+  -- bridge state
+  if lands & !isundefined(b_access) then
+    overlap[b_access] := true;
+  endif;
+  decide(start, in_reset, ready_seen, ack_seen, next_state, next_request, result);
+  if split != 0 then
+    decide(start, true, false, ack_seen, cleared_state, cleared_request, cleared_result);
+    if split % 2 = 1 then
+      next_state := cleared_state;
     endif;
-  case U_PEND:
-    if in_reset then
-      bridge_state := U_IDLE;
-      finish(IN_RESET);
-    elsif ready_seen & (!ack_seen | PLANT = 2) then
-      bridge_state := U_WAIT;
-      req_level := true;
+    if split / 2 % 2 = 1 then
+      next_request := cleared_request;
     endif;
-  case U_WAIT:
-    if ack_seen then
-      assert answer = b_access "answer belongs to another access";
-      bridge_state := U_IDLE;
-      req_level := false;
-      finish(OK);
-    elsif !ready_seen then
-      bridge_state := U_IDLE;
-      req_level := false;
-      finish(IN_RESET);
+    if split / 4 = 1 then
+      result := cleared_result;
     endif;
-  endswitch;
+  endif;
+  bridge_state := next_state;
+  req_level := next_request;
+  if result != NONE then
+    finish(result);
+  endif;
+
+  if lands then
+    assert_core_reset();
+  endif;
+end;
+
+ruleset start: boolean; keep_run: boolean; keep_ready: boolean; keep_ack: boolean do
+rule "usb_clk edge"
+  !usb_rst
+  & (start -> (bridge_state = U_IDLE & isundefined(b_access) & issued < ACCESSES))
+==>
+begin
+  bridge_edge(start, keep_run, keep_ready, keep_ack, false, false, false, 0);
+end;
+endruleset;
+
+ruleset start: boolean; keep_ack: boolean; running_cleared: boolean; ready_cleared: boolean;
+        split: split_t do
+rule "usb_clk edge as the core reset asserts"
+  !usb_rst & !core_rst & core_resets < RESETS
+  & (start -> (bridge_state = U_IDLE & isundefined(b_access) & issued < ACCESSES))
+==>
+begin
+  bridge_edge(start, false, false, keep_ack, true, running_cleared, ready_cleared, split);
 end;
 endruleset;
 
@@ -227,21 +336,13 @@ rule "core reset asserts"
   !core_rst & core_resets < RESETS
 ==>
 begin
-  core_resets := core_resets + 1;
-  core_rst := true;
-  core_state := C_IDLE;
-  ready_level := false;
-  ack_level := false;
-  clear_sync(req_s, PLANT != 1);
-  clear_sync(core_run, false);
-  clear_sync(ready_s, false);
-  if !isundefined(b_access) then
-    overlap[b_access] := true;
-  endif;
+  assert_core_reset();
 end;
 
+-- The transmit sequencer holds every core reset for many bridge cycles, so
+-- by default it releases only once the core view registers have taken it.
 rule "core reset releases"
-  core_rst
+  core_rst & (CORE_RESET = 1 | (!core_running & !core_ready))
 ==>
 begin
   core_rst := false;
@@ -257,6 +358,8 @@ begin
   req_level := false;
   clear_sync(ready_s, false);
   clear_sync(ack_s, true);
+  core_running := false;
+  core_ready := false;
   if !isundefined(b_access) then
     outcome[b_access] := ABANDONED;
     undefine b_access;
@@ -276,7 +379,8 @@ function quiet(): boolean;
 begin
   return issued = ACCESSES & isundefined(b_access) & !usb_rst & !core_rst
        & bridge_state = U_IDLE & core_state = C_IDLE & ready_level & !ack_level
-       & !req_s.meta & !req_s.sync & core_run.sync & ready_s.sync & !ack_s.sync;
+       & !req_s.meta & !req_s.sync & core_run.sync & ready_s.sync & !ack_s.sync
+       & core_running & core_ready;
 end;
 
 rule "run finished"
@@ -295,6 +399,8 @@ begin
   clear_sync(core_run, false);
   clear_sync(ready_s, false);
   clear_sync(ack_s, true);
+  core_running := false;
+  core_ready := false;
 
   core_rst := false;
   core_state := C_IDLE;
@@ -322,6 +428,9 @@ invariant "request only while waiting"
 
 invariant "acknowledge only after an access"
   ack_level -> core_state = C_DONE;
+
+invariant "no access left open in U_IDLE"
+  bridge_state = U_IDLE -> isundefined(b_access);
 
 liveness "every run can finish"
   quiet();
