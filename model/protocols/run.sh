@@ -94,7 +94,11 @@ for line in "${variants[@]}"; do
       echo "run.sh: $model has no constant $key" >&2
       exit 2
     fi
-    sed -i "s/^  $key: [0-9]*;/  $key: $value;/" "$variant_file"
+    sed -i "s/^  $key: [^;]*;/  $key: $value;/" "$variant_file"
+    if ! grep -q "^  $key: $value;" "$variant_file"; then
+      echo "run.sh: $model: $key was not set to $value" >&2
+      exit 2
+    fi
   done
 
   # BUILD
