@@ -21,8 +21,9 @@ Running the models
 ------------------
 
 ``run.sh`` writes every variant, its C verifier and its log to
-``build/protocol``. It fails when a tool is missing, a model does not build,
-a verifier crashes, reads an undefined value, overflows a range or leaves a
+``build/protocol``. It fails when a tool is missing, a variant sets a
+constant that its model lacks or cannot take, a model does not build, a
+verifier crashes, reads an undefined value, overflows a range or leaves a
 cover unhit, a run exceeds its time limit (300 s, ``PROTOCOL_TIMEOUT``) or
 any variant gives other than its expected result. Every model has a
 ``PLANT`` constant that plants a known bug, and the planted variants must
@@ -38,24 +39,26 @@ reg_access_stretch  pass   41,171    0.1     no error
 reg_access_short    fail   varies    0.0     acknowledge rose with no request
 reg_access_plant1   fail   varies    0.0     ready rose during a request
 reg_access_plant2   fail   varies    0.0     acknowledge fell during a request
-reg_xing            pass   169,643   3.0     no error
-reg_xing_deep       pass   2,627,975 52.2    no error
-reg_xing_stretch    pass   201,136   4.1     no error
-reg_xing_short      fail   varies    0.1     core performed an access with mixed fields
-reg_xing_plant1     fail   varies    0.0     access performed after its answer
-reg_xing_plant2     fail   varies    0.1     answer belongs to another access
-fifo_capture        pass   757,509   202.5   no error, with the progress proof
-fifo_capture_wrap   pass   4,678,733 196.5   no error, no word bound, search only
-fifo_capture_clock  pass   908,622   39.4    no error, clock running in reset, search only
-fifo_offload        pass   765,106   221.8   no error, with the progress proof
-fifo_offload_wrap   pass   5,506,399 249.8   no error, no word bound, search only
+reg_xing            pass   214,020   9.6     no error
+reg_xing_deep       pass   3,381,248 165.6   no error
+reg_xing_stretch    pass   248,797   11.5    no error
+reg_xing_short      fail   varies    0.3     core performed an access with mixed fields
+reg_xing_core_short fail   varies    0.2     access performed after its answer
+reg_xing_plant1     fail   varies    0.1     access performed after its answer
+reg_xing_plant2     fail   varies    0.3     answer belongs to another access
+reg_xing_plant3     fail   varies    0.0     no access left open in ``U_IDLE``
+fifo_capture        pass   757,509   212.3   no error, with the progress proof
+fifo_capture_wrap   pass   4,678,733 207.0   no error, no word bound, search only
+fifo_capture_clock  pass   908,622   40.0    no error, clock running in reset, search only
+fifo_offload        pass   765,106   203.7   no error, with the progress proof
+fifo_offload_wrap   pass   5,506,399 253.9   no error, no word bound, search only
 fifo_plant1         fail   varies    0.0     read a word from before the last flush or reset
-fifo_plant2         fail   varies    1.1     read a word from before the last flush or reset
+fifo_plant2         fail   varies    0.5     read a word from before the last flush or reset
 fifo_plant3         fail   varies    0.3     read a word from before the last flush or reset
-fifo_plant4         fail   varies    0.5     a write overwrote a word that was never read
-fifo_plant5         fail   varies    0.6     read a word that was never written, or twice
-fifo_plant6         fail   varies    2.5     the write side saw the read pointer ahead of its own
-fifo_plant7         fail   varies    0.7     the consumer took a word that no read checked
+fifo_plant4         fail   varies    0.6     a write overwrote a word that was never read
+fifo_plant5         fail   varies    0.4     read a word that was never written, or twice
+fifo_plant6         fail   varies    2.3     the write side saw the read pointer ahead of its own
+fifo_plant7         fail   varies    1.5     the consumer took a word that no read checked
 usb_replay          pass   1,704     0.0     no error, with the progress proof
 usb_replay_lag2     pass   4,104     0.1     no error, with the progress proof
 usb_replay_present  pass   1,168     0.0     no error, with the progress proof
@@ -69,20 +72,16 @@ usb_replay_plant4   fail   varies    0.0     the source overwrote a byte that wa
 usb_replay_plant5   fail   varies    0.0     the host can always read another byte (liveness)
 =================== ====== ========= ======= ===================================================
 
-The figures are from ``run.sh``, as ``make model`` calls it, on the model
-files of f0f9ae3, which match the RTL of 6866bc4, with three threads. The
-whole set ran in about 18 minutes, compiles included. A failing variant stops
-at its first error, and with several threads the number of states searched
-before it, and for ``fifo_plant1`` the assertion that fires first, vary from
-run to run.
-The ``usb_replay`` rows are from ``run.sh`` on the model of 8a1e179, with
-the eleven variants named on its command line (``run.sh usb_replay
-usb_replay_lag2 ...``), which took 14 s with compiles. ``make model`` on
-96fb0e5 then ran all 34 variants in 16 min 49 s, every one with its expected
-result and every passing variant with the state count in the table.
-``fifo_offload_wrap`` is the closest to the time limit, so a slower or busier
-machine may need ``PROTOCOL_TIMEOUT`` raised, and the time-out then shows as a
-failure.
+The figures are from ``run.sh``, as ``make model`` calls it, with three
+threads on 8cd2b9b, whose ``reg_xing.m`` follows the RTL of 09674e8. All 36
+variants gave their expected result in 20 min 15 s, compiles included, and
+every passing variant reached the state count in the table. A failing variant
+stops at its first error, and with several threads the number of states
+searched before it, and for ``fifo_plant1`` the assertion that fires first,
+vary from run to run. ``reg_xing_deep`` spends about two thirds of its time
+in the liveness check after the search. ``fifo_offload_wrap`` is the closest
+to the time limit, so a slower or busier machine may need ``PROTOCOL_TIMEOUT``
+raised, and the time-out then shows as a failure.
 
 Register access crossing
 ------------------------
@@ -91,9 +90,12 @@ The bridge holds one access at a time. It raises a request level, the core
 performs the access and raises an acknowledge level with the answer held
 beside it, the bridge takes the answer and drops the request, and the core
 drops the acknowledge. A core ready level is cleared by the core reset and
-set again only once the core has seen the request low. The bridge sees the
-core reset through a synchroniser that the core reset clears at once, so it
-answers ``IN_RESET`` without waiting.
+set again only once the core has seen the request low. The core reset clears
+the bridge's synchronisers of the core state and of the ready level at once.
+Each of them is taken into one register on the bridge clock that only the
+bridge reset clears (``core_running`` and ``core_ready``), and every decision
+of the bridge reads those registers. The bridge sees a core reset within two
+bridge cycles of its assertion and answers ``IN_RESET``.
 
 Properties
 ~~~~~~~~~~
@@ -107,8 +109,9 @@ accesses and up to two resets of each side, asserted at any time.
   after a later access, and never one that the bridge did not issue.
 * An ``OK`` answer carries the result of the access that asked for it.
 * ``IN_RESET`` is given only when a core reset met the access, or when the
-  bridge still showed the core in reset as the access started. The first
-  access after a core reset is therefore served normally.
+  bridge's view of the core (a synchroniser or a view register) still showed
+  a core reset as the access started. The first access after a core reset is
+  therefore served normally.
 * Every run can finish with all accesses answered and both sides idle.
 
 Message model
@@ -138,9 +141,14 @@ rule is one edge of one clock, every flop of that domain takes its next value
 from the values before the edge, and the two clocks interleave freely. The
 first flop of a synchroniser may keep its old value for one edge after its
 input changed, so a level crosses in one or two edges. Resets assert at any
-time between edges and release on an edge of their own domain. The model
-keeps the reset values of all six synchroniser flops, the request fields
-loaded at ``start`` and the answer fields loaded at the unit's ``ack``. A
+time between edges and release on an edge of their own domain. A core reset
+can also assert on a bridge edge. Its clear then lands inside the setup
+window of every flop that samples the two cleared synchronisers, and each of
+those flops takes the old or the cleared value independently of the others.
+In the design these are ``core_running`` and ``core_ready`` alone. The model
+keeps the reset values of all six synchroniser flops and of the two view
+registers, the request fields loaded at ``start`` and the answer fields
+loaded at the unit's ``ack``. A
 field read by the core in the first core edge after the bridge changed it is
 recorded as a mix of two accesses. The core unit answers after any number of
 edges. The model leaves out the read data and write data themselves, which
@@ -150,8 +158,10 @@ answer is given.
 Bridge reset length
 ~~~~~~~~~~~~~~~~~~~
 
-Both models pass with core resets at any time. The bridge reset decides the
-rest, and the ``BRIDGE_RESET`` constant selects its length.
+Both models pass with core resets that assert at any time. ``reg_access``
+also takes core resets of any length, and ``reg_xing`` needs the length given
+under Core reset length below. The bridge reset decides the rest, and the
+``BRIDGE_RESET`` constant selects its length.
 
 ==========  ===================================================  ===========
 Setting     Bridge reset                                         Result
@@ -170,6 +180,32 @@ bridge reset is a USB clock loss, which the monitor declares at least
 cycles and the synchroniser), far longer than an access (16 core
 cycles for the unit plus the synchronisers). Setting 2 is what the crossing
 would meet if the bridge were ever reset while its clock runs.
+
+Core reset length
+~~~~~~~~~~~~~~~~~
+
+The view registers take a core reset one bridge edge after the synchronisers,
+or two when the reset lands on an edge. Until then they still show the ready
+level from before the reset. The ``CORE_RESET`` constant selects whether the
+core reset may end inside that time.
+
+==========  ===================================================  ===========
+Setting     Core reset                                           Result
+==========  ===================================================  ===========
+0           asserts at any time, releases only after             pass
+            ``core_running`` and ``core_ready`` both show it
+1           any length                                           fail
+==========  ===================================================  ===========
+
+Setting 0 is the design while the USB clock runs. Every core reset is
+released by the transmit sequencer, which spends at least 32 phase reference
+cycles in ``HOLD``, ``RELEASE_DIVIDER`` and ``RELEASE_STOP`` and then samples
+the phase for 34 core cycles, so a core reset lasts more than 0.7 us, over 40
+bridge cycles. A pause of the USB clock that starts before a core reset and
+ends after it is not covered. The USB clock monitor is held in the core reset
+and ignored for ``MONITOR_SETTLE`` (256) core cycles after it, so such a
+pause resets the bridge only if it lasts about 3 us beyond the core reset.
+Setting 1 shows what the crossing does in that case.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -209,6 +245,43 @@ bridge leaves reset.
 ``reg_access_short`` shows the same fault at message level: the acknowledge
 of the abandoned access reaches a bridge that has not raised a request.
 
+*Stale ready after a short core reset* (``reg_xing_core_short``):
+
+==== ============ ==========================================================
+Step Clock        Event
+==== ============ ==========================================================
+1    bridge       access 1 starts (``U_PEND``) on the edge at which the core
+                  reset asserts. The synchronisers clear, and the view
+                  registers take the core running and ready from before
+2    reset        the core reset releases
+3    core         the first request flop samples the request low
+4    bridge       ``U_PEND`` reads the old view and raises the request. The
+                  view registers now show the reset
+5    core         the first request flop takes the request high, and the
+                  second leaves its reset value for the low
+6    bridge       ``core_ready`` is low, so access 1 is answered
+                  ``IN_RESET`` and the request falls
+7    core         the second flop showed the request low, so the core sets
+                  its ready level, and the second flop takes the high
+8    core         ready and the request high, so the core performs access 1
+                  after its answer
+==== ============ ==========================================================
+
+A write that takes effect after its ``IN_RESET`` answer can land after the
+host has read the register back, or after its next access. With the core
+reset held until both view registers show it (setting 0) the bridge never
+raises a request on a ready level from before the reset.
+
+*Split decision* (``reg_xing_plant3``). With the decision reading
+``core_run_sync`` and ``ready_sync`` directly, a core reset that lands on the
+edge at which access 1 starts lets ``bridge_state`` take the cleared view and
+stay in ``U_IDLE`` while ``done`` takes the old view and stays low. The start
+is lost, and ``usb_bridge`` would wait in ``S_XING`` for ever. With the landing
+edge confined to ``U_WAIT`` the model gives the other case: ``bridge_state``
+returns to ``U_IDLE`` with the request high and no ``done``, so the core never
+raises its ready level again. With resets only between edges (``SPLITS``
+0) the same structure passes, which is why the model needs the landing edge.
+
 Two more results hold for the design as built and need a sentence in the
 specification.
 
@@ -217,9 +290,9 @@ specification.
   access that took effect (the cover ``IN_RESET for an access the core
   performed`` is reached). Tap table writes survive a core reset, so such a
   write stands.
-* An access that starts in the two bridge cycles after the core reset
-  releases is answered ``IN_RESET``, because the bridge still sees the core
-  in reset. ``BRIDGE_STATUS`` bit 0 shows the same view.
+* An access that starts in the three bridge cycles after the core reset
+  releases is answered ``IN_RESET``, because ``core_running`` still shows the
+  core in reset. ``BRIDGE_STATUS`` bit 0 shows the same view.
 
 Planted bugs
 ~~~~~~~~~~~~
@@ -235,6 +308,8 @@ reg_xing         request synchroniser resets low instead of high             acc
 ``PLANT=1``
 reg_xing         ``U_PEND`` ignores ``ack_sync``                             answer belongs to another access
 ``PLANT=2``
+reg_xing         the decision reads the synchronisers instead of the view    no access left open in ``U_IDLE``
+``PLANT=3``      registers
 ===============  ==========================================================  =======================================
 
 Crossing FIFO reset and flush
@@ -627,6 +702,9 @@ What the models leave out
 * Register models: three accesses and two resets of each side per run
   (``reg_xing_deep`` runs four accesses and three resets). The register
   units behind ``core_regs`` are reduced to an answer after any delay.
+* Cycle model: a core reset ends only after both view registers show it
+  (``CORE_RESET`` 0). ``done_status`` and ``done_rdata`` are taken as one
+  group with ``done`` on a split edge.
 * FIFO model: depth 4 only, so a clear changes at most three Gray bits, where
   the RTL's 12-bit and 10-bit pointers can change more, and ``unfold`` has
   nothing to combine. One reset or flush per side per run, and the progress
@@ -647,8 +725,9 @@ What the models leave out
   their own rule in the RTL. The chip buffer holds two bytes, and TXE# is
   free apart from the full buffer and ``MIN_HIGH``, so the 1 KB buffer of
   the real chip and its USB side are covered only through that freedom.
-* Neither model checks metastability beyond one late edge, nor routed delays
-  on the crossing paths, which the release run bounds.
+* Neither model checks metastability beyond one late edge and one split
+  edge at a core reset, nor routed delays on the crossing paths, which the
+  release run bounds.
 
 Tests that should cover the findings
 ------------------------------------
@@ -666,6 +745,16 @@ Core reset in every cycle of an access     Testbench sweep of the core reset ove
                                            holds either the old or the new value.
 First access after a core reset            Testbench access in the first bridge cycle in which
                                            ``BRIDGE_STATUS`` bit 0 reads 0. Expect ``OK``.
+Core reset on a bridge edge                No simulation shows a split edge. The crossing
+(``reg_xing_plant3``)                      check fails a flop cleared asynchronously from
+                                           another clock that is data to more than one
+                                           register, which is the structure of ``PLANT`` 3.
+Core reset with no bridge edge inside      Not reachable while the USB clock runs. A testbench
+(``reg_xing_core_short``)                  case stops the USB clock for 2 us from the edge at
+                                           which a register write enters ``U_PEND``, with a
+                                           short drop of the core PLL lock inside the pause.
+                                           The write either takes effect before its
+                                           ``IN_RESET`` answer or not at all. Not written yet.
 Stale or phantom words (R6)                Each domain reset alone in mid-capture and
                                            mid-offload, then the next capture read back
                                            exactly (``reset_capture``, ``reset_offload``).
@@ -694,6 +783,8 @@ For "Where requests meet":
   whose value matters."
 * "A core reset has ended for the host once ``BRIDGE_STATUS`` bit 0 reads 0.
   An access started before then is answered ``IN_RESET``."
+* "The register crossing needs two USB clock edges inside every core reset."
+  The transmit sequencer gives over 40 while the USB clock runs.
 * "The bridge reset is asserted only after the USB clock has been absent for
   at least 48 core cycles, and it is held until the clock is present again.
   An access in flight then completes in the core before the bridge leaves
