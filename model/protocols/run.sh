@@ -26,8 +26,10 @@ variants=(
   "reg_xing_deep       reg_xing.m    pass  RESETS=3 ACCESSES=4"
   "reg_xing_stretch    reg_xing.m    pass  BRIDGE_RESET=1"
   "reg_xing_short      reg_xing.m    fail  BRIDGE_RESET=2"
+  "reg_xing_core_short reg_xing.m    fail  CORE_RESET=1"
   "reg_xing_plant1     reg_xing.m    fail  PLANT=1"
   "reg_xing_plant2     reg_xing.m    fail  PLANT=2"
+  "reg_xing_plant3     reg_xing.m    fail  PLANT=3"
   "fifo_capture        fifo_reset.m  pass"
   "fifo_capture_wrap   fifo_reset.m  pass  WORDS=0 LIVE=0"
   "fifo_capture_clock  fifo_reset.m  pass  RESET_CLOCK=1 LIVE=0"
@@ -92,7 +94,11 @@ for line in "${variants[@]}"; do
       echo "run.sh: $model has no constant $key" >&2
       exit 2
     fi
-    sed -i "s/^  $key: [0-9]*;/  $key: $value;/" "$variant_file"
+    sed -i "s/^  $key: [^;]*;/  $key: $value;/" "$variant_file"
+    if ! grep -q "^  $key: $value;" "$variant_file"; then
+      echo "run.sh: $model: $key was not set to $value" >&2
+      exit 2
+    fi
   done
 
   # BUILD
