@@ -228,6 +228,8 @@ core reset                                 performed it, so the host reads back 
                                            register whose value matters
 Register access before ``BRIDGE_STATUS``   ``IN_RESET``. A core reset has ended for the
 bit 0 reads 0 after a core reset           host once that bit reads 0
+Register access while the USB clock stops  can be answered ``IN_RESET`` and still be
+for the whole of a core reset              performed by the core after that answer
 USB clock lost during an access            the bridge reset follows at least 48 core cycles
                                            after the last edge and holds until the clock
                                            is back, so the access completes in the core

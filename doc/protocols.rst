@@ -267,10 +267,9 @@ Step Clock        Event
                   after its answer
 ==== ============ ==========================================================
 
-A write that takes effect after its ``IN_RESET`` answer can land after the
-host has read the register back, or after its next access. With the core
-reset held until both view registers show it (setting 0) the bridge never
-raises a request on a ready level from before the reset.
+The model stops at that error, so what later accesses would see was not
+explored. With the core reset held until both view registers show it (setting
+0) the bridge never raises a request on a ready level from before the reset.
 
 *Split decision* (``reg_xing_plant3``). With the decision reading
 ``core_run_sync`` and ``ready_sync`` directly, a core reset that lands on the
@@ -754,7 +753,8 @@ Core reset with no bridge edge inside      Not reachable while the USB clock run
                                            which a register write enters ``U_PEND``, with a
                                            short drop of the core PLL lock inside the pause.
                                            The write either takes effect before its
-                                           ``IN_RESET`` answer or not at all. Not written yet.
+                                           ``IN_RESET`` answer or not at all. Not written
+                                           yet, and the present RTL would fail it.
 Stale or phantom words (R6)                Each domain reset alone in mid-capture and
                                            mid-offload, then the next capture read back
                                            exactly (``reset_capture``, ``reset_offload``).
@@ -783,8 +783,6 @@ For "Where requests meet":
   whose value matters."
 * "A core reset has ended for the host once ``BRIDGE_STATUS`` bit 0 reads 0.
   An access started before then is answered ``IN_RESET``."
-* "The register crossing needs two USB clock edges inside every core reset."
-  The transmit sequencer gives over 40 while the USB clock runs.
 * "The bridge reset is asserted only after the USB clock has been absent for
   at least 48 core cycles, and it is held until the clock is present again.
   An access in flight then completes in the core before the bridge leaves
