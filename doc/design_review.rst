@@ -2953,7 +2953,8 @@ repaired RTL. Every repair is in one netlist, release 2.4.
        bridge reset clears, and every decision reads that register
        (``reg_xing.sv``).
      - the foreign clear rule of ``flow/check_crossings.py`` (``make
-       crossings-packed`` in CI, ``make crossings``)
+       crossings-packed`` in CI, ``make crossings``), and the Murphi variant
+       ``reg_xing_plant3``
    * - F5
      - medium
      - A core reset between the acknowledge reaching ``ack_sync`` and the
