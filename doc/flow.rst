@@ -130,11 +130,13 @@ be run again on the same placement with ``REUSE_PLACEMENT=1``, which keeps
 of another seed or netlist, and marks the run as routed on a reused placement.
 A release always places.
 
-router2 runs on one thread. With two threads, the release placements of
-7639f41 routed differently from pass 1 on in two runs on one machine in one
-session, and two of the four seeds went from met to missed. With one thread,
-two routes of one placement agreed pass for pass and took no longer
-(``runs/058``).
+A route repeats exactly only when nextpnr is given the same file paths. With
+one placement, one netlist and the same scripts, the routes of four seeds
+written to ``build/pnr/seed<N>`` in two clean clones agreed pass for pass, one
+clone routing with two threads and the other with one, while routes written
+to other folders went their own way from pass 1 (``runs/058``). ``make release`` always writes to
+``build/pnr/seed<N>``, so an exploration run predicts a release only when it
+runs with the default ``OUT`` in a checkout of its own.
 With the settings of ``runs/005`` three of seven placements routed, so a release
 must try more seeds than it needs.
 

@@ -120,9 +120,8 @@ fi
 
 # ROUTE
 # router2 with timing weights, unless an exploration run turns them off. A route that has not
-# converged by the time limit is stopped and reported with its overuse. router2 runs on one
-# thread, because with two it routed one placement differently from pass 1 on (runs/058).
-route_options="--router router2 --threads ${THREADS:-1}"
+# converged by the time limit is stopped and reported with its overuse.
+route_options="--router router2 --threads ${THREADS:-2}"
 setting_options="--box-margin ${BOX_MARGIN:-8}"
 if [ "$route_timing" != 1 ]; then
   route_options+=" --no-tmdriv"
