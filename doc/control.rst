@@ -262,8 +262,11 @@ read takes 4.
   changes them while they are being taken.
 
 An access while the bridge sees the core in reset completes at once with
-``IN_RESET``. The core reset also clears the bridge's copy of the ready level
-directly, so the bridge never acts on a ready level from before a core reset.
+``IN_RESET``. The core reset clears ``ready_sync`` directly, and
+``core_ready`` follows it on the next bridge edge. While the USB clock runs, a
+request raised on the old level is withdrawn with ``IN_RESET`` before the core
+leaves reset (Where requests meet, in the interface, gives the case of a USB
+clock stopped across the reset).
 
 The core reset clears the two synchronisers (``core_run_sync`` and
 ``ready_sync``) at any point of a bridge cycle. Each of them therefore feeds

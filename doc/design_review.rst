@@ -2965,3 +2965,71 @@ repaired RTL. Every repair is in one netlist, release 2.4.
        (``cap_core.sv``), and ``ASK`` reads one registered view of
        ``core_up`` (``cap_offload.sv``).
      - the foreign clear rule, as F4
+
+Closure changes of release 2.5
+------------------------------
+
+Release 2.4 met every clock on the committed seed only. Each miss on the
+other seeds was one register far from its loads, and these changes remove
+that structure wherever it occurs in the tap engine: ``git diff 84618f9 --
+rtl/``. None changes a register, a pin or the latency. We worked each case
+through the RTL cycle by cycle, and the rows name the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - medium
+     - ``collect_last`` enabled the 576 bits of ``dsum_data`` and the 32 bits
+       of ``dsum_index``. The index registers sit by the inverse DFT's own
+       index registers, so the enable crossed the engine.
+     - Both load on every edge (``tap_engine.sv``). They hold the right value
+       in the cycle of ``dsum_valid``, and the inverse DFT reads its inputs
+       only in the cycle of ``in_valid`` (arrival register on every edge,
+       index and group loads one cycle after ``in_valid``).
+     - ``taps`` (``dsum`` compared at every ``dsum_valid``), every top-level
+       scenario's output compare
+   * - G2
+     - medium
+     - A history read address passed the port's issue register, the delay
+       table, an 11-bit subtraction and the route to the block RAM in one
+       cycle.
+     - The port register holds the address itself, formed from the group
+       registers (``tap_history.sv``), so the read keeps its cycle. The group
+       bank and slot start at 0 in their declaration, which keeps yosys
+       (``memory_dff``) from taking them into the 32 table read ports as new
+       registers that load from ``early_bank`` directly. The table is read a
+       cycle earlier than before, which no read sees, because a bank is
+       written only after its drain, when no sample reads it.
+     - ``taps``, ``delay_edges_104``, ``list_swap_104``; the synthesis log
+       shows every table read port refused as an address register merge, and
+       ``flow/check_copies.py`` passes
+   * - G3
+     - medium
+     - The bank decision subtracted the list's ``swap_index`` from the beam
+       index in the cycle of ``beam_valid``, with ``swap_index`` by the list
+       sequencer.
+     - Copies of ``active``, ``swap_index`` and ``swap_index_prev`` beside the
+       subtractions, one cycle late (``tap_engine.sv``). In the cycle after a
+       swap, the arriving sample is older than the new swap index and no
+       older than the previous one, so the old and the new list state give
+       the same bank and ramp position. A simulation assertion compares both
+       at every ``beam_valid``.
+     - ``taps``, ``list_swap_104``, ``ci_lists``, ``long_lists_104`` with the
+       assertion armed
+   * - G4
+     - low
+     - ``arm_start`` enabled the step, clear and map copies of all 18 stream
+       maps, 80 tiles from the sequencer.
+     - Each stream starts from a copy of its own, loaded from ``arm_start``,
+       and the central map build starts from ``arm_late`` on the same edge
+       (``tap_list.sv``). The build starts one cycle later and still ends
+       long before the arm guard.
+     - ``taps`` (``arm_guard``), ``ci_lists``, with the stream copy assertion
+       extended to the start copy

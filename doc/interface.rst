@@ -142,9 +142,10 @@ two rows share or that lies outside the unit ranges of ``units.rst``.
 Address        Name                  Acc   Fields
 =============  ====================  ====  =======================================================
 0x0000         ``ID``                RO    0x4B4D4345
-0x0001         ``VERSION``           RO    0x00020400 (0x00010000 up to release 1.1,
+0x0001         ``VERSION``           RO    0x00020500 (0x00010000 up to release 1.1,
                                            0x00020000 in releases 2.0 and 2.1, 0x00020200
-                                           in release 2.2, 0x00020300 in release 2.3)
+                                           in release 2.2, 0x00020300 in release 2.3,
+                                           0x00020400 in release 2.4)
 0x0002         ``PARAMS``            RO    [7:0] lanes, [15:8] tap limit, [23:16] beam tap limit,
                                            0x000C6809 (0x000C6008 up to release 1.1)
 0x0004         ``TIMELINE_STATUS``   RW    [0] running, [1] ``FS_ERROR`` (write 1 to clear)
@@ -280,8 +281,8 @@ there.
 ``VERSION`` holds the major release in bits 31 to 16 and the minor release in
 bits 15 to 8, with bits 7 to 0 zero. Releases 2.0 and 2.1 both read
 0x00020000, so no bitstream has read 0x00020100. Release 2.2 reads
-0x00020200, release 2.3 0x00020300 and this image 0x00020400, one value for
-each routed netlist.
+0x00020200, release 2.3 0x00020300, release 2.4 0x00020400 and this image
+0x00020500, one value for each routed netlist.
 
 All registers of this section are in the core domain. The bench procedure is
 in ``bringup.rst``.
@@ -399,8 +400,9 @@ We chose PRBS-15 for these reasons:
   bits. A self-synchronising checker would lock onto a swapped pair or onto a
   data lane one bit off the frame lane, because every lane carries a phase of
   the same sequence. Against the marker, another lane's bits or a lane up to
-  three bits late differ from the reference in at least 2,969 of the 6,144
-  bits of a period (model at 8630857), far above the lock loss threshold.
+  three bits late differ from the reference in at least 2,968 of the 6,144
+  bits of a period (model at 8630857, a late lane carrying the last bits of
+  the previous period first), far above the lock loss threshold.
 * PRBS-7 repeats 48 times in a marker period and has no run longer than 7
   bits, while port data has long runs (a port of zeros). PRBS-23 and PRBS-31
   cost wider generators and checkers, and a restart every 6,144 bits uses only

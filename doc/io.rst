@@ -474,8 +474,8 @@ which CLKDIVF resolves its release does not matter.
 ``TX_STATUS.matched`` and the restart count (since the last core reset,
 saturating at 255) are set before the core reset is released and never
 change while it is released, so the core reads them without a synchroniser.
-With the ECP5 models of ``sim/ecp5`` the first attempt matches, so
-``TX_STATUS`` reads 0x00000001 after every reset.
+With the ECP5 models of ``sim/ecp5``, ``TX_STATUS`` reads 0x00000001 or
+0x00000101 after a reset: the first or the second attempt matches.
 
 Link timing budget
 ------------------

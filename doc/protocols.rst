@@ -269,7 +269,9 @@ Step Clock        Event
 
 The model stops at that error, so what later accesses would see was not
 explored. With the core reset held until both view registers show it (setting
-0) the bridge never raises a request on a ready level from before the reset.
+0), a request that the bridge raises on a ready level from before the reset is
+withdrawn with ``IN_RESET`` while the core is still in reset, and no access is
+performed after its answer.
 
 *Split decision* (``reg_xing_plant3``). With the decision reading
 ``core_run_sync`` and ``ready_sync`` directly, a core reset that lands on the

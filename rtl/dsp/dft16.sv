@@ -77,8 +77,8 @@ module dft16
 
   // ARRIVAL
   // The input bus comes from the far side of the die, so it lands in a plain
-  // register that the placer can pull towards this unit. The producer holds
-  // data and index until its next in_valid.
+  // register that the placer can pull towards this unit. Data and index are
+  // read in the cycle of in_valid only.
   logic [16*IN_W-1:0] arrive_data;
   logic [31:0]        arrive_index;
 

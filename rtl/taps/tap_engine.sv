@@ -114,17 +114,44 @@ module tap_engine #(
 
   // The bank decision and the issue address take the index copy, because the index register
   // sits by the history write ports and is too far away for a subtraction in the same cycle.
-  assign since_swap = beam_index_copy - swap_index;
-  assign since_prev = beam_index_copy - swap_index_prev;
+  // They also take copies of the active bank and the two swap indices, registered beside the
+  // subtractions, because the list registers sit by the list sequencer. The copies follow the
+  // list a cycle late, which no sample sees: a swap sets swap_index to the timeline index, and
+  // a sample arrives here periods after the timeline has passed its index, so a sample in the
+  // cycle after a swap is older than the new swap index and no older than the previous one.
+  // The old list state and the new then give the same bank and the same ramp position.
+  (* keep *) logic        active_copy;
+  (* keep *) logic [31:0] swap_copy, swap_prev_copy;
+
+  always_ff @(posedge clk) begin
+    active_copy    <= active;
+    swap_copy      <= swap_index;
+    swap_prev_copy <= swap_index_prev;
+  end
+
+  assign since_swap = beam_index_copy - swap_copy;
+  assign since_prev = beam_index_copy - swap_prev_copy;
   assign old_list   = since_swap[31];
   assign since      = old_list ? since_prev : since_swap;
+
+`ifndef SYNTHESIS
+  logic [31:0] list_since_swap, list_since_prev, list_since;
+
+  assign list_since_swap = beam_index_copy - swap_index;
+  assign list_since_prev = beam_index_copy - swap_index_prev;
+  assign list_since      = list_since_swap[31] ? list_since_prev : list_since_swap;
+
+  always @(posedge clk)
+    if (beam_valid && ((active ^ list_since_swap[31]) != (active_copy ^ old_list) || list_since != since))
+      $fatal(1, "tap_engine: index %0d takes another bank or ramp position from the list copies", beam_index_copy);
+`endif
 
   assign write_en = beam_valid && tl_run;
 
   always_ff @(posedge clk) begin
     if (beam_valid) begin
       next_index   <= beam_index;
-      next_bank    <= active ^ old_list;
+      next_bank    <= active_copy ^ old_list;
       next_load    <= since == '0;
       next_elapsed <= since[31] ? '0 : since[30:18] != '0 ? 19'h40000 : since[18:0];
       next_count   <= history_count == 11'h7FF ? history_count : history_count + 11'd1;
@@ -199,7 +226,7 @@ module tap_engine #(
   always_comb begin
     early_slot = tl_slot == 3'd5 ? 3'd0 : tl_slot + 3'd1;
     if (tl_slot == 3'd5) begin
-      early_bank  = beam_valid ? active ^ old_list : next_bank;
+      early_bank  = beam_valid ? active_copy ^ old_list : next_bank;
       early_index = beam_valid ? beam_index_copy[10:0] : next_index[10:0];
     end else if (slot_zero) begin
       early_bank  = next_bank;
@@ -595,7 +622,8 @@ module tap_engine #(
 
   // SAMPLE INDEX
   // The index is taken at the read start and handed on every six cycles, which is as long as
-  // each register holds it, until the output takes it with the last bin.
+  // each register holds it. The last register holds it while collect_last is high, so the
+  // output register passes it on with the last bin.
   localparam int HOPS = (LANES + 4 + 5) / 6;   // hand-ons until the collect holds step 5
   localparam int SPAN = 6 * HOPS;
 
@@ -624,11 +652,12 @@ module tap_engine #(
     else        dsum_valid <= collect_last;
   end
 
+  // Data and index are plain registers without an enable. They are right in the cycle of
+  // dsum_valid, the only cycle in which the inverse DFT reads them, and collect_last drives
+  // dsum_valid alone, so no enable net reaches the index registers by the inverse DFT's own.
   always_ff @(posedge clk) begin
-    if (collect_last) begin
-      for (int bin = 0; bin < 16; bin++) dsum_data[bin*36 +: 36] <= collect[bin];
-      dsum_index <= index_pipe[HOPS];
-    end
+    for (int bin = 0; bin < 16; bin++) dsum_data[bin*36 +: 36] <= collect[bin];
+    dsum_index <= index_pipe[HOPS];
   end
 
 endmodule

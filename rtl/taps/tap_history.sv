@@ -23,9 +23,10 @@ module tap_history (
 
   // PORT GROUPS
   // The read issue and the table writes pass one register per group of four neighbouring ports,
-  // and each port registers its own copy from its group, so no register reaches across the die
-  // into the table RAMs. The read issue is therefore one cycle behind the engine's stage 0. The
-  // tables are not read before the swap, 64 cycles after the arm at least.
+  // and each port registers its own table write and its own history address from its group, so
+  // no register reaches across the die into the table RAMs. The read issue is therefore one
+  // cycle behind the engine's stage 0. The tables are not read before the swap, 64 cycles after
+  // the arm at least.
   localparam int GROUP_PORTS = 4;
 
   logic                   group_write [32 / GROUP_PORTS];
@@ -40,12 +41,20 @@ module tap_history (
   for (genvar group = 0; group < 32 / GROUP_PORTS; group++) begin : port_group
     (* keep *) logic        write;
     (* keep *) logic [10:0] write_index;
+    // The bank and the slot address the delay tables of the group's four ports. They start at 0,
+    // as every flip-flop without a reset does after configuration, and the stated initial value
+    // keeps synthesis from taking them into the table read ports as a register of each port.
     (* keep *) logic        bank;
     (* keep *) logic [2:0]  slot;
     (* keep *) logic [10:0] index;
     (* keep *) logic [3:0]  waddr;
     (* keep *) logic [10:0] wdata;
     logic [GROUP_PORTS-1:0] we;
+
+    initial begin
+      bank = 1'b0;
+      slot = 3'd0;
+    end
 
     always_ff @(posedge clk) begin
       write       <= write_en;
@@ -72,19 +81,8 @@ module tap_history (
     localparam int BEAM  = port % 16;
     localparam int GROUP = port / GROUP_PORTS;
 
-    logic        issue_bank;
-    logic [2:0]  issue_slot;
-    (* keep *) logic [10:0] issue_index;
     logic [10:0] delay;
-
-    // one copy per port, to split the fanout of the issue address
-    always_ff @(posedge clk) begin
-      issue_bank  <= group_bank[GROUP];
-      issue_slot  <= group_slot[GROUP];
-      issue_index <= group_index[GROUP];
-    end
-
-    logic [10:0] read_addr;
+    (* keep *) logic [10:0] read_addr;
     logic [25:0] read_data;
     // A read never meets the write of the same address, because the newest sample is written
     // before its first read and the deepest tap stays 511 entries away from the write.
@@ -110,17 +108,18 @@ module tap_history (
       table_wdata <= group_wdata[GROUP];
     end
 
+    // The delay table is read from the group registers, and the port register holds the history
+    // address itself, so the block RAM's address pins see a register and a route only.
     tap_dpram #(.WIDTH(11)) u_delay (
       .clk   (clk),
       .we    (table_we),
       .waddr (table_waddr),
       .wdata (table_wdata),
-      .raddr ({issue_bank, issue_slot}),
+      .raddr ({group_bank[GROUP], group_slot[GROUP]}),
       .rdata (delay)
     );
 
-    // The address goes straight to the block RAM, which registers it.
-    assign read_addr = issue_index - delay;
+    always_ff @(posedge clk) read_addr <= group_index[GROUP] - delay;
 
     // DP16KD pair of ports: A writes, B reads every slot
     always_ff @(posedge clk) begin

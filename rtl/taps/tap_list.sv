@@ -105,7 +105,8 @@ module tap_list #(
   logic       locked;
   logic       start_clear;   // LIST_START, one cycle after its decode
   logic       start_late;    // LIST_START, two cycles after its decode: clears count and flags
-  logic       arm_start;     // LIST_ARM, one cycle after its decode: starts the map build
+  logic       arm_start;     // LIST_ARM, one cycle after its decode
+  logic       arm_late;      // LIST_ARM, two cycles after its decode: starts the map build
   logic       clearing;      // map steps 0 to 5
   logic       claim_next;    // COMMIT_CLAIM, for the claim copies of the stream maps
   logic       claim_now;     // first commit word: flag, count and conflict flag change
@@ -358,6 +359,7 @@ module tap_list #(
       start_clear     <= 1'b0;
       start_late      <= 1'b0;
       arm_start       <= 1'b0;
+      arm_late        <= 1'b0;
       clearing        <= 1'b0;
       claim_next      <= 1'b0;
       claim_now       <= 1'b0;
@@ -366,6 +368,7 @@ module tap_list #(
       start_clear <= do_start;
       start_late  <= start_clear;
       arm_start   <= do_arm;
+      arm_late    <= arm_start;
       claim_next  <= state == COMMIT_CHECK;
       claim_now   <= claim_next;
 
@@ -392,10 +395,11 @@ module tap_list #(
         arm_timer <= '0;
         guard_met <= 1'b0;
       end
-      // The map build starts a cycle after the arm, from a register, because the arm decode takes
-      // the conflict flag and the lock and its start reaches the map copies of every stream.
-      // The swap waits for the arm guard, far longer than the build.
-      if (arm_start) begin
+      // The map build starts two cycles after the arm decode, from a register, because the arm
+      // decode takes the conflict flag and the lock, and the map copies of every stream start
+      // from copies of arm_start of their own. The swap waits for the arm guard, far longer than
+      // the build.
+      if (arm_late) begin
         mapping   <= 1'b1;
         map_step  <= '0;
         map_bank  <= shadow;
@@ -566,6 +570,9 @@ module tap_list #(
     // Own copy of the map step and the clear flag, kept in step with the central ones, so the
     // bin writes of a stream do not reach back across the die to the sequencer. They take a core
     // reset copy of their own, released on the same edge as the sequencer's.
+    // The start is a copy of arm_late of the stream's own, loaded from arm_start, so the one
+    // register that reaches every stream drives a flip-flop data input in each and nothing else.
+    (* keep *) logic       arm_copy;
     (* keep *) logic [3:0] step_copy;
     (* keep *) logic       clear_copy;
     (* keep *) logic       map_copy;
@@ -573,11 +580,15 @@ module tap_list #(
     logic                  step_read;
 
     always_ff @(posedge clk or negedge map_rst_n)
+      if (!map_rst_n) arm_copy <= 1'b0;
+      else            arm_copy <= arm_start;
+
+    always_ff @(posedge clk or negedge map_rst_n)
       if (!map_rst_n) begin
         step_copy  <= '0;
         clear_copy <= 1'b0;
         map_copy   <= 1'b0;
-      end else if (arm_start) begin
+      end else if (arm_copy) begin
         step_copy  <= '0;
         clear_copy <= 1'b1;
         map_copy   <= 1'b1;
@@ -589,7 +600,7 @@ module tap_list #(
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-      if (step_copy != map_step || clear_copy != clearing || map_copy != mapping)
+      if (arm_copy != arm_late || step_copy != map_step || clear_copy != clearing || map_copy != mapping)
         $fatal(1, "tap_list: the map step copy of stream %0d left the sequencer", k);
 `endif
 
