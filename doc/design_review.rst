@@ -3002,11 +3002,15 @@ through the RTL cycle by cycle, and the rows name the runs.
        cycle.
      - The port register holds the address itself, formed from the group
        registers (``tap_history.sv``), so the read keeps its cycle. The group
-       bank and slot start at 0 in their declaration, which keeps yosys
+       bank and slot start at 0 in an initial block, which keeps yosys
        (``memory_dff``) from taking them into the 32 table read ports as new
-       registers that load from ``early_bank`` directly. The table is read a
-       cycle earlier than before, which no read sees, because a bank is
-       written only after its drain, when no sample reads it.
+       registers that load from ``early_bank`` directly. The delay tables are
+       written from the group registers too, so write and read both move a
+       cycle ahead and a commit reaches the port and the lanes for the same
+       sample. With the read moved alone (867480f), a commit right after a
+       core reset gave the port the old delay and the lanes the new one for
+       one sample before the anchor, which read history written before the
+       reset.
      - ``taps``, ``delay_edges_104``, ``list_swap_104``; the synthesis log
        shows every table read port refused as an address register merge, and
        ``flow/check_copies.py`` passes
@@ -3017,10 +3021,13 @@ through the RTL cycle by cycle, and the rows name the runs.
        sequencer.
      - Copies of ``active``, ``swap_index`` and ``swap_index_prev`` beside the
        subtractions, one cycle late (``tap_engine.sv``). In the cycle after a
-       swap, the arriving sample is older than the new swap index and no
-       older than the previous one, so the old and the new list state give
-       the same bank and ramp position. A simulation assertion compares both
-       at every ``beam_valid``.
+       swap while the timeline runs, the arriving sample is older than the new
+       swap index and no older than the previous one, so the old and the new
+       list state give the same bank and ramp position. After a swap at the
+       timeline start the first sample comes 16 or more cycles later. A
+       simulation assertion compares both at every ``beam_valid``. A unit
+       bench that puts a beam in the cycle after a swap at index 0 stops on
+       it, with no output changed.
      - ``taps``, ``list_swap_104``, ``ci_lists``, ``long_lists_104`` with the
        assertion armed
    * - G4

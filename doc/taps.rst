@@ -55,8 +55,9 @@ travel with it down the pipeline. Slot ``s`` of the sample is in stage 0 in
 ==========  ===================================================================
 Stage       Work
 ==========  ===================================================================
-0           issue address and slot control in the lane pair and port group registers
-1           tap table and read-port table read, history address ``t - delay``
+0           issue address and slot control in the lane pair and port group registers,
+            read-port table read, history address ``t - delay`` into the port register
+1           tap table read, history address in the block RAM's address register
 2           history data registered, read select built, gain ramp step added
 3           gain update select, first crossbar level (two groups of eight beams)
 4           second crossbar level, in the MULT18X18D input registers
@@ -122,11 +123,13 @@ flops per multiplier. In simulation ``tap_select8`` is a plain index.
 
 The stage 1 table address reaches about two thousand RAM read pins. It is
 formed centrally one cycle ahead of stage 0, registered in every lane pair and
-group of four history ports, and registered again in every multiplier and
-port. Each multiplier also keeps its own copy of the slot control from stage
-2 on, and every configuration write passes three
-registers (list control, lane pair or group of four ports, lane, multiplier
-or port), so no central register drives logic inside a lane. The tap table
+group of four history ports, and registered again in every multiplier. A
+group of four ports writes and reads the delay tables of its ports one stage
+ahead of the multipliers' tables, and each port registers its history
+address. Each multiplier also keeps its own copy of the slot control from
+stage 2 on, and every configuration write of a lane passes three registers
+(list control, lane pair, lane or multiplier), so no central register drives
+logic inside a lane. The tap table
 of a multiplier is written in six parts ({delay, source}, start I, start Q,
 step I, step Q, ramp), one in each cycle of the commit's word sequence,
 through a 24-bit bus with a part index. Each multiplier takes the bus into a
@@ -418,10 +421,10 @@ timeline that the swap takes is ``64 + FS_OFFSET`` cycles after the request.
 An arm with the timeline stopped therefore swaps at index 0 if the guard runs
 out before the first sync, and at the next frame start otherwise.
 
-The map build runs from the second to the fifteenth cycle after the arm
+The map build runs from the third to the sixteenth cycle after the arm
 decode, and its last bin write lands a cycle later, so it ends more than 50
 cycles before the guard runs out. The flag would meet a build only with a
-guard below 15.
+guard below 16.
 
 The old bank is still read for samples before ``t0`` after the sync. In the
 whole design a beam arrives up to 11 periods after its index, and the bin maps

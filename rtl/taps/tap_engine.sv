@@ -116,10 +116,10 @@ module tap_engine #(
   // sits by the history write ports and is too far away for a subtraction in the same cycle.
   // They also take copies of the active bank and the two swap indices, registered beside the
   // subtractions, because the list registers sit by the list sequencer. The copies follow the
-  // list a cycle late, which no sample sees: a swap sets swap_index to the timeline index, and
-  // a sample arrives here periods after the timeline has passed its index, so a sample in the
-  // cycle after a swap is older than the new swap index and no older than the previous one.
-  // The old list state and the new then give the same bank and the same ramp position.
+  // list a cycle late, which no sample sees. A swap while the timeline runs sets swap_index to
+  // the timeline index, and the sample in the cycle after it is older than the new swap index
+  // and no older than the previous one, so the old list state and the new give the same bank
+  // and ramp position. After a swap at the timeline start, no sample arrives for 16 cycles.
   (* keep *) logic        active_copy;
   (* keep *) logic [31:0] swap_copy, swap_prev_copy;
 
@@ -429,7 +429,8 @@ module tap_engine #(
     // Two register stages from the list control, the shared writes through the lane group and
     // the lane's own through a register of their own. The table writes take a register per
     // multiplier, so each table is written from beside it. The shadow bank that they write is not
-    // read before the swap, 64 cycles after the arm at least.
+    // read before the swap, 64 cycles after the arm at least, apart from the free output words of
+    // indices -8 to -1 after a core reset.
     localparam int GROUP = lane / GROUP_LANES;
 
     logic [1:0]   early_table_we;

@@ -23,10 +23,8 @@ module tap_history (
 
   // PORT GROUPS
   // The read issue and the table writes pass one register per group of four neighbouring ports,
-  // and each port registers its own table write and its own history address from its group, so
-  // no register reaches across the die into the table RAMs. The read issue is therefore one
-  // cycle behind the engine's stage 0. The tables are not read before the swap, 64 cycles after
-  // the arm at least.
+  // which writes and reads the delay tables of its ports, and each port registers its own
+  // history address, so no register reaches across the die into the table RAMs.
   localparam int GROUP_PORTS = 4;
 
   logic                   group_write [32 / GROUP_PORTS];
@@ -97,24 +95,15 @@ module tap_history (
 
     always_ff @(posedge clk) write_data_q <= write_data[BEAM*26 +: 26];
 
-    // own copy of the table write
-    logic                   table_we;
-    (* keep *) logic [3:0]  table_waddr;
-    (* keep *) logic [10:0] table_wdata;
-
-    always_ff @(posedge clk) begin
-      table_we    <= group_we[GROUP][port % GROUP_PORTS];
-      table_waddr <= group_waddr[GROUP];
-      table_wdata <= group_wdata[GROUP];
-    end
-
-    // The delay table is read from the group registers, and the port register holds the history
-    // address itself, so the block RAM's address pins see a register and a route only.
+    // The delay table is written and read from the group registers, and the port register holds
+    // the history address itself, so the block RAM's address pins see a register and a route
+    // only. Write and read are both a cycle ahead of the lanes' tables, so a commit reaches the
+    // port and the lanes for the same sample.
     tap_dpram #(.WIDTH(11)) u_delay (
       .clk   (clk),
-      .we    (table_we),
-      .waddr (table_waddr),
-      .wdata (table_wdata),
+      .we    (group_we[GROUP][port % GROUP_PORTS]),
+      .waddr (group_waddr[GROUP]),
+      .wdata (group_wdata[GROUP]),
       .raddr ({group_bank[GROUP], group_slot[GROUP]}),
       .rdata (delay)
     );

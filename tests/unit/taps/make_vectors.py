@@ -569,8 +569,8 @@ def case_reset_build(params):
         script.comment("first access after the reset")
         script.status(pending=0)
 
-    # The arm is decoded in the request cycle r, the build runs from r + 2 (step 0) to r + 15
-    # (step 13), so delays 0 to 16 put the reset on the decode, the build start, every step and
+    # The arm is decoded in the request cycle r, the build runs from r + 3 (step 0) to r + 16
+    # (step 13), so delays 0 to 16 put the reset on arm_start, the build start, every step and
     # the cycle after the build.
     script.comment("core reset in the map build, one delay after the arm request at a time")
     reset_index = script.period() + 20
