@@ -13,7 +13,7 @@ RTL         := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv rtl
 SIM_MODELS  := $(sort $(wildcard sim/ecp5/*.v))
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all ci lint model-test unit-test sim-ci sim-release pins-check synth pack crossings-packed mutants \
+.PHONY: all ci lint model-test unit-test sim-ci sim-release pins-check synth pack crossings-packed mutants plants \
         pnr release ooc crossings model long-runs clean coverage netlist-smoke four-state
 
 all: ci
@@ -101,6 +101,10 @@ crossings:
 
 mutants:
 	$(PYTHON) flow/mutants.py --check
+
+# Planted faults in the list state and arm copies of the tap engine, outside CI (about 70 s)
+plants:
+	$(PYTHON) tests/plants/list_copy_faults.py
 
 # RELEASE CHECKS
 coverage:

@@ -1797,6 +1797,41 @@ rate the bridge of fe35ff3 had taken three bytes for an answer of two and held
 ``usb_d`` with no further strobe, which the time-out would end. The chip rule
 rules this case out, so the bench resets the bridge and goes on.
 
+List copies of the tap engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/plants/list_copy_faults.py`` (``make plants``) shows that the two
+simulation checks on the copies of release 2.5 fire. They are the bank and
+ramp position check of ``tap_engine`` and the map step copy check of
+``tap_list``, which now also compares ``arm_copy`` with ``arm_late``. It copies
+``rtl/taps`` under ``build/plants``, replaces whole lines in the copy, runs the
+``taps`` or ``list`` suite on it through ``TAPS_RTL`` or ``LIST_RTL``, and
+passes only when every named run stops on the expected message. A missing
+anchor line, a missing verilator or a suite that passes on its copy fails it.
+The three faults run side by side in about 70 s, so the script stays outside
+CI. We ran it on 867480f:
+
+==============================  ============================================  ============================
+Fault in the copy               Runs stopped                                  Failure line (index, time)
+==============================  ============================================  ============================
+``swap_index`` taken two        ``destinations_9`` and ``reset_build_9``,     index 2046 at 122,975 and
+periods before ``tl_index``     the two cases with beams in slot 1            index 510 at 30,815
+copies of ``active`` and        ``arm_guard``                                 index -2 at 34,355
+the swap indices two
+cycles late
+``arm_copy`` loaded from        ``list``                                      stream 0 at 21,425
+``do_arm``
+==============================  ============================================  ============================
+
+With the swap index moved, the other 11 cases fail their ``dsum`` compare
+instead. The copies two cycles late pass every other case, because the unit
+bench presents each beam two periods after its index, and the only beam
+inside the lag is index -2 after the swap at index 0 of ``arm_guard``. Its
+``dsum`` is zero from either bank. With the ``arm_copy`` term taken out of the
+check as well, the same fault stops the ``list`` suite one cycle later
+(21,435), on the step, clear and map copies. The unchanged RTL passes both
+suites, ``taps`` in 63 s and ``list`` with 4,910 checks in 23 s.
+
 Not modelled
 ------------
 
