@@ -3011,8 +3011,9 @@ through the RTL cycle by cycle, and the rows name the runs.
        core reset gave the port the old delay and the lanes the new one for
        one sample before the anchor, which read history written before the
        reset.
-     - ``taps``, ``delay_edges_104``, ``list_swap_104``; the synthesis log
-       shows every table read port refused as an address register merge, and
+     - ``taps`` (``reset_commit_9``), ``delay_edges_104``, ``list_swap_104``;
+       the synthesis log shows every table read port refused as an address
+       register merge, and
        ``flow/check_copies.py`` passes
    * - G3
      - medium

@@ -624,6 +624,7 @@ Case                Slot  Content
 ``chain_width_9``   3     beams at peak, 104 full-scale gains into one destination
 ``arm_guard``       2     arms at start and guard edge, core resets at a swap
 ``reset_build_9``   1     core reset at every cycle of a map build and of a commit
+``reset_commit_9``  2     shadow delay committed 0 to 39 cycles after a core reset
 ==================  ====  =========================================================
 
 ``destinations_9`` runs on a noise stream, so a bin read from the half of the
@@ -655,6 +656,19 @@ third slot between its staged words and its commit. The shadow list is read
 back and swapped in at the end. Every other case commits straight after the
 staged words of the same position, so the slot copy of the route table
 address is only seen to differ from a late copy here.
+
+``reset_commit_9`` swaps in two full lists, so the shadow holds the first,
+and commits one of its entries with delay 1,536 before each core reset. After
+the reset the same entry is committed with delay 0, its request 0 to 39 cycles
+after the timeline start. The swap index is then 0, so indices -2 and -1 read
+the shadow bank, and a history port that takes the new delay later than its
+lane reads history from before the reset. With the RTL of 867480f the case
+fails once, for the request 4 cycles after the start::
+
+  MISMATCH index -1 destination 8 expected I 0 Q 0 actual I -100 Q -42
+
+With the RTL of f762806 it passes (100,092 checks in both builds). At the end
+the rewritten list is swapped in.
 
 ``tap_limit_9`` fills all 108 positions with no shared read port,
 invalidates entries down to 104, writes one back and then invalidates it

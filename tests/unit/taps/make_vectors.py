@@ -1,4 +1,5 @@
 import argparse
+import dataclasses
 import sys
 from pathlib import Path
 
@@ -6,7 +7,7 @@ import numpy as np
 
 from korat_model import engine, generator
 from korat_model.compiler import CompiledList, compile_list, split_replicas, tap_words
-from korat_model.params import (Params, PORTS, SLOTS, BEAM_BITS, DSUM_BITS, FS_OFFSET, PORT_BITS, GAIN_BITS,
+from korat_model.params import (Params, PORTS, SLOTS, BEAM_BITS, DSUM_BITS, DELAY_MAX, FS_OFFSET, PORT_BITS, GAIN_BITS,
                                 REG_LIST_START, REG_LIST_ARM, REG_LIST_STATUS, REG_SWAP_FRAME, REG_TAP_BASE,
                                 TAP_STRIDE, flat_index, signed_range)
 from korat_model.taps import Tap
@@ -616,6 +617,55 @@ def case_reset_build(params):
     return script
 
 
+def case_reset_commit(params):
+    script = Script(params, frame=256)
+    script.segment("noise", 261)
+    script.start()
+    script.comment("two full lists swapped in, so the shadow holds the first")
+    first = tap_list(260, "full", params)
+    second = tap_list(261, "full", params)
+    script.load(first)
+    script.swap(first)
+    script.load(second)
+    script.swap(second)
+
+    # After a core reset the swap index is 0, so indices -2 and -1 read the shadow bank, and the
+    # lane gates history from before the reset by its own delay. A commit must therefore reach the
+    # port's delay table and the lane's for the same sample. Requests 0 to 39 cycles after the
+    # start move the commit across the whole period of index -1 and on past index 0.
+    position, _lane, _mult, _slot, tap = first.entries()[0]
+    deepest = tap_words(dataclasses.replace(tap, delay=DELAY_MAX))
+    nearest = tap_words(dataclasses.replace(tap, delay=0))
+    script.comment(f"position {position} at delay {DELAY_MAX}, core reset, then delay 0 committed after the start")
+    reset_index = script.period() + 20
+    for offset in range(40):
+        for word, value in enumerate(deepest):
+            script.write(tap_address(position, word), value)
+        script.wait_index(reset_index)
+        script.end_segment(reset_index + 6, reset_index - DRAIN)
+        script.reset(2)
+
+        script.segment("noise", 262 + offset)
+        script.segments[-1]["schedule"].append((0, second))
+        for word in range(5):
+            script.write(tap_address(position, word), nearest[word])
+        script.start(3)
+        script.wait_cycles(offset)
+        script.write(tap_address(position, 5), nearest[5])
+        reset_index = 40
+
+    script.comment("the rewritten list swaps in")
+    rows = [(row[1:4], dataclasses.replace(row[4], delay=0) if row[0] == position else row[4])
+            for row in first.entries()]
+    rewritten = CompiledList([row[1] for row in rows], dict(rows), params)
+    for word, value in enumerate(nearest):
+        script.read(tap_address(position, word), value, WORD_MASKS[word])
+    script.swap(rewritten)
+    script.wait_index(script.period() + 300)
+    script.end_segment()
+    return script
+
+
 def steered_ports(beam, sign):
     """Ports that steer one beam along sign (1 + j).
 
@@ -811,6 +861,7 @@ CASES = {
     "chain_width_9": (case_chain_width, WIDE),
     "arm_guard": (case_arm_guard, WIDE),
     "reset_build_9": (case_reset_build, WIDE),
+    "reset_commit_9": (case_reset_commit, WIDE),
 }
 
 
