@@ -236,12 +236,14 @@ a register access to a domain in reset completes with ``IN_RESET``.
   leaves through a two-flop synchroniser on ``clk`` (``core_meta``,
   ``core_ready``). Behind the second flop every unit has its own copy of two
   plain register stages (``reset_copy[*].early``, ``reset_copy[*].released``),
-  thirteen in all: the send pipeline, the transmit groups, the receive side,
+  fourteen in all: the send pipeline, the transmit groups, the receive side,
   the forward DFT, the timeline and registers, the inverse DFT with the
   status lights, the capture unit, the bridge, each receive group, the tap
-  engine, the list's stream maps and the lanes' read control. The last two have copies of their own since
-  79e8a1b, because the tap engine's copy reached them across the die (11.48 ns
-  of route on seed 88 of ``runs/038``). Every copy is released
+  engine, the list's stream maps of lanes 0 to 4, those of lanes 5 to 8 and
+  the lanes' read control. The stream maps and the read control have copies
+  of their own, because one copy of the tap engine reached them across the
+  die (11.48 ns of route on seed 88 of ``runs/038``, and 11.85 ns on seed 62
+  of ``runs/059`` with all 18 stream maps on one copy). Every copy is released
   on the same edge, four core cycles after the phase has matched, and no
   reset net spans the die. The copies are asserted at once with the
   synchroniser.
@@ -687,7 +689,7 @@ pin that reaches a register of another clock is a crossing of its own.
      - ``core``
      - ``tx_clocking.sv:*``
      - ``u_tx.u_clocking.core_meta``, ``u_tx.u_clocking.core_ready``, ``u_tx.u_clocking.reset_copy[*].early``, ``u_tx.u_clocking.reset_copy[*].released``, ``core_rst_n``, ``u_tx.reset_copy``, ``u_tx.group_rst_n``
-     - reset synchroniser, one first and one second flop, then thirteen copies of two register stages
+     - reset synchroniser, one first and one second flop, then fourteen copies of two register stages
      - 4 core cycles
    * - ``phase_check_reset``
      - ``phase_ref``

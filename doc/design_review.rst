@@ -2970,10 +2970,12 @@ Closure changes of release 2.5
 ------------------------------
 
 Release 2.4 met every clock on the committed seed only. Each miss on the
-other seeds was one register far from its loads, and these changes remove
-that structure wherever it occurs in the tap engine: ``git diff 84618f9 --
+other seeds was one register far from its loads, and rows G1 to G4 remove
+that structure wherever it occurs in the tap engine. The release run of
+f762806 then missed on the capture unit's offload answer and on the stream
+maps' reset copy, which rows G5 and G6 change: ``git diff 84618f9 --
 rtl/``. None changes a register, a pin or the latency. We worked each case
-through the RTL cycle by cycle, and the rows name the runs.
+through the RTL cycle by cycle, and the rows name the tests.
 
 .. list-table::
    :header-rows: 1
@@ -3041,3 +3043,24 @@ through the RTL cycle by cycle, and the rows name the runs.
        long before the arm guard.
      - ``taps`` (``arm_guard``), ``ci_lists``, with the stream copy assertion
        extended to the start copy
+   * - G5
+     - medium
+     - The offload answer's start and length loaded only on an accepted
+       request, so their 47 enables took the acceptance decode, four LUT
+       levels from the trigger synchroniser and the memory test start.
+     - ``off_start_q`` and ``off_length_q`` load on every new request, and
+       ``off_refused`` takes the decode as data (``cap_core.sv``). The
+       offload reads start and length only with an accepted answer, and they
+       still change only on a new request.
+     - ``trigger_offload`` (an offload refused while armed, then accepted),
+       ``capture_offload``, ``mem_requests``, ``long_capture_104`` and the
+       foreign clear rule
+   * - G6
+     - medium
+     - One core reset copy cleared the 306 copy flops of all 18 stream maps,
+       which span the tap engine.
+     - Two copies from the reset tree, one for the stream maps of lanes 0 to
+       4 and one for lanes 5 to 8, released on the same edge as every other
+       copy (``tap_list.sv``, ``korat_top.sv``).
+     - the reset copy check of every scenario (43 names), ``reset_build_9``
+       and ``reset_sweep_9`` in the unit bench

@@ -21,7 +21,7 @@ package korat_pkg;
   localparam int EBUF_OFFSET    = 8;
   localparam int LATENCY        = 24;
   localparam int FS_OFFSET      = 4;
-  localparam int RESET_COPIES   = 13;
+  localparam int RESET_COPIES   = 14;
 
   // REGISTER BUS
   localparam int REG_REQUEST_STAGES = 1;    // slice stages from the decoder to a unit

@@ -58,7 +58,7 @@ module korat_top
   logic edge_clk, phase_ref, core_pll_lock;
   logic sdram_clk, sdram_dq_clk, sdram_pll_lock;
   logic                        clk;
-  logic [RESET_COPIES-1:2]     core_rst_n;   // rx, dft, control, idft and lights, capture, bridge, rx groups, taps, stream maps, lanes
+  logic [RESET_COPIES-1:2]     core_rst_n;   // rx, dft, control, idft and lights, capture, bridge, rx groups, taps, stream maps, lanes, stream maps
 
   // CORE PLL
   // 30.72 MHz x 6 = 184.32 MHz edge clock, VCO 552.96 MHz. CLKOS gives the
@@ -208,7 +208,7 @@ module korat_top
 
   // BEAM PROCESSING
   korat_core u_core (
-    .clk, .rst_n({core_rst_n[12:10], core_rst_n[5:3]}), .frame_sync,
+    .clk, .rst_n({core_rst_n[13:10], core_rst_n[5:3]}), .frame_sync,
     .tl_run, .tl_index, .tl_sample_start,
     .port_valid, .port_index, .port_data, .port_live,
     .out_valid, .out_index, .out_address, .out_data,

@@ -104,7 +104,7 @@ module korat_tb;
   // Every copy of the core reset that a unit takes, by the name at the copy tree's
   // output and at the unit's port. This list is the only place that names them.
 `ifndef KORAT_NETLIST
-  localparam int RESET_TAPS = 40;
+  localparam int RESET_TAPS = 43;
 
   logic [RESET_TAPS-1:0] reset_taps;
 
@@ -136,8 +136,10 @@ module korat_tb;
   `RESET_TAP(21, dut.core_rst_n[10])
   `RESET_TAP(34, dut.u_tx.reset_copy[11])
   `RESET_TAP(35, dut.u_tx.reset_copy[12])
+  `RESET_TAP(40, dut.u_tx.reset_copy[13])
   `RESET_TAP(36, dut.core_rst_n[11])
   `RESET_TAP(37, dut.core_rst_n[12])
+  `RESET_TAP(41, dut.core_rst_n[13])
   `RESET_TAP(22, dut.u_rx.rst_n)
   `RESET_TAP(23, dut.u_rx.group_rst_n[0])
   `RESET_TAP(24, dut.u_rx.group_rst_n[1])
@@ -147,6 +149,7 @@ module korat_tb;
   `RESET_TAP(28, dut.u_core.rst_n[3])
   `RESET_TAP(38, dut.u_core.rst_n[4])
   `RESET_TAP(39, dut.u_core.rst_n[5])
+  `RESET_TAP(42, dut.u_core.rst_n[6])
   `RESET_TAP(29, dut.u_capture.rst_n)
   `RESET_TAP(30, dut.u_bridge.core_rst_n)
   `RESET_TAP(31, dut.u_rx_slice.rst_n)

@@ -477,13 +477,14 @@ module cap_core
 
   // The answer fields carry no reset, so a core reset never changes them
   // while the bridge side takes them. They change only on a new request.
+  // Start and length load on every request, refused or not, because the
+  // offload reads them only with an accepted answer, and the acceptance
+  // decode is too deep to enable 47 flops.
   always_ff @(posedge clk)
     if (req_sync && !req_last) begin
-      off_refused <= !offload_accept;
-      if (offload_accept) begin
-        off_start_q  <= off_start;
-        off_length_q <= off_length;
-      end
+      off_refused  <= !offload_accept;
+      off_start_q  <= off_start;
+      off_length_q <= off_length;
     end
 
 endmodule

@@ -6,7 +6,7 @@ module korat_core
   parameter int TAP_LIMIT = korat_pkg::TAP_LIMIT
 ) (
   input  logic                  clk,
-  input  logic [5:0]            rst_n,            // forward DFT, control, inverse DFT, taps, stream maps, lanes
+  input  logic [6:0]            rst_n,            // forward DFT, control, inverse DFT, taps, stream maps, lanes, stream maps
   input  logic                  frame_sync,
 
   // TIMELINE
@@ -153,7 +153,7 @@ module korat_core
 
   // SPARSE TAPS
   tap_engine #(.LANES(LANES), .TAP_LIMIT(TAP_LIMIT)) u_taps (
-    .clk, .rst_n(rst_n[3]), .map_rst_n(rst_n[4]), .lane_rst_n(rst_n[5]),
+    .clk, .rst_n(rst_n[3]), .map_rst_n({rst_n[6], rst_n[4]}), .lane_rst_n(rst_n[5]),
     .tl_run(taps_run), .tl_slot(taps_slot), .tl_index(taps_index), .tl_sample_start(taps_sample_start),
     .tl_frame_start(taps_frame_start), .tl_frame_count(taps_frame_count),
     .beam_valid(taps_beam_valid), .beam_index(taps_beam_index), .beam_index_copy(taps_beam_index_copy),

@@ -6,7 +6,7 @@ module tap_engine #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              map_rst_n,   // core reset copy of the list's stream maps
+  input  logic [1:0]        map_rst_n,   // core reset copies of the list's stream maps, lanes 0 to 4 and 5 to 8
   input  logic              lane_rst_n,  // core reset copy of the lane read control
 
   input  logic              tl_run,

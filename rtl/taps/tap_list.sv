@@ -5,7 +5,7 @@ module tap_list #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     map_rst_n,       // core reset copy of the stream maps
+  input  logic [1:0]               map_rst_n,       // core reset copies of the stream maps, lanes 0 to 4 and 5 to 8
 
   input  logic                     tl_run,
   input  logic                     tl_frame_start,
@@ -567,9 +567,15 @@ module tap_list #(
     logic        first;
     logic [2:0]  bin_write, bin_addr, bin_entry;   // bin write of the map build, per channel
 
+    // The streams of lanes 0 to 4 and of lanes 5 to 8 take a core reset copy each, because one
+    // copy reached the farthest of the 18 stream maps in 11.85 ns (seed 62 of runs/059).
+    logic stream_rst_n;
+
+    assign stream_rst_n = map_rst_n[k / 2 < (LANES + 1) / 2 ? 0 : 1];
+
     // Own copy of the map step and the clear flag, kept in step with the central ones, so the
-    // bin writes of a stream do not reach back across the die to the sequencer. They take a core
-    // reset copy of their own, released on the same edge as the sequencer's.
+    // bin writes of a stream do not reach back across the die to the sequencer. They take the
+    // stream's reset copy, released on the same edge as the sequencer's.
     // The start is a copy of arm_late of the stream's own, loaded from arm_start, so the one
     // register that reaches every stream drives a flip-flop data input in each and nothing else.
     (* keep *) logic       arm_copy;
@@ -579,12 +585,12 @@ module tap_list #(
     logic [2:0]            step_slot;
     logic                  step_read;
 
-    always_ff @(posedge clk or negedge map_rst_n)
-      if (!map_rst_n) arm_copy <= 1'b0;
+    always_ff @(posedge clk or negedge stream_rst_n)
+      if (!stream_rst_n) arm_copy <= 1'b0;
       else            arm_copy <= arm_start;
 
-    always_ff @(posedge clk or negedge map_rst_n)
-      if (!map_rst_n) begin
+    always_ff @(posedge clk or negedge stream_rst_n)
+      if (!stream_rst_n) begin
         step_copy  <= '0;
         clear_copy <= 1'b0;
         map_copy   <= 1'b0;
@@ -640,8 +646,8 @@ module tap_list #(
     (* keep *) logic       hit_copy;    // the request addresses a position of this stream
     (* keep *) logic       peer_copy;   // this stream reads the replica of that position
 
-    always_ff @(posedge clk or negedge map_rst_n)
-      if (!map_rst_n) begin
+    always_ff @(posedge clk or negedge stream_rst_n)
+      if (!stream_rst_n) begin
         bank_early <= 1'b0;
         bank_copy  <= 1'b0;
         slot_copy  <= '0;
@@ -672,8 +678,8 @@ module tap_list #(
     (* keep *) logic claim_copy;
     (* keep *) logic start_copy;
 
-    always_ff @(posedge clk or negedge map_rst_n)
-      if (!map_rst_n) begin
+    always_ff @(posedge clk or negedge stream_rst_n)
+      if (!stream_rst_n) begin
         claim_copy <= 1'b0;
         start_copy <= 1'b0;
       end else begin

@@ -63,7 +63,7 @@ module list_tb;
   logic [STREAMS*3-1:0]     bin_we, bin_waddr, bin_wdata;
 
   tap_list #(.LANES(LANES), .TAP_LIMIT(TAP_LIMIT)) u_list (
-    .clk, .rst_n, .map_rst_n(rst_n),
+    .clk, .rst_n, .map_rst_n({2{rst_n}}),
     .tl_run, .tl_frame_start, .tl_index, .tl_frame_count,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_status,
     .shadow_busy, .active, .swap_index, .swap_index_prev, .valid_flags,

@@ -55,7 +55,7 @@ module tap_engine_tb #(
   logic                 list_pending;
 
   tap_engine #(.LANES(LANES), .TAP_LIMIT(TAP_LIMIT)) u_dut (
-    .clk, .rst_n, .map_rst_n(rst_n), .lane_rst_n(rst_n),
+    .clk, .rst_n, .map_rst_n({2{rst_n}}), .lane_rst_n(rst_n),
     .tl_run, .tl_slot, .tl_index, .tl_sample_start, .tl_frame_start, .tl_frame_count,
     .beam_valid, .beam_index, .beam_index_copy(beam_index), .beam_data,
     .dsum_valid, .dsum_index, .dsum_data,
