@@ -2973,7 +2973,8 @@ Release 2.4 met every clock on the committed seed only. Each miss on the
 other seeds was one register far from its loads, and rows G1 to G4 remove
 that structure wherever it occurs in the tap engine. The release run of
 f762806 then missed on the capture unit's offload answer and on the stream
-maps' reset copy, which rows G5 and G6 change: ``git diff 84618f9 --
+maps' reset copy, which rows G5 and G6 change, and that of 720ba90 on the
+transmit side's timeline index, which row G7 changes: ``git diff 84618f9 --
 rtl/``. None changes a register, a pin or the latency. We worked each case
 through the RTL cycle by cycle, and the rows name the tests.
 
@@ -3064,3 +3065,14 @@ through the RTL cycle by cycle, and the rows name the tests.
        copy (``tap_list.sv``, ``korat_top.sv``).
      - the reset copy check of every scenario (43 names), ``reset_build_9``
        and ``reset_sweep_9`` in the unit bench
+   * - G7
+     - medium
+     - The transmit side's tag check and pattern start took the timeline's
+       shared ``tl_index`` register, 37 tiles away, through the index
+       subtraction and the output buffer read.
+     - The timeline loads copies of ``tl_run``, ``tl_sample_start`` and the
+       low eight index bits like the originals, and the transmit side takes
+       them (``timeline.sv``, ``korat_top.sv``). A simulation assertion
+       compares each copy with its original on every edge.
+     - every scenario with the assertion armed, ``link_pattern``,
+       ``latency_min``

@@ -128,6 +128,8 @@ module korat_top
   // STREAMS AND TIMELINE
   logic                     tl_run, tl_sample_start;
   logic [31:0]              tl_index;
+  logic                     tx_run, tx_sample_start;
+  logic [7:0]               tx_index;
   logic                     port_valid, out_valid;
   logic [31:0]              port_index, out_index;
   logic [3:0]               out_address;
@@ -189,7 +191,7 @@ module korat_top
   tx_side u_tx (
     .edge_clk, .phase_ref, .pll_lock(core_pll_lock), .board_rst_n(rst_n),
     .clk, .core_rst_n,
-    .tl_run, .tl_sample_start, .tl_index,
+    .tl_run(tx_run), .tl_sample_start(tx_sample_start), .tl_index({24'd0, tx_index}),
     .out_valid, .out_index, .out_address, .out_data,
     .reg_req(tx_unit_req), .reg_we(tx_unit_we), .reg_addr(tx_unit_addr), .reg_wdata(tx_unit_wdata),
     .reg_ack(tx_unit_ack), .reg_rdata(tx_unit_rdata), .reg_status(tx_unit_status),
@@ -209,7 +211,7 @@ module korat_top
   // BEAM PROCESSING
   korat_core u_core (
     .clk, .rst_n({core_rst_n[13:10], core_rst_n[5:3]}), .frame_sync,
-    .tl_run, .tl_index, .tl_sample_start,
+    .tl_run, .tl_index, .tl_sample_start, .tx_run, .tx_sample_start, .tx_index,
     .port_valid, .port_index, .port_data, .port_live,
     .out_valid, .out_index, .out_address, .out_data,
     .m_req, .m_we, .m_addr, .m_wdata, .m_ack, .m_rdata, .m_status,

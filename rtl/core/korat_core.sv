@@ -13,6 +13,9 @@ module korat_core
   output logic                  tl_run,
   output logic [31:0]           tl_index,
   output logic                  tl_sample_start,
+  output logic                  tx_run,
+  output logic                  tx_sample_start,
+  output logic [7:0]            tx_index,
 
   // PORT STREAM FROM RECEIVE
   input  logic                  port_valid,
@@ -82,6 +85,7 @@ module korat_core
   timeline u_timeline (
     .clk, .rst_n(rst_n[1]), .frame_sync,
     .tl_run, .tl_slot, .tl_index, .tl_sample_start, .tl_frame_start, .tl_frame_count,
+    .tx_run, .tx_sample_start, .tx_index,
     .fs_error, .fs_error_clear
   );
 

@@ -13,6 +13,10 @@ module timeline
   output logic        tl_frame_start,
   output logic [31:0] tl_frame_count,
 
+  output logic        tx_run,            // copies for the transmit side
+  output logic        tx_sample_start,
+  output logic [7:0]  tx_index,
+
   output logic        fs_error,
   input  logic        fs_error_clear
 );
@@ -91,6 +95,39 @@ module timeline
       if (frame_due && frame_on_time) tl_frame_count <= tl_frame_count + 32'd1;
     end
   end
+
+  // TRANSMIT COPIES
+  // The transmit side takes the run flag, the sample start and the low index bits from
+  // registers of their own, loaded like the originals, because the shared index register
+  // reached the transmit side's tag check across 37 tiles (seed 62 of runs/059).
+  (* keep *) logic       copy_run, copy_sample_start;
+  (* keep *) logic [7:0] copy_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_run          <= 1'b0;
+      copy_sample_start <= 1'b0;
+      copy_index        <= '0;
+    end else if (!tl_run) begin
+      if (frame_due) begin
+        copy_run          <= 1'b1;
+        copy_sample_start <= 1'b1;
+      end
+    end else begin
+      copy_sample_start <= period_end;
+      if (period_end) copy_index <= tl_index[7:0] + 8'd1;
+    end
+  end
+
+  assign tx_run          = copy_run;
+  assign tx_sample_start = copy_sample_start;
+  assign tx_index        = copy_index;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (copy_run != tl_run || copy_sample_start != tl_sample_start || copy_index != tl_index[7:0])
+      $fatal(1, "timeline: the transmit copies differ from the timeline");
+`endif
 
   // FRAME-SYNC ERROR
   // A pulse that does not land on a period start with n mod M = 0 is flagged
