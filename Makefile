@@ -102,9 +102,11 @@ crossings:
 mutants:
 	$(PYTHON) flow/mutants.py --check
 
-# Planted faults in the list state and arm copies of the tap engine, outside CI (about 70 s)
+# Planted faults in the list state and arm copies of the tap engine, the transmit copies of the
+# timeline and the stream maps' core reset copy, outside CI (about 6 min)
 plants:
 	$(PYTHON) tests/plants/list_copy_faults.py
+	$(PYTHON) tests/plants/top_copy_faults.py
 
 # RELEASE CHECKS
 coverage:

@@ -3064,7 +3064,8 @@ through the RTL cycle by cycle, and the rows name the tests.
        4 and one for lanes 5 to 8, released on the same edge as every other
        copy (``tap_list.sv``, ``korat_top.sv``).
      - the reset copy check of every scenario (43 names), ``reset_build_9``
-       and ``reset_sweep_9`` in the unit bench
+       and ``reset_sweep_9`` in the unit bench, ``make plants`` (copy 13 late
+       or taken from the reset pin)
    * - G7
      - medium
      - The transmit side's tag check and pattern start took the timeline's
@@ -3075,4 +3076,5 @@ through the RTL cycle by cycle, and the rows name the tests.
        them (``timeline.sv``, ``korat_top.sv``). A simulation assertion
        compares each copy with its original on every edge.
      - every scenario with the assertion armed, ``link_pattern``,
-       ``latency_min``
+       ``latency_min``, ``make plants`` (index copy without the increment,
+       sample start copy held)

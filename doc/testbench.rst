@@ -588,6 +588,11 @@ and each one's lines are printed together, in case order.
    python3 tb/run.py --ci                               # the CI set (make sim-ci)
    python3 tb/run.py --release                          # every scenario (make sim-release)
    python3 tb/run.py --build build/mine --ci            # outputs under another folder
+   python3 tb/run.py --design sources.txt tests/cases/latency_min.yaml   # other RTL
+
+The file given to ``--design`` lists the design sources, the package first, and
+takes the place of ``rtl/`` and ``sim/ecp5/``. The planted faults of ``make
+plants`` run on copies of ``rtl/`` this way.
 
 Every scenario runs on the nine-lane build with 104 taps, and the runner
 refuses a scenario whose ``lanes`` or ``tap_limit`` key gives anything else,
@@ -1797,40 +1802,79 @@ rate the bridge of fe35ff3 had taken three bytes for an answer of two and held
 ``usb_d`` with no further strobe, which the time-out would end. The chip rule
 rules this case out, so the bench resets the bridge and goes on.
 
-List copies of the tap engine
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Planted faults in register copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``tests/plants/list_copy_faults.py`` (``make plants``) shows that the two
-simulation checks on the copies of release 2.5 fire. They are the bank and
-ramp position check of ``tap_engine`` and the map step copy check of
-``tap_list``, which now also compares ``arm_copy`` with ``arm_late``. It copies
-``rtl/taps`` under ``build/plants``, replaces whole lines in the copy, runs the
-``taps`` or ``list`` suite on it through ``TAPS_RTL`` or ``LIST_RTL``, and
-passes only when every named run stops on the expected message. A missing
-anchor line, a missing verilator or a suite that passes on its copy fails it.
-The three faults run side by side in about 70 s, so the script stays outside
-CI. We ran it on 867480f:
+``make plants`` shows that the simulation checks on the register copies of
+release 2.5 and later fire. It runs two scripts in turn. Each copies RTL under
+``build/plants``, replaces whole lines in the copy and passes only when every
+faulted run stops on the expected message. A missing anchor line, a missing
+verilator or a run that passes on its copy fails them.
 
-==============================  ============================================  ============================
-Fault in the copy               Runs stopped                                  Failure line (index, time)
-==============================  ============================================  ============================
-``swap_index`` taken two        ``destinations_9`` and ``reset_build_9``,     index 2046 at 122,975 and
-periods before ``tl_index``     the two cases with beams in slot 1            index 510 at 30,815
-copies of ``active`` and        ``arm_guard``                                 index -2 at 34,355
-the swap indices two
-cycles late
-``arm_copy`` loaded from        ``list``                                      stream 0 at 21,425
+* ``tests/plants/list_copy_faults.py`` plants faults for the bank and ramp
+  position check of ``tap_engine`` and the map step copy check of
+  ``tap_list``, which also compares ``arm_copy`` with ``arm_late``. It copies
+  ``rtl/taps`` and runs the ``taps`` or ``list`` suite on the copy through
+  ``TAPS_RTL`` or ``LIST_RTL``.
+* ``tests/plants/top_copy_faults.py`` plants faults for the transmit copy
+  assertion of ``timeline`` and the reset copy check of ``korat_tb``, which no
+  unit bench reaches. It copies ``rtl/`` and runs ``latency_min`` on the copy
+  with ``tb/run.py --design``.
+
+Every top-level fault needs a simulator of its own. The four are built side by
+side, so ``make plants`` takes about 6 minutes and stays outside CI. We ran it
+on the RTL of a970823 on 15 cores:
+
+===============================  ======================  ==============================================
+Fault in the copy                Run stopped             Failure line
+===============================  ======================  ==============================================
+``swap_index`` taken two         ``destinations_9`` and  index 2046 at 122,975 and index 510 at 30,815
+periods before ``tl_index``      ``reset_build_9``       (bank or ramp position)
+copies of ``active`` and the     ``arm_guard``           index -2 at 34,355 (bank or ramp position)
+swap indices two cycles late
+``arm_copy`` loaded from         ``list``                stream 0 at 21,425 (map step copy)
 ``do_arm``
-==============================  ============================================  ============================
+``copy_index`` loaded from       ``latency_min``         ``[195442708] %Fatal: timeline.sv:129``, the
+``tl_index[7:0]``, without the                           transmit copies differ from the timeline
+increment
+``copy_sample_start`` held       ``latency_min``         ``[195388456] %Fatal: timeline.sv:129``, the
+                                                         transmit copies differ from the timeline
+reset copy 13 (stream maps of    ``latency_min``         ``FAIL reset copy at 375.260 us``,
+lanes 5 to 8) released through                           ``dut.u_core.rst_n[6]`` released at core edge
+a third stage                                            52 (2842.883 ns), ``dut.u_tx.rst_n`` released
+                                                         at core edge 51 (2832.031 ns)
+``rst_n[6]`` of ``u_core``       ``latency_min``         ``FAIL reset copy at 375.260 us``,
+taken from the reset pin                                 ``dut.u_core.rst_n[6]`` released at core edge
+``rst_n`` of ``korat_top``                               0 (-0.001 ns), ``dut.u_tx.rst_n`` released at
+                                                         core edge 51 (2832.031 ns)
+===============================  ======================  ==============================================
 
-With the swap index moved, the other 11 cases fail their ``dsum`` compare
-instead. The copies two cycles late pass every other case, because the unit
-bench presents each beam two periods after its index, and the only beam
-inside the lag is index -2 after the swap at index 0 of ``arm_guard``. Its
-``dsum`` is zero from either bank. With the ``arm_copy`` term taken out of the
-check as well, the same fault stops the ``list`` suite one cycle later
-(21,435), on the step, clear and map copies. The unchanged RTL passes both
-suites, ``taps`` in 63 s and ``list`` with 4,910 checks in 23 s.
+The tap engine faults give the lines of 867480f, and the script takes 78 s. The
+top-level script takes 258 s, of which each build takes about 4 minutes and
+each run 5 to 6 s. The unchanged RTL of a970823 passes ``latency_min`` with
+10,910 checks in 5 s.
+
+* The held sample start is seen in the first sample period of the timeline,
+  and the index copy one edge after the first period end, 5 core cycles later.
+* The late reset copy is reported under all three names of copy 13
+  (``dut.u_tx.reset_copy[13]``, ``dut.core_rst_n[13]`` and
+  ``dut.u_core.rst_n[6]``), and the pin under ``dut.u_core.rst_n[6]`` alone.
+  Both runs pass every other check (10,907 and 10,909 checks), so the reset
+  copy check is the only one that sees them.
+* A third stage placed inside ``korat_core``, between its ``rst_n[6]`` port
+  and ``map_rst_n[1]`` of the tap engine, is not seen. ``latency_min`` passes
+  on that copy of a970823 with 10,910 checks, because the check names the
+  core's port and not the tap engine's. That fault is not in the script.
+
+At 867480f, with the swap index moved, the other 11 cases of ``taps`` fail
+their ``dsum`` compare instead. The copies two cycles late pass every other
+case, because the unit bench presents each beam two periods after its index,
+and the only beam inside the lag is index -2 after the swap at index 0 of
+``arm_guard``. Its ``dsum`` is zero from either bank. With the ``arm_copy``
+term taken out of the check as well, the same fault stops the ``list`` suite
+one cycle later (21,435), on the step, clear and map copies. The unchanged RTL
+of 867480f passes both suites, ``taps`` in 63 s and ``list`` with 4,910 checks
+in 23 s.
 
 Not modelled
 ------------

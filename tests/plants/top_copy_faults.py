@@ -1,0 +1,156 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import shutil
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+RTL = ROOT / "rtl"
+MODELS = ROOT / "sim" / "ecp5"
+RUNNER = ROOT / "tb" / "run.py"
+SCENARIO = ROOT / "tests" / "cases" / "latency_min.yaml"
+TIMEOUT = 1800
+
+TIMELINE_CHECK = "timeline: the transmit copies differ from the timeline"
+RESET_CHECK = "FAIL reset copy"
+
+# FAULTS
+# Each fault replaces whole lines of one file in a copy of rtl/, runs the scenario on the copy
+# through tb/run.py --design and names the strings that one line of its log must hold.
+INDEX_LOAD = "      if (period_end) copy_index <= tl_index[7:0] + 8'd1;"
+START_LOAD = "      copy_sample_start <= period_end;"
+COPY_OUT = "    assign rst_n[copy] = released;"
+CORE_RESETS = "    .clk, .rst_n({core_rst_n[13:10], core_rst_n[5:3]}), .frame_sync,"
+
+FAULTS = {
+    "copy_index_not_advanced": {
+        "file": "ctrl/timeline.sv",
+        "edits": [(INDEX_LOAD, "      if (period_end) copy_index <= tl_index[7:0];")],
+        "expect": [TIMELINE_CHECK],
+    },
+    "copy_sample_start_held": {
+        "file": "ctrl/timeline.sv",
+        "edits": [(START_LOAD, "      copy_sample_start <= copy_sample_start;")],
+        "expect": [TIMELINE_CHECK],
+    },
+    # The last copy of the tree (core_rst_n[13], the stream maps of lanes 5 to 8) gets a third
+    # stage, so it is asserted with the others and released one edge after them.
+    "map_reset_late": {
+        "file": "io/tx_clocking.sv",
+        "edits": [(COPY_OUT, "\n".join([
+            "    logic later;",
+            "",
+            "    always_ff @(posedge clk or negedge core_go)",
+            "      if (!core_go) later <= 1'b0;",
+            "      else          later <= released;",
+            "",
+            "    assign rst_n[copy] = copy == RESET_COPIES - 1 ? later : released;",
+        ]))],
+        "expect": [RESET_CHECK, "dut.u_core.rst_n[6] released at"],
+    },
+    # The core's own port name stands in for the copy, so the stream maps of lanes 5 to 8 take
+    # the unsynchronised reset pin.
+    "map_reset_from_pin": {
+        "file": "korat_top.sv",
+        "edits": [(CORE_RESETS, "    .clk, .rst_n({rst_n, core_rst_n[12:10], core_rst_n[5:3]}), .frame_sync,")],
+        "expect": [RESET_CHECK, "dut.u_core.rst_n[6]"],
+    },
+}
+
+
+def plant(name, folder):
+    fault = FAULTS[name]
+    copy = folder / name / "rtl"
+    shutil.rmtree(folder / name, ignore_errors=True)
+    for source in sorted(RTL.glob("*.sv")) + sorted(RTL.glob("*/*.sv")):
+        target = copy / source.relative_to(RTL)
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy2(source, target)
+
+    target = copy / fault["file"]
+    lines = target.read_text().split("\n")
+    for anchor, replacement in fault["edits"]:
+        hits = [index for index, line in enumerate(lines) if line == anchor]
+        if len(hits) != 1:
+            raise RuntimeError(f"{name}: anchor found {len(hits)} times in rtl/{fault['file']}: {anchor.strip()}")
+        lines[hits[0]] = replacement
+    target.write_text("\n".join(lines))
+
+    # Same order as the runner's own sources, package first.
+    package = copy / "korat_pkg.sv"
+    rtl = sorted(set(copy.glob("*.sv")) | set(copy.glob("*/*.sv")))
+    sources = [package] + [path for path in rtl if path != package] + sorted(MODELS.glob("*.v"))
+    design = folder / name / "design.txt"
+    design.write_text("".join(f"{path}\n" for path in sources))
+    return design
+
+
+def check(name, folder):
+    fault = FAULTS[name]
+    start = time.time()
+    try:
+        design = plant(name, folder)
+    except RuntimeError as error:
+        return name, False, [str(error)], 0
+
+    build = folder / name / "tb"
+    log = folder / name / "run.log"
+    command = [sys.executable, str(RUNNER), "--design", str(design), "--build", str(build), str(SCENARIO)]
+    try:
+        with open(log, "w") as out:
+            result = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT, timeout=TIMEOUT)
+        code = result.returncode
+    except subprocess.TimeoutExpired:
+        return name, False, [f"{name}: {SCENARIO.stem} ran past {TIMEOUT} s"], time.time() - start
+
+    sim_log = build / SCENARIO.stem / "sim.log"
+    text = sim_log.read_text(errors="replace").splitlines() if sim_log.is_file() else []
+    found = [line.strip() for line in text if all(part in line for part in fault["expect"])]
+    caught = code != 0 and bool(found)
+    if found:
+        lines = [f"{SCENARIO.stem}: {found[0]}"]
+    else:
+        lines = [f"{SCENARIO.stem}: no line with {' and '.join(repr(part) for part in fault['expect'])} "
+                 f"in {sim_log}, see {log}"]
+    if code == 0:
+        lines.append(f"{SCENARIO.stem} passed on the copy, see {log}")
+    return name, caught, lines, time.time() - start
+
+
+def main():
+    parser = argparse.ArgumentParser(description="run a top-level scenario on copies of rtl/ with broken copies "
+                                                 "of the timeline and of the core reset")
+    parser.add_argument("--out", default=str(ROOT / "build" / "plants"))
+    parser.add_argument("--only", help="comma-separated fault names")
+    args = parser.parse_args()
+    names = args.only.split(",") if args.only else list(FAULTS)
+    unknown = [name for name in names if name not in FAULTS]
+    if unknown:
+        sys.exit(f"top_copy_faults: no fault named {', '.join(unknown)}")
+    if shutil.which("verilator") is None:
+        sys.exit("top_copy_faults: no verilator on PATH")
+    if not SCENARIO.is_file():
+        sys.exit(f"top_copy_faults: no scenario {SCENARIO}")
+
+    folder = Path(args.out).resolve()
+    with ThreadPoolExecutor(max_workers=len(names)) as pool:
+        results = list(pool.map(lambda name: check(name, folder), names))
+
+    missed = []
+    for name, caught, lines, took in results:
+        print(f"{name}: {'caught' if caught else 'MISSED'} ({took:.0f} s)")
+        for line in lines:
+            print(f"    {line}")
+        if not caught:
+            missed.append(name)
+    if missed:
+        sys.exit(f"top_copy_faults: not caught as expected: {', '.join(missed)}")
+    print("top_copy_faults: every fault stops its scenario on the expected check")
+
+
+if __name__ == "__main__":
+    main()
