@@ -2976,7 +2976,8 @@ f762806 then missed on the capture unit's offload answer and on the stream
 maps' reset copy, which rows G5 and G6 change, and that of 720ba90 on the
 transmit side's timeline index, which row G7 changes: ``git diff 84618f9 --
 rtl/``. None changes a register, a pin or the latency. We worked each case
-through the RTL cycle by cycle, and the rows name the tests.
+through the RTL cycle by cycle, and the rows name the tests. The release run
+of a970823 missed again on other paths (``runs/059``).
 
 .. list-table::
    :header-rows: 1
@@ -3016,8 +3017,7 @@ through the RTL cycle by cycle, and the rows name the tests.
        reset.
      - ``taps`` (``reset_commit_9``), ``delay_edges_104``, ``list_swap_104``;
        the synthesis log shows every table read port refused as an address
-       register merge, and
-       ``flow/check_copies.py`` passes
+       register merge, and ``flow/check_copies.py`` passes
    * - G3
      - medium
      - The bank decision subtracted the list's ``swap_index`` from the beam
@@ -3029,11 +3029,13 @@ through the RTL cycle by cycle, and the rows name the tests.
        swap index and no older than the previous one, so the old and the new
        list state give the same bank and ramp position. After a swap at the
        timeline start the first sample comes 16 or more cycles later. A
-       simulation assertion compares both at every ``beam_valid``. A unit
-       bench that puts a beam in the cycle after a swap at index 0 stops on
-       it, with no output changed.
+       simulation assertion compares both at every ``beam_valid``. A scratch
+       copy of ``arm_guard`` with a beam in the cycle after the swap at index
+       0 stopped on it, with no output changed, so the assertion is stricter
+       than the outputs.
      - ``taps``, ``list_swap_104``, ``ci_lists``, ``long_lists_104`` with the
-       assertion armed
+       assertion armed, ``make plants`` (swap index reached at once, copies
+       two cycles late)
    * - G4
      - low
      - ``arm_start`` enabled the step, clear and map copies of all 18 stream
@@ -3043,7 +3045,8 @@ through the RTL cycle by cycle, and the rows name the tests.
        (``tap_list.sv``). The build starts one cycle later and still ends
        long before the arm guard.
      - ``taps`` (``arm_guard``), ``ci_lists``, with the stream copy assertion
-       extended to the start copy
+       extended to the start copy, ``make plants`` (start copy loaded from the
+       decode)
    * - G5
      - medium
      - The offload answer's start and length loaded only on an accepted

@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
-import argparse
 import os
 import shutil
 import subprocess
-import sys
 import time
-from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
+
+from planting import arguments, edit_lines, run_faults
 
 ROOT = Path(__file__).resolve().parents[2]
 TAPS = ROOT / "rtl" / "taps"
@@ -67,14 +66,7 @@ def plant(name, folder):
     for source in TAPS.glob("*.sv"):
         shutil.copy2(source, copy / source.name)
 
-    target = copy / fault["file"]
-    lines = target.read_text().split("\n")
-    for anchor, replacement in fault["edits"]:
-        hits = [index for index, line in enumerate(lines) if line == anchor]
-        if len(hits) != 1:
-            raise RuntimeError(f"{name}: anchor found {len(hits)} times in rtl/taps/{fault['file']}: {anchor.strip()}")
-        lines[hits[0]] = replacement
-    target.write_text("\n".join(lines))
+    edit_lines(copy / fault["file"], fault["edits"], name, f"rtl/taps/{fault['file']}")
     return copy
 
 
@@ -118,31 +110,9 @@ def check(name, folder):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="run the tap unit suites on copies of rtl/taps with broken list copies")
-    parser.add_argument("--out", default=str(ROOT / "build" / "plants"))
-    parser.add_argument("--only", help="comma-separated fault names")
-    args = parser.parse_args()
-    names = args.only.split(",") if args.only else list(FAULTS)
-    unknown = [name for name in names if name not in FAULTS]
-    if unknown:
-        sys.exit(f"list_copy_faults: no fault named {', '.join(unknown)}")
-    if shutil.which("verilator") is None:
-        sys.exit("list_copy_faults: no verilator on PATH")
-
-    folder = Path(args.out)
-    with ThreadPoolExecutor(max_workers=len(names)) as pool:
-        results = list(pool.map(lambda name: check(name, folder), names))
-
-    missed = []
-    for name, caught, lines, took in results:
-        print(f"{name}: {'caught' if caught else 'MISSED'} ({took:.0f} s)")
-        for line in lines:
-            print(f"    {line}")
-        if not caught:
-            missed.append(name)
-    if missed:
-        sys.exit(f"list_copy_faults: not caught as expected: {', '.join(missed)}")
-    print("list_copy_faults: every fault stops its runs on the expected check")
+    names, folder = arguments("list_copy_faults", "run the tap unit suites on copies of rtl/taps with broken list copies",
+                              FAULTS, ROOT / "build" / "plants")
+    run_faults("list_copy_faults", names, folder, check, "every fault stops its runs on the expected check")
 
 
 if __name__ == "__main__":

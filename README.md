@@ -49,183 +49,99 @@ Full-size runs and release checks are outside CI:
     make netlist-smoke    # one scenario on the synthesised netlist
     make four-state       # no X or Z on an output pin after reset, in Icarus
     make model            # Murphi models, about 20 minutes
+    make plants           # faults planted in register copies, each caught by its check, about 6 minutes
 
-## Release 2.4: five repairs
+## Release 2.5: no register far from its loads
 
-Release 2.4 is declared on **9fc5eb7**: release 2.3 with five faults repaired,
-`VERSION` 0x00020400, netlist digest `907c5a94b8fe7ab1`, which every clean
-clone's `make synth` reproduced. The committed seed is 67, as on release 2.3.
-To rebuild it, check out 9fc5eb7 and run `make release`. The RTL is that of
-7639f41, and later commits change documents, run records and a flow option
-that was set back.
+Release 2.5 is declared on **a970823**: release 2.4 with seven register
+structures changed, so that none of the paths that missed on its seeds starts
+at a register far from its loads, `VERSION` 0x00020500, netlist digest
+`0717b9189d0e40c4`, which every clean clone's `make synth` reproduced. The committed
+seed is 67, and the three others are 66, 71 and 62, as in release 2.4. To
+rebuild it, check out a970823 and run `make release`. The RTL is that of
+a970823.
 
-| Fault | Repair | Test, failing on release 2.3 |
+| Path that missed | Change | Review row |
 |---|---|---|
-| A core reset with an unarmed list in the shadow bank wrote entry 0 of the partial sums, and port 0 stayed wrong until reconfiguration | no write reaches entry 0 of the update RAM or the readout copies; the output words of indices -8 to -1 after a timeline start are free (specification, List load, arm and swap) | `restart_unarmed_list` (CI), `restart_unarmed_list_flops` (release) |
-| `led` kept its last value while the board was held in reset | the four light stages clear on a core reset copy | `led_reset_pin` (CI), and a light check in every scenario |
-| After an SDRAM PLL unlock the open row stayed open past tRAS(max) | after the first initialisation since configuration, PRECHARGE ALL 16 cycles after the SDRAM reset | `ref_stop_capture` (CI); the device model keeps its rows through a clock stop and checks tRAS(max) |
-| A core reset could split one decision of the register crossing and leave it waiting for ever | each synchroniser of the core state feeds one register on the bridge clock, which every decision reads | the foreign clear rule of the crossing check (`make crossings-packed`, CI), Murphi `reg_xing_plant3` |
-| The offload answer fields were cleared by a core reset while the bridge took them | no reset on the fields, and `ASK` reads one registered view of the core | the foreign clear rule |
+| `collect_last` into `dsum_index` by the inverse DFT, 112 tiles (release 2.4, seeds 66 and 71) | `dsum_data` and `dsum_index` load on every edge; the inverse DFT reads them only with `in_valid` | G1 |
+| a history port group register through the delay table and the address subtraction into the block RAM (release 2.4, seed 62) | each read port registers its block RAM address; the group registers read and write the delay tables | G2 |
+| the list's `swap_index` into the bank decision and ramp position (release 2.4, seed 62) | copies of `active` and the swap indices beside the subtractors, one cycle late, with an assertion | G3 |
+| `arm_start` into the map build copies of the 18 stream maps (release 2.4, seed 71) | a start copy per stream | G4 |
+| the offload acceptance decode into the 47 answer flops (f762806, seed 67) | start and length load on every request | G5 |
+| one core reset copy into the 306 copy flops of the 18 stream maps (f762806, seed 62) | two copies, for lanes 0 to 4 and 5 to 8 (`RESET_COPIES` 14) | G6 |
+| the timeline's `tl_index` into the transmit side's tag check, 37 tiles (720ba90, seed 62) | copies of the run flag, sample start and low index bits for the transmit side | G7 |
 
-The rows are F1 to F5 of `doc/design_review.rst`. The device is 66% full in
-logic cells and 75% in flip-flops (22,361 LUT4, 7,669 CCU2C and 63,514
-flip-flops in synthesis, against 22,219, 7,665 and 63,504 on release 2.3).
+The rows are in `doc/design_review.rst`. The device is 66% full in logic
+cells and 75% in flip-flops (22,392 LUT4, 7,673 CCU2C and 62,969
+flip-flops in synthesis, against 22,361, 7,669 and 63,514 on release 2.4).
 
 | Release condition | Result | Run |
 |---|---|---|
-| Every clock met, hold too, on the committed seed and on at least one of three others, all four reported | not met: seed 67 (committed) meets every clock with no hold violation, core 104.2 MHz (+1.26 ns), SDRAM 164.4 MHz (+1.43 ns); seeds 66, 71 and 62 miss the core clock by 0.03, 1.32 and 1.28 ns, each on one register far from its loads (known issue 34); all four converge | `runs/058` |
-| Fresh seeds: at least four of eight meet every clock | met: 8 of 8 (60, 61, 63, 64, 65, 68, 69, 70), core slack +0.02 to +1.11 ns, six of them at the 0.5 ns aim; 60, 61, 63 and 64 had been routed once before on this netlist | `runs/058` |
-| Every seed that meets every clock passes `make crossings` | not met: seed 67 and fresh seeds 60, 61, 63, 64, 65 and 68 pass; on 69 and 70 one hop each stays over its bound after the crossing repair (known issue 35) | `runs/058` |
-| No allow-fail or allow-unconstrained option | none: `make release` runs `flow/pnr.sh` in release mode | `runs/058` |
-| Bitstream packs | every seed packed by ecppack (4 release, 8 fresh) | `runs/058` |
-| Every port has its pin and I/O standard | 150 ports on the release netlist, `make pins-check` passes | `runs/058` |
+| Every clock met, hold too, on the committed seed and on at least one of three others, all four reported | not met after three attempts: seed 62 meets every clock with no hold violation, core 103.1 MHz (+1.15 ns), SDRAM 159.5 MHz (+1.24 ns); the committed seed 67 misses the core clock by 0.01 ns on a history output register into a crossbar select, seed 71 by 0.09 ns on a take copy of the forward DFT into its output data, and seed 66 by 1.50 ns on the bank decision's subtraction and ramp saturation (known issue 34); all four converge | `runs/059` |
+| Fresh seeds: at least four of eight meet every clock | met: 6 of 8 seeds named before the run (72, 73, 74, 76, 77, 78) meet every clock, core +0.22 to +1.81 ns; 75 and 79 miss the core clock by 0.64 and 0.53 ns on the history's far output register into a crossbar select of lanes 7 and 8 | `runs/059` |
+| Every seed that meets every clock passes `make crossings` | seed 62 passes: core reset first to second flop within its bound, DQ write 0.698 to 2.725 ns, DQ read 1.172 to 2.123 ns; fresh seeds 72, 73, 74, 76, 77 and 78 pass; the crossing repair had nothing to do on any seed that meets every clock | `runs/059` |
+| No allow-fail or allow-unconstrained option | none: `make release` runs `flow/pnr.sh` in release mode | `runs/059` |
+| Bitstream packs | every routed seed packed by ecppack (4 release and 8 fresh seeds) | `runs/059` |
+| Every port has its pin and I/O standard | 150 ports on the release netlist, `make pins-check` passes | `runs/059` |
 | Each external interface has a timing budget, assumed figures marked | unchanged since release 2.2; `flow/lvds_budget.py` 14 margins, none negative; board figures assumed (known issues 6, 7 and 8) | `runs/030`, `runs/049` |
-| Testbench covers 90% of the RTL's lines | 97.21% (3,246 of 3,339 lines) over every scenario but the full-length ones, all passing | `runs/058` |
-| Smoke test on the synthesised netlist | `latency_min` passes on `907c5a94b8fe7ab1`, 10,782 checks | `runs/058` |
-| Short four-state run, no unknown control output after reset | 159,288 pin changes, none unknown; a planted unknown on `sd_cke` is caught | `runs/058` |
-| Self-checking top-level testbench against the model | 54 release scenarios pass, latency 154 core cycles in every one | `runs/058` |
-| Full-length runs at the stated rates, 104 taps | all three pass: capture of 12 streams of 1,864,134 samples, 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, read back exact (139,469,713 checks, 3,801 s); `long_lists_104` 1,992,671 checks; `long_relock_104` live again 168.0 to 185.4 us after the clock returns against 1 ms, 4,092,911 checks | `runs/058` |
+| Testbench covers 90% of the RTL's lines | 97.23% (3,265 of 3,358 lines) over every scenario but the full-length ones, all passing | `runs/059` |
+| Smoke test on the synthesised netlist | `latency_min` passes on `0717b9189d0e40c4`, 10,782 checks | `runs/059` |
+| Short four-state run, no unknown control output after reset | 159,288 pin changes, none unknown; a planted unknown on `sd_cke` is caught | `runs/059` |
+| Self-checking top-level testbench against the model | 54 release scenarios pass, latency 154 core cycles wherever measured | `runs/059` |
+| Full-length runs at the stated rates, 104 taps | all three pass: capture of 12 streams of 1,864,134 samples, 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, read back exact (139,469,722 checks, 3,223 s); `long_lists_104` 1,992,680 checks; `long_relock_104` live again 168.0 to 185.4 us after the clock returns against 1 ms, 4,092,920 checks | `runs/059` |
 | Out of context, nine-lane tap engine against 123 MHz | not met, not run again: 82.49 and 99.38 MHz on two seeds of f7039da (known issue 21) | `runs/055` |
-| Murphi models of the protocols | 36 variants, each with its expected result, the two new register crossing variants among them (`reg_xing_plant3`, `reg_xing_core_short`), 20 min 15 s | `runs/058` |
-| CI on a clean clone | `bash .ci/run` with an empty HOME passes on a clean clone of 9fc5eb7 in 13 min 0 s, in two lanes: synthesis 392 s, pin check 2, pack 18, synchroniser check of the packed netlist 6, planted faults 201, model tests 157 in one, lint 8, unit tests 420 (17 suites), CI scenarios 321 (20) in the other (`runs/058`); 10 min 54 s on 2517fcd on a quiet machine (`runs/057`) | `runs/058` |
+| Murphi models of the protocols | 36 variants, each with its expected result; no modelled protocol changed since release 2.4 | `runs/059` |
+| CI on a clean clone | «CI» | `runs/059` |
 
-* The route of a placement repeats exactly only when nextpnr writes to the
-  same folder. `make release` of 7639f41 and of 54c7435, one on two router
-  threads and one on one, gave the same routes on every seed, and routes of
-  the same placements into other folders did not (`runs/058`, `doc/flow.rst`).
-* The Murphi model of the register crossing now lets a core reset land on a
-  bridge edge. It shows the split decision of the old structure, and one case
-  of the new one: an access while the USB clock stops across a whole core
-  reset can be performed after its `IN_RESET` answer (known issue 33,
-  `doc/interface.rst`, Where requests meet).
-* Specification and notes: the start state, the free output words of indices
-  -8 to -1, the cut frame word at the timeline jump, the trim values after
-  configuration, `TAP_W` read-back, the `CAP_COUNT` refusal against
-  `CAP_LENGTH`, the status after a joint core and SDRAM reset, the lights in
-  reset and with the timeline stopped, and the divider phase check and DQ
-  phase steps as the `sim/ecp5` models give them.
+The bench image is the bitstream of seed 62 of `make release` on a970823, the
+one seed of the four that meets every clock.
 
-## Release 2.3
+## Earlier releases
 
-Release 2.3 was declared on 96a25d2 (netlist `f6359b19a5aa7d47`, `VERSION`
-0x00020300): seeds 67 (committed), 66 and 62 met every clock and 5 of 8 fresh
-seeds did, and every met seed passed `make crossings` (`runs/057`). It had
-the five faults that release 2.4 repairs. To rebuild it, check out 96a25d2
-and run `make release`.
+Each release is rebuilt by checking out its commit and running `make release`.
+Its record in `runs/` has the seeds, the checks and what was missed.
 
-## Release 2.2
+| Release | Commit | Netlist | `VERSION` | Build | Committed seed and condition | Record |
+|---|---|---|---|---|---|---|
+| 2.4 | 9fc5eb7 | `907c5a94b8fe7ab1` | 0x00020400 | nine lanes, 104 taps | 67 met, 66, 71 and 62 missed: condition not met | `runs/058` |
+| 2.3 | 96a25d2 | `f6359b19a5aa7d47` | 0x00020300 | nine lanes, 104 taps | 67, with 66 and 62 met | `runs/057` |
+| 2.2 | 92abcc7 | `7a88dba01799734e` | 0x00020200 | nine lanes, 104 taps, bring-up registers | 71 diverged, 66 met: condition not met | `runs/049` |
+| 2.1 | 0082af9 | `b22778445253d7b1` | 0x00020000 | nine lanes, 104 taps | 71, with 67 and 62 met | `runs/039` |
+| 2.0 | 2b9a8d3 | `170983d2e1ad007b` | 0x00020000 | nine lanes, 104 taps | 66, two of eight seeds met | `runs/036` |
+| 1.1 | 5d2d660 | `270e228095b031d6` | 0x00010000 | eight lanes, 96 taps | 61, with 62 met | `runs/030`, `runs/031` |
+| 1.0 | RTL of c1fbdca | | 0x00010000 | eight lanes, 96 taps | core and SDRAM clocks missed | `runs/012` |
 
-Release 2.2 was declared on 92abcc7 (netlist `7a88dba01799734e`, `VERSION`
-0x00020200) with the condition on the committed seed missed: seed 71
-diverged, and seed 66 met every clock (core +1.13 ns) and passed `make
-crossings` (`runs/049`). Its bench image is the bitstream of seed 66 of `make
-release` on 92abcc7. It had a link checker on every receive lane and 8-bit
-error counts per DQ bit, which release 2.3 replaces.
-
-## Release 2.1: 104 taps that close on most seeds
-
-Release 2.1 was declared on **0082af9**: the nine-lane image with 104 taps,
-netlist digest `b22778445253d7b1` (RTL of 7888480), which every clean clone's
-`make synth` reproduced. The committed seed is 71 since 36de873. To rebuild it,
-check out 0082af9 and run `make release`.
-
-The misses of release 2.0's routes were a congested crossbar pile on side 0
-and then single control nets that crossed the die (`runs/038`). Each history
-read port now has two output registers, one for lanes 0 to 3 and one for
-lanes 4 to 8 (c33e3f8), so each side's crossbars form two piles. The stream
-map route tables take their read address from copies beside them, the swap
-decode is one LUT of a guard flag, the output buffer has its own write address
-register, and the stream maps and the lanes' read control have core reset
-copies of their own (79e8a1b, 1cf5697, 7888480). The core reset synchroniser
-has one second flop with the thirteen copies behind it (a77cf46). Every change
-of the tap engine was reviewed before it was built (`doc/design_review.rst`,
-rows H1 to H3, L1 to L3, A1 to A7 and G1 to G6).
-
-| Release condition | Result | Run |
-|---|---|---|
-| Every clock met, hold too, on the committed seed and on at least one of three others, all four reported | met: seeds 71 (committed), 67 and 62 meet every clock with no hold violation, core 108.66, 96.2 and 100.2 MHz (+1.65, +0.46 and +0.87 ns), SDRAM 171.7, 174.7 and 176.5 MHz; seed 66 misses the core clock by 0.36 ns (known issue 17) | `runs/039` |
-| Fresh seeds: at least four of eight, chosen before the run and never routed on the netlist, meet every clock | met: 5 of 8 (seeds 82, 83, 84, 85 and 88), core slack +0.13, +1.11, +0.20, +1.15 and +0.81 ns, three of them at the 0.5 ns aim; all eight converge; 81, 86 and 87 miss the core clock by 0.04, 0.60 and 0.31 ns | `runs/038` |
-| Every seed that meets every clock passes `make crossings` | met: seeds 71, 67, 62 and the five fresh seeds pass; the core reset synchroniser takes 0.705 to 1.128 ns from first to second flop against 2.713 ns | `runs/038`, `runs/039` |
-| No allow-fail or allow-unconstrained option | none: `make release` runs `flow/pnr.sh` in release mode | `runs/039` |
-| Bitstream packs | every routed seed packed by ecppack (4 release, 8 fresh) | `runs/038`, `runs/039` |
-| Every port has its pin and I/O standard | 150 ports on the release netlist, `make pins-check` passes | `runs/039` |
-| Each external interface has a timing budget, assumed figures marked | unchanged since release 1.1; `flow/lvds_budget.py` 14 margins, none negative; board figures assumed (known issue 8) | `runs/039` |
-| Testbench covers 90% of the RTL's lines | 96.02% (2,509 of 2,613 lines) over every scenario but the full-length ones, all passing | `runs/039` |
-| Smoke test on the synthesised netlist | `latency_min` passes on `b22778445253d7b1`, 10,759 checks | `runs/039` |
-| Short four-state run, no unknown control output after reset | 159,288 pin changes, none unknown; a planted unknown is caught | `runs/039` |
-| Self-checking top-level testbench against the model | 37 release scenarios and 14 CI scenarios pass, latency 154 core cycles after every reset and relock, 40 core reset copy names released on one edge; the first run on efc5178 failed `clock_stop_long` on a reset epoch with nothing to check, which 0082af9 reports as not measured | `runs/039` |
-| Full-length runs at the stated rates, 104 taps | all three pass: capture of 12 streams of 1,864,134 samples (121.4 ms), 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, 81,920 words read back exact (139,451,430 checks, 2,941 s); `long_lists_104` 1,991,644 checks; `long_relock_104` live again 168.0 to 185.4 us after the clock returns against 1 ms, 4,090,860 checks; latency 154 core cycles in all three (efc5178) | `runs/039` |
-| Out of context, nine-lane tap engine against 123 MHz | not met: routed at 79.59, 101.76 and 86.36 MHz on three routes of 1cf5697, placed on the whole design's sites and region, its list control decode missing on every route (known issue 21) | `runs/040` |
-| Murphi models of the protocols | not run again: no modelled protocol changed since release 1.1 (23 variants) | `runs/030` |
-| CI on a clean clone | `bash .ci/run` with an empty HOME passes on a clean clone of 0082af9 in about 23 minutes beside the release checks: packages 3 s, lint 8, model tests 143, unit tests 112, synthesis 355, pin check 2, pack 14, CI scenarios 383, planted faults 359 (1,379 s of steps) | `runs/039` |
-
-## Release 2.0
-
-Release 2.0 was declared on 2b9a8d3 (netlist `170983d2e1ad007b`, committed
-seed 66): the first nine-lane image with 104 taps, with the read crossbar in
-two groups of eight beams, each history replica in one EBR row and a pre-route
-move of the crossbar group registers (`runs/034` to `runs/036`). Two of its
-eight seeds converged and met every clock (core +0.26 and +0.64 ns), one of
-them failed the crossing check on the core reset synchroniser, and a seed
-drawn without a sweep converged about one time in eight. To rebuild it, check
-out 2b9a8d3 and run `make release`.
-
-## Release 1.1
-
-Release 1.1 is declared on **5d2d660**: the eight-lane image with 96 taps,
-RTL of dc685ab, netlist digest `270e228095b031d6`. Every release check below
-ran on that commit from clean clones (`runs/030`, `runs/031`). To rebuild it,
-check out 5d2d660 and run `make release`; the present default build is the
-nine-lane image of release 2.3.
-
-| Release condition | Result on 5d2d660 | Run |
-|---|---|---|
-| Every clock met, hold too, on the committed seed and on at least one of three others, all four reported | met: seeds 61 (committed) and 62 meet every clock with no hold violation, core 94.4 and 95.4 MHz, SDRAM 163.5 and 153.4 MHz; seeds 63 and 64 miss the core clock by 0.05 and 0.42 ns (known issue 1) | `runs/030` |
-| No allow-fail or allow-unconstrained option | none: `make release` runs `flow/pnr.sh` in release mode | `runs/030` |
-| Bitstream packs | all four seeds packed by ecppack | `runs/030` |
-| Every port has its pin and I/O standard | 150 ports, `make pins-check` passes | `runs/030` |
-| Every clock crossing listed, synchronised and bounded in the routed delays | `make crossings` passes on seeds 61 and 62 | `runs/030` |
-| Each external interface has a timing budget, assumed figures marked | frame sync, USB FIFO and SDRAM in `doc/control.rst` and `doc/capture.rst`; LVDS by `flow/lvds_budget.py`, 14 margins, none negative; board figures assumed (known issue 8) | `runs/030` |
-| Testbench covers 90% of the RTL's lines | 96.18% (2,445 of 2,542 lines) | `runs/030` |
-| Smoke test on the synthesised netlist | `latency_min` passes, 10,757 checks | `runs/030` |
-| Short four-state run, no unknown control output after reset | 159,295 pin changes, none unknown; a planted unknown is caught | `runs/030` |
-| Self-checking top-level testbench against the model | 27 release scenarios and 14 CI scenarios pass, latency 154 core cycles in every one | `runs/030` |
-| Full-length runs at the stated rates | capture of 121.4 ms filling the rank, no overflow; sixteen ports through 96-tap lists with swaps and relocks; relock 168.0 to 185.4 us against 1 ms | `runs/031` |
-| Murphi models of the protocols | 23 variants as expected | `runs/030` |
-| CI on a clean clone | `bash .ci/run` with an empty HOME passes in 24 min 39 s on a loaded machine, step times printed | `runs/030` |
-
-## Release 1.0
-
-Release 1.0 was declared on the RTL of c1fbdca with the core and SDRAM clocks
-missed after three attempts each, only one of four release seeds routed, and
-three synchronisers outside the crossing rule. Release 1.1 replaces it.
+Release 2.4 has the structures that release 2.5 changes, and releases 2.3
+and earlier also have the five faults that release 2.4 repaired
+(`doc/design_review.rst`, rows F1 to F5).
 
 ## Status
 
 Figures name the commit or run they come from. Runs outside CI are recorded in
 `runs/`. Rows of the nine-lane build name their commit, and the eight-lane
-figures of release 1.1 name 5d2d660 or are in its table above.
+figures of release 1.1 name 5d2d660.
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
-| Model, flow and crossing tests | pass | 407 passed in CI (`runs/058`) | 9fc5eb7 |
-| Unit tests (`tests/unit`, 17 suites) | pass | all 17 pass in CI, among them `rx_link` 2,598 checks, `rx_lane_change`, `list`, `mem_meet` 32,407 checks and `usb_timeout`, each with its planted faults caught (`runs/058`, `doc/testbench.rst`) | 9fc5eb7 |
-| Tap engine unit test, 13 cases at 9 lanes, each again with the update lines in flip-flops | pass | 26 runs pass, latency 6 periods; the flipped expected bit of `ramp_9` is caught; `registers_9` commits an invalid entry over a free position and stops on a planted count step; `arm_guard` fails on a swap guard one cycle longer or shorter and on a guard flag that the core reset leaves set; `reset_build_9` resets the core in every cycle of a map build and of a commit and stops on route table address copies left unreset or loaded late; on c78dfe8 `tap_limit_9` refused arms of 105 and 108 entries and failed on the tap list of 553999b | 4eff833 |
+| Model, flow and crossing tests | pass | «CITESTS» | «CICOMMIT» |
+| Unit tests (`tests/unit`, 17 suites) | pass | «CIUNIT» | «CICOMMIT» |
+| Tap engine unit test, 14 cases at 9 lanes, each again with the update lines in flip-flops | pass | 28 runs pass, latency 6 periods; the flipped expected bit of `ramp_9` is caught; `registers_9` commits an invalid entry over a free position and stops on a planted count step; `arm_guard` fails on a swap guard one cycle longer or shorter and on a guard flag that the core reset leaves set; `reset_build_9` resets the core in every cycle of a map build and of a commit and stops on route table address copies left unreset or loaded late; `reset_commit_9` commits a shadow delay 0 to 39 cycles after a core reset and fails on 867480f (`MISMATCH index -1 destination 8`); on c78dfe8 `tap_limit_9` refused arms of 105 and 108 entries and failed on the tap list of 553999b | c8974ce |
 | Memory test where requests meet (unit `mem_meet`, review row B13) | pass | passes since 135894d, 32,587 checks: `MEM_START` and the offload request in one core cycle and up to eight apart, SDRAM resets, core resets in read and write passes, a bridge reset; three planted faults caught; failed on 617c17a in 7 of 12 core resets in a read pass (known issue 29) | 135894d |
 | Bridge time-out in a write strobe cycle (unit `usb_timeout`, review row B18) | pass | passes, 4,814 checks, every mode, byte and outcome met; two planted faults and the release 2.1 bridge caught | 3b99af1 |
-| Top-level CI scenarios | pass | 20 pass on the nine-lane build, `restart_unarmed_list`, `led_reset_pin` and `ref_stop_capture` among them, latency 154 core cycles in every one (`runs/058`) | 9fc5eb7 |
-| Core reset copies and latency after every reset (testbench) | every copy released on one core edge, 154 core cycles after every reset | 40 copy names (13 copies at the tree and at the units) checked in every scenario; 14 CI and 37 release scenarios pass, 154 core cycles after every reset and relock; a copy released one edge late stops `ci_lists_9` | 0082af9 |
-| Synchroniser structure before placement (`make crossings-packed`, in CI) | one second flop per synchroniser, and no flop cleared from another clock feeding more than one register | passes on the release netlist `907c5a94b8fe7ab1`, 56 flops cleared from another clock, each feeding at most one register; fails on the release 2.3 netlist on `core_run_sync`, `ready_sync` and the offload's `core_up` (`runs/058`) | 7639f41 |
-| Top-level release scenarios (`make sim-release`) | pass | 54 pass, the 104-tap and bring-up scenarios among them, fifteen of them reading `VERSION` 0x00020400; latency 154 core cycles in every one (`runs/058`) | 7639f41 |
-| Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.671 us (154 core cycles, `LATENCY` 24 samples) in every scenario and full-length run at nine lanes (`runs/058`) | 7639f41 |
-| Line coverage | at least 90% | 97.21% (3,246 of 3,339 lines) over every scenario but the full-length ones (`runs/058`) | 7639f41 |
-| Netlist smoke test on the nine-lane netlist | pass | `latency_min` passes on the release netlist `907c5a94b8fe7ab1`, 10,782 checks (`runs/058`) | 7639f41 |
-| Four-state run | no unknown output after reset | 159,288 pin changes, none unknown; a planted unknown is caught (`runs/058`) | 7639f41 |
-| Full-length runs at 104 taps (`make long-runs`) | the stated rates | all three pass: capture of 12 streams of 1,864,134 samples (121.4 ms), 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, words read back exact (139,469,713 checks, 3,801 s); `long_lists_104` 1,992,671 checks; `long_relock_104` live again 168.0 to 185.4 us after the clock returns against 1 ms, 4,092,911 checks; latency 154 core cycles in all three (`runs/058`) | 7639f41 |
+| Top-level CI scenarios | pass | «CISCEN» | «CICOMMIT» |
+| Core reset copies and latency after every reset (testbench) | every copy released on one core edge, 154 core cycles after every reset | 43 copy names (14 copies at the tree and at the units) checked in every scenario; 20 CI and 54 release scenarios pass; copy 13 released one edge late or taken from the reset pin stops `latency_min` (`make plants`); a stage added inside `korat_core` after its port is not seen (`doc/testbench.rst`) | b75ac0a |
+| Synchroniser structure before placement (`make crossings-packed`, in CI) | one second flop per synchroniser, and no flop cleared from another clock feeding more than one register | passes on the release netlist, 58 flops cleared from another clock, each feeding at most one register; fails on the release 2.3 netlist on `core_run_sync`, `ready_sync` and the offload's `core_up` (`runs/058`) | a970823 |
+| Top-level release scenarios (`make sim-release`) | pass | 54 pass, the 104-tap and bring-up scenarios among them, fifteen of them reading `VERSION` 0x00020500; latency 154 core cycles wherever measured (`runs/059`) | a970823 |
+| Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.671 us (154 core cycles, `LATENCY` 24 samples) in every scenario and full-length run at nine lanes (`runs/059`) | a970823 |
+| Line coverage | at least 90% | 97.23% (3,265 of 3,358 lines) over every scenario but the full-length ones (`runs/059`) | a970823 |
+| Netlist smoke test on the nine-lane netlist | pass | `latency_min` passes on the release netlist `0717b9189d0e40c4`, 10,782 checks (`runs/059`) | a970823 |
+| Four-state run | no unknown output after reset | 159,288 pin changes, none unknown; a planted unknown is caught (`runs/059`) | a970823 |
+| Full-length runs at 104 taps (`make long-runs`) | the stated rates | all three pass: capture of 12 streams of 1,864,134 samples (121.4 ms), 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, words read back exact (139,469,722 checks, 3,223 s); `long_lists_104` 1,992,680 checks; `long_relock_104` live again 168.0 to 185.4 us after the clock returns against 1 ms, 4,092,920 checks; latency 154 core cycles in all three (`runs/059`) | a970823 |
 | Planted faults | every one caught | M1, M2, M3, M6 caught; M4, M5 listed as equivalent (`make mutants` in CI) | 0082af9 |
-| Murphi models (`make model`) | every variant as expected | 36 variants as expected, among them `reg_xing_plant3` (the split decision of release 2.3's crossing) and `reg_xing_core_short` (known issue 33), 20 min 15 s (`runs/058`) | 8cd2b9b |
-| Synthesis, nine lanes: LUT4 + 2 x CCU2C, DPR16X4 | about 51,300 LUTs | 22,361 + 2 x 7,669 = 37,699, plus 2,496 DPR16X4, on the release netlist; release 2.3 had 22,219 + 2 x 7,665 = 37,549 (96a25d2), release 2.1 19,634 + 2 x 7,352 = 34,338 (7888480) | 7639f41 |
-| Flip-flops, nine lanes | | 63,514 (synthesis, 75% placed) on the release netlist; 63,504 on release 2.3, 60,770 on release 2.1 | 7639f41 |
+| Planted faults in register copies (`make plants`, outside CI) | every one caught | seven faults in copies of the RTL, each stopped by its check: the list copies of the bank decision (two), the map build start copy, the timeline's transmit copies (two) and the stream maps' reset copy (two), 5 min 36 s (`doc/testbench.rst`) | b75ac0a |
+| Murphi models (`make model`) | every variant as expected | 36 variants as expected, among them `reg_xing_plant3` (the split decision of release 2.3's crossing) and `reg_xing_core_short` (known issue 33) (`runs/059`) | a970823 |
+| Synthesis, nine lanes: LUT4 + 2 x CCU2C, DPR16X4 | about 51,300 LUTs | 22,392 + 2 x 7,673 = 37,738, plus 2,496 DPR16X4, on the release netlist; release 2.4 had 22,361 + 2 x 7,669 = 37,699 (7639f41), release 2.1 19,634 + 2 x 7,352 = 34,338 (7888480) | a970823 |
+| Flip-flops, nine lanes | | 62,969 (synthesis, 75% placed) on the release netlist; 63,514 on release 2.4, 60,770 on release 2.1 | a970823 |
 | Block RAM, multipliers | 128, 88 | 111 DP16KD, 96 MULT18X18D (the requirements' table counts 64 for eight tap lanes) | 7888480 |
 | Fill by unit (`doc/fill.rst`) | | tables at 8 and 9 lanes of 5d2d660, and the nine-lane netlist of c78dfe8 by unit | c78dfe8 |
 | PLLs | | 3 of 4 EHXPLLL (core, SDRAM, USB) | c1fbdca |
@@ -238,27 +154,23 @@ figures of release 1.1 name 5d2d660 or are in its table above.
 | USB FIFO bus budget (`doc/control.rst`) | positive margin | input setup 2.40 ns, hold 1.07 ns; output setup 3.73 ns, hold 1.03 ns | 7bac961 |
 | LVDS link budget (`flow/lvds_budget.py`) | positive margin | 14 margins, none negative, smallest 0.209 ns | `runs/030` |
 | Whole-design routes, eight lanes | every clock met, hold too, on the committed seed and one of three others | met on 5d2d660: seeds 61 and 62 (`runs/030`, repeating `runs/028`) | 5d2d660 |
-| Whole-design routes, nine lanes | every clock met, hold too, on the committed seed and one of three others | not met on the release netlist: seed 67 (committed) meets every clock, core +1.26 ns; seeds 66, 71 and 62 miss the core clock by 0.03, 1.32 and 1.28 ns; all four converge (`runs/058`, known issue 34) | 7639f41 |
-| Fresh-seed convergence, nine lanes | at least 4 of 8 meet every clock | 8 of 8 seeds besides the release four meet every clock (60, 61, 63, 64, 65, 68, 69, 70), core +0.02 to +1.11 ns (`runs/058`); 5 of 8 on release 2.3 (`runs/057`) | 7639f41 |
-| Clock crossings (`make crossings`) | every crossing listed, synchronised and bounded | passes on the committed seed 67 and on fresh seeds 60, 61, 63, 64, 65 and 68; fails on fresh seeds 69 and 70, one hop each (`runs/058`, known issue 35) | 7639f41 |
-| Crossing repair after the route (`flow/crossing_repair.sh`) | hops within bound, every other net unchanged | found nothing to do on the four release seeds and on six fresh seeds, and no free route under the bound on seeds 69 and 70 (`runs/058`); in the release 2.3 run it rerouted one DQ launch net on seed 96 (`runs/057`) | 7639f41 |
-| CI on a clean clone (`.ci/run`) | about 20 minutes | `bash .ci/run` with an empty HOME passes on a clean clone of 9fc5eb7 in 13 min 0 s, in two lanes: synthesis 392 s, pin check 2, pack 18, synchroniser check of the packed netlist 6, planted faults 201, model tests 157 in one, lint 8, unit tests 420 (17 suites), CI scenarios 321 (20) in the other (`runs/058`); 10 min 54 s on 2517fcd on a quiet machine (`runs/057`) | 9fc5eb7 |
+| Whole-design routes, nine lanes | every clock met, hold too, on the committed seed and one of three others | not met on the release netlist after three attempts: seed 62 meets every clock, core +1.15 ns; the committed seed 67 misses the core clock by 0.01 ns, 71 by 0.09 ns and 66 by 1.50 ns; all four converge (`runs/059`, known issue 34) | a970823 |
+| Fresh-seed convergence, nine lanes | at least 4 of 8 meet every clock | 6 of 8 seeds besides the release four meet every clock (72, 73, 74, 76, 77, 78), core +0.22 to +1.81 ns; 75 and 79 miss by 0.64 and 0.53 ns (`runs/059`); 8 of 8 on release 2.4 (`runs/058`) | a970823 |
+| Clock crossings (`make crossings`) | every crossing listed, synchronised and bounded | passes on seed 62 and on fresh seeds 72, 73, 74, 76, 77 and 78, every seed of the release netlist that meets every clock (`runs/059`) | a970823 |
+| Crossing repair after the route (`flow/crossing_repair.sh`) | hops within bound, every other net unchanged | found nothing to do on the four release seeds and on every fresh seed that meets every clock; on seed 75, which misses the core clock, no free route under the bound for one SDRAM hop (`runs/059`) | a970823 |
+| CI on a clean clone (`.ci/run`) | about 20 minutes | «CIROW» | «CICOMMIT» |
 
 ## Known issues
 
 Every missed target, unbuilt part and known weakness, with its reason.
 
-1. **Core clock margin is below the aim on some seeds.** On the release 2.4
-   netlist the nine seeds that meet every clock have 1.26 (67), 0.02 (60),
-   1.11 (61), 0.74 (63), 1.04 (64), 0.72 (65), 0.24 (68), 0.93 (69) and
-   0.79 ns (70) of core slack, seven of them at the 0.5 ns that we aim at
-   (`runs/058`). Release 2.3 had 0.27 to 2.25 ns (`runs/057`), release 2.2
-   0.16 to 1.13 ns (`runs/049`), release 2.1 0.13 to 1.65 ns (`runs/038`,
-   `runs/039`) and release 1.1 0.26 to 1.30 ns (`runs/030`). Every miss
-   since release 1.0 has been one register's net across a large part of the
-   die, fixed one at a time by copies and registers near the loads
-   (`runs/005` to `runs/028`, `runs/035`, `runs/038`). The nets left on the
-   release 2.4 netlist are in known issue 34.
+1. **Core clock margin is below the aim on some seeds.** On the release 2.5
+   netlist the seven seeds that meet every clock have 1.15 (62), 0.22 (72), 1.08 (73), 1.81 (74), 1.75 (76), 0.98 (77) and 1.72 ns (78) of core slack, six of them at the 0.5 ns that we aim at (`runs/059`). Release 2.4 had 0.02 to 1.26 ns on the seeds
+   that met (`runs/058`), and releases 1.1 to 2.3 between 0.13 and 2.25 ns.
+   Every miss has been one register's net across a large part of the die or,
+   on release 2.5, one path of several logic levels, and each was mended by
+   copies and registers near the loads. The paths left on the release 2.5
+   netlist are in known issue 34.
 2. **Route convergence varies with the netlist.** On the release 2.1 netlist
    all eight fresh seeds and all four release seeds converge (`runs/038`,
    `runs/039`), and on the release 2.0 netlist two of eight did (`runs/036`).
@@ -392,22 +304,10 @@ Every missed target, unbuilt part and known weakness, with its reason.
     rejects as written, and gives the USB PLL its simulation phase, because
     the netlist has no pin or clock-network delays for the board phase to
     cancel (`tb/netlist_smoke.py`).
-17. **Three of eight fresh seeds and one release seed miss the core
-    clock.** On the release 2.1 netlist seeds 81, 86 and 87 miss by 0.04, 0.60
-    and 0.31 ns (`runs/038`, attempt 3) and seed 66, the committed seed of
-    release 2.0, by 0.36 ns (`runs/039`). Each miss is one net across the die:
-    the central `{shadow, slot}` write address of the stream map route tables,
-    with `active` pulled west by the stream maps (86 and 87), the timeline's
-    `tl_sample_start` at the receive read index (81), and the stream maps'
-    reset copy placed at the tap engine's east end, 10.52 ns from the farthest
-    map (66). The route tables can take their write address from the copies
-    that already form their read address, and the timeline flags can have
-    copies by the receive and transmit sides; neither is in the release. The
-    three attempts of `runs/038` took the fresh-seed count from two of eight
-    (release 2.0's netlist) to none (attempt 1, taken out), two (attempt 2)
-    and five (attempt 3). The two `make release` runs of the netlist gave the
-    same figures on every seed, but router2 with two threads has not always
-    repeated a route on one placement (`runs/038`).
+17. **Release 2.1's misses on fresh seeds, closed.** The stream maps' reset
+    copy now comes in two copies (review row G6), the transmit side takes
+    copies of the timeline flags (row G7), and no route of release 2.5 missed
+    on the route tables' write address (`runs/038`, `runs/059`).
 18. **CI time follows the load of the machine.** `flow/ci.sh` runs synthesis,
     the pin check and the pack beside lint, the unit tests and the scenarios,
     and prints the wall time of every step. A clean clone of 9fc5eb7 with an
@@ -428,28 +328,16 @@ Every missed target, unbuilt part and known weakness, with its reason.
     with 96 taps had not been routed at the RTL after release 1.1, and since
     501aa75 it is out of the build, CI and documents. To rebuild release 1.1,
     check out 5d2d660 and run `make release`.
-21. **The nine-lane tap engine misses 123 MHz out of context.** Placed on
-    the whole design's multiplier and history sites, with the list image RAMs
-    and eleven rectangles measured on seed 66 of release 2.0, the tap engine of
-    1cf5697 routes at 79.59 MHz (seed 1, pass 123), 101.76 MHz (the same
-    placement routed again, pass 60) and 86.36 MHz (seed 2, pass 102) against
-    123 MHz (`runs/040`). The list control's decode into `valid_bank`,
-    `valid_group` and `clash_q` misses on every route by 1.70 to 3.45 ns, and
-    on the routes with a long tail the crossbar selects of side 0's far pile
-    and the gain update RAMs add detours of up to 4.43 ns. Regions measured on
-    seed 82 of 46dd5fb, as rectangles or as a slice map, did not converge. In
-    the whole design the core clock meets 92.16 MHz with 0.13 to 1.65 ns to
-    spare, short of the third that the out-of-context rule asks for.
-    On the list decode of release 2.3 (f7039da) the engine routes at 82.49
-    and 99.38 MHz (`runs/055`). The old decodes are gone from the reports,
-    and the misses moved to fan-outs from one list register to all 18 stream
-    maps (`arm_start` into the map build copies, the route table read into
-    `peer_clash`) and to `early_bank`, each of which needs a copy per stream
-    or a cycle. In the whole design the core clock meets with 0.27 to
-    2.25 ns to spare on release 2.3 (`runs/057`) and 0.02 to 1.26 ns on
-    release 2.4 (`runs/058`). The engine was not routed out of context on
-    release 2.4, whose only change in it is the write enable gate of the
-    partial sums.
+21. **The nine-lane tap engine misses 123 MHz out of context.** On the list
+    decode of release 2.3 (f7039da), placed on the whole design's multiplier
+    and history sites and the region of seed 66 of release 2.0, the engine
+    routes at 82.49 and 99.38 MHz against 123 MHz (`runs/055`), missing on
+    fan-outs from one list register to all 18 stream maps and on
+    `early_bank`. Release 2.5 gives the map build a start copy per stream
+    (row G4) and the bank decision copies of the list state (row G3), and it
+    was not routed out of context. In the whole design the core clock meets
+    92.16 MHz with up to 1.29 ns to spare, short of the third that the
+    out-of-context rule asks for (`runs/059`).
 22. **`VERSION` does not tell release 2.1 from 2.0.** The register reads
     0x00020000 on both, because release 2.1 keeps the RTL that was routed and
     checked. The netlist digest, `b22778445253d7b1`, identifies release 2.1.
@@ -529,16 +417,16 @@ Every missed target, unbuilt part and known weakness, with its reason.
     seed 71 first, and it missed the core clock by 0.45 ns on one net. Seed
     67, which met every clock with the most core slack, became the committed
     seed, and `make release` of 96a25d2 repeated the four routes exactly
-    (`runs/057`). Release 2.4 kept seed 67 and the three others, named before
-    its runs (known issue 34).
+    (`runs/057`). Releases 2.4 and 2.5 kept seed 67 and the three others,
+    named before their runs (known issue 34).
 32. **Review findings left open.** Row D4 of `doc/design_review.rst`: the
     receive side's answer select takes one more LUT level with the lane
     select, on a path that missed on two seeds of earlier netlists; no route
-    of release 2.3 misses there. Row D5: the RTL comment above `fail_bits`
-    in `cap_memtest.sv` still says one LUT where synthesis gives one or two
-    levels. A comment moves the netlist digest (yosys keeps source lines),
-    and release 2.4 changed only the RTL of its five repairs, so the comment
-    is unchanged there too.
+    of releases 2.3 to 2.5 misses there. Row D5: the RTL comment above
+    `fail_bits` in `cap_memtest.sv` still says one LUT where synthesis gives
+    one or two levels. A comment moves the netlist digest (yosys keeps source
+    lines), and releases 2.4 and 2.5 changed only the RTL of their repairs and
+    closure changes, so the comment is unchanged.
 33. **A register access can be performed after its `IN_RESET` answer when
     the USB clock stops across a whole core reset.** The bridge reads the
     core state and the ready level through one register each (fault F4), and
@@ -554,21 +442,38 @@ Every missed target, unbuilt part and known weakness, with its reason.
     error, so what later accesses see was not explored. A core that holds its
     ready level low after a reset until the bridge has shown the reset would
     remove the case. It is not built.
-34. **Release 2.4 misses the condition on the three other seeds.** The
-    committed seed 67 meets every clock (core +1.26 ns), and seeds 66, 71 and
-    62 miss the core clock by 0.03, 1.32 and 1.28 ns (`runs/058`). Seeds 66
-    and 71 miss on `collect_last` of the tap engine, which loads the 576 bits
-    of `dsum_data` and the 32 bits of `dsum_index`, with the index registers
-    112 tiles away beside the inverse DFT's own index registers, and seed 62 on a history bank register
-    into a read port RAM. The same placements routed into other folders met
-    on 66 and 62 (known issue 2), and all eight fresh seeds meet every clock.
-    Taking the index without the enable would remove the first hop. It
-    changes the netlist and is not in the release. The bench image is the
-    bitstream of seed 67 of `make release`.
-35. **Crossing check fails on fresh seeds 69 and 70.** On seed 69 the
-    memory test length reaches the SDRAM controller's precharge decode in
-    7.758 ns against 7.512 ns (`memory_fields`), and on seed 70 the DQ pad of
-    device 3, bit 7, reaches its capture flop in 3.401 ns against 2.800 ns
-    (`sdram_dq_read`). The crossing repair found no free route under the
-    bound on either (`runs/058`). Seed 67 and the six other fresh seeds
-    pass.
+34. **Release 2.5 misses the condition on the committed seed.** Seed 62
+    meets every clock (core +1.15 ns), and the committed seed 67 misses the
+    core clock by 0.01 ns, 71 by 0.09 ns and 66 by 1.50 ns (`runs/059`). The
+    misses are a history far output register into a crossbar select of lane
+    8 (67), a take copy of the forward DFT into its output data, 68 tiles
+    (71), and the bank decision's 32-bit subtraction and ramp saturation in
+    the cycle of `beam_valid` (66). Three attempts, each made from the reports
+    of the run before (review rows G1 to G7), removed every path they were
+    made for, and each run then missed on other paths: the committed seed
+    missed by 0.07 ns on f762806 and did not converge on 720ba90. The first
+    attempt's run met the condition on all four seeds, but its delay table
+    timing moved an output after a core reset (`reset_commit_9`), and its
+    netlist was not released. The bank decision would need a cycle of its own
+    between the beam and the slot control, and the DFT output data the same
+    change as `dsum_data` (row G1); neither is built. Fresh seeds 75 and 79
+    miss on the far history output register into the crossbars of lanes 7
+    and 8, as seed 67 does; a third output copy for the last lanes would
+    split that pile, and it is not built either. Six of eight fresh seeds
+    meet every clock. The bench image is the bitstream of seed 62 of `make
+    release`.
+35. **Crossing check has failed on fresh seeds.** On the release 2.5
+    netlist every seed that meets every clock passes `make crossings` (seed
+    62 and fresh seeds 72, 73, 74, 76, 77 and 78). On
+    fresh seed 75, which misses the core clock, the crossing repair found no
+    free route under the bound for one hop of the SDRAM controller's DQ idle
+    decode (7.771 ns against 7.512 ns), and on release 2.4 fresh seeds 69 and
+    70 failed the check on one hop each (`runs/058`, `runs/059`). The repair
+    can only reroute, so a hop whose ends the placer put far apart stays
+    over its bound.
+36. **The reset copy check names no copy inside the core.** The testbench
+    checks the release edge of 43 core reset copy names, at the copy tree and
+    at each unit's port. A register stage added inside `korat_core`, between
+    its `rst_n[6]` port and the tap engine's `map_rst_n[1]`, passes
+    `latency_min` (`doc/testbench.rst`, Planted faults in register copies).
+    The copies inside the units are not named.
