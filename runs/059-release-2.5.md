@@ -148,3 +148,10 @@ These ran on a clean clone of a970823 beside the place and route.
 Runs A, B and C were superseded, and only part of the release checks ran on their RTL: `make
 sim-release` passed 54 of 54 on each, and the coverage and long runs were stopped. The tap engine was not routed out of context. The routes of seed
 67 in run C were not tried without the route watch.
+
+## CI
+
+`bash .ci/run` with an empty HOME on a clean clone of 255c3f4 passed in 10 min 43 s (641 s of
+steps): synthesis 334 s, pin check 1, pack 16, synchroniser check of the packed netlist 6,
+planted faults 153, model tests 131 (407 passed) in one lane; lint 6, unit tests 338 (17
+suites), CI scenarios 232 (20) in the other.
