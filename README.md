@@ -56,10 +56,11 @@ Full-size runs and release checks are outside CI:
 Release 2.5 is declared on **a970823**: release 2.4 with seven register
 structures changed, so that none of the paths that missed on its seeds starts
 at a register far from its loads, `VERSION` 0x00020500, netlist digest
-`0717b9189d0e40c4`, which every clean clone's `make synth` reproduced. The committed
-seed is 67, and the three others are 66, 71 and 62, as in release 2.4. To
-rebuild it, check out a970823 and run `make release`. The RTL is that of
-a970823.
+`0717b9189d0e40c4`, which every clean clone's `make synth` reproduced. The
+committed seed is 67, and the three others are 66, 71 and 62, as in release
+2.4. To rebuild it, check out a970823 and run `make release`. Later commits
+change documents, tests and run records only. The seed condition is not met
+after three attempts: only seed 62 meets every clock (known issue 34).
 
 | Path that missed | Change | Review row |
 |---|---|---|
