@@ -161,6 +161,7 @@ module korat_core
     .tl_run(taps_run), .tl_slot(taps_slot), .tl_index(taps_index), .tl_sample_start(taps_sample_start),
     .tl_frame_start(taps_frame_start), .tl_frame_count(taps_frame_count),
     .beam_valid(taps_beam_valid), .beam_index(taps_beam_index), .beam_index_copy(taps_beam_index_copy),
+    .beam_index_ahead(beam_index_copy),
     .beam_data(taps_beam_data),
     .dsum_valid, .dsum_index, .dsum_data,
     .reg_req(engine_req), .reg_we(engine_we), .reg_addr(engine_addr), .reg_wdata(engine_wdata),

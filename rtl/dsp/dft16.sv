@@ -313,16 +313,29 @@ module dft16
     return {shifted[XW-SHIFT-1], {(OW-1){~shifted[XW-SHIFT-1]}}};
   endfunction
 
+  // The result holds a sample until the next, so out_data can load in every cycle and follow
+  // its consumer with no enable net. Each quarter of the result loads on a kept copy of stage
+  // DONE - 1 of its own.
   logic [16*OUT_W-1:0] result;
+  logic [3:0]          result_take;
 
-  always_ff @(posedge clk)
-    for (int e = 0; e < 16; e++)
-      result[OUT_W*e +: OUT_W] <= {saturate(y_re[e]), saturate(y_im[e])};
+  for (genvar q = 0; q < 4; q++) begin : take_copy
+    (* keep *) logic take;
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) take <= 1'b0;
+      else        take <= stage[DONE-2];
+
+    always_ff @(posedge clk)
+      if (take)
+        for (int e = 4*q; e < 4*q + 4; e++)
+          result[OUT_W*e +: OUT_W] <= {saturate(y_re[e]), saturate(y_im[e])};
+
+    assign result_take[q] = take;
+  end
 
   // OUTPUT REGISTERS
-  // out_data is a plain copy of the saturated result, so the placer can move it
-  // towards the consumer. The data needs no reset, because it is read only
-  // with out_valid.
+  // out_data needs no reset, because it is read only with out_valid.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -332,27 +345,11 @@ module dft16
       if (stage[DONE]) out_index <= index_late;
     end
 
-  // Each quarter of out_data loads on a kept copy of stage DONE of its own, apart from stage DONE,
-  // which also reaches the index copy by the far consumers. With one enable, the 384 data flops
-  // were 10.91 ns of route from it (seed 65 of run 026).
-  logic [3:0] data_take;
-
-  for (genvar q = 0; q < 4; q++) begin : take_copy
-    (* keep *) logic take;
-
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) take <= 1'b0;
-      else        take <= stage[DONE-1];
-
-    always_ff @(posedge clk)
-      if (take) out_data[4*OUT_W*q +: 4*OUT_W] <= result[4*OUT_W*q +: 4*OUT_W];
-
-    assign data_take[q] = take;
-  end
+  always_ff @(posedge clk) out_data <= result;
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (data_take != {4{stage[DONE]}} || index_take != stage[1])
+    if (result_take != {4{stage[DONE-1]}} || index_take != stage[1])
       $fatal(1, "dft16: an enable copy differs from its stage");
 `endif
 

@@ -19,6 +19,7 @@ module tap_engine #(
   input  logic              beam_valid,
   input  logic [31:0]       beam_index,
   input  logic [31:0]       beam_index_copy,   // same value, from a register of its own
+  input  logic [31:0]       beam_index_ahead,  // beam_index_copy of the next cycle
   input  logic [16*26-1:0]  beam_data,
 
   output logic              dsum_valid,
@@ -110,29 +111,23 @@ module tap_engine #(
   logic [10:0] next_count;
 
   logic [31:0] since_swap, since_prev, since;
-  logic        old_list;
+  logic        old_list, decision_active;
 
-  // The bank decision and the issue address take the index copy, because the index register
-  // sits by the history write ports and is too far away for a subtraction in the same cycle.
-  // They also take copies of the active bank and the two swap indices, registered beside the
-  // subtractions, because the list registers sit by the list sequencer. The copies follow the
-  // list a cycle late, which no sample sees. A swap while the timeline runs sets swap_index to
-  // the timeline index, and the sample in the cycle after it is older than the new swap index
-  // and no older than the previous one, so the old list state and the new give the same bank
-  // and ramp position. After a swap at the timeline start, no sample arrives for 16 cycles.
-  (* keep *) logic        active_copy;
-  (* keep *) logic [31:0] swap_copy, swap_prev_copy;
-
+  // The bank decision takes two cycles. The subtractions run on the index of the next cycle,
+  // taken from the arrival register's source, so beam_valid only selects and saturates. The
+  // decision therefore follows the list a cycle late, which no sample sees. A swap while the
+  // timeline runs sets swap_index to the timeline index, and the sample in the cycle after it is
+  // older than the new swap index and no older than the previous one, so the old list state and
+  // the new give the same bank and ramp position. After a swap at the timeline start, no sample
+  // arrives for 16 cycles.
   always_ff @(posedge clk) begin
-    active_copy    <= active;
-    swap_copy      <= swap_index;
-    swap_prev_copy <= swap_index_prev;
+    decision_active <= active;
+    since_swap      <= beam_index_ahead - swap_index;
+    since_prev      <= beam_index_ahead - swap_index_prev;
   end
 
-  assign since_swap = beam_index_copy - swap_copy;
-  assign since_prev = beam_index_copy - swap_prev_copy;
-  assign old_list   = since_swap[31];
-  assign since      = old_list ? since_prev : since_swap;
+  assign old_list = since_swap[31];
+  assign since    = old_list ? since_prev : since_swap;
 
 `ifndef SYNTHESIS
   logic [31:0] list_since_swap, list_since_prev, list_since;
@@ -141,9 +136,17 @@ module tap_engine #(
   assign list_since_prev = beam_index_copy - swap_index_prev;
   assign list_since      = list_since_swap[31] ? list_since_prev : list_since_swap;
 
+  logic [31:0] ahead_q;
+
+  always @(posedge clk) ahead_q <= beam_index_ahead;
+
   always @(posedge clk)
-    if (beam_valid && ((active ^ list_since_swap[31]) != (active_copy ^ old_list) || list_since != since))
-      $fatal(1, "tap_engine: index %0d takes another bank or ramp position from the list copies", beam_index_copy);
+    if (beam_valid && ahead_q != beam_index_copy)
+      $fatal(1, "tap_engine: index %0d was not on beam_index_ahead a cycle before", beam_index_copy);
+
+  always @(posedge clk)
+    if (beam_valid && ((active ^ list_since_swap[31]) != (decision_active ^ old_list) || list_since != since))
+      $fatal(1, "tap_engine: index %0d takes another bank or ramp position from the decision registers", beam_index_copy);
 `endif
 
   assign write_en = beam_valid && tl_run;
@@ -151,7 +154,7 @@ module tap_engine #(
   always_ff @(posedge clk) begin
     if (beam_valid) begin
       next_index   <= beam_index;
-      next_bank    <= active_copy ^ old_list;
+      next_bank    <= decision_active ^ old_list;
       next_load    <= since == '0;
       next_elapsed <= since[31] ? '0 : since[30:18] != '0 ? 19'h40000 : since[18:0];
       next_count   <= history_count == 11'h7FF ? history_count : history_count + 11'd1;
@@ -226,7 +229,7 @@ module tap_engine #(
   always_comb begin
     early_slot = tl_slot == 3'd5 ? 3'd0 : tl_slot + 3'd1;
     if (tl_slot == 3'd5) begin
-      early_bank  = beam_valid ? active_copy ^ old_list : next_bank;
+      early_bank  = beam_valid ? decision_active ^ old_list : next_bank;
       early_index = beam_valid ? beam_index_copy[10:0] : next_index[10:0];
     end else if (slot_zero) begin
       early_bank  = next_bank;
@@ -310,9 +313,9 @@ module tap_engine #(
   end
 
   // HISTORY
-  localparam int HISTORY_SPLIT = 4;   // first lane that reads the far copy
+  localparam int HISTORY_COPIES = 3;   // lane l reads copy l * 3 / LANES
 
-  logic [2*32*26-1:0] history_q;
+  logic [HISTORY_COPIES*32*26-1:0] history_q;
 
   tap_history u_history (
     .clk         (clk),
@@ -506,7 +509,7 @@ module tap_engine #(
         .early_read_bank (control_bank),
         .early_read_step (control_step),
         .early_read_part (control_part),
-        .history_side    (history_q[((lane >= HISTORY_SPLIT ? 32 : 0) + side*16)*26 +: 16*26]),
+        .history_side    (history_q[(lane * HISTORY_COPIES / LANES * 32 + side*16)*26 +: 16*26]),
         .partial_q       (copies[side])
       );
     end

@@ -17,8 +17,8 @@ module tap_history (
   input  logic [3:0]          port_waddr,
   input  logic [10:0]         port_wdata,
 
-  // replica outputs, port = replica * 16 + beam, registered twice (copy * 32 + port)
-  output logic [2*32*26-1:0]  history_q
+  // replica outputs, port = replica * 16 + beam, registered three times (copy * 32 + port)
+  output logic [3*32*26-1:0]  history_q
 );
 
   // PORT GROUPS
@@ -117,19 +117,22 @@ module tap_history (
 
     always_ff @(posedge clk) read_data <= replica[read_addr];
 
-    // Two output copies of one register stage. The near copy feeds lanes 0 to 3 and the far copy
-    // lanes 4 to 8, so the crossbars of a side can form two piles instead of one. Both are kept,
-    // because opt_merge would otherwise fold them into one.
+    // Three output copies of one register stage, for lanes 0 to 2, 3 to 5 and 6 to 8, so the
+    // crossbars of a side form three piles, each by its own lanes. All three are kept, because
+    // opt_merge would otherwise fold them into one.
     (* keep *) logic [25:0] near_q;
+    (* keep *) logic [25:0] middle_q;
     (* keep *) logic [25:0] far_q;
 
     always_ff @(posedge clk) begin
-      near_q <= read_data;
-      far_q  <= read_data;
+      near_q   <= read_data;
+      middle_q <= read_data;
+      far_q    <= read_data;
     end
 
     assign history_q[port*26 +: 26]        = near_q;
-    assign history_q[(32 + port)*26 +: 26] = far_q;
+    assign history_q[(32 + port)*26 +: 26] = middle_q;
+    assign history_q[(64 + port)*26 +: 26] = far_q;
   end
 
 endmodule

@@ -57,7 +57,7 @@ module tap_engine_tb #(
   tap_engine #(.LANES(LANES), .TAP_LIMIT(TAP_LIMIT)) u_dut (
     .clk, .rst_n, .map_rst_n({2{rst_n}}), .lane_rst_n(rst_n),
     .tl_run, .tl_slot, .tl_index, .tl_sample_start, .tl_frame_start, .tl_frame_count,
-    .beam_valid, .beam_index, .beam_index_copy(beam_index), .beam_data,
+    .beam_valid, .beam_index, .beam_index_copy(beam_index), .beam_index_ahead, .beam_data,
     .dsum_valid, .dsum_index, .dsum_data,
     .reg_req, .reg_we, .reg_addr, .reg_wdata,
     .reg_ack, .reg_rdata, .reg_status,
@@ -154,10 +154,44 @@ module tap_engine_tb #(
   int          presented_period [RING];
   bit          presented        [RING];
 
+  // The next timeline state is formed apart from its registers, because the engine takes the
+  // index of the next beam a cycle ahead (beam_index_ahead).
+  logic        next_run, next_frame_start;
+  logic [2:0]  next_slot;
+  logic [31:0] next_index, next_count, next_beam;
+  logic        next_beam_valid;
+  logic [31:0] beam_index_ahead;
+
+  always_comb begin
+    next_run         = tl_run;
+    next_slot        = tl_slot;
+    next_index       = tl_index;
+    next_count       = tl_frame_count;
+    next_frame_start = 1'b0;
+    if (!tl_run) begin
+      if (start_request) begin
+        next_run         = 1'b1;
+        next_slot        = '0;
+        next_index       = '0;
+        next_count       = '0;
+        next_frame_start = 1'b1;
+      end
+    end else begin
+      next_slot = tl_slot == 3'(SLOTS - 1) ? '0 : tl_slot + 3'd1;
+      if (tl_slot == 3'(SLOTS - 1)) begin
+        next_index       = tl_index + 32'd1;
+        next_frame_start = next_index % 32'(frame_length) == 0;
+        next_count       = tl_frame_count + 32'(next_frame_start);
+      end
+    end
+
+    // Beams go out in slot beam_slot, index and data held until the next one.
+    next_beam        = next_index - 32'(beam_offset);
+    next_beam_valid  = next_run && next_slot == 3'(beam_slot);
+    beam_index_ahead = next_beam_valid ? next_beam : beam_index;
+  end
+
   always @(posedge clk or negedge rst_n) begin
-    logic        next_run, next_frame_start;
-    logic [2:0]  next_slot;
-    logic [31:0] next_index, next_count, next_beam;
     if (!rst_n) begin
       tl_run          <= 1'b0;
       tl_slot         <= '0;
@@ -170,29 +204,11 @@ module tap_engine_tb #(
       silent_periods  <= 0;
       presented       <= '{default: 1'b0};
     end else begin
-      next_run         = tl_run;
-      next_slot        = tl_slot;
-      next_index       = tl_index;
-      next_count       = tl_frame_count;
-      next_frame_start = 1'b0;
       if (!tl_run) begin
-        if (start_request) begin
-          next_run         = 1'b1;
-          next_slot        = '0;
-          next_index       = '0;
-          next_count       = '0;
-          next_frame_start = 1'b1;
-          timeline_cycle  <= 0;
-        end
+        if (start_request) timeline_cycle <= 0;
       end else begin
         timeline_cycle <= timeline_cycle + 1;
-        next_slot = tl_slot == 3'(SLOTS - 1) ? '0 : tl_slot + 3'd1;
-        if (tl_slot == 3'(SLOTS - 1)) begin
-          next_index       = tl_index + 32'd1;
-          next_frame_start = next_index % 32'(frame_length) == 0;
-          next_count       = tl_frame_count + 32'(next_frame_start);
-          silent_periods  <= silent_periods + 1;
-        end
+        if (tl_slot == 3'(SLOTS - 1)) silent_periods <= silent_periods + 1;
       end
 
       tl_run          <= next_run;
@@ -202,10 +218,8 @@ module tap_engine_tb #(
       tl_frame_start  <= next_frame_start;
       tl_frame_count  <= next_count;
 
-      // Beams go out in slot beam_slot, index and data held until the next one.
-      next_beam = next_index - 32'(beam_offset);
-      beam_valid <= next_run && next_slot == 3'(beam_slot);
-      if (next_run && next_slot == 3'(beam_slot)) begin
+      beam_valid <= next_beam_valid;
+      if (next_beam_valid) begin
         beam_index <= next_beam;
         beam_data  <= beam_vector(next_beam);
         presented[next_beam % RING]        <= 1'b1;
