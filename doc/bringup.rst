@@ -26,7 +26,7 @@ Register                   Set from
 Before we start
 ---------------
 
-* ``VERSION`` reads 0x00020500 and ``BRIDGE_STATUS`` reads 0.
+* ``VERSION`` reads 0x00020600 and ``BRIDGE_STATUS`` reads 0.
 * The chassis reference and frame sync are connected and
   ``TIMELINE_STATUS`` bit 0 reads 1. The link checkers count only while the
   timeline runs.

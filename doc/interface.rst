@@ -142,10 +142,11 @@ two rows share or that lies outside the unit ranges of ``units.rst``.
 Address        Name                  Acc   Fields
 =============  ====================  ====  =======================================================
 0x0000         ``ID``                RO    0x4B4D4345
-0x0001         ``VERSION``           RO    0x00020500 (0x00010000 up to release 1.1,
+0x0001         ``VERSION``           RO    0x00020600 (0x00010000 up to release 1.1,
                                            0x00020000 in releases 2.0 and 2.1, 0x00020200
                                            in release 2.2, 0x00020300 in release 2.3,
-                                           0x00020400 in release 2.4)
+                                           0x00020400 in release 2.4, 0x00020500 in
+                                           release 2.5)
 0x0002         ``PARAMS``            RO    [7:0] lanes, [15:8] tap limit, [23:16] beam tap limit,
                                            0x000C6809 (0x000C6008 up to release 1.1)
 0x0004         ``TIMELINE_STATUS``   RW    [0] running, [1] ``FS_ERROR`` (write 1 to clear)
@@ -281,8 +282,8 @@ there.
 ``VERSION`` holds the major release in bits 31 to 16 and the minor release in
 bits 15 to 8, with bits 7 to 0 zero. Releases 2.0 and 2.1 both read
 0x00020000, so no bitstream has read 0x00020100. Release 2.2 reads
-0x00020200, release 2.3 0x00020300, release 2.4 0x00020400 and this image
-0x00020500, one value for each routed netlist.
+0x00020200, release 2.3 0x00020300, release 2.4 0x00020400, release 2.5
+0x00020500 and this image 0x00020600, one value for each routed netlist.
 
 All registers of this section are in the core domain. The bench procedure is
 in ``bringup.rst``.

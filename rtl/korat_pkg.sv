@@ -50,6 +50,6 @@ package korat_pkg;
   localparam logic [2:0] ST_REFUSED     = 3'd3;
 
   localparam logic [31:0] ID_VALUE      = 32'h4B4D4345;
-  localparam logic [31:0] VERSION_VALUE = 32'h00020500;
+  localparam logic [31:0] VERSION_VALUE = 32'h00020600;
 
 endpackage
