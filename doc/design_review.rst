@@ -3035,7 +3035,7 @@ of a970823 missed again on other paths (``runs/059``).
        than the outputs.
      - ``taps``, ``list_swap_104``, ``ci_lists``, ``long_lists_104`` with the
        assertion armed, ``make plants`` (swap index reached at once, copies
-       two cycles late)
+       two cycles late). Row H1 replaced the copies in release 2.6.
    * - G4
      - low
      - ``arm_start`` enabled the step, clear and map copies of all 18 stream
@@ -3081,3 +3081,63 @@ of a970823 missed again on other paths (``runs/059``).
      - every scenario with the assertion armed, ``link_pattern``,
        ``latency_min``, ``make plants`` (index copy without the increment,
        sample start copy held)
+
+Closure changes of release 2.6
+------------------------------
+
+The release run of release 2.5 (a970823) missed on three paths, and each
+structure behind them stood close to the period on other seeds too. Rows H1 to
+H3 change those structures: ``git diff a970823 -- rtl/``. Apart from
+``VERSION``, none changes a register seen at the ports, a pin or the latency.
+We worked each case through the RTL cycle by cycle, and the rows name the
+tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - medium
+     - The bank decision subtracted the swap indices from the arriving index
+       and saturated the difference in the cycle of ``beam_valid``, a 32-bit
+       carry chain and three LUT levels in one cycle.
+     - The subtractions run a cycle ahead on ``beam_index_ahead``, the forward
+       DFT's index copy that feeds the engine's arrival register, against
+       ``swap_index``, ``swap_index_prev`` and ``active`` themselves, and
+       ``beam_valid`` only selects and saturates (``tap_engine.sv``,
+       ``korat_core.sv``). The decision reads the list a cycle late, as the
+       copies of row G3 did, so the swap case of G3 holds unchanged, and those
+       copies are gone. With the copies kept in front of the new registers the
+       lag was two cycles, and ``arm_guard`` stopped on the decision assertion
+       at index -2 after the swap at index 0. A second assertion checks that
+       the index of every ``beam_valid`` was on ``beam_index_ahead`` a cycle
+       before.
+     - ``taps`` (every case, both assertions armed), every top-level scenario
+       with the assertions armed, ``make plants``
+   * - H2
+     - medium
+     - The far history copy fed the crossbars of lanes 4 to 8, so its pile lay
+       between lane 4 and lane 8, far from both.
+     - Three kept copies, ``near_q``, ``middle_q`` and ``far_q``, for lanes 0
+       to 2, 3 to 5 and 6 to 8 (``tap_history.sv``, ``tap_engine.sv``). All
+       three load the same read data on the same edge, 832 flip-flops more.
+     - ``taps`` (every lane reads its copy in ``full_9``), every top-level
+       scenario's output compare, ``flow/check_copies.py`` on the release
+       netlist, ``make plants``
+   * - H3
+     - medium
+     - The forward and inverse DFT's ``out_data`` loaded on four take copies,
+       and the placer moved ``out_data`` towards its consumers, away from the
+       copies.
+     - ``result`` loads on the take copies, one cycle earlier, and holds the
+       sample until the next, and ``out_data`` loads on every edge with no
+       enable (``dft16.sv``). ``out_data`` still holds each sample until the
+       next, and ``out_valid`` and ``out_index`` are unchanged. The assertion
+       now compares the copies with ``stage[DONE - 1]``.
+     - ``dft`` (vectors and the hold check between valid cycles), every
+       top-level scenario's output compare, ``make plants``

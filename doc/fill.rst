@@ -294,9 +294,10 @@ estimated for cuts 1, 3, 8 and 13. Cuts 6 and 11 overlap in ``s3_gain``.
 14   Chain bus of 38 bits, or tapered by lane                 42       96  at most 72 and 126 when tapered
 ===  ==================================================  =======  =======  ========================================
 
-Since c33e3f8 the history outputs are two copies (``near_q`` and ``far_q``),
-so cut 10 would save 1,664 flip-flops. It would also undo the split, because
-the one output register of a RAM cannot sit beside two crossbar piles.
+The history outputs are now three copies (``near_q``, ``middle_q`` and
+``far_q``), so cut 10 would save 2,496 flip-flops. It would also undo the
+split, because the one output register of a RAM cannot sit beside three
+crossbar piles.
 
 The chain bus must hold the exact sum of every product of a destination.
 With ``|p| <= 2^30`` per product and the rounding bias, the largest sum is

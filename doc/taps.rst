@@ -25,20 +25,17 @@ tap is ``6 k + s``.
 Slot pipeline
 -------------
 
-The history outputs are fabric flops after the block RAMs, in two copies
-since c33e3f8. Read port ``p`` (``p = replica * 16 + beam``) loads the same
-read data into ``near_q`` and ``far_q`` in the same cycle, and ``history_q``
-carries them as ``(copy * 32 + p) * 26``. Lanes below ``HISTORY_SPLIT`` (4)
-read the near copy and lanes 4 to 8 the far copy, so every multiplier sees the
-replica, beam and latency it saw with one register. The copies take 1,664
-flops against 832, and both carry ``keep`` so that synthesis does not merge
-them. The split is meant to let each side's crossbars form two piles beside
-their own lanes, and whether it routes better than one pile is not yet
-measured. b964584 moved the single register into the output registers of the
-DP16KD (``REGMODE_B`` ``OUTREG``), 832 flops fewer, but the crossbars then
-read straight from the RAM rows, and on four seeds the lowest route overuse
-rose from 499 to 854 wires to 819 to 3,050 (``runs/034``), so the registers
-went back to the fabric.
+The history outputs are fabric flops after the block RAMs, in three copies.
+Read port ``p`` (``p = replica * 16 + beam``) loads the same read data into
+``near_q``, ``middle_q`` and ``far_q`` in the same cycle, and ``history_q``
+carries them as ``(copy * 32 + p) * 26``. Lane ``l`` reads copy ``l * 3 /
+LANES``, which is lanes 0 to 2, 3 to 5 and 6 to 8, so every multiplier sees
+the replica, beam and latency of a single register. The copies take 2,496
+flops and carry ``keep`` so that synthesis does not merge them. Each side's
+crossbars can then form three piles, each beside its own three lanes. The
+DP16KD output registers (``REGMODE_B`` ``OUTREG``) are not used, because the
+crossbars would then read straight from the RAM rows, which raised the route
+overuse on every seed tried (``runs/034``).
 
 A beam is processed in the period after its ``beam_valid``, whatever its
 slot. Its history write passes a register per group of four ports and a data
@@ -49,7 +46,19 @@ enables before, and missed the core clock on seed 62 of ``runs/018``
 (10.70 ns). The unit test catches a write that lands two cycles later than
 this. The list bank, the gain ramp
 position and the history depth of the sample are fixed when it arrives, and
-travel with it down the pipeline. Slot ``s`` of the sample is in stage 0 in
+travel with it down the pipeline.
+
+The bank decision takes two cycles. The subtractions of the two swap indices
+run a cycle ahead on the forward DFT's index copy (``beam_index_ahead``, the
+source of the engine's arrival register), and ``beam_valid`` only selects one
+difference and saturates it. The decision therefore reads the list state of
+the cycle before. A swap sets ``swap_index`` to the timeline index, and the
+sample in the cycle after it is older than that index and no older than the
+previous one, so the old and the new list state give it the same bank and
+ramp position. Simulation assertions check the ahead index and the decision
+at every ``beam_valid``.
+
+Slot ``s`` of the sample is in stage 0 in
 ``tl_slot = s``:
 
 ==========  ===================================================================

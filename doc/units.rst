@@ -83,7 +83,7 @@ R + 2, R + 3    ``prod``, ``sum``   products, post-add
 R + 4           ``b``               twiddled value after rounding
 R + 5 to R + 7  ``b[1:3]``          corner turn, group 0 kept from ``r`` in ``zero``
 R + 8, R + 9    ``u``, ``y``        first and second stage-2 level
-R + 10          ``result``          saturation
+R + 10          ``result``          saturation, held until the next sample
 R + 11          ``out_data``        copy of ``result``, with ``out_valid``
 ==============  ==================  ===================================================
 
@@ -100,8 +100,10 @@ most three periods.
 Three stages are there for the placement rather than the logic. The input bus
 comes from the receive side on the left banks (384 bits into the forward DFT)
 or from the tap engine (576 bits into the inverse), so it lands in a plain
-register first. ``out_data`` is a plain copy of ``result``, so the placer can
-move it towards the history RAMs or the transmit lanes. Each of the twelve
+register first. ``out_data`` is a copy of ``result`` loaded in every cycle,
+with no enable, so the placer can move it towards the history RAMs or the
+transmit lanes. ``result`` loads on four kept copies of the stage flag, one per
+quarter, and holds the sample until the next, so ``out_data`` holds it too. Each of the twelve
 real multipliers has operand registers of its own, with nothing else on them,
 so they sit next to their MULT18X18D. Yosys 0.69 maps ``$mul`` to MULT18X18D
 with none of the block's input, pipeline or output registers, so the products

@@ -129,7 +129,8 @@ module korat_core
   // same cycle, so the engine sees the same relation between them.
   (* keep *) logic                    taps_run, taps_sample_start, taps_frame_start, taps_beam_valid;
   (* keep *) logic [2:0]              taps_slot;
-  (* keep *) logic [31:0]             taps_index, taps_frame_count, taps_beam_index, taps_beam_index_copy;
+  (* keep *) logic [31:0]             taps_index, taps_frame_count, taps_beam_index;
+  (* keep *) logic [10:0]             taps_beam_index_copy;
   (* keep *) logic [PORTS*BEAM_W-1:0] taps_beam_data;
 
   always_ff @(posedge clk or negedge rst_n[3]) begin
@@ -151,7 +152,7 @@ module korat_core
     taps_index           <= tl_index;
     taps_frame_count     <= tl_frame_count;
     taps_beam_index      <= beam_index;
-    taps_beam_index_copy <= beam_index_copy;
+    taps_beam_index_copy <= beam_index_copy[10:0];
     taps_beam_data       <= beam_data;
   end
 

@@ -18,8 +18,8 @@ module tap_engine #(
 
   input  logic              beam_valid,
   input  logic [31:0]       beam_index,
-  input  logic [31:0]       beam_index_copy,   // same value, from a register of its own
-  input  logic [31:0]       beam_index_ahead,  // beam_index_copy of the next cycle
+  input  logic [10:0]       beam_index_copy,   // history address bits, from a register of its own
+  input  logic [31:0]       beam_index_ahead,  // beam_index of the next cycle
   input  logic [16*26-1:0]  beam_data,
 
   output logic              dsum_valid,
@@ -132,8 +132,8 @@ module tap_engine #(
 `ifndef SYNTHESIS
   logic [31:0] list_since_swap, list_since_prev, list_since;
 
-  assign list_since_swap = beam_index_copy - swap_index;
-  assign list_since_prev = beam_index_copy - swap_index_prev;
+  assign list_since_swap = beam_index - swap_index;
+  assign list_since_prev = beam_index - swap_index_prev;
   assign list_since      = list_since_swap[31] ? list_since_prev : list_since_swap;
 
   logic [31:0] ahead_q;
@@ -141,12 +141,12 @@ module tap_engine #(
   always @(posedge clk) ahead_q <= beam_index_ahead;
 
   always @(posedge clk)
-    if (beam_valid && ahead_q != beam_index_copy)
-      $fatal(1, "tap_engine: index %0d was not on beam_index_ahead a cycle before", beam_index_copy);
+    if (beam_valid && (ahead_q != beam_index || ahead_q[10:0] != beam_index_copy))
+      $fatal(1, "tap_engine: index %0d was not on beam_index_ahead a cycle before", beam_index);
 
   always @(posedge clk)
     if (beam_valid && ((active ^ list_since_swap[31]) != (decision_active ^ old_list) || list_since != since))
-      $fatal(1, "tap_engine: index %0d takes another bank or ramp position from the decision registers", beam_index_copy);
+      $fatal(1, "tap_engine: index %0d takes another bank or ramp position from the decision registers", beam_index);
 `endif
 
   assign write_en = beam_valid && tl_run;
@@ -230,7 +230,7 @@ module tap_engine #(
     early_slot = tl_slot == 3'd5 ? 3'd0 : tl_slot + 3'd1;
     if (tl_slot == 3'd5) begin
       early_bank  = beam_valid ? decision_active ^ old_list : next_bank;
-      early_index = beam_valid ? beam_index_copy[10:0] : next_index[10:0];
+      early_index = beam_valid ? beam_index_copy : next_index[10:0];
     end else if (slot_zero) begin
       early_bank  = next_bank;
       early_index = next_index[10:0];

@@ -57,7 +57,7 @@ module tap_engine_tb #(
   tap_engine #(.LANES(LANES), .TAP_LIMIT(TAP_LIMIT)) u_dut (
     .clk, .rst_n, .map_rst_n({2{rst_n}}), .lane_rst_n(rst_n),
     .tl_run, .tl_slot, .tl_index, .tl_sample_start, .tl_frame_start, .tl_frame_count,
-    .beam_valid, .beam_index, .beam_index_copy(beam_index), .beam_index_ahead, .beam_data,
+    .beam_valid, .beam_index, .beam_index_copy(beam_index[10:0]), .beam_index_ahead, .beam_data,
     .dsum_valid, .dsum_index, .dsum_data,
     .reg_req, .reg_we, .reg_addr, .reg_wdata,
     .reg_ack, .reg_rdata, .reg_status,
