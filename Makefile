@@ -102,11 +102,13 @@ crossings:
 mutants:
 	$(PYTHON) flow/mutants.py --check
 
-# Planted faults in the list state and arm copies of the tap engine, the transmit copies of the
-# timeline and the stream maps' core reset copy, outside CI (about 6 min)
+# Planted faults in the tap engine's list state, arm copy, bank decision, history copies and ahead
+# index, the timeline's transmit copies, the stream maps' core reset copy and the DFT result
+# enables, outside CI (about 5 min)
 plants:
 	$(PYTHON) tests/plants/list_copy_faults.py
 	$(PYTHON) tests/plants/top_copy_faults.py
+	$(PYTHON) tests/plants/dsp_faults.py
 
 # RELEASE CHECKS
 coverage:

@@ -16,6 +16,7 @@ TIMEOUT = 1800
 
 TIMELINE_CHECK = "timeline: the transmit copies differ from the timeline"
 RESET_CHECK = "FAIL reset copy"
+AHEAD_CHECK = "was not on beam_index_ahead a cycle before"
 
 # FAULTS
 # Each fault replaces whole lines of one file in a copy of rtl/, runs the scenario on the copy
@@ -24,6 +25,7 @@ INDEX_LOAD = "      if (period_end) copy_index <= tl_index[7:0] + 8'd1;"
 START_LOAD = "      copy_sample_start <= period_end;"
 COPY_OUT = "    assign rst_n[copy] = released;"
 CORE_RESETS = "    .clk, .rst_n({core_rst_n[13:10], core_rst_n[5:3]}), .frame_sync,"
+AHEAD = "    .beam_index_ahead(beam_index_copy),"
 
 FAULTS = {
     "copy_index_not_advanced": {
@@ -57,6 +59,13 @@ FAULTS = {
         "file": "korat_top.sv",
         "edits": [(CORE_RESETS, "    .clk, .rst_n({rst_n, core_rst_n[12:10], core_rst_n[5:3]}), .frame_sync,")],
         "expect": [RESET_CHECK, "dut.u_core.rst_n[6]"],
+    },
+    # The tap engine takes its ahead index from the arrival register itself, so the subtractions
+    # see the index of the sample before. The first beam after the timeline start stops the run.
+    "ahead_from_arrival": {
+        "file": "core/korat_core.sv",
+        "edits": [(AHEAD, "    .beam_index_ahead(taps_beam_index_copy),")],
+        "expect": [AHEAD_CHECK],
     },
 }
 
@@ -115,7 +124,7 @@ def check(name, folder):
 
 def main():
     names, folder = arguments("top_copy_faults", "run a top-level scenario on copies of rtl/ with broken copies "
-                              "of the timeline and of the core reset", FAULTS, ROOT / "build" / "plants")
+                              "of the timeline, the core reset and the beam index", FAULTS, ROOT / "build" / "plants")
     if not SCENARIO.is_file():
         sys.exit(f"top_copy_faults: no scenario {SCENARIO}")
     run_faults("top_copy_faults", names, folder, check, "every fault stops its scenario on the expected check")
