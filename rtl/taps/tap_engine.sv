@@ -131,21 +131,21 @@ module tap_engine #(
 
 `ifndef SYNTHESIS
   logic [31:0] list_since_swap, list_since_prev, list_since;
+  logic [31:0] ahead_q;
 
   assign list_since_swap = beam_index - swap_index;
   assign list_since_prev = beam_index - swap_index_prev;
   assign list_since      = list_since_swap[31] ? list_since_prev : list_since_swap;
 
-  logic [31:0] ahead_q;
-
   always @(posedge clk) ahead_q <= beam_index_ahead;
 
+  // A wrong ahead index also moves the decision, so it is reported first.
   always @(posedge clk)
-    if (beam_valid && (ahead_q != beam_index || ahead_q[10:0] != beam_index_copy))
+    if (beam_valid && (ahead_q != beam_index ||
+                       ahead_q[10:0] != beam_index_copy))
       $fatal(1, "tap_engine: index %0d was not on beam_index_ahead a cycle before", beam_index);
-
-  always @(posedge clk)
-    if (beam_valid && ((active ^ list_since_swap[31]) != (decision_active ^ old_list) || list_since != since))
+    else if (beam_valid && ((active ^ list_since_swap[31]) != (decision_active ^ old_list) ||
+                            list_since != since))
       $fatal(1, "tap_engine: index %0d takes another bank or ramp position from the decision registers", beam_index);
 `endif
 
