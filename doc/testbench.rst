@@ -1805,33 +1805,42 @@ rules this case out, so the bench resets the bridge and goes on.
 Planted faults in register copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make plants`` shows that the simulation checks on the register copies of
-release 2.5 and later fire. It runs two scripts in turn. Each copies RTL under
-``build/plants``, replaces whole lines in the copy and passes only when every
-faulted run stops on the expected message. A missing anchor line, a missing
-verilator or a run that passes on its copy fails them.
+``make plants`` shows that the simulation checks on the register copies and
+pipelined decisions of releases 2.5 and 2.6 fire. It runs three scripts in
+turn. Each copies RTL under ``build/plants``, replaces whole lines in the copy
+and passes only when every faulted run stops on the expected message. A
+missing anchor line, a missing verilator or a run that passes on its copy
+fails them.
 
-* ``tests/plants/list_copy_faults.py`` plants faults for the bank and ramp
-  position check of ``tap_engine`` and the map step copy check of
+* ``tests/plants/list_copy_faults.py`` plants faults for the bank decision
+  check of ``tap_engine``, the history copies and the map step copy check of
   ``tap_list``, which also compares ``arm_copy`` with ``arm_late``. It copies
   ``rtl/taps`` and runs the ``taps`` or ``list`` suite on the copy through
   ``TAPS_RTL`` or ``LIST_RTL``.
 * ``tests/plants/top_copy_faults.py`` plants faults for the transmit copy
-  assertion of ``timeline`` and the reset copy check of ``korat_tb``, which no
-  unit bench reaches. It copies ``rtl/`` and runs ``latency_min`` on the copy
-  with ``tb/run.py --design``.
+  assertion of ``timeline``, the ahead index check of ``tap_engine`` and the
+  reset copy check of ``korat_tb``, which no unit bench reaches in the whole
+  design. It copies ``rtl/`` and runs ``latency_min`` on the copy with
+  ``tb/run.py --design``.
+* ``tests/plants/dsp_faults.py`` plants a fault for the enable copy check of
+  ``dft16`` and runs the ``dft`` suite on a copy of ``rtl/dsp``.
 
-Every top-level fault needs a simulator of its own. The four are built side by
-side, so ``make plants`` takes about 6 minutes and stays outside CI. We ran it
-on the RTL of a970823 on 15 cores:
+Every top-level fault needs a simulator of its own. The five are built side
+by side, so ``make plants`` takes about 5 minutes and stays outside CI. We ran
+it on the RTL of 5500bf2 on 15 cores, in 4 min 20 s:
 
 ===============================  ======================  ==============================================
 Fault in the copy                Run stopped             Failure line
 ===============================  ======================  ==============================================
 ``swap_index`` taken two         ``destinations_9`` and  index 2046 at 122,975 and index 510 at 30,815
 periods before ``tl_index``      ``reset_build_9``       (bank or ramp position)
-copies of ``active`` and the     ``arm_guard``           index -2 at 34,355 (bank or ramp position)
-swap indices two cycles late
+``active`` and the swap indices  ``arm_guard``           index -2 at 34,355 (bank or ramp position)
+through one more register before
+the subtractions
+subtractions on                  ``full_9``              index -2 at 105 (bank or ramp position)
+``beam_index_copy`` instead of
+``beam_index_ahead``
+``middle_q`` one cycle late      ``full_9``              ``MISMATCH index 2048 destination 1``
 ``arm_copy`` loaded from         ``list``                stream 0 at 21,425 (map step copy)
 ``do_arm``
 ``copy_index`` loaded from       ``latency_min``         ``[195442708] %Fatal: timeline.sv:129``, the
@@ -1847,34 +1856,39 @@ a third stage                                            52 (2842.883 ns), ``dut
 taken from the reset pin                                 ``dut.u_core.rst_n[6]`` released at core edge
 ``rst_n`` of ``korat_top``                               0 (-0.001 ns), ``dut.u_tx.rst_n`` released at
                                                          core edge 51 (2832.031 ns)
+``beam_index_ahead`` wired to    ``latency_min``         index -8 at 195,583,769, not on
+the arrival register                                     ``beam_index_ahead`` a cycle before
+``taps_beam_index_copy``
+DFT take copies loaded from      ``dft``                 ``[235]``, an enable copy differs from its
+``stage[DONE-1]``                                        stage (forward transform)
 ===============================  ======================  ==============================================
 
-The tap engine faults give the lines of 867480f, and the script takes 78 s. The
-top-level script takes 258 s, of which each build takes about 4 minutes and
-each run 5 to 6 s. The unchanged RTL of a970823 passes ``latency_min`` with
-10,910 checks in 5 s.
+The unit faults take 21 to 64 s each, the top-level ones 183 to 188 s each,
+of which the build is about 3 minutes, and the DFT fault 8 s. The unchanged
+RTL passes ``taps``, ``list`` with 4,910 checks, ``dft`` with 3,996 checks and
+``latency_min`` with 10,910 checks.
 
+* The bank decision reads the list one cycle late by design. A second
+  register in front of the subtractions passes every other case, because the
+  unit bench presents each beam two periods after its index, and the only beam
+  inside the lag is index -2 after the swap at index 0 of ``arm_guard``. Its
+  ``dsum`` is zero from either bank, so only the check sees it.
+* A wrong ahead index also moves the decision. The ahead check comes first in
+  the same block, so the fault stops on its own message.
+* The DFT fault, with the enable copy check taken out, fails every vector of
+  the ``dft`` suite (24,714 checks failed and none passed, in a scratch run
+  outside the script).
 * The held sample start is seen in the first sample period of the timeline,
   and the index copy one edge after the first period end, 5 core cycles later.
 * The late reset copy is reported under all three names of copy 13
   (``dut.u_tx.reset_copy[13]``, ``dut.core_rst_n[13]`` and
   ``dut.u_core.rst_n[6]``), and the pin under ``dut.u_core.rst_n[6]`` alone.
-  Both runs pass every other check (10,907 and 10,909 checks), so the reset
-  copy check is the only one that sees them.
+  Both runs pass every other check, so the reset copy check is the only one
+  that sees them.
 * A third stage placed inside ``korat_core``, between its ``rst_n[6]`` port
-  and ``map_rst_n[1]`` of the tap engine, is not seen. ``latency_min`` passes
-  on that copy of a970823 with 10,910 checks, because the check names the
-  core's port and not the tap engine's. That fault is not in the script.
-
-At 867480f, with the swap index moved, the other 11 cases of ``taps`` fail
-their ``dsum`` compare instead. The copies two cycles late pass every other
-case, because the unit bench presents each beam two periods after its index,
-and the only beam inside the lag is index -2 after the swap at index 0 of
-``arm_guard``. Its ``dsum`` is zero from either bank. With the ``arm_copy``
-term taken out of the check as well, the same fault stops the ``list`` suite
-one cycle later (21,435), on the step, clear and map copies. The unchanged RTL
-of 867480f passes both suites, ``taps`` in 63 s and ``list`` with 4,910 checks
-in 23 s.
+  and ``map_rst_n[1]`` of the tap engine, is not seen, because the check names
+  the core's port and not the tap engine's. On a970823 ``latency_min`` passed
+  that copy with 10,910 checks. That fault is not in the script.
 
 Not modelled
 ------------
