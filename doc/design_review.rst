@@ -3118,7 +3118,9 @@ tests.
        the index of every ``beam_valid`` was on ``beam_index_ahead`` a cycle
        before.
      - ``taps`` (every case, both assertions armed), every top-level scenario
-       with the assertions armed, ``make plants``
+       with the assertions armed, ``make plants`` (swap index reached at
+       once, list state one cycle later, subtractions on the arrival copy,
+       ahead index from the arrival register)
    * - H2
      - medium
      - The far history copy fed the crossbars of lanes 4 to 8, so its pile lay
@@ -3128,7 +3130,7 @@ tests.
        three load the same read data on the same edge, 832 flip-flops more.
      - ``taps`` (every lane reads its copy in ``full_9``), every top-level
        scenario's output compare, ``flow/check_copies.py`` on the release
-       netlist, ``make plants``
+       netlist, ``make plants`` (middle copy one cycle late)
    * - H3
      - medium
      - The forward and inverse DFT's ``out_data`` loaded on four take copies,
@@ -3140,4 +3142,5 @@ tests.
        next, and ``out_valid`` and ``out_index`` are unchanged. The assertion
        now compares the copies with ``stage[DONE - 1]``.
      - ``dft`` (vectors and the hold check between valid cycles), every
-       top-level scenario's output compare, ``make plants``
+       top-level scenario's output compare, ``make plants`` (take copies one
+       cycle late)

@@ -1834,9 +1834,10 @@ Fault in the copy                Run stopped             Failure line
 ===============================  ======================  ==============================================
 ``swap_index`` taken two         ``destinations_9`` and  index 2046 at 122,975 and index 510 at 30,815
 periods before ``tl_index``      ``reset_build_9``       (bank or ramp position)
-``active`` and the swap indices  ``arm_guard``           index -2 at 34,355 (bank or ramp position)
-through one more register before
-the subtractions
+``active`` and the swap          ``arm_guard``           index -2 at 34,355 (bank or ramp position)
+indices through one more
+register before the
+subtractions
 subtractions on                  ``full_9``              index -2 at 105 (bank or ramp position)
 ``beam_index_copy`` instead of
 ``beam_index_ahead``

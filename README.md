@@ -51,51 +51,46 @@ Full-size runs and release checks are outside CI:
     make model            # Murphi models, about 20 minutes
     make plants           # faults planted in register copies, each caught by its check, about 6 minutes
 
-## Release 2.5: no register far from its loads
+## Release 2.6: decisions over two cycles and three history copies
 
-Release 2.5 is declared on **a970823**: release 2.4 with seven register
-structures changed, so that none of the paths that missed on its seeds starts
-at a register far from its loads, `VERSION` 0x00020500, netlist digest
-`0717b9189d0e40c4`, which every clean clone's `make synth` reproduced. The
-committed seed is 67, and the three others are 66, 71 and 62, as in release
-2.4. To rebuild it, check out a970823 and run `make release`. Later commits
-change documents, tests and run records only. The seed condition is not met
-after three attempts: only seed 62 meets every clock (known issue 34).
+Release 2.6 is declared on **5500bf2**: release 2.5 with the three structures
+behind its misses changed, `VERSION` 0x00020600, netlist digest
+`07649ae97c818994`, which every clean clone's `make synth` reproduced. The
+committed seed is 67, and the three others are 66, 71 and 62, as in releases
+2.4 and 2.5. To rebuild it, check out 5500bf2 and run `make release`. Later
+commits change documents, tests and run records only. The release condition
+is met: seeds 67, 71 and 62 meet every clock with no hold violation, and seed
+66 misses the core clock by 0.33 ns.
 
-| Path that missed | Change | Review row |
+| Path that missed on release 2.5 | Change | Review row |
 |---|---|---|
-| `collect_last` into `dsum_index` by the inverse DFT, 112 tiles (release 2.4, seeds 66 and 71) | `dsum_data` and `dsum_index` load on every edge; the inverse DFT reads them only with `in_valid` | G1 |
-| a history port group register through the delay table and the address subtraction into the block RAM (release 2.4, seed 62) | each read port registers its block RAM address; the group registers read and write the delay tables | G2 |
-| the list's `swap_index` into the bank decision and ramp position (release 2.4, seed 62) | copies of `active` and the swap indices beside the subtractors, one cycle late, with an assertion | G3 |
-| `arm_start` into the map build copies of the 18 stream maps (release 2.4, seed 71) | a start copy per stream | G4 |
-| the offload acceptance decode into the 47 answer flops (f762806, seed 67) | start and length load on every request | G5 |
-| one core reset copy into the 306 copy flops of the 18 stream maps (f762806, seed 62) | two copies, for lanes 0 to 4 and 5 to 8 (`RESET_COPIES` 14) | G6 |
-| the timeline's `tl_index` into the transmit side's tag check, 37 tiles (720ba90, seed 62) | copies of the run flag, sample start and low index bits for the transmit side | G7 |
+| the bank decision's subtraction and ramp saturation in the cycle of `beam_valid` (seed 66) | the subtractions run a cycle ahead on the forward DFT's index copy, and `beam_valid` only selects and saturates | H1 |
+| the far history copy into a crossbar select of lane 8 (seed 67; fresh seeds 75 and 79, lanes 7 and 8) | three history output copies, for lanes 0 to 2, 3 to 5 and 6 to 8 | H2 |
+| a take copy of the forward DFT into its output data, 68 tiles (seed 71) | `result` holds the sample on the take copies, and `out_data` loads on every edge | H3 |
 
 The rows are in `doc/design_review.rst`. The device is 66% full in logic
-cells and 75% in flip-flops (22,392 LUT4, 7,673 CCU2C and 62,969
-flip-flops in synthesis, against 22,361, 7,669 and 63,514 on release 2.4).
+cells and 76% in flip-flops (22,390 LUT4, 7,672 CCU2C and 63,780
+flip-flops in synthesis, against 22,392, 7,673 and 62,969 on release 2.5).
 
 | Release condition | Result | Run |
 |---|---|---|
-| Every clock met, hold too, on the committed seed and on at least one of three others, all four reported | not met after three attempts: seed 62 meets every clock with no hold violation, core 103.1 MHz (+1.15 ns), SDRAM 159.5 MHz (+1.24 ns); the committed seed 67 misses the core clock by 0.01 ns on a history output register into a crossbar select, seed 71 by 0.09 ns on a take copy of the forward DFT into its output data, and seed 66 by 1.50 ns on the bank decision's subtraction and ramp saturation (known issue 34); all four converge | `runs/059` |
-| Fresh seeds: at least four of eight meet every clock | met: 6 of 8 seeds named before the run (72, 73, 74, 76, 77, 78) meet every clock, core +0.22 to +1.81 ns; 75 and 79 miss the core clock by 0.64 and 0.53 ns on the history's far output register into a crossbar select of lanes 7 and 8 | `runs/059` |
-| Every seed that meets every clock passes `make crossings` | seed 62 passes: core reset first to second flop within its bound, DQ write 0.698 to 2.725 ns, DQ read 1.172 to 2.123 ns; fresh seeds 72, 73, 74, 76, 77 and 78 pass; the crossing repair had nothing to do on any seed that meets every clock | `runs/059` |
-| No allow-fail or allow-unconstrained option | none: `make release` runs `flow/pnr.sh` in release mode | `runs/059` |
-| Bitstream packs | every routed seed packed by ecppack (4 release and 8 fresh seeds) | `runs/059` |
-| Every port has its pin and I/O standard | 150 ports on the release netlist, `make pins-check` passes | `runs/059` |
+| Every clock met, hold too, on the committed seed and on at least one of three others, all four reported | met: the committed seed 67 meets every clock with no hold violation, core 107.8 MHz (+1.58 ns), SDRAM 157.4 MHz (+1.16 ns); seeds 71 and 62 too, core +1.10 and +0.88 ns; seed 66 misses the core clock by 0.33 ns on a core reset copy into the inverse DFT's input load copies, 48 tiles; all four converge | `runs/060` |
+| Fresh seeds: at least four of eight meet every clock | met: 7 of 8 seeds named before the run (80, 81, 82, 83, 84, 86, 87) meet every clock, core +0.21 to +1.84 ns; 85 misses the core clock by 0.55 ns on a partial-sum update adder into its RAM write | `runs/060` |
+| Every seed that meets every clock passes `make crossings` | seeds 67, 71 and 62 pass, DQ write 0.705 to 2.674 ns, DQ read 1.170 to 2.594 ns, every synchroniser's second flop within its bound; fresh seeds 80, 81, 82, 83, 84, 86 and 87 pass; the crossing repair rerouted one net on seed 62 and had nothing to do on any other seed | `runs/060` |
+| No allow-fail or allow-unconstrained option | none: `make release` runs `flow/pnr.sh` in release mode | `runs/060` |
+| Bitstream packs | every routed seed packed by ecppack (4 release and 8 fresh seeds) | `runs/060` |
+| Every port has its pin and I/O standard | 150 ports on the release netlist, `make pins-check` passes | `runs/060` |
 | Each external interface has a timing budget, assumed figures marked | unchanged since release 2.2; `flow/lvds_budget.py` 14 margins, none negative; board figures assumed (known issues 6, 7 and 8) | `runs/030`, `runs/049` |
-| Testbench covers 90% of the RTL's lines | 97.23% (3,265 of 3,358 lines) over every scenario but the full-length ones, all passing | `runs/059` |
-| Smoke test on the synthesised netlist | `latency_min` passes on `0717b9189d0e40c4`, 10,782 checks | `runs/059` |
-| Short four-state run, no unknown control output after reset | 159,288 pin changes, none unknown; a planted unknown on `sd_cke` is caught | `runs/059` |
-| Self-checking top-level testbench against the model | 54 release scenarios pass, latency 154 core cycles wherever measured | `runs/059` |
-| Full-length runs at the stated rates, 104 taps | all three pass: capture of 12 streams of 1,864,134 samples, 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, read back exact (139,469,722 checks, 3,223 s); `long_lists_104` 1,992,680 checks; `long_relock_104` live again 168.0 to 185.4 us after the clock returns against 1 ms, 4,092,920 checks | `runs/059` |
+| Testbench covers 90% of the RTL's lines | 97.23% (3,268 of 3,361 lines) over every scenario but the full-length ones, all passing | `runs/060` |
+| Smoke test on the synthesised netlist | `latency_min` passes on `07649ae97c818994`, 10,782 checks | `runs/060` |
+| Short four-state run, no unknown control output after reset | 159,288 pin changes, none unknown; a planted unknown on `sd_cke` is caught | `runs/060` |
+| Self-checking top-level testbench against the model | 54 release scenarios pass, latency 154 core cycles wherever measured | `runs/060` |
+| Full-length runs at the stated rates, 104 taps | all three pass: capture of 12 streams of 1,864,134 samples, 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, read back exact (139,469,722 checks, 2,799 s); `long_lists_104` 1,992,680 checks; `long_relock_104` live again 167.4 to 185.0 us after the clock returns against 1 ms, 4,092,920 checks | `runs/060` |
 | Out of context, nine-lane tap engine against 123 MHz | not met, not run again: 82.49 and 99.38 MHz on two seeds of f7039da (known issue 21) | `runs/055` |
-| Murphi models of the protocols | 36 variants, each with its expected result; no modelled protocol changed since release 2.4 | `runs/059` |
-| CI on a clean clone | `bash .ci/run` with an empty HOME passes on a clean clone of 255c3f4 in 10 min 43 s, in two lanes: synthesis 334 s, pin check 1, pack 16, synchroniser check of the packed netlist 6, planted faults 153, model tests 131 in one, lint 6, unit tests 338 (17 suites), CI scenarios 232 (20) in the other (`runs/059`) | `runs/059` |
+| Murphi models of the protocols | 36 variants, each with its expected result; no modelled protocol changed since release 2.4 | `runs/060` |
+| CI on a clean clone | CI_RESULT | `runs/060` |
 
-The bench image is the bitstream of seed 62 of `make release` on a970823, the
-one seed of the four that meets every clock.
+The bench image is the bitstream of seed 67 of `make release` on 5500bf2.
 
 ## Earlier releases
 
@@ -104,6 +99,7 @@ Its record in `runs/` has the seeds, the checks and what was missed.
 
 | Release | Commit | Netlist | `VERSION` | Build | Committed seed and condition | Record |
 |---|---|---|---|---|---|---|
+| 2.5 | a970823 | `0717b9189d0e40c4` | 0x00020500 | nine lanes, 104 taps | 67, 66 and 71 missed, 62 met: condition not met | `runs/059` |
 | 2.4 | 9fc5eb7 | `907c5a94b8fe7ab1` | 0x00020400 | nine lanes, 104 taps | 67 met, 66, 71 and 62 missed: condition not met | `runs/058` |
 | 2.3 | 96a25d2 | `f6359b19a5aa7d47` | 0x00020300 | nine lanes, 104 taps | 67, with 66 and 62 met | `runs/057` |
 | 2.2 | 92abcc7 | `7a88dba01799734e` | 0x00020200 | nine lanes, 104 taps, bring-up registers | 71 diverged, 66 met: condition not met | `runs/049` |
@@ -112,8 +108,9 @@ Its record in `runs/` has the seeds, the checks and what was missed.
 | 1.1 | 5d2d660 | `270e228095b031d6` | 0x00010000 | eight lanes, 96 taps | 61, with 62 met | `runs/030`, `runs/031` |
 | 1.0 | RTL of c1fbdca | | 0x00010000 | eight lanes, 96 taps | core and SDRAM clocks missed | `runs/012` |
 
-Release 2.4 has the structures that release 2.5 changes, and releases 2.3
-and earlier also have the five faults that release 2.4 repaired
+Release 2.5 has the structures that release 2.6 changes (rows H1 to H3),
+release 2.4 also those that release 2.5 changed (rows G1 to G7), and releases
+2.3 and earlier also the five faults that release 2.4 repaired
 (`doc/design_review.rst`, rows F1 to F5).
 
 ## Status
@@ -126,27 +123,27 @@ figures of release 1.1 name 5d2d660.
 |---|---|---|---|
 | Model, flow and crossing tests | pass | 407 passed in CI (`runs/059`) | 255c3f4 |
 | Unit tests (`tests/unit`, 17 suites) | pass | all 17 pass in CI, among them `rx_link` 2,598 checks, `rx_lane_change`, `list`, `mem_meet` 32,407 checks and `usb_timeout` 4,814 checks, each with its planted faults caught (`runs/059`, `doc/testbench.rst`) | 255c3f4 |
-| Tap engine unit test, 14 cases at 9 lanes, each again with the update lines in flip-flops | pass | 28 runs pass, latency 6 periods; the flipped expected bit of `ramp_9` is caught; `registers_9` commits an invalid entry over a free position and stops on a planted count step; `arm_guard` fails on a swap guard one cycle longer or shorter and on a guard flag that the core reset leaves set; `reset_build_9` resets the core in every cycle of a map build and of a commit and stops on route table address copies left unreset or loaded late; `reset_commit_9` commits a shadow delay 0 to 39 cycles after a core reset and fails on 867480f (`MISMATCH index -1 destination 8`); on c78dfe8 `tap_limit_9` refused arms of 105 and 108 entries and failed on the tap list of 553999b | c8974ce |
+| Tap engine unit test, 14 cases at 9 lanes, each again with the update lines in flip-flops | pass | 28 runs pass, latency 6 periods; the flipped expected bit of `ramp_9` is caught; `registers_9` commits an invalid entry over a free position and stops on a planted count step; `arm_guard` fails on a swap guard one cycle longer or shorter and on a guard flag that the core reset leaves set; `reset_build_9` resets the core in every cycle of a map build and of a commit and stops on route table address copies left unreset or loaded late; `reset_commit_9` commits a shadow delay 0 to 39 cycles after a core reset and fails on 867480f (`MISMATCH index -1 destination 8`); on c78dfe8 `tap_limit_9` refused arms of 105 and 108 entries and failed on the tap list of 553999b | 5500bf2 |
 | Memory test where requests meet (unit `mem_meet`, review row B13) | pass | passes since 135894d, 32,587 checks: `MEM_START` and the offload request in one core cycle and up to eight apart, SDRAM resets, core resets in read and write passes, a bridge reset; three planted faults caught; failed on 617c17a in 7 of 12 core resets in a read pass (known issue 29) | 135894d |
 | Bridge time-out in a write strobe cycle (unit `usb_timeout`, review row B18) | pass | passes, 4,814 checks, every mode, byte and outcome met; two planted faults and the release 2.1 bridge caught | 3b99af1 |
 | Top-level CI scenarios | pass | 20 pass on the nine-lane build, `restart_unarmed_list`, `led_reset_pin` and `ref_stop_capture` among them, latency 154 core cycles in every one (`runs/059`) | 255c3f4 |
 | Core reset copies and latency after every reset (testbench) | every copy released on one core edge, 154 core cycles after every reset | 43 copy names (14 copies at the tree and at the units) checked in every scenario; 20 CI and 54 release scenarios pass; copy 13 released one edge late or taken from the reset pin stops `latency_min` (`make plants`); a stage added inside `korat_core` after its port is not seen (`doc/testbench.rst`) | b75ac0a |
 | Synchroniser structure before placement (`make crossings-packed`, in CI) | one second flop per synchroniser, and no flop cleared from another clock feeding more than one register | passes on the release netlist, 58 flops cleared from another clock, each feeding at most one register; fails on the release 2.3 netlist on `core_run_sync`, `ready_sync` and the offload's `core_up` (`runs/058`) | a970823 |
-| Top-level release scenarios (`make sim-release`) | pass | 54 pass, the 104-tap and bring-up scenarios among them, fifteen of them reading `VERSION` 0x00020500; latency 154 core cycles wherever measured (`runs/059`) | a970823 |
-| Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.671 us (154 core cycles, `LATENCY` 24 samples) in every scenario and full-length run at nine lanes (`runs/059`) | a970823 |
-| Line coverage | at least 90% | 97.23% (3,265 of 3,358 lines) over every scenario but the full-length ones (`runs/059`) | a970823 |
-| Netlist smoke test on the nine-lane netlist | pass | `latency_min` passes on the release netlist `0717b9189d0e40c4`, 10,782 checks (`runs/059`) | a970823 |
-| Four-state run | no unknown output after reset | 159,288 pin changes, none unknown; a planted unknown is caught (`runs/059`) | a970823 |
-| Full-length runs at 104 taps (`make long-runs`) | the stated rates | all three pass: capture of 12 streams of 1,864,134 samples (121.4 ms), 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, words read back exact (139,469,722 checks, 3,223 s); `long_lists_104` 1,992,680 checks; `long_relock_104` live again 168.0 to 185.4 us after the clock returns against 1 ms, 4,092,920 checks; latency 154 core cycles in all three (`runs/059`) | a970823 |
+| Top-level release scenarios (`make sim-release`) | pass | 54 pass, the 104-tap and bring-up scenarios among them, fifteen of them reading `VERSION` 0x00020600; latency 154 core cycles wherever measured (`runs/060`) | 5500bf2 |
+| Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.671 us (154 core cycles, `LATENCY` 24 samples) in every scenario and full-length run at nine lanes (`runs/060`) | 5500bf2 |
+| Line coverage | at least 90% | 97.23% (3,268 of 3,361 lines) over every scenario but the full-length ones (`runs/060`) | 5500bf2 |
+| Netlist smoke test on the nine-lane netlist | pass | `latency_min` passes on the release netlist `07649ae97c818994`, 10,782 checks (`runs/060`) | 5500bf2 |
+| Four-state run | no unknown output after reset | 159,288 pin changes, none unknown; a planted unknown is caught (`runs/060`) | 5500bf2 |
+| Full-length runs at 104 taps (`make long-runs`) | the stated rates | all three pass: capture of 12 streams of 1,864,134 samples (121.4 ms), 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, words read back exact (139,469,722 checks, 2,799 s); `long_lists_104` 1,992,680 checks; `long_relock_104` live again 167.4 to 185.0 us after the clock returns against 1 ms, 4,092,920 checks; latency 154 core cycles in all three (`runs/060`) | 5500bf2 |
 | Planted faults | every one caught | M1, M2, M3, M6 caught; M4, M5 listed as equivalent (`make mutants` in CI) | 0082af9 |
-| Planted faults in register copies (`make plants`, outside CI) | every one caught | seven faults in copies of the RTL, each stopped by its check: the list copies of the bank decision (two), the map build start copy, the timeline's transmit copies (two) and the stream maps' reset copy (two), 5 min 36 s (`doc/testbench.rst`) | b75ac0a |
-| Murphi models (`make model`) | every variant as expected | 36 variants as expected, among them `reg_xing_plant3` (the split decision of release 2.3's crossing) and `reg_xing_core_short` (known issue 33) (`runs/059`) | a970823 |
-| Synthesis, nine lanes: LUT4 + 2 x CCU2C, DPR16X4 | about 51,300 LUTs | 22,392 + 2 x 7,673 = 37,738, plus 2,496 DPR16X4, on the release netlist; release 2.4 had 22,361 + 2 x 7,669 = 37,699 (7639f41), release 2.1 19,634 + 2 x 7,352 = 34,338 (7888480) | a970823 |
-| Flip-flops, nine lanes | | 62,969 (synthesis, 75% placed) on the release netlist; 63,514 on release 2.4, 60,770 on release 2.1 | a970823 |
+| Planted faults in register copies (`make plants`, outside CI) | every one caught | twelve faults in copies of the RTL, each stopped by its check: the bank decision (three), the ahead index, the middle history copy, the map build start copy, the timeline's transmit copies (two), the stream maps' reset copy (two) and the DFT take copies, 4 min 20 s (`doc/testbench.rst`) | 5500bf2 |
+| Murphi models (`make model`) | every variant as expected | 36 variants as expected, among them `reg_xing_plant3` (the split decision of release 2.3's crossing) and `reg_xing_core_short` (known issue 33) (`runs/060`) | 5500bf2 |
+| Synthesis, nine lanes: LUT4 + 2 x CCU2C, DPR16X4 | about 51,300 LUTs | 22,390 + 2 x 7,672 = 37,734, plus 2,496 DPR16X4, on the release netlist; release 2.5 had 22,392 + 2 x 7,673 = 37,738 (a970823), release 2.1 19,634 + 2 x 7,352 = 34,338 (7888480) | 5500bf2 |
+| Flip-flops, nine lanes | | 63,780 (synthesis, 76% placed) on the release netlist; 62,969 on release 2.5, 60,770 on release 2.1 | 5500bf2 |
 | Block RAM, multipliers | 128, 88 | 111 DP16KD, 96 MULT18X18D (the requirements' table counts 64 for eight tap lanes) | 7888480 |
 | Fill by unit (`doc/fill.rst`) | | tables at 8 and 9 lanes of 5d2d660, and the nine-lane netlist of c78dfe8 by unit | c78dfe8 |
 | PLLs | | 3 of 4 EHXPLLL (core, SDRAM, USB) | c1fbdca |
-| Out of context: forward, inverse DFT | 123 MHz | 147.5, 150.8 MHz | eda17c4 |
+| Out of context: forward, inverse DFT | 123 MHz | 150.2, 152.3 MHz (`runs/060`); 147.5, 150.8 MHz on eda17c4 | 5500bf2 |
 | Out of context: tap engine, 9 lanes | 123 MHz | not met: 82.49 and 99.38 MHz on seeds 1 and 2 of f7039da, placed on the whole design's sites and the region of seed 66 of release 2.0 (`runs/055`); 79.59, 101.76 and 86.36 MHz on 1cf5697 (`runs/040`); known issue 21 | f7039da |
 | Out of context: capture unit, SDRAM, core and bridge clocks | 177, 123, 80 MHz | 188.7 to 188.9, 130.0 to 135.6, 130.7 to 147.7 MHz over three routes | daec827 |
 | Out of context: host bridge | 80 MHz | 115.6, 133.7, 123.8 MHz on seeds 1 to 3 | 7bac961 |
@@ -155,23 +152,28 @@ figures of release 1.1 name 5d2d660.
 | USB FIFO bus budget (`doc/control.rst`) | positive margin | input setup 2.40 ns, hold 1.07 ns; output setup 3.73 ns, hold 1.03 ns | 7bac961 |
 | LVDS link budget (`flow/lvds_budget.py`) | positive margin | 14 margins, none negative, smallest 0.209 ns | `runs/030` |
 | Whole-design routes, eight lanes | every clock met, hold too, on the committed seed and one of three others | met on 5d2d660: seeds 61 and 62 (`runs/030`, repeating `runs/028`) | 5d2d660 |
-| Whole-design routes, nine lanes | every clock met, hold too, on the committed seed and one of three others | not met on the release netlist after three attempts: seed 62 meets every clock, core +1.15 ns; the committed seed 67 misses the core clock by 0.01 ns, 71 by 0.09 ns and 66 by 1.50 ns; all four converge (`runs/059`, known issue 34) | a970823 |
-| Fresh-seed convergence, nine lanes | at least 4 of 8 meet every clock | 6 of 8 seeds besides the release four meet every clock (72, 73, 74, 76, 77, 78), core +0.22 to +1.81 ns; 75 and 79 miss by 0.64 and 0.53 ns (`runs/059`); 8 of 8 on release 2.4 (`runs/058`) | a970823 |
-| Clock crossings (`make crossings`) | every crossing listed, synchronised and bounded | passes on seed 62 and on fresh seeds 72, 73, 74, 76, 77 and 78, every seed of the release netlist that meets every clock (`runs/059`) | a970823 |
-| Crossing repair after the route (`flow/crossing_repair.sh`) | hops within bound, every other net unchanged | found nothing to do on the four release seeds and on every fresh seed that meets every clock; on seed 75, which misses the core clock, no free route under the bound for one SDRAM hop (`runs/059`) | a970823 |
+| Whole-design routes, nine lanes | every clock met, hold too, on the committed seed and one of three others | met on the release netlist: seeds 67, 71 and 62 meet every clock, core +1.58, +1.10 and +0.88 ns; 66 misses the core clock by 0.33 ns; all four converge, and two clean-clone runs gave identical routes (`runs/060`) | 5500bf2 |
+| Fresh-seed convergence, nine lanes | at least 4 of 8 meet every clock | 7 of 8 seeds besides the release four meet every clock (80 to 84, 86, 87), core +0.21 to +1.84 ns; 85 misses by 0.55 ns (`runs/060`); 6 of 8 on release 2.5 (`runs/059`) | 5500bf2 |
+| Clock crossings (`make crossings`) | every crossing listed, synchronised and bounded | passes on seeds 67, 71 and 62 and on fresh seeds 80, 81, 82, 83, 84, 86 and 87, every seed of the release netlist that meets every clock (`runs/060`) | 5500bf2 |
+| Crossing repair after the route (`flow/crossing_repair.sh`) | hops within bound, every other net unchanged | rerouted one net on seed 62 and found nothing to do on the other release seeds and on every fresh seed (`runs/060`); on seed 75 of release 2.5, which missed the core clock, no free route under the bound for one SDRAM hop (`runs/059`) | 5500bf2 |
 | CI on a clean clone (`.ci/run`) | about 20 minutes | `bash .ci/run` with an empty HOME passes on a clean clone of 255c3f4 in 10 min 43 s, in two lanes: synthesis 334 s, pin check 1, pack 16, synchroniser check of the packed netlist 6, planted faults 153, model tests 131 in one, lint 6, unit tests 338 (17 suites), CI scenarios 232 (20) in the other (`runs/059`) | 255c3f4 |
 
 ## Known issues
 
 Every missed target, unbuilt part and known weakness, with its reason.
 
-1. **Core clock margin is below the aim on some seeds.** On the release 2.5
-   netlist the seven seeds that meet every clock have 1.15 (62), 0.22 (72), 1.08 (73), 1.81 (74), 1.75 (76), 0.98 (77) and 1.72 ns (78) of core slack, six of them at the 0.5 ns that we aim at (`runs/059`). Release 2.4 had 0.02 to 1.26 ns on the seeds
-   that met (`runs/058`), and releases 1.1 to 2.3 between 0.13 and 2.25 ns.
-   Every miss has been one register's net across a large part of the die or,
-   on release 2.5, one path of several logic levels, and each was mended by
-   copies and registers near the loads. The paths left on the release 2.5
-   netlist are in known issue 34.
+1. **Core clock margin is below the aim on some seeds, and two seeds miss.**
+   On the release 2.6 netlist the ten seeds that meet every clock have 1.58
+   (67), 1.10 (71), 0.88 (62), 1.84 (80), 1.22 (81), 0.21 (82), 1.45 (83),
+   1.43 (84), 0.73 (86) and 0.91 ns (87) of core slack, nine of them at the
+   0.5 ns that we aim at (`runs/060`). Release 2.5 had 0.22 to 1.81 ns on the
+   seeds that met (`runs/059`), and releases 1.1 to 2.4 between 0.02 and
+   2.25 ns. Seed 66 misses by 0.33 ns on a core reset copy into the inverse
+   DFT's input load copies, 48 tiles, and fresh seed 85 by 0.55 ns on the
+   partial-sum update of lane 0, an adder into a distributed RAM write with
+   hops of at most 6 tiles. Neither structure is changed in release 2.6. The
+   first is one register far from its loads, as every earlier miss but the
+   bank decision was, and the second is logic depth in one cycle.
 2. **Route convergence varies with the netlist.** On the release 2.1 netlist
    all eight fresh seeds and all four release seeds converge (`runs/038`,
    `runs/039`), and on the release 2.0 netlist two of eight did (`runs/036`).
@@ -307,8 +309,9 @@ Every missed target, unbuilt part and known weakness, with its reason.
     cancel (`tb/netlist_smoke.py`).
 17. **Release 2.1's misses on fresh seeds, closed.** The stream maps' reset
     copy now comes in two copies (review row G6), the transmit side takes
-    copies of the timeline flags (row G7), and no route of release 2.5 missed
-    on the route tables' write address (`runs/038`, `runs/059`).
+    copies of the timeline flags (row G7), and no route of releases 2.5 and
+    2.6 missed on the route tables' write address (`runs/038`, `runs/059`,
+    `runs/060`).
 18. **CI time follows the load of the machine.** `flow/ci.sh` runs synthesis,
     the pin check and the pack beside lint, the unit tests and the scenarios,
     and prints the wall time of every step. A clean clone of 255c3f4 with an
@@ -335,10 +338,11 @@ Every missed target, unbuilt part and known weakness, with its reason.
     routes at 82.49 and 99.38 MHz against 123 MHz (`runs/055`), missing on
     fan-outs from one list register to all 18 stream maps and on
     `early_bank`. Release 2.5 gives the map build a start copy per stream
-    (row G4) and the bank decision copies of the list state (row G3), and it
-    was not routed out of context. In the whole design the core clock meets
-    92.16 MHz with up to 1.29 ns to spare, short of the third that the
-    out-of-context rule asks for (`runs/059`).
+    (row G4), and release 2.6 forms the bank decision, which feeds
+    `early_bank`, over two cycles (row H1). Neither was routed out of
+    context. In the whole design the core clock meets 92.16 MHz with up to
+    1.58 ns to spare, short of the third that the out-of-context rule asks
+    for (`runs/060`).
 22. **`VERSION` does not tell release 2.1 from 2.0.** The register reads
     0x00020000 on both, because release 2.1 keeps the RTL that was routed and
     checked. The netlist digest, `b22778445253d7b1`, identifies release 2.1.
@@ -418,15 +422,15 @@ Every missed target, unbuilt part and known weakness, with its reason.
     seed 71 first, and it missed the core clock by 0.45 ns on one net. Seed
     67, which met every clock with the most core slack, became the committed
     seed, and `make release` of 96a25d2 repeated the four routes exactly
-    (`runs/057`). Releases 2.4 and 2.5 kept seed 67 and the three others,
-    named before their runs (known issue 34).
+    (`runs/057`). Releases 2.4 to 2.6 kept seed 67 and the three others,
+    named before their runs.
 32. **Review findings left open.** Row D4 of `doc/design_review.rst`: the
     receive side's answer select takes one more LUT level with the lane
     select, on a path that missed on two seeds of earlier netlists; no route
     of releases 2.3 to 2.5 misses there. Row D5: the RTL comment above
     `fail_bits` in `cap_memtest.sv` still says one LUT where synthesis gives
     one or two levels. A comment moves the netlist digest (yosys keeps source
-    lines), and releases 2.4 and 2.5 changed only the RTL of their repairs and
+    lines), and releases 2.4 to 2.6 changed only the RTL of their repairs and
     closure changes, so the comment is unchanged.
 33. **A register access can be performed after its `IN_RESET` answer when
     the USB clock stops across a whole core reset.** The bridge reads the
@@ -443,35 +447,25 @@ Every missed target, unbuilt part and known weakness, with its reason.
     error, so what later accesses see was not explored. A core that holds its
     ready level low after a reset until the bridge has shown the reset would
     remove the case. It is not built.
-34. **Release 2.5 misses the condition on the committed seed.** Seed 62
-    meets every clock (core +1.15 ns), and the committed seed 67 misses the
-    core clock by 0.01 ns, 71 by 0.09 ns and 66 by 1.50 ns (`runs/059`). The
-    misses are a history far output register into a crossbar select of lane
-    8 (67), a take copy of the forward DFT into its output data, 68 tiles
-    (71), and the bank decision's 32-bit subtraction and ramp saturation in
-    the cycle of `beam_valid` (66). Three attempts, each made from the reports
-    of the run before (review rows G1 to G7), removed every path they were
-    made for, and each run then missed on other paths: the committed seed
-    missed by 0.07 ns on f762806 and did not converge on 720ba90. The first
-    attempt's run met the condition on all four seeds, but its delay table
-    timing moved an output after a core reset (`reset_commit_9`), and its
-    netlist was not released. The bank decision would need a cycle of its own
-    between the beam and the slot control, and the DFT output data the same
-    change as `dsum_data` (row G1); neither is built. Fresh seeds 75 and 79
-    miss on the far history output register into the crossbars of lanes 7
-    and 8, as seed 67 does; a third output copy for the last lanes would
-    split that pile, and it is not built either. Six of eight fresh seeds
-    meet every clock. The bench image is the bitstream of seed 62 of `make
-    release`.
-35. **Crossing check has failed on fresh seeds.** On the release 2.5
-    netlist every seed that meets every clock passes `make crossings` (seed
-    62 and fresh seeds 72, 73, 74, 76, 77 and 78). On
-    fresh seed 75, which misses the core clock, the crossing repair found no
-    free route under the bound for one hop of the SDRAM controller's DQ idle
-    decode (7.771 ns against 7.512 ns), and on release 2.4 fresh seeds 69 and
-    70 failed the check on one hop each (`runs/058`, `runs/059`). The repair
-    can only reroute, so a hop whose ends the placer put far apart stays
-    over its bound.
+34. **Release 2.5 missed the condition on the committed seed, closed.** On
+    the release 2.5 netlist only seed 62 met every clock. The committed seed
+    67 missed by 0.01 ns on the far history copy into a crossbar select of
+    lane 8, 71 by 0.09 ns on a take copy of the forward DFT into its output
+    data, and 66 by 1.50 ns on the bank decision in the cycle of `beam_valid`
+    (`runs/059`). Release 2.6 changes the three structures (review rows H1 to
+    H3), and seeds 67, 71 and 62 meet every clock (`runs/060`). Seed 66 misses
+    by 0.33 ns on a core reset copy into the inverse DFT's input load copies,
+    48 tiles (known issue 1).
+35. **Crossing check has failed on fresh seeds.** On the release 2.6
+    netlist every seed that meets every clock passes `make crossings` (seeds
+    67, 71 and 62 and fresh seeds 80, 81, 82, 83, 84, 86 and 87), and the
+    crossing repair had nothing to do on any fresh seed (`runs/060`). On
+    fresh seed 75 of release 2.5, which missed the core clock, the crossing
+    repair found no free route under the bound for one hop of the SDRAM
+    controller's DQ idle decode (7.771 ns against 7.512 ns), and on release
+    2.4 fresh seeds 69 and 70 failed the check on one hop each (`runs/058`,
+    `runs/059`). The repair can only reroute, so a hop whose ends the placer
+    put far apart stays over its bound.
 36. **The reset copy check names no copy inside the core.** The testbench
     checks the release edge of 43 core reset copy names, at the copy tree and
     at each unit's port. A register stage added inside `korat_core`, between
