@@ -88,7 +88,7 @@ flip-flops in synthesis, against 22,392, 7,673 and 62,969 on release 2.5).
 | Full-length runs at the stated rates, 104 taps | all three pass: capture of 12 streams of 1,864,134 samples, 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, read back exact (139,469,722 checks, 2,799 s); `long_lists_104` 1,992,680 checks; `long_relock_104` live again 167.4 to 185.0 us after the clock returns against 1 ms, 4,092,920 checks | `runs/060` |
 | Out of context, nine-lane tap engine against 123 MHz | not met, not run again: 82.49 and 99.38 MHz on two seeds of f7039da (known issue 21) | `runs/055` |
 | Murphi models of the protocols | 36 variants, each with its expected result; no modelled protocol changed since release 2.4 | `runs/060` |
-| CI on a clean clone | CI_RESULT | `runs/060` |
+| CI on a clean clone | `bash .ci/run` with an empty HOME passes on a clean clone of 92d8236 in 8 min 58 s, in two lanes: synthesis 250 s, pin check 1, pack 13, synchroniser check of the packed netlist 5, planted faults 137, model tests 130 (407 passed) in one, lint 6, unit tests 296 (17 suites), CI scenarios 219 (20) in the other | `runs/060` |
 
 The bench image is the bitstream of seed 67 of `make release` on 5500bf2.
 
@@ -121,14 +121,14 @@ figures of release 1.1 name 5d2d660.
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
-| Model, flow and crossing tests | pass | 407 passed in CI (`runs/059`) | 255c3f4 |
-| Unit tests (`tests/unit`, 17 suites) | pass | all 17 pass in CI, among them `rx_link` 2,598 checks, `rx_lane_change`, `list`, `mem_meet` 32,407 checks and `usb_timeout` 4,814 checks, each with its planted faults caught (`runs/059`, `doc/testbench.rst`) | 255c3f4 |
+| Model, flow and crossing tests | pass | 407 passed in CI (`runs/060`) | 92d8236 |
+| Unit tests (`tests/unit`, 17 suites) | pass | all 17 pass in CI, among them `rx_link` 2,598 checks, `rx_lane_change`, `list`, `mem_meet` 32,407 checks and `usb_timeout` 4,814 checks, each with its planted faults caught (`runs/060`, `doc/testbench.rst`) | 92d8236 |
 | Tap engine unit test, 14 cases at 9 lanes, each again with the update lines in flip-flops | pass | 28 runs pass, latency 6 periods; the flipped expected bit of `ramp_9` is caught; `registers_9` commits an invalid entry over a free position and stops on a planted count step; `arm_guard` fails on a swap guard one cycle longer or shorter and on a guard flag that the core reset leaves set; `reset_build_9` resets the core in every cycle of a map build and of a commit and stops on route table address copies left unreset or loaded late; `reset_commit_9` commits a shadow delay 0 to 39 cycles after a core reset and fails on 867480f (`MISMATCH index -1 destination 8`); on c78dfe8 `tap_limit_9` refused arms of 105 and 108 entries and failed on the tap list of 553999b | 5500bf2 |
 | Memory test where requests meet (unit `mem_meet`, review row B13) | pass | passes since 135894d, 32,587 checks: `MEM_START` and the offload request in one core cycle and up to eight apart, SDRAM resets, core resets in read and write passes, a bridge reset; three planted faults caught; failed on 617c17a in 7 of 12 core resets in a read pass (known issue 29) | 135894d |
 | Bridge time-out in a write strobe cycle (unit `usb_timeout`, review row B18) | pass | passes, 4,814 checks, every mode, byte and outcome met; two planted faults and the release 2.1 bridge caught | 3b99af1 |
-| Top-level CI scenarios | pass | 20 pass on the nine-lane build, `restart_unarmed_list`, `led_reset_pin` and `ref_stop_capture` among them, latency 154 core cycles in every one (`runs/059`) | 255c3f4 |
+| Top-level CI scenarios | pass | 20 pass on the nine-lane build, `restart_unarmed_list`, `led_reset_pin` and `ref_stop_capture` among them, latency 154 core cycles in every one (`runs/060`) | 92d8236 |
 | Core reset copies and latency after every reset (testbench) | every copy released on one core edge, 154 core cycles after every reset | 43 copy names (14 copies at the tree and at the units) checked in every scenario; 20 CI and 54 release scenarios pass; copy 13 released one edge late or taken from the reset pin stops `latency_min` (`make plants`); a stage added inside `korat_core` after its port is not seen (`doc/testbench.rst`) | b75ac0a |
-| Synchroniser structure before placement (`make crossings-packed`, in CI) | one second flop per synchroniser, and no flop cleared from another clock feeding more than one register | passes on the release netlist, 58 flops cleared from another clock, each feeding at most one register; fails on the release 2.3 netlist on `core_run_sync`, `ready_sync` and the offload's `core_up` (`runs/058`) | a970823 |
+| Synchroniser structure before placement (`make crossings-packed`, in CI) | one second flop per synchroniser, and no flop cleared from another clock feeding more than one register | passes on the release netlist, 58 flops cleared from another clock, each feeding at most one register; fails on the release 2.3 netlist on `core_run_sync`, `ready_sync` and the offload's `core_up` (`runs/058`) | 92d8236 |
 | Top-level release scenarios (`make sim-release`) | pass | 54 pass, the 104-tap and bring-up scenarios among them, fifteen of them reading `VERSION` 0x00020600; latency 154 core cycles wherever measured (`runs/060`) | 5500bf2 |
 | Port-to-port latency | at most 8 us, identical on all outputs and after every reset | 1.671 us (154 core cycles, `LATENCY` 24 samples) in every scenario and full-length run at nine lanes (`runs/060`) | 5500bf2 |
 | Line coverage | at least 90% | 97.23% (3,268 of 3,361 lines) over every scenario but the full-length ones (`runs/060`) | 5500bf2 |
@@ -156,7 +156,7 @@ figures of release 1.1 name 5d2d660.
 | Fresh-seed convergence, nine lanes | at least 4 of 8 meet every clock | 7 of 8 seeds besides the release four meet every clock (80 to 84, 86, 87), core +0.21 to +1.84 ns; 85 misses by 0.55 ns (`runs/060`); 6 of 8 on release 2.5 (`runs/059`) | 5500bf2 |
 | Clock crossings (`make crossings`) | every crossing listed, synchronised and bounded | passes on seeds 67, 71 and 62 and on fresh seeds 80, 81, 82, 83, 84, 86 and 87, every seed of the release netlist that meets every clock (`runs/060`) | 5500bf2 |
 | Crossing repair after the route (`flow/crossing_repair.sh`) | hops within bound, every other net unchanged | rerouted one net on seed 62 and found nothing to do on the other release seeds and on every fresh seed (`runs/060`); on seed 75 of release 2.5, which missed the core clock, no free route under the bound for one SDRAM hop (`runs/059`) | 5500bf2 |
-| CI on a clean clone (`.ci/run`) | about 20 minutes | `bash .ci/run` with an empty HOME passes on a clean clone of 255c3f4 in 10 min 43 s, in two lanes: synthesis 334 s, pin check 1, pack 16, synchroniser check of the packed netlist 6, planted faults 153, model tests 131 in one, lint 6, unit tests 338 (17 suites), CI scenarios 232 (20) in the other (`runs/059`) | 255c3f4 |
+| CI on a clean clone (`.ci/run`) | about 20 minutes | `bash .ci/run` with an empty HOME passes on a clean clone of 92d8236 in 8 min 58 s, in two lanes: synthesis 250 s, pin check 1, pack 13, synchroniser check of the packed netlist 5, planted faults 137, model tests 130 (407 passed) in one, lint 6, unit tests 296 (17 suites), CI scenarios 219 (20) in the other (`runs/060`) | 92d8236 |
 
 ## Known issues
 
@@ -314,8 +314,9 @@ Every missed target, unbuilt part and known weakness, with its reason.
     `runs/060`).
 18. **CI time follows the load of the machine.** `flow/ci.sh` runs synthesis,
     the pin check and the pack beside lint, the unit tests and the scenarios,
-    and prints the wall time of every step. A clean clone of 255c3f4 with an
-    empty HOME passed in 10 min 43 s (`runs/059`), one of 9fc5eb7 in 13 min
+    and prints the wall time of every step. A clean clone of 92d8236 with an
+    empty HOME passed in 8 min 58 s (`runs/060`), one of 255c3f4 in 10 min
+    43 s (`runs/059`), one of 9fc5eb7 in 13 min
     0 s (`runs/058`), and a2cb453
     took 14 min 57 s beside other jobs at a load average of 7 to 30
     (`runs/056`). Release 2.2's CI with the steps in turn took 21 min 44 s

@@ -145,3 +145,10 @@ unchanged. The path of seed 66 (a core reset copy into the inverse DFT's load co
 of fresh seed 85 (the partial-sum update adder) were not changed, so they stay open. The
 version with the bank decision two cycles behind the list was stopped after its unit test and
 never synthesised.
+
+## CI
+
+`bash .ci/run` with an empty HOME on a clean clone of 92d8236 passed in 8 min 58 s: synthesis
+250 s, pin check 1, pack 13, synchroniser check of the packed netlist 5, planted faults 137,
+model tests 130 (407 passed) in one lane; lint 6, unit tests 296 (17 suites), CI scenarios 219
+(20, latency 154 core cycles in every one) in the other.
