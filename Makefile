@@ -103,8 +103,8 @@ mutants:
 	$(PYTHON) flow/mutants.py --check
 
 # Planted faults in the tap engine's list state, arm copy, bank decision, history copies and ahead
-# index, the timeline's transmit copies, the stream maps' core reset copy and the DFT result
-# enables, outside CI (about 5 min)
+# index, the timeline's transmit copies, the stream maps' core reset copy, the DFT result enables
+# and the SDRAM controller's ACTIVE timer, outside CI (about 5 min)
 plants:
 	$(PYTHON) tests/plants/list_copy_faults.py
 	$(PYTHON) tests/plants/top_copy_faults.py

@@ -11,21 +11,25 @@ ROOT = Path(__file__).resolve().parents[2]
 RTL = ROOT / "rtl"
 MODELS = ROOT / "sim" / "ecp5"
 RUNNER = ROOT / "tb" / "run.py"
-SCENARIO = ROOT / "tests" / "cases" / "latency_min.yaml"
+CASES = ROOT / "tests" / "cases"
+SCENARIO = CASES / "latency_min.yaml"
 TIMEOUT = 1800
 
 TIMELINE_CHECK = "timeline: the transmit copies differ from the timeline"
 RESET_CHECK = "FAIL reset copy"
 AHEAD_CHECK = "was not on beam_index_ahead a cycle before"
+TRC_CHECK = "cycles after activate (tRC)"
 
 # FAULTS
-# Each fault replaces whole lines of one file in a copy of rtl/, runs the scenario on the copy
-# through tb/run.py --design and names the strings that one line of its log must hold.
+# Each fault replaces whole lines of one file in a copy of rtl/, runs a scenario on the copy
+# through tb/run.py --design (latency_min unless the fault names another) and names the strings
+# that one line of its log must hold.
 INDEX_LOAD = "      if (period_end) copy_index <= tl_index[7:0] + 8'd1;"
 START_LOAD = "      copy_sample_start <= period_end;"
 COPY_OUT = "    assign rst_n[copy] = released;"
 CORE_RESETS = "    .clk, .rst_n({core_rst_n[13:10], core_rst_n[5:3]}), .frame_sync,"
 AHEAD = "    .beam_index_ahead(beam_index_copy),"
+RC_TOP = "  localparam int RC_TOP    = T_RC - 2;"
 
 FAULTS = {
     "copy_index_not_advanced": {
@@ -67,6 +71,14 @@ FAULTS = {
         "edits": [(AHEAD, "    .beam_index_ahead(taps_beam_index_copy),")],
         "expect": [AHEAD_CHECK],
     },
+    # The SDRAM controller's ACTIVE timer is a cycle short, so a row that closes at tRAS is
+    # followed by an ACTIVE of the same bank after 7 cycles, which the devices refuse.
+    "sdram_rc_short": {
+        "file": "capture/cap_sdram.sv",
+        "edits": [(RC_TOP, "  localparam int RC_TOP    = T_RC - 3;")],
+        "scenario": "mem_row_edges",
+        "expect": [TRC_CHECK, "7 cycles"],
+    },
 }
 
 
@@ -92,6 +104,7 @@ def plant(name, folder):
 
 def check(name, folder):
     fault = FAULTS[name]
+    scenario = CASES / f"{fault['scenario']}.yaml" if "scenario" in fault else SCENARIO
     start = time.time()
     try:
         design = plant(name, folder)
@@ -100,33 +113,36 @@ def check(name, folder):
 
     build = folder / name / "tb"
     log = folder / name / "run.log"
-    command = [sys.executable, str(RUNNER), "--design", str(design), "--build", str(build), str(SCENARIO)]
+    command = [sys.executable, str(RUNNER), "--design", str(design), "--build", str(build), str(scenario)]
     try:
         with open(log, "w") as out:
             result = subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT, timeout=TIMEOUT)
         code = result.returncode
     except subprocess.TimeoutExpired:
-        return name, False, [f"{name}: {SCENARIO.stem} ran past {TIMEOUT} s"], time.time() - start
+        return name, False, [f"{name}: {scenario.stem} ran past {TIMEOUT} s"], time.time() - start
 
-    sim_log = build / SCENARIO.stem / "sim.log"
+    sim_log = build / scenario.stem / "sim.log"
     text = sim_log.read_text(errors="replace").splitlines() if sim_log.is_file() else []
     found = [line.strip() for line in text if all(part in line for part in fault["expect"])]
     caught = code != 0 and bool(found)
     if found:
-        lines = [f"{SCENARIO.stem}: {found[0]}"]
+        lines = [f"{scenario.stem}: {found[0]}"]
     else:
-        lines = [f"{SCENARIO.stem}: no line with {' and '.join(repr(part) for part in fault['expect'])} "
+        lines = [f"{scenario.stem}: no line with {' and '.join(repr(part) for part in fault['expect'])} "
                  f"in {sim_log}, see {log}"]
     if code == 0:
-        lines.append(f"{SCENARIO.stem} passed on the copy, see {log}")
+        lines.append(f"{scenario.stem} passed on the copy, see {log}")
     return name, caught, lines, time.time() - start
 
 
 def main():
     names, folder = arguments("top_copy_faults", "run a top-level scenario on copies of rtl/ with broken copies "
-                              "of the timeline, the core reset and the beam index", FAULTS, ROOT / "build" / "plants")
-    if not SCENARIO.is_file():
-        sys.exit(f"top_copy_faults: no scenario {SCENARIO}")
+                              "of the timeline, the core reset and the beam index, and a short SDRAM "
+                              "ACTIVE timer", FAULTS, ROOT / "build" / "plants")
+    missing = sorted({str(CASES / f"{FAULTS[name].get('scenario', SCENARIO.stem)}.yaml") for name in names}
+                     - {str(path) for path in CASES.glob("*.yaml")})
+    if missing:
+        sys.exit(f"top_copy_faults: no scenario {', '.join(missing)}")
     run_faults("top_copy_faults", names, folder, check, "every fault stops its scenario on the expected check")
 
 
