@@ -1052,6 +1052,15 @@ model delays every FPGA output by 3.7 ns and the read data by 1.4 ns, so the
 input registers sample it 1.7 ns after it settles and 2.2 ns before it
 changes.
 
+The devices judge tRC between two ACTIVE commands to one bank. The controller
+comes down to that spacing only when a row opens for its last column alone,
+closes at tRAS and the next row of the same bank opens at once. The CI
+scenario ``mem_row_edges`` does that in both passes of two memory tests and in
+an offload that starts on the last column of a row. With ``RC_TOP`` at
+``T_RC - 3``, an ACTIVE timer one cycle short, it fails on five ACTIVE pairs
+7 cycles apart (``make plants`` on 9fe79ab), where the unit tests ``sdram``,
+``mem_test``, ``mem_meet`` and ``mem_regs`` pass.
+
 Both new checks were seen to fail on a bad input. With the board clock delayed
 by a nonblocking assignment, Verilator kept only the last of the overlapping
 edges, so the devices saw the clock 0.744 ns late instead of 3.7 ns, and the

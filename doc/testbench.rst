@@ -356,6 +356,8 @@ Devices 0 and 1 take ``sd_clk[0]`` and devices 2 and 3 ``sd_clk[1]``. Every
 command is checked against the figures of the specification's SDRAM rank in
 cycles: tRCD, tRP, tRAS, tRC, tRFC, tMRD and tWR, a clock period of at least
 7.5 ns and a refresh at least every 15.625 us once the device is initialised.
+tRC is judged between two ACTIVE commands to one bank, and an AUTO REFRESH by
+tRP after the last precharge and tRFC after the last refresh.
 Every row must also be closed within tRAS(max) of its ACTIVE, 120 us for a
 -7.5 part, measured in time, because a row stays open while the clock stops.
 A row still open past that fails once, at the first clock edge after it, at its
@@ -725,6 +727,11 @@ Scenario                          Set      Covers
                                            the error-free steps equal to those, every line failed at the
                                            other steps, the clock measured at the PLL after each move and
                                            the moves the shorter way round
+``mem_row_edges``                 CI       memory tests of 2 words from column 511 of row 0 and of 514
+                                           words from column 511 of row 9, and offloads of 2 and 389 words
+                                           from word 511 of a 900-word capture: rows opened for their last
+                                           column alone and closed at tRAS, so the next ACTIVE of the bank
+                                           comes at tRC, each test and offload exact
 ``mem_stuck_bit``                 release  DQ 37 stuck high: every result register exact against the
                                            pattern over 1,000 words across two rows, with line 5 of
                                            ``MEM_FAIL_BITS2`` the only line set, the first words of the
@@ -1802,11 +1809,12 @@ rate the bridge of fe35ff3 had taken three bytes for an answer of two and held
 ``usb_d`` with no further strobe, which the time-out would end. The chip rule
 rules this case out, so the bench resets the bridge and goes on.
 
-Planted faults in register copies
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Planted faults in register copies and the SDRAM controller
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make plants`` shows that the simulation checks on the register copies and
-pipelined decisions of releases 2.5 and 2.6 fire. It runs three scripts in
+pipelined decisions of releases 2.5 and 2.6 fire, and that ``mem_row_edges``
+sees an SDRAM ACTIVE timer one cycle short. It runs three scripts in
 turn. Each copies RTL under ``build/plants``, replaces whole lines in the copy
 and passes only when every faulted run stops on the expected message. A
 missing anchor line, a missing verilator or a run that passes on its copy
@@ -1820,14 +1828,16 @@ fails them.
 * ``tests/plants/top_copy_faults.py`` plants faults for the transmit copy
   assertion of ``timeline``, the ahead index check of ``tap_engine`` and the
   reset copy check of ``korat_tb``, which no unit bench reaches in the whole
-  design. It copies ``rtl/`` and runs ``latency_min`` on the copy with
-  ``tb/run.py --design``.
+  design, and for the tRC check of the SDRAM devices. It copies ``rtl/`` and
+  runs ``latency_min``, or ``mem_row_edges`` for the SDRAM fault, on the copy
+  with ``tb/run.py --design``.
 * ``tests/plants/dsp_faults.py`` plants a fault for the enable copy check of
   ``dft16`` and runs the ``dft`` suite on a copy of ``rtl/dsp``.
 
-Every top-level fault needs a simulator of its own. The five are built side
-by side, so ``make plants`` takes about 5 minutes and stays outside CI. We ran
-it on the RTL of 5500bf2 on 15 cores, in 4 min 20 s:
+Every top-level fault needs a simulator of its own. The six are built side
+by side, so ``make plants`` takes about 7 minutes and stays outside CI. It ran
+with the scripts of 9fe79ab on the RTL of 5500bf2, which 9fe79ab leaves
+unchanged, on 15 cores, in 6 min 44 s:
 
 ===============================  ======================  ==============================================
 Fault in the copy                Run stopped             Failure line
@@ -1862,12 +1872,19 @@ the arrival register                                     ``beam_index_ahead`` a 
 ``taps_beam_index_copy``
 DFT take copies loaded from      ``dft``                 ``[235]``, an enable copy differs from its
 ``stage[DONE-1]``                                        stage (forward transform)
+``RC_TOP`` at ``T_RC - 3``       ``mem_row_edges``       ``FAIL sdram at 342.388 us: sdram 0: activate
+                                                         of bank 0 7 cycles after activate (tRC)``, the
+                                                         first of five ACTIVE pairs, on all four devices
 ===============================  ======================  ==============================================
 
-The unit faults take 21 to 64 s each, the top-level ones 183 to 188 s each,
-of which the build is about 3 minutes, and the DFT fault 8 s. The unchanged
-RTL passes ``taps``, ``list`` with 4,910 checks, ``dft`` with 3,996 checks and
-``latency_min`` with 10,910 checks.
+The unit faults took 28 to 85 s each, the top-level ones 289 to 306 s each,
+of which the build is most, and the DFT fault 12 s. The unchanged RTL passes
+``taps``, ``list`` with 4,910 checks, ``dft`` with 3,996 checks,
+``latency_min`` with 10,910 checks (all on 5500bf2) and ``mem_row_edges`` with
+193,357 checks (9fe79ab). ``RC_TOP`` at ``T_RC - 3`` in ``cap_sdram`` makes
+the controller's ACTIVE timer one cycle short. Before ``mem_row_edges``, it
+passed every test in CI: no CI test closed a row at tRAS and opened the next
+row of the bank at once.
 
 * The bank decision reads the list one cycle late by design. A second
   register in front of the subtractions passes every other case, because the

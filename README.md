@@ -49,7 +49,7 @@ Full-size runs and release checks are outside CI:
     make netlist-smoke    # one scenario on the synthesised netlist
     make four-state       # no X or Z on an output pin after reset, in Icarus
     make model            # Murphi models, about 20 minutes
-    make plants           # faults planted in register copies, each caught by its check, about 6 minutes
+    make plants           # faults planted in register copies and the SDRAM ACTIVE timer, each caught by its check, about 6 minutes
 
 ## Release 2.6: decisions over two cycles and three history copies
 
@@ -127,6 +127,7 @@ figures of release 1.1 name 5d2d660.
 | Memory test where requests meet (unit `mem_meet`, review row B13) | pass | passes since 135894d, 32,587 checks: `MEM_START` and the offload request in one core cycle and up to eight apart, SDRAM resets, core resets in read and write passes, a bridge reset; three planted faults caught; failed on 617c17a in 7 of 12 core resets in a read pass (known issue 29) | 135894d |
 | Bridge time-out in a write strobe cycle (unit `usb_timeout`, review row B18) | pass | passes, 4,814 checks, every mode, byte and outcome met; two planted faults and the release 2.1 bridge caught | 3b99af1 |
 | Top-level CI scenarios | pass | 20 pass on the nine-lane build, `restart_unarmed_list`, `led_reset_pin` and `ref_stop_capture` among them, latency 154 core cycles in every one (`runs/060`) | 92d8236 |
+| SDRAM ACTIVE spacing at a row edge (`mem_row_edges`, CI) | tRC between two ACTIVE commands to one bank, judged by the device models at the pins | passes, 193,357 checks: rows opened for their last column alone in both passes of two memory tests and in an offload; with the controller's ACTIVE timer one cycle short (`RC_TOP` at `T_RC - 3`) it fails on five ACTIVE pairs 7 cycles apart, while the 20 other CI scenarios and the units `sdram`, `mem_test`, `mem_meet` and `mem_regs` pass on that fault (`doc/capture.rst`, Verification) | 9fe79ab |
 | Core reset copies and latency after every reset (testbench) | every copy released on one core edge, 154 core cycles after every reset | 43 copy names (14 copies at the tree and at the units) checked in every scenario; 20 CI and 54 release scenarios pass; copy 13 released one edge late or taken from the reset pin stops `latency_min` (`make plants`); a stage added inside `korat_core` after its port is not seen (`doc/testbench.rst`) | b75ac0a |
 | Synchroniser structure before placement (`make crossings-packed`, in CI) | one second flop per synchroniser, and no flop cleared from another clock feeding more than one register | passes on the release netlist, 58 flops cleared from another clock, each feeding at most one register; fails on the release 2.3 netlist on `core_run_sync`, `ready_sync` and the offload's `core_up` (`runs/058`) | 92d8236 |
 | Top-level release scenarios (`make sim-release`) | pass | 54 pass, the 104-tap and bring-up scenarios among them, fifteen of them reading `VERSION` 0x00020600; latency 154 core cycles wherever measured (`runs/060`) | 5500bf2 |
@@ -136,7 +137,7 @@ figures of release 1.1 name 5d2d660.
 | Four-state run | no unknown output after reset | 159,288 pin changes, none unknown; a planted unknown is caught (`runs/060`) | 5500bf2 |
 | Full-length runs at 104 taps (`make long-runs`) | the stated rates | all three pass: capture of 12 streams of 1,864,134 samples (121.4 ms), 8,388,603 words, status 0x44, FIFO peak 12 of 2,048, words read back exact (139,469,722 checks, 2,799 s); `long_lists_104` 1,992,680 checks; `long_relock_104` live again 167.4 to 185.0 us after the clock returns against 1 ms, 4,092,920 checks; latency 154 core cycles in all three (`runs/060`) | 5500bf2 |
 | Planted faults | every one caught | M1, M2, M3, M6 caught; M4, M5 listed as equivalent (`make mutants` in CI) | 0082af9 |
-| Planted faults in register copies (`make plants`, outside CI) | every one caught | twelve faults in copies of the RTL, each stopped by its check: the bank decision (three), the ahead index, the middle history copy, the map build start copy, the timeline's transmit copies (two), the stream maps' reset copy (two) and the DFT take copies, 4 min 20 s (`doc/testbench.rst`) | 5500bf2 |
+| Planted faults in register copies and the SDRAM controller (`make plants`, outside CI) | every one caught | thirteen faults in copies of the RTL, each stopped by its check: the bank decision (three), the ahead index, the middle history copy, the map build start copy, the timeline's transmit copies (two), the stream maps' reset copy (two), the DFT take copies and the SDRAM ACTIVE timer, 6 min 44 s (`doc/testbench.rst`) | 9fe79ab |
 | Murphi models (`make model`) | every variant as expected | 36 variants as expected, among them `reg_xing_plant3` (the split decision of release 2.3's crossing) and `reg_xing_core_short` (known issue 33) (`runs/060`) | 5500bf2 |
 | Synthesis, nine lanes: LUT4 + 2 x CCU2C, DPR16X4 | about 51,300 LUTs | 22,390 + 2 x 7,672 = 37,734, plus 2,496 DPR16X4, on the release netlist; release 2.5 had 22,392 + 2 x 7,673 = 37,738 (a970823), release 2.1 19,634 + 2 x 7,352 = 34,338 (7888480) | 5500bf2 |
 | Flip-flops, nine lanes | | 63,780 (synthesis, 76% placed) on the release netlist; 62,969 on release 2.5, 60,770 on release 2.1 | 5500bf2 |
