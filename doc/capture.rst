@@ -1056,10 +1056,11 @@ The devices judge tRC between two ACTIVE commands to one bank. The controller
 comes down to that spacing only when a row opens for its last column alone,
 closes at tRAS and the next row of the same bank opens at once. The CI
 scenario ``mem_row_edges`` does that in both passes of two memory tests and in
-an offload that starts on the last column of a row. With ``RC_TOP`` at
-``T_RC - 3``, an ACTIVE timer one cycle short, it fails on five ACTIVE pairs
-7 cycles apart (``make plants`` on 9fe79ab), where the unit tests ``sdram``,
-``mem_test``, ``mem_meet`` and ``mem_regs`` pass.
+two offloads that start on the last column of a row. With ``RC_TOP`` at
+``T_RC - 3``, an ACTIVE timer one cycle short, it fails on six ACTIVE pairs 7
+cycles apart, 24 failures on the four devices (9fe79ab), where the unit tests
+``sdram``, ``mem_test``, ``mem_meet`` and ``mem_regs`` and the 20 other CI
+scenarios pass.
 
 Both new checks were seen to fail on a bad input. With the board clock delayed
 by a nonblocking assignment, Verilator kept only the last of the overlapping

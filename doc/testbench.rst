@@ -1874,7 +1874,8 @@ DFT take copies loaded from      ``dft``                 ``[235]``, an enable co
 ``stage[DONE-1]``                                        stage (forward transform)
 ``RC_TOP`` at ``T_RC - 3``       ``mem_row_edges``       ``FAIL sdram at 342.388 us: sdram 0: activate
                                                          of bank 0 7 cycles after activate (tRC)``, the
-                                                         first of five ACTIVE pairs, on all four devices
+                                                         first of six ACTIVE pairs, 24 failures on the
+                                                         four devices
 ===============================  ======================  ==============================================
 
 The unit faults took 28 to 85 s each, the top-level ones 289 to 306 s each,

@@ -127,7 +127,7 @@ figures of release 1.1 name 5d2d660.
 | Memory test where requests meet (unit `mem_meet`, review row B13) | pass | passes since 135894d, 32,587 checks: `MEM_START` and the offload request in one core cycle and up to eight apart, SDRAM resets, core resets in read and write passes, a bridge reset; three planted faults caught; failed on 617c17a in 7 of 12 core resets in a read pass (known issue 29) | 135894d |
 | Bridge time-out in a write strobe cycle (unit `usb_timeout`, review row B18) | pass | passes, 4,814 checks, every mode, byte and outcome met; two planted faults and the release 2.1 bridge caught | 3b99af1 |
 | Top-level CI scenarios | pass | 20 pass on the nine-lane build, `restart_unarmed_list`, `led_reset_pin` and `ref_stop_capture` among them, latency 154 core cycles in every one (`runs/060`) | 92d8236 |
-| SDRAM ACTIVE spacing at a row edge (`mem_row_edges`, CI) | tRC between two ACTIVE commands to one bank, judged by the device models at the pins | passes, 193,357 checks: rows opened for their last column alone in both passes of two memory tests and in an offload; with the controller's ACTIVE timer one cycle short (`RC_TOP` at `T_RC - 3`) it fails on five ACTIVE pairs 7 cycles apart, while the 20 other CI scenarios and the units `sdram`, `mem_test`, `mem_meet` and `mem_regs` pass on that fault (`doc/capture.rst`, Verification) | 9fe79ab |
+| SDRAM ACTIVE spacing at a row edge (`mem_row_edges`, CI) | tRC between two ACTIVE commands to one bank, judged by the device models at the pins | passes, 193,357 checks: rows opened for their last column alone in both passes of two memory tests and in two offloads; with the controller's ACTIVE timer one cycle short (`RC_TOP` at `T_RC - 3`) it fails on six ACTIVE pairs 7 cycles apart (24 failures on the four devices), while the 20 other CI scenarios and the units `sdram`, `mem_test`, `mem_meet` and `mem_regs` pass on that fault (`doc/capture.rst`, Verification) | 9fe79ab |
 | Core reset copies and latency after every reset (testbench) | every copy released on one core edge, 154 core cycles after every reset | 43 copy names (14 copies at the tree and at the units) checked in every scenario; 20 CI and 54 release scenarios pass; copy 13 released one edge late or taken from the reset pin stops `latency_min` (`make plants`); a stage added inside `korat_core` after its port is not seen (`doc/testbench.rst`) | b75ac0a |
 | Synchroniser structure before placement (`make crossings-packed`, in CI) | one second flop per synchroniser, and no flop cleared from another clock feeding more than one register | passes on the release netlist, 58 flops cleared from another clock, each feeding at most one register; fails on the release 2.3 netlist on `core_run_sync`, `ready_sync` and the offload's `core_up` (`runs/058`) | 92d8236 |
 | Top-level release scenarios (`make sim-release`) | pass | 54 pass, the 104-tap and bring-up scenarios among them, fifteen of them reading `VERSION` 0x00020600; latency 154 core cycles wherever measured (`runs/060`) | 5500bf2 |
