@@ -121,12 +121,12 @@ figures of release 1.1 name 5d2d660.
 
 | Item | Target | Result | Commit |
 |---|---|---|---|
-| Model, flow and crossing tests | pass | 407 passed in CI (`runs/060`) | 92d8236 |
+| Model, flow and crossing tests | pass | 407 passed in CI on a clean clone of d6a935d | d6a935d |
 | Unit tests (`tests/unit`, 17 suites) | pass | all 17 pass in CI, among them `rx_link` 2,598 checks, `rx_lane_change`, `list`, `mem_meet` 32,407 checks and `usb_timeout` 4,814 checks, each with its planted faults caught (`runs/060`, `doc/testbench.rst`) | 92d8236 |
 | Tap engine unit test, 14 cases at 9 lanes, each again with the update lines in flip-flops | pass | 28 runs pass, latency 6 periods; the flipped expected bit of `ramp_9` is caught; `registers_9` commits an invalid entry over a free position and stops on a planted count step; `arm_guard` fails on a swap guard one cycle longer or shorter and on a guard flag that the core reset leaves set; `reset_build_9` resets the core in every cycle of a map build and of a commit and stops on route table address copies left unreset or loaded late; `reset_commit_9` commits a shadow delay 0 to 39 cycles after a core reset and fails on 867480f (`MISMATCH index -1 destination 8`); on c78dfe8 `tap_limit_9` refused arms of 105 and 108 entries and failed on the tap list of 553999b | 5500bf2 |
 | Memory test where requests meet (unit `mem_meet`, review row B13) | pass | passes since 135894d, 32,587 checks: `MEM_START` and the offload request in one core cycle and up to eight apart, SDRAM resets, core resets in read and write passes, a bridge reset; three planted faults caught; failed on 617c17a in 7 of 12 core resets in a read pass (known issue 29) | 135894d |
 | Bridge time-out in a write strobe cycle (unit `usb_timeout`, review row B18) | pass | passes, 4,814 checks, every mode, byte and outcome met; two planted faults and the release 2.1 bridge caught | 3b99af1 |
-| Top-level CI scenarios | pass | 20 pass on the nine-lane build, `restart_unarmed_list`, `led_reset_pin` and `ref_stop_capture` among them, latency 154 core cycles in every one (`runs/060`) | 92d8236 |
+| Top-level CI scenarios | pass | 21 pass on the nine-lane build, `restart_unarmed_list`, `led_reset_pin`, `ref_stop_capture` and `mem_row_edges` among them, latency 154 core cycles in every one (CI on a clean clone of d6a935d) | d6a935d |
 | SDRAM ACTIVE spacing at a row edge (`mem_row_edges`, CI) | tRC between two ACTIVE commands to one bank, judged by the device models at the pins | passes, 193,357 checks: rows opened for their last column alone in both passes of two memory tests and in two offloads; with the controller's ACTIVE timer one cycle short (`RC_TOP` at `T_RC - 3`) it fails on six ACTIVE pairs 7 cycles apart (24 failures on the four devices), while the 20 other CI scenarios and the units `sdram`, `mem_test`, `mem_meet` and `mem_regs` pass on that fault (`doc/capture.rst`, Verification) | 9fe79ab |
 | Core reset copies and latency after every reset (testbench) | every copy released on one core edge, 154 core cycles after every reset | 43 copy names (14 copies at the tree and at the units) checked in every scenario; 20 CI and 54 release scenarios pass; copy 13 released one edge late or taken from the reset pin stops `latency_min` (`make plants`); a stage added inside `korat_core` after its port is not seen (`doc/testbench.rst`) | b75ac0a |
 | Synchroniser structure before placement (`make crossings-packed`, in CI) | one second flop per synchroniser, and no flop cleared from another clock feeding more than one register | passes on the release netlist, 58 flops cleared from another clock, each feeding at most one register; fails on the release 2.3 netlist on `core_run_sync`, `ready_sync` and the offload's `core_up` (`runs/058`) | 92d8236 |
@@ -157,7 +157,7 @@ figures of release 1.1 name 5d2d660.
 | Fresh-seed convergence, nine lanes | at least 4 of 8 meet every clock | 7 of 8 seeds besides the release four meet every clock (80 to 84, 86, 87), core +0.21 to +1.84 ns; 85 misses by 0.55 ns (`runs/060`); 6 of 8 on release 2.5 (`runs/059`) | 5500bf2 |
 | Clock crossings (`make crossings`) | every crossing listed, synchronised and bounded | passes on seeds 67, 71 and 62 and on fresh seeds 80, 81, 82, 83, 84, 86 and 87, every seed of the release netlist that meets every clock (`runs/060`) | 5500bf2 |
 | Crossing repair after the route (`flow/crossing_repair.sh`) | hops within bound, every other net unchanged | rerouted one net on seed 62 and found nothing to do on the other release seeds and on every fresh seed (`runs/060`); on seed 75 of release 2.5, which missed the core clock, no free route under the bound for one SDRAM hop (`runs/059`) | 5500bf2 |
-| CI on a clean clone (`.ci/run`) | about 20 minutes | `bash .ci/run` with an empty HOME passes on a clean clone of 92d8236 in 8 min 58 s, in two lanes: synthesis 250 s, pin check 1, pack 13, synchroniser check of the packed netlist 5, planted faults 137, model tests 130 (407 passed) in one, lint 6, unit tests 296 (17 suites), CI scenarios 219 (20) in the other (`runs/060`) | 92d8236 |
+| CI on a clean clone (`.ci/run`) | about 20 minutes | `bash .ci/run` with an empty HOME passes on a clean clone of d6a935d in 12 min 22 s (lanes 737 s), in two lanes: synthesis 401 s, pin check 1, pack 17, synchroniser check of the packed netlist 6, planted faults 165, model tests 147 (407 passed) in one, lint 9, unit tests 380 (17 suites), CI scenarios 251 (21) in the other; on a clean clone of 92d8236 it took 8 min 58 s (`runs/060`) | d6a935d |
 
 ## Known issues
 
